@@ -53,6 +53,7 @@ Address       Name     Access    Contents
 0x0000        ID       read      0x5643_0001
 0x0001        STATUS   read, W1C [3:0] sample gap seen by band 0 to 3; [4] a measurement record was dropped; [5] an enable was refused because the channel's configuration was incomplete
 0x0002        DROPPED  read      number of dropped measurement records, saturating at 0xFFFF; a write clears it
+0x0003        BLOCKCYC read      most core cycles from a block-ready event to the end of that block's last pass, over all bands, since the last write; a write clears it
 0x0004-0x000F ESTIMATE read,write estimator and loop-filter settings, given in the estimator manual
 0x1000-0x13FF CONFIG   write     channel configuration word: address bits [9:8] band, [7:3] channel, [2:0] word
 0x1800-0x187F CONTROL  read,write channel control: address bits [6:5] band, [4:0] channel; bit 0 enable, bit 1 generation (read only)
@@ -145,12 +146,12 @@ Both links are valid/ready. A beat moves on every edge at which valid and ready 
 Tap link
 --------
 
-A partition sends a dump for each channel at each of its epochs, as a header, a phase beat and ``ceil(2 TAPS / 3)`` sum beats, back to back in one message (10 beats at ``TAPS`` = 11). A sample gap is reported by a single notice beat. Messages from different channels never interleave.
+A partition sends a dump for each channel at each of its epochs, as a header, a phase beat and ``ceil(2 TAPS / 3)`` sum beats, back to back in one message (10 beats at ``TAPS`` = 11). A sample gap and the end of each block's last pass are reported by single notice beats. Messages never interleave.
 
 ==== ===================================================================================================================
 Beat Contents
 ==== ===================================================================================================================
-0    [63:62] 00 for a dump, 01 for a gap notice; dump: [4:0] channel, [5] generation, [6] first partial epoch after an enable, [31:16] block number, [42:32] sample index of the epoch, other bits zero; notice: other bits zero
+0    [63:62] 00 for a dump, 01 for a gap notice, 10 for a block notice; dump: [4:0] channel, [5] generation, [6] first partial epoch after an enable, [31:16] block number, [42:32] sample index of the epoch, other bits zero; gap notice: other bits zero; block notice: [15:0] core cycles from the block-ready event to the end of the block's last pass, [31:16] block number, other bits zero
 1    [31:0] carrier phase at the epoch; [63:32] prompt code fraction at the epoch
 2..  three sums a beat in [19:0], [39:20] and [59:40], in the order tap 0 I, tap 0 Q, tap 1 I, and so on; slots past the last sum and bits [63:60] are zero
 ==== ===================================================================================================================
