@@ -105,7 +105,7 @@ Beat Contents
 
 The epoch of a record is the first sample of the code period that follows the one whose taps were fitted. Its block number and sample index and its NCO phases are those that the partition reported in the dump. The parameters are those after the eighth iteration of the fit.
 
-A record is written into a measurement buffer of at least 16 records. A record that finds the buffer full is dropped, DROPPED is counted up and STATUS bit 4 is set.
+A record is written into a measurement buffer of four records. A record that finds the buffer full is dropped, DROPPED is counted up and STATUS bit 4 is set.
 
 Resets
 ------
