@@ -1,0 +1,149 @@
+Specification
+=============
+
+Vendome-CORR is the multipath-mitigating correlator bank of a geodetic reference receiver. Four band partitions each correlate the samples of one RF band against the replicas of 20 channels. The top level averages each channel's taps, fits a direct path and one echo to them, closes the code and carrier loops of every channel, and sends measurements to the navigation processor. The block is built in IHP SG13G2 at 137.5 MHz with a restricted cell list, full scan and clock gating, as one hardened partition placed four times under a top level.
+
+What is seen at the ports is specified in the Interface manual, and the partitions' arithmetic in the Correlator arithmetic manual. This document gives the structure, the budgets that the implementation is held to, and the floorplan.
+
+Levels
+------
+
+========== ================== ========================== ==================
+Level      Module             Instances                  Sign-off name
+========== ================== ========================== ==================
+Top        ``vendome_corr``   one                        ``vendome_corr``
+Partition  ``band_correlator`` ``u_band0`` to ``u_band3`` ``band_correlator``
+========== ================== ========================== ==================
+
+Band 0 is the westmost. Bands 0 and 1 are placed in orientation N and bands 2 and 3 in FN, so that every partition's link pins face the top region. ``TAPS`` is a parameter of ``band_correlator`` with its default in the RTL, and no instance overrides it.
+
+Clocks and modes
+----------------
+
+=========== ========= =============== ============= ================= =============================================
+Clock       Frequency SDC period (ns) Setup uncert. Hold uncertainty  Domain
+=========== ========= =============== ============= ================= =============================================
+clk_core    137.5 MHz 7.272           0.219 ns      0.05 ns           datapaths, links, estimator, measurements
+clk_adc     40.96 MHz 24.414          0.733 ns      0.05 ns           sample capture, sample-memory write ports
+clk_reg     50 MHz    20.0            0.600 ns      0.05 ns           register port (top only)
+shift       25 MHz    40.0            1.200 ns      0.05 ns           every scan chain, in mode ``shift``
+=========== ========= =============== ============= ================= =============================================
+
+The setup uncertainty is 3% of each period, rounded up to the picosecond, and periods are rounded down. The functional clocks are asynchronous to each other. Every crossing is bounded by a maximum delay of one core period with clock latency ignored, and its hold check is removed. On-chip variation is 5% early and late on cells and nets. Timing is signed off at the slow corner (1.08 V, 125 C) for setup and at the slow and fast corners for hold.
+
+The modes are ``func`` (``scan_mode`` and ``scan_en`` low) and ``shift`` (both high, all three clock ports at 25 MHz). In ``shift`` every port is budgeted 10 ns in and out.
+
+Resets
+------
+
+Each domain has an active-low reset, asserted asynchronously and released through a two-flop synchronizer. The top releases ``rst_core_n`` and ``rst_adc_n`` once, in its own synchronizers, and drives the partitions' reset pins from them. The partitions synchronize them again, so that all four bands leave a reset on the same clock edge and number their samples alike. While ``scan_mode`` is high the synchronizers are bypassed. A crossing recovers without help from the other side, and the register-port handshake is cleared by the other domain's reset only synchronously, through a synchronizer. The outcome of each reset alone is given in the Interface manual.
+
+Throughput budget
+-----------------
+
+A block of 2,048 samples arrives in 2,048 / 40.96 MHz = 50 us, which is 6,875 core cycles. A partition must finish its 20 channels in at most 5,600 of them, which leaves 1,275 cycles for the block-ready crossing and the slack between blocks. Each channel streams 256 words, one a cycle, so 5,600 / 20 = 280 cycles give a channel 24 cycles of turnaround: the datapath's fill, one cycle for a word that holds an epoch, and the pass start. The channel's state is loaded and stored in the background during the previous pass, so the turnaround does not include the 12 memory words of each.
+
+At the top, 80 channels are fitted in at most 50,000 cycles after the first dump of an epoch. A fit has eight iterations. An iteration takes one tap every four cycles, so about 60 cycles, and a fit takes about 500 cycles with the loading of taps and parameters and the loop filters. The Estimator manual gives the exact count.
+
+The figures ``block_cycles`` and ``fit_cycles`` are measured by the testbench's workload run.
+
+Partition
+---------
+
+A partition writes its samples, eight to a 32-bit word, into two two-port 256 x 32 memories used as ping-pong blocks. When a block is complete, a toggle crosses to the core domain, and its level names the memory that holds the block. A second level, ``adc_running``, crosses too, and tells the core that the sample stream has stopped. The core then streams the block once for each enabled channel through ``channel_datapath``: carrier NCO and wipe-off, code NCO and generators with a replica window of 8 + 10d samples, and ``TAPS`` taps of I and Q adder trees with 20-bit accumulators. A single-port 256 x 64 memory holds the state of the 20 channels, 12 words each. Finished epochs go to a dump buffer of two dumps and leave on the tap link. Updates arrive on the update link into a four-entry buffer. The Partition manual gives the details.
+
+Top level
+---------
+
+Four link receivers merge each dump into the band's tap-history memory, after aligning its sign to the averaged prompt. A finished merge queues the channel for the estimator. The estimator fits a direct path and one echo by steepest descent, eight iterations a fit, and its loop filters return carrier and code rate corrections to the partition. A measurement record goes to a four-record buffer and the output stream. The register port crosses from ``clk_reg`` to the core by a four-phase handshake. The Top level and Estimator manuals give the details.
+
+The estimator's parameter update (a power-of-two step, a 24-bit add and saturation) takes one cycle. The residual that uses an updated parameter is formed within 8 cycles of it: triangle and phase table, a first multiply over two cycles, a second multiply over two cycles, and the path sum and residual.
+
+Memories
+--------
+
+============================================ ================================= ===== ======================================== =========================
+Instances                                    Macro                             Count Clocks                                   Contents
+============================================ ================================= ===== ======================================== =========================
+``u_band*/u_sample_ping``, ``u_sample_pong`` RM_IHPSG13_2P_256x32_c2_bm_bist   8     port A ``clk_adc`` write, B ``clk_core``  sample blocks
+``u_band*/u_state``                          RM_IHPSG13_1P_256x64_c2_bm_bist   4     ``clk_core``                             channel state and sums
+``u_history0`` to ``u_history3``             RM_IHPSG13_1P_256x64_c2_bm_bist   4     ``clk_core``                             tap averages, loop state
+``u_params``                                 RM_IHPSG13_1P_256x64_c2_bm_bist   1     ``clk_core``                             fitted parameters
+============================================ ================================= ===== ======================================== =========================
+
+Every memory stands behind a wrapper. ``A_DLY`` and ``B_DLY`` are tied high, the BIST inputs are tied off and the bit masks write whole words. The read clock-to-data time is 5.4 ns at the slow corner against a 7.272 ns period, so every read data bit is registered at the macro's pin, and those flops are placed along the pin edge. Input hold at a memory is up to 1.38 ns at the slow corner and 0.64 ns at the fast one. The memories' clock pins are therefore taken from the tree about 1 ns ahead of the flops that drive and capture them, which covers most of that hold and costs the read path, whose input setup has about 4 ns to spare, the same time.
+
+No memory word is read before it has been written after reset. The partition's first pass after an enable loads zero sums in place of the sum words. The top's first full dump of a channel writes the averages, the loop-filter word and, at its first fit, the parameters, rather than reading them.
+
+Sizing
+------
+
+The estimates are 17,000 cells a partition and 13,000 at the top, 81,000 in all, counted at the first synthesis with scan flops. ``TAPS`` (odd, 7 to 11, planned 11) is set at that synthesis to come nearest 17,000 cells a partition. Throughput does not depend on it, because the taps of one word are computed in parallel. The sign-off cell ceilings are twice the estimates (34,000 and 26,000).
+
+Floorplan
+---------
+
+The die is a strip of about 5.5:1 between the RF front end (south) and the navigation processor (north). From west to east it holds partitions 0 and 1, the top region, and partitions 2 and 3. The samples enter each partition on the south edge in band order. The measurement stream, the register port and the clocks enter at the centre of the north edge.
+
+Cell area is taken as about 19 um2 a cell, because a sixth of the cells are scan flops of about 64 um2. A partition then holds about 17,000 x 19 = 323,000 um2 of cells and 2 x 96,270 + 93,180 = 285,720 um2 of memories (702.83 x 136.97 um and 784.48 x 118.78 um). Starting utilization is the cell area of the floorplan netlist over the core area left after the macros and their 10 um halos (about 33,000 um2), and it is 48%. The core is therefore 323,000 / 0.48 + 285,720 + 33,000 = about 992,000 um2, or about 1,110 x 895 um.
+
+From the south, a partition in orientation N holds the ping memory in orientation FS with its pins up, a 60 um channel for the sample write and read logic, the pong memory in N with its pins down, the datapath (about 400 um), and the state memory in N against the north edge with its pins down. The memories are flush with the west edge, so the east quarter is free of them along both edges. The sample capture logic and sample pins take the south-east corner, and the link and clock pins the north-east corner, nearest the top region.
+
+The top region holds 13,000 x 19 = 247,000 um2 of cells and 5 x 93,180 = 465,900 um2 of memories. At about 50% utilization it is about 1,010 um wide. Its five memories stand in one column against one side edge, paired with their pin edges facing 60 um channels, and are never rotated, because their supply pins run on Metal4 and are crossed by Metal5 straps. The estimator, the register port and the measurement logic sit in the north part, next to the north-centre ports.
+
+A band north of the partitions carries the links of the two partitions on each side to the top region: about 300 wires on Metal3 and Metal5 at a 0.42 um pitch, which at the usual global-route derating needs about 100 um. The first outline is therefore about 4 x 1,110 + 1,010 + 2 x 20 + 2 x 10 = 5,510 um by 895 + 100 = about 1,000 um, to be recomputed from the first synthesis. The channels between partitions 0 and 1 and between 2 and 3 are plain and at most 20 um wide, and the partitions are kept 10 um from the top region. No signal passes over a partition.
+
+The end partitions sit about half a strip, 2.2 mm, from the top region, so their link wires are long. Every link port is registered on both sides, so the wire has a whole cycle less the two levels' shares. A partition's link budget gives the top 60% of the core period and the partition 40%, with minimum delays that keep hold inside each level.
+
+Power grid
+----------
+
+Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 horizontal straps (over every memory, crossing its Metal4 supply pins) and TopMetal1 vertical straps. A partition's supply pins are its TopMetal1 straps, at a pitch and offset that the top's grid continues, so that the top's straps lie over them. TopMetal2 is left to the chip. The static IR-drop limit of 3% a rail is shared as 2.0% in the partition and 1.0% at the top, since the drops of the two levels add.
+
+Clock structure
+---------------
+
+Each clock enters at the north centre and runs east and west along the north band to the partitions' clock pins, which the top's tree balances at the partitions' own insertion delay. Clock gates are the one approved gate, ``sg13g2_slgcp_1``, behind a wrapper, with ``SCE`` driven by ``scan_en``. Gating covers the datapath while a partition waits for a block, the estimator while it is idle, and the sample packing register.
+
+Scan
+----
+
+Every flop is a scan flop. Each chain stays in one clock domain and one level, holds at most 650 flops, and ends on no synchronizer's first stage. A partition has eight chains (chain 0 in ``clk_adc``, chains 1 to 7 in ``clk_core``), brought to the top's ``scan_in`` and ``scan_out`` bits 8b to 8b + 7 for band b. The top's own chains are bits 32 to 39. ``scan_en`` has its own buffer tree.
+
+Restricted cells
+----------------
+
+The fab approves only cells proven on the previous receiver. A build-time script writes copies of the kit's Liberty (every corner), LEF, Verilog and CDL without these cells:
+
+=================================================== ==========================================
+Removed cells                                       Group
+=================================================== ==========================================
+sg13g2_dlygate4sd1_1, sg13g2_dlygate4sd2_1,         delay cells
+sg13g2_dlygate4sd3_1
+sg13g2_buf_1, sg13g2_inv_1                          drive-1 buffers and inverters
+sg13g2_nand4_1, sg13g2_nor4_1, sg13g2_nor4_2        four-input NAND and NOR
+sg13g2_a221oi_1                                     AOI and OAI above four inputs
+sg13g2_buf_16, sg13g2_inv_16                        drive-16 buffers and inverters
+sg13g2_lgcp_1                                       every clock gate but ``sg13g2_slgcp_1``
+=================================================== ==========================================
+
+Every stage reads only these copies, repairs included, and a check finds no removed cell in any saved netlist or database. Without delay cells, hold on partition ports and on the two-clock memory paths is fixed with buffers alone, and hold buffers may take at most 10% of the cell area.
+
+Targets
+-------
+
+Every target holds at the slow corner (1.08 V, 125 C) with OCV, and hold also at the fast corner.
+
+=============================================== ================================== ===================================
+Target                                          Limit                              Measured by
+=============================================== ================================== ===================================
+setup and hold slack, both modes                not negative                       sign-off command
+starting utilization in a partition             48%                                floorplan check
+plain channels between partitions               at most 20 um                      floorplan check
+static IR drop                                  2.0% partition, 1.0% top           sign-off command
+removed cells                                   none at any checkpoint             removed-cell check
+hold buffers                                    at most 10% of cell area           hold-buffer check
+``block_cycles``                                at most 5,600                      testbench workload run
+``fit_cycles``                                  at most 50,000                     testbench workload run
+cells                                           34,000 partition, 26,000 top       sign-off command
+=============================================== ================================== ===================================
