@@ -6,19 +6,39 @@ Each partition correlates its band's samples against the replicas of its enabled
 Channel state
 -------------
 
-========== ======= =============================================================================
-Symbol     Bits    Meaning
-========== ======= =============================================================================
-P          32      carrier phase, cycles times 2^32
-R          32      carrier rate, two's complement, added to P each sample modulo 2^32
-C, F       14, 32  code phase of tap 0: chip count C and fraction F (chips times 2^32)
-K          32      code rate, added to F each sample, the carry going into C
-L          14      code length in chips
-G1, G2     14, 14  generator states at chip count C
-M1, M2     14, 14  generator feedback masks
-S1, S2     14, 14  generator states at chip 0
-d          1 to 4  tap spacing in samples
-========== ======= =============================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Symbol
+     - Bits
+     - Meaning
+   * - P
+     - 32
+     - carrier phase, cycles times 2^32
+   * - R
+     - 32
+     - carrier rate, two's complement, added to P each sample modulo 2^32
+   * - C, F
+     - 14, 32
+     - code phase of tap 0: chip count C and fraction F (chips times 2^32)
+   * - K
+     - 32
+     - code rate, added to F each sample, the carry going into C
+   * - L
+     - 14
+     - code length in chips
+   * - G1, G2
+     - 14, 14
+     - generator states at chip count C
+   * - M1, M2
+     - 14, 14
+     - generator feedback masks
+   * - S1, S2
+     - 14, 14
+     - generator states at chip 0
+   * - d
+     - 1 to 4
+     - tap spacing in samples
 
 The code phase is written as one number Phi = C * 2^32 + F, which runs modulo L * 2^32.
 

@@ -6,30 +6,114 @@ Vendome-CORR is seen from outside through four sample inputs, a register port, a
 Top-level ports
 ---------------
 
-========================== ===== ===== ========== ===============================================
-Port                       Dir   Width Clock      Use
-========================== ===== ===== ========== ===============================================
-``clk_core``               in    1                core clock, 137.5 MHz
-``clk_adc``                in    1                sample clock, 40.96 MHz
-``clk_reg``                in    1                register-port clock, 50 MHz
-``rst_core_n``             in    1     async      core reset, active low
-``rst_adc_n``              in    1     async      sample reset, active low
-``rst_reg_n``              in    1     async      register-port reset, active low
-``adc_sample0`` to ``3``   in    4     clk_adc    one sample a cycle for bands 0 to 3
-``meas_valid``             out   1     clk_core   measurement beat valid
-``meas_data``              out   64    clk_core   measurement beat
-``meas_ready``             in    1     clk_core   receiver can take a beat
-``reg_req``                in    1     clk_reg    register request
-``reg_write``              in    1     clk_reg    1 for a write
-``reg_addr``               in    16    clk_reg    register word address
-``reg_wdata``              in    32    clk_reg    write data
-``reg_ack``                out   1     clk_reg    register acknowledge
-``reg_rdata``              out   32    clk_reg    read data, valid while ``reg_ack`` is high
-``scan_en``                in    1                scan shift enable
-``scan_mode``              in    1                scan mode, held 0 in operation
-``scan_in``                in    40               one bit a chain
-``scan_out``               out   40               one bit a chain
-========================== ===== ===== ========== ===============================================
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Use
+   * - ``clk_core``
+     - in
+     - 1
+     - 
+     - core clock, 137.5 MHz
+   * - ``clk_adc``
+     - in
+     - 1
+     - 
+     - sample clock, 40.96 MHz
+   * - ``clk_reg``
+     - in
+     - 1
+     - 
+     - register-port clock, 50 MHz
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``rst_adc_n``
+     - in
+     - 1
+     - async
+     - sample reset, active low
+   * - ``rst_reg_n``
+     - in
+     - 1
+     - async
+     - register-port reset, active low
+   * - ``adc_sample0`` to ``3``
+     - in
+     - 4
+     - clk_adc
+     - one sample a cycle for bands 0 to 3
+   * - ``meas_valid``
+     - out
+     - 1
+     - clk_core
+     - measurement beat valid
+   * - ``meas_data``
+     - out
+     - 64
+     - clk_core
+     - measurement beat
+   * - ``meas_ready``
+     - in
+     - 1
+     - clk_core
+     - receiver can take a beat
+   * - ``reg_req``
+     - in
+     - 1
+     - clk_reg
+     - register request
+   * - ``reg_write``
+     - in
+     - 1
+     - clk_reg
+     - 1 for a write
+   * - ``reg_addr``
+     - in
+     - 16
+     - clk_reg
+     - register word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - clk_reg
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - clk_reg
+     - register acknowledge
+   * - ``reg_rdata``
+     - out
+     - 32
+     - clk_reg
+     - read data, valid while ``reg_ack`` is high
+   * - ``scan_en``
+     - in
+     - 1
+     - 
+     - scan shift enable
+   * - ``scan_mode``
+     - in
+     - 1
+     - 
+     - scan mode, held 0 in operation
+   * - ``scan_in``
+     - in
+     - 40
+     - 
+     - one bit a chain
+   * - ``scan_out``
+     - out
+     - 40
+     - 
+     - one bit a chain
 
 The three clocks are asynchronous to each other. ``scan_mode`` and ``scan_en`` must be held low in operation.
 
@@ -47,18 +131,45 @@ The register port is a four-phase handshake in the ``clk_reg`` domain. The reque
 
 Addresses are word addresses. Unused addresses read 0 and ignore writes. Bits above the widths shown read 0.
 
-============= ======== ========= ===================================================================
-Address       Name     Access    Contents
-============= ======== ========= ===================================================================
-0x0000        ID       read      0x5643_0001
-0x0001        STATUS   read, W1C [3:0] sample gap seen by band 0 to 3; [4] a measurement record was dropped; [5] an enable was refused because the channel's configuration was incomplete
-0x0002        DROPPED  read      number of dropped measurement records, saturating at 0xFFFF; a write clears it
-0x0003        BLOCKCYC read      most core cycles from a block-ready event to the end of that block's last pass, over all bands, since the last write; a write clears it
-0x0004-0x000F ESTIMATE read,write estimator and loop-filter settings, given in the estimator manual
-0x1000-0x13FF CONFIG   write     channel configuration word: address bits [9:8] band, [7:3] channel, [2:0] word
-0x1800-0x187F CONTROL  read,write channel control: address bits [6:5] band, [4:0] channel; bit 0 enable, bit 1 generation (read only)
-0x2000-0x227F PARAM    read,write fitted parameter: address bits [9:3] channel number 0 to 79 (band times 20 plus channel), [2:0] parameter 0 to 5; 24 bits
-============= ======== ========= ===================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+   * - 0x0000
+     - ID
+     - read
+     - 0x5643_0001
+   * - 0x0001
+     - STATUS
+     - read, W1C
+     - [3:0] sample gap seen by band 0 to 3; [4] a measurement record was dropped; [5] an enable was refused because the channel's configuration was incomplete
+   * - 0x0002
+     - DROPPED
+     - read
+     - number of dropped measurement records, saturating at 0xFFFF; a write clears it
+   * - 0x0003
+     - BLOCKCYC
+     - read
+     - most core cycles from a block-ready event to the end of that block's last pass, over all bands, since the last write; a write clears it
+   * - 0x0004-0x000F
+     - ESTIMATE
+     - read,write
+     - estimator and loop-filter settings, given in the estimator manual
+   * - 0x1000-0x13FF
+     - CONFIG
+     - write
+     - channel configuration word: address bits [9:8] band, [7:3] channel, [2:0] word
+   * - 0x1800-0x187F
+     - CONTROL
+     - read,write
+     - channel control: address bits [6:5] band, [4:0] channel; bit 0 enable, bit 1 generation (read only)
+   * - 0x2000-0x227F
+     - PARAM
+     - read,write
+     - fitted parameter: address bits [9:3] channel number 0 to 79 (band times 20 plus channel), [2:0] parameter 0 to 5; 24 bits
 
 A channel number of 20 to 31 in CONFIG or CONTROL, a parameter number of 6 or 7, or a channel number of 80 or more in PARAM, is an unused address. CONFIG reads return 0.
 
@@ -71,18 +182,36 @@ Channel configuration
 
 A channel is configured while it is disabled, by its eight configuration words. Enabling a channel needs every one of its eight words to have been written since the end of the last core reset. An enable with a word missing is refused, STATUS bit 5 is set and the channel stays disabled.
 
-==== ================ ==========================================================================================
-Word Name             Contents
-==== ================ ==========================================================================================
-0    carrier phase    [31:0] carrier phase in cycles times 2^32
-1    code fraction    [31:0] fraction of a chip of the code phase, times 2^32
-2    carrier rate     [31:0] carrier phase step per sample, two's complement, cycles times 2^32
-3    code rate        [31:0] code phase step per sample, chips times 2^32 (below one chip a sample)
-4    code count       [13:0] chip count of the code phase; [29:16] code length in chips, 1 to 16,383
-5    code state       [13:0] first generator state and [29:16] second generator state at that chip count
-6    first generator  [13:0] feedback mask; [29:16] state at chip 0
-7    second generator [13:0] feedback mask; [29:16] state at chip 0; [31:30] tap spacing minus 1
-==== ================ ==========================================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Name
+     - Contents
+   * - 0
+     - carrier phase
+     - [31:0] carrier phase in cycles times 2^32
+   * - 1
+     - code fraction
+     - [31:0] fraction of a chip of the code phase, times 2^32
+   * - 2
+     - carrier rate
+     - [31:0] carrier phase step per sample, two's complement, cycles times 2^32
+   * - 3
+     - code rate
+     - [31:0] code phase step per sample, chips times 2^32 (below one chip a sample)
+   * - 4
+     - code count
+     - [13:0] chip count of the code phase; [29:16] code length in chips, 1 to 16,383
+   * - 5
+     - code state
+     - [13:0] first generator state and [29:16] second generator state at that chip count
+   * - 6
+     - first generator
+     - [13:0] feedback mask; [29:16] state at chip 0
+   * - 7
+     - second generator
+     - [13:0] feedback mask; [29:16] state at chip 0; [31:30] tap spacing minus 1
 
 The code phase that words 1, 4 and 5 give is that of the latest tap (tap 0), not the prompt. The correlator manual defines the arithmetic.
 
@@ -93,15 +222,21 @@ Measurement stream
 
 ``meas_valid`` and ``meas_ready`` follow the usual valid/ready rule: a beat moves on every ``clk_core`` edge at which both are high, and once ``meas_valid`` is high the beat must not change until it moves. A record is five beats, sent back to back whenever the receiver is ready. Only the first beat has bits [63:60] equal to 1010, so a receiver can find a record's start.
 
-==== ==============================================================================================================
-Beat Contents
-==== ==============================================================================================================
-0    [63:60] 1010; [59:53] channel number 0 to 79; [52] generation; [51:36] block number of the epoch; [35:25] sample index of the epoch in its block; [24:0] zero
-1    [31:0] carrier phase at the epoch; [63:32] prompt code fraction at the epoch
-2    [23:0] a0; [47:24] tau0; [63:48] zero
-3    [23:0] phi0; [47:24] a1; [63:48] zero
-4    [23:0] tau1; [47:24] phi1; [63:48] zero
-==== ==============================================================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - Contents
+   * - 0
+     - [63:60] 1010; [59:53] channel number 0 to 79; [52] generation; [51:36] block number of the epoch; [35:25] sample index of the epoch in its block; [24:0] zero
+   * - 1
+     - [31:0] carrier phase at the epoch; [63:32] prompt code fraction at the epoch
+   * - 2
+     - [23:0] a0; [47:24] tau0; [63:48] zero
+   * - 3
+     - [23:0] phi0; [47:24] a1; [63:48] zero
+   * - 4
+     - [23:0] tau1; [47:24] phi1; [63:48] zero
 
 The epoch of a record is the first sample of the code period that follows the one whose taps were fitted. Its block number and sample index and its NCO phases are those that the partition reported in the dump. The parameters are those after the eighth iteration of the fit.
 
@@ -112,13 +247,17 @@ Resets
 
 Each reset is asserted asynchronously and released synchronously in its own domain. A reset of one domain leaves the others running. While any reset that a port depends on is asserted, its valid, ready, request and acknowledge outputs are low, so no port accepts a transfer then.
 
-========================== =========================================================================================================
-Reset alone                Outcome
-========================== =========================================================================================================
-``rst_adc_n``              Sample capture stops. Each partition sees its sample stream stop, abandons a pass in progress without storing it, discards every channel's epoch in progress (no dump is sent for an epoch that spans the gap), sends a gap notice that sets STATUS bits [3:0], and waits. After the reset ends, the first block is written and not processed, and processing resumes with the second. Dumps resume at each channel's next full epoch. NCO phases do not advance over the gap.
-``rst_core_n``             Every channel is disabled with generation 0 and its configuration marked unwritten, the estimator stops, pending fits, updates and records are dropped, and ``meas_valid`` is low. A register access in progress is dropped. A request that is still held high once both the core and register resets have ended is taken as a new request and acknowledged.
-``rst_reg_n``              The register port's flops are cleared and ``reg_ack`` is low. An access that the core had already begun is completed in the core but is not acknowledged. The core is otherwise unaffected.
-========================== =========================================================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Outcome
+   * - ``rst_adc_n``
+     - Sample capture stops. Each partition sees its sample stream stop, abandons a pass in progress without storing it, discards every channel's epoch in progress (no dump is sent for an epoch that spans the gap), sends a gap notice that sets STATUS bits [3:0], and waits. After the reset ends, the first block is written and not processed, and processing resumes with the second. Dumps resume at each channel's next full epoch. NCO phases do not advance over the gap.
+   * - ``rst_core_n``
+     - Every channel is disabled with generation 0 and its configuration marked unwritten, the estimator stops, pending fits, updates and records are dropped, and ``meas_valid`` is low. A register access in progress is dropped. A request that is still held high once both the core and register resets have ended is taken as a new request and acknowledged.
+   * - ``rst_reg_n``
+     - The register port's flops are cleared and ``reg_ack`` is low. An access that the core had already begun is completed in the core but is not acknowledged. The core is otherwise unaffected.
 
 An access interrupted by a reset may have been performed or not, and may be performed again by the requester. Every register write is idempotent except a write to STATUS, DROPPED or a CONTROL enable bit that changes state.
 
@@ -127,19 +266,59 @@ The reset of the other domain reaches the register-port handshake flops through 
 Partition ports
 ---------------
 
-============================================ ===== ===== ========== ==========================================
-Port                                         Dir   Width Clock      Use
-============================================ ===== ===== ========== ==========================================
-``clk_core``, ``clk_adc``                    in    1                clocks
-``rst_core_n``, ``rst_adc_n``                in    1     async      resets, already released in step with the clock by the top
-``adc_sample``                               in    4     clk_adc    samples
-``tap_valid``, ``tap_data``                  out   1, 64 clk_core   tap link
-``tap_ready``                                in    1     clk_core   tap link
-``upd_valid``, ``upd_data``                  in    1, 64 clk_core   update link
-``upd_ready``                                out   1     clk_core   update link
-``scan_en``, ``scan_mode``                   in    1                scan
-``scan_in``, ``scan_out``                    in,out 8               chain 0 in ``clk_adc``, chains 1 to 7 in ``clk_core``
-============================================ ===== ===== ========== ==========================================
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Use
+   * - ``clk_core``, ``clk_adc``
+     - in
+     - 1
+     - 
+     - clocks
+   * - ``rst_core_n``, ``rst_adc_n``
+     - in
+     - 1
+     - async
+     - resets, already released in step with the clock by the top
+   * - ``adc_sample``
+     - in
+     - 4
+     - clk_adc
+     - samples
+   * - ``tap_valid``, ``tap_data``
+     - out
+     - 1, 64
+     - clk_core
+     - tap link
+   * - ``tap_ready``
+     - in
+     - 1
+     - clk_core
+     - tap link
+   * - ``upd_valid``, ``upd_data``
+     - in
+     - 1, 64
+     - clk_core
+     - update link
+   * - ``upd_ready``
+     - out
+     - 1
+     - clk_core
+     - update link
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1
+     - 
+     - scan
+   * - ``scan_in``, ``scan_out``
+     - in,out
+     - 8
+     - 
+     - chain 0 in ``clk_adc``, chains 1 to 7 in ``clk_core``
 
 Both links are valid/ready. A beat moves on every edge at which valid and ready are both high, and a valid beat holds until it moves. Every port is registered on both sides with no logic between pin and flop. A sender therefore may see ready low up to three cycles after the receiver lowered it, and the receiver must accept what arrives meanwhile.
 
@@ -148,45 +327,66 @@ Tap link
 
 A partition sends a dump for each channel at each of its epochs, as a header, a phase beat and ``ceil(2 TAPS / 3)`` sum beats, back to back in one message (10 beats at ``TAPS`` = 11). A sample gap and the end of each block's last pass are reported by single notice beats. Messages never interleave.
 
-==== ===================================================================================================================
-Beat Contents
-==== ===================================================================================================================
-0    [63:62] 00 for a dump, 01 for a gap notice, 10 for a block notice; dump: [4:0] channel, [5] generation, [6] first partial epoch after an enable, [31:16] block number, [42:32] sample index of the epoch, other bits zero; gap notice: other bits zero; block notice: [15:0] core cycles from the block-ready event to the end of the block's last pass, [31:16] block number, other bits zero
-1    [31:0] carrier phase at the epoch; [63:32] prompt code fraction at the epoch
-2..  three sums a beat in [19:0], [39:20] and [59:40], in the order tap 0 I, tap 0 Q, tap 1 I, and so on; slots past the last sum and bits [63:60] are zero
-==== ===================================================================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - Contents
+   * - 0
+     - [63:62] 00 for a dump, 01 for a gap notice, 10 for a block notice; dump: [4:0] channel, [5] generation, [6] first partial epoch after an enable, [31:16] block number, [42:32] sample index of the epoch, other bits zero; gap notice: other bits zero; block notice: [15:0] core cycles from the block-ready event to the end of the block's last pass, [31:16] block number, other bits zero
+   * - 1
+     - [31:0] carrier phase at the epoch; [63:32] prompt code fraction at the epoch
+   * - 2..
+     - three sums a beat in [19:0], [39:20] and [59:40], in the order tap 0 I, tap 0 Q, tap 1 I, and so on; slots past the last sum and bits [63:60] are zero
 
 Update link
 -----------
 
 Each update is one beat. The partition holds ``upd_ready`` low whenever fewer than four entries of its update buffer are free, so no beat that the top sends in the three cycles after it lowered ready is lost.
 
-======= ===================================================================================================================
-Bits    Contents
-======= ===================================================================================================================
-[63:61] type: 1 configuration word, 2 enable, 3 disable, 4 carrier loop correction, 5 code loop correction; others are ignored
-[60:56] channel 0 to 19; higher numbers are ignored
-[55]    generation, for types 4 and 5
-[54:52] configuration word, for type 1
-[31:0]  payload: the configuration word, or a two's complement correction added to the carrier rate (type 4) or code rate (type 5)
-======= ===================================================================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Contents
+   * - [63:61]
+     - type: 1 configuration word, 2 enable, 3 disable, 4 carrier loop correction, 5 code loop correction; others are ignored
+   * - [60:56]
+     - channel 0 to 19; higher numbers are ignored
+   * - [55]
+     - generation, for types 4 and 5
+   * - [54:52]
+     - configuration word, for type 1
+   * - [31:0]
+     - payload: the configuration word, or a two's complement correction added to the carrier rate (type 4) or code rate (type 5)
 
 A configuration word is taken only while the channel is disabled, and ignored otherwise. A loop correction is dropped while the channel is disabled and when its generation differs from the channel's. A correction is applied to the stored rate, which the datapath reads at the start of each pass, so it takes effect at the channel's next block or the one after, and is never lost under a store of the channel's state.
 
 Where requests meet
 -------------------
 
-================================================= =================================================================================
-Requests                                          Outcome
-================================================= =================================================================================
-update write and background load or store        The load or store goes first. Updates are applied in arrival order in free cycles of the state memory.
-load of a channel and its own pending store       The load waits for the store. With one channel enabled its state stays in the datapath.
-configuration write and a pass of that channel    Not possible: the channel is disabled, so its pass and store were cancelled.
-loop correction and a pass of that channel        The correction reaches the rate word; the pass in progress keeps the rate that it loaded.
-two dumps ready together                          Sent in the order of their epochs, the earlier first.
-tap receiver and estimator on a history memory    The receiver goes first. The estimator waits, and its fit sees the averages before or after the merge, never a mixture, because it loads a channel's taps before it starts.
-register access and estimator on PARAM            The register access waits until the fit in progress ends.
-register write and loop correction on one link    Served in the order in which they were accepted at the top. Neither is lost.
-disable or enable while a fit is pending          The pending flag is cleared. A fit in progress completes, but its loop corrections and record are dropped, because the channel is disabled or its generation has changed.
-record and full measurement buffer                The record is dropped and counted.
-================================================= =================================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - update write and background load or store
+     - The load or store goes first. Updates are applied in arrival order in free cycles of the state memory.
+   * - load of a channel and its own pending store
+     - The load waits for the store. With one channel enabled its state stays in the datapath.
+   * - configuration write and a pass of that channel
+     - Not possible: the channel is disabled, so its pass and store were cancelled.
+   * - loop correction and a pass of that channel
+     - The correction reaches the rate word; the pass in progress keeps the rate that it loaded.
+   * - two dumps ready together
+     - Sent in the order of their epochs, the earlier first.
+   * - tap receiver and estimator on a history memory
+     - The receiver goes first. The estimator waits, and its fit sees the averages before or after the merge, never a mixture, because it loads a channel's taps before it starts.
+   * - register access and estimator on PARAM
+     - The register access waits until the fit in progress ends.
+   * - register write and loop correction on one link
+     - Served in the order in which they were accepted at the top. Neither is lost.
+   * - disable or enable while a fit is pending
+     - The pending flag is cleared. A fit in progress completes, but its loop corrections and record are dropped, because the channel is disabled or its generation has changed.
+   * - record and full measurement buffer
+     - The record is dropped and counted.

@@ -8,26 +8,60 @@ What is seen at the ports is specified in the Interface manual, and the partitio
 Levels
 ------
 
-========== ================== ========================== ==================
-Level      Module             Instances                  Sign-off name
-========== ================== ========================== ==================
-Top        ``vendome_corr``   one                        ``vendome_corr``
-Partition  ``band_correlator`` ``u_band0`` to ``u_band3`` ``band_correlator``
-========== ================== ========================== ==================
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Sign-off name
+   * - Top
+     - ``vendome_corr``
+     - one
+     - ``vendome_corr``
+   * - Partition
+     - ``band_correlator``
+     - ``u_band0`` to ``u_band3``
+     - ``band_correlator``
 
 Band 0 is the westmost. Bands 0 and 1 are placed in orientation N and bands 2 and 3 in FN, so that every partition's link pins face the top region. ``TAPS`` is a parameter of ``band_correlator`` with its default in the RTL, and no instance overrides it.
 
 Clocks and modes
 ----------------
 
-=========== ========= =============== ============= ================= =============================================
-Clock       Frequency SDC period (ns) Setup uncert. Hold uncertainty  Domain
-=========== ========= =============== ============= ================= =============================================
-clk_core    137.5 MHz 7.272           0.219 ns      0.05 ns           datapaths, links, estimator, measurements
-clk_adc     40.96 MHz 24.414          0.733 ns      0.05 ns           sample capture, sample-memory write ports
-clk_reg     50 MHz    20.0            0.600 ns      0.05 ns           register port (top only)
-shift       25 MHz    40.0            1.200 ns      0.05 ns           every scan chain, in mode ``shift``
-=========== ========= =============== ============= ================= =============================================
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - SDC period (ns)
+     - Setup uncert.
+     - Hold uncertainty
+     - Domain
+   * - clk_core
+     - 137.5 MHz
+     - 7.272
+     - 0.219 ns
+     - 0.05 ns
+     - datapaths, links, estimator, measurements
+   * - clk_adc
+     - 40.96 MHz
+     - 24.414
+     - 0.733 ns
+     - 0.05 ns
+     - sample capture, sample-memory write ports
+   * - clk_reg
+     - 50 MHz
+     - 20.0
+     - 0.600 ns
+     - 0.05 ns
+     - register port (top only)
+   * - shift
+     - 25 MHz
+     - 40.0
+     - 1.200 ns
+     - 0.05 ns
+     - every scan chain, in mode ``shift``
 
 The setup uncertainty is 3% of each period, rounded up to the picosecond, and periods are rounded down. The functional clocks are asynchronous to each other. Every crossing is bounded by a maximum delay of one core period with clock latency ignored, and its hold check is removed. On-chip variation is 5% early and late on cells and nets. Timing is signed off at the slow corner (1.08 V, 125 C) for setup and at the slow and fast corners for hold.
 
@@ -62,14 +96,34 @@ The estimator's parameter update (a power-of-two step, a 24-bit add and saturati
 Memories
 --------
 
-============================================ ================================= ===== ======================================== =========================
-Instances                                    Macro                             Count Clocks                                   Contents
-============================================ ================================= ===== ======================================== =========================
-``u_band*/u_sample_ping``, ``u_sample_pong`` RM_IHPSG13_2P_256x32_c2_bm_bist   8     port A ``clk_adc`` write, B ``clk_core``  sample blocks
-``u_band*/u_state``                          RM_IHPSG13_1P_256x64_c2_bm_bist   4     ``clk_core``                             channel state and sums
-``u_history0`` to ``u_history3``             RM_IHPSG13_1P_256x64_c2_bm_bist   4     ``clk_core``                             tap averages, loop state
-``u_params``                                 RM_IHPSG13_1P_256x64_c2_bm_bist   1     ``clk_core``                             fitted parameters
-============================================ ================================= ===== ======================================== =========================
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Count
+     - Clocks
+     - Contents
+   * - ``u_band*/u_sample_ping``, ``u_sample_pong``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 8
+     - port A ``clk_adc`` write, B ``clk_core``
+     - sample blocks
+   * - ``u_band*/u_state``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 4
+     - ``clk_core``
+     - channel state and sums
+   * - ``u_history0`` to ``u_history3``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 4
+     - ``clk_core``
+     - tap averages, loop state
+   * - ``u_params``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 1
+     - ``clk_core``
+     - fitted parameters
 
 Every memory stands behind a wrapper. ``A_DLY`` and ``B_DLY`` are tied high, the BIST inputs are tied off and the bit masks write whole words. The read clock-to-data time is 5.4 ns at the slow corner against a 7.272 ns period, so every read data bit is registered at the macro's pin, and those flops are placed along the pin edge. Input hold at a memory is up to 1.38 ns at the slow corner and 0.64 ns at the fast one. The memories' clock pins are therefore taken from the tree about 1 ns ahead of the flops that drive and capture them, which covers most of that hold and costs the read path, whose input setup has about 4 ns to spare, the same time.
 
@@ -115,17 +169,25 @@ Restricted cells
 
 The fab approves only cells proven on the previous receiver. A build-time script writes copies of the kit's Liberty (every corner), LEF, Verilog and CDL without these cells:
 
-=================================================== ==========================================
-Removed cells                                       Group
-=================================================== ==========================================
-sg13g2_dlygate4sd1_1, sg13g2_dlygate4sd2_1,         delay cells
-sg13g2_dlygate4sd3_1
-sg13g2_buf_1, sg13g2_inv_1                          drive-1 buffers and inverters
-sg13g2_nand4_1, sg13g2_nor4_1, sg13g2_nor4_2        four-input NAND and NOR
-sg13g2_a221oi_1                                     AOI and OAI above four inputs
-sg13g2_buf_16, sg13g2_inv_16                        drive-16 buffers and inverters
-sg13g2_lgcp_1                                       every clock gate but ``sg13g2_slgcp_1``
-=================================================== ==========================================
+.. list-table::
+   :header-rows: 1
+
+   * - Removed cells
+     - Group
+   * - sg13g2_dlygate4sd1_1, sg13g2_dlygate4sd2_1,
+     - delay cells
+   * - sg13g2_dlygate4sd3_1
+     - 
+   * - sg13g2_buf_1, sg13g2_inv_1
+     - drive-1 buffers and inverters
+   * - sg13g2_nand4_1, sg13g2_nor4_1, sg13g2_nor4_2
+     - four-input NAND and NOR
+   * - sg13g2_a221oi_1
+     - AOI and OAI above four inputs
+   * - sg13g2_buf_16, sg13g2_inv_16
+     - drive-16 buffers and inverters
+   * - sg13g2_lgcp_1
+     - every clock gate but ``sg13g2_slgcp_1``
 
 Every stage reads only these copies, repairs included, and a check finds no removed cell in any saved netlist or database. Without delay cells, hold on partition ports and on the two-clock memory paths is fixed with buffers alone, and hold buffers may take at most 10% of the cell area.
 
@@ -134,16 +196,36 @@ Targets
 
 Every target holds at the slow corner (1.08 V, 125 C) with OCV, and hold also at the fast corner.
 
-=============================================== ================================== ===================================
-Target                                          Limit                              Measured by
-=============================================== ================================== ===================================
-setup and hold slack, both modes                not negative                       sign-off command
-starting utilization in a partition             48%                                floorplan check
-plain channels between partitions               at most 20 um                      floorplan check
-static IR drop                                  2.0% partition, 1.0% top           sign-off command
-removed cells                                   none at any checkpoint             removed-cell check
-hold buffers                                    at most 10% of cell area           hold-buffer check
-``block_cycles``                                at most 5,600                      testbench workload run
-``fit_cycles``                                  at most 50,000                     testbench workload run
-cells                                           34,000 partition, 26,000 top       sign-off command
-=============================================== ================================== ===================================
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured by
+   * - setup and hold slack, both modes
+     - not negative
+     - sign-off command
+   * - starting utilization in a partition
+     - 48%
+     - floorplan check
+   * - plain channels between partitions
+     - at most 20 um
+     - floorplan check
+   * - static IR drop
+     - 2.0% partition, 1.0% top
+     - sign-off command
+   * - removed cells
+     - none at any checkpoint
+     - removed-cell check
+   * - hold buffers
+     - at most 10% of cell area
+     - hold-buffer check
+   * - ``block_cycles``
+     - at most 5,600
+     - testbench workload run
+   * - ``fit_cycles``
+     - at most 50,000
+     - testbench workload run
+   * - cells
+     - 34,000 partition, 26,000 top
+     - sign-off command
