@@ -1,0 +1,32 @@
+{
+  "top": "vendome_corr",
+  "files": [
+    "rtl/vendome_pkg.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_1p_256x64.sv",
+    "rtl/sram_2p_256x32.sv",
+    "rtl/band_correlator.sv",
+    "rtl/vendome_corr.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 7.272, "target_ns": 7.272},
+    {"port": "clk_adc", "period_ns": 24.414, "target_ns": 24.414},
+    {"port": "clk_reg", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rst_adc_n", "active": "low", "sync": false},
+    {"port": "rst_reg_n", "active": "low", "sync": false}
+  ],
+  "bench": null,
+  "spec": "doc/specification.rst",
+  "model": "tb/estimator_model.sv",
+  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "Makefile", "sdc": ["constraints/vendome_corr.func.sdc"]},
+  "goal": {"figure": "bench_fit_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

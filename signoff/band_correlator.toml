@@ -1,0 +1,39 @@
+include = "signoff/band_correlator.limits.toml"
+design = "designs/band_correlator.json"
+
+[files]
+synth = "build/band_correlator/synth/netlist.v"
+def = "build/band_correlator/layout/final.def"
+gds = "build/band_correlator/layout/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/band_correlator.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/band_correlator.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n", "rst_adc_n"]
+modes = ["func"]
+reason = "resets are asserted asynchronously and released through a two-flop synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_adc_n"]
+modes = ["shift"]
+reason = "scan mode bypasses the reset synchronizers, and the reset is held inactive while shifting"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are swapped and stitched by the layout flow after synthesis"
