@@ -1,0 +1,3 @@
+# database to DEF, for checks that read DEF
+read_db $::env(ODB_FILE)
+write_def $::env(DEF_FILE)
