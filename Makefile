@@ -1,0 +1,119 @@
+THREADS := 4
+PYTHON := python3
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
+
+BUILD := build
+KIT := $(BUILD)/kit
+STDCELL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+
+.PHONY: all kit synth-band synth-top synth check-removed equiv-band tool-versions FORCE
+all: synth check-removed
+
+# restricted kit
+
+REMOVED_CELLS := $(shell sed -e 's/\#.*//' scripts/removed_cells.txt)
+CORNERS := fast_1p32V_m40C fast_1p65V_m40C slow_1p08V_125C slow_1p35V_125C typ_1p20V_25C typ_1p50V_25C
+KIT_SOURCES := $(foreach corner,$(CORNERS),$(STDCELL)/lib/sg13g2_stdcell_$(corner).lib) \
+  $(STDCELL)/lef/sg13g2_stdcell.lef $(STDCELL)/lef/sg13g2_tech.lef \
+  $(STDCELL)/verilog/sg13g2_stdcell.v $(STDCELL)/verilog/sg13g2_udp.v \
+  $(STDCELL)/cdl/sg13g2_stdcell.cdl $(STDCELL)/spice/sg13g2_stdcell.spice
+KIT_DONE := $(KIT)/kit_report.txt
+
+kit: $(KIT_DONE)
+
+$(KIT)/inputs.hash: FORCE
+	@$(PYTHON) scripts/input_hash.py $@ scripts/restrict_kit.py scripts/removed_cells.txt $(KIT_SOURCES)
+
+$(KIT_DONE): $(KIT)/inputs.hash
+	$(PYTHON) scripts/restrict_kit.py --out $(KIT)
+
+# views that synthesis reads: slow corner first, then the memories
+SYNTH_LIBERTY := $(KIT)/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach macro,$(MACROS),$(SRAM)/lib/$(macro)_slow_1p08V_125C.lib)
+SYNTH_LEF := $(KIT)/sg13g2_tech.lef $(KIT)/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(SRAM)/lef/$(macro).lef)
+
+include tools/tools.mk
+-include flow/layout.mk
+
+# sources of each level
+
+PACKAGE_RTL := rtl/vendome_pkg.sv
+COMMON_RTL := rtl/sync_2ff.sv rtl/reset_sync.sv rtl/clock_gate.sv rtl/sram_1p_256x64.sv
+BAND_RTL := $(PACKAGE_RTL) $(COMMON_RTL) rtl/sram_2p_256x32.sv rtl/band_correlator.sv
+TOP_RTL := $(PACKAGE_RTL) $(COMMON_RTL) rtl/vendome_corr.sv
+
+# partition, flat, with TAPS at its RTL default
+
+BAND := $(BUILD)/band_correlator
+BAND_SDC := constraints/band_correlator.func.sdc
+BAND_NETLIST := $(BAND)/synth/netlist.v
+
+synth-band: $(BAND_NETLIST)
+synth: synth-band synth-top
+
+$(BAND)/synth/inputs.hash: FORCE | $(KIT_DONE)
+	@$(PYTHON) scripts/input_hash.py $@ $(BAND_RTL) $(BAND_SDC) $(SYNTH_SCRIPTS) $(SYNTH_LIBERTY) $(SYNTH_LEF) \
+	  --text '$(SYNTH_SETTINGS)' --text '$(TOOL_VERSIONS)'
+
+$(BAND_NETLIST): $(BAND)/synth/inputs.hash
+	$(call SYNTH_RUN,band_correlator,$(BAND)/synth,$(BAND_RTL),$(BAND_SDC),,)
+
+# top, with the partition as a black box known by its ports alone
+
+TOP := $(BUILD)/vendome_corr
+TOP_SDC := constraints/vendome_corr.func.sdc
+TOP_NETLIST := $(TOP)/synth/netlist.v
+BAND_PORTS := $(TOP)/synth/band_correlator_ports.sv
+
+synth-top: $(TOP_NETLIST)
+
+$(TOP)/synth/band_inputs.hash: FORCE
+	@$(PYTHON) scripts/input_hash.py $@ $(BAND_RTL) --text '$(TOOL_VERSIONS)'
+
+$(BAND_PORTS): $(TOP)/synth/band_inputs.hash
+	$(call PORTS_RUN,band_correlator,$@,$(BAND_RTL))
+
+$(TOP)/synth/inputs.hash: FORCE $(BAND_PORTS) | $(KIT_DONE)
+	@$(PYTHON) scripts/input_hash.py $@ $(TOP_RTL) $(BAND_PORTS) $(TOP_SDC) $(SYNTH_SCRIPTS) $(SYNTH_LIBERTY) $(SYNTH_LEF) \
+	  --text '$(SYNTH_SETTINGS)' --text '$(TOOL_VERSIONS)'
+
+$(TOP_NETLIST): $(TOP)/synth/inputs.hash
+	$(call SYNTH_RUN,vendome_corr,$(TOP)/synth,$(TOP_RTL) $(BAND_PORTS),$(TOP_SDC),band_correlator,)
+
+# equivalence of the partition netlist with its RTL
+
+equiv-band: $(BAND)/equiv/passed
+
+$(BAND)/equiv/inputs.hash: FORCE
+	@$(PYTHON) scripts/input_hash.py $@ $(BAND_RTL) $(BAND_NETLIST) tools/band_correlator.equiv.yaml tools/strip_ports.py \
+	  --text '$(TOOL_VERSIONS)'
+
+$(BAND)/equiv/passed: $(BAND)/equiv/inputs.hash $(BAND_NETLIST)
+	rm -f $@
+	$(call EQUIV_RUN,band_correlator,$(BAND),$(BAND_RTL),tools/band_correlator.equiv.yaml)
+	touch $@
+
+# no removed cell in any saved netlist, DEF or database
+
+SAVED := $(shell find -L $(BUILD) -type f \( -name '*.v' -o -name '*.v.gz' -o -name '*.def' -o -name '*.def.gz' -o -name '*.odb' \) \
+  -not -path '$(KIT)/*' -not -path '*/stages/*' -not -path '*/equiv/ref.v' 2>/dev/null | sort)
+
+check-removed:
+	$(PYTHON) scripts/check_removed_cells.py --odb-to-def '$(ODB_TO_DEF)' $(SAVED)
+
+tool-versions:
+	@printf '%s\n' $(TOOL_VERSIONS)
+
+# early sign-off of each level's constraints, on its netlist unless the layout names a placed view
+
+EARLY_BAND_INPUT ?= $(BAND_NETLIST)
+EARLY_TOP_INPUT ?= $(TOP_NETLIST)
+.PHONY: early-band early-top
+
+early-band: $(EARLY_BAND_INPUT)
+	signoff run signoff/band_correlator.toml --early $(EARLY_BAND_INPUT) --out $(KIT)/early-band_correlator
+
+early-top: $(EARLY_TOP_INPUT)
+	signoff run signoff/vendome_corr.toml --early $(EARLY_TOP_INPUT) --out $(KIT)/early-vendome_corr
