@@ -220,7 +220,7 @@ A channel is in one of two states, disabled and enabled. After a core reset all 
 Measurement stream
 ------------------
 
-``meas_valid`` and ``meas_ready`` follow the usual valid/ready rule: a beat moves on every ``clk_core`` edge at which both are high, and once ``meas_valid`` is high the beat must not change until it moves. A record is five beats, sent back to back whenever the receiver is ready. Only the first beat has bits [63:60] equal to 1010, so a receiver can find a record's start.
+``meas_valid`` and ``meas_ready`` follow the usual valid/ready rule: a beat moves on every ``clk_core`` edge at which both are high, and once ``meas_valid`` is high the beat must not change until it moves. A record is five beats, sent back to back whenever the receiver is ready. The first beat has bits [63:60] equal to 1010 and beats 2 to 4 have them zero, so a receiver can find a record's start. Beat 1 carries a code fraction there, which may take any value.
 
 .. list-table::
    :header-rows: 1
