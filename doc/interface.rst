@@ -320,7 +320,7 @@ Partition ports
      - 
      - chain 0 in ``clk_adc``, chains 1 to 7 in ``clk_core``
 
-Both links are valid/ready. A beat moves on every edge at which valid and ready are both high, and a valid beat holds until it moves. Every port is registered on both sides with no logic between pin and flop. A sender therefore may see ready low up to three cycles after the receiver lowered it, and the receiver must accept what arrives meanwhile.
+Both links are valid/ready, and every port is registered on both sides with no logic between pin and flop. A sender therefore sees ready up to three cycles late. A beat moves on every edge at which valid is high, and the receiver must take it. The sender presents each beat once, and only while ready is high or in the three cycles after ready fell. The receiver keeps room for the beats of those three cycles.
 
 Tap link
 --------
