@@ -325,7 +325,7 @@ Both links are valid/ready, and every port is registered on both sides with no l
 Tap link
 --------
 
-A partition sends a dump for each channel at each of its epochs, as a header, a phase beat and ``ceil(2 TAPS / 3)`` sum beats, back to back in one message (10 beats at ``TAPS`` = 11). A sample gap and the end of each block's last pass are reported by single notice beats. Messages never interleave.
+A partition sends a dump for each channel at each of its epochs, as a header, a phase beat and ``ceil(2 TAPS / 3)`` sum beats, back to back in one message (10 beats at ``TAPS`` = 11). A sample gap and the end of each block's last pass are reported by single notice beats. Every block that the core processes has a block notice, also when no channel is enabled, and a block abandoned at a sample gap has none. Messages never interleave, and they leave in the order in which they arise: the dumps of a block in channel order, then its block notice.
 
 .. list-table::
    :header-rows: 1
@@ -379,7 +379,7 @@ Where requests meet
    * - loop correction and a pass of that channel
      - The correction reaches the rate word; the pass in progress keeps the rate that it loaded.
    * - two dumps ready together
-     - Sent in the order of their epochs, the earlier first.
+     - Sent in the order of their passes, which is by block number and then by channel number.
    * - tap receiver and estimator on a history memory
      - The receiver goes first. The estimator waits, and its fit sees the averages before or after the merge, never a mixture, because it loads a channel's taps before it starts.
    * - register access and estimator on PARAM
