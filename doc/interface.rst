@@ -360,7 +360,7 @@ Each update is one beat. The partition holds ``upd_ready`` low whenever fewer th
    * - [31:0]
      - payload: the configuration word, or a two's complement correction added to the carrier rate (type 4) or code rate (type 5)
 
-A configuration word is taken only while the channel is disabled, and ignored otherwise. A loop correction is dropped while the channel is disabled and when its generation differs from the channel's. A correction is applied to the stored rate, which the datapath reads at the start of each pass, so it takes effect at the channel's next block or the one after, and is never lost under a store of the channel's state.
+A configuration word is taken only while the channel is disabled, and ignored otherwise. An enable is ignored while the channel is enabled, or when any of its eight configuration words has not been written since the end of the core reset, and the generation is then unchanged. A disable of a disabled channel is ignored. A loop correction is dropped while the channel is disabled and when its generation differs from the channel's. A correction is applied to the stored rate, which the datapath reads at the start of each pass, so it takes effect at the channel's next block or the one after, and is never lost under a store of the channel's state.
 
 Where requests meet
 -------------------
