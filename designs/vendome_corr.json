@@ -2,12 +2,19 @@
   "top": "vendome_corr",
   "files": [
     "rtl/vendome_pkg.sv",
+    "rtl/estimator_pkg.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_1p_256x64.sv",
     "rtl/sram_2p_256x32.sv",
     "rtl/band_correlator.sv",
+    "rtl/register_port.sv",
+    "rtl/register_file.sv",
+    "rtl/fit_queue.sv",
+    "rtl/update_transmitter.sv",
+    "rtl/measurement_buffer.sv",
+    "rtl/tap_receiver.sv",
     "rtl/vendome_corr.sv"
   ],
   "inc": [],

@@ -9,6 +9,9 @@ package vendome_pkg;
   localparam int BLOCK_BITS = 16;
   localparam int SAMPLE_INDEX_BITS = 11;
 
+  // taps a channel, the partition's default
+  localparam int TAPS = 11;
+
   // scan chains
   localparam int BAND_CHAINS = 8;
   localparam int TOP_CHAINS = 8;
@@ -30,5 +33,11 @@ package vendome_pkg;
   localparam logic [2:0] CFG_CODE_STATE = 3'd5;
   localparam logic [2:0] CFG_G1 = 3'd6;
   localparam logic [2:0] CFG_G2 = 3'd7;
+
+  // top level
+  localparam int CHANNELS_ALL = BANDS * CHANNELS;
+  localparam logic [7:0] CONFIG_MAP_BASE = 8'd240;
+  localparam logic [31:0] ID_VALUE = 32'h5643_0001;
+  localparam int RECORD_SLOTS = 4;
 
 endpackage

@@ -1,0 +1,126 @@
+module fit_queue
+  import vendome_pkg::*;
+(
+  input  logic       clk,
+  input  logic       rst_n,
+
+  input  logic [3:0] merge_done,
+  input  logic [4:0] merge_done_channel [BANDS],
+  input  logic [3:0] merge_done_first,
+  input  logic [3:0] merge_done_generation,
+  input  logic [3:0] merge_active,
+  input  logic [4:0] merge_channel [BANDS],
+
+  input  logic       channel_event,
+  input  logic [6:0] channel_event_number,
+  input  logic [CHANNELS_ALL-1:0] channel_enable,
+  input  logic [CHANNELS_ALL-1:0] channel_generation,
+
+  input  logic       param_hold,
+  input  logic       fit_busy,
+  output logic       fit_start,
+  output logic [6:0] fit_channel,
+  output logic       fit_first,
+  output logic [1:0] fit_band,
+  output logic [4:0] fit_local,
+  output logic [CHANNELS_ALL-1:0] channel_fitted
+);
+
+  logic [6:0] done_number [BANDS];
+  logic [CHANNELS_ALL-1:0] pending;
+  logic [CHANNELS_ALL-1:0] first;
+  logic [CHANNELS_ALL-1:0] set_pending;
+  logic [CHANNELS_ALL-1:0] set_first;
+  logic [CHANNELS_ALL-1:0] clear;
+  logic [6:0] pointer;
+  logic [1:0] pointer_band;
+  logic [4:0] pointer_local;
+  logic       merging_here;
+  logic       issue;
+  logic       advance;
+
+  // finished merges of the current generation
+  for (genvar band = 0; band < BANDS; band++) begin : g_number
+    assign done_number[band] = 7'(CHANNELS * band) + {2'd0, merge_done_channel[band]};
+  end
+
+  always_comb begin
+    set_pending = '0;
+    set_first = '0;
+    for (int band = 0; band < BANDS; band++) begin
+      if (merge_done[band]
+          && channel_enable[done_number[band]]
+          && channel_generation[done_number[band]] == merge_done_generation[band]) begin
+        set_pending[done_number[band]] = 1'b1;
+        set_first[done_number[band]] = merge_done_first[band];
+      end
+    end
+  end
+
+  // an enable or disable, and the start of a fit, clear the flags
+  always_comb begin
+    clear = '0;
+    if (channel_event) begin
+      clear[channel_event_number] = 1'b1;
+    end
+    if (issue) begin
+      clear[pointer] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending <= '0;
+      first <= '0;
+    end else begin
+      pending <= (pending | set_pending) & ~clear;
+      first <= (first | set_first) & ~clear;
+    end
+  end
+
+  // round robin over the channels in number order
+  assign merging_here = merge_active[pointer_band] && merge_channel[pointer_band] == pointer_local;
+  assign issue = pending[pointer] && !fit_busy && !fit_start && !param_hold && !merging_here;
+  assign advance = issue || !pending[pointer];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pointer <= 7'd0;
+      pointer_band <= 2'd0;
+      pointer_local <= 5'd0;
+    end else if (advance) begin
+      if (pointer == 7'(CHANNELS_ALL - 1)) begin
+        pointer <= 7'd0;
+      end else begin
+        pointer <= pointer + 7'd1;
+      end
+      if (pointer_local == 5'(CHANNELS - 1)) begin
+        pointer_local <= 5'd0;
+        pointer_band <= pointer_band + 2'd1;
+      end else begin
+        pointer_local <= pointer_local + 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fit_start <= 1'b0;
+      fit_channel <= 7'd0;
+      fit_first <= 1'b0;
+      fit_band <= 2'd0;
+      fit_local <= 5'd0;
+      channel_fitted <= '0;
+    end else begin
+      fit_start <= issue;
+      if (issue) begin
+        fit_channel <= pointer;
+        fit_first <= first[pointer];
+        fit_band <= pointer_band;
+        fit_local <= pointer_local;
+        channel_fitted[pointer] <= 1'b1;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,382 @@
+module register_file
+  import vendome_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         access_start,
+  input  logic         access_write,
+  input  logic [15:0]  access_address,
+  input  logic [31:0]  access_write_data,
+  output logic         access_done,
+  output logic [31:0]  access_read_data,
+
+  input  logic [3:0]   gap_notice,
+  input  logic [3:0]   block_notice,
+  input  logic [15:0]  block_cycles [BANDS],
+  input  logic         record_dropped,
+  output logic [127:0] settings,
+
+  output logic [CHANNELS_ALL-1:0] channel_enable,
+  output logic [CHANNELS_ALL-1:0] channel_generation,
+  output logic         channel_event,
+  output logic [6:0]   channel_event_number,
+  output logic [1:0]   channel_event_band,
+  output logic [4:0]   channel_event_channel,
+
+  output logic         message_valid,
+  output logic [1:0]   message_band,
+  output logic [63:0]  message_data,
+  input  logic         message_accept,
+
+  output logic         memory_request,
+  output logic         memory_write,
+  output logic [7:0]   memory_address,
+  output logic [63:0]  memory_write_data,
+  input  logic         memory_grant,
+  input  logic [63:0]  memory_read_data,
+
+  output logic         param_hold,
+  input  logic         fit_start,
+  input  logic         fit_busy,
+  input  logic [CHANNELS_ALL-1:0] channel_fitted
+);
+
+  typedef enum logic [3:0] {
+    IDLE,
+    MESSAGE,
+    MAP_READ,
+    MAP_WAIT,
+    MAP_DATA,
+    MAP_WRITE,
+    PARAM_WAIT,
+    PARAM_READ,
+    PARAM_PAUSE,
+    PARAM_DATA,
+    PARAM_WRITE
+  } state_t;
+
+  typedef enum logic [1:0] {
+    KIND_CONFIG,
+    KIND_ENABLE,
+    KIND_DISABLE
+  } kind_t;
+
+  state_t      state;
+  kind_t       kind;
+  logic        begin_access;
+  logic        is_config;
+  logic        is_control;
+  logic        is_param;
+  logic [1:0]  target_band;
+  logic [4:0]  target_channel;
+  logic [6:0]  number;
+  logic        channel_valid;
+  logic [6:0]  param_number;
+  logic [2:0]  param_index;
+  logic        param_valid;
+  logic [7:0]  param_word;
+  logic [3:0]  map_index;
+  logic [7:0]  map_address;
+  logic [5:0]  map_bit;
+  logic [63:0] map_mask;
+  logic [9:0]  map_valid;
+  logic        map_complete;
+  logic [5:0]  status;
+  logic [5:0]  status_clear;
+  logic        refuse;
+  logic [15:0] dropped;
+  logic [15:0] block_most;
+  logic [15:0] block_next;
+  logic        fit_start_delayed;
+  logic        fit_quiet;
+  logic [23:0] param_half;
+
+  assign begin_access = (state == IDLE) && access_start;
+
+  // address decode
+  assign is_config = access_address[15:10] == 6'b000100;
+  assign is_control = access_address[15:7] == 9'b000110000;
+  assign is_param = access_address[15:10] == 6'b001000;
+  assign target_band = is_config ? access_address[9:8] : access_address[6:5];
+  assign target_channel = is_config ? access_address[7:3] : access_address[4:0];
+  assign number = {target_band, 4'd0} + {2'd0, target_band, 2'd0} + {2'd0, target_channel};
+  assign channel_valid = target_channel < 5'd20;
+  assign param_number = access_address[9:3];
+  assign param_index = access_address[2:0];
+  assign param_valid = is_param && (param_number < 7'd80) && (param_index < 3'd6) && channel_fitted[param_number];
+  assign param_word = {param_number, 1'b0} + {1'b0, param_number} + {6'd0, param_index[2:1]};
+
+  // configuration map: eight written flags a channel, in the spare words of the parameter memory
+  assign map_index = number[6:3];
+  assign map_address = CONFIG_MAP_BASE + {4'd0, map_index};
+  assign map_bit = {number[2:0], access_address[2:0]};
+  assign map_mask = 64'd1 << map_bit;
+  assign map_complete = memory_read_data[{number[2:0], 3'd0} +: 8] == 8'hFF;
+
+  // status
+  assign status_clear = (begin_access && access_write && access_address == 16'h0001) ? access_write_data[5:0] : 6'd0;
+  assign refuse = (begin_access && access_write && is_control && channel_valid && access_write_data[0] && !channel_enable[number] && !map_valid[map_index])
+               || (state == MAP_DATA && kind == KIND_ENABLE && !map_complete);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status <= 6'd0;
+    end else begin
+      status <= (status & ~status_clear) | {refuse, record_dropped, gap_notice};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dropped <= 16'd0;
+    end else if (begin_access && access_write && access_address == 16'h0002) begin
+      dropped <= 16'd0;
+    end else if (record_dropped && dropped != 16'hFFFF) begin
+      dropped <= dropped + 16'd1;
+    end
+  end
+
+  // longest block over the bands
+  always_comb begin
+    block_next = block_most;
+    if (begin_access && access_write && access_address == 16'h0003) begin
+      block_next = 16'd0;
+    end
+    for (int band = 0; band < BANDS; band++) begin
+      if (block_notice[band] && block_cycles[band] > block_next) begin
+        block_next = block_cycles[band];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_most <= 16'd0;
+    end else begin
+      block_most <= block_next;
+    end
+  end
+
+  // parameter accesses wait for a quiet estimator
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fit_start_delayed <= 1'b0;
+    end else begin
+      fit_start_delayed <= fit_start;
+    end
+  end
+
+  assign fit_quiet = !fit_busy && !fit_start && !fit_start_delayed;
+  assign param_hold = state == PARAM_WAIT || state == PARAM_READ || state == PARAM_PAUSE || state == PARAM_DATA || state == PARAM_WRITE;
+  assign param_half = param_index[0] ? memory_read_data[47:24] : memory_read_data[23:0];
+
+  // access sequence
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      kind <= KIND_CONFIG;
+      access_done <= 1'b0;
+      access_read_data <= 32'd0;
+      settings <= {estimator_pkg::SETTINGS_RESET[3], estimator_pkg::SETTINGS_RESET[2],
+                   estimator_pkg::SETTINGS_RESET[1], estimator_pkg::SETTINGS_RESET[0]};
+      channel_enable <= '0;
+      channel_generation <= '0;
+      channel_event <= 1'b0;
+      channel_event_number <= 7'd0;
+      channel_event_band <= 2'd0;
+      channel_event_channel <= 5'd0;
+      message_valid <= 1'b0;
+      message_band <= 2'd0;
+      message_data <= 64'd0;
+      memory_request <= 1'b0;
+      memory_write <= 1'b0;
+      memory_address <= 8'd0;
+      memory_write_data <= 64'd0;
+      map_valid <= 10'd0;
+    end else begin
+      access_done <= 1'b0;
+      channel_event <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (access_start) begin
+            access_read_data <= 32'd0;
+            if (is_param && param_valid) begin
+              state <= PARAM_WAIT;
+            end else if (access_write) begin
+              access_done <= 1'b1;
+              if (access_address[15:2] == 14'd1) begin
+                settings[32 * access_address[1:0] +: 32] <= access_write_data & estimator_pkg::SETTINGS_MASK[access_address[1:0]];
+              end
+              if (is_config && channel_valid) begin
+                access_done <= 1'b0;
+                kind <= KIND_CONFIG;
+                message_valid <= 1'b1;
+                message_band <= target_band;
+                message_data <= {UPD_CONFIG, target_channel, 1'b0, access_address[2:0], 20'd0, access_write_data};
+                state <= MESSAGE;
+              end
+              if (is_control && channel_valid && access_write_data[0] && !channel_enable[number] && map_valid[map_index]) begin
+                access_done <= 1'b0;
+                kind <= KIND_ENABLE;
+                memory_request <= 1'b1;
+                memory_write <= 1'b0;
+                memory_address <= map_address;
+                state <= MAP_READ;
+              end
+              if (is_control && channel_valid && !access_write_data[0] && channel_enable[number]) begin
+                access_done <= 1'b0;
+                kind <= KIND_DISABLE;
+                message_valid <= 1'b1;
+                message_band <= target_band;
+                message_data <= {UPD_DISABLE, target_channel, 56'd0};
+                state <= MESSAGE;
+              end
+            end else begin
+              access_done <= 1'b1;
+              case (access_address)
+                16'h0000: access_read_data <= ID_VALUE;
+                16'h0001: access_read_data <= {26'd0, status};
+                16'h0002: access_read_data <= {16'd0, dropped};
+                16'h0003: access_read_data <= {16'd0, block_most};
+                16'h0004: access_read_data <= settings[31:0];
+                16'h0005: access_read_data <= settings[63:32];
+                16'h0006: access_read_data <= settings[95:64];
+                16'h0007: access_read_data <= settings[127:96];
+                default: access_read_data <= 32'd0;
+              endcase
+              if (is_control && channel_valid) begin
+                access_read_data <= {30'd0, channel_generation[number], channel_enable[number]};
+              end
+            end
+          end
+        end
+
+        MESSAGE: begin
+          if (message_accept) begin
+            message_valid <= 1'b0;
+            access_done <= 1'b1;
+            if (kind == KIND_ENABLE) begin
+              channel_enable[number] <= 1'b1;
+              channel_generation[number] <= !channel_generation[number];
+              channel_event <= 1'b1;
+              channel_event_number <= number;
+              channel_event_band <= target_band;
+              channel_event_channel <= target_channel;
+            end
+            if (kind == KIND_DISABLE) begin
+              channel_enable[number] <= 1'b0;
+              channel_event <= 1'b1;
+              channel_event_number <= number;
+              channel_event_band <= target_band;
+              channel_event_channel <= target_channel;
+            end
+            // a word sent to an enabled channel is ignored by the partition, so it does not count
+            if (kind == KIND_CONFIG && !channel_enable[number]) begin
+              access_done <= 1'b0;
+              memory_request <= 1'b1;
+              memory_address <= map_address;
+              if (map_valid[map_index]) begin
+                memory_write <= 1'b0;
+                state <= MAP_READ;
+              end else begin
+                memory_write <= 1'b1;
+                memory_write_data <= map_mask;
+                map_valid[map_index] <= 1'b1;
+                state <= MAP_WRITE;
+              end
+            end else begin
+              state <= IDLE;
+            end
+          end
+        end
+
+        MAP_READ: begin
+          if (memory_grant) begin
+            memory_request <= 1'b0;
+            state <= MAP_WAIT;
+          end
+        end
+
+        MAP_WAIT: begin
+          state <= MAP_DATA;
+        end
+
+        MAP_DATA: begin
+          if (kind == KIND_CONFIG) begin
+            memory_request <= 1'b1;
+            memory_write <= 1'b1;
+            memory_write_data <= memory_read_data | map_mask;
+            state <= MAP_WRITE;
+          end else if (map_complete) begin
+            message_valid <= 1'b1;
+            message_band <= target_band;
+            message_data <= {UPD_ENABLE, target_channel, 56'd0};
+            state <= MESSAGE;
+          end else begin
+            access_done <= 1'b1;
+            state <= IDLE;
+          end
+        end
+
+        MAP_WRITE: begin
+          if (memory_grant) begin
+            memory_request <= 1'b0;
+            access_done <= 1'b1;
+            state <= IDLE;
+          end
+        end
+
+        PARAM_WAIT: begin
+          if (fit_quiet) begin
+            memory_request <= 1'b1;
+            memory_write <= 1'b0;
+            memory_address <= param_word;
+            state <= PARAM_READ;
+          end
+        end
+
+        PARAM_READ: begin
+          if (memory_grant) begin
+            memory_request <= 1'b0;
+            state <= PARAM_PAUSE;
+          end
+        end
+
+        PARAM_PAUSE: begin
+          state <= PARAM_DATA;
+        end
+
+        PARAM_DATA: begin
+          if (access_write) begin
+            memory_request <= 1'b1;
+            memory_write <= 1'b1;
+            if (param_index[0]) begin
+              memory_write_data <= {memory_read_data[63:48], access_write_data[23:0], memory_read_data[23:0]};
+            end else begin
+              memory_write_data <= {memory_read_data[63:24], access_write_data[23:0]};
+            end
+            state <= PARAM_WRITE;
+          end else begin
+            access_read_data <= {8'd0, param_half};
+            access_done <= 1'b1;
+            state <= IDLE;
+          end
+        end
+
+        PARAM_WRITE: begin
+          if (memory_grant) begin
+            memory_request <= 1'b0;
+            access_done <= 1'b1;
+            state <= IDLE;
+          end
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+endmodule

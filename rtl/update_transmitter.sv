@@ -1,0 +1,73 @@
+module update_transmitter
+  import vendome_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  output logic        upd_valid,
+  output logic [63:0] upd_data,
+  input  logic        upd_ready,
+
+  input  logic        message_valid,
+  input  logic [63:0] message_data,
+  output logic        message_accept,
+
+  input  logic        correction_valid,
+  input  logic [4:0]  correction_channel,
+  input  logic        correction_generation,
+  input  logic [31:0] carrier_correction,
+  input  logic [31:0] code_correction,
+  output logic        correction_ready
+);
+
+  logic        ready_seen;
+  logic        second_pending;
+  logic [4:0]  second_channel;
+  logic        second_generation;
+  logic [31:0] second_payload;
+
+  // the partition's buffer keeps four entries free, so a beat may leave while ready_seen is high
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_seen <= 1'b0;
+    end else begin
+      ready_seen <= upd_ready;
+    end
+  end
+
+  assign message_accept = ready_seen && !second_pending && message_valid;
+  assign correction_ready = ready_seen && !second_pending && !message_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      upd_valid <= 1'b0;
+      second_pending <= 1'b0;
+    end else begin
+      upd_valid <= 1'b0;
+      if (ready_seen && second_pending) begin
+        upd_valid <= 1'b1;
+        second_pending <= 1'b0;
+      end else if (message_accept) begin
+        upd_valid <= 1'b1;
+      end else if (correction_ready && correction_valid) begin
+        upd_valid <= 1'b1;
+        second_pending <= 1'b1;
+      end
+    end
+  end
+
+  // beats
+  always_ff @(posedge clk) begin
+    if (ready_seen && second_pending) begin
+      upd_data <= {UPD_LOOP_CODE, second_channel, second_generation, 23'd0, second_payload};
+    end else if (message_accept) begin
+      upd_data <= message_data;
+    end else if (correction_ready && correction_valid) begin
+      upd_data <= {UPD_LOOP_CARRIER, correction_channel, correction_generation, 23'd0, carrier_correction};
+      second_channel <= correction_channel;
+      second_generation <= correction_generation;
+      second_payload <= code_correction;
+    end
+  end
+
+endmodule
