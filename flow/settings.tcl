@@ -1,0 +1,55 @@
+# rows and tracks
+set site_width 0.48
+set row_height 3.78
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+# floorplan
+set start_utilization 0.48
+set halo 10.0
+set sample_channel 60.0
+set memory_channel 60.0
+set top_keepout 10.0
+set north_band 100.0
+set top_utilization 0.50
+
+# A partition keeps the height over width of the first outline (1,110 by
+# 895 um) as its cell area changes, so the strip stays near 5.5:1.
+set band_aspect [expr {895.0 / 1110.0}]
+
+# The channel is a whole number of sites, so mirrored partitions stay on
+# the top's site and track grid.
+set band_channel [expr {floor(20.0 / $site_width) * $site_width}]
+
+# power grid
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 2.2
+set strap_pitch [expr {160 * $site_width}]
+set memory_strap_layer Metal5
+set memory_strap_width 2.0
+set memory_strap_pitch 15.0
+
+# routing
+set signal_layers Metal2-Metal5
+set pin_layers_vertical {Metal2 Metal4}
+
+# scan
+set chain_limit 650
+set sync_first_stage *stage1*
+set scan_master(sg13g2_dfrbp_1) sg13g2_sdfrbp_1
+set scan_master(sg13g2_dfrbp_2) sg13g2_sdfrbp_2
+set scan_master(sg13g2_dfrbpq_1) sg13g2_sdfrbpq_1
+set scan_master(sg13g2_dfrbpq_2) sg13g2_sdfrbpq_2
+set scan_enable_fanout 8
+set scan_enable_buffer sg13g2_buf_4
+
+# Clocks of a level's own chains, in the order of the scan ports that
+# nothing drives before stitching.
+set chain_clocks(band_correlator) {clk_adc clk_core clk_core clk_core clk_core clk_core clk_core clk_core}
+set chain_clocks(vendome_corr) {clk_reg clk_core clk_core clk_core clk_core clk_core clk_core clk_core}
+
+# placement
+set place_density 0.60
+set random_seed 1
