@@ -147,16 +147,16 @@ The settings are four read/write registers at word addresses 0x0004 to 0x0007. B
      - 31
      - code loop shift on the delay error
 
-The reset words are therefore 0x0400_0EBA, 0x0400_0400, 0x0400_0400 and 0x1F06_0D09. A loop shift of 31 turns its term off. The tap spacing is ``d`` times the code rate in chips a sample, so every channel of a band should use the same ``d``. The reset steps suit a prompt sum of about 5,000. Each doubling of the prompt amplitude needs the phase and delay steps lowered by one to stay stable.
+The reset words are therefore 0x0400_0EBA, 0x0400_0400, 0x0400_0400 and 0x1F06_0D09. A fit uses the settings as they were in the cycle of its ``fit_start``. A loop shift of 31 turns its term off. The tap spacing is ``d`` times the code rate in chips a sample, so every channel of a band should use the same ``d``. The reset steps suit a prompt sum of about 5,000. Each doubling of the prompt amplitude needs the phase and delay steps lowered by one to stay stable.
 
 Merge
 -----
 
 A receiver merges the ``TAPS`` sums ``(sI_k, sQ_k)`` of a dump (20 bits each) into the averages ``(yI_k, yQ_k)``. Before a merge it aligns the dump's sign to the averaged prompt, because data bits and secondary codes flip whole dumps. With ``s`` the dump's prompt sums and ``y`` the averaged prompt,
 
-    ``p = sat_8(fl(sI_c, 6))``, ``q = sat_8(fl(sQ_c, 6))``, ``u = sat_8(fl(yI_c, 10))``, ``v = sat_8(fl(yQ_c, 10))``
+    ``p = sat_6(fl(sI_c, 7))``, ``q = sat_6(fl(sQ_c, 7))``, ``u = sat_6(fl(yI_c, 11))``, ``v = sat_6(fl(yQ_c, 11))``
 
-and the dump is negated when ``p u + q v < 0``. Both pairs are thus taken at one scale, 64 sum units, and limited to 8 bits, which keeps the sign of the product for aligned and opposed prompts while using two 8-bit multipliers.
+and the dump is negated when ``p u + q v < 0``. Both pairs are thus taken at one scale, 128 sum units, and limited to 6 bits. The limit keeps the sign of each component, so aligned and opposed prompts are told apart at any strength, and a prompt of 1,000 sum units still spans eight steps.
 
 Each tap, I and Q alike, is then merged as
 
@@ -342,6 +342,6 @@ A fit starts with a one-cycle ``fit_start`` while ``fit_busy`` is low, and ``fit
    * - finish
      - parameter writes of the three words, and a history write of the state word, held until granted
 
-The first iteration begins in the cycle after the state word's read data arrive. An iteration takes ``4 TAPS + 14`` cycles, 58 at ``TAPS`` = 11, and taps enter every four cycles. A path's phase, amplitude and delay are updated in that order, one and then two cycles apart. From the update of a parameter register to the last residual that uses it takes at most 8 cycles: the phase table and triangle (1 cycle), the first multiply (2), the second multiply (2), the path sum and residual (1), and one cycle in each multiply for its Q half, which follows the I half. The loop filters take four cycles after the eighth update. With every request granted at once, ``correction_valid`` and ``record_valid`` rise ``33 TAPS + 124`` cycles after ``fit_start``, 487 at ``TAPS`` = 11, and with ``correction_ready`` and ``record_ready`` high the next fit can start 488 cycles after the last. Eighty fits thus take 39,040 cycles plus the wait for the first merge, within the 50,000 cycles that the specification allows.
+The first iteration begins in the cycle after the state word's read data arrive. An iteration takes ``4 TAPS + 14`` cycles, 58 at ``TAPS`` = 11, and taps enter every four cycles. A path's phase, amplitude and delay are updated in that order, one and then two cycles apart. From the update of a parameter register to the last residual that uses it takes at most 8 cycles: the phase table and triangle (1 cycle), the first multiply (2), the second multiply (2), the path sum and residual (1), and one cycle in each multiply for its Q half, which follows the I half. The loop filters start with the last delay update and take four cycles. With every request granted at once, ``correction_valid`` and ``record_valid`` rise ``33 TAPS + 122`` cycles after the cycle of ``fit_start``, 485 at ``TAPS`` = 11, and with ``correction_ready`` and ``record_ready`` high the next fit can start 486 cycles after the last. Eighty fits thus take 38,880 cycles plus the wait for the first merge, within the 50,000 cycles that the specification allows. The estimator's clock is gated off while ``fit_busy`` is low and no ``fit_start`` is present.
 
 A merge of a channel between two of the estimator's reads of the same channel would give a fit a mixture of old and new averages. The receivers therefore do not start a merge of the channel that the estimator is loading.

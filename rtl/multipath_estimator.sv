@@ -1,0 +1,826 @@
+module multipath_estimator #(
+  parameter int TAPS = 11
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [127:0] settings,
+
+  input  logic         fit_start,
+  input  logic [6:0]   fit_channel,
+  input  logic         fit_first,
+  output logic         fit_busy,
+
+  output logic         hist_request,
+  output logic [1:0]   hist_band,
+  output logic [7:0]   hist_address,
+  output logic         hist_write,
+  output logic [63:0]  hist_write_data,
+  input  logic         hist_grant,
+  input  logic [63:0]  hist_read_data,
+
+  output logic         param_request,
+  output logic [7:0]   param_address,
+  output logic         param_write,
+  output logic [63:0]  param_write_data,
+  input  logic [63:0]  param_read_data,
+
+  output logic         correction_valid,
+  input  logic         correction_ready,
+  output logic [6:0]   correction_channel,
+  output logic         correction_generation,
+  output logic [31:0]  carrier_correction,
+  output logic [31:0]  code_correction,
+
+  output logic         record_valid,
+  input  logic         record_ready,
+  output logic [6:0]   record_channel,
+  output logic         record_generation,
+  output logic [15:0]  record_block,
+  output logic [10:0]  record_sample_index,
+  output logic [31:0]  record_carrier_phase,
+  output logic [31:0]  record_code_fraction,
+  output logic [143:0] record_parameters,
+
+  input  logic         scan_en
+);
+
+  import estimator_pkg::*;
+
+  localparam int PROMPT = (TAPS - 1) / 2;
+  localparam int ITERATION_CYCLES = 4 * TAPS + 14;
+  localparam int TAPS_END = 4 * TAPS + 4;
+  localparam int LAST_GRADIENT_Q = 4 * TAPS + 6;
+  localparam int GRADIENT_START = 4 * TAPS + 8;
+
+  localparam logic [1:0] AMPLITUDE = 2'd0;
+  localparam logic [1:0] DELAY = 2'd1;
+  localparam logic [1:0] PHASE = 2'd2;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    LOAD,
+    ITERATE,
+    FILTER,
+    HANDOFF
+  } state_t;
+
+  typedef enum logic [3:0] {
+    NONE,
+    ROTATE_I,
+    ROTATE_Q,
+    MODEL_I,
+    MODEL_Q,
+    ACCUMULATE_I,
+    ACCUMULATE_Q,
+    HOLD,
+    GRADIENT_PHASE,
+    GRADIENT_AMPLITUDE,
+    GRADIENT_DELAY
+  } product_t;
+
+  typedef enum logic [3:0] {
+    X_AMPLITUDE,
+    X_ROTATED_I,
+    X_ROTATED_Q,
+    X_RESIDUAL_I,
+    X_RESIDUAL_Q,
+    X_SUM_I,
+    X_SUM_Q,
+    X_SLOPE_I,
+    X_SLOPE_Q
+  } x_select_t;
+
+  typedef enum logic [1:0] {
+    Y_WEIGHT,
+    Y_LAST_WEIGHT,
+    Y_COSINE,
+    Y_SINE
+  } y_select_t;
+
+  state_t state;
+  logic [6:0] channel;
+  logic [1:0] band;
+  logic [7:0] history_base;
+  logic [7:0] param_base;
+  logic first;
+
+  logic [3:0] step_amplitude;
+  logic [3:0] step_delay;
+  logic [3:0] step_phase;
+  logic [11:0] spacing;
+  logic [4:0] carrier_proportional;
+  logic [4:0] carrier_integral;
+  logic [4:0] code_proportional;
+  logic [4:0] code_integral;
+
+  logic [3:0] read_issue;
+  logic [1:0] param_issue;
+  logic [1:0] read_valid;
+  logic [3:0] read_index [2];
+  logic [1:0] param_valid;
+  logic [1:0] param_index [2];
+  logic [1:0] write_issue;
+  logic state_written;
+
+  logic [15:0] block;
+  logic generation;
+  logic [10:0] sample_index;
+  logic [31:0] carrier_phase;
+  logic [31:0] code_fraction;
+  logic [23:0] last_phase;
+  logic [23:0] last_delay;
+
+  logic [3:0] iteration;
+  logic [5:0] cycle;
+
+  logic [23:0] amplitude [2];
+  logic [23:0] delay [2];
+  logic [23:0] phase [2];
+
+  logic signed [12:0] cosine [2];
+  logic signed [12:0] sine [2];
+  logic signed [15:0] rotated_i [2];
+  logic signed [15:0] rotated_q [2];
+  logic [11:0] weight [2];
+  logic [11:0] last_weight [2];
+  logic in_range [2];
+  logic negative [2];
+  logic last_in_range [2];
+  logic last_negative [2];
+  logic signed [19:0] sum_i [2];
+  logic signed [19:0] sum_q [2];
+  logic signed [19:0] slope_i [2];
+  logic signed [19:0] slope_q [2];
+  logic signed [15:0] held [2];
+  logic signed [16:0] gradient [2];
+  logic signed [15:0] residual_i;
+  logic signed [15:0] residual_q;
+  logic residual_i_new;
+  logic residual_q_new;
+  logic signed [15:0] tap_delay;
+
+  logic [31:0] taps [TAPS];
+  logic tap_shift;
+  logic tap_load;
+
+  product_t issue;
+  product_t product_kind [2];
+  x_select_t x_select;
+  y_select_t y_select;
+  logic signed [15:0] x_operand [2];
+  logic signed [12:0] y_operand [2];
+  logic signed [15:0] product [2];
+
+  logic signed [12:0] table_cosine [2];
+  logic signed [12:0] table_sine [2];
+  logic [11:0] triangle_weight [2];
+  logic triangle_in_range [2];
+  logic triangle_negative [2];
+
+  logic [1:0] update_kind;
+  logic update_enable;
+  logic [3:0] update_shift;
+  logic [23:0] update_value [2];
+  logic [23:0] updated [2];
+
+  logic filter_start;
+  logic filter_done;
+  logic [31:0] filter_carrier;
+  logic [31:0] filter_code;
+
+  logic clk_fit;
+  logic clk_taps;
+
+  logic read_arrives;
+  logic tap_arrives;
+  logic state_arrives;
+  logic triangle_step;
+  logic finished;
+
+  // clocks
+  clock_gate u_fit_gate (
+    .clk(clk),
+    .enable(fit_start | fit_busy),
+    .scan_en(scan_en),
+    .gated_clk(clk_fit)
+  );
+
+  clock_gate u_tap_gate (
+    .clk(clk),
+    .enable(tap_shift),
+    .scan_en(scan_en),
+    .gated_clk(clk_taps)
+  );
+
+  // memory requests
+  always_comb begin
+    hist_request = 1'b0;
+    hist_write = 1'b0;
+    hist_address = history_base + 8'(read_issue);
+    if (state == LOAD && read_issue <= 4'(TAPS)) begin
+      hist_request = 1'b1;
+      if (read_issue == 4'(TAPS)) begin
+        hist_address = history_base + 8'(STATE_WORD);
+      end
+    end
+    if ((state == FILTER || state == HANDOFF) && !state_written) begin
+      hist_request = 1'b1;
+      hist_write = 1'b1;
+      hist_address = history_base + 8'(STATE_WORD);
+    end
+    hist_band = band;
+    hist_write_data = {16'd0, delay[0], phase[0]};
+  end
+
+  always_comb begin
+    param_request = 1'b0;
+    param_write = 1'b0;
+    param_address = param_base + 8'(param_issue);
+    param_write_data = 64'd0;
+    if (state == LOAD && !first && param_issue != 2'd3) begin
+      param_request = 1'b1;
+    end
+    if (state == FILTER && write_issue != 2'd3) begin
+      param_request = 1'b1;
+      param_write = 1'b1;
+      param_address = param_base + 8'(write_issue);
+    end
+    case (write_issue)
+      2'd0: param_write_data = {16'd0, delay[0], amplitude[0]};
+      2'd1: param_write_data = {16'd0, amplitude[1], phase[0]};
+      default: param_write_data = {16'd0, phase[1], delay[1]};
+    endcase
+  end
+
+  always_comb begin
+    read_arrives = read_valid[1];
+    tap_arrives = read_arrives && read_index[1] != 4'(TAPS);
+    state_arrives = read_arrives && read_index[1] == 4'(TAPS);
+  end
+
+  // fit control
+  always_ff @(posedge clk_fit or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      fit_busy <= 1'b0;
+      channel <= '0;
+      band <= '0;
+      history_base <= '0;
+      param_base <= '0;
+      first <= 1'b0;
+      step_amplitude <= '0;
+      step_delay <= '0;
+      step_phase <= '0;
+      spacing <= '0;
+      carrier_proportional <= '0;
+      carrier_integral <= '0;
+      code_proportional <= '0;
+      code_integral <= '0;
+      read_issue <= '0;
+      param_issue <= '0;
+      write_issue <= '0;
+      state_written <= 1'b0;
+      iteration <= '0;
+      cycle <= '0;
+      correction_valid <= 1'b0;
+      record_valid <= 1'b0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (fit_start) begin
+            state <= LOAD;
+            fit_busy <= 1'b1;
+            channel <= fit_channel;
+            band <= band_of(fit_channel);
+            history_base <= 8'(HISTORY_WORDS) * 8'(fit_channel - 7'd20 * 7'(band_of(fit_channel)));
+            param_base <= 8'(PARAM_WORDS) * 8'(fit_channel);
+            first <= fit_first;
+            step_amplitude <= settings[3:0];
+            step_delay <= settings[7:4];
+            step_phase <= settings[11:8];
+            spacing <= spacing_of(settings[91:80], settings[75:64], settings[59:48], settings[43:32], band_of(fit_channel));
+            carrier_proportional <= settings[100:96];
+            carrier_integral <= settings[108:104];
+            code_proportional <= settings[116:112];
+            code_integral <= settings[124:120];
+            read_issue <= '0;
+            param_issue <= '0;
+            write_issue <= '0;
+            state_written <= 1'b0;
+          end
+        end
+        LOAD: begin
+          if (hist_request && hist_grant) begin
+            read_issue <= read_issue + 4'd1;
+          end
+          if (param_request) begin
+            param_issue <= param_issue + 2'd1;
+          end
+          if (state_arrives) begin
+            state <= ITERATE;
+            iteration <= '0;
+            cycle <= '0;
+          end
+        end
+        ITERATE: begin
+          if (cycle == 6'(ITERATION_CYCLES - 1)) begin
+            cycle <= '0;
+            iteration <= iteration + 4'd1;
+          end else begin
+            cycle <= cycle + 6'd1;
+          end
+          if (iteration == 4'(ITERATIONS) && cycle == 6'd2) begin
+            state <= FILTER;
+          end
+        end
+        FILTER: begin
+          if (write_issue != 2'd3) begin
+            write_issue <= write_issue + 2'd1;
+          end
+          if (filter_done) begin
+            state <= HANDOFF;
+            correction_valid <= 1'b1;
+            record_valid <= 1'b1;
+          end
+        end
+        default: begin
+          if (correction_ready) begin
+            correction_valid <= 1'b0;
+          end
+          if (record_ready) begin
+            record_valid <= 1'b0;
+          end
+          if (finished) begin
+            state <= IDLE;
+            fit_busy <= 1'b0;
+          end
+        end
+      endcase
+      if (hist_request && hist_write && hist_grant) begin
+        state_written <= 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    finished = (!correction_valid || correction_ready) && (!record_valid || record_ready) && state_written;
+  end
+
+  // read data arrive two cycles after the request is taken
+  always_ff @(posedge clk_fit or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= '0;
+      read_index[0] <= '0;
+      read_index[1] <= '0;
+      param_valid <= '0;
+      param_index[0] <= '0;
+      param_index[1] <= '0;
+    end else begin
+      read_valid[0] <= state == LOAD && hist_request && hist_grant;
+      read_index[0] <= read_issue;
+      read_valid[1] <= read_valid[0];
+      read_index[1] <= read_index[0];
+      param_valid[0] <= state == LOAD && param_request;
+      param_index[0] <= param_issue;
+      param_valid[1] <= param_valid[0];
+      param_index[1] <= param_index[0];
+    end
+  end
+
+  // side data and loop-filter state
+  always_ff @(posedge clk_fit or negedge rst_n) begin
+    if (!rst_n) begin
+      block <= '0;
+      generation <= 1'b0;
+      sample_index <= '0;
+      carrier_phase <= '0;
+      code_fraction <= '0;
+      last_phase <= '0;
+      last_delay <= '0;
+    end else begin
+      if (tap_arrives) begin
+        case (read_index[1])
+          4'd0: block <= hist_read_data[63:48];
+          4'd1: begin
+            generation <= hist_read_data[63];
+            sample_index <= hist_read_data[58:48];
+          end
+          4'd2: carrier_phase[15:0] <= hist_read_data[63:48];
+          4'd3: carrier_phase[31:16] <= hist_read_data[63:48];
+          4'd4: code_fraction[15:0] <= hist_read_data[63:48];
+          4'd5: code_fraction[31:16] <= hist_read_data[63:48];
+          default: ;
+        endcase
+      end
+      if (state_arrives) begin
+        last_phase <= hist_read_data[23:0];
+        last_delay <= hist_read_data[47:24];
+      end
+    end
+  end
+
+  // tap averages, rotated so that the head is the tap being fitted
+  always_comb begin
+    tap_load = tap_arrives;
+    tap_shift = tap_load || (state == ITERATE && iteration != 4'(ITERATIONS) && triangle_step && cycle != 6'd3);
+  end
+
+  always_ff @(posedge clk_taps or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < TAPS; k++) begin
+        taps[k] <= '0;
+      end
+    end else begin
+      for (int k = 0; k < TAPS - 1; k++) begin
+        taps[k] <= taps[k + 1];
+      end
+      taps[TAPS - 1] <= tap_load ? {hist_read_data[47:32], hist_read_data[23:8]} : taps[0];
+    end
+  end
+
+  // iteration schedule
+  always_comb begin
+    issue = NONE;
+    x_select = X_AMPLITUDE;
+    y_select = Y_WEIGHT;
+    triangle_step = 1'b0;
+    if (state == ITERATE && iteration != 4'(ITERATIONS)) begin
+      if (cycle == 6'd1) begin
+        issue = ROTATE_I;
+        y_select = Y_COSINE;
+      end
+      if (cycle == 6'd2) begin
+        issue = ROTATE_Q;
+        y_select = Y_SINE;
+      end
+      if (cycle >= 6'd3 && cycle < 6'(TAPS_END) && cycle[1:0] == 2'd3) begin
+        triangle_step = 1'b1;
+      end
+      if (cycle >= 6'd4 && cycle < 6'(TAPS_END)) begin
+        case (cycle[1:0])
+          2'd0: begin
+            issue = MODEL_I;
+            x_select = X_ROTATED_I;
+          end
+          2'd1: begin
+            issue = MODEL_Q;
+            x_select = X_ROTATED_Q;
+          end
+          2'd3: begin
+            issue = ACCUMULATE_I;
+            x_select = X_RESIDUAL_I;
+          end
+          default: ;
+        endcase
+      end
+      if (cycle >= 6'd8 && cycle <= 6'(LAST_GRADIENT_Q) && cycle[1:0] == 2'd2) begin
+        issue = ACCUMULATE_Q;
+        x_select = X_RESIDUAL_Q;
+        y_select = Y_LAST_WEIGHT;
+      end
+      case (int'(cycle) - GRADIENT_START)
+        0: begin
+          issue = HOLD;
+          x_select = X_SUM_I;
+          y_select = Y_SINE;
+        end
+        1: begin
+          issue = GRADIENT_PHASE;
+          x_select = X_SUM_Q;
+          y_select = Y_COSINE;
+        end
+        2: begin
+          issue = HOLD;
+          x_select = X_SUM_I;
+          y_select = Y_COSINE;
+        end
+        3: begin
+          issue = GRADIENT_AMPLITUDE;
+          x_select = X_SUM_Q;
+          y_select = Y_SINE;
+        end
+        4: begin
+          issue = HOLD;
+          x_select = X_SLOPE_I;
+          y_select = Y_COSINE;
+        end
+        5: begin
+          issue = GRADIENT_DELAY;
+          x_select = X_SLOPE_Q;
+          y_select = Y_SINE;
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  // multipliers, one a path
+  for (genvar p = 0; p < 2; p++) begin : g_path
+    always_comb begin
+      case (x_select)
+        X_AMPLITUDE: x_operand[p] = amplitude[p][23:8];
+        X_ROTATED_I: x_operand[p] = rotated_i[p];
+        X_ROTATED_Q: x_operand[p] = rotated_q[p];
+        X_RESIDUAL_I: x_operand[p] = residual_i;
+        X_RESIDUAL_Q: x_operand[p] = residual_q;
+        X_SUM_I: x_operand[p] = limit16(sum_i[p]);
+        X_SUM_Q: x_operand[p] = limit16(sum_q[p]);
+        X_SLOPE_I: x_operand[p] = limit16(slope_i[p]);
+        default: x_operand[p] = limit16(slope_q[p]);
+      endcase
+      case (y_select)
+        Y_WEIGHT: y_operand[p] = signed'({1'b0, weight[p]});
+        Y_LAST_WEIGHT: y_operand[p] = signed'({1'b0, last_weight[p]});
+        Y_COSINE: y_operand[p] = cosine[p];
+        default: y_operand[p] = sine[p];
+      endcase
+    end
+
+    product_multiplier u_multiplier (
+      .clk(clk_fit),
+      .rst_n(rst_n),
+      .x(x_operand[p]),
+      .y(y_operand[p]),
+      .product(product[p])
+    );
+
+    phase_table u_table (
+      .phase(phase[p]),
+      .cosine(table_cosine[p]),
+      .sine(table_sine[p])
+    );
+
+    code_triangle u_triangle (
+      .tap_delay(tap_delay),
+      .path_delay(delay[p][23:8]),
+      .weight(triangle_weight[p]),
+      .in_range(triangle_in_range[p]),
+      .negative(triangle_negative[p])
+    );
+
+    parameter_update u_update (
+      .value(update_value[p]),
+      .gradient(gradient[p]),
+      .shift(update_shift),
+      .kind(update_kind),
+      .updated(updated[p])
+    );
+  end
+
+  always_ff @(posedge clk_fit or negedge rst_n) begin
+    if (!rst_n) begin
+      product_kind[0] <= NONE;
+      product_kind[1] <= NONE;
+    end else begin
+      product_kind[0] <= issue;
+      product_kind[1] <= product_kind[0];
+    end
+  end
+
+  // tables, triangles and products of each path
+  for (genvar p = 0; p < 2; p++) begin : g_datapath
+    always_ff @(posedge clk_fit or negedge rst_n) begin
+      if (!rst_n) begin
+        cosine[p] <= '0;
+        sine[p] <= '0;
+        rotated_i[p] <= '0;
+        rotated_q[p] <= '0;
+        weight[p] <= '0;
+        last_weight[p] <= '0;
+        in_range[p] <= 1'b0;
+        negative[p] <= 1'b0;
+        last_in_range[p] <= 1'b0;
+        last_negative[p] <= 1'b0;
+        sum_i[p] <= '0;
+        sum_q[p] <= '0;
+        slope_i[p] <= '0;
+        slope_q[p] <= '0;
+        held[p] <= '0;
+        gradient[p] <= '0;
+      end else begin
+        if (state == ITERATE && cycle == 6'd0) begin
+          cosine[p] <= table_cosine[p];
+          sine[p] <= table_sine[p];
+        end
+        if (triangle_step) begin
+          weight[p] <= triangle_weight[p];
+          in_range[p] <= triangle_in_range[p];
+          negative[p] <= triangle_negative[p];
+          last_weight[p] <= weight[p];
+          last_in_range[p] <= in_range[p];
+          last_negative[p] <= negative[p];
+        end
+        held[p] <= product[p];
+        case (product_kind[1])
+          ROTATE_I: rotated_i[p] <= product[p];
+          ROTATE_Q: rotated_q[p] <= product[p];
+          GRADIENT_PHASE: gradient[p] <= 17'(product[p]) - 17'(held[p]);
+          GRADIENT_AMPLITUDE: gradient[p] <= 17'(held[p]) + 17'(product[p]);
+          GRADIENT_DELAY: gradient[p] <= 17'(held[p]) + 17'(product[p]);
+          default: ;
+        endcase
+        if (state == ITERATE && cycle == 6'd3) begin
+          sum_i[p] <= '0;
+          sum_q[p] <= '0;
+          slope_i[p] <= '0;
+          slope_q[p] <= '0;
+        end else begin
+          if (product_kind[1] == ACCUMULATE_I) begin
+            sum_i[p] <= sum_i[p] + 20'(product[p]);
+          end
+          if (product_kind[1] == ACCUMULATE_Q) begin
+            sum_q[p] <= sum_q[p] + 20'(product[p]);
+          end
+          if (residual_i_new && in_range[p]) begin
+            slope_i[p] <= negative[p] ? slope_i[p] - 20'(residual_i) : slope_i[p] + 20'(residual_i);
+          end
+          if (residual_q_new && last_in_range[p]) begin
+            slope_q[p] <= last_negative[p] ? slope_q[p] - 20'(residual_q) : slope_q[p] + 20'(residual_q);
+          end
+        end
+      end
+    end
+  end
+
+  // residuals against the head tap
+  always_ff @(posedge clk_fit or negedge rst_n) begin
+    if (!rst_n) begin
+      residual_i <= '0;
+      residual_q <= '0;
+      residual_i_new <= 1'b0;
+      residual_q_new <= 1'b0;
+      tap_delay <= '0;
+    end else begin
+      residual_i_new <= product_kind[1] == MODEL_I;
+      residual_q_new <= product_kind[1] == MODEL_Q;
+      if (product_kind[1] == MODEL_I) begin
+        residual_i <= residual(taps[0][15:0], product[0], product[1]);
+      end
+      if (product_kind[1] == MODEL_Q) begin
+        residual_q <= residual(taps[0][31:16], product[0], product[1]);
+      end
+      if (state == ITERATE && cycle == 6'd0) begin
+        tap_delay <= 16'(PROMPT) * signed'({4'd0, spacing});
+      end else if (triangle_step) begin
+        tap_delay <= tap_delay - signed'({4'd0, spacing});
+      end
+    end
+  end
+
+  // parameter updates: phase, then amplitude a cycle later, then delay two cycles after that
+  always_comb begin
+    update_enable = 1'b0;
+    update_kind = PHASE;
+    update_shift = step_phase;
+    if (state == ITERATE) begin
+      if (cycle == 6'(ITERATION_CYCLES - 1)) begin
+        update_enable = 1'b1;
+      end
+      if (cycle == 6'd0 && iteration != 4'd0) begin
+        update_enable = 1'b1;
+        update_kind = AMPLITUDE;
+        update_shift = step_amplitude;
+      end
+      if (cycle == 6'd2 && iteration != 4'd0) begin
+        update_enable = 1'b1;
+        update_kind = DELAY;
+        update_shift = step_delay;
+      end
+    end
+    for (int p = 0; p < 2; p++) begin
+      case (update_kind)
+        AMPLITUDE: update_value[p] = amplitude[p];
+        DELAY: update_value[p] = delay[p];
+        default: update_value[p] = phase[p];
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk_fit or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int p = 0; p < 2; p++) begin
+        amplitude[p] <= '0;
+        delay[p] <= '0;
+        phase[p] <= '0;
+      end
+    end else begin
+      if (state == IDLE && fit_start && fit_first) begin
+        amplitude[0] <= '0;
+        delay[0] <= '0;
+        phase[0] <= '0;
+        amplitude[1] <= '0;
+        delay[1] <= {4'd0, settings[27:16], 8'd0};
+        phase[1] <= '0;
+      end
+      if (param_valid[1]) begin
+        case (param_index[1])
+          2'd0: begin
+            amplitude[0] <= param_read_data[23:0];
+            delay[0] <= param_read_data[47:24];
+          end
+          2'd1: begin
+            phase[0] <= param_read_data[23:0];
+            amplitude[1] <= param_read_data[47:24];
+          end
+          default: begin
+            delay[1] <= param_read_data[23:0];
+            phase[1] <= param_read_data[47:24];
+          end
+        endcase
+      end
+      if (update_enable) begin
+        for (int p = 0; p < 2; p++) begin
+          case (update_kind)
+            AMPLITUDE: amplitude[p] <= updated[p];
+            DELAY: delay[p] <= updated[p];
+            default: phase[p] <= updated[p];
+          endcase
+        end
+      end
+    end
+  end
+
+  // loop filters
+  always_comb begin
+    filter_start = state == ITERATE && iteration == 4'(ITERATIONS) && cycle == 6'd2;
+  end
+
+  loop_filter u_loop_filter (
+    .clk(clk_fit),
+    .rst_n(rst_n),
+    .start(filter_start),
+    .phase(phase[0]),
+    .delay(delay[0]),
+    .last_phase(last_phase),
+    .last_delay(last_delay),
+    .carrier_proportional(carrier_proportional),
+    .carrier_integral(carrier_integral),
+    .code_proportional(code_proportional),
+    .code_integral(code_integral),
+    .done(filter_done),
+    .carrier_correction(filter_carrier),
+    .code_correction(filter_code)
+  );
+
+  // outputs
+  always_comb begin
+    correction_channel = channel;
+    correction_generation = generation;
+    carrier_correction = filter_carrier;
+    code_correction = filter_code;
+    record_channel = channel;
+    record_generation = generation;
+    record_block = block;
+    record_sample_index = sample_index;
+    record_carrier_phase = carrier_phase;
+    record_code_fraction = code_fraction;
+    record_parameters = {phase[1], delay[1], amplitude[1], phase[0], delay[0], amplitude[0]};
+  end
+
+  function automatic logic [1:0] band_of(logic [6:0] number);
+    if (number >= 7'd60) begin
+      return 2'd3;
+    end
+    if (number >= 7'd40) begin
+      return 2'd2;
+    end
+    if (number >= 7'd20) begin
+      return 2'd1;
+    end
+    return 2'd0;
+  endfunction
+
+  function automatic logic [11:0] spacing_of(logic [11:0] band3, logic [11:0] band2, logic [11:0] band1,
+                                             logic [11:0] band0, logic [1:0] number);
+    case (number)
+      2'd0: return band0;
+      2'd1: return band1;
+      2'd2: return band2;
+      default: return band3;
+    endcase
+  endfunction
+
+  function automatic logic signed [15:0] limit16(logic signed [19:0] value);
+    if (value > 20'sd32767) begin
+      return 16'sh7FFF;
+    end
+    if (value < -20'sd32768) begin
+      return 16'sh8000;
+    end
+    return value[15:0];
+  endfunction
+
+  function automatic logic signed [15:0] residual(logic signed [15:0] average, logic signed [15:0] model0,
+                                                  logic signed [15:0] model1);
+    logic signed [17:0] difference;
+    difference = 18'(average) - 18'(model0) - 18'(model1);
+    if (difference > 18'sd32767) begin
+      return 16'sh7FFF;
+    end
+    if (difference < -18'sd32768) begin
+      return 16'sh8000;
+    end
+    return difference[15:0];
+  endfunction
+
+endmodule

@@ -1,0 +1,47 @@
+module tap_merge (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        valid_in,
+  input  logic        first,
+  input  logic        negate,
+  input  logic [47:0] average_in,
+  input  logic [39:0] sums_in,
+  output logic        valid_out,
+  output logic [47:0] average_out
+);
+
+  logic [23:0] merged_i;
+  logic [23:0] merged_q;
+
+  always_comb begin
+    merged_i = merge(first, negate, average_in[23:0], sums_in[19:0]);
+    merged_q = merge(first, negate, average_in[47:24], sums_in[39:20]);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_out <= 1'b0;
+      average_out <= '0;
+    end else begin
+      valid_out <= valid_in;
+      average_out <= {merged_q, merged_i};
+    end
+  end
+
+  // the result lies between the old average and the new dump, so 24 bits hold it
+  function automatic logic [23:0] merge(logic initialize, logic invert, logic signed [23:0] average,
+                                        logic signed [19:0] sum);
+    logic signed [24:0] scaled;
+    logic signed [24:0] difference;
+    scaled = {sum[19], sum, 4'd0};
+    if (invert && !initialize) begin
+      scaled = -scaled;
+    end
+    difference = scaled - 25'(average);
+    if (initialize) begin
+      return scaled[23:0];
+    end
+    return 24'(average + 24'(difference >>> estimator_pkg::AVERAGE_SHIFT));
+  endfunction
+
+endmodule
