@@ -76,16 +76,32 @@ foreach inst [$block getInsts] {
   }
 }
 
-# free scan ports
+# A level's own scan outputs are held constant until they are stitched,
+# through a tie cell and maybe buffers.
+proc constant {net} {
+  while {$net ne "NULL"} {
+    set source [driver $net]
+    if {$source eq "NULL"} {
+      return 1
+    }
+    if {[string match *dbBTerm* $source]} {
+      return 0
+    }
+    set master [[[$source getInst] getMaster] getName]
+    if {[string match sg13g2_tie* $master]} {
+      return 1
+    }
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+      return 0
+    }
+    set net [[[$source getInst] findITerm A] getNet]
+  }
+  return 1
+}
+
 set free_chains {}
 for {set index 0} {[$block findBTerm "scan_out\[$index\]"] ne "NULL"} {incr index} {
-  set net [[$block findBTerm "scan_out\[$index\]"] getNet]
-  if {$net eq "NULL"} {
-    lappend free_chains $index
-    continue
-  }
-  set source [driver $net]
-  if {$source eq "NULL" || ([string match *dbITerm* $source] && [string match sg13g2_tie* [[[$source getInst] getMaster] getName]])} {
+  if {[constant [[$block findBTerm "scan_out\[$index\]"] getNet]]} {
     lappend free_chains $index
   }
 }
@@ -158,23 +174,15 @@ foreach clock [lsort -unique $chain_clock] {
     }
 
     set scan_out [$block findBTerm "scan_out\[$port\]"]
-    set old [$scan_out getNet]
-    if {$old ne "NULL"} {
-      $scan_out disconnect
-      if {[llength [$old getBTerms]] == 0 && [llength [$old getITerms]] <= 1} {
-        foreach iterm [$old getITerms] {
-          odb::dbInst_destroy [$iterm getInst]
-        }
-        odb::dbNet_destroy $old
-      }
-    }
+    $scan_out disconnect
     $scan_out connect $net
     puts "chain $port: $clock, [llength $members_list] flops"
   }
 }
 
-# The scan enable tree is built anew: every SCE pin leaves its net, buffers
-# left without loads go, and sinks are split by location into groups.
+# The scan enable tree is built anew: every SCE pin leaves its net, and
+# sinks are split by location into groups. Buffers and tie cells left
+# without loads here or by the stitching go.
 set enable_port [$block findBTerm scan_en]
 set enable_net [$enable_port getNet]
 set sinks {}
@@ -195,7 +203,7 @@ while {$pruned} {
     set source [driver $net]
     if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 && $source ne "NULL"} {
       set inst [$source getInst]
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+      if {[regexp {^sg13g2_(buf|inv|tie)} [[$inst getMaster] getName]]} {
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $net
         set pruned 1
