@@ -48,11 +48,22 @@ foreach inst [$block getInsts] {
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 
-# Scan data pins are left out, since the chains are stitched after this stage.
+# Scan data pins are left out, since the chains are stitched after this
+# stage. So are the inputs of hardened partitions, whose timing views carry
+# no check on their resets and scan inputs; those are timed inside them.
 with_output_to_variable unconstrained {
   check_setup -unconstrained_endpoints -verbose
 }
-set endpoints [lsearch -all -inline -not -glob [lrange [split [string trim $unconstrained] "\n"] 1 end] */SCD]
+set endpoints {}
+foreach endpoint [lrange [split [string trim $unconstrained] "\n"] 1 end] {
+  set endpoint [string trim $endpoint]
+  set inst [$block findInst [file dirname $endpoint]]
+  if {[string match */SCD $endpoint] || ($inst ne "NULL" && [[$inst getMaster] isBlock] \
+      && ![string match RM_IHPSG13_* [[$inst getMaster] getName]])} {
+    continue
+  }
+  lappend endpoints $endpoint
+}
 if {[llength $endpoints] > 0} {
   error "unconstrained endpoints: [join [lrange $endpoints 0 9] {, }]"
 }
