@@ -472,6 +472,13 @@ class Checker:
                 self.fail("chains", f"chain from {port} ends on synchronizer stage {members[-1]}")
         if flops - chained:
             self.fail("chains", f"{len(flops - chained)} scan flops are on no chain")
+        fanout = int(self.settings.get("scan_enable_fanout", 8))
+        enable = design.pins.get("scan_en", {}).get("net")
+        sinks = [member for member, pin in design.nets.get(enable, []) if member in design.components
+                 and self.lef.macros[design.components[member]["master"]]["class"] == "CORE"]
+        if len(flops) > fanout and (len(sinks) > fanout or any(
+                not design.components[member]["master"].startswith("sg13g2_buf_") for member in sinks)):
+            self.fail("chains", f"scan_en drives {len(sinks)} pins directly, with no buffer tree")
         if len(chains) != len(expected):
             self.fail("chains", f"{len(chains)} chains, {len(expected)} planned")
         for (port, _, clocks), clock in zip(chains, expected):
