@@ -175,12 +175,12 @@ A channel number of 20 to 31 in CONFIG or CONTROL, a parameter number of 6 or 7,
 
 Writing 1 to a CONTROL enable bit while the channel is disabled sends an enable message, and writing 0 while it is enabled sends a disable message. Any other write to CONTROL changes nothing. A write to CONFIG or CONTROL is acknowledged once its message has been accepted by the partition's update link.
 
-Parameters are, in order, the direct path's amplitude a0, delay tau0 and phase phi0, and the echo's a1, tau1 and phi1. Their formats are given in the estimator manual. Register accesses to PARAM wait while the estimator is fitting any channel, so a write takes effect before the next fit and a read returns the result of the last fit.
+Parameters are, in order, the direct path's amplitude a0, delay tau0 and phase phi0, and the echo's a1, tau1 and phi1. Their formats are given in the estimator manual. Register accesses to PARAM wait while the estimator is fitting any channel, so a write takes effect before the next fit and a read returns the result of the last fit. Until a channel's first fit after the core reset, its PARAM addresses read 0 and ignore writes. A channel's first fit after an enable starts from the starting parameters, so a write made before it is lost.
 
 Channel configuration
 ---------------------
 
-A channel is configured while it is disabled, by its eight configuration words. Enabling a channel needs every one of its eight words to have been written since the end of the last core reset. An enable with a word missing is refused, STATUS bit 5 is set and the channel stays disabled.
+A channel is configured while it is disabled, by its eight configuration words. Enabling a channel needs every one of its eight words to have been written since the later of the end of the last core reset and the channel's last disable, because a channel's running state replaces its configuration words. A word written while the channel is enabled is ignored and does not count. An enable with a word missing is refused, STATUS bit 5 is set and the channel stays disabled.
 
 .. list-table::
    :header-rows: 1
@@ -360,7 +360,7 @@ Each update is one beat. The partition holds ``upd_ready`` low whenever fewer th
    * - [31:0]
      - payload: the configuration word, or a two's complement correction added to the carrier rate (type 4) or code rate (type 5)
 
-A configuration word is taken only while the channel is disabled, and ignored otherwise. An enable is ignored while the channel is enabled, or when any of its eight configuration words has not been written since the end of the core reset, and the generation is then unchanged. A disable of a disabled channel is ignored. A loop correction is dropped while the channel is disabled and when its generation differs from the channel's. A correction is applied to the stored rate, which the datapath reads at the start of each pass, so it takes effect at the channel's next block or the one after, and is never lost under a store of the channel's state.
+A configuration word is taken only while the channel is disabled, and ignored otherwise. An enable is ignored while the channel is enabled, or when any of its eight configuration words has not been written since the later of the end of the core reset and the channel's last disable, and the generation is then unchanged. A disable of a disabled channel is ignored. A loop correction is dropped while the channel is disabled and when its generation differs from the channel's. A correction is applied to the stored rate, which the datapath reads at the start of each pass, so it takes effect at the channel's next block or the one after, and is never lost under a store of the channel's state.
 
 Where requests meet
 -------------------
@@ -381,7 +381,7 @@ Where requests meet
    * - two dumps ready together
      - Sent in the order of their passes, which is by block number and then by channel number.
    * - tap receiver and estimator on a history memory
-     - The receiver goes first. The estimator waits, and its fit sees the averages before or after the merge, never a mixture, because it loads a channel's taps before it starts.
+     - The receiver goes first and the estimator waits. A merge of the channel that the estimator is fitting waits until that fit ends, with ``tap_ready`` low, so a fit sees the averages before or after a merge, never a mixture.
    * - register access and estimator on PARAM
      - The register access waits until the fit in progress ends.
    * - register write and loop correction on one link

@@ -26,7 +26,6 @@ module fit_queue
   output logic [CHANNELS_ALL-1:0] channel_fitted
 );
 
-  logic [6:0] done_number [BANDS];
   logic [CHANNELS_ALL-1:0] pending;
   logic [CHANNELS_ALL-1:0] first;
   logic [CHANNELS_ALL-1:0] set_pending;
@@ -39,20 +38,15 @@ module fit_queue
   logic       issue;
   logic       advance;
 
-  // finished merges of the current generation
-  for (genvar band = 0; band < BANDS; band++) begin : g_number
-    assign done_number[band] = 7'(CHANNELS * band) + {2'd0, merge_done_channel[band]};
-  end
-
+  // finished merges of the current generation, decoded a band at a time
   always_comb begin
-    set_pending = '0;
-    set_first = '0;
     for (int band = 0; band < BANDS; band++) begin
-      if (merge_done[band]
-          && channel_enable[done_number[band]]
-          && channel_generation[done_number[band]] == merge_done_generation[band]) begin
-        set_pending[done_number[band]] = 1'b1;
-        set_first[done_number[band]] = merge_done_first[band];
+      for (int index = 0; index < CHANNELS; index++) begin
+        set_pending[CHANNELS * band + index] = merge_done[band]
+                                              && merge_done_channel[band] == 5'(index)
+                                              && channel_enable[CHANNELS * band + index]
+                                              && channel_generation[CHANNELS * band + index] == merge_done_generation[band];
+        set_first[CHANNELS * band + index] = merge_done_first[band];
       end
     end
   end
@@ -74,7 +68,7 @@ module fit_queue
       first <= '0;
     end else begin
       pending <= (pending | set_pending) & ~clear;
-      first <= (first | set_first) & ~clear;
+      first <= (first | (set_pending & set_first)) & ~clear;
     end
   end
 

@@ -80,6 +80,7 @@ module register_file
   logic [7:0]  map_address;
   logic [5:0]  map_bit;
   logic [63:0] map_mask;
+  logic [63:0] map_channel_mask;
   logic [9:0]  map_valid;
   logic        map_complete;
   logic [5:0]  status;
@@ -112,6 +113,7 @@ module register_file
   assign map_address = CONFIG_MAP_BASE + {4'd0, map_index};
   assign map_bit = {number[2:0], access_address[2:0]};
   assign map_mask = 64'd1 << map_bit;
+  assign map_channel_mask = 64'hFF << {number[2:0], 3'd0};
   assign map_complete = memory_read_data[{number[2:0], 3'd0} +: 8] == 8'hFF;
 
   // status
@@ -271,8 +273,18 @@ module register_file
               channel_event_band <= target_band;
               channel_event_channel <= target_channel;
             end
+            // the partition's running state overwrites the configuration words, so a disabled
+            // channel must be configured again before its next enable
+            if (kind == KIND_DISABLE) begin
+              access_done <= 1'b0;
+              memory_request <= 1'b1;
+              memory_write <= 1'b0;
+              memory_address <= map_address;
+            end
             // a word sent to an enabled channel is ignored by the partition, so it does not count
-            if (kind == KIND_CONFIG && !channel_enable[number]) begin
+            if (kind == KIND_DISABLE) begin
+              state <= MAP_READ;
+            end else if (kind == KIND_CONFIG && !channel_enable[number]) begin
               access_done <= 1'b0;
               memory_request <= 1'b1;
               memory_address <= map_address;
@@ -307,6 +319,11 @@ module register_file
             memory_request <= 1'b1;
             memory_write <= 1'b1;
             memory_write_data <= memory_read_data | map_mask;
+            state <= MAP_WRITE;
+          end else if (kind == KIND_DISABLE) begin
+            memory_request <= 1'b1;
+            memory_write <= 1'b1;
+            memory_write_data <= memory_read_data & ~map_channel_mask;
             state <= MAP_WRITE;
           end else if (map_complete) begin
             message_valid <= 1'b1;

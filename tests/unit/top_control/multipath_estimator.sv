@@ -40,7 +40,7 @@ module multipath_estimator #(
 
   // a fit reads every tap word, waits, writes three parameter words and reports the averages
   // of the first tap, the prompt and the last tap as its parameters
-  localparam int FIT_WAIT = 400;
+  localparam int FIT_WAIT = 900;
 
   typedef enum logic [2:0] {
     IDLE,

@@ -29,6 +29,7 @@ module top_control_tb;
   int errors = 0;
   int latency;
   int longest_latency = 0;
+  int shortest_latency = 1000;
   logic [63:0] records [$];
   logic [63:0] record_beat;
 
@@ -108,6 +109,9 @@ module top_control_tb;
     read_data = reg_rdata;
     if (latency > longest_latency) begin
       longest_latency = latency;
+    end
+    if (latency < shortest_latency) begin
+      shortest_latency = latency;
     end
     reg_req = 1'b0;
     while (reg_ack !== 1'b0) begin
@@ -323,8 +327,15 @@ module top_control_tb;
       fail("full dump did not start a fit");
     end
 
-    // reassign the channel while its fit runs, so its results are stale
+    // reassign the channel while its fit runs, so its results are stale; a disabled channel
+    // needs its words again before it can be enabled
     write_register(16'h1800 | 16'(BAND << 5) | 16'(CHANNEL), 32'd0);
+    write_register(16'h1800 | 16'(BAND << 5) | 16'(CHANNEL), 32'd1);
+    expect_register(16'h0001, 32'h20, "STATUS after an enable without new words");
+    write_register(16'h0001, 32'h20);
+    for (int word = 0; word < 8; word++) begin
+      write_register(16'h1000 | 16'(BAND << 8) | 16'(CHANNEL << 3) | 16'(word), 32'hC0F2_0000 + 32'(word));
+    end
     write_register(16'h1800 | 16'(BAND << 5) | 16'(CHANNEL), 32'd1);
     expect_register(16'h1800 | 16'(BAND << 5) | 16'(CHANNEL), 32'h1, "CONTROL after re-enable");
     if (!dut.u_estimator.fit_busy) begin
@@ -348,11 +359,11 @@ module top_control_tb;
     write_register(16'h1800 | 16'(BAND << 5) | 16'(CHANNEL + 1), 32'd1);
     send_dump(BAND, CHANNEL, 1'b0, 1'b0, 30);
     send_dump(BAND, CHANNEL + 1, 1'b1, 1'b0, 30);
-    repeat (1500) @(posedge clk_core);
+    repeat (2500) @(posedge clk_core);
 
     // a later dump of opposite sign is read, aligned and merged, which leaves the averages as they were
     send_dump(BAND, CHANNEL, 1'b0, 1'b0, 31, 1'b1);
-    repeat (1000) @(posedge clk_core);
+    repeat (1500) @(posedge clk_core);
 
     if (count_type(BAND, 3'd4) != 3 || count_type(BAND, 3'd5) != 3) begin
       fail($sformatf("expected three corrections, saw %0d", count_type(BAND, 3'd4)));
@@ -406,7 +417,7 @@ module top_control_tb;
     repeat (10) @(posedge clk_core);
     expect_register(16'h0001, 32'h4, "STATUS after a gap notice");
 
-    $display("register latency at most %0d clk_reg cycles", longest_latency);
+    $display("register latency %0d to %0d clk_reg cycles", shortest_latency, longest_latency);
     $display("tap_ready low periods in clk_core cycles: %p", ready_lows);
     if (errors == 0) begin
       $display("top control test: pass");

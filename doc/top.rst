@@ -1,0 +1,119 @@
+Top level
+=========
+
+The top level holds the four partitions, a link receiver and an update transmitter for each, the five memories, the fit queue, the estimator, the measurement buffer and the register port. Everything but the register port's own side runs on ``clk_core``. The behaviour seen at the ports is defined in the Interface manual, and the merge and fit arithmetic in the Estimator manual. This manual describes how the top level is built.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Function
+   * - ``u_band0`` to ``u_band3``
+     - ``band_correlator``
+     - partitions, with the default ``TAPS``
+   * - ``g_band[b].u_receiver``
+     - ``tap_receiver``
+     - takes the tap link, buffers a dump and merges it into the band's history memory
+   * - ``g_band[b].u_transmitter``
+     - ``update_transmitter``
+     - drives the update link with register messages and loop corrections
+   * - ``u_history0`` to ``u_history3``
+     - ``sram_1p_256x64``
+     - tap averages, side data and loop-filter state, 12 words a channel
+   * - ``u_params``
+     - ``sram_1p_256x64``
+     - fitted parameters in words 0 to 239, configuration flags in words 240 to 249
+   * - ``u_queue``
+     - ``fit_queue``
+     - pending flags of the 80 channels and the start of each fit
+   * - ``u_estimator``
+     - ``multipath_estimator``
+     - fit, loop filters, corrections and records
+   * - ``u_measurements``
+     - ``measurement_buffer``
+     - four records and the measurement stream
+   * - ``u_register_port``
+     - ``register_port``
+     - the handshake from ``clk_reg`` into the core
+   * - ``u_registers``
+     - ``register_file``
+     - the register map, the channel flags and the configuration flags
+
+``TAPS`` is taken from the package constant, which equals the partition's default. Every read data bit of a memory is captured in a flop at the macro's pins, clocked through a gate that is open only in the cycle after a read. The links' pins are registered on the top's side with no logic between pin and flop.
+
+Link receiver
+-------------
+
+A receiver takes every valid beat of its tap link. Notices are handled as they arrive: a gap notice sets its band's STATUS bit, and a block notice offers its cycle count to BLOCKCYC, which keeps the largest. The beats of a dump are written into a buffer of one slot a beat, each slot on its own gated clock. When the last beat arrives, the header, the phase beat and the first sum beat are copied aside for the merge. The partition sees ``tap_ready`` up to three cycles late, so up to three beats of the next dump can land in the first three slots during a merge.
+
+A dump is merged only when it is a full dump of an enabled channel with the channel's current generation. Partial dumps, stale dumps and dumps of channels 20 to 31 are dropped without lowering ``tap_ready``. A kept dump lowers ``tap_ready`` and waits while the estimator is fitting the same channel, then runs the merge below, one memory access a cycle. Cycle 0 is the first cycle of the merge, and ``k`` runs over the taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Access
+     - Use
+   * - 1
+     - read of the prompt word, or at a first dump a write of zero to the state word
+     - sign alignment, result held from cycle 5
+   * - 3 + 2k
+     - read of tap word ``k``, left out at a first dump
+     - average into the merge in cycle 5 + 2k
+   * - 6 + 2k
+     - write of tap word ``k``
+     - merged average and side data slice ``k``
+
+At ``TAPS`` = 11 a merge occupies the memory for 23 cycles (12 at a first dump), and ``tap_ready`` is low for 28 cycles from the last beat of the dump. A receiver's accesses go ahead of the estimator's. An estimator request that meets one waits, and its read data arrive two cycles after the grant.
+
+The first full dump after an enable or disable of a channel is merged as a first dump, so no history word is read before it has been written. A per-channel flag in the receiver marks this, and is set again by every enable or disable event.
+
+Fit queue
+---------
+
+A finished merge sets the channel's pending flag if the channel is still enabled with the dump's generation, and its first-fit flag if the merge was a first one. A pointer runs over the channel numbers 0 to 79 in order, one a cycle, and stops at a pending channel until the estimator can take it. A fit starts when ``fit_busy`` is low, no fit was started in the cycle before, no register access to PARAM is waiting, and no merge of that channel is in progress. Starting the fit clears the channel's flags and passes the first-fit flag as ``fit_first``. An enable or disable clears both flags of its channel, and wins over a merge that finishes in the same cycle.
+
+Update transmitter
+------------------
+
+A transmitter sends only while its registered copy of ``upd_ready`` is high, and sends one beat a cycle. It takes one request at a time: a register message, or a loop correction, which leaves as a type 4 and then a type 5 beat with no other beat between them. A register message goes first when both wait. Corrections and records of a channel that is disabled, or whose generation differs from the generation in the fit, are taken from the estimator and dropped before they reach a transmitter or the measurement buffer.
+
+Measurement buffer
+------------------
+
+The buffer holds four records in flops, each slot loaded through its own gated clock. ``record_ready`` is always high, and a record that finds four slots full is dropped and counted. The output register sends the five beats of the oldest record back to back, and a slot is free again once its last beat is in the output register. ``meas_ready`` selects whether the output register holds or loads, with one gate between the pin and the flops, because a flop on it would leave no cycle in which to hold a beat that did not move.
+
+Registers
+---------
+
+An access begins with a one-cycle start from the register port and ends with a one-cycle done. Simple registers take one core cycle. CONFIG and CONTROL writes wait for their message to be accepted by the band's transmitter, and the channel's enable and generation flags change in that cycle. PARAM accesses wait until the estimator has been idle for two cycles and hold the fit queue meanwhile, then read the parameter word and, for a write, write it back with one 24-bit half replaced.
+
+The configuration flags, eight a channel, are kept in words 240 to 249 of the parameter memory, eight channels a word. A word is read only after it has been written since the core reset, which ten flops record. A CONFIG write to a disabled channel sets its flag, a disable clears the channel's eight flags, and an enable reads them and is refused unless all eight are set. A PARAM address of a channel that has not been fitted since the core reset reads 0 and ignores writes, because its words have not been written.
+
+Register-port crossing
+----------------------
+
+``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` are captured in ``clk_reg`` flops. A request is launched when ``reg_req`` is high, the core is out of reset, and the acknowledge of the previous access has returned low. The launch copies the address and data into hold flops, which have no reset so that a register reset cannot change them under a core access, and raises a request level. The core synchronizes the level, copies the held address and data into its own flops, and makes the access. When the access is done and the request is still high, the core raises an acknowledge level, which the register side synchronizes into ``reg_ack`` together with the read data. The register side lowers the request when ``reg_req`` falls, and the core lowers the acknowledge when the request falls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - ``reg_req`` to ``reg_ack``
+   * - ID, STATUS, DROPPED, BLOCKCYC, settings, CONTROL read
+     - 6 ``clk_reg`` cycles
+   * - CONFIG and CONTROL writes, PARAM
+     - longer by the wait for the update link or the estimator
+
+Resets
+------
+
+Each reset is released once at the top by its own synchronizer, bypassed in scan mode. The synchronized core and sample resets drive all four partitions, so the bands leave a reset on the same edge.
+
+The register-port handshake flops of each side are cleared asynchronously by their own reset, and synchronously by the other domain's reset through a two-flop synchronizer. A core reset also reaches ``reg_ack`` through a reset synchronizer on ``clk_reg`` whose output gates the acknowledge flop, so ``reg_ack`` falls as soon as the core reset is asserted and stays low until the handshake has been cleared. A core access whose request fell, or whose register side was reset, runs to its end but is not acknowledged, and a new request is taken only after it. A request still held after both resets have ended is launched again as a new one.
+
+A core reset clears every channel flag, the configuration flags' valid bits, the pending and fitted flags, the receivers, transmitters, estimator and measurement buffer. The core read data register has no reset, so an acknowledge that crosses just before a core reset carries the data of the access that it acknowledges.
