@@ -15,6 +15,7 @@ package correlator_model_pkg;
     int channel;
     int block;
     int sample_index;
+    int passes;
     logic [63:0] beats[$];
     logic [63:0] care[$];
 
@@ -59,6 +60,7 @@ package correlator_model_pkg;
 
     int block_number;
     int open_block;
+    int open_passes;
     bit block_open;
     bit pending[CHANNELS];
     bit [3:0] samples[BLOCK_SAMPLES];
@@ -144,6 +146,9 @@ package correlator_model_pkg;
           if (state.enabled) begin
             state.enabled = 0;
             state.started = 0;
+            if (pending[channel]) begin
+              open_passes--;
+            end
             pending[channel] = 0;
             drop_unsent(channel);
           end
@@ -181,8 +186,10 @@ package correlator_model_pkg;
       open_block = block_number;
       block_number = (block_number + 1) % 65536;
       block_open = 1;
+      open_passes = 0;
       foreach (pending[channel]) begin
         pending[channel] = channels[channel].enabled;
+        open_passes += int'(pending[channel]);
       end
     endfunction
 
@@ -205,6 +212,7 @@ package correlator_model_pkg;
       notice.kind = BLOCK_NOTICE;
       notice.channel = -1;
       notice.block = open_block;
+      notice.passes = open_passes;
       notice.beats.push_back({2'b10, 30'd0, 16'(open_block), 16'd0});
       notice.care.push_back({{48{1'b1}}, 16'd0});
       expected.push_back(notice);
