@@ -20,7 +20,7 @@ report_design_area
 report_worst_slack -max
 report_tns
 report_checks -path_delay max -group_path_count 10 -format end
-report_checks -path_delay max -fields {fanout} -digits 3
+report_checks -path_delay max -fields {fanout} -digits 3 -sort_by_slack -group_path_count 1
 
 write_db $::env(OUTPUT_DB)
 write_def $::env(OUTPUT_DEF)

@@ -5,6 +5,15 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(INPUT_DEF)
 
+# The supply straps are taken out of the session, so the cells show.
 set block [ord::get_db_block]
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+}
+
+# About 1,600 pixels across, but no coarser than 2 um a pixel, below which
+# the cells are no longer drawn.
 set width [expr {double([[$block getDieArea] dx]) / [$block getDbUnitsPerMicron]}]
-save_image -resolution [expr {$width / 1600.0}] $::env(OUTPUT_PNG)
+save_image -resolution [expr {min($width / 1600.0, 2.0)}] $::env(OUTPUT_PNG)
