@@ -182,6 +182,7 @@ module top_control_tb;
   // the request is taken again once the reset has ended, so it reads the reset value
   task automatic reset_under_acknowledge();
     int wait_cycles = 0;
+    logic [31:0] earlier;
     write_register(16'h0004, 32'hA5A5_5A5A);
     reg_write = 1'b0;
     reg_addr = 16'h0004;
@@ -190,6 +191,7 @@ module top_control_tb;
       @(posedge clk_reg);
       #1;
     end
+    earlier = reg_rdata;
     #2;
     rst_core_n = 1'b0;
     #1;
@@ -204,7 +206,7 @@ module top_control_tb;
       #1;
       wait_cycles++;
     end
-    if (reg_ack !== 1'b1 || reg_rdata === 32'hA5A5_5A5A) begin
+    if (reg_ack !== 1'b1 || reg_rdata === earlier || reg_rdata !== estimator_pkg::SETTINGS_RESET[0]) begin
       fail("request held through a core reset was not taken again");
     end
     reg_req = 1'b0;
