@@ -106,6 +106,11 @@ for {set index 0} {[$block findBTerm "scan_out\[$index\]"] ne "NULL"} {incr inde
   }
 }
 set chain_clock $chain_clocks($design)
+foreach clock [array names flops] {
+  if {$clock ni $chain_clock} {
+    error "[llength $flops($clock)] flops on $clock have no chain"
+  }
+}
 if {[llength $free_chains] != [llength $chain_clock]} {
   error "[llength $free_chains] free scan ports for [llength $chain_clock] chains"
 }
