@@ -100,4 +100,4 @@ An enable takes effect at the next block-ready event after the enable has been a
 Sample gap
 ----------
 
-When a partition sees its sample stream stop, it abandons the pass in progress without storing it. Every enabled channel keeps the state of its last completed pass, so a channel whose pass in the interrupted block had already ended has advanced by that block and the others have not. No dump is sent at each channel's next epoch, since that epoch spans the gap, and dumps resume with the epoch after it.
+When a partition sees its sample stream stop, it abandons the pass in progress without storing it. A pass sends its dump only after it has ended, so the abandoned pass sends none. Every enabled channel keeps the state of its last completed pass, so a channel whose pass in the interrupted block had already ended has advanced by that block and the others have not. A channel that has completed a pass since its enable sends no dump at its next epoch, since that epoch spans the gap, and its dumps resume with the epoch after it. A channel whose first pass has not ended starts again from its configuration words, and its first dump is sent and marked partial.

@@ -215,7 +215,7 @@ A channel is configured while it is disabled, by its eight configuration words. 
 
 The code phase that words 1, 4 and 5 give is that of the latest tap (tap 0), not the prompt. The correlator manual defines the arithmetic.
 
-A channel is in one of two states, disabled and enabled. After a core reset all 80 channels are disabled with generation 0. Every enable inverts the channel's generation bit. A disable stops the channel at once: a pass in progress is abandoned, a pending store of its state is cancelled, any copy of its state held in the datapath is invalidated, and no dump of it is sent after the disable has been applied. The first pass after an enable always loads the state from the configuration words.
+A channel is in one of two states, disabled and enabled. After a core reset all 80 channels are disabled with generation 0. Every enable inverts the channel's generation bit. A disable stops the channel at once: a pass in progress is abandoned, a pending store of its state is cancelled, any copy of its state held in registers is invalidated, and no dump of it starts after the disable has been applied. A dump whose first beat has already been sent is completed, because messages never interleave. The first pass after an enable always loads the state from the configuration words.
 
 Measurement stream
 ------------------
@@ -373,7 +373,7 @@ Where requests meet
    * - update write and background load or store
      - The load or store goes first. Updates are applied in arrival order in free cycles of the state memory.
    * - load of a channel and its own pending store
-     - The load waits for the store. With one channel enabled its state stays in the datapath.
+     - The load waits for the store. With one channel enabled its state stays in the partition's registers.
    * - configuration write and a pass of that channel
      - Not possible: the channel is disabled, so its pass and store were cancelled.
    * - loop correction and a pass of that channel

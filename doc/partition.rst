@@ -1,0 +1,227 @@
+Partition
+=========
+
+A partition (``band_correlator``) captures one band's samples into two sample memories, streams each complete block through ``channel_datapath`` once for every enabled channel, keeps the channels' state in a state memory, and talks to the top level over its tap and update links. The behaviour seen at its ports is defined in the Interface manual and the arithmetic in the Correlator arithmetic manual. This manual describes how the partition is built.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Clock
+     - Function
+   * - ``u_core_reset``, ``u_adc_reset``
+     - ``reset_sync``
+     - each its own
+     - reset release, bypassed while ``scan_mode`` is high
+   * - ``u_capture``
+     - ``sample_capture``
+     - ``clk_adc``
+     - sample port register, packing, sample memory writes, block toggle and ``adc_running``
+   * - ``u_sample_ping``, ``u_sample_pong``
+     - ``sram_2p_256x32``
+     - both
+     - sample blocks, written on port A and read on port B
+   * - ``u_crossing``
+     - ``block_crossing``
+     - ``clk_core``
+     - synchronizers, block-ready and gap events
+   * - ``u_reader``
+     - ``sample_reader``
+     - ``clk_core``
+     - block reads and a four-word buffer in front of the datapath
+   * - ``u_updates``
+     - ``update_fifo``
+     - ``clk_core``
+     - update port register and four-entry buffer
+   * - ``u_channels``
+     - ``channel_state``
+     - ``clk_core``
+     - channel flags, state memory port, load and store registers
+   * - ``u_state``
+     - ``sram_1p_256x64``
+     - ``clk_core``
+     - channel state, 12 words a channel
+   * - ``u_scheduler``
+     - ``pass_scheduler``
+     - ``clk_core``
+     - blocks, passes, block numbers and cycle counts
+   * - ``u_datapath``
+     - ``channel_datapath``
+     - gated ``clk_core``
+     - NCOs, code generators and taps
+   * - ``u_sender``
+     - ``tap_sender``
+     - ``clk_core``
+     - two-dump buffer, notices and the tap link transmitter
+
+Every input port is captured in a flop with no logic before it, and every output port is driven from a flop. Every read data bit of a memory is captured in a flop at the macro's pins with no logic in between, because the read clock-to-data time is 5.4 ns of the 7.272 ns period. The address, enable and write data of the state memory come from flops as well.
+
+Sample capture
+--------------
+
+The sample port register feeds a 32-bit shift register that moves right by four bits every ``clk_adc`` cycle, so the earliest of eight samples ends in bits [3:0]. Every eighth cycle the packed word is copied into a word register on its own clock gate and written through port A in the next cycle, 256 words to a block, ping first after a reset and then alternately. The write port is therefore driven from flops that hold still for eight cycles.
+
+When word 255 is written, ``adc_running`` is set and the block toggle takes the index of the memory just written (0 for ping, 1 for pong). The first block after a reset leaves the toggle at 0, so it raises ``adc_running`` and is not announced. Every later block changes the toggle. Both are cleared by the ADC reset.
+
+Crossings
+---------
+
+Only the toggle and ``adc_running`` cross into ``clk_core``, each through its own ``sync_2ff``. The synchronized toggle passes one more flop, so that an ADC reset, which clears both at once, is always seen as a fall of ``adc_running`` first. A block-ready event is a change of that delayed toggle while ``adc_running`` has been seen high for three cycles in a row. The same rule hides the synchronizers' first outputs after a core reset, so a block completed before the core reset ended is not processed. The event names the memory by the toggle's new level.
+
+The memory contents cross without synchronization. A block is read only between its event and the end of its last pass, while port A writes the other memory. The next write to it begins 6,875 cycles after the event less the crossing delay of about four cycles, and the last read ends within the budget below.
+
+A fall of ``adc_running`` is a gap. It abandons the pass in progress, ends the block without a block notice, resets the block number to 0, marks the channels as the Correlator arithmetic manual says, and queues a gap notice.
+
+Scheduler
+---------
+
+At a block-ready event the set of enabled channels is taken as the block's remaining passes, the block's memory is latched and the cycle count starts at 1. The reader streams the block's words 0 to 255 continuously, wrapping to 0 for the next pass, and stops when its buffer and the three reads in flight hold four words. The words of the next pass are therefore waiting when it starts.
+
+A pass of the lowest remaining channel is launched when these all hold:
+
+* the previous pass has ended (its ``state_valid`` arrives in this cycle or has arrived);
+* the load register holds the channel's state;
+* a dump slot is free, counting a dump that arrives in the same cycle;
+* no notice is waiting;
+* no disable of the channel is applied in the same cycle.
+
+``pass_start`` follows one cycle after the launch, with the start state on the ``start_*`` inputs for that cycle only. The words are presented from the cycle after ``pass_start``, and ``pass_last`` marks word 255. The block ends in the cycle in which its last pass delivers ``state_valid``, or at once when no channel remains. Its block notice then carries the cycle count, which is the number of cycles from the block-ready event to that cycle, saturating at 65,535. A block-ready event that arrives before the block in hand has ended is held and started at its end. That cannot happen within the cycle budget.
+
+A pass is abandoned, and ``pass_abort`` is raised in the next cycle, when a gap arrives or a disable of its channel is applied while it runs. The datapath's ``dump_valid`` and ``state_valid`` are ignored from the cycle of that decision on, the reader's buffer and reads in flight are flushed, and the pass's held dump is discarded.
+
+The datapath's clock is gated by ``u_datapath_gate`` (enable: a block in hand, a pass running or ``pass_abort``). It stops between blocks, which is about 20% of the time with all 20 channels enabled and almost all of it with few.
+
+Cycle budget
+------------
+
+The launch of a pass falls in the cycle of the previous pass's ``state_valid``. With ``TAPS`` = 11 a pass then takes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - launch to ``pass_start``
+     - 1
+   * - datapath fill, ``(TAPS + 1) / 2`` words
+     - 6
+   * - words
+     - 256
+   * - split word of an epoch, at most
+     - 1
+   * - last word to ``state_valid``
+     - 3
+   * - total
+     - 267
+
+The turnaround is therefore 11 cycles, against the 24 that the specification allows. Twenty passes and the one cycle from the event to the first launch take at most 20 x 267 + 1 = 5,341 cycles, against 5,600, and a partition's bench run with 20 channels measured exactly 5,341. The state loads, stores and updates run in the background and do not appear in this count, as long as each load is done before its pass is due. A load takes at most 15 cycles, a store 10 and an update 4, so a pass of 256 words leaves ample room.
+
+State memory
+------------
+
+Channel ``c`` owns words ``12c`` to ``12c + 11`` (240 words). Configuration word ``n`` of the Interface manual is stored unchanged in half ``n mod 2`` (0 for bits [31:0]) of word ``12c + n / 2``, so a configuration write is a read-modify-write of one 64-bit word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits [31:0]
+     - Bits [63:32]
+     - Written by
+   * - 0
+     - carrier phase P
+     - code fraction F
+     - configuration words 0 and 1, then every store
+   * - 1
+     - carrier rate R
+     - code rate K
+     - configuration words 2 and 3, and loop corrections
+   * - 2
+     - chip count C [13:0], code length L [29:16]
+     - generator states G1 [45:32], G2 [61:48]
+     - configuration words 4 and 5, then every store
+   * - 3
+     - mask M1 [13:0], start S1 [29:16]
+     - mask M2 [45:32], start S2 [61:48], spacing [63:62]
+     - configuration words 6 and 7
+   * - 4 to 11
+     - sums, three a word in [19:0], [39:20] and [59:40]
+     - sums, [63:60] zero
+     - every store
+
+The sums are in the tap link's order (tap 0 I, tap 0 Q, tap 1 I, and so on), ``ceil(2 TAPS / 3)`` words of them, and word 11 is unused below ``TAPS`` = 11. Words 240 to 255 are unused. A store writes words 0, 2 and the sum words, and keeps L in word 2 from the pass that it stores. Because the running state replaces configuration words 0, 1, 4 and 5, a disable marks all eight configuration words of the channel unwritten.
+
+The port serves one operation at a time, in this order of priority:
+
+#. a store of the state that the last pass ended with;
+#. a load of the channel that the scheduler needs next, unless that channel's store is still pending;
+#. the update at the head of the update buffer.
+
+A read is requested in one cycle, presented to the macro from flops in the next, and its data is in the read data flops in the cycle after that, three cycles in all. A load reads words 0 to 3 and, unless the channel's first pass is still to run, the sum words. A first pass takes zero sums instead, so no sum word is read before it has been written. The scheduler needs the lowest remaining channel of the block in hand, or the lowest enabled channel for the next block, never the channel whose pass is running. The first pass of each block therefore finds its state already loaded.
+
+The load register holds the next pass's start state. A loop correction of the channel that it holds is written into it as well as into word 1, so the rates that reach the datapath at ``pass_start`` include every correction written up to the launch. When a pass ends, no load is under way and the load register last held the same channel, the end state is copied into it. With one channel enabled, its state therefore stays in the registers from block to block, and the store keeps the memory up to date in case another channel is enabled.
+
+Channel flags
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flag
+     - Set
+     - Cleared
+   * - enabled
+     - enable with all eight words written
+     - disable, core reset
+   * - generation
+     - inverted by every accepted enable
+     - core reset
+   * - written, one a word
+     - configuration write while disabled
+     - disable, core reset
+   * - first pass
+     - accepted enable
+     - end of the channel's pass
+   * - partial
+     - launch of a first pass
+     - end of a pass that delivered a dump, gap, accepted enable
+   * - skip next dump
+     - gap, if enabled and the first pass has ended
+     - end of a pass that delivered a dump, launch of a first pass, accepted enable
+
+A dump's header takes the generation and partial flags of its channel. A dump delivered while the skip flag is set is not kept. Flags change only when a pass ends, so an abandoned pass leaves them as they were.
+
+Update buffer
+-------------
+
+``upd_valid`` and the used bits of ``upd_data`` ([63:52] and [31:0]) are registered at the port, and every beat in the port register is written into the buffer. ``upd_ready`` is a flop, high only while the buffer and the port register are both empty. The top sees ``upd_ready`` through its port register and drives ``upd_valid`` from a flop, so after the first beat that makes the partition lower ``upd_ready``, at most three more arrive. Four beats therefore always fit. The unit test in ``tests/unit`` sends beats back to back against a port that is busy for up to 30 cycles after each update, and checks that every beat arrives once and in order.
+
+An entry leaves the buffer when it has been applied. Configuration writes and loop corrections take a read-modify-write of 4 cycles, and enables, disables and ignored entries take one cycle without a memory access.
+
+Tap link transmitter
+--------------------
+
+A dump is captured from the datapath into one of two slots (header fields, both phases and all sums), and is held there until its pass ends. A held dump of an abandoned pass is discarded. ``tap_ready`` is registered at the port, and a beat is presented in every cycle in which that register is high, so ``tap_valid`` is high for exactly one cycle a beat. A dump is sent as ``2 + ceil(2 TAPS / 3)`` beats without a break. When both slots wait, the dump of the earlier epoch is sent first, by sample index within a block and by age otherwise. A disable drops its channel's dumps that have not started.
+
+A gap or block notice waits until both slots are empty and is then sent as one beat. When both wait, the older goes first. No pass is launched and no block ends while a notice waits, so a block's notice follows all of its dumps and precedes those of the next block.
+
+Datapath interface
+------------------
+
+The partition relies on these properties of ``channel_datapath``:
+
+* the ``start_*`` inputs are sampled only in the ``pass_start`` cycle;
+* a pass delivers at most one ``dump_valid``, and never after its ``state_valid``;
+* ``end_*`` is valid in the ``state_valid`` cycle;
+* from the cycle of ``pass_abort`` on, neither pulse is delivered for the abandoned pass.
+
+The datapath sees ``word_valid`` only while a pass streams, and the reader holds a word until ``word_ready`` takes it.
+
+Clock gates
+-----------
+
+Both gates are ``clock_gate`` wrappers of ``sg13g2_slgcp_1`` with ``SCE`` driven by ``scan_en``. ``u_capture/u_word_gate`` clocks the 32-bit word register once every eight ``clk_adc`` cycles, and ``u_datapath_gate`` clocks the datapath as above. ``scan_mode`` only bypasses the two reset synchronizers. ``scan_out`` is tied to 0 in the RTL and ``scan_in`` is unused until the layout flow stitches the chains.

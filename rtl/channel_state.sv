@@ -1,0 +1,522 @@
+module channel_state #(
+  parameter int TAPS = 11
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  input  logic                 entry_valid,
+  input  logic [2:0]           entry_type,
+  input  logic [4:0]           entry_channel,
+  input  logic                 entry_generation,
+  input  logic [2:0]           entry_word,
+  input  logic [31:0]          entry_payload,
+  output logic                 entry_taken,
+
+  output logic                 mem_enable,
+  output logic                 mem_write,
+  output logic [7:0]           mem_address,
+  output logic [63:0]          mem_write_data,
+  input  logic [63:0]          mem_read_data,
+
+  input  logic                 want_valid,
+  input  logic [4:0]           want_channel,
+  output logic                 load_ready,
+  input  logic                 launch,
+
+  input  logic [4:0]           pass_channel,
+  input  logic                 pass_done,
+  input  logic                 dump_taken,
+  input  logic                 gap,
+  input  logic [31:0]          end_carrier_phase,
+  input  logic [31:0]          end_code_fraction,
+  input  logic [13:0]          end_chip_count,
+  input  logic [13:0]          end_g1_state,
+  input  logic [13:0]          end_g2_state,
+  input  logic [2*TAPS*20-1:0] end_sums,
+
+  output logic [19:0]          enabled,
+  output logic                 pass_generation,
+  output logic                 pass_partial,
+  output logic                 pass_skip,
+  output logic                 disable_event,
+  output logic [4:0]           disable_channel,
+
+  output logic [31:0]          start_carrier_phase,
+  output logic [31:0]          start_carrier_rate,
+  output logic [31:0]          start_code_fraction,
+  output logic [31:0]          start_code_rate,
+  output logic [13:0]          start_chip_count,
+  output logic [13:0]          start_code_length,
+  output logic [13:0]          start_g1_state,
+  output logic [13:0]          start_g2_state,
+  output logic [13:0]          start_g1_mask,
+  output logic [13:0]          start_g2_mask,
+  output logic [13:0]          start_g1_init,
+  output logic [13:0]          start_g2_init,
+  output logic [1:0]           start_spacing,
+  output logic [2*TAPS*20-1:0] start_sums
+);
+
+  import vendome_pkg::*;
+
+  localparam int SUMS = 2 * TAPS;
+  localparam int SUM_WORDS = (SUMS + 2) / 3;
+  localparam int STORE_WORDS = 2 + SUM_WORDS;
+  localparam int FULL_LOAD_WORDS = 4 + SUM_WORDS;
+  localparam int FIRST_LOAD_WORDS = 4;
+
+  typedef enum logic [1:0] {
+    OP_IDLE,
+    OP_STORE,
+    OP_LOAD,
+    OP_UPDATE
+  } operation_t;
+
+  // channel flags
+  logic [19:0]      generation;
+  logic [19:0]      first_pass;
+  logic [19:0]      partial;
+  logic [19:0]      skip;
+  logic [7:0]       written [20];
+
+  // memory port
+  operation_t       operation;
+  logic [3:0]       step;
+  logic [3:0]       load_words;
+  logic [2:0]       read_tag_valid;
+  logic [3:0]       read_tag_word [3];
+  logic [63:0]      read_data;
+
+  logic             request;
+  logic             request_write;
+  logic [7:0]       request_address;
+  logic [63:0]      request_data;
+  logic [3:0]       request_word;
+
+  // load register, the state of the next pass
+  logic             load_valid;
+  logic [4:0]       load_channel;
+  logic [31:0]      load_carrier_phase;
+  logic [31:0]      load_carrier_rate;
+  logic [31:0]      load_code_fraction;
+  logic [31:0]      load_code_rate;
+  logic [13:0]      load_chip_count;
+  logic [13:0]      load_code_length;
+  logic [13:0]      load_g1_state;
+  logic [13:0]      load_g2_state;
+  logic [13:0]      load_g1_mask;
+  logic [13:0]      load_g2_mask;
+  logic [13:0]      load_g1_init;
+  logic [13:0]      load_g2_init;
+  logic [1:0]       load_spacing;
+  logic [SUMS*20-1:0] load_sums;
+
+  // store register, the state after the last pass
+  logic             store_pending;
+  logic [4:0]       store_channel;
+  logic [31:0]      store_carrier_phase;
+  logic [31:0]      store_code_fraction;
+  logic [13:0]      store_chip_count;
+  logic [13:0]      store_code_length;
+  logic [13:0]      store_g1_state;
+  logic [13:0]      store_g2_state;
+  logic [SUMS*20-1:0] store_sums;
+  logic [13:0]      pass_code_length;
+
+  logic             entry_in_range;
+  logic             update_is_config;
+  logic             update_is_correction;
+  logic             update_is_enable;
+  logic             update_is_disable;
+  logic             update_needs_memory;
+  logic [7:0]       entry_base;
+  logic [7:0]       store_base;
+  logic [7:0]       want_base;
+  logic [63:0]      updated_word;
+  logic [63:0]      store_word;
+  logic [3*SUM_WORDS*20-1:0] store_sums_padded;
+
+  logic             pass_dumped;
+  logic             start_store;
+  logic             start_load;
+  logic             start_update;
+  logic             load_needed;
+  logic             update_write;
+  logic             load_finished;
+  logic             retain;
+
+  function automatic logic [7:0] channel_base(input logic [4:0] channel);
+    return {channel, 3'd0} + {1'b0, channel, 2'd0};
+  endfunction
+
+  // update at the head of the buffer
+  assign entry_in_range = entry_channel < 5'(CHANNELS);
+  assign update_is_config = entry_type == UPD_CONFIG && entry_in_range && !enabled[entry_channel];
+  assign update_is_correction = (entry_type == UPD_LOOP_CARRIER || entry_type == UPD_LOOP_CODE)
+                                && entry_in_range && enabled[entry_channel]
+                                && entry_generation == generation[entry_channel];
+  assign update_is_enable = entry_type == UPD_ENABLE && entry_in_range && !enabled[entry_channel]
+                            && written[entry_channel] == 8'hFF;
+  assign update_is_disable = entry_type == UPD_DISABLE && entry_in_range && enabled[entry_channel];
+  assign update_needs_memory = update_is_config || update_is_correction;
+
+  assign entry_base = channel_base(entry_channel);
+  assign store_base = channel_base(store_channel);
+  assign want_base = channel_base(want_channel);
+
+  // store and load go before updates, and a load waits for the store of its channel
+  assign load_needed = want_valid && !(load_valid && load_channel == want_channel)
+                       && !(store_pending && store_channel == want_channel);
+  assign start_store = operation == OP_IDLE && store_pending;
+  assign start_load = operation == OP_IDLE && !store_pending && load_needed;
+  assign start_update = operation == OP_IDLE && !store_pending && !load_needed && entry_valid;
+  assign update_write = operation == OP_UPDATE && read_tag_valid[2];
+  assign load_finished = operation == OP_LOAD && read_tag_valid[2] && read_tag_word[2] == load_words - 4'd1;
+
+  assign entry_taken = (start_update && !update_needs_memory) || update_write;
+  assign disable_event = start_update && update_is_disable;
+  assign disable_channel = entry_channel;
+  assign load_ready = load_valid && load_channel == want_channel;
+
+  // words of a store
+  always_comb begin
+    store_sums_padded = '0;
+    store_sums_padded[SUMS*20-1:0] = store_sums;
+    if (step == 4'd0) begin
+      store_word = {store_code_fraction, store_carrier_phase};
+    end else if (step == 4'd1) begin
+      store_word = {2'd0, store_g2_state, 2'd0, store_g1_state, 2'd0, store_code_length, 2'd0, store_chip_count};
+    end else begin
+      store_word = '0;
+      for (int j = 0; j < SUM_WORDS; j++) begin
+        if (step == 4'(2 + j)) begin
+          store_word[59:0] = store_sums_padded[60*j +: 60];
+        end
+      end
+    end
+  end
+
+  // configuration half word or rate correction
+  always_comb begin
+    updated_word = read_data;
+    if (entry_type == UPD_CONFIG && entry_word[0]) begin
+      updated_word[63:32] = entry_payload;
+    end else if (entry_type == UPD_CONFIG) begin
+      updated_word[31:0] = entry_payload;
+    end else if (entry_type == UPD_LOOP_CODE) begin
+      updated_word[63:32] = read_data[63:32] + entry_payload;
+    end else begin
+      updated_word[31:0] = read_data[31:0] + entry_payload;
+    end
+  end
+
+  // memory request of this cycle
+  always_comb begin
+    request = 1'b0;
+    request_write = 1'b0;
+    request_address = '0;
+    request_data = store_word;
+    request_word = '0;
+    if (start_store || operation == OP_STORE) begin
+      request = 1'b1;
+      request_write = 1'b1;
+      if (step == 4'd0) begin
+        request_address = store_base;
+      end else if (step == 4'd1) begin
+        request_address = store_base + 8'd2;
+      end else begin
+        request_address = store_base + 8'(step) + 8'd2;
+      end
+    end else if (start_load) begin
+      request = 1'b1;
+      request_address = want_base;
+    end else if (operation == OP_LOAD && step < load_words) begin
+      request = 1'b1;
+      request_address = channel_base(load_channel) + 8'(step);
+      request_word = step;
+    end else if (start_update && update_needs_memory) begin
+      request = 1'b1;
+      request_address = entry_base + (update_is_config ? 8'(entry_word[2:1]) : 8'd1);
+    end else if (update_write) begin
+      request = 1'b1;
+      request_write = 1'b1;
+      request_address = entry_base + (entry_type == UPD_CONFIG ? 8'(entry_word[2:1]) : 8'd1);
+      request_data = updated_word;
+    end
+  end
+
+  // port flops and read data straight from the macro pins
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_enable <= 1'b0;
+      mem_write <= 1'b0;
+      mem_address <= '0;
+      mem_write_data <= '0;
+      read_data <= '0;
+      read_tag_valid <= '0;
+      for (int i = 0; i < 3; i++) begin
+        read_tag_word[i] <= '0;
+      end
+    end else begin
+      mem_enable <= request;
+      mem_write <= request_write;
+      mem_address <= request_address;
+      mem_write_data <= request_data;
+      read_data <= mem_read_data;
+      read_tag_valid <= {read_tag_valid[1:0], request && !request_write};
+      read_tag_word[0] <= request_word;
+      read_tag_word[1] <= read_tag_word[0];
+      read_tag_word[2] <= read_tag_word[1];
+    end
+  end
+
+  // operation sequence
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operation <= OP_IDLE;
+      step <= '0;
+      load_words <= '0;
+    end else begin
+      case (operation)
+        OP_IDLE: begin
+          if (start_store) begin
+            operation <= OP_STORE;
+            step <= 4'd1;
+          end else if (start_load) begin
+            operation <= OP_LOAD;
+            step <= 4'd1;
+            load_words <= first_pass[want_channel] ? 4'(FIRST_LOAD_WORDS) : 4'(FULL_LOAD_WORDS);
+          end else if (start_update && update_needs_memory) begin
+            operation <= OP_UPDATE;
+            step <= '0;
+          end
+        end
+        OP_STORE: begin
+          step <= step + 4'd1;
+          if (step == 4'(STORE_WORDS - 1)) begin
+            operation <= OP_IDLE;
+            step <= '0;
+          end
+        end
+        OP_LOAD: begin
+          if (step < load_words) begin
+            step <= step + 4'd1;
+          end
+          if (load_finished) begin
+            operation <= OP_IDLE;
+            step <= '0;
+          end
+        end
+        OP_UPDATE: begin
+          if (update_write) begin
+            operation <= OP_IDLE;
+          end
+        end
+        default: begin
+          operation <= OP_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // The state is kept in the load register when the same channel runs next, which is the case
+  // with one channel enabled. Its rates there follow every correction.
+  assign retain = pass_done && !load_valid && operation != OP_LOAD && !start_load && load_channel == pass_channel;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_valid <= 1'b0;
+      load_channel <= '0;
+      load_carrier_phase <= '0;
+      load_carrier_rate <= '0;
+      load_code_fraction <= '0;
+      load_code_rate <= '0;
+      load_chip_count <= '0;
+      load_code_length <= '0;
+      load_g1_state <= '0;
+      load_g2_state <= '0;
+      load_g1_mask <= '0;
+      load_g2_mask <= '0;
+      load_g1_init <= '0;
+      load_g2_init <= '0;
+      load_spacing <= '0;
+      load_sums <= '0;
+    end else begin
+      if (launch) begin
+        load_valid <= 1'b0;
+      end
+      if (disable_event && load_channel == entry_channel) begin
+        load_valid <= 1'b0;
+      end
+
+      if (retain) begin
+        load_valid <= 1'b1;
+        load_carrier_phase <= end_carrier_phase;
+        load_code_fraction <= end_code_fraction;
+        load_chip_count <= end_chip_count;
+        load_g1_state <= end_g1_state;
+        load_g2_state <= end_g2_state;
+        load_sums <= end_sums;
+      end
+
+      if (start_load) begin
+        load_valid <= 1'b0;
+        load_channel <= want_channel;
+        if (first_pass[want_channel]) begin
+          load_sums <= '0;
+        end
+      end
+
+      if (operation == OP_LOAD && read_tag_valid[2]) begin
+        case (read_tag_word[2])
+          4'd0: begin
+            load_carrier_phase <= read_data[31:0];
+            load_code_fraction <= read_data[63:32];
+          end
+          4'd1: begin
+            load_carrier_rate <= read_data[31:0];
+            load_code_rate <= read_data[63:32];
+          end
+          4'd2: begin
+            load_chip_count <= read_data[13:0];
+            load_code_length <= read_data[29:16];
+            load_g1_state <= read_data[45:32];
+            load_g2_state <= read_data[61:48];
+          end
+          4'd3: begin
+            load_g1_mask <= read_data[13:0];
+            load_g1_init <= read_data[29:16];
+            load_g2_mask <= read_data[45:32];
+            load_g2_init <= read_data[61:48];
+            load_spacing <= read_data[63:62];
+          end
+          default: begin
+            for (int j = 0; j < SUM_WORDS; j++) begin
+              for (int k = 0; k < 3; k++) begin
+                if (read_tag_word[2] == 4'(4 + j) && 3 * j + k < SUMS) begin
+                  load_sums[20*(3*j + k) +: 20] <= read_data[20*k +: 20];
+                end
+              end
+            end
+          end
+        endcase
+        if (load_finished) begin
+          load_valid <= 1'b1;
+        end
+      end
+
+      if (update_write && entry_type != UPD_CONFIG && load_channel == entry_channel) begin
+        load_carrier_rate <= updated_word[31:0];
+        load_code_rate <= updated_word[63:32];
+      end
+    end
+  end
+
+  // store register, filled when a pass ends
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_pending <= 1'b0;
+      store_channel <= '0;
+      store_carrier_phase <= '0;
+      store_code_fraction <= '0;
+      store_chip_count <= '0;
+      store_code_length <= '0;
+      store_g1_state <= '0;
+      store_g2_state <= '0;
+      store_sums <= '0;
+      pass_code_length <= '0;
+    end else begin
+      if (launch) begin
+        pass_code_length <= load_code_length;
+      end
+      if (operation == OP_STORE && step == 4'(STORE_WORDS - 1)) begin
+        store_pending <= 1'b0;
+      end
+      if (pass_done) begin
+        store_pending <= 1'b1;
+        store_channel <= pass_channel;
+        store_carrier_phase <= end_carrier_phase;
+        store_code_fraction <= end_code_fraction;
+        store_chip_count <= end_chip_count;
+        store_code_length <= pass_code_length;
+        store_g1_state <= end_g1_state;
+        store_g2_state <= end_g2_state;
+        store_sums <= end_sums;
+      end
+    end
+  end
+
+  // channel flags
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enabled <= '0;
+      generation <= '0;
+      first_pass <= '0;
+      partial <= '0;
+      skip <= '0;
+      pass_dumped <= 1'b0;
+      for (int c = 0; c < 20; c++) begin
+        written[c] <= '0;
+      end
+    end else begin
+      if (gap) begin
+        skip <= skip | (enabled & ~first_pass);
+        partial <= partial & ~(enabled & ~first_pass);
+      end
+      if (launch && first_pass[want_channel]) begin
+        partial[want_channel] <= 1'b1;
+        skip[want_channel] <= 1'b0;
+      end
+
+      // flags change only when a pass ends, so an abandoned pass leaves them as they were
+      if (launch) begin
+        pass_dumped <= 1'b0;
+      end else if (dump_taken) begin
+        pass_dumped <= 1'b1;
+      end
+      if (pass_done && (pass_dumped || dump_taken)) begin
+        partial[pass_channel] <= 1'b0;
+        skip[pass_channel] <= 1'b0;
+      end
+      if (pass_done) begin
+        first_pass[pass_channel] <= 1'b0;
+      end
+      if (update_write && entry_type == UPD_CONFIG) begin
+        written[entry_channel][entry_word] <= 1'b1;
+      end
+      if (start_update && update_is_enable) begin
+        enabled[entry_channel] <= 1'b1;
+        generation[entry_channel] <= !generation[entry_channel];
+        first_pass[entry_channel] <= 1'b1;
+        partial[entry_channel] <= 1'b0;
+        skip[entry_channel] <= 1'b0;
+      end
+      // running state replaces configuration words, so the channel is configured again
+      if (disable_event) begin
+        enabled[entry_channel] <= 1'b0;
+        written[entry_channel] <= '0;
+      end
+    end
+  end
+
+  assign pass_generation = generation[pass_channel];
+  assign pass_partial = partial[pass_channel];
+  assign pass_skip = skip[pass_channel];
+
+  // start state, sampled by the datapath with pass_start
+  assign start_carrier_phase = load_carrier_phase;
+  assign start_carrier_rate = load_carrier_rate;
+  assign start_code_fraction = load_code_fraction;
+  assign start_code_rate = load_code_rate;
+  assign start_chip_count = load_chip_count;
+  assign start_code_length = load_code_length;
+  assign start_g1_state = load_g1_state;
+  assign start_g2_state = load_g2_state;
+  assign start_g1_mask = load_g1_mask;
+  assign start_g2_mask = load_g2_mask;
+  assign start_g1_init = load_g1_init;
+  assign start_g2_init = load_g2_init;
+  assign start_spacing = load_spacing;
+  assign start_sums = load_sums;
+
+endmodule
