@@ -6,23 +6,23 @@ module product_multiplier (
   output logic signed [15:0] product
 );
 
-  logic signed [22:0] partial_low;
-  logic signed [21:0] partial_high;
+  logic signed [15:0] x_held;
+  logic signed [12:0] y_held;
   logic signed [28:0] full;
 
-  // split y so that each cycle holds a 16 x 7 multiply or an add
+  // operands are registered so that the second cycle holds the whole multiply
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      partial_low <= '0;
-      partial_high <= '0;
+      x_held <= '0;
+      y_held <= '0;
     end else begin
-      partial_low <= x * signed'({1'b0, y[6:0]});
-      partial_high <= x * signed'(y[12:7]);
+      x_held <= x;
+      y_held <= y;
     end
   end
 
   always_comb begin
-    full = (29'(partial_high) <<< 7) + 29'(partial_low);
+    full = x_held * y_held;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
