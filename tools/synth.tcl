@@ -28,7 +28,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # only the approved gate may be inferred
-set_clock_gating -cells sg13g2_slgcp_1 -auto
+set_clock_gating -cells sg13g2_slgcp_1
 
 read_sdc -read_dir /opt/signoff [words SYNTH_SDC]
 
