@@ -55,9 +55,8 @@ set_max_delay 7.272 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # clock crossings
-# clk_adc and clk_core are asynchronous. Every crossing ends on a synchronizer or on data that a
-# synchronized event holds still, so its delay is bounded to one core period and hold is not timed.
+# clk_adc and clk_core are asynchronous, and only the sample domain sends: the block toggle and
+# the running level cross on synchronizers, and the sample memory's words are read only after the
+# toggle says they are written. Each crossing is bounded to one core period and hold is not timed.
 set_max_delay 7.272 -ignore_clock_latency -from [get_clocks clk_adc] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_adc] -to [get_clocks clk_core]
-set_max_delay 7.272 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_adc]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_adc]
