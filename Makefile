@@ -37,12 +37,10 @@ SYNTH_LEF := $(KIT)/sg13g2_tech.lef $(KIT)/sg13g2_stdcell.lef $(foreach macro,$(
 include tools/tools.mk
 -include flow/layout.mk
 
-# sources of each level
-
-PACKAGE_RTL := rtl/vendome_pkg.sv
-COMMON_RTL := rtl/sync_2ff.sv rtl/reset_sync.sv rtl/clock_gate.sv rtl/sram_1p_256x64.sv
-BAND_RTL := $(PACKAGE_RTL) $(COMMON_RTL) rtl/sram_2p_256x32.sv rtl/band_correlator.sv
-TOP_RTL := $(PACKAGE_RTL) $(COMMON_RTL) rtl/vendome_corr.sv
+# the design descriptions list each level's RTL; the top reads the partition as ports alone
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+BAND_RTL := $(call design_files,designs/band_correlator.json)
+TOP_RTL := $(filter-out rtl/band_correlator.sv,$(call design_files,designs/vendome_corr.json))
 
 # partition, flat, with TAPS at its RTL default
 
