@@ -140,6 +140,7 @@ module band_correlator_tb;
   longint last_block_end_cycle;
   real block_end_eta;
   int processed_blocks;
+  int silent_blocks;
   int adc_blocks;
   longint writing_block_start;
   event block_done;
@@ -178,8 +179,12 @@ module band_correlator_tb;
     return {in_phase < 0.0, in_phase > 1.0 || in_phase < -1.0, quadrature < 0.0, quadrature > 1.0 || quadrature < -1.0};
   endfunction
 
+  // the partition's own reset synchronizer holds capture for two more edges
+  logic [1:0] adc_release;
+
   always @(posedge clk_adc) begin
-    if (rst_adc_n === 1'b1) begin
+    adc_release <= {adc_release[0], rst_adc_n === 1'b1};
+    if (rst_adc_n === 1'b1 && adc_release == 2'b11) begin
       if (adc_count == 0) begin
         writing_block_start = signal_index;
       end
@@ -206,6 +211,11 @@ module band_correlator_tb;
     if (core_live && core_cycle - core_release_cycle > 150) begin
       model.start_block(block_buffer);
       processed_blocks++;
+      silent_blocks++;
+      if (silent_blocks > 2) begin
+        fail("watchdog: no block notice for two blocks");
+        $finish;
+      end
       ->block_processed;
     end
     ->block_done;
@@ -322,6 +332,7 @@ module band_correlator_tb;
       2: begin
         model.run_passes(CHANNELS - 1);
         notices_received++;
+        silent_blocks = 0;
       end
       default: begin
         fail($sformatf("tap message of unknown kind, beat %h", message_beats[0]));
@@ -511,6 +522,7 @@ module band_correlator_tb;
     #(core_period / 4.0);
     rst_core_n = 1'b0;
     core_live = 0;
+    silent_blocks = 0;
     model.core_reset();
     update_queue.delete();
     merge_left = 0;
@@ -525,6 +537,7 @@ module band_correlator_tb;
     #(core_period / 4.0);
     rst_adc_n = 1'b0;
     model.gap();
+    silent_blocks = 0;
     block_end_eta = 1.0e18;
     repeat (cycles) @(posedge clk_adc);
     rst_adc_n <= 1'b1;
@@ -807,10 +820,19 @@ module band_correlator_tb;
     send({3'd3, 5'd31, 56'd0});
     wait_processed(2);
 
-    // enabled again without new words, so it starts from the words it has
+    // an enable after a disable needs all eight words again
     wait_notice();
     disable_channel(5);
     flush_updates();
+    enable_channel(5);
+    flush_updates();
+    expect_quiet(5);
+    wait_processed(1);
+    configure(5, short_code(15, 2, 1, 1800, 32'd31337), 3);
+    enable_channel(5);
+    flush_updates();
+    expect_quiet(5);
+    send({3'd1, 5'd5, 1'b0, 3'd3, 20'd0, short_code(15, 2, 1, 1800, 32'd31337).words[3]});
     enable_channel(5);
     flush_updates();
     wait_processed(3);
@@ -898,9 +920,9 @@ module band_correlator_tb;
     finish_run();
   endtask
 
-  // watchdog
+  // watchdog, well above the longest run of 24 blocks
   initial begin
-    #(40.0e6);
+    #(2.5e6);
     fail("watchdog: the run did not finish");
     $finish;
   end
@@ -918,7 +940,9 @@ module band_correlator_tb;
     last_block_end_cycle = -100000;
     block_end_eta = 1.0e18;
     processed_blocks = 0;
+    silent_blocks = 0;
     adc_blocks = 0;
+    adc_release = '0;
     writing_block_start = 0;
     reset_age = 0;
     upd_valid = 1'b0;

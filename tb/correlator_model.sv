@@ -146,6 +146,7 @@ package correlator_model_pkg;
           if (state.enabled) begin
             state.enabled = 0;
             state.started = 0;
+            state.written = '0;
             if (pending[channel]) begin
               open_passes--;
             end
@@ -260,12 +261,17 @@ package correlator_model_pkg;
       state.spacing = int'(state.config_word[7][31:30]) + 1;
     endfunction
 
+    function int prompt_chip(channel_state state, longint unsigned phase);
+      longint unsigned lead = longint'(prompt * state.spacing) * longint'(state.config_word[3]);
+      return int'(((phase + lead) % state.code_modulus) >> 32);
+    endfunction
+
     // first pass after an enable starts from the configuration words with zero sums
     function void load(channel_state state);
       build_code(state);
       state.carrier_phase = state.config_word[0];
       state.code_phase = (longint'(state.config_word[4][13:0]) << 32) | longint'(state.config_word[1]);
-      state.last_prompt_chip = -1;
+      state.last_prompt_chip = prompt_chip(state, state.code_phase + state.code_modulus - longint'(state.config_word[3]));
       state.sums = new[2 * taps];
       foreach (state.sums[index]) begin
         state.sums[index] = 0;
@@ -310,7 +316,7 @@ package correlator_model_pkg;
         end
 
         // epoch on the prompt's wrap
-        if (state.last_prompt_chip >= 0 && chip[prompt] < state.last_prompt_chip) begin
+        if (chip[prompt] < state.last_prompt_chip) begin
           if (state.skip_epoch) begin
             state.skip_epoch = 0;
           end else begin
