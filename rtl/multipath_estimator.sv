@@ -171,8 +171,8 @@ module multipath_estimator #(
   logic signed [12:0] y_operand [2];
   logic signed [15:0] product [2];
 
-  logic signed [12:0] table_cosine [2];
-  logic signed [12:0] table_sine [2];
+  logic table_sine;
+  logic signed [12:0] table_value [2];
   logic [11:0] triangle_weight [2];
   logic triangle_in_range [2];
   logic triangle_negative [2];
@@ -514,6 +514,11 @@ module multipath_estimator #(
     end
   end
 
+  // one table read a cycle, the cosine and then the sine
+  always_comb begin
+    table_sine = cycle == 6'd1;
+  end
+
   // multipliers, one a path
   for (genvar p = 0; p < 2; p++) begin : g_path
     always_comb begin
@@ -546,8 +551,8 @@ module multipath_estimator #(
 
     phase_table u_table (
       .phase(phase[p]),
-      .cosine(table_cosine[p]),
-      .sine(table_sine[p])
+      .sine(table_sine),
+      .value(table_value[p])
     );
 
     code_triangle u_triangle (
@@ -599,8 +604,10 @@ module multipath_estimator #(
         gradient[p] <= '0;
       end else begin
         if (state == ITERATE && cycle == 6'd0) begin
-          cosine[p] <= table_cosine[p];
-          sine[p] <= table_sine[p];
+          cosine[p] <= table_value[p];
+        end
+        if (state == ITERATE && table_sine) begin
+          sine[p] <= table_value[p];
         end
         if (triangle_step) begin
           weight[p] <= triangle_weight[p];

@@ -1,43 +1,23 @@
 module phase_table (
   input  logic [23:0] phase,
-  output logic signed [12:0] cosine,
-  output logic signed [12:0] sine
+  input  logic        sine,
+  output logic signed [12:0] value
 );
 
   logic [7:0] index;
   logic [1:0] quadrant;
-  logic [6:0] offset;
-  logic [11:0] rising;
-  logic [11:0] falling;
+  logic [5:0] offset;
+  logic [6:0] entry;
+  logic [11:0] magnitude;
 
-  // nearest of 256 phases
+  // nearest of 256 phases, and a sine is the cosine a quarter cycle earlier
   always_comb begin
     index = 8'((phase + 24'h00_8000) >> 16);
-    quadrant = index[7:6];
-    offset = {1'b0, index[5:0]};
-    rising = quarter_sine(offset);
-    falling = quarter_sine(7'd64 - offset);
-  end
-
-  always_comb begin
-    case (quadrant)
-      2'd0: begin
-        cosine = signed'({1'b0, falling});
-        sine = signed'({1'b0, rising});
-      end
-      2'd1: begin
-        cosine = -signed'({1'b0, rising});
-        sine = signed'({1'b0, falling});
-      end
-      2'd2: begin
-        cosine = -signed'({1'b0, falling});
-        sine = -signed'({1'b0, rising});
-      end
-      default: begin
-        cosine = signed'({1'b0, rising});
-        sine = -signed'({1'b0, falling});
-      end
-    endcase
+    quadrant = index[7:6] - 2'(sine);
+    offset = index[5:0];
+    entry = quadrant[0] ? {1'b0, offset} : 7'd64 - {1'b0, offset};
+    magnitude = quarter_sine(entry);
+    value = quadrant[1] ^ quadrant[0] ? -signed'({1'b0, magnitude}) : signed'({1'b0, magnitude});
   end
 
   // round(4095 sin(pi j / 128))
