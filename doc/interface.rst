@@ -325,7 +325,7 @@ Both links are valid/ready, and every port is registered on both sides with no l
 Tap link
 --------
 
-A partition sends a dump for each channel at each of its epochs, as a header, a phase beat and ``ceil(2 TAPS / 3)`` sum beats, back to back in one message (10 beats at ``TAPS`` = 11). A sample gap and the end of each block's last pass are reported by single notice beats. Every block that the core processes has a block notice, also when no channel is enabled, and a block abandoned at a sample gap has none. Messages never interleave, and they leave in the order in which they arise: the dumps of a block in channel order, then its block notice.
+A partition sends a dump for each channel at each of its epochs, as a header, a phase beat and ``ceil(2 TAPS / 3)`` sum beats, back to back in one message (10 beats at ``TAPS`` = 11). A sample gap and the end of each block's last pass are reported by single notice beats. Every block that the core processes has a block notice, also when no channel is enabled, and a block abandoned at a sample gap has none. Messages never interleave. A block's dumps leave in the order of its passes, except that two dumps that wait together leave as the table of meeting requests says, and its block notice follows them.
 
 .. list-table::
    :header-rows: 1
@@ -379,7 +379,7 @@ Where requests meet
    * - loop correction and a pass of that channel
      - The correction reaches the rate word; the pass in progress keeps the rate that it loaded.
    * - two dumps ready together
-     - Sent in the order of their passes, which is by block number and then by channel number.
+     - Sent in the order of their epochs, the earlier first, by block number and then by sample index. A dump that finds the link free does not wait, so dumps that never wait together leave in the order of their passes.
    * - tap receiver and estimator on a history memory
      - The receiver goes first and the estimator waits. A merge of the channel that the estimator is fitting waits until that fit ends, with ``tap_ready`` low, so a fit sees the averages before or after a merge, never a mixture.
    * - register access and estimator on PARAM
