@@ -120,7 +120,7 @@ The three clocks are asynchronous to each other. ``scan_mode`` and ``scan_en`` m
 Samples
 -------
 
-A sample is ``{I sign, I magnitude, Q sign, Q magnitude}``, bit 3 first. A sign bit of 1 is negative and a magnitude bit of 1 is 3, so each of I and Q is one of -3, -1, +1 and +3. Each band takes one sample on every rising edge of ``clk_adc``. After a sample reset, a partition takes its first sample at the third rising edge at which its own ``rst_adc_n`` input is high, because it releases the reset through a two-flop synchronizer.
+A sample is ``{I sign, I magnitude, Q sign, Q magnitude}``, bit 3 first. A sign bit of 1 is negative and a magnitude bit of 1 is 3, so each of I and Q is one of -3, -1, +1 and +3. Each band takes one sample on every rising edge of ``clk_adc``. After a sample reset, a partition takes its first sample at the third rising edge at which its own ``rst_adc_n`` input is high, because it releases the reset through a two-flop synchronizer. At the top level the reset first passes the top's own two-flop synchronizer, so the first sample is the one taken at the fifth rising edge at which the ``rst_adc_n`` port is high.
 
 Samples are counted in blocks of 2,048. The first block after the end of a sample reset is written but not processed, because it proves that the sample stream is running. Blocks are numbered from 0 in each core domain, starting with the first block that the core processes after the later of the end of the core reset and the last sample gap. A block that was completed before the core reset ended is not processed. The four bands see the same sample reset release on the same ``clk_adc`` edge, so a sample instant has the same block number and sample index in every band.
 
