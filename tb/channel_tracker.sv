@@ -41,6 +41,7 @@ package channel_tracker_pkg;
     int last_prompt_chip;
     bit skip_next;
     bit partial;
+    int passes;
     int era;
   } replay_t;
 
@@ -50,8 +51,9 @@ package channel_tracker_pkg;
     block_entry_t blocks [$];
     int latency;
 
+    // the top's and the partition's reset synchronizers put the first sample on the fifth edge
     function new();
-      latency = 0;
+      latency = 4;
     endfunction
 
     function bit [3:0] sample(int band, longint index);
@@ -109,17 +111,26 @@ package channel_tracker_pkg;
 
       this.start_pos = start_pos;
       state.block_pos = start_pos;
-      state.sample_pos = 0;
-      state.phase = words[0];
       state.rate = words[2];
-      state.code = (longint'(words[4][13:0]) << 32) | longint'(words[1]);
       state.code_rate = words[3];
-      state.last_prompt_chip = -1;
-      state.skip_next = 0;
-      state.partial = 1;
       state.era = -1;
+      restart(state);
       cut_choice = 1;
       dumps_seen = 0;
+    endfunction
+
+    // the first pass starts from the configuration words, with the chip before it taken one step back
+    function void restart(ref replay_t replay);
+      longint one_back;
+      replay.sample_pos = 0;
+      replay.phase = words[0];
+      replay.code = (longint'(words[4][13:0]) << 32) | longint'(words[1]);
+      one_back = replay.code - longint'(words[3]);
+      if (one_back < 0) one_back += wrap;
+      replay.last_prompt_chip = int'(tap_phase(one_back, words[3], (TAPS - 1) / 2) >>> 32);
+      replay.skip_next = 0;
+      replay.partial = 1;
+      replay.passes = 0;
     endfunction
 
     function longint tap_phase(longint code, bit [31:0] code_rate, int tap);
@@ -151,6 +162,7 @@ package channel_tracker_pkg;
       centre = (TAPS - 1) / 2;
       forever begin
         if (replay.sample_pos == BLOCK) begin
+          replay.passes++;
           replay.block_pos++;
           if (replay.block_pos < log.blocks.size() && log.blocks[replay.block_pos].cut && !cut_taken) begin
             replay.block_pos++;
@@ -161,7 +173,12 @@ package channel_tracker_pkg;
           end
           if (log.blocks[replay.block_pos].era != replay.era) begin
             replay.era = log.blocks[replay.block_pos].era;
-            replay.skip_next = 1;
+            if (replay.passes > 0) begin
+              replay.skip_next = 1;
+              replay.partial = 0;
+            end else begin
+              restart(replay);
+            end
           end
         end
         if (replay.block_pos >= log.blocks.size()) begin
@@ -175,7 +192,7 @@ package channel_tracker_pkg;
         // epoch at the prompt's wrap
         prompt = tap_phase(replay.code, replay.code_rate, centre);
         prompt_chip = int'(prompt >>> 32);
-        if (replay.last_prompt_chip >= 0 && prompt_chip < replay.last_prompt_chip) begin
+        if (prompt_chip < replay.last_prompt_chip) begin
           dump.channel = band * 20 + channel;
           dump.generation = generation;
           dump.partial = replay.partial;
@@ -451,7 +468,7 @@ package channel_tracker_pkg;
 
       for (int index = 0; index < BLOCK_SAMPLES; index++) begin
         prompt_chip = int'(tap_phase[prompt] >> 32);
-        if (state.last_prompt_chip >= 0 && prompt_chip < state.last_prompt_chip) begin
+        if (prompt_chip < state.last_prompt_chip) begin
           if (state.skip_epoch) begin
             state.skip_epoch = 0;
           end else begin

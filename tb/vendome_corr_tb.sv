@@ -542,6 +542,7 @@ module vendome_corr_tb;
   int channel_records [80];
   bit [23:0] last_params [80][6];
   int records_missing;
+  int last_record_channel;
   initial begin
     records_missing = 0;
     foreach (skipped[c]) begin
@@ -591,6 +592,7 @@ module vendome_corr_tb;
     records_received++;
     last_record_cycle = core_cycle;
     channel = int'(beats[0][59:53]);
+    last_record_channel = channel;
     record_generation = beats[0][52];
     block = int'(beats[0][51:36]);
     sample_index = int'(beats[0][35:25]);
@@ -651,6 +653,11 @@ module vendome_corr_tb;
       diagnose_latency(channel, dump, beats, saved);
     end
     latency_known = 1;
+    if (debug) begin
+      $display("record %0d block %0d: a0 %0d tau0 %0d phi0 %06h a1 %0d tau1 %0d phi1 %06h corrections %0d %0d", channel,
+               block, result.params[0], signed'(result.params[1]), result.params[2], result.params[3],
+               signed'(result.params[4]), result.params[5], result.carrier_correction, result.code_correction);
+    end
     records_checked++;
     channel_records[channel]++;
     for (int k = 0; k < 6; k++) last_params[channel][k] = result.params[k];
@@ -1058,6 +1065,87 @@ module vendome_corr_tb;
     if (estimator.negated[channel] < 3) fail($sformatf("only %0d dumps were negated", estimator.negated[channel]));
   endtask
 
+  // the echo turns against the direct path by a fixed step an epoch, so its fitted phase crosses the wrap
+  task automatic test_phase_wrap();
+    int channel;
+    bit [23:0] previous;
+    bit crossed;
+    int seen;
+    channel = 47;
+    start_up();
+    write_setting(REG_SPACING23, 32'h0400_07cb);
+    make_emitter(channel, SHORT_LENGTH, rate_for(SHORT_LENGTH, SHORT_EPOCH), block_start_edge + 2 * BLOCK + 800,
+                 32'h0024_0000, 80);
+    emitter[channel].echo_amplitude = 48;
+    emitter[channel].echo_delay = 1;
+    emitter[channel].echo_phase = 32'he800_0000;
+    emitter[channel].echo_phase_rate = 32'h0000_a000;
+    start_channel(channel, 32'h0000_0000, 0, 1);
+    crossed = 1'b0;
+    seen = 0;
+    while (channel_records[channel] < 14 && errors == 0) begin
+      wait_records(channel, 1, 4);
+      if (seen > 2 && previous >= 24'hc0_0000 && last_params[channel][5] < 24'h40_0000) crossed = 1'b1;
+      if (seen > 2 && previous < 24'h40_0000 && last_params[channel][5] >= 24'hc0_0000) crossed = 1'b1;
+      previous = last_params[channel][5];
+      seen++;
+    end
+    checks++;
+    if (!crossed) fail("the echo's fitted phase never crossed the wrap");
+  endtask
+
+  // register map, then PARAM reads and writes while the estimator works through band 0 and 1
+  task automatic test_params();
+    localparam int EPOCH = 4 * BLOCK + 300;
+    bit [15:0] unused [8] = '{16'h0008, 16'h000f, 16'h0010, 16'h0fff, 16'h1814, 16'h2006, 16'h2280, 16'h3000};
+    bit [31:0] resets [4] = '{32'h0400_0eba, 32'h0400_0400, 32'h0400_0400, 32'h1f06_0d09};
+    bit [31:0] value;
+    bit [23:0] written;
+    int seen;
+    int channel;
+    int index;
+    int changed [$];
+    start_up();
+    foreach (unused[i]) reg_expect(unused[i], 32'd0, $sformatf("unused address 0x%04h", unused[i]));
+    foreach (resets[i]) reg_expect(REG_STEPS + 16'(i), resets[i], $sformatf("setting 0x%04h after reset", REG_STEPS + i));
+    reg_write_word(16'h2006, 32'h00ab_cdef);
+    reg_expect(16'h2006, 32'd0, "PARAM parameter 6 after a write");
+    reg_write_word(param_address(3, 4), 32'h0012_3456);
+    reg_expect(param_address(3, 4), 32'd0, "PARAM of a channel never fitted");
+    reg_write_word(config_address(0, 2), 32'h1234_5678);
+    reg_expect(config_address(0, 2), 32'd0, "CONFIG read");
+    write_setting(REG_SPACING01, 32'hffff_ffff);
+    reg_expect(REG_SPACING01, 32'h0fff_0fff, "settings bits that exist");
+    write_setting(REG_SPACING01, 32'h0199_0199);
+    write_setting(REG_STEPS, 32'h0400_0dba);
+
+    for (int c = 0; c < 40; c++) begin
+      make_emitter(c, SHORT_LENGTH, rate_for(SHORT_LENGTH, EPOCH), block_start_edge + 5 * BLOCK + 400 + 10 * c,
+                   32'h0011_0000 + 32'h0000_3100 * c, 30);
+    end
+    for (int c = 0; c < 40; c++) start_channel(c, 32'h0000_0300, 1, 1);
+    foreach (channel_records[c]) if (c < 40) wait_records(c, 1, 12);
+
+    // the next epoch's fits, with PARAM accesses between them
+    seen = records_received;
+    while (records_received < seen + 40 && errors == 0) begin
+      value = records_received;
+      while (records_received == value) @(posedge clk_reg);
+      channel = last_record_channel;
+      index = (records_received * 7) % 6;
+      reg_expect(param_address(channel, index), 32'(last_params[channel][index]),
+                 $sformatf("PARAM %0d of channel %0d after its fit", index, channel));
+      if (channel % 8 == 3) begin
+        written = last_params[channel][index] ^ 24'h00_1000;
+        reg_write_word(param_address(channel, index), 32'h5a00_0000 | 32'(written));
+        estimator.write_param(channel, index, written);
+        reg_expect(param_address(channel, index), 32'(written), $sformatf("PARAM %0d of channel %0d as written", index, channel));
+        changed.push_back(channel);
+      end
+    end
+    foreach (changed[i]) wait_records(changed[i], 1, 8);
+  endtask
+
   task automatic test_backpressure();
     int channels [8];
     int expected;
@@ -1109,6 +1197,8 @@ module vendome_corr_tb;
       "reassign": test_reassign();
       "sign_pattern": test_sign_pattern();
       "backpressure": test_backpressure();
+      "phase_wrap": test_phase_wrap();
+      "params": test_params();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("records received %0d, checked %0d, unchecked %0d", records_received, records_checked,
