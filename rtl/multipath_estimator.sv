@@ -49,12 +49,17 @@ module multipath_estimator #(
   localparam int PROMPT = (TAPS - 1) / 2;
   localparam int ITERATION_CYCLES = 4 * TAPS + 14;
   localparam int TAPS_END = 4 * TAPS + 4;
-  localparam int LAST_GRADIENT_Q = 4 * TAPS + 6;
+  localparam int LAST_SLOPE_Q = 4 * TAPS + 7;
   localparam int GRADIENT_START = 4 * TAPS + 8;
 
   localparam logic [1:0] AMPLITUDE = 2'd0;
   localparam logic [1:0] DELAY = 2'd1;
   localparam logic [1:0] PHASE = 2'd2;
+
+  localparam logic [1:0] SUM_I = 2'd0;
+  localparam logic [1:0] SUM_Q = 2'd1;
+  localparam logic [1:0] SLOPE_I = 2'd2;
+  localparam logic [1:0] SLOPE_Q = 2'd3;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -78,16 +83,13 @@ module multipath_estimator #(
     GRADIENT_DELAY
   } product_t;
 
-  typedef enum logic [3:0] {
+  typedef enum logic [2:0] {
     X_AMPLITUDE,
     X_ROTATED_I,
     X_ROTATED_Q,
     X_RESIDUAL_I,
     X_RESIDUAL_Q,
-    X_SUM_I,
-    X_SUM_Q,
-    X_SLOPE_I,
-    X_SLOPE_Q
+    X_ACCUMULATOR
   } x_select_t;
 
   typedef enum logic [1:0] {
@@ -147,16 +149,20 @@ module multipath_estimator #(
   logic negative [2];
   logic last_in_range [2];
   logic last_negative [2];
-  logic signed [19:0] sum_i [2];
-  logic signed [19:0] sum_q [2];
-  logic signed [19:0] slope_i [2];
-  logic signed [19:0] slope_q [2];
+  logic signed [19:0] accumulator [2][4];
+  logic [1:0] accumulator_select;
+  logic accumulate;
+  logic slope_q_step;
+  logic signed [19:0] accumulator_value [2];
+  logic signed [19:0] addend [2];
+  logic subtract [2];
+  logic signed [20:0] accumulated [2];
   logic signed [15:0] held [2];
   logic signed [16:0] gradient [2];
   logic signed [15:0] residual_i;
   logic signed [15:0] residual_q;
-  logic residual_i_new;
-  logic residual_q_new;
+  logic signed [15:0] residual_tap;
+  logic signed [15:0] residual_value;
   logic signed [15:0] tap_delay;
 
   logic [31:0] taps [TAPS];
@@ -473,7 +479,7 @@ module multipath_estimator #(
           default: ;
         endcase
       end
-      if (cycle >= 6'd8 && cycle <= 6'(LAST_GRADIENT_Q) && cycle[1:0] == 2'd2) begin
+      if ((cycle >= 6'd10 && cycle < 6'(TAPS_END) && cycle[1:0] == 2'd2) || cycle == 6'(TAPS_END)) begin
         issue = ACCUMULATE_Q;
         x_select = X_RESIDUAL_Q;
         y_select = Y_LAST_WEIGHT;
@@ -481,34 +487,56 @@ module multipath_estimator #(
       case (int'(cycle) - GRADIENT_START)
         0: begin
           issue = HOLD;
-          x_select = X_SUM_I;
+          x_select = X_ACCUMULATOR;
           y_select = Y_SINE;
         end
         1: begin
           issue = GRADIENT_PHASE;
-          x_select = X_SUM_Q;
+          x_select = X_ACCUMULATOR;
           y_select = Y_COSINE;
         end
         2: begin
           issue = HOLD;
-          x_select = X_SUM_I;
+          x_select = X_ACCUMULATOR;
           y_select = Y_COSINE;
         end
         3: begin
           issue = GRADIENT_AMPLITUDE;
-          x_select = X_SUM_Q;
+          x_select = X_ACCUMULATOR;
           y_select = Y_SINE;
         end
         4: begin
           issue = HOLD;
-          x_select = X_SLOPE_I;
+          x_select = X_ACCUMULATOR;
           y_select = Y_COSINE;
         end
         5: begin
           issue = GRADIENT_DELAY;
-          x_select = X_SLOPE_Q;
+          x_select = X_ACCUMULATOR;
           y_select = Y_SINE;
         end
+        default: ;
+      endcase
+    end
+  end
+
+  // one adder a path serves the four sums, each in its own cycle of a tap
+  always_comb begin
+    slope_q_step = (issue == ACCUMULATE_Q && cycle != 6'(TAPS_END)) || (state == ITERATE && cycle == 6'(LAST_SLOPE_Q));
+    accumulate = 1'b1;
+    accumulator_select = SUM_I;
+    if (product_kind[1] == ACCUMULATE_Q) begin
+      accumulator_select = SUM_Q;
+    end else if (issue == ACCUMULATE_I) begin
+      accumulator_select = SLOPE_I;
+    end else if (slope_q_step) begin
+      accumulator_select = SLOPE_Q;
+    end else if (product_kind[1] != ACCUMULATE_I) begin
+      accumulate = 1'b0;
+      case (int'(cycle) - GRADIENT_START)
+        1, 3: accumulator_select = SUM_Q;
+        4: accumulator_select = SLOPE_I;
+        5: accumulator_select = SLOPE_Q;
         default: ;
       endcase
     end
@@ -528,10 +556,7 @@ module multipath_estimator #(
         X_ROTATED_Q: x_operand[p] = rotated_q[p];
         X_RESIDUAL_I: x_operand[p] = residual_i;
         X_RESIDUAL_Q: x_operand[p] = residual_q;
-        X_SUM_I: x_operand[p] = limit16(sum_i[p]);
-        X_SUM_Q: x_operand[p] = limit16(sum_q[p]);
-        X_SLOPE_I: x_operand[p] = limit16(slope_i[p]);
-        default: x_operand[p] = limit16(slope_q[p]);
+        default: x_operand[p] = limit16(accumulator_value[p]);
       endcase
       case (y_select)
         Y_WEIGHT: y_operand[p] = signed'({1'b0, weight[p]});
@@ -596,10 +621,9 @@ module multipath_estimator #(
         negative[p] <= 1'b0;
         last_in_range[p] <= 1'b0;
         last_negative[p] <= 1'b0;
-        sum_i[p] <= '0;
-        sum_q[p] <= '0;
-        slope_i[p] <= '0;
-        slope_q[p] <= '0;
+        for (int j = 0; j < 4; j++) begin
+          accumulator[p][j] <= '0;
+        end
         held[p] <= '0;
         gradient[p] <= '0;
       end else begin
@@ -627,44 +651,49 @@ module multipath_estimator #(
           default: ;
         endcase
         if (state == ITERATE && cycle == 6'd3) begin
-          sum_i[p] <= '0;
-          sum_q[p] <= '0;
-          slope_i[p] <= '0;
-          slope_q[p] <= '0;
-        end else begin
-          if (product_kind[1] == ACCUMULATE_I) begin
-            sum_i[p] <= sum_i[p] + 20'(product[p]);
+          for (int j = 0; j < 4; j++) begin
+            accumulator[p][j] <= '0;
           end
-          if (product_kind[1] == ACCUMULATE_Q) begin
-            sum_q[p] <= sum_q[p] + 20'(product[p]);
-          end
-          if (residual_i_new && in_range[p]) begin
-            slope_i[p] <= negative[p] ? slope_i[p] - 20'(residual_i) : slope_i[p] + 20'(residual_i);
-          end
-          if (residual_q_new && last_in_range[p]) begin
-            slope_q[p] <= last_negative[p] ? slope_q[p] - 20'(residual_q) : slope_q[p] + 20'(residual_q);
-          end
+        end else if (accumulate) begin
+          accumulator[p][accumulator_select] <= accumulated[p][20:1];
         end
       end
     end
+
+    // a slope term is the residual, its negation or zero, and the negation is the inverse plus a carry
+    always_comb begin
+      accumulator_value[p] = accumulator[p][accumulator_select];
+      addend[p] = 20'(product[p]);
+      subtract[p] = 1'b0;
+      if (accumulator_select == SLOPE_I) begin
+        addend[p] = in_range[p] ? 20'(residual_i) : 20'd0;
+        subtract[p] = in_range[p] && negative[p];
+      end
+      if (accumulator_select == SLOPE_Q) begin
+        addend[p] = last_in_range[p] ? 20'(residual_q) : 20'd0;
+        subtract[p] = last_in_range[p] && last_negative[p];
+      end
+      accumulated[p] = {accumulator_value[p], 1'b1} + {subtract[p] ? ~addend[p] : addend[p], subtract[p]};
+    end
   end
 
-  // residuals against the head tap
+  // residuals against the head tap, I and then Q through one subtractor
+  always_comb begin
+    residual_tap = product_kind[1] == MODEL_Q ? taps[0][31:16] : taps[0][15:0];
+    residual_value = residual(residual_tap, product[0], product[1]);
+  end
+
   always_ff @(posedge clk_fit or negedge rst_n) begin
     if (!rst_n) begin
       residual_i <= '0;
       residual_q <= '0;
-      residual_i_new <= 1'b0;
-      residual_q_new <= 1'b0;
       tap_delay <= '0;
     end else begin
-      residual_i_new <= product_kind[1] == MODEL_I;
-      residual_q_new <= product_kind[1] == MODEL_Q;
       if (product_kind[1] == MODEL_I) begin
-        residual_i <= residual(taps[0][15:0], product[0], product[1]);
+        residual_i <= residual_value;
       end
       if (product_kind[1] == MODEL_Q) begin
-        residual_q <= residual(taps[0][31:16], product[0], product[1]);
+        residual_q <= residual_value;
       end
       if (state == ITERATE && cycle == 6'd0) begin
         tap_delay <= 16'(PROMPT) * signed'({4'd0, spacing});
