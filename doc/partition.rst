@@ -198,7 +198,9 @@ A dump's header takes the generation and partial flags of its channel. A dump de
 Update buffer
 -------------
 
-``upd_valid`` and the used bits of ``upd_data`` ([63:52] and [31:0]) are registered at the port, and every beat in the port register is written into the buffer. ``upd_ready`` is a flop, high only while the buffer and the port register are both empty. The top sees ``upd_ready`` through its port register and drives ``upd_valid`` from a flop, so after the first beat that makes the partition lower ``upd_ready``, at most three more arrive. Four beats therefore always fit. The unit test in ``tests/unit`` sends beats back to back against a port that is busy for up to 30 cycles after each update, and checks that every beat arrives once and in order.
+``upd_valid`` and the used bits of ``upd_data`` ([63:52] and [31:0]) are registered at the port, and every beat in the port register is written into the buffer. ``upd_ready`` is a flop. It is raised for one cycle at a time, only while the buffer and the port register are both empty, and then stays low for at least four cycles. A sender may present beats while ready is high and in the three cycles after it falls, so one cycle of ready brings at most four beats, which the four entries take. A level held high while the buffer is empty would not do: the first beat is seen in the port register one cycle after it arrives, ready falls one cycle later, and up to five beats can arrive in all.
+
+This costs throughput, which the link does not need. A top that sees ready two cycles late sends one beat every five cycles or more, against at most two loop corrections a channel an epoch. The unit test in ``tests/unit`` drives the harshest sender that the link allows against a port that stays busy for up to 30 cycles after an update, and checks that every beat arrives once and in order.
 
 An entry leaves the buffer when it has been applied. Configuration writes and loop corrections take a read-modify-write of 4 cycles, and enables, disables and ignored entries take one cycle without a memory access.
 

@@ -19,6 +19,7 @@ module update_fifo (
   localparam int WIDTH = 44;
 
   logic             port_valid;
+  logic [2:0]       ready_history;
   logic [WIDTH-1:0] port_entry;
   logic [WIDTH-1:0] entries [ENTRIES];
   logic [1:0]       write_pointer;
@@ -37,13 +38,16 @@ module update_fifo (
     end
   end
 
-  // Ready is raised only while the buffer and the port register are empty. The top stops
-  // three cycles after ready falls, so at most four beats follow the last high ready.
+  // Ready is raised for single cycles at least five apart, and only while the buffer and the
+  // port register are empty. A sender may still present beats in the three cycles after ready
+  // falls, so one cycle of ready brings at most four beats, which the empty buffer takes.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       upd_ready <= 1'b0;
+      ready_history <= '0;
     end else begin
-      upd_ready <= count == 3'd0 && !port_valid;
+      upd_ready <= count == 3'd0 && !port_valid && !upd_ready && ready_history == 3'd0;
+      ready_history <= {ready_history[1:0], upd_ready};
     end
   end
 

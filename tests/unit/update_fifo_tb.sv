@@ -15,7 +15,7 @@ module update_fifo_tb;
   logic [31:0] entry_payload;
   logic        entry_taken;
 
-  logic        ready_seen;
+  logic [2:0]  ready_seen;
   logic        sending;
   logic [63:0] sent [$];
   logic [63:0] expected;
@@ -41,15 +41,16 @@ module update_fifo_tb;
     .entry_taken(entry_taken)
   );
 
-  // top side: ready through a port register, valid from a flop, one beat a cycle while ready was seen
+  // The harshest sender that the link allows: a beat every cycle while ready was high in any
+  // of the last three cycles, which covers a top that sees ready two or three cycles late.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready_seen <= 1'b0;
+      ready_seen <= '0;
       upd_valid <= 1'b0;
     end else begin
-      ready_seen <= upd_ready;
-      upd_valid <= sending && ready_seen;
-      if (sending && ready_seen) begin
+      ready_seen <= {ready_seen[1:0], upd_ready};
+      upd_valid <= sending && ready_seen != 3'b000;
+      if (sending && ready_seen != 3'b000) begin
         upd_data <= {$urandom, $urandom};
       end
     end
@@ -135,7 +136,7 @@ module update_fifo_tb;
       errors++;
     end
 
-    if (errors == 0 && overflows == 0 && received > 500) begin
+    if (errors == 0 && overflows == 0 && received > 300) begin
       $display("update buffer: pass, %0d beats", received);
     end else begin
       $fatal(1, "update buffer: fail, %0d errors, %0d overflows, %0d beats", errors, overflows, received);
