@@ -281,6 +281,7 @@ module band_correlator_tb;
   int block_cycles_max;
   int block_cycles_limit;
   int partial_dumps;
+  int overtaken_dumps;
   int full_dumps[CHANNELS];
   event notice_arrived;
 
@@ -344,7 +345,17 @@ module band_correlator_tb;
       fail($sformatf("unexpected tap message, first beat %h", message_beats[0]));
       return;
     end
-    wanted = model.expected.pop_front();
+    // two dumps that waited together may leave by sample index rather than by pass
+    wanted = model.expected[0];
+    if (kind == 0 && model.expected.size() > 1 && wanted.kind == DUMP && model.expected[1].kind == DUMP
+        && model.expected[1].block == wanted.block && model.expected[1].sample_index < wanted.sample_index
+        && model.expected[1].channel == channel) begin
+      wanted = model.expected[1];
+      model.expected.delete(1);
+      overtaken_dumps++;
+    end else begin
+      void'(model.expected.pop_front());
+    end
     if (wanted.beats.size() != message_beats.size()) begin
       fail($sformatf("expected %s, got a message of %0d beats with first beat %h", wanted.describe(), message_beats.size(), message_beats[0]));
       return;
@@ -571,8 +582,8 @@ module band_correlator_tb;
     if (update_queue.size() != 0) begin
       fail($sformatf("%0d updates never sent", update_queue.size()));
     end
-    $display("run %s: %0d blocks, %0d dumps (%0d partial), %0d block notices, %0d gap notices, %0d updates (%0d after ready fell), largest block %0d cycles",
-             test_name, processed_blocks, dumps_received, partial_dumps, notices_received, gaps_received,
+    $display("run %s: %0d blocks, %0d dumps (%0d partial, %0d ahead of an earlier pass), %0d block notices, %0d gap notices, %0d updates (%0d after ready fell), largest block %0d cycles",
+             test_name, processed_blocks, dumps_received, partial_dumps, overtaken_dumps, notices_received, gaps_received,
              updates_sent, updates_in_tail, block_cycles_max);
   endtask
 
@@ -856,8 +867,18 @@ module band_correlator_tb;
       enable_channel(channel);
     end
     flush_updates();
-    wait_processed(5);
+    wait_processed(1);
+
+    // hold the link over passes 8 to 10, so that two dumps wait and the third pass stalls
+    for (int block = 0; block < 4; block++) begin
+      wait_cycles(2300);
+      hold_until = core_cycle + 1000;
+      wait_processed(1);
+    end
     finish_run();
+    if (overtaken_dumps == 0) begin
+      fail("no dump left ahead of one from an earlier pass");
+    end
   endtask
 
   task automatic run_back_pressure();
@@ -963,6 +984,7 @@ module band_correlator_tb;
     block_cycles_max = 0;
     block_cycles_limit = 5600;
     partial_dumps = 0;
+    overtaken_dumps = 0;
     foreach (full_dumps[channel]) begin
       full_dumps[channel] = 0;
     end
