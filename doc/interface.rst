@@ -199,7 +199,7 @@ A channel is configured while it is disabled, by its eight configuration words. 
      - [31:0] carrier phase step per sample, two's complement, cycles times 2^32
    * - 3
      - code rate
-     - [31:0] code phase step per sample, chips times 2^32 (below one chip a sample)
+     - [31:0] code phase step per sample, chips times 2^32, at most 3/8 chip a sample (Correlator arithmetic, section Channel state)
    * - 4
      - code count
      - [13:0] chip count of the code phase; [29:16] code length in chips, 1 to 16,383
