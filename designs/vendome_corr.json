@@ -15,6 +15,7 @@
     "rtl/update_transmitter.sv",
     "rtl/measurement_buffer.sv",
     "rtl/tap_receiver.sv",
+    "rtl/merge_engine.sv",
     "rtl/vendome_corr.sv"
   ],
   "inc": [],

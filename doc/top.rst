@@ -17,13 +17,16 @@ Structure
      - partitions, with the default ``TAPS``
    * - ``g_band[b].u_receiver``
      - ``tap_receiver``
-     - takes the tap link, buffers a dump and merges it into the band's history memory
+     - takes the tap link and stages each dump in the band's history memory
+   * - ``u_merge``
+     - ``merge_engine``
+     - merges staged dumps into the history memories, one band at a time
    * - ``g_band[b].u_transmitter``
      - ``update_transmitter``
      - drives the update link with register messages and loop corrections
    * - ``u_history0`` to ``u_history3``
      - ``sram_1p_256x64``
-     - tap averages, side data and loop-filter state, 12 words a channel
+     - tap averages, side data and loop-filter state in words 0 to 239, staged dump beats in words 240 to 252
    * - ``u_params``
      - ``sram_1p_256x64``
      - fitted parameters in words 0 to 239, configuration flags in words 240 to 249
@@ -48,9 +51,14 @@ Structure
 Link receiver
 -------------
 
-A receiver takes every valid beat of its tap link. Notices are handled as they arrive: a gap notice sets its band's STATUS bit, and a block notice offers its cycle count to BLOCKCYC, which keeps the largest. The beats of a dump are written into a buffer of one slot a beat, each slot on its own gated clock. When the last beat arrives, the header, the phase beat and the first sum beat are copied aside for the merge. The partition sees ``tap_ready`` up to three cycles late, so up to three beats of the next dump can land in the first three slots during a merge.
+A receiver takes every valid beat of its tap link. Notices are handled as they arrive: a gap notice sets its band's STATUS bit, and a block notice offers its cycle count to BLOCKCYC, which keeps the largest. Every beat of a dump is written into the spare words of the band's history memory in the cycle after it is captured, and only the channel, generation and partial bits of the header are kept in flops. Beats 3 and later go to words 243 onwards. Beats 0 to 2 go to words 240 to 242 or 250 to 252, and the choice changes with every kept dump. The partition sees ``tap_ready`` up to three cycles late, so the first three beats of the next dump can arrive while a dump waits for its merge, and they must not overwrite it.
 
-A dump is merged only when it is a full dump of an enabled channel with the channel's current generation. Partial dumps, stale dumps and dumps of channels 20 to 31 are dropped without lowering ``tap_ready``. A kept dump lowers ``tap_ready`` and waits while the estimator is fitting the same channel, then runs the merge below, one memory access a cycle. Cycle 0 is the first cycle of the merge, and ``k`` runs over the taps.
+A dump is merged only when it is a full dump of an enabled channel with the channel's current generation. Partial dumps, stale dumps and dumps of channels 20 to 31 are dropped without lowering ``tap_ready``. A kept dump lowers ``tap_ready``. After three more cycles, in which the last beats that the partition may still send are written, the receiver asks the merge engine for a merge. It does not ask while the estimator is fitting the same channel. ``tap_ready`` rises again in the cycle after the merge ends.
+
+Merge engine
+------------
+
+One engine, with one sign alignment and one merge datapath, serves the four receivers. It takes a waiting receiver whenever it is idle, in round-robin order from the band after the last one served. The merge reads the staged beats back and makes one access a cycle to the band's memory. Cycle 0 is the first cycle of the merge, and ``k`` runs over the taps.
 
 .. list-table::
    :header-rows: 1
@@ -58,17 +66,26 @@ A dump is merged only when it is a full dump of an enabled channel with the chan
    * - Cycle
      - Access
      - Use
-   * - 1
+   * - 1, 2
+     - reads of the staged beats that hold the prompt's I and Q sums
+     - sign alignment
+   * - 3
      - read of the prompt word, or at a first dump a write of zero to the state word
-     - sign alignment, result held from cycle 5
-   * - 3 + 2k
+     - sign alignment, result held from cycle 7
+   * - 4 + 4k
+     - read of the staged beat that holds tap ``k``'s Q sum
+     - sums of tap ``k``
+   * - 5 + 4k, for ``k`` below 6
+     - read of the staged header (taps 0 and 1) or phase beat (taps 2 to 5)
+     - side data slice ``k``
+   * - 7 + 4k
      - read of tap word ``k``, left out at a first dump
-     - average into the merge in cycle 5 + 2k
-   * - 6 + 2k
+     - average into the merge in cycle 9 + 4k
+   * - 10 + 4k
      - write of tap word ``k``
      - merged average and side data slice ``k``
 
-At ``TAPS`` = 11 a merge occupies the memory for 23 cycles (12 at a first dump), and ``tap_ready`` is low for 28 cycles from the last beat of the dump. A receiver's accesses go ahead of the estimator's. An estimator request that meets one waits, and its read data arrive two cycles after the grant.
+A tap whose I and Q sums lie in two beats takes the I sum from the beat read for the tap before. At ``TAPS`` = 11 a merge lasts 50 cycles, and ``tap_ready`` is low for 54 cycles from the last beat of the dump when the engine is free. Eighty merges take about 4,100 cycles, within one block of 6,875. A band sends at most one dump a channel pass (about 280 cycles), and four merges take about 200, so the partition's two dumps of buffering are enough. Staged beats and merges go ahead of the estimator on a history memory. An estimator request that meets one waits, and its read data arrive two cycles after the grant.
 
 The first full dump after an enable or disable of a channel is merged as a first dump, so no history word is read before it has been written. A per-channel flag in the receiver marks this, and is set again by every enable or disable event.
 

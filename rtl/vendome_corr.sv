@@ -53,10 +53,19 @@ module vendome_corr (
   logic [3:0]  merge_done_first;
   logic [3:0]  merge_done_generation;
 
+  logic [3:0]  merge_request;
+  logic [3:0]  merge_grant;
+  logic [3:0]  merge_finish;
+  logic [3:0]  merge_area;
+  logic        engine_request;
+  logic [1:0]  engine_band;
+  logic        engine_write;
+  logic [7:0]  engine_address;
+  logic [63:0] engine_write_data;
+  logic        stage_write [BANDS];
+  logic [7:0]  stage_address [BANDS];
+  logic [63:0] stage_data [BANDS];
   logic        receiver_request [BANDS];
-  logic        receiver_write [BANDS];
-  logic [7:0]  receiver_address [BANDS];
-  logic [63:0] receiver_write_data [BANDS];
   logic        history_enable [BANDS];
   logic        history_write [BANDS];
   logic [7:0]  history_address [BANDS];
@@ -246,7 +255,6 @@ module vendome_corr (
     ) u_receiver (
       .clk(clk_core),
       .rst_n(rst_core_sync),
-      .scan_en(scan_en),
       .tap_valid(tap_valid[band]),
       .tap_data(tap_data[band]),
       .tap_ready(tap_ready[band]),
@@ -260,14 +268,16 @@ module vendome_corr (
       .merge_active(merge_active[band]),
       .merge_channel(merge_channel[band]),
       .merge_hold(merge_hold[band]),
+      .merge_request(merge_request[band]),
+      .merge_grant(merge_grant[band]),
+      .merge_finish(merge_finish[band]),
+      .merge_first(merge_done_first[band]),
+      .merge_area(merge_area[band]),
       .merge_done(merge_done[band]),
-      .merge_done_first(merge_done_first[band]),
       .merge_done_generation(merge_done_generation[band]),
-      .memory_request(receiver_request[band]),
-      .memory_write(receiver_write[band]),
-      .memory_address(receiver_address[band]),
-      .memory_write_data(receiver_write_data[band]),
-      .memory_read_data(history_read[band][47:0])
+      .stage_write(stage_write[band]),
+      .stage_address(stage_address[band]),
+      .stage_data(stage_data[band])
     );
 
     assign merge_done_channel[band] = merge_channel[band];
@@ -292,11 +302,26 @@ module vendome_corr (
       .correction_ready(correction_taken[band])
     );
 
-    // history port, the receiver first
+    // history port: staged beats, then the merge, then the estimator; a band's beats and its
+    // merge never meet, because the merge starts only after the link has drained
+    assign receiver_request[band] = stage_write[band] || (engine_request && engine_band == 2'(band));
     assign history_enable[band] = receiver_request[band] || (hist_request && hist_band == 2'(band));
-    assign history_write[band] = receiver_request[band] ? receiver_write[band] : hist_write;
-    assign history_address[band] = receiver_request[band] ? receiver_address[band] : hist_address;
-    assign history_write_data[band] = receiver_request[band] ? receiver_write_data[band] : hist_write_data;
+
+    always_comb begin
+      if (stage_write[band]) begin
+        history_write[band] = 1'b1;
+        history_address[band] = stage_address[band];
+        history_write_data[band] = stage_data[band];
+      end else if (engine_request && engine_band == 2'(band)) begin
+        history_write[band] = engine_write;
+        history_address[band] = engine_address;
+        history_write_data[band] = engine_write_data;
+      end else begin
+        history_write[band] = hist_write;
+        history_address[band] = hist_address;
+        history_write_data[band] = hist_write_data;
+      end
+    end
 
     always_ff @(posedge clk_core or negedge rst_core_sync) begin
       if (!rst_core_sync) begin
@@ -322,6 +347,26 @@ module vendome_corr (
 
     assign history_read[band] = read_word;
   end
+
+  // one merge engine serves the four receivers in turn
+  merge_engine #(
+    .TAPS(TAPS)
+  ) u_merge (
+    .clk(clk_core),
+    .rst_n(rst_core_sync),
+    .merge_request(merge_request),
+    .merge_channel(merge_channel),
+    .merge_first(merge_done_first),
+    .merge_area(merge_area),
+    .merge_grant(merge_grant),
+    .merge_finish(merge_finish),
+    .memory_request(engine_request),
+    .memory_band(engine_band),
+    .memory_write(engine_write),
+    .memory_address(engine_address),
+    .memory_write_data(engine_write_data),
+    .memory_read_data(history_read)
+  );
 
   // history memories
   sram_1p_256x64 u_history0 (

@@ -253,6 +253,33 @@ module top_control_tb;
     end
   endtask
 
+  // every history word of a merged channel: averages 16 times the sums of send_dump, side data of its last dump
+  task automatic expect_history(input int channel, input logic generation, input int block);
+    logic [63:0] word;
+    logic [63:0] expected;
+    logic [31:0] carrier;
+    logic [31:0] code;
+    carrier = 32'h0CA0_0000 + 32'(block);
+    code = 32'h0C0D_E000 + 32'(block);
+    for (int tap = 0; tap < 12; tap++) begin
+      word = dut.u_history1.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[12 * channel + tap];
+      expected = {16'd0, 24'(16000 * (2 * tap + 2)), 24'(16000 * (2 * tap + 1))};
+      case (tap)
+        0: expected[63:48] = 16'(block);
+        1: expected[63:48] = {generation, 4'd0, 11'(100 + block)};
+        2: expected[63:48] = carrier[15:0];
+        3: expected[63:48] = carrier[31:16];
+        4: expected[63:48] = code[15:0];
+        5: expected[63:48] = code[31:16];
+        11: expected = 64'd0;
+        default: ;
+      endcase
+      if (word !== expected) begin
+        fail($sformatf("channel %0d history word %0d is %h, expected %h", channel, tap, word, expected));
+      end
+    end
+  endtask
+
   function automatic int count_type(input int band, input logic [2:0] kind);
     int count = 0;
     foreach (unit_links::update_log[band][index]) begin
@@ -324,7 +351,7 @@ module top_control_tb;
     // partial dump, then a full one: one merge and one fit of generation 1
     send_dump(BAND, CHANNEL, 1'b1, 1'b1, 7);
     send_dump(BAND, CHANNEL, 1'b1, 1'b0, 8);
-    repeat (100) @(posedge clk_core);
+    repeat (200) @(posedge clk_core);
     if (!dut.u_estimator.fit_busy) begin
       fail("full dump did not start a fit");
     end
@@ -366,6 +393,8 @@ module top_control_tb;
     // a later dump of opposite sign is read, aligned and merged, which leaves the averages as they were
     send_dump(BAND, CHANNEL, 1'b0, 1'b0, 31, 1'b1);
     repeat (1500) @(posedge clk_core);
+    expect_history(CHANNEL, 1'b0, 31);
+    expect_history(CHANNEL + 1, 1'b1, 30);
 
     if (count_type(BAND, 3'd4) != 3 || count_type(BAND, 3'd5) != 3) begin
       fail($sformatf("expected three corrections, saw %0d", count_type(BAND, 3'd4)));
