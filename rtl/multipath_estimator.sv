@@ -115,7 +115,10 @@ module multipath_estimator #(
   logic [4:0] code_proportional;
   logic [4:0] code_integral;
 
-  logic [3:0] read_issue;
+  logic state_requested;
+  logic [3:0] read_tap;
+  logic [3:0] read_pass;
+  logic tap_space;
   logic [1:0] param_issue;
   logic [1:0] read_valid;
   logic [3:0] read_index [2];
@@ -165,9 +168,12 @@ module multipath_estimator #(
   logic signed [15:0] residual_value;
   logic signed [15:0] tap_delay;
 
-  logic [31:0] taps [TAPS];
-  logic tap_shift;
-  logic tap_load;
+  logic [1:0] tap_count;
+  logic write_slot;
+  logic read_slot;
+  logic tap_pop;
+  logic [31:0] tap_head;
+  logic stall;
 
   product_t issue;
   product_t product_kind [2];
@@ -195,7 +201,8 @@ module multipath_estimator #(
   logic [31:0] filter_code;
 
   logic clk_fit;
-  logic clk_taps;
+  logic clk_step;
+  logic clk_entry [2];
 
   logic read_arrives;
   logic tap_arrives;
@@ -211,23 +218,27 @@ module multipath_estimator #(
     .gated_clk(clk_fit)
   );
 
-  clock_gate u_tap_gate (
+  // the fit stops while the tap that it needs next has not arrived
+  clock_gate u_step_gate (
     .clk(clk),
-    .enable(tap_shift),
+    .enable((fit_start | fit_busy) & !stall),
     .scan_en(scan_en),
-    .gated_clk(clk_taps)
+    .gated_clk(clk_step)
   );
 
-  // memory requests
+  // memory requests: the state word, then the taps of every iteration in turn
   always_comb begin
+    tap_space = 3'(tap_count) + 3'(read_valid[0] && read_index[0] != 4'(TAPS))
+              + 3'(read_valid[1] && read_index[1] != 4'(TAPS)) < 3'd2;
     hist_request = 1'b0;
     hist_write = 1'b0;
-    hist_address = history_base + 8'(read_issue);
-    if (state == LOAD && read_issue <= 4'(TAPS)) begin
+    hist_address = history_base + 8'(read_tap);
+    if (state == LOAD && !state_requested && param_issue[1]) begin
       hist_request = 1'b1;
-      if (read_issue == 4'(TAPS)) begin
-        hist_address = history_base + 8'(STATE_WORD);
-      end
+      hist_address = history_base + 8'(STATE_WORD);
+    end
+    if (((state == LOAD && state_requested) || state == ITERATE) && read_pass != 4'(ITERATIONS) && tap_space) begin
+      hist_request = 1'b1;
     end
     if ((state == FILTER || state == HANDOFF) && !state_written) begin
       hist_request = 1'b1;
@@ -265,7 +276,7 @@ module multipath_estimator #(
   end
 
   // fit control
-  always_ff @(posedge clk_fit or negedge rst_n) begin
+  always_ff @(posedge clk_step or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       fit_busy <= 1'b0;
@@ -282,7 +293,6 @@ module multipath_estimator #(
       carrier_integral <= '0;
       code_proportional <= '0;
       code_integral <= '0;
-      read_issue <= '0;
       param_issue <= '0;
       write_issue <= '0;
       state_written <= 1'b0;
@@ -309,17 +319,13 @@ module multipath_estimator #(
             carrier_integral <= settings[108:104];
             code_proportional <= settings[116:112];
             code_integral <= settings[124:120];
-            read_issue <= '0;
             param_issue <= '0;
             write_issue <= '0;
             state_written <= 1'b0;
           end
         end
         LOAD: begin
-          if (hist_request && hist_grant) begin
-            read_issue <= read_issue + 4'd1;
-          end
-          if (param_request) begin
+          if (param_issue != 2'd3) begin
             param_issue <= param_issue + 2'd1;
           end
           if (state_arrives) begin
@@ -375,17 +381,37 @@ module multipath_estimator #(
   // read data arrive two cycles after the request is taken
   always_ff @(posedge clk_fit or negedge rst_n) begin
     if (!rst_n) begin
+      state_requested <= 1'b0;
+      read_tap <= '0;
+      read_pass <= '0;
       read_valid <= '0;
       read_index[0] <= '0;
       read_index[1] <= '0;
+    end else begin
+      if (state == IDLE) begin
+        state_requested <= 1'b0;
+        read_tap <= '0;
+        read_pass <= '0;
+      end else if (hist_request && hist_grant && !hist_write) begin
+        state_requested <= 1'b1;
+        if (state_requested) begin
+          read_tap <= read_tap == 4'(TAPS - 1) ? 4'd0 : read_tap + 4'd1;
+          read_pass <= read_tap == 4'(TAPS - 1) ? read_pass + 4'd1 : read_pass;
+        end
+      end
+      read_valid[0] <= hist_request && hist_grant && !hist_write;
+      read_index[0] <= state_requested ? read_tap : 4'(TAPS);
+      read_valid[1] <= read_valid[0];
+      read_index[1] <= read_index[0];
+    end
+  end
+
+  always_ff @(posedge clk_step or negedge rst_n) begin
+    if (!rst_n) begin
       param_valid <= '0;
       param_index[0] <= '0;
       param_index[1] <= '0;
     end else begin
-      read_valid[0] <= state == LOAD && hist_request && hist_grant;
-      read_index[0] <= read_issue;
-      read_valid[1] <= read_valid[0];
-      read_index[1] <= read_index[0];
       param_valid[0] <= state == LOAD && param_request;
       param_index[0] <= param_issue;
       param_valid[1] <= param_valid[0];
@@ -425,22 +451,45 @@ module multipath_estimator #(
     end
   end
 
-  // tap averages, rotated so that the head is the tap being fitted
-  always_comb begin
-    tap_load = tap_arrives;
-    tap_shift = tap_load || (state == ITERATE && iteration != 4'(ITERATIONS) && triangle_step && cycle != 6'd3);
+  // two taps are held, the one being fitted and the next
+  for (genvar j = 0; j < 2; j++) begin : g_entry
+    logic [31:0] tap;
+
+    clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(tap_arrives && write_slot == 1'(j)),
+      .scan_en(scan_en),
+      .gated_clk(clk_entry[j])
+    );
+
+    always_ff @(posedge clk_entry[j] or negedge rst_n) begin
+      if (!rst_n) begin
+        tap <= '0;
+      end else begin
+        tap <= {hist_read_data[47:32], hist_read_data[23:8]};
+      end
+    end
   end
 
-  always_ff @(posedge clk_taps or negedge rst_n) begin
+  always_comb begin
+    tap_head = read_slot ? g_entry[1].tap : g_entry[0].tap;
+    stall = state == ITERATE && issue == MODEL_I && tap_count == 2'd0;
+    tap_pop = product_kind[1] == MODEL_Q && !stall;
+  end
+
+  always_ff @(posedge clk_fit or negedge rst_n) begin
     if (!rst_n) begin
-      for (int k = 0; k < TAPS; k++) begin
-        taps[k] <= '0;
-      end
+      tap_count <= '0;
+      write_slot <= 1'b0;
+      read_slot <= 1'b0;
     end else begin
-      for (int k = 0; k < TAPS - 1; k++) begin
-        taps[k] <= taps[k + 1];
+      tap_count <= tap_count + 2'(tap_arrives) - 2'(tap_pop);
+      if (tap_arrives) begin
+        write_slot <= !write_slot;
       end
-      taps[TAPS - 1] <= tap_load ? {hist_read_data[47:32], hist_read_data[23:8]} : taps[0];
+      if (tap_pop) begin
+        read_slot <= !read_slot;
+      end
     end
   end
 
@@ -567,7 +616,7 @@ module multipath_estimator #(
     end
 
     product_multiplier u_multiplier (
-      .clk(clk_fit),
+      .clk(clk_step),
       .rst_n(rst_n),
       .x(x_operand[p]),
       .y(y_operand[p]),
@@ -597,7 +646,7 @@ module multipath_estimator #(
     );
   end
 
-  always_ff @(posedge clk_fit or negedge rst_n) begin
+  always_ff @(posedge clk_step or negedge rst_n) begin
     if (!rst_n) begin
       product_kind[0] <= NONE;
       product_kind[1] <= NONE;
@@ -609,7 +658,7 @@ module multipath_estimator #(
 
   // tables, triangles and products of each path
   for (genvar p = 0; p < 2; p++) begin : g_datapath
-    always_ff @(posedge clk_fit or negedge rst_n) begin
+    always_ff @(posedge clk_step or negedge rst_n) begin
       if (!rst_n) begin
         cosine[p] <= '0;
         sine[p] <= '0;
@@ -679,11 +728,11 @@ module multipath_estimator #(
 
   // residuals against the head tap, I and then Q through one subtractor
   always_comb begin
-    residual_tap = product_kind[1] == MODEL_Q ? taps[0][31:16] : taps[0][15:0];
+    residual_tap = product_kind[1] == MODEL_Q ? tap_head[31:16] : tap_head[15:0];
     residual_value = residual(residual_tap, product[0], product[1]);
   end
 
-  always_ff @(posedge clk_fit or negedge rst_n) begin
+  always_ff @(posedge clk_step or negedge rst_n) begin
     if (!rst_n) begin
       residual_i <= '0;
       residual_q <= '0;
@@ -732,7 +781,7 @@ module multipath_estimator #(
     end
   end
 
-  always_ff @(posedge clk_fit or negedge rst_n) begin
+  always_ff @(posedge clk_step or negedge rst_n) begin
     if (!rst_n) begin
       for (int p = 0; p < 2; p++) begin
         amplitude[p] <= '0;
@@ -782,7 +831,7 @@ module multipath_estimator #(
   end
 
   loop_filter u_loop_filter (
-    .clk(clk_fit),
+    .clk(clk_step),
     .rst_n(rst_n),
     .start(filter_start),
     .phase(phase[0]),

@@ -74,6 +74,8 @@ module multipath_estimator_tb;
   int grant_percent = 100;
   int ready_percent = 100;
   logic grant_enable = 1'b1;
+  bit merge_gaps = 1'b0;
+  int gap_cycle = 0;
   int errors = 0;
   int quarter [65];
   bit mismatch;
@@ -145,7 +147,8 @@ module multipath_estimator_tb;
   assign hist_grant = hist_request && grant_enable;
 
   always @(posedge clk) begin
-    grant_enable <= $urandom_range(99) < grant_percent;
+    gap_cycle <= (gap_cycle + 1) % 37;
+    grant_enable <= merge_gaps ? gap_cycle >= 22 : $urandom_range(99) < grant_percent;
     correction_ready <= $urandom_range(99) < ready_percent;
     record_ready <= $urandom_range(99) < ready_percent;
     history_stage <= {$urandom, $urandom};
@@ -542,8 +545,8 @@ module multipath_estimator_tb;
     write_state(27, 64'd0);
     run_fit(27, 1'b1, 1024, loop, cycles);
     $display("fit length %0d cycles", cycles);
-    if (cycles != 33 * TAPS + 122) begin
-      $display("error: fit length %0d, expected %0d", cycles, 33 * TAPS + 122);
+    if (cycles != 32 * TAPS + 124) begin
+      $display("error: fit length %0d, expected %0d", cycles, 32 * TAPS + 124);
       errors++;
     end
 
@@ -561,6 +564,14 @@ module multipath_estimator_tb;
       $display("error: two-path fit did not converge");
       errors++;
     end
+
+    // receiver merges holding the history port for 22 of every 37 cycles
+    merge_gaps = 1'b1;
+    for (int epoch = 0; epoch < 4; epoch++) begin
+      run_fit(27, 1'b0, 1024, loop, cycles);
+    end
+    $display("fit length %0d cycles with merges", cycles);
+    merge_gaps = 1'b0;
 
     // echo phase crossing the wrap, starting just below 2^24
     spacing = 1536;
