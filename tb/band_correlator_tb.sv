@@ -745,7 +745,7 @@ module band_correlator_tb;
     flush_updates();
     for (int block = 0; block < 4; block++) begin
       wait_notice();
-      correct(7, block % 2, block % 2 == 0 ? 2000 : -300, model.generation(7));
+      correct(7, block % 2 == 1, block % 2 == 0 ? 2000 : -300, model.generation(7));
     end
 
     // two channels, one load after the other's store
