@@ -271,7 +271,6 @@ package correlator_model_pkg;
       build_code(state);
       state.carrier_phase = state.config_word[0];
       state.code_phase = (longint'(state.config_word[4][13:0]) << 32) | longint'(state.config_word[1]);
-      state.last_prompt_chip = prompt_chip(state, state.code_phase + state.code_modulus - longint'(state.config_word[3]));
       state.sums = new[2 * taps];
       foreach (state.sums[index]) begin
         state.sums[index] = 0;
@@ -298,6 +297,9 @@ package correlator_model_pkg;
       end
       carrier_rate = state.config_word[2];
       code_rate = longint'(state.config_word[3]);
+
+      // the chip before the block's first sample is taken with this block's rate
+      state.last_prompt_chip = prompt_chip(state, state.code_phase + state.code_modulus - code_rate);
 
       // tap offsets k d K, reduced once
       offset = new[taps];
