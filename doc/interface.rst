@@ -240,7 +240,7 @@ Measurement stream
 
 The epoch of a record is the first sample of the code period that follows the one whose taps were fitted. Its block number and sample index and its NCO phases are those that the partition reported in the dump. The parameters are those after the eighth iteration of the fit.
 
-A record is written into a measurement buffer of four records. A record that finds the buffer full is dropped, DROPPED is counted up and STATUS bit 4 is set.
+A record is written into a measurement buffer of two records. A record keeps its place until its last beat is presented on ``meas_data``. A record that finds the buffer full is dropped, DROPPED is counted up and STATUS bit 4 is set. With ``meas_ready`` held low, the first two records are kept and the third is dropped.
 
 Resets
 ------

@@ -89,7 +89,7 @@ A partition writes its samples, eight to a 32-bit word, into two two-port 256 x 
 Top level
 ---------
 
-Four link receivers merge each dump into the band's tap-history memory, after aligning its sign to the averaged prompt. A finished merge queues the channel for the estimator. The estimator fits a direct path and one echo by steepest descent, eight iterations a fit, and its loop filters return carrier and code rate corrections to the partition. A measurement record goes to a four-record buffer and the output stream. The register port crosses from ``clk_reg`` to the core by a four-phase handshake. The Top level and Estimator manuals give the details.
+Four link receivers merge each dump into the band's tap-history memory, after aligning its sign to the averaged prompt. A finished merge queues the channel for the estimator. The estimator fits a direct path and one echo by steepest descent, eight iterations a fit, and its loop filters return carrier and code rate corrections to the partition. A measurement record goes to a two-record buffer and the output stream. The register port crosses from ``clk_reg`` to the core by a four-phase handshake. The Top level and Estimator manuals give the details.
 
 The estimator's parameter update (a power-of-two step, a 24-bit add and saturation) takes one cycle. The residual that uses an updated parameter is formed within 8 cycles of it: triangle and phase table, a first multiply over two cycles, a second multiply over two cycles, and the path sum and residual.
 

@@ -21,14 +21,15 @@ module measurement_buffer
 );
 
   localparam int RECORD_BITS = 243;
+  localparam int POINTER_BITS = $clog2(RECORD_SLOTS);
 
   logic [RECORD_BITS-1:0] slot [RECORD_SLOTS];
   logic [RECORD_SLOTS-1:0] slot_clk;
   logic [RECORD_BITS-1:0] incoming;
   logic [RECORD_BITS-1:0] head;
-  logic [1:0]  write_pointer;
-  logic [1:0]  read_pointer;
-  logic [2:0]  count;
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS:0]   count;
   logic [2:0]  beat;
   logic        full;
   logic        store;
@@ -37,7 +38,7 @@ module measurement_buffer
   logic        release_head;
   logic [63:0] beat_data;
 
-  assign full = count == 3'(RECORD_SLOTS);
+  assign full = count == (POINTER_BITS + 1)'(RECORD_SLOTS);
   assign store = record_write && !full;
   assign incoming = {record_parameters, record_code_fraction, record_carrier_phase,
                      record_sample_index, record_block, record_generation, record_channel};
@@ -46,7 +47,7 @@ module measurement_buffer
   for (genvar index = 0; index < RECORD_SLOTS; index++) begin : g_slot
     clock_gate u_gate (
       .clk(clk),
-      .enable(store && write_pointer == 2'(index)),
+      .enable(store && write_pointer == POINTER_BITS'(index)),
       .scan_en(scan_en),
       .gated_clk(slot_clk[index])
     );
@@ -63,7 +64,7 @@ module measurement_buffer
   // meas_ready selects the hold of the output register directly, because with a flop in
   // between the beat could not stay still until it moves.
   assign advance = !meas_valid || meas_ready;
-  assign send = advance && count != 3'd0;
+  assign send = advance && count != '0;
   assign release_head = send && beat == 3'd4;
   assign head = slot[read_pointer];
 
@@ -81,9 +82,9 @@ module measurement_buffer
     if (!rst_n) begin
       meas_valid <= 1'b0;
       beat <= 3'd0;
-      read_pointer <= 2'd0;
-      write_pointer <= 2'd0;
-      count <= 3'd0;
+      read_pointer <= '0;
+      write_pointer <= '0;
+      count <= '0;
       record_dropped <= 1'b0;
     end else begin
       record_dropped <= record_write && full;
@@ -94,12 +95,12 @@ module measurement_buffer
         beat <= release_head ? 3'd0 : beat + 3'd1;
       end
       if (release_head) begin
-        read_pointer <= read_pointer + 2'd1;
+        read_pointer <= read_pointer + 1'b1;
       end
       if (store) begin
-        write_pointer <= write_pointer + 2'd1;
+        write_pointer <= write_pointer + 1'b1;
       end
-      count <= count + 3'(store) - 3'(release_head);
+      count <= count + (POINTER_BITS + 1)'(store) - (POINTER_BITS + 1)'(release_head);
     end
   end
 

@@ -443,6 +443,27 @@ module top_control_tb;
     expect_register(16'h2000 | 16'(NUMBER << 3) | 16'd5, {8'd0, 8'(NUMBER), 16'd2}, "PARAM 5 beside a write");
     expect_register(16'h2000 | 16'd5 << 3, 32'd0, "PARAM of a channel never fitted");
 
+    // three records while the stream is stalled: the third finds both slots full and is dropped
+    write_register(16'h0002, 32'd0);
+    write_register(16'h0001, 32'h10);
+    records.delete();
+    meas_ready = 1'b0;
+    for (int block = 32; block < 35; block++) begin
+      send_dump(BAND, CHANNEL, 1'b0, 1'b0, block);
+      repeat (1500) @(posedge clk_core);
+    end
+    expect_register(16'h0002, 32'd1, "DROPPED after three records into a stalled stream");
+    expect_register(16'h0001, 32'h10, "STATUS after a dropped record");
+    @(posedge clk_core);
+    #0.5;
+    meas_ready = 1'b1;
+    repeat (50) @(posedge clk_core);
+    if (records.size() != 10 || records[0][51:36] != 16'd32 || records[5][51:36] != 16'd33) begin
+      fail($sformatf("records kept from a stalled stream: %0d beats, blocks %0d and %0d", records.size(),
+                     records[0][51:36], records[5][51:36]));
+    end
+    write_register(16'h0001, 32'h10);
+
     // a gap notice sets its band's STATUS bit
     unit_links::tap_queue[2].push_back({2'b01, 62'd0});
     repeat (10) @(posedge clk_core);
