@@ -881,6 +881,12 @@ module vendome_corr_tb;
     estimator.write_setting(address, value);
   endtask
 
+  // tap spacing of every band in chips times 2^12, that is d times the code rate
+  task automatic set_spacing(int spacing);
+    write_setting(REG_SPACING01, 32'(spacing) << 16 | 32'(spacing));
+    write_setting(REG_SPACING23, 32'(spacing) << 16 | 32'(spacing));
+  endtask
+
   task automatic set_loops_off();
     write_setting(REG_LOOPS, 32'h1f1f_1f1f);
   endtask
@@ -900,6 +906,7 @@ module vendome_corr_tb;
     code_rate = 32'((longint'(LENGTH) << 32) / (EPOCH_BLOCKS * BLOCK));
     ready_mode = 0;
     start_up();
+    set_spacing(909);
     wrap_block = block_start_edge + 10 * BLOCK;
     for (int c = 0; c < 80; c++) begin
       wrap_edge = wrap_block + 400 + 12 * c;
@@ -928,8 +935,8 @@ module vendome_corr_tb;
     reg_expect(REG_STATUS, 32'd0, "STATUS after the workload");
   endtask
 
-  // short epochs for the directed runs, 1,023 chips over 2,100 samples
-  localparam int SHORT_LENGTH = 1023;
+  // short epochs for the directed runs, 511 chips over 2,100 samples, a quarter chip a sample
+  localparam int SHORT_LENGTH = 511;
   localparam int SHORT_EPOCH = 2100;
 
   function automatic bit [31:0] rate_for(int length, int epoch_samples);
@@ -951,6 +958,7 @@ module vendome_corr_tb;
     bit [31:0] setting;
     longint target;
     start_up();
+    set_spacing(997);
     for (int b = 0; b < 4; b++) begin
       channels[2 * b] = 20 * b + 2;
       channels[2 * b + 1] = 20 * b + 11;
@@ -1025,37 +1033,37 @@ module vendome_corr_tb;
     reg_expect(REG_DROPPED, 32'd0, "DROPPED after the resets");
   endtask
 
-  // channel 79 is fitted last, so its fit is still pending when it is reassigned
+  // band 0's twenty channels send their dumps in channel order over a block, and the estimator takes
+  // longer a fit than a pass, so channel 19's fit waits behind about eight others when it is reassigned
   task automatic test_reassign();
     localparam int EPOCH = 4 * BLOCK + 300;
-    int list [$];
     longint wrap;
-    bit [31:0] value;
+    int earlier;
     start_up();
-    for (int c = 0; c < 20; c++) list.push_back(c);
-    list.push_back(79);
+    set_spacing(987);
     wrap = block_start_edge + 4 * BLOCK + 500;
-    foreach (list[i]) begin
-      make_emitter(list[i], SHORT_LENGTH, rate_for(SHORT_LENGTH, EPOCH), wrap + 20 * i, 32'h0023_0000 - 32'h0001_1000 * i, 8);
+    for (int c = 0; c < 20; c++) begin
+      make_emitter(c, 1023, rate_for(1023, EPOCH), wrap + 20 * c, 32'h0023_0000 - 32'h0001_1000 * c, 8);
     end
-    foreach (list[i]) start_channel(list[i], 32'h0000_0c00, 1, 2);
-    wait_records(79, 1, 16);
+    for (int c = 0; c < 20; c++) start_channel(c, 32'h0000_0c00, 1, 2);
+    wait_records(19, 1, 16);
 
-    // reassign while the next fit waits behind band 0
-    value = channel_records[79];
-    while (channel_records[0] < 2 && errors == 0) @(posedge clk_core);
-    expect_equal("channel 79 records before the reassignment", channel_records[79], value);
-    stop_channel(79);
-    make_emitter(79, 1021, rate_for(1021, SHORT_EPOCH + 700), block_start_edge + BLOCK + 900, 32'hffd0_0000, 12);
-    start_channel(79, 32'h0000_1000, 2, 1);
-    reg_expect(control_address(79), 32'd1, "CONTROL of the reassigned channel");
-    wait_records(79, 3, 16);
+    // reassign once channel 12 has had the fit of the next epoch
+    earlier = channel_records[19];
+    wait_records(12, 1, 8);
+    expect_equal("channel 19 records before the reassignment", channel_records[19], earlier);
+    stop_channel(19);
+    make_emitter(19, 509, rate_for(509, SHORT_EPOCH + 700), block_start_edge + BLOCK + 900, 32'hffd0_0000, 12);
+    start_channel(19, 32'h0000_1000, 2, 2);
+    reg_expect(control_address(19), 32'd1, "CONTROL of the reassigned channel");
+    wait_records(19, 3, 16);
   endtask
 
   task automatic test_sign_pattern();
     int channel;
     channel = 24;
     start_up();
+    set_spacing(997);
     make_emitter(channel, SHORT_LENGTH, rate_for(SHORT_LENGTH, SHORT_EPOCH), block_start_edge + 2 * BLOCK + 900,
                  32'h0031_0000, 24);
     foreach (sign_pattern[i]) emitter[channel].signs.push_back(sign_pattern[i]);
@@ -1073,7 +1081,7 @@ module vendome_corr_tb;
     int seen;
     channel = 47;
     start_up();
-    write_setting(REG_SPACING23, 32'h0400_07cb);
+    set_spacing(997);
     make_emitter(channel, SHORT_LENGTH, rate_for(SHORT_LENGTH, SHORT_EPOCH), block_start_edge + 2 * BLOCK + 800,
                  32'h0024_0000, 80);
     emitter[channel].echo_amplitude = 48;
@@ -1116,7 +1124,7 @@ module vendome_corr_tb;
     reg_expect(config_address(0, 2), 32'd0, "CONFIG read");
     write_setting(REG_SPACING01, 32'hffff_ffff);
     reg_expect(REG_SPACING01, 32'h0fff_0fff, "settings bits that exist");
-    write_setting(REG_SPACING01, 32'h0199_0199);
+    set_spacing(494);
     write_setting(REG_STEPS, 32'h0400_0dba);
 
     for (int c = 0; c < 40; c++) begin
@@ -1151,6 +1159,7 @@ module vendome_corr_tb;
     int expected;
     bit [31:0] value;
     start_up();
+    set_spacing(997);
     set_loops_off();
     for (int b = 0; b < 4; b++) begin
       channels[2 * b] = 20 * b + 7;
