@@ -56,6 +56,25 @@ module multipath_estimator #(
   localparam logic [1:0] DELAY = 2'd1;
   localparam logic [1:0] PHASE = 2'd2;
 
+  // register groups, each behind its own clock gate
+  localparam int SETTINGS = 0;
+  localparam int LAST_STATE = 1;
+  localparam int COSINE = 2;
+  localparam int SINE = 3;
+  localparam int TRIANGLE = 4;
+  localparam int ROTATED_I = 5;
+  localparam int ROTATED_Q = 6;
+  localparam int GRADIENT = 7;
+  localparam int RESIDUAL_I = 8;
+  localparam int RESIDUAL_Q = 9;
+  localparam int TAP_DELAY = 10;
+  localparam int ACCUMULATORS = 11;
+  localparam int AMPLITUDES = 15;
+  localparam int DELAYS = 17;
+  localparam int PHASES = 19;
+  localparam int SIDE = 21;
+  localparam int GROUPS = 27;
+
   localparam logic [1:0] SUM_I = 2'd0;
   localparam logic [1:0] SUM_Q = 2'd1;
   localparam logic [1:0] SLOPE_I = 2'd2;
@@ -130,8 +149,10 @@ module multipath_estimator #(
   logic [15:0] block;
   logic generation;
   logic [10:0] sample_index;
-  logic [31:0] carrier_phase;
-  logic [31:0] code_fraction;
+  logic [15:0] carrier_phase_low;
+  logic [15:0] carrier_phase_high;
+  logic [15:0] code_fraction_low;
+  logic [15:0] code_fraction_high;
   logic [23:0] last_phase;
   logic [23:0] last_delay;
 
@@ -155,6 +176,7 @@ module multipath_estimator #(
   logic signed [19:0] accumulator [2][4];
   logic [1:0] accumulator_select;
   logic accumulate;
+  logic clear;
   logic slope_q_step;
   logic signed [19:0] accumulator_value [2];
   logic signed [19:0] addend [2];
@@ -203,6 +225,18 @@ module multipath_estimator #(
   logic clk_fit;
   logic clk_step;
   logic clk_entry [2];
+  logic advance;
+  logic [GROUPS - 1:0] group_enable;
+  logic group_clock [GROUPS];
+  logic [11:0] echo_start;
+  logic [47:0] param_load;
+  logic [1:0] loaded_word;
+  logic load_amplitude [2];
+  logic load_delay [2];
+  logic load_phase [2];
+  logic [23:0] loaded_amplitude [2];
+  logic [23:0] loaded_delay [2];
+  logic [23:0] loaded_phase [2];
 
   logic read_arrives;
   logic tap_arrives;
@@ -225,6 +259,44 @@ module multipath_estimator #(
     .scan_en(scan_en),
     .gated_clk(clk_step)
   );
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(group_enable[g]),
+      .scan_en(scan_en),
+      .gated_clk(group_clock[g])
+    );
+  end
+
+  always_comb begin
+    advance = (fit_start | fit_busy) & !stall;
+    group_enable = '0;
+    group_enable[SETTINGS] = state == IDLE && fit_start;
+    group_enable[LAST_STATE] = state_arrives;
+    group_enable[COSINE] = advance && state == ITERATE && cycle == 6'd0;
+    group_enable[SINE] = advance && state == ITERATE && table_sine;
+    group_enable[TRIANGLE] = advance && triangle_step;
+    group_enable[ROTATED_I] = advance && product_kind[1] == ROTATE_I;
+    group_enable[ROTATED_Q] = advance && product_kind[1] == ROTATE_Q;
+    group_enable[GRADIENT] = advance && (product_kind[1] == GRADIENT_PHASE || product_kind[1] == GRADIENT_AMPLITUDE
+                                         || product_kind[1] == GRADIENT_DELAY);
+    group_enable[RESIDUAL_I] = advance && product_kind[1] == MODEL_I;
+    group_enable[RESIDUAL_Q] = advance && product_kind[1] == MODEL_Q;
+    group_enable[TAP_DELAY] = advance && ((state == ITERATE && cycle == 6'd0) || triangle_step);
+    for (int j = 0; j < 4; j++) begin
+      group_enable[ACCUMULATORS + j] = advance && (clear || (accumulate && accumulator_select == 2'(j)));
+    end
+    group_enable[AMPLITUDES] = advance && (load_amplitude[0] || (update_enable && update_kind == AMPLITUDE));
+    group_enable[AMPLITUDES + 1] = advance && (load_amplitude[1] || (update_enable && update_kind == AMPLITUDE));
+    group_enable[DELAYS] = advance && (load_delay[0] || (update_enable && update_kind == DELAY));
+    group_enable[DELAYS + 1] = advance && (load_delay[1] || (update_enable && update_kind == DELAY));
+    group_enable[PHASES] = advance && (load_phase[0] || (update_enable && update_kind == PHASE));
+    group_enable[PHASES + 1] = advance && (load_phase[1] || (update_enable && update_kind == PHASE));
+    for (int k = 0; k < 6; k++) begin
+      group_enable[SIDE + k] = tap_arrives && read_index[1] == 4'(k);
+    end
+  end
 
   // memory requests: the state word, then the taps of every iteration in turn
   always_comb begin
@@ -280,19 +352,6 @@ module multipath_estimator #(
     if (!rst_n) begin
       state <= IDLE;
       fit_busy <= 1'b0;
-      channel <= '0;
-      band <= '0;
-      history_base <= '0;
-      param_base <= '0;
-      first <= 1'b0;
-      step_amplitude <= '0;
-      step_delay <= '0;
-      step_phase <= '0;
-      spacing <= '0;
-      carrier_proportional <= '0;
-      carrier_integral <= '0;
-      code_proportional <= '0;
-      code_integral <= '0;
       param_issue <= '0;
       write_issue <= '0;
       state_written <= 1'b0;
@@ -306,19 +365,6 @@ module multipath_estimator #(
           if (fit_start) begin
             state <= LOAD;
             fit_busy <= 1'b1;
-            channel <= fit_channel;
-            band <= band_of(fit_channel);
-            history_base <= 8'(HISTORY_WORDS) * 8'(fit_channel - 7'd20 * 7'(band_of(fit_channel)));
-            param_base <= 8'(PARAM_WORDS) * 8'(fit_channel);
-            first <= fit_first;
-            step_amplitude <= settings[3:0];
-            step_delay <= settings[7:4];
-            step_phase <= settings[11:8];
-            spacing <= spacing_of(settings[91:80], settings[75:64], settings[59:48], settings[43:32], band_of(fit_channel));
-            carrier_proportional <= settings[100:96];
-            carrier_integral <= settings[108:104];
-            code_proportional <= settings[116:112];
-            code_integral <= settings[124:120];
             param_issue <= '0;
             write_issue <= '0;
             state_written <= 1'b0;
@@ -374,6 +420,41 @@ module multipath_estimator #(
     end
   end
 
+  // settings of the fit, taken in the cycle of fit_start
+  always_ff @(posedge group_clock[SETTINGS] or negedge rst_n) begin
+    if (!rst_n) begin
+      channel <= '0;
+      band <= '0;
+      history_base <= '0;
+      param_base <= '0;
+      first <= 1'b0;
+      step_amplitude <= '0;
+      step_delay <= '0;
+      step_phase <= '0;
+      echo_start <= '0;
+      spacing <= '0;
+      carrier_proportional <= '0;
+      carrier_integral <= '0;
+      code_proportional <= '0;
+      code_integral <= '0;
+    end else begin
+      channel <= fit_channel;
+      band <= band_of(fit_channel);
+      history_base <= 8'(HISTORY_WORDS) * 8'(fit_channel - 7'd20 * 7'(band_of(fit_channel)));
+      param_base <= 8'(PARAM_WORDS) * 8'(fit_channel);
+      first <= fit_first;
+      step_amplitude <= settings[3:0];
+      step_delay <= settings[7:4];
+      step_phase <= settings[11:8];
+      echo_start <= settings[27:16];
+      spacing <= spacing_of(settings[91:80], settings[75:64], settings[59:48], settings[43:32], band_of(fit_channel));
+      carrier_proportional <= settings[100:96];
+      carrier_integral <= settings[108:104];
+      code_proportional <= settings[116:112];
+      code_integral <= settings[124:120];
+    end
+  end
+
   always_comb begin
     finished = (!correction_valid || correction_ready) && (!record_valid || record_ready) && state_written;
   end
@@ -412,42 +493,71 @@ module multipath_estimator #(
       param_index[0] <= '0;
       param_index[1] <= '0;
     end else begin
-      param_valid[0] <= state == LOAD && param_request;
+      param_valid[0] <= state == LOAD && param_issue != 2'd3;
       param_index[0] <= param_issue;
       param_valid[1] <= param_valid[0];
       param_index[1] <= param_index[0];
     end
   end
 
-  // side data and loop-filter state
-  always_ff @(posedge clk_fit or negedge rst_n) begin
+  // side data, taken again at every pass over the taps, and loop-filter state
+  always_ff @(posedge group_clock[SIDE] or negedge rst_n) begin
     if (!rst_n) begin
       block <= '0;
+    end else begin
+      block <= hist_read_data[63:48];
+    end
+  end
+
+  always_ff @(posedge group_clock[SIDE + 1] or negedge rst_n) begin
+    if (!rst_n) begin
       generation <= 1'b0;
       sample_index <= '0;
-      carrier_phase <= '0;
-      code_fraction <= '0;
+    end else begin
+      generation <= hist_read_data[63];
+      sample_index <= hist_read_data[58:48];
+    end
+  end
+
+  always_ff @(posedge group_clock[SIDE + 2] or negedge rst_n) begin
+    if (!rst_n) begin
+      carrier_phase_low <= '0;
+    end else begin
+      carrier_phase_low <= hist_read_data[63:48];
+    end
+  end
+
+  always_ff @(posedge group_clock[SIDE + 3] or negedge rst_n) begin
+    if (!rst_n) begin
+      carrier_phase_high <= '0;
+    end else begin
+      carrier_phase_high <= hist_read_data[63:48];
+    end
+  end
+
+  always_ff @(posedge group_clock[SIDE + 4] or negedge rst_n) begin
+    if (!rst_n) begin
+      code_fraction_low <= '0;
+    end else begin
+      code_fraction_low <= hist_read_data[63:48];
+    end
+  end
+
+  always_ff @(posedge group_clock[SIDE + 5] or negedge rst_n) begin
+    if (!rst_n) begin
+      code_fraction_high <= '0;
+    end else begin
+      code_fraction_high <= hist_read_data[63:48];
+    end
+  end
+
+  always_ff @(posedge group_clock[LAST_STATE] or negedge rst_n) begin
+    if (!rst_n) begin
       last_phase <= '0;
       last_delay <= '0;
     end else begin
-      if (tap_arrives) begin
-        case (read_index[1])
-          4'd0: block <= hist_read_data[63:48];
-          4'd1: begin
-            generation <= hist_read_data[63];
-            sample_index <= hist_read_data[58:48];
-          end
-          4'd2: carrier_phase[15:0] <= hist_read_data[63:48];
-          4'd3: carrier_phase[31:16] <= hist_read_data[63:48];
-          4'd4: code_fraction[15:0] <= hist_read_data[63:48];
-          4'd5: code_fraction[31:16] <= hist_read_data[63:48];
-          default: ;
-        endcase
-      end
-      if (state_arrives) begin
-        last_phase <= hist_read_data[23:0];
-        last_delay <= hist_read_data[47:24];
-      end
+      last_phase <= hist_read_data[23:0];
+      last_delay <= hist_read_data[47:24];
     end
   end
 
@@ -571,6 +681,7 @@ module multipath_estimator #(
 
   // one adder a path serves the four sums, each in its own cycle of a tap
   always_comb begin
+    clear = state == ITERATE && cycle == 6'd3;
     slope_q_step = (issue == ACCUMULATE_Q && cycle != 6'(TAPS_END)) || (state == ITERATE && cycle == 6'(LAST_SLOPE_Q));
     accumulate = 1'b1;
     accumulator_select = SUM_I;
@@ -658,54 +769,87 @@ module multipath_estimator #(
 
   // tables, triangles and products of each path
   for (genvar p = 0; p < 2; p++) begin : g_datapath
-    always_ff @(posedge clk_step or negedge rst_n) begin
+    always_ff @(posedge group_clock[COSINE] or negedge rst_n) begin
       if (!rst_n) begin
         cosine[p] <= '0;
+      end else begin
+        cosine[p] <= table_value[p];
+      end
+    end
+
+    always_ff @(posedge group_clock[SINE] or negedge rst_n) begin
+      if (!rst_n) begin
         sine[p] <= '0;
-        rotated_i[p] <= '0;
-        rotated_q[p] <= '0;
+      end else begin
+        sine[p] <= table_value[p];
+      end
+    end
+
+    always_ff @(posedge group_clock[TRIANGLE] or negedge rst_n) begin
+      if (!rst_n) begin
         weight[p] <= '0;
         last_weight[p] <= '0;
         in_range[p] <= 1'b0;
         negative[p] <= 1'b0;
         last_in_range[p] <= 1'b0;
         last_negative[p] <= 1'b0;
-        for (int j = 0; j < 4; j++) begin
-          accumulator[p][j] <= '0;
-        end
-        held[p] <= '0;
-        gradient[p] <= '0;
       end else begin
-        if (state == ITERATE && cycle == 6'd0) begin
-          cosine[p] <= table_value[p];
-        end
-        if (state == ITERATE && table_sine) begin
-          sine[p] <= table_value[p];
-        end
-        if (triangle_step) begin
-          weight[p] <= triangle_weight[p];
-          in_range[p] <= triangle_in_range[p];
-          negative[p] <= triangle_negative[p];
-          last_weight[p] <= weight[p];
-          last_in_range[p] <= in_range[p];
-          last_negative[p] <= negative[p];
-        end
+        weight[p] <= triangle_weight[p];
+        in_range[p] <= triangle_in_range[p];
+        negative[p] <= triangle_negative[p];
+        last_weight[p] <= weight[p];
+        last_in_range[p] <= in_range[p];
+        last_negative[p] <= negative[p];
+      end
+    end
+
+    always_ff @(posedge group_clock[ROTATED_I] or negedge rst_n) begin
+      if (!rst_n) begin
+        rotated_i[p] <= '0;
+      end else begin
+        rotated_i[p] <= product[p];
+      end
+    end
+
+    always_ff @(posedge group_clock[ROTATED_Q] or negedge rst_n) begin
+      if (!rst_n) begin
+        rotated_q[p] <= '0;
+      end else begin
+        rotated_q[p] <= product[p];
+      end
+    end
+
+    always_ff @(posedge clk_step or negedge rst_n) begin
+      if (!rst_n) begin
+        held[p] <= '0;
+      end else begin
         held[p] <= product[p];
-        case (product_kind[1])
-          ROTATE_I: rotated_i[p] <= product[p];
-          ROTATE_Q: rotated_q[p] <= product[p];
-          GRADIENT_PHASE: gradient[p] <= 17'(product[p]) - 17'(held[p]);
-          GRADIENT_AMPLITUDE: gradient[p] <= 17'(held[p]) + 17'(product[p]);
-          GRADIENT_DELAY: gradient[p] <= 17'(held[p]) + 17'(product[p]);
-          default: ;
-        endcase
-        if (state == ITERATE && cycle == 6'd3) begin
-          for (int j = 0; j < 4; j++) begin
-            accumulator[p][j] <= '0;
-          end
-        end else if (accumulate) begin
-          accumulator[p][accumulator_select] <= accumulated[p][20:1];
+      end
+    end
+
+    always_ff @(posedge group_clock[GRADIENT] or negedge rst_n) begin
+      if (!rst_n) begin
+        gradient[p] <= '0;
+      end else if (product_kind[1] == GRADIENT_PHASE) begin
+        gradient[p] <= 17'(product[p]) - 17'(held[p]);
+      end else begin
+        gradient[p] <= 17'(held[p]) + 17'(product[p]);
+      end
+    end
+
+    for (genvar j = 0; j < 4; j++) begin : g_accumulator
+      logic signed [19:0] sum;
+
+      always_ff @(posedge group_clock[ACCUMULATORS + j] or negedge rst_n) begin
+        if (!rst_n) begin
+          sum <= '0;
+        end else begin
+          sum <= clear ? 20'sd0 : accumulated[p][20:1];
         end
+      end
+
+      always_comb begin
+        accumulator[p][j] = sum;
       end
     end
 
@@ -732,23 +876,29 @@ module multipath_estimator #(
     residual_value = residual(residual_tap, product[0], product[1]);
   end
 
-  always_ff @(posedge clk_step or negedge rst_n) begin
+  always_ff @(posedge group_clock[RESIDUAL_I] or negedge rst_n) begin
     if (!rst_n) begin
       residual_i <= '0;
-      residual_q <= '0;
-      tap_delay <= '0;
     end else begin
-      if (product_kind[1] == MODEL_I) begin
-        residual_i <= residual_value;
-      end
-      if (product_kind[1] == MODEL_Q) begin
-        residual_q <= residual_value;
-      end
-      if (state == ITERATE && cycle == 6'd0) begin
-        tap_delay <= 16'(PROMPT) * signed'({4'd0, spacing});
-      end else if (triangle_step) begin
-        tap_delay <= tap_delay - signed'({4'd0, spacing});
-      end
+      residual_i <= residual_value;
+    end
+  end
+
+  always_ff @(posedge group_clock[RESIDUAL_Q] or negedge rst_n) begin
+    if (!rst_n) begin
+      residual_q <= '0;
+    end else begin
+      residual_q <= residual_value;
+    end
+  end
+
+  always_ff @(posedge group_clock[TAP_DELAY] or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_delay <= '0;
+    end else if (triangle_step) begin
+      tap_delay <= tap_delay - signed'({4'd0, spacing});
+    end else begin
+      tap_delay <= 16'(PROMPT) * signed'({4'd0, spacing});
     end
   end
 
@@ -781,47 +931,60 @@ module multipath_estimator #(
     end
   end
 
-  always_ff @(posedge clk_step or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int p = 0; p < 2; p++) begin
-        amplitude[p] <= '0;
-        delay[p] <= '0;
-        phase[p] <= '0;
+  // parameter loads, with the starting parameters in place of the memory at a first fit
+  always_comb begin
+    loaded_word = param_valid[1] ? param_index[1] : 2'd3;
+    param_load = param_read_data[47:0];
+    if (first) begin
+      param_load = loaded_word == 2'd2 ? {24'd0, 4'd0, echo_start, 8'd0} : 48'd0;
+    end
+    load_amplitude[0] = loaded_word == 2'd0;
+    load_delay[0] = loaded_word == 2'd0;
+    load_phase[0] = loaded_word == 2'd1;
+    load_amplitude[1] = loaded_word == 2'd1;
+    load_delay[1] = loaded_word == 2'd2;
+    load_phase[1] = loaded_word == 2'd2;
+    loaded_amplitude[0] = param_load[23:0];
+    loaded_delay[0] = param_load[47:24];
+    loaded_phase[0] = param_load[23:0];
+    loaded_amplitude[1] = param_load[47:24];
+    loaded_delay[1] = param_load[23:0];
+    loaded_phase[1] = param_load[47:24];
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : g_parameter
+    logic [23:0] amplitude_value;
+    logic [23:0] delay_value;
+    logic [23:0] phase_value;
+
+    always_ff @(posedge group_clock[AMPLITUDES + p] or negedge rst_n) begin
+      if (!rst_n) begin
+        amplitude_value <= '0;
+      end else begin
+        amplitude_value <= load_amplitude[p] ? loaded_amplitude[p] : updated[p];
       end
-    end else begin
-      if (state == IDLE && fit_start && fit_first) begin
-        amplitude[0] <= '0;
-        delay[0] <= '0;
-        phase[0] <= '0;
-        amplitude[1] <= '0;
-        delay[1] <= {4'd0, settings[27:16], 8'd0};
-        phase[1] <= '0;
+    end
+
+    always_ff @(posedge group_clock[DELAYS + p] or negedge rst_n) begin
+      if (!rst_n) begin
+        delay_value <= '0;
+      end else begin
+        delay_value <= load_delay[p] ? loaded_delay[p] : updated[p];
       end
-      if (param_valid[1]) begin
-        case (param_index[1])
-          2'd0: begin
-            amplitude[0] <= param_read_data[23:0];
-            delay[0] <= param_read_data[47:24];
-          end
-          2'd1: begin
-            phase[0] <= param_read_data[23:0];
-            amplitude[1] <= param_read_data[47:24];
-          end
-          default: begin
-            delay[1] <= param_read_data[23:0];
-            phase[1] <= param_read_data[47:24];
-          end
-        endcase
+    end
+
+    always_ff @(posedge group_clock[PHASES + p] or negedge rst_n) begin
+      if (!rst_n) begin
+        phase_value <= '0;
+      end else begin
+        phase_value <= load_phase[p] ? loaded_phase[p] : updated[p];
       end
-      if (update_enable) begin
-        for (int p = 0; p < 2; p++) begin
-          case (update_kind)
-            AMPLITUDE: amplitude[p] <= updated[p];
-            DELAY: delay[p] <= updated[p];
-            default: phase[p] <= updated[p];
-          endcase
-        end
-      end
+    end
+
+    always_comb begin
+      amplitude[p] = amplitude_value;
+      delay[p] = delay_value;
+      phase[p] = phase_value;
     end
   end
 
@@ -857,8 +1020,8 @@ module multipath_estimator #(
     record_generation = generation;
     record_block = block;
     record_sample_index = sample_index;
-    record_carrier_phase = carrier_phase;
-    record_code_fraction = code_fraction;
+    record_carrier_phase = {carrier_phase_high, carrier_phase_low};
+    record_code_fraction = {code_fraction_high, code_fraction_low};
     record_parameters = {phase[1], delay[1], amplitude[1], phase[0], delay[0], amplitude[0]};
   end
 
