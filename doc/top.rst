@@ -97,7 +97,7 @@ A finished merge sets the channel's pending flag if the channel is still enabled
 Update transmitter
 ------------------
 
-A transmitter sends only while its registered copy of ``upd_ready`` is high, and sends one beat a cycle. It takes one request at a time: a register message, or a loop correction, which leaves as a type 4 and then a type 5 beat with no other beat between them. A register message goes first when both wait. Corrections and records of a channel that is disabled, or whose generation differs from the generation in the fit, are taken from the estimator and dropped before they reach a transmitter or the measurement buffer.
+A transmitter sends only while its registered copy of ``upd_ready`` is high, and sends one beat a cycle. It takes one request at a time: a register message, or a loop correction, which leaves as a type 4 and then a type 5 beat with no other beat between them. The correction is taken from the estimator with its second beat, so the code payload is not copied. A register message goes first when both wait. Corrections and records of a channel that is disabled, or whose generation differs from the generation in the fit, are taken from the estimator and dropped before they reach a transmitter or the measurement buffer.
 
 Measurement buffer
 ------------------

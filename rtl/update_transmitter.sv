@@ -22,9 +22,7 @@ module update_transmitter
 
   logic        ready_seen;
   logic        second_pending;
-  logic [4:0]  second_channel;
-  logic        second_generation;
-  logic [31:0] second_payload;
+  logic        start_correction;
 
   // the partition's buffer keeps four entries free, so a beat may leave while ready_seen is high
   always_ff @(posedge clk or negedge rst_n) begin
@@ -35,22 +33,20 @@ module update_transmitter
     end
   end
 
+  // a correction is taken only with its second beat, so the estimator holds the code payload meanwhile
   assign message_accept = ready_seen && !second_pending && message_valid;
-  assign correction_ready = ready_seen && !second_pending && !message_valid;
+  assign start_correction = ready_seen && !second_pending && !message_valid && correction_valid;
+  assign correction_ready = ready_seen && second_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       upd_valid <= 1'b0;
       second_pending <= 1'b0;
     end else begin
-      upd_valid <= 1'b0;
-      if (ready_seen && second_pending) begin
-        upd_valid <= 1'b1;
+      upd_valid <= message_accept || start_correction || correction_ready;
+      if (correction_ready) begin
         second_pending <= 1'b0;
-      end else if (message_accept) begin
-        upd_valid <= 1'b1;
-      end else if (correction_ready && correction_valid) begin
-        upd_valid <= 1'b1;
+      end else if (start_correction) begin
         second_pending <= 1'b1;
       end
     end
@@ -58,15 +54,12 @@ module update_transmitter
 
   // beats
   always_ff @(posedge clk) begin
-    if (ready_seen && second_pending) begin
-      upd_data <= {UPD_LOOP_CODE, second_channel, second_generation, 23'd0, second_payload};
+    if (correction_ready) begin
+      upd_data <= {UPD_LOOP_CODE, correction_channel, correction_generation, 23'd0, code_correction};
     end else if (message_accept) begin
       upd_data <= message_data;
-    end else if (correction_ready && correction_valid) begin
+    end else if (start_correction) begin
       upd_data <= {UPD_LOOP_CARRIER, correction_channel, correction_generation, 23'd0, carrier_correction};
-      second_channel <= correction_channel;
-      second_generation <= correction_generation;
-      second_payload <= code_correction;
     end
   end
 

@@ -405,6 +405,15 @@ module top_control_tb;
           && unit_links::update_log[BAND][index][55] != 1'b0) begin
         fail("correction with the wrong generation");
       end
+      // a code correction follows its carrier correction at once, with the stand-in's payloads
+      if (unit_links::update_log[BAND][index][63:61] == 3'd4) begin
+        if (index + 1 >= unit_links::update_log[BAND].size()
+            || unit_links::update_log[BAND][index + 1][63:32] != {3'd5, unit_links::update_log[BAND][index][60:32]}
+            || unit_links::update_log[BAND][index][31:0] != 32'h1000 + 32'(20 * BAND) + 32'(unit_links::update_log[BAND][index][60:56])
+            || unit_links::update_log[BAND][index + 1][31:0] != 32'h2000 + 32'(20 * BAND) + 32'(unit_links::update_log[BAND][index][60:56])) begin
+          fail($sformatf("correction pair at update %0d", index));
+        end
+      end
     end
     if (records.size() != 15) begin
       fail($sformatf("expected three records, saw %0d beats", records.size()));
