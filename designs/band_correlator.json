@@ -7,6 +7,21 @@
     "rtl/clock_gate.sv",
     "rtl/sram_1p_256x64.sv",
     "rtl/sram_2p_256x32.sv",
+    "rtl/sample_capture.sv",
+    "rtl/block_crossing.sv",
+    "rtl/sample_reader.sv",
+    "rtl/update_fifo.sv",
+    "rtl/channel_state.sv",
+    "rtl/pass_scheduler.sv",
+    "rtl/tap_sender.sv",
+    "rtl/sample_phases.sv",
+    "rtl/carrier_nco.sv",
+    "rtl/carrier_wipeoff.sv",
+    "rtl/code_nco.sv",
+    "rtl/code_generator.sv",
+    "rtl/code_window.sv",
+    "rtl/tap_accumulator.sv",
+    "rtl/channel_datapath.sv",
     "rtl/band_correlator.sv"
   ],
   "inc": [],
@@ -34,7 +49,28 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "band_correlator_tb",
+    "files": [
+      "tb/correlator_model.sv",
+      "tb/band_correlator_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "timescale": "1ns/1ps",
+    "seconds": 12,
+    "plusargs": [
+      "+test=workload",
+      "+test=updates",
+      "+test=adc_reset",
+      "+test=few_channels",
+      "+test=first_dump",
+      "+test=disable",
+      "+test=adjacent_epochs",
+      "+test=back_pressure",
+      "+test=core_reset"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "tb/correlator_model.sv",
   "macros": [
