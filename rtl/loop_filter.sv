@@ -12,49 +12,57 @@ module loop_filter (
   input  logic [4:0]  code_integral,
   output logic        done,
   output logic [31:0] carrier_correction,
-  output logic [31:0] code_correction
+  output logic [31:0] code_correction,
+  input  logic        scan_en
 );
 
   logic [1:0] step;
   logic busy;
+  logic [23:0] error;
+  logic [23:0] reference;
   logic signed [24:0] operand;
   logic [4:0] shift;
   logic signed [24:0] term;
   logic signed [25:0] partial;
   logic signed [25:0] total;
+  logic clk_carrier;
+  logic clk_code;
 
-  // one shifter serves the four terms in turn
+  // one subtractor and one shifter serve the four terms in turn
   always_comb begin
+    error = step[1] ? delay : phase;
+    reference = step[0] ? 24'd0 : (step[1] ? last_delay : last_phase);
+    operand = 25'(signed'(error)) - 25'(signed'(reference));
     case (step)
-      2'd0: begin
-        operand = 25'(signed'(phase)) - 25'(signed'(last_phase));
-        shift = carrier_proportional;
-      end
-      2'd1: begin
-        operand = 25'(signed'(phase));
-        shift = carrier_integral;
-      end
-      2'd2: begin
-        operand = 25'(signed'(delay)) - 25'(signed'(last_delay));
-        shift = code_proportional;
-      end
-      default: begin
-        operand = 25'(signed'(delay));
-        shift = code_integral;
-      end
+      2'd0: shift = carrier_proportional;
+      2'd1: shift = carrier_integral;
+      2'd2: shift = code_proportional;
+      default: shift = code_integral;
     endcase
     term = shift == 5'(estimator_pkg::LOOP_OFF) ? 25'sd0 : operand >>> shift;
     total = partial + 26'(term);
     done = busy && step == 2'd3;
   end
 
+  clock_gate u_carrier_gate (
+    .clk(clk),
+    .enable(busy && step == 2'd1),
+    .scan_en(scan_en),
+    .gated_clk(clk_carrier)
+  );
+
+  clock_gate u_code_gate (
+    .clk(clk),
+    .enable(done),
+    .scan_en(scan_en),
+    .gated_clk(clk_code)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= '0;
       busy <= 1'b0;
       partial <= '0;
-      carrier_correction <= '0;
-      code_correction <= '0;
     end else begin
       if (start) begin
         busy <= 1'b1;
@@ -64,13 +72,23 @@ module loop_filter (
       if (start || busy) begin
         step <= step + 2'd1;
         partial <= step[0] ? 26'sd0 : 26'(term);
-        if (step == 2'd1) begin
-          carrier_correction <= 32'(total);
-        end
-        if (step == 2'd3) begin
-          code_correction <= 32'(-total);
-        end
       end
+    end
+  end
+
+  always_ff @(posedge clk_carrier or negedge rst_n) begin
+    if (!rst_n) begin
+      carrier_correction <= '0;
+    end else begin
+      carrier_correction <= 32'(total);
+    end
+  end
+
+  always_ff @(posedge clk_code or negedge rst_n) begin
+    if (!rst_n) begin
+      code_correction <= '0;
+    end else begin
+      code_correction <= 32'(-total);
     end
   end
 

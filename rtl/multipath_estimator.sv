@@ -1007,7 +1007,8 @@ module multipath_estimator #(
     .code_integral(code_integral),
     .done(filter_done),
     .carrier_correction(filter_carrier),
-    .code_correction(filter_code)
+    .code_correction(filter_code),
+    .scan_en(scan_en)
   );
 
   // outputs
