@@ -8,7 +8,30 @@
     "rtl/clock_gate.sv",
     "rtl/sram_1p_256x64.sv",
     "rtl/sram_2p_256x32.sv",
+    "rtl/sample_capture.sv",
+    "rtl/block_crossing.sv",
+    "rtl/sample_reader.sv",
+    "rtl/update_fifo.sv",
+    "rtl/channel_state.sv",
+    "rtl/pass_scheduler.sv",
+    "rtl/tap_sender.sv",
+    "rtl/sample_phases.sv",
+    "rtl/carrier_nco.sv",
+    "rtl/carrier_wipeoff.sv",
+    "rtl/code_nco.sv",
+    "rtl/code_generator.sv",
+    "rtl/code_window.sv",
+    "rtl/tap_accumulator.sv",
+    "rtl/channel_datapath.sv",
     "rtl/band_correlator.sv",
+    "rtl/phase_table.sv",
+    "rtl/code_triangle.sv",
+    "rtl/product_multiplier.sv",
+    "rtl/parameter_update.sv",
+    "rtl/loop_filter.sv",
+    "rtl/tap_merge.sv",
+    "rtl/prompt_alignment.sv",
+    "rtl/multipath_estimator.sv",
     "rtl/register_port.sv",
     "rtl/register_file.sv",
     "rtl/fit_queue.sv",
@@ -20,21 +43,59 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 7.272, "target_ns": 7.272},
-    {"port": "clk_adc", "period_ns": 24.414, "target_ns": 24.414},
-    {"port": "clk_reg", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk_core",
+      "period_ns": 7.272,
+      "target_ns": 7.272
+    },
+    {
+      "port": "clk_adc",
+      "period_ns": 24.414,
+      "target_ns": 24.414
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_adc_n", "active": "low", "sync": false},
-    {"port": "rst_reg_n", "active": "low", "sync": false}
+    {
+      "port": "rst_adc_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": null,
   "spec": "doc/specification.rst",
   "model": "tb/estimator_model.sv",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/vendome_corr.func.sdc"]},
-  "goal": {"figure": "bench_fit_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/vendome_corr.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_fit_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
