@@ -22,20 +22,20 @@ module code_generator (
   output logic [13:0] g2_state
 );
 
-  logic [13:0] length;
+  logic [13:0] last_chip;
+  logic [13:0] remaining;
   logic [13:0] g1_mask;
   logic [13:0] g2_mask;
   logic [13:0] g1_init;
   logic [13:0] g2_init;
 
-  logic [2:0][14:0] count_ahead;
   logic [13:0] g1_chip1;
   logic [13:0] g1_chip2;
   logic [13:0] g1_chip3;
   logic [13:0] g2_chip1;
   logic [13:0] g2_chip2;
   logic [13:0] g2_chip3;
-  logic [13:0] count_next;
+  logic [13:0] remaining_next;
   logic [13:0] g1_next;
   logic [13:0] g2_next;
 
@@ -43,11 +43,11 @@ module code_generator (
     return (state >> 1) ^ (state[0] ? mask : 14'd0);
   endfunction
 
-  // chips C to C + 3, with the wrap to chip 0 after chip L - 1
+  // chips C to C + 3, with the wrap to chip 0 after chip L - 1; the chips left
+  // before the wrap are counted down, so the flags need no adder
   always_comb begin
     for (int j = 0; j < 3; j++) begin
-      count_ahead[j] = 15'(count) + 15'(j + 1);
-      final_chip[j] = count_ahead[j] == {1'b0, length};
+      final_chip[j] = remaining == 14'(j);
     end
   end
 
@@ -67,22 +67,22 @@ module code_generator (
   always_comb begin
     unique case (chip_step)
       2'd0: begin
-        count_next = count;
+        remaining_next = remaining;
         g1_next = g1_state;
         g2_next = g2_state;
       end
       2'd1: begin
-        count_next = final_chip[0] ? 14'd0 : count_ahead[0][13:0];
+        remaining_next = final_chip[0] ? last_chip : remaining - 14'd1;
         g1_next = g1_chip1;
         g2_next = g2_chip1;
       end
       2'd2: begin
-        count_next = final_chip[0] ? 14'd1 : final_chip[1] ? 14'd0 : count_ahead[1][13:0];
+        remaining_next = final_chip[0] ? last_chip - 14'd1 : final_chip[1] ? last_chip : remaining - 14'd2;
         g1_next = g1_chip2;
         g2_next = g2_chip2;
       end
       default: begin
-        count_next = final_chip[0] ? 14'd2 : final_chip[1] ? 14'd1 : final_chip[2] ? 14'd0 : count_ahead[2][13:0];
+        remaining_next = final_chip[0] ? last_chip - 14'd2 : final_chip[1] ? last_chip - 14'd1 : final_chip[2] ? last_chip : remaining - 14'd3;
         g1_next = g1_chip3;
         g2_next = g2_chip3;
       end
@@ -91,13 +91,13 @@ module code_generator (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      length <= '0;
+      last_chip <= '0;
       g1_mask <= '0;
       g2_mask <= '0;
       g1_init <= '0;
       g2_init <= '0;
     end else if (load) begin
-      length <= start_length;
+      last_chip <= start_length - 14'd1;
       g1_mask <= start_g1_mask;
       g2_mask <= start_g2_mask;
       g1_init <= start_g1_init;
@@ -107,18 +107,20 @@ module code_generator (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count <= '0;
+      remaining <= '0;
       g1_state <= '0;
       g2_state <= '0;
     end else if (load) begin
-      count <= start_count;
+      remaining <= start_length + ~start_count;
       g1_state <= start_g1_state;
       g2_state <= start_g2_state;
     end else if (advance) begin
-      count <= count_next;
+      remaining <= remaining_next;
       g1_state <= g1_next;
       g2_state <= g2_next;
     end
   end
+
+  assign count = last_chip - remaining;
 
 endmodule
