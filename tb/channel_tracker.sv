@@ -156,19 +156,25 @@ package channel_tracker_pkg;
     // step to the next dump that is sent; returns 0 when the logged blocks run out
     function bit advance(ref replay_t replay, input correction_t schedule [$], input bit cut_taken,
                          output dump_t dump);
-      int centre;
+      longint lead;
       longint prompt;
+      longint code;
+      bit [31:0] phase;
+      bit [31:0] rate;
+      bit [31:0] code_rate;
+      int last;
       int prompt_chip;
-      centre = (TAPS - 1) / 2;
+      int blocks;
+      blocks = log.blocks.size();
       forever begin
         if (replay.sample_pos == BLOCK) begin
           replay.passes++;
           replay.block_pos++;
-          if (replay.block_pos < log.blocks.size() && log.blocks[replay.block_pos].cut && !cut_taken) begin
+          if (replay.block_pos < blocks && log.blocks[replay.block_pos].cut && !cut_taken) begin
             replay.block_pos++;
           end
           replay.sample_pos = 0;
-          if (replay.block_pos >= log.blocks.size()) begin
+          if (replay.block_pos >= blocks) begin
             return 0;
           end
           if (log.blocks[replay.block_pos].era != replay.era) begin
@@ -181,7 +187,7 @@ package channel_tracker_pkg;
             end
           end
         end
-        if (replay.block_pos >= log.blocks.size()) begin
+        if (replay.block_pos >= blocks) begin
           return 0;
         end
         if (replay.era < 0) replay.era = log.blocks[replay.block_pos].era;
@@ -189,38 +195,52 @@ package channel_tracker_pkg;
           enter_block(replay, schedule);
         end
 
-        // epoch at the prompt's wrap
-        prompt = tap_phase(replay.code, replay.code_rate, centre);
-        prompt_chip = int'(prompt >>> 32);
-        if (prompt_chip < replay.last_prompt_chip) begin
-          dump.channel = band * 20 + channel;
-          dump.generation = generation;
-          dump.partial = replay.partial;
-          dump.era = replay.era;
-          dump.block = log.blocks[replay.block_pos].number;
-          dump.block_pos = replay.block_pos;
-          dump.sample_index = replay.sample_pos;
-          dump.carrier_phase = replay.phase;
-          dump.code_fraction = prompt[31:0];
-          if (!replay.skip_next) begin
+        // the rest of the block on local copies; an epoch begins at the prompt's wrap
+        code = replay.code;
+        phase = replay.phase;
+        rate = replay.rate;
+        code_rate = replay.code_rate;
+        last = replay.last_prompt_chip;
+        lead = tap_phase(0, code_rate, (TAPS - 1) / 2);
+        prompt = code + lead;
+        if (prompt >= wrap) prompt -= wrap;
+        while (replay.sample_pos < BLOCK) begin
+          prompt_chip = int'(prompt >>> 32);
+          if (prompt_chip < last) begin
+            if (!replay.skip_next) begin
+              dump.channel = band * 20 + channel;
+              dump.generation = generation;
+              dump.partial = replay.partial;
+              dump.era = replay.era;
+              dump.block = log.blocks[replay.block_pos].number;
+              dump.block_pos = replay.block_pos;
+              dump.sample_index = replay.sample_pos;
+              dump.carrier_phase = phase;
+              dump.code_fraction = prompt[31:0];
+              replay.partial = 0;
+              replay.last_prompt_chip = prompt_chip;
+              replay.phase = phase + rate;
+              code += longint'(code_rate);
+              if (code >= wrap) code -= wrap;
+              replay.code = code;
+              replay.sample_pos++;
+              return 1;
+            end
+            replay.skip_next = 0;
             replay.partial = 0;
-            replay.last_prompt_chip = prompt_chip;
-            step(replay);
-            return 1;
           end
-          replay.skip_next = 0;
-          replay.partial = 0;
+          last = prompt_chip;
+          phase += rate;
+          code += longint'(code_rate);
+          if (code >= wrap) code -= wrap;
+          prompt += longint'(code_rate);
+          if (prompt >= wrap) prompt -= wrap;
+          replay.sample_pos++;
         end
-        replay.last_prompt_chip = prompt_chip;
-        step(replay);
+        replay.code = code;
+        replay.phase = phase;
+        replay.last_prompt_chip = last;
       end
-    endfunction
-
-    function void step(ref replay_t replay);
-      replay.phase = replay.phase + replay.rate;
-      replay.code = replay.code + longint'(replay.code_rate);
-      if (replay.code >= wrap) replay.code -= wrap;
-      replay.sample_pos++;
     endfunction
 
     // corrections of one type get every position from their earliest on; the last one means not yet applied
@@ -443,8 +463,11 @@ package channel_tracker_pkg;
     function void pass(int channel);
       channel_state state;
       bit [31:0] carrier_rate;
+      bit [31:0] carrier_phase;
       longint unsigned code_rate;
+      longint unsigned code_phase;
       longint unsigned modulus;
+      int last;
       int prompt_chip;
       int in_phase;
       int quadrature;
@@ -452,6 +475,7 @@ package channel_tracker_pkg;
       int wiped_quadrature;
       int octant;
       int chip;
+      bit [3:0] sample;
       state = channels[channel];
       if (!state.started) begin
         load(state);
@@ -460,31 +484,37 @@ package channel_tracker_pkg;
       carrier_rate = state.config_word[2];
       code_rate = longint'(state.config_word[3]);
       modulus = state.code_modulus;
+      carrier_phase = state.carrier_phase;
+      code_phase = state.code_phase;
+      last = state.last_prompt_chip;
       for (int tap = 0; tap < taps; tap++) begin
-        tap_phase[tap] = state.code_phase + (longint'(tap * state.spacing) * code_rate) % modulus;
+        tap_phase[tap] = code_phase + (longint'(tap * state.spacing) * code_rate) % modulus;
         if (tap_phase[tap] >= modulus) tap_phase[tap] -= modulus;
       end
       for (int slot = 0; slot < 2 * taps; slot++) tap_sums[slot] = state.sums[slot];
 
       for (int index = 0; index < BLOCK_SAMPLES; index++) begin
         prompt_chip = int'(tap_phase[prompt] >> 32);
-        if (prompt_chip < state.last_prompt_chip) begin
+        if (prompt_chip < last) begin
           if (state.skip_epoch) begin
             state.skip_epoch = 0;
           end else begin
             for (int slot = 0; slot < 2 * taps; slot++) state.sums[slot] = tap_sums[slot];
+            state.carrier_phase = carrier_phase;
+            state.code_phase = code_phase;
             push_dump(channel, index, state);
           end
           state.partial = 0;
           for (int slot = 0; slot < 2 * taps; slot++) tap_sums[slot] = 0;
         end
-        state.last_prompt_chip = prompt_chip;
+        last = prompt_chip;
 
-        in_phase = samples[index][2] ? 3 : 1;
-        if (samples[index][3]) in_phase = -in_phase;
-        quadrature = samples[index][0] ? 3 : 1;
-        if (samples[index][1]) quadrature = -quadrature;
-        octant = int'(state.carrier_phase[31:29]);
+        sample = samples[index];
+        in_phase = sample[2] ? 3 : 1;
+        if (sample[3]) in_phase = -in_phase;
+        quadrature = sample[0] ? 3 : 1;
+        if (sample[1]) quadrature = -quadrature;
+        octant = int'(carrier_phase[31:29]);
         wiped_in_phase = in_phase * cosine[octant] + quadrature * sine[octant];
         wiped_quadrature = quadrature * cosine[octant] - in_phase * sine[octant];
 
@@ -501,11 +531,14 @@ package channel_tracker_pkg;
           if (tap_phase[tap] >= modulus) tap_phase[tap] -= modulus;
         end
 
-        state.carrier_phase += carrier_rate;
-        state.code_phase += code_rate;
-        if (state.code_phase >= modulus) state.code_phase -= modulus;
+        carrier_phase += carrier_rate;
+        code_phase += code_rate;
+        if (code_phase >= modulus) code_phase -= modulus;
       end
       for (int slot = 0; slot < 2 * taps; slot++) state.sums[slot] = tap_sums[slot];
+      state.carrier_phase = carrier_phase;
+      state.code_phase = code_phase;
+      state.last_prompt_chip = last;
       state.started = 1;
     endfunction
   endclass
@@ -579,6 +612,7 @@ package channel_tracker_pkg;
     // feed blocks up to a position and return the dumps that they gave
     function void feed(int last_pos, ref link_message dumps [$]);
       bit [3:0] block_samples [BLOCK];
+      longint first;
       int pos;
       link_message message;
       while (fed < last_pos && fed + 1 < log.blocks.size()) begin
@@ -597,9 +631,8 @@ package channel_tracker_pkg;
                   32'(track.applied[i].value)});
           end
         end
-        for (int n = 0; n < BLOCK; n++) begin
-          block_samples[n] = log.sample(band, log.blocks[pos].start + log.latency + n);
-        end
+        first = log.blocks[pos].start + log.latency;
+        for (int n = 0; n < BLOCK; n++) block_samples[n] = log.data[band][first + n];
         model.block_number = log.blocks[pos].number;
         model.start_block(block_samples);
         model.run_passes(CHANNELS - 1);

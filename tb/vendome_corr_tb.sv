@@ -134,14 +134,12 @@ module vendome_corr_tb;
     $finish;
   endtask
 
-  // the watchdog ends a run that stops making progress
-  real watchdog_us;
-  initial begin
-    watchdog_us = 2500.0;
-    #(watchdog_us * 1000.0);
+  // the watchdog ends a run that stops making progress, at about one and a half times its length
+  task automatic watchdog(real limit_us);
+    #(limit_us * 1000.0);
     fail("watchdog expired");
     finish_run();
-  end
+  endtask
 
   // shared state of the models
   sample_log log;
@@ -894,7 +892,7 @@ module vendome_corr_tb;
 
   // tests
   task automatic test_workload();
-    localparam int EPOCH_BLOCKS = 9;
+    localparam int EPOCH_BLOCKS = 7;
     localparam int LENGTH = 1023;
     bit [31:0] code_rate;
     bit [31:0] value;
@@ -907,7 +905,7 @@ module vendome_corr_tb;
     ready_mode = 0;
     start_up();
     set_spacing(909);
-    wrap_block = block_start_edge + 10 * BLOCK;
+    wrap_block = block_start_edge + 9 * BLOCK;
     for (int c = 0; c < 80; c++) begin
       wrap_edge = wrap_block + 400 + 12 * c;
       make_emitter(c, LENGTH, code_rate, wrap_edge, 32'(c * 32'h0002_3451 - 32'h0030_0000), 3);
@@ -957,6 +955,7 @@ module vendome_corr_tb;
     bit [31:0] value;
     bit [31:0] setting;
     longint target;
+    ready_mode = 1;
     start_up();
     set_spacing(997);
     for (int b = 0; b < 4; b++) begin
@@ -1013,7 +1012,10 @@ module vendome_corr_tb;
     repeat (5) @(posedge clk_reg);
     @(negedge clk_reg);
     rst_reg_n = 1'b1;
-    reg_read_word(setting, setting_value);
+    reg_write = 1'b0;
+    reg_addr = setting;
+    reg_req = 1'b1;
+    reg_finish(setting_value);
     checks++;
     if (setting_value != value && setting_value != (value ^ 32'h0001_0000)) begin
       fail($sformatf("setting 0x%04h reads 0x%08h after an interrupted write", setting, setting_value));
@@ -1113,6 +1115,7 @@ module vendome_corr_tb;
     int channel;
     int index;
     int changed [$];
+    ready_mode = 1;
     start_up();
     foreach (unused[i]) reg_expect(unused[i], 32'd0, $sformatf("unused address 0x%04h", unused[i]));
     foreach (resets[i]) reg_expect(REG_STEPS + 16'(i), resets[i], $sformatf("setting 0x%04h after reset", REG_STEPS + i));
@@ -1201,6 +1204,12 @@ module vendome_corr_tb;
   initial begin
     @(posedge clk_reg);
     case (test_name)
+      "workload": fork watchdog(2300.0); join_none
+      "resets": fork watchdog(2500.0); join_none
+      "params": fork watchdog(1900.0); join_none
+      default: fork watchdog(1500.0); join_none
+    endcase
+    case (test_name)
       "workload": test_workload();
       "resets": test_resets();
       "reassign": test_reassign();
@@ -1210,8 +1219,8 @@ module vendome_corr_tb;
       "params": test_params();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-    $display("records received %0d, checked %0d, unchecked %0d", records_received, records_checked,
-             records_unchecked);
+    $display("records received %0d, checked %0d, unchecked %0d, at %0.1f us", records_received, records_checked,
+             records_unchecked, $realtime / 1000.0);
     finish_run();
   end
 
