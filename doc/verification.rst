@@ -47,3 +47,53 @@ The bench assumes ``TAPS`` = 11, so a dump of another length fails at its first 
 The gate-level runs of the sign-off repeat these runs from random and all-ones starts, which covers the rest of DR-5: no memory word is read before it is written.
 
 Not covered: a sample gap while a channel's first pass is in progress, a disable applied while that channel's dump is on the link, a correction sent while its channel's pass may be starting, and ``TAPS`` other than 11.
+
+Top-level testbench
+-------------------
+
+``vendome_corr_tb`` drives ``vendome_corr`` through its ports only. Four sample sources send synthetic signals, one band each: a code from the two generators on a carrier with Doppler for every configured channel, optionally with one echo or a sign pattern on whole code periods, plus noise, quantized to the 4-bit format. A register-port driver runs the four-phase handshake on ``clk_reg``, and a measurement receiver takes records with the back-pressure of each run. Inputs are driven and outputs sampled on falling clock edges.
+
+Every record is checked bit for bit against two models: the partition model in ``tb/correlator_model.sv``, run for each channel on the blocks that it processed, and the estimator model in ``tb/estimator_model.sv``, which follows the Estimator manual for the merge with its sign alignment, the fit, the loop filters and the record. The channel tracker in ``tb/channel_tracker.sv`` places what cannot be seen from outside. A loop correction takes effect at the channel's next block or the one after, and a channel may or may not have finished the pass that a sample gap cut. The tracker tries each placement on the phases alone, keeps the one that gives the record's block number, sample index, carrier phase and code fraction, and then runs the partition model with it. The partition model's own loop is too slow for 80 channels, so a subclass runs the same arithmetic on fixed arrays, and the first two blocks of every channel also go through the model's loop and must agree.
+
+The bench keeps the following rules, so that every outcome is defined by the Interface manual:
+
+* A channel is configured and enabled inside one block, at least 200 samples from its start and 148 from its end, so its first block is known.
+* A core reset ends at least 30 samples after a block starts and 120 before it ends.
+* Settings are written only while no fit runs, and PARAM is read or written only for a channel whose record of the current epoch has arrived.
+* The first sample after a sample reset is the one taken at the fifth rising edge at which ``rst_adc_n`` is high.
+
+Besides the records, the bench checks that ``meas_data`` holds while ``meas_valid`` waits, that the five beats of a record are back to back, that only the first beat carries the start pattern, that a record belongs to an enabled channel with its current generation, that DROPPED counts exactly the records that the models expect and that never arrive, the STATUS bits, the register map (ID, unused addresses, settings reset values and widths, CONFIG, CONTROL and PARAM reads), that ``reg_ack`` rises only after a request, that ``reg_ack`` is low while ``rst_reg_n`` is low and from the fourth ``clk_reg`` edge of a core reset on, and that ``meas_valid`` is low while ``rst_core_n`` is low. No output is judged before the first reset has been applied. Each run has a watchdog of about one and a half times its length.
+
+The workload prints the two throughput figures. ``FIGURE block_cycles`` is BLOCKCYC, cleared before the timed epoch and read after it. ``FIGURE fit_cycles`` counts core cycles from the end of the block that holds the 80 epochs to the first beat of the 80th record. The first dump leaves only after the first pass of that block, and a record follows the end of its fit, so this over-estimates the specification's figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it shows
+     - Review finding
+   * - ``+test=workload``
+     - All 80 channels tracking codes of 1,023 chips over seven blocks (14,336 samples) with ``d`` = 4 and loop corrections, every epoch falling in one block. Two full epochs are fitted, and the second is timed. Also the activity for power.
+     - throughput
+   * - ``+test=resets``
+     - Two channels a band. A sample reset 1,000 cycles into a block's passes, then STATUS bits [3:0] read in the first cycle after it. A core reset in mid-traffic with an ID read held across it, which must be acknowledged, then a refused enable (STATUS bit 5) and three bands restarted. A register-port reset in the middle of a write to band 3's tap spacing, with a read of it on the first edge after the reset, and a read held across a second register-port reset. Records of every band are checked throughout, with random back-pressure.
+     - DR-3, DR-7, SR-2, SR-5
+   * - ``+test=reassign``
+     - Band 0's twenty channels. Channel 19 is disabled, given a new code and rates and enabled again while its fit waits behind others. No record of the old generation may appear, and the new channel's records show that no stale correction reached its rates.
+     - DR-6, SR-3
+   * - ``+test=sign_pattern``
+     - One strong channel whose code periods carry the signs ++++--+-+-, for twelve records. At least three dumps must be negated by the alignment.
+     - DR-8
+   * - ``+test=backpressure``
+     - Eight channels with the loop filters off, ``meas_ready`` held low for five blocks and then random for four. The samples are then stopped between epochs, and DROPPED and STATUS bit 4 are read and cleared.
+     - drops
+   * - ``+test=phase_wrap``
+     - One channel with an echo whose phase turns by about 0.02 cycle an epoch against the direct path. The fitted phi1 must cross the wrap after the first fits.
+     - DR-10
+   * - ``+test=params``
+     - The register map, then forty channels of bands 0 and 1. While the estimator works through an epoch, each new record's channel has one parameter read back, and every eighth has one written, read and then used by its next fit.
+     - PARAM
+
+The bench entry in ``designs/vendome_corr.json`` lists these seven runs, which take about 22 seconds together.
+
+Not covered: a fit in progress when its channel is disabled (the run disables while the fit waits), settings written during a fit, a record dropped while loop corrections are on, a PARAM access to a channel while its fit may be starting, a sample gap during a channel's first pass, and ``TAPS`` other than 11.
