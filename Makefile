@@ -38,9 +38,8 @@ include tools/tools.mk
 -include flow/layout.mk
 
 # the design descriptions list each level's RTL; the top reads the partition as ports alone
-design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
-BAND_RTL := $(call design_files,designs/band_correlator.json)
-TOP_RTL := $(filter-out rtl/band_correlator.sv,$(call design_files,designs/vendome_corr.json))
+BAND_RTL := $(shell $(PYTHON) scripts/design_files.py designs/band_correlator.json)
+TOP_RTL := $(shell $(PYTHON) scripts/design_files.py designs/vendome_corr.json --without designs/band_correlator.json)
 
 # partition, flat, with TAPS at its RTL default
 
