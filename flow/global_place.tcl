@@ -34,6 +34,16 @@ foreach inst [$block getInsts] {
   lappend macros $inst
 }
 
+# Every tied pin gets a tie cell of its own, placed with the other cells.
+# One tie net for all the memories' held pins would cross every channel.
+repair_tie_fanout -separation 1 sg13g2_tielo/L_LO
+repair_tie_fanout -separation 1 sg13g2_tiehi/L_HI
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus NONE
+  }
+}
+
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $random_seed
 
 # Cells added by the placer's repairs join the supply nets here.
