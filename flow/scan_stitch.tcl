@@ -243,8 +243,9 @@ foreach iterm $sinks {
   lassign [location [$iterm getInst]] x y
   lappend items [list $iterm $x $y]
 }
+set others [expr {[llength [$enable_net getITerms]]}]
 set level 0
-while {[llength $items] > $scan_enable_fanout} {
+while {[llength $items] + $others > $scan_enable_fanout} {
   set next {}
   set group_index 0
   foreach group [split_groups $items $scan_enable_fanout] {
