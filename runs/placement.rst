@@ -1,0 +1,105 @@
+Placement runs
+==============
+
+Each run goes from the synthesized netlist through floorplan, pins, scan swap, power grid, global placement, scan stitch and detailed placement (``make place-band``, ``make place-top``), at 4 threads with placement seed 1. Two runs from the same inputs gave the same placement and slack. Timing is read at the slow corner (1.08 V, 125 C) with the functional constraints of each level, ideal clocks and placement parasitics. Routing demand is the placer's estimate, given as the share of capacity used in the worst 1% and 5% of the routing tiles. A trial global route of the placed database was run by hand where the estimate was in doubt.
+
+First netlists of both levels
+-----------------------------
+
+The first synthesis of the full RTL gave the outlines below. Both were derived by the floorplan scripts from the netlists, and neither matches the first outline of the plan, because the partition holds 514,000 um2 of cells against 323,000 planned and the top 375,000 against 247,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - Cells in the netlist (registers)
+     - 31,613 (4,773)
+     - 23,023 (3,931)
+   * - Standard-cell area of the netlist
+     - 499,829 um2
+     - 375,178 um2
+   * - Die
+     - 1,285.92 x 1,065.96 um
+     - 6,354.72 x 1,175.58 um (5.4:1)
+   * - Starting utilization
+     - 48.0%
+     - 47.3% of the top region, 1,151.68 um wide
+   * - Routing demand, worst 1% / 5% of tiles
+     - 0.85 / 0.61 horizontal, 0.73 vertical
+     - 1.35 / 1.14 horizontal, 1.09 vertical
+   * - WNS / TNS after global placement
+     - +0.57 ns / 0
+     - -1.08 ns / -7.76 ns
+   * - WNS / TNS after detailed placement
+     - +0.54 ns / 0
+     - -2.45 ns / -29.60 ns
+   * - Placed instances, macros included
+     - 35,599
+     - 29,544
+
+The partition's worst path after detailed placement runs from ``u_datapath.u_code.fraction[23]`` to ``u_datapath.u_code.wrap_fraction[25]``. A trial global route of the placed partition finished without congestion.
+
+The top's worst path runs from ``u_estimator.g_path[1].u_multiplier.y_held[3]`` to ``u_estimator.g_path[1].u_multiplier.product[15]`` through 35 cells, so the multiply does not fit one core cycle whatever the placement. Its slack moved between -1.35 ns and -2.59 ns over runs that changed only the tie cells and the scan stitch.
+
+Scan chains over the limit
+--------------------------
+
+The partition has 4,685 flops on ``clk_core`` for its seven core chains, which hold 4,550 at 650 each::
+
+    warning: chain 1 holds 669 flops, over 650
+
+The stitch goes on with chains of 669 and 670 flops, so that placement and the top can proceed, and ``make check-floorplan-band`` fails on all seven. The top fits: its chains hold 2 (``clk_adc``, the reset synchronizer), 141 (``clk_reg``) and 631 or 632 (``clk_core``). The partition needs either 135 fewer core flops or a ninth chain port.
+
+Tie cells
+---------
+
+Synthesis drives every held memory pin (bit masks, BIST inputs, delay selects) from one tie cell of each kind, so one net spanned all the memories of a level. Each tied pin now gets its own tie cell before global placement (717 in the partition, 2,645 at the top).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - One tie net
+     - A tie cell a pin
+   * - Partition WNS after global / detailed placement
+     - +0.24 / +0.18 ns
+     - +0.57 / +0.54 ns
+   * - Top nets that must leave the channel of ``u_history2`` and ``u_history3``
+     - 700
+     - 649
+
+Congestion at the top's memory column
+-------------------------------------
+
+A trial global route of the placed top stops with congestion at the east mouth of the 60 um channel between ``u_history2`` and ``u_history3``::
+
+    [WARNING GRT-1285] 649 nets must cross the edge of the area from (0.0, 432.0) to (3376.8, 504.0) um,
+    but at these settings the router counts 545 tracks across it, so the route can't finish.
+
+Each memory brings about 350 pins to its pin edge, and a pair puts about 700 into one channel that is closed to the west by the keep-out of partition 1. Two other channel settings were tried and neither routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Nets leaving the channel
+     - Tracks across it
+     - Worst demand
+   * - 60 um (planned)
+     - 649
+     - 545
+     - 213%
+   * - 100 um
+     - 971
+     - 738
+     - 221%
+   * - 60 um, cells limited to 30% in the channel
+     - 687
+     - 545
+     - 295%
+
+The wider channel filled with logic, and the density limit pushed the tie cells and read flops out, which lengthened their nets. The planned column of paired memories is kept in the flow. The top's routing needs a change of plan (one memory a channel, or the column split so that channels open at both ends) before it can close.
+
+Not checked: hold, the shift mode, the fast corner, clock trees, and detailed routing.
