@@ -36,6 +36,8 @@ SYNTH_LEF := $(KIT)/sg13g2_tech.lef $(KIT)/sg13g2_stdcell.lef $(foreach macro,$(
 
 include tools/tools.mk
 -include flow/layout.mk
+-include flow/backend.mk
+-include tests/checks.mk
 
 # the design descriptions list each level's RTL; the top reads the partition as ports alone
 BAND_RTL := $(shell $(PYTHON) scripts/design_files.py designs/band_correlator.json)
