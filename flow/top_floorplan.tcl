@@ -48,7 +48,7 @@ set core_height [expr {ceil(($band_height + $north_band) / $row_height) * $row_h
 set die_height [expr {$core_height + 2 * $row_height}]
 set band_y $row_height
 
-# The top region takes the memory column and its cells at the planned
+# The top region takes the memory column and its cells at the top's own
 # utilization, counted like the partition's (macros and halos excluded).
 # The column stands flush with the region's west edge, so its halos lie on
 # three sides.
@@ -83,7 +83,7 @@ foreach band {0 1 2 3} orientation {R0 R0 MY MY} {
 }
 
 # The memories stand in one column against the region's west edge, in pairs
-# whose pin edges face a shared channel. The last one faces the logic above.
+# whose pin edges face a common channel. The last one faces the logic above.
 set y $band_y
 foreach memory $memories orientation {MX R0 MX R0 MX} {
   place_macro -macro_name [$memory getName] -location [list $region_x $y] -orientation $orientation -exact
