@@ -48,9 +48,12 @@ set_input_delay {*}$adc -min 0.000 [get_ports {adc_sample[*]}]
 set_max_delay 7.272 -ignore_clock_latency -from [get_ports {rst_core_n rst_adc_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_adc_n}]
 
-# scan outputs
-# in this mode the scan outputs show functional registers of either clock that nothing outside
-# samples, so they are bounded like asynchronous outputs rather than budgeted.
+# scan ports
+# in this mode the scan inputs reach only scan pins whose enable is held low, and the scan outputs
+# show registers of either clock that nothing outside samples, so both are bounded like asynchronous
+# ports rather than budgeted
+set_max_delay 7.272 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
 set_max_delay 7.272 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
 
