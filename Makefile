@@ -95,9 +95,11 @@ $(BAND)/equiv/passed: $(BAND)/equiv/inputs.hash $(BAND_NETLIST)
 	touch $@
 
 # no removed cell in any saved netlist, DEF or database
+# The kit's own models, synthesis stages, references and copies of tests/ (whose bad cases must
+# fail) are not design checkpoints and are left out.
 
 SAVED := $(shell find -L $(BUILD) -type f \( -name '*.v' -o -name '*.v.gz' -o -name '*.def' -o -name '*.def.gz' -o -name '*.odb' \) \
-  -not -path '$(KIT)/*' -not -path '*/stages/*' -not -path '*/equiv/ref.v' 2>/dev/null | sort)
+  -not -path '$(KIT)/*' -not -path '*/stages/*' -not -path '*/equiv/ref.v' -not -path '*/tests/*' 2>/dev/null | sort)
 
 check-removed:
 	$(PYTHON) scripts/check_removed_cells.py --odb-to-def '$(ODB_TO_DEF)' $(SAVED)
