@@ -119,15 +119,20 @@ package channel_tracker_pkg;
       dumps_seen = 0;
     endfunction
 
-    // the first pass starts from the configuration words, with the chip before it taken one step back
-    function void restart(ref replay_t replay);
+    // the prompt's chip one step before a block, taken with the block's own rate
+    function int chip_before(longint code, bit [31:0] code_rate);
       longint one_back;
+      one_back = code - longint'(code_rate);
+      if (one_back < 0) one_back += wrap;
+      return int'(tap_phase(one_back, code_rate, (TAPS - 1) / 2) >>> 32);
+    endfunction
+
+    // the first pass starts from the configuration words
+    function void restart(ref replay_t replay);
       replay.sample_pos = 0;
       replay.phase = words[0];
       replay.code = (longint'(words[4][13:0]) << 32) | longint'(words[1]);
-      one_back = replay.code - longint'(words[3]);
-      if (one_back < 0) one_back += wrap;
-      replay.last_prompt_chip = int'(tap_phase(one_back, words[3], (TAPS - 1) / 2) >>> 32);
+      replay.last_prompt_chip = chip_before(replay.code, words[3]);
       replay.skip_next = 0;
       replay.partial = 1;
       replay.passes = 0;
@@ -193,6 +198,7 @@ package channel_tracker_pkg;
         if (replay.era < 0) replay.era = log.blocks[replay.block_pos].era;
         if (replay.sample_pos == 0) begin
           enter_block(replay, schedule);
+          replay.last_prompt_chip = chip_before(replay.code, replay.code_rate);
         end
 
         // the rest of the block on local copies; an epoch begins at the prompt's wrap
@@ -468,7 +474,7 @@ package channel_tracker_pkg;
       longint unsigned code_phase;
       longint unsigned modulus;
       int last;
-      int prompt_chip;
+      int chip_now;
       int in_phase;
       int quadrature;
       int wiped_in_phase;
@@ -486,7 +492,7 @@ package channel_tracker_pkg;
       modulus = state.code_modulus;
       carrier_phase = state.carrier_phase;
       code_phase = state.code_phase;
-      last = state.last_prompt_chip;
+      last = prompt_chip(state, code_phase + modulus - code_rate);
       for (int tap = 0; tap < taps; tap++) begin
         tap_phase[tap] = code_phase + (longint'(tap * state.spacing) * code_rate) % modulus;
         if (tap_phase[tap] >= modulus) tap_phase[tap] -= modulus;
@@ -494,8 +500,8 @@ package channel_tracker_pkg;
       for (int slot = 0; slot < 2 * taps; slot++) tap_sums[slot] = state.sums[slot];
 
       for (int index = 0; index < BLOCK_SAMPLES; index++) begin
-        prompt_chip = int'(tap_phase[prompt] >> 32);
-        if (prompt_chip < last) begin
+        chip_now = int'(tap_phase[prompt] >> 32);
+        if (chip_now < last) begin
           if (state.skip_epoch) begin
             state.skip_epoch = 0;
           end else begin
@@ -507,7 +513,7 @@ package channel_tracker_pkg;
           state.partial = 0;
           for (int slot = 0; slot < 2 * taps; slot++) tap_sums[slot] = 0;
         end
-        last = prompt_chip;
+        last = chip_now;
 
         sample = samples[index];
         in_phase = sample[2] ? 3 : 1;

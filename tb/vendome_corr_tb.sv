@@ -339,24 +339,14 @@ module vendome_corr_tb;
   endtask
 
   // outputs stay low while the reset behind them is asserted
-  int core_reset_reg_edges;
   always @(negedge clk_reg) begin
-    if (!rst_core_n) begin
-      core_reset_reg_edges <= core_reset_reg_edges + 1;
-    end else begin
-      core_reset_reg_edges <= 0;
-    end
-    if (armed && !rst_reg_n && reg_ack) begin
-      fail("reg_ack high during the register-port reset");
-    end
-    if (armed && core_reset_reg_edges > 3 && reg_ack) begin
-      fail("reg_ack high during the core reset");
-    end
+    if (armed && !rst_reg_n && reg_ack) fail("reg_ack high during the register-port reset");
+    if (armed && !rst_core_n && reg_ack) fail("reg_ack high during the core reset");
   end
 
-  always @(negedge rst_reg_n) begin
+  always @(negedge rst_reg_n or negedge rst_core_n) begin
     #0.1;
-    if (armed && reg_ack) fail("reg_ack stayed high when the register-port reset was asserted");
+    if (armed && reg_ack) fail("reg_ack stayed high when a reset was asserted");
   end
 
   always @(negedge clk_core) begin
@@ -365,7 +355,6 @@ module vendome_corr_tb;
     end
   end
 
-  initial core_reset_reg_edges = 0;
 
   // register port driver
   initial begin
@@ -982,7 +971,15 @@ module vendome_corr_tb;
     reg_expect(REG_STATUS, 32'd0, "STATUS after clearing the gap bits");
     foreach (channels[i]) wait_records(channels[i], 2, 14);
 
-    // core reset alone, with a request held across it
+    // core reset alone, first just after an acknowledge rose and then with a request held across it
+    wait_window(300, 500);
+    reg_raise(1'b0, REG_STATUS, 32'd0);
+    while (!reg_ack) @(negedge clk_reg);
+    assert_core();
+    repeat (40) @(posedge clk_core);
+    release_core();
+    reg_finish(value);
+    expect_equal("STATUS read again after a core reset cut its acknowledge", value, 32'd0);
     wait_window(600, 900);
     reg_raise(1'b0, REG_ID, 32'd0);
     repeat (3) @(posedge clk_reg);
@@ -1075,7 +1072,8 @@ module vendome_corr_tb;
     if (estimator.negated[channel] < 3) fail($sformatf("only %0d dumps were negated", estimator.negated[channel]));
   endtask
 
-  // the echo turns against the direct path by a fixed step an epoch, so its fitted phase crosses the wrap
+  // the echo turns against the direct path by a fixed step an epoch, so its fitted phase crosses the wrap;
+  // a written phi1 then crosses pi
   task automatic test_phase_wrap();
     int channel;
     bit [23:0] previous;
@@ -1102,6 +1100,15 @@ module vendome_corr_tb;
     end
     checks++;
     if (!crossed) fail("the echo's fitted phase never crossed the wrap");
+
+    // put phi1 just past -pi from an echo near +0.2 cycle, so the next fit carries it across pi
+    reg_write_word(param_address(channel, 5), 32'h0081_0000);
+    estimator.write_param(channel, 5, 24'h81_0000);
+    wait_records(channel, 1, 4);
+    checks++;
+    if (last_params[channel][5] >= 24'h80_0000 || last_params[channel][5] < 24'h40_0000) begin
+      fail($sformatf("phi1 moved from 0x810000 to 0x%06h, not across pi", last_params[channel][5]));
+    end
   endtask
 
   // register map, then PARAM reads and writes while the estimator works through band 0 and 1
@@ -1159,7 +1166,7 @@ module vendome_corr_tb;
 
   task automatic test_backpressure();
     int channels [8];
-    int expected;
+    int held;
     bit [31:0] value;
     start_up();
     set_spacing(997);
@@ -1175,9 +1182,14 @@ module vendome_corr_tb;
     foreach (channels[i]) start_channel(channels[i], 32'h0000_0200, 0, 1);
     wait_records(channels[0], 1, 12);
 
-    // long stall, then a random receiver
+    // long stall that ends after the block's fits, when exactly the two buffered records follow
     ready_mode = 2;
     wait_blocks(5);
+    wait_window(1950, 1960);
+    held = records_received;
+    ready_mode = 0;
+    repeat (300) @(posedge clk_core);
+    expect_equal("records held across the stall", records_received - held, 2);
     ready_mode = 1;
     wait_blocks(4);
     ready_mode = 0;
