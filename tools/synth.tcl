@@ -37,6 +37,7 @@ synthesize -stages $out/stages
 # results
 write_netlist $out/netlist.v
 report_results > $out/results.txt
+report_estimate -path_count 10 > $out/estimate.txt
 report_cell_usage > $out/cells.txt
 report_checks -path_count 10 -group_path_count 5 > $out/paths.txt
 report_wns > $out/wns.txt
