@@ -48,9 +48,7 @@ First netlists of both levels
 
 Against the estimates of 17,000 cells a partition and 13,000 at the top, the partition is 86% over and the top 77% over. Both stay within the sign-off ceilings (34,000 and 26,000 cells, logic cells counted). The standard-cell area is 55% over the partition's 323,000 um2 and 52% over the top's 247,000 um2.
 
-No clock gate was inferred. Under the kept register policy synthesis takes no register enable for a gate::
-
-    Note: [SEQ-011] module band_correlator: no clock gates: no enable can be taken
+No clock gate was inferred, because under the kept register policy synthesis takes no register enable for a gate.
 
 Slowest paths
 -------------
