@@ -36,8 +36,9 @@ define EQUIV_RUN
 	$(SYNTH) ref --top $(1) $(addprefix --lib ,$(abspath $(SYNTH_LIBERTY))) --remove-port scan_out \
 	  --findings $(2)/equiv/findings.txt -o $(2)/equiv/ref.v $(3) > $(2)/equiv/ref.log 2>&1 || { cat $(2)/equiv/ref.log; exit 1; }
 	$(PYTHON) tools/strip_ports.py $(2)/synth/netlist.v $(2)/equiv/netlist.v --top $(1) --port scan_out
-	sed "s|@LIBERTY@|$(foreach lib,$(SYNTH_LIBERTY),'$(realpath $(lib))',)|; s|,]|]|" $(4) > $(2)/equiv/job.yaml
-	cd $(realpath $(2)) && $(EQUIV) --config equiv/job.yaml > equiv/result.txt 2>&1; \
+	libraries=$$(for lib in $(SYNTH_LIBERTY); do printf "'%s', " "$$(realpath $$lib)"; done); \
+	  sed "s|@LIBERTY@|$${libraries%, }|" $(4) > $(2)/equiv/job.yaml
+	cd "$$(realpath $(2))" && $(EQUIV) --config equiv/job.yaml > equiv/result.txt 2>&1; \
 	  status=$$?; tail -3 equiv/result.txt; echo "equivalence exit $$status"; exit $$status
 endef
 
