@@ -86,7 +86,7 @@ $(TOP_NETLIST): $(TOP)/synth/inputs.hash
 equiv-band: $(BAND)/equiv/passed
 
 $(BAND)/equiv/inputs.hash: FORCE
-	@$(PYTHON) scripts/input_hash.py $@ $(BAND_RTL) $(BAND_NETLIST) tools/band_correlator.equiv.yaml tools/strip_ports.py \
+	@$(PYTHON) scripts/input_hash.py $@ $(BAND_RTL) $(BAND_NETLIST) $(SYNTH_LIBERTY) tools/band_correlator.equiv.yaml tools/strip_ports.py \
 	  --text '$(TOOL_VERSIONS)'
 
 $(BAND)/equiv/passed: $(BAND)/equiv/inputs.hash $(BAND_NETLIST)
