@@ -28,20 +28,20 @@ The first synthesis of the full RTL gave the outlines below. Both were derived b
      - 47.3% of the top region, 1,151.68 um wide
    * - Routing demand, worst 1% / 5% of tiles
      - 0.85 / 0.61 horizontal, 0.73 vertical
-     - 1.35 / 1.14 horizontal, 1.09 vertical
+     - 1.31 / 1.11 horizontal, 1.06 vertical
    * - WNS / TNS after global placement
      - +0.57 ns / 0
-     - -1.08 ns / -7.76 ns
+     - -0.78 ns / -3.11 ns
    * - WNS / TNS after detailed placement
      - +0.54 ns / 0
-     - -2.45 ns / -29.60 ns
+     - -1.94 ns / -18.20 ns
    * - Placed instances, macros included
      - 35,599
-     - 29,544
+     - 29,371
 
 The partition's worst path after detailed placement runs from ``u_datapath.u_code.fraction[23]`` to ``u_datapath.u_code.wrap_fraction[25]``. A trial global route of the placed partition finished without congestion.
 
-The top's worst path runs from ``u_estimator.g_path[1].u_multiplier.y_held[3]`` to ``u_estimator.g_path[1].u_multiplier.product[15]`` through 35 cells, so the multiply does not fit one core cycle whatever the placement. Its slack moved between -1.35 ns and -2.59 ns over runs that changed only the tie cells and the scan stitch.
+The top's worst path runs from ``u_estimator.g_path[1].u_multiplier.y_held[2]`` to ``u_estimator.g_path[1].u_multiplier.product[13]``. Paths of this multiply run through about 35 cells, so it does not fit one core cycle whatever the placement. Its slack moved between -1.35 ns and -2.59 ns over runs that changed only the tie cells, the scan stitch and the partition's timing view, and each run lost 0.6 to 1.4 ns between global and detailed placement.
 
 Scan chains over the limit
 --------------------------
@@ -73,7 +73,7 @@ Synthesis drives every held memory pin (bit masks, BIST inputs, delay selects) f
 Congestion at the top's memory column
 -------------------------------------
 
-A trial global route of the placed top stops with congestion at the east mouth of the 60 um channel between ``u_history2`` and ``u_history3``::
+A trial global route of the placed top (the run with per-pin tie cells, before the last change of the partition's view) stops with congestion at the east mouth of the 60 um channel between ``u_history2`` and ``u_history3``::
 
     [WARNING GRT-1285] 649 nets must cross the edge of the area from (0.0, 432.0) to (3376.8, 504.0) um,
     but at these settings the router counts 545 tracks across it, so the route can't finish.
