@@ -160,11 +160,11 @@ LAYOUT_CHECK := $(PYTHON) scripts/check_floorplan.py --lef $(LAYOUT_TECH_LEF) $(
 # the check must turn down a rotated memory and a chain of 700 flops
 check-floorplan-cases:
 	@mkdir -p $(LAYOUT_BAND)
-	@$(LAYOUT_CHECK) --level band_correlator --placed tests/cases/rotated_macro.def --only macros \
+	@$(LAYOUT_CHECK) --level band_correlator --placed tests/cases/rotated_macro.def --only macros --pending /dev/null \
 	  > $(LAYOUT_BAND)/case_rotated_macro.txt; test $$? -eq 1 \
 	  && grep -q 'u_sample_pong/u_macro is E, not N' $(LAYOUT_BAND)/case_rotated_macro.txt \
 	  || { cat $(LAYOUT_BAND)/case_rotated_macro.txt; echo 'check_floorplan passed a rotated memory'; exit 1; }
-	@$(LAYOUT_CHECK) --level band_correlator --placed tests/cases/long_chain.def --only chains \
+	@$(LAYOUT_CHECK) --level band_correlator --placed tests/cases/long_chain.def --only chains --pending /dev/null \
 	  > $(LAYOUT_BAND)/case_long_chain.txt; test $$? -eq 1 \
 	  && grep -q 'holds 700 flops' $(LAYOUT_BAND)/case_long_chain.txt \
 	  || { cat $(LAYOUT_BAND)/case_long_chain.txt; echo 'check_floorplan passed a chain of 700 flops'; exit 1; }

@@ -528,6 +528,8 @@ def main():
     parser.add_argument("--placed", type=Path, required=True)
     parser.add_argument("--settings", type=Path, default=ROOT / "flow" / "settings.tcl")
     parser.add_argument("--only", nargs="+", choices=CHECKS, default=CHECKS)
+    parser.add_argument("--pending", type=Path, default=ROOT / "signoff" / "pending",
+                        help="rows 'check_floorplan.LEVEL.CHECK reason' name misses that may land")
     arguments = parser.parse_args()
 
     lef = Lef()
@@ -540,11 +542,25 @@ def main():
         print("utilization: no floorplan DEF given, not judged")
     checker = Checker(arguments.level, lef, read_settings(arguments.settings), floorplan, placed)
     checker.run(checks)
+
+    # A miss listed as pending is printed but lets the design land; a listed
+    # check that passes must lose its row.
+    pending = set()
+    if arguments.pending.is_file():
+        for line in arguments.pending.read_text().splitlines():
+            words = line.split()
+            if words and words[0].startswith(f"check_floorplan.{arguments.level}."):
+                pending.add(words[0].split(".", 2)[2])
+    failed = {failure.split(":")[0] for failure in checker.failures}
+    stale = pending & set(checks) - failed
+    blocking = failed - pending | stale
     for failure in checker.failures:
-        print(f"FAIL {failure}")
-    print(f"check_floorplan {arguments.level}: {len(checks) - len({failure.split(':')[0] for failure in checker.failures})} "
-          f"passed, {len({failure.split(':')[0] for failure in checker.failures})} failed")
-    return 1 if checker.failures else 0
+        print(f"{'PENDING' if failure.split(':')[0] in pending else 'FAIL'} {failure}")
+    for check in sorted(stale):
+        print(f"FAIL {check}: passes, so its row in {arguments.pending} must go")
+    waived = f", {len(failed & pending)} pending" if failed & pending else ""
+    print(f"check_floorplan {arguments.level}: {len(checks) - len(failed | stale)} passed, {len(blocking)} failed{waived}")
+    return 1 if blocking else 0
 
 
 if __name__ == "__main__":
