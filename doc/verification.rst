@@ -62,7 +62,7 @@ The bench keeps the following rules, so that every outcome is defined by the Int
 * Settings are written only while no fit runs, and PARAM is read or written only for a channel whose record of the current epoch has arrived.
 * The first sample after a sample reset is the one taken at the fifth rising edge at which ``rst_adc_n`` is high.
 
-Besides the records, the bench checks that ``meas_data`` holds while ``meas_valid`` waits, that the five beats of a record are back to back, that only the first beat carries the start pattern, that a record belongs to an enabled channel with its current generation, that DROPPED counts exactly the records that the models expect and that never arrive, the STATUS bits, the register map (ID, unused addresses, settings reset values and widths, CONFIG, CONTROL and PARAM reads), that ``reg_ack`` rises only after a request, that ``reg_ack`` is low while ``rst_reg_n`` is low and from the fourth ``clk_reg`` edge of a core reset on, and that ``meas_valid`` is low while ``rst_core_n`` is low. No output is judged before the first reset has been applied. Each run has a watchdog of about one and a half times its length.
+Besides the records, the bench checks that ``meas_data`` holds while ``meas_valid`` waits, that the five beats of a record are back to back, that only the first beat carries the start pattern, that a record belongs to an enabled channel with its current generation, that DROPPED counts exactly the records that the models expect and that never arrive, the STATUS bits, the register map (ID, unused addresses, settings reset values and widths, CONFIG, CONTROL and PARAM reads), that ``reg_ack`` rises only after a request, that ``reg_ack`` is low while ``rst_reg_n`` or ``rst_core_n`` is low, and that ``meas_valid`` is low while ``rst_core_n`` is low. No output is judged before the first reset has been applied. Each run has a watchdog of about one and a half times its length.
 
 The workload prints the two throughput figures. ``FIGURE block_cycles`` is BLOCKCYC, cleared before the timed epoch and read after it. ``FIGURE fit_cycles`` counts core cycles from the end of the block that holds the 80 epochs to the first beat of the 80th record. The first dump leaves only after the first pass of that block, and a record follows the end of its fit, so this over-estimates the specification's figure.
 
@@ -76,7 +76,7 @@ The workload prints the two throughput figures. ``FIGURE block_cycles`` is BLOCK
      - All 80 channels tracking codes of 1,023 chips over seven blocks (14,336 samples) with ``d`` = 4 and loop corrections, every epoch falling in one block. Two full epochs are fitted, and the second is timed. Also the activity for power.
      - throughput
    * - ``+test=resets``
-     - Two channels a band. A sample reset 1,000 cycles into a block's passes, then STATUS bits [3:0] read in the first cycle after it. A core reset in mid-traffic with an ID read held across it, which must be acknowledged, then a refused enable (STATUS bit 5) and three bands restarted. A register-port reset in the middle of a write to band 3's tap spacing, with a read of it on the first edge after the reset, and a read held across a second register-port reset. Records of every band are checked throughout, with random back-pressure.
+     - Two channels a band. A sample reset 1,000 cycles into a block's passes, then STATUS bits [3:0] read in the first cycle after it. A core reset just after ``reg_ack`` rose, which must lower it at once, and one with an ID read held across it, each acknowledged again after the reset, then a refused enable (STATUS bit 5) and three bands restarted. A register-port reset in the middle of a write to band 3's tap spacing, with a read of it on the first edge after the reset, and a read held across a second register-port reset. Records of every band are checked throughout, with random back-pressure.
      - DR-3, DR-7, SR-2, SR-5
    * - ``+test=reassign``
      - Band 0's twenty channels. Channel 19 is disabled, given a new code and rates and enabled again while its fit waits behind others. No record of the old generation may appear, and the new channel's records show that no stale correction reached its rates.
@@ -85,15 +85,15 @@ The workload prints the two throughput figures. ``FIGURE block_cycles`` is BLOCK
      - One strong channel whose code periods carry the signs ++++--+-+-, for twelve records. At least three dumps must be negated by the alignment.
      - DR-8
    * - ``+test=backpressure``
-     - Eight channels with the loop filters off, ``meas_ready`` held low for five blocks and then random for four. The samples are then stopped between epochs, and DROPPED and STATUS bit 4 are read and cleared.
+     - Eight channels with the loop filters off, ``meas_ready`` held low for five blocks and then random for four. Exactly the two records that the buffer holds must follow the stall. The samples are then stopped between epochs, and DROPPED and STATUS bit 4 are read and cleared.
      - drops
    * - ``+test=phase_wrap``
-     - One channel with an echo whose phase turns by about 0.02 cycle an epoch against the direct path. The fitted phi1 must cross the wrap after the first fits.
+     - One channel with an echo whose phase turns by about 0.02 cycle an epoch against the direct path. The fitted phi1 must cross the wrap after the first fits. phi1 is then written as 0x810000, just past minus pi, and the next fit must carry it across pi to below 0x800000.
      - DR-10
    * - ``+test=params``
      - The register map, then forty channels of bands 0 and 1. While the estimator works through an epoch, each new record's channel has one parameter read back, and every eighth has one written, read and then used by its next fit.
      - PARAM
 
-The bench entry in ``designs/vendome_corr.json`` lists these seven runs, which take about 22 seconds together.
+The bench entry in ``designs/vendome_corr.json`` lists these seven runs, which take about 25 seconds together.
 
 Not covered: a fit in progress when its channel is disabled (the run disables while the fit waits), settings written during a fit, a record dropped while loop corrections are on, a PARAM access to a channel while its fit may be starting, a sample gap during a channel's first pass, and ``TAPS`` other than 11.
