@@ -20,14 +20,14 @@ KIT_SOURCES := $(foreach corner,$(CORNERS),$(STDCELL)/lib/sg13g2_stdcell_$(corne
   $(STDCELL)/lef/sg13g2_stdcell.lef $(STDCELL)/lef/sg13g2_tech.lef \
   $(STDCELL)/verilog/sg13g2_stdcell.v $(STDCELL)/verilog/sg13g2_udp.v \
   $(STDCELL)/cdl/sg13g2_stdcell.cdl $(STDCELL)/spice/sg13g2_stdcell.spice
-KIT_DONE := $(KIT)/kit_report.txt
+KIT_DONE := $(addprefix $(KIT)/,$(notdir $(KIT_SOURCES))) $(KIT)/kit_report.txt
 
 kit: $(KIT_DONE)
 
 $(KIT)/inputs.hash: FORCE
 	@$(PYTHON) scripts/input_hash.py $@ scripts/restrict_kit.py scripts/removed_cells.txt $(KIT_SOURCES)
 
-$(KIT_DONE): $(KIT)/inputs.hash
+$(KIT_DONE) &: $(KIT)/inputs.hash
 	$(PYTHON) scripts/restrict_kit.py --out $(KIT)
 
 # views that synthesis reads: slow corner first, then the memories
