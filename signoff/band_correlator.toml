@@ -20,6 +20,31 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+[platform]
+lef = ["build/kit/sg13g2_tech.lef", "build/kit/sg13g2_stdcell.lef"]
+
+[[timing.port]]
+name = ["tap_*", "upd_*"]
+modes = ["func"]
+input_ns = [0.0, 4.363]
+output_ns = [0.0, 4.363]
+
+[[timing.port]]
+name = ["adc_sample*"]
+modes = ["func"]
+input_ns = [0.0, 14.648]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_core_n", "rst_adc_n"]

@@ -26,6 +26,9 @@ lef = "build/band_correlator/abstract/band_correlator.lef"
 gds = "build/band_correlator/layout/final.gds"
 lib = { slow = "build/band_correlator/abstract/band_correlator_slow.lib", typical = "build/band_correlator/abstract/band_correlator_typ.lib", fast = "build/band_correlator/abstract/band_correlator_fast.lib" }
 
+[platform]
+lef = ["build/kit/sg13g2_tech.lef", "build/kit/sg13g2_stdcell.lef"]
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_core_n", "rst_adc_n", "rst_reg_n"]
