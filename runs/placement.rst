@@ -43,14 +43,55 @@ The partition's worst path after detailed placement runs from ``u_datapath.u_cod
 
 The top's worst path runs from ``u_estimator.g_path[1].u_multiplier.y_held[2]`` to ``u_estimator.g_path[1].u_multiplier.product[13]``. Paths of this multiply run through about 35 cells, so it does not fit one core cycle whatever the placement. Its slack moved between -1.35 ns and -2.59 ns over runs that changed only the tie cells, the scan stitch and the partition's timing view, and each run lost 0.6 to 1.4 ns between global and detailed placement.
 
+Second partition netlist
+------------------------
+
+The next synthesis of the partition cut its registers from 4,773 to 4,249, and the top was placed again on the new abstract. The partition kept its width of 1,285.92 um, which is fixed by the strap pitch, and lost 64 um of height. The top region grew one strap pitch to 1,228.48 um to keep the top's cells at their utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - Cells in the netlist (registers)
+     - 28,949 (4,249)
+     - 23,023 (3,931)
+   * - Standard-cell area of the netlist
+     - 459,012 um2
+     - 375,178 um2
+   * - Die
+     - 1,285.92 x 1,001.70 um
+     - 6,431.52 x 1,111.32 um (5.8:1)
+   * - Starting utilization
+     - 47.8%
+     - 46.6% of the top region
+   * - Routing demand, worst 1% / 5% of tiles
+     - 0.89 / 0.64 horizontal, 0.77 vertical
+     - 1.32 / 1.11 horizontal, 1.06 vertical
+   * - WNS / TNS after global placement
+     - +0.04 ns / 0
+     - -2.59 ns / -28.47 ns
+   * - WNS / TNS after detailed placement
+     - -0.06 ns / -0.33 ns
+     - -1.21 ns / -14.58 ns
+   * - Placed instances, macros included
+     - 32,893
+     - 29,728
+   * - Scan chains
+     - 88 (``clk_adc``), then 594 or 595 (``clk_core``)
+     - 2 (``clk_adc``), 141 (``clk_reg``), then 631 or 632 (``clk_core``)
+
+The partition's worst path runs from ``u_scheduler.remaining[10]`` to ``u_scheduler.block_cycles[3]``, and the top's from ``u_estimator.g_path[0].u_multiplier.y_held[4]`` to ``u_estimator.g_path[0].u_multiplier.product[15]``. Both levels pass ``make check-floorplan-band`` and ``make check-floorplan-top``. A trial global route of the partition again finished without congestion, and the top's again stopped at the same channel (659 nets for 545 tracks, 229% at the worst).
+
 Scan chains over the limit
 --------------------------
 
-The partition has 4,685 flops on ``clk_core`` for its seven core chains, which hold 4,550 at 650 each::
+With the first netlist the partition had 4,685 flops on ``clk_core`` for its seven core chains, which hold 4,550 at 650 each::
 
     warning: chain 1 holds 669 flops, over 650
 
-The stitch goes on with chains of 669 and 670 flops, so that placement and the top can proceed, and ``make check-floorplan-band`` fails on all seven. The top fits: its chains hold 2 (``clk_adc``, the reset synchronizer), 141 (``clk_reg``) and 631 or 632 (``clk_core``). The partition needs either 135 fewer core flops or a ninth chain port.
+The stitch was changed to go on with chains of 669 and 670 flops, so that placement and the top could proceed, and ``make check-floorplan-band`` failed on all seven. The top fitted, with a chain of its own for the two ``clk_adc`` flops of its reset synchronizer. The second netlist brought the partition's core flops to 4,161, within the limit.
 
 Tie cells
 ---------
