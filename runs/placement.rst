@@ -6,7 +6,7 @@ Each run goes from the synthesized netlist through floorplan, pins, scan swap, p
 First netlists of both levels
 -----------------------------
 
-The first synthesis of the full RTL gave the outlines below. Both were derived by the floorplan scripts from the netlists, and neither matches the first outline of the plan, because the partition holds 514,000 um2 of cells against 323,000 planned and the top 375,000 against 247,000.
+The first synthesis of the full RTL gave the outlines below. Both were derived by the floorplan scripts from the netlists, and neither matches the first outline of the plan, because the partition holds 500,000 um2 of cells against 323,000 planned and the top 375,000 against 247,000.
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +41,7 @@ The first synthesis of the full RTL gave the outlines below. Both were derived b
 
 The partition's worst path after detailed placement runs from ``u_datapath.u_code.fraction[23]`` to ``u_datapath.u_code.wrap_fraction[25]``. A trial global route of the placed partition finished without congestion.
 
-The top's worst path runs from ``u_estimator.g_path[1].u_multiplier.y_held[2]`` to ``u_estimator.g_path[1].u_multiplier.product[13]``. Paths of this multiply run through about 35 cells, so it does not fit one core cycle whatever the placement. Its slack moved between -1.35 ns and -2.59 ns over runs that changed only the tie cells, the scan stitch and the partition's timing view, and each run lost 0.6 to 1.4 ns between global and detailed placement.
+The top's worst path runs from ``u_estimator.g_path[1].u_multiplier.y_held[2]`` to ``u_estimator.g_path[1].u_multiplier.product[13]``. Paths of this multiply run through about 35 cells, so it does not fit one core cycle whatever the placement. Its slack moved between -1.35 ns and -2.59 ns over runs that changed only the tie cells, the scan stitch and the partition's timing view, and it moved by up to 1.4 ns between global and detailed placement in either direction.
 
 Second partition netlist
 ------------------------
