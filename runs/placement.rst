@@ -114,10 +114,7 @@ Synthesis drives every held memory pin (bit masks, BIST inputs, delay selects) f
 Congestion at the top's memory column
 -------------------------------------
 
-A trial global route of the placed top (the run with per-pin tie cells, before the last change of the partition's view) stops with congestion at the east mouth of the 60 um channel between ``u_history2`` and ``u_history3``::
-
-    [WARNING GRT-1285] 649 nets must cross the edge of the area from (0.0, 432.0) to (3376.8, 504.0) um,
-    but at these settings the router counts 545 tracks across it, so the route can't finish.
+A trial global route of the placed top (the run with per-pin tie cells, before the last change of the partition's view) stopped with congestion at the east mouth of the 60 um channel between ``u_history2`` and ``u_history3``, from x = 0 to 3,376.8 um and y = 432 to 504 um. The router found 649 nets that must leave that channel and 545 tracks to carry them, with demand up to 213% of capacity at the mouth.
 
 Each memory brings about 350 pins to its pin edge, and a pair puts about 700 into one channel that is closed to the west by the keep-out of partition 1. Two other channel settings were tried and neither routed.
 
