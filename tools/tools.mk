@@ -48,3 +48,6 @@ ODB_TO_DEF = ODB_FILE={odb} DEF_FILE={out} $(PNR) -no_init -exit -threads $(THRE
 # four-state simulation, which exits non-zero on $fatal or a failed assertion: $(1) top, $(2) sources,
 # $(3) plusargs, $(4) log; $(5) set when the sources hold cell models, whose timing is then left out
 SIM_RUN = $(SIM) sim --threads $(THREADS) $(if $(5),-nospecify,-notimingchecks) --top $(1) $(2) $(3) > $(4) 2>&1
+
+# place and route in batch, one script a stage
+PNR_LAYOUT = $(PNR) -no_init -exit -threads $(THREADS)
