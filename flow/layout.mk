@@ -1,7 +1,6 @@
 # layout of the partition and the top, one database per stage
 
 OPENROAD ?= openroad
-PNR_LAYOUT ?= $(PNR) -no_init -exit -threads $(THREADS)
 
 LAYOUT_BAND := $(BUILD)/band_correlator/layout
 LAYOUT_TOP := $(BUILD)/vendome_corr/layout
