@@ -6,7 +6,7 @@ CHECK_MEMORIES := $(foreach macro,$(MACROS),$(SRAM)/verilog/$(macro).v) \
   $(SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 CHECK_TOP_RTL = $(shell $(PYTHON) scripts/design_files.py designs/vendome_corr.json)
 
-.PHONY: check-reset-rtl check-reset-netlist
+.PHONY: check-reset-rtl check-reset-netlist check-scan-band check-scan-top
 
 # reset: $(1) run name, $(2) bench, $(3) sources, $(4) set for netlists
 # Each bench must pass, and must fail with +skip_reset, which leaves every reset high.
@@ -31,3 +31,41 @@ check-reset-netlist: $(BAND_NETLIST) $(TOP_NETLIST) | $(KIT_DONE)
 	  $(CHECK_MEMORIES) $(BAND_NETLIST) tests/reset/band_correlator_reset_tb.sv,netlist)
 	$(call RESET_CHECK,vendome_corr_netlist,vendome_corr_reset_tb,rtl/vendome_pkg.sv $(CHECK_CELLS) \
 	  $(CHECK_MEMORIES) $(BAND_NETLIST) $(TOP_NETLIST) tests/reset/vendome_corr_reset_tb.sv,netlist)
+
+# scan shift through every chain of the placed and stitched netlist
+
+SCAN_BAND := $(CHECKS)/scan/band_correlator
+SCAN_TOP := $(CHECKS)/scan/vendome_corr
+
+$(SCAN_BAND)/placed.v: $(LAYOUT_BAND)/placed.def scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	INPUT_DB=$(LAYOUT_BAND)/placed.odb OUTPUT_NETLIST=$@ $(PNR_LAYOUT) scripts/write_netlist.tcl > $(@D)/netlist.log 2>&1 \
+	  || { cat $(@D)/netlist.log; exit 1; }
+
+$(SCAN_TOP)/placed.v: $(LAYOUT_TOP)/placed.def scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	INPUT_DB=$(LAYOUT_TOP)/placed.odb OUTPUT_NETLIST=$@ $(PNR_LAYOUT) scripts/write_netlist.tcl > $(@D)/netlist.log 2>&1 \
+	  || { cat $(@D)/netlist.log; exit 1; }
+
+# scan: $(1) folder, $(2) bench, $(3) netlists, level first, $(4) top, $(5) chain to break
+# The broken copy swaps the scan inputs of two flops a third of the way apart
+# on one chain, and must fail.
+define SCAN_CHECK
+	$(PYTHON) scripts/scan_chains.py $(3) --top $(4) --chains $(1)/chains.hex \
+	  --break-chain $(5) --broken $(1)/broken.v > $(1)/chains.txt || { cat $(1)/chains.txt; exit 1; }
+	@grep -v '^chain ' $(1)/chains.txt
+	@$(call SIM_RUN,$(2),$(CHECK_CELLS) $(CHECK_MEMORIES) $(3) tests/scan/scan_shift_checker.sv \
+	  tests/scan/$(2).sv,+chains=$(1)/chains.hex,$(1)/shift.log,netlist) && grep -q 'scan shift: pass' $(1)/shift.log \
+	  || { grep 'scan shift' $(1)/shift.log | tail -20; echo '$(4) scan shift: FAIL'; exit 1; }
+	@grep 'scan shift: pass' $(1)/shift.log
+	@! $(call SIM_RUN,$(2),$(CHECK_CELLS) $(CHECK_MEMORIES) $(1)/broken.v $(wordlist 2,9,$(3)) tests/scan/scan_shift_checker.sv \
+	  tests/scan/$(2).sv,+chains=$(1)/chains.hex,$(1)/broken.log,netlist) && grep -q 'wrong bits' $(1)/broken.log \
+	  || { tail -20 $(1)/broken.log; echo '$(4) scan shift passed a broken chain'; exit 1; }
+	@echo '$(4) scan shift: pass, and fails on chain $(5) broken'
+endef
+
+check-scan-band: $(SCAN_BAND)/placed.v | $(KIT_DONE)
+	$(call SCAN_CHECK,$(SCAN_BAND),band_correlator_scan_tb,$(SCAN_BAND)/placed.v,band_correlator,1)
+
+check-scan-top: $(SCAN_TOP)/placed.v $(SCAN_BAND)/placed.v | $(KIT_DONE)
+	$(call SCAN_CHECK,$(SCAN_TOP),vendome_corr_scan_tb,$(SCAN_TOP)/placed.v $(SCAN_BAND)/placed.v,vendome_corr,34)
