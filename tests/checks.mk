@@ -6,7 +6,7 @@ CHECK_MEMORIES := $(foreach macro,$(MACROS),$(SRAM)/verilog/$(macro).v) \
   $(SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 CHECK_TOP_RTL = $(shell $(PYTHON) scripts/design_files.py designs/vendome_corr.json)
 
-.PHONY: check-reset-rtl check-reset-netlist check-scan-band check-scan-top
+.PHONY: check-reset-rtl check-reset-netlist check-scan-band check-scan-top check-hold-buffers check-hold-buffers-case
 
 # reset: $(1) run name, $(2) bench, $(3) sources, $(4) set for netlists
 # Each bench must pass, and must fail with +skip_reset, which leaves every reset high.
@@ -69,3 +69,19 @@ check-scan-band: $(SCAN_BAND)/placed.v | $(KIT_DONE)
 
 check-scan-top: $(SCAN_TOP)/placed.v $(SCAN_BAND)/placed.v | $(KIT_DONE)
 	$(call SCAN_CHECK,$(SCAN_TOP),vendome_corr_scan_tb,$(SCAN_TOP)/placed.v $(SCAN_BAND)/placed.v,vendome_corr,34)
+
+# hold-buffer share of a placed or routed level
+
+LEVEL ?= band_correlator
+HOLD_DEF ?= $(BUILD)/$(LEVEL)/layout/placed.def
+HOLD_LEFS := $(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEF) $(LAYOUT_MACRO_LEFS)
+
+check-hold-buffers-case: | $(KIT_DONE)
+	@mkdir -p $(CHECKS)
+	@! $(PYTHON) scripts/check_hold_buffers.py tests/cases/hold_buffers.def --lef $(HOLD_LEFS) > $(CHECKS)/case_hold_buffers.txt \
+	  && grep -q '12 cells.*12.05%' $(CHECKS)/case_hold_buffers.txt \
+	  || { cat $(CHECKS)/case_hold_buffers.txt; echo 'check_hold_buffers passed 12% of hold buffers'; exit 1; }
+	@echo 'check_hold_buffers turns down 12% of hold buffers'
+
+check-hold-buffers: check-hold-buffers-case $(HOLD_DEF)
+	$(PYTHON) scripts/check_hold_buffers.py $(HOLD_DEF) --lef $(HOLD_LEFS) $(if $(filter vendome_corr,$(LEVEL)),$(LAYOUT_BAND_ABSTRACT))
