@@ -81,7 +81,8 @@
   "model": "tb/estimator_model.sv",
   "macros": [
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
-    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "band_correlator"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
