@@ -97,3 +97,67 @@ The workload prints the two throughput figures. ``FIGURE block_cycles`` is BLOCK
 The bench entry in ``designs/vendome_corr.json`` lists these seven runs, which take about 25 seconds together.
 
 Not covered: a fit in progress when its channel is disabled (the run disables while the fit waits), settings written during a fit, a record dropped while loop corrections are on, a PARAM access to a channel while its fit may be starting, a sample gap during a channel's first pass, and ``TAPS`` other than 11.
+
+Project checks
+--------------
+
+A few targets of the specification are measured by the project's own checks, because the sign-off command does not make them. Each runs from ``make`` and has been seen to fail on a bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Check
+     - Bad input that must fail
+   * - ``check-reset-rtl``, ``check-reset-netlist``
+     - no handshake output is unknown after reset, in a four-state simulation
+     - the same run with ``+skip_reset``
+   * - ``check-scan-band``, ``check-scan-top``
+     - a pattern shifts through every scan chain of the placed level in exactly the chain's length
+     - a copy of the netlist with two scan inputs swapped
+   * - ``check-hold-buffers LEVEL=<level>``
+     - hold buffers take at most 10% of the cell area
+     - ``tests/cases/hold_buffers.def``
+
+Reset
+~~~~~
+
+The benches in ``tests/reset`` hold every reset low for 200 ns from time 0 with all inputs idle. The control outputs are ``tap_valid`` and ``upd_ready`` in the partition, and ``meas_valid`` and ``reg_ack`` at the top. They must be low at the start and at the end of the reset, and known on each of the first 20 core cycles after it ends. ``tap_valid``, ``meas_valid`` and ``reg_ack`` must stay low then, while ``upd_ready`` may rise because the update buffer is empty. The RTL runs use the memories' behavioral models from the PDK and ``tests/models/sg13g2_slgcp_1.v``. The netlist runs use the synthesized netlists (the top with the partition's netlist) and the restricted kit's cell models, with cell timing off. With ``+skip_reset`` the resets stay high, and every run must then fail on an unknown output.
+
+Scan shift
+~~~~~~~~~~
+
+A Verilog netlist is written from each level's placed database, after stitching and detailed placement. ``scripts/scan_chains.py`` traces each chain from ``scan_in[k]`` through the SCD and Q pins, buffers and inverters to ``scan_out[k]``. At the top it follows the chains through the partitions' placed netlist. It fails on a branch, a loop, a chain that ends on another port and a scan flop on no chain, and writes each chain's length for the bench.
+
+The bench holds ``scan_mode`` and ``scan_en`` high and every reset high, and drives all clock ports from one 25 MHz clock. Each chain gets 16 alternating bits and then a single one, placed 20 + k cycles from the start on chain k so that two swapped chains of equal length differ. Every ``scan_out[k]`` must show the pattern after exactly the chain's length in cycles. The restricted kit's cell models run the shift correctly without cell timing, so no model of our own is used. The bad input swaps the scan inputs of two flops a third and two thirds of the way along chain 1 of the partition and chain 34 of the top, which shortens the chain.
+
+Hold buffers
+~~~~~~~~~~~~
+
+``scripts/check_hold_buffers.py`` reads a DEF and counts the cells named ``hold1``, ``hold2`` and so on, which are the names that the timing repair gives to the buffers it inserts for hold (seen in a trial repair of three flops). Their area is divided by the area of the standard cells, without fill and decap cells, memories and partitions. The check reads the placed DEF unless ``HOLD_DEF`` names another. The bad input holds 12 hold buffers in 903.6 um2 of cells (12.05%).
+
+Results
+~~~~~~~
+
+These figures come from the placed databases of both levels, before the clock tree and hold repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Partition
+     - Top
+   * - reset, RTL
+     - pass
+     - pass
+   * - reset, synthesized netlist
+     - pass
+     - pass
+   * - scan shift
+     - 8 chains of 88 to 591 flops, pass
+     - 40 chains of 2 to 632 flops (32 of them through the partitions), pass
+   * - hold-buffer share of the placed DEF
+     - 0% (0 of 556,054 um2)
+     - 0% (0 of 495,065 um2)
+
+Not run: the hold-buffer share after hold repair and on the routed levels, the scan shift on the routed netlists, the reset checks on the placed netlists, scan capture, and any of these checks with cell timing. They are not part of CI.
