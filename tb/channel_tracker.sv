@@ -55,13 +55,6 @@ package channel_tracker_pkg;
     function new();
       latency = 4;
     endfunction
-
-    function bit [3:0] sample(int band, longint index);
-      if (index < 0 || index >= data[band].size()) begin
-        return 4'd0;
-      end
-      return data[band][index];
-    endfunction
   endclass
 
   // one channel replayed from its configuration words
@@ -79,7 +72,6 @@ package channel_tracker_pkg;
     correction_t pending [$];
     correction_t applied [$];
     bit cut_choice;
-    int dumps_seen;
 
     function new(sample_log log_handle, int band_number, int channel_number, bit [31:0] config_words [8],
                  bit channel_generation, int start_pos);
@@ -116,7 +108,6 @@ package channel_tracker_pkg;
       state.era = -1;
       restart(state);
       cut_choice = 1;
-      dumps_seen = 0;
     endfunction
 
     // the prompt's chip one step before a block, taken with the block's own rate
@@ -332,7 +323,6 @@ package channel_tracker_pkg;
           applied.push_back(schedule[i]);
         end
       end
-      dumps_seen++;
     endfunction
 
     function void add_correction(bit carrier, int value, int dump_pos);

@@ -152,7 +152,6 @@ module vendome_corr_tb;
   bit enabled [80];
   int cosine [256];
   bit armed;
-  bit in_reset_core;
   longint core_release_cycle;
   longint adc_release_edge;
   bit adc_up;
@@ -294,7 +293,6 @@ module vendome_corr_tb;
     rst_core_n = 1'b0;
     rst_adc_n = 1'b0;
     rst_reg_n = 1'b0;
-    in_reset_core = 1'b1;
   end
 
   // a core reset never ends next to a block event, so block 0 is known
@@ -302,7 +300,6 @@ module vendome_corr_tb;
     while (adc_up && (block_position() < 30 || block_position() > BLOCK - 120)) @(posedge clk_adc);
     @(negedge clk_core);
     rst_core_n = 1'b1;
-    in_reset_core = 1'b0;
     core_up = 1'b1;
     core_release_cycle = core_cycle;
     era++;
@@ -312,7 +309,6 @@ module vendome_corr_tb;
   task automatic assert_core();
     #(core_period / 3.0);
     rst_core_n = 1'b0;
-    in_reset_core = 1'b1;
     core_up = 1'b0;
     foreach (tracker[c]) begin
       tracker[c] = null;
@@ -459,12 +455,10 @@ module vendome_corr_tb;
 
   // measurement stream receiver
   int ready_mode;
-  int ready_hold;
   int ready_state;
   initial begin
     meas_ready = 1'b0;
     ready_mode = 0;
-    ready_hold = 0;
     ready_state = 32'h5eed_1234;
   end
 
@@ -525,17 +519,13 @@ module vendome_corr_tb;
   int records_checked;
   int records_unchecked;
   bit lost [80];
-  int skipped [80];
   int channel_records [80];
   bit [23:0] last_params [80][6];
   int records_missing;
   int last_record_channel;
   initial begin
     records_missing = 0;
-    foreach (skipped[c]) begin
-      skipped[c] = 0;
-      channel_records[c] = 0;
-    end
+    foreach (channel_records[c]) channel_records[c] = 0;
     latency_known = 0;
     records_checked = 0;
     records_unchecked = 0;
@@ -821,7 +811,6 @@ module vendome_corr_tb;
     generation[channel] = ~generation[channel];
     estimator.forget(channel);
     lost[channel] = 1'b0;
-    skipped[channel] = 0;
     tracker[channel] = new(log, channel / 20, channel % 20, config_words[channel], generation[channel], start_pos);
     engine[channel] = new(tracker[channel]);
     starts.push_back(start);
