@@ -1,0 +1,130 @@
+source [file join [file dirname [info script]] corners.tcl]
+
+read_db $::env(INPUT_DB)
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $signal_layers
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# The memories' clock pins leave their nets before the tree is built, so
+# that the tree does not balance them with the flops. They are hung on the
+# clock ports again below, ahead of the flops, which covers most of the
+# memories' input hold without hold buffers.
+set memory_pins {}
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach name {A_CLK B_CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend memory_pins [list $iterm [[$iterm getNet] getName]]
+      $iterm disconnect
+    }
+  }
+}
+
+# register tree
+# IHP's Liberty allows a fanout of 8 on every pin, clock pins included.
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_8 -sink_clustering_size 8 -max_skew 0.15
+set_propagated_clock [all_clocks]
+
+# Memory clock pins of one clock that lie within 100 um of each other share
+# a chain.
+set groups {}
+foreach item $memory_pins {
+  lassign $item iterm net_name
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set joined 0
+  for {set k 0} {$k < [llength $groups]} {incr k} {
+    lassign [lindex $groups $k] group_net group_x group_y group_pins
+    if {$group_net eq $net_name && abs($group_x - $x) + abs($group_y - $y) < 100 * $dbu} {
+      lappend group_pins $iterm
+      set count [llength $group_pins]
+      set group_x [expr {($group_x * ($count - 1) + $x) / $count}]
+      set group_y [expr {($group_y * ($count - 1) + $y) / $count}]
+      lset groups $k [list $net_name $group_x $group_y $group_pins]
+      set joined 1
+      break
+    }
+  }
+  if {!$joined} {
+    lappend groups [list $net_name $x $y [list $iterm]]
+  }
+}
+
+# memory clock chains
+# Each chain starts at the clock port, runs south and then west to its
+# memories' pins, with a buffer about every 450 um. Of spacings from 180 to
+# 600 um this gave the earliest arrival with a clean slew. The buffers are
+# kept from later repairs, which would otherwise balance them away.
+set chain_spacing 450.0
+set chain_buffer sg13g2_buf_8
+set chain 0
+foreach group $groups {
+  lassign $group net_name x y pins
+  set net [$block findNet $net_name]
+  set port_box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+  set loads {}
+  foreach iterm $pins {
+    $iterm connect $net
+    lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  set drop [expr {abs($port_y - $y)}]
+  set length [expr {$drop + abs($port_x - $x)}]
+  set stages [expr {max(1, int(ceil($length / ($chain_spacing * $dbu))))}]
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set along [expr {double($length) * $stage / $stages}]
+    if {$along <= $drop} {
+      set buffer_x $port_x
+      set buffer_y [expr {$port_y + ($y > $port_y ? $along : -$along)}]
+    } else {
+      set buffer_x [expr {$port_x + ($x > $port_x ? 1 : -1) * ($along - $drop)}]
+      set buffer_y $y
+    }
+    set buffer [insert_buffer -buffer_cell $chain_buffer -load_pins $loads \
+      -location [list [expr {$buffer_x / $dbu}] [expr {$buffer_y / $dbu}]] \
+      -buffer_name memory_clock_${chain}_$stage -net_name memory_clock_${chain}_$stage]
+    set_dont_touch $buffer
+  }
+  puts [format "memory clock chain %d: %s, %.0f um, %d buffers" $chain $net_name [expr {$length / $dbu}] $stages]
+  incr chain
+}
+
+detailed_placement
+check_placement
+
+# results
+estimate_parasitics -placement
+report_cts
+foreach corner $::env(CORNERS) {
+  report_clock_latency -scenes $corner
+}
+report_clock_skew
+
+# Lead of each memory clock pin on the mean arrival at its clock's flops.
+set ::clock_tree_built 1
+foreach corner $::env(CORNERS) {
+  foreach item $memory_pins {
+    lassign $item iterm clock
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    with_output_to_variable arrival {
+      report_arrival -scene $corner -digits 3 $pin
+    }
+    regexp "\\($clock \\^\\) r (\[0-9.\]+):(\[0-9.\]+)" $arrival -> early late
+    set mean [mean_clock_arrival $clock $corner]
+    puts [format "memory clock %s %s: arrives %.3f ns, %.3f ns ahead of the flops" $corner $pin \
+      [expr {($early + $late) / 2}] [expr {$mean - ($early + $late) / 2}]]
+  }
+}
+report_worst_slack -max
+report_worst_slack -min
+
+write_db $::env(OUTPUT_DB)
