@@ -58,7 +58,7 @@ A dump is merged only when it is a full dump of an enabled channel with the chan
 Merge engine
 ------------
 
-One engine, with one sign alignment and one merge datapath, serves the four receivers. It takes a waiting receiver whenever it is idle, in round-robin order from the band after the last one served. The merge reads the staged beats back and makes one access a cycle to the band's memory. Cycle 0 is the first cycle of the merge, and ``k`` runs over the taps.
+One engine, with one sign alignment and one merge datapath, serves the four receivers. It takes a waiting receiver whenever it is idle, in round-robin order from the band after the last one served. The merge reads the staged beats back and makes one access a cycle to the band's memory. Read data leave the band multiplexer into flops (the tap's two sums, its side data slice, and the prompt or tap word), so the alignment and the merge start from registers and the wires from the memories end at those flops. Cycle 0 is the first cycle of the merge, and ``k`` runs over the taps.
 
 .. list-table::
    :header-rows: 1
@@ -71,21 +71,21 @@ One engine, with one sign alignment and one merge datapath, serves the four rece
      - sign alignment
    * - 3
      - read of the prompt word, or at a first dump a write of zero to the state word
-     - sign alignment, result held from cycle 7
-   * - 4 + 4k
+     - sign alignment, result held from cycle 8
+   * - 5 + 4k
      - read of the staged beat that holds tap ``k``'s Q sum
      - sums of tap ``k``
-   * - 5 + 4k, for ``k`` below 6
+   * - 6 + 4k, for ``k`` below 6
      - read of the staged header (taps 0 and 1) or phase beat (taps 2 to 5)
      - side data slice ``k``
    * - 7 + 4k
      - read of tap word ``k``, left out at a first dump
-     - average into the merge in cycle 9 + 4k
-   * - 10 + 4k
+     - average into the merge in cycle 11 + 4k
+   * - 12 + 4k
      - write of tap word ``k``
      - merged average and side data slice ``k``
 
-A tap whose I and Q sums lie in two beats takes the I sum from the beat read for the tap before. At ``TAPS`` = 11 a merge lasts 50 cycles, and ``tap_ready`` is low for 54 cycles from the last beat of the dump when the engine is free. Eighty merges take about 4,100 cycles, within one block of 6,875. A band sends at most one dump a channel pass (about 280 cycles), and four merges take about 200, so the partition's two dumps of buffering are enough. Staged beats and merges go ahead of the estimator on a history memory. An estimator request that meets one waits, and its read data arrive two cycles after the grant.
+A tap whose I and Q sums lie in two beats takes the I sum from the beat read for the tap before. At ``TAPS`` = 11 a merge lasts 52 cycles, and ``tap_ready`` is low for 56 cycles from the last beat of the dump when the engine is free. Eighty merges take about 4,300 cycles, within one block of 6,875. A band sends at most one dump a channel pass (about 280 cycles), and four merges take about 210, so the partition's two dumps of buffering are enough. Staged beats and merges go ahead of the estimator on a history memory. An estimator request that meets one waits, and its read data arrive two cycles after the grant.
 
 The first full dump after an enable or disable of a channel is merged as a first dump, so no history word is read before it has been written. A per-channel flag in the receiver marks this, and is set again by every enable or disable event.
 

@@ -3,6 +3,7 @@ module merge_engine #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [3:0]  merge_request,
   input  logic [4:0]  merge_channel [vendome_pkg::BANDS],
@@ -22,7 +23,7 @@ module merge_engine #(
   localparam int STATE_WORD = estimator_pkg::STATE_WORD;
   localparam int PROMPT = (TAPS - 1) / 2;
   localparam int LAST_PERIOD = TAPS + 1;
-  localparam int LAST_STEP = 4 * LAST_PERIOD + 1;
+  localparam int LAST_STEP = 4 * LAST_PERIOD + 3;
 
   logic        busy;
   logic [1:0]  priority_band;
@@ -36,11 +37,18 @@ module merge_engine #(
   logic [3:0]  period;
   logic [1:0]  slot;
   logic [3:0]  tap;
-  logic [3:0]  sum_tap;
   logic [63:0] read_data;
-  logic [59:0] window;
+  logic        sums_arrive;
+  logic [1:0]  sums_slice;
+  logic        sums_load;
+  logic        sums_clk;
   logic [19:0] carried;
   logic [39:0] tap_sums;
+  logic        average_load;
+  logic        average_clk;
+  logic [47:0] average;
+  logic        side_load;
+  logic        side_clk;
   logic [15:0] side;
   logic [15:0] side_next;
   logic        negate_now;
@@ -104,7 +112,8 @@ module merge_engine #(
     end
   end
 
-  // schedule: period 0 fetches the prompt, period k + 1 serves tap k, four port slots a period
+  // schedule: period 0 fetches the prompt, tap k is read in period k + 1, merged in slot 3 of
+  // period k + 2 and written in the slot after, four port slots a period
   assign period = step[5:2];
   assign slot = step[1:0];
   assign tap = period - 4'd1;
@@ -119,19 +128,18 @@ module merge_engine #(
         if (period == 4'd0) begin
           issue = 1'b1;
           issue_address = stage(beat_of(5'(2 * PROMPT)));
-        end else if (tap < 4'd6) begin
+        end else if (tap < 4'(TAPS)) begin
           issue = 1'b1;
-          issue_address = stage(tap < 4'd2 ? 4'd0 : 4'd1);
+          issue_address = stage(beat_of({tap, 1'b1}));
         end
       end
       2'd1: begin
         if (period == 4'd0) begin
           issue = 1'b1;
           issue_address = stage(beat_of(5'(2 * PROMPT + 1)));
-        end else if (period >= 4'd2) begin
+        end else if (tap < 4'd6) begin
           issue = 1'b1;
-          issue_write = 1'b1;
-          issue_address = base + 8'(period - 4'd2);
+          issue_address = stage(tap < 4'd2 ? 4'd0 : 4'd1);
         end
       end
       2'd2: begin
@@ -144,9 +152,10 @@ module merge_engine #(
         end
       end
       default: begin
-        if (period < 4'(TAPS)) begin
+        if (period >= 4'd2) begin
           issue = 1'b1;
-          issue_address = stage(beat_of({period, 1'b1}));
+          issue_write = 1'b1;
+          issue_address = base + 8'(period - 4'd2);
         end
       end
     endcase
@@ -167,28 +176,49 @@ module merge_engine #(
 
   assign memory_band = band;
 
-  // sum beats arrive in slot 2, and the second prompt beat in slot 3 of period 0; a tap whose
-  // sums straddle two beats takes its first sum from the carried slice of the beat before
-  always_ff @(posedge clk) begin
-    if ((slot == 2'd2 && period != 4'd0) || (slot == 2'd3 && period == 4'd0) || (slot == 2'd0 && period == 4'd1)) begin
-      window <= read_data[59:0];
-      carried <= window[59:40];
-    end
+  // a read issued in slot s is seen on read_data in slot s + 3
+
+  // sums of one tap, taken from the beat as it arrives: the prompt beats in slot 3 of period 0
+  // and slot 0 of period 1, the beat of tap k in slot 3 of period k + 1; a tap whose sums straddle
+  // two beats takes its I sum from the top slice of the beat before
+  assign sums_arrive = (slot == 2'd3 && period <= 4'(TAPS)) || (slot == 2'd0 && period == 4'd1);
+  assign sums_slice = slice_of(slot == 2'd0 ? 5'(2 * PROMPT) : {tap, 1'b0});
+  assign sums_load = busy && sums_arrive;
+
+  clock_gate u_sums_gate (
+    .clk(clk),
+    .enable(sums_load),
+    .scan_en(scan_en),
+    .gated_clk(sums_clk)
+  );
+
+  always_ff @(posedge sums_clk) begin
+    carried <= read_data[59:40];
+    case (sums_slice)
+      2'd0: tap_sums <= read_data[39:0];
+      2'd1: tap_sums <= read_data[59:20];
+      default: tap_sums <= {read_data[19:0], carried};
+    endcase
   end
 
-  assign sum_tap = period == 4'd1 ? 4'(PROMPT) : period - 4'd2;
+  // the prompt word and each tap word are registered behind the band multiplexer and held for
+  // four cycles, so the alignment and the merge start from flops
+  assign average_load = busy && slot == 2'd1 && period != 4'd0;
 
-  always_comb begin
-    case (slice_of({sum_tap, 1'b0}))
-      2'd0: tap_sums = window[39:0];
-      2'd1: tap_sums = window[59:20];
-      default: tap_sums = {window[19:0], carried};
-    endcase
+  clock_gate u_average_gate (
+    .clk(clk),
+    .enable(average_load),
+    .scan_en(scan_en),
+    .gated_clk(average_clk)
+  );
+
+  always_ff @(posedge average_clk) begin
+    average <= read_data[47:0];
   end
 
   // side data from the header and phase beats, zero from tap 6
   always_comb begin
-    case (tap)
+    case (period - 4'd2)
       4'd0: side_next = read_data[31:16];
       4'd1: side_next = {read_data[5], 4'd0, read_data[42:32]};
       4'd2: side_next = read_data[15:0];
@@ -199,23 +229,30 @@ module merge_engine #(
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (slot == 2'd3 && period != 4'd0) begin
-      side <= side_next;
-    end
+  assign side_load = busy && slot == 2'd0 && period >= 4'd2;
+
+  clock_gate u_side_gate (
+    .clk(clk),
+    .enable(side_load),
+    .scan_en(scan_en),
+    .gated_clk(side_clk)
+  );
+
+  always_ff @(posedge side_clk) begin
+    side <= side_next;
   end
 
   // sign of the dump against the averaged prompt
   prompt_alignment u_alignment (
     .clk(clk),
     .rst_n(rst_n),
-    .average(read_data[47:0]),
+    .average(average),
     .sums(tap_sums),
     .negate(negate_now)
   );
 
   always_ff @(posedge clk) begin
-    if (period == 4'd1 && slot == 2'd2) begin
+    if (period == 4'd1 && slot == 2'd3) begin
       negate <= negate_now;
     end
   end
@@ -223,10 +260,10 @@ module merge_engine #(
   tap_merge u_merge (
     .clk(clk),
     .rst_n(rst_n),
-    .valid_in(busy && slot == 2'd1 && period >= 4'd2),
+    .valid_in(busy && slot == 2'd3 && period >= 4'd2),
     .first(first),
     .negate(negate && !first),
-    .average_in(read_data[47:0]),
+    .average_in(average),
     .sums_in(tap_sums),
     .valid_out(merged_valid),
     .average_out(merged_average)

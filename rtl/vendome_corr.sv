@@ -354,6 +354,7 @@ module vendome_corr (
   ) u_merge (
     .clk(clk_core),
     .rst_n(rst_core_sync),
+    .scan_en(scan_en),
     .merge_request(merge_request),
     .merge_channel(merge_channel),
     .merge_first(merge_done_first),
