@@ -94,7 +94,7 @@ The workload prints the two throughput figures. ``FIGURE block_cycles`` is BLOCK
      - The register map, then forty channels of bands 0 and 1. While the estimator works through an epoch, each new record's channel has one parameter read back, and every eighth has one written, read and then used by its next fit.
      - PARAM
 
-The bench entry in ``designs/vendome_corr.json`` lists these seven runs, which take about 25 seconds together.
+The bench entry in ``designs/vendome_corr.json`` lists these seven runs, which take about 25 seconds together. Each of the following faults, made in a copy of the RTL, failed the runs named: a phase parameter that saturates at plus or minus pi (``phase_wrap``), a merge that never negates a dump (``workload``, ``resets`` and ``sign_pattern``), a measurement buffer of one record (``backpressure``), and ``reg_ack`` not masked by the core reset (``resets``).
 
 Not covered: a fit in progress when its channel is disabled (the run disables while the fit waits), settings written during a fit, a record dropped while loop corrections are on, a PARAM access to a channel while its fit may be starting, a sample gap during a channel's first pass, and ``TAPS`` other than 11.
 
