@@ -1,0 +1,28 @@
+source [file join [file dirname [info script]] corners.tcl]
+
+read_db $::env(INPUT_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# timing view of the one corner loaded
+set corner [lindex $::env(CORNERS) 0]
+write_timing_model -corner $corner -library_name $::env(DESIGN)_$corner $::env(OUTPUT_DIR)/$::env(DESIGN)_$corner.lib
+
+# Every layer that the partition uses is blocked over its whole area, so no
+# wire of the top passes over it. The strap layer is taken out of the
+# blockage again, because it holds the supply pins alone and the top's own
+# straps lie over them.
+if {[info exists ::env(OUTPUT_LEF)]} {
+  write_abstract_lef -bloat_occupied_layers $::env(OUTPUT_LEF)
+  set channel [open $::env(OUTPUT_LEF)]
+  set text [read $channel]
+  close $channel
+  regexp -indices {\n  OBS\n.*?\n  END\n} $text blockage
+  set obstructions [string range $text {*}$blockage]
+  regsub -all "\n *LAYER $strap_layer ;\n( *RECT\[^\n\]*\n)+" $obstructions "\n" obstructions
+  set channel [open $::env(OUTPUT_LEF) w]
+  puts -nonewline $channel [string replace $text {*}$blockage $obstructions]
+  close $channel
+}

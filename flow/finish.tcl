@@ -1,0 +1,31 @@
+source [file join [file dirname [info script]] corners.tcl]
+
+read_db $::env(INPUT_DB)
+set ::clock_tree_built 1
+read_modes
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Plain filler only, since the kit's decap cells break rule M1.b.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# views
+write_db $::env(OUTPUT_DB)
+write_def $::env(OUTPUT_DEF)
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $::env(OUTPUT_DIR)/final.v
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(OUTPUT_DIR)/final.spef
+read_spef $::env(OUTPUT_DIR)/final.spef
+
+# results
+report_design_area
+foreach corner $::env(CORNERS) {
+  report_clock_latency -scenes $corner
+}
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
