@@ -40,7 +40,7 @@ Structure
    * - ``u_channels``
      - ``channel_state``
      - ``clk_core``
-     - channel flags, state memory port, load and store registers
+     - channel flags, state memory port and state register
    * - ``u_state``
      - ``sram_1p_256x64``
      - ``clk_core``
@@ -84,7 +84,7 @@ At a block-ready event the set of enabled channels is taken as the block's remai
 A pass of the lowest remaining channel is launched when these all hold:
 
 * the previous pass has ended (its ``state_valid`` arrives in this cycle or has arrived);
-* the load register holds the channel's state;
+* the state register holds the channel's state;
 * a dump slot is free, counting a dump that arrives in the same cycle;
 * no notice is waiting;
 * no disable of the channel is applied in the same cycle.
@@ -161,9 +161,11 @@ The port serves one operation at a time, in this order of priority:
 #. a load of the channel that the scheduler needs next, unless that channel's store is still pending;
 #. the update at the head of the update buffer.
 
-A read is requested in one cycle, presented to the macro from flops in the next, and its data is in the read data flops in the cycle after that, three cycles in all. A load reads words 0 to 3 and, unless the channel's first pass is still to run, the sum words. A first pass takes zero sums instead, so no sum word is read before it has been written. The scheduler needs the lowest remaining channel of the block in hand, or the lowest enabled channel for the next block, never the channel whose pass is running. The first pass of each block therefore finds its state already loaded.
+A read is requested in one cycle, presented to the macro from flops in the next, and its data is in the read data flops in the cycle after that, three cycles in all. A load reads words 0 to 3 and, unless the channel's first pass is still to run, the sum words. A first pass takes zero sums instead, so no sum word is read before it has been written. The scheduler needs the lowest remaining channel of the block in hand, never the channel whose pass is running. Once no pass runs, it needs the lowest enabled channel for the next block, so the first pass of each block finds its state already loaded.
 
-The load register holds the next pass's start state. A loop correction of the channel that it holds is written into it as well as into word 1, so the rates that reach the datapath at ``pass_start`` include every correction written up to the launch. When a pass ends, no load is under way and the load register last held the same channel, the end state is copied into it. With one channel enabled, its state therefore stays in the registers from block to block, and the store keeps the memory up to date in case another channel is enabled.
+One state register holds either the next pass's start state or the end state of the last pass until it has been stored. The datapath keeps its end state on ``end_*`` until the next ``pass_start`` loads new sums. At that edge the register hands its start state to the datapath and takes the end state in exchange. When the register holds no start state that a launch in the block in hand is waiting for, it takes the end state at once instead, from the ``state_valid`` cycle on, and a load under way is abandoned. This is the case after the last pass of a block and after a gap. The code length is not part of the end state, so the length of each pass is set aside at its ``pass_start`` and returns to the register with the end state, because the store keeps it in word 2. The store follows, then the next load, both while the next pass streams.
+
+A loop correction of the channel whose rates the register holds is written into it as well as into word 1, so the rates that reach the datapath at ``pass_start`` include every correction written up to the launch. Taking the end state leaves the rates and generator settings in place. When they belong to the channel just stored, the register therefore holds that channel's whole state once the store is done, and no load follows. With one channel enabled, its state stays in the registers from block to block, and the store keeps the memory up to date in case another channel is enabled. A disable drops an end state of its channel that is still in the datapath, and invalidates the register if it holds the channel.
 
 Channel flags
 -------------
@@ -218,7 +220,7 @@ The partition relies on these properties of ``channel_datapath``:
 
 * the ``start_*`` inputs are sampled only in the ``pass_start`` cycle;
 * a pass delivers at most one ``dump_valid``, and never after its ``state_valid``;
-* ``end_*`` is valid in the ``state_valid`` cycle;
+* ``end_*`` is valid from the ``state_valid`` cycle until the next ``pass_start`` edge, since nothing advances and the sums add zero in between;
 * from the cycle of ``pass_abort`` on, neither pulse is delivered for the abandoned pass.
 
 The datapath sees ``word_valid`` only while a pass streams, and the reader holds a word until ``word_ready`` takes it.
@@ -226,4 +228,4 @@ The datapath sees ``word_valid`` only while a pass streams, and the reader holds
 Clock gates
 -----------
 
-Both gates are ``clock_gate`` wrappers of ``sg13g2_slgcp_1`` with ``SCE`` driven by ``scan_en``. ``u_capture/u_word_gate`` clocks the 32-bit word register once every eight ``clk_adc`` cycles, and ``u_datapath_gate`` clocks the datapath as above. ``scan_mode`` only bypasses the two reset synchronizers. ``scan_out`` is tied to 0 in the RTL and ``scan_in`` is unused until the layout flow stitches the chains.
+Every gate is a ``clock_gate`` wrapper of ``sg13g2_slgcp_1`` with ``SCE`` driven by ``scan_en``. ``u_capture/u_word_gate`` clocks the 32-bit word register once every eight ``clk_adc`` cycles, and ``u_datapath_gate`` clocks the datapath as above. The state register in ``u_channels`` has one gate for each group that it writes together (``u_phase_gate``, ``u_rate_gate``, ``u_code_gate``, ``u_setup_gate`` and ``g_sums[j].u_sums_gate`` for each sum word), clocked only when the group takes a word or the end state, in place of hold multiplexers. ``scan_mode`` only bypasses the two reset synchronizers. ``scan_out`` is tied to 0 in the RTL and ``scan_in`` is unused until the layout flow stitches the chains.

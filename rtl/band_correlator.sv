@@ -76,6 +76,7 @@ module band_correlator #(
   logic [4:0]  disable_channel;
   logic        want_valid;
   logic [4:0]  want_channel;
+  logic        want_in_block;
   logic        load_ready;
   logic        launch;
   logic [4:0]  pass_channel;
@@ -225,6 +226,7 @@ module band_correlator #(
   channel_state #(.TAPS(TAPS)) u_channels (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .entry_valid(entry_valid),
     .entry_type(entry_type),
     .entry_channel(entry_channel),
@@ -239,8 +241,10 @@ module band_correlator #(
     .mem_read_data(state_read_data),
     .want_valid(want_valid),
     .want_channel(want_channel),
+    .want_in_block(want_in_block),
     .load_ready(load_ready),
     .launch(launch),
+    .pass_start(pass_start),
     .pass_channel(pass_channel),
     .pass_done(pass_done),
     .dump_taken(dump_taken),
@@ -293,6 +297,7 @@ module band_correlator #(
     .disable_channel(disable_channel),
     .want_valid(want_valid),
     .want_channel(want_channel),
+    .want_in_block(want_in_block),
     .load_ready(load_ready),
     .launch(launch),
     .slots_free(slots_free),

@@ -3,6 +3,7 @@ module channel_state #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic                 entry_valid,
   input  logic [2:0]           entry_type,
@@ -20,8 +21,10 @@ module channel_state #(
 
   input  logic                 want_valid,
   input  logic [4:0]           want_channel,
+  input  logic                 want_in_block,
   output logic                 load_ready,
   input  logic                 launch,
+  input  logic                 pass_start,
 
   input  logic [4:0]           pass_channel,
   input  logic                 pass_done,
@@ -84,6 +87,7 @@ module channel_state #(
   logic [3:0]       step;
   logic [3:0]       load_words;
   logic [2:0]       read_tag_valid;
+  logic [2:0]       read_tag_load;
   logic [3:0]       read_tag_word [3];
   logic [63:0]      read_data;
 
@@ -93,34 +97,30 @@ module channel_state #(
   logic [63:0]      request_data;
   logic [3:0]       request_word;
 
-  // load register, the state of the next pass
+  // state register, start state of the next pass or end state of the last
   logic             load_valid;
-  logic [4:0]       load_channel;
-  logic [31:0]      load_carrier_phase;
-  logic [31:0]      load_carrier_rate;
-  logic [31:0]      load_code_fraction;
-  logic [31:0]      load_code_rate;
-  logic [13:0]      load_chip_count;
-  logic [13:0]      load_code_length;
-  logic [13:0]      load_g1_state;
-  logic [13:0]      load_g2_state;
-  logic [13:0]      load_g1_mask;
-  logic [13:0]      load_g2_mask;
-  logic [13:0]      load_g1_init;
-  logic [13:0]      load_g2_init;
-  logic [1:0]       load_spacing;
-  logic [SUMS*20-1:0] load_sums;
-
-  // store register, the state after the last pass
   logic             store_pending;
-  logic [4:0]       store_channel;
-  logic [31:0]      store_carrier_phase;
-  logic [31:0]      store_code_fraction;
-  logic [13:0]      store_chip_count;
-  logic [13:0]      store_code_length;
-  logic [13:0]      store_g1_state;
-  logic [13:0]      store_g2_state;
-  logic [SUMS*20-1:0] store_sums;
+  logic [4:0]       held_channel;
+  logic             setup_valid;
+  logic [4:0]       setup_channel;
+  logic [31:0]      held_carrier_phase;
+  logic [31:0]      held_carrier_rate;
+  logic [31:0]      held_code_fraction;
+  logic [31:0]      held_code_rate;
+  logic [13:0]      held_chip_count;
+  logic [13:0]      held_code_length;
+  logic [13:0]      held_g1_state;
+  logic [13:0]      held_g2_state;
+  logic [13:0]      held_g1_mask;
+  logic [13:0]      held_g2_mask;
+  logic [13:0]      held_g1_init;
+  logic [13:0]      held_g2_init;
+  logic [1:0]       held_spacing;
+  logic [SUMS*20-1:0] held_sums;
+
+  // end state still in the datapath
+  logic             end_waiting;
+  logic [4:0]       end_channel;
   logic [13:0]      pass_code_length;
 
   logic             entry_in_range;
@@ -130,20 +130,28 @@ module channel_state #(
   logic             update_is_disable;
   logic             update_needs_memory;
   logic [7:0]       entry_base;
-  logic [7:0]       store_base;
+  logic [7:0]       held_base;
   logic [7:0]       want_base;
   logic [63:0]      updated_word;
   logic [63:0]      store_word;
-  logic [3*SUM_WORDS*20-1:0] store_sums_padded;
 
   logic             pass_dumped;
+  logic             end_ready;
+  logic [4:0]       end_ready_channel;
+  logic             held_for_launch;
+  logic             capture;
   logic             start_store;
   logic             start_load;
   logic             start_update;
   logic             load_needed;
   logic             update_write;
   logic             load_finished;
-  logic             retain;
+  logic             store_finished;
+  logic             correction_held;
+  logic             clear_sums;
+  logic [3:0]       arriving_word;
+  logic             arriving;
+  logic [59:0]      arriving_sums;
 
   function automatic logic [7:0] channel_base(input logic [4:0] channel);
     return {channel, 3'd0} + {1'b0, channel, 2'd0};
@@ -161,36 +169,45 @@ module channel_state #(
   assign update_needs_memory = update_is_config || update_is_correction;
 
   assign entry_base = channel_base(entry_channel);
-  assign store_base = channel_base(store_channel);
+  assign held_base = channel_base(held_channel);
   assign want_base = channel_base(want_channel);
 
+  // The end state stays in the datapath until the next pass_start loads new sums. It moves into
+  // the register at that edge, while the datapath takes the start state out, or earlier when
+  // the register holds nothing that a launch is waiting for.
+  assign end_ready = end_waiting || pass_done;
+  assign end_ready_channel = end_waiting ? end_channel : pass_channel;
+  assign held_for_launch = (load_valid || operation == OP_LOAD) && want_in_block && held_channel == want_channel;
+  assign capture = end_ready && (pass_start || !held_for_launch);
+
   // store and load go before updates, and a load waits for the store of its channel
-  assign load_needed = want_valid && !(load_valid && load_channel == want_channel)
-                       && !(store_pending && store_channel == want_channel);
+  assign load_needed = want_valid && !(load_valid && held_channel == want_channel)
+                       && !(store_pending && held_channel == want_channel);
   assign start_store = operation == OP_IDLE && store_pending;
-  assign start_load = operation == OP_IDLE && !store_pending && load_needed;
+  assign start_load = operation == OP_IDLE && !store_pending && !end_ready && load_needed;
   assign start_update = operation == OP_IDLE && !store_pending && !load_needed && entry_valid;
   assign update_write = operation == OP_UPDATE && read_tag_valid[2];
-  assign load_finished = operation == OP_LOAD && read_tag_valid[2] && read_tag_word[2] == load_words - 4'd1;
+  assign load_finished = operation == OP_LOAD && read_tag_load[2] && read_tag_word[2] == load_words - 4'd1;
+  assign store_finished = operation == OP_STORE && step == 4'(STORE_WORDS - 1);
 
   assign entry_taken = (start_update && !update_needs_memory) || update_write;
   assign disable_event = start_update && update_is_disable;
   assign disable_channel = entry_channel;
-  assign load_ready = load_valid && load_channel == want_channel;
+  assign load_ready = load_valid && held_channel == want_channel;
 
   // words of a store
   always_comb begin
-    store_sums_padded = '0;
-    store_sums_padded[SUMS*20-1:0] = store_sums;
     if (step == 4'd0) begin
-      store_word = {store_code_fraction, store_carrier_phase};
+      store_word = {held_code_fraction, held_carrier_phase};
     end else if (step == 4'd1) begin
-      store_word = {2'd0, store_g2_state, 2'd0, store_g1_state, 2'd0, store_code_length, 2'd0, store_chip_count};
+      store_word = {2'd0, held_g2_state, 2'd0, held_g1_state, 2'd0, held_code_length, 2'd0, held_chip_count};
     end else begin
       store_word = '0;
       for (int j = 0; j < SUM_WORDS; j++) begin
-        if (step == 4'(2 + j)) begin
-          store_word[59:0] = store_sums_padded[60*j +: 60];
+        for (int k = 0; k < 3; k++) begin
+          if (step == 4'(2 + j) && 3 * j + k < SUMS) begin
+            store_word[20*k +: 20] = held_sums[20*(3*j + k) +: 20];
+          end
         end
       end
     end
@@ -221,18 +238,18 @@ module channel_state #(
       request = 1'b1;
       request_write = 1'b1;
       if (step == 4'd0) begin
-        request_address = store_base;
+        request_address = held_base;
       end else if (step == 4'd1) begin
-        request_address = store_base + 8'd2;
+        request_address = held_base + 8'd2;
       end else begin
-        request_address = store_base + 8'(step) + 8'd2;
+        request_address = held_base + 8'(step) + 8'd2;
       end
     end else if (start_load) begin
       request = 1'b1;
       request_address = want_base;
     end else if (operation == OP_LOAD && step < load_words) begin
       request = 1'b1;
-      request_address = channel_base(load_channel) + 8'(step);
+      request_address = held_base + 8'(step);
       request_word = step;
     end else if (start_update && update_needs_memory) begin
       request = 1'b1;
@@ -254,6 +271,7 @@ module channel_state #(
       mem_write_data <= '0;
       read_data <= '0;
       read_tag_valid <= '0;
+      read_tag_load <= '0;
       for (int i = 0; i < 3; i++) begin
         read_tag_word[i] <= '0;
       end
@@ -264,6 +282,11 @@ module channel_state #(
       mem_write_data <= request_data;
       read_data <= mem_read_data;
       read_tag_valid <= {read_tag_valid[1:0], request && !request_write};
+      read_tag_load <= {read_tag_load[1:0], request && !request_write && (start_load || operation == OP_LOAD)};
+      // a load cut short by a capture leaves reads in flight, which must not reach the register
+      if (capture) begin
+        read_tag_load <= '0;
+      end
       read_tag_word[0] <= request_word;
       read_tag_word[1] <= read_tag_word[0];
       read_tag_word[2] <= read_tag_word[1];
@@ -293,7 +316,7 @@ module channel_state #(
         end
         OP_STORE: begin
           step <= step + 4'd1;
-          if (step == 4'(STORE_WORDS - 1)) begin
+          if (store_finished) begin
             operation <= OP_IDLE;
             step <= '0;
           end
@@ -302,7 +325,7 @@ module channel_state #(
           if (step < load_words) begin
             step <= step + 4'd1;
           end
-          if (load_finished) begin
+          if (load_finished || capture) begin
             operation <= OP_IDLE;
             step <= '0;
           end
@@ -319,131 +342,205 @@ module channel_state #(
     end
   end
 
-  // The state is kept in the load register when the same channel runs next, which is the case
-  // with one channel enabled. Its rates there follow every correction.
-  assign retain = pass_done && !load_valid && operation != OP_LOAD && !start_load && load_channel == pass_channel;
-
+  // register status
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       load_valid <= 1'b0;
-      load_channel <= '0;
-      load_carrier_phase <= '0;
-      load_carrier_rate <= '0;
-      load_code_fraction <= '0;
-      load_code_rate <= '0;
-      load_chip_count <= '0;
-      load_code_length <= '0;
-      load_g1_state <= '0;
-      load_g2_state <= '0;
-      load_g1_mask <= '0;
-      load_g2_mask <= '0;
-      load_g1_init <= '0;
-      load_g2_init <= '0;
-      load_spacing <= '0;
-      load_sums <= '0;
+      store_pending <= 1'b0;
+      held_channel <= '0;
+      setup_valid <= 1'b0;
+      setup_channel <= '0;
+      end_waiting <= 1'b0;
+      end_channel <= '0;
+      pass_code_length <= '0;
     end else begin
       if (launch) begin
         load_valid <= 1'b0;
       end
-      if (disable_event && load_channel == entry_channel) begin
-        load_valid <= 1'b0;
+      if (pass_start) begin
+        pass_code_length <= held_code_length;
       end
-
-      if (retain) begin
-        load_valid <= 1'b1;
-        load_carrier_phase <= end_carrier_phase;
-        load_code_fraction <= end_code_fraction;
-        load_chip_count <= end_chip_count;
-        load_g1_state <= end_g1_state;
-        load_g2_state <= end_g2_state;
-        load_sums <= end_sums;
+      if (pass_done && !capture) begin
+        end_waiting <= 1'b1;
+        end_channel <= pass_channel;
       end
-
       if (start_load) begin
-        load_valid <= 1'b0;
-        load_channel <= want_channel;
-        if (first_pass[want_channel]) begin
-          load_sums <= '0;
-        end
+        held_channel <= want_channel;
+        setup_valid <= 1'b0;
       end
-
-      if (operation == OP_LOAD && read_tag_valid[2]) begin
-        case (read_tag_word[2])
-          4'd0: begin
-            load_carrier_phase <= read_data[31:0];
-            load_code_fraction <= read_data[63:32];
-          end
-          4'd1: begin
-            load_carrier_rate <= read_data[31:0];
-            load_code_rate <= read_data[63:32];
-          end
-          4'd2: begin
-            load_chip_count <= read_data[13:0];
-            load_code_length <= read_data[29:16];
-            load_g1_state <= read_data[45:32];
-            load_g2_state <= read_data[61:48];
-          end
-          4'd3: begin
-            load_g1_mask <= read_data[13:0];
-            load_g1_init <= read_data[29:16];
-            load_g2_mask <= read_data[45:32];
-            load_g2_init <= read_data[61:48];
-            load_spacing <= read_data[63:62];
-          end
-          default: begin
-            for (int j = 0; j < SUM_WORDS; j++) begin
-              for (int k = 0; k < 3; k++) begin
-                if (read_tag_word[2] == 4'(4 + j) && 3 * j + k < SUMS) begin
-                  load_sums[20*(3*j + k) +: 20] <= read_data[20*k +: 20];
-                end
-              end
-            end
-          end
-        endcase
-        if (load_finished) begin
+      if (load_finished && !capture) begin
+        load_valid <= 1'b1;
+        setup_valid <= 1'b1;
+        setup_channel <= held_channel;
+      end
+      // With one channel enabled the register still holds its rates and generator settings, so
+      // after the store it is the next start state and no load is needed.
+      if (store_finished) begin
+        store_pending <= 1'b0;
+        if (setup_valid && setup_channel == held_channel) begin
           load_valid <= 1'b1;
         end
       end
+      if (capture) begin
+        end_waiting <= 1'b0;
+        store_pending <= 1'b1;
+        load_valid <= 1'b0;
+        held_channel <= end_ready_channel;
+      end
 
-      if (update_write && entry_type != UPD_CONFIG && load_channel == entry_channel) begin
-        load_carrier_rate <= updated_word[31:0];
-        load_code_rate <= updated_word[63:32];
+      // a disable cancels the end state that is not yet captured and every copy in the register
+      if (disable_event && end_waiting && end_channel == entry_channel) begin
+        end_waiting <= 1'b0;
+      end
+      if (disable_event && held_channel == entry_channel) begin
+        load_valid <= 1'b0;
+      end
+      if (disable_event && setup_channel == entry_channel) begin
+        setup_valid <= 1'b0;
       end
     end
   end
 
-  // store register, filled when a pass ends
-  always_ff @(posedge clk or negedge rst_n) begin
+  // register groups, each on its own clock gate
+  assign arriving = operation == OP_LOAD && read_tag_load[2] && !capture;
+  assign arriving_word = read_tag_word[2];
+  assign correction_held = update_write && entry_type != UPD_CONFIG && setup_channel == entry_channel;
+  assign clear_sums = start_load && first_pass[want_channel];
+  assign arriving_sums = clear_sums ? 60'd0 : read_data[59:0];
+
+  logic phase_enable;
+  logic phase_clk;
+  logic rate_enable;
+  logic rate_clk;
+  logic code_enable;
+  logic code_clk;
+  logic setup_enable;
+  logic setup_clk;
+
+  assign phase_enable = capture || (arriving && arriving_word == 4'd0);
+  assign rate_enable = correction_held || (arriving && arriving_word == 4'd1);
+  assign code_enable = capture || (arriving && arriving_word == 4'd2);
+  assign setup_enable = arriving && arriving_word == 4'd3;
+
+  clock_gate u_phase_gate (
+    .clk(clk),
+    .enable(phase_enable),
+    .scan_en(scan_en),
+    .gated_clk(phase_clk)
+  );
+
+  clock_gate u_rate_gate (
+    .clk(clk),
+    .enable(rate_enable),
+    .scan_en(scan_en),
+    .gated_clk(rate_clk)
+  );
+
+  clock_gate u_code_gate (
+    .clk(clk),
+    .enable(code_enable),
+    .scan_en(scan_en),
+    .gated_clk(code_clk)
+  );
+
+  clock_gate u_setup_gate (
+    .clk(clk),
+    .enable(setup_enable),
+    .scan_en(scan_en),
+    .gated_clk(setup_clk)
+  );
+
+  always_ff @(posedge phase_clk or negedge rst_n) begin
     if (!rst_n) begin
-      store_pending <= 1'b0;
-      store_channel <= '0;
-      store_carrier_phase <= '0;
-      store_code_fraction <= '0;
-      store_chip_count <= '0;
-      store_code_length <= '0;
-      store_g1_state <= '0;
-      store_g2_state <= '0;
-      store_sums <= '0;
-      pass_code_length <= '0;
+      held_carrier_phase <= '0;
+      held_code_fraction <= '0;
+    end else if (capture) begin
+      held_carrier_phase <= end_carrier_phase;
+      held_code_fraction <= end_code_fraction;
     end else begin
-      if (launch) begin
-        pass_code_length <= load_code_length;
-      end
-      if (operation == OP_STORE && step == 4'(STORE_WORDS - 1)) begin
-        store_pending <= 1'b0;
-      end
-      if (pass_done) begin
-        store_pending <= 1'b1;
-        store_channel <= pass_channel;
-        store_carrier_phase <= end_carrier_phase;
-        store_code_fraction <= end_code_fraction;
-        store_chip_count <= end_chip_count;
-        store_code_length <= pass_code_length;
-        store_g1_state <= end_g1_state;
-        store_g2_state <= end_g2_state;
-        store_sums <= end_sums;
+      held_carrier_phase <= read_data[31:0];
+      held_code_fraction <= read_data[63:32];
+    end
+  end
+
+  // corrections of the held channel reach the register as well as word 1
+  always_ff @(posedge rate_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_carrier_rate <= '0;
+      held_code_rate <= '0;
+    end else if (correction_held) begin
+      held_carrier_rate <= updated_word[31:0];
+      held_code_rate <= updated_word[63:32];
+    end else begin
+      held_carrier_rate <= read_data[31:0];
+      held_code_rate <= read_data[63:32];
+    end
+  end
+
+  // the code length of the ended pass goes back with its end state
+  always_ff @(posedge code_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_chip_count <= '0;
+      held_code_length <= '0;
+      held_g1_state <= '0;
+      held_g2_state <= '0;
+    end else if (capture) begin
+      held_chip_count <= end_chip_count;
+      held_code_length <= pass_code_length;
+      held_g1_state <= end_g1_state;
+      held_g2_state <= end_g2_state;
+    end else begin
+      held_chip_count <= read_data[13:0];
+      held_code_length <= read_data[29:16];
+      held_g1_state <= read_data[45:32];
+      held_g2_state <= read_data[61:48];
+    end
+  end
+
+  always_ff @(posedge setup_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_g1_mask <= '0;
+      held_g1_init <= '0;
+      held_g2_mask <= '0;
+      held_g2_init <= '0;
+      held_spacing <= '0;
+    end else begin
+      held_g1_mask <= read_data[13:0];
+      held_g1_init <= read_data[29:16];
+      held_g2_mask <= read_data[45:32];
+      held_g2_init <= read_data[61:48];
+      held_spacing <= read_data[63:62];
+    end
+  end
+
+  // sums, three a word, cleared for a first pass
+  for (genvar j = 0; j < SUM_WORDS; j++) begin : g_sums
+    localparam int WIDTH = 20 * (SUMS - 3 * j < 3 ? SUMS - 3 * j : 3);
+
+    logic sums_enable;
+    logic sums_clk;
+    logic [WIDTH-1:0] sums;
+
+    assign sums_enable = capture || clear_sums || (arriving && arriving_word == 4'(4 + j));
+
+    clock_gate u_sums_gate (
+      .clk(clk),
+      .enable(sums_enable),
+      .scan_en(scan_en),
+      .gated_clk(sums_clk)
+    );
+
+    always_ff @(posedge sums_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sums <= '0;
+      end else if (capture) begin
+        sums <= end_sums[60*j +: WIDTH];
+      end else begin
+        sums <= arriving_sums[WIDTH-1:0];
       end
     end
+
+    assign held_sums[60*j +: WIDTH] = sums;
   end
 
   // channel flags
@@ -504,19 +601,19 @@ module channel_state #(
   assign pass_skip = skip[pass_channel];
 
   // start state, sampled by the datapath with pass_start
-  assign start_carrier_phase = load_carrier_phase;
-  assign start_carrier_rate = load_carrier_rate;
-  assign start_code_fraction = load_code_fraction;
-  assign start_code_rate = load_code_rate;
-  assign start_chip_count = load_chip_count;
-  assign start_code_length = load_code_length;
-  assign start_g1_state = load_g1_state;
-  assign start_g2_state = load_g2_state;
-  assign start_g1_mask = load_g1_mask;
-  assign start_g2_mask = load_g2_mask;
-  assign start_g1_init = load_g1_init;
-  assign start_g2_init = load_g2_init;
-  assign start_spacing = load_spacing;
-  assign start_sums = load_sums;
+  assign start_carrier_phase = held_carrier_phase;
+  assign start_carrier_rate = held_carrier_rate;
+  assign start_code_fraction = held_code_fraction;
+  assign start_code_rate = held_code_rate;
+  assign start_chip_count = held_chip_count;
+  assign start_code_length = held_code_length;
+  assign start_g1_state = held_g1_state;
+  assign start_g2_state = held_g2_state;
+  assign start_g1_mask = held_g1_mask;
+  assign start_g2_mask = held_g2_mask;
+  assign start_g1_init = held_g1_init;
+  assign start_g2_init = held_g2_init;
+  assign start_spacing = held_spacing;
+  assign start_sums = held_sums;
 
 endmodule

@@ -11,6 +11,7 @@ module pass_scheduler (
   input  logic [4:0]  disable_channel,
   output logic        want_valid,
   output logic [4:0]  want_channel,
+  output logic        want_in_block,
   input  logic        load_ready,
   output logic        launch,
 
@@ -61,10 +62,12 @@ module pass_scheduler (
     return index;
   endfunction
 
-  // the next pass in the block, or the first of the next block
-  assign candidates = block_active && remaining != '0 ? remaining : enabled;
+  // The next pass in the block, or the first of the next block once no pass runs, because the
+  // state register takes the end state of the block's last pass.
+  assign want_in_block = block_active && remaining != '0;
+  assign candidates = want_in_block ? remaining : enabled;
   assign want_channel = lowest(candidates);
-  assign want_valid = candidates != '0 && !(pass_busy && want_channel == pass_channel);
+  assign want_valid = candidates != '0 && !(pass_busy && (want_channel == pass_channel || !want_in_block));
 
   // A pass of a disabled channel, or any pass at a gap, is abandoned along with whatever the
   // datapath reports in the same cycle.
