@@ -208,7 +208,12 @@ module register_file
             end else if (access_write) begin
               access_done <= 1'b1;
               if (access_address[15:2] == 14'd1) begin
-                settings[32 * access_address[1:0] +: 32] <= access_write_data & estimator_pkg::SETTINGS_MASK[access_address[1:0]];
+                case (access_address[1:0])
+                  2'd0: settings[31:0] <= access_write_data & estimator_pkg::SETTINGS_MASK[0];
+                  2'd1: settings[63:32] <= access_write_data & estimator_pkg::SETTINGS_MASK[1];
+                  2'd2: settings[95:64] <= access_write_data & estimator_pkg::SETTINGS_MASK[2];
+                  default: settings[127:96] <= access_write_data & estimator_pkg::SETTINGS_MASK[3];
+                endcase
               end
               if (is_config && channel_valid) begin
                 access_done <= 1'b0;
