@@ -76,7 +76,28 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "vendome_corr_tb",
+    "files": [
+      "tb/correlator_model.sv",
+      "tb/channel_tracker.sv",
+      "tb/estimator_model.sv",
+      "tb/vendome_corr_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "timescale": "1ns/1ps",
+    "seconds": 26,
+    "plusargs": [
+      "+test=workload",
+      "+test=resets",
+      "+test=reassign",
+      "+test=sign_pattern",
+      "+test=backpressure",
+      "+test=phase_wrap",
+      "+test=params"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "tb/estimator_model.sv",
   "macros": [
