@@ -12,6 +12,22 @@ check_placement
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# A net that shares its name with an instance, as the scan enable tree's
+# do, is renamed, because netlist readers keep both in one name space.
+set block [ord::get_db_block]
+set instance_names {}
+foreach inst [$block getInsts] {
+  dict set instance_names [$inst getName] 1
+}
+set renamed 0
+foreach net [$block getNets] {
+  if {[dict exists $instance_names [$net getName]]} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "nets renamed apart from instances: $renamed"
+
 # views
 write_db $::env(OUTPUT_DB)
 write_def $::env(OUTPUT_DEF)
