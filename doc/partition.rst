@@ -209,7 +209,7 @@ An entry leaves the buffer when it has been applied. Configuration writes and lo
 Tap link transmitter
 --------------------
 
-A dump is captured from the datapath into one of two slots (header fields, both phases and all sums), and is held there until its pass ends. A held dump of an abandoned pass is discarded. ``tap_ready`` is registered at the port, and a beat is presented in every cycle in which that register is high, so ``tap_valid`` is high for exactly one cycle a beat. A dump is sent as ``2 + ceil(2 TAPS / 3)`` beats without a break. When both slots wait, the dump of the earlier epoch is sent first, by sample index within a block and by age otherwise. A disable drops its channel's dumps that have not started.
+A dump is captured from the datapath into one of two slots (header fields, both phases and all sums), and is held there until its pass ends. The block number is kept once for both slots, because they always hold dumps of the same block. No pass of the next block is launched before the block notice, which waits for both slots to empty. A held dump of an abandoned pass is discarded. ``tap_ready`` is registered at the port, and a beat is presented in every cycle in which that register is high, so ``tap_valid`` is high for exactly one cycle a beat. A dump is sent as ``2 + ceil(2 TAPS / 3)`` beats without a break. When both slots wait, the dump of the earlier epoch is sent first, by sample index and by age at equal indices. A disable drops its channel's dumps that have not started.
 
 A gap or block notice waits until both slots are empty and is then sent as one beat. When both wait, the older goes first. No pass is launched and no block ends while a notice waits, so a block's notice follows all of its dumps and precedes those of the next block.
 
@@ -228,4 +228,4 @@ The datapath sees ``word_valid`` only while a pass streams, and the reader holds
 Clock gates
 -----------
 
-Every gate is a ``clock_gate`` wrapper of ``sg13g2_slgcp_1`` with ``SCE`` driven by ``scan_en``. ``u_capture/u_word_gate`` clocks the 32-bit word register once every eight ``clk_adc`` cycles, and ``u_datapath_gate`` clocks the datapath as above. The state register in ``u_channels`` has one gate for each group that it writes together (``u_phase_gate``, ``u_rate_gate``, ``u_code_gate``, ``u_setup_gate`` and ``g_sums[j].u_sums_gate`` for each sum word), clocked only when the group takes a word or the end state, in place of hold multiplexers. ``scan_mode`` only bypasses the two reset synchronizers. ``scan_out`` is tied to 0 in the RTL and ``scan_in`` is unused until the layout flow stitches the chains.
+Every gate is a ``clock_gate`` wrapper of ``sg13g2_slgcp_1`` with ``SCE`` driven by ``scan_en``. ``u_capture/u_word_gate`` clocks the 32-bit word register once every eight ``clk_adc`` cycles, and ``u_datapath_gate`` clocks the datapath as above. The state register in ``u_channels`` has one gate for each group that it writes together (``u_phase_gate``, ``u_rate_gate``, ``u_code_gate``, ``u_setup_gate`` and ``g_sums[j].u_sums_gate`` for each sum word), clocked only when the group takes a word or the end state, in place of hold multiplexers. Each dump slot in ``u_sender`` (``g_slot[s].u_slot_gate``) is clocked only when it takes a dump. ``scan_mode`` only bypasses the two reset synchronizers. ``scan_out`` is tied to 0 in the RTL and ``scan_in`` is unused until the layout flow stitches the chains.

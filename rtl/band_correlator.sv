@@ -371,6 +371,7 @@ module band_correlator #(
   tap_sender #(.TAPS(TAPS)) u_sender (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .dump_write(dump_taken && !pass_skip),
     .dump_channel(pass_channel),
     .dump_generation(pass_generation),

@@ -3,6 +3,7 @@ module tap_sender #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic                 dump_write,
   input  logic [4:0]           dump_channel,
@@ -44,7 +45,7 @@ module tap_sender #(
   logic [4:0]           slot_channel [2];
   logic                 slot_generation [2];
   logic                 slot_partial [2];
-  logic [15:0]          slot_block [2];
+  logic [15:0]          dumps_block;
   logic [10:0]          slot_sample_index [2];
   logic [31:0]          slot_carrier_phase [2];
   logic [31:0]          slot_code_fraction [2];
@@ -89,7 +90,7 @@ module tap_sender #(
       slot_beats[s][0][4:0] = slot_channel[s];
       slot_beats[s][0][5] = slot_generation[s];
       slot_beats[s][0][6] = slot_partial[s];
-      slot_beats[s][0][31:16] = slot_block[s];
+      slot_beats[s][0][31:16] = dumps_block;
       slot_beats[s][0][42:32] = slot_sample_index[s];
       slot_beats[s][1] = {slot_code_fraction[s], slot_carrier_phase[s]};
       for (int b = 0; b < SUM_BEATS; b++) begin
@@ -99,15 +100,16 @@ module tap_sender #(
   end
 
   // A dump is held until its pass has ended, so an abandoned pass sends nothing. A disable
-  // drops the channel's dumps that have not started. The earlier epoch goes first, and within
-  // a block the sample index decides, because passes run in channel order.
+  // drops the channel's dumps that have not started. The earlier epoch goes first, by sample
+  // index, because passes run in channel order. Both slots always hold dumps of one block, since
+  // no pass of the next block starts before its block notice, which waits for empty slots.
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       dropped[s] = (drop && slot_channel[s] == drop_channel && !(sending && send_slot == 1'(s)))
                    || (discard_dump && slot_held[s]);
       waiting[s] = slot_valid[s] && !slot_held[s] && !dropped[s] && !(sending && send_slot == 1'(s));
     end
-    if (waiting == 2'b11 && slot_block[0] == slot_block[1] && slot_sample_index[0] != slot_sample_index[1]) begin
+    if (waiting == 2'b11 && slot_sample_index[0] != slot_sample_index[1]) begin
       first_slot = slot_sample_index[1] < slot_sample_index[0];
     end else if (waiting == 2'b11) begin
       first_slot = older;
@@ -122,22 +124,13 @@ module tap_sender #(
   assign send_gap = ready && !sending && slot_valid == 2'b00 && gap_pending && !send_block;
   assign write_slot = slot_valid[0];
 
-  // slots
+  // slot flags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_valid <= '0;
       slot_held <= '0;
       older <= 1'b0;
-      for (int s = 0; s < 2; s++) begin
-        slot_channel[s] <= '0;
-        slot_generation[s] <= 1'b0;
-        slot_partial[s] <= 1'b0;
-        slot_block[s] <= '0;
-        slot_sample_index[s] <= '0;
-        slot_carrier_phase[s] <= '0;
-        slot_code_fraction[s] <= '0;
-        slot_sums[s] <= '0;
-      end
+      dumps_block <= '0;
     end else begin
       for (int s = 0; s < 2; s++) begin
         if (dropped[s] || (last_beat && send_slot == 1'(s))) begin
@@ -151,16 +144,56 @@ module tap_sender #(
         slot_valid[write_slot] <= 1'b1;
         slot_held[write_slot] <= !release_dump;
         older <= !write_slot;
-        slot_channel[write_slot] <= dump_channel;
-        slot_generation[write_slot] <= dump_generation;
-        slot_partial[write_slot] <= dump_partial;
-        slot_block[write_slot] <= dump_block;
-        slot_sample_index[write_slot] <= dump_sample_index;
-        slot_carrier_phase[write_slot] <= dump_carrier_phase;
-        slot_code_fraction[write_slot] <= dump_code_fraction;
-        slot_sums[write_slot] <= dump_sums;
+        dumps_block <= dump_block;
       end
     end
+  end
+
+  // slot contents, each slot on its own clock gate
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    logic                slot_clk;
+    logic [4:0]          channel;
+    logic                generation;
+    logic                partial;
+    logic [10:0]         sample_index;
+    logic [31:0]         carrier_phase;
+    logic [31:0]         code_fraction;
+    logic [SUM_BITS-1:0] sums;
+
+    clock_gate u_slot_gate (
+      .clk(clk),
+      .enable(dump_write && write_slot == 1'(s)),
+      .scan_en(scan_en),
+      .gated_clk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        channel <= '0;
+        generation <= 1'b0;
+        partial <= 1'b0;
+        sample_index <= '0;
+        carrier_phase <= '0;
+        code_fraction <= '0;
+        sums <= '0;
+      end else begin
+        channel <= dump_channel;
+        generation <= dump_generation;
+        partial <= dump_partial;
+        sample_index <= dump_sample_index;
+        carrier_phase <= dump_carrier_phase;
+        code_fraction <= dump_code_fraction;
+        sums <= dump_sums;
+      end
+    end
+
+    assign slot_channel[s] = channel;
+    assign slot_generation[s] = generation;
+    assign slot_partial[s] = partial;
+    assign slot_sample_index[s] = sample_index;
+    assign slot_carrier_phase[s] = carrier_phase;
+    assign slot_code_fraction[s] = code_fraction;
+    assign slot_sums[s] = sums;
   end
 
   // notices wait until every dump before them has left
