@@ -387,6 +387,6 @@ Where requests meet
    * - register write and loop correction on one link
      - Served in the order in which they were accepted at the top. Neither is lost.
    * - disable or enable while a fit is pending
-     - The pending flag is cleared. A fit in progress completes, but its loop corrections and record are dropped, because the channel is disabled or its generation has changed.
+     - The pending flag is cleared. A fit in progress completes, but its loop corrections and record are dropped. A dump whose last beat arrived before the enable or disable is not fitted. Both hold even when later enables bring the generation back to that of the fit or dump.
    * - record and full measurement buffer
      - The record is dropped and counted.

@@ -53,7 +53,7 @@ Link receiver
 
 A receiver takes every valid beat of its tap link. Notices are handled as they arrive: a gap notice sets its band's STATUS bit, and a block notice offers its cycle count to BLOCKCYC, which keeps the largest. Every beat of a dump is written into the spare words of the band's history memory in the cycle after it is captured, and only the channel, generation and partial bits of the header are kept in flops. Beats 3 and later go to words 243 onwards. Beats 0 to 2 go to words 240 to 242 or 250 to 252, and the choice changes with every kept dump. The partition sees ``tap_ready`` up to three cycles late, so the first three beats of the next dump can arrive while a dump waits for its merge, and they must not overwrite it.
 
-A dump is merged only when it is a full dump of an enabled channel with the channel's current generation. Partial dumps, stale dumps and dumps of channels 20 to 31 are dropped without lowering ``tap_ready``. A kept dump lowers ``tap_ready``. After three more cycles, in which the last beats that the partition may still send are written, the receiver asks the merge engine for a merge. It does not ask while the estimator is fitting the same channel. ``tap_ready`` rises again in the cycle after the merge ends.
+A dump is merged only when it is a full dump of an enabled channel with the channel's current generation. Partial dumps, stale dumps and dumps of channels 20 to 31 are dropped without lowering ``tap_ready``. A kept dump lowers ``tap_ready``. After three more cycles, in which the last beats that the partition may still send are written, the receiver asks the merge engine for a merge. It does not ask while the estimator is fitting the same channel. ``tap_ready`` rises again in the cycle after the merge ends. An enable or disable of the channel from the cycle in which its dump was kept makes the merge stale. A stale merge still runs, but it does not queue the channel for a fit.
 
 Merge engine
 ------------
@@ -92,12 +92,14 @@ The first full dump after an enable or disable of a channel is merged as a first
 Fit queue
 ---------
 
-A finished merge sets the channel's pending flag if the channel is still enabled with the dump's generation, and its first-fit flag if the merge was a first one. A pointer runs over the channel numbers 0 to 79 in order, one a cycle, and stops at a pending channel until the estimator can take it. A fit starts when ``fit_busy`` is low, no fit was started in the cycle before, no register access to PARAM is waiting, and no merge of that channel is in progress. Starting the fit clears the channel's flags and passes the first-fit flag as ``fit_first``. An enable or disable clears both flags of its channel, and wins over a merge that finishes in the same cycle.
+A finished merge that is not stale sets the channel's pending flag. An enable or disable sets the channel's first-fit flag and clears its pending flag, and wins over a merge that finishes in the same cycle. A pointer runs over the channel numbers 0 to 79 in order, one a cycle, and stops at a pending channel until the estimator can take it. A fit starts when ``fit_busy`` is low, no fit was started in the cycle before, no register access to PARAM is waiting, and no merge of that channel is in progress. Starting the fit clears the channel's flags and passes the first-fit flag as ``fit_first``. The first merge after an enable is always a first merge, so ``fit_first`` is high exactly at the first fit after it.
+
+The queue keeps the channel, band and channel in band of the fit that it started last, and marks the fit stale when the channel is enabled or disabled from the cycle in which the fit starts. The estimator reports only the fit that was started last, because the next fit waits for ``fit_busy`` to fall.
 
 Update transmitter
 ------------------
 
-A transmitter sends only while its registered copy of ``upd_ready`` is high, and sends one beat a cycle. It takes one request at a time: a register message, or a loop correction, which leaves as a type 4 and then a type 5 beat with no other beat between them. The correction is taken from the estimator with its second beat, so the code payload is not copied. A register message goes first when both wait. Corrections and records of a channel that is disabled, or whose generation differs from the generation in the fit, are taken from the estimator and dropped before they reach a transmitter or the measurement buffer.
+A transmitter sends only while its registered copy of ``upd_ready`` is high, and sends one beat a cycle. It takes one request at a time: a register message, or a loop correction, which leaves as a type 4 and then a type 5 beat with no other beat between them. The correction is taken from the estimator with its second beat, so the code payload is not copied. A register message goes first when both wait. Corrections and records of a stale fit are taken from the estimator and dropped before they reach a transmitter or the measurement buffer. A correction goes to the band of the fit that the queue started last.
 
 Measurement buffer
 ------------------

@@ -6,15 +6,11 @@ module fit_queue
 
   input  logic [3:0] merge_done,
   input  logic [4:0] merge_done_channel [BANDS],
-  input  logic [3:0] merge_done_first,
-  input  logic [3:0] merge_done_generation,
   input  logic [3:0] merge_active,
   input  logic [4:0] merge_channel [BANDS],
 
   input  logic       channel_event,
   input  logic [6:0] channel_event_number,
-  input  logic [CHANNELS_ALL-1:0] channel_enable,
-  input  logic [CHANNELS_ALL-1:0] channel_generation,
 
   input  logic       param_hold,
   input  logic       fit_busy,
@@ -23,14 +19,15 @@ module fit_queue
   output logic       fit_first,
   output logic [1:0] fit_band,
   output logic [4:0] fit_local,
+  output logic       fit_stale,
   output logic [CHANNELS_ALL-1:0] channel_fitted
 );
 
   logic [CHANNELS_ALL-1:0] pending;
   logic [CHANNELS_ALL-1:0] first;
   logic [CHANNELS_ALL-1:0] set_pending;
-  logic [CHANNELS_ALL-1:0] set_first;
-  logic [CHANNELS_ALL-1:0] clear;
+  logic [CHANNELS_ALL-1:0] event_clear;
+  logic [CHANNELS_ALL-1:0] issue_clear;
   logic [6:0] pointer;
   logic [1:0] pointer_band;
   logic [4:0] pointer_local;
@@ -38,27 +35,25 @@ module fit_queue
   logic       issue;
   logic       advance;
 
-  // finished merges of the current generation, decoded a band at a time
+  // finished merges, decoded a band at a time; the receiver has dropped those made stale
   always_comb begin
     for (int band = 0; band < BANDS; band++) begin
       for (int index = 0; index < CHANNELS; index++) begin
-        set_pending[CHANNELS * band + index] = merge_done[band]
-                                              && merge_done_channel[band] == 5'(index)
-                                              && channel_enable[CHANNELS * band + index]
-                                              && channel_generation[CHANNELS * band + index] == merge_done_generation[band];
-        set_first[CHANNELS * band + index] = merge_done_first[band];
+        set_pending[CHANNELS * band + index] = merge_done[band] && merge_done_channel[band] == 5'(index);
       end
     end
   end
 
-  // an enable or disable, and the start of a fit, clear the flags
+  // an enable or disable clears the pending flag and calls for a first fit; starting a fit
+  // clears both
   always_comb begin
-    clear = '0;
+    event_clear = '0;
+    issue_clear = '0;
     if (channel_event) begin
-      clear[channel_event_number] = 1'b1;
+      event_clear[channel_event_number] = 1'b1;
     end
     if (issue) begin
-      clear[pointer] = 1'b1;
+      issue_clear[pointer] = 1'b1;
     end
   end
 
@@ -67,8 +62,8 @@ module fit_queue
       pending <= '0;
       first <= '0;
     end else begin
-      pending <= (pending | set_pending) & ~clear;
-      first <= (first | (set_pending & set_first)) & ~clear;
+      pending <= (pending | set_pending) & ~event_clear & ~issue_clear;
+      first <= (first | event_clear) & ~issue_clear;
     end
   end
 
@@ -104,6 +99,7 @@ module fit_queue
       fit_first <= 1'b0;
       fit_band <= 2'd0;
       fit_local <= 5'd0;
+      fit_stale <= 1'b0;
       channel_fitted <= '0;
     end else begin
       fit_start <= issue;
@@ -113,6 +109,11 @@ module fit_queue
         fit_band <= pointer_band;
         fit_local <= pointer_local;
         channel_fitted[pointer] <= 1'b1;
+      end
+      if (issue) begin
+        fit_stale <= channel_event && channel_event_number == pointer;
+      end else if (channel_event && channel_event_number == fit_channel) begin
+        fit_stale <= 1'b1;
       end
     end
   end

@@ -26,7 +26,6 @@ module tap_receiver #(
   output logic        merge_first,
   output logic        merge_area,
   output logic        merge_done,
-  output logic        merge_done_generation,
 
   output logic        stage_write,
   output logic [7:0]  stage_address,
@@ -60,6 +59,8 @@ module tap_receiver #(
   logic [CHANNELS-1:0] first_pending;
   logic [CHANNELS-1:0] first_set;
   logic [CHANNELS-1:0] first_clear;
+  logic        merge_event;
+  logic        merge_stale;
 
   // link capture, no logic in front
   always_ff @(posedge clk or negedge rst_n) begin
@@ -134,6 +135,10 @@ module tap_receiver #(
     end
   end
 
+  // an enable or disable of the channel after its dump was kept makes the merge stale, so the
+  // merge still runs but queues no fit
+  assign merge_event = channel_event && channel_event_channel == (state == RECEIVE ? dump_channel : merge_channel);
+
   // merge handshake; the engine is asked for only once the beats that the partition may still
   // send after tap_ready fell have been written
   always_ff @(posedge clk or negedge rst_n) begin
@@ -143,12 +148,15 @@ module tap_receiver #(
       area <= 1'b0;
       drain <= 2'd0;
       merge_channel <= 5'd0;
-      merge_done_generation <= 1'b0;
+      merge_stale <= 1'b0;
       merge_first <= 1'b0;
       merge_area <= 1'b0;
       merge_done <= 1'b0;
     end else begin
       merge_done <= 1'b0;
+      if (merge_event) begin
+        merge_stale <= 1'b1;
+      end
       case (state)
         RECEIVE: begin
           tap_ready <= 1'b1;
@@ -156,7 +164,7 @@ module tap_receiver #(
           if (last_beat && keep) begin
             tap_ready <= 1'b0;
             merge_channel <= dump_channel;
-            merge_done_generation <= dump_generation;
+            merge_stale <= merge_event;
             merge_first <= first_pending[dump_channel] || first_set[dump_channel];
             merge_area <= area;
             area <= !area;
@@ -180,7 +188,7 @@ module tap_receiver #(
         MERGE: begin
           if (merge_finish) begin
             tap_ready <= 1'b1;
-            merge_done <= 1'b1;
+            merge_done <= !merge_stale && !merge_event;
             state <= RECEIVE;
           end
         end

@@ -51,7 +51,6 @@ module vendome_corr (
   logic [3:0]  merge_done;
   logic [4:0]  merge_done_channel [BANDS];
   logic [3:0]  merge_done_first;
-  logic [3:0]  merge_done_generation;
 
   logic [3:0]  merge_request;
   logic [3:0]  merge_grant;
@@ -130,7 +129,6 @@ module vendome_corr (
   logic [63:0] param_write_data;
   logic        correction_valid;
   logic        correction_ready;
-  logic [6:0]  correction_channel;
   logic        correction_generation;
   logic [31:0] carrier_correction;
   logic [31:0] code_correction;
@@ -143,12 +141,9 @@ module vendome_corr (
   logic [31:0] record_code_fraction;
   logic [143:0] record_parameters;
 
-  logic        correction_stale;
-  logic [1:0]  correction_band;
-  logic [4:0]  correction_local;
+  logic        fit_stale;
   logic [3:0]  correction_offer;
   logic [3:0]  correction_taken;
-  logic        record_stale;
 
   // resets, released once for all four bands
   reset_sync u_reset_core (
@@ -274,7 +269,6 @@ module vendome_corr (
       .merge_first(merge_done_first[band]),
       .merge_area(merge_area[band]),
       .merge_done(merge_done[band]),
-      .merge_done_generation(merge_done_generation[band]),
       .stage_write(stage_write[band]),
       .stage_address(stage_address[band]),
       .stage_data(stage_data[band])
@@ -295,7 +289,7 @@ module vendome_corr (
       .message_data(message_data),
       .message_accept(message_accept[band]),
       .correction_valid(correction_offer[band]),
-      .correction_channel(correction_local),
+      .correction_channel(fit_local),
       .correction_generation(correction_generation),
       .carrier_correction(carrier_correction),
       .code_correction(code_correction),
@@ -461,14 +455,10 @@ module vendome_corr (
     .rst_n(rst_core_sync),
     .merge_done(merge_done),
     .merge_done_channel(merge_done_channel),
-    .merge_done_first(merge_done_first),
-    .merge_done_generation(merge_done_generation),
     .merge_active(merge_active),
     .merge_channel(merge_channel),
     .channel_event(channel_event),
     .channel_event_number(channel_event_number),
-    .channel_enable(channel_enable),
-    .channel_generation(channel_generation),
     .param_hold(param_hold),
     .fit_busy(fit_busy),
     .fit_start(fit_start),
@@ -476,6 +466,7 @@ module vendome_corr (
     .fit_first(fit_first),
     .fit_band(fit_band),
     .fit_local(fit_local),
+    .fit_stale(fit_stale),
     .channel_fitted(channel_fitted)
   );
 
@@ -503,7 +494,7 @@ module vendome_corr (
     .param_read_data(params_read),
     .correction_valid(correction_valid),
     .correction_ready(correction_ready),
-    .correction_channel(correction_channel),
+    .correction_channel(),
     .correction_generation(correction_generation),
     .carrier_correction(carrier_correction),
     .code_correction(code_correction),
@@ -519,43 +510,20 @@ module vendome_corr (
     .scan_en(scan_en)
   );
 
-  // corrections and records of a disabled or re-enabled channel are dropped here
-  assign correction_stale = correction_channel >= 7'(CHANNELS_ALL)
-                         || !channel_enable[correction_channel]
-                         || channel_generation[correction_channel] != correction_generation;
-
-  always_comb begin
-    if (correction_channel >= 7'd60) begin
-      correction_band = 2'd3;
-      correction_local = 5'(correction_channel - 7'd60);
-    end else if (correction_channel >= 7'd40) begin
-      correction_band = 2'd2;
-      correction_local = 5'(correction_channel - 7'd40);
-    end else if (correction_channel >= 7'd20) begin
-      correction_band = 2'd1;
-      correction_local = 5'(correction_channel - 7'd20);
-    end else begin
-      correction_band = 2'd0;
-      correction_local = correction_channel[4:0];
-    end
-  end
-
+  // corrections and records of a fit whose channel was enabled or disabled since its start are
+  // dropped here; they belong to the fit that the queue started last
   for (genvar band = 0; band < BANDS; band++) begin : g_offer
-    assign correction_offer[band] = correction_valid && !correction_stale && correction_band == 2'(band);
+    assign correction_offer[band] = correction_valid && !fit_stale && fit_band == 2'(band);
   end
 
-  assign correction_ready = correction_stale || correction_taken[correction_band];
-
-  assign record_stale = record_channel >= 7'(CHANNELS_ALL)
-                     || !channel_enable[record_channel]
-                     || channel_generation[record_channel] != record_generation;
+  assign correction_ready = fit_stale || correction_taken[fit_band];
 
   // measurements
   measurement_buffer u_measurements (
     .clk(clk_core),
     .rst_n(rst_core_sync),
     .scan_en(scan_en),
-    .record_write(record_valid && !record_stale),
+    .record_write(record_valid && !fit_stale),
     .record_channel(record_channel),
     .record_generation(record_generation),
     .record_block(record_block),

@@ -27,6 +27,9 @@ module top_control_tb;
   logic [39:0] scan_out;
 
   int errors = 0;
+  logic [7:0] expected_fits [9] = '{{1'b1, 7'(NUMBER)}, {1'b1, 7'(NUMBER)}, {1'b1, 7'(NUMBER + 1)}, {1'b0, 7'(NUMBER)},
+                                    {1'b0, 7'(NUMBER)}, {1'b0, 7'(NUMBER)}, {1'b0, 7'(NUMBER)},
+                                    {1'b1, 7'(NUMBER + 2)}, {1'b1, 7'(NUMBER + 2)}};
   int latency;
   int longest_latency = 0;
   int shortest_latency = 1000;
@@ -280,6 +283,16 @@ module top_control_tb;
     end
   endtask
 
+  function automatic int count_channel(input int band, input int channel, input logic [2:0] kind);
+    int count = 0;
+    foreach (unit_links::update_log[band][index]) begin
+      if (unit_links::update_log[band][index][63:61] == kind && unit_links::update_log[band][index][60:56] == 5'(channel)) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
   function automatic int count_type(input int band, input logic [2:0] kind);
     int count = 0;
     foreach (unit_links::update_log[band][index]) begin
@@ -289,6 +302,26 @@ module top_control_tb;
     end
     return count;
   endfunction
+
+  // every fit start, as {fit_first, channel}
+  logic [7:0] fits [$];
+  always @(posedge clk_core) begin
+    if (rst_core_n && dut.fit_start) begin
+      fits.push_back({dut.fit_first, dut.fit_channel});
+    end
+  end
+
+  task automatic configure(input int channel, input logic [31:0] base);
+    for (int word = 0; word < 8; word++) begin
+      write_register(16'h1000 | 16'(BAND << 8) | 16'(channel << 3) | 16'(word), base + 32'(word));
+    end
+  endtask
+
+  task automatic reassign(input int channel);
+    write_register(16'h1800 | 16'(BAND << 5) | 16'(channel), 32'd0);
+    configure(channel, 32'h0);
+    write_register(16'h1800 | 16'(BAND << 5) | 16'(channel), 32'd1);
+  endtask
 
   // tap_ready low times of the band under test
   int ready_low = 0;
@@ -477,6 +510,50 @@ module top_control_tb;
     unit_links::tap_queue[2].push_back({2'b01, 62'd0});
     repeat (10) @(posedge clk_core);
     expect_register(16'h0001, 32'h4, "STATUS after a gap notice");
+
+    // two reassignments during a fit bring the generation back to the fit's own; the fit's results
+    // and a dump kept before them are still dropped, and the next dump is merged and fitted as a
+    // first one
+    records.delete();
+    configure(CHANNEL + 2, 32'h0);
+    write_register(16'h1800 | 16'(BAND << 5) | 16'(CHANNEL + 2), 32'd1);
+    send_dump(BAND, CHANNEL + 2, 1'b1, 1'b0, 40);
+    wait (dut.fit_start && dut.fit_channel == 7'(NUMBER + 2));
+    send_dump(BAND, CHANNEL + 2, 1'b1, 1'b0, 41);
+    repeat (30) @(posedge clk_core);
+    if (dut.tap_ready[BAND] !== 1'b0) begin
+      fail("dump of the channel in its fit did not wait for the merge");
+    end
+    reassign(CHANNEL + 2);
+    reassign(CHANNEL + 2);
+    expect_register(16'h1800 | 16'(BAND << 5) | 16'(CHANNEL + 2), 32'h3, "CONTROL after two reassignments");
+    if (!dut.u_estimator.fit_busy) begin
+      fail("fit ended before the second reassignment");
+    end
+    wait (!dut.u_estimator.fit_busy);
+    repeat (200) @(posedge clk_core);
+    if (fits[fits.size() - 1] != {1'b1, 7'(NUMBER + 2)} || dut.u_queue.pending[NUMBER + 2] !== 1'b0) begin
+      fail("a dump kept before a reassignment was queued for a fit");
+    end
+    send_dump(BAND, CHANNEL + 2, 1'b1, 1'b0, 42);
+    repeat (1500) @(posedge clk_core);
+    if (records.size() != 5 || records[0][59:53] != 7'(NUMBER + 2) || records[0][51:36] != 16'd42) begin
+      fail($sformatf("records after two reassignments: %0d beats", records.size()));
+    end
+    if (count_channel(BAND, CHANNEL + 2, 3'd4) != 1) begin
+      fail($sformatf("%0d corrections after two reassignments", count_channel(BAND, CHANNEL + 2, 3'd4)));
+    end
+
+    // fit_first marks the first fit after each enable
+    if (fits.size() != 9) begin
+      fail($sformatf("%0d fits, expected 9", fits.size()));
+    end else begin
+      foreach (fits[index]) begin
+        if (fits[index] != expected_fits[index]) begin
+          fail($sformatf("fit %0d is %h, expected %h", index, fits[index], expected_fits[index]));
+        end
+      end
+    end
 
     $display("register latency %0d to %0d clk_reg cycles", shortest_latency, longest_latency);
     $display("tap_ready low periods in clk_core cycles: %p", ready_lows);
