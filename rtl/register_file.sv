@@ -116,6 +116,17 @@ module register_file
   assign map_channel_mask = 64'hFF << {number[2:0], 3'd0};
   assign map_complete = memory_read_data[{number[2:0], 3'd0} +: 8] == 8'hFF;
 
+  // messages follow the access, which the register port holds until it is done
+  assign message_band = target_band;
+
+  always_comb begin
+    case (kind)
+      KIND_CONFIG: message_data = {UPD_CONFIG, target_channel, 1'b0, access_address[2:0], 20'd0, access_write_data};
+      KIND_ENABLE: message_data = {UPD_ENABLE, target_channel, 56'd0};
+      default: message_data = {UPD_DISABLE, target_channel, 56'd0};
+    endcase
+  end
+
   // status
   assign status_clear = (begin_access && access_write && access_address == 16'h0001) ? access_write_data[5:0] : 6'd0;
   assign refuse = (begin_access && access_write && is_control && channel_valid && access_write_data[0] && !channel_enable[number] && !map_valid[map_index])
@@ -189,8 +200,6 @@ module register_file
       channel_event_band <= 2'd0;
       channel_event_channel <= 5'd0;
       message_valid <= 1'b0;
-      message_band <= 2'd0;
-      message_data <= 64'd0;
       memory_request <= 1'b0;
       memory_write <= 1'b0;
       memory_address <= 8'd0;
@@ -219,8 +228,6 @@ module register_file
                 access_done <= 1'b0;
                 kind <= KIND_CONFIG;
                 message_valid <= 1'b1;
-                message_band <= target_band;
-                message_data <= {UPD_CONFIG, target_channel, 1'b0, access_address[2:0], 20'd0, access_write_data};
                 state <= MESSAGE;
               end
               if (is_control && channel_valid && access_write_data[0] && !channel_enable[number] && map_valid[map_index]) begin
@@ -235,8 +242,6 @@ module register_file
                 access_done <= 1'b0;
                 kind <= KIND_DISABLE;
                 message_valid <= 1'b1;
-                message_band <= target_band;
-                message_data <= {UPD_DISABLE, target_channel, 56'd0};
                 state <= MESSAGE;
               end
             end else begin
@@ -332,8 +337,6 @@ module register_file
             state <= MAP_WRITE;
           end else if (map_complete) begin
             message_valid <= 1'b1;
-            message_band <= target_band;
-            message_data <= {UPD_ENABLE, target_channel, 56'd0};
             state <= MESSAGE;
           end else begin
             access_done <= 1'b1;

@@ -375,6 +375,13 @@ module top_control_tb;
     if (count_type(BAND, 3'd1) != 8) begin
       fail("configuration messages missing");
     end
+    foreach (unit_links::update_log[BAND][index]) begin
+      if (unit_links::update_log[BAND][index][63:61] == 3'd1
+          && unit_links::update_log[BAND][index] != {3'd1, 5'(CHANNEL), 1'b0, unit_links::update_log[BAND][index][54:52], 20'd0,
+                                                      32'hC0F1_0000 + 32'(unit_links::update_log[BAND][index][54:52])}) begin
+        fail($sformatf("configuration message %h", unit_links::update_log[BAND][index]));
+      end
+    end
     write_register(16'h1800 | 16'(BAND << 5) | 16'(CHANNEL), 32'd1);
     expect_register(16'h1800 | 16'(BAND << 5) | 16'(CHANNEL), 32'h3, "CONTROL after enable");
     if (count_type(BAND, 3'd2) != 1) begin
