@@ -228,4 +228,4 @@ The datapath sees ``word_valid`` only while a pass streams, and the reader holds
 Clock gates
 -----------
 
-Every gate is a ``clock_gate`` wrapper of ``sg13g2_slgcp_1`` with ``SCE`` driven by ``scan_en``. ``u_capture/u_word_gate`` clocks the 32-bit word register once every eight ``clk_adc`` cycles, and ``u_datapath_gate`` clocks the datapath as above. The state register in ``u_channels`` has one gate for each group that it writes together (``u_phase_gate``, ``u_rate_gate``, ``u_code_gate``, ``u_setup_gate`` and ``g_sums[j].u_sums_gate`` for each sum word), clocked only when the group takes a word or the end state, in place of hold multiplexers. Each dump slot in ``u_sender`` (``g_slot[s].u_slot_gate``) is clocked only when it takes a dump. ``scan_mode`` only bypasses the two reset synchronizers. ``scan_out`` is tied to 0 in the RTL and ``scan_in`` is unused until the layout flow stitches the chains.
+Every gate is a ``clock_gate`` wrapper of ``sg13g2_slgcp_1`` with ``SCE`` driven by ``scan_en``. ``u_capture/u_word_gate`` clocks the 32-bit word register once every eight ``clk_adc`` cycles, and ``u_datapath_gate`` clocks the datapath as above. The state register in ``u_channels`` has one gate for each group that it writes together (``u_phase_gate``, ``u_rate_gate``, ``u_code_gate``, ``u_setup_gate`` and ``g_sums[j].u_sums_gate`` for each sum word), clocked only when the group takes a word or the end state, in place of hold multiplexers. Each dump slot in ``u_sender`` (``g_slot[s].u_slot_gate``) is clocked only when it takes a dump. Each entry of the update buffer and of the reader's word buffer (``g_entry[i].u_entry_gate`` in ``u_updates`` and ``u_reader``) is clocked only when it takes an entry. ``scan_mode`` only bypasses the two reset synchronizers. ``scan_out`` is tied to 0 in the RTL and ``scan_in`` is unused until the layout flow stitches the chains.

@@ -190,6 +190,7 @@ module band_correlator #(
   sample_reader u_reader (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .block_memory(read_memory),
     .run(read_run),
     .flush(read_flush),
@@ -211,6 +212,7 @@ module band_correlator #(
   update_fifo u_updates (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .upd_valid(upd_valid),
     .upd_data(upd_data),
     .upd_ready(upd_ready),

@@ -1,6 +1,7 @@
 module sample_reader (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        block_memory,
   input  logic        run,
@@ -84,16 +85,12 @@ module sample_reader (
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
-      for (int i = 0; i < ENTRIES; i++) begin
-        entries[i] <= '0;
-      end
     end else if (flush) begin
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
     end else begin
       if (data_valid) begin
-        entries[write_pointer] <= {data_last, block_memory ? pong_data : ping_data};
         write_pointer <= write_pointer + 2'd1;
       end
       if (pop) begin
@@ -101,6 +98,29 @@ module sample_reader (
       end
       count <= count + 3'(data_valid) - 3'(pop);
     end
+  end
+
+  // entries, each on its own clock gate
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic        entry_clk;
+    logic [32:0] entry;
+
+    clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(data_valid && !flush && write_pointer == 2'(i)),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry <= '0;
+      end else begin
+        entry <= {data_last, block_memory ? pong_data : ping_data};
+      end
+    end
+
+    assign entries[i] = entry;
   end
 
   assign word_valid = streaming && count != 3'd0;

@@ -1,6 +1,7 @@
 module update_fifo (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        upd_valid,
   input  logic [63:0] upd_data,
@@ -56,12 +57,8 @@ module update_fifo (
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
-      for (int i = 0; i < ENTRIES; i++) begin
-        entries[i] <= '0;
-      end
     end else begin
       if (port_valid) begin
-        entries[write_pointer] <= port_entry;
         write_pointer <= write_pointer + 2'd1;
       end
       if (entry_taken) begin
@@ -69,6 +66,29 @@ module update_fifo (
       end
       count <= count + 3'(port_valid) - 3'(entry_taken);
     end
+  end
+
+  // entries, each on its own clock gate
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] entry;
+
+    clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(port_valid && write_pointer == 2'(i)),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry <= '0;
+      end else begin
+        entry <= port_entry;
+      end
+    end
+
+    assign entries[i] = entry;
   end
 
   assign head = entries[read_pointer];

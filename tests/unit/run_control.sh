@@ -7,7 +7,7 @@ mkdir -p "$out"
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 declare -A sources
-sources[update_fifo_tb]="rtl/update_fifo.sv tests/unit/update_fifo_tb.sv"
+sources[update_fifo_tb]="rtl/clock_gate.sv rtl/update_fifo.sv tests/models/sg13g2_slgcp_1.v tests/unit/update_fifo_tb.sv"
 sources[block_crossing_tb]="rtl/sync_2ff.sv rtl/clock_gate.sv rtl/sram_2p_256x32.sv
   rtl/sample_capture.sv rtl/block_crossing.sv tests/models/sg13g2_slgcp_1.v
   $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v

@@ -29,6 +29,7 @@ module update_fifo_tb;
   update_fifo dut (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .upd_valid(upd_valid),
     .upd_data(upd_data),
     .upd_ready(upd_ready),
