@@ -24,7 +24,7 @@ First review
      - serious
      - Toggle and parity crossed as two bits. About 3% of blocks saw the toggle a cycle before the parity, and the core streamed the memory being written.
      - Only the toggle crosses, and its level names the memory.
-     - crossings check; partition bench ``test=workload``
+     - crossings check; block-crossing unit test; partition bench ``test=workload``
    * - DR-3
      - serious
      - ADC reset alone in mid-pass. The ADC restarted writing the memory being streamed, and channels dumped spliced blocks.
@@ -34,12 +34,12 @@ First review
      - serious
      - One channel enabled: its next load ran during its own pass and returned stale state. Two channels: load and store of one channel were unordered.
      - A load waits for a pending store of the same channel, and a single channel keeps its state in registers.
-     - partition bench ``test=one_channel`` and ``test=two_channels``
+     - partition bench ``test=few_channels``
    * - DR-5
      - serious
      - The first pass and the first top accesses read words that nothing had written, so gate-level runs from random memories differed from the model.
      - A first-pass flag loads zero sums, the first partial dump is discarded, and the first full dump and first fit write rather than read.
-     - sign-off gate-level runs; partition bench ``test=enable``
+     - sign-off gate-level runs; partition bench ``test=first_dump``
    * - DR-6
      - serious
      - A channel reassigned while its fit was pending got the old satellite's rates, and a stale record went out.
@@ -69,7 +69,7 @@ First review
      - minor
      - Epochs at the end of one pass and the start of the next gave two dumps one turnaround apart while the receiver was busy.
      - Two-dump buffer in the partition. The receiver may hold ``tap_ready`` low during a merge.
-     - partition bench ``test=adjacent``
+     - partition bench ``test=adjacent_epochs`` and ``test=back_pressure``
    * - DR-12
      - minor
      - The partition outline left 700 um2 for halos that need about 33,000 um2.
@@ -114,12 +114,12 @@ A second reading of the plan found six more cases. Each held for the plan as wri
      - serious
      - A fit ending after a disable and a configuration write sent rates with the unchanged generation, which replaced the newly configured rates.
      - Loop corrections are a message type of their own and are dropped while the channel is disabled. After the enable the generation check drops them.
-     - partition bench ``test=corrections``; top bench ``test=reassign``
+     - partition bench ``test=disable``; top bench ``test=reassign``
    * - SR-4
      - serious
      - A disable during a pass let the pass's late store overwrite the new configuration, and a single channel re-enabled before the next block kept its old state in registers.
      - A disable cancels the pass and its pending store and invalidates any retained state. The first pass after an enable loads from memory.
-     - partition bench ``test=reconfigure``
+     - partition bench ``test=disable``
    * - SR-5
      - serious
      - A request held high across a core reset was never acknowledged, so the requester hung.
