@@ -98,6 +98,17 @@ foreach group $groups {
   incr chain
 }
 
+# The wires from a clock pin to its tree's root and chains add up to about
+# 0.13 pF, which the top would see on the pin. One buffer at each clock pin
+# drives them all, so the tree and the chains keep their lead on each other.
+foreach clock [lsort -unique [lmap item $memory_pins {lindex $item 1}]] {
+  set port_box [[lindex [[lindex [[$block findNet $clock] getBTerms] 0] getBPins] 0] getBBox]
+  set buffer [insert_buffer -buffer_cell $chain_buffer -net $clock \
+    -location [list [expr {[$port_box xMin] / $dbu}] [expr {[$port_box yMin] / $dbu}]] \
+    -buffer_name ${clock}_pin -net_name ${clock}_pin]
+  set_dont_touch $buffer
+}
+
 detailed_placement
 check_placement
 
