@@ -1,0 +1,155 @@
+Back-end runs of the partition
+==============================
+
+Each run takes the placed partition through the clock tree, repair after the tree, global route, detailed route, the routed repair, filler, GDS and the abstract views (``make backend-band``), at 4 threads. Timing in the flow is read at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners, in the functional and shift modes, on placement estimates up to global route and on extracted wires after it. Sign-off figures come from ``signoff run`` with ``--only`` on the routed DEF, which extracts its own parasitics. Area is the standard-cell area without filler and memories.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Worst hold
+     - Overflow
+     - Router DRC
+     - Cell area
+   * - 1, every edge over the reserve stops the route
+     - global route
+     - +0.62 ns
+     - 0
+     - +0.07 ns
+     - 7 edges, 9 tracks
+     - not routed
+     - 565,365 um2
+   * - 2, reserve counted apart
+     - GDS and views
+     - +0.67 ns
+     - 0
+     - +0.06 ns
+     - 0 (7 edges in the reserve)
+     - 0
+     - 565,365 um2
+   * - 3, port buffers and shift-mode repair
+     - GDS and views
+     - +0.67 ns (sign-off +0.91 ns)
+     - 0
+     - +0.06 ns (sign-off +0.08 ns)
+     - 0 (6 edges in the reserve)
+     - 0
+     - 564,794 um2
+   * - 4, one buffer at each clock pin
+     - GDS and views
+     - +0.68 ns
+     - 0
+     - +0.06 ns
+     - 0 (8 edges in the reserve)
+     - 0
+     - 566,305 um2
+   * - top 1, first run of the top level
+     - global route
+     - -3.39 ns
+     - -3.39 ns
+     - +0.10 ns
+     - 0 (9,834 edges in the reserve)
+     - not routed
+     - 517,654 um2
+
+Memory clocks
+-------------
+
+The memories' clock pins are taken off the clock nets before the tree is built and fed afterwards from buffer chains of their own, one chain for each clock and group of neighbouring pins, starting at the clock pin in the north-east corner. The sample memories lie 1,400 to 1,550 um from it along the chain, so the wire takes much of the time that the chain should gain. Of buffer spacings from 180 to 600 um, a trial on the same placement gave these arrivals of ``u_sample_ping.u_macro/B_CLK`` at the slow corner, against about 1.55 ns at the flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spacing
+     - Buffers
+     - Arrival
+   * - 180 um
+     - 9
+     - 1.11 to 1.25 ns
+   * - 250 um
+     - 7
+     - 0.95 to 1.07 ns
+   * - 350 um
+     - 5
+     - 0.81 to 0.91 ns
+   * - 450 um
+     - 4
+     - 0.75 to 0.84 ns
+   * - 600 um
+     - 3
+     - 0.69 to 0.77 ns
+
+The flow uses 450 um, with a slew of 50 ps at the memory pins. In run 3 the clock pins are ahead of the mean arrival at their flops by these amounts::
+
+    memory clock slow u_sample_ping.u_macro/A_CLK: arrives 0.702 ns, 0.534 ns ahead of the flops
+    memory clock slow u_sample_ping.u_macro/B_CLK: arrives 0.844 ns, 0.687 ns ahead of the flops
+    memory clock slow u_state.u_macro/A_CLK: arrives 0.514 ns, 1.017 ns ahead of the flops
+    memory clock fast u_sample_ping.u_macro/A_CLK: arrives 0.316 ns, 0.249 ns ahead of the flops
+    memory clock fast u_state.u_macro/A_CLK: arrives 0.220 ns, 0.449 ns ahead of the flops
+
+Only the state memory reaches the planned 1 ns. The rest of the memories' input hold is repaired with buffers. ``make check-hold-buffers HOLD_DEF=build/band_correlator/backend/final.def`` counts 259 hold buffers in run 3, 2,393 um2 or 0.42% of the cell area, against the limit of 10%. Run 2 had 342 (0.55%).
+
+Rebuffer series
+---------------
+
+The placed database holds series of up to 16 to 18 rebuffer cells, each driven by the one before, on the core reset among other nets. A first repair after the tree on top of them removed 1,543 buffers, inserted 1,185, and left a series of 26. The stage now removes every series longer than three, 963 cells in run 3, buffers the nets again for load, and then repairs timing. The longest series left is 6 cells, and setup after the repair is +0.58 ns.
+
+Run 1: global route stopped
+---------------------------
+
+The first global route ended with seven gcell edges over the reserve that the layer adjustments keep for the detailed router::
+
+    [INFO GRT-9010] 7 gcell edges exceed the adjusted capacity by 9 tracks; all have free tracks.
+    global route: overflow 7, worst setup slack 0.616 ns, worst hold slack 0.065 ns
+
+All seven lie at the north-east corner of ``u_sample_pong`` (x 698 to 749 um, y 302 to 345 um). The memories block Metal1 to Metal4 over their whole area, so every wire between the sample channel and the datapath above ``u_sample_pong`` turns round that corner: about 100 nets leave the channel, among them read-data buffers placed in it, three levels of the core clock tree and a branch of the scan enable tree. More global-route iterations (200) left the same seven edges. A region adjustment along the east end of the memories, tried in order to give Metal2 tracks back, only cuts capacity further, and left 22 edges. A detailed route of the stopped database finished with no violation.
+
+The stage therefore counts an edge over the reserve apart from an edge without a free track. It stops on any edge of the second kind, on more than 20 of the first, or on setup worse than -0.15 ns. On a copy of the stage with 90% of the capacity taken from a 200 um square, it stopped as it should::
+
+    global route: overflow 0, 2566 edges into the reserve, worst setup slack -0.560 ns, worst hold slack 0.002 ns
+
+A partial placement blockage along the east end of the sample memories would spread the corner in the floorplan, and has not been tried.
+
+Run 2: sign-off timing
+----------------------
+
+The routed partition met setup and hold in the flow, but sign-off's timing groups failed on two counts::
+
+    fail port_buffers: 75 ports meet logic with no buffer or pad between: rst_adc_n, rst_core_n, scan_in[1], ...
+    fail output_hold/shift/fast_1p32V_m40C: -0.027397 ns (at least 0), u_adc_reset.stage2$_DFF_PN0_/Q to scan_out[0]
+    fail hold/shift/fast_1p32V_m40C: -0.010632 ns (at least 0), u_capture.block_toggle$_DFFE_PP0P_/Q to u_crossing.u_toggle_sync.stage1$_DFF_PP0_/D
+
+The flow had repaired the functional mode alone, in which the scan paths and the crossing between the two clocks have no hold check. Every stage after the tree now reads both modes, each at both corners, and the repair after the tree puts a buffer on every port that switches.
+
+Run 3: sign-off results
+-----------------------
+
+``signoff run`` with ``--only`` on the routed DEF passed placement, macros, grid, routing, antenna, equiv, slack, electrical and clocks, with setup slack 0.912 ns, hold slack 0.080 ns and a wire length of 1,882,100 um. Structure failed on a combinational loop through ``_49456_``, ``_49457_``, ``_49478_`` and ``_49518_`` and on 20 unread inputs (``upd_data[32]`` and up). The same loop is in the synthesized netlist, so neither comes from the back end. Equivalence first failed because the scan enable tree names its nets after its buffers, which netlist readers refuse. The finish stage renames those 496 nets.
+
+Run 4: clock pin load
+---------------------
+
+Each chain's first buffer stood about 400 um from the clock pin, so the pin drove the tree's root and three long wires, 0.132 pF in the slow view of ``clk_core``. A buffer at each clock pin now drives the tree and the chains together, which leaves 0.009 pF on the pin and the same lead at the memories (0.53, 0.69 and 1.02 ns at the slow corner). Setup in the flow stayed at +0.68 ns and hold at +0.06 ns.
+
+Routed repair
+-------------
+
+The routed design has kept 50 ps of setup and hold in hand so far, so the routed repair has passed it on unchanged. To see that the repair works, a copy of the stage with a margin of 80 ps was run on the routed partition of run 4. It inserted 557 hold buffers, routed them with no violation or antenna, and raised hold from +0.064 ns to +0.11 ns, with setup unchanged at +0.68 ns.
+
+Top level, first run
+--------------------
+
+The same stages on the placed top, with the routed partition's views, stop at global route::
+
+    global route: overflow 0, 9834 edges into the reserve, worst setup slack -3.377 ns, worst hold slack 0.000 ns
+    [INFO CTS-0901]  Latency 738.1 - 2270.8 ps, skew 1532.8 ps, largest slew at a register 1356.3 ps, wire 107350 um
+
+The setup miss is one path in mode ``shift``, from ``rst_core_n`` through a multiplexer and an AND gate to ``reg_ack``, which gets both the reset's bound of 7.272 ns and the port's output delay of 10 ns. The clock tree of ``clk_core`` spreads 1.5 ns over its sinks, and hold repair at the partitions' ``adc_sample`` pins strung up to 36 buffers on each, because the partitions' own tree delays their flops by about 1.2 ns behind their clock pins. The routing demand sits in the north band and the memory channels, as the placement record found. The top was run before the partition's clock pin buffer of run 4.
+
+Not run
+-------
+
+DRC and LVS had not finished when this record was written. Power, IR drop and the gate-level runs were not run, and the top level has not been routed.
