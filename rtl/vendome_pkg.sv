@@ -10,7 +10,7 @@ package vendome_pkg;
   localparam int SAMPLE_INDEX_BITS = 11;
 
   // taps a channel, the partition's default
-  localparam int TAPS = 11;
+  localparam int TAPS = 7;
 
   // scan chains
   localparam int BAND_CHAINS = 8;

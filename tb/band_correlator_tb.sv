@@ -4,7 +4,7 @@ module band_correlator_tb;
 
   import correlator_model_pkg::*;
 
-  localparam int TAPS = 11;
+  localparam int TAPS = vendome_pkg::TAPS;
   localparam int PROMPT = (TAPS - 1) / 2;
   localparam int DUMP_BEATS = 2 + (2 * TAPS + 2) / 3;
   localparam real ADC_PERIOD = 24.414;

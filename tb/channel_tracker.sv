@@ -2,7 +2,7 @@ package channel_tracker_pkg;
 
   import correlator_model_pkg::*;
 
-  localparam int TAPS = 11;
+  localparam int TAPS = vendome_pkg::TAPS;
   localparam int BLOCK = 2048;
 
   typedef struct {

@@ -1,6 +1,6 @@
 package estimator_model_pkg;
 
-  localparam int TAPS = 11;
+  localparam int TAPS = vendome_pkg::TAPS;
   localparam int CHANNELS = 80;
   localparam int PROMPT = (TAPS - 1) / 2;
 
