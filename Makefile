@@ -118,3 +118,10 @@ early-band: $(EARLY_BAND_INPUT)
 
 early-top: $(EARLY_TOP_INPUT)
 	signoff run signoff/vendome_corr.toml --early $(EARLY_TOP_INPUT) --out $(KIT)/early-vendome_corr
+
+# sizing record: the partition at each accepted tap count, outside the flow
+taps-sweep: | $(KIT_DONE)
+	$(call SYNTH_RUN,band_correlator,$(BAND)/taps7,$(BAND_RTL),$(BAND_SDC),,TAPS=7)
+	$(call SYNTH_RUN,band_correlator,$(BAND)/taps9,$(BAND_RTL),$(BAND_SDC),,TAPS=9)
+	$(call SYNTH_RUN,band_correlator,$(BAND)/taps11,$(BAND_RTL),$(BAND_SDC),,TAPS=11)
+	grep -h FLOW-040 $(BAND)/taps*/synth.log
