@@ -158,6 +158,10 @@ module multipath_estimator #(
 
   logic [3:0] iteration;
   logic [5:0] cycle;
+  logic next_iterate;
+  logic next_fitting;
+  logic [3:0] next_iteration;
+  logic [5:0] next_cycle;
 
   logic [23:0] amplitude [2];
   logic [23:0] delay [2];
@@ -179,6 +183,11 @@ module multipath_estimator #(
   logic clear;
   logic slope_q_step;
   logic signed [19:0] accumulator_value [2];
+  logic [1:0] next_accumulator_select;
+  logic next_accumulate;
+  logic next_clear;
+  logic [1:0] bound_select;
+  logic signed [15:0] bounded [2];
   logic signed [19:0] addend [2];
   logic subtract [2];
   logic signed [20:0] accumulated [2];
@@ -187,6 +196,7 @@ module multipath_estimator #(
   logic signed [15:0] residual_i;
   logic signed [15:0] residual_q;
   logic signed [15:0] residual_tap;
+  logic gradient_subtract;
   logic signed [15:0] residual_value;
   logic signed [15:0] tap_delay;
 
@@ -198,9 +208,13 @@ module multipath_estimator #(
   logic stall;
 
   product_t issue;
+  product_t next_issue;
   product_t product_kind [2];
   x_select_t x_select;
+  x_select_t next_x_select;
   y_select_t y_select;
+  y_select_t next_y_select;
+  logic next_triangle_step;
   logic signed [15:0] x_operand [2];
   logic signed [12:0] y_operand [2];
   logic signed [15:0] product [2];
@@ -214,6 +228,9 @@ module multipath_estimator #(
   logic [1:0] update_kind;
   logic update_enable;
   logic [3:0] update_shift;
+  logic [1:0] next_update_kind;
+  logic next_update_enable;
+  logic [3:0] next_update_shift;
   logic [23:0] update_value [2];
   logic [23:0] updated [2];
 
@@ -603,76 +620,93 @@ module multipath_estimator #(
     end
   end
 
+  // the schedule is decoded for the next cycle and registered, so that no datapath waits on the counter
+  always_comb begin
+    next_iterate = state == ITERATE && !(iteration == 4'(ITERATIONS) && cycle == 6'd2);
+    next_iteration = iteration;
+    next_cycle = cycle + 6'd1;
+    if (state == LOAD) begin
+      next_iterate = state_arrives;
+      next_iteration = '0;
+      next_cycle = '0;
+    end else if (cycle == 6'(ITERATION_CYCLES - 1)) begin
+      next_iteration = iteration + 4'd1;
+      next_cycle = '0;
+    end
+    next_fitting = next_iterate && next_iteration != 4'(ITERATIONS);
+  end
+
   // iteration schedule
   always_comb begin
-    issue = NONE;
-    x_select = X_AMPLITUDE;
-    y_select = Y_WEIGHT;
-    triangle_step = 1'b0;
-    if (state == ITERATE && iteration != 4'(ITERATIONS)) begin
-      if (cycle == 6'd1) begin
-        issue = ROTATE_I;
-        y_select = Y_COSINE;
+    next_issue = NONE;
+    next_x_select = X_AMPLITUDE;
+    next_y_select = Y_WEIGHT;
+    next_triangle_step = 1'b0;
+    if (next_fitting) begin
+      if (next_cycle == 6'd1) begin
+        next_issue = ROTATE_I;
+        next_y_select = Y_COSINE;
       end
-      if (cycle == 6'd2) begin
-        issue = ROTATE_Q;
-        y_select = Y_SINE;
+      if (next_cycle == 6'd2) begin
+        next_issue = ROTATE_Q;
+        next_y_select = Y_SINE;
       end
-      if (cycle >= 6'd3 && cycle < 6'(TAPS_END) && cycle[1:0] == 2'd3) begin
-        triangle_step = 1'b1;
+      if (next_cycle >= 6'd3 && next_cycle < 6'(TAPS_END) && next_cycle[1:0] == 2'd3) begin
+        next_triangle_step = 1'b1;
       end
-      if (cycle >= 6'd4 && cycle < 6'(TAPS_END)) begin
-        case (cycle[1:0])
+      if (next_cycle >= 6'd4 && next_cycle < 6'(TAPS_END)) begin
+        case (next_cycle[1:0])
           2'd0: begin
-            issue = MODEL_I;
-            x_select = X_ROTATED_I;
+            next_issue = MODEL_I;
+            next_x_select = X_ROTATED_I;
           end
           2'd1: begin
-            issue = MODEL_Q;
-            x_select = X_ROTATED_Q;
+            next_issue = MODEL_Q;
+            next_x_select = X_ROTATED_Q;
           end
           2'd3: begin
-            issue = ACCUMULATE_I;
-            x_select = X_RESIDUAL_I;
+            next_issue = ACCUMULATE_I;
+            next_x_select = X_RESIDUAL_I;
           end
           default: ;
         endcase
       end
-      if ((cycle >= 6'd10 && cycle < 6'(TAPS_END) && cycle[1:0] == 2'd2) || cycle == 6'(TAPS_END)) begin
-        issue = ACCUMULATE_Q;
-        x_select = X_RESIDUAL_Q;
-        y_select = Y_LAST_WEIGHT;
+      if ((next_cycle >= 6'd10 && next_cycle < 6'(TAPS_END) && next_cycle[1:0] == 2'd2)
+          || next_cycle == 6'(TAPS_END)) begin
+        next_issue = ACCUMULATE_Q;
+        next_x_select = X_RESIDUAL_Q;
+        next_y_select = Y_LAST_WEIGHT;
       end
-      case (int'(cycle) - GRADIENT_START)
+      case (int'(next_cycle) - GRADIENT_START)
         0: begin
-          issue = HOLD;
-          x_select = X_ACCUMULATOR;
-          y_select = Y_SINE;
+          next_issue = HOLD;
+          next_x_select = X_ACCUMULATOR;
+          next_y_select = Y_SINE;
         end
         1: begin
-          issue = GRADIENT_PHASE;
-          x_select = X_ACCUMULATOR;
-          y_select = Y_COSINE;
+          next_issue = GRADIENT_PHASE;
+          next_x_select = X_ACCUMULATOR;
+          next_y_select = Y_COSINE;
         end
         2: begin
-          issue = HOLD;
-          x_select = X_ACCUMULATOR;
-          y_select = Y_COSINE;
+          next_issue = HOLD;
+          next_x_select = X_ACCUMULATOR;
+          next_y_select = Y_COSINE;
         end
         3: begin
-          issue = GRADIENT_AMPLITUDE;
-          x_select = X_ACCUMULATOR;
-          y_select = Y_SINE;
+          next_issue = GRADIENT_AMPLITUDE;
+          next_x_select = X_ACCUMULATOR;
+          next_y_select = Y_SINE;
         end
         4: begin
-          issue = HOLD;
-          x_select = X_ACCUMULATOR;
-          y_select = Y_COSINE;
+          next_issue = HOLD;
+          next_x_select = X_ACCUMULATOR;
+          next_y_select = Y_COSINE;
         end
         5: begin
-          issue = GRADIENT_DELAY;
-          x_select = X_ACCUMULATOR;
-          y_select = Y_SINE;
+          next_issue = GRADIENT_DELAY;
+          next_x_select = X_ACCUMULATOR;
+          next_y_select = Y_SINE;
         end
         default: ;
       endcase
@@ -681,30 +715,64 @@ module multipath_estimator #(
 
   // one adder a path serves the four sums, each in its own cycle of a tap
   always_comb begin
-    clear = state == ITERATE && cycle == 6'd3;
-    slope_q_step = (issue == ACCUMULATE_Q && cycle != 6'(TAPS_END)) || (state == ITERATE && cycle == 6'(LAST_SLOPE_Q));
-    accumulate = 1'b1;
-    accumulator_select = SUM_I;
-    if (product_kind[1] == ACCUMULATE_Q) begin
-      accumulator_select = SUM_Q;
-    end else if (issue == ACCUMULATE_I) begin
-      accumulator_select = SLOPE_I;
+    next_clear = next_fitting && next_cycle == 6'd3;
+    slope_q_step = (next_issue == ACCUMULATE_Q && next_cycle != 6'(TAPS_END))
+                || (next_fitting && next_cycle == 6'(LAST_SLOPE_Q));
+    next_accumulate = 1'b1;
+    next_accumulator_select = SUM_I;
+    if (product_kind[0] == ACCUMULATE_Q) begin
+      next_accumulator_select = SUM_Q;
+    end else if (next_issue == ACCUMULATE_I) begin
+      next_accumulator_select = SLOPE_I;
     end else if (slope_q_step) begin
-      accumulator_select = SLOPE_Q;
-    end else if (product_kind[1] != ACCUMULATE_I) begin
-      accumulate = 1'b0;
-      case (int'(cycle) - GRADIENT_START)
-        1, 3: accumulator_select = SUM_Q;
-        4: accumulator_select = SLOPE_I;
-        5: accumulator_select = SLOPE_Q;
+      next_accumulator_select = SLOPE_Q;
+    end else if (product_kind[0] != ACCUMULATE_I) begin
+      next_accumulate = 1'b0;
+      case (int'(next_cycle) - GRADIENT_START)
+        1, 3: next_accumulator_select = SUM_Q;
+        4: next_accumulator_select = SLOPE_I;
+        5: next_accumulator_select = SLOPE_Q;
         default: ;
       endcase
     end
   end
 
-  // one table read a cycle, the cosine and then the sine
+  // the limited sum that the gradients take in the next cycle
   always_comb begin
-    table_sine = cycle == 6'd1;
+    case (int'(next_cycle) - GRADIENT_START)
+      1, 3: bound_select = SUM_Q;
+      4: bound_select = SLOPE_I;
+      5: bound_select = SLOPE_Q;
+      default: bound_select = SUM_I;
+    endcase
+  end
+
+  always_ff @(posedge clk_step or negedge rst_n) begin
+    if (!rst_n) begin
+      issue <= NONE;
+      x_select <= X_AMPLITUDE;
+      y_select <= Y_WEIGHT;
+      triangle_step <= 1'b0;
+      clear <= 1'b0;
+      accumulate <= 1'b0;
+      accumulator_select <= SUM_I;
+      table_sine <= 1'b0;
+      gradient_subtract <= 1'b0;
+      bounded[0] <= '0;
+      bounded[1] <= '0;
+    end else begin
+      issue <= next_issue;
+      x_select <= next_x_select;
+      y_select <= next_y_select;
+      triangle_step <= next_triangle_step;
+      clear <= next_clear;
+      accumulate <= next_accumulate;
+      accumulator_select <= next_accumulator_select;
+      table_sine <= next_cycle == 6'd1;
+      gradient_subtract <= product_kind[0] == GRADIENT_PHASE;
+      bounded[0] <= limit16(accumulator[0][bound_select]);
+      bounded[1] <= limit16(accumulator[1][bound_select]);
+    end
   end
 
   // multipliers, one a path
@@ -716,7 +784,7 @@ module multipath_estimator #(
         X_ROTATED_Q: x_operand[p] = rotated_q[p];
         X_RESIDUAL_I: x_operand[p] = residual_i;
         X_RESIDUAL_Q: x_operand[p] = residual_q;
-        default: x_operand[p] = limit16(accumulator_value[p]);
+        default: x_operand[p] = bounded[p];
       endcase
       case (y_select)
         Y_WEIGHT: y_operand[p] = signed'({1'b0, weight[p]});
@@ -830,7 +898,7 @@ module multipath_estimator #(
     always_ff @(posedge group_clock[GRADIENT] or negedge rst_n) begin
       if (!rst_n) begin
         gradient[p] <= '0;
-      end else if (product_kind[1] == GRADIENT_PHASE) begin
+      end else if (gradient_subtract) begin
         gradient[p] <= 17'(product[p]) - 17'(held[p]);
       end else begin
         gradient[p] <= 17'(held[p]) + 17'(product[p]);
@@ -871,8 +939,16 @@ module multipath_estimator #(
   end
 
   // residuals against the head tap, I and then Q through one subtractor
+  // The tap half is taken a cycle ahead, while the products are still being summed.
+  always_ff @(posedge clk_step or negedge rst_n) begin
+    if (!rst_n) begin
+      residual_tap <= '0;
+    end else begin
+      residual_tap <= product_kind[0] == MODEL_Q ? tap_head[31:16] : tap_head[15:0];
+    end
+  end
+
   always_comb begin
-    residual_tap = product_kind[1] == MODEL_Q ? tap_head[31:16] : tap_head[15:0];
     residual_value = residual(residual_tap, product[0], product[1]);
   end
 
@@ -904,24 +980,39 @@ module multipath_estimator #(
 
   // parameter updates: phase, then amplitude a cycle later, then delay two cycles after that
   always_comb begin
-    update_enable = 1'b0;
-    update_kind = PHASE;
-    update_shift = step_phase;
-    if (state == ITERATE) begin
-      if (cycle == 6'(ITERATION_CYCLES - 1)) begin
-        update_enable = 1'b1;
+    next_update_enable = 1'b0;
+    next_update_kind = PHASE;
+    next_update_shift = step_phase;
+    if (next_iterate) begin
+      if (next_cycle == 6'(ITERATION_CYCLES - 1)) begin
+        next_update_enable = 1'b1;
       end
-      if (cycle == 6'd0 && iteration != 4'd0) begin
-        update_enable = 1'b1;
-        update_kind = AMPLITUDE;
-        update_shift = step_amplitude;
+      if (next_cycle == 6'd0 && next_iteration != 4'd0) begin
+        next_update_enable = 1'b1;
+        next_update_kind = AMPLITUDE;
+        next_update_shift = step_amplitude;
       end
-      if (cycle == 6'd2 && iteration != 4'd0) begin
-        update_enable = 1'b1;
-        update_kind = DELAY;
-        update_shift = step_delay;
+      if (next_cycle == 6'd2 && next_iteration != 4'd0) begin
+        next_update_enable = 1'b1;
+        next_update_kind = DELAY;
+        next_update_shift = step_delay;
       end
     end
+  end
+
+  always_ff @(posedge clk_step or negedge rst_n) begin
+    if (!rst_n) begin
+      update_enable <= 1'b0;
+      update_kind <= PHASE;
+      update_shift <= '0;
+    end else begin
+      update_enable <= next_update_enable;
+      update_kind <= next_update_kind;
+      update_shift <= next_update_shift;
+    end
+  end
+
+  always_comb begin
     for (int p = 0; p < 2; p++) begin
       case (update_kind)
         AMPLITUDE: update_value[p] = amplitude[p];
