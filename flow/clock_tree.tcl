@@ -26,8 +26,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# register tree
-# IHP's Liberty allows a fanout of 8 on every pin, clock pins included.
+# Register tree. IHP's Liberty allows a fanout of 8 on every pin, clock
+# pins included. Skew is bounded at 0.15 ns (2% of the core period), since
+# port registers must stay near the mean arrival and the builder would
+# otherwise spend skew on timing.
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_8 -sink_clustering_size 8 -max_skew 0.15
 set_propagated_clock [all_clocks]
