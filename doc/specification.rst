@@ -134,6 +134,8 @@ Sizing
 
 The estimates are 17,000 cells a partition and 13,000 at the top, 81,000 in all, counted at the first synthesis with scan flops. ``TAPS`` (odd, 7 to 11, planned 11) is set at that synthesis to come nearest 17,000 cells a partition. Throughput does not depend on it, because the taps of one word are computed in parallel. The sign-off cell ceilings are twice the estimates (34,000 and 26,000).
 
+``TAPS`` is 7. The partition's synthesis gives 20,981 cells at 7 taps, 22,871 at 9 and 25,242 at 11 (each tap about 1,070 cells), so 7 comes nearest the estimate, although the partition stays 23% above it. The top level gives about 22,000 cells, 70% above its estimate, mostly in the estimator and the register and link control. The Synthesis runs record gives the counts and the commit they come from. Both levels stay within their sign-off ceilings, but the floorplan is sized from these counts rather than from the estimates.
+
 Floorplan
 ---------
 

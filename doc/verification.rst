@@ -8,7 +8,7 @@ Partition testbench
 
 The samples are synthetic signals: codes from the generators on a carrier with Doppler, one echo, Gaussian noise, and quantization to the 4-bit format. The update driver sees ``upd_ready`` three cycles late, the worst case that the Interface manual allows, and sends only where the outcome does not depend on how long an update waits in the partition. Every update therefore has one expected effect, and a lost or repeated beat shows in a later dump. The tap receiver holds ``tap_ready`` low for 22 cycles after each dump, as a merge does, and adds random and long back-pressure. It fails a beat that arrives more than three cycles after ``tap_ready`` fell, a beat that differs from the model, a missing or extra message, and a block notice whose count is below 256 cycles a pass or above the limit of the run.
 
-The bench assumes ``TAPS`` = 11, so a dump of another length fails at its first beat. Every run is given ``+period_ns`` for ``clk_core`` and ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog stops a run after 2.5 ms of simulated time, or when two blocks pass without a block notice.
+The bench takes ``TAPS`` from the design package, and a dump of another length fails at its first beat. Every run is given ``+period_ns`` for ``clk_core`` and ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog stops a run after 2.5 ms of simulated time, or when two blocks pass without a block notice.
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +46,7 @@ The bench assumes ``TAPS`` = 11, so a dump of another length fails at its first 
 
 The gate-level runs of the sign-off repeat these runs from random and all-ones starts, which covers the rest of DR-5: no memory word is read before it is written.
 
-Not covered: a sample gap while a channel's first pass is in progress, a disable applied while that channel's dump is on the link, a correction sent while its channel's pass may be starting, and ``TAPS`` other than 11.
+Not covered: a sample gap while a channel's first pass is in progress, a disable applied while that channel's dump is on the link, a correction sent while its channel's pass may be starting, and ``TAPS`` other than its setting of 7.
 
 Top-level testbench
 -------------------
@@ -96,7 +96,7 @@ The workload prints the two throughput figures. ``FIGURE block_cycles`` is BLOCK
 
 The bench entry in ``designs/vendome_corr.json`` lists these seven runs, which take about 25 seconds together. Each of the following faults, made in a copy of the RTL, failed the runs named: a phase parameter that saturates at plus or minus pi (``phase_wrap``), a merge that never negates a dump (``workload``, ``resets`` and ``sign_pattern``), a measurement buffer of one record (``backpressure``), and ``reg_ack`` not masked by the core reset (``resets``).
 
-Not covered: a fit in progress when its channel is disabled (the run disables while the fit waits), settings written during a fit, a record dropped while loop corrections are on, a PARAM access to a channel while its fit may be starting, a sample gap during a channel's first pass, and ``TAPS`` other than 11.
+Not covered: a fit in progress when its channel is disabled (the run disables while the fit waits), settings written during a fit, a record dropped while loop corrections are on, a PARAM access to a channel while its fit may be starting, a sample gap during a channel's first pass, and ``TAPS`` other than its setting of 7.
 
 Project checks
 --------------
