@@ -128,3 +128,39 @@ The early sign-off of the top's netlist passed its constraint checks (SIGNOFF PA
 - The partition's configuration gives no port budgets, so every port delay of the constraints is reported as unbudgeted. With ``[[timing.port]]`` entries for the link budgets (4.363 ns in and out), the sample port (14.648 ns) and the shift budget, and the restricted kit's LEF under ``[platform]``, the placed partition passed.
 
 Not checked here: the top's equivalence, and timing with the partitions' own views inside the top.
+
+Tap count
+---------
+
+After the area reductions of the partition's control and the top's receivers, the partition was synthesized at each accepted tap count with ``make taps-sweep`` (commit ``ba74e71``, 4 threads). The top was synthesized with ``make synth-top`` at commit ``2fefa1a``, with ``TAPS`` = 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and ``TAPS``
+     - Cells
+     - Registers
+     - Cell and memory area
+     - Slack by the layout estimate
+   * - Partition, 7
+     - 20,981
+     - 3,449
+     - 628,420 um2
+     - +0.04 ns
+   * - Partition, 9
+     - 22,871
+     - 3,828
+     - 664,547 um2
+     - +0.007 ns
+   * - Partition, 11
+     - 25,242
+     - 4,207
+     - 702,496 um2
+     - +0.08 ns
+   * - Top, 7
+     - 22,255
+     - 4,015
+     - 836,658 um2
+     - +0.12 ns
+
+A tap costs about 1,070 cells and 190 registers, so 7 taps come nearest the partition's estimate of 17,000 cells and were chosen. The partition remains 23% over its estimate and the top 71% over its 13,000. Neither level was cut further in function to reach them.
