@@ -3,8 +3,8 @@ design = "designs/band_correlator.json"
 
 [files]
 synth = "build/band_correlator/synth/netlist.v"
-def = "build/band_correlator/layout/final.def"
-gds = "build/band_correlator/layout/final.gds"
+def = "build/band_correlator/backend/final.def"
+gds = "build/band_correlator/backend/final.gds"
 
 [[mode]]
 name = "func"

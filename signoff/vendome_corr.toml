@@ -3,8 +3,8 @@ design = "designs/vendome_corr.json"
 
 [files]
 synth = "build/vendome_corr/synth/netlist.v"
-def = "build/vendome_corr/layout/final.def"
-gds = "build/vendome_corr/layout/final.gds"
+def = "build/vendome_corr/backend/final.def"
+gds = "build/vendome_corr/backend/final.gds"
 
 [[mode]]
 name = "func"
@@ -23,7 +23,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "band_correlator"
 lef = "build/band_correlator/abstract/band_correlator.lef"
-gds = "build/band_correlator/layout/final.gds"
+gds = "build/band_correlator/backend/final.gds"
 lib = { slow = "build/band_correlator/abstract/band_correlator_slow.lib", typical = "build/band_correlator/abstract/band_correlator_typ.lib", fast = "build/band_correlator/abstract/band_correlator_fast.lib" }
 
 [platform]
