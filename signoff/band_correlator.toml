@@ -45,6 +45,11 @@ name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
 
+[[allow]]
+what = "unread_input"
+names = ["upd_data[32]", "upd_data[33]", "upd_data[34]", "upd_data[35]", "upd_data[36]", "upd_data[37]", "upd_data[38]", "upd_data[39]", "upd_data[40]", "upd_data[41]", "upd_data[42]", "upd_data[43]", "upd_data[44]", "upd_data[45]", "upd_data[46]", "upd_data[47]", "upd_data[48]", "upd_data[49]", "upd_data[50]", "upd_data[51]"]
+reason = "bits 51 to 32 of an update beat carry nothing in any message type, so the partition never reads them"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_core_n", "rst_adc_n"]
