@@ -44,6 +44,12 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The top packs its logic a little tighter than the partition. Spread
+# thinner, it reached further into the memory channels and the corners where
+# the links enter, and routed worse.
+if {$::env(DESIGN) eq "vendome_corr"} {
+  set place_density $top_place_density
+}
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $random_seed
 
 # Cells added by the placer's repairs join the supply nets here.

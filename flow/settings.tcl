@@ -9,10 +9,10 @@ set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set start_utilization 0.48
 set halo 10.0
 set sample_channel 60.0
-set memory_channel 60.0
+set memory_channel 70.0
 set top_keepout 10.0
-set north_band 100.0
-set top_utilization 0.50
+set north_band 160.0
+set top_utilization 0.45
 
 # A partition keeps the height over width of the first outline (1,110 by
 # 895 um) as its cell area changes, so the strip stays near 5.5:1.
@@ -52,4 +52,5 @@ set chain_clocks(vendome_corr) {clk_adc clk_reg clk_core clk_core clk_core clk_c
 
 # placement
 set place_density 0.60
+set top_place_density 0.65
 set random_seed 1

@@ -50,11 +50,20 @@ set band_y $row_height
 
 # The top region takes the memory column and its cells at the top's own
 # utilization, counted like the partition's (macros and halos excluded).
-# The column stands flush with the region's west edge, so its halos lie on
-# three sides.
+# The column stands clear of the region's side edges, so its halos lie on
+# all four sides but under the lowest memory, which stands on the core edge.
 set memory_area [expr {[llength $memories] * $memory_width * $memory_height}]
-set memory_halo [expr {[llength $memories] * $halo * (2 * $memory_width + 2 * $halo + $memory_height)}]
-set region_area [expr {$cell_area / $top_utilization + $memory_area + $memory_halo}]
+set memory_halo [expr {[llength $memories] * $halo * (2 * $memory_width + 2 * $memory_height + 4 * $halo) \
+  - $halo * ($memory_width + 2 * $halo)}]
+
+# A channel keeps cell rows only along its memory's pin edge, for the read
+# flops and the tie cells. The rest of it carries wires alone, because other
+# logic placed there sends its nets out through the two ends of the channel.
+# That strip counts as kept out, like a halo.
+set pin_rows 3
+set wire_strip [expr {max(0.0, $memory_channel - 2 * $halo - $pin_rows * $row_height)}]
+set channel_strips [expr {([llength $memories] - 1) * ($memory_width + 2 * $halo) * $wire_strip}]
+set region_area [expr {$cell_area / $top_utilization + $memory_area + $memory_halo + $channel_strips}]
 set region_width [expr {max($memory_width + $halo, $region_area / $core_height)}]
 
 # Partitions 0 and 1 sit west of the region, 2 and 3 east of it, mirrored.
@@ -82,16 +91,14 @@ foreach band {0 1 2 3} orientation {R0 R0 MY MY} {
     -orientation $orientation -exact
 }
 
-# The memories stand in one column against the region's west edge, in pairs
-# whose pin edges face a common channel. The last one faces the logic above.
+# The memories stand in one column in the middle of the region, every one
+# with its pins up, so each pin edge faces a channel of its own that opens
+# into the logic on both sides. The last one faces the logic above.
+set column_x [expr {$region_x + round(($region_width - $memory_width) / 2.0 / $site_width) * $site_width}]
 set y $band_y
-foreach memory $memories orientation {MX R0 MX R0 MX} {
-  place_macro -macro_name [$memory getName] -location [list $region_x $y] -orientation $orientation -exact
-  if {$orientation eq "MX"} {
-    set y [expr {$y + $memory_height + $memory_channel}]
-  } else {
-    set y [expr {$y + $memory_height + 2 * $halo}]
-  }
+foreach memory $memories {
+  place_macro -macro_name [$memory getName] -location [list $column_x $y] -orientation MX -exact
+  set y [expr {$y + $memory_height + $memory_channel}]
 }
 
 # Halos and keep-outs. The partitions' rings fill the channels between
@@ -108,6 +115,16 @@ foreach inst [concat $bands $memories] {
 }
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
+# wire strips of the channels
+foreach memory [lrange $memories 0 end-1] {
+  set box [$memory getBBox]
+  set bottom [expr {[$box yMax] + $margin + round($pin_rows * $row_height * $dbu)}]
+  set top [expr {$bottom + round($wire_strip * $dbu)}]
+  if {$bottom < $top} {
+    odb::dbBlockage_create $block [expr {[$box xMin] - $margin}] $bottom [expr {[$box xMax] + $margin}] $top
+  }
+}
+
 # The band over the partitions is kept mostly for the link wires and their
 # repeaters.
 set link_density 20
@@ -118,7 +135,7 @@ foreach pair {{0 1} {2 3}} {
     [microns [$east xMax]] [microns [$core yMax]]] -max_density $link_density
 }
 
-set free_area [expr {$region_width * $core_height - $memory_area - $memory_halo}]
+set free_area [expr {$region_width * $core_height - $memory_area - $memory_halo - $channel_strips}]
 puts [format "floorplan: die %.2f x %.2f um, top region %.2f um wide, cells %.0f um2, region utilization %.1f%%" \
   $die_width $die_height $region_width $cell_area [expr {100.0 * $cell_area / $free_area}]]
 
