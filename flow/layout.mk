@@ -156,9 +156,9 @@ $(LAYOUT_TOP)/placed.def: $(LAYOUT_TOP)/placed.hash $(LAYOUT_TOP)/stitched.odb
 
 LAYOUT_CHECK := $(PYTHON) scripts/check_floorplan.py --lef $(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEF) $(LAYOUT_MACRO_LEFS)
 
-# the check must turn down a rotated memory and a chain of 700 flops
+# the check must turn down a rotated memory, a chain of 700 flops and two memories of the top sharing a channel
 check-floorplan-cases:
-	@mkdir -p $(LAYOUT_BAND)
+	@mkdir -p $(LAYOUT_BAND) $(LAYOUT_TOP)
 	@$(LAYOUT_CHECK) --level band_correlator --placed tests/cases/rotated_macro.def --only macros --pending /dev/null \
 	  > $(LAYOUT_BAND)/case_rotated_macro.txt; test $$? -eq 1 \
 	  && grep -q 'u_sample_pong/u_macro is E, not N' $(LAYOUT_BAND)/case_rotated_macro.txt \
@@ -167,7 +167,12 @@ check-floorplan-cases:
 	  > $(LAYOUT_BAND)/case_long_chain.txt; test $$? -eq 1 \
 	  && grep -q 'holds 700 flops' $(LAYOUT_BAND)/case_long_chain.txt \
 	  || { cat $(LAYOUT_BAND)/case_long_chain.txt; echo 'check_floorplan passed a chain of 700 flops'; exit 1; }
-	@echo 'check_floorplan turns down both bad cases'
+	@$(LAYOUT_CHECK) --level vendome_corr --placed tests/cases/paired_memories.def --only macros --pending /dev/null \
+	  > $(LAYOUT_TOP)/case_paired_memories.txt; test $$? -eq 1 \
+	  && grep -q 'u_history2.u_macro shares its channel with u_history3.u_macro' $(LAYOUT_TOP)/case_paired_memories.txt \
+	  && grep -q 'the channel of u_params.u_macro opens into 0.0 um' $(LAYOUT_TOP)/case_paired_memories.txt \
+	  || { cat $(LAYOUT_TOP)/case_paired_memories.txt; echo 'check_floorplan passed memories sharing a closed channel'; exit 1; }
+	@echo 'check_floorplan turns down the three bad cases'
 
 check-floorplan-band: check-floorplan-cases $(LAYOUT_BAND)/placed.def
 	$(LAYOUT_CHECK) --level band_correlator --floorplan $(LAYOUT_BAND)/floorplan.def --placed $(LAYOUT_BAND)/placed.def

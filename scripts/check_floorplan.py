@@ -15,6 +15,8 @@ HALO_UM = 10.0
 CHAIN_LIMIT = 650
 CHANNEL_LIMIT_UM = 20.0
 MEMORY_CHANNEL_UM = 60.0
+TOP_CHANNEL_UM = 70.0
+TOP_MOUTH_UM = 100.0
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_LAYERS = SIGNAL_LAYERS + ["TopMetal1"]
 CHIP_LAYER = "TopMetal2"
@@ -217,8 +219,8 @@ class Checker:
             self.fail("settings", f"signal_layers is {settings.get('signal_layers')}")
         if settings.get("strap_layer") not in SUPPLY_LAYERS or settings.get("memory_strap_layer") not in SUPPLY_LAYERS:
             self.fail("settings", "a strap layer lies outside Metal1 to TopMetal1")
-        for name in ("sample_channel", "memory_channel"):
-            if float(settings.get(name, 0)) < MEMORY_CHANNEL_UM:
+        for name, least in (("sample_channel", MEMORY_CHANNEL_UM), ("memory_channel", TOP_CHANNEL_UM)):
+            if float(settings.get(name, 0)) < least:
                 self.fail("settings", f"{name} is {settings.get(name)} um")
 
     def check_utilization(self):
@@ -343,6 +345,8 @@ class Checker:
                 self.fail("macros", f"{name} is {design.components[name]['orient']}, not {orient}")
         memories = self.memories(design)
         boxes = {name: box_of(component, self.lef, units) for name, component in self.blocks(design).items()}
+        core = core_of(design)
+        channel = round(TOP_CHANNEL_UM * units)
         for name, component in memories.items():
             if component["orient"] not in UPRIGHT:
                 self.fail("macros", f"{name} is {component['orient']}, not N or FS")
@@ -353,11 +357,25 @@ class Checker:
                 if other == name or other_box[2] <= box[0] or other_box[0] >= box[2]:
                     continue
                 if component["orient"] == "N" and other_box[3] <= box[1]:
-                    facing.append(box[1] - other_box[3])
+                    facing.append((box[1] - other_box[3], other))
                 if component["orient"] == "FS" and other_box[1] >= box[3]:
-                    facing.append(other_box[1] - box[3])
-            if facing and min(facing) < round(MEMORY_CHANNEL_UM * units):
-                self.fail("macros", f"{name} faces a channel of {min(facing) / units} um")
+                    facing.append((other_box[1] - box[3], other))
+            if facing:
+                gap, other = min(facing)
+                if gap < channel:
+                    self.fail("macros", f"{name} faces a channel of {gap / units} um")
+                if other in memories and {component["orient"], memories[other]["orient"]} == UPRIGHT:
+                    self.fail("macros", f"{name} shares its channel with {other}")
+
+            # Each channel must open at both ends into the logic beside the column.
+            low, high = (box[1] - channel, box[1]) if component["orient"] == "N" else (box[3], box[3] + channel)
+            beside = [other_box for other, other_box in boxes.items()
+                      if other != name and other_box[1] < high and other_box[3] > low]
+            west = max([other_box[2] for other_box in beside if other_box[2] <= box[0]] + [core[0]])
+            east = min([other_box[0] for other_box in beside if other_box[0] >= box[2]] + [core[2]])
+            mouth = min(box[0] - west, east - box[2])
+            if mouth < round(TOP_MOUTH_UM * units):
+                self.fail("macros", f"the channel of {name} opens into {mouth / units} um at one end")
         lefts = {boxes[name][0] for name in memories}
         if len(lefts) > 1:
             self.fail("macros", "the top's memories are not in one column")
