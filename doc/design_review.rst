@@ -130,3 +130,23 @@ A second reading of the plan found six more cases. Each held for the plan as wri
      - The register reset asynchronously cleared flops of the running core, inside their setup and hold windows.
      - The other domain's reset reaches the handshake flops only through a synchronizer, as a synchronous clear.
      - crossings check; register-port unit test
+
+Changes after the review
+------------------------
+
+A floorplan change made after the reviews is held to the same standard. Its failing case comes from a trial global route of the placed top, with the global-route adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15 above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - CR-1
+     - serious
+     - The top's memories stood in pairs against the west edge of the region, two pin edges to each 60 um channel, with the channel closed to the west. About 650 nets had to leave the channel of ``u_history2`` and ``u_history3`` through 545 tracks at its east end, where demand reached 218% of capacity. The route ended with 13,125 tracks over capacity on 7,829 gcell edges, 3,985 of them with no free track, and the 100 um north band also overflowed.
+     - The column stands in the middle of the region with every memory's pins up, so each memory has a 70 um channel of its own that opens at both ends. A channel keeps three cell rows along the pin edge, and the rest of it is kept free of cells for wires. The region is sized at 45% (1,305.28 um wide) and the north band is 160 um, which gives a die of 6,508.32 x 1,168.02 um.
+     - floorplan check (each memory's own channel, its width and its open ends); top global-route overflow in the run records

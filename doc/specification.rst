@@ -145,9 +145,13 @@ Cell area is taken as about 19 um2 a cell, because a sixth of the cells are scan
 
 From the south, a partition in orientation N holds the ping memory in orientation FS with its pins up, a 60 um channel for the sample write and read logic, the pong memory in N with its pins down, the datapath (about 400 um), and the state memory in N against the north edge with its pins down. The memories are flush with the west edge, so the east quarter is free of them along both edges. The sample capture logic and sample pins take the south-east corner, and the link and clock pins the north-east corner, nearest the top region.
 
-The top region holds 13,000 x 19 = 247,000 um2 of cells and 5 x 93,180 = 465,900 um2 of memories. At about 50% utilization it is about 1,010 um wide. Its five memories stand in one column against one side edge, paired with their pin edges facing 60 um channels, and are never rotated, because their supply pins run on Metal4 and are crossed by Metal5 straps. The estimator, the register port and the measurement logic sit in the north part, next to the north-centre ports.
+The top region holds 5 x 93,180 = 465,900 um2 of memories. They stand in one column in the middle of the region, every one in orientation FS with its pins up, and are never rotated, because their supply pins run on Metal4 and are crossed by Metal5 straps. Each memory's pin edge faces a channel of its own, 70 um from one memory to the next, and both ends of every channel open into at least 100 um of logic. The uppermost memory (``u_params``) faces the north part of the region, where the estimator, the register port and the measurement logic sit next to the north-centre ports.
 
-A band north of the partitions carries the links of the two partitions on each side to the top region: about 300 wires on Metal3 and Metal5 at a 0.42 um pitch, which at the usual global-route derating needs about 100 um. The first outline is therefore about 4 x 1,110 + 1,010 + 2 x 20 + 2 x 10 = 5,510 um by 895 + 100 = about 1,000 um, to be recomputed from the first synthesis. The channels between partitions 0 and 1 and between 2 and 3 are plain and at most 20 um wide, and the partitions are kept 10 um from the top region. No signal passes over a partition.
+A channel holds three rows of cells along the pin edge, for the 64 read flops (about 1,080 um of row) and the memory's tie cells (about 270 of 1.92 um), which fill about 68% of them. The rest of the channel, 70 - 2 x 10 - 3 x 3.78 = 38.66 um, is a placement blockage and carries wires only. Logic placed there sends its nets out through the two ends of the channel, and each end has about 225 horizontal tracks (166 on each of Metal3 and Metal5, at the global-route adjustments of 0.5 and 0.15) for the 64 read data, 64 write data, address and control nets of its memory.
+
+The region is sized like a partition, with the wire strips counted as kept out, at 45% utilization. With the top's 370,860 um2 of cells this is 370,860 / 0.45 + 465,900 + 84,300 of halos + 124,400 of wire strips = 1,499,000 um2, or 1,292 um over a core height of 1,160 um, which is widened to the next strap pitch (1,305.28 um). The placed region is at 44.1%. Near 50%, placement crowded the north part and the corners where the links enter, and global routing overflowed there.
+
+A band north of the partitions carries the links of the two partitions on each side to the top region, about 300 wires on Metal3 and Metal5. It is 160 um high. At 100 um, the height that the wire count gives at the usual derating, every trial global route overflowed along the band, and at 160 um the last one has no overflow there. The taller band also brings the die near the strip of the specification. The outline is 4 x 1,285.92 + 2 x 19.68 + 2 x 10 + 1,305.28 = 6,508.32 um wide. The core is 997.92 + 160 um high, rounded up to 1,160.46 um of whole rows, and one row on each side makes a die height of 1,168.02 um, or 5.57:1. The channels between partitions 0 and 1 and between 2 and 3 are plain and at most 20 um wide, and the partitions are kept 10 um from the top region. No signal passes over a partition.
 
 The end partitions sit about half a strip, 2.2 mm, from the top region, so their link wires are long. Every link port is registered on both sides, so the wire has a whole cycle less the two levels' shares. A partition's link budget gives the top 60% of the core period and the partition 40%, with minimum delays that keep hold inside each level.
 
