@@ -141,3 +141,131 @@ Each memory brings about 350 pins to its pin edge, and a pair puts about 700 int
 The wider channel filled with logic, and the density limit pushed the tie cells and read flops out, which lengthened their nets. The planned column of paired memories is kept in the flow. The top's routing needs a change of plan (one memory a channel, or the column split so that channels open at both ends) before it can close.
 
 Not checked: hold, the shift mode, the fast corner, clock trees, and detailed routing.
+
+One channel a memory at the top
+-------------------------------
+
+A trial global route (adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15 above) was added after detailed placement of the top, and the floorplan was changed until no gcell edge was left without a free track. On the paired column the route ended 13,125 tracks over the adjusted capacity on 7,829 gcell edges, 3,985 of them with no free track, and the tightest area, at the east end of the channel of ``u_history2`` and ``u_history3`` (x = 3,340.8 um, y = 504.0 um), asked for 218% of what detailed routing can fill.
+
+A count of the nets that leave each channel showed the cause. The memory pins are not the problem, since the tie cells and read flops sit beside them and only 5 to 40 of a memory's pins have a net that leaves its channel. The problem is the other logic that global placement puts into each channel (1,055 and 1,330 cells in the two paired channels, of which 412 are tie cells), which sends 710 to 970 nets out through the one open end. Giving every memory its own channel and centring the column, so that channels open at both ends, did not help by itself (20,445 tracks over), because four channels then filled with logic. Blocking all of a channel but three rows at the pin edge cut the nets that leave a history channel to 150 to 430, and the channel ends then held. The blocked strips take about 124,000 um2, and without that area back the top's cells crowded the north part and overflowed there (49,861 tracks at 52%). The 100 um north band overflowed in every run, by 290 to 600 gcell edges.
+
+Most runs below used the netlist from before the estimator's multiply was split over two cycles (375,178 um2 of cells). The last rows, marked with an asterisk, use the one after it (370,860 um2). Results move by a factor of two or more between neighbouring settings, so a single run decides little. The column of own channels with three cell rows, the wider region and the taller band improved every run that had them. The 70 um channel and the top's placement density rest on fewer runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Channel, cell rows
+     - North band
+     - Region width, utilization
+     - Tracks over capacity (edges without a free track)
+     - Tightest
+   * - paired, west edge
+     - 60 um, all
+     - 100 um
+     - 1,228.48 um, 46.9%
+     - 13,125 (3,985)
+     - 218%
+   * - one a channel, centred
+     - 60 um, all
+     - 100 um
+     - 1,228.48 um, 46.8%
+     - 20,445 (3,752)
+     - 204%
+   * - one a channel, centred
+     - 60 um, 4
+     - 100 um
+     - 1,228.48 um, 52%
+     - 49,861 (4,581)
+     - 262%
+   * - one a channel, centred
+     - 35 um, 4
+     - 100 um
+     - 1,228.48 um, 46.8%
+     - 7,695 (1,197)
+     - 198%
+   * - one a channel, centred
+     - 60 um, 3
+     - 100 um
+     - 1,305.28 um, 47.3%
+     - 4,275 (428)
+     - 106%
+   * - one a channel, centred
+     - 60 um, 3
+     - 100 um
+     - 1,228.48 um, 52.9%
+     - 50,385 (4,782)
+     - 393%
+   * - one a channel, centred
+     - 60 um, 3
+     - 130 um
+     - 1,305.28 um, 45.0%
+     - 1,629 (182)
+     - 110%
+   * - one a channel, centred \*
+     - 60 um, 3
+     - 150 um
+     - 1,228.48 um, 48.2%
+     - 1,534 (159)
+     - 116%
+   * - one a channel, centred \*
+     - 70 um, 3
+     - 160 um
+     - 1,228.48 um, 49.4%
+     - 19,786 (769)
+     - 160%
+   * - one a channel, centred \*
+     - 60 um, 3
+     - 160 um
+     - 1,305.28 um, 42.5%
+     - 1,478 (15)
+     - 120%
+   * - one a channel, centred \*
+     - 80 um, 3
+     - 160 um
+     - 1,305.28 um, 45.9%
+     - 2,156 (235)
+     - 105%
+   * - one a channel, centred \*
+     - 70 um, 3
+     - 160 um
+     - 1,305.28 um, 44.1%
+     - 259 (0)
+     - 104%
+
+The last four runs placed the top at a density of 0.65. At 0.60 the kept floorplan gave 808 tracks over (135 edges without a free track), and on the narrower region densities of 0.50, 0.55, 0.60, 0.65 and 0.70 gave 54,428, 24,253, 2,163, 1,201 and 2,559 tracks over. The top now places at 0.65 and the partition stays at 0.60.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Paired column
+     - One channel a memory
+   * - Die
+     - 6,431.52 x 1,107.54 um (5.81:1)
+     - 6,508.32 x 1,168.02 um (5.57:1)
+   * - Top region, utilization
+     - 1,228.48 um, 46.9%
+     - 1,305.28 um, 44.1%
+   * - WNS after global placement
+     - -0.81 ns
+     - +0.33 ns
+   * - WNS / TNS after detailed placement
+     - -2.39 ns / -28.11 ns
+     - -0.06 ns / -0.06 ns
+   * - WNS / TNS at global route
+     - -2.50 ns / -32.26 ns
+     - +0.32 ns / 0
+   * - Global-route overflow
+     - 13,125 tracks on 7,829 edges, 3,985 without a free track
+     - 259 tracks on 214 edges, all with free tracks
+   * - Tightest area
+     - 218%, east end of the channel of ``u_history2`` and ``u_history3``
+     - 104%, east end of the channel above ``u_history3``
+
+On the kept floorplan every edge over the adjusted capacity still has a free track, and no area of the die asks for more than 104% of what detailed routing can fill (at x = 3,758.4 um, y = 849.6 um).
+
+The slack gain comes mostly from the new netlist. The worst path after detailed placement now runs from ``g_band[0].u_receiver.beat[0]`` to ``history_reading[0]``, from the receiver in the north-west corner to the enable of the lowest memory, through six buffers. The 214 edges over the adjusted capacity still use tracks that the adjustments keep for the detailed router. The partition's placement from the changed settings and scripts is the same as from the previous ones (same DEF hash on the same netlist). ``make check-floorplan-top`` passes, and the check turns down the paired column, in the placed design and in a small case of its own.
+
+Not checked: detailed routing of the top, hold, the shift mode, the fast corner and clock trees. The top was placed on the partition's abstract from before its latest netlist.
+
