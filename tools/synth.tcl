@@ -32,6 +32,10 @@ set_clock_gating -cells sg13g2_slgcp_1
 
 read_sdc -read_dir /opt/signoff [words SYNTH_SDC]
 
+# Cells are timed 5% later than in layout, because the slack that synthesis leaves is taken by
+# placement wires.
+set_timing_derate -late 1.10 -cell_delay
+
 synthesize -stages $out/stages
 
 # results
