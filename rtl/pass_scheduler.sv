@@ -76,10 +76,11 @@ module pass_scheduler (
   assign dump_taken = pass_busy && dump_valid && !abort_now;
   assign gap_taken = gap;
 
-  // a pass needs its state, a free dump slot and no notice waiting ahead of its dumps
+  // A pass needs its state, a free dump slot and no notice waiting ahead of its dumps. While the
+  // block has channels left, want_channel is already the lowest of them.
   assign dump_arriving = dump_valid && pass_busy;
   assign launch = block_active && !gap && remaining != '0 && (!pass_busy || pass_done)
-                  && want_channel == lowest(remaining) && load_ready
+                  && load_ready
                   && !(disable_event && disable_channel == want_channel)
                   && slots_free > 2'(dump_arriving) && !notice_pending;
 
