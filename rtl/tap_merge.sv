@@ -28,20 +28,26 @@ module tap_merge (
     end
   end
 
-  // the result lies between the old average and the new dump, so 24 bits hold it
+  // The average is added in before the shift, as y + fl(x - y, 2) = fl(4 y - y + x, 2), so that
+  // synthesis builds one sum with a single carry chain. The result lies between the old average
+  // and the new dump, so 24 bits hold it.
   function automatic logic [23:0] merge(logic initialize, logic invert, logic signed [23:0] average,
                                         logic signed [19:0] sum);
-    logic signed [24:0] scaled;
-    logic signed [24:0] difference;
-    scaled = {sum[19], sum, 4'd0};
-    if (invert && !initialize) begin
-      scaled = -scaled;
-    end
-    difference = scaled - 25'(average);
+    localparam int SHIFT = estimator_pkg::AVERAGE_SHIFT;
+    logic signed [SHIFT+26:0] scaled;
+    logic signed [SHIFT+26:0] weighted;
+    logic signed [SHIFT+26:0] total;
+    scaled = {{(SHIFT + 7){sum[19]}}, sum, 4'd0};
+    weighted = ((SHIFT + 27)'(average) <<< SHIFT) - (SHIFT + 27)'(average);
     if (initialize) begin
       return scaled[23:0];
     end
-    return 24'(average + 24'(difference >>> estimator_pkg::AVERAGE_SHIFT));
+    if (invert) begin
+      total = weighted - scaled;
+    end else begin
+      total = weighted + scaled;
+    end
+    return total[SHIFT +: 24];
   endfunction
 
 endmodule
