@@ -52,13 +52,14 @@ module update_transmitter
     end
   end
 
-  // beats
+  // The beat register loads in every cycle and is chosen by the pending half and the message alone,
+  // which keeps the handshake terms off its 64 selects. The partition reads it only with upd_valid.
   always_ff @(posedge clk) begin
-    if (correction_ready) begin
+    if (second_pending) begin
       upd_data <= {UPD_LOOP_CODE, correction_channel, correction_generation, 23'd0, code_correction};
-    end else if (message_accept) begin
+    end else if (message_valid) begin
       upd_data <= message_data;
-    end else if (start_correction) begin
+    end else begin
       upd_data <= {UPD_LOOP_CARRIER, correction_channel, correction_generation, 23'd0, carrier_correction};
     end
   end
