@@ -51,7 +51,7 @@ Structure
 Link receiver
 -------------
 
-A receiver takes every valid beat of its tap link. Notices are handled as they arrive: a gap notice sets its band's STATUS bit, and a block notice offers its cycle count to BLOCKCYC, which keeps the largest. Every beat of a dump is written into the spare words of the band's history memory in the cycle after it is captured, and only the channel, generation and partial bits of the header are kept in flops. Beats 3 and later go to words 243 onwards. Beats 0 to 2 go to words 240 to 242 or 250 to 252, and the choice changes with every kept dump. The partition sees ``tap_ready`` up to three cycles late, so the first three beats of the next dump can arrive while a dump waits for its merge, and they must not overwrite it.
+A receiver takes every valid beat of its tap link. Notices are handled as they arrive: a gap notice sets its band's STATUS bit, and a block notice offers its cycle count to BLOCKCYC, which keeps the largest. Every beat is written into the spare words of the band's history memory in the cycle after it is captured, and only the channel, generation and partial bits of the header are kept in flops. A notice lands in the word of beat 0 that the next dump will overwrite. Beats 3 and later go to words 243 onwards. Beats 0 to 2 go to words 240 to 242 or 250 to 252, and the choice changes with every kept dump. The partition sees ``tap_ready`` up to three cycles late, so the first three beats of the next dump can arrive while a dump waits for its merge, and they must not overwrite it.
 
 A dump is merged only when it is a full dump of an enabled channel with the channel's current generation. Partial dumps, stale dumps and dumps of channels 20 to 31 are dropped without lowering ``tap_ready``. A kept dump lowers ``tap_ready``. After three more cycles, in which the last beats that the partition may still send are written, the receiver asks the merge engine for a merge. It does not ask while the estimator is fitting the same channel. ``tap_ready`` rises again in the cycle after the merge ends. An enable or disable of the channel from the cycle in which its dump was kept makes the merge stale. A stale merge still runs, but it does not queue the channel for a fit.
 

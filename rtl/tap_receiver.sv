@@ -91,9 +91,11 @@ module tap_receiver #(
     end
   end
 
-  // every dump beat goes to the spare words of the history memory as it arrives; beats 0 to 2
-  // alternate between two places, because the next dump's first beats can land during a merge
-  assign stage_write = dump_beat;
+  // Every beat goes to the spare words of the history memory as it arrives. Beats 0 to 2 alternate
+  // between two places, because the next dump's first beats can land during a merge. A notice is
+  // written too, into the beat 0 word of the place that no merge waits for, so the write enable
+  // comes straight from the link flop and not through the notice decode.
+  assign stage_write = link_valid;
   assign stage_address = (beat < 4'd3 && area) ? 8'd250 + 8'(beat) : 8'd240 + 8'(beat);
   assign stage_data = link_data;
 
