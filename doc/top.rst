@@ -71,7 +71,7 @@ One engine, with one sign alignment and one merge datapath, serves the four rece
      - sign alignment
    * - 3
      - read of the prompt word, or at a first dump a write of zero to the state word
-     - sign alignment, result held from cycle 8
+     - sign alignment, result held from cycle 10
    * - 5 + 4k
      - read of the staged beat that holds tap ``k``'s Q sum
      - sums of tap ``k``

@@ -242,7 +242,8 @@ module merge_engine #(
     side <= side_next;
   end
 
-  // sign of the dump against the averaged prompt
+  // sign of the dump against the averaged prompt, from the prompt words held in slot 2 of
+  // period 1 and ready three cycles later
   prompt_alignment u_alignment (
     .clk(clk),
     .rst_n(rst_n),
@@ -252,7 +253,7 @@ module merge_engine #(
   );
 
   always_ff @(posedge clk) begin
-    if (period == 4'd1 && slot == 2'd3) begin
+    if (period == 4'd2 && slot == 2'd1) begin
       negate <= negate_now;
     end
   end

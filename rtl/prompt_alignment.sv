@@ -10,24 +10,34 @@ module prompt_alignment (
   logic signed [5:0] sum_q;
   logic signed [5:0] average_i;
   logic signed [5:0] average_q;
+  logic signed [11:0] product_i;
+  logic signed [11:0] product_q;
   logic signed [12:0] dot;
 
-  // both at 128 sum units, limited to 6 bits
-  always_comb begin
-    sum_i = limit6(13'(sums[19:7]));
-    sum_q = limit6(13'(sums[39:27]));
-    average_i = limit6(13'(average[23:11]));
-    average_q = limit6(13'(average[47:35]));
-    dot = 13'(sum_i * average_i) + 13'(sum_q * average_q);
-  end
-
+  // Both pairs are taken at 128 sum units and limited to 6 bits. The limits, the products and
+  // the sign take a cycle each, because the merge engine sits among the history memories and its
+  // placed cells are slow.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      sum_i <= '0;
+      sum_q <= '0;
+      average_i <= '0;
+      average_q <= '0;
+      product_i <= '0;
+      product_q <= '0;
       negate <= 1'b0;
     end else begin
+      sum_i <= limit6(13'(sums[19:7]));
+      sum_q <= limit6(13'(sums[39:27]));
+      average_i <= limit6(13'(average[23:11]));
+      average_q <= limit6(13'(average[47:35]));
+      product_i <= sum_i * average_i;
+      product_q <= sum_q * average_q;
       negate <= dot[12];
     end
   end
+
+  assign dot = 13'(product_i) + 13'(product_q);
 
   function automatic logic signed [5:0] limit6(logic signed [12:0] value);
     if (value > 13'sd31) begin

@@ -609,7 +609,7 @@ module multipath_estimator_tb;
         alignment_average = history[0][12 * 3 + PROMPT][47:0];
         alignment_sums = {20'(signs[dump] * dump_q[PROMPT] + dump), 20'(signs[dump] * dump_i[PROMPT] - dump)};
         expected_negate = model_alignment(alignment_average, alignment_sums);
-        @(negedge clk);
+        repeat (3) @(negedge clk);
         if (alignment_negate !== expected_negate || expected_negate !== (signs[dump] < 0)) begin
           $display("error: dump %0d negate %b, model %b", dump, alignment_negate, expected_negate);
           errors++;
