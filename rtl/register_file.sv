@@ -89,6 +89,9 @@ module register_file
   logic [15:0] dropped;
   logic [15:0] block_most;
   logic [15:0] block_next;
+  logic [15:0] block_offered [BANDS];
+  logic [15:0] block_pair [2];
+  logic [15:0] block_longest;
   logic        fit_start_delayed;
   logic        fit_quiet;
   logic [23:0] param_half;
@@ -150,16 +153,18 @@ module register_file
     end
   end
 
-  // longest block over the bands
+  // longest block over the bands, as a tree of compares with the clear last
   always_comb begin
-    block_next = block_most;
-    if (begin_access && access_write && access_address == 16'h0003) begin
-      block_next = 16'd0;
-    end
     for (int band = 0; band < BANDS; band++) begin
-      if (block_notice[band] && block_cycles[band] > block_next) begin
-        block_next = block_cycles[band];
-      end
+      block_offered[band] = block_notice[band] ? block_cycles[band] : 16'd0;
+    end
+    block_pair[0] = block_offered[0] > block_offered[1] ? block_offered[0] : block_offered[1];
+    block_pair[1] = block_offered[2] > block_offered[3] ? block_offered[2] : block_offered[3];
+    block_longest = block_pair[0] > block_pair[1] ? block_pair[0] : block_pair[1];
+    if (begin_access && access_write && access_address == 16'h0003) begin
+      block_next = block_longest;
+    end else begin
+      block_next = block_longest > block_most ? block_longest : block_most;
     end
   end
 
