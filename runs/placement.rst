@@ -269,3 +269,91 @@ The slack gain comes mostly from the new netlist. The worst path after detailed 
 
 Not checked: detailed routing of the top, hold, the shift mode, the fast corner and clock trees. The top was placed on the partition's abstract from before its latest netlist.
 
+
+Setup margin by synthesis and RTL
+---------------------------------
+
+After detailed placement the partition had -0.04 ns of setup slack, and the top moved between -0.1 and -1.8 ns from one netlist to the next. Synthesis met the clock at its own estimate with almost nothing to spare, because it spends any free time on area, and placement wires then took the rest. The top's worst paths changed with every netlist, but they came from five places: the merge arithmetic (a negation, a difference and a sum in a row), the prompt alignment (limits, two products and a sum in one cycle), the history port's write enable behind the notice decode of the far receivers, the longest-block register behind four compares in a row, and the band multiplexer in front of the merge engine's read flops. The last is a matter of placement, since weak cells drive the wires from the far memories, and it was left.
+
+Synthesis now times cells 10% late against the 5% of layout. The partition's placed slack went to +1.03 ns for 127 more cells. An added setup uncertainty of 0.364 ns gave +0.84 ns on one netlist and -0.40 ns on the next, so the derate was kept. None of the RTL changes is seen at the ports. The merge is one sum, fl(4 y - y + x, 2). The alignment takes three cycles, and its sign is held from cycle 10 of a merge instead of 8. A notice is written to the staging words like any beat. The update beat register loads in every cycle. The longest block is found by a tree of compares, and the scheduler drops a launch term that always holds.
+
+The first runs used the top floorplan with paired memories, and the last two the one with a channel for each memory. Every run used placement seed 1 unless stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Partition WNS / TNS
+     - Partition cells
+     - Top WNS / TNS
+     - Top cells
+     - Top's worst endpoint
+   * - Start, paired memories
+     - -0.04 / -0.07 ns
+     - 20,981
+     - -0.11 / -0.11 ns
+     - 22,255
+     - ``u_history0`` write data, from band 0's receiver
+   * - Derate only
+     - +1.03 / 0
+     - 21,108
+     - -1.83 / -33.03 ns
+     - 22,378
+     - ``u_merge.tap_sums``, from the band multiplexer
+   * - Uncertainty only
+     - +0.84 / 0
+     - 21,076
+     - -0.54 / -4.21 ns
+     - 22,425
+     - ``u_registers.channel_generation``
+   * - Derate, merge sum, beat register, alignment in two cycles
+     - +0.79 / 0
+     - 20,996
+     - -0.34 / -0.34 ns
+     - 22,175
+     - ``u_history0`` write data
+   * - Notices staged
+     - +0.79 / 0
+     - 20,996
+     - -1.10 / -4.94 ns
+     - 21,992
+     - alignment products
+   * - Alignment in three cycles
+     - +0.79 / 0
+     - 20,996
+     - +0.02 / 0
+     - 21,972
+     - ``u_registers.channel_generation``
+   * - Same, seeds 2 and 3
+     - +0.93 / 0 (seed 2)
+     -
+     - -1.25, -0.65 ns
+     -
+     - ``u_registers.block_most``, merge sum
+   * - Block tree
+     - +0.79 / 0
+     - 20,996
+     - -1.60 / -79.75 ns
+     - 21,859
+     - ``u_merge.side``, from the band multiplexer
+   * - Start, own channels
+     - -0.04 / -0.07 ns
+     - 20,981
+     - -0.68 / -8.26 ns
+     - 22,255
+     - estimator loop filter
+   * - Final, own channels
+     - +0.79 / 0
+     - 20,996
+     - -0.95 / -8.42 ns
+     - 21,859
+     - estimator loop filter
+
+Cell area after synthesis went from 628,419 to 627,734 um2 in the partition and from 836,658 to 834,868 um2 at the top. On the floorplan with own channels only the loop filter fails at the top, in 20 endpoints before and 22 after, on a path of about 30 cells from ``g_parameter[0].delay_value`` to ``u_loop_filter.code_correction``. Synthesis misses it too (-0.81 ns at its own estimate), so it needs a pipeline stage in the loop filter. Every other top endpoint has +0.06 ns or more (+0.43 ns before), and the paths named above have +0.36 to +2.67 ns.
+
+.. code-block:: text
+
+   u_estimator.u_loop_filter.code_correction[24]$_DFF_PP0_/D (sg13g2_sdfrbpq_2)    6.70    7.65   -0.95 (VIOLATED)
+   u_estimator.cosine[1][11]$_DFF_PP0_/D (sg13g2_sdfrbpq_1)    6.68    6.62    0.06 (MET)
+
+Not checked: the own-channel floorplan at other seeds, and the band multiplexer in front of the merge engine, which still fails by up to 1.6 ns on the paired floorplan at some seeds. Hold, the shift mode and later stages were not run.
