@@ -1,5 +1,5 @@
 module band_correlator #(
-  parameter int TAPS = 11
+  parameter int TAPS = vendome_pkg::TAPS
 ) (
   input  logic        clk_core,
   input  logic        clk_adc,

@@ -1,5 +1,5 @@
 module multipath_estimator #(
-  parameter int TAPS = 11
+  parameter int TAPS = vendome_pkg::TAPS
 ) (
   input  logic         clk,
   input  logic         rst_n,

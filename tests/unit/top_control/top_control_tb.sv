@@ -6,6 +6,8 @@ module top_control_tb;
   localparam int BAND = 1;
   localparam int CHANNEL = 3;
   localparam int NUMBER = 20 * BAND + CHANNEL;
+  localparam int TAPS = vendome_pkg::TAPS;
+  localparam int PROMPT = (TAPS - 1) / 2;
 
   logic clk_core = 1'b0;
   logic clk_adc = 1'b0;
@@ -243,20 +245,25 @@ module top_control_tb;
     return {2'b00, 21'd0, 11'(sample_index), 16'(block), 9'd0, partial, generation, 5'(channel)};
   endfunction
 
-  // sum j of a dump is 1000 (j + 1), negated when flipped
+  // sum j of a dump is 1000 (j + 1), negated when flipped, with the slots past the last sum zero
+  function automatic logic [19:0] dump_sum(input int index, input int sign);
+    return index < 2 * TAPS ? 20'(sign * (index + 1)) : 20'd0;
+  endfunction
+
   task automatic send_dump(input int band, input int channel, input logic generation, input logic partial,
                            input int block, input logic flipped = 1'b0);
     int sign;
     sign = flipped ? -1000 : 1000;
     unit_links::tap_queue[band].push_back(header(channel, generation, partial, block, 100 + block));
     unit_links::tap_queue[band].push_back({32'h0C0D_E000 + 32'(block), 32'h0CA0_0000 + 32'(block)});
-    for (int beat = 0; beat < 8; beat++) begin
-      unit_links::tap_queue[band].push_back({4'd0, 20'(sign * (3 * beat + 3)), 20'(sign * (3 * beat + 2)),
-                                             20'(sign * (3 * beat + 1))});
+    for (int beat = 0; beat < (2 * TAPS + 2) / 3; beat++) begin
+      unit_links::tap_queue[band].push_back({4'd0, dump_sum(3 * beat + 2, sign), dump_sum(3 * beat + 1, sign),
+                                             dump_sum(3 * beat, sign)});
     end
   endtask
 
-  // every history word of a merged channel: averages 16 times the sums of send_dump, side data of its last dump
+  // every used history word of a merged channel: averages 16 times the sums of send_dump, side data of
+  // its last dump; words from TAPS to 10 are never written
   task automatic expect_history(input int channel, input logic generation, input int block);
     logic [63:0] word;
     logic [63:0] expected;
@@ -265,6 +272,9 @@ module top_control_tb;
     carrier = 32'h0CA0_0000 + 32'(block);
     code = 32'h0C0D_E000 + 32'(block);
     for (int tap = 0; tap < 12; tap++) begin
+      if (tap >= TAPS && tap < 11) begin
+        continue;
+      end
       word = dut.u_history1.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[12 * channel + tap];
       expected = {16'd0, 24'(16000 * (2 * tap + 2)), 24'(16000 * (2 * tap + 1))};
       case (tap)
@@ -474,8 +484,9 @@ module top_control_tb;
       end
       // averages are 16 times the sums: tap k has I sum 1000 (2k + 1) and Q sum 1000 (2k + 2)
       for (int index = 0; index < 15; index += 5) begin
-        if (records[index + 2] != {16'd0, 24'd32000, 24'd16000} || records[index + 3] != {16'd0, 24'd192000, 24'd176000}
-            || records[index + 4] != {16'd0, 24'd352000, 24'd336000}) begin
+        if (records[index + 2] != {16'd0, 24'd32000, 24'd16000}
+            || records[index + 3] != {16'd0, 24'(16000 * (2 * PROMPT + 2)), 24'(16000 * (2 * PROMPT + 1))}
+            || records[index + 4] != {16'd0, 24'(32000 * TAPS), 24'(16000 * (2 * TAPS - 1))}) begin
           fail($sformatf("record %0d averages %h %h %h", index / 5, records[index + 2], records[index + 3],
                          records[index + 4]));
         end
