@@ -51,16 +51,29 @@ names = ["upd_data[32]", "upd_data[33]", "upd_data[34]", "upd_data[35]", "upd_da
 reason = "bits 51 to 32 of an update beat carry nothing in any message type, so the partition never reads them"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["rst_core_n", "rst_adc_n"]
-modes = ["func"]
-reason = "resets are asserted asynchronously and released through a two-flop synchronizer in each domain"
-
-[[crossing]]
 scheme = "other"
 from = ["rst_core_n", "rst_adc_n"]
 modes = ["shift"]
 reason = "scan mode bypasses the reset synchronizers, and the reset is held inactive while shifting"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_adc_n"]
+to = ["u_adc_reset.stage1", "u_adc_reset.stage2"]
+modes = ["func"]
+reason = "the sample reset is asserted asynchronously and released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture.block_toggle", "u_capture.running"]
+reason = "the block-ready toggle and the running level each cross alone through two flops; the toggle's level names the memory, so no second bit has to arrive with it"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
