@@ -28,18 +28,19 @@ define PORTS_RUN
 endef
 
 # equivalence of a level's netlist and its RTL, with scan held off and its outputs left out:
-# $(1) top, $(2) level folder holding synth/, $(3) RTL, $(4) job template
+# $(1) top, $(2) level folder holding synth/, $(3) RTL, $(4) job template,
+# $(5) netlist (default the synthesized one), $(6) work folder under $(2) (default equiv)
 # The checker refuses paths through links and inputs in its own folder, so it runs in the
 # level's real folder and reads synth/ and equiv/ below it.
 define EQUIV_RUN
-	mkdir -p $(2)/equiv
+	mkdir -p $(2)/$(or $(6),equiv)
 	$(SYNTH) ref --top $(1) $(addprefix --lib ,$(abspath $(SYNTH_LIBERTY))) --remove-port scan_out \
-	  --findings $(2)/equiv/findings.txt -o $(2)/equiv/ref.v $(3) > $(2)/equiv/ref.log 2>&1 || { cat $(2)/equiv/ref.log; exit 1; }
-	$(PYTHON) tools/strip_ports.py $(2)/synth/netlist.v $(2)/equiv/netlist.v --top $(1) --port scan_out
+	  --findings $(2)/$(or $(6),equiv)/findings.txt -o $(2)/$(or $(6),equiv)/ref.v $(3) > $(2)/$(or $(6),equiv)/ref.log 2>&1 || { cat $(2)/$(or $(6),equiv)/ref.log; exit 1; }
+	$(PYTHON) tools/strip_ports.py $(or $(5),$(2)/synth/netlist.v) $(2)/$(or $(6),equiv)/netlist.v --top $(1) --port scan_out
 	libraries=$$(for lib in $(SYNTH_LIBERTY); do printf "'%s', " "$$(realpath $$lib)"; done); \
-	  sed "s|@LIBERTY@|$${libraries%, }|" $(4) > $(2)/equiv/job.yaml
-	cd "$$(realpath $(2))" && $(EQUIV) --config equiv/job.yaml > equiv/result.txt 2>&1; \
-	  status=$$?; tail -3 equiv/result.txt; echo "equivalence exit $$status"; exit $$status
+	  sed -e "s|@LIBERTY@|$${libraries%, }|" -e "s|'equiv/|'$(or $(6),equiv)/|g" $(4) > $(2)/$(or $(6),equiv)/job.yaml
+	cd "$$(realpath $(2))" && $(EQUIV) --config $(or $(6),equiv)/job.yaml > $(or $(6),equiv)/result.txt 2>&1; \
+	  status=$$?; tail -3 $(or $(6),equiv)/result.txt; echo "equivalence exit $$status"; exit $$status
 endef
 
 # a layout database as DEF, for the removed-cell check
