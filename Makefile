@@ -9,7 +9,7 @@ STDCELL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 
-.PHONY: all kit synth-band synth-top synth check-removed equiv-band tool-versions FORCE
+.PHONY: all kit synth-band synth-top synth check-removed equiv-band equiv-band-placed tool-versions FORCE
 all: synth check-removed
 
 # restricted kit
@@ -93,6 +93,17 @@ $(BAND)/equiv/passed: $(BAND)/equiv/inputs.hash $(BAND_NETLIST)
 	rm -f $@
 	$(call EQUIV_RUN,band_correlator,$(BAND),$(BAND_RTL),tools/band_correlator.equiv.yaml)
 	touch $@
+
+# equivalence of the last netlist of the flow through global placement and scan stitching, with scan held off
+
+BAND_PLACED_NETLIST := $(BAND)/equiv_placed/stitched.v
+
+$(BAND_PLACED_NETLIST): $(BUILD)/band_correlator/layout/stitched.odb scripts/write_netlist.tcl
+	mkdir -p $(@D)
+	INPUT_DB=$< OUTPUT_NETLIST=$@ $(PNR_LAYOUT) scripts/write_netlist.tcl > $(@D)/write.log 2>&1 || { tail -20 $(@D)/write.log; exit 1; }
+
+equiv-band-placed: $(BAND_PLACED_NETLIST)
+	$(call EQUIV_RUN,band_correlator,$(BAND),$(BAND_RTL),tools/band_correlator.equiv.yaml,$(BAND_PLACED_NETLIST),equiv_placed)
 
 # no removed cell in any saved netlist, DEF or database
 # The kit's own models, synthesis stages, references and copies of tests/ (whose bad cases must
