@@ -136,3 +136,21 @@ taps-sweep: | $(KIT_DONE)
 	$(call SYNTH_RUN,band_correlator,$(BAND)/taps9,$(BAND_RTL),$(BAND_SDC),,TAPS=9)
 	$(call SYNTH_RUN,band_correlator,$(BAND)/taps11,$(BAND_RTL),$(BAND_SDC),,TAPS=11)
 	grep -h FLOW-040 $(BAND)/taps*/synth.log
+
+# hand-off views of both levels: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC
+HANDOFF := $(BUILD)/handoff
+
+handoff: backend-band backend-top
+	mkdir -p $(HANDOFF)
+	for level in band_correlator vendome_corr; do \
+	  cp $(BUILD)/$$level/backend/final.gds $(HANDOFF)/$$level.gds; \
+	  cp $(BUILD)/$$level/backend/final.v $(HANDOFF)/$$level.v; \
+	  cp $(BUILD)/$$level/backend/final.spef $(HANDOFF)/$$level.spef; \
+	  cp $(BUILD)/$$level/abstract/$$level.lef $(HANDOFF)/$$level.lef; \
+	  for corner in slow typ fast; do cp $(BUILD)/$$level/abstract/$${level}_$$corner.lib $(HANDOFF)/; done; \
+	  for mode in func shift; do cp constraints/$$level.$$mode.sdc $(HANDOFF)/; done; \
+	done
+	cp scripts/restrict_kit.py scripts/removed_cells.txt $(HANDOFF)/
+	ls -l $(HANDOFF)
+
+.PHONY: handoff
