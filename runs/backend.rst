@@ -1,5 +1,5 @@
-Back-end runs of the partition
-==============================
+Back-end runs
+=============
 
 Each run takes the placed partition through the clock tree, repair after the tree, global route, detailed route, the routed repair, filler, GDS and the abstract views (``make backend-band``), at 4 threads. Timing in the flow is read at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners, in the functional and shift modes, on placement estimates up to global route and on extracted wires after it. Sign-off figures come from ``signoff run`` with ``--only`` on the routed DEF, which extracts its own parasitics. Area is the standard-cell area without filler and memories.
 
@@ -40,11 +40,11 @@ Each run takes the placed partition through the clock tree, repair after the tre
      - 564,794 um2
    * - 4, one buffer at each clock pin
      - GDS and views
-     - +0.68 ns
+     - +0.68 ns (sign-off +0.83 ns)
      - 0
-     - +0.06 ns
+     - +0.06 ns (sign-off +0.08 ns)
      - 0 (8 edges in the reserve)
-     - 0
+     - 0 (kit deck 0)
      - 566,305 um2
    * - top 1, first run of the top level
      - global route
@@ -132,7 +132,7 @@ Run 3: sign-off results
 Run 4: clock pin load
 ---------------------
 
-Each chain's first buffer stood about 400 um from the clock pin, so the pin drove the tree's root and three long wires, 0.132 pF in the slow view of ``clk_core``. A buffer at each clock pin now drives the tree and the chains together, which leaves 0.009 pF on the pin and the same lead at the memories (0.53, 0.69 and 1.02 ns at the slow corner). Setup in the flow stayed at +0.68 ns and hold at +0.06 ns.
+Each chain's first buffer stood about 400 um from the clock pin, so the pin drove the tree's root and three long wires, 0.132 pF in the slow view of ``clk_core``. A buffer at each clock pin now drives the tree and the chains together, which leaves 0.009 pF on the pin and the same lead at the memories (0.53, 0.69 and 1.02 ns at the slow corner). Setup in the flow stayed at +0.68 ns and hold at +0.06 ns. Sign-off passed placement, macros, grid, routing, antenna, equiv, slack, electrical and clocks, with setup slack 0.828 ns and hold slack 0.081 ns. A second run of every stage from the same placed database gave the same DEF, byte for byte. The kit's DRC deck, with the extra rules, found no marker in the GDS of run 4 (1,466 s), and LVS passed with the memories as black boxes.
 
 Routed repair
 -------------
@@ -152,4 +152,4 @@ The setup miss is one path in mode ``shift``, from ``rst_core_n`` through a mult
 Not run
 -------
 
-DRC and LVS had not finished when this record was written. Power, IR drop and the gate-level runs were not run, and the top level has not been routed.
+Power, IR drop, the gate-level runs, density and the whole sign-off run were not run, and the top level has not been routed. Structure was not run again after run 3.
