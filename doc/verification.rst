@@ -6,7 +6,9 @@ Partition testbench
 
 ``band_correlator_tb`` drives one ``band_correlator`` through its ports only and checks every tap-link beat against the reference model in ``tb/correlator_model.sv``. The model follows the Correlator arithmetic manual sample by sample: code tables from the two generators, carrier wipe-off, the taps, epochs on the prompt's wrap, dumps with their header, phase beat and sum beats, block and gap notices, configuration words, enables, disables, loop corrections and sample gaps. Its passes run lazily, in channel order, when a message of that pass or a later one arrives, so that an update sent before a pass starts is seen by it.
 
-The samples are synthetic signals: codes from the generators on a carrier with Doppler, one echo, Gaussian noise, and quantization to the 4-bit format. The update driver sees ``upd_ready`` three cycles late, the worst case that the Interface manual allows, and sends only where the outcome does not depend on how long an update waits in the partition. Every update therefore has one expected effect, and a lost or repeated beat shows in a later dump. The tap receiver holds ``tap_ready`` low for 22 cycles after each dump, as a merge does, and adds random and long back-pressure. It fails a beat that arrives more than three cycles after ``tap_ready`` fell, a beat that differs from the model, a missing or extra message, and a block notice whose count is below 256 cycles a pass or above the limit of the run.
+The samples are synthetic signals: codes from the generators on a carrier with Doppler, one echo, Gaussian noise, and quantization to the 4-bit format. The update driver sees ``upd_ready`` three cycles late, the worst case that the Interface manual allows, and sends only where the outcome does not depend on how long an update waits in the partition. Every update therefore has one expected effect, and a lost or repeated beat shows in a later dump. In the ``updates`` run the driver also sends in the two cycles before that, which the manual allows as well, so up to three beats follow one cycle of ready and wait together in the update buffer. While ``upd_valid`` is low, ``upd_data`` carries random bits. The tap receiver holds ``tap_ready`` low for 22 cycles after each dump, as a merge does, and adds random and long back-pressure. It fails a beat that arrives more than three cycles after ``tap_ready`` fell, a beat that differs from the model, a missing or extra message, and a block notice whose count is below 256 cycles a pass or above the limit of the run.
+
+Most channels run codes of 63 to 1,023 chips at about 0.06 chip a sample or less. A few channels of the ``few_channels``, ``disable`` and ``core_reset`` runs use 1,023 chips at 0.26 to 0.37 chip a sample instead, so that the generators step two and three chips a cycle, with feedback masks that reach all 14 state bits.
 
 The bench takes ``TAPS`` from the design package, and a dump of another length fails at its first beat. Every run is given ``+period_ns`` for ``clk_core`` and ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog stops a run after 2.5 ms of simulated time, or when two blocks pass without a block notice.
 
@@ -20,13 +22,13 @@ The bench takes ``TAPS`` from the design package, and a dump of another length f
      - 20 channels tracking six long-code and four short-code signals, one with an echo, until every channel has sent a full epoch, with loop corrections after each block. Prints ``FIGURE block_cycles`` from the largest block notice, which must be at most 5,600.
      - throughput
    * - ``+test=updates``
-     - Bursts of about 40 back-to-back updates while earlier passes use the state memory, with ignored types, channels above 19, stale generations and configuration words for enabled channels mixed in. Every correction shows in the next dumps.
+     - Bursts of about 40 updates, up to three beats back to back, while earlier passes use the state memory, with ignored types, channels above 19, stale generations and configuration words for enabled channels mixed in. Every correction shows in the next dumps.
      - DR-1
    * - ``+test=adc_reset``
-     - A sample reset in the first pass of a block, with both links idle during it, and one after the last pass of a block. Each gives a gap notice, drops the next epoch of every running channel, restarts block numbering, and takes updates sent as soon as the reset ends.
+     - A sample reset in the first pass of a block, with both links idle during it, and one after the last pass of a block. At the first, the dump of that pass is waiting for the pass to end and must never be sent. Each reset gives a gap notice, drops the next epoch of every running channel, restarts block numbering, and takes updates sent as soon as the reset ends.
      - DR-3
    * - ``+test=few_channels``
-     - One channel with loop corrections, then two adjacent channels, then one again.
+     - One channel with loop corrections, then two adjacent channels, then one again. That channel is then disabled, given new words and enabled between blocks, so the state that the registers hold for it must be dropped. Last, ``tap_ready`` is held low for 7,300 cycles across a block-ready event, and the next block's pass must wait until the block notice before it has left.
      - DR-4
    * - ``+test=first_dump``
      - An enable with a configuration word missing is ignored and keeps the generation. First epochs of 3 samples, of 2,047 samples, and of none (a wrap at the first sample) are sent partial.
@@ -41,12 +43,41 @@ The bench takes ``TAPS`` from the design package, and a dump of another length f
      - ``tap_ready`` held low for 2,500 to 3,500 cycles while five channels dump every block.
      - DR-11
    * - ``+test=core_reset``
-     - A core reset in mid-traffic with updates queued and an enable offered as soon as the link allows, then a core reset while idle. During each reset ``tap_valid`` and ``upd_ready`` must be low, and after it every channel is disabled with its configuration unwritten.
+     - A core reset in mid-traffic with updates queued and an enable offered as soon as the link allows, then a core reset while idle. Each reset is asserted while ``tap_valid`` or ``upd_ready`` is high, and both must be low an eighth of a core period later and stay low during the reset. After it every channel is disabled with its configuration unwritten.
      - resets
 
 The gate-level runs of the sign-off repeat these runs from random and all-ones starts, which covers the rest of DR-5: no memory word is read before it is written.
 
+A tap sender that keeps a waiting dump when its pass is abandoned, made in a copy of the RTL, fails ``adc_reset``.
+
 Not covered: a sample gap while a channel's first pass is in progress, a disable applied while that channel's dump is on the link, a correction sent while its channel's pass may be starting, and ``TAPS`` other than its setting of 7.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Of the mutants that the sign-off check draws, the runs catch 27 of 30 over all modules and 18 of 20 in control logic. The check sets three more aside as changes of memory pins alone. The five that survive change nothing that the ports show.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Change
+     - Why no port shows it
+   * - ``tap_sender``, ``slot_held``
+     - Writing a dump into slot 1 clears the held flag of slot 0.
+     - Slot 0 is held only while the pass that wrote it runs, and a pass writes at most one dump, so the flag is already clear whenever slot 1 is written.
+   * - ``band_correlator``, ``word_taken_last``
+     - The last word of a pass is never reported taken, so the scheduler's streaming flag stays high between passes.
+     - The datapath takes a word only with its own ``word_ready``, which is low outside a pass.
+   * - ``channel_state``, ``arriving``
+     - Read data count as load data in any operation.
+     - Only load reads set the load tags, a capture clears them, and a load ends with its last tag, so no load tag arrives in another operation.
+   * - ``pass_scheduler``, ``want_valid``
+     - The first channel of the next block is loaded while the block's last pass still runs.
+     - The capture of the last pass's end state cuts that load short, and the load is made again after the store. Only the state memory's schedule changes, so an update may be written a few cycles later, which the Interface manual leaves open.
+   * - ``channel_datapath``, ``dump_valid``
+     - A dump is reported in the cycle after an abort.
+     - No pass is busy in that cycle, and the scheduler takes a dump only from a busy pass.
 
 Top-level testbench
 -------------------

@@ -225,12 +225,16 @@ module band_correlator_tb;
     return (block_end_eta - $realtime) / core_period;
   endfunction
 
-  // update link driver, which sees ready three cycles late as the top does
+  // Update link driver, which sees ready three cycles late as the top does. In burst mode it
+  // also sends one and two cycles after a cycle of ready, still inside the three cycles in which
+  // a sender may go on, so up to three beats follow one cycle of ready. Data are random while
+  // valid is low.
   logic [63:0] update_queue[$];
   logic [2:0] upd_ready_seen;
+  bit update_burst;
   int update_idle_percent;
   int updates_sent;
-  int updates_in_tail;
+  int updates_back_to_back;
 
   function automatic bit may_send(logic [63:0] beat);
     int kind = int'(beat[63:61]);
@@ -248,21 +252,24 @@ module band_correlator_tb;
   endfunction
 
   always @(posedge clk_core) begin
+    bit ready_allows;
+    ready_allows = upd_ready_seen[1] || (update_burst && (upd_ready_seen[0] || upd_ready === 1'b1));
     upd_ready_seen <= {upd_ready_seen[1:0], upd_ready === 1'b1};
     if (!core_live) begin
       upd_valid <= 1'b0;
       upd_data <= '0;
     end else begin
       upd_valid <= 1'b0;
-      if (update_queue.size() > 0 && upd_ready_seen[1] && may_send(update_queue[0])
+      upd_data <= {$urandom, $urandom};
+      if (update_queue.size() > 0 && ready_allows && may_send(update_queue[0])
           && $urandom_range(0, 99) >= update_idle_percent) begin
         upd_valid <= 1'b1;
         upd_data <= update_queue[0];
         model.update(update_queue[0]);
         void'(update_queue.pop_front());
         updates_sent++;
-        if (!upd_ready_seen[0] || upd_ready !== 1'b1) begin
-          updates_in_tail++;
+        if (upd_valid === 1'b1) begin
+          updates_back_to_back++;
         end
       end
     end
@@ -474,6 +481,16 @@ module band_correlator_tb;
                       prompt_phase, 32'(code_rate), 32'($urandom), carrier_rate);
   endfunction
 
+  // a 1,023-chip code of 2,728 to 4,092 samples, so 1/4 to 3/8 chip a sample, on generators that use all 14 bits
+  function automatic channel_setup fast_code(int seed, int spacing, int period, int first_epoch, bit [31:0] carrier_rate);
+    int length = 1023;
+    longint unsigned code_rate = (longint'(length) << 32) / longint'(period);
+    longint unsigned modulus = longint'(length) << 32;
+    longint unsigned prompt_phase = modulus - longint'(first_epoch) * code_rate + code_rate / 2;
+    return make_setup(length, 14'h2c01, 14'(seed * 97 + 8000), 14'h3403, 14'(seed * 61 + 11000), spacing,
+                      prompt_phase, 32'(code_rate), 32'($urandom), carrier_rate);
+  endfunction
+
   // update messages
   task automatic send(logic [63:0] beat);
     update_queue.push_back(beat);
@@ -527,10 +544,15 @@ module band_correlator_tb;
     @(posedge clk_core);
   endtask
 
-  // resets, asserted between edges and released on an edge of their own clock
+  // Resets are asserted between edges and released on an edge of their own clock. A core reset
+  // waits for a cycle in which tap_valid or upd_ready is high, because both must fall at once.
   task automatic core_reset(int cycles);
     @(posedge clk_core);
     #(core_period / 4.0);
+    for (int waited = 0; waited < 16 && tap_valid !== 1'b1 && upd_ready !== 1'b1; waited++) begin
+      @(posedge clk_core);
+      #(core_period / 4.0);
+    end
     rst_core_n = 1'b0;
     core_live = 0;
     silent_blocks = 0;
@@ -538,6 +560,10 @@ module band_correlator_tb;
     update_queue.delete();
     merge_left = 0;
     hold_until = 0;
+    #(core_period / 8.0);
+    if (tap_valid !== 1'b0 || upd_ready !== 1'b0) begin
+      fail("tap_valid or upd_ready did not fall when the core reset was asserted");
+    end
     repeat (cycles) @(posedge clk_core);
     rst_core_n <= 1'b1;
     core_release_cycle = core_cycle;
@@ -582,9 +608,9 @@ module band_correlator_tb;
     if (update_queue.size() != 0) begin
       fail($sformatf("%0d updates never sent", update_queue.size()));
     end
-    $display("run %s: %0d blocks, %0d dumps (%0d partial, %0d ahead of an earlier pass), %0d block notices, %0d gap notices, %0d updates (%0d after ready fell), largest block %0d cycles",
+    $display("run %s: %0d blocks, %0d dumps (%0d partial, %0d ahead of an earlier pass), %0d block notices, %0d gap notices, %0d updates (%0d back to back), largest block %0d cycles",
              test_name, processed_blocks, dumps_received, partial_dumps, overtaken_dumps, notices_received, gaps_received,
-             updates_sent, updates_in_tail, block_cycles_max);
+             updates_sent, updates_back_to_back, block_cycles_max);
   endtask
 
   // runs
@@ -657,6 +683,7 @@ module band_correlator_tb;
   task automatic run_updates();
     int value;
     background_signals();
+    update_burst = 1;
     merge_cycles = 22;
     random_ready_percent = 100;
     block_cycles_limit = 5600;
@@ -687,8 +714,8 @@ module band_correlator_tb;
     end
     wait_processed(1);
     finish_run();
-    if (updates_in_tail == 0) begin
-      fail("no update beat was sent after upd_ready fell");
+    if (updates_back_to_back == 0) begin
+      fail("no update beat followed another in the next cycle");
     end
   endtask
 
@@ -700,7 +727,10 @@ module band_correlator_tb;
     block_cycles_limit = 5600;
     power_on();
     wait_block_end();
-    foreach (channels[number]) begin
+    // channel 1 has an epoch early in every pass, so the first reset finds its dump waiting for the pass to end
+    configure(1, short_code(1, 1, 1, 300, 32'd0));
+    enable_channel(1);
+    for (int number = 1; number < 4; number++) begin
       configure(channels[number], short_code(channels[number], number + 1, 2, 1500 + 150 * number, 32'(number * 70001)));
       enable_channel(channels[number]);
     end
@@ -749,7 +779,7 @@ module band_correlator_tb;
     end
 
     // two channels, one load after the other's store
-    configure(8, short_code(8, 1, 1, 1900, 32'hFFFF_0000));
+    configure(8, fast_code(8, 3, 3000, 1900, 32'hFFFF_0000));
     enable_channel(8);
     flush_updates();
     for (int block = 0; block < 4; block++) begin
@@ -761,6 +791,18 @@ module band_correlator_tb;
     // back to one
     disable_channel(7);
     flush_updates();
+    wait_processed(2);
+
+    // a disable drops the state held in the registers, so the new words are loaded
+    wait_notice();
+    disable_channel(8);
+    configure(8, fast_code(9, 2, 2800, 900, 32'd2500));
+    enable_channel(8);
+    flush_updates();
+
+    // the link held across the next block-ready event, whose pass must wait for this block's notice
+    wait_processed(1);
+    hold_until = core_cycle + 7300;
     wait_processed(3);
     finish_run();
   endtask
@@ -839,11 +881,11 @@ module band_correlator_tb;
     flush_updates();
     expect_quiet(5);
     wait_processed(1);
-    configure(5, short_code(15, 2, 1, 1800, 32'd31337), 3);
+    configure(5, fast_code(15, 2, 3900, 1800, 32'd31337), 3);
     enable_channel(5);
     flush_updates();
     expect_quiet(5);
-    send({3'd1, 5'd5, 1'b0, 3'd3, 20'd0, short_code(15, 2, 1, 1800, 32'd31337).words[3]});
+    send({3'd1, 5'd5, 1'b0, 3'd3, 20'd0, fast_code(15, 2, 3900, 1800, 32'd31337).words[3]});
     enable_channel(5);
     flush_updates();
     wait_processed(3);
@@ -934,7 +976,7 @@ module band_correlator_tb;
     wait_cycles(200);
     core_reset(6);
     wait_processed(2);
-    configure(9, short_code(11, 1, 1, 1700, 32'd1));
+    configure(9, fast_code(11, 1, 2900, 1700, 32'd1));
     enable_channel(9);
     flush_updates();
     wait_processed(2);
@@ -969,9 +1011,10 @@ module band_correlator_tb;
     upd_valid = 1'b0;
     upd_data = '0;
     upd_ready_seen = '0;
+    update_burst = 0;
     update_idle_percent = 0;
     updates_sent = 0;
-    updates_in_tail = 0;
+    updates_back_to_back = 0;
     tap_ready = 1'b0;
     tap_ready_seen = '0;
     merge_cycles = 0;
