@@ -107,16 +107,16 @@ The workload prints the two throughput figures. ``FIGURE block_cycles`` is BLOCK
      - All 80 channels tracking codes of 1,023 chips over seven blocks (14,336 samples) with ``d`` = 4 and loop corrections, every epoch falling in one block. Two full epochs are fitted, and the second is timed. Also the activity for power.
      - throughput
    * - ``+test=resets``
-     - Two channels a band. A sample reset 1,000 cycles into a block's passes, then STATUS bits [3:0] read in the first cycle after it. A core reset just after ``reg_ack`` rose, which must lower it at once, and one with an ID read held across it, each acknowledged again after the reset, then a refused enable (STATUS bit 5) and three bands restarted. A register-port reset in the middle of a write to band 3's tap spacing, with a read of it on the first edge after the reset, and a read held across a second register-port reset. Records of every band are checked throughout, with random back-pressure.
+     - Two channels a band. A sample reset 400 cycles into a block's passes, while each band's second pass runs, then STATUS bits [3:0] read in the first cycle after it. A core reset just after ``reg_ack`` rose, which must lower it at once, and one with an ID read held across it, each acknowledged again after the reset, then a refused enable (STATUS bit 5) and three bands restarted. A register-port reset in the middle of a write to band 3's tap spacing, with a read of it on the first edge after the reset, and a read held across a second register-port reset. Records of every band are checked throughout, with random back-pressure.
      - DR-3, DR-7, SR-2, SR-5
    * - ``+test=reassign``
      - Band 0's twenty channels. Channel 19 is disabled, given a new code and rates and enabled again while its fit waits behind others. No record of the old generation may appear, and the new channel's records show that no stale correction reached its rates.
      - DR-6, SR-3
    * - ``+test=sign_pattern``
-     - One strong channel whose code periods carry the signs ++++--+-+-, for twelve records. At least three dumps must be negated by the alignment.
+     - One strong channel of band 1 whose code periods carry the signs ++++--+-+-, for twelve records. At least three dumps must be negated by the alignment. Its first epoch falls at sample 2,044, in the last word of a block, which the datapath takes in two halves.
      - DR-8
    * - ``+test=backpressure``
-     - Eight channels with the loop filters off, ``meas_ready`` held low for five blocks and then random for four. Exactly the two records that the buffer holds must follow the stall. The samples are then stopped between epochs, and DROPPED and STATUS bit 4 are read and cleared.
+     - Eight channels with the loop filters off, ``d`` = 3 and a tap spacing of 2,991, so the outer taps lie more than a chip from the direct path. ``meas_ready`` is held low for five blocks and then random for four. Exactly the two records that the buffer holds must follow the stall. The samples are then stopped between epochs, and DROPPED and STATUS bit 4 are read and cleared.
      - drops
    * - ``+test=phase_wrap``
      - One channel with an echo whose phase turns by about 0.02 cycle an epoch against the direct path. The fitted phi1 must cross the wrap after the first fits. phi1 is then written as 0x810000, just past minus pi, and the next fit must carry it across pi to below 0x800000.
@@ -128,6 +128,30 @@ The workload prints the two throughput figures. ``FIGURE block_cycles`` is BLOCK
 The bench entry in ``designs/vendome_corr.json`` lists these seven runs, which take about 25 seconds together. Each of the following faults, made in a copy of the RTL, failed the runs named: a phase parameter that saturates at plus or minus pi (``phase_wrap``), a merge that never negates a dump (``workload``, ``resets`` and ``sign_pattern``), a measurement buffer of one record (``backpressure``), and ``reg_ack`` not masked by the core reset (``resets``).
 
 Not covered: a fit in progress when its channel is disabled (the run disables while the fit waits), settings written during a fit, a record dropped while loop corrections are on, a PARAM access to a channel while its fit may be starting, a sample gap during a channel's first pass, and ``TAPS`` other than its setting of 7.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Of the mutants that the sign-off check draws over the whole top level, partitions included, the runs catch 28 of 30 over all modules and 18 of 20 in control logic. The check proves three more harmless. Of the four that survive, three change nothing that the ports show, and no run reaches the fourth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Change
+     - Why no port shows it
+   * - ``register_file``, ``param_hold``
+     - Not raised in ``PARAM_WRITE``, so a fit may be issued in that state.
+     - No fit runs then, so the parameter memory is free and the write lands in the first cycle of ``PARAM_WRITE``. A fit issued in that cycle starts at the same edge and reads its parameters after it.
+   * - ``vendome_corr``, ``history_reading[2]``
+     - Band 2's history read register is loaded in every cycle.
+     - The memory's output changes only at a read, because its read enable is low during writes, so the register keeps the same word.
+   * - ``multipath_estimator``, ``state_requested``
+     - Not cleared by the core reset.
+     - It is cleared at the first edge of the next fit's clock, while the estimator is still idle and before it is read.
+   * - ``pass_scheduler``, ``block_cycles``
+     - The block cycle count does not stop at 65,535.
+     - The count reaches 65,535 only when a block is held for about 9.5 block times, far beyond the 6,875 cycles in which its words must be read. The Interface manual defines no outcome for that, so no run reaches it.
 
 Project checks
 --------------

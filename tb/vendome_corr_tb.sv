@@ -947,10 +947,10 @@ module vendome_corr_tb;
     foreach (channels[i]) start_channel(channels[i], 32'h0000_0800, 1, 1);
     foreach (channels[i]) wait_records(channels[i], 2, 12);
 
-    // sample reset alone, 1,000 core cycles into a block's passes
+    // sample reset alone, 400 core cycles into a block's passes, while each band's second pass runs
     target = log.blocks.size() + 1;
     while (log.blocks.size() < target) @(posedge clk_adc);
-    while (core_cycle < block_done_cycle[block_done_cycle.size() - 1] + 1000) @(posedge clk_core);
+    while (core_cycle < block_done_cycle[block_done_cycle.size() - 1] + 400) @(posedge clk_core);
     $display("sample reset at block %0d", log.blocks[log.blocks.size() - 1].number);
     assert_adc();
     repeat (100) @(posedge clk_adc);
@@ -1052,7 +1052,8 @@ module vendome_corr_tb;
     channel = 24;
     start_up();
     set_spacing(997);
-    make_emitter(channel, SHORT_LENGTH, rate_for(SHORT_LENGTH, SHORT_EPOCH), block_start_edge + 2 * BLOCK + 900,
+    // the first epoch falls in a block's last word, which the datapath takes in two halves
+    make_emitter(channel, SHORT_LENGTH, rate_for(SHORT_LENGTH, SHORT_EPOCH), block_start_edge + 2 * BLOCK + 2044,
                  32'h0031_0000, 24);
     foreach (sign_pattern[i]) emitter[channel].signs.push_back(sign_pattern[i]);
     start_channel(channel, 32'h0000_0400, 1, 1);
@@ -1158,7 +1159,8 @@ module vendome_corr_tb;
     int held;
     bit [31:0] value;
     start_up();
-    set_spacing(997);
+    // three samples between taps put the outer taps more than a chip from the direct path
+    set_spacing(2991);
     set_loops_off();
     for (int b = 0; b < 4; b++) begin
       channels[2 * b] = 20 * b + 7;
@@ -1168,7 +1170,7 @@ module vendome_corr_tb;
       make_emitter(channels[i], SHORT_LENGTH, rate_for(SHORT_LENGTH, SHORT_EPOCH),
                    block_start_edge + 3 * BLOCK + 300 + 40 * i, 32'h0001_0000 * (i + 3), 10);
     end
-    foreach (channels[i]) start_channel(channels[i], 32'h0000_0200, 0, 1);
+    foreach (channels[i]) start_channel(channels[i], 32'h0000_0200, 0, 3);
     wait_records(channels[0], 1, 12);
 
     // long stall that ends after the block's fits, when exactly the two buffered records follow
