@@ -342,6 +342,6 @@ A fit starts with a one-cycle ``fit_start`` while ``fit_busy`` is low, and ``fit
    * - finish
      - parameter writes of the three words, and a history write of the state word, held until granted
 
-The state word is requested two cycles after the load begins, also at a first fit, and the first iteration begins in the cycle after its read data arrive. The taps are read again for every iteration, and a tap read is requested while fewer than two taps are held or on their way. An iteration takes ``4 TAPS + 14`` cycles, 58 at ``TAPS`` = 11, and taps enter every four cycles. When the tap that the iteration needs next has not arrived, the whole fit stops until it does. The cycle counts in this section leave the stopped cycles out. A path's phase, amplitude and delay are updated in that order, one and then two cycles apart. From the update of a parameter register to the last residual that uses it takes at most 8 cycles: the phase table and triangle (1 cycle), the first multiply (2), the second multiply (2), the path sum and residual (1), and one cycle in each multiply for its Q half, which follows the I half. The loop filters start with the last delay update and take four cycles. With every request granted at once, ``correction_valid`` and ``record_valid`` rise ``32 TAPS + 124`` cycles after the cycle of ``fit_start``, 476 at ``TAPS`` = 11, and with ``correction_ready`` and ``record_ready`` high the next fit can start 477 cycles after the last. Eighty fits thus take 38,160 cycles plus the wait for the first merge. A receiver's merge holds its history port for 22 cycles and can stop a fit for as long, so the 80 merges of one block add at most 1,760 cycles, and the total stays within the 50,000 cycles that the specification allows. The estimator's clock is gated off while ``fit_busy`` is low and no ``fit_start`` is present.
+The state word is requested two cycles after the load begins, also at a first fit, and the first iteration begins in the cycle after its read data arrive. The taps are read again for every iteration, and a tap read is requested while fewer than two taps are held or on their way. An iteration takes ``4 TAPS + 14`` cycles, 58 at ``TAPS`` = 11, and taps enter every four cycles. When the tap that the iteration needs next has not arrived, the whole fit stops until it does. The cycle counts in this section leave the stopped cycles out. A path's phase, amplitude and delay are updated in that order, one and then two cycles apart. From the update of a parameter register to the last residual that uses it takes at most 8 cycles: the phase table and triangle (1 cycle), the first multiply (2), the second multiply (2), the path sum and residual (1), and one cycle in each multiply for its Q half, which follows the I half. The loop filters start with the last delay update and take five cycles, because each term is shifted in one cycle and added in the next. With every request granted at once, ``correction_valid`` and ``record_valid`` rise ``32 TAPS + 125`` cycles after the cycle of ``fit_start``, 477 at ``TAPS`` = 11, and with ``correction_ready`` and ``record_ready`` high the next fit can start 478 cycles after the last. Eighty fits thus take 38,240 cycles plus the wait for the first merge. A receiver's merge holds its history port for 22 cycles and can stop a fit for as long, so the 80 merges of one block add at most 1,760 cycles, and the total stays within the 50,000 cycles that the specification allows. The estimator's clock is gated off while ``fit_busy`` is low and no ``fit_start`` is present.
 
 A merge of a channel between two of the estimator's reads of the same channel would give a fit a mixture of old and new averages. The receivers therefore do not start a merge of the channel that the estimator is fitting, from its ``fit_start`` until ``fit_busy`` falls.

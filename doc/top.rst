@@ -104,7 +104,7 @@ A transmitter sends only while its registered copy of ``upd_ready`` is high, and
 Measurement buffer
 ------------------
 
-The buffer holds two records in flops, each slot loaded through its own gated clock. A record comes at most once a fit (486 cycles) and leaves in five beats, so two slots are enough while the stream keeps up. ``record_ready`` is always high, and a record that finds both slots full is dropped and counted. The output register sends the five beats of the oldest record back to back, and a slot is free again once its last beat is in the output register. ``meas_ready`` selects whether the output register holds or loads, with one gate between the pin and the flops, because a flop on it would leave no cycle in which to hold a beat that did not move.
+The buffer holds two records in flops, each slot loaded through its own gated clock. A record comes at most once a fit (478 cycles at ``TAPS`` = 11) and leaves in five beats, so two slots are enough while the stream keeps up. ``record_ready`` is always high, and a record that finds both slots full is dropped and counted. The output register sends the five beats of the oldest record back to back, and a slot is free again once its last beat is in the output register. ``meas_ready`` selects whether the output register holds or loads, with one gate between the pin and the flops, because a flop on it would leave no cycle in which to hold a beat that did not move.
 
 Registers
 ---------

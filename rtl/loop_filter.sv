@@ -22,13 +22,18 @@ module loop_filter (
   logic [23:0] reference;
   logic signed [24:0] operand;
   logic [4:0] shift;
+  logic signed [24:0] shifted;
   logic signed [24:0] term;
+  logic [1:0] term_step;
+  logic summing;
   logic signed [25:0] partial;
   logic signed [25:0] total;
+  logic signed [25:0] carrier_total;
+  logic signed [25:0] code_total;
   logic clk_carrier;
   logic clk_code;
 
-  // one subtractor and one shifter serve the four terms in turn
+  // one subtractor and one shifter form the four terms in turn
   always_comb begin
     error = step[1] ? delay : phase;
     reference = step[0] ? 24'd0 : (step[1] ? last_delay : last_phase);
@@ -39,14 +44,22 @@ module loop_filter (
       2'd2: shift = code_proportional;
       default: shift = code_integral;
     endcase
-    term = shift == 5'(estimator_pkg::LOOP_OFF) ? 25'sd0 : operand >>> shift;
-    total = partial + 26'(term);
-    done = busy && step == 2'd3;
+    shifted = shift == 5'(estimator_pkg::LOOP_OFF) ? 25'sd0 : operand >>> shift;
+  end
+
+  // The terms are summed a cycle after they are formed, because the subtraction, shift, sum and
+  // negation did not fit one cycle. The code terms are subtracted one by one, which gives the
+  // negated sum exactly, since that sum fits 26 bits.
+  always_comb begin
+    total = term_step[1] ? partial - 26'(term) : partial + 26'(term);
+    done = summing && term_step == 2'd3;
+    carrier_correction = 32'(carrier_total);
+    code_correction = 32'(code_total);
   end
 
   clock_gate u_carrier_gate (
     .clk(clk),
-    .enable(busy && step == 2'd1),
+    .enable(summing && term_step == 2'd1),
     .scan_en(scan_en),
     .gated_clk(clk_carrier)
   );
@@ -58,11 +71,12 @@ module loop_filter (
     .gated_clk(clk_code)
   );
 
+  // term formation
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= '0;
       busy <= 1'b0;
-      partial <= '0;
+      term <= '0;
     end else begin
       if (start) begin
         busy <= 1'b1;
@@ -71,24 +85,39 @@ module loop_filter (
       end
       if (start || busy) begin
         step <= step + 2'd1;
-        partial <= step[0] ? 26'sd0 : 26'(term);
+        term <= shifted;
+      end
+    end
+  end
+
+  // sums
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      summing <= 1'b0;
+      term_step <= '0;
+      partial <= '0;
+    end else begin
+      summing <= start || busy;
+      term_step <= step;
+      if (summing) begin
+        partial <= term_step[0] ? 26'sd0 : total;
       end
     end
   end
 
   always_ff @(posedge clk_carrier or negedge rst_n) begin
     if (!rst_n) begin
-      carrier_correction <= '0;
+      carrier_total <= '0;
     end else begin
-      carrier_correction <= 32'(total);
+      carrier_total <= total;
     end
   end
 
   always_ff @(posedge clk_code or negedge rst_n) begin
     if (!rst_n) begin
-      code_correction <= '0;
+      code_total <= '0;
     end else begin
-      code_correction <= 32'(-total);
+      code_total <= total;
     end
   end
 

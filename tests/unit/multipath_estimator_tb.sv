@@ -545,8 +545,8 @@ module multipath_estimator_tb;
     write_state(27, 64'd0);
     run_fit(27, 1'b1, 1024, loop, cycles);
     $display("fit length %0d cycles", cycles);
-    if (cycles != 32 * TAPS + 124) begin
-      $display("error: fit length %0d, expected %0d", cycles, 32 * TAPS + 124);
+    if (cycles != 32 * TAPS + 125) begin
+      $display("error: fit length %0d, expected %0d", cycles, 32 * TAPS + 125);
       errors++;
     end
 
