@@ -46,6 +46,12 @@ set_output_delay {*}$register -min 0.0 $register_outputs
 
 # resets
 # reset assertion is asynchronous to the shift clock and reaches every register straight from
-# the pin in this mode, so each reset gets one core period and no hold relation.
-set_max_delay 7.272 -ignore_clock_latency -from [get_ports {rst_core_n rst_adc_n rst_reg_n}]
-set_false_path -hold -from [get_ports {rst_core_n rst_adc_n rst_reg_n}]
+# the pin in this mode, so each reset gets one core period to the registers and the partitions'
+# reset pins, and no hold relation. The bound ends at those loads. Through the bypass the core
+# and register resets also force reg_ack low, where the bound less the port's 10 ns output budget
+# left -2.73 ns. The resets are held inactive while shifting, so that port-to-port path changes
+# no shifted bit, and in the functional mode it starts at the synchronizers.
+set resets [get_ports {rst_core_n rst_adc_n rst_reg_n}]
+set reset_loads [concat [all_registers] [get_cells {u_band0 u_band1 u_band2 u_band3}]]
+set_max_delay 7.272 -ignore_clock_latency -from $resets -to $reset_loads
+set_false_path -hold -from $resets
