@@ -85,3 +85,39 @@ check-hold-buffers-case: | $(KIT_DONE)
 
 check-hold-buffers: check-hold-buffers-case $(HOLD_DEF)
 	$(PYTHON) scripts/check_hold_buffers.py $(HOLD_DEF) --lef $(HOLD_LEFS) $(if $(filter vendome_corr,$(LEVEL)),$(LAYOUT_BAND_ABSTRACT))
+
+# flat timing across the hierarchy, from each level's final netlist and parasitics
+
+FLAT := $(BUILD)/flat_timing
+FLAT_TOP_NETLIST ?= $(BACKEND_TOP)/final.v
+FLAT_TOP_SPEF ?= $(BACKEND_TOP)/final.spef
+FLAT_BAND_NETLIST := $(BACKEND_BAND)/final.v
+FLAT_BAND_SPEF := $(BACKEND_BAND)/final.spef
+FLAT_LIBERTY_slow = $(BACKEND_SLOW_LIBERTY)
+FLAT_LIBERTY_fast = $(BACKEND_FAST_LIBERTY)
+# 4% of the core period, twice what each level allows its port registers
+FLAT_SKEW_LIMIT := 0.291
+
+.PHONY: check-flat-timing check-flat-timing-case
+
+# $(1) corner, $(2) mode, $(3) top netlist, $(4) log
+FLAT_RUN = CORNER=$(1) MODE=$(2) SKEW_LIMIT=$(FLAT_SKEW_LIMIT) LIBS='$(FLAT_LIBERTY_$(1))' \
+  TOP_NETLIST=$(3) TOP_SPEF=$(FLAT_TOP_SPEF) BAND_NETLIST=$(FLAT_BAND_NETLIST) BAND_SPEF=$(FLAT_BAND_SPEF) \
+  TOP_SDC=constraints/vendome_corr.$(2).sdc BAND_SDC=constraints/band_correlator.$(2).sdc \
+  $(PNR_LAYOUT) scripts/flat_timing.tcl > $(4) 2>&1
+
+# The case clocks partition 0 through five more buffers, about 0.5 ns late,
+# which must fail on skew.
+check-flat-timing-case: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_BAND_NETLIST) $(FLAT_BAND_SPEF) | $(KIT_DONE)
+	@mkdir -p $(FLAT)/case
+	$(PYTHON) scripts/delay_clock_pin.py $(FLAT_TOP_NETLIST) $(FLAT)/case/late_clock.v --instance u_band0 --pin clk_core --count 5
+	@! $(call FLAT_RUN,slow,func,$(FLAT)/case/late_clock.v,$(FLAT)/case/func-slow.log) \
+	  && grep '^flat timing func slow: .*FAIL (.*skew' $(FLAT)/case/func-slow.log \
+	  || { tail -20 $(FLAT)/case/func-slow.log; echo 'flat timing passed a partition clock five buffers late'; exit 1; }
+	@echo 'flat timing turns down a partition clock five buffers late'
+
+check-flat-timing: check-flat-timing-case | $(KIT_DONE)
+	@status=0; $(foreach corner,slow fast,$(foreach mode,func shift, \
+	  $(call FLAT_RUN,$(corner),$(mode),$(FLAT_TOP_NETLIST),$(FLAT)/$(mode)-$(corner).log) || status=1; \
+	  grep '^flat timing' $(FLAT)/$(mode)-$(corner).log || { tail -5 $(FLAT)/$(mode)-$(corner).log; status=1; };)) \
+	  exit $$status

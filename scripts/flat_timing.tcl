@@ -1,0 +1,179 @@
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set skew_limit $::env(SKEW_LIMIT)
+
+# netlists, with every partition copy kept as a module instance
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(TOP_NETLIST)
+read_verilog $::env(BAND_NETLIST)
+link_design -hier vendome_corr
+set partitions [get_cells -filter "ref_name == band_correlator" *]
+
+# parasitics
+read_spef $::env(TOP_SPEF)
+foreach partition $partitions {
+  read_spef -path [get_full_name $partition] $::env(BAND_SPEF)
+}
+
+# A net without parasitics is timed as an ideal wire. Tie cells and memory
+# outputs that nothing reads have none and are left out.
+set unannotated 0
+with_output_to_variable annotation {
+  report_parasitic_annotation -report_unannotated
+}
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  set driver [get_pins $name]
+  if {[string match sg13g2_tie* [get_property [get_property $driver instance] ref_name]]} {
+    continue
+  }
+  set loads 0
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+    if {![get_property $pin is_hierarchical]} {
+      incr loads
+    }
+  }
+  if {$loads} {
+    puts "no parasitics: [get_full_name $driver]"
+    incr unannotated
+  }
+}
+
+# constraints
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+
+# The partition's clock crossings are exceptions of its own constraints,
+# which the top sees only through the partition's timing view. They name
+# clocks alone, so they hold flat as written and are taken over unchanged.
+set file [open $::env(BAND_SDC)]
+foreach line [split [read $file] \n] {
+  if {[regexp {^set_(max_delay|false_path) .*get_clocks} $line] && ![string match *get_ports* $line]} {
+    puts "partition exception: $line"
+    eval $line
+  }
+}
+close $file
+set_propagated_clock [all_clocks]
+
+# slack
+report_tns -max
+report_tns -min
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay min -group_path_count 10 -format end
+report_checks -path_delay max -fields {fanout} -digits 3
+report_checks -path_delay min -fields {fanout} -digits 3
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+
+# port registers across levels
+# Each link and sample pin of a partition is registered on both sides. The
+# registers are found by walking the netlist through every arc, so the
+# shift mode, whose scan multiplexers block the data path, measures the
+# same registers as the functional mode. The sample pins start at the top's
+# ports, whose budget counts from the mean clock arrival.
+proc clock_arrival {pin reference} {
+  if {[get_property $pin is_port]} {
+    return $reference
+  }
+  expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}
+}
+
+proc register_clocks {pins} {
+  set clocks {}
+  foreach pin $pins {
+    if {[get_property $pin is_port]} {
+      lappend clocks $pin
+      continue
+    }
+    foreach clock [get_pins -of_objects [get_property $pin instance] -filter "is_register_clock == 1"] {
+      lappend clocks $clock
+    }
+  }
+  return [lsort -unique $clocks]
+}
+
+set worst_skew 0.0
+set table {}
+foreach partition $partitions {
+  set name [get_full_name $partition]
+  foreach clock {clk_core clk_adc} {
+    set pins [get_pins -quiet [expr {$clock eq "clk_core" ? "$name/tap_* $name/upd_*" : "$name/adc_sample*"}]]
+    set reference [mean_clock_arrival $clock]
+    set inside {}
+    set outside {}
+    set pairs 0
+    set early 0.0
+    set late 0.0
+    foreach pin $pins {
+      set launch [register_clocks [get_fanin -to $pin -startpoints_only -trace_arcs all]]
+      set capture [register_clocks [get_fanout -from $pin -endpoints_only -trace_arcs all]]
+      set output [expr {[get_property $pin direction] eq "output"}]
+      foreach register [expr {$output ? $launch : $capture}] {
+        lappend inside [clock_arrival $register $reference]
+      }
+      foreach register [expr {$output ? $capture : $launch}] {
+        lappend outside [clock_arrival $register $reference]
+      }
+      foreach from $launch {
+        foreach to $capture {
+          set skew [expr {[clock_arrival $to $reference] - [clock_arrival $from $reference]}]
+          set early [expr {min($early, $skew)}]
+          set late [expr {max($late, $skew)}]
+          if {abs($skew) > abs($worst_skew)} {
+            set worst_skew $skew
+            set worst_pair "[get_full_name $from] to [get_full_name $to]"
+          }
+          incr pairs
+        }
+      }
+    }
+    if {!$pairs} {
+      continue
+    }
+    set pin_arrival [clock_arrival [get_pins $name/$clock] $reference]
+    set inside_mean [expr {[tcl::mathop::+ {*}$inside] / [llength $inside]}]
+    set outside_mean [expr {[tcl::mathop::+ {*}$outside] / [llength $outside]}]
+    lappend table [format "%-8s %-8s %5d %7.3f %9.3f %9.3f %7.3f %7.3f %7.3f %7.3f" $name $clock $pairs \
+      $pin_arrival [expr {$inside_mean - $pin_arrival}] $inside_mean $outside_mean [expr {$outside_mean - $inside_mean}] \
+      $early $late]
+  }
+}
+
+# results
+puts ""
+puts "port registers across levels, $mode at $corner"
+puts "clock arrivals in ns, midway between early and late; skew is capture minus launch"
+puts [format "%-8s %-8s %5s %7s %9s %9s %7s %7s %7s %7s" partition clock pairs pin insertion partition top offset \
+  least most]
+foreach row $table {
+  puts $row
+}
+if {[info exists worst_pair]} {
+  puts [format "largest skew %.3f ns, from %s" $worst_skew $worst_pair]
+}
+
+set failed {}
+if {$setup < 0} {
+  lappend failed setup
+}
+if {$hold < 0} {
+  lappend failed hold
+}
+if {abs($worst_skew) > $skew_limit} {
+  lappend failed skew
+}
+if {$unannotated} {
+  lappend failed parasitics
+}
+set verdict [expr {[llength $failed] ? "FAIL ([join $failed {, }])" : "pass"}]
+puts [format "flat timing %s %s: setup %.3f ns, hold %.3f ns, skew %.3f ns against %.3f, %d nets without parasitics: %s" \
+  $mode $corner $setup $hold $worst_skew $skew_limit $unannotated $verdict]
+if {[llength $failed]} {
+  exit 1
+}
