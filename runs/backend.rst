@@ -153,3 +153,90 @@ Not run
 -------
 
 Power, IR drop, the gate-level runs, density and the whole sign-off run were not run, and the top level has not been routed. Structure was not run again after run 3.
+
+Flat timing
+-----------
+
+``make check-flat-timing`` was run on the routed partition of the current back end and a stand-in for the top, which has not been routed yet. For the stand-in, the top's clock tree (with the partition clock trunks) and the repair after it were run on the placed database in the check's own build folder, and a netlist and parasitics estimated from placement were written from the result. Without the tree, the top's clocks would reach every register on one unbuffered net, and no skew at the port registers could be read. The top's figures are therefore estimates, and the runs were made with ``FLAT_TOP_NETLIST`` and ``FLAT_TOP_SPEF`` naming the stand-in. Each session took about 10 s for 129,000 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ns)
+     - Hold (ns)
+     - Largest port register skew (ns)
+     - Result
+   * - func, slow
+     - +0.808
+     - +0.185
+     - +0.239
+     - pass
+   * - func, fast
+     - +2.926
+     - +0.059
+     - +0.104
+     - pass
+   * - shift, slow
+     - -0.775
+     - -0.003
+     - +0.239
+     - fail
+   * - shift, fast
+     - +3.725
+     - -0.054
+     - +0.104
+     - fail
+
+The functional mode passes at both corners. Its worst setup path is the top's own (``u_registers.block_most[1]``), as in the top's flow, and no path inside a partition is worse flat than alone.
+
+The shift mode fails on two causes that neither level sees alone. Setup fails on the core reset, from ``rst_core_n`` through the top and into ``u_band0`` to ``u_reader`` and the crossing's synchronizer resets::
+
+   u_band0/u_reader.read_address[7]$_DFFE_PP0P_/RESET_B (sg13g2_sdfrbpq_1)    7.02    7.80   -0.78 (VIOLATED)
+
+The top bounds the reset at 7.272 ns from its port to the partition's pin, and the partition bounds it at 7.272 ns again from that pin, so the two budgets add up to twice the period. The top's part is 3.9 ns to the pin, the partition's 3.9 ns behind it. The reset's budget must be split between the levels, or the bound at the top must stop at the partition's pin.
+
+Hold fails on the clock crossing inside every partition, from ``u_capture`` in ``clk_adc`` to the first stage of the ``clk_core`` synchronizers, which shift mode times as one clock::
+
+   u_band1/u_crossing.u_running_sync.stage1$_DFF_PP0_/D (sg13g2_sdfrbpq_1)    1.32    1.26   -0.05 (VIOLATED)
+
+The partition meets this hold alone, with both clock pins at time zero. At the top, the trunk of ``clk_core`` reaches the partition's pin 0.07 to 0.17 ns after that of ``clk_adc`` at the slow corner, and 0.05 to 0.09 ns after it at the fast corner, which takes the partition's margin. The two trunks must be balanced to each other as well, or the partition must repair this hold with a margin for the difference.
+
+At the port registers, the partitions' flops run 0.08 to 0.18 ns ahead of the top's at the slow corner and 0.03 to 0.07 ns at the fast one. The partition's own insertion delay behind its pin is 1.55 ns (slow) and 0.66 ns (fast).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - ``clk_core`` pin (ns)
+     - Partition registers (ns)
+     - Top registers (ns)
+     - Skew range (ns)
+   * - ``u_band0``
+     - 1.271
+     - 2.818
+     - 2.995
+     - -0.234 to +0.239
+   * - ``u_band1``
+     - 1.370
+     - 2.916
+     - 2.993
+     - -0.132 to +0.145
+   * - ``u_band2``
+     - 1.308
+     - 2.853
+     - 3.008
+     - -0.196 to +0.226
+   * - ``u_band3``
+     - 1.327
+     - 2.873
+     - 3.012
+     - -0.177 to +0.202
+
+These figures are at the slow corner, in both modes alike. The sample ports' flops lie within 0.01 ns of the mean arrival of ``clk_adc`` at both corners. With the core clock of ``u_band0`` fed through five more buffers, the check failed as it should::
+
+   flat timing func slow: setup 0.808 ns, hold 0.185 ns, skew -0.376 ns against 0.291, 4 nets without parasitics: FAIL (skew, parasitics)
+
+One buffer alone moved ``u_band0``'s flops 0.10 ns later, which brought them nearer the top's and passed.
+
+Not checked: the routed top, which has yet to be run, the min and max RC extremes (one extraction serves both corners), and the top's figures with extracted parasitics. The shift-mode failures are not fixed here.
