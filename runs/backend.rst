@@ -188,13 +188,13 @@ Flat timing
      - +0.104
      - fail
 
-The functional mode passes at both corners. Its worst setup path is the top's own (``u_registers.block_most[1]``), as in the top's flow, and no path inside a partition is worse flat than alone.
+The functional mode passes at both corners. Its worst setup path is the top's own (``u_registers.block_most[1]``), as in the top's flow, and so is its worst hold path at the fast corner (``meas_data[23]``). Inside the partitions, the worst setup slack is +1.109 ns at the slow corner and the worst hold slack +0.087 ns at the fast one, against +1.11 ns and +0.08 ns in the partition's own final report.
 
 The shift mode fails on two causes that neither level sees alone. Setup fails on the core reset, from ``rst_core_n`` through the top and into ``u_band0`` to ``u_reader`` and the crossing's synchronizer resets::
 
    u_band0/u_reader.read_address[7]$_DFFE_PP0P_/RESET_B (sg13g2_sdfrbpq_1)    7.02    7.80   -0.78 (VIOLATED)
 
-The top bounds the reset at 7.272 ns from its port to the partition's pin, and the partition bounds it at 7.272 ns again from that pin, so the two budgets add up to twice the period. The top's part is 3.9 ns to the pin, the partition's 3.9 ns behind it. The reset's budget must be split between the levels, or the bound at the top must stop at the partition's pin.
+The top bounds the reset at 7.272 ns from its port to the partition's pin, and the partition bounds it at 7.272 ns again from that pin, so the two budgets add up to twice the period. The path takes 3.3 ns up to the pin and 4.5 ns behind it. The reset's budget must be split between the levels, or the bound at the top must stop at the partition's pin.
 
 Hold fails on the clock crossing inside every partition, from ``u_capture`` in ``clk_adc`` to the first stage of the ``clk_core`` synchronizers, which shift mode times as one clock::
 
