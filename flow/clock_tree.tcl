@@ -26,6 +26,104 @@ foreach inst [$block getInsts] {
   }
 }
 
+# partition clock trunks
+# At the top, each clock pin of a partition gets a chain of its own from the
+# clock port, down into the north band and then east or west along it. Every
+# chain of one clock has the same number of buffers, so the near partitions
+# get them closer together and all pins are reached at about the same time.
+# The chains are built before the register tree, which then balances the
+# top's registers against the pins plus the partition's own insertion delay
+# from its Liberty view. Left to the tree builder, the far pins hung on one
+# unbuffered wire of 1.5 mm and the partitions' flops spread over 0.4 ns.
+set partitions {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && ![string match RM_IHPSG13_* [$master getName]]} {
+    lappend partitions $inst
+  }
+}
+set trunk_spacing 450.0
+set trunk_buffer sg13g2_buf_8
+set trunk_depth 20.0
+set trunks {}
+
+# The band over the partitions is a partial placement blockage, which the
+# detailed placer treats as closed. It is made soft at the top, so that the
+# trunk and later repairs can put buffers there, and every trunk buffer is
+# put on a row site by hand and fixed there. Each chain keeps a row of its own.
+if {[llength $partitions]} {
+  foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+      $blockage setSoft
+    }
+  }
+}
+proc place_on_row {inst x y} {
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $y && $x >= [$box xMin] && $x < [$box xMax]} {
+      if {![info exists chosen] || [$box yMin] < [[$chosen getBBox] yMin]} {
+        set chosen $row
+      }
+    }
+  }
+  set box [$chosen getBBox]
+  set site [[$chosen getSite] getWidth]
+  set x [expr {[$box xMin] + ($x - [$box xMin]) / $site * $site}]
+  $inst setOrient [$chosen getOrient]
+  $inst setLocation $x [$box yMin]
+  $inst setPlacementStatus FIRM
+}
+
+set chain_row 0
+foreach clock [lmap item [all_clocks] {get_full_name [get_property $item sources]}] {
+  set net [$block findNet $clock]
+  set port_box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[lsearch -exact $partitions [$iterm getInst]] >= 0} {
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {[$box yMax] + round($trunk_depth * $dbu)}]
+      lappend pins [list $iterm $x $y [expr {abs($port_y - $y) + abs($port_x - $x)}]]
+    }
+  }
+  if {![llength $pins]} {
+    continue
+  }
+  set longest [tcl::mathfunc::max {*}[lmap pin $pins {lindex $pin 3}]]
+  set stages [expr {max(1, int(ceil($longest / ($trunk_spacing * $dbu))))}]
+  foreach pin $pins {
+    lassign $pin iterm x y length
+    set y [expr {$y + round($chain_row * $row_height * $dbu)}]
+    set length [expr {abs($port_y - $y) + abs($port_x - $x)}]
+    incr chain_row
+    set drop [expr {abs($port_y - $y)}]
+    set load [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      set along [expr {double($length) * $stage / $stages}]
+      if {$along <= $drop} {
+        set buffer_x $port_x
+        set buffer_y [expr {$port_y + ($y > $port_y ? $along : -$along)}]
+      } else {
+        set buffer_x [expr {$port_x + ($x > $port_x ? 1 : -1) * ($along - $drop)}]
+        set buffer_y $y
+      }
+      set name "trunk_[[$iterm getInst] getName]_${clock}_$stage"
+      set buffer [insert_buffer -buffer_cell $trunk_buffer -load_pins $load \
+        -location [list [expr {$buffer_x / $dbu}] [expr {$buffer_y / $dbu}]] \
+        -buffer_name $name -net_name $name]
+      place_on_row [$block findInst [get_full_name $buffer]] [expr {round($buffer_x)}] [expr {round($buffer_y)}]
+      set_dont_touch $buffer
+    }
+    lappend trunks [list $clock $load]
+    puts [format "partition clock trunk: %s, %.0f um, %d buffers" [get_full_name $load] [expr {$length / $dbu}] $stages]
+  }
+}
+
 # Register tree. IHP's Liberty allows a fanout of 8 on every pin, clock
 # pins included. Skew is bounded at 0.15 ns (2% of the core period), since
 # port registers must stay near the mean arrival and the builder would
@@ -68,6 +166,7 @@ foreach item $memory_pins {
 set chain_spacing 450.0
 set chain_buffer sg13g2_buf_8
 set chain 0
+set chain_heads {}
 foreach group $groups {
   lassign $group net_name x y pins
   set net [$block findNet $net_name]
@@ -95,9 +194,51 @@ foreach group $groups {
       -location [list [expr {$buffer_x / $dbu}] [expr {$buffer_y / $dbu}]] \
       -buffer_name memory_clock_${chain}_$stage -net_name memory_clock_${chain}_$stage]
     set_dont_touch $buffer
+    if {$stage == 1} {
+      lappend chain_heads [list $chain $buffer [lindex $loads 0] $net_name $port_x $port_y]
+    }
   }
   puts [format "memory clock chain %d: %s, %.0f um, %d buffers" $chain $net_name [expr {$length / $dbu}] $stages]
   incr chain
+}
+
+# At the top the register tree waits for the partitions' insertion delay and
+# is about 3 ns deep, so a chain straight from the port reached its memories
+# 2.1 to 2.5 ns ahead of the flops, which the memories' input setup could
+# not spare. There a chain that leads by more than 1.1 ns gets buffers at its
+# start until its lead is down to about 1 ns.
+set memory_lead 1.0
+set pad_buffer sg13g2_buf_2
+if {[llength $partitions]} {
+  set ::clock_tree_built 1
+  estimate_parasitics -placement
+} else {
+  set chain_heads {}
+}
+foreach head $chain_heads {
+  lassign $head chain buffer pin clock port_x port_y
+  set mean [mean_clock_arrival $clock slow]
+  set pads 0
+  while 1 {
+    with_output_to_variable arrival {
+      report_arrival -scene slow -digits 3 $pin
+    }
+    regexp "\\($clock \\^\\) r (\[0-9.\]+):(\[0-9.\]+)" $arrival -> early late
+    if {$mean - ($early + $late) / 2 <= $memory_lead + 0.1} {
+      break
+    }
+    incr pads
+    unset_dont_touch $buffer
+    set pad [insert_buffer -buffer_cell $pad_buffer -load_pins [get_pins [get_full_name $buffer]/A] \
+      -location [list [expr {$port_x / $dbu}] [expr {$port_y / $dbu - 20.0}]] \
+      -buffer_name memory_pad_${chain}_$pads -net_name memory_pad_${chain}_$pads]
+    set_dont_touch $pad
+    set_dont_touch $buffer
+    estimate_parasitics -placement
+  }
+  if {$pads > 0} {
+    puts [format "memory clock chain %d: %d buffers at its start" $chain $pads]
+  }
 }
 
 # The wires from a clock pin to its tree's root and chains add up to about
@@ -134,6 +275,21 @@ foreach corner $::env(CORNERS) {
     regexp "\\($clock \\^\\) r (\[0-9.\]+):(\[0-9.\]+)" $arrival -> early late
     set mean [mean_clock_arrival $clock $corner]
     puts [format "memory clock %s %s: arrives %.3f ns, %.3f ns ahead of the flops" $corner $pin \
+      [expr {($early + $late) / 2}] [expr {$mean - ($early + $late) / 2}]]
+  }
+}
+
+# Lead of each partition clock pin on the mean arrival at the top's flops,
+# which should match the partition's insertion delay.
+foreach corner $::env(CORNERS) {
+  foreach trunk $trunks {
+    lassign $trunk clock load
+    with_output_to_variable arrival {
+      report_arrival -scene $corner -digits 3 $load
+    }
+    regexp "\\($clock \\^\\) r (\[0-9.\]+):(\[0-9.\]+)" $arrival -> early late
+    set mean [mean_clock_arrival $clock $corner]
+    puts [format "partition clock %s %s: arrives %.3f ns, %.3f ns ahead of the flops" $corner [get_full_name $load] \
       [expr {($early + $late) / 2}] [expr {$mean - ($early + $late) / 2}]]
   }
 }
