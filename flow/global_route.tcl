@@ -7,10 +7,28 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $signal_layers
 
 # Metal2 and Metal3 carry the pin access of the cells and the memories, so
-# global routing leaves most of their tracks to the detailed router.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+# global routing leaves most of their tracks to the detailed router. At the
+# top these values left 659 edges over the reserve, at the memory channels'
+# mouths and where the west links enter the region, and that database still
+# routed with no violation. The top's cells are sparser, so it keeps back
+# less on every layer.
+set block [ord::get_db_block]
+set top_level 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && ![string match RM_IHPSG13_* [$master getName]]} {
+    set top_level 1
+  }
+}
+if {$top_level} {
+  set_global_routing_layer_adjustment Metal2 0.5
+  set_global_routing_layer_adjustment Metal3 0.3
+  set_global_routing_layer_adjustment Metal4-Metal5 0.1
+} else {
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4-Metal5 0.15
+}
 
 set congestion_report $::env(OUTPUT_DIR)/congestion.rpt
 with_output_to_variable route_log {
