@@ -46,12 +46,23 @@ set_output_delay {*}$register -min 0.0 $register_outputs
 
 # resets
 # reset assertion is asynchronous to the shift clock and reaches every register straight from
-# the pin in this mode, so each reset gets one core period to the registers and the partitions'
-# reset pins, and no hold relation. The bound ends at those loads. Through the bypass the core
-# and register resets also force reg_ack low, where the bound less the port's 10 ns output budget
-# left -2.73 ns. The resets are held inactive while shifting, so that port-to-port path changes
-# no shifted bit, and in the functional mode it starts at the synchronizers.
+# the pin in this mode, so each reset gets one core period to the registers and no hold
+# relation. The bound ends at the registers. Through the bypass the core and register resets also
+# force reg_ack low, where the bound less the port's 10 ns output budget left -2.73 ns. The
+# resets are held inactive while shifting, so that port-to-port path changes no shifted bit, and
+# in the functional mode it starts at the synchronizers.
 set resets [get_ports {rst_core_n rst_adc_n rst_reg_n}]
-set reset_loads [concat [all_registers] [get_cells {u_band0 u_band1 u_band2 u_band3}]]
-set_max_delay 7.272 -ignore_clock_latency -from $resets -to $reset_loads
+set_max_delay 7.272 -ignore_clock_latency -from $resets -to [all_registers]
 set_false_path -hold -from $resets
+
+# The partitions' timing views are written in the functional mode, where their reset pins reach
+# only the synchronizers. In this mode the bypass carries the reset on into every register of the
+# partition, which takes up to 4.3 ns there and which the view's check does not show. Where the
+# partitions are read as views, that check is set aside and the top brings each reset to their
+# pins within 2.5 ns. Timed flat, the bound above reaches the partitions' registers itself.
+set partition_views [get_cells -quiet -filter "is_hierarchical == false" {u_band0 u_band1 u_band2 u_band3}]
+if {[llength $partition_views]} {
+  set_disable_timing -from clk_core -to rst_core_n $partition_views
+  set_disable_timing -from clk_adc -to rst_adc_n $partition_views
+  set_max_delay 2.5 -ignore_clock_latency -from $resets -to [get_pins -of_objects $partition_views -filter {name =~ rst_*}]
+}
