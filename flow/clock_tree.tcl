@@ -49,11 +49,14 @@ set trunks {}
 
 # The band over the partitions is a partial placement blockage, which the
 # detailed placer treats as closed. It is made soft at the top, so that the
-# trunk and later repairs can put buffers there, and every trunk buffer is
-# put on a row site by hand and fixed there. Each chain keeps a row of its own.
+# trunk and later repairs can put buffers there, and loses its density,
+# since a DEF blockage can be soft or partial but not both. Every trunk
+# buffer is put on a row site by hand and fixed there, each chain on a row
+# of its own.
 if {[llength $partitions]} {
   foreach blockage [$block getBlockages] {
     if {[$blockage getMaxDensity] > 0} {
+      $blockage setMaxDensity 0
       $blockage setSoft
     }
   }
@@ -250,6 +253,38 @@ foreach clock [lsort -unique [lmap item $memory_pins {lindex $item 1}]] {
     -location [list [expr {[$port_box xMin] / $dbu}] [expr {[$port_box yMin] / $dbu}]] \
     -buffer_name ${clock}_pin -net_name ${clock}_pin]
   set_dont_touch $buffer
+}
+
+# In shift one tester clock drives all three clock ports, so the functional
+# crossings between the top's clocks are timed for hold there. The clk_reg
+# tree is about 0.5 ns deep against about 3 ns for clk_core, which took some
+# 1,400 hold buffers on the paths from clk_reg into clk_core. At the top each
+# clock gets buffers at its port until its registers' mean arrival is within
+# 0.05 ns of the latest clock's.
+if {[llength $partitions]} {
+  estimate_parasitics -placement
+  set means {}
+  foreach clock [lmap item [all_clocks] {get_full_name [get_property $item sources]}] {
+    dict set means $clock [mean_clock_arrival $clock slow]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  dict for {clock mean} $means {
+    set port_box [[lindex [[lindex [[$block findNet $clock] getBTerms] 0] getBPins] 0] getBBox]
+    set location [list [expr {[$port_box xMin] / $dbu}] [expr {[$port_box yMin] / $dbu - 20.0}]]
+    set pads 0
+    while {$mean < $latest - 0.05} {
+      incr pads
+      set cell [expr {$pads == 1 ? $chain_buffer : $pad_buffer}]
+      set buffer [insert_buffer -buffer_cell $cell -net $clock -location $location \
+        -buffer_name ${clock}_delay_$pads -net_name ${clock}_delay_$pads]
+      set_dont_touch $buffer
+      estimate_parasitics -placement
+      set mean [mean_clock_arrival $clock slow]
+    }
+    if {$pads > 0} {
+      puts [format "clock %s: %d buffers at its port, registers at %.3f ns against %.3f ns" $clock $pads $mean $latest]
+    }
+  }
 }
 
 detailed_placement
