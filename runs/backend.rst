@@ -54,6 +54,38 @@ Each run takes the placed partition through the clock tree, repair after the tre
      - 0 (9,834 edges in the reserve)
      - not routed
      - 517,654 um2
+   * - top 2, reset bound ended at the registers, partition clock trunks
+     - global route
+     - +0.62 ns
+     - 0
+     - -0.03 ns
+     - 0 (659 edges in the reserve)
+     - 0 on the stopped database
+     - 514,464 um2
+   * - top 3, pipelined loop filter, top's own route capacity
+     - global route
+     - -0.17 ns
+     - -0.17 ns
+     - -0.16 ns
+     - 0 (14 edges in the reserve)
+     - not routed
+     - 507,805 um2
+   * - top 4, memory chains brought to a 1 ns lead
+     - GDS and views
+     - +0.97 ns
+     - 0
+     - +0.09 ns
+     - 0 (12 edges in the reserve)
+     - 0
+     - 509,912 um2
+   * - top 5, clocks balanced for shift, reset budget at the partitions
+     - GDS and views
+     - +0.53 ns (sign-off +0.42 ns)
+     - 0
+     - +0.09 ns (sign-off +0.12 ns)
+     - 0 (16 edges in the reserve)
+     - 0
+     - 498,949 um2
 
 Memory clocks
 -------------
@@ -152,7 +184,7 @@ The setup miss is one path in mode ``shift``, from ``rst_core_n`` through a mult
 Not run
 -------
 
-Power, IR drop, the gate-level runs, density and the whole sign-off run were not run, and the top level has not been routed. Structure was not run again after run 3.
+Power, IR drop, the gate-level runs, density and the whole sign-off run were not run. Structure was not run again after run 3.
 
 Flat timing
 -----------
@@ -240,3 +272,112 @@ These figures are at the slow corner, in both modes alike. The sample ports' flo
 One buffer alone moved ``u_band0``'s flops 0.10 ns later, which brought them nearer the top's and passed.
 
 Not checked: the routed top, which has yet to be run, the min and max RC extremes (one extraction serves both corners), and the top's figures with extracted parasitics. The shift-mode failures are not fixed here.
+
+Top level, reset bound and clock trunks
+---------------------------------------
+
+In mode ``shift`` each reset was bounded at 7.272 ns from its port to everything it reaches, which took in the bypass from ``rst_core_n`` and ``rst_reg_n`` through the reset multiplexer and an AND gate to ``reg_ack``. There the bound less the port's output budget of 10 ns left a required time of -2.73 ns::
+
+   reg_ack (output)                       -2.73    0.70   -3.43 (VIOLATED)
+
+The bound was written for the registers, and the resets are held inactive while shifting, so it now ends at the registers. The port-to-port path is left without a bound in that mode, and in the functional mode it starts at the synchronizers. The early sign-off passes with the change.
+
+The tree builder hung the far partitions' clock pins on one unbuffered wire of about 1.5 mm from a leaf at the edge of the top region, so the pins of ``u_band0`` and ``u_band3`` arrived 0.4 ns after the near ones. The partitions' ``clk_adc`` flops then trailed the top's by up to 0.4 ns, and hold repair put 204 buffers on eight ``adc_sample`` pins of ``u_band0`` and ``u_band3``, up to 26 on one pin. Each partition clock pin now has a chain of its own from the clock port, down into the north band and then east or west along it, with the same number of buffers for every partition of a clock, so the near chains have them closer together. The band's placement blockage is made soft and the chains' buffers are fixed on rows there, because the detailed placer had moved them back to the edge of the top region. The tree is built after the chains and balances the top's registers against the pins plus the partition's insertion delay from its Liberty view (1.55 ns for ``clk_core`` and 1.20 ns for ``clk_adc`` at the slow corner)::
+
+   partition clock slow u_band3/clk_core: arrives 1.151 ns, 1.635 ns ahead of the flops
+   partition clock slow u_band0/clk_core: arrives 1.081 ns, 1.704 ns ahead of the flops
+   partition clock slow u_band3/clk_adc: arrives 1.728 ns, 1.044 ns ahead of the flops
+   partition clock slow u_band0/clk_adc: arrives 1.718 ns, 1.055 ns ahead of the flops
+
+No hold buffer stands on an ``adc_sample`` pin since. The global route of run top 2 left 659 edges in the reserve, at the mouths of the memory channels and where the west links enter the top region. A detailed route of that stopped database finished with no violation, no antenna and +0.88 ns of setup on extracted wires, so the top now keeps back less capacity (0.5 on Metal2, 0.3 on Metal3 and 0.1 above, against 0.65, 0.5 and 0.15 in the partition). That left 40, 38 (Metal3 at 0.25) and then 11 edges in the reserve, none short of tracks.
+
+Top level, memory clock lead
+----------------------------
+
+Run top 3 took the netlist with the pipelined loop filter, whose placed slack was +0.24 ns. Its global route stopped at -0.17 ns on a write data pin of ``u_history2``, launched at 3.37 ns and captured by a memory clock at 0.68 ns. The register tree now waits about 2.8 ns for the partitions, and the memory chains from the port led the flops by 2.1 to 2.5 ns, which the memories' input setup could not spare. At the top each chain now gets buffers (``sg13g2_buf_2``) at its start until it leads by about 1 ns, 9 to 14 for each of the five chains::
+
+   memory clock slow u_history2.u_macro/A_CLK: arrives 1.658 ns, 1.128 ns ahead of the flops
+   memory clock slow u_params.u_macro/A_CLK: arrives 1.833 ns, 0.953 ns ahead of the flops
+
+Run top 4 reached GDS with +0.97 ns of setup and +0.09 ns of hold, and no router violation. Sign-off could not read its DEF, because the softened blockage was still partial as well, which DEF does not allow. The blockage is now written as soft alone.
+
+Top level, clocks in shift and the reset budget
+-----------------------------------------------
+
+Run top 4 still had 1,374 hold buffers after the tree (2.81% of the cell area), nearly all on the paths from ``clk_reg`` into ``clk_core`` in the register port. Shift mode times those crossings as one clock, and the ``clk_reg`` tree was 0.48 ns deep against 2.8 ns for ``clk_core``. At the top each clock now gets buffers at its port until its registers' mean arrival is within 0.05 ns of the latest clock's, 25 on ``clk_reg`` and 6 on ``clk_adc``::
+
+   clock clk_adc: 6 buffers at its port, registers at 2.762 ns against 2.782 ns
+   clock clk_reg: 25 buffers at its port, registers at 2.826 ns against 2.782 ns
+
+Hold buffers after the tree fell to 393 (0.73%), and the routed repair added 320 more, which ``make check-hold-buffers`` counts as 713 cells and 1.35% of the cell area.
+
+Flat timing of run top 4 failed in mode ``shift`` at the slow corner on the core reset into ``u_band3``, which took 2.95 ns up to the partition's pin and 4.28 ns behind it::
+
+   u_band3/u_reader.read_address[7]$_DFFE_PP0P_/RESET_B (sg13g2_sdfrbpq_1)    7.02    7.23   -0.21 (VIOLATED)
+
+The partition's timing views are written in the functional mode, in which its reset pins reach only the synchronizers, so the top could not see this path. In shift the top now sets that check aside where the partitions are read as views and brings each reset to their pins within 2.5 ns. The slowest pin has 0.88 ns to spare (``u_band2/rst_core_n``). The same run balanced ``clk_adc`` and ``clk_core`` at the partitions' registers, which also mends the hold into the partitions' crossing synchronizers that the flat runs above found.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ns)
+     - Hold (ns)
+     - Largest port register skew (ns)
+     - Result
+   * - func, slow
+     - +0.530
+     - +0.185
+     - +0.196
+     - pass
+   * - func, fast
+     - +2.971
+     - +0.044
+     - +0.075
+     - pass
+   * - shift, slow
+     - +1.332
+     - +0.185
+     - +0.196
+     - pass
+   * - shift, fast
+     - +4.801
+     - +0.044
+     - +0.075
+     - pass
+
+These come from ``make check-flat-timing`` on the routed partition and the routed top of run top 5, with extracted parasitics at both levels.
+
+Top level, sign-off
+-------------------
+
+Run top 5 goes from the placed top to GDS and views in about 2 minutes 20 seconds at 4 threads. The GDS holds the top's cells and wires, the memories' own layouts and the partition's final GDS placed four times (N, N, FN, FN). ``signoff run`` with ``--only routing,antenna,placement,macros,grid,slack,clocks,electrical`` on its DEF and GDS passed all eight::
+
+   figures: die_area_um2=6.5225e+06 core_area_um2=6.4774e+06 cell_area_um2=4.9989e+05 wire_length_um=3.0521e+06 period_ns=7.272 setup_slack_ns=0.41736 hold_slack_ns=0.11558
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run
+     - Run top 5
+   * - Worst setup slack in the flow
+     - -3.38 ns (global route)
+     - +0.53 ns (routed)
+   * - Edges in the global-route reserve
+     - 9,834
+     - 16
+   * - Hold buffers on an ``adc_sample`` pin, most
+     - 36
+     - 0
+   * - Hold buffers after the tree
+     - 1,721 (first scripts, later placement)
+     - 393
+   * - Router violations
+     - not routed
+     - 0
+
+Top level, not run
+------------------
+
+DRC and LVS were not run on the top's GDS, nor the stricter antenna deck for the nets that cross a partition's edge, whose abstract carries no antenna values. Equivalence, structure, crossings, power and IR drop were not run on the routed top. The flow's figures and sign-off's slack time the partitions by their views, and only the flat runs above see inside them. Every top run used the current routed partition and its views.
