@@ -61,6 +61,7 @@ if {[llength $partitions]} {
     }
   }
 }
+
 proc place_on_row {inst x y} {
   set block [ord::get_db_block]
   foreach row [$block getRows] {
