@@ -382,4 +382,4 @@ At the slow corner sign-off reads the registers' mean arrival at 2.94 ns for ``c
 Top level, not run
 ------------------
 
-DRC and LVS were not run on the top's GDS, nor the stricter antenna deck for the nets that cross a partition's edge, whose abstract carries no antenna values. Equivalence, structure, crossings, power and IR drop were not run on the routed top. The flow's figures and sign-off's slack time the partitions by their views, and only the flat runs above see inside them. Every top run used the current routed partition and its views.
+The partition's abstract carries no antenna values on some of its inputs, and the router put 69 jumpers on the 67 nets into them. A stricter copy of the kit's antenna deck, which gives no credit to a driver that only a higher metal joins, found no marker in the top's GDS of run top 5 (25 minutes on one core). DRC and LVS were not run on the top's GDS. Equivalence, structure, crossings, power and IR drop were not run on the routed top. The flow's figures and sign-off's slack time the partitions by their views, and only the flat runs above see inside them. Every top run used the current routed partition and its views.
