@@ -1,5 +1,6 @@
 include = "signoff/vendome_corr.limits.toml"
 design = "designs/vendome_corr.json"
+patience = 3
 
 [files]
 synth = "build/vendome_corr/synth/netlist.v"
