@@ -29,12 +29,12 @@ endef
 
 # equivalence of a level's netlist and its RTL, with scan held off and its outputs left out:
 # $(1) top, $(2) level folder holding synth/, $(3) RTL, $(4) job template,
-# $(5) netlist (default the synthesized one), $(6) work folder under $(2) (default equiv)
+# $(5) netlist (default the synthesized one), $(6) work folder under $(2) (default equiv), $(7) black boxes
 # The checker refuses paths through links and inputs in its own folder, so it runs in the
 # level's real folder and reads synth/ and equiv/ below it.
 define EQUIV_RUN
 	mkdir -p $(2)/$(or $(6),equiv)
-	$(SYNTH) ref --top $(1) $(addprefix --lib ,$(abspath $(SYNTH_LIBERTY))) --remove-port scan_out \
+	$(SYNTH) ref --top $(1) $(addprefix --lib ,$(abspath $(SYNTH_LIBERTY))) $(addprefix --blackbox ,$(7)) --remove-port scan_out \
 	  --findings $(2)/$(or $(6),equiv)/findings.txt -o $(2)/$(or $(6),equiv)/ref.v $(3) > $(2)/$(or $(6),equiv)/ref.log 2>&1 || { cat $(2)/$(or $(6),equiv)/ref.log; exit 1; }
 	$(PYTHON) tools/strip_ports.py $(or $(5),$(2)/synth/netlist.v) $(2)/$(or $(6),equiv)/netlist.v --top $(1) --port scan_out
 	libraries=$$(for lib in $(SYNTH_LIBERTY); do printf "'%s', " "$$(realpath $$lib)"; done); \
