@@ -9,7 +9,7 @@ STDCELL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 
-.PHONY: all kit synth-band synth-top synth check-removed equiv-band equiv-band-placed tool-versions FORCE
+.PHONY: equiv-top all kit synth-band synth-top synth check-removed equiv-band equiv-band-placed tool-versions FORCE
 all: synth check-removed
 
 # restricted kit
@@ -80,6 +80,19 @@ $(TOP)/synth/inputs.hash: FORCE $(BAND_PORTS) | $(KIT_DONE)
 
 $(TOP_NETLIST): $(TOP)/synth/inputs.hash
 	$(call SYNTH_RUN,vendome_corr,$(TOP)/synth,$(TOP_RTL) $(BAND_PORTS),$(TOP_SDC),band_correlator,)
+
+# equivalence of the top netlist with its RTL, the partitions as black boxes
+
+equiv-top: $(TOP)/equiv/passed
+
+$(TOP)/equiv/inputs.hash: FORCE
+	@$(PYTHON) scripts/input_hash.py $@ $(TOP_RTL) $(BAND_PORTS) $(TOP_NETLIST) $(SYNTH_LIBERTY) tools/vendome_corr.equiv.yaml tools/strip_ports.py \
+	  --text '$(TOOL_VERSIONS)'
+
+$(TOP)/equiv/passed: $(TOP)/equiv/inputs.hash $(TOP_NETLIST)
+	rm -f $@
+	$(call EQUIV_RUN,vendome_corr,$(TOP),$(TOP_RTL) $(BAND_PORTS),tools/vendome_corr.equiv.yaml,,,band_correlator)
+	touch $@
 
 # equivalence of the partition netlist with its RTL
 
