@@ -77,7 +77,7 @@ Throughput budget
 
 A block of 2,048 samples arrives in 2,048 / 40.96 MHz = 50 us, which is 6,875 core cycles. A partition must finish its 20 channels in at most 5,600 of them, which leaves 1,275 cycles for the block-ready crossing and the slack between blocks. Each channel streams 256 words, one a cycle, so 5,600 / 20 = 280 cycles give a channel 24 cycles of turnaround: the datapath's fill, one cycle for a word that holds an epoch, and the pass start. The channel's state is loaded and stored in the background during the previous pass, so the turnaround does not include the 12 memory words of each.
 
-At the top, 80 channels are fitted in at most 50,000 cycles after the first dump of an epoch. A fit has eight iterations. An iteration takes one tap every four cycles, so about 60 cycles, and a fit takes about 500 cycles with the loading of taps and parameters and the loop filters. The Estimator manual gives the exact count.
+At the top, 80 channels are fitted in at most 50,000 cycles after the first dump of an epoch. A fit has eight iterations. An iteration takes one tap every four cycles, so about 40 cycles at ``TAPS`` = 7, and a fit takes about 350 cycles with the loading of taps and parameters and the loop filters. The Estimator manual gives the exact count.
 
 The figures ``block_cycles`` and ``fit_cycles`` are measured by the testbench's workload run.
 

@@ -85,7 +85,7 @@ One engine, with one sign alignment and one merge datapath, serves the four rece
      - write of tap word ``k``
      - merged average and side data slice ``k``
 
-A tap whose I and Q sums lie in two beats takes the I sum from the beat read for the tap before. At ``TAPS`` = 11 a merge lasts 52 cycles, and ``tap_ready`` is low for 56 cycles from the last beat of the dump when the engine is free. Eighty merges take about 4,300 cycles, within one block of 6,875. A band sends at most one dump a channel pass (about 280 cycles), and four merges take about 210, so the partition's two dumps of buffering are enough. Staged beats and merges go ahead of the estimator on a history memory. An estimator request that meets one waits, and its read data arrive two cycles after the grant.
+A tap whose I and Q sums lie in two beats takes the I sum from the beat read for the tap before. A merge lasts ``4 TAPS + 8`` cycles, 36 at ``TAPS`` = 7 (52 at ``TAPS`` = 11), and ``tap_ready`` is low for ``4 TAPS + 12`` cycles, 40 (56), from the last beat of the dump when the engine is free. Eighty merges take about 3,000 cycles (4,300), within one block of 6,875. A band sends at most one dump a channel pass (about 280 cycles), and four merges take about 150 (210), so the partition's two dumps of buffering are enough. Staged beats and merges go ahead of the estimator on a history memory. An estimator request that meets one waits, and its read data arrive two cycles after the grant.
 
 The first full dump after an enable or disable of a channel is merged as a first dump, so no history word is read before it has been written. A per-channel flag in the receiver marks this, and is set again by every enable or disable event.
 
@@ -104,7 +104,7 @@ A transmitter sends only while its registered copy of ``upd_ready`` is high, and
 Measurement buffer
 ------------------
 
-The buffer holds two records in flops, each slot loaded through its own gated clock. A record comes at most once a fit (478 cycles at ``TAPS`` = 11) and leaves in five beats, so two slots are enough while the stream keeps up. ``record_ready`` is always high, and a record that finds both slots full is dropped and counted. The output register sends the five beats of the oldest record back to back, and a slot is free again once its last beat is in the output register. ``meas_ready`` selects whether the output register holds or loads, with one gate between the pin and the flops, because a flop on it would leave no cycle in which to hold a beat that did not move.
+The buffer holds two records in flops, each slot loaded through its own gated clock. A record comes at most once a fit (350 cycles at ``TAPS`` = 7, 478 at ``TAPS`` = 11) and leaves in five beats, so two slots are enough while the stream keeps up. ``record_ready`` is always high, and a record that finds both slots full is dropped and counted. The output register sends the five beats of the oldest record back to back, and a slot is free again once its last beat is in the output register. ``meas_ready`` selects whether the output register holds or loads, with one gate between the pin and the flops, because a flop on it would leave no cycle in which to hold a beat that did not move.
 
 Registers
 ---------
