@@ -13,3 +13,18 @@ band_correlator,setup_slack_ns,1.11938
 band_correlator,synth_cells,20993
 band_correlator,timed_endpoints,21238
 band_correlator,wire_length_um,1.32136e+06
+vendome_corr,bench_block_cycles,5301
+vendome_corr,bench_fit_cycles,29720
+vendome_corr,cell_area_um2,499891
+vendome_corr,core_area_um2,6.4774e+06
+vendome_corr,die_area_um2,6.52253e+06
+vendome_corr,excepted_endpoints,5258
+vendome_corr,exceptions,16
+vendome_corr,hold_slack_ns,0.115579
+vendome_corr,max_delays_ns,7.272
+vendome_corr,period_ns,7.272
+vendome_corr,power_mw,101.488
+vendome_corr,setup_slack_ns,0.417356
+vendome_corr,synth_cells,21491
+vendome_corr,timed_endpoints,22612
+vendome_corr,wire_length_um,3.05208e+06
