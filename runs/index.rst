@@ -1,0 +1,118 @@
+Runs
+====
+
+One row for each run that decided something, in order. Slack is setup at the slow corner (1.08 V, 125 C) unless a column says otherwise, and hold is at the fast corner (1.32 V, -40 C). Placement figures use placement parasitics and ideal clocks. Overflow counts global-route edges short of tracks, with edges into the router's reserve in parentheses. Area is the standard-cell area without filler and memories. The records named in the last column hold the reports and the reasoning.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - first netlists, partition (``TAPS`` = 11)
+     - ``2183460``
+     - detailed placement
+     - -0.11 ns
+     - -0.36 ns
+     - not read
+     - not routed
+     - not routed
+     - 514,381 um2
+     - Placement runs, first netlists
+   * - first netlists, top
+     - ``2183460``
+     - detailed placement
+     - -3.13 ns
+     - -70.2 ns
+     - not read
+     - not routed
+     - not routed
+     - 653,786 um2
+     - Placement runs, first netlists
+   * - top with paired memory channels
+     - ``b79f688``
+     - trial global route
+     - -1.21 ns
+     - -14.58 ns
+     - not read
+     - 3,985 edges, demand up to 229%
+     - not routed
+     - not recorded
+     - Placement runs
+   * - top with a channel a memory
+     - ``399ae4f``
+     - trial global route
+     - -0.06 ns
+     - -0.06 ns
+     - not read
+     - 0 (214)
+     - not routed
+     - not recorded
+     - Placement runs, memory channels
+   * - synthesis margin and RTL fixes, partition
+     - ``21e2e15``
+     - detailed placement
+     - +0.79 ns
+     - 0
+     - not read
+     - not routed
+     - not routed
+     - 627,734 um2 with memories
+     - Placement runs, timing closure
+   * - loop filter pipelined, top
+     - ``1eb4873``
+     - detailed placement
+     - +0.24 ns
+     - 0
+     - not read
+     - not routed
+     - not routed
+     - 21,500 cells
+     - Estimator manual, timing; placement logs
+   * - partition back end, run 1
+     - ``3d57a49``
+     - global route, stopped
+     - +0.62 ns
+     - 0
+     - +0.07 ns
+     - 7 edges
+     - not routed
+     - 565,365 um2
+     - Back-end runs, run 1
+   * - partition back end, run 4 (``TAPS`` = 11)
+     - ``4dad540``
+     - GDS, abstracts, sign-off checks
+     - +0.83 ns (sign-off)
+     - 0
+     - +0.08 ns (sign-off)
+     - 0 (8)
+     - 0
+     - 566,305 um2
+     - Back-end runs, runs 2 to 4
+   * - top back end, first run
+     - ``3d57a49``
+     - global route, stopped
+     - -3.38 ns
+     - -3.38 ns
+     - +0.10 ns
+     - 0 (9,834)
+     - not routed
+     - 517,654 um2
+     - Back-end runs, top level
+   * - partition, whole sign-off (``TAPS`` = 7)
+     - ``c455c02``
+     - sign-off, every check
+     - +1.119 ns
+     - 0
+     - +0.075 ns
+     - 0
+     - 0
+     - 428,158 um2
+     - Sign-off excerpts, partition
