@@ -47,4 +47,4 @@ Inputs are timed with an ``sg13g2_buf_4`` driver and outputs with a 20 fF load. 
 Scan
 ----
 
-The macro has 40 scan chains, each on one bit of ``scan_in`` and ``scan_out``. Bits 0 to 31 are the partitions' chains (bits 8b to 8b + 7 for band b, bit 8b in ``clk_adc`` and the others in ``clk_core``), and bits 32 to 39 are the top level's. ``scan_mode`` must be high during test, which takes each reset straight from its pin, and low in operation. ``scan_en`` selects shift. Shift runs at 25 MHz on all three clock pins.
+The macro has 41 scan chains, each on one bit of ``scan_in`` and ``scan_out``. Bits 0 to 31 are the partitions' chains (bits 8b to 8b + 7 for band b, bit 8b in ``clk_adc`` and the others in ``clk_core``), and bits 32 to 40 are the top level's (bit 32 in ``clk_adc``, bit 33 in ``clk_reg``, bits 34 to 40 in ``clk_core``). ``scan_mode`` must be high during test, which takes each reset straight from its pin, and low in operation. ``scan_en`` selects shift. Shift runs at 25 MHz on all three clock pins.

@@ -106,12 +106,12 @@ Top-level ports
      - scan mode, held 0 in operation
    * - ``scan_in``
      - in
-     - 40
+     - 41
      - 
      - one bit a chain
    * - ``scan_out``
      - out
-     - 40
+     - 41
      - 
      - one bit a chain
 

@@ -168,7 +168,7 @@ Each clock enters at the north centre and runs east and west along the north ban
 Scan
 ----
 
-Every flop is a scan flop. Each chain stays in one clock domain and one level, holds at most 650 flops, and ends on no synchronizer's first stage. A partition has eight chains (chain 0 in ``clk_adc``, chains 1 to 7 in ``clk_core``), brought to the top's ``scan_in`` and ``scan_out`` bits 8b to 8b + 7 for band b. The top's own chains are bits 32 to 39. ``scan_en`` has its own buffer tree.
+Every flop is a scan flop. Each chain stays in one clock domain and one level, holds at most 650 flops, and ends on no synchronizer's first stage. A partition has eight chains (chain 0 in ``clk_adc``, chains 1 to 7 in ``clk_core``), brought to the top's ``scan_in`` and ``scan_out`` bits 8b to 8b + 7 for band b. The top's own chains are bits 32 to 40: bit 32 in ``clk_adc``, bit 33 in ``clk_reg`` and bits 34 to 40 in ``clk_core``, seven chains so that none of the top's clk_core chains exceeds 650 flops. ``scan_en`` has its own buffer tree.
 
 Restricted cells
 ----------------

@@ -48,7 +48,7 @@ set scan_enable_buffer sg13g2_buf_4
 # Clocks of a level's own chains, in the order of the scan ports that
 # nothing drives before stitching.
 set chain_clocks(band_correlator) {clk_adc clk_core clk_core clk_core clk_core clk_core clk_core clk_core}
-set chain_clocks(vendome_corr) {clk_adc clk_reg clk_core clk_core clk_core clk_core clk_core clk_core}
+set chain_clocks(vendome_corr) {clk_adc clk_reg clk_core clk_core clk_core clk_core clk_core clk_core clk_core}
 
 # placement
 set place_density 0.60

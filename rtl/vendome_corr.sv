@@ -241,7 +241,7 @@ module vendome_corr (
   );
 
   // the top's own chains are stitched by the layout flow
-  assign scan_out = {8'd0, band_scan_out[3], band_scan_out[2], band_scan_out[1], band_scan_out[0]};
+  assign scan_out = {{TOP_CHAINS{1'b0}}, band_scan_out[3], band_scan_out[2], band_scan_out[1], band_scan_out[0]};
 
   // link receivers and transmitters
   for (genvar band = 0; band < BANDS; band++) begin : g_band

@@ -14,7 +14,7 @@ package vendome_pkg;
 
   // scan chains
   localparam int BAND_CHAINS = 8;
-  localparam int TOP_CHAINS = 8;
+  localparam int TOP_CHAINS = 9;
   localparam int SCAN_CHAINS = BANDS * BAND_CHAINS + TOP_CHAINS;
 
   // update link message types, bits 63:61

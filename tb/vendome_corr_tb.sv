@@ -8,7 +8,7 @@ module vendome_corr_tb;
 
   localparam real ADC_PERIOD = 24.414;
   localparam real REG_PERIOD = 20.0;
-  localparam int CHAINS = 40;
+  localparam int CHAINS = vendome_pkg::SCAN_CHAINS;
   localparam int CENTRE = (channel_tracker_pkg::TAPS - 1) / 2;
 
   // samples are made this many clk_adc edges ahead, so a block's samples are known at its end

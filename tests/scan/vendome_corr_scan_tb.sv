@@ -2,7 +2,7 @@
 
 module vendome_corr_scan_tb;
 
-  localparam int CHAINS = 40;
+  localparam int CHAINS = vendome_pkg::SCAN_CHAINS;
 
   logic shift_clk = 1'b0;
   logic [CHAINS-1:0] scan_in;

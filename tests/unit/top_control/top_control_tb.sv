@@ -25,8 +25,8 @@ module top_control_tb;
   logic [31:0] reg_wdata = 32'd0;
   logic        reg_ack;
   logic [31:0] reg_rdata;
-  logic [39:0] scan_in;
-  logic [39:0] scan_out;
+  logic [40:0] scan_in;
+  logic [40:0] scan_out;
 
   int errors = 0;
   logic [7:0] expected_fits [9] = '{{1'b1, 7'(NUMBER)}, {1'b1, 7'(NUMBER)}, {1'b1, 7'(NUMBER + 1)}, {1'b0, 7'(NUMBER)},
@@ -43,7 +43,7 @@ module top_control_tb;
   always #10.0 clk_reg = ~clk_reg;
 
   // each stand-in partition reads its band number from its idle scan inputs
-  assign scan_in = {8'd0, 8'd3, 8'd2, 8'd1, 8'd0};
+  assign scan_in = {9'd0, 8'd3, 8'd2, 8'd1, 8'd0};
 
   vendome_corr dut (
     .clk_core(clk_core),
@@ -358,7 +358,7 @@ module top_control_tb;
     @(posedge clk_reg);
     #1;
     expect_register(16'h0000, ID_VALUE, "ID after power-up");
-    if (scan_out[31:0] !== scan_in[31:0] || scan_out[39:32] !== 8'd0) begin
+    if (scan_out[31:0] !== scan_in[31:0] || scan_out[40:32] !== 9'd0) begin
       fail("scan chains not wired through");
     end
 
