@@ -118,11 +118,13 @@ $(BAND_PLACED_NETLIST): $(BUILD)/band_correlator/layout/stitched.odb scripts/wri
 equiv-band-placed: $(BAND_PLACED_NETLIST)
 	$(call EQUIV_RUN,band_correlator,$(BAND),$(BAND_RTL),tools/band_correlator.equiv.yaml,$(BAND_PLACED_NETLIST),equiv_placed)
 
-# no removed cell in any saved netlist, DEF or database
-# The kit's own models, synthesis stages, references and copies of tests/ (whose bad cases must
-# fail) are not design checkpoints and are left out.
+# no removed cell in any saved netlist, DEF or database of the flow
+# Only the flow's folders are searched: the sign-off command's own output folders are not
+# checkpoints of the flow. Synthesis stages, references and copies of tests/ (whose bad cases
+# must fail) are left out too.
 
-SAVED := $(shell find -L $(BUILD) -type f \( -name '*.v' -o -name '*.v.gz' -o -name '*.def' -o -name '*.def.gz' -o -name '*.odb' \) \
+SAVED_FOLDERS := $(BAND) $(TOP) $(BUILD)/checks $(BUILD)/flat_timing $(BUILD)/handoff
+SAVED := $(shell find -L $(SAVED_FOLDERS) -type f \( -name '*.v' -o -name '*.v.gz' -o -name '*.def' -o -name '*.def.gz' -o -name '*.odb' \) \
   -not -path '$(KIT)/*' -not -path '*/stages/*' -not -path '*/equiv/ref.v' -not -path '*/tests/*' 2>/dev/null | sort)
 
 check-removed:

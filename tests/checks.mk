@@ -70,10 +70,10 @@ check-scan-band: $(SCAN_BAND)/placed.v | $(KIT_DONE)
 check-scan-top: $(SCAN_TOP)/placed.v $(SCAN_BAND)/placed.v | $(KIT_DONE)
 	$(call SCAN_CHECK,$(SCAN_TOP),vendome_corr_scan_tb,$(SCAN_TOP)/placed.v $(SCAN_BAND)/placed.v,vendome_corr,34)
 
-# hold-buffer share of a placed or routed level
+# hold-buffer share of a routed level
 
 LEVEL ?= band_correlator
-HOLD_DEF ?= $(BUILD)/$(LEVEL)/layout/placed.def
+HOLD_DEF ?= $(BUILD)/$(LEVEL)/backend/final.def
 HOLD_LEFS := $(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEF) $(LAYOUT_MACRO_LEFS)
 
 check-hold-buffers-case: | $(KIT_DONE)
