@@ -6,7 +6,7 @@ Partition testbench
 
 ``band_correlator_tb`` drives one ``band_correlator`` through its ports only and checks every tap-link beat against the reference model in ``tb/correlator_model.sv``. The model follows the Correlator arithmetic manual sample by sample: code tables from the two generators, carrier wipe-off, the taps, epochs on the prompt's wrap, dumps with their header, phase beat and sum beats, block and gap notices, configuration words, enables, disables, loop corrections and sample gaps. Its passes run lazily, in channel order, when a message of that pass or a later one arrives, so that an update sent before a pass starts is seen by it.
 
-The samples are synthetic signals: codes from the generators on a carrier with Doppler, one echo, Gaussian noise, and quantization to the 4-bit format. The update driver sees ``upd_ready`` three cycles late, the worst case that the Interface manual allows, and sends only where the outcome does not depend on how long an update waits in the partition. Every update therefore has one expected effect, and a lost or repeated beat shows in a later dump. In the ``updates`` run the driver also sends in the two cycles before that, which the manual allows as well, so up to three beats follow one cycle of ready and wait together in the update buffer. While ``upd_valid`` is low, ``upd_data`` carries random bits. The tap receiver holds ``tap_ready`` low for 22 cycles after each dump, as a merge does, and adds random and long back-pressure. It fails a beat that arrives more than three cycles after ``tap_ready`` fell, a beat that differs from the model, a missing or extra message, and a block notice whose count is below 256 cycles a pass or above the limit of the run.
+The samples are synthetic signals: codes from the generators on a carrier with Doppler, one echo, Gaussian noise, and quantization to the 4-bit format. The update driver sees ``upd_ready`` three cycles late, the worst case that the Interface manual allows, and sends only where the outcome does not depend on how long an update waits in the partition. Every update therefore has one expected effect, and a lost or repeated beat shows in a later dump. In the ``updates`` run the driver also sends in the two cycles before that, which the manual allows as well, so up to three beats follow one cycle of ready and wait together in the update buffer. While ``upd_valid`` is low, ``upd_data`` carries random bits. The tap receiver holds ``tap_ready`` low for ``4 TAPS + 12`` cycles after each dump (40 at ``TAPS`` = 7), as a merge does, and adds random and long back-pressure. It fails a beat that arrives more than three cycles after ``tap_ready`` fell, a beat that differs from the model, a missing or extra message, and a block notice whose count is below 256 cycles a pass or above the limit of the run.
 
 Most channels run codes of 63 to 1,023 chips at about 0.06 chip a sample or less. A few channels of the ``few_channels``, ``disable`` and ``core_reset`` runs use 1,023 chips at 0.26 to 0.37 chip a sample instead, so that the generators step two and three chips a cycle, with feedback masks that reach all 14 state bits.
 
