@@ -10,7 +10,7 @@ ABSTRACT_TOP := $(BUILD)/vendome_corr/abstract
 BACKEND_SLOW_LIBERTY := $(LAYOUT_LIBERTY)
 BACKEND_FAST_LIBERTY := $(KIT)/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach macro,$(MACROS),$(SRAM)/lib/$(macro)_fast_1p32V_m55C.lib)
 BACKEND_TYP_LIBERTY := $(KIT)/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach macro,$(MACROS),$(SRAM)/lib/$(macro)_typ_1p20V_25C.lib)
-BACKEND_KIT := $(LAYOUT_KIT) $(BACKEND_FAST_LIBERTY) $(BACKEND_TYP_LIBERTY) flow/corners.tcl
+BACKEND_KIT := $(LAYOUT_KIT) $(BACKEND_FAST_LIBERTY) $(BACKEND_TYP_LIBERTY) flow/corners.tcl flow/port_buffers.tcl
 
 # views of each level's macros: memories, and at the top the routed partition
 BACKEND_BAND_LEFS := $(LAYOUT_MACRO_LEFS)

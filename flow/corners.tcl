@@ -28,4 +28,10 @@ proc read_modes {} {
     }
   }
   set_propagated_clock [all_clocks]
+  # The flow's repairs hold every slew to a tighter bound than the kit's
+  # 2.5 ns. Sign-off times the slow corner with 12% more wire capacitance
+  # than the flow's extraction, and on the top a weak gate with a 1.95 ns
+  # slew on a long wire turned +0.54 ns of setup in the flow into -0.14 ns
+  # there. Sign-off's own slew limits stay the kit's.
+  set_max_transition $::data_max_transition [current_design]
 }

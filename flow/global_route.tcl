@@ -36,6 +36,27 @@ with_output_to_variable route_log {
 }
 puts -nonewline $route_log
 
+# Setup repair on global-route parasitics. Placement estimates read setup up
+# to 0.6 ns better than the global route does on the top's estimator paths,
+# so setup is repaired again here, and the moved cells are legalized and
+# their nets routed again before the antennas are mended. Hold is left to
+# the repair on extracted wires after detailed routing: done here on the
+# top, it took 1,047 buffers for 119 endpoints, mostly scan inputs that the
+# setup repair had sped up.
+estimate_parasitics -global_routing
+if {[worst_slack -max] < 0.05} {
+  puts [format "setup repair on global-route parasitics from %.3f ns" [worst_slack -max]]
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0.05
+  detailed_placement
+  check_placement
+  with_output_to_variable incremental_log {
+    global_route -end_incremental -congestion_report_file $congestion_report
+  }
+  puts -nonewline $incremental_log
+  append route_log $incremental_log
+}
+
 # antennas
 repair_antennas sg13g2_antennanp -ratio_margin 10
 check_antennas
@@ -43,14 +64,17 @@ check_antennas
 # The adjustments reserve tracks for the detailed router, and the global
 # router may leave a few edges over that reserve where tracks are still
 # free. Those are counted apart from edges that have no free track left.
+# The last route of the stage, incremental or not, gives the figures.
 set overflow 0
 set reserve_edges 0
-if {[regexp {\[INFO GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by \d+ tracks; ([^\n]*)} \
-    $route_log -> edges free]} {
+foreach {line edges free} [regexp -all -inline {\[INFO GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by \d+ tracks; ([^\n]*)} \
+    $route_log] {
   if {[string match "all have free tracks*" $free]} {
     set reserve_edges $edges
+    set overflow 0
   } else {
     set overflow $edges
+    set reserve_edges 0
   }
 }
 foreach {line short} [regexp -all -inline {GRT-9038\] Overflow: [^\n]*, (\d+) edges short of tracks} $route_log] {
@@ -70,13 +94,15 @@ report_tns -min
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end
 
-# Detailed routing starts only on a route without overflow, with at most 20
-# edges into the reserve, and with setup nearly met. A miss of up to 0.15 ns
-# (2% of the core period) is left to the repair on extracted wires.
+# Detailed routing starts only on a route without overflow, with at most 300
+# edges into the reserve (all with free tracks; a top route with 659 such
+# edges was seen to route with no violation), and with setup nearly met. A
+# miss of up to 0.15 ns (2% of the core period) is left to the repair on
+# extracted wires.
 set setup_slack [worst_slack -max]
 puts [format "global route: overflow %d, %d edges into the reserve, worst setup slack %.3f ns, worst hold slack %.3f ns" \
   $overflow $reserve_edges $setup_slack [worst_slack -min]]
-if {$overflow > 0 || $reserve_edges > 20 || $setup_slack < -0.15} {
+if {$overflow > 0 || $reserve_edges > 300 || $setup_slack < -0.15} {
   if {[file exists $congestion_report]} {
     puts "congestion, from $congestion_report:"
     puts [exec head -40 $congestion_report]

@@ -67,6 +67,14 @@ if {[llength $chained] > 0} {
 buffer_ports -inputs -outputs
 repair_design
 
+# buffer_ports leaves out inputs that a mode holds by case analysis, such
+# as the resets in shift, and timing repair hung a multiplexer on a reset
+# port's net beside its buffer. Every input port other than a clock that
+# meets anything but buffers gets a buffer of its own, and the port nets
+# are then kept out of later repairs.
+source [file join [file dirname [info script]] port_buffers.tcl]
+buffer_input_ports
+
 # Setup, then hold with buffers alone, since the delay cells are removed.
 # Hold into the memories came out about 40 ps lower once routed and
 # extracted, so hold is repaired to 0.1 ns here.

@@ -50,6 +50,9 @@ set scan_enable_buffer sg13g2_buf_4
 set chain_clocks(band_correlator) {clk_adc clk_core clk_core clk_core clk_core clk_core clk_core clk_core}
 set chain_clocks(vendome_corr) {clk_adc clk_reg clk_core clk_core clk_core clk_core clk_core clk_core clk_core}
 
+# timing repair: slew bound of the flow's repairs, in ns
+set data_max_transition 1.2
+
 # placement
 set place_density 0.60
 set top_place_density 0.65
