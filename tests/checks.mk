@@ -54,11 +54,11 @@ define SCAN_CHECK
 	$(PYTHON) scripts/scan_chains.py $(3) --top $(4) --chains $(1)/chains.hex \
 	  --break-chain $(5) --broken $(1)/broken.v > $(1)/chains.txt || { cat $(1)/chains.txt; exit 1; }
 	@grep -v '^chain ' $(1)/chains.txt
-	@$(call SIM_RUN,$(2),$(CHECK_CELLS) $(CHECK_MEMORIES) $(3) tests/scan/scan_shift_checker.sv \
+	@$(call SIM_RUN,$(2),rtl/vendome_pkg.sv $(CHECK_CELLS) $(CHECK_MEMORIES) $(3) tests/scan/scan_shift_checker.sv \
 	  tests/scan/$(2).sv,+chains=$(1)/chains.hex,$(1)/shift.log,netlist) && grep -q 'scan shift: pass' $(1)/shift.log \
 	  || { grep 'scan shift' $(1)/shift.log | tail -20; echo '$(4) scan shift: FAIL'; exit 1; }
 	@grep 'scan shift: pass' $(1)/shift.log
-	@! $(call SIM_RUN,$(2),$(CHECK_CELLS) $(CHECK_MEMORIES) $(1)/broken.v $(wordlist 2,9,$(3)) tests/scan/scan_shift_checker.sv \
+	@! $(call SIM_RUN,$(2),rtl/vendome_pkg.sv $(CHECK_CELLS) $(CHECK_MEMORIES) $(1)/broken.v $(wordlist 2,9,$(3)) tests/scan/scan_shift_checker.sv \
 	  tests/scan/$(2).sv,+chains=$(1)/chains.hex,$(1)/broken.log,netlist) && grep -q 'wrong bits' $(1)/broken.log \
 	  || { tail -20 $(1)/broken.log; echo '$(4) scan shift passed a broken chain'; exit 1; }
 	@echo '$(4) scan shift: pass, and fails on chain $(5) broken'
