@@ -141,7 +141,7 @@ Floorplan
 
 The die is a strip of about 5.5:1 between the RF front end (south) and the navigation processor (north). From west to east it holds partitions 0 and 1, the top region, and partitions 2 and 3. The samples enter each partition on the south edge in band order. The measurement stream, the register port and the clocks enter at the centre of the north edge.
 
-Cell area is taken as about 19 um2 a cell, because a sixth of the cells are scan flops of about 64 um2. A partition then holds about 17,000 x 19 = 323,000 um2 of cells and 2 x 96,270 + 93,180 = 285,720 um2 of memories (702.83 x 136.97 um and 784.48 x 118.78 um). Starting utilization is the cell area of the floorplan netlist over the core area left after the macros and their 10 um halos (about 33,000 um2), and it is 48%. The core is therefore 323,000 / 0.48 + 285,720 + 33,000 = about 992,000 um2, or about 1,110 x 895 um.
+Cell area is taken as about 19 um2 a cell, because a sixth of the cells are scan flops of about 64 um2. A partition then holds about 17,000 x 19 = 323,000 um2 of cells and 2 x 96,270 + 93,180 = 285,720 um2 of memories (702.83 x 136.97 um and 784.48 x 118.78 um). Starting utilization is the cell area of the floorplan netlist over the core area left after the macros and their 10 um halos (about 33,000 um2), and it is 48%. The core is therefore 323,000 / 0.48 + 285,720 + 33,000 = about 992,000 um2, or about 1,110 x 895 um. The floorplan run sizes the partition from the cells of its netlist (342,094 um2 at ``TAPS`` = 7) with the same height over width, which gives 1,132.32 x 922.32 um at 47.7%.
 
 From the south, a partition in orientation N holds the ping memory in orientation FS with its pins up, a 60 um channel for the sample write and read logic, the pong memory in N with its pins down, the datapath (about 400 um), and the state memory in N against the north edge with its pins down. The memories are flush with the west edge, so the east quarter is free of them along both edges. The sample capture logic and sample pins take the south-east corner, and the link and clock pins the north-east corner, nearest the top region.
 
@@ -149,9 +149,9 @@ The top region holds 5 x 93,180 = 465,900 um2 of memories. They stand in one col
 
 A channel holds three rows of cells along the pin edge, for the 64 read flops (about 1,080 um of row) and the memory's tie cells (about 270 of 1.92 um), which fill about 68% of them. The rest of the channel, 70 - 2 x 10 - 3 x 3.78 = 38.66 um, is a placement blockage and carries wires only. Logic placed there sends its nets out through the two ends of the channel, and each end has about 225 horizontal tracks (166 on each of Metal3 and Metal5, at the global-route adjustments of 0.5 and 0.15) for the 64 read data, 64 write data, address and control nets of its memory.
 
-The region is sized like a partition, with the wire strips counted as kept out, at 45% utilization. With the top's 370,860 um2 of cells this is 370,860 / 0.45 + 465,900 + 84,300 of halos + 124,400 of wire strips = 1,499,000 um2, or 1,292 um over a core height of 1,160 um, which is widened to the next strap pitch (1,305.28 um). The placed region is at 44.1%. Near 50%, placement crowded the north part and the corners where the links enter, and global routing overflowed there.
+The region is sized like a partition, with the wire strips counted as kept out, at 45% utilization of the area left after its memories, their halos and the wire strips, and widened to the next strap pitch. With the top's 366,003 um2 of cells in the floorplan netlist, the floorplan run gives a region 1,382.08 um wide, at 44.4%. Near 50%, placement crowded the north part and the corners where the links enter, and global routing overflowed there.
 
-A band north of the partitions carries the links of the two partitions on each side to the top region, about 300 wires on Metal3 and Metal5. It is 160 um high. At 100 um, the height that the wire count gives at the usual derating, every trial global route overflowed along the band, and at 160 um the last one has no overflow there. The taller band also brings the die near the strip of the specification. The outline is 4 x 1,285.92 + 2 x 19.68 + 2 x 10 + 1,305.28 = 6,508.32 um wide. The core is 997.92 + 160 um high, rounded up to 1,160.46 um of whole rows, and one row on each side makes a die height of 1,168.02 um, or 5.57:1. The channels between partitions 0 and 1 and between 2 and 3 are plain and at most 20 um wide, and the partitions are kept 10 um from the top region. No signal passes over a partition.
+A band north of the partitions carries the links of the two partitions on each side to the top region, about 300 wires on Metal3 and Metal5. It is 160 um high. At 100 um, the height that the wire count gives at the usual derating, every trial global route overflowed along the band, and at 160 um the last one has no overflow there. The taller band also brings the die near the strip of the specification. The outline is 4 x 1,132.32 + 2 x 19.68 + 2 x 10 + 1,382.08 = 5,970.72 um wide. The core is 922.32 + 160 um high, rounded up to 1,084.86 um of whole rows, and one row on each side makes a die height of 1,092.42 um, or 5.47:1. The channels between partitions 0 and 1 and between 2 and 3 are plain and at most 20 um wide, and the partitions are kept 10 um from the top region. No signal passes over a partition.
 
 The end partitions sit about half a strip, 2.2 mm, from the top region, so their link wires are long. Every link port is registered on both sides, so the wire has a whole cycle less the two levels' shares. A partition's link budget gives the top 60% of the core period and the partition 40%, with minimum delays that keep hold inside each level.
 
@@ -196,6 +196,31 @@ The fab approves only cells proven on the previous receiver. A build-time script
      - every clock gate but ``sg13g2_slgcp_1``
 
 Every stage reads only these copies, repairs included, and a check finds no removed cell in any saved netlist or database. Without delay cells, hold on partition ports and on the two-clock memory paths is fixed with buffers alone, and hold buffers may take at most 10% of the cell area.
+
+RTL freeze
+----------
+
+RTL freeze is declared at commit ``8b30662``, the last change to ``rtl/``, which gave the top seven ``clk_core`` scan chains. After it, an RTL change needs a reason from a report, a review or a failing test, named in its commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value at the freeze
+   * - ``TAPS``
+     - 7
+   * - partition outline
+     - 1,132.32 x 922.32 um (1,044,361 um2), the same for all four copies
+   * - partition places (lower left, orientation)
+     - ``u_band0`` 0, 3.78 N; ``u_band1`` 1,152.00, 3.78 N; ``u_band2`` 3,686.40, 3.78 FN; ``u_band3`` 4,838.40, 3.78 FN
+   * - top region
+     - 1,382.08 um wide between partitions 1 and 2, with 10 um on each side
+   * - core
+     - 5,970.72 x 1,084.86 um from (0, 3.78)
+   * - die outline and area
+     - 5,970.72 x 1,092.42 um, 6,522,534 um2 (6.52 mm2)
+
+The figures are those of the floorplan and final DEF of both levels built from that commit (``make backend-band backend-top``).
 
 Targets
 -------
