@@ -68,7 +68,8 @@
       "+test=disable",
       "+test=adjacent_epochs",
       "+test=back_pressure",
-      "+test=core_reset"
+      "+test=core_reset",
+      "+test=long_block"
     ]
   },
   "spec": "doc/specification.rst",

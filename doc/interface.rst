@@ -333,7 +333,7 @@ A partition sends a dump for each channel at each of its epochs, as a header, a 
    * - Beat
      - Contents
    * - 0
-     - [63:62] 00 for a dump, 01 for a gap notice, 10 for a block notice; dump: [4:0] channel, [5] generation, [6] first partial epoch after an enable, [31:16] block number, [42:32] sample index of the epoch, other bits zero; gap notice: other bits zero; block notice: [15:0] core cycles from the block-ready event to the end of the block's last pass, [31:16] block number, other bits zero
+     - [63:62] 00 for a dump, 01 for a gap notice, 10 for a block notice; dump: [4:0] channel, [5] generation, [6] first partial epoch after an enable, [31:16] block number, [42:32] sample index of the epoch, other bits zero; gap notice: other bits zero; block notice: [15:0] core cycles from the block-ready event to the end of the block's last pass, saturating at 0xFFFF, [31:16] block number, other bits zero
    * - 1
      - [31:0] carrier phase at the epoch; [63:32] prompt code fraction at the epoch
    * - 2..

@@ -45,6 +45,9 @@ The bench takes ``TAPS`` from the design package, and a dump of another length f
    * - ``+test=core_reset``
      - A core reset in mid-traffic with updates queued and an enable offered as soon as the link allows, then a core reset while idle. Each reset is asserted while ``tap_valid`` or ``upd_ready`` is high, and both must be low an eighth of a core period later and stay low during the reset. After it every channel is disabled with its configuration unwritten.
      - resets
+   * - ``+test=long_block``
+     - Three channels, with ``tap_ready`` held low for 66,000 cycles from a block's start, so that two dumps wait, the third pass cannot start and the block lasts about 66,300 cycles. ``clk_adc`` is stopped in its low phase during the hold, so no later block is written over the held one. This is defined because the Interface manual ties samples and blocks to ``clk_adc`` edges and sets no lowest rate for them. The block notice must carry exactly 0xFFFF, and the next block must then run as usual.
+     - cycle count
 
 The gate-level runs of the sign-off repeat these runs from random and all-ones starts, which covers the rest of DR-5: no memory word is read before it is written.
 
@@ -55,7 +58,7 @@ Not covered: a sample gap while a channel's first pass is in progress, a disable
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Of the mutants that the sign-off check draws, the runs catch 27 of 30 over all modules and 18 of 20 in control logic. The check sets three more aside as changes of memory pins alone. The five that survive change nothing that the ports show.
+Of the mutants that the sign-off check draws, the runs catch 28 of 30 over all modules and 18 of 20 in control logic. The check proves one more harmless and sets three aside as changes of memory pins alone. The four that survive change nothing that the ports show.
 
 .. list-table::
    :header-rows: 1
@@ -69,9 +72,6 @@ Of the mutants that the sign-off check draws, the runs catch 27 of 30 over all m
    * - ``band_correlator``, ``word_taken_last``
      - The last word of a pass is never reported taken, so the scheduler's streaming flag stays high between passes.
      - The datapath takes a word only with its own ``word_ready``, which is low outside a pass.
-   * - ``channel_state``, ``arriving``
-     - Read data count as load data in any operation.
-     - Only load reads set the load tags, a capture clears them, and a load ends with its last tag, so no load tag arrives in another operation.
    * - ``pass_scheduler``, ``want_valid``
      - The first channel of the next block is loaded while the block's last pass still runs.
      - The capture of the last pass's end state cuts that load short, and the load is made again after the store. Only the state memory's schedule changes, so an update may be written a few cycles later, which the Interface manual leaves open.
@@ -151,7 +151,7 @@ Of the mutants that the sign-off check draws over the whole top level, partition
      - It is cleared at the first edge of the next fit's clock, while the estimator is still idle and before it is read.
    * - ``pass_scheduler``, ``block_cycles``
      - The block cycle count does not stop at 65,535.
-     - The count reaches 65,535 only when a block is held for about 9.5 block times, far beyond the 6,875 cycles in which its words must be read. The Interface manual defines no outcome for that, so no run reaches it.
+     - The count reaches 65,535 only when a block is held for about 9.5 block times, far beyond the 6,875 cycles in which its words must be read. The partition bench's ``long_block`` run reaches it with the sample clock stopped and checks the saturated count, but the partition's own mutant check does not draw this mutant. The top's runs keep every clock running, so none of them reaches it.
 
 Project checks
 --------------
@@ -192,7 +192,7 @@ The bench holds ``scan_mode`` and ``scan_en`` high and every reset high, and dri
 Hold buffers
 ~~~~~~~~~~~~
 
-``scripts/check_hold_buffers.py`` reads a DEF and counts the cells named ``hold1``, ``hold2`` and so on, which are the names that the timing repair gives to the buffers it inserts for hold (seen in a trial repair of three flops). Their area is divided by the area of the standard cells, without fill and decap cells, memories and partitions. The check reads the placed DEF unless ``HOLD_DEF`` names another. The bad input holds 12 hold buffers in 903.6 um2 of cells (12.05%).
+``scripts/check_hold_buffers.py`` reads a DEF and counts the cells named ``hold1``, ``hold2`` and so on, which are the names that the timing repair gives to the buffers it inserts for hold (seen in a trial repair of three flops). Their area is divided by the area of the standard cells, without fill and decap cells, memories and partitions. The check reads the routed DEF of the level unless ``HOLD_DEF`` names another. The bad input holds 12 hold buffers in 903.6 um2 of cells (12.05%).
 
 Flat timing
 ~~~~~~~~~~~
@@ -206,7 +206,7 @@ The target reads both routed levels from the back end. ``FLAT_TOP_NETLIST`` and 
 Results
 ~~~~~~~
 
-These figures come from the placed databases of both levels, before the clock tree and hold repair.
+These figures come from the runs at commit ``1445bb3`` on both levels built from the committed files: the scan shift on the placed and stitched databases, the hold-buffer share and flat timing on the routed ones.
 
 .. list-table::
    :header-rows: 1
@@ -221,10 +221,15 @@ These figures come from the placed databases of both levels, before the clock tr
      - pass
      - pass
    * - scan shift
-     - 8 chains of 88 to 591 flops, pass
-     - 40 chains of 2 to 632 flops (32 of them through the partitions), pass
-   * - hold-buffer share of the placed DEF
-     - 0% (0 of 556,054 um2)
-     - 0% (0 of 495,065 um2)
+     - 8 chains of 88 to 481 flops, pass
+     - 41 chains of 2 to 563 flops (32 of them through the partitions), pass
+   * - hold-buffer share of the routed DEF
+     - 0.87% (406 cells, 3,726.8 of 430,782.1 um2)
+     - 1.43% (787 cells, 7,254.0 of 508,567.2 um2)
+   * - flat timing, worst of both modes
+     - setup +0.165 ns (shift, slow), hold +0.077 ns (shift, fast), port register skew 0.237 ns against 0.291 ns
+     -
 
-Not run: the hold-buffer share after hold repair and on the routed levels, the scan shift on the routed netlists, the reset checks on the placed netlists, scan capture, and any of these checks with cell timing. They are not part of CI.
+Flat timing covers both levels together, so its figures stand in one row. Each check's bad input failed as it should in the same runs.
+
+Not run: the scan shift on the routed netlists, the reset checks on the placed netlists, scan capture, and any of these checks with cell timing. None of these checks is part of CI.

@@ -106,11 +106,15 @@ module band_correlator_tb;
     end
   end
 
+  // the sample clock can be stopped in its low phase
+  bit adc_paused;
+
   initial begin
     clk_adc = 1'b0;
     forever begin
       #(ADC_PERIOD / 2.0);
       clk_adc = ~clk_adc;
+      wait (clk_adc || !adc_paused);
     end
   end
 
@@ -289,6 +293,7 @@ module band_correlator_tb;
   int gaps_received;
   int block_cycles_max;
   int block_cycles_limit;
+  int block_cycles_last;
   int partial_dumps;
   int overtaken_dumps;
   int full_dumps[CHANNELS];
@@ -399,6 +404,7 @@ module band_correlator_tb;
     if (notice.passes > 0 && cycles > block_cycles_max) begin
       block_cycles_max = cycles;
     end
+    block_cycles_last = cycles;
   endfunction
 
   // signals and configuration words
@@ -985,6 +991,40 @@ module band_correlator_tb;
     finish_run();
   endtask
 
+  task automatic run_long_block();
+    longint held_from;
+    background_signals();
+    merge_cycles = MERGE_CYCLES;
+    random_ready_percent = 100;
+    block_cycles_limit = 5600;
+    power_on();
+    wait_block_end();
+    for (int number = 0; number < 3; number++) begin
+      configure(5 * number + 2, short_code(number + 16, number + 1, 1, 600 * number + 200, 32'(number * 7777)));
+      enable_channel(5 * number + 2);
+    end
+    flush_updates();
+    wait_processed(2);
+
+    // Two dumps wait on the held link and the third pass cannot start. The sample clock stops
+    // during the hold, so that no later block is written over this one or arrives behind it.
+    held_from = core_cycle;
+    hold_until = held_from + 66000;
+    block_cycles_limit = 65535;
+    wait_cycles(300);
+    adc_paused = 1;
+    wait_notice();
+    if (block_cycles_last != 16'hFFFF) begin
+      fail($sformatf("block notice after %0d cycles carries %0d, not 65535", core_cycle - held_from, block_cycles_last));
+    end
+
+    // the next block runs as usual
+    block_cycles_limit = 5600;
+    adc_paused = 0;
+    wait_processed(1);
+    finish_run();
+  endtask
+
   // watchdog, well above the longest run of 24 blocks
   initial begin
     #(2.5e6);
@@ -1028,6 +1068,8 @@ module band_correlator_tb;
     gaps_received = 0;
     block_cycles_max = 0;
     block_cycles_limit = 5600;
+    block_cycles_last = 0;
+    adc_paused = 0;
     partial_dumps = 0;
     overtaken_dumps = 0;
     foreach (full_dumps[channel]) begin
@@ -1048,6 +1090,7 @@ module band_correlator_tb;
       "adjacent_epochs": run_adjacent_epochs();
       "back_pressure": run_back_pressure();
       "core_reset": run_core_reset();
+      "long_block": run_long_block();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
