@@ -383,3 +383,49 @@ Top level, not run
 ------------------
 
 The partition's abstract carries no antenna values on some of its inputs, and the router put 69 jumpers on the 67 nets into them. A stricter copy of the kit's antenna deck, which gives no credit to a driver that only a higher metal joins, found no marker in the top's GDS of run top 5 (25 minutes on one core). DRC and LVS were not run on the top's GDS. Equivalence, structure, crossings, power and IR drop were not run on the routed top. The flow's figures and sign-off's slack time the partitions by their views, and only the flat runs above see inside them. Every top run used the current routed partition and its views.
+
+Top level, seven core chains and a sign-off view of the parasitics
+--------------------------------------------------------------------
+
+Run top 6 took the netlist with 41 scan ports (seven ``clk_core`` chains at the top, commit ``8b30662``). Synthesis gave 21,524 cells against 21,500 before, and placement and the tree came out differently. Its global route stopped at 8 threads::
+
+   global route: overflow 0, 163 edges into the reserve, worst setup slack -0.385 ns, worst hold slack -0.149 ns
+
+The worst paths end on the estimator's parameter registers (``u_estimator.g_parameter[0].amplitude_value``), which had +0.25 ns after the repair behind the tree on placement estimates. The same stages at commit ``99fe540`` on this machine gave +0.441 ns and 16 edges, so the miss is the spread between two placements of nearly the same netlist, not a new path. The stage now repairs setup again on global-route parasitics and routes the moved cells' nets incrementally. A first version also repaired hold there and took 1,047 buffers for 119 endpoints, mostly scan inputs that the setup repair had sped up; hold is left to the routed repair. Setup then read +0.085 ns with 185 edges in the reserve, all with free tracks (run top 8). A top route with 659 such edges had routed clean (run top 2), so the stage now stops above 300 of them.
+
+On run top 8, sign-off then read -0.171 ns of setup where the flow's routed repair had reached +0.08 ns, on ``u_register_port.access_address[12]`` to ``g_band[3].u_transmitter.upd_data[58]``, and the electrical check failed on ``rst_adc_n`` and ``rst_reg_n``, which met a multiplexer with no buffer between. Two causes were found:
+
+- Sign-off's slow corner reads the extraction with a capacitance unit of 1.12 pF, and its fast corner with 0.88 pF (``*C_UNIT`` in its SPEF files); the flow's own extraction of the same rules agrees with sign-off's nominal one within 2% on the nets of the failing path. A sg13g2_a22oi_1 that drove 0.13 pF over a long wire in the top region had a slew of 1.95 ns at sign-off and 1.74 ns in the flow, and that one path went from +0.54 ns in the flow to -0.14 ns on sign-off's files, read in the flow's own session.
+- ``buffer_ports`` leaves out inputs that a mode holds by case analysis, as the resets are in ``shift``, and the repair behind the tree had hung a multiplexer on the reset ports' nets beside their buffers.
+
+The routed stage now writes its extraction and reads it back for each corner with sign-off's scale, judges the 50 ps margins on that, and repairs with a fill share of 0.012, which puts 12% more capacitance on the wires near its target. Every flow session bounds slews at 1.2 ns, against the kit's 2.5 ns. Every input port other than a clock that still meets anything but buffers after the repair gets a buffer, and its net is then kept out of later repairs. Run top 9, the last, gave::
+
+   routed: worst setup slack -0.974 ns, worst hold slack -0.464 ns      (scaled view, before the routed repair)
+   repaired: worst setup slack 0.092 ns, worst hold slack 0.069 ns
+
+and sign-off (``--only slack,electrical``) passed with +0.242 ns of setup and +0.087 ns of hold, the partition with +1.354 ns and +0.072 ns. The whole top back end takes under two minutes at 8 threads on this machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Runs top 6 to 8
+     - Run top 9
+   * - Setup at global route
+     - -0.385 ns (run 6); +0.085 ns after the new repair (run 8)
+     - +0.130 ns, with no repair needed
+   * - Edges in the global-route reserve
+     - 163 (run 6), 185 (run 8)
+     - 253
+   * - Setup in the flow, routed and repaired
+     - +0.08 ns on the nominal extraction (run 8)
+     - +0.092 ns on sign-off's scale
+   * - Setup and hold at sign-off
+     - -0.171 ns and +0.116 ns (run 8)
+     - +0.242 ns and +0.087 ns
+   * - Hold buffers (routed, ``make check-hold-buffers``)
+     - not measured
+     - 787 cells, 1.43% of the cell area
+   * - Router violations
+     - 0
+     - 0
