@@ -34,7 +34,7 @@ BACKEND_EMPTY_CELLS := RM_IHPSG13_[12]P_BITKIT_16x2_.*
 
 .PHONY: clock-tree-band post-cts-band global-route-band route-band eco-band finish-band gds-band
 .PHONY: abstract-views-band backend-band
-.PHONY: clock-tree-top post-cts-top global-route-top route-top eco-top finish-top gds-top
+.PHONY: clock-tree-top post-cts-top global-route-top route-top eco-top pin-diodes-top finish-top gds-top
 .PHONY: abstract-views-top backend-top
 
 clock-tree-band: $(BACKEND_BAND)/clock_tree.odb
@@ -53,11 +53,12 @@ post-cts-top: $(BACKEND_TOP)/post_cts.odb
 global-route-top: $(BACKEND_TOP)/global_route.odb
 route-top: $(BACKEND_TOP)/detail_route.odb
 eco-top: $(BACKEND_TOP)/eco.odb
+pin-diodes-top: $(BACKEND_TOP)/pin_diodes.odb
 finish-top: $(BACKEND_TOP)/final.def
 gds-top: $(BACKEND_TOP)/final.gds
 abstract-views-top: $(ABSTRACT_TOP)/vendome_corr.lef $(ABSTRACT_TOP)/vendome_corr_slow.lib \
   $(ABSTRACT_TOP)/vendome_corr_typ.lib $(ABSTRACT_TOP)/vendome_corr_fast.lib
-backend-top: gds-top abstract-views-top
+backend-top: gds-top abstract-views-top $(BACKEND_TOP)/final.png
 
 # One stage: $(1) level (BAND or TOP), $(2) output folder, $(3) stage, $(4) script, $(5) design, $(6) SDC,
 # $(7) input database, $(8) corners, $(9) further environment settings. The log is kept beside the
@@ -175,11 +176,17 @@ $(BACKEND_TOP)/eco.hash: FORCE $(BACKEND_TOP)/detail_route.odb
 $(BACKEND_TOP)/eco.odb: $(BACKEND_TOP)/eco.hash $(BACKEND_TOP)/detail_route.odb
 	$(call BACKEND_RUN,TOP,$(BACKEND_TOP),eco,flow/eco.tcl,vendome_corr,$(LAYOUT_TOP_SDC),$(BACKEND_TOP)/detail_route.odb,slow fast)
 
-$(BACKEND_TOP)/final.hash: FORCE $(BACKEND_TOP)/eco.odb
-	$(call BACKEND_HASH,TOP,flow/finish.tcl $(BACKEND_TOP)/eco.odb $(LAYOUT_TOP_SDC))
+$(BACKEND_TOP)/pin_diodes.hash: FORCE $(BACKEND_TOP)/eco.odb
+	$(call BACKEND_HASH,TOP,flow/pin_diodes.tcl $(BACKEND_TOP)/eco.odb $(LAYOUT_TOP_SDC))
 
-$(BACKEND_TOP)/final.def: $(BACKEND_TOP)/final.hash $(BACKEND_TOP)/eco.odb
-	$(call BACKEND_RUN,TOP,$(BACKEND_TOP),final,flow/finish.tcl,vendome_corr,$(LAYOUT_TOP_SDC),$(BACKEND_TOP)/eco.odb,slow fast)
+$(BACKEND_TOP)/pin_diodes.odb: $(BACKEND_TOP)/pin_diodes.hash $(BACKEND_TOP)/eco.odb
+	$(call BACKEND_RUN,TOP,$(BACKEND_TOP),pin_diodes,flow/pin_diodes.tcl,vendome_corr,$(LAYOUT_TOP_SDC),$(BACKEND_TOP)/eco.odb,slow fast)
+
+$(BACKEND_TOP)/final.hash: FORCE $(BACKEND_TOP)/pin_diodes.odb
+	$(call BACKEND_HASH,TOP,flow/finish.tcl $(BACKEND_TOP)/pin_diodes.odb $(LAYOUT_TOP_SDC))
+
+$(BACKEND_TOP)/final.def: $(BACKEND_TOP)/final.hash $(BACKEND_TOP)/pin_diodes.odb
+	$(call BACKEND_RUN,TOP,$(BACKEND_TOP),final,flow/finish.tcl,vendome_corr,$(LAYOUT_TOP_SDC),$(BACKEND_TOP)/pin_diodes.odb,slow fast)
 
 $(BACKEND_TOP)/final.gds: $(BACKEND_TOP)/final.def $(BACKEND_BAND)/final.gds flow/merge_gds.py
 	$(KLAYOUT) -zz -r flow/merge_gds.py -rd def_file=$< -rd gds_file=$@ -rd layer_map=$(BACKEND_LAYER_MAP) \

@@ -152,6 +152,12 @@ $(LAYOUT_TOP)/placed.def: $(LAYOUT_TOP)/placed.hash $(LAYOUT_TOP)/stitched.odb
 	INPUT_DEF=placed.def OUTPUT_PNG=placed.png QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp \
 	$(OPENROAD) -exit $(abspath flow/picture.tcl) > picture.log 2>&1 || { tail -20 picture.log; exit 1; }
 
+%/final.png: %/final.def flow/picture.tcl
+	cd $* && TECH_LEF='$(abspath $(LAYOUT_TECH_LEF))' CELL_LEF='$(abspath $(LAYOUT_CELL_LEF))' \
+	MACRO_LEFS='$(LAYOUT_MACRO_LEFS) $(if $(findstring vendome_corr,$*),$(abspath $(LAYOUT_BAND_ABSTRACT)))' \
+	INPUT_DEF=final.def OUTPUT_PNG=final.png QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp \
+	$(OPENROAD) -exit $(abspath flow/picture.tcl) > picture.log 2>&1 || { tail -20 picture.log; exit 1; }
+
 # floorplan and scan targets
 
 LAYOUT_CHECK := $(PYTHON) scripts/check_floorplan.py --lef $(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEF) $(LAYOUT_MACRO_LEFS)

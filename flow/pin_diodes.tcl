@@ -1,0 +1,79 @@
+source [file join [file dirname [info script]] corners.tcl]
+
+read_db $::env(INPUT_DB)
+set ::clock_tree_built 1
+read_modes
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $signal_layers
+
+# The router reads no gate area at the partitions' inputs, so it protects
+# their nets with jumpers when it first routes them, and not those that the
+# routed repair buffers again. Every net into a partition input gets a diode
+# beside its driver here, unless it has one. Clock pins are left to the tree.
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set protected {}
+set count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [string match RM_IHPSG13_* [$master getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [string match clk_* [[$iterm getMTerm] getName]] \
+        || [dict exists $protected [$net getName]]} {
+      continue
+    }
+    set driver NULL
+    set has_diode 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+      if {[[[$other getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+        set has_diode 1
+      }
+    }
+    if {$has_diode || $driver eq "NULL" || [[$driver getMaster] isBlock]} {
+      continue
+    }
+    set cell [odb::dbInst_create $block $diode pin_diode_$count]
+    lassign [$driver getLocation] x y
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+    dict set protected [$net getName] $net
+    incr count
+  }
+}
+puts "pin diodes: $count nets into partition inputs protected"
+global_connect
+
+# Only the new diodes move; their nets are routed again.
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match pin_diode_* [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_route -start_incremental
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+dict for {name net} $protected {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(OUTPUT_DIR)/pin_diodes_violations.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5
+write_db $::env(OUTPUT_DB)
+
+# checks
+detailed_route -check_only -output_drc $::env(OUTPUT_DIR)/pin_diodes_violations.rpt
+check_antennas
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_worst_slack -max
+report_worst_slack -min
