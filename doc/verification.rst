@@ -132,7 +132,7 @@ Not covered: a fit in progress when its channel is disabled (the run disables wh
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Of the mutants that the sign-off check draws over the whole top level, partitions included, the runs catch 28 of 30 over all modules and 18 of 20 in control logic. The check proves three more harmless. Of the four that survive, three change nothing that the ports show, and no run reaches the fourth.
+Of the mutants that the sign-off check draws over the whole top level, partitions included, the runs catch 27 of 30 over all modules and 18 of 20 in control logic (whole top sign-off at commit ``2a6e05e``). The check proves three more harmless. Of the five that survive, three change nothing that the ports show, and no top run reaches the other two.
 
 .. list-table::
    :header-rows: 1
@@ -146,6 +146,9 @@ Of the mutants that the sign-off check draws over the whole top level, partition
    * - ``vendome_corr``, ``history_reading[2]``
      - Band 2's history read register is loaded in every cycle.
      - The memory's output changes only at a read, because its read enable is low during writes, so the register keeps the same word.
+   * - ``prompt_alignment``, ``sum_q``
+     - A prompt Q sum below -32 units of 128 wraps instead of being limited to -32.
+     - No top run gives a dump whose prompt Q sum lies that far below zero, so the merge's sign choice never meets it.
    * - ``multipath_estimator``, ``state_requested``
      - Not cleared by the core reset.
      - It is cleared at the first edge of the next fit's clock, while the estimator is still idle and before it is read.
@@ -206,7 +209,7 @@ The target reads both routed levels from the back end. ``FLAT_TOP_NETLIST`` and 
 Results
 ~~~~~~~
 
-These figures come from the runs at commit ``1445bb3`` on both levels built from the committed files: the scan shift on the placed and stitched databases, the hold-buffer share and flat timing on the routed ones.
+These figures come from both levels built from the committed files: the reset checks and the scan shift at commit ``1445bb3`` on the synthesized netlists and the placed and stitched databases, and the hold-buffer share and flat timing at commit ``2a6e05e`` on the routed ones.
 
 .. list-table::
    :header-rows: 1
@@ -227,7 +230,7 @@ These figures come from the runs at commit ``1445bb3`` on both levels built from
      - 0.87% (406 cells, 3,726.8 of 430,782.1 um2)
      - 1.43% (787 cells, 7,254.0 of 508,567.2 um2)
    * - flat timing, worst of both modes
-     - setup +0.165 ns (shift, slow), hold +0.077 ns (shift, fast), port register skew 0.237 ns against 0.291 ns
+     - setup +0.168 ns (shift, slow), hold +0.080 ns (shift, fast), port register skew 0.236 ns against 0.291 ns
      -
 
 Flat timing covers both levels together, so its figures stand in one row. Each check's bad input failed as it should in the same runs.

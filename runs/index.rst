@@ -116,3 +116,63 @@ One row for each run that decided something, in order. Slack is setup at the slo
      - 0
      - 428,158 um2
      - Sign-off excerpts, partition
+   * - top, whole sign-off (rebuilt, 40 scan ports)
+     - ``274b5b0``
+     - sign-off, every check
+     - +0.417 ns
+     - 0
+     - +0.116 ns
+     - 0
+     - 0
+     - 499,890 um2
+     - Sign-off excerpts, top level (earlier run, described there)
+   * - top back end, run 6 (41 scan ports)
+     - ``8b30662``
+     - global route, stopped
+     - -0.385 ns
+     - -24.83 ns
+     - -0.149 ns
+     - 0 (163)
+     - not routed
+     - not read
+     - Back-end runs, seven core chains
+   * - top back end, run 8
+     - ``8b30662`` with the repair on global-route parasitics
+     - GDS, sign-off slack and electrical
+     - -0.171 ns (sign-off)
+     - -0.171 ns (sign-off)
+     - +0.116 ns (sign-off)
+     - 0 (185)
+     - 0
+     - not read
+     - Back-end runs, seven core chains
+   * - top back end, run 9
+     - ``1445bb3``
+     - GDS, sign-off slack and electrical
+     - +0.242 ns (sign-off)
+     - 0
+     - +0.087 ns (sign-off)
+     - 0 (253)
+     - 0
+     - 509,360 um2
+     - Back-end runs, seven core chains
+   * - partition, whole sign-off
+     - ``2a6e05e``
+     - sign-off, every check
+     - +1.354 ns
+     - 0
+     - +0.072 ns
+     - 0 (1)
+     - 0
+     - 430,782 um2
+     - Sign-off excerpts, partition
+   * - top, whole sign-off
+     - ``2a6e05e``
+     - sign-off, every check
+     - +0.240 ns
+     - 0
+     - +0.087 ns
+     - 0 (253)
+     - 0
+     - 511,150 um2
+     - Sign-off excerpts, top level
