@@ -220,7 +220,7 @@ RTL freeze is declared at commit ``8b30662``, the last change to ``rtl/``, which
    * - die outline and area
      - 5,970.72 x 1,092.42 um, 6,522,534 um2 (6.52 mm2)
 
-The figures are those of the floorplan and final DEF of both levels built from that commit (``make backend-band backend-top``).
+The figures are those of the floorplan and final DEF of both levels (``make backend-band backend-top``), built at that commit and again at ``2a6e05e``, whose flow changes did not move the outline.
 
 Targets
 -------
