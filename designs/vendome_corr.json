@@ -93,6 +93,7 @@
       "+test=resets",
       "+test=reassign",
       "+test=sign_pattern",
+      "+test=prompt_limit",
       "+test=backpressure",
       "+test=phase_wrap",
       "+test=params"

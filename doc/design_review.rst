@@ -54,7 +54,7 @@ First review
      - serious
      - Secondary codes and data bits flip whole dumps, so coherent averaging swung the prompt between 3% and 43% of its amplitude.
      - The receiver aligns each dump's sign to the averaged prompt before merging.
-     - top bench ``test=sign_pattern``; estimator unit test
+     - top bench ``test=sign_pattern`` and ``test=prompt_limit``; estimator unit test
    * - DR-9
      - serious
      - A 40 um north band gave about 128 tracks against about 300 link wires at each entry of the top region.

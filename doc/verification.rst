@@ -115,6 +115,9 @@ The workload prints the two throughput figures. ``FIGURE block_cycles`` is BLOCK
    * - ``+test=sign_pattern``
      - One strong channel of band 1 whose code periods carry the signs ++++--+-+-, for twelve records. At least three dumps must be negated by the alignment. Its first epoch falls at sample 2,044, in the last word of a block, which the datapath takes in two halves.
      - DR-8
+   * - ``+test=prompt_limit``
+     - One strong channel of band 3 with the loops off, whose prompt lies on the negative Q axis at about -5,700 sum units, for six records. At least five aligned dumps must have a prompt Q sum below -4,096, which the alignment limits to -32 at 128 sum units. A copy of the estimator model that lets such a sum wrap instead fails at the second record.
+     - DR-8
    * - ``+test=backpressure``
      - Eight channels with the loop filters off, ``d`` = 3 and a tap spacing of 2,991, so the outer taps lie more than a chip from the direct path. ``meas_ready`` is held low for five blocks and then random for four. Exactly the two records that the buffer holds must follow the stall. The samples are then stopped between epochs, and DROPPED and STATUS bit 4 are read and cleared.
      - drops
@@ -125,14 +128,14 @@ The workload prints the two throughput figures. ``FIGURE block_cycles`` is BLOCK
      - The register map, then forty channels of bands 0 and 1. While the estimator works through an epoch, each new record's channel has one parameter read back, and every eighth has one written, read and then used by its next fit.
      - PARAM
 
-The bench entry in ``designs/vendome_corr.json`` lists these seven runs, which take about 25 seconds together. Each of the following faults, made in a copy of the RTL, failed the runs named: a phase parameter that saturates at plus or minus pi (``phase_wrap``), a merge that never negates a dump (``workload``, ``resets`` and ``sign_pattern``), a measurement buffer of one record (``backpressure``), and ``reg_ack`` not masked by the core reset (``resets``).
+The bench entry in ``designs/vendome_corr.json`` lists these eight runs, which take about 20 seconds together. Each of the following faults, made in a copy of the RTL, failed the runs named: a phase parameter that saturates at plus or minus pi (``phase_wrap``), a merge that never negates a dump (``workload``, ``resets`` and ``sign_pattern``), a measurement buffer of one record (``backpressure``), and ``reg_ack`` not masked by the core reset (``resets``).
 
 Not covered: a fit in progress when its channel is disabled (the run disables while the fit waits), settings written during a fit, a record dropped while loop corrections are on, a PARAM access to a channel while its fit may be starting, a sample gap during a channel's first pass, and ``TAPS`` other than its setting of 7.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Of the mutants that the sign-off check draws over the whole top level, partitions included, the runs catch 27 of 30 over all modules and 18 of 20 in control logic (whole top sign-off at commit ``2a6e05e``). The check proves three more harmless. Of the five that survive, three change nothing that the ports show, and no top run reaches the other two.
+Of the mutants that the sign-off check draws over the whole top level, partitions included, the runs catch 28 of 30 over all modules and 18 of 20 in control logic, with the ``prompt_limit`` run (27 of 30 in the whole top sign-off at commit ``2a6e05e``, before it). The check proves three more harmless. Of the four that survive, three change nothing that the ports show, and no top run reaches the fourth.
 
 .. list-table::
    :header-rows: 1
@@ -146,9 +149,6 @@ Of the mutants that the sign-off check draws over the whole top level, partition
    * - ``vendome_corr``, ``history_reading[2]``
      - Band 2's history read register is loaded in every cycle.
      - The memory's output changes only at a read, because its read enable is low during writes, so the register keeps the same word.
-   * - ``prompt_alignment``, ``sum_q``
-     - A prompt Q sum below -32 units of 128 wraps instead of being limited to -32.
-     - No top run gives a dump whose prompt Q sum lies that far below zero, so the merge's sign choice never meets it.
    * - ``multipath_estimator``, ``state_requested``
      - Not cleared by the core reset.
      - It is cleared at the first edge of the next fit's clock, while the estimator is still idle and before it is read.

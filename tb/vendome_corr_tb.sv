@@ -655,6 +655,31 @@ module vendome_corr_tb;
     end
   endfunction
 
+  // aligned dumps whose prompt Q sum lies below -32 at 128 sum units, the alignment's lower limit
+  int deep_prompts [80];
+  int deepest_prompt [80];
+  int shallowest_prompt [80];
+  initial begin
+    foreach (deep_prompts[c]) begin
+      deep_prompts[c] = 0;
+    end
+  end
+
+  function automatic void note_prompt(int channel, est_dump_t value);
+    int sum_q;
+    sum_q = value.sums[2 * CENTRE + 1];
+    if (estimator.channels[channel].first || sum_q >= -4096) begin
+      return;
+    end
+    if (deep_prompts[channel] == 0 || sum_q < deepest_prompt[channel]) begin
+      deepest_prompt[channel] = sum_q;
+    end
+    if (deep_prompts[channel] == 0 || sum_q > shallowest_prompt[channel]) begin
+      shallowest_prompt[channel] = sum_q;
+    end
+    deep_prompts[channel]++;
+  endfunction
+
   // every full dump up to this one goes through the estimator model, and its corrections wait to be placed
   function automatic bit fit_dump(int channel, dump_t dump, output est_result_t result);
     link_message dumps [$];
@@ -674,6 +699,7 @@ module vendome_corr_tb;
       end
       value = to_estimator(dumps[i]);
       value.channel = channel;
+      note_prompt(channel, value);
       estimator.take_dump(value, result);
       tracker[channel].add_correction(1'b1, result.carrier_correction, dump.block_pos);
       tracker[channel].add_correction(1'b0, result.code_correction, dump.block_pos);
@@ -743,6 +769,10 @@ module vendome_corr_tb;
     emitter[channel] = source;
   endfunction
 
+  // replica carrier ahead of the signal at the first block, in cycles times 2^32
+  bit [31:0] replica_lead;
+  initial replica_lead = 32'h0400_0000;
+
   // configuration words that put the tap-0 phase near the signal at a block's first sample
   function automatic void derive_config(int channel, longint block_start, bit [31:0] rate_error,
                                         int chip_offset_16th, int spacing);
@@ -761,7 +791,7 @@ module vendome_corr_tb;
     while (tap0 >= source.wrap) tap0 -= source.wrap;
     count = int'(tap0 >>> 32);
     source.states_at(count, state1, state2);
-    carrier = source.carrier + 32'(steps) * source.carrier_rate + 32'h0400_0000;
+    carrier = source.carrier + 32'(steps) * source.carrier_rate + replica_lead;
     config_words[channel][0] = carrier;
     config_words[channel][1] = tap0[31:0];
     config_words[channel][2] = source.carrier_rate + rate_error;
@@ -1062,6 +1092,27 @@ module vendome_corr_tb;
     if (estimator.negated[channel] < 3) fail($sformatf("only %0d dumps were negated", estimator.negated[channel]));
   endtask
 
+  // a strong prompt held on the negative Q axis, with the loops off so that it stays there
+  task automatic test_prompt_limit();
+    int channel;
+    channel = 61;
+    start_up();
+    set_spacing(997);
+    set_loops_off();
+    make_emitter(channel, SHORT_LENGTH, rate_for(SHORT_LENGTH, SHORT_EPOCH), block_start_edge + 2 * BLOCK + 700,
+                 32'h0015_0000, 80);
+    // a quarter cycle more than the usual lead turns the prompt from the I axis to negative Q
+    replica_lead = 32'h4400_0000;
+    start_channel(channel, 32'h0000_0000, 0, 1);
+    wait_records(channel, 6, 12);
+    $display("channel %0d: %0d aligned dumps with a prompt Q sum below -4096, from %0d to %0d", channel,
+             deep_prompts[channel], deepest_prompt[channel], shallowest_prompt[channel]);
+    checks++;
+    if (deep_prompts[channel] < 5) begin
+      fail($sformatf("only %0d aligned dumps had a prompt Q sum below -4096", deep_prompts[channel]));
+    end
+  endtask
+
   // the echo turns against the direct path by a fixed step an epoch, so its fitted phase crosses the wrap;
   // a written phi1 then crosses pi
   task automatic test_phase_wrap();
@@ -1217,6 +1268,7 @@ module vendome_corr_tb;
       "resets": test_resets();
       "reassign": test_reassign();
       "sign_pattern": test_sign_pattern();
+      "prompt_limit": test_prompt_limit();
       "backpressure": test_backpressure();
       "phase_wrap": test_phase_wrap();
       "params": test_params();
