@@ -135,7 +135,7 @@ Not covered: a fit in progress when its channel is disabled (the run disables wh
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Of the mutants that the sign-off check draws over the whole top level, partitions included, the runs catch 28 of 30 over all modules and 18 of 20 in control logic, with the ``prompt_limit`` run (27 of 30 in the whole top sign-off at commit ``2a6e05e``, before it). The check proves three more harmless. Of the four that survive, three change nothing that the ports show, and no top run reaches the fourth.
+Of the mutants that the sign-off check draws over the whole top level, partitions included, the runs catch 28 of 30 over all modules and 18 of 20 in control logic, in the whole top sign-off at commit ``1e10d03`` (27 of 30 at ``2a6e05e``, before the ``prompt_limit`` run). The check proves three more harmless. Of the four that survive, three change nothing that the ports show, and no top run reaches the fourth.
 
 .. list-table::
    :header-rows: 1

@@ -176,3 +176,13 @@ One row for each run that decided something, in order. Slack is setup at the slo
      - 0
      - 511,150 um2
      - Sign-off excerpts, top level
+   * - top, whole sign-off with the ``prompt_limit`` run
+     - ``1e10d03``
+     - sign-off, every check
+     - +0.240 ns
+     - 0
+     - +0.087 ns
+     - 0 (253)
+     - 0
+     - 511,150 um2
+     - Sign-off excerpts, top level

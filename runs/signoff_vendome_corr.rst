@@ -1,7 +1,7 @@
 Sign-off of the top level
 =========================
 
-The whole sign-off of ``vendome_corr`` was run with ``signoff run signoff/vendome_corr.toml --record`` at commit ``2a6e05e``, on the top rebuilt from the committed files (``make backend-top``, with the scripted antenna stage) and the partition whose whole run at the same commit gave SIGNOFF PASS. It gave SIGNOFF PASS in 27 minutes 30 seconds, and wrote the main figures to ``runs/signoff.csv``.
+The whole sign-off of ``vendome_corr`` was run with ``signoff run signoff/vendome_corr.toml --record`` at commit ``1e10d03``, on the top rebuilt from the committed files (``make backend-top``, with the scripted antenna stage) and the partition whose whole run at the same commit gave SIGNOFF PASS. It gave SIGNOFF PASS in 28 minutes 11 seconds, and wrote the main figures to ``runs/signoff.csv``. The same run at commit ``2a6e05e``, before the bench's ``prompt_limit`` run, had also given SIGNOFF PASS with the same figures, and 27 of 30 mutants caught over all modules.
 
 Verdicts::
 
@@ -10,31 +10,31 @@ Verdicts::
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  design       14 of 14 items passed, 2 s
     PASS  size         2 of 2 items passed, 4 s
-    PASS  structure    6 of 6 items passed, 16 s
-    PASS  placement    3 of 3 items passed, 19 s
-    PASS  antenna      1 of 1 items passed, 42 s
-    PASS  grid         7 of 7 items passed, 48 s
-    PASS  bench        12 of 12 items passed, 63 s
-    PASS  parasitics   3 of 3 items passed, 74 s
-    PASS  electrical   19 of 19 items passed, 76 s
-    PASS  corners      12 of 12 items passed, 77 s
-    PASS  slack        45 of 45 items passed, 78 s
-    PASS  equiv        6 of 6 items passed, 86 s
-    PASS  crossings    10 of 10 items passed, 100 s
-    PASS  macros       11 of 11 items passed, 110 s
-    PASS  constrained  19 of 19 items passed, 127 s
-    PASS  clocks       19 of 19 items passed, 128 s
-    PASS  sdc          24 of 24 items passed, 130 s
-    PASS  exceptions   3 of 3 items passed, 130 s
-    PASS  coverage     3 of 3 items passed, 144 s
-    PASS  gatesim      14 of 14 items passed, 183 s
-    PASS  power        5 of 5 items passed, 229 s
-    PASS  routing      6 of 6 items passed, 323 s
-    PASS  ir           2 of 2 items passed, 353 s
+    PASS  placement    3 of 3 items passed, 18 s
+    PASS  structure    6 of 6 items passed, 18 s
+    PASS  grid         7 of 7 items passed, 42 s
+    PASS  antenna      1 of 1 items passed, 44 s
+    PASS  bench        13 of 13 items passed, 48 s
+    PASS  parasitics   3 of 3 items passed, 63 s
+    PASS  corners      12 of 12 items passed, 66 s
+    PASS  electrical   19 of 19 items passed, 66 s
+    PASS  slack        45 of 45 items passed, 68 s
+    PASS  equiv        6 of 6 items passed, 75 s
+    PASS  crossings    10 of 10 items passed, 90 s
+    PASS  macros       11 of 11 items passed, 103 s
+    PASS  clocks       19 of 19 items passed, 113 s
+    PASS  constrained  19 of 19 items passed, 114 s
+    PASS  exceptions   3 of 3 items passed, 114 s
+    PASS  sdc          24 of 24 items passed, 114 s
+    PASS  coverage     3 of 3 items passed, 131 s
+    PASS  gatesim      16 of 16 items passed, 186 s
+    PASS  power        5 of 5 items passed, 268 s
+    PASS  routing      6 of 6 items passed, 307 s
+    PASS  ir           2 of 2 items passed, 352 s
     PASS  rtl          7 of 7 items passed, 451 s
-    PASS  lvs          11 of 11 items passed, 466 s
-    PASS  mutants      2 of 2 items passed, 503 s
-    PASS  drc          3 of 3 items passed, 1645 s
+    PASS  lvs          11 of 11 items passed, 483 s
+    PASS  mutants      2 of 2 items passed, 504 s
+    PASS  drc          3 of 3 items passed, 1686 s
     PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        2 of 2 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
@@ -49,7 +49,7 @@ Coverage, mutants and static IR drop::
 
     lines: 98.699 % (at least 90), 2125 of 2153 covered
     branches: 97.088 % (at least 90), 867 of 893 covered
-    all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+    all: 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
     control: 90 % (at least 70), 18 of 20 caught (2 others proved equivalent)
     VDD: 0.078083 % (at most 1), 0.937 mV at memory_pad_0_48882 (2657.83, 1081.36)
     VSS: 0.065833 % (at most 1), 0.79 mV at clkbuf_leaf_16_clk_core (3368.12, 1054.92)

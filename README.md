@@ -4,7 +4,7 @@ Vendome-CORR is the multipath-mitigating correlator bank of a geodetic reference
 
 ![Routed top level: partitions 0 and 1, the top region with its memory column, partitions 2 and 3](runs/vendome_corr_routed.png)
 
-**Status: signed off at both levels.** RTL freeze is declared at commit `8b30662` (`TAPS` = 7, outlines in the Specification, section RTL freeze). Both levels were rebuilt from the committed files on one machine. The partition's whole sign-off gives SIGNOFF PASS at commit `2a6e05e`, and so does the top's, at the same commit. The records are in `runs/`, and `signoff/pending` is empty.
+**Status: signed off at both levels.** RTL freeze is declared at commit `8b30662` (`TAPS` = 7, outlines in the Specification, section RTL freeze). Both levels were rebuilt from the committed files on one machine. The partition's whole sign-off gives SIGNOFF PASS at commit `2a6e05e`, and the top's at `1e10d03`, which changes only the top's bench and documents after it. The records are in `runs/`, and `signoff/pending` is empty.
 
 ## Targets and results
 
@@ -12,28 +12,28 @@ Figures are from the runs named, at the commit given; the run records in `runs/`
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| throughput, block | at most 5,600 cycles | 5,291 partition, 5,301 top | testbench workload runs, `2a6e05e` and `2a6e05e` |
-| throughput, fits | at most 50,000 cycles | 29,720 (upper bound, see the Verification manual) | top testbench workload run, `2a6e05e` |
+| throughput, block | at most 5,600 cycles | 5,291 partition, 5,301 top | testbench workload runs, `2a6e05e` and `1e10d03` |
+| throughput, fits | at most 50,000 cycles | 29,720 (upper bound, see the Verification manual) | top testbench workload run, `1e10d03` |
 | setup and hold, routed partition, sign-off | not negative | +1.354 ns and +0.072 ns | partition sign-off, `2a6e05e` |
-| setup and hold, routed top, sign-off | not negative | +0.240 ns and +0.087 ns | top sign-off, `2a6e05e` |
+| setup and hold, routed top, sign-off | not negative | +0.240 ns and +0.087 ns | top sign-off, `1e10d03` |
 | flat timing across the hierarchy, both modes and corners | not negative, port register skew at most 0.291 ns | setup +0.168 ns, hold +0.080 ns, skew 0.236 ns | flat timing check, `2a6e05e` |
 | starting utilization, partition | 48% | 47.7% | floorplan check, `1445bb3` |
 | plain channels between partitions | at most 20 um | 19.68 um | floorplan check, `1445bb3` |
 | scan chains | at most 650 flops, one domain and level | partition 88 to 481, top 2 to 563 (41 chains), shift passes through all | floorplan and scan checks, `1445bb3` |
-| static IR drop | 2.0% partition, 1.0% top | partition 0.084%, top 0.078% | sign-off, `2a6e05e` and `2a6e05e` |
+| static IR drop | 2.0% partition, 1.0% top | partition 0.084%, top 0.078% | sign-off, `2a6e05e` and `1e10d03` |
 | removed cells | none at any checkpoint | none (45 files) | removed-cell check, `2a6e05e` |
 | hold buffers | at most 10% of cell area | partition 0.87%, top 1.43% (routed) | hold-buffer check, `1445bb3` and `2a6e05e` |
-| cells | 34,000 partition, 26,000 top | partition 20,993, top 21,515 (20,691 without buffers and ties) | sign-off size figures, `2a6e05e` |
-| power, workload at the typical corner | none set | partition 20.5 mW, top 101.7 mW | sign-off power figures, `2a6e05e` |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 28 of 30 and 18 of 20, top 27 of 30 and 18 of 20 | sign-off mutants, `2a6e05e` |
-| coverage | 90% lines and branches | partition 99.1% and 98.2%, top 98.7% and 97.1% | sign-off coverage, `2a6e05e` |
+| cells | 34,000 partition, 26,000 top | partition 20,993, top 21,515 (20,691 without buffers and ties) | sign-off size figures, `2a6e05e` and `1e10d03` |
+| power, workload at the typical corner | none set | partition 20.5 mW, top 101.7 mW | sign-off power figures, `2a6e05e` and `1e10d03` |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 28 of 30 and 18 of 20, top 28 of 30 and 18 of 20 | sign-off mutants, `2a6e05e` and `1e10d03` |
+| coverage | 90% lines and branches | partition 99.1% and 98.2%, top 98.7% and 97.1% | sign-off coverage, `2a6e05e` and `1e10d03` |
 
 ## Open
 
 Both levels pass every check of the sign-off command. These points are open or rest on a stated reason:
 
 - The top's rtl check reads 84 estimator registers (the triangle's range and sign flags and the slope accumulators they feed) as differing from the RTL. They are listed under `[[retimed]]` in `signoff/vendome_corr.toml`, because the equivalence checker proves the synthesized top equal to its RTL (`make equiv-top`, exit 0, with an x of the RTL matching either value, as the rtl check also takes it) and every bench run passes on both netlists. Why the register-by-register comparison differs there was not found.
-- Two of the top's surviving mutants are reachable in principle and no top run reaches them: the lower limit of the prompt Q sum in the merge's sign alignment, and the saturation of the block cycle count. The partition bench's `long_block` run checks the saturation with the sample clock stopped, a case that the Interface manual allows only by setting no lowest rate. The other survivors change nothing that the ports show (Verification manual).
+- One of the top's surviving mutants, the saturation of the block cycle count, is reachable in principle, and no top run reaches it. The partition bench's `long_block` run checks the saturation with the sample clock stopped, a case that the Interface manual allows only by setting no lowest rate. The other survivors change nothing that the ports show (Verification manual).
 - Coverage misses a block-ready event while a block is still active (`pass_scheduler`), although the Verification manual describes the `few_channels` run as holding `tap_ready` low across one.
 - Cell counts lie over the plan's estimate of 17,000 a partition (20,993 at `TAPS` = 7, the smallest allowed).
 - Synthesis warns of reads past the end of 20- and 80-entry arrays in `channel_state`, `tap_sender`, `fit_queue`, `register_file` and `tap_receiver`; each read is guarded by a range check, and simulation gives x there.
