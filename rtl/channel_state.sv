@@ -82,6 +82,14 @@ module channel_state #(
   logic [19:0]      skip;
   logic [7:0]       written [20];
 
+  // flags as read by a 5-bit channel number, zero past the last channel
+  logic [31:0]      enabled_wide;
+  logic [31:0]      generation_wide;
+  logic [31:0]      first_pass_wide;
+  logic [31:0]      partial_wide;
+  logic [31:0]      skip_wide;
+  logic [7:0]       written_wide [32];
+
   // memory port
   operation_t       operation;
   logic [3:0]       step;
@@ -157,15 +165,30 @@ module channel_state #(
     return {channel, 3'd0} + {1'b0, channel, 2'd0};
   endfunction
 
+  assign enabled_wide = 32'(enabled);
+  assign generation_wide = 32'(generation);
+  assign first_pass_wide = 32'(first_pass);
+  assign partial_wide = 32'(partial);
+  assign skip_wide = 32'(skip);
+
+  always_comb begin
+    for (int c = 0; c < 32; c++) begin
+      written_wide[c] = '0;
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      written_wide[c] = written[c];
+    end
+  end
+
   // update at the head of the buffer
   assign entry_in_range = entry_channel < 5'(CHANNELS);
-  assign update_is_config = entry_type == UPD_CONFIG && entry_in_range && !enabled[entry_channel];
+  assign update_is_config = entry_type == UPD_CONFIG && entry_in_range && !enabled_wide[entry_channel];
   assign update_is_correction = (entry_type == UPD_LOOP_CARRIER || entry_type == UPD_LOOP_CODE)
-                                && entry_in_range && enabled[entry_channel]
-                                && entry_generation == generation[entry_channel];
-  assign update_is_enable = entry_type == UPD_ENABLE && entry_in_range && !enabled[entry_channel]
-                            && written[entry_channel] == 8'hFF;
-  assign update_is_disable = entry_type == UPD_DISABLE && entry_in_range && enabled[entry_channel];
+                                && entry_in_range && enabled_wide[entry_channel]
+                                && entry_generation == generation_wide[entry_channel];
+  assign update_is_enable = entry_type == UPD_ENABLE && entry_in_range && !enabled_wide[entry_channel]
+                            && written_wide[entry_channel] == 8'hFF;
+  assign update_is_disable = entry_type == UPD_DISABLE && entry_in_range && enabled_wide[entry_channel];
   assign update_needs_memory = update_is_config || update_is_correction;
 
   assign entry_base = channel_base(entry_channel);
@@ -308,7 +331,7 @@ module channel_state #(
           end else if (start_load) begin
             operation <= OP_LOAD;
             step <= 4'd1;
-            load_words <= first_pass[want_channel] ? 4'(FIRST_LOAD_WORDS) : 4'(FULL_LOAD_WORDS);
+            load_words <= first_pass_wide[want_channel] ? 4'(FIRST_LOAD_WORDS) : 4'(FULL_LOAD_WORDS);
           end else if (start_update && update_needs_memory) begin
             operation <= OP_UPDATE;
             step <= '0;
@@ -405,7 +428,7 @@ module channel_state #(
   assign arriving = operation == OP_LOAD && read_tag_load[2] && !capture;
   assign arriving_word = read_tag_word[2];
   assign correction_held = update_write && entry_type != UPD_CONFIG && setup_channel == entry_channel;
-  assign clear_sums = start_load && first_pass[want_channel];
+  assign clear_sums = start_load && first_pass_wide[want_channel];
   assign arriving_sums = clear_sums ? 60'd0 : read_data[59:0];
 
   logic phase_enable;
@@ -560,7 +583,7 @@ module channel_state #(
         skip <= skip | (enabled & ~first_pass);
         partial <= partial & ~(enabled & ~first_pass);
       end
-      if (launch && first_pass[want_channel]) begin
+      if (launch && first_pass_wide[want_channel]) begin
         partial[want_channel] <= 1'b1;
         skip[want_channel] <= 1'b0;
       end
@@ -583,7 +606,7 @@ module channel_state #(
       end
       if (start_update && update_is_enable) begin
         enabled[entry_channel] <= 1'b1;
-        generation[entry_channel] <= !generation[entry_channel];
+        generation[entry_channel] <= !generation_wide[entry_channel];
         first_pass[entry_channel] <= 1'b1;
         partial[entry_channel] <= 1'b0;
         skip[entry_channel] <= 1'b0;
@@ -596,9 +619,9 @@ module channel_state #(
     end
   end
 
-  assign pass_generation = generation[pass_channel];
-  assign pass_partial = partial[pass_channel];
-  assign pass_skip = skip[pass_channel];
+  assign pass_generation = generation_wide[pass_channel];
+  assign pass_partial = partial_wide[pass_channel];
+  assign pass_skip = skip_wide[pass_channel];
 
   // start state, sampled by the datapath with pass_start
   assign start_carrier_phase = held_carrier_phase;

@@ -29,6 +29,8 @@ module fit_queue
   logic [CHANNELS_ALL-1:0] event_clear;
   logic [CHANNELS_ALL-1:0] issue_clear;
   logic [6:0] pointer;
+  logic [127:0] pending_wide;
+  logic [127:0] first_wide;
   logic [1:0] pointer_band;
   logic [4:0] pointer_local;
   logic       merging_here;
@@ -68,9 +70,11 @@ module fit_queue
   end
 
   // round robin over the channels in number order
+  assign pending_wide = 128'(pending);
+  assign first_wide = 128'(first);
   assign merging_here = merge_active[pointer_band] && merge_channel[pointer_band] == pointer_local;
-  assign issue = pending[pointer] && !fit_busy && !fit_start && !param_hold && !merging_here;
-  assign advance = issue || !pending[pointer];
+  assign issue = pending_wide[pointer] && !fit_busy && !fit_start && !param_hold && !merging_here;
+  assign advance = issue || !pending_wide[pointer];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -105,7 +109,7 @@ module fit_queue
       fit_start <= issue;
       if (issue) begin
         fit_channel <= pointer;
-        fit_first <= first[pointer];
+        fit_first <= first_wide[pointer];
         fit_band <= pointer_band;
         fit_local <= pointer_local;
         channel_fitted[pointer] <= 1'b1;

@@ -82,6 +82,10 @@ module register_file
   logic [63:0] map_mask;
   logic [63:0] map_channel_mask;
   logic [9:0]  map_valid;
+  logic [15:0] map_valid_wide;
+  logic [127:0] enable_wide;
+  logic [127:0] generation_wide;
+  logic [127:0] fitted_wide;
   logic        map_complete;
   logic [5:0]  status;
   logic [5:0]  status_clear;
@@ -99,6 +103,10 @@ module register_file
   assign begin_access = (state == IDLE) && access_start;
 
   // address decode
+  assign enable_wide = 128'(channel_enable);
+  assign generation_wide = 128'(channel_generation);
+  assign fitted_wide = 128'(channel_fitted);
+  assign map_valid_wide = 16'(map_valid);
   assign is_config = access_address[15:10] == 6'b000100;
   assign is_control = access_address[15:7] == 9'b000110000;
   assign is_param = access_address[15:10] == 6'b001000;
@@ -108,7 +116,7 @@ module register_file
   assign channel_valid = target_channel < 5'd20;
   assign param_number = access_address[9:3];
   assign param_index = access_address[2:0];
-  assign param_valid = is_param && (param_number < 7'd80) && (param_index < 3'd6) && channel_fitted[param_number];
+  assign param_valid = is_param && (param_number < 7'd80) && (param_index < 3'd6) && fitted_wide[param_number];
   assign param_word = {param_number, 1'b0} + {1'b0, param_number} + {6'd0, param_index[2:1]};
 
   // configuration map: eight written flags a channel, in the spare words of the parameter memory
@@ -132,7 +140,7 @@ module register_file
 
   // status
   assign status_clear = (begin_access && access_write && access_address == 16'h0001) ? access_write_data[5:0] : 6'd0;
-  assign refuse = (begin_access && access_write && is_control && channel_valid && access_write_data[0] && !channel_enable[number] && !map_valid[map_index])
+  assign refuse = (begin_access && access_write && is_control && channel_valid && access_write_data[0] && !enable_wide[number] && !map_valid_wide[map_index])
                || (state == MAP_DATA && kind == KIND_ENABLE && !map_complete);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -235,7 +243,7 @@ module register_file
                 message_valid <= 1'b1;
                 state <= MESSAGE;
               end
-              if (is_control && channel_valid && access_write_data[0] && !channel_enable[number] && map_valid[map_index]) begin
+              if (is_control && channel_valid && access_write_data[0] && !enable_wide[number] && map_valid_wide[map_index]) begin
                 access_done <= 1'b0;
                 kind <= KIND_ENABLE;
                 memory_request <= 1'b1;
@@ -243,7 +251,7 @@ module register_file
                 memory_address <= map_address;
                 state <= MAP_READ;
               end
-              if (is_control && channel_valid && !access_write_data[0] && channel_enable[number]) begin
+              if (is_control && channel_valid && !access_write_data[0] && enable_wide[number]) begin
                 access_done <= 1'b0;
                 kind <= KIND_DISABLE;
                 message_valid <= 1'b1;
@@ -263,7 +271,7 @@ module register_file
                 default: access_read_data <= 32'd0;
               endcase
               if (is_control && channel_valid) begin
-                access_read_data <= {30'd0, channel_generation[number], channel_enable[number]};
+                access_read_data <= {30'd0, generation_wide[number], enable_wide[number]};
               end
             end
           end
@@ -275,7 +283,7 @@ module register_file
             access_done <= 1'b1;
             if (kind == KIND_ENABLE) begin
               channel_enable[number] <= 1'b1;
-              channel_generation[number] <= !channel_generation[number];
+              channel_generation[number] <= !generation_wide[number];
               channel_event <= 1'b1;
               channel_event_number <= number;
               channel_event_band <= target_band;
@@ -299,11 +307,11 @@ module register_file
             // a word sent to an enabled channel is ignored by the partition, so it does not count
             if (kind == KIND_DISABLE) begin
               state <= MAP_READ;
-            end else if (kind == KIND_CONFIG && !channel_enable[number]) begin
+            end else if (kind == KIND_CONFIG && !enable_wide[number]) begin
               access_done <= 1'b0;
               memory_request <= 1'b1;
               memory_address <= map_address;
-              if (map_valid[map_index]) begin
+              if (map_valid_wide[map_index]) begin
                 memory_write <= 1'b0;
                 state <= MAP_READ;
               end else begin

@@ -59,6 +59,10 @@ module tap_receiver #(
   logic [CHANNELS-1:0] first_pending;
   logic [CHANNELS-1:0] first_set;
   logic [CHANNELS-1:0] first_clear;
+  logic [31:0] enable_wide;
+  logic [31:0] generation_wide;
+  logic [31:0] first_pending_wide;
+  logic [31:0] first_set_wide;
   logic        merge_event;
   logic        merge_stale;
 
@@ -112,9 +116,13 @@ module tap_receiver #(
   end
 
   // keep a full dump of the channel's current generation
+  assign enable_wide = 32'(channel_enable);
+  assign generation_wide = 32'(channel_generation);
+  assign first_pending_wide = 32'(first_pending);
+  assign first_set_wide = 32'(first_set);
   assign keep = dump_channel < 5'(CHANNELS)
-             && channel_enable[dump_channel]
-             && channel_generation[dump_channel] == dump_generation
+             && enable_wide[dump_channel]
+             && generation_wide[dump_channel] == dump_generation
              && !dump_partial;
 
   // the first full dump after an enable writes rather than reads
@@ -167,7 +175,7 @@ module tap_receiver #(
             tap_ready <= 1'b0;
             merge_channel <= dump_channel;
             merge_stale <= merge_event;
-            merge_first <= first_pending[dump_channel] || first_set[dump_channel];
+            merge_first <= first_pending_wide[dump_channel] || first_set_wide[dump_channel];
             merge_area <= area;
             area <= !area;
             state <= DRAIN;

@@ -51,6 +51,7 @@ module tap_sender #(
   logic [31:0]          slot_code_fraction [2];
   logic [SUM_BITS-1:0]  slot_sums [2];
   logic [63:0]          slot_beats [2][BEATS];
+  logic [63:0]          send_words [16];
 
   logic [1:0]           dropped;
   logic [1:0]           waiting;
@@ -96,6 +97,16 @@ module tap_sender #(
       for (int b = 0; b < SUM_BEATS; b++) begin
         slot_beats[s][2 + b] = {4'd0, padded[60*b +: 60]};
       end
+    end
+  end
+
+  // words of the slot being sent, zero past the last beat
+  always_comb begin
+    for (int b = 0; b < 16; b++) begin
+      send_words[b] = '0;
+    end
+    for (int b = 0; b < BEATS; b++) begin
+      send_words[b] = slot_beats[send_slot][b];
     end
   end
 
@@ -240,7 +251,7 @@ module tap_sender #(
         beat <= 4'd1;
         tap_data <= slot_beats[first_slot][0];
       end else if (ready && sending) begin
-        tap_data <= slot_beats[send_slot][beat];
+        tap_data <= send_words[beat];
         beat <= beat + 4'd1;
         if (last_beat) begin
           sending <= 1'b0;
