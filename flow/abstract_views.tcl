@@ -4,9 +4,9 @@ read_db $::env(INPUT_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
-# timing view of the one corner loaded
+# timing view of the one corner loaded, on that corner's parasitics
+read_corner_parasitics views
 set corner [lindex $::env(CORNERS) 0]
 write_timing_model -corner $corner -library_name $::env(DESIGN)_$corner $::env(OUTPUT_DIR)/$::env(DESIGN)_$corner.lib
 

@@ -35,3 +35,29 @@ proc read_modes {} {
   # there. Sign-off's own slew limits stay the kit's.
   set_max_transition $::data_max_transition [current_design]
 }
+
+# Sign-off extracts with the kit's rules and then takes the slow corner with
+# 12% more capacitance and the fast corner with 12% less. The routed design is
+# judged, and its timing views are written, the same way: the extraction is
+# written once and read back for each corner with its capacitance unit scaled.
+set capacitance_scale(slow) 1.12
+set capacitance_scale(fast) 0.88
+set capacitance_scale(typ) 1.0
+proc read_corner_parasitics {name} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set nominal $::env(OUTPUT_DIR)/$name.spef
+  write_spef $nominal
+  set text [read [set channel [open $nominal]]]
+  close $channel
+  foreach corner $::env(CORNERS) {
+    set scaled $::env(OUTPUT_DIR)/${name}_$corner.spef
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $::capacitance_scale($corner) PF" corner_text]} {
+      error "no capacitance unit of 1 PF in $nominal"
+    }
+    set channel [open $scaled w]
+    puts -nonewline $channel $corner_text
+    close $channel
+    read_spef -corner $corner $scaled
+  }
+  file delete $nominal
+}

@@ -9,32 +9,6 @@ set_routing_layers -signal $signal_layers
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set extraction [list -ext_model_file $rules]
 
-# Sign-off extracts the same rules and then takes the slow corner with 12%
-# more capacitance and the fast corner with 12% less. The routed design is
-# judged the same way here: the extraction is written once and read back for
-# each corner with its capacitance unit scaled.
-set capacitance_scale(slow) 1.12
-set capacitance_scale(fast) 0.88
-set capacitance_scale(typ) 1.0
-proc read_corner_parasitics {name} {
-  extract_parasitics -ext_model_file $::rules
-  set nominal $::env(OUTPUT_DIR)/$name.spef
-  write_spef $nominal
-  set text [read [set channel [open $nominal]]]
-  close $channel
-  foreach corner $::env(CORNERS) {
-    set scaled $::env(OUTPUT_DIR)/${name}_$corner.spef
-    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $::capacitance_scale($corner) PF" corner_text]} {
-      error "no capacitance unit of 1 PF in $nominal"
-    }
-    set channel [open $scaled w]
-    puts -nonewline $channel $corner_text
-    close $channel
-    read_spef -corner $corner $scaled
-  }
-  file delete $nominal
-}
-
 proc report_routed {} {
   report_worst_slack -max
   report_tns -max
