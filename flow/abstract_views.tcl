@@ -10,6 +10,38 @@ read_corner_parasitics views
 set corner [lindex $::env(CORNERS) 0]
 write_timing_model -corner $corner -library_name $::env(DESIGN)_$corner $::env(OUTPUT_DIR)/$::env(DESIGN)_$corner.lib
 
+# mean clock arrival at the registers on the data ports, which the top's
+# tree matches at its own port registers
+set channel [open $::env(OUTPUT_DIR)/$::env(DESIGN)_$corner.latency w]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set arrivals {}
+  foreach port [concat [all_inputs] [all_outputs]] {
+    if {[regexp {^(clk_|rst_|scan_)} [get_name $port]]} {
+      continue
+    }
+    if {[get_property $port direction] eq "input"} {
+      set registers [get_fanout -from $port -endpoints_only]
+    } else {
+      set registers [get_fanin -to $port -startpoints_only]
+    }
+    foreach pin $registers {
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      foreach clock_pin [get_pins -of_objects [get_property $pin instance] -filter "is_register_clock == 1"] {
+        if {[lsearch -exact [lmap item [get_property $clock_pin clocks] {get_name $item}] $name] >= 0} {
+          lappend arrivals [expr {([get_property $clock_pin arrival_max_rise] + [get_property $clock_pin arrival_min_rise]) / 2}]
+        }
+      }
+    }
+  }
+  if {[llength $arrivals]} {
+    puts $channel [format "%s %.3f %d" $name [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [llength $arrivals]]
+  }
+}
+close $channel
+
 # Every layer that the partition uses is blocked over its whole area, so no
 # wire of the top passes over it. The strap layer is taken out of the
 # blockage again, because it holds the supply pins alone and the top's own

@@ -18,7 +18,8 @@ BACKEND_BAND_SLOW := $(BACKEND_SLOW_LIBERTY)
 BACKEND_BAND_FAST := $(BACKEND_FAST_LIBERTY)
 BACKEND_BAND_TYP := $(BACKEND_TYP_LIBERTY)
 BACKEND_BAND_VIEWS :=
-BACKEND_TOP_VIEWS := $(ABSTRACT_BAND)/band_correlator.lef $(foreach corner,slow typ fast,$(ABSTRACT_BAND)/band_correlator_$(corner).lib)
+BACKEND_TOP_VIEWS := $(ABSTRACT_BAND)/band_correlator.lef $(foreach corner,slow typ fast,$(ABSTRACT_BAND)/band_correlator_$(corner).lib) \
+  $(ABSTRACT_BAND)/band_correlator_slow.latency
 BACKEND_TOP_LEFS := $(LAYOUT_MACRO_LEFS) $(abspath $(ABSTRACT_BAND)/band_correlator.lef)
 BACKEND_TOP_SLOW := $(BACKEND_SLOW_LIBERTY) $(ABSTRACT_BAND)/band_correlator_slow.lib
 BACKEND_TOP_FAST := $(BACKEND_FAST_LIBERTY) $(ABSTRACT_BAND)/band_correlator_fast.lib
@@ -135,7 +136,7 @@ $(ABSTRACT_BAND)/views.sdc: $(LAYOUT_BAND_SDC)
 $(ABSTRACT_BAND)/views.hash: FORCE $(BACKEND_BAND)/final.def $(ABSTRACT_BAND)/views.sdc
 	$(call BACKEND_HASH,BAND,flow/abstract_views.tcl $(BACKEND_BAND)/final.odb $(ABSTRACT_BAND)/views.sdc)
 
-$(ABSTRACT_BAND)/band_correlator.lef $(ABSTRACT_BAND)/band_correlator_slow.lib &: $(ABSTRACT_BAND)/views.hash
+$(ABSTRACT_BAND)/band_correlator.lef $(ABSTRACT_BAND)/band_correlator_slow.lib $(ABSTRACT_BAND)/band_correlator_slow.latency &: $(ABSTRACT_BAND)/views.hash
 	$(call BACKEND_RUN,BAND,$(ABSTRACT_BAND),views_slow,flow/abstract_views.tcl,band_correlator,$(ABSTRACT_BAND)/views.sdc,$(BACKEND_BAND)/final.odb,slow,OUTPUT_LEF='$(abspath $(ABSTRACT_BAND))/band_correlator.lef')
 
 $(ABSTRACT_BAND)/band_correlator_typ.lib: $(ABSTRACT_BAND)/views.hash
@@ -150,7 +151,7 @@ $(BACKEND_TOP)/clock_tree.hash: FORCE $(LAYOUT_TOP)/placed.def $(BACKEND_TOP_VIE
 	$(call BACKEND_HASH,TOP,flow/clock_tree.tcl $(LAYOUT_TOP)/placed.odb $(LAYOUT_TOP_SDC))
 
 $(BACKEND_TOP)/clock_tree.odb: $(BACKEND_TOP)/clock_tree.hash
-	$(call BACKEND_RUN,TOP,$(BACKEND_TOP),clock_tree,flow/clock_tree.tcl,vendome_corr,$(LAYOUT_TOP_SDC),$(LAYOUT_TOP)/placed.odb,slow fast)
+	$(call BACKEND_RUN,TOP,$(BACKEND_TOP),clock_tree,flow/clock_tree.tcl,vendome_corr,$(LAYOUT_TOP_SDC),$(LAYOUT_TOP)/placed.odb,slow fast,PARTITION_LATENCY='$(abspath $(ABSTRACT_BAND))/band_correlator_slow.latency')
 
 $(BACKEND_TOP)/post_cts.hash: FORCE $(BACKEND_TOP)/clock_tree.odb
 	$(call BACKEND_HASH,TOP,flow/post_cts.tcl $(BACKEND_TOP)/clock_tree.odb $(LAYOUT_TOP_SDC))

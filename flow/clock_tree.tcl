@@ -122,8 +122,11 @@ foreach clock [lmap item [all_clocks] {get_full_name [get_property $item sources
         -buffer_name $name -net_name $name]
       place_on_row [$block findInst [get_full_name $buffer]] [expr {round($buffer_x)}] [expr {round($buffer_y)}]
       set_dont_touch $buffer
+      if {$stage == 1} {
+        set head [get_full_name $buffer]
+      }
     }
-    lappend trunks [list $clock $load]
+    lappend trunks [list $clock $load $head]
     puts [format "partition clock trunk: %s, %.0f um, %d buffers" [get_full_name $load] [expr {$length / $dbu}] $stages]
   }
 }
@@ -285,6 +288,54 @@ if {[llength $partitions]} {
     if {$pads > 0} {
       puts [format "clock %s: %d buffers at its port, registers at %.3f ns against %.3f ns" $clock $pads $mean $latest]
     }
+  }
+}
+
+# Each partition clock pin should lead the top's flops by the insertion
+# delay of the partition's port registers (from its slow view). Routing adds
+# 0.08 to 0.17 ns more to the top's flops than to the chains, so a chain
+# whose pin leads by more than that delay less 0.08 ns gets buffers at its
+# start. Without them the top's port registers trailed the partitions' by up
+# to 0.35 ns after routing.
+set routing_allowance 0.08
+if {[info exists ::env(PARTITION_LATENCY)]} {
+  set channel [open $::env(PARTITION_LATENCY)]
+  foreach line [split [read $channel] \n] {
+    if {[llength $line] >= 2} {
+      set port_latency([lindex $line 0]) [lindex $line 1]
+    }
+  }
+  close $channel
+  estimate_parasitics -placement
+  foreach trunk $trunks {
+    lassign $trunk clock load head_name
+    set partition [get_name [get_property $load instance]]
+    set head [$block findInst $head_name]
+    set target [expr {$port_latency($clock) - $routing_allowance}]
+    set pads 0
+    while 1 {
+      with_output_to_variable arrival {
+        report_arrival -scene slow -digits 3 $load
+      }
+      regexp "\\($clock \\^\\) r (\[0-9.\]+):(\[0-9.\]+)" $arrival -> early late
+      set lead [expr {[mean_clock_arrival $clock slow] - ($early + $late) / 2}]
+      if {$lead <= $target + 0.03 || $pads == 8} {
+        break
+      }
+      incr pads
+      set head_cell [get_cells [$head getName]]
+      unset_dont_touch $head_cell
+      lassign [$head getLocation] head_x head_y
+      set pad [insert_buffer -buffer_cell $pad_buffer -load_pins [get_pins [$head getName]/A] \
+        -location [list [expr {$head_x / $dbu}] [expr {$head_y / $dbu}]] \
+        -buffer_name trunk_pad_${partition}_${clock}_$pads -net_name trunk_pad_${partition}_${clock}_$pads]
+      set_dont_touch $pad
+      set_dont_touch $head_cell
+      set head [$block findInst [get_full_name $pad]]
+      estimate_parasitics -placement
+    }
+    puts [format "partition clock %s: %d buffers at its chain's start, leads by %.3f ns against %.3f ns" \
+      [get_full_name $load] $pads $lead $target]
   }
 }
 
