@@ -11,10 +11,25 @@ read_verilog $::env(BAND_NETLIST)
 link_design -hier vendome_corr
 set partitions [get_cells -filter "ref_name == band_correlator" *]
 
-# parasitics
-read_spef $::env(TOP_SPEF)
+# parasitics, with the capacitance scaled as sign-off scales it at this corner
+proc scaled_spef {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $::env(CAPACITANCE_SCALE) PF" text]} {
+    error "no capacitance unit of 1 PF in $path"
+  }
+  set scaled $::env(WORK_DIR)/[file rootname [file tail $path]].spef
+  set channel [open $scaled w]
+  puts -nonewline $channel $text
+  close $channel
+  return $scaled
+}
+file mkdir $::env(WORK_DIR)
+read_spef [scaled_spef $::env(TOP_SPEF)]
+set band_spef [scaled_spef $::env(BAND_SPEF)]
 foreach partition $partitions {
-  read_spef -path [get_full_name $partition] $::env(BAND_SPEF)
+  read_spef -path [get_full_name $partition] $band_spef
 }
 
 # A net without parasitics is timed as an ideal wire. Tie cells and memory
@@ -70,6 +85,54 @@ report_checks -path_delay max -fields {fanout} -digits 3
 report_checks -path_delay min -fields {fanout} -digits 3
 set setup [worst_slack -max]
 set hold [worst_slack -min]
+
+# reset releases into the partitions
+# Every band leaves a reset on the same clock edge only if the top's
+# synchronized resets reach the partitions' synchronizers within recovery
+# and removal. The partitions take these pins as asynchronous, so they are
+# judged here, each one timed and with positive slack.
+set resets {}
+set reset_failures 0
+if {$mode eq "func"} {
+  foreach partition $partitions {
+    set name [get_full_name $partition]
+    foreach reset {core adc} {
+      set pins [get_pins -quiet $name/u_${reset}_reset.stage*/RESET_B]
+      set row [format "%-8s rst_%-5s" $name ${reset}_n]
+      foreach delay {max min} {
+        set ends [find_timing_paths -to $pins -path_delay $delay -unconstrained]
+        set slack ""
+        foreach end $ends {
+          set start [get_full_name [get_property $end startpoint]]
+          set value [get_property $end slack]
+          if {[string is double -strict $value] && abs($value) < 1e9} {
+            set slack [expr {$slack eq "" ? $value : min($slack, $value)}]
+          }
+        }
+        if {$slack eq ""} {
+          append row [format " %9s" unconstrained]
+          incr reset_failures
+        } else {
+          append row [format " %9.3f" $slack]
+          if {$slack < 0} {
+            incr reset_failures
+          }
+        }
+      }
+      if {![llength $pins]} {
+        append row " no synchronizer found"
+        incr reset_failures
+      } elseif {[info exists start]} {
+        append row " from $start"
+        unset start
+      }
+      lappend resets $row
+    }
+  }
+  if {[llength $resets] != 2 * [llength $partitions] || ![llength $partitions]} {
+    incr reset_failures
+  }
+}
 
 # port registers across levels
 # Each link and sample pin of a partition is registered on both sides. The
@@ -158,7 +221,20 @@ if {[info exists worst_pair]} {
   puts [format "largest skew %.3f ns, from %s" $worst_skew $worst_pair]
 }
 
+if {$mode eq "func"} {
+  puts ""
+  puts "reset release into the partitions, $mode at $corner"
+  puts "slack in ns of recovery (setup) and removal (hold) at each partition's synchronizer"
+  puts [format "%-8s %-9s %9s %9s" partition reset setup hold]
+  foreach row $resets {
+    puts $row
+  }
+}
+
 set failed {}
+if {$reset_failures} {
+  lappend failed resets
+}
 if {$setup < 0} {
   lappend failed setup
 }

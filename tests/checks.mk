@@ -98,12 +98,17 @@ FLAT_LIBERTY_fast = $(BACKEND_FAST_LIBERTY)
 # 4% of the core period, twice what each level allows its port registers
 FLAT_SKEW_LIMIT := 0.291
 
-.PHONY: check-flat-timing check-flat-timing-case
+.PHONY: check-flat-timing check-flat-timing-case check-flat-timing-reset-case
 
-# $(1) corner, $(2) mode, $(3) top netlist, $(4) log
+# sign-off's scale of the extracted capacitance at each corner
+FLAT_CAPACITANCE_slow := 1.12
+FLAT_CAPACITANCE_fast := 0.88
+
+# $(1) corner, $(2) mode, $(3) top netlist, $(4) log, $(5) top constraints if not the mode's own
 FLAT_RUN = CORNER=$(1) MODE=$(2) SKEW_LIMIT=$(FLAT_SKEW_LIMIT) LIBS='$(FLAT_LIBERTY_$(1))' \
+  CAPACITANCE_SCALE=$(FLAT_CAPACITANCE_$(1)) WORK_DIR=$(basename $(4)) \
   TOP_NETLIST=$(3) TOP_SPEF=$(FLAT_TOP_SPEF) BAND_NETLIST=$(FLAT_BAND_NETLIST) BAND_SPEF=$(FLAT_BAND_SPEF) \
-  TOP_SDC=constraints/vendome_corr.$(2).sdc BAND_SDC=constraints/band_correlator.$(2).sdc \
+  TOP_SDC=$(or $(5),constraints/vendome_corr.$(2).sdc) BAND_SDC=constraints/band_correlator.$(2).sdc \
   $(PNR_LAYOUT) scripts/flat_timing.tcl > $(4) 2>&1
 
 # The case clocks partition 0 through five more buffers, about 0.5 ns late,
@@ -116,7 +121,18 @@ check-flat-timing-case: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_BAND_NETLIST
 	  || { tail -20 $(FLAT)/case/func-slow.log; echo 'flat timing passed a partition clock five buffers late'; exit 1; }
 	@echo 'flat timing turns down a partition clock five buffers late'
 
-check-flat-timing: check-flat-timing-case | $(KIT_DONE)
+# The second case leaves the sample reset into partition 0 untimed, which
+# must fail on the resets.
+check-flat-timing-reset-case: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_BAND_NETLIST) $(FLAT_BAND_SPEF) | $(KIT_DONE)
+	@mkdir -p $(FLAT)/case
+	{ cat constraints/vendome_corr.func.sdc; echo 'set_false_path -through [get_pins u_band0/rst_adc_n]'; } > $(FLAT)/case/untimed_reset.sdc
+	@! $(call FLAT_RUN,slow,func,$(FLAT_TOP_NETLIST),$(FLAT)/case/reset-slow.log,$(FLAT)/case/untimed_reset.sdc) \
+	  && grep '^flat timing func slow: .*FAIL (resets' $(FLAT)/case/reset-slow.log \
+	  && grep '^u_band0  rst_adc_n  *unconstrained' $(FLAT)/case/reset-slow.log \
+	  || { tail -20 $(FLAT)/case/reset-slow.log; echo 'flat timing passed an untimed reset into a partition'; exit 1; }
+	@echo 'flat timing turns down an untimed reset into a partition'
+
+check-flat-timing: check-flat-timing-case check-flat-timing-reset-case | $(KIT_DONE)
 	@status=0; $(foreach corner,slow fast,$(foreach mode,func shift, \
 	  $(call FLAT_RUN,$(corner),$(mode),$(FLAT_TOP_NETLIST),$(FLAT)/$(mode)-$(corner).log) || status=1; \
 	  grep '^flat timing' $(FLAT)/$(mode)-$(corner).log || { tail -5 $(FLAT)/$(mode)-$(corner).log; status=1; };)) \
