@@ -33,3 +33,7 @@ uncertainty_ns = [0.05, 1.2]
 [[goal]]
 figure = "bench_block_cycles"
 max = 5600
+
+[[goal]]
+figure = "die_area_um2"
+max = 1044400

@@ -71,3 +71,7 @@ max = 50000
 [[goal]]
 figure = "bench_block_cycles"
 max = 5600
+
+[[goal]]
+figure = "die_area_um2"
+max = 6522600
