@@ -85,7 +85,3 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped and stitched by the layout flow after synthesis"
-
-[[retimed]]
-registers = ["u_estimator.in_range", "u_estimator.negative", "u_estimator.g_datapath[0].g_accumulator[2].sum", "u_estimator.g_datapath[0].g_accumulator[3].sum", "u_estimator.g_datapath[1].g_accumulator[2].sum", "u_estimator.g_datapath[1].g_accumulator[3].sum"]
-reason = "synthesis keeps these registers by name, but the register-by-register comparison from free start states reads their next states as differing (84 registers: the triangle's range and sign flags and the slope accumulators they feed); the equivalence checker proves the synthesized top equal to the RTL with an x of the RTL matching either value (make equiv-top, exit 0), and every bench run passes on the synthesized and final netlists (gatesim)"

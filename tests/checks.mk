@@ -137,3 +137,39 @@ check-flat-timing: check-flat-timing-case check-flat-timing-reset-case | $(KIT_D
 	  $(call FLAT_RUN,$(corner),$(mode),$(FLAT_TOP_NETLIST),$(FLAT)/$(mode)-$(corner).log) || status=1; \
 	  grep '^flat timing' $(FLAT)/$(mode)-$(corner).log || { tail -5 $(FLAT)/$(mode)-$(corner).log; status=1; };)) \
 	  exit $$status
+
+# The case behind the rtl check's pending row: a slice of the estimator whose
+# 1-bit unpacked arrays the check reads with crossed names, and the same slice
+# with two of those arrays packed. The first fails the check and the second
+# passes it.
+RTL_CASE := $(BUILD)/rtl_check
+RTL_CASE_SOURCE := tests/cases/rtl_check/estimator_slice.sv
+
+.PHONY: rtl-check-case
+
+$(RTL_CASE)/unpacked/estimator_slice.sv: $(RTL_CASE_SOURCE)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(RTL_CASE)/packed/estimator_slice.sv: $(RTL_CASE_SOURCE)
+	mkdir -p $(@D)
+	sed -e 's/^  logic last_in_range \[2\];/  logic [1:0] last_in_range;/' \
+	  -e 's/^  logic last_negative \[2\];/  logic [1:0] last_negative;/' $< > $@
+
+$(RTL_CASE)/%/slice.json: tests/cases/rtl_check/slice.json
+	mkdir -p $(@D)
+	sed 's/VARIANT/$*/' $< > $@
+
+$(RTL_CASE)/%/synth/netlist.v: $(RTL_CASE)/%/estimator_slice.sv | $(KIT_DONE)
+	$(call SYNTH_RUN,estimator_slice,$(RTL_CASE)/$*/synth,rtl/code_triangle.sv $<,tests/cases/rtl_check/slice.sdc,,)
+
+$(RTL_CASE)/%/slice.def: $(RTL_CASE)/%/synth/netlist.v tests/cases/rtl_check/floorplan.tcl
+	TECH_LEF=$(KIT)/sg13g2_tech.lef CELL_LEF=$(KIT)/sg13g2_stdcell.lef NETLIST=$< OUTPUT_DEF=$@ \
+	  $(PNR_LAYOUT) tests/cases/rtl_check/floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -20 $(@D)/floorplan.log; exit 1; }
+
+.PRECIOUS: $(RTL_CASE)/%/synth/netlist.v
+
+rtl-check-case: $(foreach variant,unpacked packed,$(RTL_CASE)/$(variant)/slice.def $(RTL_CASE)/$(variant)/slice.json)
+	-signoff run tests/cases/rtl_check/slice.toml --only rtl --out $(RTL_CASE)/unpacked/signoff
+	cat $(RTL_CASE)/unpacked/signoff/rtl/points.txt
+	signoff run tests/cases/rtl_check/slice.toml -D variant=packed --only rtl --out $(RTL_CASE)/packed/signoff
