@@ -9,7 +9,7 @@ STDCELL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 
-.PHONY: equiv-top all kit synth-band synth-top synth check-removed equiv-band equiv-band-placed tool-versions FORCE
+.PHONY: signoff equiv-top all kit synth-band synth-top synth check-removed equiv-band equiv-band-placed tool-versions FORCE
 all: synth check-removed
 
 # restricted kit
@@ -169,3 +169,10 @@ handoff: backend-band backend-top
 	ls -l $(HANDOFF)
 
 .PHONY: handoff
+
+# every level rebuilt to GDS, signed off whole and checked, with the thread
+# count pinned; RECORD=1 renews the sign-off figures in runs/signoff.csv
+SIGNOFF_THREADS := 8
+
+signoff:
+	THREADS=$(SIGNOFF_THREADS) RECORD=$(RECORD) bash scripts/full_signoff.sh

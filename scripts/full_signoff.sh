@@ -1,0 +1,68 @@
+#!/usr/bin/env bash
+# Rebuilds both levels, signs each off whole and runs the project's own
+# checks. Every check runs even when an earlier one failed; the build alone
+# stops the run. The last lines give one verdict a level and a check.
+set -u
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+record=${RECORD:-}
+logs=build/full_signoff
+mkdir -p "$logs"
+start=$SECONDS
+summary=()
+failed=0
+
+note() {
+  summary+=("$(printf '%-28s %s' "$1" "$2")")
+}
+
+# build
+if ! make -j1 THREADS="$threads" kit backend-band backend-top > "$logs/build.log" 2>&1; then
+  tail -30 "$logs/build.log"
+  note build "FAIL (see $logs/build.log)"
+  failed=1
+else
+  note build "done in $(( (SECONDS - start) / 60 )) min"
+
+  # sign-off of each level, partition first
+  for level in band_correlator vendome_corr; do
+    signoff run "signoff/$level.toml" ${record:+--record} > "$logs/signoff-$level.log" 2>&1
+    status=$?
+    verdict=$(grep -E '^SIGNOFF ' "$logs/signoff-$level.log" | tail -1 | cut -d' ' -f1-2)
+    if [ "$status" -ne 0 ] || [ -z "$verdict" ]; then
+      failed=1
+    fi
+    note "sign-off $level" "${verdict:-no verdict} (exit $status)"
+  done
+
+  # own checks
+  checks=(
+    "flat timing:check-flat-timing"
+    "floorplan and scan, partition:check-floorplan-band"
+    "floorplan and scan, top:check-floorplan-top"
+    "scan shift, partition:check-scan-band"
+    "scan shift, top:check-scan-top"
+    "reset, RTL:check-reset-rtl"
+    "reset, netlists:check-reset-netlist"
+    "hold buffers, partition:check-hold-buffers LEVEL=band_correlator"
+    "hold buffers, top:check-hold-buffers LEVEL=vendome_corr"
+    "removed cells:check-removed"
+  )
+  for entry in "${checks[@]}"; do
+    name=${entry%%:*}
+    target=${entry#*:}
+    log="$logs/$(echo "${target%% *}-${target##*=}" | tr -c 'a-z0-9_\n-' '-').log"
+    if make -j1 THREADS="$threads" $target > "$log" 2>&1; then
+      note "$name" pass
+    else
+      note "$name" "FAIL (see $log)"
+      failed=1
+    fi
+  done
+fi
+
+echo
+printf '%s\n' "${summary[@]}"
+echo "full sign-off: $(( (SECONDS - start) / 60 )) min, $threads threads, commit $(git rev-parse --short HEAD)$(git diff --quiet HEAD || echo ' with local changes')"
+exit $failed
