@@ -47,7 +47,7 @@ finish-band: $(BACKEND_BAND)/final.def
 gds-band: $(BACKEND_BAND)/final.gds
 abstract-views-band: $(ABSTRACT_BAND)/band_correlator.lef $(ABSTRACT_BAND)/band_correlator_slow.lib \
   $(ABSTRACT_BAND)/band_correlator_typ.lib $(ABSTRACT_BAND)/band_correlator_fast.lib
-backend-band: gds-band abstract-views-band
+backend-band: gds-band abstract-views-band $(BACKEND_BAND)/final.png
 
 clock-tree-top: $(BACKEND_TOP)/clock_tree.odb
 post-cts-top: $(BACKEND_TOP)/post_cts.odb
