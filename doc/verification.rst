@@ -200,11 +200,13 @@ Hold buffers
 Flat timing
 ~~~~~~~~~~~
 
-Sign-off times each level alone, and the top sees a partition only through its timing view. ``scripts/flat_timing.tcl`` reads the top's final netlist with the four partitions as instances of the partition's final netlist, then each level's parasitics, the partition's once for each instance. The top's constraints are read as they stand, and the partition's clock-crossing exceptions are added, since they name clocks alone. Each corner and mode runs in a session of its own, with the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) cell views and the memories' slow and fast (-55 C) views. A run fails on negative setup or hold slack anywhere, and on a net that has loads but no parasitics.
+Sign-off times each level alone, and the top sees a partition only through its timing view. ``scripts/flat_timing.tcl`` reads the top's final netlist with the four partitions as instances of the partition's final netlist, then each level's parasitics, the partition's once for each instance, with the capacitance scaled as sign-off scales its extraction (1.12 at the slow corner, 0.88 at the fast one). The top's constraints are read as they stand, and the partition's clock-crossing exceptions are added, since they name clocks alone. Each corner and mode runs in a session of its own, with the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) cell views and the memories' slow and fast (-55 C) views. A run fails on negative setup or hold slack anywhere, and on a net that has loads but no parasitics.
 
-The same run measures the clock at the registers on each side of every link and sample pin of a partition. They are found by walking the netlist from the pin through every arc, so the shift mode measures the same registers as the functional mode. A register's arrival is taken midway between early and late, and the skew of a pair is the capture register's arrival minus the launch register's. For a sample pin the top's end is the input port, whose budget counts from the mean arrival of ``clk_adc``. Each level's clock tree is built to a skew of 0.15 ns, 2% of the core period, and the top's clock trunks bring each partition's flops to the top's mean arrival. A pair across the boundary may therefore be 4% of the period apart (0.291 ns), a tenth of the partition's 40% share of the link budget (2.909 ns). A pair further apart fails. For each partition and clock the report also gives the arrival at the partition's clock pin, the partition's insertion delay behind it, and the mean arrival at the port registers of each level.
+The same run measures the clock at the registers on each side of every link and sample pin of a partition. They are found by walking the netlist from the pin through every arc, so the shift mode measures the same registers as the functional mode. A register's arrival is taken midway between early and late, and the skew of a pair is the capture register's arrival minus the launch register's. For a sample pin the top's end is the input port, whose budget counts from the mean arrival of ``clk_adc``. Each level's clock tree is built to a skew of 0.15 ns, 2% of the core period, and the buffer chains to the partitions' clock pins bring each partition's port registers to the top's mean arrival. A pair across the boundary may therefore be 4% of the period apart (0.291 ns), a tenth of the partition's 40% share of the link budget (2.909 ns). A pair further apart fails. For each partition and clock the report also gives the arrival at the partition's clock pin, the partition's insertion delay behind it, and the mean arrival at the port registers of each level.
 
-The target reads both routed levels from the back end. ``FLAT_TOP_NETLIST`` and ``FLAT_TOP_SPEF`` can name another top, for example one with parasitics estimated from placement. The bad input is a copy of the top netlist in which the core clock pin of ``u_band0`` is fed through five more ``sg13g2_buf_8`` cells (about 0.5 ns at the slow corner), and it must fail on skew. The results are recorded in the back-end run record, under "Flat timing".
+In the functional mode the run also times the release of ``rst_core_n`` and ``rst_adc_n`` into the two reset synchronizers of every partition. The partition takes these pins as asynchronous, so only the flat run sees the path from the top's synchronizer to the partition's. All four bands leave the sample reset on the same ``clk_adc`` edge only if these eight paths meet recovery and removal at both corners. The report gives the worst recovery (setup) and removal (hold) slack of each, and the run fails on a path that is untimed or has negative slack.
+
+The target reads both routed levels from the back end. ``FLAT_TOP_NETLIST`` and ``FLAT_TOP_SPEF`` can name another top, for example one with parasitics estimated from placement. The bad input is a copy of the top netlist in which the core clock pin of ``u_band0`` is fed through five more ``sg13g2_buf_8`` cells (about 0.5 ns at the slow corner), and it must fail on skew. A second bad input adds a false path through ``u_band0/rst_adc_n`` to the top's functional constraints, and it must fail on the resets with that path reported as untimed. The results are recorded in the back-end run record, under "Flat timing".
 
 Results
 ~~~~~~~
