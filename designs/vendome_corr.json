@@ -96,7 +96,8 @@
       "+test=prompt_limit",
       "+test=backpressure",
       "+test=phase_wrap",
-      "+test=params"
+      "+test=params",
+      "+test=adc_stop"
     ]
   },
   "spec": "doc/specification.rst",

@@ -122,6 +122,8 @@ Samples
 
 A sample is ``{I sign, I magnitude, Q sign, Q magnitude}``, bit 3 first. A sign bit of 1 is negative and a magnitude bit of 1 is 3, so each of I and Q is one of -3, -1, +1 and +3. Each band takes one sample on every rising edge of ``clk_adc``. After a sample reset, a partition takes its first sample at the third rising edge at which its own ``rst_adc_n`` input is high, because it releases the reset through a two-flop synchronizer. At the top level the reset first passes the top's own two-flop synchronizer, so the first sample is the one taken at the fifth rising edge at which the ``rst_adc_n`` port is high.
 
+``clk_adc`` may run slower than 40.96 MHz and may stop in either phase, as long as each high and low phase lasts at least 12.2 ns. It must not run faster. Samples, blocks and the NCO phases follow its rising edges alone, so a slow or stopped clock delays the samples that follow and is not a sample gap. The core sees a block as ready a few core cycles after the third rising edge that follows the block's last sample. While the clock is stopped no further block becomes ready, so once the block in hand has ended no block notice is sent and BLOCKCYC keeps its value. The cycle count of a block notice starts at the block-ready event, so a slow or stopped ``clk_adc`` does not add to it.
+
 Samples are counted in blocks of 2,048. The first block after the end of a sample reset is written but not processed, because it proves that the sample stream is running. Blocks are numbered from 0 in each core domain, starting with the first block that the core processes after the later of the end of the core reset and the last sample gap. A block that was completed before the core reset ended is not processed. The four bands see the same sample reset release on the same ``clk_adc`` edge, so a sample instant has the same block number and sample index in every band.
 
 Register port
@@ -153,7 +155,7 @@ Addresses are word addresses. Unused addresses read 0 and ignore writes. Bits ab
    * - 0x0003
      - BLOCKCYC
      - read
-     - most core cycles from a block-ready event to the end of that block's last pass, over all bands, since the last write; a write clears it
+     - most core cycles from a block-ready event to the end of that block's last pass, over all bands, since the last write, saturating at 0xFFFF; a write clears it
    * - 0x0004-0x000F
      - ESTIMATE
      - read,write

@@ -127,8 +127,11 @@ The workload prints the two throughput figures. ``FIGURE block_cycles`` is BLOCK
    * - ``+test=params``
      - The register map, then forty channels of bands 0 and 1. While the estimator works through an epoch, each new record's channel has one parameter read back, and every eighth has one written, read and then used by its next fit.
      - PARAM
+   * - ``+test=adc_stop``
+     - One channel a band. ``clk_adc`` is stopped in its high phase in the middle of a block, once the passes of the block before have ended, and BLOCKCYC is cleared. After 20,000 core cycles, about three block times, BLOCKCYC and STATUS must still read 0. The clock then runs at a third of its rate for 600 samples. Every record across the stop must match the models, and BLOCKCYC must then read between 256 and 600 cycles, the count of one pass.
+     - sample clock
 
-The bench entry in ``designs/vendome_corr.json`` lists these eight runs, which take about 20 seconds together. Each of the following faults, made in a copy of the RTL, failed the runs named: a phase parameter that saturates at plus or minus pi (``phase_wrap``), a merge that never negates a dump (``workload``, ``resets`` and ``sign_pattern``), a measurement buffer of one record (``backpressure``), and ``reg_ack`` not masked by the core reset (``resets``).
+The bench entry in ``designs/vendome_corr.json`` lists these nine runs. Each of the following faults, made in a copy of the RTL, failed the runs named: a phase parameter that saturates at plus or minus pi (``phase_wrap``), a merge that never negates a dump (``workload``, ``resets`` and ``sign_pattern``), a measurement buffer of one record (``backpressure``), and ``reg_ack`` not masked by the core reset (``resets``).
 
 Not covered: a fit in progress when its channel is disabled (the run disables while the fit waits), settings written during a fit, a record dropped while loop corrections are on, a PARAM access to a channel while its fit may be starting, a sample gap during a channel's first pass, and ``TAPS`` other than its setting of 7.
 
@@ -154,7 +157,7 @@ Of the mutants that the sign-off check draws over the whole top level, partition
      - It is cleared at the first edge of the next fit's clock, while the estimator is still idle and before it is read.
    * - ``pass_scheduler``, ``block_cycles``
      - The block cycle count does not stop at 65,535.
-     - The count reaches 65,535 only when a block is held for about 9.5 block times, far beyond the 6,875 cycles in which its words must be read. The partition bench's ``long_block`` run reaches it with the sample clock stopped and checks the saturated count, but the partition's own mutant check does not draw this mutant. The top's runs keep every clock running, so none of them reaches it.
+     - The count runs from a block's block-ready event, when all its samples are in, so it reaches 65,535 only when a partition's passes stop for that long. They stop only while two dumps wait on a tap link held low, and the top's receiver holds ``tap_ready`` low for one merge, or until a fit of the same channel ends, a few hundred cycles at most. A stopped ``clk_adc`` only delays the next block, and BLOCKCYC read one pass after the stop in ``adc_stop`` and in a copy of it that stopped the clock for 70,000 cycles. The partition bench's ``long_block`` run reaches the saturation by holding ``tap_ready`` low, but the partition's own mutant check does not draw this mutant.
 
 Project checks
 --------------

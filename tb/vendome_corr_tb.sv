@@ -73,6 +73,8 @@ module vendome_corr_tb;
 
   // clocks
   real core_period;
+  real adc_slowdown;
+  bit adc_paused;
   string test_name;
   longint core_cycle;
   longint adc_edge;
@@ -82,6 +84,8 @@ module vendome_corr_tb;
     clk_adc = 1'b0;
     clk_reg = 1'b0;
     core_period = 7.272;
+    adc_slowdown = 1.0;
+    adc_paused = 1'b0;
     if ($value$plusargs("period_ns=%f", core_period)) begin
       $display("core clock period %0.3f ns", core_period);
     end
@@ -92,7 +96,12 @@ module vendome_corr_tb;
       forever #(core_period / 2.0) clk_core = ~clk_core;
       begin
         #(ADC_PERIOD / 3.0);
-        forever #(ADC_PERIOD / 2.0) clk_adc = ~clk_adc;
+        // a paused clk_adc stops in its high phase
+        forever begin
+          #(ADC_PERIOD / 2.0 * adc_slowdown);
+          clk_adc = ~clk_adc;
+          wait (!clk_adc || !adc_paused);
+        end
       end
       begin
         #(REG_PERIOD / 7.0);
@@ -1255,6 +1264,41 @@ module vendome_corr_tb;
     reg_expect(REG_STATUS, 32'h0000_000f, "STATUS after clearing the drop bit");
   endtask
 
+  // the sample clock stopped for about three block times, then at a third of its rate
+  task automatic test_adc_stop();
+    int channels [4];
+    bit [31:0] value;
+    start_up();
+    set_spacing(997);
+    for (int b = 0; b < 4; b++) begin
+      channels[b] = 20 * b + 5 + 4 * b;
+      make_emitter(channels[b], SHORT_LENGTH, rate_for(SHORT_LENGTH, SHORT_EPOCH),
+                   block_start_edge + 3 * BLOCK + 500 + 30 * b, 32'h0013_0000 * (b + 1), 10);
+    end
+    foreach (channels[b]) start_channel(channels[b], 32'h0000_0600, 1, 1);
+    foreach (channels[b]) wait_records(channels[b], 2, 12);
+
+    // stop in mid-block, once the passes of the block before have ended
+    wait_window(900, 1000);
+    @(posedge clk_adc);
+    adc_paused = 1'b1;
+    reg_write_word(REG_BLOCKCYC, 32'd0);
+    repeat (20000) @(posedge clk_core);
+    reg_expect(REG_BLOCKCYC, 32'd0, "BLOCKCYC while clk_adc is stopped");
+    reg_expect(REG_STATUS, 32'd0, "STATUS while clk_adc is stopped");
+    adc_paused = 1'b0;
+
+    adc_slowdown = 3.0;
+    repeat (600) @(posedge clk_adc);
+    adc_slowdown = 1.0;
+    foreach (channels[b]) wait_records(channels[b], 2, 8);
+    reg_read_word(REG_BLOCKCYC, value);
+    checks++;
+    if (value < 256 || value > 600) fail($sformatf("BLOCKCYC reads %0d after the stop, not one pass", value));
+    reg_expect(REG_STATUS, 32'd0, "STATUS after the stop");
+    reg_expect(REG_DROPPED, 32'd0, "DROPPED after the stop");
+  endtask
+
   initial begin
     @(posedge clk_reg);
     case (test_name)
@@ -1272,6 +1316,7 @@ module vendome_corr_tb;
       "backpressure": test_backpressure();
       "phase_wrap": test_phase_wrap();
       "params": test_params();
+      "adc_stop": test_adc_stop();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("records received %0d, checked %0d, unchecked %0d, at %0.1f us", records_received, records_checked,
