@@ -28,7 +28,7 @@ The bench takes ``TAPS`` from the design package, and a dump of another length f
      - A sample reset in the first pass of a block, with both links idle during it, and one after the last pass of a block. At the first, the dump of that pass is waiting for the pass to end and must never be sent. Each reset gives a gap notice, drops the next epoch of every running channel, restarts block numbering, and takes updates sent as soon as the reset ends.
      - DR-3
    * - ``+test=few_channels``
-     - One channel with loop corrections, then two adjacent channels, then one again. That channel is then disabled, given new words and enabled between blocks, so the state that the registers hold for it must be dropped. Last, ``tap_ready`` is held low for 7,300 cycles across a block-ready event, and the next block's pass must wait until the block notice before it has left.
+     - One channel with loop corrections, then two adjacent channels, then one again. That channel is then disabled, given new words and enabled between blocks, so the state that the registers hold for it must be dropped. Last, ``tap_ready`` is held low for 7,300 cycles from a block's completion. The block's one pass has ended long before the next block-ready event and only its dump and block notice wait, so the next block starts at its event and its pass must wait until that notice has left.
      - DR-4
    * - ``+test=first_dump``
      - An enable with a configuration word missing is ignored and keeps the generation. First epochs of 3 samples, of 2,047 samples, and of none (a wrap at the first sample) are sent partial.
@@ -46,7 +46,7 @@ The bench takes ``TAPS`` from the design package, and a dump of another length f
      - A core reset in mid-traffic with updates queued and an enable offered as soon as the link allows, then a core reset while idle. Each reset is asserted while ``tap_valid`` or ``upd_ready`` is high, and both must be low an eighth of a core period later and stay low during the reset. After it every channel is disabled with its configuration unwritten.
      - resets
    * - ``+test=long_block``
-     - Three channels, with ``tap_ready`` held low for 66,000 cycles from a block's start, so that two dumps wait, the third pass cannot start and the block lasts about 66,300 cycles. ``clk_adc`` is stopped in its low phase during the hold, so no later block is written over the held one. This is defined because the Interface manual ties samples and blocks to ``clk_adc`` edges and sets no lowest rate for them. The block notice must carry exactly 0xFFFF, and the next block must then run as usual.
+     - Three channels with an epoch in every block. First ``tap_ready`` is held low from a block's completion until 150 cycles before the next block is complete, so two dumps wait and the third pass starts only then. That pass starts before the next block-ready event, as the Interface manual requires, and is still running when the event arrives. The link is held again for 400 cycles from the second dump, so the last dump and the block notice leave after the block has ended. The block in hand must carry more than 6,876 cycles, one block time, and the held block must follow it with the next block number and with the dumps of the model. Its count must be at least 64 below the cycles from its completion to its notice, which holds for a count from the end of the block in hand (134 below) and not for one from its own block-ready event (about 15 below). Then ``tap_ready`` is held low for 66,000 cycles from a block's completion, so that two dumps wait, the third pass cannot start and the block lasts about 66,300 cycles. ``clk_adc`` is stopped in its low phase during the hold, which the Interface manual allows, so no later block is written over the held one. The block notice must carry exactly 0xFFFF, and the next block must then run as usual.
      - cycle count
 
 The gate-level runs of the sign-off repeat these runs from random and all-ones starts, which covers the rest of DR-5: no memory word is read before it is written.

@@ -991,8 +991,8 @@ module band_correlator_tb;
     finish_run();
   endtask
 
-  task automatic run_long_block();
-    longint held_from;
+  // three channels with an epoch in every block, at samples 200, 800 and 1,400
+  task automatic three_channels();
     background_signals();
     merge_cycles = MERGE_CYCLES;
     random_ready_percent = 100;
@@ -1005,9 +1005,57 @@ module band_correlator_tb;
     end
     flush_updates();
     wait_processed(2);
+  endtask
 
-    // Two dumps wait on the held link and the third pass cannot start. The sample clock stops
-    // during the hold, so that no later block is written over this one or arrives behind it.
+  // Called as a block is complete. Two dumps wait on the held link and the third pass cannot
+  // start until the link is freed, 150 cycles before the next block is complete. That pass then
+  // starts before the next block-ready event, since the samples of its block are written over
+  // soon after the event, and is still running when the event arrives.
+  task automatic hold_across_event(bit hold_notice);
+    int dumps_before;
+    longint ready_cycle;
+    longint notice_cycle;
+    hold_until = core_cycle + 100000;
+    block_cycles_limit = 7300;
+    dumps_before = dumps_received;
+    while (cycles_to_block_end() > 150.0) begin
+      @(posedge clk_core);
+    end
+    hold_until = core_cycle;
+
+    // with hold_notice the link is held again from the second dump until well after the block ends,
+    // so the last dump and the block notice wait
+    if (hold_notice) begin
+      while (dumps_received < dumps_before + 2) begin
+        @(posedge clk_core);
+      end
+      hold_until = core_cycle + 400;
+    end
+    wait_notice();
+    ready_cycle = last_block_end_cycle;
+    if (block_cycles_last <= 6876) begin
+      fail($sformatf("block in hand took %0d cycles and ended before the next block-ready event", block_cycles_last));
+    end
+
+    // Counted from its block-ready event, the held block would carry about the cycles from its
+    // completion to its notice. Counted from the end of the block in hand it carries over 100 fewer.
+    wait_notice();
+    notice_cycle = core_cycle;
+    if (block_cycles_last + 64 > notice_cycle - ready_cycle) begin
+      fail($sformatf("held block carries %0d cycles, %0d cycles from its completion to its notice", block_cycles_last,
+                     notice_cycle - ready_cycle));
+    end
+    block_cycles_limit = 5600;
+  endtask
+
+  task automatic run_long_block();
+    longint held_from;
+    three_channels();
+    hold_across_event(1);
+    wait_processed(1);
+
+    // The link is held past the count's limit. The sample clock stops during the hold, so that no
+    // later block is written over this one or arrives behind it.
     held_from = core_cycle;
     hold_until = held_from + 66000;
     block_cycles_limit = 65535;
