@@ -69,7 +69,8 @@
       "+test=adjacent_epochs",
       "+test=back_pressure",
       "+test=core_reset",
-      "+test=long_block"
+      "+test=long_block",
+      "+test=held_block"
     ]
   },
   "spec": "doc/specification.rst",

@@ -46,8 +46,11 @@ The bench takes ``TAPS`` from the design package, and a dump of another length f
      - A core reset in mid-traffic with updates queued and an enable offered as soon as the link allows, then a core reset while idle. Each reset is asserted while ``tap_valid`` or ``upd_ready`` is high, and both must be low an eighth of a core period later and stay low during the reset. After it every channel is disabled with its configuration unwritten.
      - resets
    * - ``+test=long_block``
-     - Three channels with an epoch in every block. First ``tap_ready`` is held low from a block's completion until 150 cycles before the next block is complete, so two dumps wait and the third pass starts only then. That pass starts before the next block-ready event, as the Interface manual requires, and is still running when the event arrives. The link is held again for 400 cycles from the second dump, so the last dump and the block notice leave after the block has ended. The block in hand must carry more than 6,876 cycles, one block time, and the held block must follow it with the next block number and with the dumps of the model. Its count must be at least 64 below the cycles from its completion to its notice, which holds for a count from the end of the block in hand (134 below) and not for one from its own block-ready event (about 15 below). Then ``tap_ready`` is held low for 66,000 cycles from a block's completion, so that two dumps wait, the third pass cannot start and the block lasts about 66,300 cycles. ``clk_adc`` is stopped in its low phase during the hold, which the Interface manual allows, so no later block is written over the held one. The block notice must carry exactly 0xFFFF, and the next block must then run as usual.
+     - Three channels with an epoch in every block. First ``tap_ready`` is held low from a block's completion until 150 cycles before the next block is complete, so two dumps wait and the third pass starts only then. That pass starts before the next block-ready event, as the Interface manual requires, and is still running when the event arrives. The link is held again for 400 cycles from the second dump, so the last dump and the block notice leave well after the block has ended, which ``held_block`` shows to matter. The block in hand must carry more than 6,876 cycles, one block time, and the held block must follow it with the next block number and with the dumps of the model. Its count must be at least 64 below the cycles from its completion to its notice, which holds for a count from the end of the block in hand (134 below) and not for one from its own block-ready event (about 15 below). Then ``tap_ready`` is held low for 66,000 cycles from a block's completion, so that two dumps wait, the third pass cannot start and the block lasts about 66,300 cycles. ``clk_adc`` is stopped in its low phase during the hold, which the Interface manual allows, so no later block is written over the held one. The block notice must carry exactly 0xFFFF, and the next block must then run as usual.
      - cycle count
+   * - ``+test=held_block``
+     - The first part of ``long_block`` without the second hold, so the last dump and the block notice of the block in hand leave as soon as it ends, and the held block's first pass can start once that notice has left. This run fails, and stands on the sign-off's list of open items. That pass starts while the state of its channel is still being loaded and runs on the end state of channel 12, stored just before, so the dump of channel 2 comes at sample 1,400 instead of 200, and channel 2 keeps the wrong state in later blocks. Internal signals traced in a copy of the bench show the cause. The store of channel 12 marks the state register valid, since the register still holds that channel's rates, and the load of channel 2 that begins in the next cycle takes over the register without clearing the mark, so the launch finds a loaded state. A failing run also stops the coverage and mutant checks, which list it as open.
+     - held block
 
 The gate-level runs of the sign-off repeat these runs from random and all-ones starts, which covers the rest of DR-5: no memory word is read before it is written.
 

@@ -1073,6 +1073,14 @@ module band_correlator_tb;
     finish_run();
   endtask
 
+  // the block notice leaves right after the last dump, so the held block's first pass can follow at once
+  task automatic run_held_block();
+    three_channels();
+    hold_across_event(0);
+    wait_processed(2);
+    finish_run();
+  endtask
+
   // watchdog, well above the longest run of 24 blocks
   initial begin
     #(2.5e6);
@@ -1139,6 +1147,7 @@ module band_correlator_tb;
       "back_pressure": run_back_pressure();
       "core_reset": run_core_reset();
       "long_block": run_long_block();
+      "held_block": run_held_block();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
