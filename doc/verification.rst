@@ -52,16 +52,20 @@ The bench takes ``TAPS`` from the design package, and a dump of another length f
      - The first part of ``long_block`` without the second hold, so the last dump and the block notice of the block in hand leave as soon as it ends, and the held block's first pass can start once that notice has left. This run fails, and stands on the sign-off's list of open items. That pass starts while the state of its channel is still being loaded and runs on the end state of channel 12, stored just before, so the dump of channel 2 comes at sample 1,400 instead of 200, and channel 2 keeps the wrong state in later blocks. Internal signals traced in a copy of the bench show the cause. The store of channel 12 marks the state register valid, since the register still holds that channel's rates, and the load of channel 2 that begins in the next cycle takes over the register without clearing the mark, so the launch finds a loaded state. A failing run also stops the coverage and mutant checks, which list it as open.
      - held block
 
+The bench entry in ``designs/band_correlator.json`` lists these eleven runs. In the partition's sign-off bench check at commit ``91b5407`` ten of them passed and ``held_block`` failed, which leaves the bench open. The eleven took about 2 seconds of simulation together, ``long_block`` 0.26 seconds and ``held_block`` 0.12.
+
 The gate-level runs of the sign-off repeat these runs from random and all-ones starts, which covers the rest of DR-5: no memory word is read before it is written.
 
-A tap sender that keeps a waiting dump when its pass is abandoned, made in a copy of the RTL, fails ``adc_reset``.
+Each of the following faults, made in a copy of the RTL, failed the runs named: a tap sender that keeps a waiting dump when its pass is abandoned (``adc_reset``), a scheduler that drops a block-ready event arriving while a block is in hand (``long_block``, whose next dumps then carry the samples of a later block), and one whose held block counts its cycles from its own block-ready event (``long_block``, 1,098 cycles against 1,121 from completion to notice).
+
+Coverage was measured by the partition's sign-off coverage check at commit ``cdf9c9c``, before ``held_block`` was listed, since a failing run stops that check. The runs reach 818 of 822 lines and 333 of 337 branches, against 815 and 331 at commit ``2a6e05e``, when no run reached a block-ready event with a block in hand (``pass_scheduler`` lines 109 and 116). What stays unreached is a disable that meets the waiting end state of its own channel (``channel_state`` line 392), the scan bypass of ``reset_sync``, and two branches of ``tap_sender`` (lines 114 and 218).
 
 Not covered: a sample gap while a channel's first pass is in progress, a disable applied while that channel's dump is on the link, a correction sent while its channel's pass may be starting, and ``TAPS`` other than its setting of 7.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Of the mutants that the sign-off check draws, the runs catch 28 of 30 over all modules and 18 of 20 in control logic. The check proves one more harmless and sets three aside as changes of memory pins alone. The four that survive change nothing that the ports show.
+Of the mutants that the sign-off check draws, the runs catch 28 of 30 over all modules and 18 of 20 in control logic, in the partition's mutant check at commit ``cdf9c9c``, as at ``2a6e05e``. No mutant was drawn in the held-block logic. The check proves one more harmless and sets three aside as changes of memory pins alone. The four that survive change nothing that the ports show. From commit ``91b5407`` the failing ``held_block`` run stops the mutant check too, which the pending list holds open.
 
 .. list-table::
    :header-rows: 1
@@ -134,14 +138,14 @@ The workload prints the two throughput figures. ``FIGURE block_cycles`` is BLOCK
      - One channel a band. ``clk_adc`` is stopped in its high phase in the middle of a block, once the passes of the block before have ended, and BLOCKCYC is cleared. After 20,000 core cycles, about three block times, BLOCKCYC and STATUS must still read 0. The clock then runs at a third of its rate for 600 samples. Every record across the stop must match the models, and BLOCKCYC must then read between 256 and 600 cycles, the count of one pass.
      - sample clock
 
-The bench entry in ``designs/vendome_corr.json`` lists these nine runs. Each of the following faults, made in a copy of the RTL, failed the runs named: a phase parameter that saturates at plus or minus pi (``phase_wrap``), a merge that never negates a dump (``workload``, ``resets`` and ``sign_pattern``), a measurement buffer of one record (``backpressure``), and ``reg_ack`` not masked by the core reset (``resets``).
+The bench entry in ``designs/vendome_corr.json`` lists these nine runs. All nine passed in the top's sign-off bench check at commit ``91b5407``, with 13 seconds of simulation together, of which ``adc_stop`` took 1.1. The top's coverage check at the same commit counts 2,125 of 2,153 lines and 867 of 893 branches, as at commit ``1e10d03``. Each of the following faults, made in a copy of the RTL, failed the runs named: a phase parameter that saturates at plus or minus pi (``phase_wrap``), a merge that never negates a dump (``workload``, ``resets`` and ``sign_pattern``), a measurement buffer of one record (``backpressure``), and ``reg_ack`` not masked by the core reset (``resets``).
 
 Not covered: a fit in progress when its channel is disabled (the run disables while the fit waits), settings written during a fit, a record dropped while loop corrections are on, a PARAM access to a channel while its fit may be starting, a sample gap during a channel's first pass, and ``TAPS`` other than its setting of 7.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Of the mutants that the sign-off check draws over the whole top level, partitions included, the runs catch 28 of 30 over all modules and 18 of 20 in control logic, in the whole top sign-off at commit ``1e10d03`` (27 of 30 at ``2a6e05e``, before the ``prompt_limit`` run). The check proves three more harmless. Of the four that survive, three change nothing that the ports show, and no top run reaches the fourth.
+Of the mutants that the sign-off check draws over the whole top level, partitions included, the runs catch 28 of 30 over all modules and 18 of 20 in control logic, in the top's mutant check at commit ``91b5407``, as in the whole top sign-off at commit ``1e10d03`` (27 of 30 at ``2a6e05e``, before the ``prompt_limit`` run). The check proves three more harmless. Of the four that survive, three change nothing that the ports show, and no input at the top's ports reaches the fourth.
 
 .. list-table::
    :header-rows: 1
