@@ -389,6 +389,7 @@ module channel_state #(
       end
       if (start_load) begin
         held_channel <= want_channel;
+        load_valid <= 1'b0;
         setup_valid <= 1'b0;
       end
       if (load_finished && !capture) begin
