@@ -49,23 +49,23 @@ The bench takes ``TAPS`` from the design package, and a dump of another length f
      - Three channels with an epoch in every block. First ``tap_ready`` is held low from a block's completion until 150 cycles before the next block is complete, so two dumps wait and the third pass starts only then. That pass starts before the next block-ready event, as the Interface manual requires, and is still running when the event arrives. The link is held again for 400 cycles from the second dump, so the last dump and the block notice leave well after the block has ended, which ``held_block`` shows to matter. The block in hand must carry more than 6,876 cycles, one block time, and the held block must follow it with the next block number and with the dumps of the model. Its count must be at least 64 below the cycles from its completion to its notice, which holds for a count from the end of the block in hand (134 below) and not for one from its own block-ready event (about 15 below). Then ``tap_ready`` is held low for 66,000 cycles from a block's completion, so that two dumps wait, the third pass cannot start and the block lasts about 66,300 cycles. ``clk_adc`` is stopped in its low phase during the hold, which the Interface manual allows, so no later block is written over the held one. The block notice must carry exactly 0xFFFF, and the next block must then run as usual.
      - cycle count
    * - ``+test=held_block``
-     - The first part of ``long_block`` without the second hold, so the last dump and the block notice of the block in hand leave as soon as it ends, and the held block's first pass can start once that notice has left. This run fails, and stands on the sign-off's list of open items. That pass starts while the state of its channel is still being loaded and runs on the end state of channel 12, stored just before, so the dump of channel 2 comes at sample 1,400 instead of 200, and channel 2 keeps the wrong state in later blocks. Internal signals traced in a copy of the bench show the cause. The store of channel 12 marks the state register valid, since the register still holds that channel's rates, and the load of channel 2 that begins in the next cycle takes over the register without clearing the mark, so the launch finds a loaded state. A failing run also stops the coverage and mutant checks, which list it as open.
+     - The first part of ``long_block`` without the second hold, so the last dump and the block notice of the block in hand leave as soon as it ends, and the held block's first pass can start once that notice has left. That pass must run from the loaded state of its own channel (channel 2), so its dump comes at sample 200 and every later block matches the model. Before commit ``222bbe7`` the pass started while the state was still being loaded and ran on the end state of channel 12, stored just before, because the store had marked the state register valid and the load did not clear the mark.
      - held block
 
-The bench entry in ``designs/band_correlator.json`` lists these eleven runs. In the partition's sign-off bench check at commit ``91b5407`` ten of them passed and ``held_block`` failed, which leaves the bench open. The eleven took about 2 seconds of simulation together, ``long_block`` 0.26 seconds and ``held_block`` 0.12.
+The bench entry in ``designs/band_correlator.json`` lists these eleven runs, and all of them passed in the partition's sign-off bench check of the ``make signoff`` run at commit ``064ce62``. The eleven take about 2 seconds of simulation together, ``long_block`` 0.26 seconds and ``held_block`` 0.12.
 
 The gate-level runs of the sign-off repeat these runs from random and all-ones starts, which covers the rest of DR-5: no memory word is read before it is written.
 
 Each of the following faults, made in a copy of the RTL, failed the runs named: a tap sender that keeps a waiting dump when its pass is abandoned (``adc_reset``), a scheduler that drops a block-ready event arriving while a block is in hand (``long_block``, whose next dumps then carry the samples of a later block), and one whose held block counts its cycles from its own block-ready event (``long_block``, 1,098 cycles against 1,121 from completion to notice).
 
-Coverage was measured by the partition's sign-off coverage check at commit ``cdf9c9c``, before ``held_block`` was listed, since a failing run stops that check. The runs reach 818 of 822 lines and 333 of 337 branches, against 815 and 331 at commit ``2a6e05e``, when no run reached a block-ready event with a block in hand (``pass_scheduler`` lines 109 and 116). What stays unreached is a disable that meets the waiting end state of its own channel (``channel_state`` line 392), the scan bypass of ``reset_sync``, and two branches of ``tap_sender`` (lines 114 and 218).
+Coverage was measured by the partition's sign-off coverage check of the ``make signoff`` run at commit ``064ce62``. The runs reach 829 of 833 lines and 333 of 337 branches, against 815 of 822 and 331 of 337 at commit ``2a6e05e``, when no run reached a block-ready event with a block in hand (``pass_scheduler`` lines 109 and 116). What stays unreached is a disable that meets the waiting end state of its own channel (``channel_state`` lines 416 and 417), the scan bypass of ``reset_sync``, and two branches of ``tap_sender`` (lines 125 and 229).
 
 Not covered: a sample gap while a channel's first pass is in progress, a disable applied while that channel's dump is on the link, a correction sent while its channel's pass may be starting, and ``TAPS`` other than its setting of 7.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Of the mutants that the sign-off check draws, the runs catch 28 of 30 over all modules and 18 of 20 in control logic, in the partition's mutant check at commit ``cdf9c9c``, as at ``2a6e05e``. No mutant was drawn in the held-block logic. The check proves one more harmless and sets three aside as changes of memory pins alone. The four that survive change nothing that the ports show. From commit ``91b5407`` the failing ``held_block`` run stops the mutant check too, which the pending list holds open.
+Of the mutants that the sign-off check draws, the runs catch 28 of 30 over all modules and 19 of 20 in control logic, in the partition's mutant check of the ``make signoff`` run at commit ``064ce62``. The check proves one more harmless and sets three aside as changes of memory pins alone. The three that survive change nothing that the ports show.
 
 .. list-table::
    :header-rows: 1
@@ -82,9 +82,6 @@ Of the mutants that the sign-off check draws, the runs catch 28 of 30 over all m
    * - ``pass_scheduler``, ``want_valid``
      - The first channel of the next block is loaded while the block's last pass still runs.
      - The capture of the last pass's end state cuts that load short, and the load is made again after the store. Only the state memory's schedule changes, so an update may be written a few cycles later, which the Interface manual leaves open.
-   * - ``channel_datapath``, ``dump_valid``
-     - A dump is reported in the cycle after an abort.
-     - No pass is busy in that cycle, and the scheduler takes a dump only from a busy pass.
 
 Top-level testbench
 -------------------
