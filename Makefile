@@ -152,21 +152,39 @@ taps-sweep: | $(KIT_DONE)
 	$(call SYNTH_RUN,band_correlator,$(BAND)/taps11,$(BAND_RTL),$(BAND_SDC),,TAPS=11)
 	grep -h FLOW-040 $(BAND)/taps*/synth.log
 
-# hand-off views of both levels: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC
+# hand-off views of each level, from its final database, with a manifest
 HANDOFF := $(BUILD)/handoff
 
-handoff: backend-band backend-top
-	mkdir -p $(HANDOFF)
-	for level in band_correlator vendome_corr; do \
-	  cp $(BUILD)/$$level/backend/final.gds $(HANDOFF)/$$level.gds; \
-	  cp $(BUILD)/$$level/backend/final.v $(HANDOFF)/$$level.v; \
-	  cp $(BUILD)/$$level/backend/final.spef $(HANDOFF)/$$level.spef; \
-	  cp $(BUILD)/$$level/abstract/$$level.lef $(HANDOFF)/$$level.lef; \
-	  for corner in slow typ fast; do cp $(BUILD)/$$level/abstract/$${level}_$$corner.lib $(HANDOFF)/; done; \
-	  for mode in func shift; do cp constraints/$$level.$$mode.sdc $(HANDOFF)/; done; \
+# The SPEF of each corner is the final extraction with its *C_UNIT line
+# scaled, the same scaling that flow/corners.tcl gives the routed design's
+# timing and the abstract views, so the SPEF matches the Liberty of its corner.
+HANDOFF_SCALE_slow := 1.12
+HANDOFF_SCALE_typ := 1.0
+HANDOFF_SCALE_fast := 0.88
+
+# $(1) level
+define HANDOFF_LEVEL
+	mkdir -p $(HANDOFF)/$(1)
+	cp -p $(BUILD)/$(1)/backend/final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp -p $(BUILD)/$(1)/backend/final.v $(HANDOFF)/$(1)/$(1).v
+	cp -p $(BUILD)/$(1)/abstract/$(1).lef $(foreach corner,slow typ fast,$(BUILD)/$(1)/abstract/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
+	cp -p constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
+	for pair in $(foreach corner,slow typ fast,$(corner):$(HANDOFF_SCALE_$(corner))); do \
+	  corner=$${pair%:*}; scale=$${pair#*:}; \
+	  sed "s/^\*C_UNIT 1 PF$$/*C_UNIT $$scale PF/" $(BUILD)/$(1)/backend/final.spef > $(HANDOFF)/$(1)/$(1)_$$corner.spef; \
+	  grep -qx "\*C_UNIT $$scale PF" $(HANDOFF)/$(1)/$(1)_$$corner.spef \
+	    || { echo "$(1): no *C_UNIT 1 PF line in final.spef"; exit 1; }; \
 	done
-	cp scripts/restrict_kit.py scripts/removed_cells.txt $(HANDOFF)/
-	ls -l $(HANDOFF)
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)/$(1) --level $(1) --build $(BUILD)
+endef
+
+handoff: backend-band backend-top
+	rm -rf $(HANDOFF)
+	$(call HANDOFF_LEVEL,band_correlator)
+	$(call HANDOFF_LEVEL,vendome_corr)
+	mkdir -p $(HANDOFF)/kit
+	cp -p scripts/restrict_kit.py scripts/removed_cells.txt $(HANDOFF)/kit/
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)/kit --level kit
 
 .PHONY: handoff
 

@@ -56,7 +56,7 @@ Required tools: the sign-off command `signoff`, which is the project's sign-off,
 | `make equiv-band equiv-band-placed equiv-top` | equivalence proofs of the partition and the top |
 | `make check-floorplan-band check-floorplan-top check-removed` | floorplan, scan and removed-cell checks |
 | `make check-reset-rtl check-reset-netlist check-scan-band check-scan-top check-hold-buffers check-flat-timing` | the project's own checks |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level in `build/handoff/LEVEL`, with a manifest of sources and checksums, and the kit restriction in `build/handoff/kit` |
 
 ## Documents
 
