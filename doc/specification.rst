@@ -173,29 +173,62 @@ Every flop is a scan flop. Each chain stays in one clock domain and one level, h
 Restricted cells
 ----------------
 
-The fab approves only cells proven on the previous receiver. A build-time script writes copies of the kit's Liberty (every corner), LEF, Verilog and CDL without these cells:
+The fab approves only cells proven on the previous receiver. The barred cells are listed in ``scripts/removed_cells.txt``, and ``scripts/restrict_kit.py`` writes build-time copies of the kit's standard-cell views without them. Every category of the requirement is removed whole. Of the kit's 84 cells, 72 remain (kit report of ``make kit``), and the only clock gate left is ``sg13g2_slgcp_1``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Removed cells
-     - Group
-   * - sg13g2_dlygate4sd1_1, sg13g2_dlygate4sd2_1,
-     - delay cells
-   * - sg13g2_dlygate4sd3_1
-     - 
-   * - sg13g2_buf_1, sg13g2_inv_1
-     - drive-1 buffers and inverters
-   * - sg13g2_nand4_1, sg13g2_nor4_1, sg13g2_nor4_2
-     - four-input NAND and NOR
-   * - sg13g2_a221oi_1
-     - AOI and OAI above four inputs
-   * - sg13g2_buf_16, sg13g2_inv_16
-     - drive-16 buffers and inverters
-   * - sg13g2_lgcp_1
-     - every clock gate but ``sg13g2_slgcp_1``
+   * - Category
+     - Removed cells
+   * - delay cells
+     - ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd3_1``
+   * - drive-1 buffers and inverters
+     - ``sg13g2_buf_1``, ``sg13g2_inv_1``
+   * - four-input NAND and NOR
+     - ``sg13g2_nand4_1``, ``sg13g2_nor4_1``, ``sg13g2_nor4_2``
+   * - AOI and OAI above four inputs
+     - ``sg13g2_a221oi_1``
+   * - drive-16 buffers and inverters
+     - ``sg13g2_buf_16``, ``sg13g2_inv_16``
+   * - every clock gate but ``sg13g2_slgcp_1``
+     - ``sg13g2_lgcp_1``
 
-Every stage reads only these copies, repairs included, and a check finds no removed cell in any saved netlist or database. Without delay cells, hold on partition ports and on the two-clock memory paths is fixed with buffers alone, and hold buffers may take at most 10% of the cell area.
+The script edits the views below, all under ``ihp-sg13g2/libs.ref/sg13g2_stdcell`` in the kit. It removes each cell's whole definition with the comment block that names it, and it stops with an error if a listed cell is missing from a view or any other cell comes out changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Kit file
+     - Edit
+   * - Liberty, every corner
+     - ``lib/sg13g2_stdcell_{fast_1p32V_m40C,fast_1p65V_m40C,slow_1p08V_125C,slow_1p35V_125C,typ_1p20V_25C,typ_1p50V_25C}.lib``
+     - ``cell`` groups removed
+   * - LEF
+     - ``lef/sg13g2_stdcell.lef``
+     - ``MACRO`` blocks removed
+   * - Verilog
+     - ``verilog/sg13g2_stdcell.v``
+     - modules removed
+   * - CDL
+     - ``cdl/sg13g2_stdcell.cdl``
+     - subcircuits removed
+   * - SPICE
+     - ``spice/sg13g2_stdcell.spice``
+     - subcircuits removed
+   * - technology LEF, Verilog primitives
+     - ``lef/sg13g2_tech.lef``, ``verilog/sg13g2_udp.v``
+     - copied unchanged
+
+``make kit`` runs the script whenever the script, the list or one of these kit files has changed. On an installed kit it can be run by hand from the project's root:
+
+.. code-block:: sh
+
+   PDK_ROOT=/opt/pdk python3 scripts/restrict_kit.py --out build/kit
+
+``--pdk-root`` may be given in place of ``PDK_ROOT``, and ``--cells`` names another list. The output folder receives the restricted views, a copy of the list and ``kit_report.txt``, which gives the cells read, removed and kept for each view. The script and its list are also delivered with the hand-off views, in ``build/handoff/kit``.
+
+Every stage reads only these copies, repairs included, and the removed-cell check (``make check-removed``) finds no removed cell in any saved netlist, DEF or database of the flow. Without delay cells, hold on partition ports and on the two-clock memory paths is fixed with buffers alone, and hold buffers may take at most 10% of the cell area.
 
 RTL freeze
 ----------
