@@ -1,0 +1,203 @@
+#!/usr/bin/env python3
+"""Print the Integration notes' tables, as reStructuredText, from the top level's final DEF, LEF and Liberty views."""
+
+import argparse
+import re
+from collections import defaultdict
+from pathlib import Path
+
+SLEW_INDEX = 3
+
+
+def natural(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+def table(header, rows):
+    def cell(value):
+        return f'"{value}"' if "," in str(value) else str(value)
+    lines = [".. csv-table::", f"   :header: {', '.join(map(cell, header))}", ""]
+    lines += ["   " + ", ".join(map(cell, row)) for row in rows]
+    return "\n".join(lines) + "\n"
+
+
+def read_lef(path):
+    text = path.read_text()
+    width, height = map(float, re.search(r"SIZE (\S+) BY (\S+) ;", text).groups())
+    pins = {}
+    for found in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1$", text, re.S | re.M):
+        name, body = found.groups()
+        shapes = []
+        for layer, rectangles in re.findall(r"LAYER (\S+) ;((?:\s+RECT[^;]*;)+)", body):
+            shapes += [(layer, *map(float, box)) for box in re.findall(r"RECT\s+(\S+) (\S+) (\S+) (\S+)", rectangles)]
+        antenna = defaultdict(list)
+        for keyword, value in re.findall(r"(ANTENNA\w+) (\S+) LAYER", body):
+            antenna[keyword].append(float(value))
+        direction = re.search(r"DIRECTION (\S+)", body).group(1).lower()
+        pins[name] = {"direction": direction, "shapes": shapes, "antenna": antenna}
+    blockage = re.search(r"^  OBS\n(.*?)^  END$", text, re.S | re.M)
+    obstructions = []
+    for layer, rectangles in re.findall(r"LAYER (\S+) ;((?:\s+RECT[^;]*;)+)", blockage.group(1) if blockage else ""):
+        obstructions += [(layer, *box) for box in re.findall(r"RECT\s+(\S+) (\S+) (\S+) (\S+)", rectangles)]
+    return width, height, pins, obstructions
+
+
+def edge_of(shape, width, height):
+    layer, left, bottom, right, top = shape
+    if bottom == 0:
+        return "south", (left + right) / 2
+    if top == height:
+        return "north", (left + right) / 2
+    if left == 0:
+        return "west", (bottom + top) / 2
+    return "east", (bottom + top) / 2
+
+
+def pin_rows(pins, width, height):
+    groups = defaultdict(list)
+    for name, pin in pins.items():
+        if name in ("VDD", "VSS"):
+            continue
+        base, index = re.fullmatch(r"([^\[]+)(?:\[(\d+)\])?", name).groups()
+        edge, position = edge_of(pin["shapes"][0], width, height)
+        groups[base].append((None if index is None else int(index), pin["direction"], edge, pin["shapes"][0][0], position))
+
+    rows = []
+    for base in sorted(groups, key=natural):
+        bits = sorted(groups[base], key=lambda bit: -1 if bit[0] is None else bit[0])
+        start = 0
+        while start < len(bits):
+            end = start + 1
+            while end < len(bits) and same_run(bits[start:end + 1]):
+                end += 1
+            if end - start < 4:
+                end = start + 1
+            rows.append(pin_row(base, bits[start:end]))
+            start = end
+    order = {"north": 0, "south": 1, "west": 2, "east": 3}
+    return sorted(rows, key=lambda row: order[row[0]])
+
+
+def pin_row(base, run):
+    index, direction, edge, layer, position = run[0]
+    if len(run) == 1:
+        return edge, f"``{base if index is None else f'{base}[{index}]'}``", direction, layer, f"{position:.2f}"
+    step = run[1][4] - position
+    return edge, f"``{base}[{index}:{run[-1][0]}]``", direction, layer, f"{position:.2f} to {run[-1][4]:.2f} step {step:.2f}"
+
+
+def same_run(bits):
+    if any(bit[0] is None for bit in bits) or len({bit[3] for bit in bits}) > 1:
+        return False
+    indices = [bit[0] for bit in bits]
+    steps = {round(b[4] - a[4], 3) for a, b in zip(bits, bits[1:])}
+    return indices == list(range(indices[0], indices[0] + len(bits))) and len(steps) == 1 and 0 not in steps
+
+
+def span(values):
+    if not values:
+        return "none"
+    low, high = min(values), max(values)
+    return f"{low:.3f}" if low == high else f"{low:.3f} to {high:.3f}"
+
+
+def antenna_rows(pins):
+    groups = defaultdict(list)
+    for name, pin in pins.items():
+        if name not in ("VDD", "VSS"):
+            groups[re.sub(r"\d*(\[\d+\])?$", "", name)].append(pin)
+    rows = []
+    for base in sorted(groups, key=natural):
+        members = groups[base]
+        gate = [max(pin["antenna"]["ANTENNAGATEAREA"]) for pin in members if pin["antenna"]["ANTENNAGATEAREA"]]
+        diffusion = [max(pin["antenna"]["ANTENNADIFFAREA"]) for pin in members if pin["antenna"]["ANTENNADIFFAREA"]]
+        metal = [max(pin["antenna"]["ANTENNAPARTIALMETALAREA"]) for pin in members if pin["antenna"]["ANTENNAPARTIALMETALAREA"]]
+        ratio = [max(pin["antenna"]["ANTENNAMAXAREACAR"]) for pin in members if pin["antenna"]["ANTENNAMAXAREACAR"]]
+        rows.append((f"``{base}*``" if len(members) > 1 else f"``{base}``", len(members), span(gate), span(diffusion), span(metal), span(ratio)))
+    return rows
+
+
+def strap_rows(pins, height):
+    rows = []
+    for net in ("VDD", "VSS"):
+        shapes = [shape for shape in pins[net]["shapes"] if shape[0] == "TopMetal1"]
+        lefts = sorted({shape[1] for shape in shapes})
+        strap_width = shapes[0][3] - shapes[0][1]
+        pitches = {round(b - a, 2) for a, b in zip(lefts, lefts[1:])}
+        full = sorted({shape[1] + strap_width / 2 for shape in shapes if shape[2] == 0 and shape[4] == height})
+        short = {(shape[2], shape[4]) for shape in shapes if shape[4] - shape[2] > 5 and (shape[2], shape[4]) != (0, height)}
+        rows.append((net, len(lefts), f"{strap_width:.2f}", "/".join(f"{pitch:.2f}" for pitch in sorted(pitches)),
+                     f"{lefts[0] + strap_width / 2:.2f}", f"{len(full)} at x {runs(full, min(pitches))}",
+                     " and ".join(f"{bottom:.2f} to {top:.2f}" for bottom, top in sorted(short))))
+    return rows
+
+
+def runs(centres, pitch):
+    groups = [[centres[0]]]
+    for centre in centres[1:]:
+        if round(centre - groups[-1][-1], 2) == pitch:
+            groups[-1].append(centre)
+        else:
+            groups.append([centre])
+    return "; ".join(f"{group[0]:.2f}" if len(group) == 1 else f"{group[0]:.2f} to {group[-1]:.2f}" for group in groups)
+
+
+def clock_rows(liberty_files):
+    rows = defaultdict(list)
+    for corner, path in liberty_files:
+        text = path.read_text()
+        index = re.search(r"lu_table_template\(template_1\) \{.*?index_1\(\"([^\"]+)\"\)", text, re.S).group(1).split(",")
+        for found in re.finditer(r'pin\("(clk_\w+)"\) \{(.*?)\n    \}', text, re.S):
+            name, body = found.groups()
+            times = {}
+            for kind in ("min", "max"):
+                values = re.search(kind + r"_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\(\"([^\"]+)\"\)", body).group(1)
+                times[kind] = float(values.split(",")[SLEW_INDEX])
+            rows[name].append(f"{times['min']:.3f} to {times['max']:.3f}")
+    return [(f"``{name}``", *spans) for name, spans in sorted(rows.items())], float(index[SLEW_INDEX])
+
+
+def placement(def_path):
+    parts, rows, die = [], [], None
+    with open(def_path) as stream:
+        for line in stream:
+            if line.startswith("DIEAREA"):
+                die = [int(value) / 1000 for value in re.findall(r"-?\d+", line)]
+            found = re.match(r"ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY \d+ STEP (\d+)", line)
+            if found:
+                x, y, count, step = map(int, found.groups())
+                rows.append((x, y, x + count * step))
+            found = re.match(r"\s+- (u_band\d) band_correlator \+ FIXED \( (\d+) (\d+) \) (\w+)", line)
+            if found:
+                name, x, y, orientation = found.groups()
+                parts.append((f"``{name}``", f"{int(x) / 1000:.2f}", f"{int(y) / 1000:.2f}", orientation))
+            if line.startswith("END COMPONENTS"):
+                break
+    heights = sorted({row[1] for row in rows})
+    core = (min(row[0] for row in rows), heights[0], max(row[2] for row in rows), 2 * heights[-1] - heights[-2])
+    return die, [value / 1000 for value in core], parts
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--build", type=Path, default=Path("build"))
+    arguments = parser.parse_args()
+    top = arguments.build / "vendome_corr"
+
+    die, core, parts = placement(top / "backend" / "final.def")
+    width, height, pins, obstructions = read_lef(top / "abstract" / "vendome_corr.lef")
+    outline = [(name, f"{box[0]:.2f}, {box[1]:.2f}", f"{box[2]:.2f}, {box[3]:.2f}", f"{box[2] - box[0]:.2f} x {box[3] - box[1]:.2f}")
+               for name, box in (("die (DEF)", die), ("core rows (DEF)", core), ("macro (LEF)", (0, 0, width, height)))]
+    print(table(["Outline", "Lower left (um)", "Upper right (um)", "Size (um)"], outline))
+    print(table(["Partition", "x (um)", "y (um)", "Orientation"], parts))
+    print(table(["Edge", "Pin", "Direction", "Layer", "Position (um)"], pin_rows(pins, width, height)))
+    print(table(["Net", "Straps", "Width (um)", "Pitch (um)", "First centre x (um)", "Pins over the full height", "Other pins span y (um)"], strap_rows(pins, height)))
+    print(table(["Layer", "x1", "y1", "x2", "y2"], obstructions))
+    print(table(["Pins", "Count", "Gate area (um2)", "Diffusion area (um2)", "Largest metal area (um2)", "Cumulative area ratio"], antenna_rows(pins)))
+    clocks, slew = clock_rows([(corner, top / "abstract" / f"vendome_corr_{corner}.lib") for corner in ("slow", "typ", "fast")])
+    print(f"clock tree paths at an input slew of {slew} ns\n")
+    print(table(["Clock pin", "Slow (ns)", "Typical (ns)", "Fast (ns)"], clocks))
+
+
+if __name__ == "__main__":
+    main()
