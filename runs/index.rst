@@ -186,3 +186,53 @@ One row for each run that decided something, in order. Slack is setup at the slo
      - 0
      - 511,150 um2
      - Sign-off excerpts, top level
+   * - partition, whole sign-off after the sized reads
+     - ``15e2aa4``
+     - sign-off, every check
+     - +1.164 ns
+     - 0
+     - +0.066 ns
+     - 0 (1)
+     - 0
+     - 430,160 um2
+     - Closure runs, reads past an array's end
+   * - top, flat timing after the new partition
+     - ``500b0f3``
+     - flat timing check
+     - +0.425 ns
+     - 0
+     - +0.040 ns
+     - 0 (28)
+     - 0
+     - not read
+     - Closure runs, flat skew after the new partition
+   * - top, whole sign-off with padded clock chains
+     - ``15e2aa4``
+     - sign-off, every check
+     - +0.418 ns
+     - 0
+     - +0.110 ns
+     - 0 (26)
+     - 0
+     - 508,280 um2
+     - Closure runs, antennas into the sample pins
+   * - partition, ``make signoff``
+     - ``064ce62``
+     - sign-off, every check
+     - +1.315 ns
+     - 0
+     - +0.066 ns
+     - 0 (3)
+     - 0
+     - 431,770 um2
+     - Sign-off of the partition
+   * - top, ``make signoff``
+     - ``064ce62``
+     - sign-off, every check (rtl open)
+     - +0.702 ns
+     - 0
+     - +0.012 ns
+     - 0 (11)
+     - 0
+     - 518,230 um2
+     - Sign-off of the top level
