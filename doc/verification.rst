@@ -135,14 +135,14 @@ The workload prints the two throughput figures. ``FIGURE block_cycles`` is BLOCK
      - One channel a band. ``clk_adc`` is stopped in its high phase in the middle of a block, once the passes of the block before have ended, and BLOCKCYC is cleared. After 20,000 core cycles, about three block times, BLOCKCYC and STATUS must still read 0. The clock then runs at a third of its rate for 600 samples. Every record across the stop must match the models, and BLOCKCYC must then read between 256 and 600 cycles, the count of one pass.
      - sample clock
 
-The bench entry in ``designs/vendome_corr.json`` lists these nine runs. All nine passed in the top's sign-off bench check at commit ``91b5407``, with 13 seconds of simulation together, of which ``adc_stop`` took 1.1. The top's coverage check at the same commit counts 2,125 of 2,153 lines and 867 of 893 branches, as at commit ``1e10d03``. Each of the following faults, made in a copy of the RTL, failed the runs named: a phase parameter that saturates at plus or minus pi (``phase_wrap``), a merge that never negates a dump (``workload``, ``resets`` and ``sign_pattern``), a measurement buffer of one record (``backpressure``), and ``reg_ack`` not masked by the core reset (``resets``).
+The bench entry in ``designs/vendome_corr.json`` lists these nine runs. All nine passed in the top's sign-off bench check of the ``make signoff`` run at commit ``064ce62``, with 13 seconds of simulation together, of which ``adc_stop`` took 1.1. The top's coverage check in that run counts 2,136 of 2,164 lines and 867 of 893 branches. Each of the following faults, made in a copy of the RTL, failed the runs named: a phase parameter that saturates at plus or minus pi (``phase_wrap``), a merge that never negates a dump (``workload``, ``resets`` and ``sign_pattern``), a measurement buffer of one record (``backpressure``), and ``reg_ack`` not masked by the core reset (``resets``).
 
 Not covered: a fit in progress when its channel is disabled (the run disables while the fit waits), settings written during a fit, a record dropped while loop corrections are on, a PARAM access to a channel while its fit may be starting, a sample gap during a channel's first pass, and ``TAPS`` other than its setting of 7.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Of the mutants that the sign-off check draws over the whole top level, partitions included, the runs catch 28 of 30 over all modules and 18 of 20 in control logic, in the top's mutant check at commit ``91b5407``, as in the whole top sign-off at commit ``1e10d03`` (27 of 30 at ``2a6e05e``, before the ``prompt_limit`` run). The check proves three more harmless. Of the four that survive, three change nothing that the ports show, and no input at the top's ports reaches the fourth.
+Of the mutants that the sign-off check draws over the whole top level, partitions included, the runs catch 28 of 30 over all modules and 18 of 20 in control logic, in the top's mutant check of the ``make signoff`` run at commit ``064ce62``, as at commit ``1e10d03``. The check proves three more harmless. Of the four that survive, three change nothing that the ports show, and no input at the top's ports reaches the fourth.
 
 .. list-table::
    :header-rows: 1
@@ -213,12 +213,12 @@ The same run measures the clock at the registers on each side of every link and 
 
 In the functional mode the run also times the release of ``rst_core_n`` and ``rst_adc_n`` into the two reset synchronizers of every partition. The partition takes these pins as asynchronous, so only the flat run sees the path from the top's synchronizer to the partition's. All four bands leave the sample reset on the same ``clk_adc`` edge only if these eight paths meet recovery and removal at both corners. The report gives the worst recovery (setup) and removal (hold) slack of each, and the run fails on a path that is untimed or has negative slack.
 
-The target reads both routed levels from the back end. ``FLAT_TOP_NETLIST`` and ``FLAT_TOP_SPEF`` can name another top, for example one with parasitics estimated from placement. The bad input is a copy of the top netlist in which the core clock pin of ``u_band0`` is fed through five more ``sg13g2_buf_8`` cells (about 0.5 ns at the slow corner), and it must fail on skew. A second bad input adds a false path through ``u_band0/rst_adc_n`` to the top's functional constraints, and it must fail on the resets with that path reported as untimed. The results are recorded in the back-end run record, under "Flat timing".
+The target reads both routed levels from the back end. ``FLAT_TOP_NETLIST`` and ``FLAT_TOP_SPEF`` can name another top, for example one with parasitics estimated from placement. The bad input is a copy of the top netlist in which the core clock pin of ``u_band0`` is fed through five more ``sg13g2_buf_8`` cells (about 0.5 ns at the slow corner), and it must fail on skew. A second bad input adds a false path through ``u_band0/rst_adc_n`` to the top's functional constraints, and it must fail on the resets with that path reported as untimed. The results are recorded in the Closure runs record.
 
 Results
 ~~~~~~~
 
-These figures come from both levels built from the committed files: the reset checks and the scan shift at commit ``1445bb3`` on the synthesized netlists and the placed and stitched databases, and the hold-buffer share and flat timing at commit ``2a6e05e`` on the routed ones.
+These figures come from the ``make signoff`` run at commit ``064ce62``, which built both levels from a clean checkout: the reset checks on the RTL and the synthesized netlists, the scan shift on the placed and stitched databases, and the hold-buffer share and flat timing on the routed ones.
 
 .. list-table::
    :header-rows: 1
@@ -236,10 +236,10 @@ These figures come from both levels built from the committed files: the reset ch
      - 8 chains of 88 to 481 flops, pass
      - 41 chains of 2 to 563 flops (32 of them through the partitions), pass
    * - hold-buffer share of the routed DEF
-     - 0.87% (406 cells, 3,726.8 of 430,782.1 um2)
-     - 1.43% (787 cells, 7,254.0 of 508,567.2 um2)
+     - 0.74% (345 cells, 3,184.3 of 431,435.3 um2)
+     - 3.68% (2,040 cells, 18,964.1 of 515,786.7 um2)
    * - flat timing, worst of both modes
-     - setup +0.168 ns (shift, slow), hold +0.080 ns (shift, fast), port register skew 0.236 ns against 0.291 ns
+     - setup +0.576 ns (func, slow), hold +0.046 ns (fast), port register skew 0.248 ns against 0.291 ns, reset release at least +3.872 ns recovery and +0.421 ns removal
      -
 
 Flat timing covers both levels together, so its figures stand in one row. Each check's bad input failed as it should in the same runs.
