@@ -1,4 +1,4 @@
-THREADS := 4
+THREADS := 8
 PYTHON := python3
 PDK_ROOT ?= /opt/pdk
 export PDK_ROOT
@@ -190,7 +190,7 @@ handoff: backend-band backend-top
 
 # every level rebuilt to GDS, signed off whole and checked, with the thread
 # count pinned; RECORD=1 renews the sign-off figures in runs/signoff.csv
-SIGNOFF_THREADS := 8
+SIGNOFF_THREADS := $(THREADS)
 
 signoff:
 	THREADS=$(SIGNOFF_THREADS) RECORD=$(RECORD) bash scripts/full_signoff.sh
