@@ -183,4 +183,6 @@ The local change is ``runs/signoff.csv``, which the recording runs write. The fl
 
 The flat timing check gave setup +0.576 ns and hold +0.168 ns at the slow corner, hold +0.046 ns at the fast corner, and a largest port register skew of 0.248 ns against 0.291 ns. The removed-cell check read 42 files of the flow with no removed cell. Each own check's bad input failed in the same run.
 
+Afterwards, at commit ``0b74a0f``, ``make handoff`` in the same clone rebuilt nothing and wrote the hand-off folders, 11 files a level, each with its manifest.
+
 Not run in this run: the antenna deck with the stricter diode rule, density in DRC, the scan shift on the routed netlists, and gate-level runs with cell timing.
