@@ -43,7 +43,43 @@ proc read_modes {} {
 set capacitance_scale(slow) 1.12
 set capacitance_scale(fast) 0.88
 set capacitance_scale(typ) 1.0
+
+# The platform's RC settings, which every stage sources for its estimates,
+# give the vias a tenth of the resistance that the technology LEF gives
+# them, and the database keeps those values. Sign-off extracts with the
+# LEF's. On the top's clock tree the lighter vias read 0.14 ns more hold at
+# a partition's output, so every extraction restores the LEF's values first.
+proc technology_cut_resistances {} {
+  set channel [open $::env(TECH_LEF)]
+  set resistances {}
+  set layer {}
+  set cut 0
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^LAYER (\S+)} $line -> layer]} {
+      set cut 0
+    } elseif {[regexp {^END } $line]} {
+      set layer {}
+    } elseif {$layer ne {} && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+      lappend resistances $layer $ohms
+    }
+  }
+  close $channel
+  if {![llength $resistances]} {
+    error "no cut layer resistance in $::env(TECH_LEF)"
+  }
+  return $resistances
+}
+
+proc restore_cut_resistances {} {
+  foreach {layer ohms} [technology_cut_resistances] {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+}
+
 proc read_corner_parasitics {name} {
+  restore_cut_resistances
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   set nominal $::env(OUTPUT_DIR)/$name.spef
   write_spef $nominal

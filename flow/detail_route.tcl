@@ -19,6 +19,7 @@ check_antennas
 check_wiring
 
 # results
+restore_cut_resistances
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_design_area
 report_worst_slack -max

@@ -32,6 +32,7 @@ puts "nets renamed apart from instances: $renamed"
 write_db $::env(OUTPUT_DB)
 write_def $::env(OUTPUT_DEF)
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $::env(OUTPUT_DIR)/final.v
+restore_cut_resistances
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(OUTPUT_DIR)/final.spef
 read_spef $::env(OUTPUT_DIR)/final.spef

@@ -74,6 +74,7 @@ write_db $::env(OUTPUT_DB)
 # checks
 detailed_route -check_only -output_drc $::env(OUTPUT_DIR)/pin_diodes_violations.rpt
 check_antennas
+restore_cut_resistances
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_worst_slack -max
 report_worst_slack -min
