@@ -42,11 +42,47 @@ foreach clock [all_clocks] {
 }
 close $channel
 
-# Every layer that the partition uses is blocked over its whole area, so no
-# wire of the top passes over it. The strap layer is taken out of the
-# blockage again, because it holds the supply pins alone and the top's own
-# straps lie over them.
+# Every layer that the level uses is blocked over its whole area, so no
+# wire of the next level passes over it. The strap layer holds the supply
+# pins, which the next level's grid lands on, so its blockage is only the
+# metal there that is not a pin.
 if {[info exists ::env(OUTPUT_LEF)]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set free {}
+  foreach net [$block getNets] {
+    set pins {}
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[[$box getTechLayer] getName] eq $strap_layer} {
+            lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne $strap_layer} {
+          continue
+        }
+        set covered 0
+        foreach pin $pins {
+          lassign $pin left bottom right top
+          if {[$box xMin] >= $left && [$box yMin] >= $bottom && [$box xMax] <= $right && [$box yMax] <= $top} {
+            set covered 1
+            break
+          }
+        }
+        if {!$covered} {
+          append free [format "     RECT  %g %g %g %g ;\n" {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+            {expr {double($value) / $dbu}}]]
+        }
+      }
+    }
+  }
+  puts "strap layer metal outside the supply pins: [regexp -all {RECT} $free] shapes"
+
   write_abstract_lef -bloat_occupied_layers $::env(OUTPUT_LEF)
   set channel [open $::env(OUTPUT_LEF)]
   set text [read $channel]
@@ -54,6 +90,9 @@ if {[info exists ::env(OUTPUT_LEF)]} {
   regexp -indices {\n  OBS\n.*?\n  END\n} $text blockage
   set obstructions [string range $text {*}$blockage]
   regsub -all "\n *LAYER $strap_layer ;\n( *RECT\[^\n\]*\n)+" $obstructions "\n" obstructions
+  if {$free ne ""} {
+    regsub {\n  END\n$} $obstructions "\n    LAYER $strap_layer ;\n$free  END\n" obstructions
+  }
   set channel [open $::env(OUTPUT_LEF) w]
   puts -nonewline $channel [string replace $text {*}$blockage $obstructions]
   close $channel

@@ -82,24 +82,41 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Supply pins are the straps alone. Rails and memory straps that reach the
-# edge lose their pin shapes, so the top joins the grid only from above.
+# Supply pins are the straps alone, each over its whole drawn length: the
+# grid's own pins stop at the partitions' keep-out, and the straps added
+# over the partitions above have none. Rails and memory straps that reach
+# the edge lose their pin shapes, so the top joins the grid only from above.
 foreach net {VDD VSS} {
+  set columns {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $strap_layer} {
+        continue
+      }
+      dict lappend columns [list [$box xMin] [$box xMax]] [list [$box yMin] [$box yMax]]
+    }
+  }
+  set layer [[ord::get_db_tech] findLayer $strap_layer]
   foreach bterm [[$block findNet $net] getBTerms] {
     foreach bpin [$bterm getBPins] {
-      set straps {}
-      foreach box [$bpin getBoxes] {
-        if {[[$box getTechLayer] getName] eq $strap_layer} {
-          lappend straps [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-      }
       odb::dbBPin_destroy $bpin
-      set pin [odb::dbBPin_create $bterm]
-      foreach strap $straps {
-        odb::dbBox_create $pin {*}$strap
-      }
-      $pin setPlacementStatus FIRM
     }
+    set pin [odb::dbBPin_create $bterm]
+    dict for {column spans} $columns {
+      lassign $column left right
+      set spans [lsort -integer -index 0 $spans]
+      lassign [lindex $spans 0] bottom top
+      foreach span [lrange $spans 1 end] {
+        lassign $span low high
+        if {$low > $top} {
+          odb::dbBox_create $pin $layer $left $bottom $right $top
+          set bottom $low
+        }
+        set top [expr {max($top, $high)}]
+      }
+      odb::dbBox_create $pin $layer $left $bottom $right $top
+    }
+    $pin setPlacementStatus FIRM
   }
 }
 
