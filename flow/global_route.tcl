@@ -30,44 +30,45 @@ if {$top_level} {
   set_global_routing_layer_adjustment Metal4-Metal5 0.15
 }
 
-# Every signal input of a partition gets a diode beside its pin. The top's
-# wires into the sample pins run about 280 um on Metal3 under the partition,
+# Every input gets a diode beside its pin, so the next level's wire to it
+# never needs one of its own. A partition's clock pins are left out, since
+# the top's trunk drives each of them from a buffer of its own. The top's
+# wires into the sample pins run about 280 um on Metal3 under a partition,
 # and a diode beside the top's driver joins them only through Metal4: one
 # such net broke the antenna rule at u_band3/adc_sample[2] (ratio 266
-# against 200).
-if {!$top_level} {
-  set diode [[ord::get_db] findMaster sg13g2_antennanp]
-  set diodes {}
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [string match clk_* [$bterm getName]] \
-        || $net eq "NULL" || ![llength [$net getITerms]]} {
-      continue
-    }
-    set box [$bterm getBBox]
-    set cell [odb::dbInst_create $block $diode input_diode_[llength $diodes]]
-    $cell setLocation [$box xMin] [$box yMin]
-    $cell setPlacementStatus PLACED
-    set kept [$net isDoNotTouch]
-    $net setDoNotTouch 0
-    [$cell findITerm A] connect $net
-    $net setDoNotTouch $kept
-    lappend diodes $cell
+# against 200). Without diodes, nine sample inputs and two scan inputs of
+# the top reached 192 to 196 on Metal5 with no diffusion on the net.
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || ![llength [$net getITerms]] \
+      || ([string match clk_* [$bterm getName]] && !$top_level)} {
+    continue
   }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $diodes $inst] < 0} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  global_connect
-  puts "input diodes: [llength $diodes] partition inputs protected"
+  set box [$bterm getBBox]
+  set cell [odb::dbInst_create $block $diode input_diode_[llength $diodes]]
+  $cell setLocation [$box xMin] [$box yMin]
+  $cell setPlacementStatus PLACED
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  [$cell findITerm A] connect $net
+  $net setDoNotTouch $kept
+  lappend diodes $cell
 }
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $diodes $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+puts "input diodes: [llength $diodes] inputs protected"
 
 set congestion_report $::env(OUTPUT_DIR)/congestion.rpt
 with_output_to_variable route_log {
