@@ -176,9 +176,12 @@ define HANDOFF_LEVEL
 	    || { echo "$(1): no *C_UNIT 1 PF line in final.spef"; exit 1; }; \
 	done
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)/$(1) --level $(1) --build $(BUILD)
+	$(PYTHON) scripts/check_abstract_metal.py $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).gds --top $(1) \
+	  --layer-map $(BACKEND_LAYER_MAP) > $(HANDOFF)/$(1)/abstract_metal.txt || { cat $(HANDOFF)/$(1)/abstract_metal.txt; exit 1; }
+	tail -1 $(HANDOFF)/$(1)/abstract_metal.txt
 endef
 
-handoff: backend-band backend-top
+handoff: backend-band backend-top check-abstract-metal-case
 	rm -rf $(HANDOFF)
 	$(call HANDOFF_LEVEL,band_correlator)
 	$(call HANDOFF_LEVEL,vendome_corr)

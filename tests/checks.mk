@@ -173,3 +173,17 @@ rtl-check-case: $(foreach variant,unpacked packed,$(RTL_CASE)/$(variant)/slice.d
 	-signoff run tests/cases/rtl_check/slice.toml --only rtl --out $(RTL_CASE)/unpacked/signoff
 	cat $(RTL_CASE)/unpacked/signoff/rtl/points.txt
 	signoff run tests/cases/rtl_check/slice.toml -D variant=packed --only rtl --out $(RTL_CASE)/packed/signoff
+
+# The case drops every second strap of the partition's VDD pin from its LEF,
+# which must fail on straps that are drawn but neither pin nor obstruction.
+.PHONY: check-abstract-metal-case
+
+check-abstract-metal-case: $(ABSTRACT_BAND)/band_correlator.lef $(BACKEND_BAND)/final.gds
+	@mkdir -p $(CHECKS)/abstract_metal
+	awk '/^  PIN VDD$$/ { pin = 1 } /^  END VDD$$/ { pin = 0 } pin && /RECT/ && ++count % 2 == 0 { next } { print }' \
+	  $(ABSTRACT_BAND)/band_correlator.lef > $(CHECKS)/abstract_metal/half_pins.lef
+	@! $(PYTHON) scripts/check_abstract_metal.py $(CHECKS)/abstract_metal/half_pins.lef $(BACKEND_BAND)/final.gds \
+	  --top band_correlator --layer-map $(BACKEND_LAYER_MAP) --layers TopMetal1 > $(CHECKS)/abstract_metal/half_pins.txt \
+	  && grep -q 'neither pin nor obstruction' $(CHECKS)/abstract_metal/half_pins.txt \
+	  || { cat $(CHECKS)/abstract_metal/half_pins.txt; echo 'check_abstract_metal passed a LEF without half its VDD straps'; exit 1; }
+	@echo 'check_abstract_metal turns down a LEF without half its VDD straps'
