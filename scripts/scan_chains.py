@@ -122,38 +122,42 @@ class Tracer:
         """Where a scan net goes next, through buffers, inverters and assignments."""
         found = []
         if module.ports.get(net) == "output" and net.startswith("scan_out["):
-            found.append(("out", net, inverted))
+            found.append(("out", net, inverted, 0))
         for target in module.assigns.get(net, []):
             found += self.steps(module, target, inverted, depth + 1)
         for instance, pin in module.loads.get(net, []):
             master = module.masters[instance]
             if SCAN_FLOP.fullmatch(master) and pin == "SCD":
-                found.append(("flop", instance, inverted))
+                found.append(("flop", instance, inverted, 0))
             elif master in self.modules and pin.startswith("scan_in["):
-                found.append(("block", (instance, pin), inverted))
+                found.append(("block", (instance, pin), inverted, 0))
             elif BUFFER.fullmatch(master) and pin == "A" and depth < 64:
                 output = module.pins[instance].get("X", module.pins[instance].get("Y"))
                 if output is not None:
-                    found += self.steps(module, output, inverted ^ master.startswith("sg13g2_inv"), depth + 1)
+                    beyond = self.steps(module, output, inverted ^ master.startswith("sg13g2_inv"), depth + 1)
+                    found += [(kind, target, parity, cells + 1) for kind, target, parity, cells in beyond]
         return found
 
     def chain(self, module, port):
-        """Return (flops, inverted, end port) of the chain from a scan_in bit, or raise ValueError."""
+        """Return (flops, inverted, end port, buffers and inverters passed) of the chain from a scan_in bit,
+        or raise ValueError."""
         key = (module.name, port)
         if key in self.cache:
             return self.cache[key]
         net = port
         inverted = False
         flops = []
+        passed = 0
         visited = set()
         while True:
             steps = self.steps(module, net, inverted)
             if len(steps) != 1:
                 where = f"{port} of {module.name}, after {len(flops)} flops at net {net}"
                 raise ValueError(f"{'no way on' if not steps else 'a branch'} from {where}")
-            kind, target, inverted = steps[0]
+            kind, target, inverted, cells = steps[0]
+            passed += cells
             if kind == "out":
-                result = (flops, inverted, target)
+                result = (flops, inverted, target, passed)
                 break
             if kind == "flop":
                 if target in visited:
@@ -164,9 +168,10 @@ class Tracer:
                 net = module.pins[target].get("Q")
             else:
                 instance, pin = target
-                inner, inner_inverted, inner_end = self.chain(self.modules[module.masters[instance]], pin)
+                inner, inner_inverted, inner_end, inner_passed = self.chain(self.modules[module.masters[instance]], pin)
                 flops += [f"{instance}/{flop}" for flop in inner]
                 inverted ^= inner_inverted
+                passed += inner_passed
                 net = module.pins[instance].get(inner_end)
             if net is None:
                 raise ValueError(f"{port} of {module.name} ends on an open output after {len(flops)} flops")
@@ -204,11 +209,12 @@ def main():
     ports = sorted((port for port in top.ports if port.startswith("scan_in[")), key=lambda port: int(port[8:-1]))
     lines = []
     lengths = []
+    buffers = 0
     failures = 0
     for port in ports:
         index = int(port[8:-1])
         try:
-            flops, inverted, end = tracer.chain(top, port)
+            flops, inverted, end, passed = tracer.chain(top, port)
         except ValueError as error:
             print(f"scan chain: {error}")
             failures += 1
@@ -216,9 +222,10 @@ def main():
         if end != f"scan_out[{index}]":
             print(f"scan chain: {port} reaches {end}")
             failures += 1
-        print(f"chain {index}: {len(flops)} flops{', inverted' if inverted else ''}")
+        print(f"chain {index}: {len(flops)} flops, {passed} buffers and inverters{', inverted' if inverted else ''}")
         lines.append(f"{int(inverted) << 16 | len(flops):05x}")
         lengths.append(len(flops))
+        buffers += passed
         if arguments.break_chain == index:
             own = [flop for flop in flops if "/" not in flop]
             if len(own) < 12:
@@ -242,7 +249,8 @@ def main():
     if failures or not lines:
         print(f"scan chain: {failures} faults on {len(ports)} scan ports")
         return 1
-    print(f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops, {sum(lengths)} in all")
+    print(f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops, {sum(lengths)} in all, "
+          f"through {buffers} buffers and inverters")
     return 0
 
 

@@ -6,7 +6,8 @@ CHECK_MEMORIES := $(foreach macro,$(MACROS),$(SRAM)/verilog/$(macro).v) \
   $(SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 CHECK_TOP_RTL = $(shell $(PYTHON) scripts/design_files.py designs/vendome_corr.json)
 
-.PHONY: check-reset-rtl check-reset-netlist check-scan-band check-scan-top check-hold-buffers check-hold-buffers-case
+.PHONY: check-reset-rtl check-reset-netlist check-reset-final check-scan-band check-scan-top check-scan-band-final \
+  check-scan-top-final check-hold-buffers check-hold-buffers-case
 
 # reset: $(1) run name, $(2) bench, $(3) sources, $(4) set for netlists
 # Each bench must pass, and must fail with +skip_reset, which leaves every reset high.
@@ -31,6 +32,32 @@ check-reset-netlist: $(BAND_NETLIST) $(TOP_NETLIST) | $(KIT_DONE)
 	  $(CHECK_MEMORIES) $(BAND_NETLIST) tests/reset/band_correlator_reset_tb.sv,netlist)
 	$(call RESET_CHECK,vendome_corr_netlist,vendome_corr_reset_tb,rtl/vendome_pkg.sv $(CHECK_CELLS) \
 	  $(CHECK_MEMORIES) $(BAND_NETLIST) $(TOP_NETLIST) tests/reset/vendome_corr_reset_tb.sv,netlist)
+
+# reset on the final netlists, and on copies with the reset of one output register cut
+
+FINAL_BAND_NETLIST := $(BACKEND_BAND)/final.v
+FINAL_TOP_NETLIST := $(BACKEND_TOP)/final.v
+
+# reset, cut: $(1) run name, $(2) bench, $(3) netlist to cut, $(4) its module, $(5) output port, $(6) other netlists
+# The copy leaves the reset pin of the register behind the port on an undriven
+# net, so the port must be unknown while the reset is asserted.
+define RESET_CUT_CHECK
+	@mkdir -p $(CHECKS)/reset
+	$(PYTHON) scripts/cut_reset.py $(3) $(CHECKS)/reset/$(1).v --top $(4) --port $(5)
+	@! $(call SIM_RUN,$(2),rtl/vendome_pkg.sv $(CHECK_CELLS) $(CHECK_MEMORIES) $(6) $(CHECKS)/reset/$(1).v \
+	  tests/reset/$(2).sv,,$(CHECKS)/reset/$(1).log,netlist) \
+	  && grep 'reset check: $(5) unknown while reset is asserted' $(CHECKS)/reset/$(1).log \
+	  || { tail -20 $(CHECKS)/reset/$(1).log; echo '$(1): passed with the reset of $(5) cut'; exit 1; }
+	@echo '$(1): fails with the reset of $(5) cut'
+endef
+
+check-reset-final: $(FINAL_BAND_NETLIST) $(FINAL_TOP_NETLIST) | $(KIT_DONE)
+	$(call RESET_CHECK,band_correlator_final,band_correlator_reset_tb,rtl/vendome_pkg.sv $(CHECK_CELLS) \
+	  $(CHECK_MEMORIES) $(FINAL_BAND_NETLIST) tests/reset/band_correlator_reset_tb.sv,netlist)
+	$(call RESET_CUT_CHECK,band_correlator_final_cut,band_correlator_reset_tb,$(FINAL_BAND_NETLIST),band_correlator,tap_valid,)
+	$(call RESET_CHECK,vendome_corr_final,vendome_corr_reset_tb,rtl/vendome_pkg.sv $(CHECK_CELLS) \
+	  $(CHECK_MEMORIES) $(FINAL_BAND_NETLIST) $(FINAL_TOP_NETLIST) tests/reset/vendome_corr_reset_tb.sv,netlist)
+	$(call RESET_CUT_CHECK,vendome_corr_final_cut,vendome_corr_reset_tb,$(FINAL_TOP_NETLIST),vendome_corr,meas_valid,$(FINAL_BAND_NETLIST))
 
 # scan shift through every chain of the placed and stitched netlist
 
@@ -69,6 +96,17 @@ check-scan-band: $(SCAN_BAND)/placed.v | $(KIT_DONE)
 
 check-scan-top: $(SCAN_TOP)/placed.v $(SCAN_BAND)/placed.v | $(KIT_DONE)
 	$(call SCAN_CHECK,$(SCAN_TOP),vendome_corr_scan_tb,$(SCAN_TOP)/placed.v $(SCAN_BAND)/placed.v,vendome_corr,34)
+
+# the same through the final netlists, after clock tree, repair, hold buffers and diodes
+# Each run starts from an empty folder, so that no result of an earlier run is read.
+
+check-scan-band-final: $(FINAL_BAND_NETLIST) | $(KIT_DONE)
+	@rm -rf $(SCAN_BAND)/final && mkdir -p $(SCAN_BAND)/final
+	$(call SCAN_CHECK,$(SCAN_BAND)/final,band_correlator_scan_tb,$(FINAL_BAND_NETLIST),band_correlator,1)
+
+check-scan-top-final: $(FINAL_TOP_NETLIST) $(FINAL_BAND_NETLIST) | $(KIT_DONE)
+	@rm -rf $(SCAN_TOP)/final && mkdir -p $(SCAN_TOP)/final
+	$(call SCAN_CHECK,$(SCAN_TOP)/final,vendome_corr_scan_tb,$(FINAL_TOP_NETLIST) $(FINAL_BAND_NETLIST),vendome_corr,34)
 
 # hold-buffer share of a routed level
 
