@@ -174,11 +174,11 @@ A few targets of the specification are measured by the project's own checks, bec
    * - Target
      - Check
      - Bad input that must fail
-   * - ``check-reset-rtl``, ``check-reset-netlist``
+   * - ``check-reset-rtl``, ``check-reset-netlist``, ``check-reset-final``
      - no handshake output is unknown after reset, in a four-state simulation
-     - the same run with ``+skip_reset``
-   * - ``check-scan-band``, ``check-scan-top``
-     - a pattern shifts through every scan chain of the placed level in exactly the chain's length
+     - the same run with ``+skip_reset``, and for the final netlists a copy with the reset of one output register cut
+   * - ``check-scan-band``, ``check-scan-top``, ``check-scan-band-final``, ``check-scan-top-final``
+     - a pattern shifts through every scan chain of the placed or final level in exactly the chain's length
      - a copy of the netlist with two scan inputs swapped
    * - ``check-hold-buffers LEVEL=<level>``
      - hold buffers take at most 10% of the cell area
@@ -192,12 +192,16 @@ Reset
 
 The benches in ``tests/reset`` hold every reset low for 200 ns from time 0 with all inputs idle. The control outputs are ``tap_valid`` and ``upd_ready`` in the partition, and ``meas_valid`` and ``reg_ack`` at the top. They must be low at the start and at the end of the reset, and known on each of the first 20 core cycles after it ends. ``tap_valid``, ``meas_valid`` and ``reg_ack`` must stay low then, while ``upd_ready`` may rise because the update buffer is empty. The RTL runs use the memories' behavioral models from the PDK and ``tests/models/sg13g2_slgcp_1.v``. The netlist runs use the synthesized netlists (the top with the partition's netlist) and the restricted kit's cell models, with cell timing off. With ``+skip_reset`` the resets stay high, and every run must then fail on an unknown output.
 
+``check-reset-final`` runs both benches on the final netlists from the back end, after the clock tree, repair, hold buffers and antenna diodes, the top with the partition's final netlist. The restricted kit's cell models contain every cell of these netlists, tie cells and ``sg13g2_antennanp`` included. Its bad input is written by ``scripts/cut_reset.py``, which follows ``tap_valid`` (``meas_valid`` at the top) back through its output and hold buffers to its register and moves that register's ``RESET_B`` onto a new undriven net. The run must then fail with ``reset check: tap_valid unknown while reset is asserted`` (``meas_valid`` at the top).
+
 Scan shift
 ~~~~~~~~~~
 
 A Verilog netlist is written from each level's placed database, after stitching and detailed placement. ``scripts/scan_chains.py`` traces each chain from ``scan_in[k]`` through the SCD and Q pins, buffers and inverters to ``scan_out[k]``. At the top it follows the chains through the partitions' placed netlist. It fails on a branch, a loop, a chain that ends on another port and a scan flop on no chain, and writes each chain's length for the bench.
 
 The bench holds ``scan_mode`` and ``scan_en`` high and every reset high, and drives all clock ports from one 25 MHz clock. Each chain gets 16 alternating bits and then a single one, placed 20 + k cycles from the start on chain k so that two swapped chains of equal length differ. Every ``scan_out[k]`` must show the pattern after exactly the chain's length in cycles. The restricted kit's cell models run the shift correctly without cell timing, so no model of our own is used. The bad input swaps the scan inputs of two flops a third and two thirds of the way along chain 1 of the partition and chain 34 of the top, which shortens the chain.
+
+``check-scan-band-final`` and ``check-scan-top-final`` do the same on the final netlists, the top's with the partition's. The clock-tree, repair and hold buffers that the back end puts on the chains are ``sg13g2_buf`` and ``sg13g2_inv`` cells, which the tracer follows as before, and an antenna diode on a scan net is a load that it passes by. The tracer reports how many buffers and inverters it passed on the chains.
 
 Hold buffers
 ~~~~~~~~~~~~
@@ -218,7 +222,7 @@ The target reads both routed levels from the back end. ``FLAT_TOP_NETLIST`` and 
 Results
 ~~~~~~~
 
-These figures come from the ``make signoff`` run at commit ``064ce62``, which built both levels from a clean checkout: the reset checks on the RTL and the synthesized netlists, the scan shift on the placed and stitched databases, and the hold-buffer share and flat timing on the routed ones.
+These figures come from the ``make signoff`` run at commit ``064ce62``, which built both levels from a clean checkout: the reset checks on the RTL and the synthesized netlists, the scan shift on the placed and stitched databases, and the hold-buffer share and flat timing on the routed ones. The rows of the final netlists come from a later run, named below the table.
 
 .. list-table::
    :header-rows: 1
@@ -232,9 +236,15 @@ These figures come from the ``make signoff`` run at commit ``064ce62``, which bu
    * - reset, synthesized netlist
      - pass
      - pass
-   * - scan shift
+   * - scan shift, placed netlist
      - 8 chains of 88 to 481 flops, pass
      - 41 chains of 2 to 563 flops (32 of them through the partitions), pass
+   * - scan shift, final netlist
+     - 8 chains of 88 to 481 flops through 163 buffers and inverters, pass
+     - 41 chains of 2 to 563 flops through 1,599 buffers and inverters, pass
+   * - reset, final netlist
+     - pass
+     - pass
    * - hold-buffer share of the routed DEF
      - 0.74% (345 cells, 3,184.3 of 431,435.3 um2)
      - 3.68% (2,040 cells, 18,964.1 of 515,786.7 um2)
@@ -244,4 +254,6 @@ These figures come from the ``make signoff`` run at commit ``064ce62``, which bu
 
 Flat timing covers both levels together, so its figures stand in one row. Each check's bad input failed as it should in the same runs.
 
-Not run: the scan shift on the routed netlists, the reset checks on the placed netlists, scan capture, and any of these checks with cell timing. None of these checks is part of CI.
+The rows of the final netlists come from ``make check-scan-band-final``, ``check-scan-top-final`` and ``check-reset-final`` with ``THREADS=4`` at commit ``9960ebe``, on the build of commit ``8f33fff``. The three targets took 2.0, 3.9 and 3.8 seconds. In that run both broken chains failed with 9 wrong bits, and the copies with a cut reset failed with ``tap_valid`` and ``meas_valid`` unknown while the reset was asserted. These checks run without cell timing, so they show the order and length of the chains and the reset of every handshake output, and not the margins that the clock tree and hold buffers give.
+
+Not run: the reset checks on the placed netlists, scan capture, and any of these checks with cell timing. None of these checks is part of CI.
