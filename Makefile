@@ -168,7 +168,7 @@ define HANDOFF_LEVEL
 	cp -p $(BUILD)/$(1)/backend/final.gds $(HANDOFF)/$(1)/$(1).gds
 	cp -p $(BUILD)/$(1)/backend/final.v $(HANDOFF)/$(1)/$(1).v
 	cp -p $(BUILD)/$(1)/abstract/$(1).lef $(foreach corner,slow typ fast,$(BUILD)/$(1)/abstract/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
-	cp -p constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
+	cp -p $(call HANDOFF_SDC_OF,$(1)) $(HANDOFF)/$(1)/
 	for pair in $(foreach corner,slow typ fast,$(corner):$(HANDOFF_SCALE_$(corner))); do \
 	  corner=$${pair%:*}; scale=$${pair#*:}; \
 	  sed "s/^\*C_UNIT 1 PF$$/*C_UNIT $$scale PF/" $(BUILD)/$(1)/backend/final.spef > $(HANDOFF)/$(1)/$(1)_$$corner.spef; \
@@ -190,6 +190,118 @@ handoff: backend-band backend-top check-abstract-metal-case
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)/kit --level kit
 
 .PHONY: handoff
+
+# constraints of each mode at each corner, as plain SDC
+# The project's constraints count the port budgets from the register nearest
+# each clock's mean arrival, which sign-off picks in a session of one corner
+# on its own extraction and Liberty. Each mode is therefore written once a
+# corner from those same inputs. The flow's own extraction and the kit's
+# Liberty pick other registers, which moved setup by up to 5.5 ps.
+HANDOFF_SDC := $(BUILD)/handoff_sdc
+HANDOFF_RECORD ?= $(BUILD)/signoff
+STA ?= sta
+HANDOFF_CORNER_slow := slow_1p08V_125C
+HANDOFF_CORNER_typ := typ_1p20V_25C
+HANDOFF_CORNER_fast := fast_1p32V_m40C
+HANDOFF_MEMORY_slow := slow_1p08V_125C
+HANDOFF_MEMORY_typ := typ_1p20V_25C
+HANDOFF_MEMORY_fast := fast_1p32V_m55C
+
+# $(1) level
+HANDOFF_SDC_OF = $(foreach corner,slow typ fast,$(foreach mode,func shift,$(HANDOFF_SDC)/$(1)/$(1)_$(corner).$(mode).sdc))
+HANDOFF_SDC_FILES := $(call HANDOFF_SDC_OF,band_correlator) $(call HANDOFF_SDC_OF,vendome_corr)
+
+# Sign-off times the cells with the flow platform's Liberty, whose pin
+# capacitance ranges differ from the kit's copy: $(1) corner, $(2) level
+HANDOFF_LIBERTY = $(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_$(HANDOFF_CORNER_$(1)).lib \
+  $(foreach macro,$(MACROS),$(SRAM)/lib/$(macro)_$(HANDOFF_MEMORY_$(1)).lib) \
+  $(if $(filter vendome_corr,$(2)),$(ABSTRACT_BAND)/band_correlator_$(1).lib)
+HANDOFF_MACRO_LEFS = $(LAYOUT_MACRO_LEFS) $(if $(filter vendome_corr,$(1)),$(ABSTRACT_BAND)/band_correlator.lef)
+
+$(HANDOFF_SDC)/%/record.hash: FORCE
+	@$(PYTHON) scripts/input_hash.py $@ $(HANDOFF_RECORD)/$*/report.json \
+	  $(foreach corner,slow typ fast,$(HANDOFF_RECORD)/$*/parasitics/$(HANDOFF_CORNER_$(corner)).spef)
+
+# $(1) level, $(2) mode, $(3) corner
+define HANDOFF_SDC_RULE
+$(HANDOFF_SDC)/$(1)/$(1)_$(3).$(2).sdc: $(BUILD)/$(1)/backend/final.odb $(HANDOFF_SDC)/$(1)/record.hash \
+  constraints/$(1).$(2).sdc scripts/write_handoff_sdc.tcl scripts/check_handoff_sdc.py
+	@mkdir -p $$(@D)
+	@$(PYTHON) scripts/check_handoff_sdc.py --level $(1) --record $(HANDOFF_RECORD)/$(1)/report.json --build $(BUILD)
+	CORNERS=$(3) TECH_LEF=$(LAYOUT_TECH_LEF) CELL_LEF=$(LAYOUT_CELL_LEF) MACRO_LEFS='$(call HANDOFF_MACRO_LEFS,$(1))' \
+	  SLOW_LIBS='$(call HANDOFF_LIBERTY,slow,$(1))' TYP_LIBS='$(call HANDOFF_LIBERTY,typ,$(1))' FAST_LIBS='$(call HANDOFF_LIBERTY,fast,$(1))' \
+	  THREADS=$(THREADS) INPUT_DB=$(BUILD)/$(1)/backend/final.odb SPEF=$(HANDOFF_RECORD)/$(1)/parasitics/$(HANDOFF_CORNER_$(3)).spef \
+	  SDC=constraints/$(1).$(2).sdc OUTPUT_SDC=$$@ $(PNR_LAYOUT) scripts/write_handoff_sdc.tcl > $$(basename $$@).log 2>&1 \
+	  || { rm -f $$@; tail -20 $$(basename $$@).log; exit 1; }
+endef
+$(foreach level,band_correlator vendome_corr,$(foreach mode,func shift,$(foreach corner,slow typ fast, \
+  $(eval $(call HANDOFF_SDC_RULE,$(level),$(mode),$(corner))))))
+
+handoff: $(HANDOFF_SDC_FILES)
+
+# The written constraints, each read alone in a fresh session with the level's
+# final netlist, must give sign-off's worst setup and hold slack within 1 ps
+# on sign-off's extraction; the handed-off SPEF's slack is shown beside it.
+# The sessions run in OpenSTA, the timer that sign-off uses. The router's
+# timer takes the early clock arrival of an output's reference register for
+# setup where OpenSTA takes the late one, which gave 73 ps less setup on the
+# same inputs.
+HANDOFF_CHECK := $(BUILD)/handoff_check
+
+# $(1) level, $(2) mode, $(3) corner, $(4) SDC, $(5) SPEF, $(6) log
+HANDOFF_TIMING = DESIGN=$(1) MODE=$(2) CORNER=$(HANDOFF_CORNER_$(3)) NETLIST=$(BUILD)/$(1)/backend/final.v SDC=$(4) SPEF=$(5) \
+  LIBS='$(call HANDOFF_LIBERTY,$(3),$(1))' $(STA) -no_init -exit -threads 1 scripts/handoff_sdc_timing.tcl > $(6) 2>&1 \
+  || { tail -5 $(6); exit 1; }
+
+# $(1) level, $(2) corner
+define HANDOFF_SPEF_RULE
+$(HANDOFF_CHECK)/$(1)/$(2).spef: $(BUILD)/$(1)/backend/final.spef
+	@mkdir -p $$(@D)
+	sed 's/^\*C_UNIT 1 PF$$$$/*C_UNIT $(HANDOFF_SCALE_$(2)) PF/' $$< > $$@
+	grep -qx '\*C_UNIT $(HANDOFF_SCALE_$(2)) PF' $$@ || { rm -f $$@; echo '$$<: no *C_UNIT 1 PF line'; exit 1; }
+endef
+
+# $(1) level, $(2) mode, $(3) corner
+define HANDOFF_CHECK_RULE
+$(HANDOFF_CHECK)/$(1)/$(2)_$(3).record.log: $(HANDOFF_SDC)/$(1)/$(1)_$(3).$(2).sdc $(HANDOFF_SDC)/$(1)/record.hash \
+  $(BUILD)/$(1)/backend/final.odb scripts/handoff_sdc_timing.tcl
+	@mkdir -p $$(@D)
+	$(call HANDOFF_TIMING,$(1),$(2),$(3),$$<,$(HANDOFF_RECORD)/$(1)/parasitics/$(HANDOFF_CORNER_$(3)).spef,$$@)
+
+$(HANDOFF_CHECK)/$(1)/$(2)_$(3).handoff.log: $(HANDOFF_SDC)/$(1)/$(1)_$(3).$(2).sdc $(HANDOFF_CHECK)/$(1)/$(3).spef \
+  scripts/handoff_sdc_timing.tcl
+	$(call HANDOFF_TIMING,$(1),$(2),$(3),$$<,$(HANDOFF_CHECK)/$(1)/$(3).spef,$$@)
+endef
+
+HANDOFF_CHECK_LOGS :=
+$(foreach level,band_correlator vendome_corr,$(foreach corner,slow typ fast, \
+  $(eval $(call HANDOFF_SPEF_RULE,$(level),$(corner))) \
+  $(foreach mode,func shift, \
+    $(eval $(call HANDOFF_CHECK_RULE,$(level),$(mode),$(corner))) \
+    $(eval HANDOFF_CHECK_LOGS += $(addprefix $(HANDOFF_CHECK)/$(level)/$(mode)_$(corner).,record.log handoff.log)))))
+
+.PHONY: check-handoff-sdc check-handoff-sdc-case
+
+# The case leaves the early derate out of the partition's functional
+# constraints at the fast corner, which must fail on slack.
+HANDOFF_CASE := $(HANDOFF_CHECK)/case
+check-handoff-sdc-case: $(HANDOFF_SDC)/band_correlator/band_correlator_fast.func.sdc $(HANDOFF_CHECK)/band_correlator/fast.spef
+	@mkdir -p $(HANDOFF_CASE)
+	grep -v '^set_timing_derate -early ' $< > $(HANDOFF_CASE)/band_correlator_fast.func.sdc
+	@test $$(wc -l < $<) -eq $$(( $$(wc -l < $(HANDOFF_CASE)/band_correlator_fast.func.sdc) + 1 ))
+	$(call HANDOFF_TIMING,band_correlator,func,fast,$(HANDOFF_CASE)/band_correlator_fast.func.sdc,$(HANDOFF_RECORD)/band_correlator/parasitics/$(HANDOFF_CORNER_fast).spef,$(HANDOFF_CASE)/func_fast.record.log)
+	$(call HANDOFF_TIMING,band_correlator,func,fast,$(HANDOFF_CASE)/band_correlator_fast.func.sdc,$(HANDOFF_CHECK)/band_correlator/fast.spef,$(HANDOFF_CASE)/func_fast.handoff.log)
+	@! $(PYTHON) scripts/check_handoff_sdc.py --level band_correlator --record $(HANDOFF_RECORD)/band_correlator/report.json \
+	  --build $(BUILD) --logs $(HANDOFF_CASE) --modes func --corners fast > $(HANDOFF_CASE)/result.txt 2>&1 \
+	  && grep -q 'band_correlator func fast .*signed off' $(HANDOFF_CASE)/result.txt \
+	  || { cat $(HANDOFF_CASE)/result.txt; echo 'the check passed constraints without their early derate'; exit 1; }
+	@grep 'check_handoff_sdc:' $(HANDOFF_CASE)/result.txt
+	@echo 'the check turns down constraints without their early derate'
+
+check-handoff-sdc: check-handoff-sdc-case $(HANDOFF_CHECK_LOGS)
+	@status=0; for level in band_correlator vendome_corr; do \
+	  $(PYTHON) scripts/check_handoff_sdc.py --level $$level --record $(HANDOFF_RECORD)/$$level/report.json \
+	    --build $(BUILD) --logs $(HANDOFF_CHECK)/$$level || status=1; done; exit $$status
 
 # every level rebuilt to GDS, signed off whole and checked, with the thread
 # count pinned; RECORD=1 renews the sign-off figures in runs/signoff.csv

@@ -23,8 +23,10 @@ def level_views(level, build):
     views.append((f"{level}.v", "finish, with scan", f"{backend}/final.v", "copy"))
     for corner in CORNERS:
         views.append((f"{level}_{corner}.spef", f"finish, capacitance unit scaled for {corner}", f"{backend}/final.spef", "derived"))
-    for mode in ("func", "shift"):
-        views.append((f"{level}.{mode}.sdc", f"constraints, mode {mode}", f"constraints/{level}.{mode}.sdc", "input"))
+    for corner in CORNERS:
+        for mode in ("func", "shift"):
+            views.append((f"{level}_{corner}.{mode}.sdc", f"constraints, mode {mode} at {corner}, on sign-off's extraction",
+                          f"{build}/handoff_sdc/{level}/{level}_{corner}.{mode}.sdc", "copy"))
     return views
 
 
