@@ -196,7 +196,8 @@ handoff: backend-band backend-top check-abstract-metal-case
 # each clock's mean arrival, which sign-off picks in a session of one corner
 # on its own extraction and Liberty. Each mode is therefore written once a
 # corner from those same inputs. The flow's own extraction and the kit's
-# Liberty pick other registers, which moved setup by up to 5.5 ps.
+# Liberty pick other registers, which moved the partition's setup by up to
+# 5.5 ps.
 HANDOFF_SDC := $(BUILD)/handoff_sdc
 HANDOFF_RECORD ?= $(BUILD)/signoff
 STA ?= sta

@@ -39,6 +39,7 @@ Every figure is from the `make signoff` run at commit `064ce62`; the sign-off re
 - The memories' fast view is characterized at -55 C, against the kit's -40 C fast corner for the cells, and typical figures rest on their typical view.
 - `fit_cycles` is an upper bound measured from outside the block (Verification manual).
 - The top's abstract gives the TopMetal1 straps over the partitions as pins only north of them (Integration notes).
+- The top's shift constraints select the partition views with a filter that OpenSTA does not match, so sign-off timed that mode without their 2.5 ns bound into the partitions' reset pins. The handed-off shift files of the top hold the bound, with the same worst slack (Integration notes, Constraints).
 - Not run: the stricter antenna deck, DRC density and gate-level runs with cell timing. The scan shift and reset checks on the final netlists were added after that run and pass on the build of commit `8f33fff` (Verification manual, Project checks).
 
 ## Building and testing
@@ -57,8 +58,8 @@ Required tools: the sign-off command `signoff`, which is the project's sign-off,
 | `make rtl-check-case` | the smallest case of the rtl check's fault, failing, and the same case with two arrays packed, passing |
 | `make equiv-band equiv-band-placed equiv-top` | equivalence proofs of the partition and the top |
 | `make check-floorplan-band check-floorplan-top check-removed` | floorplan, scan and removed-cell checks |
-| `make check-reset-rtl check-reset-netlist check-reset-final check-scan-band check-scan-top check-scan-band-final check-scan-top-final check-hold-buffers check-flat-timing` | the project's own checks (`LEVEL=vendome_corr` for the top's hold buffers) |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level in `build/handoff/LEVEL`, with a manifest of sources and checksums, and the kit restriction in `build/handoff/kit` |
+| `make check-reset-rtl check-reset-netlist check-reset-final check-scan-band check-scan-top check-scan-band-final check-scan-top-final check-hold-buffers check-flat-timing check-handoff-sdc` | the project's own checks (`LEVEL=vendome_corr` for the top's hold buffers) |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and plain SDC of each mode and corner of each level in `build/handoff/LEVEL`, with a manifest of sources and checksums, and the kit restriction in `build/handoff/kit`; it needs sign-off's record of the same layout (Integration notes, Constraints) |
 
 ## Documents
 
