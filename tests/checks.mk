@@ -212,6 +212,53 @@ rtl-check-case: $(foreach variant,unpacked packed,$(RTL_CASE)/$(variant)/slice.d
 	cat $(RTL_CASE)/unpacked/signoff/rtl/points.txt
 	signoff run tests/cases/rtl_check/slice.toml -D variant=packed --only rtl --out $(RTL_CASE)/packed/signoff
 
+# antenna ratios of each level's final GDS, by a stricter copy of the kit's
+# deck made at run time
+# The kit's deck lets a diode protect its net on every layer once any metal
+# joins them. The copy counts a diode only on the layers that already join
+# it, so a net that reaches its diode through a higher metal is judged
+# without one below. Its listing threshold is lowered so that the worst
+# ratios are seen; the limit is 200, and up to 220 may stand.
+ANTENNA := $(CHECKS)/antenna
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_LISTING := 100
+
+.PHONY: check-antenna-strict check-antenna-strict-case
+
+$(ANTENNA)/strict.drc: $(ANTENNA_DECKS)/antenna.drc
+	@mkdir -p $(@D)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/' -e 's/{ var =>/{ "d" => diode, var =>/' \
+	  -e 's/area(#{var})/area(d) > 0.16 ? 0 : &/' -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@
+	grep -q '"d" => diode, var =>' $@ && grep -q "put('has_diode', 0)" $@ \
+	  || { echo 'the antenna deck no longer has the lines that the strict copy changes'; rm -f $@; exit 1; }
+
+$(ANTENNA)/rules.json: $(ANTENNA_DECKS)/sg13g2_tech_default.json
+	@mkdir -p $(@D)
+	$(PYTHON) -c 'import json, sys; rules = json.load(open(sys.argv[1])); rules["drc_rules"]["Ant_b"] = float(sys.argv[2]); json.dump(rules, open(sys.argv[3], "w"), indent=1)' \
+	  $< $(ANTENNA_LISTING) $@
+
+# $(1) level
+define ANTENNA_RUN
+	$(KLAYOUT) -b -r $(abspath $(ANTENNA)/strict.drc) -rd input=$(abspath $(BUILD)/$(1)/backend/final.gds) -rd topcell=$(1) \
+	  -rd report=$(abspath $(ANTENNA)/$(1).lyrdb) -rd drc_json_default=$(abspath $(ANTENNA)/rules.json) -rd threads=$(THREADS) \
+	  > $(ANTENNA)/$(1).log 2>&1 || { tail -20 $(ANTENNA)/$(1).log; exit 1; }
+	$(PYTHON) scripts/antenna_summary.py $(ANTENNA)/$(1).lyrdb --threshold $(ANTENNA_LISTING) > $(ANTENNA)/$(1).txt \
+	  || { cat $(ANTENNA)/$(1).txt; exit 1; }
+	cat $(ANTENNA)/$(1).txt
+endef
+
+check-antenna-strict-case:
+	@mkdir -p $(CHECKS)
+	@! $(PYTHON) scripts/antenna_summary.py tests/cases/antenna_over.lyrdb --threshold $(ANTENNA_LISTING) > $(CHECKS)/case_antenna.txt \
+	  && grep -q 'over 220: 1' $(CHECKS)/case_antenna.txt \
+	  || { cat $(CHECKS)/case_antenna.txt; echo 'antenna_summary passed a ratio of 245'; exit 1; }
+	@echo 'antenna_summary turns down a ratio of 245'
+
+check-antenna-strict: check-antenna-strict-case $(ANTENNA)/strict.drc $(ANTENNA)/rules.json
+	rm -f $(ANTENNA)/*.lyrdb $(ANTENNA)/*.txt
+	$(call ANTENNA_RUN,band_correlator)
+	$(call ANTENNA_RUN,vendome_corr)
+
 # The case drops every second strap of the partition's VDD pin from its LEF,
 # which must fail on straps that are drawn but neither pin nor obstruction.
 .PHONY: check-abstract-metal-case
