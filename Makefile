@@ -37,7 +37,6 @@ SYNTH_LEF := $(KIT)/sg13g2_tech.lef $(KIT)/sg13g2_stdcell.lef $(foreach macro,$(
 include tools/tools.mk
 -include flow/layout.mk
 -include flow/backend.mk
--include tests/checks.mk
 
 # the design descriptions list each level's RTL; the top reads the partition as ports alone
 BAND_RTL := $(shell $(PYTHON) scripts/design_files.py designs/band_correlator.json)
@@ -310,3 +309,6 @@ SIGNOFF_THREADS := $(THREADS)
 
 signoff:
 	THREADS=$(SIGNOFF_THREADS) RECORD=$(RECORD) bash scripts/full_signoff.sh
+
+# project checks, after the netlists and folders that they read are named
+-include tests/checks.mk

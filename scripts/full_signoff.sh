@@ -51,6 +51,8 @@ else
     "hold buffers, partition:check-hold-buffers LEVEL=band_correlator"
     "hold buffers, top:check-hold-buffers LEVEL=vendome_corr"
     "removed cells:check-removed"
+    "hand-off constraints:check-handoff-sdc"
+    "strict antenna deck:check-antenna-strict"
   )
   for entry in "${checks[@]}"; do
     name=${entry%%:*}
