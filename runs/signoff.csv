@@ -15,16 +15,16 @@ band_correlator,timed_endpoints,21250
 band_correlator,wire_length_um,1.33095e+06
 vendome_corr,bench_block_cycles,5301
 vendome_corr,bench_fit_cycles,29720
-vendome_corr,cell_area_um2,518231
+vendome_corr,cell_area_um2,513236
 vendome_corr,core_area_um2,6.4774e+06
 vendome_corr,die_area_um2,6.52253e+06
-vendome_corr,excepted_endpoints,5326
+vendome_corr,excepted_endpoints,5414
 vendome_corr,exceptions,16
-vendome_corr,hold_slack_ns,0.012394
+vendome_corr,hold_slack_ns,0.117366
 vendome_corr,max_delays_ns,7.272
 vendome_corr,period_ns,7.272
-vendome_corr,power_mw,102.337
-vendome_corr,setup_slack_ns,0.70229
+vendome_corr,power_mw,102.604
+vendome_corr,setup_slack_ns,0.53886
 vendome_corr,synth_cells,21527
-vendome_corr,timed_endpoints,22646
-vendome_corr,wire_length_um,2.97443e+06
+vendome_corr,timed_endpoints,22690
+vendome_corr,wire_length_um,2.97892e+06

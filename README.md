@@ -46,7 +46,16 @@ Every figure is from the `make signoff` run at commit `064ce62`; the sign-off re
 
 The test command is `bash .ci/run`. It runs the sign-off command's lock, design, bench, mutant and coverage checks at both levels, the partition's flow through global placement and scan stitching with its equivalence proof, the equivalence of the synthesized partition, the early sign-off of both levels, the floorplan and scan check, and the removed-cell check, and prints a count of passed and failed steps.
 
-Required tools: the sign-off command `signoff`, which is the project's sign-off, and the synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst` with their versions and steps, plus OpenROAD, KLayout, Verilator and Yosys, and the IHP SG13G2 PDK under `$PDK_ROOT`. `build/` may be a link to a cache folder. Every run of the flow uses 8 threads (`THREADS`), so that a run repeats exactly and a build made by `make signoff` is up to date for the other targets. The routed partition's picture is `runs/band_correlator_routed.png`. Main targets:
+Required tools: the sign-off command `signoff`, which is the project's sign-off, and the synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst` with their versions and steps, plus OpenROAD, KLayout, Verilator and Yosys, and the IHP SG13G2 PDK under `$PDK_ROOT`. `build/` may be a link to a cache folder. Every run of the flow uses 8 threads (`THREADS`), so that a run repeats exactly and a build made by `make signoff` is up to date for the other targets. The routed partition's picture is `runs/band_correlator_routed.png`. OpenSTA (`sta`) times the handed-off constraints, as sign-off does.
+
+A release is made in a new clone with an empty `build/`, in this order:
+
+1. `bash .ci/run`, which must end with no failed step.
+2. `make signoff`, which rebuilds both levels from the RTL, signs each off whole and runs every project check, and ends with a verdict line each. The sign-off records in `build/signoff/` must be those of this run, since `make handoff` reads them. A run whose figures move more than 2% from `runs/signoff.csv` fails the record check; `make signoff RECORD=1` writes the new figures instead.
+3. `make handoff`, which writes the views of both levels into `build/handoff/`, checks each LEF against its GDS and writes the manifests.
+4. `signoff run signoff/band_correlator.toml --release --out build/release/band_correlator`, then the same for `vendome_corr`, on that build.
+
+Main targets:
 
 | Target | Result |
 |---|---|
@@ -58,7 +67,7 @@ Required tools: the sign-off command `signoff`, which is the project's sign-off,
 | `make rtl-check-case` | the smallest case of the rtl check's fault, failing, and the same case with two arrays packed, passing |
 | `make equiv-band equiv-band-placed equiv-top` | equivalence proofs of the partition and the top |
 | `make check-floorplan-band check-floorplan-top check-removed` | floorplan, scan and removed-cell checks |
-| `make check-reset-rtl check-reset-netlist check-reset-final check-scan-band check-scan-top check-scan-band-final check-scan-top-final check-hold-buffers check-flat-timing check-handoff-sdc` | the project's own checks (`LEVEL=vendome_corr` for the top's hold buffers) |
+| `make check-reset-rtl check-reset-netlist check-reset-final check-scan-band check-scan-top check-scan-band-final check-scan-top-final check-hold-buffers check-flat-timing check-handoff-sdc check-antenna-strict` | the project's own checks (`LEVEL=vendome_corr` for the top's hold buffers) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and plain SDC of each mode and corner of each level in `build/handoff/LEVEL`, with a manifest of sources and checksums, and the kit restriction in `build/handoff/kit`; it needs sign-off's record of the same layout (Integration notes, Constraints) |
 
 ## Documents
