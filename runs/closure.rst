@@ -186,3 +186,8 @@ The flat timing check gave setup +0.576 ns and hold +0.168 ns at the slow corner
 Afterwards, at commit ``0b74a0f``, ``make handoff`` in the same clone rebuilt nothing and wrote the hand-off folders, 11 files a level, each with its manifest.
 
 Not run in this run: the antenna deck with the stricter diode rule, density in DRC, the scan shift on the routed netlists, and gate-level runs with cell timing.
+
+Release 1.0
+-----------
+
+The changes made for release 1.0, with their causes, and the release run are in the Release record.

@@ -236,3 +236,23 @@ One row for each run that decided something, in order. Slack is setup at the slo
      - 0
      - 518,230 um2
      - Sign-off of the top level
+   * - partition, release run (``make signoff``, new clone)
+     - ``1f950ab``
+     - sign-off, every check
+     - +1.315 ns
+     - 0
+     - +0.066 ns
+     - 0 (3)
+     - 0
+     - 431,770 um2
+     - Sign-off of the partition, Release record
+   * - top, release run (``make signoff``, new clone)
+     - ``1f950ab``
+     - sign-off, every check (rtl open)
+     - +0.539 ns
+     - 0
+     - +0.117 ns
+     - 0 (10)
+     - 0
+     - 513,236 um2
+     - Sign-off of the top level, Release record

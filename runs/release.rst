@@ -1,0 +1,188 @@
+Release record
+==============
+
+Release 1.0 was built from a new clone of commit ``1f950ab`` with an empty ``build/`` (a link to an empty cache folder) and an empty ``HOME``, by following the README: ``bash .ci/run``, ``make signoff``, ``make handoff``, and the release bars of both levels (``signoff run signoff/LEVEL.toml --release``) on that build. The later commits up to the tag change only ``runs/``, ``doc/`` and the README.
+
+Changes since the last sign-off
+-------------------------------
+
+**Supply pins over the partitions.** The top's grid generator makes pins of the TopMetal1 straps it draws, and stops them at the partitions' keep-out. The straps that the power-grid stage then draws over each partition, to meet the partition's own, had no pin, and the abstract stage took TopMetal1 out of the blockage altogether. The top LEF therefore showed 116 straps only north of the partitions, with neither pin nor blockage below y = 929.38 um. The power-grid stage now makes each level's supply pins from every TopMetal1 strap of the net, merged into one shape a column, and the abstract stage blocks any TopMetal1 metal that is not a pin (there is none). The partition's pins were already whole, and its netlist and timing did not change.
+
+**Diodes on the top's inputs.** The partition already had a diode beside each signal input. The top had none on its own inputs, and nine sample inputs and ``scan_in`` bits 35 and 38 reached a cumulative ratio of 192 to 196 on Metal5 with no diffusion on the net. The global-route stage now puts an ``sg13g2_antennanp`` beside every input at both levels (the partition's clock pins, which the top's trunk drives from a buffer beside each, are left out). All 116 inputs of the top carry a diffusion area of 2.015 um2 in the LEF.
+
+**Via resistance of the extraction.** With the diodes in, the top's sign-off read hold -0.009 ns at the fast corner, from ``u_band1/upd_ready`` to ``g_band[1].u_transmitter.ready_seen``, where the flow read +0.06 ns. The same path in one timing session with one corner gave +0.11 ns on the flow's extraction and -0.03 ns on sign-off's. The capture clock net ``clknet_4_0_0_clk_core`` had the same capacitance in both and 2.3 times the resistance in sign-off's. The platform's RC script, which every stage sources for its estimates, sets the vias to a tenth of the technology LEF's resistance (Via1 to Via4 2.0 ohm against 20, TopVia1 0.4 against 4.0), and the database keeps those values, so every extraction of the flow ran on them. Each extraction now restores the technology LEF's cut resistances first. The flow's final hold at the top is +0.100 ns against +0.117 ns in sign-off. The partition's netlist came out the same, with the same sign-off figures.
+
+.. list-table:: Top level, before and after
+   :header-rows: 1
+
+   * - Figure
+     - ``064ce62``
+     - Release
+   * - sign-off setup, slow
+     - +0.702 ns
+     - +0.539 ns
+   * - sign-off hold, fast
+     - +0.012 ns
+     - +0.117 ns
+   * - flow's final hold
+     - +0.054 ns
+     - +0.100 ns
+   * - drawn TopMetal1 that is pin in the LEF
+     - 135,337 of 371,551 um2
+     - 371,551 of 371,551 um2
+   * - inputs with a diffusion area in the LEF
+     - 0 of 116
+     - 116 of 116
+   * - power, workload at the typical corner
+     - 102.3 mW
+     - 102.6 mW
+
+**Constraints that stand alone.** The hand-off folders held copies of the project's SDC, which source the sign-off command's helper for their reference arrivals. ``make handoff`` now writes each mode at each corner as plain SDC from the final database (Integration notes, section Constraints), and ``make check-handoff-sdc`` reads each file alone in a new timing session.
+
+**Own checks on the shipped netlists.** The scan shift through every chain and the four-state reset benches now also run on each level's final netlist, and ``make signoff`` runs them, with the hand-off constraint check and the strict antenna deck.
+
+**Left as it stands.** The top's shift constraints select the partition views with the filter ``is_hierarchical == false``, which the router matches and OpenSTA does not, so sign-off times the views' own reset checks in shift where the flow applies a 2.5 ns bound to the partitions' reset pins. Written as ``== 0``, the filter matched in sign-off too, and its exceptions check then failed because the bound matches no path once the views' reset checks are disabled (``set_max_delay at constraints/vendome_corr.shift.sdc:67``). The constraints were left unchanged. The flat timing check times the shift-mode bound through to the partitions' registers.
+
+Before the release commit, the top's figures of this layout were written to ``runs/signoff.csv`` by a whole sign-off with ``--record`` on a build of the same flow (SIGNOFF OPEN on rtl alone, 27 minutes), so that the release run's record check compares with them. The release run's ``make signoff`` rebuilt the same netlists and DEFs byte for byte, and its record check passed at both levels.
+
+Release run
+-----------
+
+.. list-table:: Steps of the release run, in a new clone of ``1f950ab`` with an empty ``build/`` and ``HOME``
+   :header-rows: 1
+
+   * - Step
+     - Command
+     - Result
+     - Wall time
+   * - CI
+     - ``bash .ci/run``
+     - 8 of 8 steps passed
+     - 7 min 17 s
+   * - build, sign-off and project checks
+     - ``make signoff``
+     - partition SIGNOFF PASS, top SIGNOFF OPEN (rtl), 18 project checks passed
+     - 57 min 41 s
+   * - hand-off
+     - ``make handoff``
+     - both levels' views, manifests and LEF checks passed
+     - 2 min 17 s
+   * - release bars, partition
+     - ``signoff run signoff/band_correlator.toml --release --out build/release/band_correlator``
+     - SIGNOFF PASS
+     - 4 min 34 s
+   * - release bars, top
+     - ``signoff run signoff/vendome_corr.toml --release --out build/release/vendome_corr``
+     - SIGNOFF FAIL on rtl alone (30 passed)
+     - 10 min 2 s
+
+The summary of ``make signoff``::
+
+    build                        done in 2 min
+    sign-off band_correlator     SIGNOFF PASS (exit 0)
+    sign-off vendome_corr        SIGNOFF OPEN (exit 0)
+    flat timing                  pass
+    floorplan and scan, partition pass
+    floorplan and scan, top      pass
+    scan shift, partition        pass
+    scan shift, top              pass
+    scan shift, final partition  pass
+    scan shift, final top        pass
+    reset, RTL                   pass
+    reset, netlists              pass
+    reset, final netlists        pass
+    hold buffers, partition      pass
+    hold buffers, top            pass
+    removed cells                pass
+    hand-off constraints         pass
+    strict antenna deck          pass
+    full sign-off: 57 min, 8 threads, commit 1f950ab
+
+The verdicts and figures of both whole sign-offs are in the Sign-off of the partition and Sign-off of the top level records.
+
+Release bars
+------------
+
+Partition (``signoff run signoff/band_correlator.toml --release``), the N/A rows, DRC, record, figures and verdict::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  drc          3 of 3 items passed, 270 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_block_cycles=5291 synth_cells=21030 die_area_um2=1.0444e+06 core_area_um2=1.0358e+06 cell_area_um2=4.3177e+05 wire_length_um=1.3309e+06 power_mw=20.571 period_ns=7.272 setup_slack_ns=1.315 hold_slack_ns=0.06621 timed_endpoints=21250 exceptions=14 excepted_endpoints=6970 max_delays_ns=7.272
+    SIGNOFF PASS band_correlator: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Top (``signoff run signoff/vendome_corr.toml --release``), the N/A rows, the failing check, DRC, record, figures and verdict. Every other check passed, and the rtl item fails because the release bars allow nothing open, its ``tool:`` row included::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    FAIL  rtl          5 of 6 items passed, 422 s
+            fail registers: 84 of 4079 registers' next states differ from the RTL: u_estimator.g_datapath[0].g_accumulator[2].sum[0], u_estimator.g_datapath[0].g_accumulator[2].sum[10], u_estimator.g_datapath[0].g_accumulator[2].sum[11], u_estimator.g_datapath[0].g_accumulator[2].sum[12], u_estimator.g_datapath[0].g_accumulator[2].sum[13] and 79 more [open: tool: ...]
+    PASS  drc          3 of 3 items passed, 559 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_fit_cycles=29720 bench_block_cycles=5301 synth_cells=21527 die_area_um2=6.5225e+06 core_area_um2=6.4774e+06 cell_area_um2=5.1324e+05 wire_length_um=2.9789e+06 power_mw=102.6 period_ns=7.272 setup_slack_ns=0.53886 hold_slack_ns=0.11737 timed_endpoints=22690 exceptions=16 excepted_endpoints=5414 max_delays_ns=7.272
+    SIGNOFF FAIL vendome_corr (not signed off): 30 passed; failed: rtl; not applicable: frozen, rebuilt, faults
+
+Checks on the shipped views
+---------------------------
+
+LEF against GDS on TopMetal1 (``make handoff``, ``scripts/check_abstract_metal.py``, every layer from Metal1 checked as well)::
+
+    band_correlator  TopMetal1: drawn 58844.0 um2 in 29 shapes, pins 58844.0 um2 (VDD VSS), obstructed 0.0 um2: pass
+    vendome_corr     TopMetal1: drawn 371550.6 um2 in 155 shapes, pins 371550.6 um2 (VDD VSS), obstructed 0.0 um2: pass
+
+The same check on the top's LEF and GDS of commit ``8f33fff`` (TopMetal1 only) failed, which is the defect that the release mends::
+
+    TopMetal1: drawn 371550.6 um2 in 155 shapes, pins 135337.4 um2 (VDD VSS), obstructed 0.0 um2: FAIL
+      116 drawn shapes neither pin nor obstruction, 236213.1 um2: (3713.86 3.78 3716.06 929.38), (3752.26 3.78 3754.46 929.38), ...
+      116 parts of pinned straps not a pin, 236213.1 um2: (3713.86 3.78 3716.06 929.38), (3752.26 3.78 3754.46 929.38), ...
+    vendome_corr abstract metal: FAIL
+
+Its bad case, the partition's LEF with every second ``VDD`` strap left out, failed on 7 straps in the same ``make handoff``.
+
+Stricter antenna deck (``make check-antenna-strict``, nets listed from a ratio of 100). The worst net is the same partition net at each level, at (943.1, 915.4) um in the partition::
+
+    level            nets from 100  worst Metal2  worst Metal3  worst Metal4 and above  at 200 or over  over 220
+    band_correlator  106            148.8         153.6         197.2                   0               0
+    vendome_corr     477            181.0         196.7         197.2                   0               0
+
+A run of the same deck on the GDS of commit ``8f33fff``, at the kit's listing threshold of 200, listed no net at either level. No net is over 220, so none needed mending.
+
+Hand-off constraints (``make check-handoff-sdc``), worst slack in ns, sign-off's record against each handed-off SDC read alone, and the same SDC on the handed-off SPEF::
+
+    band_correlator
+    mode   corner     setup     fresh    diff      hold     fresh    diff     setup      hold
+    func   slow    1.314990  1.314990 +0.0000  0.183750  0.183750 +0.0000  1.260710  0.196209
+    func   typ     2.040817  2.040540 -0.0003  0.187069  0.187069 +0.0000  2.044612  0.191227
+    func   fast    2.270454  2.270106 -0.0003  0.066210  0.066210 +0.0000  2.276089  0.070012
+    shift  slow    3.027879  3.027879 +0.0000  0.183730  0.183730 +0.0000  2.987525  0.196189
+    shift  typ     4.650744  4.650744 +0.0000  0.164538  0.164288 -0.0003  4.628201  0.159572
+    shift  fast    5.603490  5.603490 +0.0000  0.066233  0.066233 +0.0000  5.590607  0.070035
+    vendome_corr
+    func   slow    0.538860  0.538860 +0.0000  0.370345  0.370345 +0.0000  0.538651  0.368015
+    func   typ     2.267833  2.268664 +0.0008  0.214978  0.214978 +0.0000  2.275773  0.213895
+    func   fast    2.933919  2.934907 +0.0010  0.117375  0.117375 +0.0000  2.925121  0.118620
+    shift  slow    2.003108  2.003108 +0.0000  0.370393  0.370393 +0.0000  1.959834  0.368063
+    shift  typ     4.013879  4.013879 +0.0000  0.214978  0.214978 +0.0000  3.989474  0.213846
+    shift  fast    5.199922  5.199922 +0.0000  0.117366  0.117366 +0.0000  5.186144  0.118604
+
+Its bad case, the partition's functional constraints at the fast corner without their early derate, failed with ``band_correlator func fast hold: 0.101637 ns against 0.066210 ns signed off``.
+
+Scan shift and reset on the final netlists (``make check-scan-band-final check-scan-top-final check-reset-final``)::
+
+    8 chains of 88 to 481 flops, 3449 in all, through 163 buffers and inverters
+    band_correlator scan shift: pass, and fails on chain 1 broken
+    41 chains of 2 to 563 flops, 17875 in all, through 1385 buffers and inverters
+    vendome_corr scan shift: pass, and fails on chain 34 broken
+    band_correlator_final: pass, and fails without a reset
+    band_correlator_final_cut: fails with the reset of tap_valid cut
+    vendome_corr_final: pass, and fails without a reset
+    vendome_corr_final_cut: fails with the reset of meas_valid cut
+
+Not checked
+-----------
+
+DRC density was not run, and the DRC check of the release bars left out the kit's extra rules (its note: a release of over 10,000 cells). No gate-level run with cell timing and no scan capture was made. The handed-off SPEF is the flow's extraction, not sign-off's (Integration notes, section Constraints).
