@@ -52,20 +52,20 @@ The bench takes ``TAPS`` from the design package, and a dump of another length f
      - The first part of ``long_block`` without the second hold, so the last dump and the block notice of the block in hand leave as soon as it ends, and the held block's first pass can start once that notice has left. That pass must run from the loaded state of its own channel (channel 2), so its dump comes at sample 200 and every later block matches the model. Before commit ``222bbe7`` the pass started while the state was still being loaded and ran on the end state of channel 12, stored just before, because the store had marked the state register valid and the load did not clear the mark.
      - held block
 
-The bench entry in ``designs/band_correlator.json`` lists these eleven runs, and all of them passed in the partition's sign-off bench check of the ``make signoff`` run at commit ``064ce62``. The eleven take about 2 seconds of simulation together, ``long_block`` 0.26 seconds and ``held_block`` 0.12.
+The bench entry in ``designs/band_correlator.json`` lists these eleven runs, and all of them passed in the partition's sign-off bench check of the ``make signoff`` run at commit ``064ce62`` and again in the release run at commit ``1f950ab``. The eleven take about 2 seconds of simulation together, ``long_block`` 0.26 seconds and ``held_block`` 0.12.
 
 The gate-level runs of the sign-off repeat these runs from random and all-ones starts, which covers the rest of DR-5: no memory word is read before it is written.
 
 Each of the following faults, made in a copy of the RTL, failed the runs named: a tap sender that keeps a waiting dump when its pass is abandoned (``adc_reset``), a scheduler that drops a block-ready event arriving while a block is in hand (``long_block``, whose next dumps then carry the samples of a later block), and one whose held block counts its cycles from its own block-ready event (``long_block``, 1,098 cycles against 1,121 from completion to notice).
 
-Coverage was measured by the partition's sign-off coverage check of the ``make signoff`` run at commit ``064ce62``. The runs reach 829 of 833 lines and 333 of 337 branches, against 815 of 822 and 331 of 337 at commit ``2a6e05e``, when no run reached a block-ready event with a block in hand (``pass_scheduler`` lines 109 and 116). What stays unreached is a disable that meets the waiting end state of its own channel (``channel_state`` lines 416 and 417), the scan bypass of ``reset_sync``, and two branches of ``tap_sender`` (lines 125 and 229).
+Coverage was measured by the partition's sign-off coverage check of the ``make signoff`` run at commit ``064ce62`` and again in the release run at commit ``1f950ab``. The runs reach 829 of 833 lines and 333 of 337 branches, against 815 of 822 and 331 of 337 at commit ``2a6e05e``, when no run reached a block-ready event with a block in hand (``pass_scheduler`` lines 109 and 116). What stays unreached is a disable that meets the waiting end state of its own channel (``channel_state`` lines 416 and 417), the scan bypass of ``reset_sync``, and two branches of ``tap_sender`` (lines 125 and 229).
 
 Not covered: a sample gap while a channel's first pass is in progress, a disable applied while that channel's dump is on the link, a correction sent while its channel's pass may be starting, and ``TAPS`` other than its setting of 7.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Of the mutants that the sign-off check draws, the runs catch 28 of 30 over all modules and 19 of 20 in control logic, in the partition's mutant check of the ``make signoff`` run at commit ``064ce62``. The check proves one more harmless and sets three aside as changes of memory pins alone. The three that survive change nothing that the ports show.
+Of the mutants that the sign-off check draws, the runs catch 28 of 30 over all modules and 19 of 20 in control logic, in the partition's mutant check of the ``make signoff`` run at commit ``064ce62`` and again in the release run at commit ``1f950ab``. The check proves one more harmless and sets three aside as changes of memory pins alone. The three that survive change nothing that the ports show.
 
 .. list-table::
    :header-rows: 1
@@ -135,14 +135,14 @@ The workload prints the two throughput figures. ``FIGURE block_cycles`` is BLOCK
      - One channel a band. ``clk_adc`` is stopped in its high phase in the middle of a block, once the passes of the block before have ended, and BLOCKCYC is cleared. After 20,000 core cycles, about three block times, BLOCKCYC and STATUS must still read 0. The clock then runs at a third of its rate for 600 samples. Every record across the stop must match the models, and BLOCKCYC must then read between 256 and 600 cycles, the count of one pass.
      - sample clock
 
-The bench entry in ``designs/vendome_corr.json`` lists these nine runs. All nine passed in the top's sign-off bench check of the ``make signoff`` run at commit ``064ce62``, with 13 seconds of simulation together, of which ``adc_stop`` took 1.1. The top's coverage check in that run counts 2,136 of 2,164 lines and 867 of 893 branches. Each of the following faults, made in a copy of the RTL, failed the runs named: a phase parameter that saturates at plus or minus pi (``phase_wrap``), a merge that never negates a dump (``workload``, ``resets`` and ``sign_pattern``), a measurement buffer of one record (``backpressure``), and ``reg_ack`` not masked by the core reset (``resets``).
+The bench entry in ``designs/vendome_corr.json`` lists these nine runs. All nine passed in the top's sign-off bench check of the ``make signoff`` run at commit ``064ce62`` and again in the release run at commit ``1f950ab``, with 13 seconds of simulation together, of which ``adc_stop`` took 1.1. The top's coverage check in that run counts 2,136 of 2,164 lines and 867 of 893 branches. Each of the following faults, made in a copy of the RTL, failed the runs named: a phase parameter that saturates at plus or minus pi (``phase_wrap``), a merge that never negates a dump (``workload``, ``resets`` and ``sign_pattern``), a measurement buffer of one record (``backpressure``), and ``reg_ack`` not masked by the core reset (``resets``).
 
 Not covered: a fit in progress when its channel is disabled (the run disables while the fit waits), settings written during a fit, a record dropped while loop corrections are on, a PARAM access to a channel while its fit may be starting, a sample gap during a channel's first pass, and ``TAPS`` other than its setting of 7.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Of the mutants that the sign-off check draws over the whole top level, partitions included, the runs catch 28 of 30 over all modules and 18 of 20 in control logic, in the top's mutant check of the ``make signoff`` run at commit ``064ce62``, as at commit ``1e10d03``. The check proves three more harmless. Of the four that survive, three change nothing that the ports show, and no input at the top's ports reaches the fourth.
+Of the mutants that the sign-off check draws over the whole top level, partitions included, the runs catch 28 of 30 over all modules and 18 of 20 in control logic, in the top's mutant check of the ``make signoff`` run at commit ``064ce62`` and again in the release run at commit ``1f950ab``, as at commit ``1e10d03``. The check proves three more harmless. Of the four that survive, three change nothing that the ports show, and no input at the top's ports reaches the fourth.
 
 .. list-table::
    :header-rows: 1
@@ -186,6 +186,15 @@ A few targets of the specification are measured by the project's own checks, bec
    * - ``check-flat-timing``
      - setup and hold slack are positive over the whole hierarchy at both corners in both modes, and the registers on the two sides of a partition pin are at most 0.291 ns apart
      - a copy of the top netlist with the core clock of ``u_band0`` five buffers late
+   * - ``check-antenna-strict``
+     - no net of either level's final GDS has a cumulative antenna ratio over 220 by the stricter copy of the kit's deck, and no other antenna rule is broken
+     - ``tests/cases/antenna_over.lyrdb``, one net at 245
+   * - ``check-abstract-metal-case``, in ``make handoff``
+     - every metal shape of a level's GDS lies under a pin or blockage of its LEF, every pin on drawn metal, and every supply strap is a pin over its whole length
+     - the partition's LEF with every second ``VDD`` strap left out
+   * - ``check-handoff-sdc``
+     - each handed-off SDC, read alone in a new timing session, gives sign-off's worst setup and hold slack within 1 ps
+     - the partition's functional constraints at the fast corner without their early derate
 
 Reset
 ~~~~~
@@ -202,6 +211,21 @@ A Verilog netlist is written from each level's placed database, after stitching 
 The bench holds ``scan_mode`` and ``scan_en`` high and every reset high, and drives all clock ports from one 25 MHz clock. Each chain gets 16 alternating bits and then a single one, placed 20 + k cycles from the start on chain k so that two swapped chains of equal length differ. Every ``scan_out[k]`` must show the pattern after exactly the chain's length in cycles. The restricted kit's cell models run the shift correctly without cell timing, so no model of our own is used. The bad input swaps the scan inputs of two flops a third and two thirds of the way along chain 1 of the partition and chain 34 of the top, which shortens the chain.
 
 ``check-scan-band-final`` and ``check-scan-top-final`` do the same on the final netlists, the top's with the partition's. The clock-tree, repair and hold buffers that the back end puts on the chains are ``sg13g2_buf`` and ``sg13g2_inv`` cells, which the tracer follows as before, and an antenna diode on a scan net is a load that it passes by. The tracer reports how many buffers and inverters it passed on the chains.
+
+Antenna, strict deck
+~~~~~~~~~~~~~~~~~~~~
+
+The kit's antenna deck lets a diode protect its net on every layer once any metal joins them, so a net that reaches its diode only through a higher metal passes on the lower layers. ``check-antenna-strict`` writes a copy of the deck at run time in which a diode of more than 0.16 um2 counts only on the layers that already reach it, and lowers the deck's listing threshold to a ratio of 100, so that every net from 100 upwards is listed with its ratios. ``scripts/antenna_summary.py`` gives the worst cumulative ratio on each layer and counts the nets at the limit of 200 and over 220, the ratio that may stand. It fails on a net over 220 and on any item of another antenna rule.
+
+Abstract metal
+~~~~~~~~~~~~~~
+
+``scripts/check_abstract_metal.py`` reads a level's LEF and GDS and compares them on Metal1 to TopMetal1. Every drawn shape must lie under a pin or a blockage of the LEF on its layer, and every pin shape must lie on drawn metal. On TopMetal1 a drawn strap that touches a pin must be a pin over its whole extent. ``make handoff`` runs it on both levels' handed-off views, after the bad case.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+``check-handoff-sdc`` reads each handed-off SDC alone in OpenSTA, with the level's final netlist, the corner's Liberty views and sign-off's extraction, and compares the worst setup and hold slack of each mode and corner with sign-off's record. It fails on a difference over 1 ps and on a line that the timer does not read. The Integration notes (section Constraints) describe how the files are written.
 
 Hold buffers
 ~~~~~~~~~~~~
@@ -222,7 +246,7 @@ The target reads both routed levels from the back end. ``FLAT_TOP_NETLIST`` and 
 Results
 ~~~~~~~
 
-These figures come from the ``make signoff`` run at commit ``064ce62``, which built both levels from a clean checkout: the reset checks on the RTL and the synthesized netlists, the scan shift on the placed and stitched databases, and the hold-buffer share and flat timing on the routed ones. The rows of the final netlists come from a later run, named below the table.
+These figures come from the release run, ``make signoff`` at commit ``1f950ab`` in a new clone with an empty ``build/`` (Release record): the reset checks on the RTL and on the synthesized and final netlists, the scan shift on the placed and final netlists, and the hold-buffer share, flat timing and strict antenna deck on the routed levels.
 
 .. list-table::
    :header-rows: 1
@@ -236,24 +260,28 @@ These figures come from the ``make signoff`` run at commit ``064ce62``, which bu
    * - reset, synthesized netlist
      - pass
      - pass
+   * - reset, final netlist
+     - pass
+     - pass
    * - scan shift, placed netlist
      - 8 chains of 88 to 481 flops, pass
      - 41 chains of 2 to 563 flops (32 of them through the partitions), pass
    * - scan shift, final netlist
      - 8 chains of 88 to 481 flops through 163 buffers and inverters, pass
-     - 41 chains of 2 to 563 flops through 1,599 buffers and inverters, pass
-   * - reset, final netlist
-     - pass
-     - pass
+     - 41 chains of 2 to 563 flops through 1,385 buffers and inverters, pass
    * - hold-buffer share of the routed DEF
      - 0.74% (345 cells, 3,184.3 of 431,435.3 um2)
-     - 3.68% (2,040 cells, 18,964.1 of 515,786.7 um2)
+     - 2.06% (1,136 cells, 10,507.2 of 510,258.3 um2)
+   * - strict antenna deck, worst cumulative ratio
+     - 197.2, no net at 200
+     - 197.2 (inside a partition), no net at 200
+   * - hand-off constraints, largest gap to sign-off's slack
+     - 0.3 ps
+     - 1.0 ps
    * - flat timing, worst of both modes
-     - setup +0.576 ns (func, slow), hold +0.046 ns (fast), port register skew 0.248 ns against 0.291 ns, reset release at least +3.872 ns recovery and +0.421 ns removal
+     - setup +0.405 ns (func, slow), hold +0.058 ns (fast), port register skew 0.102 ns against 0.291 ns, reset release at least +4.118 ns recovery and +0.319 ns removal
      -
 
-Flat timing covers both levels together, so its figures stand in one row. Each check's bad input failed as it should in the same runs.
-
-The rows of the final netlists come from ``make check-scan-band-final``, ``check-scan-top-final`` and ``check-reset-final`` with ``THREADS=4`` at commit ``9960ebe``, on the build of commit ``8f33fff``. The three targets took 2.0, 3.9 and 3.8 seconds. In that run both broken chains failed with 9 wrong bits, and the copies with a cut reset failed with ``tap_valid`` and ``meas_valid`` unknown while the reset was asserted. These checks run without cell timing, so they show the order and length of the chains and the reset of every handshake output, and not the margins that the clock tree and hold buffers give.
+Flat timing covers both levels together, so its figures stand in one row. Each check's bad input failed as it should in the same run: both broken chains with 9 wrong bits, the copies with a cut reset with ``tap_valid`` and ``meas_valid`` unknown while the reset was asserted, the antenna case at 245 and the constraints without their early derate. These checks run without cell timing, so they show the order and length of the chains and the reset of every handshake output, and not the margins that the clock tree and hold buffers give.
 
 Not run: the reset checks on the placed netlists, scan capture, and any of these checks with cell timing. None of these checks is part of CI.
