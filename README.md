@@ -4,43 +4,49 @@ Vendome-CORR is the multipath-mitigating correlator bank of a geodetic reference
 
 ![Routed top level: partitions 0 and 1, the top region with its memory column, partitions 2 and 3](runs/vendome_corr_routed.png)
 
-**Status: the partition is signed off; the top level is open on one item of the sign-off command's own.** One `make signoff` run from a clean checkout at commit `064ce62` (46 minutes at 8 threads) gave SIGNOFF PASS for the partition and SIGNOFF OPEN for the top, whose only open check is rtl, and every project check passed. The top's rtl check reads 84 estimator registers as differing from the RTL because of a fault in the check's reading of 1-bit unpacked arrays. That item stands in `signoff/pending` under a `tool:` reason with its smallest case (`make rtl-check-case`), and the equivalence proof of the top (`make equiv-top`, exit 0 with an x of the RTL left free) stands in for it. RTL freeze is declared at commit `8b30662` (`TAPS` = 7, outlines in the Specification, section RTL freeze). Two RTL changes followed it, each for a report: reads sized to their arrays (`000d070`) and a state-register fix for a block held behind another (`222bbe7`). The run records are in `runs/`, and the Closure runs record gives each change since the last sign-off.
+**Status: release 1.0 (tag `v1.0`). The partition is signed off. The top level passes every sign-off check but rtl, which is open on a fault of the sign-off command's own check, so the top is not signed off on that one item.** The release run was made from a new clone of commit `1f950ab` with an empty `build/` and `HOME`, by this README alone: `bash .ci/run` passed 8 of 8 steps, `make signoff` (57 minutes at 8 threads) gave SIGNOFF PASS for the partition and SIGNOFF OPEN for the top on rtl alone with every project check passing, and `make handoff` wrote both levels' views with their manifests and LEF checks. On that build the release bars (`signoff run --release`) gave SIGNOFF PASS for the partition and SIGNOFF FAIL for the top on its rtl item alone, since they allow nothing open. The top's rtl check reads 84 estimator registers as differing from the RTL because it reads a 1-bit unpacked array with its bits crossed. That item stands in `signoff/pending` under a `tool:` reason with its smallest case (`make rtl-check-case`), the equivalence proof of the top (`make equiv-top`, exit 0 with an x of the RTL left free) stands in for it, and the RTL was not recoded round it. Every figure below comes from the release run. The tag's commit differs from `1f950ab` only in `runs/`, `doc/` and this README. The Release record in `runs/` gives the steps with their wall times, both release outputs and each change since the last sign-off.
 
 ## Targets and results
 
-Every figure is from the `make signoff` run at commit `064ce62`; the sign-off records in `runs/` hold the reports.
+Every figure is from the release run at commit `1f950ab`; the sign-off records in `runs/` hold the reports.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | throughput, block | at most 5,600 cycles | 5,291 partition, 5,301 top | testbench workload runs in sign-off |
 | throughput, fits | at most 50,000 cycles | 29,720 (upper bound, see the Verification manual) | top testbench workload run in sign-off |
 | setup and hold, routed partition, sign-off | not negative | +1.315 ns and +0.066 ns | partition sign-off |
-| setup and hold, routed top, sign-off | not negative | +0.702 ns and +0.012 ns | top sign-off |
-| flat timing across the hierarchy, both modes and corners | not negative, port register skew at most 0.291 ns, resets into the partitions timed | setup +0.576 ns, hold +0.046 ns, skew 0.248 ns, reset release at least +0.421 ns | flat timing check |
+| setup and hold, routed top, sign-off | not negative | +0.539 ns and +0.117 ns | top sign-off |
+| flat timing across the hierarchy, both modes and corners | not negative, port register skew at most 0.291 ns, resets into the partitions timed | setup +0.405 ns, hold +0.058 ns, skew 0.102 ns, reset release at least +0.319 ns | flat timing check |
 | starting utilization, partition | 48% | 47.8% | floorplan check |
 | plain channels between partitions | at most 20 um | 19.68 um | floorplan check |
 | die area | 1,044,400 um2 partition, 6,522,600 um2 top | 1,044,361 um2 and 6,522,534 um2 | sign-off goals |
-| scan chains | at most 650 flops, one domain and level | partition 88 to 481, top 2 to 563 (41 chains), shift passes through all | floorplan, scan and scan shift checks |
-| static IR drop | 2.0% partition, 1.0% top | partition 0.112%, top 0.080% | sign-off |
-| removed cells | none at any checkpoint | none (42 files) | removed-cell check |
-| hold buffers | at most 10% of cell area | partition 0.74%, top 3.68% (routed) | hold-buffer check |
+| scan chains | at most 650 flops, one domain and level | partition 88 to 481, top 2 to 563 (41 chains), shift passes through all on the placed and final netlists | floorplan, scan and scan shift checks |
+| reset | every handshake output known after reset | passes on the RTL and the synthesized and final netlists | reset checks |
+| static IR drop | 2.0% partition, 1.0% top | partition 0.112%, top 0.092% | sign-off |
+| antenna, stricter deck | limit 200, up to 220 may stand | worst 197.2 at both levels, no net at 200 | strict antenna check |
+| removed cells | none at any checkpoint | none (50 files) | removed-cell check |
+| hold buffers | at most 10% of cell area | partition 0.74%, top 2.06% (routed) | hold-buffer check |
 | cells | 34,000 partition, 26,000 top | partition 21,030, top 21,527 | sign-off size figures |
-| power, workload at the typical corner | none set | partition 20.6 mW, top 102.3 mW | sign-off power figures |
+| power, workload at the typical corner | none set | partition 20.6 mW, top 102.6 mW | sign-off power figures |
 | mutants caught | 85% of 30, 70% of 20 in control | partition 28 of 30 and 19 of 20, top 28 of 30 and 18 of 20 | sign-off mutants |
 | coverage | 90% lines and branches | partition 99.5% and 98.8%, top 98.7% and 97.1% | sign-off coverage |
 | equivalence, RTL to netlist | proved | partition and top, exit 0 with x free | sign-off equiv, `make equiv-band equiv-top` |
+| hand-off views | LEF true to the GDS, constraints readable alone | TopMetal1 all pin at both levels, every input with a diffusion area, each SDC within 1 ps of sign-off's slack | `make handoff`, hand-off constraint check |
 
-## Open
+## Release 1.0
 
-- The top's rtl check (see the status above) is open on a fault of the sign-off command, not signed off.
-- The top's worst hold slack at sign-off is +0.012 ns, in the shift mode at the fast corner on a register-port crossing, where the flow's own repair read +0.054 ns.
+Signed off: the partition (SIGNOFF PASS in the release run and under the release bars), and every check of the top but rtl (in the release run 30 checks passed, rtl was open and three had nothing to judge).
+
+Open:
+
+- The top's rtl check, open under a `tool:` row of `signoff/pending` (status above), so the top is not signed off and fails the release bars on that item alone.
 - The saturation of the block cycle count survives as a mutant at the top, because no input at the top's ports holds a block for 65,535 cycles. The partition bench's `long_block` run checks it. Three other top survivors and three partition survivors change nothing that the ports show (Verification manual).
+- The top's shift constraints select the partition views with a filter that OpenSTA does not match, so sign-off times that mode with the views' own reset checks in place of the 2.5 ns bound into the partitions' reset pins. The flat timing check times the bound through to the partitions' registers, and the handed-off shift files of the top hold lines that sign-off does not read (Integration notes, Constraints).
+- The handed-off SPEF is the flow's own extraction and gives the partition up to 54 ps less setup than sign-off's (Integration notes, Constraints).
 - Cell counts lie over the plan's estimate of 17,000 a partition (21,030 at `TAPS` = 7, the smallest allowed).
 - The memories' fast view is characterized at -55 C, against the kit's -40 C fast corner for the cells, and typical figures rest on their typical view.
 - `fit_cycles` is an upper bound measured from outside the block (Verification manual).
-- The top's abstract gives the TopMetal1 straps over the partitions as pins only north of them (Integration notes).
-- The top's shift constraints select the partition views with a filter that OpenSTA does not match, so sign-off timed that mode without their 2.5 ns bound into the partitions' reset pins. The handed-off shift files of the top hold the bound, with the same worst slack (Integration notes, Constraints).
-- Not run: the stricter antenna deck, DRC density and gate-level runs with cell timing. The scan shift and reset checks on the final netlists were added after that run and pass on the build of commit `8f33fff` (Verification manual, Project checks).
+- Not run: DRC density, gate-level runs with cell timing, and scan capture.
 
 ## Building and testing
 
