@@ -6,9 +6,20 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # timing view of the one corner loaded, on that corner's parasitics
-read_corner_parasitics views
 set corner [lindex $::env(CORNERS) 0]
-write_timing_model -corner $corner -library_name $::env(DESIGN)_$corner $::env(OUTPUT_DIR)/$::env(DESIGN)_$corner.lib
+set view $::env(DESIGN)
+set extraction views
+if {[info exists ::env(VIEW)]} {
+  set view $::env(VIEW)
+  set extraction ${view}_views
+}
+read_corner_parasitics $extraction
+write_timing_model -corner $corner -library_name ${view}_$corner $::env(OUTPUT_DIR)/${view}_$corner.lib
+
+# the shift views end here, and the functional ones give the latency and the LEF
+if {$view ne $::env(DESIGN)} {
+  exit
+}
 
 # mean clock arrival at the registers on the data ports, which the top's
 # tree matches at its own port registers

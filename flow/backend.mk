@@ -25,8 +25,15 @@ BACKEND_TOP_SLOW := $(BACKEND_SLOW_LIBERTY) $(ABSTRACT_BAND)/band_correlator_slo
 BACKEND_TOP_FAST := $(BACKEND_FAST_LIBERTY) $(ABSTRACT_BAND)/band_correlator_fast.lib
 BACKEND_TOP_TYP := $(BACKEND_TYP_LIBERTY) $(ABSTRACT_BAND)/band_correlator_typ.lib
 
+# the top's shift views read the partition through its shift views
+BACKEND_TOPSHIFT_LEFS := $(BACKEND_TOP_LEFS)
+BACKEND_TOPSHIFT_SLOW := $(BACKEND_SLOW_LIBERTY) $(ABSTRACT_BAND)/band_correlator_shift_slow.lib
+BACKEND_TOPSHIFT_FAST := $(BACKEND_FAST_LIBERTY) $(ABSTRACT_BAND)/band_correlator_shift_fast.lib
+BACKEND_TOPSHIFT_TYP := $(BACKEND_TYP_LIBERTY) $(ABSTRACT_BAND)/band_correlator_shift_typ.lib
+
 BACKEND_BAND_SHIFT_SDC := constraints/band_correlator.shift.sdc
 BACKEND_TOP_SHIFT_SDC := constraints/vendome_corr.shift.sdc
+BACKEND_TOPSHIFT_SHIFT_SDC := $(BACKEND_TOP_SHIFT_SDC)
 
 BACKEND_CELL_GDS := $(STDCELL)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(SRAM)/gds/$(macro).gds)
 BACKEND_LAYER_MAP := $(LAYOUT_PLATFORM)/sg13g2.map
@@ -46,7 +53,8 @@ eco-band: $(BACKEND_BAND)/eco.odb
 finish-band: $(BACKEND_BAND)/final.def
 gds-band: $(BACKEND_BAND)/final.gds
 abstract-views-band: $(ABSTRACT_BAND)/band_correlator.lef $(ABSTRACT_BAND)/band_correlator_slow.lib \
-  $(ABSTRACT_BAND)/band_correlator_typ.lib $(ABSTRACT_BAND)/band_correlator_fast.lib
+  $(ABSTRACT_BAND)/band_correlator_typ.lib $(ABSTRACT_BAND)/band_correlator_fast.lib \
+  $(foreach corner,slow typ fast,$(ABSTRACT_BAND)/band_correlator_shift_$(corner).lib)
 backend-band: gds-band abstract-views-band $(BACKEND_BAND)/final.png
 
 clock-tree-top: $(BACKEND_TOP)/clock_tree.odb
@@ -58,7 +66,8 @@ pin-diodes-top: $(BACKEND_TOP)/pin_diodes.odb
 finish-top: $(BACKEND_TOP)/final.def
 gds-top: $(BACKEND_TOP)/final.gds
 abstract-views-top: $(ABSTRACT_TOP)/vendome_corr.lef $(ABSTRACT_TOP)/vendome_corr_slow.lib \
-  $(ABSTRACT_TOP)/vendome_corr_typ.lib $(ABSTRACT_TOP)/vendome_corr_fast.lib
+  $(ABSTRACT_TOP)/vendome_corr_typ.lib $(ABSTRACT_TOP)/vendome_corr_fast.lib \
+  $(foreach corner,slow typ fast,$(ABSTRACT_TOP)/vendome_corr_shift_$(corner).lib)
 backend-top: gds-top abstract-views-top $(BACKEND_TOP)/final.png
 
 # One stage: $(1) level (BAND or TOP), $(2) output folder, $(3) stage, $(4) script, $(5) design, $(6) SDC,
@@ -145,6 +154,17 @@ $(ABSTRACT_BAND)/band_correlator_typ.lib: $(ABSTRACT_BAND)/views.hash
 $(ABSTRACT_BAND)/band_correlator_fast.lib: $(ABSTRACT_BAND)/views.hash
 	$(call BACKEND_RUN,BAND,$(ABSTRACT_BAND),views_fast,flow/abstract_views.tcl,band_correlator,$(ABSTRACT_BAND)/views.sdc,$(BACKEND_BAND)/final.odb,fast)
 
+# shift views, from the shift constraints in the same way
+$(ABSTRACT_BAND)/views.shift.sdc: $(BACKEND_BAND_SHIFT_SDC)
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+
+$(ABSTRACT_BAND)/views_shift.hash: FORCE $(BACKEND_BAND)/final.def $(ABSTRACT_BAND)/views.shift.sdc
+	$(call BACKEND_HASH,BAND,flow/abstract_views.tcl $(BACKEND_BAND)/final.odb $(ABSTRACT_BAND)/views.shift.sdc)
+
+$(ABSTRACT_BAND)/band_correlator_shift_%.lib: $(ABSTRACT_BAND)/views_shift.hash
+	$(call BACKEND_RUN,BAND,$(ABSTRACT_BAND),views_shift_$*,flow/abstract_views.tcl,band_correlator,$(ABSTRACT_BAND)/views.shift.sdc,$(BACKEND_BAND)/final.odb,$*,VIEW=band_correlator_shift)
+
 # top stages, with the routed partition's views
 
 $(BACKEND_TOP)/clock_tree.hash: FORCE $(LAYOUT_TOP)/placed.def $(BACKEND_TOP_VIEWS)
@@ -211,3 +231,14 @@ $(ABSTRACT_TOP)/vendome_corr_typ.lib: $(ABSTRACT_TOP)/views.hash
 
 $(ABSTRACT_TOP)/vendome_corr_fast.lib: $(ABSTRACT_TOP)/views.hash
 	$(call BACKEND_RUN,TOP,$(ABSTRACT_TOP),views_fast,flow/abstract_views.tcl,vendome_corr,$(ABSTRACT_TOP)/views.sdc,$(BACKEND_TOP)/final.odb,fast)
+
+$(ABSTRACT_TOP)/views.shift.sdc: $(BACKEND_TOP_SHIFT_SDC)
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+
+$(ABSTRACT_TOP)/views_shift.hash: FORCE $(BACKEND_TOP)/final.def $(ABSTRACT_TOP)/views.shift.sdc \
+  $(foreach corner,slow typ fast,$(ABSTRACT_BAND)/band_correlator_shift_$(corner).lib)
+	$(call BACKEND_HASH,TOPSHIFT,flow/abstract_views.tcl $(BACKEND_TOP)/final.odb $(ABSTRACT_TOP)/views.shift.sdc $(BACKEND_TOPSHIFT_SLOW) $(BACKEND_TOPSHIFT_FAST) $(BACKEND_TOPSHIFT_TYP))
+
+$(ABSTRACT_TOP)/vendome_corr_shift_%.lib: $(ABSTRACT_TOP)/views_shift.hash
+	$(call BACKEND_RUN,TOPSHIFT,$(ABSTRACT_TOP),views_shift_$*,flow/abstract_views.tcl,vendome_corr,$(ABSTRACT_TOP)/views.shift.sdc,$(BACKEND_TOP)/final.odb,$*,VIEW=vendome_corr_shift)
