@@ -55,14 +55,12 @@ set resets [get_ports {rst_core_n rst_adc_n rst_reg_n}]
 set_max_delay 7.272 -ignore_clock_latency -from $resets -to [all_registers]
 set_false_path -hold -from $resets
 
-# The partitions' timing views are written in the functional mode, where their reset pins reach
-# only the synchronizers. In this mode the bypass carries the reset on into every register of the
-# partition, which takes up to 4.3 ns there and which the view's check does not show. Where the
-# partitions are read as views, that check is set aside and the top brings each reset to their
-# pins within 2.5 ns. Timed flat, the bound above reaches the partitions' registers itself.
-set partition_views [get_cells -quiet -filter "is_hierarchical == false" {u_band0 u_band1 u_band2 u_band3}]
-if {[llength $partition_views]} {
-  set_disable_timing -from clk_core -to rst_core_n $partition_views
-  set_disable_timing -from clk_adc -to rst_adc_n $partition_views
+# Sign-off and the layout read the partitions through their functional timing views, where
+# the reset pins reach only the synchronizers. In this mode the bypass carries the reset on into
+# every register of the partition, up to 4.3 ns inside, so the top brings each reset to the
+# partitions' pins within 2.5 ns. The bound ends on the view's own reset check, which stays
+# timed. Timed flat, there is no view, and the bound above reaches the partitions' registers.
+if {[llength [get_lib_cells -quiet */band_correlator]]} {
+  set partition_views [get_cells {u_band0 u_band1 u_band2 u_band3}]
   set_max_delay 2.5 -ignore_clock_latency -from $resets -to [get_pins -of_objects $partition_views -filter {name =~ rst_*}]
 }
