@@ -303,6 +303,20 @@ check-handoff-sdc: check-handoff-sdc-case $(HANDOFF_CHECK_LOGS)
 	  $(PYTHON) scripts/check_handoff_sdc.py --level $$level --record $(HANDOFF_RECORD)/$$level/report.json \
 	    --build $(BUILD) --logs $(HANDOFF_CHECK)/$$level || status=1; done; exit $$status
 
+# pictures of the layouts for the records, in 256 colours
+MAGICK ?= magick
+RECORD_PICTURES := runs/band_correlator_routed.png runs/vendome_corr_routed.png runs/vendome_corr_placed.png
+
+runs/band_correlator_routed.png: $(BACKEND_BAND)/final.png
+runs/vendome_corr_routed.png: $(BACKEND_TOP)/final.png
+runs/vendome_corr_placed.png: $(LAYOUT_TOP)/placed.png
+$(RECORD_PICTURES):
+	$(MAGICK) $< -colors 256 PNG8:$@
+
+pictures: $(RECORD_PICTURES)
+
+.PHONY: pictures
+
 # every level rebuilt to GDS, signed off whole and checked, with the thread
 # count pinned; RECORD=1 renews the sign-off figures in runs/signoff.csv
 SIGNOFF_THREADS := $(THREADS)

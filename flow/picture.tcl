@@ -13,7 +13,7 @@ foreach net [$block getNets] {
   }
 }
 
-# About 1,600 pixels across, but no coarser than 2 um a pixel, below which
+# About 1,000 pixels across, but no coarser than 2 um a pixel, below which
 # the cells are no longer drawn.
 set width [expr {double([[$block getDieArea] dx]) / [$block getDbUnitsPerMicron]}]
-save_image -resolution [expr {min($width / 1600.0, 2.0)}] $::env(OUTPUT_PNG)
+save_image -resolution [expr {min($width / 1000.0, 2.0)}] $::env(OUTPUT_PNG)
