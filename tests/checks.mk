@@ -330,3 +330,43 @@ check-views-case:
 
 check-views: $(foreach level,band_correlator vendome_corr,$(foreach mode,func shift,$(foreach corner,slow typ fast, \
   check-views-$(level)-$(mode)-$(corner))))
+
+# clock pin skew in shift, flat across both levels on sign-off's parasitics
+
+SKEW := $(BUILD)/shift_clock_skew
+SKEW_INPUTS := $(FINAL_TOP_NETLIST) $(FINAL_BAND_NETLIST) constraints/vendome_corr.shift.sdc \
+  $(foreach level,vendome_corr band_correlator,$(foreach corner,slow fast, \
+    $(HANDOFF_RECORD)/$(level)/parasitics/$(HANDOFF_CORNER_$(corner)).spef))
+
+# The skew each clock pin may have against the other two, as the Integration
+# notes require it of the chip: clock, direction, ns.
+SKEW_ALLOWED := clk_core later 0.16 clk_core earlier 0.14 clk_adc later 0.14 clk_adc earlier 0.28 \
+  clk_reg later 0.17 clk_reg earlier 0.16
+
+.PHONY: shift-clock-skew shift-clock-skew-case
+
+# $(1) corner, $(2) allowances, $(3) log
+SKEW_RUN = CORNER=$(HANDOFF_CORNER_$(1)) CAPACITANCE_SCALE=$(FLAT_CAPACITANCE_$(1)) REQUIRED='$(2)' \
+  LIBS='$(call HANDOFF_LIBERTY,$(1),band_correlator)' TOP_NETLIST=$(FINAL_TOP_NETLIST) BAND_NETLIST=$(FINAL_BAND_NETLIST) \
+  TOP_SPEF=$(HANDOFF_RECORD)/vendome_corr/parasitics/$(HANDOFF_CORNER_$(1)).spef \
+  BAND_SPEF=$(HANDOFF_RECORD)/band_correlator/parasitics/$(HANDOFF_CORNER_$(1)).spef \
+  TOP_SDC=constraints/vendome_corr.shift.sdc $(STA) -no_init -exit -threads 4 scripts/shift_clock_skew.tcl > $(3) 2>&1
+
+shift-clock-skew: $(SKEW_INPUTS)
+	@mkdir -p $(SKEW)
+	@status=0; $(foreach corner,slow fast,$(call SKEW_RUN,$(corner),$(SKEW_ALLOWED),$(SKEW)/$(corner).log) \
+	  || { tail -5 $(SKEW)/$(corner).log; status=1; };) \
+	  $(PYTHON) scripts/shift_clock_skew.py $(foreach corner,slow fast,$(corner)=$(SKEW)/$(corner).log) || status=1; \
+	  exit $$status
+
+# The case allows clk_core 40 ps later than the stated figure, which must
+# fail on hold at the fast corner.
+shift-clock-skew-case: $(SKEW_INPUTS)
+	@mkdir -p $(SKEW)/case
+	@! $(call SKEW_RUN,fast,clk_core later 0.20,$(SKEW)/case/fast.log) \
+	  && grep '^allowance fast_1p32V_m40C clk_core later .*FAIL$$' $(SKEW)/case/fast.log \
+	  && grep '^shift clock skew fast_1p32V_m40C: .*FAIL (clk_core later)$$' $(SKEW)/case/fast.log \
+	  || { tail -20 $(SKEW)/case/fast.log; echo 'shift clock skew passed clk_core 0.20 ns late'; exit 1; }
+	@! $(PYTHON) scripts/shift_clock_skew.py --allowances 1 fast=$(SKEW)/case/fast.log > $(SKEW)/case/result.txt \
+	  || { cat $(SKEW)/case/result.txt; echo 'shift_clock_skew.py passed a failed allowance'; exit 1; }
+	@echo 'shift clock skew turns down clk_core 0.20 ns late'
