@@ -22,17 +22,22 @@ set_timing_derate -late 1.05 -net_delay
 source /opt/signoff/sdc.tcl
 
 # port budgets, a quarter of the shift period
+# Chain 0 holds the sample registers and shifts on clk_adc, and chains 1 to 7 shift on clk_core.
+# Each scan port is budgeted on its own chain's clock, as the tester times it from that pin.
 set core [at_mean_arrival clk_core]
-set core_inputs [get_ports {tap_ready upd_valid upd_data[*] scan_in[*]}]
-set core_outputs [get_ports {tap_valid tap_data[*] upd_ready scan_out[*]}]
+set core_inputs [get_ports {tap_ready upd_valid upd_data[*] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_outputs [get_ports {tap_valid tap_data[*] upd_ready scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core -max 10.0 $core_inputs
 set_input_delay {*}$core -min 0.0 $core_inputs
 set_output_delay {*}$core -max 10.0 $core_outputs
 set_output_delay {*}$core -min 0.0 $core_outputs
 
 set adc [at_mean_arrival clk_adc]
-set_input_delay {*}$adc -max 10.0 [get_ports {adc_sample[*]}]
-set_input_delay {*}$adc -min 0.0 [get_ports {adc_sample[*]}]
+set adc_inputs [get_ports {adc_sample[*] scan_in[0]}]
+set_input_delay {*}$adc -max 10.0 $adc_inputs
+set_input_delay {*}$adc -min 0.0 $adc_inputs
+set_output_delay {*}$adc -max 10.0 [get_ports {scan_out[0]}]
+set_output_delay {*}$adc -min 0.0 [get_ports {scan_out[0]}]
 
 # resets
 # reset assertion is asynchronous to the shift clock and reaches every register straight from

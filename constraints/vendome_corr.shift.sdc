@@ -23,22 +23,27 @@ set_timing_derate -late 1.05 -net_delay
 source /opt/signoff/sdc.tcl
 
 # port budgets, a quarter of the shift period
+# Chains 0, 8, 16, 24 and 32 shift on clk_adc, chain 33 on clk_reg and the others on clk_core.
+# Each scan port is budgeted on its own chain's clock, as the tester times it from that pin.
 set adc [at_mean_arrival clk_adc]
-set samples [get_ports {adc_sample0[*] adc_sample1[*] adc_sample2[*] adc_sample3[*]}]
-set_input_delay {*}$adc -max 10.0 $samples
-set_input_delay {*}$adc -min 0.0 $samples
+set adc_inputs [get_ports {adc_sample0[*] adc_sample1[*] adc_sample2[*] adc_sample3[*] scan_in[0] scan_in[8] scan_in[16] scan_in[24] scan_in[32]}]
+set adc_outputs [get_ports {scan_out[0] scan_out[8] scan_out[16] scan_out[24] scan_out[32]}]
+set_input_delay {*}$adc -max 10.0 $adc_inputs
+set_input_delay {*}$adc -min 0.0 $adc_inputs
+set_output_delay {*}$adc -max 10.0 $adc_outputs
+set_output_delay {*}$adc -min 0.0 $adc_outputs
 
 set core [at_mean_arrival clk_core]
-set core_inputs [get_ports {meas_ready scan_in[*]}]
-set core_outputs [get_ports {meas_valid meas_data[*] scan_out[*]}]
+set core_inputs [get_ports {meas_ready scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30] scan_in[31] scan_in[34] scan_in[35] scan_in[36] scan_in[37] scan_in[38] scan_in[39] scan_in[40]}]
+set core_outputs [get_ports {meas_valid meas_data[*] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22] scan_out[23] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29] scan_out[30] scan_out[31] scan_out[34] scan_out[35] scan_out[36] scan_out[37] scan_out[38] scan_out[39] scan_out[40]}]
 set_input_delay {*}$core -max 10.0 $core_inputs
 set_input_delay {*}$core -min 0.0 $core_inputs
 set_output_delay {*}$core -max 10.0 $core_outputs
 set_output_delay {*}$core -min 0.0 $core_outputs
 
 set register [at_mean_arrival clk_reg]
-set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
-set register_outputs [get_ports {reg_ack reg_rdata[*]}]
+set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*] scan_in[33]}]
+set register_outputs [get_ports {reg_ack reg_rdata[*] scan_out[33]}]
 set_input_delay {*}$register -max 10.0 $register_inputs
 set_input_delay {*}$register -min 0.0 $register_inputs
 set_output_delay {*}$register -max 10.0 $register_outputs
