@@ -61,7 +61,7 @@ def derived_constraints(text):
                 raise ValueError(f"line {number}: a bound that is neither on ports nor between clocks: {line}")
         elif command in ("create_clock", "set_clock_uncertainty", "set_case_analysis", "set_load", "set_timing_derate",
                          "set_input_delay", "set_output_delay", "set_false_path", "set_disable_timing", "if") \
-                or re.fullmatch(r"set \w+ \[get_(ports|cells) .*\]", line.strip()):
+                or re.fullmatch(r"set \w+ \[get_(ports|cells|lib_cells) .*\]", line.strip()):
             lines.append(line)
         else:
             raise ValueError(f"line {number}: unparsed: {line}")
