@@ -20,9 +20,23 @@ set_thread_count $::env(THREADS)
 # The functional and shift constraints are read as two modes, each timed at
 # every corner loaded, so that repairs mend hold on the scan paths too.
 proc read_modes {} {
+  set margins {}
+  if {[info exists ::output_hold_margin($::env(DESIGN))]} {
+    set margins $::env(OUTPUT_DIR)/output_hold_margin.sdc
+    set channel [open $margins w]
+    puts $channel "set_output_delay {*}\[at_mean_arrival clk_core\] -min -$::output_hold_margin($::env(DESIGN)) \
+      \[get_ports {$::output_hold_ports($::env(DESIGN))}\]"
+    close $channel
+  }
   read_sdc -mode func $::env(SDC)
+  if {$margins ne ""} {
+    read_sdc -mode func $margins
+  }
   if {[info exists ::env(SHIFT_SDC)]} {
     read_sdc -mode shift $::env(SHIFT_SDC)
+    if {$margins ne ""} {
+      read_sdc -mode shift $margins
+    }
     foreach corner $::env(CORNERS) {
       define_scene shift_$corner -mode shift -liberty $::env([string toupper $corner]_LIBS)
     }

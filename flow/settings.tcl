@@ -53,6 +53,13 @@ set chain_clocks(vendome_corr) {clk_adc clk_reg clk_core clk_core clk_core clk_c
 # timing repair: slew bound of the flow's repairs, in ns
 set data_max_transition 1.2
 
+# Flat timing counts the budgets of the top's core outputs from the mean
+# clock arrival of the whole macro, which the partitions' registers put
+# 0.21 ns after the top's own at the fast corner, so the flow keeps 0.25 ns
+# more hold in hand at those outputs.
+set output_hold_margin(vendome_corr) 0.25
+set output_hold_ports(vendome_corr) {meas_valid meas_data[*]}
+
 # placement
 set place_density 0.60
 set top_place_density 0.65
