@@ -41,6 +41,8 @@ if missing:
     sys.exit(1)
 
 save = pya.SaveLayoutOptions()
+# no time stamps, so that the same layout gives the same file
+save.gds2_write_timestamps = False
 save.select_cell(top.cell_index())
 layout.write(gds_file, save)
 print(f"merge_gds: {gds_file}, top cell {top.name}, {len(top.called_cells())} cells")
