@@ -152,43 +152,33 @@ taps-sweep: | $(KIT_DONE)
 	grep -h FLOW-040 $(BAND)/taps*/synth.log
 
 # hand-off views of each level, from its final database, with a manifest
+# The SPEF of each corner is the extraction that sign-off timed, with its
+# capacitance already scaled for the corner, so the handed-off files time
+# the macro as it was signed off.
 HANDOFF := $(BUILD)/handoff
-
-# The SPEF of each corner is the final extraction with its *C_UNIT line
-# scaled, the same scaling that flow/corners.tcl gives the routed design's
-# timing and the abstract views, so the SPEF matches the Liberty of its corner.
-HANDOFF_SCALE_slow := 1.12
-HANDOFF_SCALE_typ := 1.0
-HANDOFF_SCALE_fast := 0.88
+HANDOFF_RECORD ?= $(BUILD)/signoff
+HANDOFF_CORNER_slow := slow_1p08V_125C
+HANDOFF_CORNER_typ := typ_1p20V_25C
+HANDOFF_CORNER_fast := fast_1p32V_m40C
+HANDOFF_MEMORY_slow := slow_1p08V_125C
+HANDOFF_MEMORY_typ := typ_1p20V_25C
+HANDOFF_MEMORY_fast := fast_1p32V_m55C
 
 # $(1) level
 define HANDOFF_LEVEL
 	mkdir -p $(HANDOFF)/$(1)
 	cp -p $(BUILD)/$(1)/backend/final.gds $(HANDOFF)/$(1)/$(1).gds
 	cp -p $(BUILD)/$(1)/backend/final.v $(HANDOFF)/$(1)/$(1).v
-	cp -p $(BUILD)/$(1)/abstract/$(1).lef $(foreach corner,slow typ fast,$(BUILD)/$(1)/abstract/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
+	cp -p $(BUILD)/$(1)/abstract/$(1).lef $(foreach corner,slow typ fast,$(BUILD)/$(1)/abstract/$(1)_$(corner).lib \
+	  $(BUILD)/$(1)/abstract/$(1)_shift_$(corner).lib) $(HANDOFF)/$(1)/
 	cp -p $(call HANDOFF_SDC_OF,$(1)) $(HANDOFF)/$(1)/
-	for pair in $(foreach corner,slow typ fast,$(corner):$(HANDOFF_SCALE_$(corner))); do \
-	  corner=$${pair%:*}; scale=$${pair#*:}; \
-	  sed "s/^\*C_UNIT 1 PF$$/*C_UNIT $$scale PF/" $(BUILD)/$(1)/backend/final.spef > $(HANDOFF)/$(1)/$(1)_$$corner.spef; \
-	  grep -qx "\*C_UNIT $$scale PF" $(HANDOFF)/$(1)/$(1)_$$corner.spef \
-	    || { echo "$(1): no *C_UNIT 1 PF line in final.spef"; exit 1; }; \
-	done
-	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)/$(1) --level $(1) --build $(BUILD)
+	$(foreach corner,slow typ fast,cp -p $(HANDOFF_RECORD)/$(1)/parasitics/$(HANDOFF_CORNER_$(corner)).spef $(HANDOFF)/$(1)/$(1)_$(corner).spef;)
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)/$(1) --level $(1) --build $(BUILD) --record $(HANDOFF_RECORD)
 	$(PYTHON) scripts/check_abstract_metal.py $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).gds --top $(1) \
 	  --layer-map $(BACKEND_LAYER_MAP) > $(HANDOFF)/$(1)/abstract_metal.txt || { cat $(HANDOFF)/$(1)/abstract_metal.txt; exit 1; }
 	tail -1 $(HANDOFF)/$(1)/abstract_metal.txt
 endef
 
-handoff: backend-band backend-top check-abstract-metal-case
-	rm -rf $(HANDOFF)
-	$(call HANDOFF_LEVEL,band_correlator)
-	$(call HANDOFF_LEVEL,vendome_corr)
-	mkdir -p $(HANDOFF)/kit
-	cp -p scripts/restrict_kit.py scripts/removed_cells.txt $(HANDOFF)/kit/
-	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)/kit --level kit
-
-.PHONY: handoff
 
 # constraints of each mode at each corner, as plain SDC
 # The project's constraints count the port budgets from the register nearest
@@ -198,24 +188,18 @@ handoff: backend-band backend-top check-abstract-metal-case
 # Liberty pick other registers, which moved the partition's setup by up to
 # 5.5 ps.
 HANDOFF_SDC := $(BUILD)/handoff_sdc
-HANDOFF_RECORD ?= $(BUILD)/signoff
 STA ?= sta
-HANDOFF_CORNER_slow := slow_1p08V_125C
-HANDOFF_CORNER_typ := typ_1p20V_25C
-HANDOFF_CORNER_fast := fast_1p32V_m40C
-HANDOFF_MEMORY_slow := slow_1p08V_125C
-HANDOFF_MEMORY_typ := typ_1p20V_25C
-HANDOFF_MEMORY_fast := fast_1p32V_m55C
 
 # $(1) level
 HANDOFF_SDC_OF = $(foreach corner,slow typ fast,$(foreach mode,func shift,$(HANDOFF_SDC)/$(1)/$(1)_$(corner).$(mode).sdc))
 HANDOFF_SDC_FILES := $(call HANDOFF_SDC_OF,band_correlator) $(call HANDOFF_SDC_OF,vendome_corr)
 
 # Sign-off times the cells with the flow platform's Liberty, whose pin
-# capacitance ranges differ from the kit's copy: $(1) corner, $(2) level
+# capacitance ranges differ from the kit's copy: $(1) corner, $(2) level,
+# $(3) folder of the partition's views (default the back end's)
 HANDOFF_LIBERTY = $(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_$(HANDOFF_CORNER_$(1)).lib \
   $(foreach macro,$(MACROS),$(SRAM)/lib/$(macro)_$(HANDOFF_MEMORY_$(1)).lib) \
-  $(if $(filter vendome_corr,$(2)),$(ABSTRACT_BAND)/band_correlator_$(1).lib)
+  $(if $(filter vendome_corr,$(2)),$(or $(3),$(ABSTRACT_BAND))/band_correlator_$(1).lib)
 HANDOFF_MACRO_LEFS = $(LAYOUT_MACRO_LEFS) $(if $(filter vendome_corr,$(1)),$(ABSTRACT_BAND)/band_correlator.lef)
 
 $(HANDOFF_SDC)/%/record.hash: FORCE
@@ -237,60 +221,42 @@ endef
 $(foreach level,band_correlator vendome_corr,$(foreach mode,func shift,$(foreach corner,slow typ fast, \
   $(eval $(call HANDOFF_SDC_RULE,$(level),$(mode),$(corner))))))
 
-handoff: $(HANDOFF_SDC_FILES)
-
-# The written constraints, each read alone in a fresh session with the level's
-# final netlist, must give sign-off's worst setup and hold slack within 1 ps
-# on sign-off's extraction; the handed-off SPEF's slack is shown beside it.
-# The sessions run in OpenSTA, the timer that sign-off uses. The router's
-# timer takes the early clock arrival of an output's reference register for
-# setup where OpenSTA takes the late one, which gave 73 ps less setup on the
-# same inputs.
+# The handed-off files of each mode and corner, each read alone in a fresh
+# session with the handed-off netlist, SPEF and (at the top) the partition's
+# handed-off view, must give sign-off's worst setup and hold slack within
+# 1 ps. The sessions run in OpenSTA, the timer that sign-off uses. The
+# router's timer takes the early clock arrival of an output's reference
+# register for setup where OpenSTA takes the late one, which gave 73 ps less
+# setup on the same inputs.
 HANDOFF_CHECK := $(BUILD)/handoff_check
 
-# $(1) level, $(2) mode, $(3) corner, $(4) SDC, $(5) SPEF, $(6) log
-HANDOFF_TIMING = DESIGN=$(1) MODE=$(2) CORNER=$(HANDOFF_CORNER_$(3)) NETLIST=$(BUILD)/$(1)/backend/final.v SDC=$(4) SPEF=$(5) \
-  LIBS='$(call HANDOFF_LIBERTY,$(3),$(1))' $(STA) -no_init -exit -threads 1 scripts/handoff_sdc_timing.tcl > $(6) 2>&1 \
-  || { tail -5 $(6); exit 1; }
-
-# $(1) level, $(2) corner
-define HANDOFF_SPEF_RULE
-$(HANDOFF_CHECK)/$(1)/$(2).spef: $(BUILD)/$(1)/backend/final.spef
-	@mkdir -p $$(@D)
-	sed 's/^\*C_UNIT 1 PF$$$$/*C_UNIT $(HANDOFF_SCALE_$(2)) PF/' $$< > $$@
-	grep -qx '\*C_UNIT $(HANDOFF_SCALE_$(2)) PF' $$@ || { rm -f $$@; echo '$$<: no *C_UNIT 1 PF line'; exit 1; }
-endef
+# $(1) level, $(2) mode, $(3) corner, $(4) SDC, $(5) log
+HANDOFF_TIMING = DESIGN=$(1) MODE=$(2) CORNER=$(HANDOFF_CORNER_$(3)) NETLIST=$(HANDOFF)/$(1)/$(1).v SDC=$(4) \
+  SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef LIBS='$(call HANDOFF_LIBERTY,$(3),$(1),$(HANDOFF)/band_correlator)' \
+  $(STA) -no_init -exit -threads 1 scripts/handoff_sdc_timing.tcl > $(5) 2>&1 || { tail -5 $(5); exit 1; }
 
 # $(1) level, $(2) mode, $(3) corner
 define HANDOFF_CHECK_RULE
-$(HANDOFF_CHECK)/$(1)/$(2)_$(3).record.log: $(HANDOFF_SDC)/$(1)/$(1)_$(3).$(2).sdc $(HANDOFF_SDC)/$(1)/record.hash \
-  $(BUILD)/$(1)/backend/final.odb scripts/handoff_sdc_timing.tcl
+$(HANDOFF_CHECK)/$(1)/$(2)_$(3).log: handoff-files scripts/handoff_sdc_timing.tcl
 	@mkdir -p $$(@D)
-	$(call HANDOFF_TIMING,$(1),$(2),$(3),$$<,$(HANDOFF_RECORD)/$(1)/parasitics/$(HANDOFF_CORNER_$(3)).spef,$$@)
-
-$(HANDOFF_CHECK)/$(1)/$(2)_$(3).handoff.log: $(HANDOFF_SDC)/$(1)/$(1)_$(3).$(2).sdc $(HANDOFF_CHECK)/$(1)/$(3).spef \
-  scripts/handoff_sdc_timing.tcl
-	$(call HANDOFF_TIMING,$(1),$(2),$(3),$$<,$(HANDOFF_CHECK)/$(1)/$(3).spef,$$@)
+	$(call HANDOFF_TIMING,$(1),$(2),$(3),$(HANDOFF)/$(1)/$(1)_$(3).$(2).sdc,$$@)
 endef
 
 HANDOFF_CHECK_LOGS :=
-$(foreach level,band_correlator vendome_corr,$(foreach corner,slow typ fast, \
-  $(eval $(call HANDOFF_SPEF_RULE,$(level),$(corner))) \
-  $(foreach mode,func shift, \
-    $(eval $(call HANDOFF_CHECK_RULE,$(level),$(mode),$(corner))) \
-    $(eval HANDOFF_CHECK_LOGS += $(addprefix $(HANDOFF_CHECK)/$(level)/$(mode)_$(corner).,record.log handoff.log)))))
+$(foreach level,band_correlator vendome_corr,$(foreach corner,slow typ fast,$(foreach mode,func shift, \
+  $(eval $(call HANDOFF_CHECK_RULE,$(level),$(mode),$(corner))) \
+  $(eval HANDOFF_CHECK_LOGS += $(HANDOFF_CHECK)/$(level)/$(mode)_$(corner).log))))
 
 .PHONY: check-handoff-sdc check-handoff-sdc-case
 
 # The case leaves the early derate out of the partition's functional
 # constraints at the fast corner, which must fail on slack.
 HANDOFF_CASE := $(HANDOFF_CHECK)/case
-check-handoff-sdc-case: $(HANDOFF_SDC)/band_correlator/band_correlator_fast.func.sdc $(HANDOFF_CHECK)/band_correlator/fast.spef
+check-handoff-sdc-case: handoff-files
 	@mkdir -p $(HANDOFF_CASE)
-	grep -v '^set_timing_derate -early ' $< > $(HANDOFF_CASE)/band_correlator_fast.func.sdc
-	@test $$(wc -l < $<) -eq $$(( $$(wc -l < $(HANDOFF_CASE)/band_correlator_fast.func.sdc) + 1 ))
-	$(call HANDOFF_TIMING,band_correlator,func,fast,$(HANDOFF_CASE)/band_correlator_fast.func.sdc,$(HANDOFF_RECORD)/band_correlator/parasitics/$(HANDOFF_CORNER_fast).spef,$(HANDOFF_CASE)/func_fast.record.log)
-	$(call HANDOFF_TIMING,band_correlator,func,fast,$(HANDOFF_CASE)/band_correlator_fast.func.sdc,$(HANDOFF_CHECK)/band_correlator/fast.spef,$(HANDOFF_CASE)/func_fast.handoff.log)
+	grep -v '^set_timing_derate -early ' $(HANDOFF)/band_correlator/band_correlator_fast.func.sdc > $(HANDOFF_CASE)/band_correlator_fast.func.sdc
+	@test $$(wc -l < $(HANDOFF)/band_correlator/band_correlator_fast.func.sdc) -eq $$(( $$(wc -l < $(HANDOFF_CASE)/band_correlator_fast.func.sdc) + 1 ))
+	$(call HANDOFF_TIMING,band_correlator,func,fast,$(HANDOFF_CASE)/band_correlator_fast.func.sdc,$(HANDOFF_CASE)/func_fast.log)
 	@! $(PYTHON) scripts/check_handoff_sdc.py --level band_correlator --record $(HANDOFF_RECORD)/band_correlator/report.json \
 	  --build $(BUILD) --logs $(HANDOFF_CASE) --modes func --corners fast > $(HANDOFF_CASE)/result.txt 2>&1 \
 	  && grep -q 'band_correlator func fast .*signed off' $(HANDOFF_CASE)/result.txt \
@@ -302,6 +268,22 @@ check-handoff-sdc: check-handoff-sdc-case $(HANDOFF_CHECK_LOGS)
 	@status=0; for level in band_correlator vendome_corr; do \
 	  $(PYTHON) scripts/check_handoff_sdc.py --level $$level --record $(HANDOFF_RECORD)/$$level/report.json \
 	    --build $(BUILD) --logs $(HANDOFF_CHECK)/$$level || status=1; done; exit $$status
+
+# the files, then the checks that read them
+handoff-files: backend-band backend-top check-abstract-metal-case $(HANDOFF_SDC_FILES) $(HANDOFF_SDC)/band_correlator/record.hash \
+  $(HANDOFF_SDC)/vendome_corr/record.hash
+	@$(PYTHON) scripts/check_handoff_sdc.py --level band_correlator --record $(HANDOFF_RECORD)/band_correlator/report.json --build $(BUILD)
+	@$(PYTHON) scripts/check_handoff_sdc.py --level vendome_corr --record $(HANDOFF_RECORD)/vendome_corr/report.json --build $(BUILD)
+	rm -rf $(HANDOFF)
+	$(call HANDOFF_LEVEL,band_correlator)
+	$(call HANDOFF_LEVEL,vendome_corr)
+	mkdir -p $(HANDOFF)/kit
+	cp -p scripts/restrict_kit.py scripts/removed_cells.txt $(HANDOFF)/kit/
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)/kit --level kit
+
+handoff: handoff-files check-handoff-sdc check-views
+
+.PHONY: handoff handoff-files
 
 # pictures of the layouts for the records, in 256 colours
 MAGICK ?= magick

@@ -48,7 +48,7 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--record", type=Path, required=True, help="the level's report.json")
     parser.add_argument("--build", default="build")
-    parser.add_argument("--logs", type=Path, help="folder of MODE_CORNER.record.log and MODE_CORNER.handoff.log")
+    parser.add_argument("--logs", type=Path, help="folder of MODE_CORNER.log, one session on the handed-off files each")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=list(CORNERS))
     arguments = parser.parse_args()
@@ -71,23 +71,20 @@ def main():
             if None in signed:
                 failures.append(f"{arguments.record} holds no slack of {mode} at {CORNERS[corner]}")
                 continue
-            fresh, problems = session(arguments.logs / f"{name}.record.log")
+            fresh, problems = session(arguments.logs / f"{name}.log")
             failures += problems
-            handed, problems = session(arguments.logs / f"{name}.handoff.log")
-            failures += problems
-            if fresh is None or handed is None:
+            if fresh is None:
                 continue
             for side, before, after in zip(("setup", "hold"), signed, fresh):
                 if abs(after - before) > TOLERANCE_NS:
                     failures.append(f"{arguments.level} {mode} {corner} {side}: {after:.6f} ns against {before:.6f} ns signed off")
-            rows.append((mode, corner, signed[0], fresh[0], signed[1], fresh[1], handed[0], handed[1]))
+            rows.append((mode, corner, signed[0], fresh[0], signed[1], fresh[1]))
 
-    print(f"{arguments.level}: worst slack in ns, signed off against the handed-off constraints alone")
-    print(f"{'mode':6} {'corner':6} {'setup':>9} {'fresh':>9} {'diff':>7} {'hold':>9} {'fresh':>9} {'diff':>7}"
-          f" {'setup':>9} {'hold':>9}  (last two on the handed-off SPEF)")
-    for mode, corner, setup, fresh_setup, hold, fresh_hold, handed_setup, handed_hold in rows:
+    print(f"{arguments.level}: worst slack in ns, signed off against the handed-off files alone")
+    print(f"{'mode':6} {'corner':6} {'setup':>9} {'fresh':>9} {'diff':>7} {'hold':>9} {'fresh':>9} {'diff':>7}")
+    for mode, corner, setup, fresh_setup, hold, fresh_hold in rows:
         print(f"{mode:6} {corner:6} {setup:9.6f} {fresh_setup:9.6f} {fresh_setup - setup:+7.4f}"
-              f" {hold:9.6f} {fresh_hold:9.6f} {fresh_hold - hold:+7.4f} {handed_setup:9.6f} {handed_hold:9.6f}")
+              f" {hold:9.6f} {fresh_hold:9.6f} {fresh_hold - hold:+7.4f}")
     if failures:
         print("\n".join(f"check_handoff_sdc: {failure}" for failure in failures), file=sys.stderr)
         print(f"{arguments.level}: handed-off constraints FAIL ({len(failures)} problems)")

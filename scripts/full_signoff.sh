@@ -51,7 +51,7 @@ else
     "hold buffers, partition:check-hold-buffers LEVEL=band_correlator"
     "hold buffers, top:check-hold-buffers LEVEL=vendome_corr"
     "removed cells:check-removed"
-    "hand-off constraints:check-handoff-sdc"
+    "shift clock-pin skew:shift-clock-skew-case shift-clock-skew"
     "strict antenna deck:check-antenna-strict"
   )
   for entry in "${checks[@]}"; do

@@ -8,10 +8,10 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-CORNERS = ("slow", "typ", "fast")
+CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 
 
-def level_views(level, build):
+def level_views(level, build, record):
     backend = f"{build}/{level}/backend"
     abstract = f"{build}/{level}/abstract"
     views = [
@@ -19,10 +19,12 @@ def level_views(level, build):
         (f"{level}.lef", "abstract views, slow session", f"{abstract}/{level}.lef", "copy"),
     ]
     for corner in CORNERS:
-        views.append((f"{level}_{corner}.lib", f"abstract views, {corner} session", f"{abstract}/{level}_{corner}.lib", "copy"))
+        views.append((f"{level}_{corner}.lib", f"abstract views, func at {corner}", f"{abstract}/{level}_{corner}.lib", "copy"))
+        views.append((f"{level}_shift_{corner}.lib", f"abstract views, shift at {corner}",
+                      f"{abstract}/{level}_shift_{corner}.lib", "copy"))
     views.append((f"{level}.v", "finish, with scan", f"{backend}/final.v", "copy"))
-    for corner in CORNERS:
-        views.append((f"{level}_{corner}.spef", f"finish, capacitance unit scaled for {corner}", f"{backend}/final.spef", "derived"))
+    for corner, name in CORNERS.items():
+        views.append((f"{level}_{corner}.spef", f"sign-off's extraction at {name}", f"{record}/{level}/parasitics/{name}.spef", "record"))
     for corner in CORNERS:
         for mode in ("func", "shift"):
             views.append((f"{level}_{corner}.{mode}.sdc", f"constraints, mode {mode} at {corner}, on sign-off's extraction",
@@ -56,12 +58,13 @@ def main():
     parser.add_argument("folder", type=Path)
     parser.add_argument("--level", required=True, help="band_correlator, vendome_corr or kit")
     parser.add_argument("--build", default="build")
+    parser.add_argument("--record", default="build/signoff", help="sign-off's output folders, one a level")
     arguments = parser.parse_args()
 
     if arguments.level == "kit":
         views = kit_views()
     else:
-        views = level_views(arguments.level, arguments.build)
+        views = level_views(arguments.level, arguments.build, arguments.record)
         database = ROOT / arguments.build / arguments.level / "backend" / "final.odb"
         if not database.is_file():
             print(f"handoff_manifest: {database} is missing", file=sys.stderr)
@@ -81,12 +84,13 @@ def main():
             continue
         sha = digest(view)
 
-        # views of the build must not be older than the final database
-        if kind != "input":
+        # Views of the build must not be older than the final database. Sign-off's
+        # record is checked against the layout by content before the hand-off.
+        if kind == "copy":
             for path in (view, source_path):
                 if path.stat().st_mtime < database_time:
                     errors.append(f"{path} is older than {database}")
-        if kind != "derived" and sha != digest(source_path):
+        if sha != digest(source_path):
             errors.append(f"{view} differs from {source}")
         rows.append(f"{name}\t{stage}\t{source}\t{sha}")
 
