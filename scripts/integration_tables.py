@@ -3,6 +3,7 @@
 
 import argparse
 import re
+import sys
 from collections import defaultdict
 from pathlib import Path
 
@@ -157,6 +158,57 @@ def clock_rows(liberty_files):
     return [(f"``{name}``", *spans) for name, spans in sorted(rows.items())], float(index[SLEW_INDEX])
 
 
+def interpolate(points, values, at):
+    for index in range(len(points) - 1):
+        if points[index] <= at <= points[index + 1]:
+            share = (at - points[index]) / (points[index + 1] - points[index])
+            return values[index] + share * (values[index + 1] - values[index])
+    raise ValueError(f"{at} lies outside {points}")
+
+
+def port_arcs(path, slew, load):
+    """Worst setup, hold and clock-to-output of each port, at the given slew and output load."""
+    text = path.read_text()
+    templates = {name: [[float(value) for value in index.split(",")] for index in re.findall(r'index_\d\("([^"]+)"\)', body)]
+                 for name, body in re.findall(r"lu_table_template\((\w+)\) \{(.*?)\n  \}", text, re.S)}
+    arcs = {}
+    for found in re.finditer(r'pin\("(\w+(?:\[\d+\])?)"\) \{(.*?)\n    \}', text, re.S):
+        name, body = found.groups()
+        for timing in re.finditer(r"timing\(\) \{(.*?)\n      \}", body, re.S):
+            block = timing.group(1)
+            clock = re.search(r'related_pin : "(\w+)"', block)
+            kind = re.search(r"timing_type : (\w+)", block)
+            check = {"setup_rising": "setup", "hold_rising": "hold", "rising_edge": "clock to output"}.get(kind and kind.group(1))
+            if check is None or clock is None:
+                continue
+            clock = clock.group(1)
+            tables = r"(?:rise|fall)_constraint" if check != "clock to output" else r"cell_(?:rise|fall)"
+            worst = None
+            for template, values in re.findall(tables + r"\((\w+)\) \{\s*values\(([^;]*)\);", block, re.S):
+                rows = [[float(value) for value in row.split(",")] for row in re.findall(r'"([^"]+)"', values)]
+                first, second = templates[template]
+                row = [interpolate(first, [line[index] for line in rows], slew) for index in range(len(second))]
+                value = interpolate(second, row, load if check == "clock to output" else slew)
+                worst = value if worst is None else max(worst, value)
+            arcs[(name, clock, check)] = worst
+    return arcs
+
+
+def shift_rows(liberty_files, slew, load):
+    groups = defaultdict(lambda: defaultdict(list))
+    for corner, path in liberty_files:
+        for (name, clock, check), value in port_arcs(path, slew, load).items():
+            family = re.sub(r"\[\d+\]$", "", name)
+            groups[(family, clock, check)][corner].append(value)
+    order = {"setup": 0, "hold": 1, "clock to output": 2}
+    rows = []
+    for (family, clock, check), corners in sorted(groups.items(), key=lambda item: (natural(item[0][0]), item[0][1], order[item[0][2]])):
+        bits = len(corners[liberty_files[0][0]])
+        rows.append((f"``{family}``" + (f" ({bits})" if bits > 1 else ""), f"``{clock}``", check,
+                     *(span(corners[corner]) for corner, _ in liberty_files)))
+    return rows
+
+
 def placement(def_path):
     parts, rows, die = [], [], None
     with open(def_path) as stream:
@@ -181,6 +233,7 @@ def placement(def_path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", type=Path, default=Path("build"))
+    parser.add_argument("--update", type=Path, help="document whose tables are replaced in place")
     arguments = parser.parse_args()
     top = arguments.build / "vendome_corr"
 
@@ -188,16 +241,37 @@ def main():
     width, height, pins, obstructions = read_lef(top / "abstract" / "vendome_corr.lef")
     outline = [(name, f"{box[0]:.2f}, {box[1]:.2f}", f"{box[2]:.2f}, {box[3]:.2f}", f"{box[2] - box[0]:.2f} x {box[3] - box[1]:.2f}")
                for name, box in (("die (DEF)", die), ("core rows (DEF)", core), ("macro (LEF)", (0, 0, width, height)))]
-    print(table(["Outline", "Lower left (um)", "Upper right (um)", "Size (um)"], outline))
-    print(table(["Partition", "x (um)", "y (um)", "Orientation"], parts))
-    print(table(["Edge", "Pin", "Direction", "Layer", "Position (um)"], pin_rows(pins, width, height)))
-    print(table(["Net", "Straps", "Width (um)", "Pitch (um)", "First centre x (um)", "Pins over the full height", "Other pins span y (um)"], strap_rows(pins, height)))
-    print(table(["Layer", "x1", "y1", "x2", "y2"], obstructions))
-    print(table(["Pins", "Count", "Gate area (um2)", "Diffusion area (um2)", "Largest metal area (um2)", "Cumulative area ratio"], antenna_rows(pins)))
     clocks, slew = clock_rows([(corner, top / "abstract" / f"vendome_corr_{corner}.lib") for corner in ("slow", "typ", "fast")])
-    print(f"clock tree paths at an input slew of {slew} ns\n")
-    print(table(["Clock pin", "Slow (ns)", "Typical (ns)", "Fast (ns)"], clocks))
+    shift = shift_rows([(corner, top / "abstract" / f"vendome_corr_shift_{corner}.lib") for corner in ("slow", "typ", "fast")], slew, 0.020)
+    tables = [
+        table(["Outline", "Lower left (um)", "Upper right (um)", "Size (um)"], outline),
+        table(["Partition", "x (um)", "y (um)", "Orientation"], parts),
+        table(["Edge", "Pin", "Direction", "Layer", "Position (um)"], pin_rows(pins, width, height)),
+        table(["Net", "Straps", "Width (um)", "Pitch (um)", "First centre x (um)", "Pins over the full height", "Other pins span y (um)"],
+              strap_rows(pins, height)),
+        table(["Layer", "x1", "y1", "x2", "y2"], obstructions),
+        table(["Pins", "Count", "Gate area (um2)", "Diffusion area (um2)", "Largest metal area (um2)", "Cumulative area ratio"],
+              antenna_rows(pins)),
+        table(["Clock pin", "Slow (ns)", "Typical (ns)", "Fast (ns)"], clocks),
+        table(["Ports", "Clock", "Check", "Slow (ns)", "Typical (ns)", "Fast (ns)"], shift),
+    ]
+    print(f"clock tree paths and shift views at an input and clock slew of {slew} ns, outputs at 20 fF\n")
+    if arguments.update is None:
+        print("\n".join(tables))
+        return 0
 
+    # each table of the document is replaced by the generated one of the same header
+    text = arguments.update.read_text()
+    for generated in tables:
+        header = generated.splitlines()[1]
+        found = re.search(r"^\.\. csv-table::\n" + re.escape(header) + r"\n\n(?:   .*\n)+", text, re.M)
+        if not found:
+            print(f"integration_tables: no table with {header.strip()} in {arguments.update}", file=sys.stderr)
+            return 1
+        text = text[:found.start()] + generated + text[found.end():]
+    arguments.update.write_text(text)
+    print(f"{arguments.update}: {len(tables)} tables replaced")
+    return 0
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

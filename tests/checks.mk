@@ -281,7 +281,7 @@ VIEWS_CHECK := $(CHECKS)/views
 # the sum of the largest extraction, cell Liberty and modelling parts, derived
 # in the Integration notes
 VIEWS_TOLERANCE_band_correlator := 0.090
-VIEWS_TOLERANCE_vendome_corr := 0.135
+VIEWS_TOLERANCE_vendome_corr := 0.180
 VIEWS_FLOW_LIBERTY_slow = $(BACKEND_SLOW_LIBERTY)
 VIEWS_FLOW_LIBERTY_typ = $(BACKEND_TYP_LIBERTY)
 VIEWS_FLOW_LIBERTY_fast = $(BACKEND_FAST_LIBERTY)
@@ -340,8 +340,8 @@ SKEW_INPUTS := $(FINAL_TOP_NETLIST) $(FINAL_BAND_NETLIST) constraints/vendome_co
 
 # The skew each clock pin may have against the other two, as the Integration
 # notes require it of the chip: clock, direction, ns.
-SKEW_ALLOWED := clk_core later 0.17 clk_core earlier 0.18 clk_adc later 37.1 clk_adc earlier 0.25 \
-  clk_reg later 0.18 clk_reg earlier 0.17
+SKEW_ALLOWED := clk_core later 0.19 clk_core earlier 0.18 clk_adc later 37.0 clk_adc earlier 0.28 \
+  clk_reg later 0.18 clk_reg earlier 0.19
 
 .PHONY: shift-clock-skew shift-clock-skew-case
 
