@@ -192,9 +192,15 @@ A few targets of the specification are measured by the project's own checks, bec
    * - ``check-abstract-metal-case``, in ``make handoff``
      - every metal shape of a level's GDS lies under a pin or blockage of its LEF, every pin on drawn metal, and every supply strap is a pin over its whole length
      - the partition's LEF with every second ``VDD`` strap left out
-   * - ``check-handoff-sdc``
-     - each handed-off SDC, read alone in a new timing session, gives sign-off's worst setup and hold slack within 1 ps
+   * - ``check-handoff-sdc``, in ``make handoff``
+     - each handed-off SDC, read alone in a new timing session with the handed-off netlist, SPEF and views, gives sign-off's worst setup and hold slack within 1 ps
      - the partition's functional constraints at the fast corner without their early derate
+   * - ``check-views``, in ``make handoff``
+     - every port's arcs in each level's functional and shift views at every corner agree with the final netlist timed flat on sign-off's extraction, within the level's tolerance
+     - the partition's functional view read as its shift view
+   * - ``shift-clock-skew``
+     - every shift path keeps positive slack with each clock pin moved by the skew that the Integration notes allow in shift
+     - ``shift-clock-skew-case``, ``clk_core`` 0.20 ns later than the other pins
 
 Reset
 ~~~~~
@@ -225,7 +231,17 @@ Abstract metal
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
 
-``check-handoff-sdc`` reads each handed-off SDC alone in OpenSTA, with the level's final netlist, the corner's Liberty views and sign-off's extraction, and compares the worst setup and hold slack of each mode and corner with sign-off's record. It fails on a difference over 1 ps and on a line that the timer does not read. The Integration notes (section Constraints) describe how the files are written.
+``check-handoff-sdc`` reads each handed-off SDC alone in OpenSTA, with the handed-off netlist, the corner's Liberty (at the top with the partition's handed-off view) and the handed-off SPEF, which is sign-off's extraction, and compares the worst setup and hold slack of each mode and corner with sign-off's record. It fails on a difference over 1 ps and on a line that the timer does not read. The Integration notes (section Constraints) describe how the files are written.
+
+Timing views
+~~~~~~~~~~~~
+
+``check-views`` times each view as the one instance of a wrapper and the level's final netlist flat, both in OpenSTA under constraints derived from the mode's own, in which every port counts from the clock at its pin. It compares the worst slack of every port, check and clock, and fails on a difference over the level's tolerance, on an arc that one side alone times, on a missing file and on an unparsed line. Two further flat sessions, on the flow's extraction and on the kit's Liberty, split each difference into its causes. The Integration notes (section Timing views against flat timing) derive the tolerances of 90 ps for the partition and 180 ps for the top.
+
+Shift clock skew
+~~~~~~~~~~~~~~~~
+
+``scripts/shift_clock_skew.tcl`` times both levels flat in OpenSTA on sign-off's extraction at the slow and fast corners in the shift mode. It lists the paths between each pair of clocks, moves one clock's source latency at a time until the worst setup or hold slack of all shift paths reaches zero, and then holds each pin at the skew that the Integration notes allow (section Clocks). The check fails on negative slack at an allowed skew, on a missing file and on an unparsed line. The Shift clock skew run record gives the limits and their binding paths.
 
 Hold buffers
 ~~~~~~~~~~~~
@@ -246,7 +262,7 @@ The target reads both routed levels from the back end. ``FLAT_TOP_NETLIST`` and 
 Results
 ~~~~~~~
 
-These figures come from the release run, ``make signoff`` at commit ``1f950ab`` in a new clone with an empty ``build/`` (Release record): the reset checks on the RTL and on the synthesized and final netlists, the scan shift on the placed and final netlists, and the hold-buffer share, flat timing and strict antenna deck on the routed levels.
+These figures come from the release run of 1.1, ``make signoff`` at commit ``43c61ce`` in a new clone with an empty ``build/`` (Release record): the reset checks on the RTL and on the synthesized and final netlists, the scan shift on the placed and final netlists, and the hold-buffer share, flat timing and strict antenna deck on the routed levels.
 
 .. list-table::
    :header-rows: 1
@@ -267,19 +283,25 @@ These figures come from the release run, ``make signoff`` at commit ``1f950ab`` 
      - 8 chains of 88 to 481 flops, pass
      - 41 chains of 2 to 563 flops (32 of them through the partitions), pass
    * - scan shift, final netlist
-     - 8 chains of 88 to 481 flops through 163 buffers and inverters, pass
-     - 41 chains of 2 to 563 flops through 1,385 buffers and inverters, pass
+     - 8 chains of 88 to 481 flops through 157 buffers and inverters, pass
+     - 41 chains of 2 to 563 flops through 1,101 buffers and inverters, pass
    * - hold-buffer share of the routed DEF
-     - 0.74% (345 cells, 3,184.3 of 431,435.3 um2)
-     - 2.06% (1,136 cells, 10,507.2 of 510,258.3 um2)
+     - 0.72% (337 cells, 3,111.7 of 431,362.7 um2)
+     - 2.14% (1,184 cells, 10,964.4 of 511,700.7 um2)
    * - strict antenna deck, worst cumulative ratio
-     - 197.2, no net at 200
-     - 197.2 (inside a partition), no net at 200
+     - 199.6, no net at 200
+     - 199.6 (inside a partition), no net at 200
    * - hand-off constraints, largest gap to sign-off's slack
-     - 0.3 ps
-     - 1.0 ps
+     - 0.5 ps
+     - 0.9 ps
+   * - timing views, largest difference to flat timing (tolerance)
+     - 82.7 ps (90 ps)
+     - 119.7 ps (180 ps)
+   * - shift clock-pin skew at the allowed figures, worst slack
+     -
+     - +0.002 ns (fast corner)
    * - flat timing, worst of both modes
-     - setup +0.405 ns (func, slow), hold +0.058 ns (fast), port register skew 0.102 ns against 0.291 ns, reset release at least +4.118 ns recovery and +0.319 ns removal
+     - setup +0.686 ns (func, slow), hold +0.030 ns (shift, fast), port register skew 0.218 ns against 0.291 ns, reset release at least +4.245 ns recovery and +0.460 ns removal
      -
 
 Flat timing covers both levels together, so its figures stand in one row. Each check's bad input failed as it should in the same run: both broken chains with 9 wrong bits, the copies with a cut reset with ``tap_valid`` and ``meas_valid`` unknown while the reset was asserted, the antenna case at 245 and the constraints without their early derate. These checks run without cell timing, so they show the order and length of the chains and the reset of every handshake output, and not the margins that the clock tree and hold buffers give.

@@ -256,3 +256,33 @@ One row for each run that decided something, in order. Slack is setup at the slo
      - 0
      - 513,236 um2
      - Sign-off of the top level, Release record
+   * - partition, release run of 1.1 (``make signoff``, new clone)
+     - ``43c61ce``
+     - sign-off, every check
+     - +1.126 ns
+     - 0
+     - +0.059 ns
+     - 0 (2)
+     - 0
+     - 431,710 um2
+     - Sign-off of the partition, Release record
+   * - top, release run of 1.1 (``make signoff``, new clone)
+     - ``43c61ce``
+     - sign-off, every check (rtl open)
+     - +0.870 ns
+     - 0
+     - +0.122 ns
+     - 0 (20)
+     - 0
+     - 514,620 um2
+     - Sign-off of the top level, Release record
+   * - shift clock-pin skew, flat across both levels
+     - ``43c61ce``
+     - OpenSTA on sign-off's extraction, shift mode
+     - +1.191 ns
+     - 0
+     - +0.059 ns
+     - not routed here
+     - not checked here
+     - not read
+     - Shift clock skew run

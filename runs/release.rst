@@ -1,10 +1,189 @@
 Release record
 ==============
 
-Release 1.0 was built from a new clone of commit ``1f950ab`` with an empty ``build/`` (a link to an empty cache folder) and an empty ``HOME``, by following the README: ``bash .ci/run``, ``make signoff``, ``make handoff``, and the release bars of both levels (``signoff run signoff/LEVEL.toml --release``) on that build. The later commits up to the tag change only ``runs/``, ``doc/`` and the README.
+Each release is built from a new clone with an empty ``build/`` (a link to an empty cache folder) and an empty ``HOME``, by following the README: ``bash .ci/run``, ``make signoff``, ``make handoff``, and the release bars of both levels (``signoff run signoff/LEVEL.toml --release``) on that build.
+
+Release 1.1
+-----------
+
+Release 1.1 was built from a new clone of commit ``43c61ce``. ``bash .ci/run`` ran in a second new clone of the same commit at the same time. ``make signoff`` ran with ``RECORD=1``, because the layout changed and the record check must compare the release bars with this layout's figures, and its ``runs/signoff.csv`` is the committed one. The later commits change only ``runs/``, ``doc/`` and the README.
+
+Changes since release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+**Shift-mode views.** Both levels' Liberty views were written from the functional constraints alone, so a ``scan_in`` bit had only a setup arc from the functional 7.272 ns bound and no hold arc. The abstract stage now also writes each level's shift views (``NAME_shift_slow.lib`` and the others), one session a corner, from the shift constraints without their driving cell, and the top's shift views read the partition through its own shift views. Every ``scan_in`` bit carries setup and hold on its chain's clock, every ``scan_out`` bit its clock-to-output arc, and the reset pins the setup check through the bypassed synchronizers (partition ``rst_core_n`` 2.80 to 3.32 ns at the slow corner).
+
+**Scan ports on their own chains' clocks.** The shift constraints budgeted every scan port on ``clk_core``, so the ports of the ``clk_adc`` and ``clk_reg`` chains crossed clocks in shift and set a clock-pin skew limit of 0.143 ns. Each scan port is now budgeted on the clock of its own chain.
+
+**Reset bound of the top in shift.** The top's shift constraints selected the partition views with the filter ``is_hierarchical == false``, which OpenSTA does not match, and disabled the views' reset checks. They now select the views by their library names, which both timers match, and end the 2.5 ns bound on the views' reset checks, which stay timed. Sign-off times the bound and its exceptions check passes. Read through the shift views, the bound is left out and the one-period bound ends on the views' own reset checks. The trial of a mode variable in the macro's Liberty path showed that sign-off takes one view a macro and corner: the shift mode read the functional view with ``VIEW`` set from ``[vars]`` alone.
+
+**Global-route reserve.** With the new shift constraints the top's repairs took another path and left 69 global-route edges in the reserve, every one with free tracks, against a stop limit of 50. The limit is now 100, and the route came out with no violation.
+
+**Hold at the top's core outputs.** Flat timing read -0.012 ns of hold at ``meas_data[48]`` at the fast corner where sign-off read +0.195 ns, because flat timing counts the output budgets from the mean clock arrival of the whole macro, which the partitions' registers put 0.21 ns after the top's own. The flow now keeps 0.25 ns more hold in hand at ``meas_valid`` and ``meas_data``.
+
+**Signed-off parasitics and the hand-off checks.** The handed-off SPEF of each corner is now sign-off's extraction, which the manifest names. ``make handoff`` reads every handed-off SDC alone with the handed-off netlist, SPEF and partition view, and runs the new view check (Integration notes, section Timing views against flat timing).
+
+**Shift clock-pin skew.** ``make shift-clock-skew`` measures the skew between the three clock pins that shift holds, which the Integration notes (section Clocks) now state as a requirement on the chip (Shift clock skew run).
+
+**GDS without time stamps and smaller pictures.** The GDS merge writes no time stamps, so the same layout gives the same file. The layout pictures are drawn about 1,000 pixels across, and ``make pictures`` writes the records' copies in 256 colours.
+
+Release run
+~~~~~~~~~~~
+
+.. list-table:: Steps of the release run of 1.1, in new clones of ``43c61ce`` with an empty ``build/`` and ``HOME``
+   :header-rows: 1
+
+   * - Step
+     - Command
+     - Result
+     - Wall time
+   * - CI, in a second clone at the same time as the next step
+     - ``bash .ci/run``
+     - 8 of 8 steps passed
+     - 7 min 51 s
+   * - build, sign-off and project checks
+     - ``make signoff RECORD=1``
+     - partition SIGNOFF PASS, top SIGNOFF OPEN (rtl), 15 project checks passed
+     - 61 min 16 s
+   * - hand-off
+     - ``make -j4 handoff``
+     - both levels' views, manifests, LEF checks, hand-off constraint check and view check passed
+     - 7 min 17 s
+   * - release bars, partition
+     - ``signoff run signoff/band_correlator.toml --release --out build/release/band_correlator``
+     - SIGNOFF PASS (30 passed)
+     - 3 min 4 s
+   * - release bars, top
+     - ``signoff run signoff/vendome_corr.toml --release --out build/release/vendome_corr``
+     - SIGNOFF FAIL on rtl alone (30 passed)
+     - 6 min 47 s
+
+The summary of ``make signoff``::
+
+    build                        done in 2 min
+    sign-off band_correlator     SIGNOFF PASS (exit 0)
+    sign-off vendome_corr        SIGNOFF OPEN (exit 0)
+    flat timing                  pass
+    floorplan and scan, partition pass
+    floorplan and scan, top      pass
+    scan shift, partition        pass
+    scan shift, top              pass
+    scan shift, final partition  pass
+    scan shift, final top        pass
+    reset, RTL                   pass
+    reset, netlists              pass
+    reset, final netlists        pass
+    hold buffers, partition      pass
+    hold buffers, top            pass
+    removed cells                pass
+    shift clock-pin skew         pass
+    strict antenna deck          pass
+    full sign-off: 61 min, 8 threads, commit 43c61ce with local changes
+
+The local change is ``runs/signoff.csv``, which ``RECORD=1`` wrote, and the hand-off manifests name the commit the same way. That file is committed after the run. The verdicts and figures of both whole sign-offs are in the Sign-off of the partition and Sign-off of the top level records. The partition's release bars gave every check a pass and the record check 16 of 16 items against the figures of the same run.
+
+Layout files against release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The netlists, DEFs and GDS of both levels differ from release 1.0's, because the shift constraints and the top's output hold margin changed the repairs. The working build of the same commit gave the same files byte for byte, the GDS included now that it holds no time stamps. First 12 digits of each SHA-256:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Release 1.0
+     - Release 1.1
+   * - ``band_correlator`` ``final.v``
+     - ``a38f8a38a474``
+     - ``851c426f9af0``
+   * - ``band_correlator`` ``final.def``
+     - ``e85739cf7119``
+     - ``94fafe907d4a``
+   * - ``band_correlator`` ``final.gds``
+     - ``a231afffef03``
+     - ``0f02456a5e1a``
+   * - ``vendome_corr`` ``final.v``
+     - ``bb6c5702beaf``
+     - ``5da060e2948d``
+   * - ``vendome_corr`` ``final.def``
+     - ``57e32b7dfac7``
+     - ``5d3a08bc1973``
+   * - ``vendome_corr`` ``final.gds``
+     - ``aae3ea0f4eb9``
+     - ``f14c9911a306``
+
+.. list-table:: Figures, release 1.0 against 1.1
+   :header-rows: 1
+
+   * - Figure
+     - 1.0
+     - 1.1
+   * - partition sign-off setup and hold
+     - +1.315 ns, +0.066 ns
+     - +1.126 ns, +0.059 ns
+   * - top sign-off setup and hold
+     - +0.539 ns, +0.117 ns
+     - +0.870 ns, +0.122 ns
+   * - flat timing setup and hold
+     - +0.405 ns, +0.058 ns
+     - +0.686 ns, +0.030 ns
+   * - hold buffers, partition and top
+     - 0.74%, 2.06%
+     - 0.72%, 2.14%
+   * - strict antenna deck, worst ratio
+     - 197.2
+     - 199.6
+   * - shift clock-pin skew held
+     - not measured
+     - 0.18 ns between every pair of pins
+
+Checks on the shipped views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hand-off constraints on the handed-off files (``make handoff``), worst slack in ns, sign-off's record against each SDC read alone with the handed-off netlist and SPEF::
+
+    band_correlator
+    mode   corner     setup     fresh    diff      hold     fresh    diff
+    func   slow    1.125824  1.125824 +0.0000  0.163721  0.163721 +0.0000
+    func   typ     2.040456  2.039934 -0.0005  0.180112  0.180112 +0.0000
+    func   fast    2.271699  2.271253 -0.0004  0.059024  0.059024 +0.0000
+    shift  slow    3.009475  3.009475 +0.0000  0.163700  0.163700 +0.0000
+    shift  typ     4.640757  4.640757 +0.0000  0.168623  0.168151 -0.0005
+    shift  fast    5.597883  5.597883 +0.0000  0.059047  0.059047 +0.0000
+    vendome_corr
+    func   slow    0.870148  0.870148 +0.0000  0.381280  0.381280 +0.0000
+    func   typ     2.397456  2.398353 +0.0009  0.226374  0.226374 +0.0000
+    func   fast    3.018450  3.018961 +0.0005  0.122346  0.122346 +0.0000
+    shift  slow    1.552810  1.552810 +0.0000  0.381428  0.381428 +0.0000
+    shift  typ     1.972325  1.972325 +0.0000  0.226337  0.226337 +0.0000
+    shift  fast    2.165370  2.165370 +0.0000  0.122375  0.122375 +0.0000
+
+Its bad case failed with ``band_correlator func fast hold: 0.094220 ns against 0.059024 ns signed off``.
+
+Views against flat timing (``make check-views``), largest difference of each view and the level's tolerance::
+
+    band_correlator func slow: 250 arcs, largest difference -47.8 ps at scan_out[2] max clk_core, tolerance 90 ps: pass
+    band_correlator shift slow: 266 arcs, largest difference -82.7 ps at rst_core_n setup clk_core, tolerance 90 ps: pass
+    vendome_corr func slow: 415 arcs, largest difference -110.9 ps at scan_out[4] max clk_core, tolerance 180 ps: pass
+    vendome_corr shift slow: 499 arcs, largest difference -119.7 ps at rst_core_n setup clk_core, tolerance 180 ps: pass
+
+The typical and fast views passed with smaller differences (Integration notes, section Timing views against flat timing), and the bad case failed with ``check_views: band_correlator shift slow: scan_in[0] hold clk_adc timed in the flat alone``.
+
+Stricter antenna deck (``make check-antenna-strict``): worst cumulative ratio 199.6 on Metal4 and above at both levels, on one partition net at (851.9, 915.4) um in the partition; no net at 200, none over 220. The LEF checks passed at both levels, and their bad case failed.
+
+Not checked
+~~~~~~~~~~~
+
+DRC density was not run, and the DRC check of the release bars left out the kit's extra rules (its note: a release of over 10,000 cells). No gate-level run with cell timing and no scan capture was made. CI ran in a second clone of the release commit at the same time as ``make signoff``, not before it in the same clone.
+
+
+Release 1.0
+-----------
+
+Release 1.0 was built from a new clone of commit ``1f950ab`` with an empty ``build/`` (a link to an empty cache folder) and an empty ``HOME``, by following the README: ``bash .ci/run``, ``make signoff``, ``make handoff``, and the release bars of both levels (``signoff run signoff/LEVEL.toml --release``) on that build. The later commits up to ``02ac86f``, release 1.0, change only ``runs/``, ``doc/`` and the README.
 
 Changes since the last sign-off
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 **Supply pins over the partitions.** The top's grid generator makes pins of the TopMetal1 straps it draws, and stops them at the partitions' keep-out. The straps that the power-grid stage then draws over each partition, to meet the partition's own, had no pin, and the abstract stage took TopMetal1 out of the blockage altogether. The top LEF therefore showed 116 straps only north of the partitions, with neither pin nor blockage below y = 929.38 um. The power-grid stage now makes each level's supply pins from every TopMetal1 strap of the net, merged into one shape a column, and the abstract stage blocks any TopMetal1 metal that is not a pin (there is none). The partition's pins were already whole, and its netlist and timing did not change.
 
@@ -46,7 +225,7 @@ Changes since the last sign-off
 Before the release commit, the top's figures of this layout were written to ``runs/signoff.csv`` by a whole sign-off with ``--record`` on a build of the same flow (SIGNOFF OPEN on rtl alone, 27 minutes), so that the release run's record check compares with them. The release run's ``make signoff`` rebuilt the same netlists and DEFs byte for byte, and its record check passed at both levels.
 
 Release run
------------
+~~~~~~~~~~~
 
 .. list-table:: Steps of the release run, in a new clone of ``1f950ab`` with an empty ``build/`` and ``HOME``
    :header-rows: 1
@@ -101,7 +280,7 @@ The summary of ``make signoff``::
 The verdicts and figures of both whole sign-offs are in the Sign-off of the partition and Sign-off of the top level records.
 
 Release bars
-------------
+~~~~~~~~~~~~
 
 Partition (``signoff run signoff/band_correlator.toml --release``), the N/A rows, DRC, record, figures and verdict::
 
@@ -127,7 +306,7 @@ Top (``signoff run signoff/vendome_corr.toml --release``), the N/A rows, the fai
     SIGNOFF FAIL vendome_corr (not signed off): 30 passed; failed: rtl; not applicable: frozen, rebuilt, faults
 
 Checks on the shipped views
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 LEF against GDS on TopMetal1 (``make handoff``, ``scripts/check_abstract_metal.py``, every layer from Metal1 checked as well)::
 
@@ -183,6 +362,6 @@ Scan shift and reset on the final netlists (``make check-scan-band-final check-s
     vendome_corr_final_cut: fails with the reset of meas_valid cut
 
 Not checked
------------
+~~~~~~~~~~~
 
 DRC density was not run, and the DRC check of the release bars left out the kit's extra rules (its note: a release of over 10,000 cells). No gate-level run with cell timing and no scan capture was made. The handed-off SPEF is the flow's extraction, not sign-off's (Integration notes, section Constraints).
