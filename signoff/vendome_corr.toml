@@ -27,6 +27,24 @@ lef = "build/band_correlator/abstract/band_correlator.lef"
 gds = "build/band_correlator/backend/final.gds"
 lib = { slow = "build/band_correlator/abstract/band_correlator_slow.lib", typical = "build/band_correlator/abstract/band_correlator_typ.lib", fast = "build/band_correlator/abstract/band_correlator_fast.lib" }
 
+# Each corner times and measures power with the restricted cell Liberty that the
+# back end closes on (make kit), so that layout, views and sign-off read one
+# library revision.
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib = "build/kit/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib = "build/kit/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib = "build/kit/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 [platform]
 lef = ["build/kit/sg13g2_tech.lef", "build/kit/sg13g2_stdcell.lef"]
 
