@@ -184,9 +184,9 @@ endef
 # The project's constraints count the port budgets from the register nearest
 # each clock's mean arrival, which sign-off picks in a session of one corner
 # on its own extraction and Liberty. Each mode is therefore written once a
-# corner from those same inputs. The flow's own extraction and the kit's
-# Liberty pick other registers, which moved the partition's setup by up to
-# 5.5 ps.
+# corner from those same inputs. In a trial on the flow's own extraction
+# (with the Liberty revision that sign-off read before 1.2) other registers
+# were picked, which moved the partition's setup by up to 5.5 ps.
 HANDOFF_SDC := $(BUILD)/handoff_sdc
 STA ?= sta
 
@@ -194,10 +194,10 @@ STA ?= sta
 HANDOFF_SDC_OF = $(foreach corner,slow typ fast,$(foreach mode,func shift,$(HANDOFF_SDC)/$(1)/$(1)_$(corner).$(mode).sdc))
 HANDOFF_SDC_FILES := $(call HANDOFF_SDC_OF,band_correlator) $(call HANDOFF_SDC_OF,vendome_corr)
 
-# Sign-off times the cells with the flow platform's Liberty, whose pin
-# capacitance ranges differ from the kit's copy: $(1) corner, $(2) level,
-# $(3) folder of the partition's views (default the back end's)
-HANDOFF_LIBERTY = $(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_$(HANDOFF_CORNER_$(1)).lib \
+# Liberty as sign-off reads it, the restricted kit's at each corner: $(1)
+# corner, $(2) level, $(3) folder of the partition's views (default the back
+# end's)
+HANDOFF_LIBERTY = $(KIT)/sg13g2_stdcell_$(HANDOFF_CORNER_$(1)).lib \
   $(foreach macro,$(MACROS),$(SRAM)/lib/$(macro)_$(HANDOFF_MEMORY_$(1)).lib) \
   $(if $(filter vendome_corr,$(2)),$(or $(3),$(ABSTRACT_BAND))/band_correlator_$(1).lib)
 HANDOFF_MACRO_LEFS = $(LAYOUT_MACRO_LEFS) $(if $(filter vendome_corr,$(1)),$(ABSTRACT_BAND)/band_correlator.lef)
