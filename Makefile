@@ -299,6 +299,20 @@ pictures: $(RECORD_PICTURES)
 
 .PHONY: pictures
 
+# workload power of each level by group and by unit, from sign-off's records
+# of the same build
+POWER := $(BUILD)/power
+
+$(POWER)/%.rst: FORCE
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/power_breakdown.py --level $* --record $(BUILD)/signoff/$* \
+	  $(if $(filter vendome_corr,$*),--partition-record $(BUILD)/signoff/band_correlator) \
+	  --run "$(or $(RUN),build/signoff/$*)" > $@ || { rm -f $@; exit 1; }
+
+power-breakdown: $(POWER)/band_correlator.rst $(POWER)/vendome_corr.rst
+
+.PHONY: power-breakdown
+
 # every level rebuilt to GDS, signed off whole and checked, with the thread
 # count pinned; RECORD=1 renews the sign-off figures in runs/signoff.csv
 SIGNOFF_THREADS := $(THREADS)

@@ -180,7 +180,7 @@ def main():
         raise BreakdownError(f"{len(missing)} instances of the power table are not in the netlist, first {missing[0]}")
 
     total = sum(sum(parts) for parts in groups.values())
-    if abs(total - figures["power_mw"]) > 0.001 * figures["power_mw"]:
+    if abs(total - figures["power_mw"]) > 1e-4:
         raise BreakdownError(f"the parts add to {total:.3f} mW against sign-off's {figures['power_mw']:.3f} mW")
     expected = {"clock network": figures["clock_power_mw"], "registers": figures["sequential_power_mw"],
                 "combinational": figures["combinational_power_mw"]}
