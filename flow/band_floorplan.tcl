@@ -41,12 +41,14 @@ set pong_halo [expr {$halo * (2 * ($sample_width + $halo) + $sample_height)}]
 set state_halo [expr {$halo * ($state_width + $halo + $state_height)}]
 set core_area [expr {$cell_area / $start_utilization + $macro_area + $ping_halo + $pong_halo + $state_halo}]
 
-# Width plus channel is a whole number of strap pitches, so the top's straps
-# continue the partition's over every copy, mirrored or not.
-set nominal_width [expr {sqrt($core_area / $band_aspect)}]
-set pitches [expr {round(($nominal_width + $band_channel) / $strap_pitch)}]
-set core_width [expr {$pitches * $strap_pitch - $band_channel}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+# The outline stays as handed to integration. Width plus channel is a whole
+# number of strap pitches, so the top's straps continue the partition's over
+# every copy, mirrored or not.
+lassign $band_core_size core_width core_height
+if {$core_area > $core_width * $core_height} {
+  error [format "the cells need a core of %.0f um2 at %.2f utilization, over the outline's %.0f um2" \
+    $core_area $start_utilization [expr {$core_width * $core_height}]]
+}
 
 # One row is left free along the south and north edges, so the rails stay
 # inside the die.

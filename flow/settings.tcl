@@ -14,9 +14,10 @@ set top_keepout 10.0
 set north_band 160.0
 set top_utilization 0.45
 
-# A partition keeps the height over width of the first outline (1,110 by
-# 895 um) as its cell area changes, so the strip stays near 5.5:1.
-set band_aspect [expr {895.0 / 1110.0}]
+# Outlines as handed to integration in release 1.1. The floorplans keep
+# them, and stop if the cells no longer fit at the start utilization.
+set band_core_size {1132.32 914.76}
+set top_region_width 1382.08
 
 # The channel is a whole number of sites, so mirrored partitions stay on
 # the top's site and track grid.

@@ -64,7 +64,11 @@ set pin_rows 3
 set wire_strip [expr {max(0.0, $memory_channel - 2 * $halo - $pin_rows * $row_height)}]
 set channel_strips [expr {([llength $memories] - 1) * ($memory_width + 2 * $halo) * $wire_strip}]
 set region_area [expr {$cell_area / $top_utilization + $memory_area + $memory_halo + $channel_strips}]
-set region_width [expr {max($memory_width + $halo, $region_area / $core_height)}]
+set region_width $top_region_width
+if {$region_area / $core_height > $region_width} {
+  error [format "the top region needs %.0f um of width at %.2f utilization, over the outline's %.0f um" \
+    [expr {$region_area / $core_height}] $top_utilization $region_width]
+}
 
 # Partitions 0 and 1 sit west of the region, 2 and 3 east of it, mirrored.
 # Every partition's origin falls on a whole strap pitch, so the top's straps
