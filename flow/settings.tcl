@@ -59,7 +59,7 @@ set data_max_transition 1.2
 # 0.21 ns after the top's own at the fast corner, so the flow keeps 0.25 ns
 # more hold in hand at those outputs.
 set output_hold_margin(vendome_corr) 0.25
-set output_hold_ports(vendome_corr) {meas_valid meas_data[*]}
+set output_hold_ports(vendome_corr) {meas_valid meas_data[*] scan_out[34] scan_out[35] scan_out[36] scan_out[37] scan_out[38] scan_out[39] scan_out[40]}
 
 # placement
 set place_density 0.60
