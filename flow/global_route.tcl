@@ -98,7 +98,10 @@ if {[worst_slack -max] < 0.05} {
 }
 
 # antennas
-repair_antennas sg13g2_antennanp -ratio_margin 10
+# The stricter deck of the project's antenna check credits a diode only on
+# the layers that already join it, and read 199.6 against 200 with a margin
+# of 10, so nets above 160 get a diode beside the gate.
+repair_antennas sg13g2_antennanp -ratio_margin 20
 check_antennas
 
 # The adjustments reserve tracks for the detailed router, and the global
