@@ -285,14 +285,12 @@ module channel_state #(
     end
   end
 
-  // port flops and read data straight from the macro pins
+  // port flops
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_enable <= 1'b0;
       mem_write <= 1'b0;
       mem_address <= '0;
-      mem_write_data <= '0;
-      read_data <= '0;
       read_tag_valid <= '0;
       read_tag_load <= '0;
       for (int i = 0; i < 3; i++) begin
@@ -302,8 +300,6 @@ module channel_state #(
       mem_enable <= request;
       mem_write <= request_write;
       mem_address <= request_address;
-      mem_write_data <= request_data;
-      read_data <= mem_read_data;
       read_tag_valid <= {read_tag_valid[1:0], request && !request_write};
       read_tag_load <= {read_tag_load[1:0], request && !request_write && (start_load || operation == OP_LOAD)};
       // a load cut short by a capture leaves reads in flight, which must not reach the register
@@ -313,6 +309,42 @@ module channel_state #(
       read_tag_word[0] <= request_word;
       read_tag_word[1] <= read_tag_word[0];
       read_tag_word[2] <= read_tag_word[1];
+    end
+  end
+
+  // write data, clocked only for a write
+  logic write_clk;
+
+  clock_gate u_write_gate (
+    .clk(clk),
+    .enable(request_write),
+    .scan_en(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_write_data <= '0;
+    end else begin
+      mem_write_data <= request_data;
+    end
+  end
+
+  // read data straight from the macro pins, clocked only in the cycle that a read returns
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_tag_valid[1]),
+    .scan_en(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data <= '0;
+    end else begin
+      read_data <= mem_read_data;
     end
   end
 
@@ -375,13 +407,9 @@ module channel_state #(
       setup_channel <= '0;
       end_waiting <= 1'b0;
       end_channel <= '0;
-      pass_code_length <= '0;
     end else begin
       if (launch) begin
         load_valid <= 1'b0;
-      end
-      if (pass_start) begin
-        pass_code_length <= held_code_length;
       end
       if (pass_done && !capture) begin
         end_waiting <= 1'b1;
@@ -422,6 +450,24 @@ module channel_state #(
       if (disable_event && setup_channel == entry_channel) begin
         setup_valid <= 1'b0;
       end
+    end
+  end
+
+  // code length of the running pass
+  logic length_clk;
+
+  clock_gate u_length_gate (
+    .clk(clk),
+    .enable(pass_start),
+    .scan_en(scan_en),
+    .gated_clk(length_clk)
+  );
+
+  always_ff @(posedge length_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_code_length <= '0;
+    end else begin
+      pass_code_length <= held_code_length;
     end
   end
 
@@ -567,18 +613,28 @@ module channel_state #(
     assign held_sums[60*j +: WIDTH] = sums;
   end
 
-  // channel flags
-  always_ff @(posedge clk or negedge rst_n) begin
+  // channel flags, clocked only when a pass, a gap or an update can change them
+  logic flags_enable;
+  logic flags_clk;
+  logic written_enable;
+  logic written_clk;
+
+  assign flags_enable = gap || launch || pass_done || (start_update && update_is_enable) || disable_event;
+
+  clock_gate u_flags_gate (
+    .clk(clk),
+    .enable(flags_enable),
+    .scan_en(scan_en),
+    .gated_clk(flags_clk)
+  );
+
+  always_ff @(posedge flags_clk or negedge rst_n) begin
     if (!rst_n) begin
       enabled <= '0;
       generation <= '0;
       first_pass <= '0;
       partial <= '0;
       skip <= '0;
-      pass_dumped <= 1'b0;
-      for (int c = 0; c < 20; c++) begin
-        written[c] <= '0;
-      end
     end else begin
       if (gap) begin
         skip <= skip | (enabled & ~first_pass);
@@ -590,20 +646,12 @@ module channel_state #(
       end
 
       // flags change only when a pass ends, so an abandoned pass leaves them as they were
-      if (launch) begin
-        pass_dumped <= 1'b0;
-      end else if (dump_taken) begin
-        pass_dumped <= 1'b1;
-      end
       if (pass_done && (pass_dumped || dump_taken)) begin
         partial[pass_channel] <= 1'b0;
         skip[pass_channel] <= 1'b0;
       end
       if (pass_done) begin
         first_pass[pass_channel] <= 1'b0;
-      end
-      if (update_write && entry_type == UPD_CONFIG) begin
-        written[entry_channel][entry_word] <= 1'b1;
       end
       if (start_update && update_is_enable) begin
         enabled[entry_channel] <= 1'b1;
@@ -612,11 +660,43 @@ module channel_state #(
         partial[entry_channel] <= 1'b0;
         skip[entry_channel] <= 1'b0;
       end
-      // running state replaces configuration words, so the channel is configured again
       if (disable_event) begin
         enabled[entry_channel] <= 1'b0;
-        written[entry_channel] <= '0;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_dumped <= 1'b0;
+    end else if (launch) begin
+      pass_dumped <= 1'b0;
+    end else if (dump_taken) begin
+      pass_dumped <= 1'b1;
+    end
+  end
+
+  // A configuration write and a disable never fall in one cycle, because the write ends an
+  // update under way and the disable is taken only while the port is idle.
+  assign written_enable = (update_write && entry_type == UPD_CONFIG) || disable_event;
+
+  clock_gate u_written_gate (
+    .clk(clk),
+    .enable(written_enable),
+    .scan_en(scan_en),
+    .gated_clk(written_clk)
+  );
+
+  // running state replaces configuration words, so a disabled channel is configured again
+  always_ff @(posedge written_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < 20; c++) begin
+        written[c] <= '0;
+      end
+    end else if (disable_event) begin
+      written[entry_channel] <= '0;
+    end else begin
+      written[entry_channel][entry_word] <= 1'b1;
     end
   end
 
