@@ -291,6 +291,7 @@ module band_correlator #(
   pass_scheduler u_scheduler (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .block_ready(block_ready),
     .block_memory(block_memory),
     .gap(gap),

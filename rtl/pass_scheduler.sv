@@ -1,6 +1,7 @@
 module pass_scheduler (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        block_ready,
   input  logic        block_memory,
@@ -93,14 +94,12 @@ module pass_scheduler (
       block_waiting <= 1'b0;
       waiting_memory <= 1'b0;
       read_memory <= 1'b0;
-      remaining <= '0;
       pass_busy <= 1'b0;
       pass_channel <= '0;
       pass_start <= 1'b0;
       pass_abort <= 1'b0;
       streaming <= 1'b0;
       block_cycles <= '0;
-      block_number <= '0;
     end else begin
       pass_start <= launch;
       pass_abort <= abort_now;
@@ -114,7 +113,6 @@ module pass_scheduler (
         block_active <= 1'b1;
         block_waiting <= block_ready && block_waiting;
         read_memory <= block_waiting ? waiting_memory : block_memory;
-        remaining <= enabled;
         block_cycles <= 16'd1;
       end else if (block_end) begin
         block_active <= 1'b0;
@@ -122,20 +120,13 @@ module pass_scheduler (
       if (block_active && !start_block && block_cycles != 16'hFFFF) begin
         block_cycles <= block_cycles + 16'd1;
       end
-      if (block_end) begin
-        block_number <= block_number + 16'd1;
-      end
 
       // passes
       if (launch) begin
-        remaining[want_channel] <= 1'b0;
         pass_busy <= 1'b1;
         pass_channel <= want_channel;
       end else if (pass_done || abort_now) begin
         pass_busy <= 1'b0;
-      end
-      if (disable_event) begin
-        remaining[disable_channel] <= 1'b0;
       end
       if (pass_start) begin
         streaming <= 1'b1;
@@ -148,6 +139,38 @@ module pass_scheduler (
       if (gap) begin
         block_active <= 1'b0;
         block_waiting <= 1'b0;
+      end
+    end
+  end
+
+  // remaining passes and block number, clocked only when a block or pass starts or ends
+  logic block_clk;
+
+  clock_gate u_block_gate (
+    .clk(clk),
+    .enable(start_block || block_end || launch || disable_event || gap),
+    .scan_en(scan_en),
+    .gated_clk(block_clk)
+  );
+
+  always_ff @(posedge block_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      remaining <= '0;
+      block_number <= '0;
+    end else begin
+      if (start_block) begin
+        remaining <= enabled;
+      end
+      if (block_end) begin
+        block_number <= block_number + 16'd1;
+      end
+      if (launch) begin
+        remaining[want_channel] <= 1'b0;
+      end
+      if (disable_event) begin
+        remaining[disable_channel] <= 1'b0;
+      end
+      if (gap) begin
         remaining <= '0;
         block_number <= '0;
       end

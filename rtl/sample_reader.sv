@@ -37,13 +37,37 @@ module sample_reader (
   logic [1:0]  read_pointer;
   logic [2:0]  count;
 
-  // read data straight from the macro pins, 5.4 ns after the clock
-  always_ff @(posedge clk or negedge rst_n) begin
+  // read data straight from the macro pins, 5.4 ns after the clock, each memory's flops clocked
+  // only in the cycle that its read returns
+  logic ping_clk;
+  logic pong_clk;
+
+  clock_gate u_ping_gate (
+    .clk(clk),
+    .enable(macro_valid && !block_memory),
+    .scan_en(scan_en),
+    .gated_clk(ping_clk)
+  );
+
+  clock_gate u_pong_gate (
+    .clk(clk),
+    .enable(macro_valid && block_memory),
+    .scan_en(scan_en),
+    .gated_clk(pong_clk)
+  );
+
+  always_ff @(posedge ping_clk or negedge rst_n) begin
     if (!rst_n) begin
       ping_data <= '0;
-      pong_data <= '0;
     end else begin
       ping_data <= ping_read_data;
+    end
+  end
+
+  always_ff @(posedge pong_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pong_data <= '0;
+    end else begin
       pong_data <= pong_read_data;
     end
   end

@@ -141,7 +141,6 @@ module tap_sender #(
       slot_valid <= '0;
       slot_held <= '0;
       older <= 1'b0;
-      dumps_block <= '0;
     end else begin
       for (int s = 0; s < 2; s++) begin
         if (dropped[s] || (last_beat && send_slot == 1'(s))) begin
@@ -155,8 +154,25 @@ module tap_sender #(
         slot_valid[write_slot] <= 1'b1;
         slot_held[write_slot] <= !release_dump;
         older <= !write_slot;
-        dumps_block <= dump_block;
       end
+    end
+  end
+
+  // block number of the held dumps
+  logic dumps_clk;
+
+  clock_gate u_dumps_gate (
+    .clk(clk),
+    .enable(dump_write),
+    .scan_en(scan_en),
+    .gated_clk(dumps_clk)
+  );
+
+  always_ff @(posedge dumps_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dumps_block <= '0;
+    end else begin
+      dumps_block <= dump_block;
     end
   end
 
@@ -213,8 +229,6 @@ module tap_sender #(
       gap_pending <= 1'b0;
       block_pending <= 1'b0;
       block_first <= 1'b0;
-      pending_cycles <= '0;
-      pending_block <= '0;
     end else begin
       if (gap_notice) begin
         gap_pending <= 1'b1;
@@ -224,8 +238,6 @@ module tap_sender #(
       end
       if (block_notice) begin
         block_pending <= 1'b1;
-        pending_cycles <= notice_cycles;
-        pending_block <= notice_block;
         if (!gap_pending || send_gap) begin
           block_first <= 1'b1;
         end
@@ -235,32 +247,72 @@ module tap_sender #(
     end
   end
 
+  // figures of the waiting block notice
+  logic notice_clk;
+
+  clock_gate u_notice_gate (
+    .clk(clk),
+    .enable(block_notice),
+    .scan_en(scan_en),
+    .gated_clk(notice_clk)
+  );
+
+  always_ff @(posedge notice_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_cycles <= '0;
+      pending_block <= '0;
+    end else begin
+      pending_cycles <= notice_cycles;
+      pending_block <= notice_block;
+    end
+  end
+
   // transmitter
+  logic beat_valid;
+  logic data_clk;
+
+  assign beat_valid = start_dump || (ready && sending) || send_block || send_gap;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sending <= 1'b0;
       send_slot <= 1'b0;
       beat <= '0;
       tap_valid <= 1'b0;
-      tap_data <= '0;
     end else begin
-      tap_valid <= start_dump || (ready && sending) || send_block || send_gap;
+      tap_valid <= beat_valid;
       if (start_dump) begin
         sending <= 1'b1;
         send_slot <= first_slot;
         beat <= 4'd1;
-        tap_data <= slot_beats[first_slot][0];
       end else if (ready && sending) begin
-        tap_data <= send_words[beat];
         beat <= beat + 4'd1;
         if (last_beat) begin
           sending <= 1'b0;
         end
-      end else if (send_block) begin
-        tap_data <= {2'b10, 30'd0, pending_block, pending_cycles};
-      end else if (send_gap) begin
-        tap_data <= {2'b01, 62'd0};
       end
+    end
+  end
+
+  // the data register is clocked only with a beat, and holds the last beat in between
+  clock_gate u_data_gate (
+    .clk(clk),
+    .enable(beat_valid),
+    .scan_en(scan_en),
+    .gated_clk(data_clk)
+  );
+
+  always_ff @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_data <= '0;
+    end else if (start_dump) begin
+      tap_data <= slot_beats[first_slot][0];
+    end else if (ready && sending) begin
+      tap_data <= send_words[beat];
+    end else if (send_block) begin
+      tap_data <= {2'b10, 30'd0, pending_block, pending_cycles};
+    end else begin
+      tap_data <= {2'b01, 62'd0};
     end
   end
 
