@@ -336,6 +336,7 @@ module band_correlator #(
   channel_datapath #(.TAPS(TAPS)) u_datapath (
     .clk(datapath_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .pass_start(pass_start),
     .pass_abort(pass_abort),
     .start_carrier_phase(start_carrier_phase),

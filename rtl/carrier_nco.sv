@@ -1,6 +1,8 @@
 module carrier_nco (
   input  logic        clk,
+  input  logic        load_clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        load,
   input  logic [31:0] start_phase,
@@ -31,16 +33,22 @@ module carrier_nco (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
-      rate <= '0;
       octants <= '0;
     end else if (load) begin
       phase <= start_phase;
-      rate <= start_rate;
     end else if (advance) begin
       phase <= phases[8];
       for (int i = 0; i < 8; i++) begin
         octants[i] <= phases[i][31:29];
       end
+    end
+  end
+
+  always_ff @(posedge load_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rate <= '0;
+    end else begin
+      rate <= start_rate;
     end
   end
 
@@ -53,17 +61,30 @@ module carrier_nco (
   end
 
   // the phase is taken a word ahead and brought back by 8R in the next cycle
+  logic capture_clk;
+
+  clock_gate u_capture_gate (
+    .clk(clk),
+    .enable(capture || captured_ahead),
+    .scan_en(scan_en),
+    .gated_clk(capture_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      captured_phase <= '0;
       captured_ahead <= 1'b0;
     end else begin
       captured_ahead <= capture;
-      if (capture) begin
-        captured_phase <= selected_phase;
-      end else if (captured_ahead) begin
-        captured_phase <= captured_phase - {rate[28:0], 3'b0};
-      end
+    end
+  end
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      captured_phase <= '0;
+    end else if (capture) begin
+      captured_phase <= selected_phase;
+    end else begin
+      captured_phase <= captured_phase - {rate[28:0], 3'b0};
     end
   end
 

@@ -3,6 +3,7 @@ module channel_datapath #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic                 pass_start,
   input  logic                 pass_abort,
@@ -158,18 +159,49 @@ module channel_datapath #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // sample index of the epoch
+  logic epoch_clk;
+
+  clock_gate u_epoch_gate (
+    .clk(clk),
+    .enable(beat && split_first),
+    .scan_en(scan_en),
+    .gated_clk(epoch_clk)
+  );
+
+  always_ff @(posedge epoch_clk or negedge rst_n) begin
     if (!rst_n) begin
       dump_sample_index <= '0;
-    end else if (beat && split_first) begin
+    end else begin
       dump_sample_index <= {word_index, epoch_sample};
     end
   end
 
+  // Rates and code settings are taken once a pass and the end state once, so each group has
+  // its own gate behind the datapath's.
+  logic start_clk;
+  logic hold_clk;
+
+  clock_gate u_start_gate (
+    .clk(clk),
+    .enable(pass_start),
+    .scan_en(scan_en),
+    .gated_clk(start_clk)
+  );
+
+  clock_gate u_hold_gate (
+    .clk(clk),
+    .enable(hold_state && !flush),
+    .scan_en(scan_en),
+    .gated_clk(hold_clk)
+  );
+
   // carrier
   carrier_nco u_carrier (
     .clk(clk),
+    .load_clk(start_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .load(pass_start),
     .start_phase(start_carrier_phase),
     .start_rate(start_carrier_rate),
@@ -194,6 +226,8 @@ module channel_datapath #(
   // code
   code_nco u_code (
     .clk(clk),
+    .load_clk(start_clk),
+    .hold_clk(hold_clk),
     .rst_n(rst_n),
     .load(pass_start),
     .start_fraction(start_code_fraction),
@@ -207,7 +241,6 @@ module channel_datapath #(
     .start_g1_init(start_g1_init),
     .start_g2_init(start_g2_init),
     .advance(head_advance && !flush),
-    .hold_state(hold_state && !flush),
     .replica(head_replica),
     .wrap(head_wrap),
     .wrap_fraction(dump_code_fraction),

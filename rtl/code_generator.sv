@@ -1,5 +1,6 @@
 module code_generator (
   input  logic        clk,
+  input  logic        load_clk,
   input  logic        rst_n,
 
   input  logic        load,
@@ -89,14 +90,14 @@ module code_generator (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge load_clk or negedge rst_n) begin
     if (!rst_n) begin
       last_chip <= '0;
       g1_mask <= '0;
       g2_mask <= '0;
       g1_init <= '0;
       g2_init <= '0;
-    end else if (load) begin
+    end else begin
       last_chip <= start_length - 14'd1;
       g1_mask <= start_g1_mask;
       g2_mask <= start_g2_mask;

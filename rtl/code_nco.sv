@@ -1,5 +1,7 @@
 module code_nco (
   input  logic        clk,
+  input  logic        load_clk,
+  input  logic        hold_clk,
   input  logic        rst_n,
 
   input  logic        load,
@@ -15,7 +17,6 @@ module code_nco (
   input  logic [13:0] start_g2_init,
 
   input  logic        advance,
-  input  logic        hold_state,
 
   output logic [7:0]  replica,
   output logic [7:0]  wrap,
@@ -50,6 +51,7 @@ module code_nco (
 
   code_generator u_generator (
     .clk(clk),
+    .load_clk(load_clk),
     .rst_n(rst_n),
     .load(load),
     .start_count(start_count),
@@ -96,15 +98,21 @@ module code_nco (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fraction <= '0;
-      rate <= '0;
       wrap_carry <= 1'b0;
     end else if (load) begin
       fraction <= start_fraction;
-      rate <= start_rate;
       wrap_carry <= 1'b0;
     end else if (advance) begin
       fraction <= phases[8][31:0];
       wrap_carry <= wrap_step[8];
+    end
+  end
+
+  always_ff @(posedge load_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rate <= '0;
+    end else begin
+      rate <= start_rate;
     end
   end
 
@@ -116,13 +124,14 @@ module code_nco (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // end state, taken at word 256 - WORDS of the pass
+  always_ff @(posedge hold_clk or negedge rst_n) begin
     if (!rst_n) begin
       held_fraction <= '0;
       held_count <= '0;
       held_g1_state <= '0;
       held_g2_state <= '0;
-    end else if (hold_state) begin
+    end else begin
       held_fraction <= fraction;
       held_count <= count;
       held_g1_state <= g1_state;

@@ -1,3 +1,5 @@
+rtl/clock_gate.sv
+tests/models/sg13g2_slgcp_1.v
 rtl/sample_phases.sv
 rtl/carrier_nco.sv
 rtl/carrier_wipeoff.sv

@@ -32,6 +32,7 @@ module channel_datapath_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic scan_en = 1'b0;
 
   logic pass_start = 1'b0;
   logic pass_abort = 1'b0;
