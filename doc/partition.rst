@@ -228,4 +228,73 @@ The datapath sees ``word_valid`` only while a pass streams, and the reader holds
 Clock gates
 -----------
 
-Every gate is a ``clock_gate`` wrapper of ``sg13g2_slgcp_1`` with ``SCE`` driven by ``scan_en``. ``u_capture/u_word_gate`` clocks the 32-bit word register once every eight ``clk_adc`` cycles, and ``u_datapath_gate`` clocks the datapath as above. The state register in ``u_channels`` has one gate for each group that it writes together (``u_phase_gate``, ``u_rate_gate``, ``u_code_gate``, ``u_setup_gate`` and ``g_sums[j].u_sums_gate`` for each sum word), clocked only when the group takes a word or the end state, in place of hold multiplexers. Each dump slot in ``u_sender`` (``g_slot[s].u_slot_gate``) is clocked only when it takes a dump. Each entry of the update buffer and of the reader's word buffer (``g_entry[i].u_entry_gate`` in ``u_updates`` and ``u_reader``) is clocked only when it takes an entry. ``scan_mode`` only bypasses the two reset synchronizers. ``scan_out`` is tied to 0 in the RTL and ``scan_in`` is unused until the layout flow stitches the chains.
+Every gate is a ``clock_gate`` wrapper of ``sg13g2_slgcp_1`` with ``SCE`` driven by ``scan_en``. A register group that holds its value in most cycles is placed behind a gate whose enable is the group's own load condition, in place of a hold multiplexer. Gates inside ``u_datapath`` sit behind ``u_datapath_gate``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Enabled when
+   * - ``u_capture/u_word_gate``
+     - word register
+     - every eighth ``clk_adc`` cycle
+   * - ``u_datapath_gate``
+     - ``u_datapath``
+     - a block in hand, a pass running or ``pass_abort``
+   * - ``u_datapath/u_start_gate``
+     - carrier and code rates, generator masks, starts and ``last_chip``
+     - ``pass_start``
+   * - ``u_datapath/u_hold_gate``
+     - code end state (``held_fraction``, ``held_count``, ``held_g1_state``, ``held_g2_state``)
+     - word ``256 - WORDS`` of the pass is taken
+   * - ``u_datapath/u_epoch_gate``
+     - ``dump_sample_index``
+     - the first part of a word that an epoch splits
+   * - ``u_datapath/u_carrier/u_capture_gate``
+     - ``captured_phase``
+     - the epoch capture and the cycle after it
+   * - ``u_channels/u_phase_gate``, ``u_rate_gate``, ``u_code_gate``, ``u_setup_gate``, ``g_sums[j].u_sums_gate``
+     - state register, one group for each word that it writes together
+     - the group takes a word, a correction or the end state
+   * - ``u_channels/u_read_gate``
+     - ``read_data``
+     - a read returns in the next edge
+   * - ``u_channels/u_write_gate``
+     - ``mem_write_data``
+     - a write is requested
+   * - ``u_channels/u_length_gate``
+     - ``pass_code_length``
+     - ``pass_start``
+   * - ``u_channels/u_flags_gate``
+     - ``enabled``, ``generation``, ``first_pass``, ``partial``, ``skip``
+     - a gap, a launch, the end of a pass, an accepted enable or a disable
+   * - ``u_channels/u_written_gate``
+     - ``written``
+     - a configuration write or a disable
+   * - ``u_scheduler/u_block_gate``
+     - ``remaining``, ``block_number``
+     - a block starts or ends, a launch, a disable or a gap
+   * - ``u_reader/u_ping_gate``, ``u_pong_gate``
+     - ``ping_data``, ``pong_data``
+     - a read of that memory returns in the next edge
+   * - ``u_reader/g_entry[i].u_entry_gate``
+     - word buffer entry
+     - the entry takes a word
+   * - ``u_updates/g_entry[i].u_entry_gate``
+     - update buffer entry
+     - the entry takes a beat
+   * - ``u_sender/g_slot[s].u_slot_gate``
+     - dump slot
+     - the slot takes a dump
+   * - ``u_sender/u_dumps_gate``
+     - ``dumps_block``
+     - a dump is taken
+   * - ``u_sender/u_notice_gate``
+     - ``pending_cycles``, ``pending_block``
+     - a block notice
+   * - ``u_sender/u_data_gate``
+     - ``tap_data``
+     - a beat is presented in the next cycle
+
+``tap_data`` holds the last beat between beats. The read data flops of the memories take the macro's pins only in the cycle in which a read returns, with no logic in front of them. The enables of ``u_flags_gate`` and ``u_written_gate`` come from the update decode, which makes them the longest paths to a gate's enable. ``scan_mode`` only bypasses the two reset synchronizers. ``scan_out`` is tied to 0 in the RTL and ``scan_in`` is unused until the layout flow stitches the chains.
