@@ -229,6 +229,7 @@ module channel_datapath #(
     .load_clk(start_clk),
     .hold_clk(hold_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .load(pass_start),
     .start_fraction(start_code_fraction),
     .start_rate(start_code_rate),

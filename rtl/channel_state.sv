@@ -290,7 +290,6 @@ module channel_state #(
     if (!rst_n) begin
       mem_enable <= 1'b0;
       mem_write <= 1'b0;
-      mem_address <= '0;
       read_tag_valid <= '0;
       read_tag_load <= '0;
       for (int i = 0; i < 3; i++) begin
@@ -299,7 +298,6 @@ module channel_state #(
     end else begin
       mem_enable <= request;
       mem_write <= request_write;
-      mem_address <= request_address;
       read_tag_valid <= {read_tag_valid[1:0], request && !request_write};
       read_tag_load <= {read_tag_load[1:0], request && !request_write && (start_load || operation == OP_LOAD)};
       // a load cut short by a capture leaves reads in flight, which must not reach the register
@@ -309,6 +307,24 @@ module channel_state #(
       read_tag_word[0] <= request_word;
       read_tag_word[1] <= read_tag_word[0];
       read_tag_word[2] <= read_tag_word[1];
+    end
+  end
+
+  // address, which holds while the port is idle
+  logic address_clk;
+
+  clock_gate u_address_gate (
+    .clk(clk),
+    .enable(request),
+    .scan_en(scan_en),
+    .gated_clk(address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_address <= '0;
+    end else begin
+      mem_address <= request_address;
     end
   end
 

@@ -3,6 +3,7 @@ module code_nco (
   input  logic        load_clk,
   input  logic        hold_clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        load,
   input  logic [31:0] start_fraction,
@@ -116,10 +117,20 @@ module code_nco (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // fraction at the last wrap, clocked only by a word that wraps
+  logic wrap_clk;
+
+  clock_gate u_wrap_gate (
+    .clk(clk),
+    .enable(advance && wrap != 8'd0),
+    .scan_en(scan_en),
+    .gated_clk(wrap_clk)
+  );
+
+  always_ff @(posedge wrap_clk or negedge rst_n) begin
     if (!rst_n) begin
       wrap_fraction <= '0;
-    end else if (advance && wrap != 8'd0) begin
+    end else begin
       wrap_fraction <= selected_fraction;
     end
   end
