@@ -248,6 +248,9 @@ Every gate is a ``clock_gate`` wrapper of ``sg13g2_slgcp_1`` with ``SCE`` driven
    * - ``u_datapath/u_hold_gate``
      - code end state (``held_fraction``, ``held_count``, ``held_g1_state``, ``held_g2_state``)
      - word ``256 - WORDS`` of the pass is taken
+   * - ``u_datapath/u_code/u_wrap_gate``
+     - ``wrap_fraction``
+     - an advance whose word holds a code wrap
    * - ``u_datapath/u_epoch_gate``
      - ``dump_sample_index``
      - the first part of a word that an epoch splits
@@ -260,6 +263,9 @@ Every gate is a ``clock_gate`` wrapper of ``sg13g2_slgcp_1`` with ``SCE`` driven
    * - ``u_channels/u_read_gate``
      - ``read_data``
      - a read returns in the next edge
+   * - ``u_channels/u_address_gate``
+     - ``mem_address``
+     - a read or write is requested
    * - ``u_channels/u_write_gate``
      - ``mem_write_data``
      - a write is requested
@@ -297,4 +303,4 @@ Every gate is a ``clock_gate`` wrapper of ``sg13g2_slgcp_1`` with ``SCE`` driven
      - ``tap_data``
      - a beat is presented in the next cycle
 
-``tap_data`` holds the last beat between beats. The read data flops of the memories take the macro's pins only in the cycle in which a read returns, with no logic in front of them. The enables of ``u_flags_gate`` and ``u_written_gate`` come from the update decode, which makes them the longest paths to a gate's enable. ``scan_mode`` only bypasses the two reset synchronizers. ``scan_out`` is tied to 0 in the RTL and ``scan_in`` is unused until the layout flow stitches the chains.
+``tap_data`` holds the last beat between beats. The read data flops of the memories take the macro's pins only in the cycle in which a read returns, with no logic in front of them. The state memory's address holds its last value while the port is idle. The enable of ``u_wrap_gate`` follows the code NCO's phase adders, which makes it the latest enable at any gate. ``scan_mode`` only bypasses the two reset synchronizers. ``scan_out`` is tied to 0 in the RTL and ``scan_in`` is unused until the layout flow stitches the chains.
