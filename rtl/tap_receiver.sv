@@ -3,6 +3,7 @@ module tap_receiver #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        tap_valid,
   input  logic [63:0] tap_data,
@@ -59,12 +60,17 @@ module tap_receiver #(
   logic [CHANNELS-1:0] first_pending;
   logic [CHANNELS-1:0] first_set;
   logic [CHANNELS-1:0] first_clear;
+  logic        kept;
   logic [31:0] enable_wide;
   logic [31:0] generation_wide;
   logic [31:0] first_pending_wide;
   logic [31:0] first_set_wide;
   logic        merge_event;
   logic        merge_stale;
+  logic        link_clk;
+  logic        dump_clk;
+  logic        first_clk;
+  logic        kept_clk;
 
   // link capture, no logic in front
   always_ff @(posedge clk or negedge rst_n) begin
@@ -75,7 +81,15 @@ module tap_receiver #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the word is read only with link_valid, so it loads only with tap_valid
+  clock_gate u_link_gate (
+    .clk(clk),
+    .enable(tap_valid),
+    .scan_en(scan_en),
+    .gated_clk(link_clk)
+  );
+
+  always_ff @(posedge link_clk) begin
     link_data <= tap_data;
   end
 
@@ -103,12 +117,19 @@ module tap_receiver #(
   assign stage_address = (beat < 4'd3 && area) ? 8'd250 + 8'(beat) : 8'd240 + 8'(beat);
   assign stage_data = link_data;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_dump_gate (
+    .clk(clk),
+    .enable(dump_beat && beat == 4'd0),
+    .scan_en(scan_en),
+    .gated_clk(dump_clk)
+  );
+
+  always_ff @(posedge dump_clk or negedge rst_n) begin
     if (!rst_n) begin
       dump_channel <= 5'd0;
       dump_generation <= 1'b0;
       dump_partial <= 1'b0;
-    end else if (dump_beat && beat == 4'd0) begin
+    end else begin
       dump_channel <= link_data[4:0];
       dump_generation <= link_data[5];
       dump_partial <= link_data[6];
@@ -126,18 +147,27 @@ module tap_receiver #(
              && !dump_partial;
 
   // the first full dump after an enable writes rather than reads
+  assign kept = last_beat && state == RECEIVE && keep;
+
   always_comb begin
     first_set = '0;
     first_clear = '0;
     if (channel_event) begin
       first_set[channel_event_channel] = 1'b1;
     end
-    if (last_beat && state == RECEIVE && keep) begin
+    if (kept) begin
       first_clear[dump_channel] = 1'b1;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_first_gate (
+    .clk(clk),
+    .enable(channel_event || kept),
+    .scan_en(scan_en),
+    .gated_clk(first_clk)
+  );
+
+  always_ff @(posedge first_clk or negedge rst_n) begin
     if (!rst_n) begin
       first_pending <= '0;
     end else begin
@@ -155,12 +185,8 @@ module tap_receiver #(
     if (!rst_n) begin
       state <= RECEIVE;
       tap_ready <= 1'b0;
-      area <= 1'b0;
       drain <= 2'd0;
-      merge_channel <= 5'd0;
       merge_stale <= 1'b0;
-      merge_first <= 1'b0;
-      merge_area <= 1'b0;
       merge_done <= 1'b0;
     end else begin
       merge_done <= 1'b0;
@@ -173,11 +199,7 @@ module tap_receiver #(
           drain <= 2'd0;
           if (last_beat && keep) begin
             tap_ready <= 1'b0;
-            merge_channel <= dump_channel;
             merge_stale <= merge_event;
-            merge_first <= first_pending_wide[dump_channel] || first_set_wide[dump_channel];
-            merge_area <= area;
-            area <= !area;
             state <= DRAIN;
           end
         end
@@ -207,6 +229,28 @@ module tap_receiver #(
           state <= RECEIVE;
         end
       endcase
+    end
+  end
+
+  // the kept dump's channel and staging area
+  clock_gate u_kept_gate (
+    .clk(clk),
+    .enable(kept),
+    .scan_en(scan_en),
+    .gated_clk(kept_clk)
+  );
+
+  always_ff @(posedge kept_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      area <= 1'b0;
+      merge_channel <= 5'd0;
+      merge_first <= 1'b0;
+      merge_area <= 1'b0;
+    end else begin
+      merge_channel <= dump_channel;
+      merge_first <= first_pending_wide[dump_channel] || first_set_wide[dump_channel];
+      merge_area <= area;
+      area <= !area;
     end
   end
 

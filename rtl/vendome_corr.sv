@@ -250,6 +250,7 @@ module vendome_corr (
     ) u_receiver (
       .clk(clk_core),
       .rst_n(rst_core_sync),
+      .scan_en(scan_en),
       .tap_valid(tap_valid[band]),
       .tap_data(tap_data[band]),
       .tap_ready(tap_ready[band]),
