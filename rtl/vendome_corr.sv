@@ -283,6 +283,7 @@ module vendome_corr (
     update_transmitter u_transmitter (
       .clk(clk_core),
       .rst_n(rst_core_sync),
+      .scan_en(scan_en),
       .upd_valid(upd_valid[band]),
       .upd_data(upd_data[band]),
       .upd_ready(upd_ready[band]),
