@@ -3,6 +3,7 @@ module register_file
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         access_start,
   input  logic         access_write,
@@ -99,6 +100,22 @@ module register_file
   logic        fit_start_delayed;
   logic        fit_quiet;
   logic [23:0] param_half;
+  logic        dropped_clear;
+  logic        block_clear;
+  logic        dropped_clk;
+  logic        block_clk;
+  logic        settings_load;
+  logic        enable_load;
+  logic        generation_load;
+  logic        write_load;
+  logic        read_load;
+  logic [63:0] write_word;
+  logic [31:0] read_word;
+  logic        settings_clk;
+  logic        enable_clk;
+  logic        generation_clk;
+  logic        write_clk;
+  logic        read_clk;
 
   assign begin_access = (state == IDLE) && access_start;
 
@@ -151,13 +168,20 @@ module register_file
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign dropped_clear = begin_access && access_write && access_address == 16'h0002;
+
+  clock_gate u_dropped_gate (
+    .clk(clk),
+    .enable(dropped_clear || (record_dropped && dropped != 16'hFFFF)),
+    .scan_en(scan_en),
+    .gated_clk(dropped_clk)
+  );
+
+  always_ff @(posedge dropped_clk or negedge rst_n) begin
     if (!rst_n) begin
       dropped <= 16'd0;
-    end else if (begin_access && access_write && access_address == 16'h0002) begin
-      dropped <= 16'd0;
-    end else if (record_dropped && dropped != 16'hFFFF) begin
-      dropped <= dropped + 16'd1;
+    end else begin
+      dropped <= dropped_clear ? 16'd0 : dropped + 16'd1;
     end
   end
 
@@ -169,14 +193,24 @@ module register_file
     block_pair[0] = block_offered[0] > block_offered[1] ? block_offered[0] : block_offered[1];
     block_pair[1] = block_offered[2] > block_offered[3] ? block_offered[2] : block_offered[3];
     block_longest = block_pair[0] > block_pair[1] ? block_pair[0] : block_pair[1];
-    if (begin_access && access_write && access_address == 16'h0003) begin
+    if (block_clear) begin
       block_next = block_longest;
     end else begin
       block_next = block_longest > block_most ? block_longest : block_most;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the longest block moves only with a notice or a clear
+  assign block_clear = begin_access && access_write && access_address == 16'h0003;
+
+  clock_gate u_block_gate (
+    .clk(clk),
+    .enable(block_clear || block_notice != 4'd0),
+    .scan_en(scan_en),
+    .gated_clk(block_clk)
+  );
+
+  always_ff @(posedge block_clk or negedge rst_n) begin
     if (!rst_n) begin
       block_most <= 16'd0;
     end else begin
@@ -203,20 +237,11 @@ module register_file
       state <= IDLE;
       kind <= KIND_CONFIG;
       access_done <= 1'b0;
-      access_read_data <= 32'd0;
-      settings <= {estimator_pkg::SETTINGS_RESET[3], estimator_pkg::SETTINGS_RESET[2],
-                   estimator_pkg::SETTINGS_RESET[1], estimator_pkg::SETTINGS_RESET[0]};
-      channel_enable <= '0;
-      channel_generation <= '0;
       channel_event <= 1'b0;
-      channel_event_number <= 7'd0;
-      channel_event_band <= 2'd0;
-      channel_event_channel <= 5'd0;
       message_valid <= 1'b0;
       memory_request <= 1'b0;
       memory_write <= 1'b0;
       memory_address <= 8'd0;
-      memory_write_data <= 64'd0;
       map_valid <= 10'd0;
     end else begin
       access_done <= 1'b0;
@@ -224,19 +249,10 @@ module register_file
       case (state)
         IDLE: begin
           if (access_start) begin
-            access_read_data <= 32'd0;
             if (is_param && param_valid) begin
               state <= PARAM_WAIT;
             end else if (access_write) begin
               access_done <= 1'b1;
-              if (access_address[15:2] == 14'd1) begin
-                case (access_address[1:0])
-                  2'd0: settings[31:0] <= access_write_data & estimator_pkg::SETTINGS_MASK[0];
-                  2'd1: settings[63:32] <= access_write_data & estimator_pkg::SETTINGS_MASK[1];
-                  2'd2: settings[95:64] <= access_write_data & estimator_pkg::SETTINGS_MASK[2];
-                  default: settings[127:96] <= access_write_data & estimator_pkg::SETTINGS_MASK[3];
-                endcase
-              end
               if (is_config && channel_valid) begin
                 access_done <= 1'b0;
                 kind <= KIND_CONFIG;
@@ -259,20 +275,6 @@ module register_file
               end
             end else begin
               access_done <= 1'b1;
-              case (access_address)
-                16'h0000: access_read_data <= ID_VALUE;
-                16'h0001: access_read_data <= {26'd0, status};
-                16'h0002: access_read_data <= {16'd0, dropped};
-                16'h0003: access_read_data <= {16'd0, block_most};
-                16'h0004: access_read_data <= settings[31:0];
-                16'h0005: access_read_data <= settings[63:32];
-                16'h0006: access_read_data <= settings[95:64];
-                16'h0007: access_read_data <= settings[127:96];
-                default: access_read_data <= 32'd0;
-              endcase
-              if (is_control && channel_valid) begin
-                access_read_data <= {30'd0, generation_wide[number], enable_wide[number]};
-              end
             end
           end
         end
@@ -281,20 +283,8 @@ module register_file
           if (message_accept) begin
             message_valid <= 1'b0;
             access_done <= 1'b1;
-            if (kind == KIND_ENABLE) begin
-              channel_enable[number] <= 1'b1;
-              channel_generation[number] <= !generation_wide[number];
+            if (kind == KIND_ENABLE || kind == KIND_DISABLE) begin
               channel_event <= 1'b1;
-              channel_event_number <= number;
-              channel_event_band <= target_band;
-              channel_event_channel <= target_channel;
-            end
-            if (kind == KIND_DISABLE) begin
-              channel_enable[number] <= 1'b0;
-              channel_event <= 1'b1;
-              channel_event_number <= number;
-              channel_event_band <= target_band;
-              channel_event_channel <= target_channel;
             end
             // the partition's running state overwrites the configuration words, so a disabled
             // channel must be configured again before its next enable
@@ -316,7 +306,6 @@ module register_file
                 state <= MAP_READ;
               end else begin
                 memory_write <= 1'b1;
-                memory_write_data <= map_mask;
                 map_valid[map_index] <= 1'b1;
                 state <= MAP_WRITE;
               end
@@ -338,15 +327,9 @@ module register_file
         end
 
         MAP_DATA: begin
-          if (kind == KIND_CONFIG) begin
+          if (kind == KIND_CONFIG || kind == KIND_DISABLE) begin
             memory_request <= 1'b1;
             memory_write <= 1'b1;
-            memory_write_data <= memory_read_data | map_mask;
-            state <= MAP_WRITE;
-          end else if (kind == KIND_DISABLE) begin
-            memory_request <= 1'b1;
-            memory_write <= 1'b1;
-            memory_write_data <= memory_read_data & ~map_channel_mask;
             state <= MAP_WRITE;
           end else if (map_complete) begin
             message_valid <= 1'b1;
@@ -389,14 +372,8 @@ module register_file
           if (access_write) begin
             memory_request <= 1'b1;
             memory_write <= 1'b1;
-            if (param_index[0]) begin
-              memory_write_data <= {memory_read_data[63:48], access_write_data[23:0], memory_read_data[23:0]};
-            end else begin
-              memory_write_data <= {memory_read_data[63:24], access_write_data[23:0]};
-            end
             state <= PARAM_WRITE;
           end else begin
-            access_read_data <= {8'd0, param_half};
             access_done <= 1'b1;
             state <= IDLE;
           end
@@ -414,6 +391,146 @@ module register_file
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // Settings words. The gate also opens during reset, because their reset value is not zero and
+  // a two-state simulator sees no reset edge when the core reset is low from the start.
+  assign settings_load = (begin_access && access_write && access_address[15:2] == 14'd1) || !rst_n;
+
+  clock_gate u_settings_gate (
+    .clk(clk),
+    .enable(settings_load),
+    .scan_en(scan_en),
+    .gated_clk(settings_clk)
+  );
+
+  always_ff @(posedge settings_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settings <= {estimator_pkg::SETTINGS_RESET[3], estimator_pkg::SETTINGS_RESET[2],
+                   estimator_pkg::SETTINGS_RESET[1], estimator_pkg::SETTINGS_RESET[0]};
+    end else begin
+      case (access_address[1:0])
+        2'd0: settings[31:0] <= access_write_data & estimator_pkg::SETTINGS_MASK[0];
+        2'd1: settings[63:32] <= access_write_data & estimator_pkg::SETTINGS_MASK[1];
+        2'd2: settings[95:64] <= access_write_data & estimator_pkg::SETTINGS_MASK[2];
+        default: settings[127:96] <= access_write_data & estimator_pkg::SETTINGS_MASK[3];
+      endcase
+    end
+  end
+
+  // channel flags, changed when an enable or disable message is accepted
+  assign enable_load = state == MESSAGE && message_accept && (kind == KIND_ENABLE || kind == KIND_DISABLE);
+  assign generation_load = state == MESSAGE && message_accept && kind == KIND_ENABLE;
+
+  clock_gate u_enable_gate (
+    .clk(clk),
+    .enable(enable_load),
+    .scan_en(scan_en),
+    .gated_clk(enable_clk)
+  );
+
+  always_ff @(posedge enable_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      channel_enable <= '0;
+      channel_event_number <= 7'd0;
+      channel_event_band <= 2'd0;
+      channel_event_channel <= 5'd0;
+    end else begin
+      channel_enable[number] <= kind == KIND_ENABLE;
+      channel_event_number <= number;
+      channel_event_band <= target_band;
+      channel_event_channel <= target_channel;
+    end
+  end
+
+  clock_gate u_generation_gate (
+    .clk(clk),
+    .enable(generation_load),
+    .scan_en(scan_en),
+    .gated_clk(generation_clk)
+  );
+
+  always_ff @(posedge generation_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      channel_generation <= '0;
+    end else begin
+      channel_generation[number] <= !generation_wide[number];
+    end
+  end
+
+  // parameter memory write word
+  assign write_load = (state == MESSAGE && message_accept && kind == KIND_CONFIG && !enable_wide[number] && !map_valid_wide[map_index])
+                   || (state == MAP_DATA && (kind == KIND_CONFIG || kind == KIND_DISABLE))
+                   || (state == PARAM_DATA && access_write);
+
+  always_comb begin
+    case (state)
+      MESSAGE: write_word = map_mask;
+      MAP_DATA: write_word = kind == KIND_CONFIG ? memory_read_data | map_mask : memory_read_data & ~map_channel_mask;
+      default: begin
+        if (param_index[0]) begin
+          write_word = {memory_read_data[63:48], access_write_data[23:0], memory_read_data[23:0]};
+        end else begin
+          write_word = {memory_read_data[63:24], access_write_data[23:0]};
+        end
+      end
+    endcase
+  end
+
+  clock_gate u_write_gate (
+    .clk(clk),
+    .enable(write_load),
+    .scan_en(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      memory_write_data <= 64'd0;
+    end else begin
+      memory_write_data <= write_word;
+    end
+  end
+
+  // read word, zero for writes and for PARAM accesses until their data arrives
+  assign read_load = begin_access || (state == PARAM_DATA && !access_write);
+
+  always_comb begin
+    case (access_address)
+      16'h0000: read_word = ID_VALUE;
+      16'h0001: read_word = {26'd0, status};
+      16'h0002: read_word = {16'd0, dropped};
+      16'h0003: read_word = {16'd0, block_most};
+      16'h0004: read_word = settings[31:0];
+      16'h0005: read_word = settings[63:32];
+      16'h0006: read_word = settings[95:64];
+      16'h0007: read_word = settings[127:96];
+      default: read_word = 32'd0;
+    endcase
+    if (is_control && channel_valid) begin
+      read_word = {30'd0, generation_wide[number], enable_wide[number]};
+    end
+    if (access_write || (is_param && param_valid)) begin
+      read_word = 32'd0;
+    end
+    if (state == PARAM_DATA) begin
+      read_word = {8'd0, param_half};
+    end
+  end
+
+  clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_load),
+    .scan_en(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_read_data <= 32'd0;
+    end else begin
+      access_read_data <= read_word;
     end
   end
 

@@ -563,6 +563,7 @@ module vendome_corr (
   register_file u_registers (
     .clk(clk_core),
     .rst_n(rst_core_sync),
+    .scan_en(scan_en),
     .access_start(access_start),
     .access_write(access_write),
     .access_address(access_address),
