@@ -3,6 +3,7 @@ module fit_queue
 (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
 
   input  logic [3:0] merge_done,
   input  logic [4:0] merge_done_channel [BANDS],
@@ -36,6 +37,9 @@ module fit_queue
   logic       merging_here;
   logic       issue;
   logic       advance;
+  logic       pending_clk;
+  logic       first_clk;
+  logic       issue_clk;
 
   // finished merges, decoded a band at a time; the receiver has dropped those made stale
   always_comb begin
@@ -59,12 +63,32 @@ module fit_queue
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_pending_gate (
+    .clk(clk),
+    .enable(merge_done != 4'd0 || channel_event || issue),
+    .scan_en(scan_en),
+    .gated_clk(pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= '0;
-      first <= '0;
     end else begin
       pending <= (pending | set_pending) & ~event_clear & ~issue_clear;
+    end
+  end
+
+  clock_gate u_first_gate (
+    .clk(clk),
+    .enable(channel_event || issue),
+    .scan_en(scan_en),
+    .gated_clk(first_clk)
+  );
+
+  always_ff @(posedge first_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first <= '0;
+    end else begin
       first <= (first | event_clear) & ~issue_clear;
     end
   end
@@ -96,24 +120,36 @@ module fit_queue
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the fit's channel, taken as it starts
+  clock_gate u_issue_gate (
+    .clk(clk),
+    .enable(issue),
+    .scan_en(scan_en),
+    .gated_clk(issue_clk)
+  );
+
+  always_ff @(posedge issue_clk or negedge rst_n) begin
     if (!rst_n) begin
-      fit_start <= 1'b0;
       fit_channel <= 7'd0;
       fit_first <= 1'b0;
       fit_band <= 2'd0;
       fit_local <= 5'd0;
-      fit_stale <= 1'b0;
       channel_fitted <= '0;
     end else begin
+      fit_channel <= pointer;
+      fit_first <= first_wide[pointer];
+      fit_band <= pointer_band;
+      fit_local <= pointer_local;
+      channel_fitted[pointer] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fit_start <= 1'b0;
+      fit_stale <= 1'b0;
+    end else begin
       fit_start <= issue;
-      if (issue) begin
-        fit_channel <= pointer;
-        fit_first <= first_wide[pointer];
-        fit_band <= pointer_band;
-        fit_local <= pointer_local;
-        channel_fitted[pointer] <= 1'b1;
-      end
       if (issue) begin
         fit_stale <= channel_event && channel_event_number == pointer;
       end else if (channel_event && channel_event_number == fit_channel) begin

@@ -455,6 +455,7 @@ module vendome_corr (
   fit_queue u_queue (
     .clk(clk_core),
     .rst_n(rst_core_sync),
+    .scan_en(scan_en),
     .merge_done(merge_done),
     .merge_done_channel(merge_done_channel),
     .merge_active(merge_active),
