@@ -4,6 +4,7 @@ module register_port (
   input  logic        clk_core,
   input  logic        rst_core_n,
   input  logic        scan_mode,
+  input  logic        scan_en,
 
   input  logic        reg_req,
   input  logic        reg_write,
@@ -41,6 +42,9 @@ module register_port (
   logic        acknowledge_level;
   logic [31:0] read_data_core;
   logic        withdrawn;
+  logic        hold_clk;
+  logic        access_clk;
+  logic        read_clk;
 
   // register side: port capture
   always_ff @(posedge clk_reg or negedge rst_reg_n) begin
@@ -85,12 +89,17 @@ module register_port (
   assign launch = request_pin && !request_level && !acknowledge_seen;
 
   // held without reset, so that a register reset cannot move them under a core access
-  always_ff @(posedge clk_reg) begin
-    if (launch) begin
-      write_hold <= write_pin;
-      address_hold <= address_pin;
-      write_data_hold <= write_data_pin;
-    end
+  clock_gate u_hold_gate (
+    .clk(clk_reg),
+    .enable(launch),
+    .scan_en(scan_en),
+    .gated_clk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    write_hold <= write_pin;
+    address_hold <= address_pin;
+    write_data_hold <= write_data_pin;
   end
 
   always_ff @(posedge clk_reg or negedge rst_reg_n) begin
@@ -132,18 +141,28 @@ module register_port (
   // core side: access
   assign withdrawn = !request_seen || !register_running;
 
-  always_ff @(posedge clk_core) begin
-    if (!busy && !acknowledge_level && request_seen && register_running) begin
-      access_write <= write_hold;
-      access_address <= address_hold;
-      access_write_data <= write_data_hold;
-    end
+  clock_gate u_access_gate (
+    .clk(clk_core),
+    .enable(!busy && !acknowledge_level && request_seen && register_running),
+    .scan_en(scan_en),
+    .gated_clk(access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    access_write <= write_hold;
+    access_address <= address_hold;
+    access_write_data <= write_data_hold;
   end
 
-  always_ff @(posedge clk_core) begin
-    if (busy && access_done) begin
-      read_data_core <= access_read_data;
-    end
+  clock_gate u_read_gate (
+    .clk(clk_core),
+    .enable(busy && access_done),
+    .scan_en(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data_core <= access_read_data;
   end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin

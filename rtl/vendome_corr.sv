@@ -547,6 +547,7 @@ module vendome_corr (
     .clk_core(clk_core),
     .rst_core_n(rst_core_sync),
     .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .reg_req(reg_req),
     .reg_write(reg_write),
     .reg_addr(reg_addr),
