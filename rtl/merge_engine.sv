@@ -261,6 +261,7 @@ module merge_engine #(
   tap_merge u_merge (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .valid_in(busy && slot == 2'd3 && period >= 4'd2),
     .first(first),
     .negate(negate && !first),

@@ -1,6 +1,7 @@
 module tap_merge (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        valid_in,
   input  logic        first,
   input  logic        negate,
@@ -12,6 +13,7 @@ module tap_merge (
 
   logic [23:0] merged_i;
   logic [23:0] merged_q;
+  logic        average_clk;
 
   always_comb begin
     merged_i = merge(first, negate, average_in[23:0], sums_in[19:0]);
@@ -21,9 +23,23 @@ module tap_merge (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_out <= 1'b0;
-      average_out <= '0;
     end else begin
       valid_out <= valid_in;
+    end
+  end
+
+  // the merged word is read only with valid_out
+  clock_gate u_average_gate (
+    .clk(clk),
+    .enable(valid_in),
+    .scan_en(scan_en),
+    .gated_clk(average_clk)
+  );
+
+  always_ff @(posedge average_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      average_out <= '0;
+    end else begin
       average_out <= {merged_q, merged_i};
     end
   end
