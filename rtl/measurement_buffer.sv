@@ -37,6 +37,7 @@ module measurement_buffer
   logic        send;
   logic        release_head;
   logic [63:0] beat_data;
+  logic        beat_clk;
 
   assign full = count == (POINTER_BITS + 1)'(RECORD_SLOTS);
   assign store = record_write && !full;
@@ -104,10 +105,15 @@ module measurement_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (send) begin
-      meas_data <= beat_data;
-    end
+  clock_gate u_beat_gate (
+    .clk(clk),
+    .enable(send),
+    .scan_en(scan_en),
+    .gated_clk(beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    meas_data <= beat_data;
   end
 
 endmodule
