@@ -32,6 +32,8 @@ module loop_filter (
   logic signed [25:0] code_total;
   logic clk_carrier;
   logic clk_code;
+  logic clk_term;
+  logic clk_partial;
 
   // one subtractor and one shifter form the four terms in turn
   always_comb begin
@@ -71,22 +73,41 @@ module loop_filter (
     .gated_clk(clk_code)
   );
 
+  // the terms and sums run for four cycles a fit, so they have gates of their own
+  clock_gate u_term_gate (
+    .clk(clk),
+    .enable(start || busy),
+    .scan_en(scan_en),
+    .gated_clk(clk_term)
+  );
+
+  clock_gate u_partial_gate (
+    .clk(clk),
+    .enable(summing),
+    .scan_en(scan_en),
+    .gated_clk(clk_partial)
+  );
+
   // term formation
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step <= '0;
       busy <= 1'b0;
-      term <= '0;
     end else begin
       if (start) begin
         busy <= 1'b1;
       end else if (step == 2'd3) begin
         busy <= 1'b0;
       end
-      if (start || busy) begin
-        step <= step + 2'd1;
-        term <= shifted;
-      end
+    end
+  end
+
+  always_ff @(posedge clk_term or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= '0;
+      term <= '0;
+    end else begin
+      step <= step + 2'd1;
+      term <= shifted;
     end
   end
 
@@ -95,13 +116,17 @@ module loop_filter (
     if (!rst_n) begin
       summing <= 1'b0;
       term_step <= '0;
-      partial <= '0;
     end else begin
       summing <= start || busy;
       term_step <= step;
-      if (summing) begin
-        partial <= term_step[0] ? 26'sd0 : total;
-      end
+    end
+  end
+
+  always_ff @(posedge clk_partial or negedge rst_n) begin
+    if (!rst_n) begin
+      partial <= '0;
+    end else begin
+      partial <= term_step[0] ? 26'sd0 : total;
     end
   end
 
