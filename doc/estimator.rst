@@ -298,6 +298,8 @@ After the eighth update, the phase error ``e_phi`` is phi0 read as a 24-bit two'
 
 Both are 32-bit two's complement corrections that the partition adds to the channel's carrier rate and code rate (Interface, section Update link). They are at most 2^24 + 2^23 in magnitude. A positive phase error means the signal's carrier leads the replica, so the carrier rate rises. A positive delay error means the signal arrives after the prompt, so the code rate falls. With a proportional shift alone the loop is of first order, and the integral term makes it second order. The new state word holds ``e_phi`` and ``e_tau``.
 
+The filter forms one term a cycle and adds it a cycle later, so its term register and step count load only in the four cycles after the start, and the partial sum only in the four cycles after that. Each of these groups is clocked through its own gate (``u_term_gate`` and ``u_partial_gate``) below the estimator's step clock, and the carrier and code totals are gated on their last sum.
+
 Record and corrections
 ----------------------
 

@@ -104,7 +104,7 @@ A transmitter sends only while its registered copy of ``upd_ready`` is high, and
 Measurement buffer
 ------------------
 
-The buffer holds two records in flops, each slot loaded through its own gated clock. A record comes at most once a fit (350 cycles at ``TAPS`` = 7, 478 at ``TAPS`` = 11) and leaves in five beats, so two slots are enough while the stream keeps up. ``record_ready`` is always high, and a record that finds both slots full is dropped and counted. The output register sends the five beats of the oldest record back to back, and a slot is free again once its last beat is in the output register. ``meas_ready`` selects whether the output register holds or loads, with one gate between the pin and the flops, because a flop on it would leave no cycle in which to hold a beat that did not move.
+The buffer holds two records in flops, each slot loaded through its own gated clock. A record comes at most once a fit (350 cycles at ``TAPS`` = 7, 478 at ``TAPS`` = 11) and leaves in five beats, so two slots are enough while the stream keeps up. ``record_ready`` is always high, and a record that finds both slots full is dropped and counted. The output register sends the five beats of the oldest record back to back, and a slot is free again once its last beat is in the output register. ``meas_ready`` decides whether the output register holds or loads, with one gate between the pin and the enable of the register's clock gate, because a flop on it would leave no cycle in which to hold a beat that did not move.
 
 Registers
 ---------
@@ -112,6 +112,80 @@ Registers
 An access begins with a one-cycle start from the register port and ends with a one-cycle done. Simple registers take one core cycle. CONFIG and CONTROL writes wait for their message to be accepted by the band's transmitter, and the channel's enable and generation flags change in that cycle. PARAM accesses wait until the estimator has been idle for two cycles and hold the fit queue meanwhile, then read the parameter word and, for a write, write it back with one 24-bit half replaced.
 
 The configuration flags, eight a channel, are kept in words 240 to 249 of the parameter memory, eight channels a word. A word is read only after it has been written since the core reset, which ten flops record. A CONFIG write to a disabled channel sets its flag, a disable clears the channel's eight flags, and an enable reads them and is refused unless all eight are set. A PARAM address of a channel that has not been fitted since the core reset reads 0 and ignores writes, because its words have not been written.
+
+Clock gating
+------------
+
+Registers that hold their value in most cycles are clocked through gates of their own, instances of ``clock_gate``. The enable of each gate is the load condition of its registers, so the registers behind it have no hold multiplexer. Words that are read only with a valid bit (the link word, the update beat and the merge output) load only in the cycles that make that bit valid, and keep their last value otherwise. The table lists the top's own gates outside the estimator. The memory read-data captures and the measurement slots are described above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Enable
+   * - ``g_band[b].u_receiver.u_link_gate``
+     - ``link_data``
+     - ``tap_valid``
+   * - ``g_band[b].u_receiver.u_dump_gate``
+     - ``dump_channel``, ``dump_generation``, ``dump_partial``
+     - beat 0 of a dump
+   * - ``g_band[b].u_receiver.u_first_gate``
+     - ``first_pending``
+     - an enable or disable event of the band, or a kept dump
+   * - ``g_band[b].u_receiver.u_kept_gate``
+     - ``merge_channel``, ``merge_first``, ``merge_area``, ``area``
+     - a kept dump
+   * - ``g_band[b].u_transmitter.u_beat_gate``
+     - ``upd_data``
+     - a beat is sent in the next cycle
+   * - ``u_merge.u_merge.u_average_gate``
+     - ``average_out``
+     - a tap word is merged
+   * - ``u_queue.u_pending_gate``
+     - ``pending``
+     - a finished merge, an enable or disable event, or a fit start
+   * - ``u_queue.u_first_gate``
+     - ``first``
+     - an enable or disable event, or a fit start
+   * - ``u_queue.u_issue_gate``
+     - ``channel_fitted``, ``fit_channel``, ``fit_first``, ``fit_band``, ``fit_local``
+     - a fit start
+   * - ``u_measurements.u_beat_gate``
+     - ``meas_data``
+     - a beat is sent
+   * - ``u_registers.u_settings_gate``
+     - ``settings``
+     - a write to a settings word, or the core reset
+   * - ``u_registers.u_enable_gate``
+     - ``channel_enable``, ``channel_event_number``, ``channel_event_band``, ``channel_event_channel``
+     - an enable or disable message is accepted
+   * - ``u_registers.u_generation_gate``
+     - ``channel_generation``
+     - an enable message is accepted
+   * - ``u_registers.u_write_gate``
+     - ``memory_write_data``
+     - a configuration map or parameter word is written
+   * - ``u_registers.u_read_gate``
+     - ``access_read_data``
+     - an access starts, or a PARAM read's data arrive
+   * - ``u_registers.u_dropped_gate``
+     - ``dropped``
+     - a dropped record below the limit, or a clear
+   * - ``u_registers.u_block_gate``
+     - ``block_most``
+     - a block notice, or a clear
+   * - ``u_register_port.u_hold_gate`` (``clk_reg``)
+     - ``write_hold``, ``address_hold``, ``write_data_hold``
+     - a launch
+   * - ``u_register_port.u_access_gate``
+     - ``access_write``, ``access_address``, ``access_write_data``
+     - the cycle in which an access starts
+   * - ``u_register_port.u_read_gate``
+     - ``read_data_core``
+     - the cycle in which an access is done
+
+The settings gate also opens while the core reset is asserted. Its registers have a reset value that is not zero, and a two-state simulator that starts with the reset already low sees no reset edge, so they take the value only through a clock edge.
 
 Register-port crossing
 ----------------------

@@ -142,26 +142,26 @@ Not covered: a fit in progress when its channel is disabled (the run disables wh
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Of the mutants that the sign-off check draws over the whole top level, partitions included, the runs catch 28 of 30 over all modules and 18 of 20 in control logic, in the top's mutant check of the ``make signoff`` run at commit ``064ce62`` and again in the release run at commit ``1f950ab``, as at commit ``1e10d03``. The check proves three more harmless. Of the four that survive, three change nothing that the ports show, and no input at the top's ports reaches the fourth.
+Of the mutants that the sign-off check draws over the whole top level, partitions included, the runs catch 28 of 30 over all modules and 18 of 20 in control logic, in the top's mutant check on the gated top level (Top manual, section Clock gating), as in release 1.1. The check proves three more harmless. Two of the four that survive change nothing that the ports show. The other two show only after a channel has been enabled twice since the core reset, which only the ``reassign`` run does, with channel 19, and neither changes anything for that channel.
 
 .. list-table::
    :header-rows: 1
 
    * - Place
      - Change
-     - Why no port shows it
-   * - ``register_file``, ``param_hold``
-     - Not raised in ``PARAM_WRITE``, so a fit may be issued in that state.
-     - No fit runs then, so the parameter memory is free and the write lands in the first cycle of ``PARAM_WRITE``. A fit issued in that cycle starts at the same edge and reads its parameters after it.
+     - Why no run shows it
    * - ``vendome_corr``, ``history_reading[2]``
      - Band 2's history read register is loaded in every cycle.
      - The memory's output changes only at a read, because its read enable is low during writes, so the register keeps the same word.
    * - ``multipath_estimator``, ``state_requested``
      - Not cleared by the core reset.
      - It is cleared at the first edge of the next fit's clock, while the estimator is still idle and before it is read.
-   * - ``pass_scheduler``, ``block_cycles``
-     - The block cycle count does not stop at 65,535.
-     - The count runs from a block's block-ready event, when all its samples are in, so it reaches 65,535 only when a partition's passes stop for that long. They stop only while two dumps wait on a tap link held low, and the top's receiver holds ``tap_ready`` low for one merge, or until a fit of the same channel ends, a few hundred cycles at most. A stopped ``clk_adc`` only delays the next block, and BLOCKCYC read one pass after the stop in ``adc_stop`` and in a copy of it that stopped the clock for 70,000 cycles. The partition bench's ``long_block`` run reaches the saturation by holding ``tap_ready`` low, but the partition's own mutant check does not draw this mutant.
+   * - ``tap_receiver``, ``dump_generation`` of band 1
+     - Stuck at 1, so band 1 keeps only dumps of generation 1.
+     - A channel's generation is 1 after its first enable since the core reset, and no run enables a channel of band 1 twice without a core reset between. Only channel 19 of band 0 is enabled again (``reassign``).
+   * - ``register_file``, ``channel_generation`` bit 76
+     - The write select of the bit is inverted, so the enable of any other channel writes it with that channel's new generation and the enable of channel 76 leaves it.
+     - The first enable after a core reset sets the bit to 1, which is also what channel 76's own first enable gives. It differs only after a second enable of some channel, and the one run that makes one (``reassign``) does not use channel 76.
 
 Project checks
 --------------
