@@ -21,12 +21,13 @@ proc report_routed {} {
 read_corner_parasitics routed
 report_routed
 
-# The routed design keeps 50 ps of setup and hold in hand on these
-# parasitics. A design that has them is passed on as routed. Otherwise the
-# routed repair runs on extracted wires, with every round routed again; its
-# fill share of 0.012 puts 12% more capacitance on the wires near its target,
-# as the slow corner of sign-off does.
-set margin 0.05
+# The routed design keeps 70 ps of setup and hold in hand on these
+# parasitics (with 50 ps the partition kept 52 ps of hold at sign-off, below
+# the 59 ps of release 1.1). A design that has them is passed on as routed.
+# Otherwise the routed repair runs on extracted wires, with every round
+# routed again; its fill share of 0.012 puts 12% more capacitance on the
+# wires near its target, as the slow corner of sign-off does.
+set margin 0.07
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 puts [format "routed: worst setup slack %.3f ns, worst hold slack %.3f ns" $setup_slack $hold_slack]
