@@ -20,6 +20,11 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# workload power at the typical corner, about 10% below release 1.1
+[[goal]]
+figure = "power_mw"
+max = 18.5
+
 # Each corner times and measures power with the restricted cell Liberty that the
 # back end closes on (make kit), so that layout, views and sign-off read one
 # library revision.

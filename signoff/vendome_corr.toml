@@ -27,6 +27,11 @@ lef = "build/band_correlator/abstract/band_correlator.lef"
 gds = "build/band_correlator/backend/final.gds"
 lib = { slow = "build/band_correlator/abstract/band_correlator_slow.lib", typical = "build/band_correlator/abstract/band_correlator_typ.lib", fast = "build/band_correlator/abstract/band_correlator_fast.lib" }
 
+# workload power at the typical corner, about 10% below release 1.1
+[[goal]]
+figure = "power_mw"
+max = 92.0
+
 # Each corner times and measures power with the restricted cell Liberty that the
 # back end closes on (make kit), so that layout, views and sign-off read one
 # library revision.
