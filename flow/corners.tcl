@@ -24,8 +24,10 @@ proc read_modes {} {
   if {[info exists ::output_hold_margin($::env(DESIGN))]} {
     set margins $::env(OUTPUT_DIR)/output_hold_margin.sdc
     set channel [open $margins w]
-    puts $channel "set_output_delay {*}\[at_mean_arrival clk_core\] -min -$::output_hold_margin($::env(DESIGN)) \
-      \[get_ports {$::output_hold_ports($::env(DESIGN))}\]"
+    dict for {clock ports} $::output_hold_ports($::env(DESIGN)) {
+      puts $channel "set_output_delay {*}\[at_mean_arrival $clock\] -min -$::output_hold_margin($::env(DESIGN)) \
+        \[get_ports {$ports}\]"
+    }
     close $channel
   }
   read_sdc -mode func $::env(SDC)

@@ -54,12 +54,17 @@ set chain_clocks(vendome_corr) {clk_adc clk_reg clk_core clk_core clk_core clk_c
 # timing repair: slew bound of the flow's repairs, in ns
 set data_max_transition 1.2
 
-# Flat timing counts the budgets of the top's core outputs from the mean
-# clock arrival of the whole macro, which the partitions' registers put
-# 0.21 ns after the top's own at the fast corner, so the flow keeps 0.25 ns
-# more hold in hand at those outputs.
+# Flat timing counts the budgets of the top's outputs from the mean clock
+# arrival of the whole macro, which the partitions' registers put 0.21 ns
+# after the top's own at the fast corner, so the flow keeps 0.25 ns more hold
+# in hand at the outputs that the top's own registers drive, each on its
+# clock (the scan outputs of the top's own chains, in shift).
 set output_hold_margin(vendome_corr) 0.25
-set output_hold_ports(vendome_corr) {meas_valid meas_data[*] scan_out[34] scan_out[35] scan_out[36] scan_out[37] scan_out[38] scan_out[39] scan_out[40]}
+set output_hold_ports(vendome_corr) {
+  clk_core {meas_valid meas_data[*] scan_out[34] scan_out[35] scan_out[36] scan_out[37] scan_out[38] scan_out[39] scan_out[40]}
+  clk_adc {scan_out[32]}
+  clk_reg {scan_out[33]}
+}
 
 # placement
 set place_density 0.60
