@@ -303,4 +303,4 @@ Every gate is a ``clock_gate`` wrapper of ``sg13g2_slgcp_1`` with ``SCE`` driven
      - ``tap_data``
      - a beat is presented in the next cycle
 
-``tap_data`` holds the last beat between beats. The read data flops of the memories take the macro's pins only in the cycle in which a read returns, with no logic in front of them. The state memory's address holds its last value while the port is idle. The enable of ``u_wrap_gate`` follows the code NCO's phase adders, which makes it the latest enable at any gate. ``scan_mode`` only bypasses the two reset synchronizers. ``scan_out`` is tied to 0 in the RTL and ``scan_in`` is unused until the layout flow stitches the chains.
+All gates of the table but ``u_word_gate``, ``u_datapath_gate``, the state register's group gates and the entry and slot gates also open while the partition's reset is asserted. Their registers are reset asynchronously in any case, but a simulator that starts with the reset already low sees no reset edge, and a register behind a closed gate then keeps its start value (seen in the top's gate-level runs from random start values). ``tap_data`` holds the last beat between beats. The read data flops of the memories take the macro's pins only in the cycle in which a read returns, with no logic in front of them. The state memory's address holds its last value while the port is idle. The enable of ``u_wrap_gate`` follows the code NCO's phase adders, which makes it the latest enable at any gate. ``scan_mode`` only bypasses the two reset synchronizers. ``scan_out`` is tied to 0 in the RTL and ``scan_in`` is unused until the layout flow stitches the chains.

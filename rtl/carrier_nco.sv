@@ -65,7 +65,7 @@ module carrier_nco (
 
   clock_gate u_capture_gate (
     .clk(clk),
-    .enable(capture || captured_ahead),
+    .enable(capture || captured_ahead || !rst_n),
     .scan_en(scan_en),
     .gated_clk(capture_clk)
   );

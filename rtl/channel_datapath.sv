@@ -164,7 +164,7 @@ module channel_datapath #(
 
   clock_gate u_epoch_gate (
     .clk(clk),
-    .enable(beat && split_first),
+    .enable(beat && split_first || !rst_n),
     .scan_en(scan_en),
     .gated_clk(epoch_clk)
   );
@@ -184,14 +184,14 @@ module channel_datapath #(
 
   clock_gate u_start_gate (
     .clk(clk),
-    .enable(pass_start),
+    .enable(pass_start || !rst_n),
     .scan_en(scan_en),
     .gated_clk(start_clk)
   );
 
   clock_gate u_hold_gate (
     .clk(clk),
-    .enable(hold_state && !flush),
+    .enable(hold_state && !flush || !rst_n),
     .scan_en(scan_en),
     .gated_clk(hold_clk)
   );

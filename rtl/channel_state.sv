@@ -315,7 +315,7 @@ module channel_state #(
 
   clock_gate u_address_gate (
     .clk(clk),
-    .enable(request),
+    .enable(request || !rst_n),
     .scan_en(scan_en),
     .gated_clk(address_clk)
   );
@@ -333,7 +333,7 @@ module channel_state #(
 
   clock_gate u_write_gate (
     .clk(clk),
-    .enable(request_write),
+    .enable(request_write || !rst_n),
     .scan_en(scan_en),
     .gated_clk(write_clk)
   );
@@ -351,7 +351,7 @@ module channel_state #(
 
   clock_gate u_read_gate (
     .clk(clk),
-    .enable(read_tag_valid[1]),
+    .enable(read_tag_valid[1] || !rst_n),
     .scan_en(scan_en),
     .gated_clk(read_clk)
   );
@@ -474,7 +474,7 @@ module channel_state #(
 
   clock_gate u_length_gate (
     .clk(clk),
-    .enable(pass_start),
+    .enable(pass_start || !rst_n),
     .scan_en(scan_en),
     .gated_clk(length_clk)
   );
@@ -639,7 +639,7 @@ module channel_state #(
 
   clock_gate u_flags_gate (
     .clk(clk),
-    .enable(flags_enable),
+    .enable(flags_enable || !rst_n),
     .scan_en(scan_en),
     .gated_clk(flags_clk)
   );
@@ -698,7 +698,7 @@ module channel_state #(
 
   clock_gate u_written_gate (
     .clk(clk),
-    .enable(written_enable),
+    .enable(written_enable || !rst_n),
     .scan_en(scan_en),
     .gated_clk(written_clk)
   );

@@ -122,7 +122,7 @@ module code_nco (
 
   clock_gate u_wrap_gate (
     .clk(clk),
-    .enable(advance && wrap != 8'd0),
+    .enable(advance && wrap != 8'd0 || !rst_n),
     .scan_en(scan_en),
     .gated_clk(wrap_clk)
   );

@@ -148,7 +148,7 @@ module pass_scheduler (
 
   clock_gate u_block_gate (
     .clk(clk),
-    .enable(start_block || block_end || launch || disable_event || gap),
+    .enable(start_block || block_end || launch || disable_event || gap || !rst_n),
     .scan_en(scan_en),
     .gated_clk(block_clk)
   );

@@ -44,14 +44,14 @@ module sample_reader (
 
   clock_gate u_ping_gate (
     .clk(clk),
-    .enable(macro_valid && !block_memory),
+    .enable(macro_valid && !block_memory || !rst_n),
     .scan_en(scan_en),
     .gated_clk(ping_clk)
   );
 
   clock_gate u_pong_gate (
     .clk(clk),
-    .enable(macro_valid && block_memory),
+    .enable(macro_valid && block_memory || !rst_n),
     .scan_en(scan_en),
     .gated_clk(pong_clk)
   );

@@ -163,7 +163,7 @@ module tap_sender #(
 
   clock_gate u_dumps_gate (
     .clk(clk),
-    .enable(dump_write),
+    .enable(dump_write || !rst_n),
     .scan_en(scan_en),
     .gated_clk(dumps_clk)
   );
@@ -252,7 +252,7 @@ module tap_sender #(
 
   clock_gate u_notice_gate (
     .clk(clk),
-    .enable(block_notice),
+    .enable(block_notice || !rst_n),
     .scan_en(scan_en),
     .gated_clk(notice_clk)
   );
@@ -297,7 +297,7 @@ module tap_sender #(
   // the data register is clocked only with a beat, and holds the last beat in between
   clock_gate u_data_gate (
     .clk(clk),
-    .enable(beat_valid),
+    .enable(beat_valid || !rst_n),
     .scan_en(scan_en),
     .gated_clk(data_clk)
   );
