@@ -269,8 +269,8 @@ Every target holds at the slow corner (1.08 V, 125 C) with OCV, and hold also at
    * - setup and hold slack, both modes
      - not negative
      - sign-off command
-   * - starting utilization in a partition
-     - 48%
+   * - starting utilization in a partition, in the fixed outline
+     - at most 48%
      - floorplan check
    * - plain channels between partitions
      - at most 20 um

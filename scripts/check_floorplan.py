@@ -240,8 +240,9 @@ class Checker:
         free = ((core[2] - core[0]) * (core[3] - core[1]) - union_area(kept)) / units / units
         utilization = cells / free
         print(f"utilization: cells {cells:.0f} um2, free {free:.0f} um2, {100 * utilization:.1f}%")
-        if self.level == "band_correlator" and abs(utilization - START_UTILIZATION) > UTILIZATION_TOLERANCE:
-            self.fail("utilization", f"{100 * utilization:.1f}% against {100 * START_UTILIZATION:.0f}%")
+        # the outline is fixed, so the cells may fill it less but not more
+        if self.level == "band_correlator" and utilization > START_UTILIZATION + UTILIZATION_TOLERANCE:
+            self.fail("utilization", f"{100 * utilization:.1f}% over {100 * START_UTILIZATION:.0f}%")
 
     def check_halos(self):
         design = self.placed
