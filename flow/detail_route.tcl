@@ -11,8 +11,8 @@ detailed_route -output_drc $violations_report -bottom_routing_layer Metal2 -top_
 
 # Routed nets run longer than their global routes, and one output buffer's
 # input reached 199 against 200, so antennas are mended again on the routed
-# wires and the changed nets routed once more.
-repair_antennas sg13g2_antennanp -ratio_margin 10
+# wires from 20% below the limit and the changed nets routed once more.
+repair_antennas sg13g2_antennanp -ratio_margin 20
 detailed_route -output_drc $violations_report -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
 
 # The database is written before extraction, which drops the router's
