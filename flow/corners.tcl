@@ -39,6 +39,16 @@ proc read_modes {} {
     if {$margins ne ""} {
       read_sdc -mode shift $margins
     }
+    if {[info exists ::scan_hold_margin($::env(DESIGN))]} {
+      set scan_margins $::env(OUTPUT_DIR)/scan_hold_margin.sdc
+      set channel [open $scan_margins w]
+      dict for {clock ports} $::scan_hold_ports($::env(DESIGN)) {
+        puts $channel "set_input_delay {*}\[at_mean_arrival $clock\] -min -$::scan_hold_margin($::env(DESIGN)) \
+          \[get_ports {$ports}\]"
+      }
+      close $channel
+      read_sdc -mode shift $scan_margins
+    }
     foreach corner $::env(CORNERS) {
       define_scene shift_$corner -mode shift -liberty $::env([string toupper $corner]_LIBS)
     }

@@ -66,6 +66,17 @@ set output_hold_ports(vendome_corr) {
   clk_reg {scan_out[33]}
 }
 
+# Sign-off read 37 ps less hold than the flow at scan_in[39] in shift, whose
+# first flop sits behind a clock gate 0.2 ns after the register that the
+# input budget counts from, so the flow keeps 0.1 ns more hold in hand at the
+# top's own scan inputs, each on its chain's clock.
+set scan_hold_margin(vendome_corr) 0.1
+set scan_hold_ports(vendome_corr) {
+  clk_core {scan_in[34] scan_in[35] scan_in[36] scan_in[37] scan_in[38] scan_in[39] scan_in[40]}
+  clk_adc {scan_in[32]}
+  clk_reg {scan_in[33]}
+}
+
 # placement
 set place_density 0.60
 set top_place_density 0.65
