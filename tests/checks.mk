@@ -280,8 +280,8 @@ check-abstract-metal-case: $(ABSTRACT_BAND)/band_correlator.lef $(BACKEND_BAND)/
 VIEWS_CHECK := $(CHECKS)/views
 # the sum of the largest extraction, cell Liberty and modelling parts, derived
 # in the Integration notes
-VIEWS_TOLERANCE_band_correlator := 0.090
-VIEWS_TOLERANCE_vendome_corr := 0.180
+VIEWS_TOLERANCE_band_correlator := 0.025
+VIEWS_TOLERANCE_vendome_corr := 0.075
 VIEWS_FLOW_LIBERTY_slow = $(BACKEND_SLOW_LIBERTY)
 VIEWS_FLOW_LIBERTY_typ = $(BACKEND_TYP_LIBERTY)
 VIEWS_FLOW_LIBERTY_fast = $(BACKEND_FAST_LIBERTY)
