@@ -148,7 +148,7 @@ Not covered: a fit in progress when its channel is disabled (the run disables wh
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Of the mutants that the sign-off check draws over the whole top level, partitions included, the runs catch 28 of 30 over all modules and 18 of 20 in control logic, in the top's mutant check on the gated top level (Top manual, section Clock gating), as in release 1.1. The check proves three more harmless. Two of the four that survive change nothing that the ports show. The other two show only after a channel has been enabled twice since the core reset, which only the ``reassign`` run does, with channel 19, and neither changes anything for that channel.
+Of the mutants that the sign-off check draws over the whole top level, partitions included, the runs catch 28 of 30 over all modules and 18 of 20 in control logic, in the top's mutant check of the release 1.2 run on the gated levels (Top manual, section Clock gating), as in release 1.1. Two of the four that survive change nothing that the ports show, and one was not traced. The fourth shows only after a channel has been enabled twice since the core reset, which only the ``reassign`` run does, with channel 19, and it changes nothing for that channel.
 
 .. list-table::
    :header-rows: 1
@@ -165,9 +165,9 @@ Of the mutants that the sign-off check draws over the whole top level, partition
    * - ``tap_receiver``, ``dump_generation`` of band 1
      - Stuck at 1, so band 1 keeps only dumps of generation 1.
      - A channel's generation is 1 after its first enable since the core reset, and no run enables a channel of band 1 twice without a core reset between. Only channel 19 of band 0 is enabled again (``reassign``).
-   * - ``register_file``, ``channel_generation`` bit 76
-     - The write select of the bit is inverted, so the enable of any other channel writes it with that channel's new generation and the enable of channel 76 leaves it.
-     - The first enable after a core reset sets the bit to 1, which is also what channel 76's own first enable gives. It differs only after a second enable of some channel, and the one run that makes one (``reassign``) does not use channel 76.
+   * - ``channel_state`` of band 3, enable of ``u_length_gate``
+     - The reset term of the enable is inverted, so the gate is open in every cycle outside reset and ``pass_code_length`` takes the held code length in every cycle.
+     - Not shown by any run, and why was not traced: the register then follows the held code length between passes too. The reset term exists so that simulators which see no reset edge still reset the register (Partition manual, section Clock gates).
 
 Project checks
 --------------
