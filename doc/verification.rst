@@ -65,7 +65,7 @@ Not covered: a sample gap while a channel's first pass is in progress, a disable
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Of the mutants that the sign-off check draws from the gated partition (Partition manual, section Clock gates), the runs catch 26 of 30 over all modules and 19 of 20 in control logic, in the partition's mutant check of the release 1.2 run, against 28 of 30 and 19 of 20 before the gates. The check sets three aside as changes of memory pins alone. Three of the five that survive change nothing that the ports show. The other two are new draws, since the gated groups changed the text of the expressions around them, and the testbench, which is locked for this release, has no run that shows them.
+Of the mutants that the sign-off check draws from the gated partition (Partition manual, section Clock gates), the runs catch 27 of 30 over all modules and 19 of 20 in control logic, in the partition's mutant check of the release 1.2 run, against 28 of 30 and 19 of 20 before the gates. The check sets three aside as changes of memory pins alone. Three of the four that survive change nothing that the ports show. The fourth is a new draw, since the gated groups changed the text around it, and the testbench, which is locked for this release, has no run that shows it. In an earlier run of the same RTL (commit ``09ec0b2``) a fifth, in ``channel_state``'s ``arriving`` (its operation test stuck at 1), also survived, with 26 of 30, so its verdict varies between runs of the check; why was not traced.
 
 .. list-table::
    :header-rows: 1
@@ -82,9 +82,6 @@ Of the mutants that the sign-off check draws from the gated partition (Partition
    * - ``pass_scheduler``, ``want_valid``
      - The first channel of the next block is loaded while the block's last pass still runs.
      - The capture of the last pass's end state cuts that load short, and the load is made again after the store. Only the state memory's schedule changes, so an update may be written a few cycles later, which the Interface manual leaves open.
-   * - ``channel_state``, ``arriving``
-     - A word of the state memory is taken as a load's word whenever its read was marked as a load's, whatever the operation is by then.
-     - Not shown by any run. Reads are marked as a load's only while a load starts or runs, and a capture that cuts a load short clears the marks, so the operation test appears redundant wherever the runs go. The check's proof did not settle it within its time.
    * - ``channel_state``, ``skip``
      - Channel 2 never skips the dump of the pass that follows a sample gap.
      - Not shown by any run. The run with sample gaps (``adc_reset``) does not show it, and why it misses channel 2 was not traced.

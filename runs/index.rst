@@ -286,3 +286,43 @@ One row for each run that decided something, in order. Slack is setup at the slo
      - not checked here
      - not read
      - Shift clock skew run
+   * - partition, one library on the layout of 1.1 (sign-off alone)
+     - ``4920f30``
+     - sign-off, every check
+     - +0.983 ns
+     - 0
+     - +0.047 ns
+     - 0 (2)
+     - 0
+     - 431,710 um2
+     - Power record (R1)
+   * - top, one library on the layout of 1.1 (sign-off alone)
+     - ``4920f30``
+     - sign-off, every check (rtl open)
+     - +0.739 ns
+     - 0
+     - +0.094 ns
+     - 0 (20)
+     - 0
+     - 514,620 um2
+     - Power record (R1)
+   * - partition, release run of 1.2 (``make signoff``, new clone)
+     - ``2cbad4d``
+     - sign-off, every check
+     - +1.124 ns
+     - 0
+     - +0.079 ns
+     - 0 (1)
+     - 0
+     - 431,013 um2
+     - Sign-off of the partition, Release record, Power record
+   * - top, release run of 1.2 (``make signoff``, new clone)
+     - ``2cbad4d``
+     - sign-off, every check (rtl open)
+     - +0.649 ns
+     - 0
+     - +0.092 ns
+     - 0 (35)
+     - 0
+     - 527,994 um2
+     - Sign-off of the top level, Release record, Power record

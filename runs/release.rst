@@ -3,6 +3,160 @@ Release record
 
 Each release is built from a new clone with an empty ``build/`` (a link to an empty cache folder) and an empty ``HOME``, by following the README: ``bash .ci/run``, ``make signoff``, ``make handoff``, and the release bars of both levels (``signoff run signoff/LEVEL.toml --release``) on that build.
 
+Release 1.2
+-----------
+
+Release 1.2 was built from a new clone of commit ``2cbad4d``. ``bash .ci/run`` ran in a second new clone at the same time. At ``2cbad4d`` it stopped in its first two steps, because sign-off now reads the restricted kit's Liberty and a new clone has none before ``make kit``. Commit ``8353b81`` adds that step to ``.ci/run`` and changes nothing else, so the build of ``2cbad4d`` is the build of ``8353b81``, and CI passed in a new clone of ``8353b81``. ``make signoff`` ran with ``RECORD=1``, since both layouts changed. The later commits change only ``runs/``, ``doc/`` and the README.
+
+Changes since release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+**One cell library.** Sign-off timed and measured power with the flow platform's cell Liberty (revision 0.1.3), while the back end and the views closed on the PDK's revision 0.1.4 in the restricted copies of ``make kit``. Each configuration now gives sign-off those restricted copies through a ``[[corner]]`` entry for each of the slow, typical and fast corners, and the hand-off constraints are written and timed on them too. On the layouts of 1.1 this alone moved the partition from 20.568 to 20.878 mW, its setup from +1.126 to +0.983 ns and its hold from +0.059 to +0.047 ns, and the top from 102.606 to 104.010 mW (Power record, runs R0 and R1). The view check's cell Liberty part is now nil, and its tolerances are 25 ps and 75 ps in place of 90 ps and 180 ps (Integration notes, section Timing views against flat timing).
+
+**Clock gates for power.** The power breakdown (Power record) put most of both levels' power in the clock pins of registers that hold their value. Every seldom-loaded register group of the partition and of the top's own units now sits behind a clock gate whose enable is the group's load condition. The partition's power fell to 15.282 mW and the top's to 70.885 mW, against goals of 18.5 and 92.0 mW.
+
+**Outline kept.** The floorplans sized each partition and the top region from the cells of the netlist, so the gated partition came out smaller (about 1,023,000 um2 of die) than the outline handed to integration. The outline of 1.1 is now fixed in the settings, the floorplans stop if the cells no longer fit at the starting utilization, and the floorplan check takes 48% as an upper bound.
+
+**Reset terms in the new gates.** The top's gate-level runs, which start from random values with the reset already low, failed 18 of 18 on the gated partition: a register behind a closed gate saw no reset edge and kept its start value, which gave channel flags and block numbers at random. The new gates of the partition also open while its reset is asserted, as the register file's settings gate at the top does.
+
+**Margins off the edge.** Flat hold read +0.030 ns in 1.1 and -0.017 ns at ``scan_out[32]`` on the gated top, because flat timing counts the top's output budgets from the mean clock arrival of the whole macro. The flow now keeps 0.25 ns more hold at every output that the top's own registers drive, each on its clock. Sign-off's hold at ``scan_in[39]`` fell to +0.023 ns, since that chain's first flop is behind a gate 0.2 ns after the register that the input budget counts from, and the flow keeps 0.1 ns more hold at the top's own scan inputs. The routed repair keeps 70 ps of setup and hold in place of 50 ps. The strict antenna deck read 199.6 in 1.1 at an output buffer whose routed net ran longer than its global route, so antennas are now mended again on the routed wires, from 20% below the limit.
+
+Release run
+~~~~~~~~~~~
+
+.. list-table:: Steps of the release run of 1.2, in new clones with an empty ``build/`` and ``HOME``
+   :header-rows: 1
+
+   * - Step
+     - Command
+     - Result
+     - Wall time
+   * - CI at ``2cbad4d``, in a second clone at the same time as the next step
+     - ``bash .ci/run``
+     - 6 of 8 steps passed: the bench, mutant and coverage steps of both levels stopped on the missing kit Liberty
+     - 1 min 8 s
+   * - CI at ``8353b81``, in a third new clone
+     - ``bash .ci/run``
+     - 9 of 9 steps passed
+     - 8 min 11 s
+   * - build, sign-off and project checks
+     - ``make signoff RECORD=1``
+     - partition SIGNOFF PASS, top SIGNOFF OPEN (rtl), 14 of 15 project checks passed, shift clock-pin skew failed
+     - 65 min 31 s
+   * - hand-off
+     - ``make -j4 handoff``
+     - views, manifests, LEF checks and the view check on all 12 views passed; the hand-off constraint check failed at the typical corner's functional setup (partition -3.8 ps, top +3.3 ps against 1 ps)
+     - 9 min 39 s
+   * - release bars, partition
+     - ``signoff run signoff/band_correlator.toml --release --out build/release/band_correlator``
+     - SIGNOFF PASS (30 passed)
+     - 4 min 2 s
+   * - release bars, top
+     - ``signoff run signoff/vendome_corr.toml --release --out build/release/vendome_corr``
+     - SIGNOFF FAIL on rtl alone (30 passed)
+     - 7 min 58 s
+
+The summary of ``make signoff``::
+
+    build                        done in 2 min
+    sign-off band_correlator     SIGNOFF PASS (exit 0)
+    sign-off vendome_corr        SIGNOFF OPEN (exit 0)
+    flat timing                  pass
+    floorplan and scan, partition pass
+    floorplan and scan, top      pass
+    scan shift, partition        pass
+    scan shift, top              pass
+    scan shift, final partition  pass
+    scan shift, final top        pass
+    reset, RTL                   pass
+    reset, netlists              pass
+    reset, final netlists        pass
+    hold buffers, partition      pass
+    hold buffers, top            pass
+    removed cells                pass
+    shift clock-pin skew         FAIL
+    strict antenna deck          pass
+
+Two checks that passed in 1.1 fail in 1.2, and they stay in as listed misses:
+
+- **Shift clock-pin skew.** The gates of the register port (``u_access_gate``, ``u_read_gate``) clock ``access_address`` and ``read_data_core`` later than before, and the ``clk_reg`` to ``clk_core`` crossings in shift now hold only 0.109 ns of ``clk_core`` arriving later than ``clk_reg`` and 0.175 ns earlier at the fast corner, against the 0.19 ns and 0.18 ns that the Integration notes (section Clocks) state as the chip's requirement::
+
+      clk_core  later      0.293   0.109  fast: hold clk_reg to clk_core, u_register_port.address_hold[6]$_DFF_P_/Q to u_register_port.access_address[6]$_DFF_P_/D
+      clk_core  earlier    0.569   0.175  fast: hold clk_core to clk_reg, u_register_port.read_data_core[15]$_DFF_P_/Q to u_register_port.reg_rdata[15]$_DFFE_PP0P_/D
+
+  The stated requirement was not loosened. Mending it needs shift hold margin on those crossings in the flow, which was not made in this release.
+- **Hand-off constraints at the typical corner.** The hand-off SDC of each corner is written by the router's timer, which picks each port budget's reference register near the mean clock arrival. With the gated groups spreading the arrivals, it picked other registers than sign-off at the typical corner (``tap_data[8]`` counts from ``u_channels.g_sums[2].sums[40]`` against sign-off's ``u_sender.g_slot[0].carrier_phase[26]``), so the handed-off files give 1.908 ns of partition setup against 1.912 ns and 2.570 ns of top setup against 2.567 ns. Every other mode and corner agrees within 1 ps. A trial that handed off sign-off's own written constraints timed every setup tens of nanoseconds negative in OpenSTA and was dropped.
+
+Checksums and figures
+~~~~~~~~~~~~~~~~~~~~~
+
+Every layout file differs from release 1.1's, since the RTL gained clock gates and the flow new margins. First 12 digits of each SHA-256:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Release 1.1
+     - Release 1.2
+   * - ``band_correlator`` ``final.v``
+     - ``851c426f9af0``
+     - ``ecb86fa3cbed``
+   * - ``band_correlator`` ``final.def``
+     - ``94fafe907d4a``
+     - ``47211e421218``
+   * - ``band_correlator`` ``final.gds``
+     - ``0f02456a5e1a``
+     - ``27d78728daeb``
+   * - ``vendome_corr`` ``final.v``
+     - ``5da060e2948d``
+     - ``d244c510162c``
+   * - ``vendome_corr`` ``final.def``
+     - ``5d3a08bc1973``
+     - ``ac3ba420f193``
+   * - ``vendome_corr`` ``final.gds``
+     - ``f14c9911a306``
+     - ``da576fa1b5dd``
+
+.. list-table:: Figures, release 1.1 against 1.2 (power at the typical corner in mW)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - partition power: total, clock network, registers, combinational, memories
+     - 20.568, 4.326, 10.890, 4.040, 1.312
+     - 15.282, 2.907, 6.872, 4.208, 1.295
+   * - top power: total, partitions, top's own clock network, registers, combinational, memories
+     - 102.606, 82.273, 7.117, 11.104, 1.153, 0.959
+     - 70.885, 61.127, 4.741, 2.883, 1.174, 0.959
+   * - partition setup and hold, sign-off
+     - +1.126 and +0.059 ns
+     - +1.124 and +0.079 ns
+   * - top setup and hold, sign-off
+     - +0.870 and +0.122 ns
+     - +0.649 and +0.092 ns
+   * - flat timing setup, hold and port register skew
+     - +0.686, +0.030 and 0.218 ns
+     - +0.609, +0.082 and 0.163 ns
+   * - strict antenna deck, worst ratio
+     - 199.6 at both levels
+     - partition 159.3, top 195.9 (at a top cell in the north band, near 200 still)
+   * - hold buffers of the cell area
+     - 0.72% and 2.14%
+     - 1.74% and 5.77%
+   * - static IR drop
+     - 0.104% and 0.077%
+     - 0.089% and 0.084%
+   * - synthesized cells
+     - 21,030 and 21,527
+     - 20,330 and 20,488
+   * - mutants caught, partition and top
+     - 28 and 19, 28 and 18 (of 30 and 20)
+     - 27 and 19, 28 and 18 (of 30 and 20)
+
+The setup slack of the top fell by 0.22 ns: its worst path now runs from ``g_band[0].u_receiver.link_valid`` through the history write data to ``u_history0``, across the long wires from partition 0's receiver. The hold slack and flat hold keep the margins that the flow now sets, and the hold buffers grew with them, within the 10% limit.
+
+
 Release 1.1
 -----------
 

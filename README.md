@@ -4,60 +4,62 @@ Vendome-CORR is the multipath-mitigating correlator bank of a geodetic reference
 
 ![Routed top level: partitions 0 and 1, the top region with its memory column, partitions 2 and 3](runs/vendome_corr_routed.png)
 
-**Status: release 1.1, made from commit `43c61ce`. The partition is signed off. The top level passes every sign-off check but rtl, which is open on a fault of the sign-off command's own check, so the top is not signed off on that one item.** The release run was made from a new clone of `43c61ce` with an empty `build/` and `HOME`, by this README alone (Release record in `runs/`). The top's rtl check reads 84 estimator registers as differing from the RTL because it reads a 1-bit unpacked array with its bits crossed. That item stands in `signoff/pending` under a `tool:` reason with its smallest case (`make rtl-check-case`, run again on signoff 1.6d with the same result), the equivalence proof of the top (`make equiv-top`, exit 0 with an x of the RTL left free) stands in for it, and the RTL was not recoded round it. Every figure below comes from the release run of 1.1.
+**Status: release 1.2, made from commit `2cbad4d` (CI at `8353b81`, which adds only the kit step to `.ci/run`). The partition is signed off. The top level passes every sign-off check but rtl, which is open on a fault of the sign-off command's own check, so the top is not signed off on that one item.** Two project checks that passed in 1.1 fail in 1.2 and are open: the shift clock-pin skew no longer meets the allowance that the Integration notes state, and the hand-off constraint check reads the handed-off SDC of the typical corner 3.8 ps (partition) and 3.3 ps (top) off sign-off's functional setup against its 1 ps bar (Release record). The release run was made from new clones with an empty `build/` and `HOME`, by this README alone (Release record in `runs/`). The top's rtl check reads 84 estimator registers as differing from the RTL because it reads a 1-bit unpacked array with its bits crossed. That item stands in `signoff/pending` under a `tool:` reason with its smallest case (`make rtl-check-case`), the equivalence proof of the top (`make equiv-top`, exit 0 with an x of the RTL left free) stands in for it, and the RTL was not recoded round it. Every figure below comes from the release run of 1.2.
 
 | Release | Commit | What changed | Release run |
 |---|---|---|---|
 | 1.0 | `02ac86f` (run at `1f950ab`) | supply pins over whole straps, diodes on every input, plain SDC of each mode and corner, own checks on the final netlists | CI 8 of 8; make signoff: partition PASS, top OPEN on rtl, 18 project checks passed; release bars: partition PASS, top FAIL on rtl alone |
 | 1.1 | `43c61ce` and the record commits after it | shift-mode views at every corner, scan ports budgeted on their own chains' clocks, the top's shift reset bound timed by sign-off, sign-off's SPEF handed off, view check against flat timing, shift clock-pin skew stated, GDS without time stamps | CI 8 of 8; make signoff: partition PASS, top OPEN on rtl, 15 project checks passed; make handoff with its checks passed; release bars: partition PASS, top FAIL on rtl alone (30 passed) |
+| 1.2 | `2cbad4d` (CI at `8353b81`) and the record commits after it | one cell Liberty (0.1.4) for back end, views and sign-off; clock gates on every seldom-loaded register group; power breakdown and goals; outline of 1.1 fixed; flow margins at the top's scan and core ports and on routed antennas | CI 9 of 9 (at `8353b81`); make signoff: partition PASS, top OPEN on rtl, 14 of 15 project checks passed (shift clock-pin skew failed); make handoff: views passed, hand-off constraint check failed at the typical corner; release bars: partition PASS, top FAIL on rtl alone (30 passed) |
 
 ## Targets and results
 
-Every figure is from the release run of 1.1 at commit `43c61ce`; the sign-off records in `runs/` hold the reports.
+Every figure is from the release run of 1.2 at commit `2cbad4d`; the sign-off records in `runs/` hold the reports, and the Power record the power breakdown.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | throughput, block | at most 5,600 cycles | 5,291 partition, 5,301 top | testbench workload runs in sign-off |
 | throughput, fits | at most 50,000 cycles | 29,720 (upper bound, see the Verification manual) | top testbench workload run in sign-off |
-| setup and hold, routed partition, sign-off | not negative | +1.126 ns and +0.059 ns | partition sign-off |
-| setup and hold, routed top, sign-off | not negative | +0.870 ns and +0.122 ns | top sign-off |
-| flat timing across the hierarchy, both modes and corners | not negative, port register skew at most 0.291 ns, resets into the partitions timed | setup +0.686 ns, hold +0.030 ns, skew 0.218 ns, reset release at least +0.460 ns | flat timing check |
-| starting utilization, partition | 48% | 47.8% | floorplan check |
+| setup and hold, routed partition, sign-off | not negative | +1.124 ns and +0.079 ns | partition sign-off |
+| setup and hold, routed top, sign-off | not negative | +0.649 ns and +0.092 ns | top sign-off |
+| flat timing across the hierarchy, both modes and corners | not negative, port register skew at most 0.291 ns, resets into the partitions timed | setup +0.609 ns, hold +0.082 ns, skew 0.163 ns | flat timing check |
+| starting utilization, partition, in the outline of 1.1 | at most 48% | 46.9% | floorplan check |
 | plain channels between partitions | at most 20 um | 19.68 um | floorplan check |
 | die area | 1,044,400 um2 partition, 6,522,600 um2 top | 1,044,361 um2 and 6,522,534 um2 | sign-off goals |
 | scan chains | at most 650 flops, one domain and level | partition 88 to 481, top 2 to 563 (41 chains), shift passes through all on the placed and final netlists | floorplan, scan and scan shift checks |
 | reset | every handshake output known after reset | passes on the RTL and the synthesized and final netlists | reset checks |
-| static IR drop | 2.0% partition, 1.0% top | partition 0.104%, top 0.077% | sign-off |
-| antenna, stricter deck | limit 200, up to 220 may stand | worst 199.6 at both levels, no net at 200 | strict antenna check |
+| static IR drop | 2.0% partition, 1.0% top | partition 0.089%, top 0.084% | sign-off |
+| antenna, stricter deck | limit 200, up to 220 may stand | partition 159.3, top 195.9, no net at 200 | strict antenna check |
 | removed cells | none at any checkpoint | none (46 files) | removed-cell check |
-| hold buffers | at most 10% of cell area | partition 0.72%, top 2.14% (routed) | hold-buffer check |
-| cells | 34,000 partition, 26,000 top | partition 21,030, top 21,527 | sign-off size figures |
-| power, workload at the typical corner | none set | partition 20.6 mW, top 102.6 mW | sign-off power figures |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 28 of 30 and 19 of 20, top 28 of 30 and 18 of 20 | sign-off mutants |
-| coverage | 90% lines and branches | partition 99.5% and 98.8%, top 98.7% and 97.1% | sign-off coverage |
+| hold buffers | at most 10% of cell area | partition 1.74%, top 5.77% (routed) | hold-buffer check |
+| cells | 34,000 partition, 26,000 top | partition 20,330, top 20,488 | sign-off size figures |
+| power, workload at the typical corner | goals of 18.5 mW partition, 92.0 mW top | partition 15.282 mW, top 70.885 mW (1.1: 20.568 and 102.606 mW) | sign-off power goals, Power record |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 27 of 30 and 19 of 20, top 28 of 30 and 18 of 20 | sign-off mutants |
+| coverage | 90% lines and branches | partition 99.5% and 98.9%, top 98.7% and 97.2% | sign-off coverage |
 | equivalence, RTL to netlist | proved | partition and top, exit 0 with x free | sign-off equiv, `make equiv-band equiv-top` |
-| hand-off views | LEF true to the GDS, constraints readable alone, views true to flat timing | TopMetal1 all pin at both levels, every input with a diffusion area, each SDC within 1 ps of sign-off's slack on the handed-off files, every functional and shift view within its tolerance (90 ps partition, 180 ps top) | `make handoff`, hand-off constraint and view checks |
-| clock-pin skew in shift | stated as a requirement on the chip | every pin within 0.18 ns of the others (clk_core to clk_reg 0.19 later and 0.18 earlier, clk_core at most 0.28 later than clk_adc) | `make shift-clock-skew` |
+| hand-off views | LEF true to the GDS, constraints readable alone, views true to flat timing | TopMetal1 all pin at both levels, every input with a diffusion area, each SDC within 1 ps of sign-off's slack on the handed-off files except the functional setup at the typical corner (partition -3.8 ps, top +3.3 ps, failed), every functional and shift view within its tolerance (25 ps partition, 75 ps top) | `make handoff`, hand-off constraint and view checks |
+| clock-pin skew in shift | stated as a requirement on the chip | failed: the layout holds clk_core only 0.109 ns later and 0.175 ns earlier than clk_reg at the fast corner, against the stated 0.19 and 0.18 ns | `make shift-clock-skew` |
 
-## Release 1.1
+## Release 1.2
 
-Signed off: the partition (SIGNOFF PASS in the release run), and every check of the top but rtl. Under the release bars the partition gave SIGNOFF PASS and the top SIGNOFF FAIL on its rtl item alone (30 checks passed), since the bars allow nothing open.
+Signed off: the partition (SIGNOFF PASS in the release run, and under the release bars), and every sign-off check of the top but rtl. Under the release bars the top gave SIGNOFF FAIL on its rtl item alone (30 checks passed). The back end, the views and sign-off read one cell Liberty, the PDK's revision 0.1.4 restricted by `make kit`, at every corner (`tools/README.rst`). Both power goals are met: 15.282 mW for the partition and 70.885 mW for the top, against 18.5 and 92.0 mW, from 20.878 and 104.010 mW on the layouts of 1.1 with the same library (Power record in `runs/`).
 
 Open:
 
 - The top's rtl check, open under a `tool:` row of `signoff/pending` (status above), so the top is not signed off and fails the release bars on that item alone.
-- Sign-off takes one Liberty view a macro and corner, so it times the top's shift mode through the partition's functional views. Against those views the top's shift constraints bound each reset to the partitions' pins at 2.5 ns, and the bound ends on the views' own reset checks, whose setup time makes it up to 1.05 ns looser as timed. The flat timing check times the full bound through to the partitions' registers (Integration notes, Constraints). The layout's repairs read the functional views in shift too.
-- The timing views are written on the flow's extraction and the kit's Liberty (revision 0.1.4), while sign-off reads the flow platform's older copy (0.1.3). The view check's tolerances of 90 ps and 180 ps are derived from the parts measured on the same layout, so the check catches missing, extra or wrong-mode arcs and gross errors rather than small drift (Integration notes, Timing views against flat timing).
-- The shift clock-pin skew limits rest on hold checks at the data pins of scan flops, which the Liberty applies in shift too, so they are conservative. The typical corner and edge-dependent skew were not timed.
-- The saturation of the block cycle count survives as a mutant at the top, because no input at the top's ports holds a block for 65,535 cycles. The partition bench's `long_block` run checks it.
-- Cell counts lie over the plan's estimate of 17,000 a partition (21,030 at `TAPS` = 7, the smallest allowed).
-- The memories' fast view is characterized at -55 C, against the kit's -40 C fast corner for the cells, and typical figures rest on their typical view.
-- `fit_cycles` is an upper bound measured from outside the block (Verification manual).
+- The shift clock-pin skew check fails. The register port's new gates clock `access_address` and `read_data_core` later, and the layout holds `clk_core` only 0.109 ns later and 0.175 ns earlier than `clk_reg` at the fast corner, against the 0.19 and 0.18 ns that the Integration notes state as the chip's requirement. The requirement was not loosened; the flow needs shift hold margin on those crossings.
+- The hand-off constraint check fails at the typical corner's functional setup (partition 1.908 ns against sign-off's 1.912 ns, top 2.570 ns against 2.567 ns, bar 1 ps): the router's timer picks other reference registers near the mean clock arrival than sign-off does. Every other mode and corner agrees within 1 ps.
+- The top's setup slack fell from +0.870 ns to +0.649 ns (worst path from partition 0's receiver to the history memory's write data), the hold buffers grew to 1.74% and 5.77% of the cell area with the new hold margins, and the strict antenna deck still reads 195.9 at a top cell in the north band, which reaches its diode only through a higher metal.
+- The partition's mutant check catches 27 of 30 (28 in 1.1). The new survivor (`skip[2]` stuck at 0) is not shown by the locked testbench, and a fifth survived in one earlier run of the same RTL (Verification manual, section Surviving mutants). The top's survivors include the reset term of a new gate's enable.
+- Sign-off takes one Liberty view a macro and corner, so it times the top's shift mode through the partition's functional views (Integration notes, Constraints). The layout's repairs read the functional views in shift too.
+- The view check's tolerances (25 ps and 75 ps) are derived from parts measured on the layout that they judge, and the top's largest difference in the release run was 73.6 ps.
+- Not done for power: the update port register, the estimator's per-step registers, the clock trees' buffers, downsizing and placement of high-activity nets (Power record).
+- Cell counts lie over the plan's estimate of 17,000 a partition. The memories' fast view is characterized at -55 C. `fit_cycles` is an upper bound. The top's saturation mutant of the block cycle count is unreachable at its ports.
 - Not run: DRC density, the kit's extra DRC rules in the release bars, gate-level runs with cell timing, and scan capture.
 
 ## Building and testing
 
-The test command is `bash .ci/run`. It runs the sign-off command's lock, design, bench, mutant and coverage checks at both levels, the partition's flow through global placement and scan stitching with its equivalence proof, the equivalence of the synthesized partition, the early sign-off of both levels, the floorplan and scan check, and the removed-cell check, and prints a count of passed and failed steps.
+The test command is `bash .ci/run`. It builds the restricted kit, then runs the sign-off command's lock, design, bench, mutant and coverage checks at both levels, the partition's flow through global placement and scan stitching with its equivalence proof, the equivalence of the synthesized partition, the early sign-off of both levels, the floorplan and scan check, and the removed-cell check, and prints a count of passed and failed steps.
 
 Required tools: the sign-off command `signoff`, which is the project's sign-off, and the synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst` with their versions and steps, plus OpenROAD, KLayout, Verilator and Yosys, and the IHP SG13G2 PDK under `$PDK_ROOT`. `build/` may be a link to a cache folder. Every run of the flow uses 8 threads (`THREADS`), so that a run repeats exactly and a build made by `make signoff` is up to date for the other targets. The routed partition's picture is `runs/band_correlator_routed.png`. OpenSTA (`sta`) times the handed-off constraints, the views against flat timing and the shift clock-pin skew, as sign-off's timer. ImageMagick (`magick`) writes the records' pictures (`make pictures`).
 
