@@ -187,6 +187,11 @@ endef
 # corner from those same inputs. In a trial on the flow's own extraction
 # (with the Liberty revision that sign-off read before 1.2) other registers
 # were picked, which moved the partition's setup by up to 5.5 ps.
+# The files are written in OpenROAD from the final DEF, as sign-off reads the
+# layout in OpenROAD. The router's own session measures the arrivals through
+# public commands alone, and on the layouts of 1.2 it picked other registers
+# than sign-off at the typical corner (partition 3.8 ps and top 3.3 ps off
+# sign-off's setup), while OpenROAD picked sign-off's own.
 HANDOFF_SDC := $(BUILD)/handoff_sdc
 STA ?= sta
 
@@ -208,14 +213,15 @@ $(HANDOFF_SDC)/%/record.hash: FORCE
 
 # $(1) level, $(2) mode, $(3) corner
 define HANDOFF_SDC_RULE
-$(HANDOFF_SDC)/$(1)/$(1)_$(3).$(2).sdc: $(BUILD)/$(1)/backend/final.odb $(HANDOFF_SDC)/$(1)/record.hash \
+$(HANDOFF_SDC)/$(1)/$(1)_$(3).$(2).sdc: $(BUILD)/$(1)/backend/final.def $(HANDOFF_SDC)/$(1)/record.hash \
   constraints/$(1).$(2).sdc scripts/write_handoff_sdc.tcl scripts/check_handoff_sdc.py
 	@mkdir -p $$(@D)
 	@$(PYTHON) scripts/check_handoff_sdc.py --level $(1) --record $(HANDOFF_RECORD)/$(1)/report.json --build $(BUILD)
 	CORNERS=$(3) TECH_LEF=$(LAYOUT_TECH_LEF) CELL_LEF=$(LAYOUT_CELL_LEF) MACRO_LEFS='$(call HANDOFF_MACRO_LEFS,$(1))' \
 	  SLOW_LIBS='$(call HANDOFF_LIBERTY,slow,$(1))' TYP_LIBS='$(call HANDOFF_LIBERTY,typ,$(1))' FAST_LIBS='$(call HANDOFF_LIBERTY,fast,$(1))' \
-	  THREADS=$(THREADS) INPUT_DB=$(BUILD)/$(1)/backend/final.odb SPEF=$(HANDOFF_RECORD)/$(1)/parasitics/$(HANDOFF_CORNER_$(3)).spef \
-	  SDC=constraints/$(1).$(2).sdc OUTPUT_SDC=$$@ $(PNR_LAYOUT) scripts/write_handoff_sdc.tcl > $$(basename $$@).log 2>&1 \
+	  THREADS=$(THREADS) INPUT_DEF=$(BUILD)/$(1)/backend/final.def SPEF=$(HANDOFF_RECORD)/$(1)/parasitics/$(HANDOFF_CORNER_$(3)).spef \
+	  SDC=constraints/$(1).$(2).sdc OUTPUT_SDC=$$@ $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/write_handoff_sdc.tcl \
+	  > $$(basename $$@).log 2>&1 \
 	  || { rm -f $$@; tail -20 $$(basename $$@).log; exit 1; }
 endef
 $(foreach level,band_correlator vendome_corr,$(foreach mode,func shift,$(foreach corner,slow typ fast, \

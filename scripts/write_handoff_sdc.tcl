@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] .. flow corners.tcl]
 
-read_db $::env(INPUT_DB)
+# The final DEF, which OpenROAD reads as sign-off does the layout.
+read_def $::env(INPUT_DEF)
 read_spef $::env(SPEF)
 
 # constraints of one mode at one corner, as sign-off reads them
