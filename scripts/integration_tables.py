@@ -159,11 +159,16 @@ def clock_rows(liberty_files):
 
 
 def interpolate(points, values, at):
-    for index in range(len(points) - 1):
-        if points[index] <= at <= points[index + 1]:
-            share = (at - points[index]) / (points[index + 1] - points[index])
-            return values[index] + share * (values[index + 1] - values[index])
-    raise ValueError(f"{at} lies outside {points}")
+    """Linear in the segment that holds the point. Past either end of the
+    index the end segment is extended, as a static timer reads a table
+    there (a shift view's least load can lie above the 20 fF output load)."""
+    if len(points) < 2 or len(points) != len(values) or any(a >= b for a, b in zip(points, points[1:])):
+        raise ValueError(f"unreadable table index {points}")
+    index = 0
+    while index < len(points) - 2 and at > points[index + 1]:
+        index += 1
+    share = (at - points[index]) / (points[index + 1] - points[index])
+    return values[index] + share * (values[index + 1] - values[index])
 
 
 def port_arcs(path, slew, load):
