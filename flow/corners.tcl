@@ -49,6 +49,15 @@ proc read_modes {} {
       close $channel
       read_sdc -mode shift $scan_margins
     }
+    if {[info exists ::shift_crossing_hold($::env(DESIGN))]} {
+      set crossings $::env(OUTPUT_DIR)/shift_crossing_hold.sdc
+      set channel [open $crossings w]
+      foreach {from to hold} $::shift_crossing_hold($::env(DESIGN)) {
+        puts $channel "set_clock_uncertainty -hold $hold -from \[get_clocks $from\] -to \[get_clocks $to\]"
+      }
+      close $channel
+      read_sdc -mode shift $crossings
+    }
     foreach corner $::env(CORNERS) {
       define_scene shift_$corner -mode shift -liberty $::env([string toupper $corner]_LIBS)
     }

@@ -77,6 +77,18 @@ set scan_hold_ports(vendome_corr) {
   clk_reg {scan_in[33]}
 }
 
+# In scan shift the chip may drive the three clock pins apart by the skew
+# that the Integration notes allow (section Clocks): clk_core up to 0.19 ns
+# later and 0.18 ns earlier than clk_reg. The register port's transfers
+# between the two clocks are held by hold alone in shift, so the flow times
+# them with that skew, 0.03 ns more, on top of the 0.05 ns hold uncertainty
+# of the shift constraints, and its hold repairs keep the allowance. Each
+# entry: launching clock, capturing clock, hold uncertainty in ns.
+set shift_crossing_hold(vendome_corr) {
+  clk_reg clk_core 0.27
+  clk_core clk_reg 0.26
+}
+
 # placement
 set place_density 0.60
 set top_place_density 0.65
