@@ -359,14 +359,16 @@ shift-clock-skew: $(SKEW_INPUTS)
 	  $(PYTHON) scripts/shift_clock_skew.py $(foreach corner,slow fast,$(corner)=$(SKEW)/$(corner).log) || status=1; \
 	  exit $$status
 
-# The case allows clk_core 40 ps later than the stated figure, which must
-# fail on hold at the fast corner.
+# The case allows clk_core 1.0 ns later, beyond the hold that any crossing
+# of the layout keeps at the fast corner (0.317 ns at most in the release
+# run of 1.2), which must fail. An allowance just over the stated figure no
+# longer serves, since the flow now keeps the stated skew with margin.
 shift-clock-skew-case: $(SKEW_INPUTS)
 	@mkdir -p $(SKEW)/case
-	@! $(call SKEW_RUN,fast,clk_core later 0.20,$(SKEW)/case/fast.log) \
+	@! $(call SKEW_RUN,fast,clk_core later 1.00,$(SKEW)/case/fast.log) \
 	  && grep '^allowance fast_1p32V_m40C clk_core later .*FAIL$$' $(SKEW)/case/fast.log \
 	  && grep '^shift clock skew fast_1p32V_m40C: .*FAIL (clk_core later)$$' $(SKEW)/case/fast.log \
-	  || { tail -20 $(SKEW)/case/fast.log; echo 'shift clock skew passed clk_core 0.20 ns late'; exit 1; }
+	  || { tail -20 $(SKEW)/case/fast.log; echo 'shift clock skew passed clk_core 1.00 ns late'; exit 1; }
 	@! $(PYTHON) scripts/shift_clock_skew.py --allowances 1 fast=$(SKEW)/case/fast.log > $(SKEW)/case/result.txt \
 	  || { cat $(SKEW)/case/result.txt; echo 'shift_clock_skew.py passed a failed allowance'; exit 1; }
-	@echo 'shift clock skew turns down clk_core 0.20 ns late'
+	@echo 'shift clock skew turns down clk_core 1.00 ns late'
