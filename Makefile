@@ -169,8 +169,7 @@ define HANDOFF_LEVEL
 	mkdir -p $(HANDOFF)/$(1)
 	cp -p $(BUILD)/$(1)/backend/final.gds $(HANDOFF)/$(1)/$(1).gds
 	cp -p $(BUILD)/$(1)/backend/final.v $(HANDOFF)/$(1)/$(1).v
-	cp -p $(BUILD)/$(1)/abstract/$(1).lef $(foreach corner,slow typ fast,$(BUILD)/$(1)/abstract/$(1)_$(corner).lib \
-	  $(BUILD)/$(1)/abstract/$(1)_shift_$(corner).lib) $(HANDOFF)/$(1)/
+	cp -p $(BUILD)/$(1)/abstract/$(1).lef $(call HANDOFF_VIEWS_OF,$(1)) $(HANDOFF)/$(1)/
 	cp -p $(call HANDOFF_SDC_OF,$(1)) $(HANDOFF)/$(1)/
 	$(foreach corner,slow typ fast,cp -p $(HANDOFF_RECORD)/$(1)/parasitics/$(HANDOFF_CORNER_$(corner)).spef $(HANDOFF)/$(1)/$(1)_$(corner).spef;)
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)/$(1) --level $(1) --build $(BUILD) --record $(HANDOFF_RECORD)
@@ -227,18 +226,65 @@ endef
 $(foreach level,band_correlator vendome_corr,$(foreach mode,func shift,$(foreach corner,slow typ fast, \
   $(eval $(call HANDOFF_SDC_RULE,$(level),$(mode),$(corner))))))
 
+# timing views of each mode at each corner, on sign-off's extraction
+# The back end writes each level's views on the flow's own extraction, and
+# the top's layout reads the partition's from there. On the top of the
+# release run of 1.2 that extraction gave a net beside a partition 27% more
+# capacitance than sign-off's (coupling to the partition's blocked metal), and
+# the views read up to 100.7 ps less slack than flat timing on sign-off's
+# inputs. The handed-off views are therefore written again, one session a
+# corner, from the final database on sign-off's extraction of that corner;
+# the top's read the partition's handed-off views.
+HANDOFF_VIEWS := $(BUILD)/handoff_views
+HANDOFF_CAPACITANCE_slow := 1.12
+HANDOFF_CAPACITANCE_typ := 1
+HANDOFF_CAPACITANCE_fast := 0.88
+HANDOFF_VIEW_func = $(1)_$(2).lib
+HANDOFF_VIEW_shift = $(1)_shift_$(2).lib
+HANDOFF_VIEW_SDC_func := views.sdc
+HANDOFF_VIEW_SDC_shift := views.shift.sdc
+
+# $(1) level
+HANDOFF_VIEWS_OF = $(foreach corner,slow typ fast,$(foreach mode,func shift,$(HANDOFF_VIEWS)/$(1)/$(call HANDOFF_VIEW_$(mode),$(1),$(corner))))
+
+# $(1) level, $(2) mode, $(3) corner; the top reads the partition's view of
+# the same mode and corner
+define HANDOFF_VIEW_RULE
+$(HANDOFF_VIEWS)/$(1)/$(call HANDOFF_VIEW_$(2),$(1),$(3)): $(BUILD)/$(1)/backend/final.odb $(HANDOFF_SDC)/$(1)/record.hash \
+  $(BUILD)/$(1)/abstract/$(HANDOFF_VIEW_SDC_$(2)) scripts/handoff_views.tcl \
+  $(if $(filter vendome_corr,$(1)),$(HANDOFF_VIEWS)/band_correlator/$(call HANDOFF_VIEW_$(2),band_correlator,$(3)))
+	@mkdir -p $$(@D)
+	@$(PYTHON) scripts/check_handoff_sdc.py --level $(1) --record $(HANDOFF_RECORD)/$(1)/report.json --build $(BUILD)
+	CORNERS=$(3) TECH_LEF=$(LAYOUT_TECH_LEF) CELL_LEF=$(LAYOUT_CELL_LEF) MACRO_LEFS='$(call HANDOFF_MACRO_LEFS,$(1))' \
+	  $(call HANDOFF_VIEW_LIBS,$(1),$(2),$(3)) THREADS=$(THREADS) INPUT_DB=$(BUILD)/$(1)/backend/final.odb \
+	  SPEF=$(HANDOFF_RECORD)/$(1)/parasitics/$(HANDOFF_CORNER_$(3)).spef CAPACITANCE_SCALE=$(HANDOFF_CAPACITANCE_$(3)) \
+	  SDC=$(BUILD)/$(1)/abstract/$(HANDOFF_VIEW_SDC_$(2)) LIBRARY_NAME=$$(basename $$(@F)) OUTPUT_LIB=$$@ \
+	  $(PNR_LAYOUT) scripts/handoff_views.tcl > $$(basename $$@).log 2>&1 || { rm -f $$@; tail -20 $$(basename $$@).log; exit 1; }
+endef
+
+# $(1) level, $(2) mode, $(3) corner: the corner's Liberty, and at the top the
+# partition's handed-off view of that mode
+HANDOFF_VIEW_LIBS = $(shell echo $(3) | tr a-z A-Z)_LIBS='$(call HANDOFF_LIBERTY,$(3),band_correlator) \
+  $(if $(filter vendome_corr,$(1)),$(HANDOFF_VIEWS)/band_correlator/$(call HANDOFF_VIEW_$(2),band_correlator,$(3)))'
+
+$(foreach level,band_correlator vendome_corr,$(foreach mode,func shift,$(foreach corner,slow typ fast, \
+  $(eval $(call HANDOFF_VIEW_RULE,$(level),$(mode),$(corner))))))
+
 # The handed-off files of each mode and corner, each read alone in a fresh
-# session with the handed-off netlist, SPEF and (at the top) the partition's
-# handed-off view, must give sign-off's worst setup and hold slack within
-# 1 ps. The sessions run in OpenSTA, the timer that sign-off uses. The
-# router's timer takes the early clock arrival of an output's reference
-# register for setup where OpenSTA takes the late one, which gave 73 ps less
-# setup on the same inputs.
+# session with the handed-off netlist and SPEF, must give sign-off's worst
+# setup and hold slack within 1 ps. At the top the partition is read through
+# the view that sign-off read, the back end's, since the handed-off one is on
+# sign-off's extraction and moves the reset checks at the partition's pins
+# (5.7 ps of the top's shift setup at the slow corner in the release run of
+# 1.2); the view check judges the handed-off views. The sessions run in
+# OpenSTA, the timer that sign-off uses. The router's timer takes the early
+# clock arrival of an output's reference register for setup where OpenSTA
+# takes the late one, which gave 73 ps less setup on the same inputs.
 HANDOFF_CHECK := $(BUILD)/handoff_check
 
 # $(1) level, $(2) mode, $(3) corner, $(4) SDC, $(5) log
 HANDOFF_TIMING = DESIGN=$(1) MODE=$(2) CORNER=$(HANDOFF_CORNER_$(3)) NETLIST=$(HANDOFF)/$(1)/$(1).v SDC=$(4) \
-  SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef LIBS='$(call HANDOFF_LIBERTY,$(3),$(1),$(HANDOFF)/band_correlator)' \
+  SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef LIBS='$(call HANDOFF_LIBERTY,$(3),$(1))' \
   $(STA) -no_init -exit -threads 1 scripts/handoff_sdc_timing.tcl > $(5) 2>&1 || { tail -5 $(5); exit 1; }
 
 # $(1) level, $(2) mode, $(3) corner
@@ -277,6 +323,7 @@ check-handoff-sdc: check-handoff-sdc-case $(HANDOFF_CHECK_LOGS)
 
 # the files, then the checks that read them
 handoff-files: backend-band backend-top check-abstract-metal-case $(HANDOFF_SDC_FILES) $(HANDOFF_SDC)/band_correlator/record.hash \
+  $(call HANDOFF_VIEWS_OF,band_correlator) $(call HANDOFF_VIEWS_OF,vendome_corr) \
   $(HANDOFF_SDC)/vendome_corr/record.hash
 	@$(PYTHON) scripts/check_handoff_sdc.py --level band_correlator --record $(HANDOFF_RECORD)/band_correlator/report.json --build $(BUILD)
 	@$(PYTHON) scripts/check_handoff_sdc.py --level vendome_corr --record $(HANDOFF_RECORD)/vendome_corr/report.json --build $(BUILD)

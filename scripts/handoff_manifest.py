@@ -18,10 +18,12 @@ def level_views(level, build, record):
         (f"{level}.gds", "GDS merge of the final DEF", f"{backend}/final.gds", "copy"),
         (f"{level}.lef", "abstract views, slow session", f"{abstract}/{level}.lef", "copy"),
     ]
+    handoff_views = f"{build}/handoff_views/{level}"
     for corner in CORNERS:
-        views.append((f"{level}_{corner}.lib", f"abstract views, func at {corner}", f"{abstract}/{level}_{corner}.lib", "copy"))
-        views.append((f"{level}_shift_{corner}.lib", f"abstract views, shift at {corner}",
-                      f"{abstract}/{level}_shift_{corner}.lib", "copy"))
+        views.append((f"{level}_{corner}.lib", f"timing view, func at {corner}, on sign-off's extraction",
+                      f"{handoff_views}/{level}_{corner}.lib", "copy"))
+        views.append((f"{level}_shift_{corner}.lib", f"timing view, shift at {corner}, on sign-off's extraction",
+                      f"{handoff_views}/{level}_shift_{corner}.lib", "copy"))
     views.append((f"{level}.v", "finish, with scan", f"{backend}/final.v", "copy"))
     for corner, name in CORNERS.items():
         views.append((f"{level}_{corner}.spef", f"sign-off's extraction at {name}", f"{record}/{level}/parasitics/{name}.spef", "record"))

@@ -274,14 +274,16 @@ check-abstract-metal-case: $(ABSTRACT_BAND)/band_correlator.lef $(BACKEND_BAND)/
 	@echo 'check_abstract_metal turns down a LEF without half its VDD straps'
 
 # timing views against flat timing, per port, check and clock
-# The views and extractions are read where the back end left them and are not
-# prerequisites, so that the check never starts the back end; the driver fails
-# on any file that is missing.
+# The handed-off views are judged, which are written on sign-off's extraction,
+# so the flat session that splits off the extraction part reads sign-off's
+# extraction too. The netlists and extractions are read where the back end
+# and sign-off left them and are not prerequisites, so that the check never
+# starts the back end; the driver fails on any file that is missing.
 VIEWS_CHECK := $(CHECKS)/views
 # the sum of the largest extraction, cell Liberty and modelling parts, derived
 # in the Integration notes
-VIEWS_TOLERANCE_band_correlator := 0.025
-VIEWS_TOLERANCE_vendome_corr := 0.075
+VIEWS_TOLERANCE_band_correlator := 0.005
+VIEWS_TOLERANCE_vendome_corr := 0.015
 VIEWS_FLOW_LIBERTY_slow = $(BACKEND_SLOW_LIBERTY)
 VIEWS_FLOW_LIBERTY_typ = $(BACKEND_TYP_LIBERTY)
 VIEWS_FLOW_LIBERTY_fast = $(BACKEND_FAST_LIBERTY)
@@ -298,9 +300,9 @@ VIEWS_RUN = $(PYTHON) scripts/check_views.py --level $(1) --mode $(2) --corner $
   --netlists $(BUILD)/$(1)/backend/final.v $(if $(filter vendome_corr,$(1)),$(BACKEND_BAND)/final.v \
     --partitions u_band0 u_band1 u_band2 u_band3 \
     --partition-spef $(HANDOFF_RECORD)/band_correlator/parasitics/$(HANDOFF_CORNER_$(3)).spef \
-    --flow-partition-spef $(ABSTRACT_BAND)/$(call VIEWS_SPEF_$(2),band_correlator,$(3))) \
+    --flow-partition-spef $(HANDOFF_RECORD)/band_correlator/parasitics/$(HANDOFF_CORNER_$(3)).spef) \
   --spef $(HANDOFF_RECORD)/$(1)/parasitics/$(HANDOFF_CORNER_$(3)).spef --libs $(call HANDOFF_LIBERTY,$(3),band_correlator) \
-  --flow-spef $(BUILD)/$(1)/abstract/$(call VIEWS_SPEF_$(2),$(1),$(3)) --flow-libs $(VIEWS_FLOW_LIBERTY_$(3)) \
+  --flow-spef $(HANDOFF_RECORD)/$(1)/parasitics/$(HANDOFF_CORNER_$(3)).spef --flow-libs $(VIEWS_FLOW_LIBERTY_$(3)) \
   --tolerance $(VIEWS_TOLERANCE_$(1)) --out $(5)
 
 .PHONY: check-views check-views-case
@@ -308,9 +310,9 @@ VIEWS_RUN = $(PYTHON) scripts/check_views.py --level $(1) --mode $(2) --corner $
 # $(1) level, $(2) mode, $(3) corner
 define VIEWS_RULE
 .PHONY: check-views-$(1)-$(2)-$(3)
-check-views-$(1)-$(2)-$(3): check-views-case
+check-views-$(1)-$(2)-$(3): check-views-case $(HANDOFF_VIEWS)/$(1)/$(call VIEWS_LIB_$(2),$(1),$(3))
 	@rm -rf $(VIEWS_CHECK)/$(1)/$(2)_$(3) && mkdir -p $(VIEWS_CHECK)/$(1)
-	@$(call VIEWS_RUN,$(1),$(2),$(3),$(BUILD)/$(1)/abstract/$(call VIEWS_LIB_$(2),$(1),$(3)),$(VIEWS_CHECK)/$(1)/$(2)_$(3)) \
+	@$(call VIEWS_RUN,$(1),$(2),$(3),$(HANDOFF_VIEWS)/$(1)/$(call VIEWS_LIB_$(2),$(1),$(3)),$(VIEWS_CHECK)/$(1)/$(2)_$(3)) \
 	  > $(VIEWS_CHECK)/$(1)/$(2)_$(3).txt 2>&1; status=$$$$?; cat $(VIEWS_CHECK)/$(1)/$(2)_$(3).txt; exit $$$$status
 endef
 $(foreach level,band_correlator vendome_corr,$(foreach mode,func shift,$(foreach corner,slow typ fast, \
@@ -318,9 +320,9 @@ $(foreach level,band_correlator vendome_corr,$(foreach mode,func shift,$(foreach
 
 # The case reads the partition's functional view as its shift view, which must
 # fail on the scan inputs' hold, held false in the functional mode alone.
-check-views-case:
+check-views-case: $(HANDOFF_VIEWS)/band_correlator/band_correlator_slow.lib
 	@rm -rf $(VIEWS_CHECK)/case && mkdir -p $(VIEWS_CHECK)/case
-	@! $(call VIEWS_RUN,band_correlator,shift,slow,$(ABSTRACT_BAND)/band_correlator_slow.lib,$(VIEWS_CHECK)/case) \
+	@! $(call VIEWS_RUN,band_correlator,shift,slow,$(HANDOFF_VIEWS)/band_correlator/band_correlator_slow.lib,$(VIEWS_CHECK)/case) \
 	  > $(VIEWS_CHECK)/case/result.txt 2>&1 \
 	  && grep -q '^check_views: band_correlator shift slow: scan_in\[1\] hold clk_core timed in the flat alone$$' $(VIEWS_CHECK)/case/result.txt \
 	  || { cat $(VIEWS_CHECK)/case/result.txt; echo 'check_views passed the functional view as the shift view'; exit 1; }
