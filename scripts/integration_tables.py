@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Print the Integration notes' tables, as reStructuredText, from the top level's final DEF, LEF and Liberty views."""
+"""Print the Integration notes' tables, as reStructuredText, from the top level's final DEF and its handed-off LEF and Liberty views."""
 
 import argparse
 import re
@@ -241,13 +241,14 @@ def main():
     parser.add_argument("--update", type=Path, help="document whose tables are replaced in place")
     arguments = parser.parse_args()
     top = arguments.build / "vendome_corr"
+    handoff = arguments.build / "handoff" / "vendome_corr"
 
     die, core, parts = placement(top / "backend" / "final.def")
-    width, height, pins, obstructions = read_lef(top / "abstract" / "vendome_corr.lef")
+    width, height, pins, obstructions = read_lef(handoff / "vendome_corr.lef")
     outline = [(name, f"{box[0]:.2f}, {box[1]:.2f}", f"{box[2]:.2f}, {box[3]:.2f}", f"{box[2] - box[0]:.2f} x {box[3] - box[1]:.2f}")
                for name, box in (("die (DEF)", die), ("core rows (DEF)", core), ("macro (LEF)", (0, 0, width, height)))]
-    clocks, slew = clock_rows([(corner, top / "abstract" / f"vendome_corr_{corner}.lib") for corner in ("slow", "typ", "fast")])
-    shift = shift_rows([(corner, top / "abstract" / f"vendome_corr_shift_{corner}.lib") for corner in ("slow", "typ", "fast")], slew, 0.020)
+    clocks, slew = clock_rows([(corner, handoff / f"vendome_corr_{corner}.lib") for corner in ("slow", "typ", "fast")])
+    shift = shift_rows([(corner, handoff / f"vendome_corr_shift_{corner}.lib") for corner in ("slow", "typ", "fast")], slew, 0.020)
     tables = [
         table(["Outline", "Lower left (um)", "Upper right (um)", "Size (um)"], outline),
         table(["Partition", "x (um)", "y (um)", "Orientation"], parts),
