@@ -196,14 +196,14 @@ A few targets of the specification are measured by the project's own checks, bec
      - every metal shape of a level's GDS lies under a pin or blockage of its LEF, every pin on drawn metal, and every supply strap is a pin over its whole length
      - the partition's LEF with every second ``VDD`` strap left out
    * - ``check-handoff-sdc``, in ``make handoff``
-     - each handed-off SDC, read alone in a new timing session with the handed-off netlist, SPEF and views, gives sign-off's worst setup and hold slack within 1 ps
+     - each handed-off SDC, read alone in a new timing session with the handed-off netlist and SPEF (at the top with the partition's view that sign-off read), gives sign-off's worst setup and hold slack within 1 ps
      - the partition's functional constraints at the fast corner without their early derate
    * - ``check-views``, in ``make handoff``
-     - every port's arcs in each level's functional and shift views at every corner agree with the final netlist timed flat on sign-off's extraction, within the level's tolerance
+     - every port's arcs in each level's handed-off functional and shift views at every corner agree with the final netlist timed flat on sign-off's extraction, within the level's tolerance
      - the partition's functional view read as its shift view
    * - ``shift-clock-skew``
      - every shift path keeps positive slack with each clock pin moved by the skew that the Integration notes allow in shift
-     - ``shift-clock-skew-case``, ``clk_core`` 0.20 ns later than the other pins
+     - ``shift-clock-skew-case``, ``clk_core`` 1.0 ns later than the other pins
 
 Reset
 ~~~~~
@@ -234,12 +234,12 @@ Abstract metal
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
 
-``check-handoff-sdc`` reads each handed-off SDC alone in OpenSTA, with the handed-off netlist, the corner's Liberty (at the top with the partition's handed-off view) and the handed-off SPEF, which is sign-off's extraction, and compares the worst setup and hold slack of each mode and corner with sign-off's record. It fails on a difference over 1 ps and on a line that the timer does not read. The Integration notes (section Constraints) describe how the files are written.
+``check-handoff-sdc`` reads each handed-off SDC alone in OpenSTA, with the handed-off netlist, the corner's Liberty (at the top with the partition's view that sign-off read, the back end's) and the handed-off SPEF, which is sign-off's extraction, and compares the worst setup and hold slack of each mode and corner with sign-off's record. It fails on a difference over 1 ps and on a line that the timer does not read. The Integration notes (section Constraints) describe how the files are written.
 
 Timing views
 ~~~~~~~~~~~~
 
-``check-views`` times each view as the one instance of a wrapper and the level's final netlist flat, both in OpenSTA under constraints derived from the mode's own, in which every port counts from the clock at its pin. It compares the worst slack of every port, check and clock, and fails on a difference over the level's tolerance, on an arc that one side alone times, on a missing file and on an unparsed line. Two further flat sessions, on the flow's extraction and on the kit's Liberty, split each difference into its causes. The Integration notes (section Timing views against flat timing) derive the tolerances of 90 ps for the partition and 180 ps for the top.
+``check-views`` times each view as the one instance of a wrapper and the level's final netlist flat, both in OpenSTA under constraints derived from the mode's own, in which every port counts from the clock at its pin. It compares the worst slack of every port, check and clock, and fails on a difference over the level's tolerance, on an arc that one side alone times, on a missing file and on an unparsed line. Two further flat sessions, on the extraction and the Liberty that the views were written with, split each difference into its causes. The handed-off views are written on sign-off's extraction and Liberty, so only the views' own modelling remains, and the Integration notes (section Timing views against flat timing) derive the tolerances of 5 ps for the partition and 15 ps for the top.
 
 Shift clock skew
 ~~~~~~~~~~~~~~~~
@@ -265,7 +265,7 @@ The target reads both routed levels from the back end. ``FLAT_TOP_NETLIST`` and 
 Results
 ~~~~~~~
 
-These figures come from the release run of 1.1, ``make signoff`` at commit ``43c61ce`` in a new clone with an empty ``build/`` (Release record): the reset checks on the RTL and on the synthesized and final netlists, the scan shift on the placed and final netlists, and the hold-buffer share, flat timing and strict antenna deck on the routed levels.
+These figures come from the release run of 1.2, ``make signoff`` and ``make handoff`` at commit ``897669b`` in a new clone with an empty ``build/`` (Release record): the reset checks on the RTL and on the synthesized and final netlists, the scan shift on the placed and final netlists, and the hold-buffer share, flat timing and strict antenna deck on the routed levels.
 
 .. list-table::
    :header-rows: 1
@@ -286,25 +286,25 @@ These figures come from the release run of 1.1, ``make signoff`` at commit ``43c
      - 8 chains of 88 to 481 flops, pass
      - 41 chains of 2 to 563 flops (32 of them through the partitions), pass
    * - scan shift, final netlist
-     - 8 chains of 88 to 481 flops through 157 buffers and inverters, pass
-     - 41 chains of 2 to 563 flops through 1,101 buffers and inverters, pass
+     - 8 chains of 88 to 481 flops through 502 buffers and inverters, pass
+     - 41 chains of 2 to 563 flops through 3,794 buffers and inverters, pass
    * - hold-buffer share of the routed DEF
-     - 0.72% (337 cells, 3,111.7 of 431,362.7 um2)
-     - 2.14% (1,184 cells, 10,964.4 of 511,700.7 um2)
+     - 1.74% (822 cells, 7,489.8 of 430,675.1 um2)
+     - 6.54% (3,750 cells, 34,580.6 of 529,109.9 um2)
    * - strict antenna deck, worst cumulative ratio
-     - 199.6, no net at 200
-     - 199.6 (inside a partition), no net at 200
+     - 159.3, no net at 200
+     - 195.9 (a top gate), no net at 200
    * - hand-off constraints, largest gap to sign-off's slack
-     - 0.5 ps
-     - 0.9 ps
+     - 0.0 ps
+     - 0.0 ps
    * - timing views, largest difference to flat timing (tolerance)
-     - 82.7 ps (90 ps)
-     - 119.7 ps (180 ps)
+     - 1.3 ps (5 ps)
+     - 8.5 ps (15 ps)
    * - shift clock-pin skew at the allowed figures, worst slack
      -
-     - +0.002 ns (fast corner)
+     - fast corner +0.037 ns; slow corner -0.160 ns with ``clk_core`` 37.0 ns earlier than ``clk_adc``, failed (Integration notes, section Clocks)
    * - flat timing, worst of both modes
-     - setup +0.686 ns (func, slow), hold +0.030 ns (shift, fast), port register skew 0.218 ns against 0.291 ns, reset release at least +4.245 ns recovery and +0.460 ns removal
+     - setup +0.497 ns (func, slow), hold +0.082 ns (fast), port register skew 0.163 ns against 0.291 ns, reset release at least +4.375 ns recovery and +0.393 ns removal
      -
 
 Flat timing covers both levels together, so its figures stand in one row. Each check's bad input failed as it should in the same run: both broken chains with 9 wrong bits, the copies with a cut reset with ``tap_valid`` and ``meas_valid`` unknown while the reset was asserted, the antenna case at 245 and the constraints without their early derate. These checks run without cell timing, so they show the order and length of the chains and the reset of every handshake output, and not the margins that the clock tree and hold buffers give.
