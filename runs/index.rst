@@ -306,7 +306,7 @@ One row for each run that decided something, in order. Slack is setup at the slo
      - 0
      - 514,620 um2
      - Power record (R1)
-   * - partition, release run of 1.2 (``make signoff``, new clone)
+   * - partition, first release run of 1.2 (``make signoff``, new clone)
      - ``2cbad4d``
      - sign-off, every check
      - +1.124 ns
@@ -316,7 +316,7 @@ One row for each run that decided something, in order. Slack is setup at the slo
      - 0
      - 431,013 um2
      - Sign-off of the partition, Release record, Power record
-   * - top, release run of 1.2 (``make signoff``, new clone)
+   * - top, first release run of 1.2 (``make signoff``, new clone)
      - ``2cbad4d``
      - sign-off, every check (rtl open)
      - +0.649 ns
@@ -326,3 +326,33 @@ One row for each run that decided something, in order. Slack is setup at the slo
      - 0
      - 527,994 um2
      - Sign-off of the top level, Release record, Power record
+   * - top, hold margin on the register port's shift crossings (own build, sign-off's timing groups)
+     - ``3c6d642``
+     - sign-off, timing groups
+     - +0.548 ns
+     - 0
+     - +0.085 ns
+     - 0 (19)
+     - not run
+     - 532,150 um2
+     - Shift clock skew run, Release record
+   * - partition, release run of 1.2 (``make signoff``, new clone)
+     - ``897669b``
+     - sign-off, every check
+     - +1.124 ns
+     - 0
+     - +0.079 ns
+     - 0 (1)
+     - 0
+     - 431,013 um2
+     - Sign-off of the partition, Release record
+   * - top, release run of 1.2 (``make signoff``, new clone)
+     - ``897669b``
+     - sign-off, every check (rtl open)
+     - +0.548 ns
+     - 0
+     - +0.085 ns
+     - 0 (19)
+     - 0
+     - 532,150 um2
+     - Sign-off of the top level, Release record, Power record, Shift clock skew run

@@ -6,7 +6,160 @@ Each release is built from a new clone with an empty ``build/`` (a link to an em
 Release 1.2
 -----------
 
-Release 1.2 was built from a new clone of commit ``2cbad4d``. ``bash .ci/run`` ran in a second new clone at the same time. At ``2cbad4d`` it stopped in its first two steps, because sign-off now reads the restricted kit's Liberty and a new clone has none before ``make kit``. Commit ``8353b81`` adds that step to ``.ci/run`` and changes nothing else, so the build of ``2cbad4d`` is the build of ``8353b81``, and CI passed in a new clone of ``8353b81``. ``make signoff`` ran with ``RECORD=1``, since both layouts changed. The later commits change only ``runs/``, ``doc/`` and the README.
+Release 1.2 was built from a new clone of commit ``897669b``, with an empty ``build/`` and ``HOME``: ``bash .ci/run``, ``make signoff RECORD=1`` (the top's layout changed), ``make -j4 handoff`` and the release bars of both levels, in that order on the same build. The first release run of 1.2, at commit ``2cbad4d`` (next section), failed two project checks. The commits after ``897669b`` change only ``runs/``, ``doc/`` and the README.
+
+Changes since the first release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+**Shift hold on the register port's crossings.** The back end now times the register port's transfers between ``clk_reg`` and ``clk_core`` in shift with a hold uncertainty of 0.27 ns and 0.26 ns, the clock-pin skew that the Integration notes allow plus 0.03 ns, on top of the constraints' 0.05 ns. Its hold repair put buffers on those paths, and the layout now holds ``clk_core`` 0.317 ns later and 0.329 ns earlier than the other pins at the fast corner, against 0.109 ns and 0.175 ns before (Shift clock skew run). The partition's layout is byte for byte the same. The top's setup slack fell from +0.649 ns to +0.548 ns and its hold buffers grew from 5.77% to 6.54% of the cell area.
+
+**Hand-off constraints written in OpenROAD.** The router's session measures the clock arrivals through public commands alone and picked other reference registers than sign-off at the typical corner. The files are now written by OpenROAD from the final DEF, as sign-off reads the layout, and every mode and corner of both levels matches sign-off's setup and hold to 0.0 ps.
+
+**Hand-off views on sign-off's extraction.** With the new top layout, the back end's views read up to 100.7 ps less slack than flat timing at ``scan_out[29]`` (slow corner) against the 75 ps tolerance, because the flow's extraction gives that net, which runs beside a partition, 27% more capacitance than sign-off's. ``make handoff`` now writes each level's views again on sign-off's extraction, one session a corner, and the view check judges those, with tolerances of 5 ps and 15 ps derived again (Integration notes, section Timing views against flat timing). The largest differences are 1.3 ps and 8.5 ps.
+
+**Shift clock-skew case.** The case allowed ``clk_core`` 0.20 ns late and now allows 1.0 ns, since the layout holds 0.20 ns with margin.
+
+Release run
+~~~~~~~~~~~
+
+.. list-table:: Steps of the release run of 1.2, in a new clone with an empty ``build/`` and ``HOME``
+   :header-rows: 1
+
+   * - Step
+     - Command
+     - Result
+     - Wall time
+   * - CI
+     - ``bash .ci/run``
+     - 9 of 9 steps passed
+     - 6 min 43 s
+   * - build, sign-off and project checks
+     - ``make signoff RECORD=1``
+     - partition SIGNOFF PASS, top SIGNOFF OPEN (rtl), 14 of 15 project checks passed, shift clock-pin skew failed
+     - 70 min 50 s
+   * - hand-off
+     - ``make -j4 handoff``
+     - views, manifests, LEF checks, the hand-off constraint check and the view check on all 12 views passed
+     - 9 min 42 s
+   * - release bars, partition
+     - ``signoff run signoff/band_correlator.toml --release --out build/release/band_correlator``
+     - SIGNOFF PASS (30 passed)
+     - 3 min 41 s
+   * - release bars, top
+     - ``signoff run signoff/vendome_corr.toml --release --out build/release/vendome_corr``
+     - SIGNOFF FAIL on rtl alone (30 passed)
+     - 8 min 4 s
+
+The summary of ``make signoff``::
+
+    build                        done in 2 min
+    sign-off band_correlator     SIGNOFF PASS (exit 0)
+    sign-off vendome_corr        SIGNOFF OPEN (exit 0)
+    flat timing                  pass
+    floorplan and scan, partition pass
+    floorplan and scan, top      pass
+    scan shift, partition        pass
+    scan shift, top              pass
+    scan shift, final partition  pass
+    scan shift, final top        pass
+    reset, RTL                   pass
+    reset, netlists              pass
+    reset, final netlists        pass
+    hold buffers, partition      pass
+    hold buffers, top            pass
+    removed cells                pass
+    shift clock-pin skew         FAIL (see build/full_signoff/shift-clock-skew-case-shift-clock-skew-case-shift-clock-skew.log)
+    strict antenna deck          pass
+
+One check that passed in 1.1 still fails, and it stays in as a listed miss:
+
+- **Shift clock-pin skew.** The layout holds every figure of the Integration notes' table (section Clocks) but one. ``clk_core`` may come at most 36.840 ns earlier than ``clk_adc``, against the table's 37.0 ns, on the setup of the partitions' ``block_toggle`` flags into their synchronizers at the slow corner::
+
+      allowance slow_1p08V_125C clk_adc  later   37.000 ns: slack  -0.160 ns FAIL
+
+  The same paths set the 0.28 ns of ``clk_core`` later than ``clk_adc`` by hold at the fast corner, which holds 0.317 ns. The buffers and clock trees on them give about 0.4 ns at the fast corner for each nanosecond at the slow one, so the 0.16 ns of setup would take about 0.06 ns of that hold, where 0.037 ns is spare. The layout of the first release run fails this figure too: rebuilt at ``a711ab6``, which differs from ``2cbad4d`` only in records and CI (byte for byte the same netlists, DEFs and GDS), and measured again, it gave -0.187 ns, which that run's record below did not list. The table was not changed.
+
+A trial run at commit ``68eac7d`` in another new clone, before the last changes to the checks and the hand-off, gave the same layouts. Its shift clock-skew target stopped on the old case, which the layout passed, and its view check failed on the top's views at the slow corner (100.7 ps against 75 ps). Those two fixes and the hand-off constraint check's partition view were made on that build, and the release was then run again from the start.
+
+Checksums and figures
+~~~~~~~~~~~~~~~~~~~~~
+
+The partition's files are those of the first release run. First 12 digits of each SHA-256:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Release 1.1
+     - Release 1.2
+   * - ``band_correlator`` ``final.v``
+     - ``851c426f9af0``
+     - ``ecb86fa3cbed``
+   * - ``band_correlator`` ``final.def``
+     - ``94fafe907d4a``
+     - ``47211e421218``
+   * - ``band_correlator`` ``final.gds``
+     - ``0f02456a5e1a``
+     - ``27d78728daeb``
+   * - ``vendome_corr`` ``final.v``
+     - ``5da060e2948d``
+     - ``7032a0eac5a2``
+   * - ``vendome_corr`` ``final.def``
+     - ``5d3a08bc1973``
+     - ``52a9f11c4c52``
+   * - ``vendome_corr`` ``final.gds``
+     - ``f14c9911a306``
+     - ``d9be8e6596ad``
+
+.. list-table:: Figures, release 1.1 against 1.2 (power at the typical corner in mW)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - partition power: total, clock network, registers, combinational, memories
+     - 20.568, 4.326, 10.890, 4.040, 1.312
+     - 15.282, 2.907, 6.872, 4.208, 1.295
+   * - top power: total, partitions, top's own clock network, registers, combinational, memories
+     - 102.606, 82.273, 7.117, 11.104, 1.153, 0.959
+     - 70.854, 61.127, 4.721, 2.884, 1.163, 0.959
+   * - partition setup and hold, sign-off
+     - +1.126 and +0.059 ns
+     - +1.124 and +0.079 ns
+   * - top setup and hold, sign-off
+     - +0.870 and +0.122 ns
+     - +0.548 and +0.085 ns
+   * - flat timing setup, hold and port register skew
+     - +0.686, +0.030 and 0.218 ns
+     - +0.497, +0.082 and 0.163 ns
+   * - strict antenna deck, worst ratio
+     - 199.6 at both levels
+     - partition 159.3, top 195.9
+   * - hold buffers of the cell area
+     - 0.72% and 2.14%
+     - 1.74% and 6.54%
+   * - static IR drop
+     - 0.104% and 0.077%
+     - 0.089% and 0.121%
+   * - synthesized cells
+     - 21,030 and 21,527
+     - 20,330 and 20,488
+   * - mutants caught, partition and top
+     - 28 and 19, 28 and 18 (of 30 and 20)
+     - 27 and 19, 28 and 18 (of 30 and 20)
+   * - hand-off constraints, largest gap to sign-off
+     - 0.5 and 0.9 ps
+     - 0.0 and 0.0 ps
+   * - timing views, largest difference to flat timing (tolerance)
+     - 82.7 ps (90) and 119.7 ps (180)
+     - 1.3 ps (5) and 8.5 ps (15)
+
+The top's setup slack runs from +0.870 ns in 1.1 to +0.548 ns: its worst path runs from partition 0's receiver through the history write data to ``u_history0``, across long wires, and the new hold buffers on the register port took another 0.1 ns. Flat hold is +0.082 ns at the fast corner, set by the flow's 0.25 ns hold margin at the top's own outputs and 0.1 ns at its own scan inputs in shift. The strict antenna deck's worst, 195.9, is a gate of the top's own logic in the north band whose net reaches its diode only through a higher metal, 4.1 below the limit.
+
+First release run of 1.2
+------------------------
+
+The first release run of 1.2 was built from a new clone of commit ``2cbad4d``. ``bash .ci/run`` ran in a second new clone at the same time. At ``2cbad4d`` it stopped in its first two steps, because sign-off now reads the restricted kit's Liberty and a new clone has none before ``make kit``. Commit ``8353b81`` adds that step to ``.ci/run`` and changes nothing else, so the build of ``2cbad4d`` is the build of ``8353b81``, and CI passed in a new clone of ``8353b81``. ``make signoff`` ran with ``RECORD=1``, since both layouts changed. The later commits change only ``runs/``, ``doc/`` and the README.
 
 Changes since release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -84,7 +237,7 @@ Two checks that passed in 1.1 fail in 1.2, and they stay in as listed misses:
       clk_core  later      0.293   0.109  fast: hold clk_reg to clk_core, u_register_port.address_hold[6]$_DFF_P_/Q to u_register_port.access_address[6]$_DFF_P_/D
       clk_core  earlier    0.569   0.175  fast: hold clk_core to clk_reg, u_register_port.read_data_core[15]$_DFF_P_/Q to u_register_port.reg_rdata[15]$_DFFE_PP0P_/D
 
-  The stated requirement was not loosened. Mending it needs shift hold margin on those crossings in the flow, which was not made in this release.
+  The stated requirement was not loosened. Mending it needs shift hold margin on those crossings in the flow, which was not made in this run. This record did not list that the same check also failed at the slow corner on ``clk_core`` 37.0 ns earlier than ``clk_adc`` (-0.187 ns, release run of 1.2 above).
 - **Hand-off constraints at the typical corner.** The hand-off SDC of each corner is written by the router's timer, which picks each port budget's reference register near the mean clock arrival. With the gated groups spreading the arrivals, it picked other registers than sign-off at the typical corner (``tap_data[8]`` counts from ``u_channels.g_sums[2].sums[40]`` against sign-off's ``u_sender.g_slot[0].carrier_phase[26]``), so the handed-off files give 1.908 ns of partition setup against 1.912 ns and 2.570 ns of top setup against 2.567 ns. Every other mode and corner agrees within 1 ps. A trial that handed off sign-off's own written constraints timed every setup tens of nanoseconds negative in OpenSTA and was dropped.
 
 Checksums and figures

@@ -15,16 +15,16 @@ band_correlator,timed_endpoints,21284
 band_correlator,wire_length_um,1.32015e+06
 vendome_corr,bench_block_cycles,5301
 vendome_corr,bench_fit_cycles,29720
-vendome_corr,cell_area_um2,527994
+vendome_corr,cell_area_um2,532147
 vendome_corr,core_area_um2,6.4774e+06
 vendome_corr,die_area_um2,6.52253e+06
 vendome_corr,excepted_endpoints,5422
 vendome_corr,exceptions,17
-vendome_corr,hold_slack_ns,0.091655
+vendome_corr,hold_slack_ns,0.085354
 vendome_corr,max_delays_ns,9.772
 vendome_corr,period_ns,7.272
-vendome_corr,power_mw,70.8849
-vendome_corr,setup_slack_ns,0.648981
+vendome_corr,power_mw,70.8538
+vendome_corr,setup_slack_ns,0.547994
 vendome_corr,synth_cells,20488
 vendome_corr,timed_endpoints,22764
-vendome_corr,wire_length_um,2.95243e+06
+vendome_corr,wire_length_um,2.98053e+06

@@ -1,7 +1,7 @@
 Sign-off of the partition
 =========================
 
-The whole sign-off of ``band_correlator`` in the release run of 1.2 was made by ``make signoff RECORD=1`` at commit ``2cbad4d``, in a new clone with an empty ``build/`` and ``HOME``, at 8 threads (``signoff run signoff/band_correlator.toml --record``). The run rebuilt the kit and both levels to GDS and views, and the partition's sign-off gave SIGNOFF PASS. Sign-off now reads the restricted kit's Liberty 0.1.4 at every corner. The record check wrote this layout's figures to ``runs/signoff.csv`` instead of comparing them, and the release bars compared against them (Release record). The power goal of at most 18.5 mW is met at 15.282 mW (Power record).
+The whole sign-off of ``band_correlator`` in the release run of 1.2 was made by ``make signoff RECORD=1`` at commit ``897669b``, in a new clone with an empty ``build/`` and ``HOME``, at 8 threads (``signoff run signoff/band_correlator.toml --record``). The run rebuilt the kit and both levels to GDS and views, and the partition's sign-off gave SIGNOFF PASS. Its layout is byte for byte that of the first release run of 1.2 (``2cbad4d``). Sign-off reads the restricted kit's Liberty 0.1.4 at every corner. The record check wrote this layout's figures to ``runs/signoff.csv`` instead of comparing them, and the release bars compared against them (Release record). The power goal of at most 18.5 mW is met at 15.282 mW (Power record).
 
 Verdicts::
 
@@ -10,31 +10,31 @@ Verdicts::
     PASS  lock         3 of 3 items passed, 0 s
     PASS  design       14 of 14 items passed, 1 s
     PASS  size         2 of 2 items passed, 4 s
-    PASS  placement    3 of 3 items passed, 6 s
-    PASS  structure    7 of 7 items passed, 13 s
-    PASS  grid         7 of 7 items passed, 17 s
-    PASS  antenna      1 of 1 items passed, 19 s
-    PASS  bench        15 of 15 items passed, 24 s
-    PASS  crossings    6 of 6 items passed, 33 s
-    PASS  parasitics   3 of 3 items passed, 44 s
-    PASS  electrical   19 of 19 items passed, 46 s
-    PASS  equiv        6 of 6 items passed, 46 s
-    PASS  slack        39 of 39 items passed, 47 s
-    PASS  corners      17 of 17 items passed, 48 s
-    PASS  macros       11 of 11 items passed, 52 s
-    PASS  coverage     3 of 3 items passed, 64 s
-    PASS  clocks       16 of 16 items passed, 97 s
-    PASS  constrained  19 of 19 items passed, 97 s
-    PASS  exceptions   3 of 3 items passed, 102 s
-    PASS  gatesim      22 of 22 items passed, 102 s
-    PASS  sdc          23 of 23 items passed, 102 s
-    PASS  routing      6 of 6 items passed, 138 s
-    PASS  power        4 of 4 items passed, 139 s
-    PASS  ir           2 of 2 items passed, 168 s
-    PASS  mutants      2 of 2 items passed, 170 s
-    PASS  rtl          7 of 7 items passed, 192 s
-    PASS  lvs          11 of 11 items passed, 223 s
-    PASS  drc          3 of 3 items passed, 540 s
+    PASS  placement    3 of 3 items passed, 7 s
+    PASS  structure    7 of 7 items passed, 12 s
+    PASS  grid         7 of 7 items passed, 14 s
+    PASS  antenna      1 of 1 items passed, 18 s
+    PASS  bench        15 of 15 items passed, 23 s
+    PASS  crossings    6 of 6 items passed, 32 s
+    PASS  equiv        6 of 6 items passed, 41 s
+    PASS  parasitics   3 of 3 items passed, 41 s
+    PASS  electrical   19 of 19 items passed, 42 s
+    PASS  corners      17 of 17 items passed, 43 s
+    PASS  slack        39 of 39 items passed, 43 s
+    PASS  macros       11 of 11 items passed, 50 s
+    PASS  coverage     3 of 3 items passed, 57 s
+    PASS  clocks       16 of 16 items passed, 87 s
+    PASS  constrained  19 of 19 items passed, 88 s
+    PASS  sdc          23 of 23 items passed, 92 s
+    PASS  exceptions   3 of 3 items passed, 92 s
+    PASS  gatesim      22 of 22 items passed, 101 s
+    PASS  power        4 of 4 items passed, 121 s
+    PASS  routing      6 of 6 items passed, 127 s
+    PASS  ir           2 of 2 items passed, 145 s
+    PASS  mutants      2 of 2 items passed, 158 s
+    PASS  rtl          7 of 7 items passed, 168 s
+    PASS  lvs          11 of 11 items passed, 195 s
+    PASS  drc          3 of 3 items passed, 510 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        3 of 3 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
