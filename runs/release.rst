@@ -6,7 +6,7 @@ Each release is built from a new clone with an empty ``build/`` (a link to an em
 Release 1.2
 -----------
 
-Release 1.2 was built from a new clone of commit ``897669b``, with an empty ``build/`` and ``HOME``: ``bash .ci/run``, ``make signoff RECORD=1`` (the top's layout changed), ``make -j4 handoff`` and the release bars of both levels, in that order on the same build. The first release run of 1.2, at commit ``2cbad4d`` (next section), failed two project checks. The commits after ``897669b`` change only ``runs/``, ``doc/`` and the README.
+Release 1.2 was built from a new clone of commit ``897669b``, with an empty ``build/`` and ``HOME``: ``bash .ci/run``, ``make signoff RECORD=1`` (the top's layout changed), ``make -j4 handoff`` and the release bars of both levels, in that order on the same build. The first release run of 1.2, at commit ``2cbad4d`` (next section), failed two project checks. The commits after ``897669b`` change only ``runs/``, ``doc/``, the README and ``scripts/integration_tables.py``, which writes the Integration notes' tables and now reads them from the handed-off views; it was run on the release build.
 
 Changes since the first release run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
