@@ -26,6 +26,40 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The registers of a crossing between two clocks of the level (the
+# launching flags and both stages of each synchronizer, listed in the
+# settings) leave their clock nets too. Two clocks share no clock path, so
+# the derating counts the whole insertion delay of both, and the partition's
+# tree is about 1.2 to 1.5 ns deep. The registers are hung again below on
+# short chains from their clock pins, one chain a clock, alike in length, so
+# the crossing is timed over a few buffers and needs few hold buffers.
+set crossing_pins {}
+if {[info exists ::crossing_registers($::env(DESIGN))]} {
+  foreach {clock patterns} $::crossing_registers($::env(DESIGN)) {
+    foreach pattern $patterns {
+      set found 0
+      foreach inst [$block getInsts] {
+        if {![string match $pattern [$inst getName]]} {
+          continue
+        }
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL"} {
+          continue
+        }
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $clock} {
+          error "crossing register [$inst getName] is not clocked by $clock"
+        }
+        lappend crossing_pins [list $iterm $clock]
+        $iterm disconnect
+        incr found
+      }
+      if {!$found} {
+        error "no register on $clock matches $pattern"
+      }
+    }
+  }
+}
+
 # partition clock trunks
 # At the top, each clock pin of a partition gets a chain of its own from the
 # clock port, down into the north band and then east or west along it. Every
@@ -172,22 +206,21 @@ foreach item $memory_pins {
 # kept from later repairs, which would otherwise balance them away.
 set chain_spacing 450.0
 set chain_buffer sg13g2_buf_8
-set chain 0
-set chain_heads {}
-foreach group $groups {
-  lassign $group net_name x y pins
+
+# A chain from the clock port of net_name to the point x y, driving loads.
+# It runs south and then east or west, with a buffer every chain_spacing.
+# Returns the number of buffers, the first buffer, the length and the port's
+# centre.
+proc clock_chain {net_name x y loads prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set net [$block findNet $net_name]
   set port_box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
   set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
   set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
-  set loads {}
-  foreach iterm $pins {
-    $iterm connect $net
-    lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  }
   set drop [expr {abs($port_y - $y)}]
   set length [expr {$drop + abs($port_x - $x)}]
-  set stages [expr {max(1, int(ceil($length / ($chain_spacing * $dbu))))}]
+  set stages [expr {max(1, int(ceil($length / ($::chain_spacing * $dbu))))}]
   for {set stage 1} {$stage <= $stages} {incr stage} {
     set along [expr {double($length) * $stage / $stages}]
     if {$along <= $drop} {
@@ -197,14 +230,29 @@ foreach group $groups {
       set buffer_x [expr {$port_x + ($x > $port_x ? 1 : -1) * ($along - $drop)}]
       set buffer_y $y
     }
-    set buffer [insert_buffer -buffer_cell $chain_buffer -load_pins $loads \
+    set buffer [insert_buffer -buffer_cell $::chain_buffer -load_pins $loads \
       -location [list [expr {$buffer_x / $dbu}] [expr {$buffer_y / $dbu}]] \
-      -buffer_name memory_clock_${chain}_$stage -net_name memory_clock_${chain}_$stage]
+      -buffer_name ${prefix}_$stage -net_name ${prefix}_$stage]
     set_dont_touch $buffer
     if {$stage == 1} {
-      lappend chain_heads [list $chain $buffer [lindex $loads 0] $net_name $port_x $port_y]
+      set head $buffer
     }
   }
+  return [list $stages $head $length $port_x $port_y]
+}
+
+set chain 0
+set chain_heads {}
+foreach group $groups {
+  lassign $group net_name x y pins
+  set net [$block findNet $net_name]
+  set loads {}
+  foreach iterm $pins {
+    $iterm connect $net
+    lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  lassign [clock_chain $net_name $x $y $loads memory_clock_${chain}] stages buffer length port_x port_y
+  lappend chain_heads [list $chain $buffer [lindex $loads 0] $net_name $port_x $port_y]
   puts [format "memory clock chain %d: %s, %.0f um, %d buffers" $chain $net_name [expr {$length / $dbu}] $stages]
   incr chain
 }
@@ -248,10 +296,47 @@ foreach head $chain_heads {
   }
 }
 
+# crossing clock chains
+# Each clock's crossing registers lie within 100 um of their centre and get
+# one chain from the clock port to it, as a memory chain.
+set crossing_chains {}
+foreach clock [lsort -unique [lmap item $crossing_pins {lindex $item 1}]] {
+  set net [$block findNet $clock]
+  set iterms {}
+  foreach item $crossing_pins {
+    if {[lindex $item 1] eq $clock} {
+      lappend iterms [lindex $item 0]
+    }
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x [expr {$sum_x / [llength $iterms]}]
+  set y [expr {$sum_y / [llength $iterms]}]
+  set loads {}
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$distance > 100 * $dbu} {
+      error "crossing register [[$iterm getInst] getName] lies [expr {$distance / $dbu}] um from the others on $clock"
+    }
+    $iterm connect $net
+    lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  lassign [clock_chain $clock $x $y $loads crossing_clock_$clock] stages buffer length
+  lappend crossing_chains $clock
+  puts [format "crossing clock chain %s: %d registers, %.0f um, %d buffers" $clock [llength $loads] \
+    [expr {$length / $dbu}] $stages]
+}
+
 # The wires from a clock pin to its tree's root and chains add up to about
 # 0.13 pF, which the top would see on the pin. One buffer at each clock pin
 # drives them all, so the tree and the chains keep their lead on each other.
-foreach clock [lsort -unique [lmap item $memory_pins {lindex $item 1}]] {
+foreach clock [lsort -unique [concat [lmap item $memory_pins {lindex $item 1}] $crossing_chains]] {
   set port_box [[lindex [[lindex [[$block findNet $clock] getBTerms] 0] getBPins] 0] getBBox]
   set buffer [insert_buffer -buffer_cell $chain_buffer -net $clock \
     -location [list [expr {[$port_box xMin] / $dbu}] [expr {[$port_box yMin] / $dbu}]] \
@@ -362,6 +447,21 @@ foreach corner $::env(CORNERS) {
     regexp "\\($clock \\^\\) r (\[0-9.\]+):(\[0-9.\]+)" $arrival -> early late
     set mean [mean_clock_arrival $clock $corner]
     puts [format "memory clock %s %s: arrives %.3f ns, %.3f ns ahead of the flops" $corner $pin \
+      [expr {($early + $late) / 2}] [expr {$mean - ($early + $late) / 2}]]
+  }
+}
+
+# Arrival at each crossing register against the mean at its clock's flops.
+foreach corner $::env(CORNERS) {
+  foreach item $crossing_pins {
+    lassign $item iterm clock
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    with_output_to_variable arrival {
+      report_arrival -scene $corner -digits 3 $pin
+    }
+    regexp "\\($clock \\^\\) r (\[0-9.\]+):(\[0-9.\]+)" $arrival -> early late
+    set mean [mean_clock_arrival $clock $corner]
+    puts [format "crossing clock %s %s: arrives %.3f ns, %.3f ns ahead of the flops" $corner $pin \
       [expr {($early + $late) / 2}] [expr {$mean - ($early + $late) / 2}]]
   }
 }

@@ -89,6 +89,19 @@ set shift_crossing_hold(vendome_corr) {
   clk_core clk_reg 0.26
 }
 
+# The partition's crossings from clk_adc into clk_core: the flags that
+# u_capture launches and both stages of their synchronizers in u_crossing.
+# Two clocks share no clock path, so the derating counts the whole insertion
+# delay of both. With these registers on the partition's trees (1.2 and
+# 1.5 ns deep at the slow corner) and hold buffers between them, the layout
+# could not keep both the setup and the hold figure of the shift clock-pin
+# skew (Integration notes, section Clocks). The clock tree stage clocks them
+# from two short chains of their own, alike in length, about 0.6 ns deep.
+set crossing_registers(band_correlator) {
+  clk_adc {u_capture.block_toggle$_* u_capture.running$_*}
+  clk_core {u_crossing.u_toggle_sync.* u_crossing.u_running_sync.*}
+}
+
 # placement
 set place_density 0.60
 set top_place_density 0.65
