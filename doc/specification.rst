@@ -163,7 +163,7 @@ Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 horizontal stra
 Clock structure
 ---------------
 
-Each clock enters at the north centre and runs east and west along the north band to the partitions' clock pins, each on a buffer chain of its own. Each chain starts with as many buffers as bring its pin to lead the top's flops by the insertion delay of the partition's port registers, less 0.08 ns that routing later adds to the top's tree. The partition writes that delay with its slow timing view. Clock gates are the one approved gate, ``sg13g2_slgcp_1``, behind a wrapper, with ``SCE`` driven by ``scan_en``. Gating covers the datapath while a partition waits for a block, the estimator while it is idle, and the sample packing register. Within a partition, every register group that loads seldom is clocked only in the cycles in which it loads. This includes the channel state and flags, the read and write data of the memories, the tap link's data and the datapath's settings that are taken once a pass. At the top it also covers every register group that holds its value in most cycles: the link words and dump headers of the receivers, the update beats, the merge output, the fit queue's flags, the measurement output register, the register file's settings, channel flags and access words, and the register port's access words on both clocks.
+Each clock enters at the north centre and runs east and west along the north band to the partitions' clock pins, each on a buffer chain of its own. Each chain starts with as many buffers as bring its pin to lead the top's flops by the insertion delay of the partition's port registers, less 0.08 ns that routing later adds to the top's tree. The partition writes that delay with its slow timing view. Within a partition the two flags that the sample capture sends into ``clk_core`` (``block_toggle`` and ``running``) and both stages of their synchronizers are clocked from two short buffer chains from the partition's clock pins, one a clock and alike in length, not from the trees. In scan shift the two clocks are one, and those crossings are then timed over a few buffers with no hold buffer between the flag and its synchronizer. Clock gates are the one approved gate, ``sg13g2_slgcp_1``, behind a wrapper, with ``SCE`` driven by ``scan_en``. Gating covers the datapath while a partition waits for a block, the estimator while it is idle, and the sample packing register. Within a partition, every register group that loads seldom is clocked only in the cycles in which it loads. This includes the channel state and flags, the read and write data of the memories, the tap link's data and the datapath's settings that are taken once a pass. At the top it also covers every register group that holds its value in most cycles: the link words and dump headers of the receivers, the update beats, the merge output, the fit queue's flags, the measurement output register, the register file's settings, channel flags and access words, and the register port's access words on both clocks.
 
 Scan
 ----

@@ -265,7 +265,7 @@ The target reads both routed levels from the back end. ``FLAT_TOP_NETLIST`` and 
 Results
 ~~~~~~~
 
-These figures come from the release run of 1.2, ``make signoff`` and ``make handoff`` at commit ``897669b`` in a new clone with an empty ``build/`` (Release record): the reset checks on the RTL and on the synthesized and final netlists, the scan shift on the placed and final netlists, and the hold-buffer share, flat timing and strict antenna deck on the routed levels.
+These figures come from the release run of 1.2, ``make signoff`` and ``make handoff`` at commit ``6ece036`` in a new clone with an empty ``build/`` (Release record): the reset checks on the RTL and on the synthesized and final netlists, the scan shift on the placed and final netlists, and the hold-buffer share, flat timing and strict antenna deck on the routed levels.
 
 .. list-table::
    :header-rows: 1
@@ -286,25 +286,25 @@ These figures come from the release run of 1.2, ``make signoff`` and ``make hand
      - 8 chains of 88 to 481 flops, pass
      - 41 chains of 2 to 563 flops (32 of them through the partitions), pass
    * - scan shift, final netlist
-     - 8 chains of 88 to 481 flops through 502 buffers and inverters, pass
-     - 41 chains of 2 to 563 flops through 3,794 buffers and inverters, pass
+     - 8 chains of 88 to 481 flops through 109 buffers and inverters, pass
+     - 41 chains of 2 to 563 flops through 1,955 buffers and inverters, pass
    * - hold-buffer share of the routed DEF
-     - 1.74% (822 cells, 7,489.8 of 430,675.1 um2)
-     - 6.54% (3,750 cells, 34,580.6 of 529,109.9 um2)
+     - 1.07% (477 cells, 4,556.0 of 426,247.9 um2)
+     - 5.77% (3,389 cells, 31,126.0 of 539,769.5 um2)
    * - strict antenna deck, worst cumulative ratio
-     - 159.3, no net at 200
+     - 159.5, no net at 200
      - 195.9 (a top gate), no net at 200
    * - hand-off constraints, largest gap to sign-off's slack
      - 0.0 ps
      - 0.0 ps
    * - timing views, largest difference to flat timing (tolerance)
-     - 1.3 ps (5 ps)
-     - 8.5 ps (15 ps)
+     - 1.5 ps (5 ps)
+     - 8.6 ps (15 ps)
    * - shift clock-pin skew at the allowed figures, worst slack
      -
-     - fast corner +0.037 ns; slow corner -0.160 ns with ``clk_core`` 37.0 ns earlier than ``clk_adc``, failed (Integration notes, section Clocks)
+     - slow corner +0.042 ns (``clk_core`` 37.0 ns earlier than ``clk_adc``), fast corner +0.047 ns (``clk_core`` 0.28 ns later than ``clk_adc``), pass (Integration notes, section Clocks)
    * - flat timing, worst of both modes
-     - setup +0.497 ns (func, slow), hold +0.082 ns (fast), port register skew 0.163 ns against 0.291 ns, reset release at least +4.375 ns recovery and +0.393 ns removal
+     - setup +0.655 ns (func, slow), hold +0.072 ns (fast), port register skew 0.271 ns against 0.291 ns, reset release at least +4.222 ns recovery and +0.406 ns removal
      -
 
 Flat timing covers both levels together, so its figures stand in one row. Each check's bad input failed as it should in the same run: both broken chains with 9 wrong bits, the copies with a cut reset with ``tap_valid`` and ``meas_valid`` unknown while the reset was asserted, the antenna case at 245 and the constraints without their early derate. These checks run without cell timing, so they show the order and length of the chains and the reset of every handshake output, and not the margins that the clock tree and hold buffers give.
