@@ -429,3 +429,17 @@ and sign-off (``--only slack,electrical``) passed with +0.242 ns of setup and +0
    * - Router violations
      - 0
      - 0
+
+Partition, crossing clock chains
+--------------------------------
+
+Commit ``6ece036`` takes the clock pins of the partition's ``clk_adc`` to ``clk_core`` crossing registers (``u_capture.block_toggle``, ``u_capture.running`` and both stages of ``u_crossing.u_toggle_sync`` and ``u_crossing.u_running_sync``) off their nets before the tree is built, and clocks them afterwards from one chain a clock, from the clock pin's buffer to the registers' centre, as the memories' chains are built (``crossing_registers`` in ``flow/settings.tcl``, ``flow/clock_tree.tcl``). The cause and the timing of the crossings are in the Shift clock skew run. The clock tree stage of the partition, at 8 threads::
+
+   crossing clock chain clk_adc: 2 registers, 950 um, 3 buffers
+   crossing clock chain clk_core: 4 registers, 939 um, 3 buffers
+   crossing clock slow u_capture.block_toggle$_DFFE_PP0P_/CLK: arrives 0.624 ns, 0.348 ns ahead of the flops
+   crossing clock slow u_crossing.u_toggle_sync.stage1$_DFF_PP0_/CLK: arrives 0.676 ns, 0.935 ns ahead of the flops
+   crossing clock fast u_capture.block_toggle$_DFFE_PP0P_/CLK: arrives 0.287 ns, 0.156 ns ahead of the flops
+   crossing clock fast u_crossing.u_toggle_sync.stage1$_DFF_PP0_/CLK: arrives 0.309 ns, 0.398 ns ahead of the flops
+
+The repair behind the tree found 191 endpoints with hold violations against 174 before and inserted 474 hold buffers (345 before); which of its endpoints were new was not listed. The routed repair then inserted none, where it had inserted 474 on the layout before, so the routed partition holds 477 hold buffers against 822 (1.07% and 1.74% of the cell area). The whole partition back end took 54 s and the top's 1 min 43 s.

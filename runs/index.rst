@@ -336,7 +336,7 @@ One row for each run that decided something, in order. Slack is setup at the slo
      - not run
      - 532,150 um2
      - Shift clock skew run, Release record
-   * - partition, release run of 1.2 (``make signoff``, new clone)
+   * - partition, second release run of 1.2 (``make signoff``, new clone)
      - ``897669b``
      - sign-off, every check
      - +1.124 ns
@@ -346,7 +346,7 @@ One row for each run that decided something, in order. Slack is setup at the slo
      - 0
      - 431,013 um2
      - Sign-off of the partition, Release record
-   * - top, release run of 1.2 (``make signoff``, new clone)
+   * - top, second release run of 1.2 (``make signoff``, new clone)
      - ``897669b``
      - sign-off, every check (rtl open)
      - +0.548 ns
@@ -355,4 +355,24 @@ One row for each run that decided something, in order. Slack is setup at the slo
      - 0 (19)
      - 0
      - 532,150 um2
+     - Sign-off of the top level, Release record, Power record, Shift clock skew run
+   * - partition, release run of 1.2 with the crossing registers on clock chains of their own (``make signoff``, new clone)
+     - ``6ece036``
+     - sign-off, every check
+     - +1.179 ns
+     - 0
+     - +0.070 ns
+     - 0 (6)
+     - 0
+     - 426,585 um2
+     - Sign-off of the partition, Release record, Shift clock skew run
+   * - top, release run of 1.2 (``make signoff``, new clone)
+     - ``6ece036``
+     - sign-off, every check (rtl open)
+     - +0.647 ns
+     - 0
+     - +0.076 ns
+     - 0 (10)
+     - 0
+     - 542,475 um2
      - Sign-off of the top level, Release record, Power record, Shift clock skew run

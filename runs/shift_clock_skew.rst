@@ -3,18 +3,7 @@ Shift clock skew run
 
 In scan shift the tester drives ``clk_core``, ``clk_adc`` and ``clk_reg`` from one 25 MHz clock, and the shift constraints time the three as synchronous clocks of the same waveform. The shift timing was closed with the pins driven at the same instant. This run measures how much skew the chip may add between the pins before a shift path fails, against the requirement stated in the Integration notes (section Clocks), which was measured on the layout of release 1.1.
 
-``make shift-clock-skew`` was run on the layout of the release run of 1.2 (Release record). The session runs in OpenSTA and reads both final netlists with ``vendome_corr`` linked hierarchically, sign-off's extraction of the top and of the partition (read into each of ``u_band0`` to ``u_band3`` with ``read_spef -path``), the restricted kit's Liberty and the memory views of each corner, and the top's shift constraints. Clocks are propagated, and recovery, removal and gated clock checks are enabled as sign-off times them. At zero skew the worst setup is +1.706 ns at the slow corner (1.08 V, 125 C) and +5.073 ns at the fast corner (1.32 V, -40 C), and the worst hold is +0.252 ns and +0.079 ns, both inside ``clk_adc``.
-
-In the first release run of 1.2 (commit ``2cbad4d``) the register port's new clock gates clocked ``access_address`` and ``read_data_core`` later, and the layout held only 0.109 ns of ``clk_core`` later and 0.175 ns earlier than ``clk_reg`` at the fast corner, against 0.19 ns and 0.18 ns. The back end now times those crossings in shift with a hold uncertainty of 0.27 ns (``clk_reg`` to ``clk_core``) and 0.26 ns (``clk_core`` to ``clk_reg``), the stated skew and 0.03 ns over the constraints' 0.05 ns, and its hold repair added buffers on them. The worst such path at the fast corner now::
-
-    Startpoint: u_register_port.address_hold[14]$_DFF_P_ (clocked by clk_reg)
-    Endpoint: u_register_port.access_address[14]$_DFF_P_ (clocked by clk_core)
-       1.218    1.218   clock network delay (propagated)
-       0.041    1.735 v hold11277/X (sg13g2_buf_2)
-       0.000    1.735 v u_register_port.access_address[14]$_DFF_P_/D (sg13g2_sdfrbpq_1)
-       1.387    1.387   clock network delay (propagated)
-      -0.093    1.344   library hold time
-                0.391   slack (MET)
+``make shift-clock-skew`` was run on the layout of the release run of 1.2 at commit ``6ece036`` (Release record). The session runs in OpenSTA and reads both final netlists with ``vendome_corr`` linked hierarchically, sign-off's extraction of the top and of the partition (read into each of ``u_band0`` to ``u_band3`` with ``read_spef -path``), the restricted kit's Liberty and the memory views of each corner, and the top's shift constraints. Clocks are propagated, and recovery, removal and gated clock checks are enabled as sign-off times them. At zero skew the worst setup is +1.330 ns at the slow corner (1.08 V, 125 C) and +4.911 ns at the fast corner (1.32 V, -40 C), and the worst hold is +0.208 ns and +0.070 ns, both inside ``clk_adc``.
 
 Paths between clocks
 --------------------
@@ -33,21 +22,21 @@ Three of the six ordered pairs carry timed paths in shift. Setup slack on the cr
    * - ``clk_core``
      - ``clk_reg``
      - 33
-     - +36.497
-     - +0.924
-     - +0.329
+     - +36.462
+     - +0.999
+     - +0.303
    * - ``clk_reg``
      - ``clk_core``
      - 50
-     - +36.453
-     - +0.996
-     - +0.391
+     - +36.096
+     - +1.053
+     - +0.447
    * - ``clk_adc``
      - ``clk_core``
      - 8
-     - +36.840
-     - +0.872
-     - +0.317
+     - +37.042
+     - +0.846
+     - +0.327
    * - ``clk_core`` to ``clk_adc``, and ``clk_adc`` with ``clk_reg`` either way
      - 
      - 0
@@ -73,54 +62,112 @@ Each case moves the source latency of one clock, ``-early`` and ``-late`` alike,
      - Binding path at the corner that sets the limit
    * - ``clk_core``
      - later
-     - 0.872
-     - 0.317
+     - 0.846
+     - 0.327
      - 0.19
-     - hold, ``u_band3/u_capture.running`` (``clk_adc``) to ``u_band3/u_crossing.u_running_sync.stage1``, fast
+     - hold, ``u_band3/u_capture.block_toggle`` (``clk_adc``) to ``u_band3/u_crossing.u_toggle_sync.stage1``, fast
    * - ``clk_core``
      - earlier
-     - 0.924
-     - 0.329
+     - 0.999
+     - 0.303
      - 0.18
      - hold, ``u_register_port.acknowledge_level`` to ``u_acknowledge_sync.stage1`` (``clk_reg``), fast
    * - ``clk_adc``
      - later
-     - 36.840
-     - 37.969
+     - 37.042
+     - 38.071
      - 37.0
-     - setup, ``u_band1/u_capture.block_toggle`` to ``u_band1/u_crossing.u_toggle_sync.stage1`` (``clk_core``), slow
+     - setup, ``u_band2/u_capture.running`` to ``u_band2/u_crossing.u_running_sync.stage1`` (``clk_core``), slow
    * - ``clk_adc``
      - earlier
-     - 0.872
-     - 0.317
+     - 0.846
+     - 0.327
      - 0.28
-     - hold, ``u_band3/u_capture.running`` to ``u_band3/u_crossing.u_running_sync.stage1`` (``clk_core``), fast
+     - hold, ``u_band3/u_capture.block_toggle`` to ``u_band3/u_crossing.u_toggle_sync.stage1`` (``clk_core``), fast
    * - ``clk_reg``
      - later
-     - 0.924
-     - 0.329
+     - 0.999
+     - 0.303
      - 0.18
      - hold, ``u_register_port.acknowledge_level`` (``clk_core``) to ``u_acknowledge_sync.stage1``, fast
    * - ``clk_reg``
      - earlier
-     - 0.996
-     - 0.391
+     - 1.053
+     - 0.447
      - 0.19
-     - hold, ``u_register_port.address_hold[14]`` to ``access_address[14]`` (``clk_core``), fast
+     - hold, ``u_register_port.address_hold[10]`` to ``access_address[10]`` (``clk_core``), fast
 
-Because no path joins ``clk_adc`` and ``clk_reg``, moving either of them gives its skew against ``clk_core`` alone. The target holds each of the six moves at the stated figure and must find positive slack at both corners. It passed at the fast corner (worst +0.037 ns, ``clk_adc`` 0.28 ns earlier) and failed at the slow corner on one figure::
+Because no path joins ``clk_adc`` and ``clk_reg``, moving either of them gives its skew against ``clk_core`` alone. The target holds each of the six moves at the stated figure and must find positive slack at both corners. It passed at both. The least slack at an allowed skew is +0.042 ns at the slow corner (``clk_adc`` 37.0 ns later) and +0.047 ns at the fast corner (``clk_adc`` 0.28 ns earlier)::
 
-    allowance slow_1p08V_125C clk_adc  later   37.000 ns: slack  -0.160 ns FAIL
-    shift clock skew slow_1p08V_125C: zero-skew setup 1.706 ns, hold 0.252 ns, port drift 0.0000 ns: FAIL (clk_adc later)
+    allowance slow clk_adc later 37.000 ns: slack 0.042 ns pass
+    allowance fast clk_adc earlier 0.280 ns: slack 0.047 ns pass
+    shift clock skew: pass
 
-In release 1.1 the same setup limit was 37.050 ns and the matching hold limit at the fast corner 0.282 ns. The gated partition's deeper ``clk_core`` tree (Power record) moved both: the hold limit rose to 0.317 ns and the setup limit fell to 36.840 ns. On these paths the partition's hold buffers give 0.107 ns each at the slow corner and 0.041 ns at the fast one, and the clock buffers scale alike, so the 0.16 ns of setup that the stated figure needs would take about 0.06 ns of the fast corner's hold, where 0.037 ns is spare. The stated figure was not changed and the check stays failed. The figure bounds how much earlier than ``clk_adc`` the chip may deliver ``clk_core`` in shift, and a chip that delivers the three pins within 0.18 ns of each other is not concerned by it.
+The partitions' crossings into clk_core
+---------------------------------------
 
-``make shift-clock-skew-case`` allows ``clk_core`` 1.0 ns later and must fail. Until commit ``eed9f23`` it allowed 0.20 ns, just over the stated figure, which the layout now holds with margin::
+The two figures between ``clk_core`` and ``clk_adc`` are set by the same eight paths, one flag and one synchronizer first stage for each of ``block_toggle`` and ``running`` in each partition: setup at the slow corner limits ``clk_adc`` later, and hold at the fast corner limits ``clk_adc`` earlier. In release 1.1 they held 37.050 ns and 0.282 ns, at the edge of both figures. In the release run of 1.2 at commit ``897669b`` the gated partition's deeper ``clk_core`` tree had moved them to 36.840 ns and 0.317 ns, and the check failed on the setup figure (slack -0.160 ns at 37.0 ns).
 
-    shift clock skew fast_1p32V_m40C: zero-skew setup 5.073 ns, hold 0.079 ns, port drift 0.0000 ns: FAIL (clk_core later)
-    shift clock skew turns down clk_core 1.00 ns late
+The paths' two clocks share no clock path, so the 5% derating counts the whole of both clock latencies and of the data path. At the slow corner the layout of ``897669b`` took ``clk_adc`` 3.365 ns to the flag in ``u_band1``, the data 1.159 ns (the flag's clock-to-output and seven hold buffers), and ``clk_core`` 2.892 ns to the synchronizer. Every buffer on these paths, on the clocks or on the data, is about 0.4 times as fast at the fast corner as at the slow one, so moving delay from one to another trades slow-corner setup against fast-corner hold at about the same rate: taking out the 0.16 ns of setup would have cost about 0.06 ns of hold, where 0.037 ns was spare. Only less delay in all helps both.
 
-Not checked
------------
+Since commit ``6ece036`` the partition's clock tree stage takes the clock pins of the two flags and of both stages of the two synchronizers off the trees and clocks them from two chains of their own, three ``sg13g2_buf_8`` each from the clock pins' buffers over about 950 um, alike in length (``crossing_registers`` in ``flow/settings.tcl``). They reach the registers 0.62 ns (``clk_adc``) and 0.68 ns (``clk_core``) after the partition's pins at the slow corner by the clock tree stage's estimate on placement, and 0.60 ns and 0.59 ns after the pins in a flat session on the flow's own extraction (``u_band2``), against 1.17 ns and 1.47 ns on the trees of ``897669b`` (``u_band1``). The crossing then needs no hold buffer. The synchronizers' second stages now launch about 0.9 ns ahead of the ``clk_core`` flops that they feed (clock tree stage's estimate at the slow corner), and sign-off's hold passes on those paths. For each path, setup slack at the slow corner and hold slack at the fast corner with the pins at the same instant, on sign-off's extraction, timed as above in a session of its own (``find_timing_paths`` through each synchronizer's data pin); the ``6ece036`` columns come from the same layout, extracted by ``signoff run --only parasitics,slack`` before the release run, whose own limits above agree with them:
 
-The typical corner was not run. Skew was moved as a fixed source latency on both edges, so a pin whose rise and fall are skewed differently, or whose skew differs between early and late arrival, is not covered. The binding register port and synchronizer paths end on the ``D`` pins of scan flops, which the Liberty checks whatever ``SCE`` holds, so they are timed in shift although the flops load their scan input then. The limits are therefore conservative.
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Setup, ``897669b`` (ns)
+     - Hold, ``897669b`` (ns)
+     - Setup, ``6ece036`` (ns)
+     - Hold, ``6ece036`` (ns)
+   * - ``u_band0``, ``block_toggle``
+     - 36.860
+     - 0.350
+     - 37.134
+     - 0.346
+   * - ``u_band0``, ``running``
+     - 36.884
+     - 0.338
+     - 37.071
+     - 0.363
+   * - ``u_band1``, ``block_toggle``
+     - 36.840
+     - 0.356
+     - 37.126
+     - 0.351
+   * - ``u_band1``, ``running``
+     - 36.864
+     - 0.345
+     - 37.064
+     - 0.368
+   * - ``u_band2``, ``block_toggle``
+     - 36.878
+     - 0.333
+     - 37.104
+     - 0.348
+   * - ``u_band2``, ``running``
+     - 36.903
+     - 0.321
+     - 37.042
+     - 0.365
+   * - ``u_band3``, ``block_toggle``
+     - 36.882
+     - 0.328
+     - 37.170
+     - 0.327
+   * - ``u_band3``, ``running``
+     - 36.907
+     - 0.317
+     - 37.108
+     - 0.344
+
+The worst setup path is now ``u_band2``'s ``running`` flag, whose output also drives its own next-state gate and a hold buffer (0.024 pF and a slew of 0.14 ns on the flow's extraction), 0.06 ns slower than ``block_toggle`` with the setup time that the slower edge costs. The top still brings ``clk_adc`` to the partitions' pins 0.9 to 1.0 ns after ``clk_core`` at the slow corner and about 0.19 ns after it at the fast one, since it balances each clock's registers at the slow corner and each partition pin to the partition's port registers. That skew costs the setup figure most of its margin and gives the hold figure part of its own. By that difference, the partition alone, with its pins driven at the same instant, would hold about 0.14 ns of ``clk_adc`` earlier; this was not timed.
+
+Cost elsewhere, against the release run at ``897669b``: hold buffers 1.07% of the partition's cell area (1.74%) and 5.77% of the top's (6.54%), sign-off setup and hold +1.179 ns and +0.070 ns in the partition (+1.124 ns and +0.079 ns) and +0.647 ns and +0.076 ns at the top (+0.548 ns and +0.085 ns) (Release record).
+
+The case
+--------
+
+``make shift-clock-skew-case`` allows ``clk_core`` 1.0 ns later and must fail. Until commit ``eed9f23`` it allowed 0.20 ns, just over the stated figure, which the layout holds with margin. On this layout it fails as it must::
+
+    shift clock skew fast_1p32V_m40C: zero-skew setup 4.911 ns, hold 0.070 ns, port drift 0.0000 ns: FAIL (clk_core later)

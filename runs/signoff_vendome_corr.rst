@@ -1,7 +1,7 @@
 Sign-off of the top level
 =========================
 
-The whole sign-off of ``vendome_corr`` in the release run of 1.2 was made by ``make signoff RECORD=1`` at commit ``897669b``, in a new clone with an empty ``build/`` and ``HOME``, at 8 threads (``signoff run signoff/vendome_corr.toml --record``), after the partition's run gave SIGNOFF PASS. It gave SIGNOFF OPEN: every check passed but rtl, whose item is on the pending list under a ``tool:`` reason. The power goal of at most 92.0 mW is met at 70.854 mW. The record check wrote this layout's figures to ``runs/signoff.csv``, and the release bars compared against them.
+The whole sign-off of ``vendome_corr`` in the release run of 1.2 was made by ``make signoff RECORD=1`` at commit ``6ece036``, in a new clone with an empty ``build/`` and ``HOME``, at 8 threads (``signoff run signoff/vendome_corr.toml --record``), after the partition's run gave SIGNOFF PASS. It gave SIGNOFF OPEN: every check passed but rtl, whose item is on the pending list under a ``tool:`` reason. The power goal of at most 92.0 mW is met at 70.583 mW. The record check wrote this layout's figures to ``runs/signoff.csv``, and the release bars compared against them.
 
 Verdicts::
 
@@ -10,31 +10,31 @@ Verdicts::
     PASS  lock         3 of 3 items passed, 0 s
     PASS  design       14 of 14 items passed, 2 s
     PASS  size         2 of 2 items passed, 4 s
-    PASS  structure    6 of 6 items passed, 14 s
-    PASS  placement    3 of 3 items passed, 17 s
-    PASS  bench        14 of 14 items passed, 37 s
-    PASS  grid         7 of 7 items passed, 38 s
-    PASS  antenna      1 of 1 items passed, 40 s
-    PASS  parasitics   3 of 3 items passed, 58 s
-    PASS  electrical   19 of 19 items passed, 62 s
-    PASS  slack        45 of 45 items passed, 63 s
-    PASS  corners      17 of 17 items passed, 65 s
-    PASS  equiv        6 of 6 items passed, 73 s
-    PASS  crossings    10 of 10 items passed, 84 s
-    PASS  macros       11 of 11 items passed, 101 s
-    PASS  coverage     3 of 3 items passed, 112 s
-    PASS  clocks       19 of 19 items passed, 125 s
-    PASS  constrained  19 of 19 items passed, 125 s
-    PASS  exceptions   3 of 3 items passed, 125 s
-    PASS  sdc          24 of 24 items passed, 125 s
-    PASS  gatesim      18 of 18 items passed, 172 s
-    PASS  power        5 of 5 items passed, 259 s
-    PASS  routing      6 of 6 items passed, 295 s
-    PASS  ir           2 of 2 items passed, 319 s
-    OPEN  rtl          5 of 6 items passed, 322 s
-    PASS  lvs          11 of 11 items passed, 433 s
-    PASS  mutants      2 of 2 items passed, 444 s
-    PASS  drc          3 of 3 items passed, 1809 s
+    PASS  structure    6 of 6 items passed, 22 s
+    PASS  placement    3 of 3 items passed, 24 s
+    PASS  grid         7 of 7 items passed, 51 s
+    PASS  antenna      1 of 1 items passed, 60 s
+    PASS  bench        14 of 14 items passed, 64 s
+    PASS  parasitics   3 of 3 items passed, 73 s
+    PASS  electrical   19 of 19 items passed, 75 s
+    PASS  slack        45 of 45 items passed, 80 s
+    PASS  corners      17 of 17 items passed, 83 s
+    PASS  equiv        6 of 6 items passed, 91 s
+    PASS  crossings    10 of 10 items passed, 108 s
+    PASS  macros       11 of 11 items passed, 108 s
+    PASS  clocks       19 of 19 items passed, 160 s
+    PASS  constrained  19 of 19 items passed, 160 s
+    PASS  exceptions   3 of 3 items passed, 160 s
+    PASS  coverage     3 of 3 items passed, 161 s
+    PASS  sdc          24 of 24 items passed, 161 s
+    PASS  gatesim      18 of 18 items passed, 210 s
+    PASS  power        5 of 5 items passed, 228 s
+    PASS  routing      6 of 6 items passed, 310 s
+    PASS  ir           2 of 2 items passed, 363 s
+    OPEN  rtl          5 of 6 items passed, 389 s
+    PASS  lvs          11 of 11 items passed, 510 s
+    PASS  mutants      2 of 2 items passed, 516 s
+    PASS  drc          3 of 3 items passed, 2097 s
     PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        4 of 4 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
@@ -43,7 +43,7 @@ Verdicts::
 
 Figures::
 
-    figures: bench_fit_cycles=29720 bench_block_cycles=5301 synth_cells=20488 die_area_um2=6.5225e+06 core_area_um2=6.4774e+06 cell_area_um2=5.3215e+05 wire_length_um=2.9805e+06 power_mw=70.854 period_ns=7.272 setup_slack_ns=0.54799 hold_slack_ns=0.085354 timed_endpoints=22764 exceptions=17 excepted_endpoints=5422 max_delays_ns=9.772
+    figures: bench_fit_cycles=29720 bench_block_cycles=5301 synth_cells=20488 die_area_um2=6.5225e+06 core_area_um2=6.4774e+06 cell_area_um2=5.4247e+05 wire_length_um=3.0216e+06 power_mw=70.583 period_ns=7.272 setup_slack_ns=0.64716 hold_slack_ns=0.076181 timed_endpoints=22764 exceptions=17 excepted_endpoints=5422 max_delays_ns=9.772
 
 Coverage, mutants, static IR drop and the rtl check::
 
@@ -58,7 +58,7 @@ Coverage, mutants, static IR drop and the rtl check::
     rtl        clocks     pass  4079 of 4079 registers' clocks and edges proved equal to the RTL
     rtl        resets     pass  4079 of 4079 registers' resets and sets proved equal to the RTL
     rtl        macros     pass  1746 of 1746 macro inputs proved equal to the RTL
-    ir         drop/VDD   pass  0.075917 % (at most 1), 0.911 mV at _18593_ (2722.56, 703.573)
-    ir         drop/VSS   pass  0.12092 % (at most 1), 1.45 mV at memory_pad_2_48463 (2680.5, 1085.16)
+    ir         drop/VDD   pass  0.07825 % (at most 1), 0.939 mV at memory_pad_2_118469 (2664.55, 1080.8)
+    ir         drop/VSS   pass  0.12708 % (at most 1), 1.53 mV at memory_pad_1_58452 (2681.94, 1085.16)
 
 The surviving mutants are explained in the Verification manual, section Surviving mutants. The DRC check did not check density. The routed layout is shown in ``runs/vendome_corr_routed.png``.
