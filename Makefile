@@ -375,3 +375,4 @@ signoff:
 
 # project checks, after the netlists and folders that they read are named
 -include tests/checks.mk
+-include eco/eco.mk
