@@ -9,15 +9,16 @@
    localparam int POINTER_BITS = $clog2(RECORD_SLOTS);
  
    logic [RECORD_BITS-1:0] slot [RECORD_SLOTS];
-@@ -30,6 +30,7 @@
+@@ -30,6 +30,8 @@
    logic [POINTER_BITS-1:0] write_pointer;
    logic [POINTER_BITS-1:0] read_pointer;
    logic [POINTER_BITS:0]   count;
 +  logic [15:0] record_number;
++  logic        number_clk;
    logic [2:0]  beat;
    logic        full;
    logic        store;
-@@ -41,7 +42,7 @@
+@@ -41,7 +43,7 @@
  
    assign full = count == (POINTER_BITS + 1)'(RECORD_SLOTS);
    assign store = record_write && !full;
@@ -26,7 +27,7 @@
                       record_sample_index, record_block, record_generation, record_channel};
  
    // one gated clock a slot
-@@ -71,7 +72,7 @@
+@@ -71,7 +73,7 @@
  
    always_comb begin
      case (beat)
@@ -35,19 +36,29 @@
        3'd1: beat_data = {head[98:67], head[66:35]};
        3'd2: beat_data = {16'd0, head[146:99]};
        3'd3: beat_data = {16'd0, head[194:147]};
-@@ -87,8 +88,12 @@
-       write_pointer <= '0;
-       count <= '0;
-       record_dropped <= 1'b0;
+@@ -105,6 +107,22 @@
+     end
+   end
+ 
++  // record number, counted at every record write, kept or dropped
++  clock_gate u_number_gate (
++    .clk(clk),
++    .enable(record_write || !rst_n),
++    .scan_en(scan_en),
++    .gated_clk(number_clk)
++  );
++
++  always_ff @(posedge number_clk or negedge rst_n) begin
++    if (!rst_n) begin
 +      record_number <= 16'd0;
-     end else begin
-       record_dropped <= record_write && full;
-+      if (record_write) begin
-+        record_number <= record_number + 16'd1;
-+      end
-       if (advance) begin
-         meas_valid <= send;
-       end
++    end else begin
++      record_number <= record_number + 16'd1;
++    end
++  end
++
+   clock_gate u_beat_gate (
+     .clk(clk),
+     .enable(send),
 --- a/rtl/vendome_pkg.sv
 +++ b/rtl/vendome_pkg.sv
 @@ -37,7 +37,7 @@

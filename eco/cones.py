@@ -1,0 +1,334 @@
+#!/usr/bin/env python3
+"""Find the registers that a resynthesized netlist changes and the fan-in cones that an ECO
+takes from it into a routed database, as a plan for the ECO stage."""
+
+import argparse
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+IDENTIFIER = r"(?:\\\S+|[A-Za-z_][\w$]*)"
+INSTANCE = re.compile(rf"^\s*({IDENTIFIER})\s+({IDENTIFIER})\s*\((.*?)\);", re.S | re.M)
+CONNECTION = re.compile(rf"\.({IDENTIFIER})\s*\(\s*(.*?)\s*\)\s*(?:,|$)", re.S)
+PORT = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(.+?);", re.M)
+REGISTER_CELL = re.compile(r"^sg13g2_s?dfrb")
+TIE_CELL = {"sg13g2_tiehi": "1", "sg13g2_tielo": "0"}
+CLOCK_GATE_CELL = "sg13g2_slgcp_1"
+
+
+def plain(name):
+    name = name.strip()
+    return name[1:] if name.startswith("\\") else name
+
+
+def split_bits(text):
+    text = text.strip()
+    if text.startswith("{"):
+        return [plain(part) for part in text[1:-1].split(",")]
+    return [plain(text)]
+
+
+def read_directions(lefs):
+    directions = defaultdict(dict)
+    macro = None
+    pin = None
+    for lef in lefs:
+        for line in Path(lef).read_text().splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+            elif words[0] == "PIN" and macro:
+                pin = words[1]
+            elif words[0] == "DIRECTION" and macro and pin:
+                directions[macro][re.sub(r"\[\d+\]$", "", pin)] = words[1]
+    return directions
+
+
+def read_netlist(path, directions):
+    text = Path(path).read_text()
+    module = text[text.index("module"):]
+    ports = {}
+    for kind, high, low, names in PORT.findall(module):
+        for name in names.split(","):
+            name = plain(name)
+            if high:
+                for bit in range(int(low), int(high) + 1):
+                    ports[f"{name}[{bit}]"] = kind
+            else:
+                ports[name] = kind
+    instances = {}
+    for cell, name, body in INSTANCE.findall(module):
+        if cell in ("module", "input", "output", "wire", "inout"):
+            continue
+        pins = {}
+        for pin, net in CONNECTION.findall(body):
+            bits = split_bits(net)
+            if len(bits) == 1 and not net.strip().startswith("{"):
+                pins[plain(pin)] = bits[0]
+            else:
+                for index, bit in enumerate(bits):
+                    pins[f"{plain(pin)}[{len(bits) - 1 - index}]"] = bit
+        instances[plain(name)] = (cell, pins)
+
+    drivers = {}
+    loads = defaultdict(list)
+    for name, (cell, pins) in instances.items():
+        for pin, net in pins.items():
+            direction = directions.get(cell, {}).get(re.sub(r"\[\d+\]$", "", pin))
+            if direction is None:
+                sys.exit(f"cones: no direction for {cell}/{pin}")
+            if direction == "OUTPUT":
+                drivers[net] = (name, pin)
+            else:
+                loads[net].append((name, pin))
+    for port, kind in ports.items():
+        if kind == "input":
+            drivers[port] = ("", port)
+        else:
+            loads[port].append(("", port))
+    return {"ports": ports, "instances": instances, "drivers": drivers, "loads": loads}
+
+
+def is_boundary(cell):
+    return bool(REGISTER_CELL.match(cell)) or cell == CLOCK_GATE_CELL or not cell.startswith("sg13g2_")
+
+
+def read_functions(liberty):
+    """Output functions of the kit's cells, as Python expressions on integers."""
+    functions = defaultdict(dict)
+    cell = None
+    pin = None
+    for line in Path(liberty).read_text().splitlines():
+        found = re.match(r"\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", line)
+        if found:
+            cell = found.group(1)
+            continue
+        found = re.match(r"\s*pin\s*\(\s*\"?(\w+)\"?\s*\)", line)
+        if found:
+            pin = found.group(1)
+            continue
+        found = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+        if found and cell and pin:
+            text = found.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
+            text = {"0": "0", "1": "-1"}.get(text.strip(), text)
+            functions[cell][pin] = compile(text, f"{cell}/{pin}", "eval")
+    return functions
+
+
+def random_word(random, width):
+    """Random bits in eight groups, each of its own density (1/2 twice, 1/8, 7/8, 1/32,
+    31/32, 1/256 and 255/256), so that decoders and wide gates are exercised too."""
+    group = width // 8
+    mask = (1 << group) - 1
+    word = 0
+    for index, ands in enumerate((1, 1, 3, 3, 5, 5, 8, 8)):
+        bits = mask
+        for _ in range(ands):
+            bits &= random.getrandbits(group)
+        if index in (3, 5, 7):
+            bits ^= mask
+        word |= bits << (index * group)
+    return word
+
+
+def simulate(netlist, functions, seeds, width, random):
+    """Values of every net on the same random inputs: ports, and the outputs of registers,
+    clock gates and macros by name."""
+    values = {}
+    for net, (name, pin) in netlist["drivers"].items():
+        if name == "":
+            key = ("port", pin)
+        else:
+            cell = netlist["instances"][name][0]
+            if cell in TIE_CELL:
+                values[net] = -1 if TIE_CELL[cell] == "1" else 0
+                continue
+            if not is_boundary(cell):
+                continue
+            key = (name, pin)
+        if key not in seeds:
+            seeds[key] = random_word(random, width)
+        values[net] = seeds[key]
+    gates = [name for name, (cell, _) in netlist["instances"].items() if not is_boundary(cell) and cell not in TIE_CELL]
+    waiting = {name: sum(1 for pin, net in netlist["instances"][name][1].items()
+                         if netlist["drivers"].get(net) != (name, pin) and net not in values) for name in gates}
+    readers = defaultdict(list)
+    for name in gates:
+        for pin, net in netlist["instances"][name][1].items():
+            if netlist["drivers"].get(net) != (name, pin) and net not in values:
+                readers[net].append(name)
+    ready = [name for name in gates if waiting[name] == 0]
+    while ready:
+        name = ready.pop()
+        cell, pins = netlist["instances"][name]
+        inputs = {pin: values[net] for pin, net in pins.items() if netlist["drivers"].get(net) != (name, pin)}
+        for pin, net in pins.items():
+            if netlist["drivers"].get(net) == (name, pin):
+                values[net] = eval(functions[cell][pin], {}, inputs)
+                for reader in readers.get(net, []):
+                    waiting[reader] -= 1
+                    if waiting[reader] == 0:
+                        ready.append(reader)
+    left = [name for name in gates if waiting[name] > 0]
+    if left:
+        sys.exit(f"cones: {len(left)} gates on a loop or an undriven net, such as {left[0]}")
+    mask = (1 << width) - 1
+    return {net: value & mask for net, value in values.items()}
+
+
+def reference(old, net):
+    """How the ECO finds an old net in the routed database: by its driver's pin."""
+    if net.startswith("const"):
+        return {"constant": net[-1]}
+    name, pin = old["drivers"][net]
+    if name == "":
+        return {"port": pin}
+    return {"instance": name, "pin": pin}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("old", help="netlist that the routed database was built from")
+    parser.add_argument("new", help="resynthesized netlist")
+    parser.add_argument("--routed", required=True, help="netlist written from the routed database")
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--liberty", required=True)
+    parser.add_argument("--prefix", default="eco1_")
+    parser.add_argument("--plan", required=True, type=Path)
+    arguments = parser.parse_args()
+
+    directions = read_directions(arguments.lef)
+    functions = read_functions(arguments.liberty)
+    old = read_netlist(arguments.old, directions)
+    new = read_netlist(arguments.new, directions)
+    routed = read_netlist(arguments.routed, directions)
+
+    # both netlists on the same random values at their registers, clock gates, macros and ports
+    width = 4096
+    seeds = {}
+    generator = __import__("random").Random(1)
+    old_values = simulate(old, functions, seeds, width, generator)
+    new_values = simulate(new, functions, seeds, width, generator)
+
+    # An old net can stand for a new one with the same values if the layout still has its
+    # driver. A gate whose output is constant on every value is not matched, since its values
+    # tell nothing; its cone is taken whole. The equivalence proof of the ECO'd netlist
+    # against the patched RTL catches a false match.
+    usable = {}
+    full = (1 << width) - 1
+    for net, value in old_values.items():
+        name, pin = old["drivers"][net]
+        if name and name not in routed["instances"]:
+            continue
+        constant = name and old["instances"][name][0] in TIE_CELL
+        if constant or value not in (0, full):
+            usable.setdefault(value, net)
+
+    def matched(net):
+        value = new_values[net]
+        name, _ = new["drivers"][net]
+        if name and new["instances"][name][0] in TIE_CELL:
+            return "const" + TIE_CELL[new["instances"][name][0]]
+        return usable.get(value)
+
+    # changed cells: new registers, and registers, clock gates, macros and outputs whose inputs
+    # take other values
+    changed = {}
+    added_registers = []
+    for name, (cell, pins) in new["instances"].items():
+        if not is_boundary(cell):
+            continue
+        if name not in old["instances"]:
+            if not REGISTER_CELL.match(cell) and cell != CLOCK_GATE_CELL:
+                sys.exit(f"cones: new boundary cell {name} ({cell}) is neither a register nor a clock gate")
+            added_registers.append(name)
+            continue
+        old_pins = old["instances"][name][1]
+        for pin, net in pins.items():
+            if new["drivers"].get(net) == (name, pin):
+                continue
+            if new_values[net] != old_values[old_pins[pin]]:
+                changed.setdefault(name, []).append(pin)
+    for port, kind in new["ports"].items():
+        if kind != "input" and new_values[port] != old_values[port]:
+            sys.exit(f"cones: output {port} changes, which the ECO does not handle")
+    removed_registers = [name for name, (cell, _) in old["instances"].items()
+                         if is_boundary(cell) and name not in new["instances"]]
+    if removed_registers:
+        sys.exit(f"cones: boundary cells removed: {removed_registers[:5]}")
+
+    # cones behind every changed or added input, cut at matched nets
+    cone = set()
+    roots = {new["instances"][name][1][pin] for name, pins in changed.items() for pin in pins}
+    stack = list(roots)
+    for name in added_registers:
+        stack += [net for pin, net in new["instances"][name][1].items() if new["drivers"].get(net) != (name, pin)]
+    while stack:
+        net = stack.pop()
+        if net not in roots and matched(net) is not None:
+            continue
+        name, pin = new["drivers"][net]
+        if name == "" or name in cone or name in added_registers:
+            continue
+        cell, pins = new["instances"][name]
+        if is_boundary(cell) and net in roots:
+            continue
+        if is_boundary(cell):
+            sys.exit(f"cones: the output {pin} of {name} ({cell}) matches no old net")
+        cone.add(name)
+        stack += [n for p, n in pins.items() if new["drivers"].get(n) != (name, p)]
+
+    def source(net):
+        old_net = matched(net)
+        name, pin = new["drivers"][net]
+        if old_net is not None and (net not in roots or name == "" or is_boundary(new["instances"][name][0])):
+            return reference(old, old_net)
+        if name in added_registers:
+            return {"new": name, "pin": pin}
+        return {"new": arguments.prefix + name, "pin": pin}
+
+    cells = []
+    for name in sorted(cone) + sorted(added_registers):
+        cell, pins = new["instances"][name]
+        inputs = {pin: source(net) for pin, net in pins.items() if new["drivers"].get(net) != (name, pin)}
+        outputs = [pin for pin, net in pins.items() if new["drivers"].get(net) == (name, pin)]
+        cells.append({"name": name if name in added_registers else arguments.prefix + name,
+                      "master": cell, "inputs": inputs, "outputs": outputs,
+                      "register": bool(REGISTER_CELL.match(cell))})
+    rewired = [{"instance": name, "pin": pin, "source": source(new["instances"][name][1][pin])}
+               for name, pins in sorted(changed.items()) for pin in pins]
+
+    def tcl(item):
+        if isinstance(item, dict) and "new" in item:
+            return f"new {{{item['new']}}} {item['pin']}"
+        if isinstance(item, dict) and "instance" in item:
+            return f"instance {{{item['instance']}}} {item['pin']}"
+        if isinstance(item, dict) and "port" in item:
+            return f"port {{{item['port']}}}"
+        return f"constant {item['constant']}"
+
+    lines = ["# generated by eco/cones.py from the resynthesized netlist; do not edit", "set eco_cells {"]
+    for cell in cells:
+        inputs = " ".join(f"{{{pin} {tcl(item)}}}" for pin, item in sorted(cell["inputs"].items()))
+        lines.append(f"  {{{{{cell['name']}}} {cell['master']} {int(cell['register'])} {{{' '.join(cell['outputs'])}}} {{{inputs}}}}}")
+    lines += ["}", "set eco_rewired {"]
+    for item in rewired:
+        lines.append(f"  {{{{{item['instance']}}} {item['pin']} {{{tcl(item['source'])}}}}}")
+    lines.append("}")
+    arguments.plan.parent.mkdir(parents=True, exist_ok=True)
+    arguments.plan.write_text("\n".join(lines) + "\n")
+    masters = defaultdict(int)
+    for cell in cells:
+        masters[cell["master"]] += 1
+    print(f"cones: {len(added_registers)} registers and clock gates added, {len(rewired)} inputs rewired on "
+          f"{len(changed)} cells ({', '.join(sorted(changed)[:6])}{' ...' if len(changed) > 6 else ''}), "
+          f"{len(cone)} cone gates")
+    print("cones: cells " + ", ".join(f"{master} {count}" for master, count in sorted(masters.items())))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
