@@ -79,3 +79,73 @@ $(ECO)/equiv_routed/passed: $(ECO)/equiv_routed/inputs.hash $(ECO_EQUIV_NETLIST)
 	rm -f $@
 	$(call EQUIV_RUN,vendome_corr,$(ECO),$(ECO_TOP_RTL) $(BAND_PORTS),tools/vendome_corr.equiv.yaml,$(ECO_EQUIV_NETLIST),equiv_routed,band_correlator)
 	touch $@
+
+# The frozen check's exceptions list the cells that the ECO stage removes;
+# the two lists must agree.
+.PHONY: eco-check-removed-list
+eco-check-removed-list: $(ECO_BACKEND)/final.def
+	@grep '^removed: ' $(ECO_BACKEND)/eco_changes.txt | cut -d' ' -f2 | tr -d '\\' | sort > $(ECO_BACKEND)/removed.txt
+	@$(PYTHON) -c 'import sys, tomllib; print("\n".join(sorted(tomllib.load(open(sys.argv[1], "rb"))["frozen"]["except"])))' \
+	  signoff/vendome_corr_eco1.toml > $(ECO_BACKEND)/excepted.txt
+	@diff $(ECO_BACKEND)/removed.txt $(ECO_BACKEND)/excepted.txt \
+	  || { echo 'the frozen exceptions differ from the cells that the ECO removes'; exit 1; }
+	@echo "frozen exceptions: the $$(wc -l < $(ECO_BACKEND)/removed.txt) cells that the ECO removes"
+
+# project checks on the ECO'd top, beside the routed partition
+ECO_CHECKS := $(ECO)/checks
+# the chain that holds the new flops
+ECO_SCAN_BROKEN := 39
+ECO_FINAL := $(ECO_BACKEND)/final.v
+ECO_CHECK_RTL = $(shell $(PYTHON) scripts/design_files.py designs/vendome_corr_eco1.json)
+ECO_RECORD := $(HANDOFF_RECORD)/vendome_corr_eco1
+
+.PHONY: eco-check-reset eco-check-scan eco-check-hold-buffers eco-check-flat-timing eco-check-antenna \
+  eco-shift-clock-skew eco-checks
+
+eco-check-reset: CHECKS := $(ECO_CHECKS)
+eco-check-reset: $(ECO_FINAL) $(ECO_NETLIST) $(FINAL_BAND_NETLIST) $(BAND_NETLIST) | $(KIT_DONE)
+	$(call RESET_CHECK,vendome_corr_eco1_rtl,vendome_corr_reset_tb,$(ECO_CHECK_RTL) tests/models/sg13g2_slgcp_1.v \
+	  $(CHECK_MEMORIES) tests/reset/vendome_corr_reset_tb.sv,)
+	$(call RESET_CHECK,vendome_corr_eco1_netlist,vendome_corr_reset_tb,rtl/vendome_pkg.sv $(CHECK_CELLS) \
+	  $(CHECK_MEMORIES) $(BAND_NETLIST) $(ECO_NETLIST) tests/reset/vendome_corr_reset_tb.sv,netlist)
+	$(call RESET_CHECK,vendome_corr_eco1_final,vendome_corr_reset_tb,rtl/vendome_pkg.sv $(CHECK_CELLS) \
+	  $(CHECK_MEMORIES) $(FINAL_BAND_NETLIST) $(ECO_FINAL) tests/reset/vendome_corr_reset_tb.sv,netlist)
+	$(call RESET_CUT_CHECK,vendome_corr_eco1_final_cut,vendome_corr_reset_tb,$(ECO_FINAL),vendome_corr,meas_valid,$(FINAL_BAND_NETLIST))
+
+eco-check-scan: $(ECO_FINAL) $(FINAL_BAND_NETLIST) | $(KIT_DONE)
+	@rm -rf $(ECO_CHECKS)/scan && mkdir -p $(ECO_CHECKS)/scan
+	$(call SCAN_CHECK,$(ECO_CHECKS)/scan,vendome_corr_scan_tb,$(ECO_FINAL) $(FINAL_BAND_NETLIST),vendome_corr,$(ECO_SCAN_BROKEN))
+
+eco-check-hold-buffers: check-hold-buffers-case $(ECO_BACKEND)/final.def
+	$(PYTHON) scripts/check_hold_buffers.py $(ECO_BACKEND)/final.def --lef $(HOLD_LEFS) $(LAYOUT_BAND_ABSTRACT)
+
+eco-check-flat-timing:
+	$(MAKE) --no-print-directory check-flat-timing FLAT=$(ECO)/flat_timing FLAT_TOP_NETLIST=$(ECO_FINAL) \
+	  FLAT_TOP_SPEF=$(ECO_BACKEND)/final.spef
+
+# The ECO'd top keeps the partition's margin: no ratio over 180.
+ECO_ANTENNA_BAR := 180
+
+eco-check-antenna: check-antenna-strict-case $(ANTENNA)/strict.drc $(ANTENNA)/rules.json $(ECO_BACKEND)/final.gds
+	@mkdir -p $(ECO_CHECKS)/antenna
+	rm -f $(ECO_CHECKS)/antenna/*.lyrdb $(ECO_CHECKS)/antenna/*.txt
+	$(KLAYOUT) -b -r $(abspath $(ANTENNA)/strict.drc) -rd input=$(abspath $(ECO_BACKEND)/final.gds) -rd topcell=vendome_corr \
+	  -rd report=$(abspath $(ECO_CHECKS)/antenna/vendome_corr.lyrdb) -rd drc_json_default=$(abspath $(ANTENNA)/rules.json) \
+	  -rd threads=$(THREADS) > $(ECO_CHECKS)/antenna/vendome_corr.log 2>&1 || { tail -20 $(ECO_CHECKS)/antenna/vendome_corr.log; exit 1; }
+	$(PYTHON) scripts/antenna_summary.py $(ECO_CHECKS)/antenna/vendome_corr.lyrdb --threshold $(ANTENNA_LISTING) \
+	  --stand $(ECO_ANTENNA_BAR) > $(ECO_CHECKS)/antenna/vendome_corr.txt || { cat $(ECO_CHECKS)/antenna/vendome_corr.txt; exit 1; }
+	cat $(ECO_CHECKS)/antenna/vendome_corr.txt
+
+# shift clock-pin skew of the ECO'd top on its sign-off's parasitics: $(1) corner, $(2) allowances, $(3) log
+ECO_SKEW_RUN = CORNER=$(HANDOFF_CORNER_$(1)) CAPACITANCE_SCALE=$(FLAT_CAPACITANCE_$(1)) REQUIRED='$(2)' \
+  LIBS='$(call HANDOFF_LIBERTY,$(1),band_correlator)' TOP_NETLIST=$(ECO_FINAL) BAND_NETLIST=$(FINAL_BAND_NETLIST) \
+  TOP_SPEF=$(ECO_RECORD)/parasitics/$(HANDOFF_CORNER_$(1)).spef \
+  BAND_SPEF=$(HANDOFF_RECORD)/band_correlator/parasitics/$(HANDOFF_CORNER_$(1)).spef \
+  TOP_SDC=constraints/vendome_corr.shift.sdc $(STA) -no_init -exit -threads 4 scripts/shift_clock_skew.tcl > $(3) 2>&1
+
+eco-shift-clock-skew: $(ECO_FINAL) $(FINAL_BAND_NETLIST)
+	@mkdir -p $(ECO)/shift_clock_skew
+	@status=0; $(foreach corner,slow fast,$(call ECO_SKEW_RUN,$(corner),$(SKEW_ALLOWED),$(ECO)/shift_clock_skew/$(corner).log) \
+	  || { tail -5 $(ECO)/shift_clock_skew/$(corner).log; status=1; };) \
+	  $(PYTHON) scripts/shift_clock_skew.py $(foreach corner,slow fast,$(corner)=$(ECO)/shift_clock_skew/$(corner).log) || status=1; \
+	  exit $$status

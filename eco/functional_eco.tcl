@@ -9,6 +9,10 @@ set_routing_layers -signal $signal_layers
 
 set db [ord::get_db]
 set block [ord::get_db_block]
+set old_nets {}
+foreach net [$block getNets] {
+  dict set old_nets [$net getName] 1
+}
 set prefix eco1_
 set fanout_limit 8
 set report [open $::env(OUTPUT_DIR)/eco_changes.txt w]
@@ -16,6 +20,11 @@ set splits 0
 set clock_leaves 0
 set clock_leaf_master sg13g2_buf_8
 set leaf_reach 60000
+
+# margins of the routed repair: hold as in the flow of 1.2, setup within the
+# record check's 2% of the period below the setup slack of 1.2 at sign-off
+set eco_setup_margin 0.5
+set eco_hold_margin 0.07
 set rerouted {}
 
 proc location {inst} {
@@ -44,6 +53,16 @@ proc loads_of {net} {
 
 proc compare_x {a b} {
   return [expr {[lindex [location [$a getInst]] 0] < [lindex [location [$b getInst]] 0] ? -1 : 1}]
+}
+
+# clock cells nearest their sinks first: leaves, then the gates that drive them
+proc compare_depth {a b} {
+  set rank_a [expr {[[$a getMaster] getName] eq "sg13g2_slgcp_1"}]
+  set rank_b [expr {[[$b getMaster] getName] eq "sg13g2_slgcp_1"}]
+  if {$rank_a != $rank_b} {
+    return [expr {$rank_a - $rank_b}]
+  }
+  return [string compare [$a getName] [$b getName]]
 }
 
 proc is_buffer {inst} {
@@ -244,6 +263,9 @@ proc place_estimates {} {
     set ys {}
     foreach input $inputs {
       lassign $input pin kind source source_pin
+      if {$pin in {CLK RESET_B SCE}} {
+        continue
+      }
       if {$kind eq "instance"} {
         lassign [location [[ord::get_db_block] findInst $source]] x y
         lappend xs $x
@@ -617,8 +639,118 @@ foreach {x y ratio} $strict_antenna_gates {
 }
 global_connect
 
-# only the new cells move
-detailed_placement
+# Only the new cells move, one at a time: each goes to the free site nearest
+# the mean place of what it connects to among cells already placed, so that
+# the cones stay together where the old logic leaves no room beside them.
+set followers {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match "${prefix}antenna_diode_*" $name] || ([regexp {^sg13g2_tie(hi|lo)$} [[$inst getMaster] getName]] \
+      && [regexp {_tie_\w+$} $name])} {
+    lappend followers $inst
+  }
+}
+set data_cells {}
+set clock_cells {}
+dict for {name inst} $created {
+  if {[string match "${prefix}clock_leaf_*" $name] || [string match "${prefix}split_*" $name] \
+      || [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    lappend clock_cells $inst
+  } else {
+    lappend data_cells $inst
+  }
+}
+set moving [concat $data_cells $clock_cells $followers]
+foreach inst $moving {
+  $inst setPlacementStatus LOCKED
+}
+set placed {}
+
+proc neighbours {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $pin in {CLK RESET_B SCE SCD}} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      foreach load [loads_of $net] {
+        if {[[$load getMTerm] getName] ni {SCD SCE}} {
+          lappend found [$load getInst]
+        }
+      }
+    } else {
+      set driver [driver_of $net]
+      if {$driver ne "NULL"} {
+        lappend found [$driver getInst]
+      }
+    }
+  }
+  return $found
+}
+
+proc settled {inst} {
+  return [expr {![dict exists $::moving_set $inst] || [dict exists $::placed $inst]}]
+}
+
+proc place_one {inst} {
+  set xs {}
+  set ys {}
+  foreach other [neighbours $inst] {
+    if {[settled $other]} {
+      lassign [location $other] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  $inst setPlacementStatus PLACED
+  if {[llength $xs] > 0} {
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    $inst setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs] - $width / 2)}] \
+      [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys] - $height / 2)}]
+  }
+  detailed_placement
+  $inst setPlacementStatus LOCKED
+  dict set ::placed $inst 1
+}
+
+set moving_set {}
+foreach inst $moving {
+  dict set moving_set $inst 1
+}
+
+# data cells by how many of their neighbours are settled, then clock cells
+# and the cells that follow a single load
+set left $data_cells
+while {[llength $left] > 0} {
+  set best_index 0
+  set best_score -1
+  for {set index 0} {$index < [llength $left]} {incr index} {
+    set score 0
+    foreach other [neighbours [lindex $left $index]] {
+      if {[settled $other]} {
+        incr score
+      }
+    }
+    if {$score > $best_score} {
+      set best_index $index
+      set best_score $score
+    }
+  }
+  place_one [lindex $left $best_index]
+  set left [lreplace $left $best_index $best_index]
+}
+foreach inst [lsort -command compare_depth $clock_cells] {
+  place_one $inst
+}
+foreach inst $followers {
+  place_one $inst
+}
+foreach inst $moving {
+  $inst setPlacementStatus PLACED
+}
 foreach name $locked {
   set inst [$block findInst $name]
   if {$inst ne "NULL"} {
@@ -658,6 +790,46 @@ foreach net $rerouted {
 puts $report "nets routed again: [llength $rerouted], of which with wires before: $wired"
 global_route -end_incremental
 detailed_route -output_drc $::env(OUTPUT_DIR)/eco_violations.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5
+check_antennas
+
+set held {}
+
+# Routed repair of the new logic alone, on extracted wires with sign-off's
+# share of fill: every cell and net of 1.2 is held as it is and in its place.
+# The new cones lie wherever the old logic left room, some over 100 um from
+# their loads, and on sign-off's extraction the counter missed setup by
+# 0.09 ns without this step.
+foreach inst [$block getInsts] {
+  if {![dict exists $created [$inst getName]] && ![string match "${prefix}*" [$inst getName]] \
+      && ![regexp {_tie_\w+$} [$inst getName]]} {
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[dict exists $old_nets [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -fill_share 0.012 \
+  -extract_args [list -ext_model_file $rules]
+finish_route
+foreach object $held {
+  $object setDoNotTouch 0
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_route -check_only -output_drc $::env(OUTPUT_DIR)/eco_violations.rpt
 check_antennas
 
 # fill and views

@@ -9,16 +9,19 @@
    localparam int POINTER_BITS = $clog2(RECORD_SLOTS);
  
    logic [RECORD_BITS-1:0] slot [RECORD_SLOTS];
-@@ -30,6 +30,8 @@
+@@ -30,6 +30,11 @@
    logic [POINTER_BITS-1:0] write_pointer;
    logic [POINTER_BITS-1:0] read_pointer;
    logic [POINTER_BITS:0]   count;
 +  logic [15:0] record_number;
-+  logic        number_clk;
++  logic [7:0]  number_low;
++  logic [7:0]  number_high;
++  logic        number_low_clk;
++  logic        number_high_clk;
    logic [2:0]  beat;
    logic        full;
    logic        store;
-@@ -41,7 +43,7 @@
+@@ -41,7 +46,7 @@
  
    assign full = count == (POINTER_BITS + 1)'(RECORD_SLOTS);
    assign store = record_write && !full;
@@ -27,7 +30,7 @@
                       record_sample_index, record_block, record_generation, record_channel};
  
    // one gated clock a slot
-@@ -71,7 +73,7 @@
+@@ -71,7 +76,7 @@
  
    always_comb begin
      case (beat)
@@ -36,23 +39,42 @@
        3'd1: beat_data = {head[98:67], head[66:35]};
        3'd2: beat_data = {16'd0, head[146:99]};
        3'd3: beat_data = {16'd0, head[194:147]};
-@@ -105,6 +107,22 @@
+@@ -105,6 +110,41 @@
      end
    end
  
 +  // record number, counted at every record write, kept or dropped
-+  clock_gate u_number_gate (
++  // The count is two bytes on gates of their own, so that no carry runs
++  // through all 16 bits in one cycle.
++  assign record_number = {number_high, number_low};
++
++  clock_gate u_number_low_gate (
 +    .clk(clk),
 +    .enable(record_write || !rst_n),
 +    .scan_en(scan_en),
-+    .gated_clk(number_clk)
++    .gated_clk(number_low_clk)
 +  );
 +
-+  always_ff @(posedge number_clk or negedge rst_n) begin
++  clock_gate u_number_high_gate (
++    .clk(clk),
++    .enable((record_write && number_low == 8'hFF) || !rst_n),
++    .scan_en(scan_en),
++    .gated_clk(number_high_clk)
++  );
++
++  always_ff @(posedge number_low_clk or negedge rst_n) begin
 +    if (!rst_n) begin
-+      record_number <= 16'd0;
++      number_low <= 8'd0;
 +    end else begin
-+      record_number <= record_number + 16'd1;
++      number_low <= number_low + 8'd1;
++    end
++  end
++
++  always_ff @(posedge number_high_clk or negedge rst_n) begin
++    if (!rst_n) begin
++      number_high <= 8'd0;
++    end else begin
++      number_high <= number_high + 8'd1;
 +    end
 +  end
 +
