@@ -1,7 +1,7 @@
 Interface
 =========
 
-Vendome-CORR is seen from outside through four sample inputs, a register port, a measurement stream, three clocks with their resets, and the scan ports. Inside, the four partitions and the top level talk over one tap link and one update link per partition. This manual gives everything that can be observed at these ports, so that the block can be verified from it.
+Vendome-CORR is seen from outside through four sample inputs, a register port, a measurement stream, three clocks with their resets, and the scan ports. Inside, the four partitions and the top level talk over one tap link and one update link per partition. This manual gives everything that can be observed at these ports, so that the block can be verified from it. It describes release 1.3, and release 1.2 differs only in that beat 0 of a measurement record carries no sequence number (bits [15:0] are zero) and ID reads 0x5643_0001.
 
 Top-level ports
 ---------------
@@ -143,7 +143,7 @@ Addresses are word addresses. Unused addresses read 0 and ignore writes. Bits ab
    * - 0x0000
      - ID
      - read
-     - 0x5643_0001
+     - 0x5643_0002
    * - 0x0001
      - STATUS
      - read, W1C
@@ -230,7 +230,7 @@ Measurement stream
    * - Beat
      - Contents
    * - 0
-     - [63:60] 1010; [59:53] channel number 0 to 79; [52] generation; [51:36] block number of the epoch; [35:25] sample index of the epoch in its block; [24:0] zero
+     - [63:60] 1010; [59:53] channel number 0 to 79; [52] generation; [51:36] block number of the epoch; [35:25] sample index of the epoch in its block; [24:16] zero; [15:0] record sequence number
    * - 1
      - [31:0] carrier phase at the epoch; [63:32] prompt code fraction at the epoch
    * - 2
@@ -244,6 +244,8 @@ The epoch of a record is the first sample of the code period that follows the on
 
 A record is written into a measurement buffer of two records. A record keeps its place until its last beat is presented on ``meas_data``. A record that finds the buffer full is dropped, DROPPED is counted up and STATUS bit 4 is set. With ``meas_ready`` held low, the first two records are kept and the third is dropped.
 
+Every record written into the buffer takes a sequence number, whether it is kept or dropped. The number is the count, modulo 65,536, of the records written since the end of the last core reset and before this one, and the first record after a core reset carries 0. A receiver therefore sees each dropped record as a gap of one in the numbers. A record of a fit whose channel was enabled or disabled since the fit started is discarded before it reaches the buffer (section Where requests meet) and takes no number.
+
 Resets
 ------
 
@@ -255,11 +257,11 @@ Each reset is asserted asynchronously and released synchronously in its own doma
    * - Reset alone
      - Outcome
    * - ``rst_adc_n``
-     - Sample capture stops. Each partition sees its sample stream stop, abandons a pass in progress without storing it, discards every channel's epoch in progress (no dump is sent for an epoch that spans the gap), sends a gap notice that sets STATUS bits [3:0], and waits. After the reset ends, the first block is written and not processed, and processing resumes with the second. Dumps resume at each channel's next full epoch. NCO phases do not advance over the gap.
+     - Sample capture stops. Each partition sees its sample stream stop, abandons a pass in progress without storing it, discards every channel's epoch in progress (no dump is sent for an epoch that spans the gap), sends a gap notice that sets STATUS bits [3:0], and waits. After the reset ends, the first block is written and not processed, and processing resumes with the second. Dumps resume at each channel's next full epoch. NCO phases do not advance over the gap. Record numbering continues.
    * - ``rst_core_n``
-     - Every channel is disabled with generation 0 and its configuration marked unwritten, the estimator stops, pending fits, updates and records are dropped, and ``meas_valid`` is low. A register access in progress is dropped. A request that is still held high once both the core and register resets have ended is taken as a new request and acknowledged.
+     - Every channel is disabled with generation 0 and its configuration marked unwritten, the estimator stops, pending fits, updates and records are dropped, and ``meas_valid`` is low. Record numbering restarts (section Measurement stream). A register access in progress is dropped. A request that is still held high once both the core and register resets have ended is taken as a new request and acknowledged.
    * - ``rst_reg_n``
-     - The register port's flops are cleared and ``reg_ack`` is low. An access that the core had already begun is completed in the core but is not acknowledged. The core is otherwise unaffected.
+     - The register port's flops are cleared and ``reg_ack`` is low. An access that the core had already begun is completed in the core but is not acknowledged. The core is otherwise unaffected, and record numbering continues.
 
 An access interrupted by a reset may have been performed or not, and may be performed again by the requester. Every register write is idempotent except a write to STATUS, DROPPED or a CONTROL enable bit that changes state.
 

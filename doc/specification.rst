@@ -89,7 +89,7 @@ A partition writes its samples, eight to a 32-bit word, into two two-port 256 x 
 Top level
 ---------
 
-Four link receivers merge each dump into the band's tap-history memory, after aligning its sign to the averaged prompt. A finished merge queues the channel for the estimator. The estimator fits a direct path and one echo by steepest descent, eight iterations a fit, and its loop filters return carrier and code rate corrections to the partition. A measurement record goes to a two-record buffer and the output stream. The register port crosses from ``clk_reg`` to the core by a four-phase handshake. The Top level and Estimator manuals give the details.
+Four link receivers merge each dump into the band's tap-history memory, after aligning its sign to the averaged prompt. A finished merge queues the channel for the estimator. The estimator fits a direct path and one echo by steepest descent, eight iterations a fit, and its loop filters return carrier and code rate corrections to the partition. A measurement record is numbered in a two-record buffer and goes to the output stream. The register port crosses from ``clk_reg`` to the core by a four-phase handshake. The Top level and Estimator manuals give the details.
 
 The estimator's parameter update (a power-of-two step, a 24-bit add and saturation) takes one cycle. The residual that uses an updated parameter is formed within 8 cycles of it: triangle and phase table, a first multiply over two cycles, a second multiply over two cycles, and the path sum and residual.
 
@@ -163,7 +163,7 @@ Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 horizontal stra
 Clock structure
 ---------------
 
-Each clock enters at the north centre and runs east and west along the north band to the partitions' clock pins, each on a buffer chain of its own. Each chain starts with as many buffers as bring its pin to lead the top's flops by the insertion delay of the partition's port registers, less 0.08 ns that routing later adds to the top's tree. The partition writes that delay with its slow timing view. Within a partition the two flags that the sample capture sends into ``clk_core`` (``block_toggle`` and ``running``) and both stages of their synchronizers are clocked from two short buffer chains from the partition's clock pins, one a clock and alike in length, not from the trees. In scan shift the two clocks are one, and those crossings are then timed over a few buffers with no hold buffer between the flag and its synchronizer. Clock gates are the one approved gate, ``sg13g2_slgcp_1``, behind a wrapper, with ``SCE`` driven by ``scan_en``. Gating covers the datapath while a partition waits for a block, the estimator while it is idle, and the sample packing register. Within a partition, every register group that loads seldom is clocked only in the cycles in which it loads. This includes the channel state and flags, the read and write data of the memories, the tap link's data and the datapath's settings that are taken once a pass. At the top it also covers every register group that holds its value in most cycles: the link words and dump headers of the receivers, the update beats, the merge output, the fit queue's flags, the measurement output register, the register file's settings, channel flags and access words, and the register port's access words on both clocks.
+Each clock enters at the north centre and runs east and west along the north band to the partitions' clock pins, each on a buffer chain of its own. Each chain starts with as many buffers as bring its pin to lead the top's flops by the insertion delay of the partition's port registers, less 0.08 ns that routing later adds to the top's tree. The partition writes that delay with its slow timing view. Within a partition the two flags that the sample capture sends into ``clk_core`` (``block_toggle`` and ``running``) and both stages of their synchronizers are clocked from two short buffer chains from the partition's clock pins, one a clock and alike in length, not from the trees. In scan shift the two clocks are one, and those crossings are then timed over a few buffers with no hold buffer between the flag and its synchronizer. Clock gates are the one approved gate, ``sg13g2_slgcp_1``, behind a wrapper, with ``SCE`` driven by ``scan_en``. Gating covers the datapath while a partition waits for a block, the estimator while it is idle, and the sample packing register. Within a partition, every register group that loads seldom is clocked only in the cycles in which it loads. This includes the channel state and flags, the read and write data of the memories, the tap link's data and the datapath's settings that are taken once a pass. At the top it also covers every register group that holds its value in most cycles: the link words and dump headers of the receivers, the update beats, the merge output, the fit queue's flags, the measurement output register and record counter, the register file's settings, channel flags and access words, and the register port's access words on both clocks.
 
 Scan
 ----
@@ -254,6 +254,8 @@ RTL freeze is declared at commit ``8b30662``, the last change to ``rtl/``, which
      - 5,970.72 x 1,092.42 um, 6,522,534 um2 (6.52 mm2)
 
 The figures are those of the floorplan and final DEF of both levels (``make backend-band backend-top``), built at that commit and again at ``2a6e05e``, whose flow changes did not move the outline.
+
+Release 1.3 numbers the measurement records (Interface manual, section Measurement stream). Its RTL change is kept as a patch that the build applies to a copy of the frozen RTL, and the top of 1.3 is made by an ECO on the routed top of 1.2 (ECO 1: record sequence numbers) rather than by a new layout. The partition, the sizes, the floorplan and the clock figures of this document are therefore those of 1.2, and the top's layout is that of 1.2 with the ECO's cells added. Release 1.2 differs only in that its records carry no sequence number and its ID gives the previous revision.
 
 Targets
 -------

@@ -38,7 +38,7 @@ Structure
      - fit, loop filters, corrections and records
    * - ``u_measurements``
      - ``measurement_buffer``
-     - two records and the measurement stream
+     - two records with their sequence numbers, and the measurement stream
    * - ``u_register_port``
      - ``register_port``
      - the handshake from ``clk_reg`` into the core
@@ -104,7 +104,9 @@ A transmitter sends only while its registered copy of ``upd_ready`` is high, and
 Measurement buffer
 ------------------
 
-The buffer holds two records in flops, each slot loaded through its own gated clock. A record comes at most once a fit (350 cycles at ``TAPS`` = 7, 478 at ``TAPS`` = 11) and leaves in five beats, so two slots are enough while the stream keeps up. ``record_ready`` is always high, and a record that finds both slots full is dropped and counted. The output register sends the five beats of the oldest record back to back, and a slot is free again once its last beat is in the output register. ``meas_ready`` decides whether the output register holds or loads, with one gate between the pin and the enable of the register's clock gate, because a flop on it would leave no cycle in which to hold a beat that did not move.
+The buffer holds two records in flops, each slot loaded through its own gated clock. A record comes at most once a fit (350 cycles at ``TAPS`` = 7, 478 at ``TAPS`` = 11) and leaves in five beats, so two slots are enough while the stream keeps up. ``record_ready`` is always high, and a record that finds both slots full is dropped and counted. A 16-bit counter, ``record_number``, counts every record write, kept or dropped, on a gated clock of its own. Each slot stores the counter's value with its record in bits [258:243], which makes a slot 259 bits, and beat 0 presents the head slot's number. The output register sends the five beats of the oldest record back to back, and a slot is free again once its last beat is in the output register. ``meas_ready`` decides whether the output register holds or loads, with one gate between the pin and the enable of the register's clock gate, because a flop on it would leave no cycle in which to hold a beat that did not move.
+
+Release 1.3 adds the counter, its gate and the slots' number bits to the routed top of 1.2 by an ECO (ECO 1: record sequence numbers), not by a new layout. In 1.2 a slot holds 243 bits, beat 0 carries no number and ID gives the previous revision.
 
 Registers
 ---------
@@ -154,6 +156,9 @@ Registers that hold their value in most cycles are clocked through gates of thei
    * - ``u_measurements.u_beat_gate``
      - ``meas_data``
      - a beat is sent
+   * - ``u_measurements.u_number_gate``
+     - ``record_number``
+     - a record write, or the core reset
    * - ``u_registers.u_settings_gate``
      - ``settings``
      - a write to a settings word, or the core reset
@@ -209,4 +214,4 @@ Each reset is released once at the top by its own synchronizer, bypassed in scan
 
 The register-port handshake flops of each side are cleared asynchronously by their own reset, and synchronously by the other domain's reset through a two-flop synchronizer. A core reset also reaches ``reg_ack`` through a reset synchronizer on ``clk_reg`` whose output gates the acknowledge flop, so ``reg_ack`` falls as soon as the core reset is asserted and stays low until the handshake has been cleared. A core access whose request fell, or whose register side was reset, runs to its end but is not acknowledged, and a new request is taken only after it. A request still held after both resets have ended is launched again as a new one.
 
-A core reset clears every channel flag, the configuration flags' valid bits, the pending and fitted flags, the receivers, transmitters, estimator and measurement buffer. The core read data register has no reset, so an acknowledge that crosses just before a core reset carries the data of the access that it acknowledges.
+A core reset clears every channel flag, the configuration flags' valid bits, the pending and fitted flags, the receivers, transmitters, estimator and measurement buffer with its record counter. The core read data register has no reset, so an acknowledge that crosses just before a core reset carries the data of the access that it acknowledges.
