@@ -104,7 +104,7 @@ A transmitter sends only while its registered copy of ``upd_ready`` is high, and
 Measurement buffer
 ------------------
 
-The buffer holds two records in flops, each slot loaded through its own gated clock. A record comes at most once a fit (350 cycles at ``TAPS`` = 7, 478 at ``TAPS`` = 11) and leaves in five beats, so two slots are enough while the stream keeps up. ``record_ready`` is always high, and a record that finds both slots full is dropped and counted. A 16-bit counter, ``record_number``, counts every record write, kept or dropped, on a gated clock of its own. Each slot stores the counter's value with its record in bits [258:243], which makes a slot 259 bits, and beat 0 presents the head slot's number. The output register sends the five beats of the oldest record back to back, and a slot is free again once its last beat is in the output register. ``meas_ready`` decides whether the output register holds or loads, with one gate between the pin and the enable of the register's clock gate, because a flop on it would leave no cycle in which to hold a beat that did not move.
+The buffer holds two records in flops, each slot loaded through its own gated clock. A record comes at most once a fit (350 cycles at ``TAPS`` = 7, 478 at ``TAPS`` = 11) and leaves in five beats, so two slots are enough while the stream keeps up. ``record_ready`` is always high, and a record that finds both slots full is dropped and counted. A 16-bit counter, ``record_number``, counts every record write, kept or dropped. Its two bytes have gated clocks of their own, and the high byte is clocked only when the low byte wraps, so that no carry runs through all 16 bits in one cycle. Each slot stores the counter's value with its record in bits [258:243], which makes a slot 259 bits, and beat 0 presents the head slot's number. The output register sends the five beats of the oldest record back to back, and a slot is free again once its last beat is in the output register. ``meas_ready`` decides whether the output register holds or loads, with one gate between the pin and the enable of the register's clock gate, because a flop on it would leave no cycle in which to hold a beat that did not move.
 
 Release 1.3 adds the counter, its gate and the slots' number bits to the routed top of 1.2 by an ECO (ECO 1: record sequence numbers), not by a new layout. In 1.2 a slot holds 243 bits, beat 0 carries no number and ID gives the previous revision.
 
@@ -156,9 +156,12 @@ Registers that hold their value in most cycles are clocked through gates of thei
    * - ``u_measurements.u_beat_gate``
      - ``meas_data``
      - a beat is sent
-   * - ``u_measurements.u_number_gate``
-     - ``record_number``
+   * - ``u_measurements.u_number_low_gate``
+     - ``number_low`` (bits [7:0] of ``record_number``)
      - a record write, or the core reset
+   * - ``u_measurements.u_number_high_gate``
+     - ``number_high`` (bits [15:8] of ``record_number``)
+     - a record write while ``number_low`` is 255, or the core reset
    * - ``u_registers.u_settings_gate``
      - ``settings``
      - a write to a settings word, or the core reset
