@@ -3,6 +3,7 @@
 takes from it into a routed database, as a plan for the ECO stage."""
 
 import argparse
+import subprocess
 import re
 import sys
 from collections import defaultdict
@@ -112,10 +113,97 @@ def read_functions(liberty):
             continue
         found = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
         if found and cell and pin:
-            text = found.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
+            source = found.group(1)
+            text = source.replace("!", "~").replace("*", "&").replace("+", "|")
             text = {"0": "0", "1": "-1"}.get(text.strip(), text)
             functions[cell][pin] = compile(text, f"{cell}/{pin}", "eval")
+            FORMULAS[(cell, pin)] = source
     return functions
+
+
+FORMULAS = {}
+
+
+def smt_formula(text, inputs):
+    """A Liberty function as an SMT-LIB term over the terms of its input pins."""
+    tokens = re.findall(r"[A-Za-z_]\w*|[!*+^()01]", text)
+    position = 0
+
+    def primary():
+        nonlocal position
+        token = tokens[position]
+        position += 1
+        if token == "!":
+            return f"(not {primary()})"
+        if token == "(":
+            term = disjunction()
+            position += 1
+            return term
+        if token in ("0", "1"):
+            return "true" if token == "1" else "false"
+        return inputs[token]
+
+    def conjunction():
+        nonlocal position
+        term = primary()
+        while position < len(tokens) and tokens[position] in ("*", "^"):
+            operator = tokens[position]
+            position += 1
+            term = f"({'and' if operator == '*' else 'xor'} {term} {primary()})"
+        return term
+
+    def disjunction():
+        nonlocal position
+        term = conjunction()
+        while position < len(tokens) and tokens[position] == "+":
+            position += 1
+            term = f"(or {term} {conjunction()})"
+        return term
+
+    return disjunction()
+
+
+def prove_equal(pairs, old, new, shared):
+    """Which (new net, old net) pairs the solver proves equal for every value of the
+    boundary signals, which both netlists share by name."""
+    lines = ["(set-option :produce-models false)"]
+    declared = set()
+    defined = {}
+
+    def term(netlist, side, net):
+        name, pin = netlist["drivers"][net]
+        if name == "":
+            key = ("port", pin)
+        else:
+            cell = netlist["instances"][name][0]
+            if cell in TIE_CELL:
+                return "true" if TIE_CELL[cell] == "1" else "false"
+            key = (name, pin) if is_boundary(cell) else None
+        if key is not None:
+            symbol = f"b{shared.setdefault(key, len(shared))}"
+            if symbol not in declared:
+                declared.add(symbol)
+                lines.append(f"(declare-const {symbol} Bool)")
+            return symbol
+        if (side, net) not in defined:
+            cell, pins = netlist["instances"][name]
+            inputs = {p: term(netlist, side, n) for p, n in pins.items() if netlist["drivers"].get(n) != (name, p)}
+            symbol = f"{side}{len(defined)}"
+            lines.append(f"(define-fun {symbol} () Bool {smt_formula(FORMULAS[(cell, pin)], inputs)})")
+            defined[(side, net)] = symbol
+        return defined[(side, net)]
+
+    queries = []
+    for new_net, old_net in pairs:
+        a = term(new, "n", new_net)
+        b = term(old, "o", old_net)
+        queries.append(f"(push 1)(assert (not (= {a} {b})))(check-sat)(pop 1)")
+    script = "\n".join(lines + queries) + "\n"
+    result = subprocess.run(["z3", "-in", "-smt2"], input=script, capture_output=True, text=True, timeout=3600)
+    answers = result.stdout.split()
+    if len(answers) != len(pairs) or any(answer not in ("sat", "unsat") for answer in answers):
+        sys.exit(f"cones: the solver gave {answers[:5]} for {len(pairs)} queries: {result.stderr[:300]}")
+    return {pair for pair, answer in zip(pairs, answers) if answer == "unsat"}
 
 
 def random_word(random, width):
@@ -213,25 +301,46 @@ def main():
     old_values = simulate(old, functions, seeds, width, generator)
     new_values = simulate(new, functions, seeds, width, generator)
 
-    # An old net can stand for a new one with the same values if the layout still has its
-    # driver. A net that is constant on every value is not matched, since its values tell
-    # nothing; its cone is taken whole, and only tie cells stand for constants. The equivalence proof of the ECO'd netlist
-    # against the patched RTL catches a false match.
+    # A cone ends at registers, clock gates, macros, ports and tie cells, which
+    # the two netlists share by name, and at any net that equals an old net whose
+    # driver the layout still has. Values on random inputs only propose such a
+    # pair; the solver must prove it, since a trial that took the values alone
+    # matched a net of the ID read to an old one that differs at rare inputs.
     usable = {}
     full = (1 << width) - 1
     for net, value in old_values.items():
         name, pin = old["drivers"][net]
-        if name and name not in routed["instances"]:
+        if name and (name not in routed["instances"] or old["instances"][name][0] in TIE_CELL):
             continue
         if value not in (0, full):
             usable.setdefault(value, net)
+    proved = set()
+    refuted = set()
+    pending = set()
+    shared = {}
 
     def matched(net):
-        value = new_values[net]
-        name, _ = new["drivers"][net]
-        if name and new["instances"][name][0] in TIE_CELL:
-            return "const" + TIE_CELL[new["instances"][name][0]]
-        return usable.get(value)
+        name, pin = new["drivers"][net]
+        if name == "":
+            return pin if pin in old["ports"] else None
+        cell = new["instances"][name][0]
+        if cell in TIE_CELL:
+            return "const" + TIE_CELL[cell]
+        if is_boundary(cell) and name in old["instances"]:
+            old_net = old["instances"][name][1].get(pin)
+            old_name, _ = old["drivers"].get(old_net, (None, None))
+            if old_net is not None and (old_name == "" or old_name in routed["instances"]):
+                return old_net
+            return None
+        if is_boundary(cell):
+            return None
+        candidate = usable.get(new_values[net])
+        if candidate is None or (net, candidate) in refuted:
+            return None
+        if (net, candidate) not in proved:
+            pending.add((net, candidate))
+            return None
+        return candidate
 
     # changed cells: new registers, and registers, clock gates, macros and outputs whose inputs
     # take other values
@@ -259,26 +368,41 @@ def main():
     if removed_registers:
         sys.exit(f"cones: boundary cells removed: {removed_registers[:5]}")
 
-    # cones behind every changed or added input, cut at matched nets
-    cone = set()
-    roots = {new["instances"][name][1][pin] for name, pins in changed.items() for pin in pins}
-    stack = list(roots)
-    for name in added_registers:
-        stack += [net for pin, net in new["instances"][name][1].items() if new["drivers"].get(net) != (name, pin)]
-    while stack:
-        net = stack.pop()
-        if net not in roots and matched(net) is not None:
-            continue
-        name, pin = new["drivers"][net]
-        if name == "" or name in cone or name in added_registers:
-            continue
-        cell, pins = new["instances"][name]
-        if is_boundary(cell) and net in roots:
-            continue
-        if is_boundary(cell):
-            sys.exit(f"cones: the output {pin} of {name} ({cell}) matches no old net")
-        cone.add(name)
-        stack += [n for p, n in pins.items() if new["drivers"].get(n) != (name, p)]
+    def build_cones():
+        cone = set()
+        roots = {new["instances"][name][1][pin] for name, pins in changed.items() for pin in pins}
+        stack = list(roots)
+        for name in added_registers:
+            stack += [net for pin, net in new["instances"][name][1].items() if new["drivers"].get(net) != (name, pin)]
+        while stack:
+            net = stack.pop()
+            if net not in roots and matched(net) is not None:
+                continue
+            name, pin = new["drivers"][net]
+            if name == "" or name in cone or name in added_registers:
+                continue
+            cell, pins = new["instances"][name]
+            if is_boundary(cell) and net in roots:
+                continue
+            if is_boundary(cell):
+                sys.exit(f"cones: the output {pin} of {name} ({cell}) matches no old net")
+            cone.add(name)
+            stack += [n for p, n in pins.items() if new["drivers"].get(n) != (name, p)]
+
+        return cone, roots
+
+    # cones behind every changed or added input, cut at matched nets, built
+    # again until every pair that they end at is proved
+    while True:
+        cone, roots = build_cones()
+        if not pending:
+            break
+        pairs = sorted(pending)
+        pending.clear()
+        equal = prove_equal(pairs, old, new, shared)
+        proved.update(equal)
+        refuted.update(set(pairs) - equal)
+        print(f"cones: {len(equal)} of {len(pairs)} matches proved")
 
     def source(net):
         old_net = matched(net)

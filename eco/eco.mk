@@ -149,3 +149,7 @@ eco-shift-clock-skew: $(ECO_FINAL) $(FINAL_BAND_NETLIST)
 	  || { tail -5 $(ECO)/shift_clock_skew/$(corner).log; status=1; };) \
 	  $(PYTHON) scripts/shift_clock_skew.py $(foreach corner,slow fast,$(corner)=$(ECO)/shift_clock_skew/$(corner).log) || status=1; \
 	  exit $$status
+
+# the ECO's netlists, DEFs and databases count for the removed-cell check
+SAVED += $(shell find -L $(ECO) -type f \( -name '*.v' -o -name '*.def' -o -name '*.odb' \) \
+  -not -path '*/equiv*/ref.v' -not -path '*/stages/*' -not -path '$(ECO_SOURCE)/*' 2>/dev/null | sort)

@@ -316,6 +316,7 @@ for {set round 0} {$round < 8} {incr round} {
 
 # inputs: new nets, old nets by their driver, trees joined at their nearest net with room
 set ties 0
+set deferred {}
 foreach cell $eco_cells {
   lassign $cell name master register outputs inputs
   set inst [dict get $created $name]
@@ -337,6 +338,10 @@ foreach cell $eco_cells {
       }
       default {
         set root [root_net $kind $source $source_pin]
+        if {$pin ni {CLK RESET_B} && $kind eq "instance"} {
+          dict lappend deferred $root [list $inst $pin $x $y]
+          continue
+        }
         set net [nearest_tree_net $root $x $y [expr {$pin eq "CLK"}]]
       }
     }
@@ -347,6 +352,43 @@ foreach cell $eco_cells {
     [$inst findITerm SCE] connect $enable
   }
 }
+# An old net that feeds several new pins drives them through buffers of
+# their own, eight pins to a buffer, so that its old loads see one more load
+# and no more.
+set fanouts 0
+dict for {root loads} $deferred {
+  if {[llength $loads] == 1} {
+    lassign [lindex $loads 0] inst pin x y
+    [$inst findITerm $pin] connect [nearest_tree_net $root $x $y 0]
+    continue
+  }
+  set loads [lsort -real -index 2 $loads]
+  set groups [expr {([llength $loads] + $fanout_limit - 1) / $fanout_limit}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set xs {}
+    set ys {}
+    foreach member $members {
+      lappend xs [lindex $member 2]
+      lappend ys [lindex $member 3]
+    }
+    set bx [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+    set by [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "${prefix}fanout_[incr fanouts]"]
+    $buffer setLocation $bx $by
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "${prefix}net_fanout_$fanouts"]
+    [$buffer findITerm A] connect [nearest_tree_net $root $bx $by 0]
+    [$buffer findITerm X] connect $net
+    foreach member $members {
+      [[lindex $member 0] findITerm [lindex $member 1]] connect $net
+    }
+    dict set created [$buffer getName] $buffer
+  }
+}
+puts $report "fan-out buffers: $fanouts"
+
 # a new clock gate drives its flops through leaf buffers, like the tree's own
 foreach cell $eco_cells {
   lassign $cell name master
