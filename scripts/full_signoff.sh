@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# Rebuilds both levels, signs each off whole and runs the project's own
-# checks. Every check runs even when an earlier one failed; the build alone
-# stops the run. The last lines give one verdict a level and a check.
+# Rebuilds both levels and the ECO of the top, signs each off whole and runs
+# the project's own checks. Every check runs even when an earlier one failed;
+# the build alone stops the run. The last lines give one verdict a level and a check.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -18,15 +18,15 @@ note() {
 }
 
 # build
-if ! make -j1 THREADS="$threads" kit backend-band backend-top > "$logs/build.log" 2>&1; then
+if ! make -j1 THREADS="$threads" kit backend-band backend-top eco-gds > "$logs/build.log" 2>&1; then
   tail -30 "$logs/build.log"
   note build "FAIL (see $logs/build.log)"
   failed=1
 else
   note build "done in $(( (SECONDS - start) / 60 )) min"
 
-  # sign-off of each level, partition first
-  for level in band_correlator vendome_corr; do
+  # sign-off of each level, partition first, then the ECO'd top
+  for level in band_correlator vendome_corr vendome_corr_eco1; do
     signoff run "signoff/$level.toml" ${record:+--record} > "$logs/signoff-$level.log" 2>&1
     status=$?
     verdict=$(grep -E '^SIGNOFF ' "$logs/signoff-$level.log" | tail -1 | cut -d' ' -f1-2)
@@ -53,6 +53,14 @@ else
     "removed cells:check-removed"
     "shift clock-pin skew:shift-clock-skew-case shift-clock-skew"
     "strict antenna deck:check-antenna-strict"
+    "ECO frozen exceptions:eco-check-removed-list"
+    "ECO equivalence, routed:equiv-eco"
+    "ECO flat timing:eco-check-flat-timing"
+    "ECO scan shift, final:eco-check-scan"
+    "ECO reset:eco-check-reset"
+    "ECO hold buffers:eco-check-hold-buffers"
+    "ECO shift clock-pin skew:eco-shift-clock-skew"
+    "ECO strict antenna deck:eco-check-antenna"
   )
   for entry in "${checks[@]}"; do
     name=${entry%%:*}
