@@ -3,7 +3,7 @@
 
 ECO := $(BUILD)/vendome_corr_eco1
 ECO_SOURCE := $(ECO)/source
-ECO_PATCHES := eco/rtl.patch
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
 ECO_TOP_RTL := $(addprefix $(ECO_SOURCE)/,$(TOP_RTL))
 ECO_NETLIST := $(ECO)/synth/netlist.v
 
