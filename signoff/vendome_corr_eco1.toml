@@ -150,3 +150,15 @@ max = 110
 [[goal]]
 figure = "nets_rerouted"
 max = 1000
+
+# record numbers across a drop and across each reset alone
+[[extra_bench]]
+top = "vendome_corr_tb"
+files = [
+  "build/vendome_corr_eco1/source/tb/correlator_model.sv",
+  "build/vendome_corr_eco1/source/tb/channel_tracker.sv",
+  "build/vendome_corr_eco1/source/tb/estimator_model.sv",
+  "build/vendome_corr_eco1/source/tb/vendome_corr_tb.sv",
+]
+timescale = "1ns/1ps"
+plusargs = ["+test=record_numbers", "+test=number_resets"]
