@@ -162,3 +162,16 @@ files = [
 ]
 timescale = "1ns/1ps"
 plusargs = ["+test=record_numbers", "+test=number_resets"]
+
+# the record numbering's faults, planted in the patched copy of the RTL that the bench reads
+[[fault]]
+patch = "tests/faults/record_number_stuck.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/record_number_kept_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/record_number_start.patch"
+fails = "bench"
