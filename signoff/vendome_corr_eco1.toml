@@ -118,18 +118,18 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 # the ECO stage lists them (removed: lines of eco_changes.txt); make eco-layout
 # stops if the two lists differ.
 except = [
-  "_20725_", "_21093_", "_21114_", "_21115_", "_21116_", "_21119_", "_21156_", "_21157_",
-  "_21159_", "_21160_", "_21164_", "_21166_", "_30527_", "_30528_", "_30556_", "_30557_",
-  "_30558_", "_30562_", "_30563_", "_30567_", "_30568_", "_30569_", "_30570_", "_30572_",
-  "_30574_", "_30575_", "_30576_", "_30579_", "_30580_", "_30581_", "_30582_", "_30583_",
-  "_30588_", "_30589_", "_30591_", "_30592_", "_30593_", "_30598_", "_30600_", "_30601_",
-  "_30602_", "_30603_", "_30607_", "_30609_", "_30610_", "_30611_", "_30612_", "_30616_",
-  "_30617_", "_30618_", "_30620_", "_30621_", "_30623_", "_30625_", "_30626_", "_30627_",
-  "_30628_", "_30631_", "_30632_", "_30633_", "_30634_", "_30635_", "_30638_", "_30639_",
-  "_30640_", "_30641_", "_30642_", "_30648_", "_30649_", "_30650_", "_30651_", "_30652_",
-  "_30655_", "_30656_", "_30657_", "_30658_", "_30659_", "_30664_", "_30665_", "_30667_",
-  "_30668_", "_30669_", "_30672_", "_30673_", "_30674_", "_30675_", "_30676_", "_30679_",
-  "_30680_", "_30681_", "_30682_", "rebuffer8006", "rebuffer8017",
+  "_20725_", "_21092_", "_21093_", "_21106_", "_21114_", "_21115_", "_21116_", "_21119_",
+  "_21156_", "_21157_", "_21159_", "_21160_", "_21164_", "_21166_", "_30527_", "_30528_",
+  "_30556_", "_30557_", "_30558_", "_30562_", "_30563_", "_30567_", "_30568_", "_30569_",
+  "_30570_", "_30572_", "_30574_", "_30575_", "_30576_", "_30579_", "_30580_", "_30581_",
+  "_30582_", "_30583_", "_30588_", "_30589_", "_30591_", "_30592_", "_30593_", "_30598_",
+  "_30600_", "_30601_", "_30602_", "_30603_", "_30607_", "_30609_", "_30610_", "_30611_",
+  "_30612_", "_30616_", "_30617_", "_30618_", "_30620_", "_30621_", "_30623_", "_30625_",
+  "_30626_", "_30627_", "_30628_", "_30631_", "_30632_", "_30633_", "_30634_", "_30635_",
+  "_30638_", "_30639_", "_30640_", "_30641_", "_30642_", "_30648_", "_30649_", "_30650_",
+  "_30651_", "_30652_", "_30655_", "_30656_", "_30657_", "_30658_", "_30659_", "_30664_",
+  "_30665_", "_30667_", "_30668_", "_30669_", "_30672_", "_30673_", "_30674_", "_30675_",
+  "_30676_", "_30679_", "_30680_", "_30681_", "_30682_", "rebuffer8006", "rebuffer8017",
 ]
 reason = "a functional ECO on the routed database of 1.2: ports, pins, outline and every placed cell of 1.2 stay, but for the cells that the changed cones leave unread"
 
@@ -140,8 +140,8 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-min = 200
-max = 260
+min = 226
+max = 300
 
 [[goal]]
 figure = "cells_removed"
