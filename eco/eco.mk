@@ -24,6 +24,29 @@ $(ECO_SOURCE)/patched: $(ECO_SOURCE)/inputs.hash
 
 $(ECO_TOP_RTL): $(ECO_SOURCE)/patched
 
+# record numbers of the patched measurement buffer across a full wrap and two resets
+# The second run takes a copy whose upper byte never counts, and must fail on a number.
+ECO_UNIT := $(ECO)/unit_numbers
+ECO_UNIT_SOURCES := $(ECO_SOURCE)/rtl/vendome_pkg.sv $(ECO_SOURCE)/rtl/clock_gate.sv tests/models/sg13g2_slgcp_1.v
+ECO_UNIT_BENCH := tests/unit/measurement_buffer_tb.sv
+
+.PHONY: eco-unit-numbers
+eco-unit-numbers: $(ECO_SOURCE)/patched
+	@mkdir -p $(ECO_UNIT)/broken
+	@$(call SIM_RUN,measurement_buffer_tb,$(ECO_UNIT_SOURCES) $(ECO_SOURCE)/rtl/measurement_buffer.sv $(ECO_UNIT_BENCH),,$(ECO_UNIT)/patched.log) \
+	  && grep -q 'unit test: pass' $(ECO_UNIT)/patched.log \
+	  || { tail -20 $(ECO_UNIT)/patched.log; echo 'record numbers: FAIL'; exit 1; }
+	@grep '^unit test' $(ECO_UNIT)/patched.log
+	@sed 's/number_high <= number_high + 8.d1;/number_high <= number_high;/' $(ECO_SOURCE)/rtl/measurement_buffer.sv \
+	  > $(ECO_UNIT)/broken/measurement_buffer.sv
+	@! cmp -s $(ECO_SOURCE)/rtl/measurement_buffer.sv $(ECO_UNIT)/broken/measurement_buffer.sv \
+	  || { echo 'record numbers: the upper byte counter was not found for the broken copy'; exit 1; }
+	@! $(call SIM_RUN,measurement_buffer_tb,$(ECO_UNIT_SOURCES) $(ECO_UNIT)/broken/measurement_buffer.sv $(ECO_UNIT_BENCH),,$(ECO_UNIT)/broken.log) \
+	  && grep -q 'record number .*, expected' $(ECO_UNIT)/broken.log \
+	  || { tail -20 $(ECO_UNIT)/broken.log; echo 'record numbers: passed with the upper byte stuck'; exit 1; }
+	@grep -o 'unit test: fail.*' $(ECO_UNIT)/broken.log
+	@echo 'record numbers: pass, and fail with the upper byte stuck'
+
 # the patched RTL, synthesized by the script and settings of release 1.2
 eco-synth: $(ECO_NETLIST)
 
