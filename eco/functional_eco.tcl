@@ -20,10 +20,11 @@ set splits 0
 set clock_leaves 0
 set clock_leaf_master sg13g2_buf_8
 set leaf_reach 60000
+set stage_cost 200000
 
 # margins of the routed repair: hold as in the flow of 1.2, setup within the
 # record check's 2% of the period below the setup slack of 1.2 at sign-off
-set eco_setup_margin 0.5
+set eco_setup_margin 0.6
 set eco_hold_margin 0.07
 set rerouted {}
 
@@ -88,6 +89,50 @@ proc tree_nets {root} {
     }
   }
   return $nets
+}
+
+# A data load on a buffer tree joins the net with room that is cheapest in
+# wire and buffer stages together, each stage counted as 200 um of wire, so
+# that a new gate reads a long tree such as the core reset's near its root.
+proc early_tree_net {root x y} {
+  set best NULL
+  set best_cost 1e30
+  set depth 0
+  set level [list $root]
+  while {[llength $level] > 0} {
+    set next {}
+    foreach net $level {
+      set loads [loads_of $net]
+      foreach iterm $loads {
+        set inst [$iterm getInst]
+        if {[is_buffer $inst] && [[$inst findITerm X] getNet] ne "NULL"} {
+          lappend next [[$inst findITerm X] getNet]
+        }
+      }
+      if {[llength $loads] >= $::fanout_limit} {
+        continue
+      }
+      set driver [driver_of $net]
+      if {$driver eq "NULL"} {
+        set box [[lindex [$net getBTerms] 0] getBBox]
+        set dx [$box xMin]
+        set dy [$box yMin]
+      } else {
+        lassign [location [$driver getInst]] dx dy
+      }
+      set cost [expr {abs($dx - $x) + abs($dy - $y) + $depth * $::stage_cost}]
+      if {$cost < $best_cost} {
+        set best $net
+        set best_cost $cost
+      }
+    }
+    set level $next
+    incr depth
+  }
+  if {$best eq "NULL"} {
+    return [split_for_load $root $x $y]
+  }
+  return $best
 }
 
 # The net of a tree that a new load joins: the one with room whose driver
@@ -359,7 +404,7 @@ set fanouts 0
 dict for {root loads} $deferred {
   if {[llength $loads] == 1} {
     lassign [lindex $loads 0] inst pin x y
-    [$inst findITerm $pin] connect [nearest_tree_net $root $x $y 0]
+    [$inst findITerm $pin] connect [early_tree_net $root $x $y]
     continue
   }
   set loads [lsort -real -index 2 $loads]
@@ -379,7 +424,7 @@ dict for {root loads} $deferred {
     $buffer setLocation $bx $by
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block "${prefix}net_fanout_$fanouts"]
-    [$buffer findITerm A] connect [nearest_tree_net $root $bx $by 0]
+    [$buffer findITerm A] connect [early_tree_net $root $bx $by]
     [$buffer findITerm X] connect $net
     foreach member $members {
       [[lindex $member 0] findITerm [lindex $member 1]] connect $net
@@ -682,7 +727,7 @@ foreach {x y ratio} $strict_antenna_gates {
 global_connect
 
 # Only the new cells move, one at a time: each goes to the free site nearest
-# the mean place of what it connects to among cells already placed, so that
+# the median place of what it connects to among cells already placed, so that
 # the cones stay together where the old logic leaves no room beside them.
 set followers {}
 foreach inst [$block getInsts] {
@@ -732,6 +777,16 @@ proc neighbours {inst} {
   return $found
 }
 
+# the median, so that one far pin does not pull a cell away from the rest
+proc median {values} {
+  set sorted [lsort -real $values]
+  set count [llength $sorted]
+  if {$count % 2} {
+    return [lindex $sorted [expr {$count / 2}]]
+  }
+  return [expr {([lindex $sorted [expr {$count / 2 - 1}]] + [lindex $sorted [expr {$count / 2}]]) / 2.0}]
+}
+
 proc settled {inst} {
   return [expr {![dict exists $::moving_set $inst] || [dict exists $::placed $inst]}]
 }
@@ -750,8 +805,7 @@ proc place_one {inst} {
   if {[llength $xs] > 0} {
     set width [[$inst getMaster] getWidth]
     set height [[$inst getMaster] getHeight]
-    $inst setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs] - $width / 2)}] \
-      [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys] - $height / 2)}]
+    $inst setLocation [expr {int([median $xs] - $width / 2)}] [expr {int([median $ys] - $height / 2)}]
   }
   detailed_placement
   $inst setPlacementStatus LOCKED
@@ -860,6 +914,7 @@ foreach net [$block getNets] {
   }
 }
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set_opt_config -area_per_period 20
 repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -fill_share 0.012 \
   -extract_args [list -ext_model_file $rules]
 finish_route
