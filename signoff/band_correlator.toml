@@ -103,3 +103,12 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped and stitched by the layout flow after synthesis"
+
+# A sample gap with all 20 channels past their first pass, so that every
+# channel's skip flag is set and then used. The design's own runs stay as in
+# release 1.2, whose workload gives the power figure.
+[[extra_bench]]
+top = "band_correlator_tb"
+files = ["tb/correlator_model.sv", "tb/band_correlator_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=gap_all_channels"]

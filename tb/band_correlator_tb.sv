@@ -1081,6 +1081,31 @@ module band_correlator_tb;
     finish_run();
   endtask
 
+  // every channel running with an epoch in each block, so each one's skip flag is set by the gap and used
+  task automatic run_gap_all_channels();
+    background_signals();
+    merge_cycles = MERGE_CYCLES;
+    random_ready_percent = 100;
+    block_cycles_limit = 5600;
+    power_on();
+    wait_block_end();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      configure(channel, short_code(channel, 1 + channel % 4, 1, 60 + 95 * channel, 32'(channel * 2311)));
+      enable_channel(channel);
+    end
+    flush_updates();
+    wait_processed(2);
+
+    wait_notice();
+    wait_cycles(40);
+    adc_reset(25);
+    wait_processed(3);
+    finish_run();
+    if (gaps_received != 1) begin
+      fail($sformatf("%0d gap notices for one sample reset", gaps_received));
+    end
+  endtask
+
   // watchdog, well above the longest run of 24 blocks
   initial begin
     #(2.5e6);
@@ -1148,6 +1173,7 @@ module band_correlator_tb;
       "core_reset": run_core_reset();
       "long_block": run_long_block();
       "held_block": run_held_block();
+      "gap_all_channels": run_gap_all_channels();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
