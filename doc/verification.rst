@@ -79,6 +79,8 @@ Of the mutants that the sign-off check draws from the gated partition (Partition
 
 The mutant of ``channel_state`` in which ``skip`` of channel 2 is stuck at 0, so that channel 2 never skips the dump of the pass that follows a sample gap, survived every earlier run of the check. The only run with sample gaps, ``adc_reset``, enables channels 1, 3, 6, 11 and 17, so no gap ever found channel 2 running. ``gap_all_channels`` fails on it with a dump of channel 2 that the model does not expect after the gap.
 
+A third mutant of ``channel_state``, with the operation test of ``arriving`` stuck at 1, takes a word of the state memory as a load's word whenever its read was marked as a load's, whatever the operation is by then. It changes nothing from reset under any inputs, so no run can catch it. Reads are marked only while a load starts or runs, the last mark returns with the load's last word, and a capture that cuts a load short clears the marks still in flight. ``check-load-marks`` proves that a marked word never returns while the operation is other than a load (section Load marks). The mutant check's verdict on it varies between runs of the same RTL because of its own equivalence proof. That proof needs 19.5 to 22.9 seconds of processor time on this design, measured on the check's proof files from ``build/so-band-gap``, and the check stops it at 20 seconds. In the check at commit ``98555d7`` (``--out build/so-band-mut``) the proof was stopped after its bounded search of 8 frames and the mutant counted as a survivor, giving 26 of 30. In the check of the same RTL with ``gap_all_channels`` added (``--out build/so-band-gap``) the proof ended with the networks equivalent, and the mutant was redrawn, as in the release 1.2 run, which counted one mutant proved equivalent.
+
 .. list-table::
    :header-rows: 1
 
@@ -192,6 +194,9 @@ A few targets of the specification are measured by the project's own checks, bec
    * - ``check-scan-band``, ``check-scan-top``, ``check-scan-band-final``, ``check-scan-top-final``
      - a pattern shifts through every scan chain of the placed or final level in exactly the chain's length
      - a copy of the netlist with two scan inputs swapped
+   * - ``check-load-marks``
+     - a state memory word whose read was marked as a load's never reaches the partition's state register as a load's word while the operation is other than a load, from reset under any inputs
+     - a copy of ``channel_state`` whose capture keeps the marks of a load it cuts short
    * - ``check-hold-buffers LEVEL=<level>``
      - hold buffers take at most 10% of the cell area
      - ``tests/cases/hold_buffers.def``
@@ -229,6 +234,11 @@ A Verilog netlist is written from each level's placed database, after stitching 
 The bench holds ``scan_mode`` and ``scan_en`` high and every reset high, and drives all clock ports from one 25 MHz clock. Each chain gets 16 alternating bits and then a single one, placed 20 + k cycles from the start on chain k so that two swapped chains of equal length differ. Every ``scan_out[k]`` must show the pattern after exactly the chain's length in cycles. The restricted kit's cell models run the shift correctly without cell timing, so no model of our own is used. The bad input swaps the scan inputs of two flops a third and two thirds of the way along chain 1 of the partition and chain 34 of the top, which shortens the chain.
 
 ``check-scan-band-final`` and ``check-scan-top-final`` do the same on the final netlists, the top's with the partition's. The clock-tree, repair and hold buffers that the back end puts on the chains are ``sg13g2_buf`` and ``sg13g2_inv`` cells, which the tracer follows as before, and an antenna diode on a scan net is a load that it passes by. The tracer reports how many buffers and inverters it passed on the chains.
+
+Load marks
+~~~~~~~~~~
+
+``tests/formal/load_marks.sv`` holds one ``channel_state`` and raises ``stray_word`` when a read marked as a load's returns while the operation is not a load and no capture clears it. Yosys, with its slang front end, builds the proof model. The channel flags (``enabled``, ``generation``, ``first_pass`` and ``written``) are cut to free inputs, so that every channel may be enabled or in its first pass in any cycle and no register behind a clock gate stays in the model. The 47 registers left all reset to zero, and the reset is a free input. ABC's property-directed reachability then proves that ``stray_word`` never rises. The bad input is a copy of ``channel_state`` in which a capture leaves the marks in flight, and the proof must find a trace that raises ``stray_word`` (at frame 5). ``make check-load-marks`` runs the bad input first and then the RTL, in under a second.
 
 Antenna, strict deck
 ~~~~~~~~~~~~~~~~~~~~

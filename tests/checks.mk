@@ -374,3 +374,35 @@ shift-clock-skew-case: $(SKEW_INPUTS)
 	@! $(PYTHON) scripts/shift_clock_skew.py --allowances 1 fast=$(SKEW)/case/fast.log > $(SKEW)/case/result.txt \
 	  || { cat $(SKEW)/case/result.txt; echo 'shift_clock_skew.py passed a failed allowance'; exit 1; }
 	@echo 'shift clock skew turns down clk_core 1.00 ns late'
+
+# load marks in the channel state
+.PHONY: check-load-marks
+
+LOAD_MARKS := $(CHECKS)/load_marks
+
+# $(1) run name, $(2) channel state source
+# The channel flags are cut to free inputs, so no gated register is left in the
+# proof and every channel may be enabled or in its first pass at any time.
+define LOAD_MARKS_PROOF
+	@yosys -q -l $(LOAD_MARKS)/$(1).log -p 'read_slang rtl/vendome_pkg.sv rtl/clock_gate.sv tests/models/sg13g2_slgcp_1.v \
+	  $(2) tests/formal/load_marks.sv --top load_marks; hierarchy -top load_marks; proc; flatten; \
+	  expose -input w:u.enabled w:u.generation w:u.first_pass w:u.written; opt -purge; memory; async2sync; \
+	  setundef -undriven -anyseq; techmap; dffunmap; opt_clean -purge; setundef -init -zero; aigmap; \
+	  write_aiger -zinit $(LOAD_MARKS)/$(1).aig'
+	@yosys-abc -c 'read_aiger $(LOAD_MARKS)/$(1).aig; pdr' > $(LOAD_MARKS)/$(1).pdr.log
+endef
+
+# The case leaves out the capture's clearing of the marks, so a load cut short
+# leaves its reads in flight after the operation has gone idle.
+check-load-marks:
+	@mkdir -p $(LOAD_MARKS)
+	@sed "/if (capture) begin/{n;s/^        read_tag_load <= '0;$$/        \/\/ marks kept/}" rtl/channel_state.sv > $(LOAD_MARKS)/kept_marks.sv
+	@! cmp -s rtl/channel_state.sv $(LOAD_MARKS)/kept_marks.sv || { echo 'load marks: the case did not change the RTL'; exit 1; }
+	$(call LOAD_MARKS_PROOF,kept_marks,$(LOAD_MARKS)/kept_marks.sv)
+	@grep -q 'was asserted in frame' $(LOAD_MARKS)/kept_marks.pdr.log \
+	  || { tail -5 $(LOAD_MARKS)/kept_marks.pdr.log; echo 'load marks: proved with the marks kept across a capture'; exit 1; }
+	$(call LOAD_MARKS_PROOF,rtl,rtl/channel_state.sv)
+	@grep -q '^Property proved' $(LOAD_MARKS)/rtl.pdr.log \
+	  || { tail -5 $(LOAD_MARKS)/rtl.pdr.log; echo 'load marks: FAIL'; exit 1; }
+	@grep -h 'was asserted in frame\|^Property proved' $(LOAD_MARKS)/kept_marks.pdr.log $(LOAD_MARKS)/rtl.pdr.log
+	@echo 'load marks: proved on the RTL, and fails with the marks kept across a capture'
