@@ -151,12 +151,24 @@ The workload prints the two throughput figures. ``FIGURE block_cycles`` is BLOCK
 
 The bench entry in ``designs/vendome_corr.json`` lists these nine runs. All nine passed in the top's sign-off bench check of the ``make signoff`` run at commit ``064ce62`` and again in the release run at commit ``1f950ab``, with 13 seconds of simulation together, of which ``adc_stop`` took 1.1. The top's coverage check in that run counts 2,136 of 2,164 lines and 867 of 893 branches. Each of the following faults, made in a copy of the RTL, failed the runs named: a phase parameter that saturates at plus or minus pi (``phase_wrap``), a merge that never negates a dump (``workload``, ``resets`` and ``sign_pattern``), a measurement buffer of one record (``backpressure``), and ``reg_ack`` not masked by the core reset (``resets``).
 
+A tenth run of the same testbench is listed as an extra bench in the top's sign-off configuration, for the mutant and coverage checks alone, as at the partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it shows
+   * - ``+test=code_lengths``
+     - Channels 3 and 4 of every band, with codes of 511 chips over 2,100 samples and of 1,023 chips over 4,200 samples. Each end state of the first channel is stored while the state register already holds the second channel's start state, so its code length must come from its own pass. Two records of each channel must match the models. The run takes about 1.2 seconds.
+
 Not covered: a fit in progress when its channel is disabled (the run disables while the fit waits), settings written during a fit, a record dropped while loop corrections are on, a PARAM access to a channel while its fit may be starting, a sample gap during a channel's first pass, and ``TAPS`` other than its setting of 7.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Of the mutants that the sign-off check draws over the whole top level, partitions included, the runs catch 28 of 30 over all modules and 18 of 20 in control logic, in the top's mutant check of the release 1.2 run on the gated levels (Top manual, section Clock gating), as in release 1.1. Two of the four that survive change nothing that the ports show, and one was not traced. The fourth shows only after a channel has been enabled twice since the core reset, which only the ``reassign`` run does, with channel 19, and it changes nothing for that channel.
+Of the mutants that the sign-off check draws over the whole top level, partitions included, the runs catch 28 of 30 over all modules and 19 of 20 in control logic once ``code_lengths`` is added, against 28 of 30 and 18 of 20 without it, as in the release 1.2 run and in release 1.1. The design's own nine runs alone catch 28 of 30 and 18 of 20, which is what binds at a release. Two of the three that survive change nothing that the ports show. The third shows only after a channel has been enabled twice since the core reset, which only the ``reassign`` run does, with channel 19, and it changes nothing for that channel.
+
+The mutant of band 3's ``channel_state`` in which the reset term of the enable of ``u_length_gate`` is inverted survived every earlier run of the check. The gate is then open in every cycle outside reset, so ``pass_code_length`` follows the held code length instead of keeping the length taken at ``pass_start``. A pass ends after the state register has been loaded with the next channel's start state, so the end state is stored with the next channel's code length. The design's own runs give the channels of band 3 a single code length (1,023 chips in ``workload``, 511 chips in the others), so the stored length was right by chance. In ``code_lengths`` the end state of channel 63 (511 chips) is stored with the 1,023 chips of channel 64, and the first record after its second pass matches no dump of the model (``channel 63: no dump of the model has block 2, sample 490``). The reset term itself stays, since it lets simulators that see no reset edge still reset the register (Partition manual, section Clock gates).
 
 .. list-table::
    :header-rows: 1
@@ -173,9 +185,6 @@ Of the mutants that the sign-off check draws over the whole top level, partition
    * - ``tap_receiver``, ``dump_generation`` of band 1
      - Stuck at 1, so band 1 keeps only dumps of generation 1.
      - A channel's generation is 1 after its first enable since the core reset, and no run enables a channel of band 1 twice without a core reset between. Only channel 19 of band 0 is enabled again (``reassign``).
-   * - ``channel_state`` of band 3, enable of ``u_length_gate``
-     - The reset term of the enable is inverted, so the gate is open in every cycle outside reset and ``pass_code_length`` takes the held code length in every cycle.
-     - Not shown by any run, and why was not traced: the register then follows the held code length between passes too. The reset term exists so that simulators which see no reset edge still reset the register (Partition manual, section Clock gates).
 
 Project checks
 --------------

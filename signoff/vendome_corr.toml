@@ -108,3 +108,13 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped and stitched by the layout flow after synthesis"
+
+# Two adjacent channels a band with codes of different lengths, so that an
+# end state stored with the other channel's code length fails its records.
+# The design's own runs stay as in release 1.2, whose workload gives the
+# power figure.
+[[extra_bench]]
+top = "vendome_corr_tb"
+files = ["tb/correlator_model.sv", "tb/channel_tracker.sv", "tb/estimator_model.sv", "tb/vendome_corr_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=code_lengths"]

@@ -1299,6 +1299,32 @@ module vendome_corr_tb;
     reg_expect(REG_DROPPED, 32'd0, "DROPPED after the stop");
   endtask
 
+  // two adjacent channels a band with codes of 511 and 1,023 chips, so each end state is stored while
+  // the register already holds the other channel's start state
+  task automatic test_code_lengths();
+    int channels [8];
+    int deadline;
+    start_up();
+    set_spacing(997);
+    for (int b = 0; b < 4; b++) begin
+      channels[2 * b] = 20 * b + 3;
+      channels[2 * b + 1] = 20 * b + 4;
+      make_emitter(channels[2 * b], SHORT_LENGTH, rate_for(SHORT_LENGTH, SHORT_EPOCH),
+                   block_start_edge + 3 * BLOCK + 400 + 30 * b, 32'h0014_0000 * (b + 1), 10);
+      make_emitter(channels[2 * b + 1], 1023, rate_for(1023, 2 * SHORT_EPOCH),
+                   block_start_edge + 3 * BLOCK + 1200 + 30 * b, 32'h0009_0000 * (b + 2), 10);
+    end
+    foreach (channels[i]) start_channel(channels[i], 32'h0000_0500, 1, 1);
+
+    // two records of every channel, counted from the enables
+    deadline = log.blocks.size() + 10;
+    foreach (channels[i]) begin
+      while (channel_records[channels[i]] < 2 && log.blocks.size() < deadline && errors == 0) @(posedge clk_adc);
+      if (channel_records[channels[i]] < 2) fail($sformatf("channel %0d sent too few records", channels[i]));
+    end
+    reg_expect(REG_DROPPED, 32'd0, "DROPPED after the code lengths");
+  endtask
+
   initial begin
     @(posedge clk_reg);
     case (test_name)
@@ -1317,6 +1343,7 @@ module vendome_corr_tb;
       "phase_wrap": test_phase_wrap();
       "params": test_params();
       "adc_stop": test_adc_stop();
+      "code_lengths": test_code_lengths();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("records received %0d, checked %0d, unchecked %0d, at %0.1f us", records_received, records_checked,
