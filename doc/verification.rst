@@ -75,11 +75,35 @@ Not covered: a sample gap while a channel's first pass is in progress, a disable
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Of the mutants that the sign-off check draws from the gated partition (Partition manual, section Clock gates), the runs catch 28 of 30 over all modules and 19 of 20 in control logic once ``gap_all_channels`` is added, against 26 of 30 and 19 of 20 on the same RTL without it. The design's own eleven runs alone catch 27 of 30 and 19 of 20, which is what binds at a release. The check sets three aside as changes of memory pins alone, and the three that survive change nothing that the ports show.
+Of the mutants that the sign-off check draws from the gated partition (Partition manual, section Clock gates), the runs catch 27 of 30 over all modules and 19 of 20 in control logic, with ``gap_all_channels`` added, in the partition's mutant check at commit ``348619e`` (``signoff run signoff/band_correlator.toml --only bench,mutants --out build/so-band-final``). The design's own eleven runs alone catch 26 of 30 and 19 of 20, which is what binds at a release. The check sets three aside as changes of memory pins alone. The four that survive change nothing that the ports show.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run of the check
+     - Runs
+     - All modules
+     - Control logic
+   * - release 1.2, commit ``6ece036``
+     - design's own
+     - 27 of 30, one proved equivalent
+     - 19 of 20
+   * - commit ``98555d7``, ``--out build/so-band-mut``
+     - design's own
+     - 26 of 30
+     - 19 of 20
+   * - commit ``cfbee7d`` tree, ``--out build/so-band-gap``
+     - with ``gap_all_channels``
+     - 28 of 30, one proved equivalent
+     - 19 of 20
+   * - commit ``348619e``, ``--out build/so-band-final``
+     - with ``gap_all_channels``
+     - 27 of 30
+     - 19 of 20
 
 The mutant of ``channel_state`` in which ``skip`` of channel 2 is stuck at 0, so that channel 2 never skips the dump of the pass that follows a sample gap, survived every earlier run of the check. The only run with sample gaps, ``adc_reset``, enables channels 1, 3, 6, 11 and 17, so no gap ever found channel 2 running. ``gap_all_channels`` fails on it with a dump of channel 2 that the model does not expect after the gap.
 
-A third mutant of ``channel_state``, with the operation test of ``arriving`` stuck at 1, takes a word of the state memory as a load's word whenever its read was marked as a load's, whatever the operation is by then. It changes nothing from reset under any inputs, so no run can catch it. Reads are marked only while a load starts or runs, the last mark returns with the load's last word, and a capture that cuts a load short clears the marks still in flight. ``check-load-marks`` proves that a marked word never returns while the operation is other than a load (section Load marks). The mutant check's verdict on it varies between runs of the same RTL because of its own equivalence proof. That proof needs 19.5 to 22.9 seconds of processor time on this design, measured on the check's proof files from ``build/so-band-gap``, and the check stops it at 20 seconds. In the check at commit ``98555d7`` (``--out build/so-band-mut``) the proof was stopped after its bounded search of 8 frames and the mutant counted as a survivor, giving 26 of 30. In the check of the same RTL with ``gap_all_channels`` added (``--out build/so-band-gap``) the proof ended with the networks equivalent, and the mutant was redrawn, as in the release 1.2 run, which counted one mutant proved equivalent.
+The mutant of ``channel_state`` with the operation test of ``arriving`` stuck at 1 takes a word of the state memory as a load's word whenever its read was marked as a load's, whatever the operation is by then. It changes nothing from reset under any inputs, so no run can catch it. Reads are marked only while a load starts or runs, the last mark returns with the load's last word, and a capture that cuts a load short clears the marks still in flight. ``check-load-marks`` proves that a marked word never returns while the operation is other than a load (section Load marks). The mutant check's verdict on it varies between runs of the same RTL because of its own equivalence proof. That proof needs 19.5 to 22.9 seconds of processor time on this design, measured on the check's proof files from ``build/so-band-gap``, and the check stops it at 20 seconds. In the check at commit ``98555d7`` (``--out build/so-band-mut``) the proof was stopped after its bounded search of 8 frames and the mutant counted as a survivor, giving 26 of 30. In the check of the same RTL with ``gap_all_channels`` added (``--out build/so-band-gap``) the proof ended with the networks equivalent, and the mutant was redrawn, as in the release 1.2 run, which counted one mutant proved equivalent. At commit ``348619e`` (``--out build/so-band-final``) the proof was stopped again, giving 27 of 30.
 
 .. list-table::
    :header-rows: 1
@@ -96,6 +120,9 @@ A third mutant of ``channel_state``, with the operation test of ``arriving`` stu
    * - ``pass_scheduler``, ``want_valid``
      - The first channel of the next block is loaded while the block's last pass still runs.
      - The capture of the last pass's end state cuts that load short, and the load is made again after the store. Only the state memory's schedule changes, so an update may be written a few cycles later, which the Interface manual leaves open.
+   * - ``channel_state``, ``arriving``
+     - A state memory word is taken as a load's word whenever its read was marked as a load's, whatever the operation is by then.
+     - A marked word returns only while its load runs, because a capture that cuts a load short clears the marks in flight (``check-load-marks``). The check's own proof of this mutant ends near its limit of processor time, so the mutant is a survivor in some runs and proved equivalent in others.
 
 Top-level testbench
 -------------------
@@ -166,7 +193,7 @@ Not covered: a fit in progress when its channel is disabled (the run disables wh
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Of the mutants that the sign-off check draws over the whole top level, partitions included, the runs catch 28 of 30 over all modules and 19 of 20 in control logic once ``code_lengths`` is added, against 28 of 30 and 18 of 20 without it, as in the release 1.2 run and in release 1.1. The design's own nine runs alone catch 28 of 30 and 18 of 20, which is what binds at a release. Two of the three that survive change nothing that the ports show. The third shows only after a channel has been enabled twice since the core reset, which only the ``reassign`` run does, with channel 19, and it changes nothing for that channel.
+Of the mutants that the sign-off check draws over the whole top level, partitions included, the runs catch 28 of 30 over all modules and 19 of 20 in control logic, with ``code_lengths`` added, in the top's mutant check of the tree of commit ``348619e`` (``signoff run signoff/vendome_corr.toml --only bench,mutants --out build/so-top-lengths``). The design's own nine runs alone catch 28 of 30 and 18 of 20, which is what binds at a release, as in the release 1.2 run and in release 1.1, and as at commit ``98555d7`` (``--out build/so-top-mut``). Two of the three that survive change nothing that the ports show. The third shows only after a channel has been enabled twice since the core reset, which only the ``reassign`` run does, with channel 19, and it changes nothing for that channel.
 
 The mutant of band 3's ``channel_state`` in which the reset term of the enable of ``u_length_gate`` is inverted survived every earlier run of the check. The gate is then open in every cycle outside reset, so ``pass_code_length`` follows the held code length instead of keeping the length taken at ``pass_start``. A pass ends after the state register has been loaded with the next channel's start state, so the end state is stored with the next channel's code length. The design's own runs give the channels of band 3 a single code length (1,023 chips in ``workload``, 511 chips in the others), so the stored length was right by chance. In ``code_lengths`` the end state of channel 63 (511 chips) is stored with the 1,023 chips of channel 64, and the first record after its second pass matches no dump of the model (``channel 63: no dump of the model has block 2, sample 490``). The reset term itself stays, since it lets simulators that see no reset edge still reset the register (Partition manual, section Clock gates).
 
