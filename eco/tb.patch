@@ -196,8 +196,8 @@
      for (int b = 0; b < 3; b++) wait_records(channels[2 * b], 1, 12);
      reg_expect(REG_DROPPED, 32'd0, "DROPPED after the resets");
    endtask
-@@ -1299,6 +1311,144 @@
-     reg_expect(REG_DROPPED, 32'd0, "DROPPED after the stop");
+@@ -1325,6 +1337,144 @@
+     reg_expect(REG_DROPPED, 32'd0, "DROPPED after the code lengths");
    endtask
  
 +  // an ID read raised on the first clk_reg edge after a reset ends
@@ -341,10 +341,10 @@
    initial begin
      @(posedge clk_reg);
      case (test_name)
-@@ -1317,10 +1467,16 @@
-       "phase_wrap": test_phase_wrap();
+@@ -1344,10 +1494,16 @@
        "params": test_params();
        "adc_stop": test_adc_stop();
+       "code_lengths": test_code_lengths();
 +      "record_numbers": test_record_numbers();
 +      "number_resets": test_number_resets();
        default: fail($sformatf("unknown test %s", test_name));

@@ -151,7 +151,7 @@ max = 110
 figure = "nets_rerouted"
 max = 1000
 
-# record numbers across a drop and across each reset alone
+# two code lengths a band (as the top of 1.2), and record numbers across a drop and across each reset alone
 [[extra_bench]]
 top = "vendome_corr_tb"
 files = [
@@ -161,7 +161,7 @@ files = [
   "build/vendome_corr_eco1/source/tb/vendome_corr_tb.sv",
 ]
 timescale = "1ns/1ps"
-plusargs = ["+test=record_numbers", "+test=number_resets"]
+plusargs = ["+test=code_lengths", "+test=record_numbers", "+test=number_resets"]
 
 # the record numbering's faults, planted in the patched copy of the RTL that the bench reads
 [[fault]]
