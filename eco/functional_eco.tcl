@@ -18,14 +18,17 @@ set fanout_limit 8
 set report [open $::env(OUTPUT_DIR)/eco_changes.txt w]
 set splits 0
 set clock_leaves 0
+set clock_delays 0
 set clock_leaf_master sg13g2_buf_8
 set leaf_reach 60000
 set stage_cost 200000
 
-# margins of the routed repair: hold as in the flow of 1.2, setup within the
-# record check's 2% of the period below the setup slack of 1.2 at sign-off
+# Margins of the routed repair. Setup is within the record check's 2% of the
+# period below the setup slack of 1.2 at sign-off. Hold is 0.05 ns over the
+# flow's 0.07 ns of 1.2, because sign-off read 0.07 ns less hold than the
+# flow on the counter's paths into the slots at the fast corner.
 set eco_setup_margin 0.6
-set eco_hold_margin 0.07
+set eco_hold_margin 0.12
 set rerouted {}
 
 proc location {inst} {
@@ -64,6 +67,21 @@ proc compare_depth {a b} {
     return [expr {$rank_a - $rank_b}]
   }
   return [string compare [$a getName] [$b getName]]
+}
+
+# buffer and gate stages from the clock port to a flop
+proc clock_stages {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set stages 0
+  while 1 {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return $stages
+    }
+    set source [$driver getInst]
+    incr stages
+    set net [[$source findITerm [expr {[is_buffer $source] ? "A" : "CLK"}]] getNet]
+  }
 }
 
 proc is_buffer {inst} {
@@ -180,6 +198,40 @@ proc nearest_tree_net {root x y leaves_only} {
   }
   if {$best eq "NULL"} {
     return [new_clock_leaf $root $x $y]
+  }
+  return $best
+}
+
+# A new clock gate takes its clock where the tree clocks the old gates, on
+# the net with room nearest it among those that already feed a gate, so that
+# its flops come at about the time of the other gated groups.
+proc gate_clock_net {root x y} {
+  set best NULL
+  set best_distance 1e30
+  foreach net [tree_nets $root] {
+    set loads [loads_of $net]
+    if {[llength $loads] >= $::fanout_limit} {
+      continue
+    }
+    set feeds_gate 0
+    foreach iterm $loads {
+      if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1" && ![is_new [$iterm getInst]]} {
+        set feeds_gate 1
+      }
+    }
+    set driver [driver_of $net]
+    if {!$feeds_gate || $driver eq "NULL"} {
+      continue
+    }
+    lassign [location [$driver getInst]] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "no net of the tree from [$root getName] that feeds a clock gate has room"
   }
   return $best
 }
@@ -359,9 +411,11 @@ for {set round 0} {$round < 8} {incr round} {
   }
 }
 
-# inputs: new nets, old nets by their driver, trees joined at their nearest net with room
+# data inputs: new nets, old nets by their driver, tie cells for constants; clock,
+# reset and scan enable pins join their trees once the cells are placed
 set ties 0
 set deferred {}
+set late_pins {}
 foreach cell $eco_cells {
   lassign $cell name master register outputs inputs
   set inst [dict get $created $name]
@@ -382,19 +436,23 @@ foreach cell $eco_cells {
         [$tie findITerm [expr {$source ? "L_HI" : "L_LO"}]] connect $net
       }
       default {
-        set root [root_net $kind $source $source_pin]
-        if {$pin ni {CLK RESET_B} && $kind eq "instance"} {
-          dict lappend deferred $root [list $inst $pin $x $y]
+        if {$pin in {CLK RESET_B} || $kind ne "instance"} {
+          lappend late_pins [list $inst $pin $kind $source $source_pin]
           continue
         }
-        set net [nearest_tree_net $root $x $y [expr {$pin eq "CLK"}]]
+        set root [root_net $kind $source $source_pin]
+        dict lappend deferred $root [list $inst $pin $x $y]
+        continue
       }
+    }
+    if {$pin eq "CLK" && $kind eq "new"} {
+      lappend late_pins [list $inst $pin $kind $source $source_pin]
+      continue
     }
     [$inst findITerm $pin] connect $net
   }
   if {$register} {
-    set enable [nearest_tree_net [[$block findBTerm scan_en] getNet] $x $y 0]
-    [$inst findITerm SCE] connect $enable
+    lappend late_pins [list $inst SCE port scan_en {}]
   }
 }
 # An old net that feeds several new pins drives them through buffers of
@@ -433,43 +491,6 @@ dict for {root loads} $deferred {
   }
 }
 puts $report "fan-out buffers: $fanouts"
-
-# a new clock gate drives its flops through leaf buffers, like the tree's own
-foreach cell $eco_cells {
-  lassign $cell name master
-  if {$master ne "sg13g2_slgcp_1"} {
-    continue
-  }
-  set gated [[[dict get $created $name] findITerm GCLK] getNet]
-  $gated setSigType CLOCK
-  set sinks [lsort -command compare_x [loads_of $gated]]
-  set groups [expr {([llength $sinks] + $fanout_limit - 1) / $fanout_limit}]
-  set size [expr {([llength $sinks] + $groups - 1) / $groups}]
-  for {set group 0} {$group < $groups} {incr group} {
-    set members [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-    set xs {}
-    set ys {}
-    foreach iterm $members {
-      lassign [location [$iterm getInst]] sx sy
-      lappend xs $sx
-      lappend ys $sy
-    }
-    set buffer [odb::dbInst_create $block [$db findMaster $clock_leaf_master] "${prefix}clock_leaf_[incr clock_leaves]"]
-    $buffer setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
-    $buffer setPlacementStatus PLACED
-    set leaf [odb::dbNet_create $block "${prefix}net_clock_leaf_$clock_leaves"]
-    $leaf setSigType CLOCK
-    [$buffer findITerm A] connect $gated
-    [$buffer findITerm X] connect $leaf
-    foreach iterm $members {
-      $iterm disconnect
-      $iterm connect $leaf
-    }
-    dict set created [$buffer getName] $buffer
-    puts $report "clock: [$buffer getName] drives [llength $members] flops of $name"
-  }
-}
-puts $report "cells added: [dict size $created], tie cells added: $ties"
 
 # rewired register inputs; the cells that then drive nothing are removed
 set touched {}
@@ -539,6 +560,290 @@ foreach net [concat $rewired_nets $shortened] {
 puts $report "cells removed: [llength $removed]"
 foreach name [lsort $removed] {
   puts $report "removed: $name"
+}
+
+# strict antenna: a diode beside each gate that the strict deck read over 180 on
+# the top of release 1.2 (release run at 6ece036), as x and y in um and the ratio
+set strict_antenna_gates {
+  1293.41 942.18 195.9
+  3691.63 1038.49 193.2
+  2280.05 942.23 186.4
+}
+set diode_master [$db findMaster sg13g2_antennanp]
+set diodes 0
+foreach {x y ratio} $strict_antenna_gates {
+  set px [expr {int($x * 1000)}]
+  set py [expr {int($y * 1000)}]
+  set gate NULL
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    if {$px >= $x0 && $px <= $x1 && $py >= $y0 && $py <= $y1 && ![[$inst getMaster] isBlock] \
+        && [[$inst getMaster] getType] eq "CORE"} {
+      set gate $inst
+    }
+  }
+  if {$gate eq "NULL"} {
+    error "no cell at the gate ($x, $y)"
+  }
+  set input NULL
+  set best_distance 1e30
+  foreach iterm [$gate getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    set distance [expr {abs(($x0 + $x1) / 2 - $px) + abs(($y0 + $y1) / 2 - $py)}]
+    if {$distance < $best_distance} {
+      set input $iterm
+      set best_distance $distance
+    }
+  }
+  set net [$input getNet]
+  set diode [odb::dbInst_create $block $diode_master "${prefix}antenna_diode_[incr diodes]"]
+  lassign [location $gate] gx gy
+  $diode setLocation $gx $gy
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  lappend rerouted $net
+  puts $report "antenna: diode [$diode getName] on [$net getName] at [$gate getName]/[[$input getMTerm] getName] (strict ratio $ratio)"
+}
+# Only the new cells move, one at a time: each goes to the free site nearest
+# the median place of what it connects to among cells already placed, so that
+# the cones stay together where the old logic leaves no room beside them.
+# Clock, reset and scan enable pins join their trees only then, at the places
+# that the cells took.
+proc neighbours {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $pin in {CLK RESET_B SCE SCD}} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      foreach load [loads_of $net] {
+        if {[[$load getMTerm] getName] ni {SCD SCE}} {
+          lappend found [$load getInst]
+        }
+      }
+    } else {
+      set driver [driver_of $net]
+      if {$driver ne "NULL"} {
+        lappend found [$driver getInst]
+      }
+    }
+  }
+  return $found
+}
+
+# the median, so that one far pin does not pull a cell away from the rest
+proc median {values} {
+  set sorted [lsort -real $values]
+  set count [llength $sorted]
+  if {$count % 2} {
+    return [lindex $sorted [expr {$count / 2}]]
+  }
+  return [expr {([lindex $sorted [expr {$count / 2 - 1}]] + [lindex $sorted [expr {$count / 2}]]) / 2.0}]
+}
+
+proc is_new {inst} {
+  set name [$inst getName]
+  return [expr {[dict exists $::created $name] || [string match "${::prefix}antenna_diode_*" $name] \
+    || [regexp {_tie_\w+$} $name]}]
+}
+
+proc settled {inst} {
+  return [expr {![is_new $inst] || [dict exists $::placed $inst]}]
+}
+
+proc place_one {inst} {
+  set xs {}
+  set ys {}
+  foreach other [neighbours $inst] {
+    if {[settled $other]} {
+      lassign [location $other] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  $inst setPlacementStatus PLACED
+  if {[llength $xs] > 0} {
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    $inst setLocation [expr {int([median $xs] - $width / 2)}] [expr {int([median $ys] - $height / 2)}]
+  }
+  detailed_placement
+  $inst setPlacementStatus LOCKED
+  dict set ::placed $inst 1
+}
+
+# every new cell not yet placed: clock leaves first, then clock gates, then the rest
+proc place_remaining {} {
+  set leaves {}
+  set gates {}
+  set rest {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_new $inst] || [dict exists $::placed $inst]} {
+      continue
+    }
+    if {[string match "${::prefix}clock_leaf_*" [$inst getName]]} {
+      lappend leaves $inst
+    } elseif {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+      lappend gates $inst
+    } else {
+      lappend rest $inst
+    }
+  }
+  foreach inst [concat [lsort $leaves] [lsort $gates] [lsort $rest]] {
+    place_one $inst
+  }
+}
+
+set placed {}
+foreach inst [$block getInsts] {
+  if {[is_new $inst]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+# data cells by how many of their neighbours are settled
+set left {}
+dict for {name inst} $created {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    lappend left $inst
+  }
+}
+while {[llength $left] > 0} {
+  set best_index 0
+  set best_score -1
+  for {set index 0} {$index < [llength $left]} {incr index} {
+    set score 0
+    foreach other [neighbours [lindex $left $index]] {
+      if {[settled $other]} {
+        incr score
+      }
+    }
+    if {$score > $best_score} {
+      set best_index $index
+      set best_score $score
+    }
+  }
+  place_one [lindex $left $best_index]
+  set left [lreplace $left $best_index $best_index]
+}
+
+# clock, reset and scan enable pins of the placed cells; a clock gate's own
+# clock pin waits until the gate is placed
+set gate_clocks {}
+foreach item $late_pins {
+  lassign $item inst pin kind source source_pin
+  if {$pin eq "CLK" && [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    lappend gate_clocks $item
+    continue
+  }
+  lassign [location $inst] x y
+  if {$kind eq "new"} {
+    set net [dict get $output_nets "$source/$source_pin"]
+  } else {
+    set net [nearest_tree_net [root_net $kind $source $source_pin] $x $y [expr {$pin eq "CLK"}]]
+  }
+  [$inst findITerm $pin] connect $net
+}
+
+# a new clock gate drives its flops through leaf buffers, like the tree's own
+foreach cell $eco_cells {
+  lassign $cell name master
+  if {$master ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set gated [[[dict get $created $name] findITerm GCLK] getNet]
+  $gated setSigType CLOCK
+  set sinks [lsort -command compare_x [loads_of $gated]]
+  set groups [expr {([llength $sinks] + $fanout_limit - 1) / $fanout_limit}]
+  set size [expr {([llength $sinks] + $groups - 1) / $groups}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set xs {}
+    set ys {}
+    foreach iterm $members {
+      lassign [location [$iterm getInst]] sx sy
+      lappend xs $sx
+      lappend ys $sy
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster $clock_leaf_master] "${prefix}clock_leaf_[incr clock_leaves]"]
+    $buffer setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $buffer setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $block "${prefix}net_clock_leaf_$clock_leaves"]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm X] connect $leaf
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    dict set created [$buffer getName] $buffer
+    puts $report "clock: [$buffer getName] drives [llength $members] flops of $name"
+  }
+}
+
+place_remaining
+foreach item $gate_clocks {
+  lassign $item inst pin kind source source_pin
+  lassign [location $inst] x y
+  [$inst findITerm $pin] connect [gate_clock_net [root_net $kind $source $source_pin] $x $y]
+}
+place_remaining
+
+# A new gate's group is shallower than the old gated groups beside it, so a
+# chain of buffers after the gate brings its flops to their depth in buffer
+# stages; without it the counter was clocked 1.1 ns early at the slow corner,
+# which cost the core reset's recovery at its flops and hold into the slots.
+set depths {}
+foreach inst [$block getInsts] {
+  if {[string match u_measurements.* [$inst getName]] && [$inst findITerm SCD] ne "NULL" && ![is_new $inst]} {
+    lappend depths [clock_stages $inst]
+  }
+}
+set reference_depth [expr {int([median $depths])}]
+foreach cell $eco_cells {
+  lassign $cell name master
+  if {$master ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set gate [dict get $created $name]
+  set gated [[$gate findITerm GCLK] getNet]
+  set leaves [loads_of $gated]
+  set leaf_net [[[[lindex $leaves 0] getInst] findITerm X] getNet]
+  set flop_depth [clock_stages [[lindex [loads_of $leaf_net] 0] getInst]]
+  set extra [expr {$reference_depth - $flop_depth}]
+  set net $gated
+  for {set stage 0} {$stage < $extra} {incr stage} {
+    set buffer [odb::dbInst_create $block [$db findMaster $clock_leaf_master] "${prefix}clock_delay_[incr clock_delays]"]
+    lassign [location $gate] gx gy
+    $buffer setLocation [expr {int($gx)}] [expr {int($gy)}]
+    $buffer setPlacementStatus PLACED
+    set next [odb::dbNet_create $block "${prefix}net_clock_delay_$clock_delays"]
+    $next setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $next
+    dict set created [$buffer getName] $buffer
+    set net $next
+  }
+  foreach iterm $leaves {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts $report "clock: $name drives its flops at $flop_depth stages and [expr {max($extra, 0)}] more, against $reference_depth of the old flops beside it"
+}
+place_remaining
+puts $report "cells added: [dict size $created], tie cells added: $ties"
+
+foreach inst [$block getInsts] {
+  if {[is_new $inst]} {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 # scan: the new flops join a chain of clk_core, between two flops beside them
@@ -677,176 +982,7 @@ foreach inst $order {
 puts $report "scan: [llength $order] flops into chain $chain ([dict get $chain_length $chain] flops, now [expr {[dict get $chain_length $chain] + [llength $order]}]) before [$best getName]"
 lappend rerouted $scan_net
 
-# strict antenna: a diode beside each gate that the strict deck read over 180 on
-# the top of release 1.2 (release run at 6ece036), as x and y in um and the ratio
-set strict_antenna_gates {
-  1293.41 942.18 195.9
-  3691.63 1038.49 193.2
-  2280.05 942.23 186.4
-}
-set diode_master [$db findMaster sg13g2_antennanp]
-set diodes 0
-foreach {x y ratio} $strict_antenna_gates {
-  set px [expr {int($x * 1000)}]
-  set py [expr {int($y * 1000)}]
-  set gate NULL
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-    if {$px >= $x0 && $px <= $x1 && $py >= $y0 && $py <= $y1 && ![[$inst getMaster] isBlock] \
-        && [[$inst getMaster] getType] eq "CORE"} {
-      set gate $inst
-    }
-  }
-  if {$gate eq "NULL"} {
-    error "no cell at the gate ($x, $y)"
-  }
-  set input NULL
-  set best_distance 1e30
-  foreach iterm [$gate getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set box [$iterm getBBox]
-    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-    set distance [expr {abs(($x0 + $x1) / 2 - $px) + abs(($y0 + $y1) / 2 - $py)}]
-    if {$distance < $best_distance} {
-      set input $iterm
-      set best_distance $distance
-    }
-  }
-  set net [$input getNet]
-  set diode [odb::dbInst_create $block $diode_master "${prefix}antenna_diode_[incr diodes]"]
-  lassign [location $gate] gx gy
-  $diode setLocation $gx $gy
-  $diode setPlacementStatus PLACED
-  [$diode findITerm A] connect $net
-  lappend rerouted $net
-  puts $report "antenna: diode [$diode getName] on [$net getName] at [$gate getName]/[[$input getMTerm] getName] (strict ratio $ratio)"
-}
 global_connect
-
-# Only the new cells move, one at a time: each goes to the free site nearest
-# the median place of what it connects to among cells already placed, so that
-# the cones stay together where the old logic leaves no room beside them.
-set followers {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match "${prefix}antenna_diode_*" $name] || ([regexp {^sg13g2_tie(hi|lo)$} [[$inst getMaster] getName]] \
-      && [regexp {_tie_\w+$} $name])} {
-    lappend followers $inst
-  }
-}
-set data_cells {}
-set clock_cells {}
-dict for {name inst} $created {
-  if {[string match "${prefix}clock_leaf_*" $name] || [string match "${prefix}split_*" $name] \
-      || [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-    lappend clock_cells $inst
-  } else {
-    lappend data_cells $inst
-  }
-}
-set moving [concat $data_cells $clock_cells $followers]
-foreach inst $moving {
-  $inst setPlacementStatus LOCKED
-}
-set placed {}
-
-proc neighbours {inst} {
-  set found {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    set pin [[$iterm getMTerm] getName]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $pin in {CLK RESET_B SCE SCD}} {
-      continue
-    }
-    if {[$iterm isOutputSignal]} {
-      foreach load [loads_of $net] {
-        if {[[$load getMTerm] getName] ni {SCD SCE}} {
-          lappend found [$load getInst]
-        }
-      }
-    } else {
-      set driver [driver_of $net]
-      if {$driver ne "NULL"} {
-        lappend found [$driver getInst]
-      }
-    }
-  }
-  return $found
-}
-
-# the median, so that one far pin does not pull a cell away from the rest
-proc median {values} {
-  set sorted [lsort -real $values]
-  set count [llength $sorted]
-  if {$count % 2} {
-    return [lindex $sorted [expr {$count / 2}]]
-  }
-  return [expr {([lindex $sorted [expr {$count / 2 - 1}]] + [lindex $sorted [expr {$count / 2}]]) / 2.0}]
-}
-
-proc settled {inst} {
-  return [expr {![dict exists $::moving_set $inst] || [dict exists $::placed $inst]}]
-}
-
-proc place_one {inst} {
-  set xs {}
-  set ys {}
-  foreach other [neighbours $inst] {
-    if {[settled $other]} {
-      lassign [location $other] x y
-      lappend xs $x
-      lappend ys $y
-    }
-  }
-  $inst setPlacementStatus PLACED
-  if {[llength $xs] > 0} {
-    set width [[$inst getMaster] getWidth]
-    set height [[$inst getMaster] getHeight]
-    $inst setLocation [expr {int([median $xs] - $width / 2)}] [expr {int([median $ys] - $height / 2)}]
-  }
-  detailed_placement
-  $inst setPlacementStatus LOCKED
-  dict set ::placed $inst 1
-}
-
-set moving_set {}
-foreach inst $moving {
-  dict set moving_set $inst 1
-}
-
-# data cells by how many of their neighbours are settled, then clock cells
-# and the cells that follow a single load
-set left $data_cells
-while {[llength $left] > 0} {
-  set best_index 0
-  set best_score -1
-  for {set index 0} {$index < [llength $left]} {incr index} {
-    set score 0
-    foreach other [neighbours [lindex $left $index]] {
-      if {[settled $other]} {
-        incr score
-      }
-    }
-    if {$score > $best_score} {
-      set best_index $index
-      set best_score $score
-    }
-  }
-  place_one [lindex $left $best_index]
-  set left [lreplace $left $best_index $best_index]
-}
-foreach inst [lsort -command compare_depth $clock_cells] {
-  place_one $inst
-}
-foreach inst $followers {
-  place_one $inst
-}
-foreach inst $moving {
-  $inst setPlacementStatus PLACED
-}
 foreach name $locked {
   set inst [$block findInst $name]
   if {$inst ne "NULL"} {
