@@ -164,15 +164,20 @@ HANDOFF_MEMORY_slow := slow_1p08V_125C
 HANDOFF_MEMORY_typ := typ_1p20V_25C
 HANDOFF_MEMORY_fast := fast_1p32V_m55C
 
+# The folder under build/ and the sign-off record that each level is handed
+# off from: the top of release 1.3 is the ECO'd one.
+HANDOFF_FROM_band_correlator := band_correlator
+HANDOFF_FROM_vendome_corr := vendome_corr_eco1
+
 # $(1) level
 define HANDOFF_LEVEL
 	mkdir -p $(HANDOFF)/$(1)
-	cp -p $(BUILD)/$(1)/backend/final.gds $(HANDOFF)/$(1)/$(1).gds
-	cp -p $(BUILD)/$(1)/backend/final.v $(HANDOFF)/$(1)/$(1).v
-	cp -p $(BUILD)/$(1)/abstract/$(1).lef $(call HANDOFF_VIEWS_OF,$(1)) $(HANDOFF)/$(1)/
+	cp -p $(BUILD)/$(HANDOFF_FROM_$(1))/backend/final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp -p $(BUILD)/$(HANDOFF_FROM_$(1))/backend/final.v $(HANDOFF)/$(1)/$(1).v
+	cp -p $(BUILD)/$(HANDOFF_FROM_$(1))/abstract/$(1).lef $(call HANDOFF_VIEWS_OF,$(1)) $(HANDOFF)/$(1)/
 	cp -p $(call HANDOFF_SDC_OF,$(1)) $(HANDOFF)/$(1)/
-	$(foreach corner,slow typ fast,cp -p $(HANDOFF_RECORD)/$(1)/parasitics/$(HANDOFF_CORNER_$(corner)).spef $(HANDOFF)/$(1)/$(1)_$(corner).spef;)
-	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)/$(1) --level $(1) --build $(BUILD) --record $(HANDOFF_RECORD)
+	$(foreach corner,slow typ fast,cp -p $(HANDOFF_RECORD)/$(HANDOFF_FROM_$(1))/parasitics/$(HANDOFF_CORNER_$(corner)).spef $(HANDOFF)/$(1)/$(1)_$(corner).spef;)
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)/$(1) --level $(1) --build $(BUILD) --record $(HANDOFF_RECORD) --source $(HANDOFF_FROM_$(1))
 	$(PYTHON) scripts/check_abstract_metal.py $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).gds --top $(1) \
 	  --layer-map $(BACKEND_LAYER_MAP) > $(HANDOFF)/$(1)/abstract_metal.txt || { cat $(HANDOFF)/$(1)/abstract_metal.txt; exit 1; }
 	tail -1 $(HANDOFF)/$(1)/abstract_metal.txt
@@ -207,18 +212,20 @@ HANDOFF_LIBERTY = $(KIT)/sg13g2_stdcell_$(HANDOFF_CORNER_$(1)).lib \
 HANDOFF_MACRO_LEFS = $(LAYOUT_MACRO_LEFS) $(if $(filter vendome_corr,$(1)),$(ABSTRACT_BAND)/band_correlator.lef)
 
 $(HANDOFF_SDC)/%/record.hash: FORCE
-	@$(PYTHON) scripts/input_hash.py $@ $(HANDOFF_RECORD)/$*/report.json \
-	  $(foreach corner,slow typ fast,$(HANDOFF_RECORD)/$*/parasitics/$(HANDOFF_CORNER_$(corner)).spef)
+	@$(PYTHON) scripts/input_hash.py $@ $(HANDOFF_RECORD)/$(HANDOFF_FROM_$*)/report.json \
+	  $(foreach corner,slow typ fast,$(HANDOFF_RECORD)/$(HANDOFF_FROM_$*)/parasitics/$(HANDOFF_CORNER_$(corner)).spef)
 
 # $(1) level, $(2) mode, $(3) corner
 define HANDOFF_SDC_RULE
-$(HANDOFF_SDC)/$(1)/$(1)_$(3).$(2).sdc: $(BUILD)/$(1)/backend/final.def $(HANDOFF_SDC)/$(1)/record.hash \
+$(HANDOFF_SDC)/$(1)/$(1)_$(3).$(2).sdc: $(BUILD)/$(HANDOFF_FROM_$(1))/backend/final.def $(HANDOFF_SDC)/$(1)/record.hash \
   constraints/$(1).$(2).sdc scripts/write_handoff_sdc.tcl scripts/check_handoff_sdc.py
 	@mkdir -p $$(@D)
-	@$(PYTHON) scripts/check_handoff_sdc.py --level $(1) --record $(HANDOFF_RECORD)/$(1)/report.json --build $(BUILD)
+	@$(PYTHON) scripts/check_handoff_sdc.py --level $(1) --record $(HANDOFF_RECORD)/$(HANDOFF_FROM_$(1))/report.json --build $(BUILD) \
+	  --source $(HANDOFF_FROM_$(1))
 	CORNERS=$(3) TECH_LEF=$(LAYOUT_TECH_LEF) CELL_LEF=$(LAYOUT_CELL_LEF) MACRO_LEFS='$(call HANDOFF_MACRO_LEFS,$(1))' \
 	  SLOW_LIBS='$(call HANDOFF_LIBERTY,slow,$(1))' TYP_LIBS='$(call HANDOFF_LIBERTY,typ,$(1))' FAST_LIBS='$(call HANDOFF_LIBERTY,fast,$(1))' \
-	  THREADS=$(THREADS) INPUT_DEF=$(BUILD)/$(1)/backend/final.def SPEF=$(HANDOFF_RECORD)/$(1)/parasitics/$(HANDOFF_CORNER_$(3)).spef \
+	  THREADS=$(THREADS) INPUT_DEF=$(BUILD)/$(HANDOFF_FROM_$(1))/backend/final.def \
+	  SPEF=$(HANDOFF_RECORD)/$(HANDOFF_FROM_$(1))/parasitics/$(HANDOFF_CORNER_$(3)).spef \
 	  SDC=constraints/$(1).$(2).sdc OUTPUT_SDC=$$@ $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/write_handoff_sdc.tcl \
 	  > $$(basename $$@).log 2>&1 \
 	  || { rm -f $$@; tail -20 $$(basename $$@).log; exit 1; }
@@ -250,15 +257,16 @@ HANDOFF_VIEWS_OF = $(foreach corner,slow typ fast,$(foreach mode,func shift,$(HA
 # $(1) level, $(2) mode, $(3) corner; the top reads the partition's view of
 # the same mode and corner
 define HANDOFF_VIEW_RULE
-$(HANDOFF_VIEWS)/$(1)/$(call HANDOFF_VIEW_$(2),$(1),$(3)): $(BUILD)/$(1)/backend/final.odb $(HANDOFF_SDC)/$(1)/record.hash \
-  $(BUILD)/$(1)/abstract/$(HANDOFF_VIEW_SDC_$(2)) scripts/handoff_views.tcl \
+$(HANDOFF_VIEWS)/$(1)/$(call HANDOFF_VIEW_$(2),$(1),$(3)): $(BUILD)/$(HANDOFF_FROM_$(1))/backend/final.odb $(HANDOFF_SDC)/$(1)/record.hash \
+  $(BUILD)/$(HANDOFF_FROM_$(1))/abstract/$(HANDOFF_VIEW_SDC_$(2)) scripts/handoff_views.tcl \
   $(if $(filter vendome_corr,$(1)),$(HANDOFF_VIEWS)/band_correlator/$(call HANDOFF_VIEW_$(2),band_correlator,$(3)))
 	@mkdir -p $$(@D)
-	@$(PYTHON) scripts/check_handoff_sdc.py --level $(1) --record $(HANDOFF_RECORD)/$(1)/report.json --build $(BUILD)
+	@$(PYTHON) scripts/check_handoff_sdc.py --level $(1) --record $(HANDOFF_RECORD)/$(HANDOFF_FROM_$(1))/report.json --build $(BUILD) \
+	  --source $(HANDOFF_FROM_$(1))
 	CORNERS=$(3) TECH_LEF=$(LAYOUT_TECH_LEF) CELL_LEF=$(LAYOUT_CELL_LEF) MACRO_LEFS='$(call HANDOFF_MACRO_LEFS,$(1))' \
-	  $(call HANDOFF_VIEW_LIBS,$(1),$(2),$(3)) THREADS=$(THREADS) INPUT_DB=$(BUILD)/$(1)/backend/final.odb \
-	  SPEF=$(HANDOFF_RECORD)/$(1)/parasitics/$(HANDOFF_CORNER_$(3)).spef CAPACITANCE_SCALE=$(HANDOFF_CAPACITANCE_$(3)) \
-	  SDC=$(BUILD)/$(1)/abstract/$(HANDOFF_VIEW_SDC_$(2)) LIBRARY_NAME=$$(basename $$(@F)) OUTPUT_LIB=$$@ \
+	  $(call HANDOFF_VIEW_LIBS,$(1),$(2),$(3)) THREADS=$(THREADS) INPUT_DB=$(BUILD)/$(HANDOFF_FROM_$(1))/backend/final.odb \
+	  SPEF=$(HANDOFF_RECORD)/$(HANDOFF_FROM_$(1))/parasitics/$(HANDOFF_CORNER_$(3)).spef CAPACITANCE_SCALE=$(HANDOFF_CAPACITANCE_$(3)) \
+	  SDC=$(BUILD)/$(HANDOFF_FROM_$(1))/abstract/$(HANDOFF_VIEW_SDC_$(2)) LIBRARY_NAME=$$(basename $$(@F)) OUTPUT_LIB=$$@ \
 	  $(PNR_LAYOUT) scripts/handoff_views.tcl > $$(basename $$@).log 2>&1 || { rm -f $$@; tail -20 $$(basename $$@).log; exit 1; }
 endef
 
@@ -317,16 +325,16 @@ check-handoff-sdc-case: handoff-files
 	@echo 'the check turns down constraints without their early derate'
 
 check-handoff-sdc: check-handoff-sdc-case $(HANDOFF_CHECK_LOGS)
-	@status=0; for level in band_correlator vendome_corr; do \
-	  $(PYTHON) scripts/check_handoff_sdc.py --level $$level --record $(HANDOFF_RECORD)/$$level/report.json \
-	    --build $(BUILD) --logs $(HANDOFF_CHECK)/$$level || status=1; done; exit $$status
+	@status=0; $(foreach level,band_correlator vendome_corr, \
+	  $(PYTHON) scripts/check_handoff_sdc.py --level $(level) --record $(HANDOFF_RECORD)/$(HANDOFF_FROM_$(level))/report.json \
+	    --build $(BUILD) --source $(HANDOFF_FROM_$(level)) --logs $(HANDOFF_CHECK)/$(level) || status=1;) exit $$status
 
 # the files, then the checks that read them
-handoff-files: backend-band backend-top check-abstract-metal-case $(HANDOFF_SDC_FILES) $(HANDOFF_SDC)/band_correlator/record.hash \
-  $(call HANDOFF_VIEWS_OF,band_correlator) $(call HANDOFF_VIEWS_OF,vendome_corr) \
+handoff-files: backend-band backend-top eco-gds eco-abstract check-abstract-metal-case eco-check-lef $(HANDOFF_SDC_FILES) \
+  $(HANDOFF_SDC)/band_correlator/record.hash $(call HANDOFF_VIEWS_OF,band_correlator) $(call HANDOFF_VIEWS_OF,vendome_corr) \
   $(HANDOFF_SDC)/vendome_corr/record.hash
-	@$(PYTHON) scripts/check_handoff_sdc.py --level band_correlator --record $(HANDOFF_RECORD)/band_correlator/report.json --build $(BUILD)
-	@$(PYTHON) scripts/check_handoff_sdc.py --level vendome_corr --record $(HANDOFF_RECORD)/vendome_corr/report.json --build $(BUILD)
+	@$(foreach level,band_correlator vendome_corr,$(PYTHON) scripts/check_handoff_sdc.py --level $(level) \
+	  --record $(HANDOFF_RECORD)/$(HANDOFF_FROM_$(level))/report.json --build $(BUILD) --source $(HANDOFF_FROM_$(level)) &&) true
 	rm -rf $(HANDOFF)
 	$(call HANDOFF_LEVEL,band_correlator)
 	$(call HANDOFF_LEVEL,vendome_corr)

@@ -176,3 +176,40 @@ eco-shift-clock-skew: $(ECO_FINAL) $(FINAL_BAND_NETLIST)
 # the ECO's netlists, DEFs and databases count for the removed-cell check
 SAVED += $(shell find -L $(ECO) -type f \( -name '*.v' -o -name '*.def' -o -name '*.odb' \) \
   -not -path '*/equiv*/ref.v' -not -path '*/stages/*' -not -path '$(ECO_SOURCE)/*' 2>/dev/null | sort)
+
+# the ECO'd top's abstract, in a session of the slow corner alone, and the
+# constraints that its hand-off views are written from
+ECO_ABSTRACT := $(ECO)/abstract
+
+.PHONY: eco-abstract eco-check-lef
+eco-abstract: $(ECO_ABSTRACT)/vendome_corr.lef $(ECO_ABSTRACT)/views.sdc $(ECO_ABSTRACT)/views.shift.sdc
+
+$(ECO_ABSTRACT)/views.sdc: $(ABSTRACT_TOP)/views.sdc
+	@mkdir -p $(@D)
+	cp -p $< $@
+
+$(ECO_ABSTRACT)/views.shift.sdc: $(ABSTRACT_TOP)/views.shift.sdc
+	@mkdir -p $(@D)
+	cp -p $< $@
+
+$(ECO_ABSTRACT)/views.hash: FORCE $(ECO_BACKEND)/final.def $(ECO_ABSTRACT)/views.sdc
+	$(call BACKEND_HASH,TOP,flow/abstract_views.tcl $(ECO_BACKEND)/final.odb $(ECO_ABSTRACT)/views.sdc)
+
+$(ECO_ABSTRACT)/vendome_corr.lef: $(ECO_ABSTRACT)/views.hash
+	$(call BACKEND_RUN,TOP,$(ECO_ABSTRACT),views_slow,flow/abstract_views.tcl,vendome_corr,$(ECO_ABSTRACT)/views.sdc,$(ECO_BACKEND)/final.odb,slow,OUTPUT_LEF='$(abspath $(ECO_ABSTRACT))/vendome_corr.lef')
+
+# The ECO'd top's LEF must equal that of 1.2 in its pins and obstructions; the
+# antenna figures of its pins follow the rerouted wires and are left out. The
+# case moves one pin shape by a grid step, which must fail.
+LEF_SHAPES = sed -n '/^  PIN /,/^END vendome_corr/p' $(1) | grep -v '^ *ANTENNA' > $(2)
+
+eco-check-lef: $(ECO_ABSTRACT)/vendome_corr.lef $(ABSTRACT_TOP)/vendome_corr.lef
+	@$(call LEF_SHAPES,$(ABSTRACT_TOP)/vendome_corr.lef,$(ECO_ABSTRACT)/release12.shapes)
+	@$(call LEF_SHAPES,$(ECO_ABSTRACT)/vendome_corr.lef,$(ECO_ABSTRACT)/eco.shapes)
+	@test -s $(ECO_ABSTRACT)/eco.shapes || { echo 'the ECO LEF has no pins'; exit 1; }
+	@awk '/RECT/ && !done { $$2 = $$2 + 0.005; done = 1 } { print }' $(ECO_ABSTRACT)/eco.shapes > $(ECO_ABSTRACT)/case.shapes
+	@! cmp -s $(ECO_ABSTRACT)/release12.shapes $(ECO_ABSTRACT)/case.shapes || { echo 'the LEF check passed a moved pin'; exit 1; }
+	@cmp -s $(ECO_ABSTRACT)/release12.shapes $(ECO_ABSTRACT)/eco.shapes \
+	  || { diff $(ECO_ABSTRACT)/release12.shapes $(ECO_ABSTRACT)/eco.shapes | head; \
+	       echo 'the ECO LEF differs from that of 1.2 in pins or obstructions'; exit 1; }
+	@echo "ECO LEF: pins and obstructions equal to those of 1.2 ($$(grep -c '^  PIN ' $(ECO_ABSTRACT)/eco.shapes) pins), and a moved pin fails"

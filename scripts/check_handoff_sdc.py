@@ -12,12 +12,12 @@ CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32
 TOLERANCE_NS = 0.001
 
 
-def record_of_layout(record, level, build):
+def record_of_layout(record, source, build):
     """The record's figures, if it was made on this layout."""
     report = json.loads(record.read_text())
-    layout = f"build/{level}/backend/final.def"
+    layout = f"build/{source}/backend/final.def"
     signed = report.get("inputs", {}).get(layout)
-    current = hashlib.sha256((Path(build) / level / "backend" / "final.def").read_bytes()).hexdigest()
+    current = hashlib.sha256((Path(build) / source / "backend" / "final.def").read_bytes()).hexdigest()
     if signed != current:
         raise ValueError(f"{record} was made on another {layout} than the one in {build}: sign off this layout first")
     return report["figures"]
@@ -51,10 +51,11 @@ def main():
     parser.add_argument("--logs", type=Path, help="folder of MODE_CORNER.log, one session on the handed-off files each")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=list(CORNERS))
+    parser.add_argument("--source", help="the build folder that the level's layout comes from (default: the level)")
     arguments = parser.parse_args()
 
     try:
-        figures = record_of_layout(arguments.record, arguments.level, arguments.build)
+        figures = record_of_layout(arguments.record, arguments.source or arguments.level, arguments.build)
     except (OSError, KeyError, ValueError) as error:
         print(f"check_handoff_sdc: {error}", file=sys.stderr)
         return 1

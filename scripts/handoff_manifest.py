@@ -11,9 +11,9 @@ ROOT = Path(__file__).resolve().parent.parent
 CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 
 
-def level_views(level, build, record):
-    backend = f"{build}/{level}/backend"
-    abstract = f"{build}/{level}/abstract"
+def level_views(level, build, record, source):
+    backend = f"{build}/{source}/backend"
+    abstract = f"{build}/{source}/abstract"
     views = [
         (f"{level}.gds", "GDS merge of the final DEF", f"{backend}/final.gds", "copy"),
         (f"{level}.lef", "abstract views, slow session", f"{abstract}/{level}.lef", "copy"),
@@ -26,7 +26,7 @@ def level_views(level, build, record):
                       f"{handoff_views}/{level}_shift_{corner}.lib", "copy"))
     views.append((f"{level}.v", "finish, with scan", f"{backend}/final.v", "copy"))
     for corner, name in CORNERS.items():
-        views.append((f"{level}_{corner}.spef", f"sign-off's extraction at {name}", f"{record}/{level}/parasitics/{name}.spef", "record"))
+        views.append((f"{level}_{corner}.spef", f"sign-off's extraction at {name}", f"{record}/{source}/parasitics/{name}.spef", "record"))
     for corner in CORNERS:
         for mode in ("func", "shift"):
             views.append((f"{level}_{corner}.{mode}.sdc", f"constraints, mode {mode} at {corner}, on sign-off's extraction",
@@ -61,13 +61,15 @@ def main():
     parser.add_argument("--level", required=True, help="band_correlator, vendome_corr or kit")
     parser.add_argument("--build", default="build")
     parser.add_argument("--record", default="build/signoff", help="sign-off's output folders, one a level")
+    parser.add_argument("--source", help="the build folder and sign-off record that the level comes from (default: the level)")
     arguments = parser.parse_args()
+    source = arguments.source or arguments.level
 
     if arguments.level == "kit":
         views = kit_views()
     else:
-        views = level_views(arguments.level, arguments.build, arguments.record)
-        database = ROOT / arguments.build / arguments.level / "backend" / "final.odb"
+        views = level_views(arguments.level, arguments.build, arguments.record, source)
+        database = ROOT / arguments.build / source / "backend" / "final.odb"
         if not database.is_file():
             print(f"handoff_manifest: {database} is missing", file=sys.stderr)
             return 1

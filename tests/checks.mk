@@ -296,13 +296,13 @@ VIEWS_SPEF_shift = $(1)_shift_views_$(2).spef
 
 # $(1) level, $(2) mode, $(3) corner, $(4) view's Liberty, $(5) output folder
 VIEWS_RUN = $(PYTHON) scripts/check_views.py --level $(1) --mode $(2) --corner $(3) --sta $(STA) \
-  --view $(4) --sdc $(BUILD)/$(1)/abstract/$(VIEWS_SDC_$(2)) \
-  --netlists $(BUILD)/$(1)/backend/final.v $(if $(filter vendome_corr,$(1)),$(BACKEND_BAND)/final.v \
+  --view $(4) --sdc $(BUILD)/$(HANDOFF_FROM_$(1))/abstract/$(VIEWS_SDC_$(2)) \
+  --netlists $(BUILD)/$(HANDOFF_FROM_$(1))/backend/final.v $(if $(filter vendome_corr,$(1)),$(BACKEND_BAND)/final.v \
     --partitions u_band0 u_band1 u_band2 u_band3 \
     --partition-spef $(HANDOFF_RECORD)/band_correlator/parasitics/$(HANDOFF_CORNER_$(3)).spef \
     --flow-partition-spef $(HANDOFF_RECORD)/band_correlator/parasitics/$(HANDOFF_CORNER_$(3)).spef) \
-  --spef $(HANDOFF_RECORD)/$(1)/parasitics/$(HANDOFF_CORNER_$(3)).spef --libs $(call HANDOFF_LIBERTY,$(3),band_correlator) \
-  --flow-spef $(HANDOFF_RECORD)/$(1)/parasitics/$(HANDOFF_CORNER_$(3)).spef --flow-libs $(VIEWS_FLOW_LIBERTY_$(3)) \
+  --spef $(HANDOFF_RECORD)/$(HANDOFF_FROM_$(1))/parasitics/$(HANDOFF_CORNER_$(3)).spef --libs $(call HANDOFF_LIBERTY,$(3),band_correlator) \
+  --flow-spef $(HANDOFF_RECORD)/$(HANDOFF_FROM_$(1))/parasitics/$(HANDOFF_CORNER_$(3)).spef --flow-libs $(VIEWS_FLOW_LIBERTY_$(3)) \
   --tolerance $(VIEWS_TOLERANCE_$(1)) --out $(5)
 
 .PHONY: check-views check-views-case
