@@ -53,6 +53,8 @@ else
     "removed cells:check-removed"
     "shift clock-pin skew:shift-clock-skew-case shift-clock-skew"
     "strict antenna deck:check-antenna-strict"
+    "load marks of the channel state:check-load-marks"
+    "ECO record numbers, unit bench:eco-unit-numbers"
     "ECO frozen exceptions:eco-check-removed-list"
     "ECO equivalence, routed:equiv-eco"
     "ECO flat timing:eco-check-flat-timing"
