@@ -116,8 +116,9 @@ eco-check-removed-list: $(ECO_BACKEND)/final.def
 
 # project checks on the ECO'd top, beside the routed partition
 ECO_CHECKS := $(ECO)/checks
-# the chain that holds the new flops
+# the chain that holds the new flops, and the chain limit of the floorplan and scan check
 ECO_SCAN_BROKEN := 39
+ECO_CHAIN_LIMIT := 650
 ECO_FINAL := $(ECO_BACKEND)/final.v
 ECO_CHECK_RTL = $(shell $(PYTHON) scripts/design_files.py designs/vendome_corr_eco1.json)
 ECO_RECORD := $(HANDOFF_RECORD)/vendome_corr_eco1
@@ -138,6 +139,10 @@ eco-check-reset: $(ECO_FINAL) $(ECO_NETLIST) $(FINAL_BAND_NETLIST) $(BAND_NETLIS
 eco-check-scan: $(ECO_FINAL) $(FINAL_BAND_NETLIST) | $(KIT_DONE)
 	@rm -rf $(ECO_CHECKS)/scan && mkdir -p $(ECO_CHECKS)/scan
 	$(call SCAN_CHECK,$(ECO_CHECKS)/scan,vendome_corr_scan_tb,$(ECO_FINAL) $(FINAL_BAND_NETLIST),vendome_corr,$(ECO_SCAN_BROKEN))
+	@longest=$$(sed -n 's/^[0-9]* chains of [0-9]* to \([0-9]*\) flops.*/\1/p' $(ECO_CHECKS)/scan/chains.txt); \
+	  test -n "$$longest" && test "$$longest" -le $(ECO_CHAIN_LIMIT) \
+	  || { echo "ECO scan chains: the longest has $${longest:-an unread number of} flops, against $(ECO_CHAIN_LIMIT)"; exit 1; }; \
+	  echo "ECO scan chains: the longest has $$longest flops, against $(ECO_CHAIN_LIMIT)"
 
 eco-check-hold-buffers: check-hold-buffers-case $(ECO_BACKEND)/final.def
 	$(PYTHON) scripts/check_hold_buffers.py $(ECO_BACKEND)/final.def --lef $(HOLD_LEFS) $(LAYOUT_BAND_ABSTRACT)

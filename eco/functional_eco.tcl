@@ -55,6 +55,29 @@ proc loads_of {net} {
   return $loads
 }
 
+# Sinks in groups of at most the fanout limit, each within reach of its first
+# member, so that a leaf's wire stays short where the flops lie apart.
+proc clusters {sinks} {
+  set groups {}
+  while {[llength $sinks] > 0} {
+    set seed [lindex $sinks 0]
+    lassign [location [$seed getInst]] sx sy
+    set members [list $seed]
+    set rest {}
+    foreach iterm [lrange $sinks 1 end] {
+      lassign [location [$iterm getInst]] x y
+      if {[llength $members] < $::fanout_limit && abs($x - $sx) + abs($y - $sy) <= $::leaf_reach} {
+        lappend members $iterm
+      } else {
+        lappend rest $iterm
+      }
+    }
+    lappend groups $members
+    set sinks $rest
+  }
+  return $groups
+}
+
 proc compare_x {a b} {
   return [expr {[lindex [location [$a getInst]] 0] < [lindex [location [$b getInst]] 0] ? -1 : 1}]
 }
@@ -658,10 +681,15 @@ proc settled {inst} {
   return [expr {![is_new $inst] || [dict exists $::placed $inst]}]
 }
 
+# a diode stays beside the gate that it protects
 proc place_one {inst} {
   set xs {}
   set ys {}
-  foreach other [neighbours $inst] {
+  set others [neighbours $inst]
+  if {[string match "${::prefix}antenna_diode_*" [$inst getName]]} {
+    set others {}
+  }
+  foreach other $others {
     if {[settled $other]} {
       lassign [location $other] x y
       lappend xs $x
@@ -760,11 +788,7 @@ foreach cell $eco_cells {
   }
   set gated [[[dict get $created $name] findITerm GCLK] getNet]
   $gated setSigType CLOCK
-  set sinks [lsort -command compare_x [loads_of $gated]]
-  set groups [expr {([llength $sinks] + $fanout_limit - 1) / $fanout_limit}]
-  set size [expr {([llength $sinks] + $groups - 1) / $groups}]
-  for {set group 0} {$group < $groups} {incr group} {
-    set members [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+  foreach members [clusters [lsort -command compare_x [loads_of $gated]]] {
     set xs {}
     set ys {}
     foreach iterm $members {
@@ -846,7 +870,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# scan: the new flops join a chain of clk_core, between two flops beside them
+# scan: the new flops join a chain of clk_core, between two flops beside them;
+# a chain runs through buffers and inverters
 proc scan_source {iterm} {
   set net [$iterm getNet]
   while 1 {
@@ -855,7 +880,7 @@ proc scan_source {iterm} {
       return [list port [[lindex [$net getBTerms] 0] getName] $net]
     }
     set inst [$driver getInst]
-    if {[is_buffer $inst]} {
+    if {[is_buffer $inst] || [regexp {^sg13g2_inv_} [[$inst getMaster] getName]]} {
       set net [[$inst findITerm A] getNet]
       continue
     }

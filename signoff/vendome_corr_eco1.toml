@@ -141,7 +141,7 @@ max = 0
 [[goal]]
 figure = "cells_added"
 min = 226
-max = 300
+max = 340
 
 [[goal]]
 figure = "cells_removed"
