@@ -150,3 +150,53 @@ A floorplan change made after the reviews is held to the same standard. Its fail
      - The top's memories stood in pairs against the west edge of the region, two pin edges to each 60 um channel, with the channel closed to the west. About 650 nets had to leave the channel of ``u_history2`` and ``u_history3`` through 545 tracks at its east end, where demand reached 218% of capacity. The route ended with 13,125 tracks over capacity on 7,829 gcell edges, 3,985 of them with no free track, and the 100 um north band also overflowed.
      - The column stands in the middle of the region with every memory's pins up, so each memory has a 70 um channel of its own that opens at both ends. A channel keeps three cell rows along the pin edge, and the rest of it is kept free of cells for wires. The region is sized at 45% (1,305.28 um wide) and the north band is 160 um, which gives a die of 6,508.32 x 1,168.02 um.
      - floorplan check (each memory's own channel, its width and its open ends); top global-route overflow in the run records
+
+ECO 1 review
+------------
+
+The change of release 1.3 (ECO note, ECO 1: record sequence numbers) alters the Interface manual, so it was reviewed in the same way, by reading the requirements, the Specification, the Interface manual and the change with its ECO plan, and working cases through them. The review was made on the plan together with the first patch and the first ECO layout, not before the patch was written, so its findings name that layout. Each serious finding has a test or a check of the ECO's sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - ER-1
+     - serious
+     - ``record_number[11]`` drove the incrementer and both slot flops of bit 254 across about 540 um, at the slew limit of 1.20 ns. The placement estimate had counted the core reset's root driver, 300 um west, for all 16 ``RESET_B`` pins, and no step repaired new nets.
+     - Clock, reset and scan enable pins are left out of the placement and joined to their trees after it; cells are legalized one at a time beside their placed neighbours; a routed repair works on the new logic alone.
+     - ECO sign-off electrical, clocks and slack checks
+   * - ER-2
+     - serious
+     - The testbench was not patched, so every run of the ECO's bench failed on nonzero bits of beat 0 and on ID 0x5643_0002, and no test covered the numbering rules.
+     - ``eco/tb.patch``: the estimator model numbers every record and the scoreboard checks each number in every run; runs ``record_numbers`` and ``number_resets``; three planted faults.
+     - ECO sign-off bench, mutants and faults; ``make eco-unit-numbers``
+   * - ER-3
+     - minor
+     - The Interface manual still gave beat 0 bits [24:0] as zero and ID 0x5643_0001, and said nothing of the numbering under each reset.
+     - Interface manual, Specification and Top manual at release 1.3, each with a sentence on where 1.2 differs.
+     - not a test
+   * - ER-4
+     - minor
+     - 90 new cells were legalized over 12 rows away, up to 150 um, and tie cells up to 87 um from their flops. The plan set no bound.
+     - Ties and diodes are legalized after their loads or gates. No bound on displacement was set, because the sign-off timing, slew and capacitance checks judge its effect.
+     - ECO sign-off slack, electrical and clocks checks
+   * - ER-5
+     - minor
+     - The plan said that the other nets keep their wires, but the router gave new wires to about as many nets again as those whose pins changed, among them links into partition 2, and the antenna step covered only three nets of 1.2.
+     - The ECO note says so and bounds ``nets_rerouted``; the strict antenna deck runs on the ECO'd GDS with a bar of 180, and flat timing and the hand-off checks time the links again.
+     - ``make eco-check-antenna``, ``eco-check-flat-timing``, ECO goals
+   * - ER-6
+     - minor
+     - A new net that is 0 for all 4,096 values would have been matched to an old tie net, for example a decode of one 16-bit pattern.
+     - Constant-valued nets are never matched, and every match is proved by the solver before a cone ends at it.
+     - ``make equiv-eco`` (equivalence of the ECO'd routed netlist with the patched RTL)
+   * - ER-7
+     - minor
+     - The counter's flops sat two buffer stages shallower than the slots' on a direct path from the counter into the slots, and the ECO's own report named no corner for hold.
+     - A buffer chain after each new gate brings its flops to the depth of the old flops beside them; sign-off times hold in every mode at every corner.
+     - ECO sign-off slack; flat timing

@@ -255,6 +255,33 @@ A few targets of the specification are measured by the project's own checks, bec
      - every shift path keeps positive slack with each clock pin moved by the skew that the Integration notes allow in shift
      - ``shift-clock-skew-case``, ``clk_core`` 1.0 ns later than the other pins
 
+ECO 1
+~~~~~
+
+The ECO'd top of release 1.3 is verified by the top-level testbench as patched by ``eco/tb.patch`` (ECO note, ECO 1: record sequence numbers), on the patched copies of the RTL. The estimator model numbers every record that reaches the measurement buffer, and the scoreboard checks the number of every record in every run, the workload included. The first record after a core reset must carry 0, numbers never step back or repeat, bits [24:16] are zero, and every number that no received record carries must be claimed by a record that the models find dropped. The three ID checks expect 0x5643_0002. The design's own runs are those of 1.2, so the workload's power stays comparable, and the ECO configuration adds ``code_lengths``, ``record_numbers`` and ``number_resets`` as an extra bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run or check
+     - What it shows
+   * - ``record_numbers``
+     - with ``meas_ready`` held low, records 0 and 1 are kept, record 2 is dropped and the next record received carries 3; DROPPED equals the gaps and STATUS bit 4 is set; a channel disabled while its fit runs sends no record, and the next record after it is enabled again carries the next number
+   * - ``number_resets``
+     - the numbering runs on across a register-port reset alone and a sample reset alone; after a core reset in mid-record the first two records carry 0 and 1; an ID read raised on the first ``clk_reg`` edge after each reset ends reads 0x5643_0002
+   * - faults ``record_number_stuck``, ``record_number_kept_only``, ``record_number_start``
+     - the bench fails when the low byte never counts, when both gates count kept records only, and when the low byte starts at 1 (the sign-off draw holds no mutant in the numbering)
+   * - ``make eco-unit-numbers``
+     - a unit bench of the measurement buffer writes about 72,000 records with stretches kept, dropped and mixed and two resets in mid-record, through the wrap from 65,535 to 0 and past many multiples of 256 on dropped records, and must fail on a copy whose high byte never counts
+   * - ``make equiv-eco``
+     - the equivalence checker proves the ECO'd routed netlist equal to the patched RTL, with scan held off
+   * - ``eco-check-reset``, ``eco-check-scan``, ``eco-check-hold-buffers``, ``eco-check-flat-timing``, ``eco-shift-clock-skew``, ``eco-check-antenna``
+     - the project checks of the top on the ECO'd netlist and layout; the scan check also holds the longest chain to 650 flops, and the strict antenna deck's bar is 180
+   * - ``eco-check-removed-list``, ``eco-check-lef``
+     - the frozen check's exceptions are the cells that the ECO removes; the ECO'd top's LEF equals that of 1.2 in pins and obstructions (a copy with one pin moved must fail)
+
+The top-level runs write at most about 186 records, so the number's high byte and its wrap are shown by the unit bench alone.
+
 Reset
 ~~~~~
 
