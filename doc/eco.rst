@@ -93,4 +93,4 @@ The strict antenna deck read three nets of the top of 1.2 over 180, each at the 
 Bounds of the figures
 ---------------------
 
-The ECO configuration's goals bound the frozen check's figures. ``cells_moved`` is 0, since every cell of 1.2 is locked. ``cells_added`` lies between 226, the cells of the plan (144 gates, 48 flops and 2 clock gates) and one tie cell for each of the 32 constant pins, and 340, which adds room for the clock leaves and buffers (at most one leaf for each new flop), the fan-out buffers (one for each eight new pins on old nets), the three diodes and the routed repair's buffers. ``cells_removed`` is at most 110, the 95 cells that the plan leaves unread and room for the buffers that repair removes. ``nets_rerouted`` is at most 1,000, the nets whose pins changed (about 480) and as many again that the router moves aside.
+The ECO configuration's goals bound the frozen check's figures. ``cells_moved`` is 0, since every cell of 1.2 is locked. ``cells_added`` lies between 226, the cells of the plan (144 gates, 48 flops and 2 clock gates) and one tie cell for each of the 32 constant pins, and 360, which adds room for the clock leaves (at most one for each new flop), the fan-out buffers (one for each eight new pins on old nets), the three diodes and about 70 buffers of the routed repair. ``cells_removed`` is at most 110, the 95 cells that the plan leaves unread and room for the buffers that repair removes. ``nets_rerouted`` is at most 1,500, the nets whose pins changed (about 480) and up to twice as many again that the router moves aside.

@@ -225,38 +225,66 @@ proc nearest_tree_net {root x y leaves_only} {
   return $best
 }
 
-# A new clock gate takes its clock where the tree clocks the old gates, on
-# the net with room nearest it among those that already feed a gate, so that
-# its flops come at about the time of the other gated groups.
+# A new clock gate takes its clock where the tree clocks the old gates, on a
+# net with room that already feeds a gate. Of those it takes the one where its
+# stub, from the nearest pin of the net, delays the fewest flops: a first try
+# hung both gates on a trunk that clocks most of the top, and the top's port
+# registers came 40 to 60 ps later, past the flat port register skew.
 proc gate_clock_net {root x y} {
   set best NULL
-  set best_distance 1e30
+  set best_cost 1e30
   foreach net [tree_nets $root] {
     set loads [loads_of $net]
     if {[llength $loads] >= $::fanout_limit} {
       continue
     }
     set feeds_gate 0
+    set stub 1e30
     foreach iterm $loads {
-      if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1" && ![is_new [$iterm getInst]]} {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && ![is_new $inst]} {
         set feeds_gate 1
       }
+      lassign [location $inst] lx ly
+      set stub [expr {min($stub, abs($lx - $x) + abs($ly - $y))}]
     }
-    set driver [driver_of $net]
-    if {!$feeds_gate || $driver eq "NULL"} {
+    if {!$feeds_gate} {
       continue
     }
-    lassign [location [$driver getInst]] dx dy
-    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-    if {$distance < $best_distance} {
+    set cost [expr {$stub * [clocked_flops $net]}]
+    if {$cost < $best_cost} {
       set best $net
-      set best_distance $distance
+      set best_cost $cost
     }
   }
   if {$best eq "NULL"} {
     error "no net of the tree from [$root getName] that feeds a clock gate has room"
   }
   return $best
+}
+
+# flops clocked through a net, past buffers and clock gates
+proc clocked_flops {net} {
+  set count 0
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach current $nets {
+      foreach iterm [loads_of $current] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[is_buffer $inst]} {
+          lappend next [[$inst findITerm X] getNet]
+        } elseif {$master eq "sg13g2_slgcp_1"} {
+          lappend next [[$inst findITerm GCLK] getNet]
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+          incr count
+        }
+      }
+    }
+    set nets $next
+  }
+  return [expr {max($count, 1)}]
 }
 
 # A new leaf buffer, like the tree's own, on the branch net with room
@@ -821,9 +849,11 @@ foreach item $gate_clocks {
 place_remaining
 
 # A new gate's group is shallower than the old gated groups beside it, so a
-# chain of buffers after the gate brings its flops to their depth in buffer
-# stages; without it the counter was clocked 1.1 ns early at the slow corner,
-# which cost the core reset's recovery at its flops and hold into the slots.
+# chain of buffers ahead of the gate brings its flops to their depth in buffer
+# stages, and the gate's enable, which the low byte drives, is timed on the
+# same delayed clock. Without it the counter was clocked 1.1 ns early at the
+# slow corner, which cost the core reset's recovery at its flops and hold into
+# the slots.
 set depths {}
 foreach inst [$block getInsts] {
   if {[string match u_measurements.* [$inst getName]] && [$inst findITerm SCD] ne "NULL" && ![is_new $inst]} {
@@ -842,7 +872,8 @@ foreach cell $eco_cells {
   set leaf_net [[[[lindex $leaves 0] getInst] findITerm X] getNet]
   set flop_depth [clock_stages [[lindex [loads_of $leaf_net] 0] getInst]]
   set extra [expr {$reference_depth - $flop_depth}]
-  set net $gated
+  set clock_pin [$gate findITerm CLK]
+  set net [$clock_pin getNet]
   for {set stage 0} {$stage < $extra} {incr stage} {
     set buffer [odb::dbInst_create $block [$db findMaster $clock_leaf_master] "${prefix}clock_delay_[incr clock_delays]"]
     lassign [location $gate] gx gy
@@ -855,10 +886,8 @@ foreach cell $eco_cells {
     dict set created [$buffer getName] $buffer
     set net $next
   }
-  foreach iterm $leaves {
-    $iterm disconnect
-    $iterm connect $net
-  }
+  $clock_pin disconnect
+  $clock_pin connect $net
   puts $report "clock: $name drives its flops at $flop_depth stages and [expr {max($extra, 0)}] more, against $reference_depth of the old flops beside it"
 }
 place_remaining

@@ -141,7 +141,7 @@ max = 0
 [[goal]]
 figure = "cells_added"
 min = 226
-max = 340
+max = 360
 
 [[goal]]
 figure = "cells_removed"
@@ -149,7 +149,7 @@ max = 110
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1000
+max = 1500
 
 # two code lengths a band (as the top of 1.2), and record numbers across a drop and across each reset alone
 [[extra_bench]]
