@@ -348,11 +348,13 @@ handoff: handoff-files check-handoff-sdc check-views
 
 # pictures of the layouts for the records, in 256 colours
 MAGICK ?= magick
-RECORD_PICTURES := runs/band_correlator_routed.png runs/vendome_corr_routed.png runs/vendome_corr_placed.png
+RECORD_PICTURES := runs/band_correlator_routed.png runs/vendome_corr_routed.png runs/vendome_corr_placed.png \
+  runs/vendome_corr_eco1_routed.png
 
 runs/band_correlator_routed.png: $(BACKEND_BAND)/final.png
 runs/vendome_corr_routed.png: $(BACKEND_TOP)/final.png
 runs/vendome_corr_placed.png: $(LAYOUT_TOP)/placed.png
+runs/vendome_corr_eco1_routed.png: $(BUILD)/vendome_corr_eco1/backend/final.png
 $(RECORD_PICTURES):
 	$(MAGICK) $< -colors 256 PNG8:$@
 
