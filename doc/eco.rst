@@ -68,7 +68,7 @@ Every cell of 1.2 is locked and the fill is removed. The new cells are legalized
 Nets of 1.2
 ~~~~~~~~~~~
 
-A new pin that reads an old net joins the net of its driver's buffer tree that has room under the fanout limit of 8 and costs least in wire and buffer stages, a stage counted as 200 um of wire. The gates' reset terms therefore read the core reset near its root. An old net that feeds several new pins drives them through fan-out buffers of their own (``sg13g2_buf_2``, eight pins to a buffer), so that its old loads see one load more. A full net hands its load nearest the new one to a new buffer.
+A new pin that reads an old net joins the net of its driver's buffer tree that has room under the fanout limit of 8 and costs least in wire and buffer stages, a stage counted as 200 um of wire. The gates' reset terms therefore read the core reset near its root. An old net that feeds several new pins drives them through fan-out buffers of their own (``sg13g2_buf_2``, eight pins to a buffer), so that its old loads see one load more. A full net hands its load nearest the new one to a new buffer. The cost favours a tree's root over its leaves, which has a price on the core reset: the fan-out buffer of two new gates of the ID read hangs on the reset tree's first net, driven by a small multiplexer (``_17403_``, the scan-mode select), and the tree now reaches the partitions 0.40 ns later at the slow corner. Flat timing's recovery at the partitions' reset pins fell from +4.222 ns to +3.822 ns, and sign-off's worst setup in shift at the slow corner, the reset's recovery in the partitions' sample readers, from +1.576 ns to +1.206 ns.
 
 Scan
 ~~~~
@@ -94,3 +94,100 @@ Bounds of the figures
 ---------------------
 
 The ECO configuration's goals bound the frozen check's figures. ``cells_moved`` is 0, since every cell of 1.2 is locked. ``cells_added`` lies between 226, the cells of the plan (144 gates, 48 flops and 2 clock gates) and one tie cell for each of the 32 constant pins, and 360, which adds room for the clock leaves (at most one for each new flop), the fan-out buffers (one for each eight new pins on old nets), the three diodes and about 70 buffers of the routed repair. ``cells_removed`` is at most 110, the 95 cells that the plan leaves unread and room for the buffers that repair removes. ``nets_rerouted`` is at most 1,500, the nets whose pins changed (about 480) and up to twice as many again that the router moves aside.
+
+Cells added and removed
+-----------------------
+
+Every new cell lies in the top region, between x = 2,467 and 3,605 um and y = 669 and 1,062 um, around the measurement buffer and the register file, but for the three diodes beside their gates in the north band. The removed cells lay between x = 2,658 and 3,582 um and y = 798 and 1,058 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Where, um
+   * - cone gates
+     - 144
+     - x 2,467 to 3,573, y 673 to 1,058
+   * - counter flops (``number_low``, ``number_high``)
+     - 16
+     - x 2,530 to 3,405, y 669 to 930
+   * - slot flops (``record[258:243]`` of both slots)
+     - 32
+     - x 2,852 to 3,598, y 839 to 1,058
+   * - clock gates
+     - 2
+     - x 2,566 to 2,993, y 703 to 907
+   * - tie cells of the slot flops' ``RESET_B``
+     - 32
+     - beside their flops
+   * - clock leaf buffers (11 on the slots' trees, 5 below the new gates)
+     - 16
+     - x 2,551 to 3,535, y 692 to 1,062
+   * - fan-out buffers on nets of 1.2
+     - 19
+     - x 2,571 to 3,550, y 839 to 1,051
+   * - diodes (``sg13g2_antennanp``)
+     - 3
+     - beside ``load_slew8808``, ``rebuffer7608`` and ``rebuffer3684``
+   * - buffers of the routed repair, hold and slew
+     - 62
+     - among the new cones
+   * - removed: gates of the old cones of ``meas_data[15:0]`` and the ID bits, and two buffers
+     - 95
+     - x 2,658 to 3,582, y 798 to 1,058
+
+The 48 new flops joined the ``clk_core`` chain of ``scan_in[38]``, which grew from 562 to 610 flops, before ``u_registers.memory_write_data[39]``. 477 nets lost their wires and were routed again, 216 of which had wires before, and the router gave new wires to 1,347 nets in all.
+
+Figures before and after
+------------------------
+
+The top of 1.2 is that of the release run of 1.2 at ``6ece036``, and the ECO'd top that of the release run of 1.3 (Release record). Both are signed off with the same limits, each in its own configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top of 1.2
+     - ECO'd top
+   * - setup slack, sign-off, every mode and corner
+     - +0.647 ns
+     - +0.538 ns
+   * - hold slack, sign-off
+     - +0.076 ns
+     - +0.075 ns
+   * - workload power, typical corner (goal 92.0 mW)
+     - 70.583 mW
+     - 70.634 mW
+   * - static IR drop (limit 1.0%)
+     - 0.127%
+     - 0.127%
+   * - synthesized cells
+     - 20,488
+     - 20,749
+   * - standard-cell area
+     - 542,475 um2
+     - 547,610 um2
+   * - wire length
+     - 3,021,620 um
+     - 3,073,600 um
+   * - flat timing: setup, hold, port register skew (limit 0.291 ns)
+     - +0.655 ns, +0.072 ns, 0.271 ns
+     - +0.508 ns, +0.072 ns, 0.282 ns
+   * - hold buffers, share of cell area (limit 10%)
+     - 5.77%
+     - 5.82%
+   * - strict antenna deck, worst ratio
+     - 195.9
+     - 173.4
+   * - shift clock-pin skew, least margins
+     - 0.042 ns (slow), 0.047 ns (fast)
+     - 0.041 ns (slow), 0.047 ns (fast)
+   * - scan chains, longest
+     - 563 flops
+     - 610 flops
+   * - frozen check
+     -
+     - ports, pins, pin order, outline and placement kept; 0 cells moved, 326 added, 95 removed (listed), 0 resized, 1,347 nets rerouted
+
+Every figure that sign-off records lies within 2% of that of 1.2 (a slack within 2% of the period): setup moved by 1.5% of the period, wire length by 1.7% and cells by 1.3%. Flat setup fell by 0.147 ns, 2.02% of the period and so just past the 2% that the record check allows a slack, on the path from the estimator's ``state[2]`` to the write data of ``u_params``. Every cell of that path is one of 1.2, and why it is slower was not traced.

@@ -347,7 +347,7 @@ The target reads both routed levels from the back end. ``FLAT_TOP_NETLIST`` and 
 Results
 ~~~~~~~
 
-These figures come from the release run of 1.2, ``make signoff`` and ``make handoff`` at commit ``6ece036`` in a new clone with an empty ``build/`` (Release record): the reset checks on the RTL and on the synthesized and final netlists, the scan shift on the placed and final netlists, and the hold-buffer share, flat timing and strict antenna deck on the routed levels.
+These figures come from the release run of 1.3, ``make signoff`` and ``make handoff`` at commit ``bee9444`` in a new clone with an empty ``build/`` (Release record): the reset checks on the RTL and on the synthesized and final netlists, the scan shift on the placed and final netlists, and the hold-buffer share, flat timing and strict antenna deck on the routed levels. The top's column is the ECO'd top's, on the patched RTL and its netlists, but for the placed netlist, which is that of 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -369,13 +369,13 @@ These figures come from the release run of 1.2, ``make signoff`` and ``make hand
      - 41 chains of 2 to 563 flops (32 of them through the partitions), pass
    * - scan shift, final netlist
      - 8 chains of 88 to 481 flops through 109 buffers and inverters, pass
-     - 41 chains of 2 to 563 flops through 1,955 buffers and inverters, pass
+     - 41 chains of 2 to 610 flops (17,923 in all, 48 more than 1.2) through 2,013 buffers and inverters, pass
    * - hold-buffer share of the routed DEF
      - 1.07% (477 cells, 4,556.0 of 426,247.9 um2)
-     - 5.77% (3,389 cells, 31,126.0 of 539,769.5 um2)
+     - 5.82% (3,442 cells, 31,688.5 of 544,887.9 um2)
    * - strict antenna deck, worst cumulative ratio
      - 159.5, no net at 200
-     - 195.9 (a top gate), no net at 200
+     - 173.4 (1.2: 195.9), no net over 180
    * - hand-off constraints, largest gap to sign-off's slack
      - 0.0 ps
      - 0.0 ps
@@ -384,9 +384,9 @@ These figures come from the release run of 1.2, ``make signoff`` and ``make hand
      - 8.6 ps (15 ps)
    * - shift clock-pin skew at the allowed figures, worst slack
      -
-     - slow corner +0.042 ns (``clk_core`` 37.0 ns earlier than ``clk_adc``), fast corner +0.047 ns (``clk_core`` 0.28 ns later than ``clk_adc``), pass (Integration notes, section Clocks)
+     - slow corner +0.041 ns (``clk_core`` 37.0 ns earlier than ``clk_adc``), fast corner +0.047 ns (``clk_core`` 0.28 ns later than ``clk_adc``), pass (Integration notes, section Clocks)
    * - flat timing, worst of both modes
-     - setup +0.655 ns (func, slow), hold +0.072 ns (fast), port register skew 0.271 ns against 0.291 ns, reset release at least +4.222 ns recovery and +0.406 ns removal
+     - setup +0.508 ns (func, slow), hold +0.072 ns (fast), port register skew 0.282 ns against 0.291 ns, reset release at least +3.822 ns recovery and +0.406 ns removal
      -
 
 Flat timing covers both levels together, so its figures stand in one row. Each check's bad input failed as it should in the same run: both broken chains with 9 wrong bits, the copies with a cut reset with ``tap_valid`` and ``meas_valid`` unknown while the reset was asserted, the antenna case at 245 and the constraints without their early derate. These checks run without cell timing, so they show the order and length of the chains and the reset of every handshake output, and not the margins that the clock tree and hold buffers give.

@@ -116,7 +116,8 @@ eco-check-removed-list: $(ECO_BACKEND)/final.def
 
 # project checks on the ECO'd top, beside the routed partition
 ECO_CHECKS := $(ECO)/checks
-# the chain that holds the new flops, and the chain limit of the floorplan and scan check
+# a chain of the top's own clk_core logic to break, and the chain limit of the
+# floorplan and scan check
 ECO_SCAN_BROKEN := 39
 ECO_CHAIN_LIMIT := 650
 ECO_FINAL := $(ECO_BACKEND)/final.v

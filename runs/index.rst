@@ -376,3 +376,33 @@ One row for each run that decided something, in order. Slack is setup at the slo
      - 0
      - 542,475 um2
      - Sign-off of the top level, Release record, Power record, Shift clock skew run
+   * - ECO 1 of the top, twelve trials on the routed top of 1.2
+     - ``68064fa`` to ``0fbe69d``
+     - sign-off parasitics, slack and electrical (trials 4 to 12)
+     - -0.094 to +0.585 ns
+     - 0 (trials 4 to 12)
+     - +0.001 to +0.075 ns
+     - not read (incremental)
+     - 0
+     - not read
+     - ECO 1 runs
+   * - partition, release run of 1.3 (``make signoff``, new clone), the layout of 1.2 byte for byte
+     - ``bee9444``
+     - sign-off, every check
+     - +1.179 ns
+     - 0
+     - +0.070 ns
+     - 0 (6)
+     - 0
+     - 426,585 um2
+     - Sign-off of the partition, Release record
+   * - ECO'd top, release run of 1.3 (``make signoff``, new clone)
+     - ``bee9444``
+     - sign-off, every check (rtl open)
+     - +0.538 ns
+     - 0
+     - +0.075 ns
+     - not read (incremental routes of 477 nets)
+     - 0
+     - 547,610 um2
+     - Sign-off of the ECO'd top, ECO note, Release record, Power record

@@ -28,3 +28,18 @@ vendome_corr,setup_slack_ns,0.647157
 vendome_corr,synth_cells,20488
 vendome_corr,timed_endpoints,22764
 vendome_corr,wire_length_um,3.02162e+06
+vendome_corr_eco1,bench_block_cycles,5301
+vendome_corr_eco1,bench_fit_cycles,29720
+vendome_corr_eco1,cell_area_um2,547610
+vendome_corr_eco1,core_area_um2,6.4774e+06
+vendome_corr_eco1,die_area_um2,6.52253e+06
+vendome_corr_eco1,excepted_endpoints,5454
+vendome_corr_eco1,exceptions,17
+vendome_corr_eco1,hold_slack_ns,0.075241
+vendome_corr_eco1,max_delays_ns,9.772
+vendome_corr_eco1,period_ns,7.272
+vendome_corr_eco1,power_mw,70.6337
+vendome_corr_eco1,setup_slack_ns,0.537641
+vendome_corr_eco1,synth_cells,20749
+vendome_corr_eco1,timed_endpoints,22992
+vendome_corr_eco1,wire_length_um,3.0736e+06
