@@ -171,3 +171,8 @@ The case
 ``make shift-clock-skew-case`` allows ``clk_core`` 1.0 ns later and must fail. Until commit ``eed9f23`` it allowed 0.20 ns, just over the stated figure, which the layout holds with margin. On this layout it fails as it must::
 
     shift clock skew fast_1p32V_m40C: zero-skew setup 4.911 ns, hold 0.070 ns, port drift 0.0000 ns: FAIL (clk_core later)
+
+Release 1.3, ECO'd top
+----------------------
+
+In the release run of 1.3 at ``bee9444`` (``make eco-shift-clock-skew`` in ``make signoff``), the ECO'd top beside the partition holds every figure of the Integration notes' table. The least margins are 0.041 ns on ``clk_core`` 37.0 ns earlier than ``clk_adc`` (setup, slow corner) and 0.047 ns on ``clk_core`` 0.28 ns later than ``clk_adc`` (hold, fast corner), against 0.042 ns and 0.047 ns on the top of 1.2, on the same paths of the partitions' flags into their synchronizers. The ECO moves no cell of those paths.
