@@ -37,7 +37,7 @@ package vendome_pkg;
   // top level
   localparam int CHANNELS_ALL = BANDS * CHANNELS;
   localparam logic [7:0] CONFIG_MAP_BASE = 8'd240;
-  localparam logic [31:0] ID_VALUE = 32'h5643_0001;
+  localparam logic [31:0] ID_VALUE = 32'h5643_0002;
   localparam int RECORD_SLOTS = 2;
 
 endpackage

@@ -32,10 +32,93 @@ package estimator_model_pkg;
     longint params [6];
   } est_channel_t;
 
+  // sequence numbers of the records since the core reset, where a dropped record takes a number that the kept ones skip
+  class record_numbering;
+    longint next;
+    longint kept_number;
+    int kept_channel;
+    longint numbered;
+    longint last [CHANNELS];
+    longint skipped [$];
+    int gaps;
+    int unclaimed;
+
+    function new();
+      unclaimed = 0;
+      reset();
+    endfunction
+
+    // numbers skipped before a core reset and never claimed stay counted
+    function void reset();
+      unclaimed += skipped.size();
+      skipped.delete();
+      next = 0;
+      kept_number = -1;
+      kept_channel = -1;
+      numbered = 0;
+      gaps = 0;
+      foreach (last[c]) last[c] = -1;
+    endfunction
+
+    // the number of a received record, and what is wrong with it
+    function string receive(int channel, bit [15:0] number);
+      bit [15:0] step;
+      string problem;
+      problem = "";
+      step = number - 16'(next);
+      kept_channel = channel;
+      if (next == 0 && number != 0) begin
+        problem = $sformatf("the first record after the core reset carries number %0d", number);
+        kept_number = longint'(number);
+      end else if (step >= 16'h1000) begin
+        problem = $sformatf("record number %0d follows number %0d", number, 16'(next - 1));
+        kept_number = step >= 16'h8000 ? next + longint'(step) - 65536 : next + longint'(step);
+      end else begin
+        for (int i = 0; i < int'(step); i++) skipped.push_back(next + i);
+        gaps += int'(step);
+        kept_number = next + longint'(step);
+      end
+      next = kept_number + 1;
+      return problem;
+    endfunction
+
+    // the record being checked is the model's next
+    function void keep(int channel);
+      numbered = kept_number;
+      last[channel] = kept_number;
+      kept_channel = -1;
+    endfunction
+
+    // a dropped record takes the first skipped number after its channel's last record, below the record being
+    // checked when that is of its channel, and one that follows every received record takes the next number
+    function bit claim(int channel);
+      bit bounded;
+      bounded = channel == kept_channel;
+      foreach (skipped[i]) begin
+        if (skipped[i] > last[channel] && (!bounded || skipped[i] < kept_number)) begin
+          numbered = skipped[i];
+          last[channel] = numbered;
+          skipped.delete(i);
+          return 1;
+        end
+      end
+      if (bounded) return 0;
+      numbered = next;
+      last[channel] = numbered;
+      next++;
+      return 1;
+    endfunction
+
+    function int unexplained();
+      return unclaimed + skipped.size();
+    endfunction
+  endclass
+
   class estimator_model;
     est_channel_t channels [CHANNELS];
     bit [31:0] settings [4];
     int negated [CHANNELS];
+    record_numbering numbers;
     int quarter_sine [65] = '{
       0, 100, 201, 301, 401, 501, 601, 700, 799, 897, 995, 1092, 1189, 1285, 1380, 1474, 1567, 1659, 1751, 1841,
       1930, 2018, 2105, 2191, 2275, 2358, 2439, 2519, 2598, 2675, 2750, 2824, 2896, 2966, 3034, 3101, 3165, 3228,
@@ -43,10 +126,12 @@ package estimator_model_pkg;
       4016, 4035, 4051, 4064, 4075, 4084, 4090, 4094, 4095};
 
     function new();
+      numbers = new();
       reset();
     endfunction
 
     function void reset();
+      numbers.reset();
       settings[0] = 32'h0400_0eba;
       settings[1] = 32'h0400_0400;
       settings[2] = 32'h0400_0400;
@@ -310,7 +395,8 @@ package estimator_model_pkg;
       result.code_correction = int'(code);
 
       for (int k = 0; k < 6; k++) result.params[k] = 24'(state.params[k]);
-      result.beats[0] = {4'b1010, 7'(dump.channel), dump.generation, 16'(dump.block), 11'(dump.sample_index), 25'd0};
+      result.beats[0] = {4'b1010, 7'(dump.channel), dump.generation, 16'(dump.block), 11'(dump.sample_index), 9'd0,
+                         16'(numbers.numbered)};
       result.beats[1] = {dump.code_fraction, dump.carrier_phase};
       result.beats[2] = {16'd0, result.params[1], result.params[0]};
       result.beats[3] = {16'd0, result.params[3], result.params[2]};
