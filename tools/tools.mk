@@ -18,7 +18,7 @@ define SYNTH_RUN
 	grep -E '^(Warning|Note|Error)' $(2)/synth.log | grep -v BASE-00 || true
 endef
 
-SYNTH_SETTINGS = $(SYNTH) tools/synth.tcl $(SYNTH_LIBERTY) $(SYNTH_LEF) $(REMOVED_CELLS) $(THREADS)
+SYNTH_SETTINGS = $(SYNTH) tools/synth.tcl $(SYNTH_LIBERTY) $(SYNTH_LEF) $(REMOVED_CELLS) $(THREADS) CORE_PERIOD=$(CORE_PERIOD)
 SYNTH_SCRIPTS := tools/synth.tcl
 
 # ports of a level as a ports-only module: $(1) top, $(2) output .sv, $(3) RTL
