@@ -4,6 +4,12 @@ PDK_ROOT ?= /opt/pdk
 export PDK_ROOT
 
 BUILD := build
+
+# The grade that the layout closes at: clk_core's period in ns, which every constraint file
+# reads. Revision 2 has one layout a level, closed at the fast grade of 160 MHz and signed
+# off at both grades (each sign-off configuration sets the period of its own grade).
+CORE_PERIOD ?= 6.25
+export CORE_PERIOD
 KIT := $(BUILD)/kit
 STDCELL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

@@ -1,3 +1,9 @@
+# grade
+# One file serves both grades. The core period comes from the mode's variable CORE_PERIOD:
+# 7.272 ns at the standard grade (137.5 MHz) and 6.25 ns at the fast grade (160 MHz). In this
+# mode every clock runs at the shift period, and the core period bounds the resets.
+set core_period $::env(CORE_PERIOD)
+
 # shift clock
 # the tester drives every clock pin from one 25 MHz shift clock, so the two pins are timed as
 # synchronous clocks of the same waveform.
@@ -42,5 +48,5 @@ set_output_delay {*}$adc -min 0.0 [get_ports {scan_out[0]}]
 # resets
 # reset assertion is asynchronous to the shift clock and reaches every register straight from
 # the pin in this mode, so each reset gets one core period and no hold relation.
-set_max_delay 7.272 -ignore_clock_latency -from [get_ports {rst_core_n rst_adc_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_adc_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_adc_n}]

@@ -1,6 +1,15 @@
+# grade
+# One file serves both grades. The core period comes from the mode's variable CORE_PERIOD:
+# 7.272 ns at the standard grade (137.5 MHz) and 6.25 ns at the fast grade (160 MHz). Every
+# figure below that follows the core clock is derived from it: the setup uncertainty (3% of
+# the period, rounded up to the picosecond), the bounds of one core period on resets,
+# scan ports and crossings.
+set core_period $::env(CORE_PERIOD)
+set core_setup_uncertainty [expr {ceil(30.0 * $core_period) / 1000.0}]
+
 # clk_core: link receivers, estimator, loop filters and measurement stream
-create_clock -name clk_core -period 7.272 [get_ports clk_core]
-set_clock_uncertainty -setup 0.219 [get_clocks clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk_core]
 set_clock_uncertainty -hold 0.050 [get_clocks clk_core]
 
 # clk_adc: sample capture inside the partitions
@@ -56,23 +65,23 @@ set_output_delay {*}$register -min 0.0 $register_outputs
 # resets
 # reset assertion is asynchronous to every clock, so each reset pin gets one core period to the
 # synchronizers of both levels and, in shift, to every register, with no hold relation.
-set_max_delay 7.272 -ignore_clock_latency -from [get_ports {rst_core_n rst_adc_n rst_reg_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_adc_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_adc_n rst_reg_n}]
 
 # scan ports
 # in this mode the scan inputs reach only scan pins whose enable is held low, and the scan outputs
 # show registers of every clock that nothing outside samples, so both are bounded like asynchronous
 # ports rather than budgeted
-set_max_delay 7.272 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
-set_max_delay 7.272 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_max_delay $core_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # clock crossings
 # clk_reg and clk_core are asynchronous. The request and acknowledge cross through synchronizers
 # and the captured address and data are held still meanwhile, so each crossing is bounded to one
 # core period and hold is not timed.
-set_max_delay 7.272 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
-set_max_delay 7.272 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]

@@ -1,3 +1,9 @@
+# grade
+# One file serves both grades. The core period comes from the mode's variable CORE_PERIOD:
+# 7.272 ns at the standard grade (137.5 MHz) and 6.25 ns at the fast grade (160 MHz). In this
+# mode every clock runs at the shift period, and the core period bounds the resets.
+set core_period $::env(CORE_PERIOD)
+
 # shift clock
 # the tester drives every clock pin from one 25 MHz shift clock, so the three pins are timed as
 # synchronous clocks of the same waveform.
@@ -57,7 +63,7 @@ set_output_delay {*}$register -min 0.0 $register_outputs
 # resets are held inactive while shifting, so that port-to-port path changes no shifted bit, and
 # in the functional mode it starts at the synchronizers.
 set resets [get_ports {rst_core_n rst_adc_n rst_reg_n}]
-set_max_delay 7.272 -ignore_clock_latency -from $resets -to [all_registers]
+set_max_delay $core_period -ignore_clock_latency -from $resets -to [all_registers]
 set_false_path -hold -from $resets
 
 # Sign-off and the layout read the partitions through their functional timing views, where

@@ -88,7 +88,7 @@ endef
 # $(1) level, $(2) inputs of the stage
 define BACKEND_HASH
 	@$(PYTHON) scripts/input_hash.py $@ $(2) $(BACKEND_KIT) $(BACKEND_$(1)_SHIFT_SDC) $(BACKEND_$(1)_VIEWS) \
-	  --text '$(TOOL_VERSIONS)'
+	  --text '$(TOOL_VERSIONS)' --text 'CORE_PERIOD=$(CORE_PERIOD)'
 endef
 
 # partition stages, each on the database of the one before

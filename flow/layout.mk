@@ -44,7 +44,7 @@ define LAYOUT_RUN
 endef
 
 define LAYOUT_HASH
-	@$(PYTHON) scripts/input_hash.py $@ $(1) $(LAYOUT_KIT) --text '$(TOOL_VERSIONS)'
+	@$(PYTHON) scripts/input_hash.py $@ $(1) $(LAYOUT_KIT) --text '$(TOOL_VERSIONS)' --text 'CORE_PERIOD=$(CORE_PERIOD)'
 endef
 
 # partition
