@@ -171,9 +171,9 @@ HANDOFF_MEMORY_typ := typ_1p20V_25C
 HANDOFF_MEMORY_fast := fast_1p32V_m55C
 
 # The folder under build/ and the sign-off record that each level is handed
-# off from: the top of release 1.3 is the ECO'd one.
+# off from
 HANDOFF_FROM_band_correlator := band_correlator
-HANDOFF_FROM_vendome_corr := vendome_corr_eco1
+HANDOFF_FROM_vendome_corr := vendome_corr
 
 # $(1) level
 define HANDOFF_LEVEL
@@ -336,7 +336,7 @@ check-handoff-sdc: check-handoff-sdc-case $(HANDOFF_CHECK_LOGS)
 	    --build $(BUILD) --source $(HANDOFF_FROM_$(level)) --logs $(HANDOFF_CHECK)/$(level) || status=1;) exit $$status
 
 # the files, then the checks that read them
-handoff-files: backend-band backend-top eco-gds eco-abstract check-abstract-metal-case eco-check-lef $(HANDOFF_SDC_FILES) \
+handoff-files: backend-band backend-top check-abstract-metal-case $(HANDOFF_SDC_FILES) \
   $(HANDOFF_SDC)/band_correlator/record.hash $(call HANDOFF_VIEWS_OF,band_correlator) $(call HANDOFF_VIEWS_OF,vendome_corr) \
   $(HANDOFF_SDC)/vendome_corr/record.hash
 	@$(foreach level,band_correlator vendome_corr,$(PYTHON) scripts/check_handoff_sdc.py --level $(level) \
@@ -354,13 +354,11 @@ handoff: handoff-files check-handoff-sdc check-views
 
 # pictures of the layouts for the records, in 256 colours
 MAGICK ?= magick
-RECORD_PICTURES := runs/band_correlator_routed.png runs/vendome_corr_routed.png runs/vendome_corr_placed.png \
-  runs/vendome_corr_eco1_routed.png
+RECORD_PICTURES := runs/band_correlator_routed.png runs/vendome_corr_routed.png runs/vendome_corr_placed.png
 
 runs/band_correlator_routed.png: $(BACKEND_BAND)/final.png
 runs/vendome_corr_routed.png: $(BACKEND_TOP)/final.png
 runs/vendome_corr_placed.png: $(LAYOUT_TOP)/placed.png
-runs/vendome_corr_eco1_routed.png: $(BUILD)/vendome_corr_eco1/backend/final.png
 $(RECORD_PICTURES):
 	$(MAGICK) $< -colors 256 PNG8:$@
 
@@ -391,4 +389,3 @@ signoff:
 
 # project checks, after the netlists and folders that they read are named
 -include tests/checks.mk
--include eco/eco.mk

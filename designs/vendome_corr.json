@@ -97,7 +97,9 @@
       "+test=backpressure",
       "+test=phase_wrap",
       "+test=params",
-      "+test=adc_stop"
+      "+test=adc_stop",
+      "+test=record_numbers",
+      "+test=number_resets"
     ]
   },
   "spec": "doc/specification.rst",

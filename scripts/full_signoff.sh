@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Rebuilds both levels and the ECO of the top, signs each off whole and runs
+# Rebuilds both levels, signs each off whole and runs
 # the project's own checks. Every check runs even when an earlier one failed;
 # the build alone stops the run. The last lines give one verdict a level and a check.
 set -u
@@ -18,15 +18,15 @@ note() {
 }
 
 # build
-if ! make -j1 THREADS="$threads" kit backend-band backend-top eco-gds > "$logs/build.log" 2>&1; then
+if ! make -j1 THREADS="$threads" kit backend-band backend-top > "$logs/build.log" 2>&1; then
   tail -30 "$logs/build.log"
   note build "FAIL (see $logs/build.log)"
   failed=1
 else
   note build "done in $(( (SECONDS - start) / 60 )) min"
 
-  # sign-off of each level, partition first, then the ECO'd top
-  for level in band_correlator vendome_corr vendome_corr_eco1; do
+  # sign-off of each level, partition first
+  for level in band_correlator vendome_corr; do
     signoff run "signoff/$level.toml" ${record:+--record} > "$logs/signoff-$level.log" 2>&1
     status=$?
     verdict=$(grep -E '^SIGNOFF ' "$logs/signoff-$level.log" | tail -1 | cut -d' ' -f1-2)
@@ -54,15 +54,7 @@ else
     "shift clock-pin skew:shift-clock-skew-case shift-clock-skew"
     "strict antenna deck:check-antenna-strict"
     "load marks of the channel state:check-load-marks"
-    "ECO record numbers, unit bench:eco-unit-numbers"
-    "ECO frozen exceptions:eco-check-removed-list"
-    "ECO equivalence, routed:equiv-eco"
-    "ECO flat timing:eco-check-flat-timing"
-    "ECO scan shift, final:eco-check-scan"
-    "ECO reset:eco-check-reset"
-    "ECO hold buffers:eco-check-hold-buffers"
-    "ECO shift clock-pin skew:eco-shift-clock-skew"
-    "ECO strict antenna deck:eco-check-antenna"
+    "record numbers, unit bench:check-record-numbers"
   )
   for entry in "${checks[@]}"; do
     name=${entry%%:*}

@@ -98,3 +98,16 @@ top = "vendome_corr_tb"
 files = ["tb/correlator_model.sv", "tb/channel_tracker.sv", "tb/estimator_model.sv", "tb/vendome_corr_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=code_lengths"]
+
+# the record numbering's faults
+[[fault]]
+patch = "tests/faults/record_number_stuck.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/record_number_kept_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/record_number_start.patch"
+fails = "bench"

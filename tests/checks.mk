@@ -406,3 +406,26 @@ check-load-marks:
 	  || { tail -5 $(LOAD_MARKS)/rtl.pdr.log; echo 'load marks: FAIL'; exit 1; }
 	@grep -h 'was asserted in frame\|^Property proved' $(LOAD_MARKS)/kept_marks.pdr.log $(LOAD_MARKS)/rtl.pdr.log
 	@echo 'load marks: proved on the RTL, and fails with the marks kept across a capture'
+
+# record numbers of the measurement buffer across a full wrap and two resets
+# The second run takes a copy whose upper byte never counts, and must fail on a number.
+RECORD_NUMBERS := $(BUILD)/checks/record_numbers
+RECORD_NUMBERS_SOURCES := rtl/vendome_pkg.sv rtl/clock_gate.sv tests/models/sg13g2_slgcp_1.v
+RECORD_NUMBERS_BENCH := tests/unit/measurement_buffer_tb.sv
+
+.PHONY: check-record-numbers
+check-record-numbers:
+	@mkdir -p $(RECORD_NUMBERS)/broken
+	@$(call SIM_RUN,measurement_buffer_tb,$(RECORD_NUMBERS_SOURCES) rtl/measurement_buffer.sv $(RECORD_NUMBERS_BENCH),,$(RECORD_NUMBERS)/rtl.log) \
+	  && grep -q 'unit test: pass' $(RECORD_NUMBERS)/rtl.log \
+	  || { tail -20 $(RECORD_NUMBERS)/rtl.log; echo 'record numbers: FAIL'; exit 1; }
+	@grep '^unit test' $(RECORD_NUMBERS)/rtl.log
+	@sed 's/number_high <= number_high + 8.d1;/number_high <= number_high;/' rtl/measurement_buffer.sv \
+	  > $(RECORD_NUMBERS)/broken/measurement_buffer.sv
+	@! cmp -s rtl/measurement_buffer.sv $(RECORD_NUMBERS)/broken/measurement_buffer.sv \
+	  || { echo 'record numbers: the upper byte counter was not found for the broken copy'; exit 1; }
+	@! $(call SIM_RUN,measurement_buffer_tb,$(RECORD_NUMBERS_SOURCES) $(RECORD_NUMBERS)/broken/measurement_buffer.sv $(RECORD_NUMBERS_BENCH),,$(RECORD_NUMBERS)/broken.log) \
+	  && grep -q 'record number .*, expected' $(RECORD_NUMBERS)/broken.log \
+	  || { tail -20 $(RECORD_NUMBERS)/broken.log; echo 'record numbers: passed with the upper byte stuck'; exit 1; }
+	@grep -o 'unit test: fail.*' $(RECORD_NUMBERS)/broken.log
+	@echo 'record numbers: pass, and fail with the upper byte stuck'
