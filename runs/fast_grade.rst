@@ -1,0 +1,78 @@
+Fast grade: revision 2 at 6.25 ns
+==================================
+
+Revision 2 has one RTL and one layout a level, closed at 160 MHz (``clk_core`` 6.25 ns) and signed off at both grades. This record holds the runs that decided its changes.
+
+Release 1.3 timed at 6.25 ns
+----------------------------
+
+The routed layouts of release 1.3 (the partition of 1.2 and the ECO'd top) were timed by sign-off's timing group (``--only timing``) with ``band_correlator_160`` and ``vendome_corr_160``, on a copy of the release build. Partition: every item passed, worst setup +0.188 ns (``u_datapath.u_code.rate`` to ``wrap_fraction``), hold +0.070 ns, and the reset from ``rst_core_n`` to the registers in shift arrives 2.28 ns inside its bound of 6.25 ns, which is 3.97 ns with recovery. Top: setup -0.453 ns with 89 of 8,939 endpoints missing at the slow corner, recovery -0.006 ns, hold +0.075 ns. Its failing endpoints, by group, at the slow corner in the functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Worst slack (ns)
+     - Count
+     - Start of the worst path
+   * - ``u_params`` memory inputs
+     - -0.45
+     - 4
+     - ``u_estimator.state[2]``
+   * - ``u_history0`` to ``u_history3`` memory inputs
+     - -0.38 to -0.20
+     - 27
+     - ``u_estimator.state[2]``, ``g_band[2].u_receiver.link_valid``
+   * - ``u_registers`` access data, state, message valid, done, status
+     - -0.32
+     - 6
+     - ``u_register_port.access_address``
+   * - ``u_estimator.u_loop_filter.term``
+     - -0.25
+     - 17
+     - ``u_estimator.g_parameter[0].phase_value``
+   * - ``u_registers.block_most``
+     - -0.14
+     - 15
+     - ``g_band[2].u_receiver.link_valid``
+   * - ``u_merge.base``
+     - -0.13
+     - 1
+     - ``u_estimator.fit_busy``
+   * - ``u_estimator`` sine, cosine, partial, delay and amplitude values, tap delay
+     - -0.10 to -0.01
+     - 19
+     - phase table and parameter registers
+   * - recovery of ``history_reading[3]``
+     - -0.006
+     - 1
+     - ``u_reset_core.stage2`` through the scan bypass multiplexer and 18 buffers
+
+The worst path leaves ``u_estimator.state[2]`` at 3.56 ns (its clock gate's branch of the tree), passes 21 cells and reaches ``A_DIN[39]`` of ``u_params`` at 9.25 ns, while the memory's clock arrives at 1.87 ns of the next cycle and its setup time is 0.84 ns. A flop that drives a memory pin straight would arrive at about 4.3 ns against 7.1 ns required. The register file's decode of ``u_register_port.access_address`` takes 5.4 ns of logic. The top's flops sit 3.4 to 3.6 ns down the tree, because its port registers are balanced to the partitions' port registers.
+
+Planned changes
+---------------
+
+These are the changes that the paths above call for, before any of them was written.
+
+RTL, top level:
+
+* Every input of the five top memories (``u_params``, ``u_history0`` to ``u_history3``: enable, write, address and write data) comes from a flop with no logic between. The port arbitration stays ahead of that stage, so a write and a later read of the same word keep their order. Each read returns one cycle later, and the estimator's, the merge engine's and the register port's read pipelines take one more stage.
+* The estimator's control state that feeds the memory requests is duplicated where the paths still show it fanning out across the memory column.
+* The register file decodes the access address one cycle ahead into a registered select, so a register access takes one more core cycle before its acknowledge level turns.
+* The loop filter's term formation (shift and select of the parameter step) gets a register stage if the synthesized paths at 6.25 ns still fail there. The parameter update itself stays one cycle, and the residual that uses it is formed within 8 cycles.
+* The partition's RTL is not changed: its paths at 6.25 ns pass.
+
+Latency, counted in the Specification and the Interface manual: one core cycle more for every top memory read and write, for a register access, and for each fit's parameter and history reads. The fit figure (29,693 cycles in the bench at both grades before the change, goal 50,000) and the block figure (goal 5,600) stay within their goals.
+
+Constraints:
+
+* One file a level and mode with the core period from the mode variable ``CORE_PERIOD`` (7.272 or 6.25), and the setup uncertainty, the partition's 60/40 link split and the bounds of one core period derived from it.
+* Reset distribution bounded in both modes: 1.9 ns from the top's reset ports to the partitions' reset pins, and 4.0 ns from a partition's reset pins to its registers, recovery included. Both bounds are tighter than one core period at either grade.
+
+Layout:
+
+* Outline, pins and pin order of release 1.3 at both levels; the flow closes at 6.25 ns and is signed off at both grades.
+* A reset tree at each level built ahead of timing repair from the reset synchronizers' bypass multiplexers: at the top to the four partitions' pins, in place of the repair buffers that the ECO of 1.3 left on that net; in the partition to its registers.
+* Each level's clock tree built to 0.125 ns of skew at its port registers, so that the flat port register skew stays within 0.250 ns at both grades.
+* The memories' early clock kept: the top's memory clock pins about 1.7 ns ahead of its flops at the slow corner, which the reads close on at 6.25 ns.
