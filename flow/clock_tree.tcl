@@ -322,7 +322,12 @@ foreach clock [lsort -unique [lmap item $crossing_pins {lindex $item 1}]] {
     set box [$iterm getBBox]
     set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
     if {$distance > 100 * $dbu} {
-      error "crossing register [[$iterm getInst] getName] lies [expr {$distance / $dbu}] um from the others on $clock"
+      # the placer may pull a synchronizer's last stage towards its loads: bring it
+      # back beside the others, where the legalizer below finds it a site
+      set inst [$iterm getInst]
+      $inst setLocation [expr {int($x)}] [expr {int($y)}]
+      $inst setPlacementStatus PLACED
+      puts [format "crossing register %s moved %.0f um, beside the others on %s" [$inst getName] [expr {$distance / $dbu}] $clock]
     }
     $iterm connect $net
     lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
