@@ -50,3 +50,7 @@ set_output_delay {*}$adc -min 0.0 [get_ports {scan_out[0]}]
 # the pin in this mode, so each reset gets one core period and no hold relation.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_adc_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_adc_n}]
+
+# The top takes 1.9 ns of that period to bring each reset to these pins, so
+# the registers get 4.0 ns from the pins, recovery included, at both grades.
+set_max_delay 4.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_adc_n}] -to [all_registers]

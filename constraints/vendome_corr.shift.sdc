@@ -68,12 +68,13 @@ set_false_path -hold -from $resets
 
 # Sign-off and the layout read the partitions through their functional timing views, where
 # the reset pins reach only the synchronizers. In this mode the bypass carries the reset on into
-# every register of the partition, up to 4.3 ns inside, so against those views the top brings
-# each reset to the partitions' pins within 2.5 ns. The bound ends on the view's own reset check,
-# which stays timed. The partition's shift views carry that depth in their reset checks, where the
-# bound above ends, and timed flat the bound above reaches the partitions' registers itself.
+# every register of the partition, within 4.0 ns of its pins by the partition's own bound, so
+# against those views the top brings each reset to the partitions' pins within 1.9 ns. The bound
+# ends on the view's own reset check, which stays timed. The partition's shift views carry that
+# depth in their reset checks, where the bound above ends, and timed flat the bound above reaches
+# the partitions' registers itself.
 set functional_views [get_lib_cells -quiet {band_correlator_slow/* band_correlator_typ/* band_correlator_fast/*}]
 if {[llength $functional_views]} {
   set partition_views [get_cells {u_band0 u_band1 u_band2 u_band3}]
-  set_max_delay 2.5 -ignore_clock_latency -from $resets -to [get_pins -of_objects $partition_views -filter {name =~ rst_*}]
+  set_max_delay 1.9 -ignore_clock_latency -from $resets -to [get_pins -of_objects $partition_views -filter {name =~ rst_*}]
 }

@@ -100,7 +100,7 @@ $(BACKEND_BAND)/clock_tree.odb: $(BACKEND_BAND)/clock_tree.hash
 	$(call BACKEND_RUN,BAND,$(BACKEND_BAND),clock_tree,flow/clock_tree.tcl,band_correlator,$(LAYOUT_BAND_SDC),$(LAYOUT_BAND)/placed.odb,slow fast)
 
 $(BACKEND_BAND)/post_cts.hash: FORCE $(BACKEND_BAND)/clock_tree.odb
-	$(call BACKEND_HASH,BAND,flow/post_cts.tcl $(BACKEND_BAND)/clock_tree.odb $(LAYOUT_BAND_SDC))
+	$(call BACKEND_HASH,BAND,flow/post_cts.tcl flow/reset_tree.tcl $(BACKEND_BAND)/clock_tree.odb $(LAYOUT_BAND_SDC))
 
 $(BACKEND_BAND)/post_cts.odb: $(BACKEND_BAND)/post_cts.hash $(BACKEND_BAND)/clock_tree.odb
 	$(call BACKEND_RUN,BAND,$(BACKEND_BAND),post_cts,flow/post_cts.tcl,band_correlator,$(LAYOUT_BAND_SDC),$(BACKEND_BAND)/clock_tree.odb,slow fast)
@@ -174,7 +174,7 @@ $(BACKEND_TOP)/clock_tree.odb: $(BACKEND_TOP)/clock_tree.hash
 	$(call BACKEND_RUN,TOP,$(BACKEND_TOP),clock_tree,flow/clock_tree.tcl,vendome_corr,$(LAYOUT_TOP_SDC),$(LAYOUT_TOP)/placed.odb,slow fast,PARTITION_LATENCY='$(abspath $(ABSTRACT_BAND))/band_correlator_slow.latency')
 
 $(BACKEND_TOP)/post_cts.hash: FORCE $(BACKEND_TOP)/clock_tree.odb
-	$(call BACKEND_HASH,TOP,flow/post_cts.tcl $(BACKEND_TOP)/clock_tree.odb $(LAYOUT_TOP_SDC))
+	$(call BACKEND_HASH,TOP,flow/post_cts.tcl flow/reset_tree.tcl $(BACKEND_TOP)/clock_tree.odb $(LAYOUT_TOP_SDC))
 
 $(BACKEND_TOP)/post_cts.odb: $(BACKEND_TOP)/post_cts.hash $(BACKEND_TOP)/clock_tree.odb
 	$(call BACKEND_RUN,TOP,$(BACKEND_TOP),post_cts,flow/post_cts.tcl,vendome_corr,$(LAYOUT_TOP_SDC),$(BACKEND_TOP)/clock_tree.odb,slow fast)

@@ -166,11 +166,12 @@ foreach clock [lmap item [all_clocks] {get_full_name [get_property $item sources
 }
 
 # Register tree. IHP's Liberty allows a fanout of 8 on every pin, clock
-# pins included. Skew is bounded at 0.15 ns (2% of the core period), since
-# port registers must stay near the mean arrival and the builder would
-# otherwise spend skew on timing.
+# pins included. Skew is bounded at 0.125 ns (2% of the fast grade's core
+# period), half of the flat port register skew that the two levels share,
+# since port registers must stay near the mean arrival and the builder
+# would otherwise spend skew on timing.
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_8 -sink_clustering_size 8 -max_skew 0.15
+clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_8 -sink_clustering_size 8 -max_skew 0.125
 set_propagated_clock [all_clocks]
 
 # Memory clock pins of one clock that lie within 100 um of each other share

@@ -62,6 +62,8 @@ if {[llength $chained] > 0} {
   remove_buffers {*}$chained
 }
 
+source [file join [file dirname [info script]] reset_tree.tcl]
+
 # Every port that switches gets a buffer of its own, which sign-off asks
 # for. Constant ports and clocks are left as they are.
 buffer_ports -inputs -outputs
