@@ -176,13 +176,14 @@ module merge_engine #(
 
   assign memory_band = band;
 
-  // a read issued in slot s is seen on read_data in slot s + 3
+  // a read issued in slot s is seen on read_data in the same slot of the next period, behind the
+  // memories' input stage
 
-  // sums of one tap, taken from the beat as it arrives: the prompt beats in slot 3 of period 0
-  // and slot 0 of period 1, the beat of tap k in slot 3 of period k + 1; a tap whose sums straddle
-  // two beats takes its I sum from the top slice of the beat before
-  assign sums_arrive = (slot == 2'd3 && period <= 4'(TAPS)) || (slot == 2'd0 && period == 4'd1);
-  assign sums_slice = slice_of(slot == 2'd0 ? 5'(2 * PROMPT) : {tap, 1'b0});
+  // sums of one tap, taken from the beat as it arrives: the prompt beats in slots 0 and 1 of
+  // period 1, the beat of tap k in slot 0 of period k + 2; a tap whose sums straddle two beats
+  // takes its I sum from the top slice of the beat before
+  assign sums_arrive = (slot == 2'd0 && period != 4'd0 && period <= 4'(TAPS + 1)) || (slot == 2'd1 && period == 4'd1);
+  assign sums_slice = slice_of(slot == 2'd1 ? 5'(2 * PROMPT) : {tap - 4'd1, 1'b0});
   assign sums_load = busy && sums_arrive;
 
   clock_gate u_sums_gate (
@@ -203,7 +204,7 @@ module merge_engine #(
 
   // the prompt word and each tap word are registered behind the band multiplexer and held for
   // four cycles, so the alignment and the merge start from flops
-  assign average_load = busy && slot == 2'd1 && period != 4'd0;
+  assign average_load = busy && slot == 2'd2 && period != 4'd0;
 
   clock_gate u_average_gate (
     .clk(clk),
@@ -229,7 +230,7 @@ module merge_engine #(
     endcase
   end
 
-  assign side_load = busy && slot == 2'd0 && period >= 4'd2;
+  assign side_load = busy && slot == 2'd1 && period >= 4'd2;
 
   clock_gate u_side_gate (
     .clk(clk),
@@ -242,7 +243,7 @@ module merge_engine #(
     side <= side_next;
   end
 
-  // sign of the dump against the averaged prompt, from the prompt words held in slot 2 of
+  // sign of the dump against the averaged prompt, from the prompt words held in slot 3 of
   // period 1 and ready three cycles later
   prompt_alignment u_alignment (
     .clk(clk),
@@ -253,7 +254,7 @@ module merge_engine #(
   );
 
   always_ff @(posedge clk) begin
-    if (period == 4'd2 && slot == 2'd1) begin
+    if (period == 4'd2 && slot == 2'd2) begin
       negate <= negate_now;
     end
   end
@@ -273,6 +274,17 @@ module merge_engine #(
 
   // the state word is written while the merge output is idle, so it is zero
   assign memory_write_data = merged_valid ? {side, merged_average} : 64'd0;
+
+`ifndef SYNTHESIS
+  // every load of read data three cycles after its read leaves for the port
+  logic reads_header;
+
+  assign reads_header = period - 4'd2 < 4'd6;
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   sums_load || (average_load && !first) || (side_load && reads_header)
+                   |-> $past(memory_request && !memory_write, 3));
+`endif
 
   // beat of the dump that holds sum number index
   function automatic logic [3:0] beat_of(logic [4:0] index);

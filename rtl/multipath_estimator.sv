@@ -139,10 +139,10 @@ module multipath_estimator #(
   logic [3:0] read_pass;
   logic tap_space;
   logic [1:0] param_issue;
-  logic [1:0] read_valid;
-  logic [3:0] read_index [2];
-  logic [1:0] param_valid;
-  logic [1:0] param_index [2];
+  logic [2:0] read_valid;
+  logic [3:0] read_index [3];
+  logic [2:0] param_valid;
+  logic [1:0] param_index [3];
   logic [1:0] write_issue;
   logic state_written;
 
@@ -311,14 +311,15 @@ module multipath_estimator #(
     group_enable[PHASES] = advance && (load_phase[0] || (update_enable && update_kind == PHASE));
     group_enable[PHASES + 1] = advance && (load_phase[1] || (update_enable && update_kind == PHASE));
     for (int k = 0; k < 6; k++) begin
-      group_enable[SIDE + k] = tap_arrives && read_index[1] == 4'(k);
+      group_enable[SIDE + k] = tap_arrives && read_index[2] == 4'(k);
     end
   end
 
   // memory requests: the state word, then the taps of every iteration in turn
   always_comb begin
     tap_space = 3'(tap_count) + 3'(read_valid[0] && read_index[0] != 4'(TAPS))
-              + 3'(read_valid[1] && read_index[1] != 4'(TAPS)) < 3'd2;
+              + 3'(read_valid[1] && read_index[1] != 4'(TAPS))
+              + 3'(read_valid[2] && read_index[2] != 4'(TAPS)) < 3'd2;
     hist_request = 1'b0;
     hist_write = 1'b0;
     hist_address = history_base + 8'(read_tap);
@@ -359,9 +360,9 @@ module multipath_estimator #(
   end
 
   always_comb begin
-    read_arrives = read_valid[1];
-    tap_arrives = read_arrives && read_index[1] != 4'(TAPS);
-    state_arrives = read_arrives && read_index[1] == 4'(TAPS);
+    read_arrives = read_valid[2];
+    tap_arrives = read_arrives && read_index[2] != 4'(TAPS);
+    state_arrives = read_arrives && read_index[2] == 4'(TAPS);
   end
 
   // fit control
@@ -476,7 +477,7 @@ module multipath_estimator #(
     finished = (!correction_valid || correction_ready) && (!record_valid || record_ready) && state_written;
   end
 
-  // read data arrive two cycles after the request is taken
+  // read data arrive three cycles after the request is taken
   always_ff @(posedge clk_fit or negedge rst_n) begin
     if (!rst_n) begin
       state_requested <= 1'b0;
@@ -485,6 +486,7 @@ module multipath_estimator #(
       read_valid <= '0;
       read_index[0] <= '0;
       read_index[1] <= '0;
+      read_index[2] <= '0;
     end else begin
       if (state == IDLE) begin
         state_requested <= 1'b0;
@@ -501,6 +503,8 @@ module multipath_estimator #(
       read_index[0] <= state_requested ? read_tap : 4'(TAPS);
       read_valid[1] <= read_valid[0];
       read_index[1] <= read_index[0];
+      read_valid[2] <= read_valid[1];
+      read_index[2] <= read_index[1];
     end
   end
 
@@ -509,11 +513,14 @@ module multipath_estimator #(
       param_valid <= '0;
       param_index[0] <= '0;
       param_index[1] <= '0;
+      param_index[2] <= '0;
     end else begin
       param_valid[0] <= state == LOAD && param_issue != 2'd3;
       param_index[0] <= param_issue;
       param_valid[1] <= param_valid[0];
       param_index[1] <= param_index[0];
+      param_valid[2] <= param_valid[1];
+      param_index[2] <= param_index[1];
     end
   end
 
@@ -1024,7 +1031,7 @@ module multipath_estimator #(
 
   // parameter loads, with the starting parameters in place of the memory at a first fit
   always_comb begin
-    loaded_word = param_valid[1] ? param_index[1] : 2'd3;
+    loaded_word = param_valid[2] ? param_index[2] : 2'd3;
     param_load = param_read_data[47:0];
     if (first) begin
       param_load = loaded_word == 2'd2 ? {24'd0, 4'd0, echo_start, 8'd0} : 48'd0;
@@ -1116,6 +1123,17 @@ module multipath_estimator #(
     record_code_fraction = {code_fraction_high, code_fraction_low};
     record_parameters = {phase[1], delay[1], amplitude[1], phase[0], delay[0], amplitude[0]};
   end
+
+`ifndef SYNTHESIS
+  // two tap entries, and every load of read data three cycles after its request
+  assert property (@(posedge clk) disable iff (!rst_n) tap_arrives |-> tap_count != 2'd2);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   read_arrives |-> $past(hist_request && hist_grant && !hist_write, 3));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   param_valid[2] && !first |-> $past(param_request && !param_write, 3));
+`endif
 
   function automatic logic [1:0] band_of(logic [6:0] number);
     if (number >= 7'd60) begin

@@ -47,11 +47,13 @@ module register_file
     IDLE,
     MESSAGE,
     MAP_READ,
+    MAP_STAGE,
     MAP_WAIT,
     MAP_DATA,
     MAP_WRITE,
     PARAM_WAIT,
     PARAM_READ,
+    PARAM_STAGE,
     PARAM_PAUSE,
     PARAM_DATA,
     PARAM_WRITE
@@ -228,7 +230,8 @@ module register_file
   end
 
   assign fit_quiet = !fit_busy && !fit_start && !fit_start_delayed;
-  assign param_hold = state == PARAM_WAIT || state == PARAM_READ || state == PARAM_PAUSE || state == PARAM_DATA || state == PARAM_WRITE;
+  assign param_hold = state == PARAM_WAIT || state == PARAM_READ || state == PARAM_STAGE || state == PARAM_PAUSE
+                    || state == PARAM_DATA || state == PARAM_WRITE;
   assign param_half = param_index[0] ? memory_read_data[47:24] : memory_read_data[23:0];
 
   // access sequence
@@ -318,8 +321,12 @@ module register_file
         MAP_READ: begin
           if (memory_grant) begin
             memory_request <= 1'b0;
-            state <= MAP_WAIT;
+            state <= MAP_STAGE;
           end
+        end
+
+        MAP_STAGE: begin
+          state <= MAP_WAIT;
         end
 
         MAP_WAIT: begin
@@ -360,8 +367,12 @@ module register_file
         PARAM_READ: begin
           if (memory_grant) begin
             memory_request <= 1'b0;
-            state <= PARAM_PAUSE;
+            state <= PARAM_STAGE;
           end
+        end
+
+        PARAM_STAGE: begin
+          state <= PARAM_PAUSE;
         end
 
         PARAM_PAUSE: begin
@@ -533,5 +544,11 @@ module register_file
       access_read_data <= read_word;
     end
   end
+
+`ifndef SYNTHESIS
+  // the map and parameter words are taken three cycles after their read is granted
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   state == MAP_DATA || state == PARAM_DATA |-> $past(memory_request && memory_grant && !memory_write, 3));
+`endif
 
 endmodule

@@ -69,10 +69,15 @@ module vendome_corr (
   logic        history_write [BANDS];
   logic [7:0]  history_address [BANDS];
   logic [63:0] history_write_data [BANDS];
+  logic        history_pin_enable [BANDS];
+  logic        history_pin_write [BANDS];
+  logic [7:0]  history_pin_address [BANDS];
+  logic [63:0] history_pin_write_data [BANDS];
   logic [63:0] history_read_data [BANDS];
   logic [63:0] history_read [BANDS];
   logic [3:0]  history_reading;
   logic [3:0]  history_capture_clk;
+  logic [1:0]  hist_band_staged;
   logic [1:0]  hist_band_delayed;
   logic [1:0]  hist_band_read;
 
@@ -107,6 +112,10 @@ module vendome_corr (
   logic [63:0] params_write_data;
   logic [63:0] params_read_data;
   logic [63:0] params_read;
+  logic        params_pin_enable;
+  logic        params_pin_write;
+  logic [7:0]  params_pin_address;
+  logic [63:0] params_pin_write_data;
   logic        params_reading;
   logic        params_capture_clk;
 
@@ -319,11 +328,28 @@ module vendome_corr (
       end
     end
 
+    // input stage, placed by its memory; the enable alone guards the macro, so address and data
+    // carry no reset
+    always_ff @(posedge clk_core or negedge rst_core_sync) begin
+      if (!rst_core_sync) begin
+        history_pin_enable[band] <= 1'b0;
+        history_pin_write[band] <= 1'b0;
+      end else begin
+        history_pin_enable[band] <= history_enable[band];
+        history_pin_write[band] <= history_write[band];
+      end
+    end
+
+    always_ff @(posedge clk_core) begin
+      history_pin_address[band] <= history_address[band];
+      history_pin_write_data[band] <= history_write_data[band];
+    end
+
     always_ff @(posedge clk_core or negedge rst_core_sync) begin
       if (!rst_core_sync) begin
         history_reading[band] <= 1'b0;
       end else begin
-        history_reading[band] <= history_enable[band] && !history_write[band];
+        history_reading[band] <= history_pin_enable[band] && !history_pin_write[band];
       end
     end
 
@@ -368,49 +394,52 @@ module vendome_corr (
   // history memories
   sram_1p_256x64 u_history0 (
     .clk(clk_core),
-    .enable(history_enable[0]),
-    .write(history_write[0]),
-    .address(history_address[0]),
-    .write_data(history_write_data[0]),
+    .enable(history_pin_enable[0]),
+    .write(history_pin_write[0]),
+    .address(history_pin_address[0]),
+    .write_data(history_pin_write_data[0]),
     .read_data(history_read_data[0])
   );
 
   sram_1p_256x64 u_history1 (
     .clk(clk_core),
-    .enable(history_enable[1]),
-    .write(history_write[1]),
-    .address(history_address[1]),
-    .write_data(history_write_data[1]),
+    .enable(history_pin_enable[1]),
+    .write(history_pin_write[1]),
+    .address(history_pin_address[1]),
+    .write_data(history_pin_write_data[1]),
     .read_data(history_read_data[1])
   );
 
   sram_1p_256x64 u_history2 (
     .clk(clk_core),
-    .enable(history_enable[2]),
-    .write(history_write[2]),
-    .address(history_address[2]),
-    .write_data(history_write_data[2]),
+    .enable(history_pin_enable[2]),
+    .write(history_pin_write[2]),
+    .address(history_pin_address[2]),
+    .write_data(history_pin_write_data[2]),
     .read_data(history_read_data[2])
   );
 
   sram_1p_256x64 u_history3 (
     .clk(clk_core),
-    .enable(history_enable[3]),
-    .write(history_write[3]),
-    .address(history_address[3]),
-    .write_data(history_write_data[3]),
+    .enable(history_pin_enable[3]),
+    .write(history_pin_write[3]),
+    .address(history_pin_address[3]),
+    .write_data(history_pin_write_data[3]),
     .read_data(history_read_data[3])
   );
 
   // estimator side of the history ports
   assign hist_grant = hist_request && !receiver_request[hist_band];
 
+  // the band follows the read through the input stage, the macro and the capture
   always_ff @(posedge clk_core or negedge rst_core_sync) begin
     if (!rst_core_sync) begin
+      hist_band_staged <= 2'd0;
       hist_band_delayed <= 2'd0;
       hist_band_read <= 2'd0;
     end else begin
-      hist_band_delayed <= hist_band;
+      hist_band_staged <= hist_band;
+      hist_band_delayed <= hist_band_staged;
       hist_band_read <= hist_band_delayed;
     end
   end
@@ -423,11 +452,27 @@ module vendome_corr (
   assign params_address = param_request ? param_address : register_param_address;
   assign params_write_data = param_request ? param_write_data : register_param_write_data;
 
+  // input stage
+  always_ff @(posedge clk_core or negedge rst_core_sync) begin
+    if (!rst_core_sync) begin
+      params_pin_enable <= 1'b0;
+      params_pin_write <= 1'b0;
+    end else begin
+      params_pin_enable <= params_enable;
+      params_pin_write <= params_write;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    params_pin_address <= params_address;
+    params_pin_write_data <= params_write_data;
+  end
+
   always_ff @(posedge clk_core or negedge rst_core_sync) begin
     if (!rst_core_sync) begin
       params_reading <= 1'b0;
     end else begin
-      params_reading <= params_enable && !params_write;
+      params_reading <= params_pin_enable && !params_pin_write;
     end
   end
 
@@ -444,10 +489,10 @@ module vendome_corr (
 
   sram_1p_256x64 u_params (
     .clk(clk_core),
-    .enable(params_enable),
-    .write(params_write),
-    .address(params_address),
-    .write_data(params_write_data),
+    .enable(params_pin_enable),
+    .write(params_pin_write),
+    .address(params_pin_address),
+    .write_data(params_pin_write_data),
     .read_data(params_read_data)
   );
 
@@ -598,5 +643,16 @@ module vendome_corr (
     .fit_busy(fit_busy),
     .channel_fitted(channel_fitted)
   );
+
+`ifndef SYNTHESIS
+  // each capture follows its read at the arbitration by the input stage and the macro
+  for (genvar band = 0; band < BANDS; band++) begin : g_read_check
+    assert property (@(posedge clk_core) disable iff (!rst_core_sync)
+                     history_reading[band] == $past(history_enable[band] && !history_write[band], 2));
+  end
+
+  assert property (@(posedge clk_core) disable iff (!rst_core_sync)
+                   params_reading == $past(params_enable && !params_write, 2));
+`endif
 
 endmodule
