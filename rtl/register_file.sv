@@ -68,15 +68,18 @@ module register_file
   state_t      state;
   kind_t       kind;
   logic        begin_access;
+  logic        access_decoded;
+  logic        decode_clk;
+  logic        is_simple;
   logic        is_config;
   logic        is_control;
-  logic        is_param;
   logic [1:0]  target_band;
   logic [4:0]  target_channel;
   logic [6:0]  number;
   logic        channel_valid;
   logic [6:0]  param_number;
   logic [2:0]  param_index;
+  logic        param_address_valid;
   logic        param_valid;
   logic [7:0]  param_word;
   logic [3:0]  map_index;
@@ -119,24 +122,48 @@ module register_file
   logic        write_clk;
   logic        read_clk;
 
-  assign begin_access = (state == IDLE) && access_start;
+  // The address is decoded in the cycle of access_start and the access begins a cycle later
+  // from the registered selects. The address holds until the next start, so the selects need
+  // no reset.
+  clock_gate u_decode_gate (
+    .clk(clk),
+    .enable(access_start),
+    .scan_en(scan_en),
+    .gated_clk(decode_clk)
+  );
 
-  // address decode
+  always_ff @(posedge decode_clk) begin
+    is_simple <= access_address[15:3] == 13'd0;
+    is_config <= access_address[15:10] == 6'b000100;
+    is_control <= access_address[15:7] == 9'b000110000;
+    target_band <= decode_band(access_address);
+    target_channel <= decode_channel(access_address);
+    number <= {decode_band(access_address), 4'd0} + {2'd0, decode_band(access_address), 2'd0}
+            + {2'd0, decode_channel(access_address)};
+    channel_valid <= decode_channel(access_address) < 5'd20;
+    param_address_valid <= access_address[15:10] == 6'b001000 && access_address[9:3] < 7'd80
+                           && access_address[2:0] < 3'd6;
+    param_word <= {access_address[9:3], 1'b0} + {1'b0, access_address[9:3]} + {6'd0, access_address[2:1]};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_decoded <= 1'b0;
+    end else begin
+      access_decoded <= access_start;
+    end
+  end
+
+  assign begin_access = (state == IDLE) && access_decoded;
+
+  // lookups from the registered selects
   assign enable_wide = 128'(channel_enable);
   assign generation_wide = 128'(channel_generation);
   assign fitted_wide = 128'(channel_fitted);
   assign map_valid_wide = 16'(map_valid);
-  assign is_config = access_address[15:10] == 6'b000100;
-  assign is_control = access_address[15:7] == 9'b000110000;
-  assign is_param = access_address[15:10] == 6'b001000;
-  assign target_band = is_config ? access_address[9:8] : access_address[6:5];
-  assign target_channel = is_config ? access_address[7:3] : access_address[4:0];
-  assign number = {target_band, 4'd0} + {2'd0, target_band, 2'd0} + {2'd0, target_channel};
-  assign channel_valid = target_channel < 5'd20;
   assign param_number = access_address[9:3];
   assign param_index = access_address[2:0];
-  assign param_valid = is_param && (param_number < 7'd80) && (param_index < 3'd6) && fitted_wide[param_number];
-  assign param_word = {param_number, 1'b0} + {1'b0, param_number} + {6'd0, param_index[2:1]};
+  assign param_valid = param_address_valid && fitted_wide[param_number];
 
   // configuration map: eight written flags a channel, in the spare words of the parameter memory
   assign map_index = number[6:3];
@@ -158,7 +185,7 @@ module register_file
   end
 
   // status
-  assign status_clear = (begin_access && access_write && access_address == 16'h0001) ? access_write_data[5:0] : 6'd0;
+  assign status_clear = (begin_access && access_write && is_simple && access_address[2:0] == 3'd1) ? access_write_data[5:0] : 6'd0;
   assign refuse = (begin_access && access_write && is_control && channel_valid && access_write_data[0] && !enable_wide[number] && !map_valid_wide[map_index])
                || (state == MAP_DATA && kind == KIND_ENABLE && !map_complete);
 
@@ -170,7 +197,7 @@ module register_file
     end
   end
 
-  assign dropped_clear = begin_access && access_write && access_address == 16'h0002;
+  assign dropped_clear = begin_access && access_write && is_simple && access_address[2:0] == 3'd2;
 
   clock_gate u_dropped_gate (
     .clk(clk),
@@ -203,7 +230,7 @@ module register_file
   end
 
   // the longest block moves only with a notice or a clear
-  assign block_clear = begin_access && access_write && access_address == 16'h0003;
+  assign block_clear = begin_access && access_write && is_simple && access_address[2:0] == 3'd3;
 
   clock_gate u_block_gate (
     .clk(clk),
@@ -251,8 +278,8 @@ module register_file
       channel_event <= 1'b0;
       case (state)
         IDLE: begin
-          if (access_start) begin
-            if (is_param && param_valid) begin
+          if (access_decoded) begin
+            if (param_valid) begin
               state <= PARAM_WAIT;
             end else if (access_write) begin
               access_done <= 1'b1;
@@ -407,7 +434,7 @@ module register_file
 
   // Settings words. The gate also opens during reset, because their reset value is not zero and
   // a two-state simulator sees no reset edge when the core reset is low from the start.
-  assign settings_load = (begin_access && access_write && access_address[15:2] == 14'd1) || !rst_n;
+  assign settings_load = (begin_access && access_write && is_simple && access_address[2]) || !rst_n;
 
   clock_gate u_settings_gate (
     .clk(clk),
@@ -508,21 +535,23 @@ module register_file
   assign read_load = begin_access || (state == PARAM_DATA && !access_write);
 
   always_comb begin
-    case (access_address)
-      16'h0000: read_word = ID_VALUE;
-      16'h0001: read_word = {26'd0, status};
-      16'h0002: read_word = {16'd0, dropped};
-      16'h0003: read_word = {16'd0, block_most};
-      16'h0004: read_word = settings[31:0];
-      16'h0005: read_word = settings[63:32];
-      16'h0006: read_word = settings[95:64];
-      16'h0007: read_word = settings[127:96];
-      default: read_word = 32'd0;
+    case (access_address[2:0])
+      3'd0: read_word = ID_VALUE;
+      3'd1: read_word = {26'd0, status};
+      3'd2: read_word = {16'd0, dropped};
+      3'd3: read_word = {16'd0, block_most};
+      3'd4: read_word = settings[31:0];
+      3'd5: read_word = settings[63:32];
+      3'd6: read_word = settings[95:64];
+      default: read_word = settings[127:96];
     endcase
+    if (!is_simple) begin
+      read_word = 32'd0;
+    end
     if (is_control && channel_valid) begin
       read_word = {30'd0, generation_wide[number], enable_wide[number]};
     end
-    if (access_write || (is_param && param_valid)) begin
+    if (access_write || param_valid) begin
       read_word = 32'd0;
     end
     if (state == PARAM_DATA) begin
@@ -544,6 +573,14 @@ module register_file
       access_read_data <= read_word;
     end
   end
+
+  function automatic logic [1:0] decode_band(logic [15:0] address);
+    return address[15:10] == 6'b000100 ? address[9:8] : address[6:5];
+  endfunction
+
+  function automatic logic [4:0] decode_channel(logic [15:0] address);
+    return address[15:10] == 6'b000100 ? address[7:3] : address[4:0];
+  endfunction
 
 `ifndef SYNTHESIS
   // the map and parameter words are taken three cycles after their read is granted
