@@ -93,6 +93,38 @@ Four link receivers merge each dump into the band's tap-history memory, after al
 
 The estimator's parameter update (a power-of-two step, a 24-bit add and saturation) takes one cycle. The residual that uses an updated parameter is formed within 8 cycles of it: triangle and phase table, a first multiply over two cycles, a second multiply over two cycles, and the path sum and residual.
 
+Latencies
+~~~~~~~~~
+
+Revision 2 adds one core cycle to every access of a top memory and one to every register access, so that no logic stands between a flop and a memory input pin and the register file's address decode has a cycle of its own. The parameter update still takes one cycle, and the residual that uses it is still formed within 8 cycles. The table counts core cycles from the cycle in which a request is granted at a memory's port, or in which the register port starts an access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Core cycles
+     - Release 1.3
+   * - top memory write, grant to the memory's clock edge that writes the word
+     - 2
+     - 1
+   * - top memory read, grant to the cycle in which the read data can be used
+     - 3
+     - 2
+   * - register access to ID, STATUS, DROPPED, BLOCKCYC, a setting or CONTROL read, ``access_start`` to ``access_done``
+     - 2
+     - 1
+   * - register access in the core, synchronized request to acknowledge level, same registers
+     - 4
+     - 3
+   * - configuration flag or PARAM word, read grant to its use in the register file
+     - 3
+     - 2
+   * - fit, ``fit_start`` to ``correction_valid`` with every request granted
+     - ``32 TAPS + 126``
+     - ``32 TAPS + 125``
+
+Each of these adds the one cycle of the memory input stage or of the address decode, and a fit adds one cycle because its loads end with the state word. A register access that reads or writes the parameter memory gains both cycles. The fit's taps arrive with no spare cycle before their use, so an estimator read that waits behind a receiver or the merge engine stops the fit for as many cycles as it waits.
+
 Memories
 --------
 
@@ -127,6 +159,8 @@ Memories
 
 Every memory stands behind a wrapper. ``A_DLY`` and ``B_DLY`` are tied high, the BIST inputs are tied off and the bit masks write whole words. The read clock-to-data time is 5.4 ns at the slow corner against a 7.272 ns period, so every read data bit is registered at the macro's pin, and those flops are placed along the pin edge. Input hold at a memory is up to 1.38 ns at the slow corner and 0.64 ns at the fast one. The memories' clock pins are therefore taken from the tree about 1 ns ahead of the flops that drive and capture them, which covers most of that hold and costs the read path, whose input setup has about 4 ns to spare, the same time.
 
+Every input of the five top memories (enable, write, address and write data) comes from a flop with no logic between the flop and the macro pin. This input stage follows the port arbitration, one register set a memory, so requests keep their order through it and each set can be placed at its memory. The enable and write flops are reset. The address and write data flops are not, because the registered enable alone decides whether the memory is accessed. Release 1.3 drove the memory inputs from the arbitration logic directly, and at 6.25 ns the early memory clock left those paths 0.45 ns short.
+
 No memory word is read before it has been written after reset. The partition's first pass after an enable loads zero sums in place of the sum words. The top's first full dump of a channel writes the averages, the loop-filter word and, at its first fit, the parameters, rather than reading them.
 
 Sizing
@@ -148,6 +182,8 @@ From the south, a partition in orientation N holds the ping memory in orientatio
 The top region holds 5 x 93,180 = 465,900 um2 of memories. They stand in one column in the middle of the region, every one in orientation FS with its pins up, and are never rotated, because their supply pins run on Metal4 and are crossed by Metal5 straps. Each memory's pin edge faces a channel of its own, 70 um from one memory to the next, and both ends of every channel open into at least 100 um of logic. The uppermost memory (``u_params``) faces the north part of the region, where the estimator, the register port and the measurement logic sit next to the north-centre ports.
 
 A channel holds three rows of cells along the pin edge, for the 64 read flops (about 1,080 um of row) and the memory's tie cells (about 270 of 1.92 um), which fill about 68% of them. The rest of the channel, 70 - 2 x 10 - 3 x 3.78 = 38.66 um, is a placement blockage and carries wires only. Logic placed there sends its nets out through the two ends of the channel, and each end has about 225 horizontal tracks (166 on each of Metal3 and Metal5, at the global-route adjustments of 0.5 and 0.15) for the 64 read data, 64 write data, address and control nets of its memory.
+
+The memory input stage adds 74 flops a memory (enable, write, 8 address and 64 data bits), and the channel's rows have room for about 44 of them. The enable, write and address flops and part of the data flops are placed in the channel, and the other data flops stand beyond its ends, up to about 400 um from their pins. At 6.25 ns a flop beside its pin arrives about 2.8 ns ahead of the memory's setup time, and the wire to the farthest data flops leaves about 2.5 ns of that.
 
 The region is sized like a partition, with the wire strips counted as kept out, at 45% utilization of the area left after its memories, their halos and the wire strips, and widened to the next strap pitch. With the top's 366,003 um2 of cells in the floorplan netlist, the floorplan run gives a region 1,382.08 um wide, at 44.4%. Near 50%, placement crowded the north part and the corners where the links enter, and global routing overflowed there.
 
