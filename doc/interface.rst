@@ -1,7 +1,7 @@
 Interface
 =========
 
-Vendome-CORR is seen from outside through four sample inputs, a register port, a measurement stream, three clocks with their resets, and the scan ports. Inside, the four partitions and the top level talk over one tap link and one update link per partition. This manual gives everything that can be observed at these ports, so that the block can be verified from it. It describes release 1.3, and release 1.2 differs only in that beat 0 of a measurement record carries no sequence number (bits [15:0] are zero) and ID reads 0x5643_0001.
+Vendome-CORR is seen from outside through four sample inputs, a register port, a measurement stream, three clocks with their resets, and the scan ports. Inside, the four partitions and the top level talk over one tap link and one update link per partition. This manual gives everything that can be observed at these ports, so that the block can be verified from it. It describes revision 2. Release 1.3 differs only in that a register access takes fewer core cycles (section Register port), and release 1.2 also in that beat 0 of a measurement record carries no sequence number (bits [15:0] are zero) and ID reads 0x5643_0001.
 
 Top-level ports
 ---------------
@@ -129,7 +129,25 @@ Samples are counted in blocks of 2,048. The first block after the end of a sampl
 Register port
 -------------
 
-The register port is a four-phase handshake in the ``clk_reg`` domain. The requester drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, and holds all four until ``reg_ack`` rises. Read data is valid on ``reg_rdata`` while ``reg_ack`` is high. The requester then lowers ``reg_req``, and the block lowers ``reg_ack``. A new request may be raised once ``reg_ack`` is low. The latency from ``reg_req`` to ``reg_ack`` is not fixed. It is typically about 12 ``clk_reg`` cycles and grows while an access waits for the estimator or for an update link.
+The register port is a four-phase handshake in the ``clk_reg`` domain. The requester drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, and holds all four until ``reg_ack`` rises. Read data is valid on ``reg_rdata`` while ``reg_ack`` is high. The requester then lowers ``reg_req``, and the block lowers ``reg_ack``. A new request may be raised once ``reg_ack`` is low. The latency from ``reg_req`` to ``reg_ack`` is not fixed. The register side takes two ``clk_reg`` cycles to capture the request and pass it to the core, and three to return the acknowledge. In between, the core takes the number of core cycles in the table, counted from the first ``clk_core`` edge that samples the request to the edge that raises the acknowledge for the register side. An access that sends a message also waits for the band's update link, and a PARAM access waits until the estimator is idle. A read of ID, STATUS, DROPPED, BLOCKCYC or a setting therefore takes 6 ``clk_reg`` cycles with ``clk_core`` at 160 MHz, and 6 or 7 at 137.5 MHz, depending on the phase of the clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Core cycles
+     - Release 1.3
+   * - ID, STATUS, DROPPED, BLOCKCYC, settings and CONTROL reads, writes that send no message, unused addresses
+     - 6
+     - 5
+   * - PARAM read
+     - 11
+     - 9
+   * - PARAM write
+     - 12
+     - 10
+
+Every access has one more core cycle than in release 1.3 for the decode of its address. A PARAM access, and a write that reads the configuration flags (an enable, a disable, or a CONFIG write to a disabled channel whose flag word has been written before), has one more again for the parameter memory's input stage. CONFIG and CONTROL writes that send a message take these cycles in addition to the wait for the update link.
 
 Addresses are word addresses. Unused addresses read 0 and ignore writes. Bits above the widths shown read 0.
 
