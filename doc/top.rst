@@ -46,7 +46,7 @@ Structure
      - ``register_file``
      - the register map, the channel flags and the configuration flags
 
-``TAPS`` is taken from the package constant, which equals the partition's default. Every read data bit of a memory is captured in a flop at the macro's pins, clocked through a gate that is open only in the cycle after a read. The links' pins are registered on the top's side with no logic between pin and flop.
+``TAPS`` is taken from the package constant, which equals the partition's default. Every input of a memory comes from its input stage, one register set a memory after the port arbitration, with no logic between flop and pin. A request granted at the arbitration in one cycle therefore reaches the memory in the next. Every read data bit of a memory is captured in a flop at the macro's pins, clocked through a gate that is open only in the cycle after the read reaches the memory, so the read data can be used three cycles after the grant. Release 1.3 had no input stage and used read data two cycles after the grant. The links' pins are registered on the top's side with no logic between pin and flop.
 
 Link receiver
 -------------
@@ -58,7 +58,7 @@ A dump is merged only when it is a full dump of an enabled channel with the chan
 Merge engine
 ------------
 
-One engine, with one sign alignment and one merge datapath, serves the four receivers. It takes a waiting receiver whenever it is idle, in round-robin order from the band after the last one served. The merge reads the staged beats back and makes one access a cycle to the band's memory. Read data leave the band multiplexer into flops (the tap's two sums, its side data slice, and the prompt or tap word), so the alignment and the merge start from registers and the wires from the memories end at those flops. Cycle 0 is the first cycle of the merge, and ``k`` runs over the taps.
+One engine, with one sign alignment and one merge datapath, serves the four receivers. It takes a waiting receiver whenever it is idle, in round-robin order from the band after the last one served. The merge reads the staged beats back and makes one access a cycle to the band's memory. Read data leave the band multiplexer into flops (the tap's two sums, its side data slice, and the prompt or tap word), so the alignment and the merge start from registers and the wires from the memories end at those flops. Each read's data are taken four cycles after its access, in the same slot of the next period of four cycles. Cycle 0 is the first cycle of the merge, the cycles of the accesses are those at the port arbitration, and ``k`` runs over the taps.
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +71,7 @@ One engine, with one sign alignment and one merge datapath, serves the four rece
      - sign alignment
    * - 3
      - read of the prompt word, or at a first dump a write of zero to the state word
-     - sign alignment, result held from cycle 10
+     - sign alignment, result held from cycle 11
    * - 5 + 4k
      - read of the staged beat that holds tap ``k``'s Q sum
      - sums of tap ``k``
@@ -85,7 +85,7 @@ One engine, with one sign alignment and one merge datapath, serves the four rece
      - write of tap word ``k``
      - merged average and side data slice ``k``
 
-A tap whose I and Q sums lie in two beats takes the I sum from the beat read for the tap before. A merge lasts ``4 TAPS + 8`` cycles, 36 at ``TAPS`` = 7 (52 at ``TAPS`` = 11), and ``tap_ready`` is low for ``4 TAPS + 12`` cycles, 40 (56), from the last beat of the dump when the engine is free. Eighty merges take about 3,000 cycles (4,300), within one block of 6,875. A band sends at most one dump a channel pass (about 280 cycles), and four merges take about 150 (210), so the partition's two dumps of buffering are enough. Staged beats and merges go ahead of the estimator on a history memory. An estimator request that meets one waits, and its read data arrive two cycles after the grant.
+A tap whose I and Q sums lie in two beats takes the I sum from the beat read for the tap before. A merge lasts ``4 TAPS + 8`` cycles, 36 at ``TAPS`` = 7 (52 at ``TAPS`` = 11), and ``tap_ready`` is low for ``4 TAPS + 12`` cycles, 40 (56), from the last beat of the dump when the engine is free. Eighty merges take about 3,000 cycles (4,300), within one block of 6,875. A band sends at most one dump a channel pass (about 280 cycles), and four merges take about 150 (210), so the partition's two dumps of buffering are enough. Staged beats and merges go ahead of the estimator on a history memory. An estimator request that meets one waits, and its read data arrive three cycles after the grant.
 
 The first full dump after an enable or disable of a channel is merged as a first dump, so no history word is read before it has been written. A per-channel flag in the receiver marks this, and is set again by every enable or disable event.
 
@@ -111,7 +111,7 @@ Release 1.3 adds the counter, its gate and the slots' number bits to the routed 
 Registers
 ---------
 
-An access begins with a one-cycle start from the register port and ends with a one-cycle done. Simple registers take one core cycle. CONFIG and CONTROL writes wait for their message to be accepted by the band's transmitter, and the channel's enable and generation flags change in that cycle. PARAM accesses wait until the estimator has been idle for two cycles and hold the fit queue meanwhile, then read the parameter word and, for a write, write it back with one 24-bit half replaced.
+An access begins with a one-cycle start from the register port and ends with a one-cycle done. The address is decoded in the cycle of the start into registered selects, and the access proceeds from them in the next cycle, so simple registers take two core cycles from start to done (one in release 1.3). CONFIG and CONTROL writes wait for their message to be accepted by the band's transmitter, and the channel's enable and generation flags change in that cycle. PARAM accesses wait until the estimator has been idle for two cycles and hold the fit queue meanwhile, then read the parameter word and, for a write, write it back with one 24-bit half replaced. A configuration flag word or parameter word is used three cycles after its read is granted, one more than in release 1.3 because of the memory's input stage.
 
 The configuration flags, eight a channel, are kept in words 240 to 249 of the parameter memory, eight channels a word. A word is read only after it has been written since the core reset, which ten flops record. A CONFIG write to a disabled channel sets its flag, a disable clears the channel's eight flags, and an enable reads them and is refused unless all eight are set. A PARAM address of a channel that has not been fitted since the core reset reads 0 and ignores writes, because its words have not been written.
 
@@ -162,6 +162,9 @@ Registers that hold their value in most cycles are clocked through gates of thei
    * - ``u_measurements.u_number_high_gate``
      - ``number_high`` (bits [15:8] of ``record_number``)
      - a record write while ``number_low`` is 255, or the core reset
+   * - ``u_registers.u_decode_gate``
+     - ``is_simple``, ``is_config``, ``is_control``, ``target_band``, ``target_channel``, ``number``, ``channel_valid``, ``param_address_valid``, ``param_word``
+     - the cycle in which an access starts
    * - ``u_registers.u_settings_gate``
      - ``settings``
      - a write to a settings word, or the core reset
@@ -206,7 +209,7 @@ Register-port crossing
    * - Access
      - ``reg_req`` to ``reg_ack``
    * - ID, STATUS, DROPPED, BLOCKCYC, settings, CONTROL read
-     - 6 ``clk_reg`` cycles
+     - 6 ``clk_reg`` cycles at 160 MHz, 6 or 7 at 137.5 MHz
    * - CONFIG and CONTROL writes, PARAM
      - longer by the wait for the update link or the estimator
 
@@ -217,4 +220,4 @@ Each reset is released once at the top by its own synchronizer, bypassed in scan
 
 The register-port handshake flops of each side are cleared asynchronously by their own reset, and synchronously by the other domain's reset through a two-flop synchronizer. A core reset also reaches ``reg_ack`` through a reset synchronizer on ``clk_reg`` whose output gates the acknowledge flop, so ``reg_ack`` falls as soon as the core reset is asserted and stays low until the handshake has been cleared. A core access whose request fell, or whose register side was reset, runs to its end but is not acknowledged, and a new request is taken only after it. A request still held after both resets have ended is launched again as a new one.
 
-A core reset clears every channel flag, the configuration flags' valid bits, the pending and fitted flags, the receivers, transmitters, estimator and measurement buffer with its record counter. The core read data register has no reset, so an acknowledge that crosses just before a core reset carries the data of the access that it acknowledges.
+A core reset clears every channel flag, the configuration flags' valid bits, the pending and fitted flags, the receivers, transmitters, estimator and measurement buffer with its record counter. The core read data register has no reset, so an acknowledge that crosses just before a core reset carries the data of the access that it acknowledges. The register file's decoded selects have no reset either, because every access loads them in its start cycle before they are used.
