@@ -389,6 +389,72 @@ if {[llength $partitions]} {
 # start. Without them the top's port registers trailed the partitions' by up
 # to 0.35 ns after routing.
 set routing_allowance 0.08
+
+# The top's registers that meet a partition's link pins through buffers
+# alone. A chain's lead is measured against their mean arrival, since the
+# flat port register skew is taken between them and the partition's port
+# registers; the mean of every top flop put the gated update registers of
+# the far partitions 0.15 to 0.2 ns from their partners.
+proc through_buffers {net direction} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {$direction eq "forward" && [$iterm isInputSignal]} {
+      if {[string match sg13g2_buf_* [$master getName]]} {
+        set out [$inst findITerm X]
+        if {[$out getNet] ne "NULL"} {
+          set found [concat $found [through_buffers [$out getNet] forward]]
+        }
+      } elseif {[$inst findITerm CLK] ne "NULL" && [[$iterm getMTerm] getName] eq "D"} {
+        lappend found [$inst findITerm CLK]
+      }
+    } elseif {$direction eq "backward" && [$iterm isOutputSignal]} {
+      if {[string match sg13g2_buf_* [$master getName]]} {
+        set in [$inst findITerm A]
+        if {[$in getNet] ne "NULL"} {
+          set found [concat $found [through_buffers [$in getNet] backward]]
+        }
+      } elseif {[$inst findITerm CLK] ne "NULL"} {
+        lappend found [$inst findITerm CLK]
+      }
+    }
+  }
+  return $found
+}
+
+proc port_register_mean {partition clock} {
+  set sum 0.0
+  set count 0
+  foreach iterm [$partition getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {[$iterm getNet] eq "NULL" || [string match clk_* $name] || [string match rst_* $name] || [string match scan_* $name]} {
+      continue
+    }
+    set direction [expr {[$iterm isOutputSignal] ? "forward" : "backward"}]
+    foreach clock_pin [through_buffers [$iterm getNet] $direction] {
+      set pin [get_pins "[[$clock_pin getInst] getName]/CLK"]
+      if {[$clock_pin getNet] eq "NULL" || [lsearch -exact [lmap item [get_property $pin clocks] {get_full_name $item}] $clock] < 0} {
+        continue
+      }
+      with_output_to_variable arrival {
+        report_arrival -scene slow -digits 3 $pin
+      }
+      if {![regexp "\\($clock \\^\\) r (\[0-9.\]+):(\[0-9.\]+)" $arrival -> early late]} {
+        continue
+      }
+      set sum [expr {$sum + ($early + $late) / 2}]
+      incr count
+    }
+  }
+  if {!$count} {
+    return [mean_clock_arrival $clock slow]
+  }
+  puts [format "port registers of %s on %s: %d, mean arrival %.3f ns, all flops %.3f ns" [$partition getName] $clock $count \
+    [expr {$sum / $count}] [mean_clock_arrival $clock slow]]
+  return [expr {$sum / $count}]
+}
+
 if {[info exists ::env(PARTITION_LATENCY)]} {
   set channel [open $::env(PARTITION_LATENCY)]
   foreach line [split [read $channel] \n] {
@@ -409,7 +475,7 @@ if {[info exists ::env(PARTITION_LATENCY)]} {
         report_arrival -scene slow -digits 3 $load
       }
       regexp "\\($clock \\^\\) r (\[0-9.\]+):(\[0-9.\]+)" $arrival -> early late
-      set lead [expr {[mean_clock_arrival $clock slow] - ($early + $late) / 2}]
+      set lead [expr {[port_register_mean [$block findInst $partition] $clock] - ($early + $late) / 2}]
       if {$lead <= $target + 0.03 || $pads == 8} {
         break
       }

@@ -137,17 +137,17 @@ report_tns -min
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end
 
-# Detailed routing starts only on a route without overflow, with at most 100
-# edges into the reserve, and with setup nearly met. The top's route has 69
-# such edges, one or two tracks over each, at the corners of the memory
-# column, and the partition's has one. Every such edge still has free
-# tracks, and an earlier top route with 659 of them routed clean. A miss of
-# up to 0.15 ns (2% of the core period) is left to the repair on extracted
-# wires.
+# Detailed routing starts only on a route without overflow, with at most 300
+# edges into the reserve, and with setup nearly met. The top of revision 2
+# has about 180 such edges, one or two tracks over each, most of them in the
+# memory channels, where the memories' input stages now stand; the
+# partition's has one. Every such edge still has free tracks, and an earlier
+# top route with 659 of them routed clean. A miss of up to 0.125 ns (2% of
+# the fast grade's core period) is left to the repair on extracted wires.
 set setup_slack [worst_slack -max]
 puts [format "global route: overflow %d, %d edges into the reserve, worst setup slack %.3f ns, worst hold slack %.3f ns" \
   $overflow $reserve_edges $setup_slack [worst_slack -min]]
-if {$overflow > 0 || $reserve_edges > 100 || $setup_slack < -0.15} {
+if {$overflow > 0 || $reserve_edges > 300 || $setup_slack < -0.125} {
   if {[file exists $congestion_report]} {
     puts "congestion, from $congestion_report:"
     puts [exec head -40 $congestion_report]

@@ -12,7 +12,9 @@ set sample_channel 60.0
 set memory_channel 70.0
 set top_keepout 10.0
 set north_band 160.0
-set top_utilization 0.45
+# With the memories' input stages of revision 2 (about 370 flops) the top's
+# cells need 46.3% of the region that the outline allows.
+set top_utilization 0.47
 
 # Outlines as handed to integration in release 1.1. The floorplans keep
 # them, and stop if the cells no longer fit at the start utilization.
