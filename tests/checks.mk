@@ -218,10 +218,12 @@ rtl-check-case: $(foreach variant,unpacked packed,$(RTL_CASE)/$(variant)/slice.d
 # joins them. The copy counts a diode only on the layers that already join
 # it, so a net that reaches its diode through a higher metal is judged
 # without one below. Its listing threshold is lowered so that the worst
-# ratios are seen; the limit is 200, and up to 220 may stand.
+# ratios are seen. The kit's limit is 200; revision 2 holds both levels to
+# 180, so that a net keeps a tenth of the limit in hand.
 ANTENNA := $(CHECKS)/antenna
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_LISTING := 100
+ANTENNA_BAR := 180
 
 .PHONY: check-antenna-strict check-antenna-strict-case
 
@@ -242,15 +244,15 @@ define ANTENNA_RUN
 	$(KLAYOUT) -b -r $(abspath $(ANTENNA)/strict.drc) -rd input=$(abspath $(BUILD)/$(1)/backend/final.gds) -rd topcell=$(1) \
 	  -rd report=$(abspath $(ANTENNA)/$(1).lyrdb) -rd drc_json_default=$(abspath $(ANTENNA)/rules.json) -rd threads=$(THREADS) \
 	  > $(ANTENNA)/$(1).log 2>&1 || { tail -20 $(ANTENNA)/$(1).log; exit 1; }
-	$(PYTHON) scripts/antenna_summary.py $(ANTENNA)/$(1).lyrdb --threshold $(ANTENNA_LISTING) > $(ANTENNA)/$(1).txt \
+	$(PYTHON) scripts/antenna_summary.py $(ANTENNA)/$(1).lyrdb --threshold $(ANTENNA_LISTING) --stand $(ANTENNA_BAR) > $(ANTENNA)/$(1).txt \
 	  || { cat $(ANTENNA)/$(1).txt; exit 1; }
 	cat $(ANTENNA)/$(1).txt
 endef
 
 check-antenna-strict-case:
 	@mkdir -p $(CHECKS)
-	@! $(PYTHON) scripts/antenna_summary.py tests/cases/antenna_over.lyrdb --threshold $(ANTENNA_LISTING) > $(CHECKS)/case_antenna.txt \
-	  && grep -q 'over 220: 1' $(CHECKS)/case_antenna.txt \
+	@! $(PYTHON) scripts/antenna_summary.py tests/cases/antenna_over.lyrdb --threshold $(ANTENNA_LISTING) --stand $(ANTENNA_BAR) > $(CHECKS)/case_antenna.txt \
+	  && grep -q 'over 180: 1' $(CHECKS)/case_antenna.txt \
 	  || { cat $(CHECKS)/case_antenna.txt; echo 'antenna_summary passed a ratio of 245'; exit 1; }
 	@echo 'antenna_summary turns down a ratio of 245'
 
