@@ -200,3 +200,88 @@ The change of release 1.3 (ECO note, ECO 1: record sequence numbers) alters the 
      - The counter's flops sat two buffer stages shallower than the slots' on a direct path from the counter into the slots, and the ECO's own report named no corner for hold.
      - A buffer chain after each new gate brings its flops to the depth of the old flops beside them; sign-off times hold in every mode at every corner.
      - ECO sign-off slack; flat timing
+
+Review of the speed grade
+-------------------------
+
+The plan for the fast grade (160 MHz, revision 2) was read against the requirements and the rest of the plan with the measured figures of release 1.3, and nothing was run (DR-15 to DR-18). The change that the timing of release 1.3 at 6.25 ns called for (Fast grade record, sections Release 1.3 timed at 6.25 ns and Planned changes) was then read, before any of it was written, against the requirements, the Specification, the Interface manual and the RTL it touches (RV-1 to RV-10). That reading too ran nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-15
+     - serious
+     - The longest maximum delay of 6.25 ns also bounds the reset in shift. In release 1.3 the reset from the port to the partitions' sample readers took 6.38 ns with recovery (2.5 ns to the partitions' pins, up to 4.3 ns inside).
+     - Reset distribution within 1.9 ns to the partitions' pins and 4.0 ns inside a partition with recovery, in both modes.
+     - shift-mode reset recovery in sign-off of both fast-grade levels; flat timing in shift
+   * - DR-16
+     - serious
+     - The flat port register skew limit is a tenth of the partition's link share, 0.250 ns at 6.25 ns, and release 1.3 measured 0.282 ns.
+     - Limit of 0.250 ns for the one layout at both grades; each level's tree built to 0.125 ns at its port registers.
+     - flat timing at both grades
+   * - DR-17
+     - minor
+     - With 5% variation and the uncertainty, a memory read has 0.39 ns at 6.25 ns before the early memory clock is counted, and an input path from a late flop about 4.0 ns.
+     - Figures recomputed; the read closes only on the memories' early clock, which the clock plan states.
+     - sign-off setup at the memories' pins at the fast grade
+   * - DR-18
+     - minor
+     - Revision 2 reads the ID of release 1.3, so software cannot tell a part laid out for 160 MHz.
+     - None: the ID names the register map and record format, which are unchanged; the grade is fixed by the integrating chip and its test.
+     - the testbench's ID reads
+   * - RV-1
+     - serious
+     - The flat skew is the offset between a partition's port registers and the top's plus half of each level's spread. Trees of 0.125 ns with the offset of release 1.3 give about 0.258 ns against 0.250 ns.
+     - The top's chain to each partition clock pin is trimmed against the mean arrival of the top registers that meet that partition's link pins, not of all top flops, and the flat check measures the offset of each partition.
+     - flat timing at both grades, slow and fast corners
+   * - RV-2
+     - serious
+     - The recovery miss at 6.25 ns is on a top register (``history_reading[3]``) behind the bypass multiplexer and 18 buffers, so a tree to the partitions' pins alone would leave it.
+     - The reset tree at the top serves the top's own registers as well; the memory input stage's address and data flops take no reset.
+     - sign-off recovery of ``vendome_corr_160``
+   * - RV-3
+     - serious
+     - With one more read stage and the estimator's tap credit unchanged, a third tap is requested while two are in flight and overwrites tap 0 before its first use.
+     - Every read stage in flight counts against the tap credit; an assertion fires if a tap arrives while both entries are full.
+     - top bench ``test=workload``; the assertion
+   * - RV-4
+     - serious
+     - Three failing groups at 6.25 ns had no planned change: the register file's block counts, the merge base and the estimator's parameter registers, which must keep the one-cycle update.
+     - The layout closed at 6.25 ns answers them: synthesized and placed at 6.25 ns, the unchanged RTL met 6.25 ns at sign-off with those groups passing (Fast grade record).
+     - sign-off setup of ``vendome_corr_160``
+   * - RV-5
+     - minor
+     - The register file, not the register port, reads the parameter memory, and waits a fixed cycle (``MAP_WAIT``, ``PARAM_PAUSE``). Left as it was, a configuration write would merge its flag into the previous read's word.
+     - Every consumer of the read latency takes the new stage, the register file's waits included; an assertion ties each read-data load to its read.
+     - top bench ``test=params`` and ``test=workload``; the assertion
+   * - RV-6
+     - minor
+     - A stage inside the loop filter at the wrong place takes the delay before its eighth update, or applies each gain to the previous term.
+     - The loop filter is not changed, because its term path passes at 6.25 ns in the new layout; a stage, if ever needed, goes between the subtractor and the shifter.
+     - top bench ``test=workload`` and ``test=phase_wrap``
+   * - RV-7
+     - minor
+     - In the functional mode the top's reset ports reach the partitions' pins only through the asserting clear arc, which no check at the pins times, so a 1.9 ns bound there ends on nothing.
+     - The 1.9 ns bound stands in shift only; in the functional mode the release into the partitions is timed as recovery from the top's synchronizer.
+     - sign-off exceptions check; early sign-off in CI
+   * - RV-8
+     - minor
+     - The partition's 4.0 ns is checked with a port driver, while the top's tree drives its pins; the two budgets add to 5.9 ns of 6.25 ns.
+     - Each partition reset pin is driven by the last buffer of a chain that stands beside it, and the flat check measures the whole path from the port.
+     - flat timing in shift at the slow corner
+   * - RV-9
+     - minor
+     - The partition testbench's held and long block runs hold the standard grade's block length and fail at 6.25 ns.
+     - The limits are derived from the core and sample periods, and the partition bench runs at both grades.
+     - partition bench ``test=held_block`` and ``test=long_block`` at both grades
+   * - RV-10
+     - minor
+     - A memory channel holds about 44 more flops, against 74 for an input stage of one memory, so part of the stage stands up to 400 um from its pins.
+     - The placer puts the stage; the memory input paths are timed with their wires.
+     - sign-off setup at the memories' input pins; floorplan check
