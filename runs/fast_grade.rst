@@ -76,3 +76,71 @@ Layout:
 * A reset tree at each level built ahead of timing repair from the reset synchronizers' bypass multiplexers: at the top to the four partitions' pins, in place of the repair buffers that the ECO of 1.3 left on that net; in the partition to its registers.
 * Each level's clock tree built to 0.125 ns of skew at its port registers, so that the flat port register skew stays within 0.250 ns at both grades.
 * The memories' early clock kept: the top's memory clock pins about 1.7 ns ahead of its flops at the slow corner, which the reads close on at 6.25 ns.
+
+Runs of revision 2
+------------------
+
+Each run rebuilt both levels from synthesis with ``CORE_PERIOD`` 6.25 (``make backend-band backend-top``, 8 threads, about 3 minutes a run), then timed the layouts with sign-off's timing group of ``band_correlator_160`` and ``vendome_corr_160`` and with the flat timing check at 6.25 ns.
+
+**A, the RTL of 1.3 laid out at 6.25 ns** (commit ``df8086f``, with the global route's limit on edges into the reserve raised by hand from 100 to 150 for this run alone, since the top's route had 107). Synthesis at 6.25 ns closed every group that failed on the layout of 1.3: sign-off setup +0.625 ns in the partition and +0.130 ns at the top, whose worst paths were now the register file's address decode (+0.130 ns) and the loop filter's term (+0.242 ns). Flat timing failed in shift at the slow corner by 0.651 ns: the reset from ``rst_core_n`` reached a partition's pin through the bypass multiplexer and a chain of inverters at 2.2 ns, and its registers through about 20 slew buffers in series 4.4 ns later. Flat port register skew was 0.124 ns.
+
+**B, reset trees** (``e879aca``). Each reset root now drives its registers through a tree of groups of eight, and each partition reset pin at the top through a chain of buffers of its own. Shift at the slow corner went from -0.651 ns to +1.193 ns in the flat check, and the partition's bound of 4.0 ns from its pins holds with 0.272 ns to spare (its worst item at 6.25 ns). Two new misses showed in the flat check: setup -0.107 ns on ``meas_data[23]``, whose path through eight hold buffers is measured there against a partition register's arrival, and a port register skew of 0.272 ns between ``u_band2`` and the top's ``ready_seen`` of that band. The top's own sign-off passed at +0.192 ns.
+
+**C, port register trim.** The top's chain to each partition clock pin was trimmed against the mean of every top flop, and the update registers of the far partitions sat 0.15 to 0.2 ns from their partners. A first version of the trim against the link's own registers measured them with the wrong property and left the chains as they were (skew 0.436 ns, rejected). With the memories' input stages the top's cells no longer fitted the region of the outline at 45% utilization (1,403 um wide needed against 1,382 um); the region now stands at 47%.
+
+**D, revision 2** (``dc5e80f``, with the RTL of the memory input stages and the registered address decode). The top's global route has 177 edges into the reserve, all with free tracks and most of them in the memory channels that now hold the input stages, and the limit was raised to 300. Every figure below passes.
+
+.. list-table:: Fast grade's worst setup slack by stage (ns, slow corner, functional mode)
+   :header-rows: 1
+
+   * - Stage
+     - A partition
+     - A top
+     - B partition
+     - B top
+     - D partition
+     - D top
+   * - global route (flow)
+     - +0.645
+     - +0.627
+     - +0.388
+     - +0.202
+     - +0.388
+     - +0.281
+   * - detailed route, before repair (flow)
+     - +0.572
+     - -0.394
+     - +0.681
+     - -0.046
+     - +0.681
+     - +0.163
+   * - final (flow)
+     - +0.572
+     - +0.114
+     - +0.333
+     - +0.191
+     - +0.333
+     - +0.304
+   * - sign-off timing at 6.25 ns
+     - +0.625
+     - +0.130
+     - +0.272
+     - +0.192
+     - +0.272
+     - +0.276
+   * - flat, functional
+     -
+     - +0.108
+     -
+     - -0.107
+     -
+     - +0.292
+   * - flat, shift
+     -
+     - -0.651
+     -
+     - +1.193
+     -
+     - +0.901
+
+In run D the top's worst sign-off path is a history read (``u_history3`` to ``g_band[3].read_word[23]``, +0.276 ns), which closes on the memories' early clock. Sign-off hold is +0.074 ns in the partition and +0.047 ns at the top. The flat port register skew is 0.176 ns at the slow corner and 0.122 ns at the fast corner, against 0.250 ns, with the offsets between each partition's port registers and the top's between -0.140 ns and +0.057 ns.
