@@ -10,6 +10,16 @@ BUILD := build
 # off at both grades (each sign-off configuration sets the period of its own grade).
 CORE_PERIOD ?= 6.25
 export CORE_PERIOD
+
+# The grades that the checks and the hand-off serve, by clk_core's period, with the suffix
+# of each grade's sign-off configuration and record. GRADE picks the one that a check times.
+GRADES := standard fast
+GRADE_PERIOD_standard := 7.272
+GRADE_PERIOD_fast := 6.25
+GRADE_SUFFIX_standard :=
+GRADE_SUFFIX_fast := _160
+GRADE ?= fast
+GRADE_PERIOD = $(or $(GRADE_PERIOD_$(GRADE)),$(error GRADE is standard or fast, not '$(GRADE)'))
 KIT := $(BUILD)/kit
 STDCELL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -170,10 +180,11 @@ HANDOFF_MEMORY_slow := slow_1p08V_125C
 HANDOFF_MEMORY_typ := typ_1p20V_25C
 HANDOFF_MEMORY_fast := fast_1p32V_m55C
 
-# The folder under build/ and the sign-off record that each level is handed
-# off from
+# The folder under build/ that each level is handed off from, and its sign-off
+# record of each grade: $(1) level, $(2) grade
 HANDOFF_FROM_band_correlator := band_correlator
 HANDOFF_FROM_vendome_corr := vendome_corr
+HANDOFF_RECORD_OF = $(HANDOFF_RECORD)/$(HANDOFF_FROM_$(1))$(GRADE_SUFFIX_$(2))
 
 # $(1) level
 define HANDOFF_LEVEL
@@ -366,17 +377,18 @@ pictures: $(RECORD_PICTURES)
 
 .PHONY: pictures
 
-# workload power of each level by group and by unit, from sign-off's records
-# of the same build
+# workload power of each sign-off configuration by group and by unit, from its own record of
+# the same build, with the top's partitions at the partition's run of the same grade
 POWER := $(BUILD)/power
+POWER_CONFIGURATIONS := $(foreach grade,$(GRADES),band_correlator$(GRADE_SUFFIX_$(grade)) vendome_corr$(GRADE_SUFFIX_$(grade)))
 
 $(POWER)/%.rst: FORCE
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/power_breakdown.py --level $* --record $(BUILD)/signoff/$* \
-	  $(if $(filter vendome_corr,$*),--partition-record $(BUILD)/signoff/band_correlator) \
+	$(PYTHON) scripts/power_breakdown.py --level $(patsubst %$(GRADE_SUFFIX_fast),%,$*) --record $(BUILD)/signoff/$* \
+	  $(if $(filter vendome_corr%,$*),--partition-record $(BUILD)/signoff/$(subst vendome_corr,band_correlator,$*)) \
 	  --run "$(or $(RUN),build/signoff/$*)" > $@ || { rm -f $@; exit 1; }
 
-power-breakdown: $(POWER)/band_correlator.rst $(POWER)/vendome_corr.rst
+power-breakdown: $(foreach name,$(POWER_CONFIGURATIONS),$(POWER)/$(name).rst)
 
 .PHONY: power-breakdown
 

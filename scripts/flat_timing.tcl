@@ -1,6 +1,9 @@
+set grade $::env(GRADE)
 set corner $::env(CORNER)
 set mode $::env(MODE)
 set skew_limit $::env(SKEW_LIMIT)
+set reset_pin_limit $::env(RESET_PIN_LIMIT)
+set reset_inside_limit $::env(RESET_INSIDE_LIMIT)
 
 # netlists, with every partition copy kept as a module instance
 foreach lib $::env(LIBS) {
@@ -208,9 +211,121 @@ foreach partition $partitions {
   }
 }
 
+# reset distribution into the partitions
+# Each reset must reach a partition's pin within the top's share of the
+# bound and every register behind that pin, recovery time included, within
+# the partition's. A hierarchical pin has no arrival of its own, so the
+# top's share ends at the first cell inside the partition, the port buffer
+# at the pin. The path points are read through their own methods, because
+# get_property turns some of them down in this session.
+proc reset_split {ends partition} {
+  set to_pin ""
+  set inside ""
+  set register ""
+  foreach end $ends {
+    set entry ""
+    foreach point [get_property $end points] {
+      if {[string match $partition/* [get_full_name [$point pin]]]} {
+        set entry [expr {[$point arrival] * 1e9}]
+        break
+      }
+    }
+    if {$entry eq ""} {
+      continue
+    }
+    set to_pin [expr {$to_pin eq "" ? $entry : max($to_pin, $entry)}]
+    set depth [expr {([$end data_arrival_time] + [$end margin]) * 1e9 - $entry}]
+    if {$inside eq "" || $depth > $inside} {
+      set inside $depth
+      set register [get_full_name [get_property $end endpoint]]
+    }
+  }
+  list $to_pin $inside $register
+}
+
+proc reset_ends {args} {
+  find_timing_paths {*}$args -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint
+}
+
+# In shift the bypass carries each port straight to every register. In the
+# functional mode a port reaches the partitions only through the clear of the
+# top's synchronizers, and the partition's share is the release from those
+# synchronizers into its own. The clear arcs are timed for that part alone,
+# after every other figure, since they would add paths to the slack.
+set reset_ports [get_ports {rst_core_n rst_adc_n rst_reg_n}]
+array unset split
+foreach partition $partitions {
+  set name [get_full_name $partition]
+  foreach reset {core adc} {
+    set pin [get_pins $name/rst_${reset}_n]
+    if {$mode eq "shift"} {
+      set split($name,$reset) [reset_split [reset_ends -from $reset_ports -through $pin] $name]
+    } else {
+      set synchronizer [get_pins -quiet $name/u_${reset}_reset.stage*/RESET_B]
+      set split($name,$reset) {{} {} {}}
+      if {[llength $synchronizer]} {
+        set split($name,$reset) [lreplace [reset_split [reset_ends -through $pin -to $synchronizer] $name] 0 0 {}]
+      }
+    }
+  }
+}
+if {$mode eq "func"} {
+  set sta_preset_clear_arcs_enabled 1
+  foreach partition $partitions {
+    set name [get_full_name $partition]
+    foreach reset {core adc} {
+      set assertion [reset_split [reset_ends -from $reset_ports -through [get_pins $name/rst_${reset}_n]] $name]
+      lset split($name,$reset) 0 [lindex $assertion 0]
+    }
+  }
+  set sta_preset_clear_arcs_enabled 0
+}
+
+set distribution {}
+set worst_to_pin ""
+set worst_inside ""
+set pin_failures 0
+set inside_failures 0
+foreach partition $partitions {
+  set name [get_full_name $partition]
+  foreach reset {core adc} {
+    lassign $split($name,$reset) to_pin inside register
+    set row [format "%-8s rst_%-5s" $name ${reset}_n]
+    set over {}
+    foreach value [list $to_pin $inside] limit [list $reset_pin_limit $reset_inside_limit] kind {pin inside} {
+      if {$value eq ""} {
+        append row [format " %9s" untimed]
+      } else {
+        append row [format " %9.3f" $value]
+      }
+      if {$value eq "" || $value > $limit} {
+        lappend over [expr {$kind eq "pin" ? "to pin" : "inside"}]
+        incr ${kind}_failures
+      }
+    }
+    if {$to_pin ne ""} {
+      set worst_to_pin [expr {$worst_to_pin eq "" ? $to_pin : max($worst_to_pin, $to_pin)}]
+    }
+    if {$inside ne ""} {
+      set worst_inside [expr {$worst_inside eq "" ? $inside : max($worst_inside, $inside)}]
+    }
+    if {$register ne ""} {
+      append row " at $register"
+    }
+    if {[llength $over]} {
+      append row " FAIL ([join $over {, }])"
+    }
+    lappend distribution $row
+  }
+}
+if {![llength $distribution]} {
+  incr pin_failures
+  incr inside_failures
+}
+
 # results
 puts ""
-puts "port registers across levels, $mode at $corner"
+puts "port registers across levels, $grade grade, $mode at $corner"
 puts "clock arrivals in ns, midway between early and late; skew is capture minus launch"
 puts [format "%-8s %-8s %5s %7s %9s %9s %7s %7s %7s %7s" partition clock pairs pin insertion partition top offset \
   least most]
@@ -223,7 +338,7 @@ if {[info exists worst_pair]} {
 
 if {$mode eq "func"} {
   puts ""
-  puts "reset release into the partitions, $mode at $corner"
+  puts "reset release into the partitions, $grade grade, $mode at $corner"
   puts "slack in ns of recovery (setup) and removal (hold) at each partition's synchronizer"
   puts [format "%-8s %-9s %9s %9s" partition reset setup hold]
   foreach row $resets {
@@ -231,9 +346,24 @@ if {$mode eq "func"} {
   }
 }
 
+puts ""
+puts "reset distribution, $grade grade, $mode at $corner"
+puts [format "latest arrival at each partition's reset pin from the top's reset ports (at most %.3f ns), and the largest" $reset_pin_limit]
+puts [format "delay from the pin to a register behind it, recovery time included (at most %.3f ns)" $reset_inside_limit]
+puts [format "%-8s %-9s %9s %9s" partition reset "to pin" inside]
+foreach row $distribution {
+  puts $row
+}
+
 set failed {}
 if {$reset_failures} {
   lappend failed resets
+}
+if {$pin_failures} {
+  lappend failed "reset to pins"
+}
+if {$inside_failures} {
+  lappend failed "reset inside"
 }
 if {$setup < 0} {
   lappend failed setup
@@ -248,8 +378,15 @@ if {$unannotated} {
   lappend failed parasitics
 }
 set verdict [expr {[llength $failed] ? "FAIL ([join $failed {, }])" : "pass"}]
-puts [format "flat timing %s %s: setup %.3f ns, hold %.3f ns, skew %.3f ns against %.3f, %d nets without parasitics: %s" \
-  $mode $corner $setup $hold $worst_skew $skew_limit $unannotated $verdict]
+proc figure {value} {
+  if {$value eq ""} {
+    return none
+  }
+  format %.3f $value
+}
+puts [format "flat timing %s %s %s: setup %.3f ns, hold %.3f ns, skew %.3f ns against %.3f, reset to pins %s ns against %.3f,\
+  inside %s ns against %.3f, %d nets without parasitics: %s" $grade $mode $corner $setup $hold $worst_skew $skew_limit \
+  [figure $worst_to_pin] $reset_pin_limit [figure $worst_inside] $reset_inside_limit $unannotated $verdict]
 if {[llength $failed]} {
   exit 1
 }

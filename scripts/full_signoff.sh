@@ -1,7 +1,5 @@
 #!/usr/bin/env bash
-# Rebuilds both levels, signs each off whole and runs
-# the project's own checks. Every check runs even when an earlier one failed;
-# the build alone stops the run. The last lines give one verdict a level and a check.
+# Every check runs even when an earlier one failed. Only a failed build stops the run.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -14,7 +12,7 @@ summary=()
 failed=0
 
 note() {
-  summary+=("$(printf '%-28s %s' "$1" "$2")")
+  summary+=("$(printf '%-36s %s' "$1" "$2")")
 }
 
 # build
@@ -25,20 +23,21 @@ if ! make -j1 THREADS="$threads" kit backend-band backend-top > "$logs/build.log
 else
   note build "done in $(( (SECONDS - start) / 60 )) min"
 
-  # sign-off of each level, partition first
-  for level in band_correlator vendome_corr; do
-    signoff run "signoff/$level.toml" ${record:+--record} > "$logs/signoff-$level.log" 2>&1
+  # sign-off of each configuration, partitions first, each grade of a level from the same layout
+  for name in band_correlator band_correlator_160 vendome_corr vendome_corr_160; do
+    signoff run "signoff/$name.toml" -j "$threads" ${record:+--record} > "$logs/signoff-$name.log" 2>&1
     status=$?
-    verdict=$(grep -E '^SIGNOFF ' "$logs/signoff-$level.log" | tail -1 | cut -d' ' -f1-2)
+    verdict=$(grep -E '^SIGNOFF ' "$logs/signoff-$name.log" | tail -1 | cut -d' ' -f1-2)
     if [ "$status" -ne 0 ] || [ -z "$verdict" ]; then
       failed=1
     fi
-    note "sign-off $level" "${verdict:-no verdict} (exit $status)"
+    note "sign-off $name" "${verdict:-no verdict} (exit $status)"
   done
 
   # own checks
   checks=(
-    "flat timing:check-flat-timing"
+    "flat timing, standard grade:check-flat-timing GRADE=standard"
+    "flat timing, fast grade:check-flat-timing GRADE=fast"
     "floorplan and scan, partition:check-floorplan-band"
     "floorplan and scan, top:check-floorplan-top"
     "scan shift, partition:check-scan-band"
@@ -51,10 +50,12 @@ else
     "hold buffers, partition:check-hold-buffers LEVEL=band_correlator"
     "hold buffers, top:check-hold-buffers LEVEL=vendome_corr"
     "removed cells:check-removed"
-    "shift clock-pin skew:shift-clock-skew-case shift-clock-skew"
+    "shift clock skew, standard:shift-clock-skew-case shift-clock-skew GRADE=standard"
+    "shift clock skew, fast:shift-clock-skew-case shift-clock-skew GRADE=fast"
     "strict antenna deck:check-antenna-strict"
     "load marks of the channel state:check-load-marks"
     "record numbers, unit bench:check-record-numbers"
+    "power breakdown, each grade:power-breakdown"
   )
   for entry in "${checks[@]}"; do
     name=${entry%%:*}

@@ -9,10 +9,10 @@ DIRECTIONS = ("later", "earlier")
 LIMIT = re.compile(r"limit (\S+) (\S+) +(later|earlier) +(-?[\d.]+) +(-?[\d.]+)  (setup|hold) (\S+) to (\S+), (.+)$")
 NO_PATH = re.compile(r"limit (\S+) (\S+) +(later|earlier) +none +none  no path crosses$")
 ALLOWANCE = re.compile(r"allowance (\S+) (\S+) +(later|earlier) +([\d.]+) ns: slack +(-?[\d.]+) ns (pass|FAIL)$")
-VERDICT = re.compile(r"shift clock skew (\S+): .*: (pass|FAIL.*)$")
+VERDICT = re.compile(r"shift clock skew (\S+) (\S+): .*: (pass|FAIL.*)$")
 
 
-def read_log(path):
+def read_log(path, grade):
     limits = {}
     allowances = []
     verdicts = []
@@ -48,7 +48,9 @@ def read_log(path):
             if not match:
                 errors.append(f"{path}: unparsed line: {line}")
                 continue
-            verdicts.append(match.group(2))
+            if match.group(1) != grade:
+                errors.append(f"{path}: timed at the {match.group(1)} grade, not the {grade}")
+            verdicts.append(match.group(3))
         elif line.startswith(("Error", "Warning: unknown")):
             errors.append(f"{path}: {line}")
     if len(verdicts) != 1:
@@ -64,6 +66,7 @@ def read_log(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("logs", nargs="+", metavar="CORNER=LOG")
+    parser.add_argument("--grade", required=True, help="standard or fast, as the logs name it")
     parser.add_argument("--allowances", type=int, default=6, help="allowance rows each log must hold")
     args = parser.parse_args()
 
@@ -74,14 +77,14 @@ def main():
         corner, _, path = item.partition("=")
         if not path:
             sys.exit(f"shift_clock_skew: give CORNER=LOG, not {item}")
-        limits, allowances, _, found = read_log(path)
+        limits, allowances, _, found = read_log(path, args.grade)
         errors += found
         if limits is not None and len(allowances) != args.allowances:
             errors.append(f"{path}: {len(allowances)} allowance rows, not {args.allowances}")
         corners.append(corner)
         results[corner] = (limits or {}, allowances)
 
-    print("largest clock pin skew that shift holds, one pin moved against the other two (ns)")
+    print(f"largest clock pin skew that shift holds at the {args.grade} grade, one pin moved against the other two (ns)")
     print(f"{'clock':<9} {'moved':<8} " + " ".join(f"{corner:>7}" for corner in corners) + "  binding path")
     for clock in CLOCKS:
         for direction in DIRECTIONS:
@@ -102,7 +105,7 @@ def main():
 
     for error in errors:
         print(f"shift_clock_skew: {error}")
-    print("shift clock skew:", "FAIL" if errors else "pass")
+    print(f"shift clock skew {args.grade}:", "FAIL" if errors else "pass")
     sys.exit(1 if errors else 0)
 
 

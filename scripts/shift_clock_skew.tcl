@@ -1,3 +1,4 @@
+set grade $::env(GRADE)
 set corner $::env(CORNER)
 set clocks {clk_core clk_adc clk_reg}
 
@@ -88,7 +89,7 @@ proc move_clock {clock skew} {
 }
 
 # paths between clocks at zero skew
-puts "paths between clocks, shift at $corner"
+puts "paths between clocks, $grade grade, shift at $corner"
 puts [format "%-9s %-9s %-6s %9s %9s" launch capture check endpoints worst]
 foreach from $clocks {
   foreach to $clocks {
@@ -126,6 +127,14 @@ foreach from $clocks {
 set zero_setup [worst_slack -max]
 set zero_hold [worst_slack -min]
 puts [format "zero skew: setup %.3f ns, hold %.3f ns" $zero_setup $zero_hold]
+
+# A layout that misses shift timing with the pins driven together allows no
+# skew, and the search below would find no limit.
+if {min($zero_setup, $zero_hold) < 0} {
+  puts [format "shift clock skew %s %s: zero-skew setup %.3f ns, hold %.3f ns: FAIL (negative slack at zero skew)" \
+    $grade $corner $zero_setup $zero_hold]
+  exit 1
+}
 
 # port budgets
 # Every input and output delay of the shift constraints names a register of
@@ -248,7 +257,7 @@ foreach {clock direction skew} $::env(REQUIRED) {
 
 # results
 puts ""
-puts "largest skew of one clock pin against the others, shift at $corner"
+puts "largest skew of one clock pin against the others, $grade grade, shift at $corner"
 puts [format "%-5s %-4s %-8s %-7s %8s %9s  %s" "" corner clock moved limit slack binding]
 foreach row $rows {
   puts $row
@@ -263,8 +272,8 @@ if {$unannotated} {
   lappend failed "$unannotated nets without parasitics"
 }
 set verdict [expr {[llength $failed] ? "FAIL ([join $failed {, }])" : "pass"}]
-puts [format "shift clock skew %s: zero-skew setup %.3f ns, hold %.3f ns, port drift %.4f ns: %s" \
-  $corner $zero_setup $zero_hold $port_drift $verdict]
+puts [format "shift clock skew %s %s: zero-skew setup %.3f ns, hold %.3f ns, port drift %.4f ns: %s" \
+  $grade $corner $zero_setup $zero_hold $port_drift $verdict]
 if {[llength $failed]} {
   exit 1
 }

@@ -125,52 +125,88 @@ check-hold-buffers: check-hold-buffers-case $(HOLD_DEF)
 	$(PYTHON) scripts/check_hold_buffers.py $(HOLD_DEF) --lef $(HOLD_LEFS) $(if $(filter vendome_corr,$(LEVEL)),$(LAYOUT_BAND_ABSTRACT))
 
 # flat timing across the hierarchy, from each level's final netlist and parasitics
+# Every grade is timed on the one layout, each into its own folder.
 
-FLAT := $(BUILD)/flat_timing
+FLAT := $(BUILD)/flat_timing/$(GRADE)
 FLAT_TOP_NETLIST ?= $(BACKEND_TOP)/final.v
 FLAT_TOP_SPEF ?= $(BACKEND_TOP)/final.spef
 FLAT_BAND_NETLIST := $(BACKEND_BAND)/final.v
 FLAT_BAND_SPEF := $(BACKEND_BAND)/final.spef
 FLAT_LIBERTY_slow = $(BACKEND_SLOW_LIBERTY)
 FLAT_LIBERTY_fast = $(BACKEND_FAST_LIBERTY)
-# 4% of the core period, twice what each level allows its port registers
-FLAT_SKEW_LIMIT := 0.291
 
-.PHONY: check-flat-timing check-flat-timing-case check-flat-timing-reset-case
+# The port registers across the levels may be 0.250 ns apart at either grade, a tenth of the
+# partition's 40% of the core period at 6.25 ns. Each reset must reach the partitions' pins
+# within 1.9 ns of the top's ports and every register behind a pin within 4.0 ns of it,
+# recovery time included, which together keep to one core period at the fast grade.
+FLAT_SKEW_LIMIT := 0.250
+FLAT_RESET_PIN_LIMIT := 1.9
+FLAT_RESET_INSIDE_LIMIT := 4.0
+
+.PHONY: check-flat-timing check-flat-timing-case check-flat-timing-reset-case check-flat-timing-reset-pin-case \
+  check-flat-timing-reset-inside-case
 
 # sign-off's scale of the extracted capacitance at each corner
 FLAT_CAPACITANCE_slow := 1.12
 FLAT_CAPACITANCE_fast := 0.88
 
-# $(1) corner, $(2) mode, $(3) top netlist, $(4) log, $(5) top constraints if not the mode's own
-FLAT_RUN = CORNER=$(1) MODE=$(2) SKEW_LIMIT=$(FLAT_SKEW_LIMIT) LIBS='$(FLAT_LIBERTY_$(1))' \
+# $(1) corner, $(2) mode, $(3) top netlist, $(4) log, $(5) top constraints if not the mode's own,
+# $(6) partition netlist if not the final one
+FLAT_RUN = GRADE=$(GRADE) CORE_PERIOD=$(GRADE_PERIOD) CORNER=$(1) MODE=$(2) SKEW_LIMIT=$(FLAT_SKEW_LIMIT) \
+  RESET_PIN_LIMIT=$(FLAT_RESET_PIN_LIMIT) RESET_INSIDE_LIMIT=$(FLAT_RESET_INSIDE_LIMIT) LIBS='$(FLAT_LIBERTY_$(1))' \
   CAPACITANCE_SCALE=$(FLAT_CAPACITANCE_$(1)) WORK_DIR=$(basename $(4)) \
-  TOP_NETLIST=$(3) TOP_SPEF=$(FLAT_TOP_SPEF) BAND_NETLIST=$(FLAT_BAND_NETLIST) BAND_SPEF=$(FLAT_BAND_SPEF) \
+  TOP_NETLIST=$(3) TOP_SPEF=$(FLAT_TOP_SPEF) BAND_NETLIST=$(or $(6),$(FLAT_BAND_NETLIST)) BAND_SPEF=$(FLAT_BAND_SPEF) \
   TOP_SDC=$(or $(5),constraints/vendome_corr.$(2).sdc) BAND_SDC=constraints/band_correlator.$(2).sdc \
   $(PNR_LAYOUT) scripts/flat_timing.tcl > $(4) 2>&1
 
+FLAT_INPUTS := $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_BAND_NETLIST) $(FLAT_BAND_SPEF)
+
 # The case clocks partition 0 through five more buffers, about 0.5 ns late,
 # which must fail on skew.
-check-flat-timing-case: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_BAND_NETLIST) $(FLAT_BAND_SPEF) | $(KIT_DONE)
+check-flat-timing-case: $(FLAT_INPUTS) | $(KIT_DONE)
 	@mkdir -p $(FLAT)/case
 	$(PYTHON) scripts/delay_clock_pin.py $(FLAT_TOP_NETLIST) $(FLAT)/case/late_clock.v --instance u_band0 --pin clk_core --count 5
 	@! $(call FLAT_RUN,slow,func,$(FLAT)/case/late_clock.v,$(FLAT)/case/func-slow.log) \
-	  && grep '^flat timing func slow: .*FAIL (.*skew' $(FLAT)/case/func-slow.log \
+	  && grep '^flat timing $(GRADE) func slow: .*FAIL (.*skew' $(FLAT)/case/func-slow.log \
 	  || { tail -20 $(FLAT)/case/func-slow.log; echo 'flat timing passed a partition clock five buffers late'; exit 1; }
 	@echo 'flat timing turns down a partition clock five buffers late'
 
 # The second case leaves the sample reset into partition 0 untimed, which
 # must fail on the resets.
-check-flat-timing-reset-case: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_BAND_NETLIST) $(FLAT_BAND_SPEF) | $(KIT_DONE)
+check-flat-timing-reset-case: $(FLAT_INPUTS) | $(KIT_DONE)
 	@mkdir -p $(FLAT)/case
 	{ cat constraints/vendome_corr.func.sdc; echo 'set_false_path -through [get_pins u_band0/rst_adc_n]'; } > $(FLAT)/case/untimed_reset.sdc
 	@! $(call FLAT_RUN,slow,func,$(FLAT_TOP_NETLIST),$(FLAT)/case/reset-slow.log,$(FLAT)/case/untimed_reset.sdc) \
-	  && grep '^flat timing func slow: .*FAIL (resets' $(FLAT)/case/reset-slow.log \
+	  && grep '^flat timing $(GRADE) func slow: .*FAIL (resets' $(FLAT)/case/reset-slow.log \
 	  && grep '^u_band0  rst_adc_n  *unconstrained' $(FLAT)/case/reset-slow.log \
 	  || { tail -20 $(FLAT)/case/reset-slow.log; echo 'flat timing passed an untimed reset into a partition'; exit 1; }
 	@echo 'flat timing turns down an untimed reset into a partition'
 
-check-flat-timing: check-flat-timing-case check-flat-timing-reset-case | $(KIT_DONE)
+# The third case brings the core reset to partition 0's pin through 30 more
+# buffers, more than the top's 1.9 ns on their own, and the fourth brings it
+# to every register of each partition through 60 buffers behind the pin.
+# Both must fail on their bound in shift, where the bypass takes the ports
+# straight into the partitions.
+check-flat-timing-reset-pin-case: $(FLAT_INPUTS) | $(KIT_DONE)
+	@mkdir -p $(FLAT)/case
+	$(PYTHON) scripts/delay_clock_pin.py $(FLAT_TOP_NETLIST) $(FLAT)/case/late_reset.v --instance u_band0 --pin rst_core_n --count 30
+	@! $(call FLAT_RUN,slow,shift,$(FLAT)/case/late_reset.v,$(FLAT)/case/reset-pin-slow.log) \
+	  && grep '^flat timing $(GRADE) shift slow: .*FAIL (.*reset to pins' $(FLAT)/case/reset-pin-slow.log \
+	  && grep '^u_band0  rst_core_n .* FAIL (to pin' $(FLAT)/case/reset-pin-slow.log \
+	  || { tail -20 $(FLAT)/case/reset-pin-slow.log; echo 'flat timing passed a core reset 30 buffers late at partition 0'; exit 1; }
+	@echo 'flat timing turns down a core reset 30 buffers late at partition 0'
+
+check-flat-timing-reset-inside-case: $(FLAT_INPUTS) | $(KIT_DONE)
+	@mkdir -p $(FLAT)/case
+	$(PYTHON) scripts/delay_clock_pin.py $(FLAT_BAND_NETLIST) $(FLAT)/case/late_reset_inside.v --port rst_core_n --count 60
+	@! $(call FLAT_RUN,slow,shift,$(FLAT_TOP_NETLIST),$(FLAT)/case/reset-inside-slow.log,,$(FLAT)/case/late_reset_inside.v) \
+	  && grep '^flat timing $(GRADE) shift slow: .*FAIL (.*reset inside' $(FLAT)/case/reset-inside-slow.log \
+	  && grep '^u_band0  rst_core_n .* FAIL (.*inside' $(FLAT)/case/reset-inside-slow.log \
+	  || { tail -20 $(FLAT)/case/reset-inside-slow.log; echo 'flat timing passed a core reset 60 buffers deep in the partitions'; exit 1; }
+	@echo 'flat timing turns down a core reset 60 buffers deep in the partitions'
+
+check-flat-timing: check-flat-timing-case check-flat-timing-reset-case check-flat-timing-reset-pin-case \
+  check-flat-timing-reset-inside-case | $(KIT_DONE)
 	@status=0; $(foreach corner,slow fast,$(foreach mode,func shift, \
 	  $(call FLAT_RUN,$(corner),$(mode),$(FLAT_TOP_NETLIST),$(FLAT)/$(mode)-$(corner).log) || status=1; \
 	  grep '^flat timing' $(FLAT)/$(mode)-$(corner).log || { tail -5 $(FLAT)/$(mode)-$(corner).log; status=1; };)) \
@@ -337,10 +373,10 @@ check-views: $(foreach level,band_correlator vendome_corr,$(foreach mode,func sh
 
 # clock pin skew in shift, flat across both levels on sign-off's parasitics
 
-SKEW := $(BUILD)/shift_clock_skew
-SKEW_INPUTS := $(FINAL_TOP_NETLIST) $(FINAL_BAND_NETLIST) constraints/vendome_corr.shift.sdc \
+SKEW := $(BUILD)/shift_clock_skew/$(GRADE)
+SKEW_INPUTS = $(FINAL_TOP_NETLIST) $(FINAL_BAND_NETLIST) constraints/vendome_corr.shift.sdc \
   $(foreach level,vendome_corr band_correlator,$(foreach corner,slow fast, \
-    $(HANDOFF_RECORD)/$(level)/parasitics/$(HANDOFF_CORNER_$(corner)).spef))
+    $(call HANDOFF_RECORD_OF,$(level),$(GRADE))/parasitics/$(HANDOFF_CORNER_$(corner)).spef))
 
 # The skew each clock pin may have against the other two, as the Integration
 # notes require it of the chip: clock, direction, ns.
@@ -350,17 +386,17 @@ SKEW_ALLOWED := clk_core later 0.19 clk_core earlier 0.18 clk_adc later 37.0 clk
 .PHONY: shift-clock-skew shift-clock-skew-case
 
 # $(1) corner, $(2) allowances, $(3) log
-SKEW_RUN = CORNER=$(HANDOFF_CORNER_$(1)) CAPACITANCE_SCALE=$(FLAT_CAPACITANCE_$(1)) REQUIRED='$(2)' \
+SKEW_RUN = GRADE=$(GRADE) CORE_PERIOD=$(GRADE_PERIOD) CORNER=$(HANDOFF_CORNER_$(1)) CAPACITANCE_SCALE=$(FLAT_CAPACITANCE_$(1)) REQUIRED='$(2)' \
   LIBS='$(call HANDOFF_LIBERTY,$(1),band_correlator)' TOP_NETLIST=$(FINAL_TOP_NETLIST) BAND_NETLIST=$(FINAL_BAND_NETLIST) \
-  TOP_SPEF=$(HANDOFF_RECORD)/vendome_corr/parasitics/$(HANDOFF_CORNER_$(1)).spef \
-  BAND_SPEF=$(HANDOFF_RECORD)/band_correlator/parasitics/$(HANDOFF_CORNER_$(1)).spef \
+  TOP_SPEF=$(call HANDOFF_RECORD_OF,vendome_corr,$(GRADE))/parasitics/$(HANDOFF_CORNER_$(1)).spef \
+  BAND_SPEF=$(call HANDOFF_RECORD_OF,band_correlator,$(GRADE))/parasitics/$(HANDOFF_CORNER_$(1)).spef \
   TOP_SDC=constraints/vendome_corr.shift.sdc $(STA) -no_init -exit -threads 4 scripts/shift_clock_skew.tcl > $(3) 2>&1
 
 shift-clock-skew: $(SKEW_INPUTS)
 	@mkdir -p $(SKEW)
 	@status=0; $(foreach corner,slow fast,$(call SKEW_RUN,$(corner),$(SKEW_ALLOWED),$(SKEW)/$(corner).log) \
 	  || { tail -5 $(SKEW)/$(corner).log; status=1; };) \
-	  $(PYTHON) scripts/shift_clock_skew.py $(foreach corner,slow fast,$(corner)=$(SKEW)/$(corner).log) || status=1; \
+	  $(PYTHON) scripts/shift_clock_skew.py --grade $(GRADE) $(foreach corner,slow fast,$(corner)=$(SKEW)/$(corner).log) || status=1; \
 	  exit $$status
 
 # The case allows clk_core 1.0 ns later, beyond the hold that any crossing
@@ -371,9 +407,9 @@ shift-clock-skew-case: $(SKEW_INPUTS)
 	@mkdir -p $(SKEW)/case
 	@! $(call SKEW_RUN,fast,clk_core later 1.00,$(SKEW)/case/fast.log) \
 	  && grep '^allowance fast_1p32V_m40C clk_core later .*FAIL$$' $(SKEW)/case/fast.log \
-	  && grep '^shift clock skew fast_1p32V_m40C: .*FAIL (clk_core later)$$' $(SKEW)/case/fast.log \
+	  && grep '^shift clock skew $(GRADE) fast_1p32V_m40C: .*FAIL (clk_core later)$$' $(SKEW)/case/fast.log \
 	  || { tail -20 $(SKEW)/case/fast.log; echo 'shift clock skew passed clk_core 1.00 ns late'; exit 1; }
-	@! $(PYTHON) scripts/shift_clock_skew.py --allowances 1 fast=$(SKEW)/case/fast.log > $(SKEW)/case/result.txt \
+	@! $(PYTHON) scripts/shift_clock_skew.py --grade $(GRADE) --allowances 1 fast=$(SKEW)/case/fast.log > $(SKEW)/case/result.txt \
 	  || { cat $(SKEW)/case/result.txt; echo 'shift_clock_skew.py passed a failed allowance'; exit 1; }
 	@echo 'shift clock skew turns down clk_core 1.00 ns late'
 
