@@ -186,6 +186,11 @@ HANDOFF_FROM_band_correlator := band_correlator
 HANDOFF_FROM_vendome_corr := vendome_corr
 HANDOFF_RECORD_OF = $(HANDOFF_RECORD)/$(HANDOFF_FROM_$(1))$(GRADE_SUFFIX_$(2))
 
+# Both grades time one layout on one extraction, so the SPEF and the timing
+# views are handed off from the record of the grade that the layout closes
+# at, and the other grade's extraction must match it.
+HANDOFF_VIEW_GRADE := fast
+
 # $(1) level
 define HANDOFF_LEVEL
 	mkdir -p $(HANDOFF)/$(1)
@@ -193,8 +198,11 @@ define HANDOFF_LEVEL
 	cp -p $(BUILD)/$(HANDOFF_FROM_$(1))/backend/final.v $(HANDOFF)/$(1)/$(1).v
 	cp -p $(BUILD)/$(HANDOFF_FROM_$(1))/abstract/$(1).lef $(call HANDOFF_VIEWS_OF,$(1)) $(HANDOFF)/$(1)/
 	cp -p $(call HANDOFF_SDC_OF,$(1)) $(HANDOFF)/$(1)/
-	$(foreach corner,slow typ fast,cp -p $(HANDOFF_RECORD)/$(HANDOFF_FROM_$(1))/parasitics/$(HANDOFF_CORNER_$(corner)).spef $(HANDOFF)/$(1)/$(1)_$(corner).spef;)
-	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)/$(1) --level $(1) --build $(BUILD) --record $(HANDOFF_RECORD) --source $(HANDOFF_FROM_$(1))
+	$(foreach corner,slow typ fast,cp -p $(call HANDOFF_RECORD_OF,$(1),$(HANDOFF_VIEW_GRADE))/parasitics/$(HANDOFF_CORNER_$(corner)).spef \
+	  $(HANDOFF)/$(1)/$(1)_$(corner).spef;)
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)/$(1) --level $(1) --build $(BUILD) --record $(HANDOFF_RECORD) --source $(HANDOFF_FROM_$(1)) \
+	  --extraction $(HANDOFF_FROM_$(1))$(GRADE_SUFFIX_$(HANDOFF_VIEW_GRADE)) \
+	  --same-extraction $(foreach grade,$(filter-out $(HANDOFF_VIEW_GRADE),$(GRADES)),$(HANDOFF_FROM_$(1))$(GRADE_SUFFIX_$(grade)))
 	$(PYTHON) scripts/check_abstract_metal.py $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).gds --top $(1) \
 	  --layer-map $(BACKEND_LAYER_MAP) > $(HANDOFF)/$(1)/abstract_metal.txt || { cat $(HANDOFF)/$(1)/abstract_metal.txt; exit 1; }
 	tail -1 $(HANDOFF)/$(1)/abstract_metal.txt
@@ -216,8 +224,9 @@ endef
 HANDOFF_SDC := $(BUILD)/handoff_sdc
 STA ?= sta
 
-# $(1) level
-HANDOFF_SDC_OF = $(foreach corner,slow typ fast,$(foreach mode,func shift,$(HANDOFF_SDC)/$(1)/$(1)_$(corner).$(mode).sdc))
+# $(1) level; the files of the fast grade carry the suffix of its configuration
+HANDOFF_SDC_OF = $(foreach grade,$(GRADES),$(foreach corner,slow typ fast,$(foreach mode,func shift, \
+  $(HANDOFF_SDC)/$(1)/$(1)$(GRADE_SUFFIX_$(grade))_$(corner).$(mode).sdc)))
 HANDOFF_SDC_FILES := $(call HANDOFF_SDC_OF,band_correlator) $(call HANDOFF_SDC_OF,vendome_corr)
 
 # Liberty as sign-off reads it, the restricted kit's at each corner: $(1)
@@ -228,27 +237,35 @@ HANDOFF_LIBERTY = $(KIT)/sg13g2_stdcell_$(HANDOFF_CORNER_$(1)).lib \
   $(if $(filter vendome_corr,$(2)),$(or $(3),$(ABSTRACT_BAND))/band_correlator_$(1).lib)
 HANDOFF_MACRO_LEFS = $(LAYOUT_MACRO_LEFS) $(if $(filter vendome_corr,$(1)),$(ABSTRACT_BAND)/band_correlator.lef)
 
-$(HANDOFF_SDC)/%/record.hash: FORCE
-	@$(PYTHON) scripts/input_hash.py $@ $(HANDOFF_RECORD)/$(HANDOFF_FROM_$*)/report.json \
-	  $(foreach corner,slow typ fast,$(HANDOFF_RECORD)/$(HANDOFF_FROM_$*)/parasitics/$(HANDOFF_CORNER_$(corner)).spef)
+# $(1) level, $(2) grade
+define HANDOFF_RECORD_RULE
+$(HANDOFF_SDC)/$(1)/record$(GRADE_SUFFIX_$(2)).hash: FORCE
+	@$(PYTHON) scripts/input_hash.py $$@ $(call HANDOFF_RECORD_OF,$(1),$(2))/report.json \
+	  $(foreach corner,slow typ fast,$(call HANDOFF_RECORD_OF,$(1),$(2))/parasitics/$(HANDOFF_CORNER_$(corner)).spef)
+endef
+$(foreach level,band_correlator vendome_corr,$(foreach grade,$(GRADES),$(eval $(call HANDOFF_RECORD_RULE,$(level),$(grade)))))
 
-# $(1) level, $(2) mode, $(3) corner
+# the check that a record was made on this layout: $(1) level, $(2) grade
+HANDOFF_RECORD_CHECK = $(PYTHON) scripts/check_handoff_sdc.py --level $(1) --grade $(2) \
+  --record $(call HANDOFF_RECORD_OF,$(1),$(2))/report.json --build $(BUILD) --source $(HANDOFF_FROM_$(1))
+
+# $(1) level, $(2) mode, $(3) corner, $(4) grade; each grade is written on its own record
 define HANDOFF_SDC_RULE
-$(HANDOFF_SDC)/$(1)/$(1)_$(3).$(2).sdc: $(BUILD)/$(HANDOFF_FROM_$(1))/backend/final.def $(HANDOFF_SDC)/$(1)/record.hash \
-  constraints/$(1).$(2).sdc scripts/write_handoff_sdc.tcl scripts/check_handoff_sdc.py
+$(HANDOFF_SDC)/$(1)/$(1)$(GRADE_SUFFIX_$(4))_$(3).$(2).sdc: $(BUILD)/$(HANDOFF_FROM_$(1))/backend/final.def \
+  $(HANDOFF_SDC)/$(1)/record$(GRADE_SUFFIX_$(4)).hash constraints/$(1).$(2).sdc scripts/write_handoff_sdc.tcl scripts/check_handoff_sdc.py
 	@mkdir -p $$(@D)
-	@$(PYTHON) scripts/check_handoff_sdc.py --level $(1) --record $(HANDOFF_RECORD)/$(HANDOFF_FROM_$(1))/report.json --build $(BUILD) \
-	  --source $(HANDOFF_FROM_$(1))
-	CORNERS=$(3) TECH_LEF=$(LAYOUT_TECH_LEF) CELL_LEF=$(LAYOUT_CELL_LEF) MACRO_LEFS='$(call HANDOFF_MACRO_LEFS,$(1))' \
-	  SLOW_LIBS='$(call HANDOFF_LIBERTY,slow,$(1))' TYP_LIBS='$(call HANDOFF_LIBERTY,typ,$(1))' FAST_LIBS='$(call HANDOFF_LIBERTY,fast,$(1))' \
+	@$(call HANDOFF_RECORD_CHECK,$(1),$(4))
+	CORE_PERIOD=$(GRADE_PERIOD_$(4)) CORNERS=$(3) TECH_LEF=$(LAYOUT_TECH_LEF) CELL_LEF=$(LAYOUT_CELL_LEF) \
+	  MACRO_LEFS='$(call HANDOFF_MACRO_LEFS,$(1))' SLOW_LIBS='$(call HANDOFF_LIBERTY,slow,$(1))' \
+	  TYP_LIBS='$(call HANDOFF_LIBERTY,typ,$(1))' FAST_LIBS='$(call HANDOFF_LIBERTY,fast,$(1))' \
 	  THREADS=$(THREADS) INPUT_DEF=$(BUILD)/$(HANDOFF_FROM_$(1))/backend/final.def \
-	  SPEF=$(HANDOFF_RECORD)/$(HANDOFF_FROM_$(1))/parasitics/$(HANDOFF_CORNER_$(3)).spef \
+	  SPEF=$(call HANDOFF_RECORD_OF,$(1),$(4))/parasitics/$(HANDOFF_CORNER_$(3)).spef \
 	  SDC=constraints/$(1).$(2).sdc OUTPUT_SDC=$$@ $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/write_handoff_sdc.tcl \
 	  > $$(basename $$@).log 2>&1 \
 	  || { rm -f $$@; tail -20 $$(basename $$@).log; exit 1; }
 endef
-$(foreach level,band_correlator vendome_corr,$(foreach mode,func shift,$(foreach corner,slow typ fast, \
-  $(eval $(call HANDOFF_SDC_RULE,$(level),$(mode),$(corner))))))
+$(foreach level,band_correlator vendome_corr,$(foreach mode,func shift,$(foreach corner,slow typ fast,$(foreach grade,$(GRADES), \
+  $(eval $(call HANDOFF_SDC_RULE,$(level),$(mode),$(corner),$(grade)))))))
 
 # timing views of each mode at each corner, on sign-off's extraction
 # The back end writes each level's views on the flow's own extraction, and
@@ -274,15 +291,17 @@ HANDOFF_VIEWS_OF = $(foreach corner,slow typ fast,$(foreach mode,func shift,$(HA
 # $(1) level, $(2) mode, $(3) corner; the top reads the partition's view of
 # the same mode and corner
 define HANDOFF_VIEW_RULE
-$(HANDOFF_VIEWS)/$(1)/$(call HANDOFF_VIEW_$(2),$(1),$(3)): $(BUILD)/$(HANDOFF_FROM_$(1))/backend/final.odb $(HANDOFF_SDC)/$(1)/record.hash \
+$(HANDOFF_VIEWS)/$(1)/$(call HANDOFF_VIEW_$(2),$(1),$(3)): $(BUILD)/$(HANDOFF_FROM_$(1))/backend/final.odb \
+  $(HANDOFF_SDC)/$(1)/record$(GRADE_SUFFIX_$(HANDOFF_VIEW_GRADE)).hash \
   $(BUILD)/$(HANDOFF_FROM_$(1))/abstract/$(HANDOFF_VIEW_SDC_$(2)) scripts/handoff_views.tcl \
   $(if $(filter vendome_corr,$(1)),$(HANDOFF_VIEWS)/band_correlator/$(call HANDOFF_VIEW_$(2),band_correlator,$(3)))
 	@mkdir -p $$(@D)
-	@$(PYTHON) scripts/check_handoff_sdc.py --level $(1) --record $(HANDOFF_RECORD)/$(HANDOFF_FROM_$(1))/report.json --build $(BUILD) \
-	  --source $(HANDOFF_FROM_$(1))
-	CORNERS=$(3) TECH_LEF=$(LAYOUT_TECH_LEF) CELL_LEF=$(LAYOUT_CELL_LEF) MACRO_LEFS='$(call HANDOFF_MACRO_LEFS,$(1))' \
-	  $(call HANDOFF_VIEW_LIBS,$(1),$(2),$(3)) THREADS=$(THREADS) INPUT_DB=$(BUILD)/$(HANDOFF_FROM_$(1))/backend/final.odb \
-	  SPEF=$(HANDOFF_RECORD)/$(HANDOFF_FROM_$(1))/parasitics/$(HANDOFF_CORNER_$(3)).spef CAPACITANCE_SCALE=$(HANDOFF_CAPACITANCE_$(3)) \
+	@$(call HANDOFF_RECORD_CHECK,$(1),$(HANDOFF_VIEW_GRADE))
+	CORE_PERIOD=$(GRADE_PERIOD_$(HANDOFF_VIEW_GRADE)) CORNERS=$(3) TECH_LEF=$(LAYOUT_TECH_LEF) CELL_LEF=$(LAYOUT_CELL_LEF) \
+	  MACRO_LEFS='$(call HANDOFF_MACRO_LEFS,$(1))' $(call HANDOFF_VIEW_LIBS,$(1),$(2),$(3)) THREADS=$(THREADS) \
+	  INPUT_DB=$(BUILD)/$(HANDOFF_FROM_$(1))/backend/final.odb \
+	  SPEF=$(call HANDOFF_RECORD_OF,$(1),$(HANDOFF_VIEW_GRADE))/parasitics/$(HANDOFF_CORNER_$(3)).spef \
+	  CAPACITANCE_SCALE=$(HANDOFF_CAPACITANCE_$(3)) \
 	  SDC=$(BUILD)/$(HANDOFF_FROM_$(1))/abstract/$(HANDOFF_VIEW_SDC_$(2)) LIBRARY_NAME=$$(basename $$(@F)) OUTPUT_LIB=$$@ \
 	  $(PNR_LAYOUT) scripts/handoff_views.tcl > $$(basename $$@).log 2>&1 || { rm -f $$@; tail -20 $$(basename $$@).log; exit 1; }
 endef
@@ -312,17 +331,17 @@ HANDOFF_TIMING = DESIGN=$(1) MODE=$(2) CORNER=$(HANDOFF_CORNER_$(3)) NETLIST=$(H
   SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef LIBS='$(call HANDOFF_LIBERTY,$(3),$(1))' \
   $(STA) -no_init -exit -threads 1 scripts/handoff_sdc_timing.tcl > $(5) 2>&1 || { tail -5 $(5); exit 1; }
 
-# $(1) level, $(2) mode, $(3) corner
+# $(1) level, $(2) mode, $(3) corner, $(4) grade
 define HANDOFF_CHECK_RULE
-$(HANDOFF_CHECK)/$(1)/$(2)_$(3).log: handoff-files scripts/handoff_sdc_timing.tcl
+$(HANDOFF_CHECK)/$(1)$(GRADE_SUFFIX_$(4))/$(2)_$(3).log: handoff-files scripts/handoff_sdc_timing.tcl
 	@mkdir -p $$(@D)
-	$(call HANDOFF_TIMING,$(1),$(2),$(3),$(HANDOFF)/$(1)/$(1)_$(3).$(2).sdc,$$@)
+	$(call HANDOFF_TIMING,$(1),$(2),$(3),$(HANDOFF)/$(1)/$(1)$(GRADE_SUFFIX_$(4))_$(3).$(2).sdc,$$@)
 endef
 
 HANDOFF_CHECK_LOGS :=
-$(foreach level,band_correlator vendome_corr,$(foreach corner,slow typ fast,$(foreach mode,func shift, \
-  $(eval $(call HANDOFF_CHECK_RULE,$(level),$(mode),$(corner))) \
-  $(eval HANDOFF_CHECK_LOGS += $(HANDOFF_CHECK)/$(level)/$(mode)_$(corner).log))))
+$(foreach level,band_correlator vendome_corr,$(foreach corner,slow typ fast,$(foreach mode,func shift,$(foreach grade,$(GRADES), \
+  $(eval $(call HANDOFF_CHECK_RULE,$(level),$(mode),$(corner),$(grade))) \
+  $(eval HANDOFF_CHECK_LOGS += $(HANDOFF_CHECK)/$(level)$(GRADE_SUFFIX_$(grade))/$(mode)_$(corner).log)))))
 
 .PHONY: check-handoff-sdc check-handoff-sdc-case
 
@@ -334,24 +353,23 @@ check-handoff-sdc-case: handoff-files
 	grep -v '^set_timing_derate -early ' $(HANDOFF)/band_correlator/band_correlator_fast.func.sdc > $(HANDOFF_CASE)/band_correlator_fast.func.sdc
 	@test $$(wc -l < $(HANDOFF)/band_correlator/band_correlator_fast.func.sdc) -eq $$(( $$(wc -l < $(HANDOFF_CASE)/band_correlator_fast.func.sdc) + 1 ))
 	$(call HANDOFF_TIMING,band_correlator,func,fast,$(HANDOFF_CASE)/band_correlator_fast.func.sdc,$(HANDOFF_CASE)/func_fast.log)
-	@! $(PYTHON) scripts/check_handoff_sdc.py --level band_correlator --record $(HANDOFF_RECORD)/band_correlator/report.json \
-	  --build $(BUILD) --logs $(HANDOFF_CASE) --modes func --corners fast > $(HANDOFF_CASE)/result.txt 2>&1 \
-	  && grep -q 'band_correlator func fast .*signed off' $(HANDOFF_CASE)/result.txt \
+	@! $(call HANDOFF_RECORD_CHECK,band_correlator,standard) --logs $(HANDOFF_CASE) --modes func --corners fast \
+	  > $(HANDOFF_CASE)/result.txt 2>&1 \
+	  && grep -q 'band_correlator standard func fast .*signed off' $(HANDOFF_CASE)/result.txt \
 	  || { cat $(HANDOFF_CASE)/result.txt; echo 'the check passed constraints without their early derate'; exit 1; }
 	@grep 'check_handoff_sdc:' $(HANDOFF_CASE)/result.txt
 	@echo 'the check turns down constraints without their early derate'
 
 check-handoff-sdc: check-handoff-sdc-case $(HANDOFF_CHECK_LOGS)
-	@status=0; $(foreach level,band_correlator vendome_corr, \
-	  $(PYTHON) scripts/check_handoff_sdc.py --level $(level) --record $(HANDOFF_RECORD)/$(HANDOFF_FROM_$(level))/report.json \
-	    --build $(BUILD) --source $(HANDOFF_FROM_$(level)) --logs $(HANDOFF_CHECK)/$(level) || status=1;) exit $$status
+	@status=0; $(foreach level,band_correlator vendome_corr,$(foreach grade,$(GRADES), \
+	  $(call HANDOFF_RECORD_CHECK,$(level),$(grade)) --logs $(HANDOFF_CHECK)/$(level)$(GRADE_SUFFIX_$(grade)) || status=1;)) \
+	  exit $$status
 
 # the files, then the checks that read them
 handoff-files: backend-band backend-top check-abstract-metal-case $(HANDOFF_SDC_FILES) \
-  $(HANDOFF_SDC)/band_correlator/record.hash $(call HANDOFF_VIEWS_OF,band_correlator) $(call HANDOFF_VIEWS_OF,vendome_corr) \
-  $(HANDOFF_SDC)/vendome_corr/record.hash
-	@$(foreach level,band_correlator vendome_corr,$(PYTHON) scripts/check_handoff_sdc.py --level $(level) \
-	  --record $(HANDOFF_RECORD)/$(HANDOFF_FROM_$(level))/report.json --build $(BUILD) --source $(HANDOFF_FROM_$(level)) &&) true
+  $(foreach level,band_correlator vendome_corr,$(foreach grade,$(GRADES),$(HANDOFF_SDC)/$(level)/record$(GRADE_SUFFIX_$(grade)).hash)) \
+  $(call HANDOFF_VIEWS_OF,band_correlator) $(call HANDOFF_VIEWS_OF,vendome_corr)
+	@$(foreach level,band_correlator vendome_corr,$(foreach grade,$(GRADES),$(call HANDOFF_RECORD_CHECK,$(level),$(grade)) &&)) true
 	rm -rf $(HANDOFF)
 	$(call HANDOFF_LEVEL,band_correlator)
 	$(call HANDOFF_LEVEL,vendome_corr)
@@ -359,7 +377,44 @@ handoff-files: backend-band backend-top check-abstract-metal-case $(HANDOFF_SDC_
 	cp -p scripts/restrict_kit.py scripts/removed_cells.txt $(HANDOFF)/kit/
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)/kit --level kit
 
-handoff: handoff-files check-handoff-sdc check-views
+# pins and obstructions of each handed-off LEF against those of release 1.3
+# The references in tests/lef_shapes are cut from release 1.3's handed-off
+# LEFs by make lef-shapes-release13. Antenna figures follow the wiring inside
+# and are left out. The case moves one pin shape by 5 nm, which must fail.
+LEF_SHAPES = sed -n '/^  PIN /,/^END $(1)$$/p' $(2) | grep -v '^ *ANTENNA' > $(3)
+LEF_REFERENCE := tests/lef_shapes
+RELEASE13_BUILD ?= /var/cache/release13-build
+LEF_CHECK := $(HANDOFF_CHECK)/lef
+
+.PHONY: check-handoff-lef lef-shapes-release13
+
+lef-shapes-release13:
+	@mkdir -p $(LEF_REFERENCE)
+	$(foreach level,band_correlator vendome_corr, \
+	  $(call LEF_SHAPES,$(level),$(RELEASE13_BUILD)/handoff/$(level)/$(level).lef,$(LEF_REFERENCE)/$(level).shapes);)
+
+# $(1) level
+define LEF_CHECK_LEVEL
+	$(call LEF_SHAPES,$(1),$(HANDOFF)/$(1)/$(1).lef,$(LEF_CHECK)/$(1).shapes)
+	@test -s $(LEF_CHECK)/$(1).shapes && test -s $(LEF_REFERENCE)/$(1).shapes \
+	  || { echo '$(1): no pins read from the handed-off LEF or the reference'; exit 1; }
+	@awk '/^  PIN / { pin = 1 } pin && /^ *RECT / && !moved { value = $$2; sub(value, value + 0.005); moved = 1 } { print }' \
+	  $(HANDOFF)/$(1)/$(1).lef > $(LEF_CHECK)/$(1)_moved.lef
+	@! cmp -s $(HANDOFF)/$(1)/$(1).lef $(LEF_CHECK)/$(1)_moved.lef || { echo '$(1): the case moved no pin'; exit 1; }
+	@$(call LEF_SHAPES,$(1),$(LEF_CHECK)/$(1)_moved.lef,$(LEF_CHECK)/$(1)_moved.shapes)
+	@! cmp -s $(LEF_REFERENCE)/$(1).shapes $(LEF_CHECK)/$(1)_moved.shapes || { echo '$(1): the LEF check passed a moved pin'; exit 1; }
+	@cmp -s $(LEF_REFERENCE)/$(1).shapes $(LEF_CHECK)/$(1).shapes \
+	  || { diff $(LEF_REFERENCE)/$(1).shapes $(LEF_CHECK)/$(1).shapes | head; \
+	       echo '$(1): the handed-off LEF differs from that of release 1.3 in pins or obstructions'; exit 1; }
+	@echo "$(1): LEF equal to release 1.3's in $$(grep -c '^  PIN ' $(LEF_CHECK)/$(1).shapes) pins and obstructions, and a pin moved by 5 nm fails"
+endef
+
+check-handoff-lef: handoff-files
+	@mkdir -p $(LEF_CHECK)
+	$(call LEF_CHECK_LEVEL,band_correlator)
+	$(call LEF_CHECK_LEVEL,vendome_corr)
+
+handoff: handoff-files check-handoff-lef check-handoff-sdc check-views
 
 .PHONY: handoff handoff-files
 

@@ -46,6 +46,7 @@ def session(log):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True)
+    parser.add_argument("--grade", default="", help="the grade that the record and the constraints are of, for the messages")
     parser.add_argument("--record", type=Path, required=True, help="the level's report.json")
     parser.add_argument("--build", default="build")
     parser.add_argument("--logs", type=Path, help="folder of MODE_CORNER.log, one session on the handed-off files each")
@@ -62,6 +63,7 @@ def main():
     if arguments.logs is None:
         print(f"{arguments.record}: made on this layout of {arguments.level}")
         return 0
+    label = f"{arguments.level} {arguments.grade}".strip()
 
     failures = []
     rows = []
@@ -78,19 +80,19 @@ def main():
                 continue
             for side, before, after in zip(("setup", "hold"), signed, fresh):
                 if abs(after - before) > TOLERANCE_NS:
-                    failures.append(f"{arguments.level} {mode} {corner} {side}: {after:.6f} ns against {before:.6f} ns signed off")
+                    failures.append(f"{label} {mode} {corner} {side}: {after:.6f} ns against {before:.6f} ns signed off")
             rows.append((mode, corner, signed[0], fresh[0], signed[1], fresh[1]))
 
-    print(f"{arguments.level}: worst slack in ns, signed off against the handed-off files alone")
+    print(f"{label}: worst slack in ns, signed off against the handed-off files alone")
     print(f"{'mode':6} {'corner':6} {'setup':>9} {'fresh':>9} {'diff':>7} {'hold':>9} {'fresh':>9} {'diff':>7}")
     for mode, corner, setup, fresh_setup, hold, fresh_hold in rows:
         print(f"{mode:6} {corner:6} {setup:9.6f} {fresh_setup:9.6f} {fresh_setup - setup:+7.4f}"
               f" {hold:9.6f} {fresh_hold:9.6f} {fresh_hold - hold:+7.4f}")
     if failures:
         print("\n".join(f"check_handoff_sdc: {failure}" for failure in failures), file=sys.stderr)
-        print(f"{arguments.level}: handed-off constraints FAIL ({len(failures)} problems)")
+        print(f"{label}: handed-off constraints FAIL ({len(failures)} problems)")
         return 1
-    print(f"{arguments.level}: handed-off constraints pass, every slack within {TOLERANCE_NS * 1000:.0f} ps of the record")
+    print(f"{label}: handed-off constraints pass, every slack within {TOLERANCE_NS * 1000:.0f} ps of the record")
     return 0
 
 

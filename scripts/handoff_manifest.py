@@ -3,15 +3,17 @@
 
 import argparse
 import hashlib
+import itertools
 import subprocess
 import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
+GRADES = {"": "standard grade, clk_core 7.272 ns", "_160": "fast grade, clk_core 6.25 ns"}
 
 
-def level_views(level, build, record, source):
+def level_views(level, build, record, source, extraction):
     backend = f"{build}/{source}/backend"
     abstract = f"{build}/{source}/abstract"
     views = [
@@ -26,12 +28,33 @@ def level_views(level, build, record, source):
                       f"{handoff_views}/{level}_shift_{corner}.lib", "copy"))
     views.append((f"{level}.v", "finish, with scan", f"{backend}/final.v", "copy"))
     for corner, name in CORNERS.items():
-        views.append((f"{level}_{corner}.spef", f"sign-off's extraction at {name}", f"{record}/{source}/parasitics/{name}.spef", "record"))
-    for corner in CORNERS:
-        for mode in ("func", "shift"):
-            views.append((f"{level}_{corner}.{mode}.sdc", f"constraints, mode {mode} at {corner}, on sign-off's extraction",
-                          f"{build}/handoff_sdc/{level}/{level}_{corner}.{mode}.sdc", "copy"))
+        views.append((f"{level}_{corner}.spef", f"sign-off's extraction at {name}", f"{record}/{extraction}/parasitics/{name}.spef", "record"))
+    for suffix, grade in GRADES.items():
+        for corner in CORNERS:
+            for mode in ("func", "shift"):
+                name = f"{level}{suffix}_{corner}.{mode}.sdc"
+                views.append((name, f"constraints, mode {mode} at {corner}, {grade}, on sign-off's extraction",
+                              f"{build}/handoff_sdc/{level}/{name}", "copy"))
     return views
+
+
+def same_extraction(record, extraction, others):
+    """Problems where another grade's record holds another extraction than the handed-off one."""
+    problems = []
+    for other in others:
+        for name in CORNERS.values():
+            paths = [ROOT / record / folder / "parasitics" / f"{name}.spef" for folder in (extraction, other)]
+            missing = [str(path) for path in paths if not path.is_file()]
+            if missing:
+                problems += [f"{path} is missing" for path in missing]
+                continue
+            with open(paths[0], "rb") as first, open(paths[1], "rb") as second:
+                # each run stamps its extraction with the date of the run, so that line is left out
+                lines = itertools.zip_longest((line for line in first if not line.startswith(b"*DATE ")),
+                                              (line for line in second if not line.startswith(b"*DATE ")))
+                if any(left != right for left, right in lines):
+                    problems.append(f"{paths[1]} differs from {paths[0]}: the grades were not timed on one extraction")
+    return problems
 
 
 def kit_views():
@@ -61,21 +84,25 @@ def main():
     parser.add_argument("--level", required=True, help="band_correlator, vendome_corr or kit")
     parser.add_argument("--build", default="build")
     parser.add_argument("--record", default="build/signoff", help="sign-off's output folders, one a level")
-    parser.add_argument("--source", help="the build folder and sign-off record that the level comes from (default: the level)")
+    parser.add_argument("--source", help="the build folder that the level comes from (default: the level)")
+    parser.add_argument("--extraction", help="the sign-off record that the SPEF is handed off from (default: the source)")
+    parser.add_argument("--same-extraction", nargs="*", default=[], metavar="RECORD",
+                        help="records of the other grades, whose extraction must equal the handed-off one")
     arguments = parser.parse_args()
     source = arguments.source or arguments.level
+    extraction = arguments.extraction or source
 
     if arguments.level == "kit":
         views = kit_views()
     else:
-        views = level_views(arguments.level, arguments.build, arguments.record, source)
+        views = level_views(arguments.level, arguments.build, arguments.record, source, extraction)
         database = ROOT / arguments.build / source / "backend" / "final.odb"
         if not database.is_file():
             print(f"handoff_manifest: {database} is missing", file=sys.stderr)
             return 1
         database_time = database.stat().st_mtime
 
-    errors = []
+    errors = [] if arguments.level == "kit" else same_extraction(arguments.record, extraction, arguments.same_extraction)
     rows = []
     for name, stage, source, kind in views:
         view = arguments.folder / name

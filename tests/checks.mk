@@ -337,10 +337,12 @@ VIEWS_RUN = $(PYTHON) scripts/check_views.py --level $(1) --mode $(2) --corner $
   --view $(4) --sdc $(BUILD)/$(HANDOFF_FROM_$(1))/abstract/$(VIEWS_SDC_$(2)) \
   --netlists $(BUILD)/$(HANDOFF_FROM_$(1))/backend/final.v $(if $(filter vendome_corr,$(1)),$(BACKEND_BAND)/final.v \
     --partitions u_band0 u_band1 u_band2 u_band3 \
-    --partition-spef $(HANDOFF_RECORD)/band_correlator/parasitics/$(HANDOFF_CORNER_$(3)).spef \
-    --flow-partition-spef $(HANDOFF_RECORD)/band_correlator/parasitics/$(HANDOFF_CORNER_$(3)).spef) \
-  --spef $(HANDOFF_RECORD)/$(HANDOFF_FROM_$(1))/parasitics/$(HANDOFF_CORNER_$(3)).spef --libs $(call HANDOFF_LIBERTY,$(3),band_correlator) \
-  --flow-spef $(HANDOFF_RECORD)/$(HANDOFF_FROM_$(1))/parasitics/$(HANDOFF_CORNER_$(3)).spef --flow-libs $(VIEWS_FLOW_LIBERTY_$(3)) \
+    --partition-spef $(call HANDOFF_RECORD_OF,band_correlator,$(HANDOFF_VIEW_GRADE))/parasitics/$(HANDOFF_CORNER_$(3)).spef \
+    --flow-partition-spef $(call HANDOFF_RECORD_OF,band_correlator,$(HANDOFF_VIEW_GRADE))/parasitics/$(HANDOFF_CORNER_$(3)).spef) \
+  --spef $(call HANDOFF_RECORD_OF,$(1),$(HANDOFF_VIEW_GRADE))/parasitics/$(HANDOFF_CORNER_$(3)).spef \
+  --libs $(call HANDOFF_LIBERTY,$(3),band_correlator) \
+  --flow-spef $(call HANDOFF_RECORD_OF,$(1),$(HANDOFF_VIEW_GRADE))/parasitics/$(HANDOFF_CORNER_$(3)).spef \
+  --flow-libs $(VIEWS_FLOW_LIBERTY_$(3)) \
   --tolerance $(VIEWS_TOLERANCE_$(1)) --out $(5)
 
 .PHONY: check-views check-views-case
