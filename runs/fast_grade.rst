@@ -77,6 +77,119 @@ Layout:
 * Each level's clock tree built to 0.125 ns of skew at its port registers, so that the flat port register skew stays within 0.250 ns at both grades.
 * The memories' early clock kept: the top's memory clock pins about 1.7 ns ahead of its flops at the slow corner, which the reads close on at 6.25 ns.
 
+Grade checks tried on release 1.3
+---------------------------------
+
+The checks of both grades were tried before revision 2 has a layout, on a hard-linked copy of release 1.3's build with the ECO'd top moved into ``build/vendome_corr``, at commits ``43a72ae`` (flat timing, shift clock-pin skew, power breakdown) and ``e0196e0`` (hand-off). Sign-off's timing group of each configuration (``--only timing``, out folders ``build/so-timing/NAME``) gave the records that the hand-off and the skew read (``HANDOFF_RECORD=build/so-timing``). No whole sign-off was run, so the fast grade has no power record.
+
+.. list-table:: Sign-off timing group on the layouts of 1.3
+   :header-rows: 1
+
+   * - Configuration
+     - Setup (ns)
+     - Hold (ns)
+     - Verdict
+   * - ``band_correlator``
+     - +1.179
+     - +0.070
+     - PARTIAL, 8 passed
+   * - ``band_correlator_160``
+     - +0.188
+     - +0.070
+     - PARTIAL, 8 passed
+   * - ``vendome_corr``
+     - +0.538
+     - +0.075
+     - PARTIAL, 8 passed
+   * - ``vendome_corr_160``
+     - -0.453
+     - +0.075
+     - FAIL on slack (89 setup endpoints, recovery -0.006 ns)
+
+The flat timing check reads the same figures as the release run of 1.3 at the standard grade and fails at both grades, as the layout of 1.3 was not made for the new bounds. The port register skew of 0.282 ns (``u_band2``'s update port) is over 0.250 ns at the slow corner. The core reset reaches the partitions' pins up to 2.340 ns after the top's ports in shift and 2.432 ns in the functional mode, where the assertion passes the clear of the top's synchronizer, against 1.9 ns. Behind the pins it reaches ``u_reader.ping_data[7]`` of every partition 4.012 to 4.130 ns later with recovery, against 4.0 ns.
+
+.. list-table:: Flat timing of the layouts of 1.3 (ns)
+   :header-rows: 1
+
+   * - Grade, mode, corner
+     - Setup
+     - Hold
+     - Skew
+     - Reset to pins
+     - Behind the pins
+     - Verdict
+   * - standard, func, slow
+     - +0.508
+     - +0.183
+     - -0.282
+     - 2.432
+     - 0.563
+     - FAIL (reset to pins, skew)
+   * - standard, shift, slow
+     - +0.892
+     - +0.183
+     - -0.282
+     - 2.340
+     - 4.130
+     - FAIL (reset to pins, reset inside, skew)
+   * - standard, func, fast
+     - +3.114
+     - +0.072
+     - -0.129
+     - 0.979
+     - 0.209
+     - pass
+   * - standard, shift, fast
+     - +4.773
+     - +0.072
+     - -0.129
+     - 0.928
+     - 1.593
+     - pass
+   * - fast, func, slow
+     - -0.483
+     - +0.183
+     - -0.282
+     - 2.432
+     - 0.563
+     - FAIL (reset to pins, setup, skew)
+   * - fast, shift, slow
+     - -0.130
+     - +0.183
+     - -0.282
+     - 2.340
+     - 4.130
+     - FAIL (reset to pins, reset inside, setup, skew)
+   * - fast, func, fast
+     - +2.123
+     - +0.072
+     - -0.129
+     - 0.979
+     - 0.209
+     - pass
+   * - fast, shift, fast
+     - +3.751
+     - +0.072
+     - -0.129
+     - 0.928
+     - 1.593
+     - pass
+
+Each of the four cases failed at both grades as it must. With 30 buffers ahead of ``u_band0/rst_core_n`` the arrival at that pin rose from 1.902 to 4.936 ns, and with 60 buffers behind the partition's ``rst_core_n`` port the delay behind the pins rose from 4.130 to 10.036 ns::
+
+    flat timing fast shift slow: setup -2.654 ns, hold 0.183 ns, skew -0.282 ns against 0.250, reset to pins 4.936 ns against 1.900, inside 4.130 ns against 4.000, 29 nets without parasitics: FAIL (reset to pins, reset inside, setup, skew, parasitics)
+    flat timing fast shift slow: setup -5.995 ns, hold 0.183 ns, skew -0.282 ns against 0.250, reset to pins 2.287 ns against 1.900, inside 10.036 ns against 4.000, 241 nets without parasitics: FAIL (reset to pins, reset inside, setup, skew, parasitics)
+
+Because the layout of 1.3 already misses both reset bounds, these two cases show the check turning down the bad inputs but not a change of verdict. That will show on revision 2's layout.
+
+At the standard grade the shift clock-pin skew passed with the margins of the release run of 1.3: every allowance holds, the least by 0.041 ns (``clk_core`` 37.0 ns earlier than ``clk_adc``, setup at the slow corner) and 0.047 ns (``clk_core`` 0.28 ns later than ``clk_adc``, hold at the fast corner). Its first slow-corner session broke off when the script was edited while it ran, since the timer reads a script as it goes, and was run again. At the fast grade the check fails at the slow corner before it searches any limit, since shift misses by 0.099 ns with the pins driven together (the resets' one-period bound of 6.25 ns into the partitions' sample readers). The first try searched in vain and stopped on "no limit found within 40 steps", so the check now gives that verdict itself. At the fast corner every allowance of the Integration notes holds, again the least by 0.047 ns.
+
+``make handoff`` with its LEF and constraint checks passed at both grades: 24 files a level, each LEF equal to release 1.3's in its pins and obstructions (160 and 257 pins) with the moved-pin copy failing, the case without early derates turned down, and every handed-off SDC within 0.1 ps of its own grade's record, ``vendome_corr_160``'s -0.453 ns included. The standard record's extraction matched the fast record's in every line but the date.
+
+The power breakdown of ``band_correlator`` and ``vendome_corr`` gave the figures of the release run (15.303 mW and 70.634 mW). Those of ``band_correlator_160`` and ``vendome_corr_160`` failed for want of a sign-off record, as they must.
+
+Not run here: the view check (the handed-off views of 1.3 were kept, not written again), the other project checks, and any whole sign-off.
+
 Runs of revision 2
 ------------------
 
