@@ -58,7 +58,7 @@ Structure
      - ``clk_core``
      - two-dump buffer, notices and the tap link transmitter
 
-Every input port is captured in a flop with no logic before it, and every output port is driven from a flop. Every read data bit of a memory is captured in a flop at the macro's pins with no logic in between, because the read clock-to-data time is 5.4 ns of the 7.272 ns period. The address, enable and write data of the state memory come from flops as well.
+Every input port is captured in a flop with no logic before it, and every output port is driven from a flop. Every read data bit of a memory is captured in a flop at the macro's pins with no logic in between, because the read clock-to-data time takes most of the core period at either grade. The address, enable and write data of the state memory come from flops as well.
 
 Sample capture
 --------------
@@ -72,7 +72,7 @@ Crossings
 
 Only the toggle and ``adc_running`` cross into ``clk_core``, each through its own ``sync_2ff``. The synchronized toggle passes one more flop, so that an ADC reset, which clears both at once, is always seen as a fall of ``adc_running`` first. A block-ready event is a change of that delayed toggle while ``adc_running`` has been seen high for three cycles in a row. The same rule hides the synchronizers' first outputs after a core reset, so a block completed before the core reset ended is not processed. The event names the memory by the toggle's new level.
 
-The memory contents cross without synchronization. A block is read only between its event and the end of its last pass, while port A writes the other memory. The next write to it begins 6,875 cycles after the event less the crossing delay of about four cycles, and the last read ends within the budget below.
+The memory contents cross without synchronization. A block is read only between its event and the end of its last pass, while port A writes the other memory. The next write to it begins one block time after the event (6,875 core cycles at 137.5 MHz, 8,000 at 160 MHz) less the crossing delay of about four cycles, and the last read ends within the budget below.
 
 A fall of ``adc_running`` is a gap. It abandons the pass in progress, ends the block without a block notice, resets the block number to 0, marks the channels as the Correlator arithmetic manual says, and queues a gap notice.
 
@@ -304,3 +304,18 @@ Every gate is a ``clock_gate`` wrapper of ``sg13g2_slgcp_1`` with ``SCE`` driven
      - a beat is presented in the next cycle
 
 All gates of the table but ``u_word_gate``, ``u_datapath_gate``, the state register's group gates and the entry and slot gates also open while the partition's reset is asserted. Their registers are reset asynchronously in any case, but a simulator that starts with the reset already low sees no reset edge, and a register behind a closed gate then keeps its start value (seen in the top's gate-level runs from random start values). ``tap_data`` holds the last beat between beats. The read data flops of the memories take the macro's pins only in the cycle in which a read returns, with no logic in front of them. The state memory's address holds its last value while the port is idle. The enable of ``u_wrap_gate`` follows the code NCO's phase adders, which makes it the latest enable at any gate. ``scan_mode`` only bypasses the two reset synchronizers. ``scan_out`` is tied to 0 in the RTL and ``scan_in`` is unused until the layout flow stitches the chains.
+
+Clock and reset trees
+---------------------
+
+The partition is laid out once, at 6.25 ns, and signed off on that layout at both grades. Its clock and reset trees are built by the layout flow in this order: the memories and crossing registers are taken off the clock nets, the register trees are built, the memories and crossing registers get chains of their own, and the reset trees are built ahead of timing repair.
+
+The register tree of each clock is built to a skew of 0.125 ns, with at most eight sinks a buffer. The partition's slow timing view gives the insertion delay of its port registers on each clock, and the top trims its chain to each clock pin against it (Top level manual, section Clock and reset trees).
+
+The clock pins of the three memories are taken off the tree and driven from the partition's clock pins by buffer chains of their own, so that each memory is clocked ahead of the flops that drive and capture it. This covers most of the memories' input hold, and the reads gain the same time. The partition's tree is shallow, so its chains run straight from the pin with no buffers added at their start, unlike the top's. One buffer at each clock pin drives the tree and the chains together, so the top sees a single load on the pin.
+
+The flags ``block_toggle`` and ``running`` of ``u_capture`` and both stages of the synchronizers in ``u_crossing`` are taken off the trees as well and clocked from two short chains, one on ``clk_adc`` and one on ``clk_core``, alike in length. Placement can pull a synchronizer's last stage towards its loads. A crossing register more than 100 um from the centre of its clock's crossing registers is therefore moved back to that centre before the chain is built, and the legalizer then finds it a site.
+
+The reset roots are the outputs of ``u_core_reset`` and ``u_adc_reset``, whose bypass multiplexers pass the reset pin straight through in shift mode. Each root loses the slew buffers that placement put on its net and drives its registers through a tree. The registers are split into groups of at most eight by halving the set along its longer side, each group gets a buffer at its centre, and the buffers are grouped in the same way up to the root. In shift mode every register must see the reset within 4.0 ns of the partition's reset pins, recovery included, at both grades (Specification, section Resets). The partition's sign-off times this bound with a port driver on the pins, and the top drives each pin from a buffer beside it. In run D of the Fast grade record the bound holds with 0.272 ns to spare, which is the partition's worst item at 6.25 ns. In the functional mode the reset pins reach only the two synchronizers.
+
+Release 1.3 uses the partition of 1.2, laid out at 7.272 ns with trees built to 2% of that period and with placement's slew buffers left on its reset nets, and timed at 6.25 ns its registers saw the reset 3.97 ns after ``rst_core_n``, recovery included (Fast grade record, section Release 1.3 timed at 6.25 ns).
