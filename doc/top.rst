@@ -221,3 +221,34 @@ Each reset is released once at the top by its own synchronizer, bypassed in scan
 The register-port handshake flops of each side are cleared asynchronously by their own reset, and synchronously by the other domain's reset through a two-flop synchronizer. A core reset also reaches ``reg_ack`` through a reset synchronizer on ``clk_reg`` whose output gates the acknowledge flop, so ``reg_ack`` falls as soon as the core reset is asserted and stays low until the handshake has been cleared. A core access whose request fell, or whose register side was reset, runs to its end but is not acknowledged, and a new request is taken only after it. A request still held after both resets have ended is launched again as a new one.
 
 A core reset clears every channel flag, the configuration flags' valid bits, the pending and fitted flags, the receivers, transmitters, estimator and measurement buffer with its record counter. The core read data register has no reset, so an acknowledge that crosses just before a core reset carries the data of the access that it acknowledges. The register file's decoded selects have no reset either, because every access loads them in its start cycle before they are used.
+
+Clock and reset trees
+---------------------
+
+The top is laid out once, at 6.25 ns, and signed off on that layout at both grades, each with the partition's sign-off run of the same grade. Its register trees are built to a skew of 0.125 ns.
+
+Each clock pin of a partition is driven by a buffer chain of its own from the clock port, down into the north band and then east or west along it. Every chain of one clock has the same number of buffers, and each chain's buffers are fixed on a row of their own. The chains are built before the register tree, which then balances the top's registers against the pins plus the partition's insertion delay. Each chain then gets buffers at its start until its pin leads the top registers that meet that partition's link pins by the insertion delay of the partition's port registers, from its slow view, less 0.08 ns that routing later adds to the top's tree. Those registers are found from the link pins through buffers alone, and their arrivals are taken midway between early and late, as the flat timing check measures them. In run D of the Fast grade record the flat port register skew is 0.176 ns at the slow corner and 0.122 ns at the fast corner, against 0.250 ns, and each partition's port registers lie between -0.140 ns and +0.057 ns from the top's. Trimmed against the mean of every top flop instead, the update registers of the far partitions stood 0.15 to 0.2 ns from their partners (run C).
+
+The clock pins of the five memories are taken off the tree and driven from the clock port by chains of their own, so that each memory is clocked ahead of the flops that drive and capture it. The top's tree waits for the partitions' insertion delay, and a chain straight from the port would lead the flops by more than the memory input stage's setup can spare. Each chain therefore gets buffers at its start until it leads the flops by about 1 ns at the clock tree stage, and in run D the five chains took 10 to 16 of them. The reads close on this lead. In run D at the slow corner the memories' clock pins are reached at about 2.27 ns (``u_history3`` ``A_CLK`` at 2.272 ns) and the flops that capture their read data at about 3.04 ns, and the read access takes 5.46 ns. The worst read, from ``u_history3`` to ``g_band[3].read_word[23]``, closes with +0.276 ns at 6.25 ns, and it is the top's worst path in sign-off at that grade.
+
+The reset roots are the outputs of ``u_reset_core``, ``u_reset_adc`` and ``u_reset_reg``, whose bypass multiplexers pass the port straight through in shift mode. After the clock tree and ahead of timing repair, each root loses the slew buffers that placement put on its net. It then drives the top's registers through a tree, in groups of at most eight by halving the set along its longer side, with a buffer at each group's centre and the buffers grouped in the same way up to the root. The address and data flops of the memory input stages take no reset. Each partition reset pin gets a chain of its own from the root, with a buffer about every 400 um back along an L to the root, and the buffer that drives the pin stands beside it. The partition's sign-off times its 4.0 ns from a port driver, and that buffer takes the driver's place.
+
+In shift mode the top brings each reset to the partitions' pins within 1.9 ns (Specification, section Resets). Sign-off reads the partitions through their functional views, so the bound ends on the view's own reset check, and the flat timing check times the whole path from the top's ports to the partitions' registers. In the functional mode the release into a partition is timed as recovery from the top's synchronizer.
+
+.. list-table:: Reset distribution in shift at 6.25 ns, flat timing at the slow corner (Fast grade record)
+   :header-rows: 1
+
+   * - Run
+     - Reset nets
+     - Worst slack (ns)
+   * - A
+     - placement's slew buffers, the partitions' pins reached at 2.2 ns and their registers 4.4 ns later
+     - -0.651
+   * - B
+     - reset trees
+     - +1.193
+   * - D
+     - reset trees, with the RTL of revision 2
+     - +0.901
+
+Release 1.3 differs in that its top is the top of 1.2 with the ECO's cells, laid out at 7.272 ns with trees built to 2% of that period, its partition chains trimmed against the mean of every top flop and its resets carried to the partitions' pins by repair's buffers within a bound of 2.5 ns. Timed at 6.25 ns, its recovery at ``history_reading[3]`` missed by 0.006 ns behind the bypass multiplexer and 18 buffers (Fast grade record, section Release 1.3 timed at 6.25 ns).
