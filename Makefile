@@ -383,12 +383,14 @@ handoff-files: backend-band backend-top check-abstract-metal-case $(HANDOFF_SDC_
 # and are left out. The case moves one pin shape by 5 nm, which must fail.
 LEF_SHAPES = sed -n '/^  PIN /,/^END $(1)$$/p' $(2) | grep -v '^ *ANTENNA' > $(3)
 LEF_REFERENCE := tests/lef_shapes
-RELEASE13_BUILD ?= /var/cache/release13-build
+# the build/ of a checkout of release 1.3 (commit bee9444) after its make handoff
+RELEASE13_BUILD ?=
 LEF_CHECK := $(HANDOFF_CHECK)/lef
 
 .PHONY: check-handoff-lef lef-shapes-release13
 
 lef-shapes-release13:
+	@test -n '$(RELEASE13_BUILD)' || { echo 'set RELEASE13_BUILD to the build folder of release 1.3 after its hand-off'; exit 1; }
 	@mkdir -p $(LEF_REFERENCE)
 	$(foreach level,band_correlator vendome_corr, \
 	  $(call LEF_SHAPES,$(level),$(RELEASE13_BUILD)/handoff/$(level)/$(level).lef,$(LEF_REFERENCE)/$(level).shapes);)

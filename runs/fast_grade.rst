@@ -203,7 +203,7 @@ Each run rebuilt both levels from synthesis with ``CORE_PERIOD`` 6.25 (``make ba
 
 **D, revision 2** (``dc5e80f``, with the RTL of the memory input stages and the registered address decode). The top's global route has 177 edges into the reserve, all with free tracks and most of them in the memory channels that now hold the input stages, and the limit was raised to 300. Every figure below passes.
 
-.. list-table:: Fast grade's worst setup slack by stage (ns, slow corner, functional mode)
+.. list-table:: Fast grade's worst setup slack by stage (ns, slow corner; the flow's figures are the functional mode's, sign-off's the worst of both modes, which in the partition of runs B and D is the shift reset bound of 4.0 ns)
    :header-rows: 1
 
    * - Stage
@@ -256,4 +256,4 @@ Each run rebuilt both levels from synthesis with ``CORE_PERIOD`` 6.25 (``make ba
      -
      - +0.901
 
-In run D the top's worst sign-off path is a history read (``u_history3`` to ``g_band[3].read_word[23]``, +0.276 ns), which closes on the memories' early clock. Sign-off hold is +0.074 ns in the partition and +0.047 ns at the top. The flat port register skew is 0.176 ns at the slow corner and 0.122 ns at the fast corner, against 0.250 ns, with the offsets between each partition's port registers and the top's between -0.140 ns and +0.057 ns.
+In run D the top's worst sign-off path is a history read (``u_history3`` to ``g_band[3].read_word[23]``, +0.276 ns), which closes on the memories' early clock: the clock reaches the memory's ``A_CLK`` at 2.272 ns and the capturing flop at 3.043 ns, the read access takes 5.458 ns, and the setup time is 0.504 ns, at the slow corner. The memory clock chains start at the clock port with 10 to 16 buffers at their start (the clock tree stage's log), which sets that lead of about 0.77 ns, less than the 1.7 ns that the plan above assumed. Sign-off hold is +0.074 ns in the partition and +0.047 ns at the top. The flat port register skew is 0.176 ns at the slow corner and 0.122 ns at the fast corner, against 0.250 ns, with the offsets between each partition's port registers and the top's between -0.140 ns and +0.057 ns.
