@@ -231,6 +231,17 @@ module band_correlator_tb;
     return (block_end_eta - $realtime) / core_period;
   endfunction
 
+  // one block time in core cycles, 6,876 at 7.272 ns and 8,000 at 6.25 ns
+  function automatic int block_time_cycles();
+    return $rtoi($ceil(real'(BLOCK_SAMPLES) * ADC_PERIOD / core_period));
+  endfunction
+
+  // A hold across the next block-ready event, and the count of the block in hand, may run 6.16%
+  // past one block time: 7,300 cycles at 7.272 ns and 8,493 at 6.25 ns.
+  function automatic int held_block_cycles();
+    return $rtoi($ceil(real'(block_time_cycles()) * 1.0616));
+  endfunction
+
   // Update link driver, which sees ready three cycles late as the top does. In burst mode it
   // also sends one and two cycles after a cycle of ready, still inside the three cycles in which
   // a sender may go on, so up to three beats follow one cycle of ready. Data are random while
@@ -810,7 +821,7 @@ module band_correlator_tb;
 
     // the link held across the next block-ready event, whose pass must wait for this block's notice
     wait_processed(1);
-    hold_until = core_cycle + 7300;
+    hold_until = core_cycle + held_block_cycles();
     wait_processed(3);
     finish_run();
   endtask
@@ -1016,7 +1027,7 @@ module band_correlator_tb;
     longint ready_cycle;
     longint notice_cycle;
     hold_until = core_cycle + 100000;
-    block_cycles_limit = 7300;
+    block_cycles_limit = held_block_cycles();
     dumps_before = dumps_received;
     while (cycles_to_block_end() > 150.0) begin
       @(posedge clk_core);
@@ -1033,7 +1044,7 @@ module band_correlator_tb;
     end
     wait_notice();
     ready_cycle = last_block_end_cycle;
-    if (block_cycles_last <= 6876) begin
+    if (block_cycles_last <= block_time_cycles()) begin
       fail($sformatf("block in hand took %0d cycles and ended before the next block-ready event", block_cycles_last));
     end
 
