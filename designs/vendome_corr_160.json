@@ -98,8 +98,7 @@
       "+test=phase_wrap",
       "+test=params",
       "+test=adc_stop",
-      "+test=record_numbers",
-      "+test=number_resets"
+      "+test=record_numbers"
     ]
   },
   "spec": "doc/specification.rst",

@@ -99,6 +99,16 @@ files = ["tb/correlator_model.sv", "tb/channel_tracker.sv", "tb/estimator_model.
 timescale = "1ns/1ps"
 plusargs = ["+test=code_lengths"]
 
+# Resets of each domain in turn, with the record numbers and the ID checked
+# after each. It runs here, and not among the design's runs, because with it
+# those took up to 40 s of simulation together on a loaded machine. Every
+# design run still checks the number of each record.
+[[extra_bench]]
+top = "vendome_corr_tb"
+files = ["tb/correlator_model.sv", "tb/channel_tracker.sv", "tb/estimator_model.sv", "tb/vendome_corr_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=number_resets"]
+
 # the record numbering's faults
 [[fault]]
 patch = "tests/faults/record_number_stuck.patch"
