@@ -149,16 +149,21 @@ tool-versions:
 	@printf '%s\n' $(TOOL_VERSIONS)
 
 # early sign-off of each level's constraints, on its netlist unless the layout names a placed view
+# EARLY_GRADE picks the configurations: standard (7.272 ns) or fast (6.25 ns).
 
 EARLY_BAND_INPUT ?= $(BAND_NETLIST)
 EARLY_TOP_INPUT ?= $(TOP_NETLIST)
+EARLY_GRADE ?= standard
+EARLY_SUFFIX_standard :=
+EARLY_SUFFIX_fast := _160
+EARLY_SUFFIX = $(if $(filter standard fast,$(EARLY_GRADE)),$(EARLY_SUFFIX_$(EARLY_GRADE)),$(error EARLY_GRADE must be standard or fast))
 .PHONY: early-band early-top
 
 early-band: $(EARLY_BAND_INPUT)
-	signoff run signoff/band_correlator.toml --early $(EARLY_BAND_INPUT) --out $(KIT)/early-band_correlator
+	signoff run signoff/band_correlator$(EARLY_SUFFIX).toml --early $(EARLY_BAND_INPUT) --out $(KIT)/early-band_correlator$(EARLY_SUFFIX)
 
 early-top: $(EARLY_TOP_INPUT)
-	signoff run signoff/vendome_corr.toml --early $(EARLY_TOP_INPUT) --out $(KIT)/early-vendome_corr
+	signoff run signoff/vendome_corr$(EARLY_SUFFIX).toml --early $(EARLY_TOP_INPUT) --out $(KIT)/early-vendome_corr$(EARLY_SUFFIX)
 
 # sizing record: the partition at each accepted tap count, outside the flow
 taps-sweep: | $(KIT_DONE)
