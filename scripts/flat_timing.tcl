@@ -298,6 +298,11 @@ foreach partition $partitions {
       } else {
         append row [format " %9.3f" $value]
       }
+      # the functional assertion passes the synchronizers' clear and needs no
+      # bound; its release is timed as recovery in the table above
+      if {$kind eq "pin" && $mode eq "func"} {
+        continue
+      }
       if {$value eq "" || $value > $limit} {
         lappend over [expr {$kind eq "pin" ? "to pin" : "inside"}]
         incr ${kind}_failures
@@ -348,7 +353,12 @@ if {$mode eq "func"} {
 
 puts ""
 puts "reset distribution, $grade grade, $mode at $corner"
-puts [format "latest arrival at each partition's reset pin from the top's reset ports (at most %.3f ns), and the largest" $reset_pin_limit]
+if {$mode eq "func"} {
+  puts "latest assertion at each partition's reset pin from the top's reset ports, through the clear of the top's"
+  puts [format "synchronizers (reported, not bounded), and the largest"]
+} else {
+  puts [format "latest arrival at each partition's reset pin from the top's reset ports (at most %.3f ns), and the largest" $reset_pin_limit]
+}
 puts [format "delay from the pin to a register behind it, recovery time included (at most %.3f ns)" $reset_inside_limit]
 puts [format "%-8s %-9s %9s %9s" partition reset "to pin" inside]
 foreach row $distribution {
@@ -384,9 +394,14 @@ proc figure {value} {
   }
   format %.3f $value
 }
-puts [format "flat timing %s %s %s: setup %.3f ns, hold %.3f ns, skew %.3f ns against %.3f, reset to pins %s ns against %.3f,\
+if {$mode eq "func"} {
+  set pin_bound "(assertion, not bounded)"
+} else {
+  set pin_bound [format "against %.3f" $reset_pin_limit]
+}
+puts [format "flat timing %s %s %s: setup %.3f ns, hold %.3f ns, skew %.3f ns against %.3f, reset to pins %s ns %s,\
   inside %s ns against %.3f, %d nets without parasitics: %s" $grade $mode $corner $setup $hold $worst_skew $skew_limit \
-  [figure $worst_to_pin] $reset_pin_limit [figure $worst_inside] $reset_inside_limit $unannotated $verdict]
+  [figure $worst_to_pin] $pin_bound [figure $worst_inside] $reset_inside_limit $unannotated $verdict]
 if {[llength $failed]} {
   exit 1
 }
