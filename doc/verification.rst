@@ -12,6 +12,23 @@ Most channels run codes of 63 to 1,023 chips at about 0.06 chip a sample or less
 
 The bench takes ``TAPS`` from the design package, and a dump of another length fails at its first beat. Every run is given ``+period_ns`` for ``clk_core`` and ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog stops a run after 2.5 ms of simulated time, or when two blocks pass without a block notice.
 
+The limits that follow the block time are derived from ``+period_ns``, so the same runs serve both grades. One block time is 2,048 samples of 24.414 ns counted in core cycles and rounded up. A block held across the next block-ready event may run 6.16% past it, which is the margin that 7,300 cycles gave at the standard grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - 7.272 ns
+     - 6.25 ns
+   * - one block time
+     - 6,876 cycles
+     - 8,000 cycles
+   * - held block (count of the block in hand, hold of ``few_channels``)
+     - 7,300 cycles
+     - 8,493 cycles
+
+A copy of the testbench at commit ``06022aa`` with the held-block limit set to one block time fails ``long_block`` and ``held_block`` at both grades (``block 1 took 8109 cycles, above 8000`` at 6.25 ns, and 6,986 cycles above 6,876 at 7.272 ns). With the limits of the standard grade written as constants, both runs failed at 6.25 ns on 8,109 cycles above 7,300.
+
 .. list-table::
    :header-rows: 1
 
@@ -28,7 +45,7 @@ The bench takes ``TAPS`` from the design package, and a dump of another length f
      - A sample reset in the first pass of a block, with both links idle during it, and one after the last pass of a block. At the first, the dump of that pass is waiting for the pass to end and must never be sent. Each reset gives a gap notice, drops the next epoch of every running channel, restarts block numbering, and takes updates sent as soon as the reset ends.
      - DR-3
    * - ``+test=few_channels``
-     - One channel with loop corrections, then two adjacent channels, then one again. That channel is then disabled, given new words and enabled between blocks, so the state that the registers hold for it must be dropped. Last, ``tap_ready`` is held low for 7,300 cycles from a block's completion. The block's one pass has ended long before the next block-ready event and only its dump and block notice wait, so the next block starts at its event and its pass must wait until that notice has left.
+     - One channel with loop corrections, then two adjacent channels, then one again. That channel is then disabled, given new words and enabled between blocks, so the state that the registers hold for it must be dropped. Last, ``tap_ready`` is held low from a block's completion for the held-block limit. The block's one pass has ended long before the next block-ready event and only its dump and block notice wait, so the next block starts at its event and its pass must wait until that notice has left.
      - DR-4
    * - ``+test=first_dump``
      - An enable with a configuration word missing is ignored and keeps the generation. First epochs of 3 samples, of 2,047 samples, and of none (a wrap at the first sample) are sent partial.
@@ -46,13 +63,13 @@ The bench takes ``TAPS`` from the design package, and a dump of another length f
      - A core reset in mid-traffic with updates queued and an enable offered as soon as the link allows, then a core reset while idle. Each reset is asserted while ``tap_valid`` or ``upd_ready`` is high, and both must be low an eighth of a core period later and stay low during the reset. After it every channel is disabled with its configuration unwritten.
      - resets
    * - ``+test=long_block``
-     - Three channels with an epoch in every block. First ``tap_ready`` is held low from a block's completion until 150 cycles before the next block is complete, so two dumps wait and the third pass starts only then. That pass starts before the next block-ready event, as the Interface manual requires, and is still running when the event arrives. The link is held again for 400 cycles from the second dump, so the last dump and the block notice leave well after the block has ended, which ``held_block`` shows to matter. The block in hand must carry more than 6,876 cycles, one block time, and the held block must follow it with the next block number and with the dumps of the model. Its count must be at least 64 below the cycles from its completion to its notice, which holds for a count from the end of the block in hand (134 below) and not for one from its own block-ready event (about 15 below). Then ``tap_ready`` is held low for 66,000 cycles from a block's completion, so that two dumps wait, the third pass cannot start and the block lasts about 66,300 cycles. ``clk_adc`` is stopped in its low phase during the hold, which the Interface manual allows, so no later block is written over the held one. The block notice must carry exactly 0xFFFF, and the next block must then run as usual.
+     - Three channels with an epoch in every block. First ``tap_ready`` is held low from a block's completion until 150 cycles before the next block is complete, so two dumps wait and the third pass starts only then. That pass starts before the next block-ready event, as the Interface manual requires, and is still running when the event arrives. The link is held again for 400 cycles from the second dump, so the last dump and the block notice leave well after the block has ended, which ``held_block`` shows to matter. The block in hand must carry more than one block time and at most the held-block limit, and the held block must follow it with the next block number and with the dumps of the model. Its count must be at least 64 below the cycles from its completion to its notice, which holds for a count from the end of the block in hand (134 below) and not for one from its own block-ready event (about 15 below). Then ``tap_ready`` is held low for 66,000 cycles from a block's completion, so that two dumps wait, the third pass cannot start and the block lasts about 66,300 cycles. ``clk_adc`` is stopped in its low phase during the hold, which the Interface manual allows, so no later block is written over the held one. The block notice must carry exactly 0xFFFF, and the next block must then run as usual.
      - cycle count
    * - ``+test=held_block``
      - The first part of ``long_block`` without the second hold, so the last dump and the block notice of the block in hand leave as soon as it ends, and the held block's first pass can start once that notice has left. That pass must run from the loaded state of its own channel (channel 2), so its dump comes at sample 200 and every later block matches the model. Before commit ``222bbe7`` the pass started while the state was still being loaded and ran on the end state of channel 12, stored just before, because the store had marked the state register valid and the load did not clear the mark.
      - held block
 
-The bench entry in ``designs/band_correlator.json`` lists these eleven runs, and all of them passed in the partition's sign-off bench check of the ``make signoff`` run at commit ``064ce62`` and again in the release run at commit ``1f950ab``. The eleven take about 2 seconds of simulation together, ``long_block`` 0.26 seconds and ``held_block`` 0.12.
+The bench entry in ``designs/band_correlator.json`` lists these eleven runs, and ``designs/band_correlator_160.json`` lists the same runs for the fast grade. All eleven passed at both grades in the partition's sign-off bench checks at commit ``06022aa`` (``signoff run signoff/band_correlator.toml --only lock,design,bench,mutants,coverage --out build/ci/band_correlator-m``, and the same for ``band_correlator_160`` with ``--out build/ci/band_correlator_160-m``). The eleven take 3.1 seconds of simulation together at 7.272 ns and 4.1 seconds at 6.25 ns, of which ``long_block`` takes under 0.5 seconds and ``held_block`` under 0.25.
 
 A twelfth run of the same testbench is listed as an extra bench in the partition's sign-off configuration. The mutant and coverage checks run it, while the bench check and the release bars take only the design's own eleven runs. Those keep the stimulus of release 1.2, so that the workload's power stays comparable.
 
@@ -68,14 +85,14 @@ The gate-level runs of the sign-off repeat these runs from random and all-ones s
 
 Each of the following faults, made in a copy of the RTL, failed the runs named: a tap sender that keeps a waiting dump when its pass is abandoned (``adc_reset``), a scheduler that drops a block-ready event arriving while a block is in hand (``long_block``, whose next dumps then carry the samples of a later block), and one whose held block counts its cycles from its own block-ready event (``long_block``, 1,098 cycles against 1,121 from completion to notice).
 
-Coverage was measured by the partition's sign-off coverage check of the ``make signoff`` run at commit ``064ce62`` and again in the release run at commit ``1f950ab``. The runs reach 829 of 833 lines and 333 of 337 branches, against 815 of 822 and 331 of 337 at commit ``2a6e05e``, when no run reached a block-ready event with a block in hand (``pass_scheduler`` lines 109 and 116). What stays unreached is a disable that meets the waiting end state of its own channel (``channel_state`` lines 416 and 417), the scan bypass of ``reset_sync``, and two branches of ``tap_sender`` (lines 125 and 229).
+Coverage of revision 2 was measured by the partition's sign-off coverage checks at commit ``06022aa``, in the two runs named above. At both grades the runs reach 872 of 876 lines (99.5%) and 358 of 362 branches (98.9%), and the design's own eleven runs alone reach the same percentages. What stays unreached is a disable that meets the waiting end state of its own channel (``channel_state`` lines 460 and 461), the scan bypass of ``reset_sync``, and two branches of ``tap_sender`` (lines 125 and 241). In the release run of 1.0 at commit ``1f950ab`` the runs reached 829 of 833 lines and 333 of 337 branches, against 815 of 822 and 331 of 337 at commit ``2a6e05e``, when no run reached a block-ready event with a block in hand.
 
 Not covered: a sample gap while a channel's first pass is in progress, a disable applied while that channel's dump is on the link, a correction sent while its channel's pass may be starting, and ``TAPS`` other than its setting of 7.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Of the mutants that the sign-off check draws from the gated partition (Partition manual, section Clock gates), the runs catch 27 of 30 over all modules and 19 of 20 in control logic, with ``gap_all_channels`` added, in the partition's mutant check at commit ``348619e`` (``signoff run signoff/band_correlator.toml --only bench,mutants --out build/so-band-final``). The design's own eleven runs alone catch 26 of 30 and 19 of 20, which is what binds at a release. The check sets three aside as changes of memory pins alone. The four that survive change nothing that the ports show.
+Of the mutants that the sign-off check draws from the gated partition (Partition manual, section Clock gates), the runs catch 28 of 30 over all modules and 19 of 20 in control logic at both grades, with ``gap_all_channels`` added, in the partition's mutant checks at commit ``06022aa`` (``--out build/ci/band_correlator-m`` and ``--out build/ci/band_correlator_160-m``, commands as above). The bars are 26 of 30 and 14 of 20. Both grades draw the same mutants and give each the same verdict. The design's own eleven runs alone catch 27 of 30 and 19 of 20, which is what binds at a release. The check sets three aside as changes of memory pins alone, and proves the ``arriving`` mutant equivalent. The three that survive change nothing that the ports show.
 
 .. list-table::
    :header-rows: 1
@@ -100,10 +117,18 @@ Of the mutants that the sign-off check draws from the gated partition (Partition
      - with ``gap_all_channels``
      - 27 of 30
      - 19 of 20
+   * - commit ``06022aa``, 7.272 ns, ``--out build/ci/band_correlator-m``
+     - with ``gap_all_channels``
+     - 28 of 30, one proved equivalent (27 of 30 by the design's own)
+     - 19 of 20
+   * - commit ``06022aa``, 6.25 ns, ``--out build/ci/band_correlator_160-m``
+     - with ``gap_all_channels``
+     - 28 of 30, one proved equivalent (27 of 30 by the design's own)
+     - 19 of 20
 
 The mutant of ``channel_state`` in which ``skip`` of channel 2 is stuck at 0, so that channel 2 never skips the dump of the pass that follows a sample gap, survived every earlier run of the check. The only run with sample gaps, ``adc_reset``, enables channels 1, 3, 6, 11 and 17, so no gap ever found channel 2 running. ``gap_all_channels`` fails on it with a dump of channel 2 that the model does not expect after the gap.
 
-The mutant of ``channel_state`` with the operation test of ``arriving`` stuck at 1 takes a word of the state memory as a load's word whenever its read was marked as a load's, whatever the operation is by then. It changes nothing from reset under any inputs, so no run can catch it. Reads are marked only while a load starts or runs, the last mark returns with the load's last word, and a capture that cuts a load short clears the marks still in flight. ``check-load-marks`` proves that a marked word never returns while the operation is other than a load (section Load marks). The mutant check's verdict on it varies between runs of the same RTL because of its own equivalence proof. That proof needs 19.5 to 22.9 seconds of processor time on this design, measured on the check's proof files from ``build/so-band-gap``, and the check stops it at 20 seconds. In the check at commit ``98555d7`` (``--out build/so-band-mut``) the proof was stopped after its bounded search of 8 frames and the mutant counted as a survivor, giving 26 of 30. In the check of the same RTL with ``gap_all_channels`` added (``--out build/so-band-gap``) the proof ended with the networks equivalent, and the mutant was redrawn, as in the release 1.2 run, which counted one mutant proved equivalent. At commit ``348619e`` (``--out build/so-band-final``) the proof was stopped again, giving 27 of 30.
+The mutant of ``channel_state`` with the operation test of ``arriving`` stuck at 1 takes a word of the state memory as a load's word whenever its read was marked as a load's, whatever the operation is by then. It changes nothing from reset under any inputs, so no run can catch it. Reads are marked only while a load starts or runs, the last mark returns with the load's last word, and a capture that cuts a load short clears the marks still in flight. ``check-load-marks`` proves that a marked word never returns while the operation is other than a load (section Load marks). The mutant check's verdict on it varies between runs of the same RTL because of its own equivalence proof. That proof needs 19.5 to 22.9 seconds of processor time on this design, measured on the check's proof files from ``build/so-band-gap``, and the check stops it at 20 seconds. In the check at commit ``98555d7`` (``--out build/so-band-mut``) the proof was stopped after its bounded search of 8 frames and the mutant counted as a survivor, giving 26 of 30. In the check of the same RTL with ``gap_all_channels`` added (``--out build/so-band-gap``) the proof ended with the networks equivalent, and the mutant was redrawn, as in the release 1.2 run, which counted one mutant proved equivalent. At commit ``348619e`` (``--out build/so-band-final``) the proof was stopped again, giving 27 of 30. At commit ``06022aa`` it ended with the networks equivalent at both grades.
 
 .. list-table::
    :header-rows: 1
@@ -175,10 +200,55 @@ The workload prints the two throughput figures. ``FIGURE block_cycles`` is BLOCK
    * - ``+test=adc_stop``
      - One channel a band. ``clk_adc`` is stopped in its high phase in the middle of a block, once the passes of the block before have ended, and BLOCKCYC is cleared. After 20,000 core cycles, about three block times, BLOCKCYC and STATUS must still read 0. The clock then runs at a third of its rate for 600 samples. Every record across the stop must match the models, and BLOCKCYC must then read between 256 and 600 cycles, the count of one pass.
      - sample clock
+   * - ``+test=record_numbers``
+     - One channel of band 1 with ``meas_ready`` held low. Records 0 and 1 are kept, record 2 is dropped and the next record received carries 3. DROPPED equals the gaps in the numbers and STATUS bit 4 is set. The channel is then disabled while its fit runs, about 220 cycles before the fit ends, and no record may follow. After it is enabled again, its first record carries the next number. The second enable gives the channel generation 0, so band 1 must keep dumps of generation 0 as well.
+     - record number
 
-The bench entry in ``designs/vendome_corr.json`` lists these nine runs. All nine passed in the top's sign-off bench check of the ``make signoff`` run at commit ``064ce62`` and again in the release run at commit ``1f950ab``, with 13 seconds of simulation together, of which ``adc_stop`` took 1.1. The top's coverage check in that run counts 2,136 of 2,164 lines and 867 of 893 branches. Each of the following faults, made in a copy of the RTL, failed the runs named: a phase parameter that saturates at plus or minus pi (``phase_wrap``), a merge that never negates a dump (``workload``, ``resets`` and ``sign_pattern``), a measurement buffer of one record (``backpressure``), and ``reg_ack`` not masked by the core reset (``resets``).
+The bench entry in ``designs/vendome_corr.json`` lists these ten runs, and ``designs/vendome_corr_160.json`` lists the same runs for the fast grade. The sign-off command expects a design's runs to take under 40 seconds of simulation together, because gate-level runs and mutants repeat them. The time counted is processor time, and it rises by up to a quarter when other sign-off runs share the machine. With ``number_resets`` among them, the eleven runs took 29.2 and 32.6 seconds at 7.272 ns and 6.25 ns in bench checks alone (``--only bench``, ``--out build/ci/vendome_corr-benchalone`` and ``build/ci/vendome_corr_160-benchalone``), and 36.1 and 39.6 seconds in the mutant runs, with more sign-off runs on the machine (``--out build/ci/vendome_corr-m0`` and ``build/ci/vendome_corr_160-m0``), all at commit ``06022aa``. ``number_resets`` was therefore moved to an extra bench, and the ten runs passed at both grades in the top's sign-off bench checks at commit ``e0ae073`` (``signoff run signoff/vendome_corr.toml --only lock,design,bench,mutants,coverage --out build/ci/vendome_corr-m``, and the same for ``vendome_corr_160`` with ``--out build/ci/vendome_corr_160-m``).
 
-A tenth run of the same testbench is listed as an extra bench in the top's sign-off configuration, for the mutant and coverage checks alone, as at the partition.
+.. list-table:: Processor time of each run, in seconds, in the bench checks at commit ``e0ae073``
+   :header-rows: 1
+
+   * - Run
+     - 7.272 ns
+     - 6.25 ns
+   * - ``workload``
+     - 6.0
+     - 4.0
+   * - ``resets``
+     - 4.8
+     - 3.9
+   * - ``reassign``
+     - 2.7
+     - 2.5
+   * - ``sign_pattern``
+     - 2.0
+     - 1.9
+   * - ``prompt_limit``
+     - 1.0
+     - 1.0
+   * - ``backpressure``
+     - 2.3
+     - 1.8
+   * - ``phase_wrap``
+     - 2.8
+     - 2.0
+   * - ``params``
+     - 3.5
+     - 3.3
+   * - ``adc_stop``
+     - 2.2
+     - 1.8
+   * - ``record_numbers``
+     - 1.5
+     - 1.1
+   * - all ten
+     - 28.7
+     - 23.3
+
+The coverage checks of the same runs count 2,211 of 2,237 lines (98.8%) and 908 of 933 branches (97.3%) at 7.272 ns, and 2,209 lines (98.7%) and 907 branches (97.2%) at 6.25 ns, with the design's own runs alone reaching the same percentages. At 6.25 ns no run withdraws a request or resets the register port while the core side is still busy with an access (``register_port`` line 177). At 7.272 ns the ``resets`` run reaches it. In the release run of 1.0 at commit ``1f950ab`` the nine runs then listed took 13 seconds together, and the coverage check counted 2,136 of 2,164 lines and 867 of 893 branches. Each of the following faults, made in a copy of the RTL, failed the runs named: a phase parameter that saturates at plus or minus pi (``phase_wrap``), a merge that never negates a dump (``workload``, ``resets`` and ``sign_pattern``), a measurement buffer of one record (``backpressure``), and ``reg_ack`` not masked by the core reset (``resets``).
+
+Two more runs of the same testbench are listed as extra benches in the top's common sign-off configuration, for the mutant and coverage checks alone, as at the partition.
 
 .. list-table::
    :header-rows: 1
@@ -187,13 +257,41 @@ A tenth run of the same testbench is listed as an extra bench in the top's sign-
      - What it shows
    * - ``+test=code_lengths``
      - Channels 3 and 4 of every band, with codes of 511 chips over 2,100 samples and of 1,023 chips over 4,200 samples. Each end state of the first channel is stored while the state register already holds the second channel's start state, so its code length must come from its own pass. Two records of each channel must match the models. The run takes about 1.2 seconds.
+   * - ``+test=number_resets``
+     - Two channels, in bands 0 and 2. The numbering runs on across a register-port reset alone and a sample reset alone. After a core reset in mid-record the first two records carry 0 and 1. An ID read raised on the first ``clk_reg`` edge after each reset ends reads 0x5643_0002. The run takes 2.2 to 2.5 seconds.
 
-Not covered: a fit in progress when its channel is disabled (the run disables while the fit waits), settings written during a fit, a record dropped while loop corrections are on, a PARAM access to a channel while its fit may be starting, a sample gap during a channel's first pass, and ``TAPS`` other than its setting of 7.
+Not covered: settings written during a fit, a record dropped while loop corrections are on, a PARAM access to a channel while its fit may be starting, a sample gap during a channel's first pass, and ``TAPS`` other than its setting of 7.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Of the mutants that the sign-off check draws over the whole top level, partitions included, the runs catch 28 of 30 over all modules and 19 of 20 in control logic, with ``code_lengths`` added, in the top's mutant check of the tree of commit ``348619e`` (``signoff run signoff/vendome_corr.toml --only bench,mutants --out build/so-top-lengths``). The design's own nine runs alone catch 28 of 30 and 18 of 20, which is what binds at a release, as in the release 1.2 run and in release 1.1, and as at commit ``98555d7`` (``--out build/so-top-mut``). Two of the three that survive change nothing that the ports show. The third shows only after a channel has been enabled twice since the core reset, which only the ``reassign`` run does, with channel 19, and it changes nothing for that channel.
+Of the mutants that the sign-off check draws over the whole top level, partitions included, the runs catch 29 of 30 over all modules and 19 of 20 in control logic at both grades, with the two extra benches, in the top's mutant checks at commit ``e0ae073`` (``--out build/ci/vendome_corr-m`` and ``--out build/ci/vendome_corr_160-m``, commands as above). Both grades draw the same mutants and give each the same verdict. The design's own ten runs alone catch 29 of 30 and 18 of 20, which is what binds at a release. The check proves three further mutants equivalent. The two that survive change nothing that the ports show.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run of the check
+     - Runs
+     - All modules
+     - Control logic
+   * - commit ``348619e`` tree, ``--out build/so-top-lengths``
+     - nine with ``code_lengths``
+     - 28 of 30 (28 of 30 by the design's own)
+     - 19 of 20 (18 of 20 by the design's own)
+   * - commit ``06022aa``, 7.272 ns and 6.25 ns, ``--out build/ci/vendome_corr-m0`` and ``build/ci/vendome_corr_160-m0``
+     - eleven with ``code_lengths``
+     - 29 of 30, one proved equivalent (29 of 30 by the design's own)
+     - 19 of 20, two proved equivalent (18 of 20 by the design's own)
+   * - commit ``e0ae073``, 7.272 ns, ``--out build/ci/vendome_corr-m``
+     - ten with ``code_lengths`` and ``number_resets``
+     - 29 of 30, one proved equivalent (29 of 30 by the design's own)
+     - 19 of 20, two proved equivalent (18 of 20 by the design's own)
+   * - commit ``e0ae073``, 6.25 ns, ``--out build/ci/vendome_corr_160-m``
+     - ten with ``code_lengths`` and ``number_resets``
+     - 29 of 30, one proved equivalent (29 of 30 by the design's own)
+     - 19 of 20, two proved equivalent (18 of 20 by the design's own)
+
+The mutant of band 1's ``tap_receiver`` with ``dump_generation`` stuck at 1 survived the checks up to commit ``348619e``, because no run enabled a channel of band 1 twice without a core reset between. ``record_numbers`` does so with channel 33, and band 1 then drops the dumps of generation 0, so the channel's records stop. It is caught at both grades by the design's own runs.
 
 The mutant of band 3's ``channel_state`` in which the reset term of the enable of ``u_length_gate`` is inverted survived every earlier run of the check. The gate is then open in every cycle outside reset, so ``pass_code_length`` follows the held code length instead of keeping the length taken at ``pass_start``. A pass ends after the state register has been loaded with the next channel's start state, so the end state is stored with the next channel's code length. The design's own runs give the channels of band 3 a single code length (1,023 chips in ``workload``, 511 chips in the others), so the stored length was right by chance. In ``code_lengths`` the end state of channel 63 (511 chips) is stored with the 1,023 chips of channel 64, and the first record after its second pass matches no dump of the model (``channel 63: no dump of the model has block 2, sample 490``). The reset term itself stays, since it lets simulators that see no reset edge still reset the register (Partition manual, section Clock gates).
 
@@ -209,9 +307,6 @@ The mutant of band 3's ``channel_state`` in which the reset term of the enable o
    * - ``multipath_estimator``, ``state_requested``
      - Not cleared by the core reset.
      - It is cleared at the first edge of the next fit's clock, while the estimator is still idle and before it is read.
-   * - ``tap_receiver``, ``dump_generation`` of band 1
-     - Stuck at 1, so band 1 keeps only dumps of generation 1.
-     - A channel's generation is 1 after its first enable since the core reset, and no run enables a channel of band 1 twice without a core reset between. Only channel 19 of band 0 is enabled again (``reassign``).
 
 Project checks
 --------------
@@ -259,6 +354,8 @@ ECO 1
 ~~~~~
 
 The ECO'd top of release 1.3 is verified by the top-level testbench as patched by ``eco/tb.patch`` (ECO note, ECO 1: record sequence numbers), on the patched copies of the RTL. The estimator model numbers every record that reaches the measurement buffer, and the scoreboard checks the number of every record in every run, the workload included. The first record after a core reset must carry 0, numbers never step back or repeat, bits [24:16] are zero, and every number that no received record carries must be claimed by a record that the models find dropped. The three ID checks expect 0x5643_0002. The design's own runs are those of 1.2, so the workload's power stays comparable, and the ECO configuration adds ``code_lengths``, ``record_numbers`` and ``number_resets`` as an extra bench.
+
+In revision 2 the record number is part of the RTL and of the locked testbench. ``record_numbers`` is one of the design's runs of both top configurations and ``number_resets`` an extra bench (section Top-level testbench), the three faults are planted in ``rtl/``, and ``make check-record-numbers`` runs the unit bench on ``rtl/``. The design's runs catch all three faults at both grades without ``number_resets``: ``workload`` fails on the low byte that never counts and on the low byte that starts at 1, and ``backpressure`` on gates that count kept records only (``signoff run signoff/vendome_corr.toml --only faults --out build/ci/vendome_corr-faults`` at commit ``e0ae073``, and the same for ``vendome_corr_160``).
 
 .. list-table::
    :header-rows: 1
@@ -392,3 +489,62 @@ These figures come from the release run of 1.3, ``make signoff`` and ``make hand
 Flat timing covers both levels together, so its figures stand in one row. Each check's bad input failed as it should in the same run: both broken chains with 9 wrong bits, the copies with a cut reset with ``tap_valid`` and ``meas_valid`` unknown while the reset was asserted, the antenna case at 245 and the constraints without their early derate. These checks run without cell timing, so they show the order and length of the chains and the reset of every handshake output, and not the margins that the clock tree and hold buffers give.
 
 Not run: the reset checks on the placed netlists, scan capture, and any of these checks with cell timing. None of these checks is part of CI.
+
+Continuous integration
+----------------------
+
+``bash .ci/run`` runs the steps below in order, each even when an earlier one failed, and ends with a count of passed and failed steps. It needs nothing in ``HOME`` and starts from an empty ``build/``. Each sign-off step writes to its own folder, ``build/ci/NAME-CHECKS``. The flow closes at the fast grade (``CORE_PERIOD`` of 6.25 ns), so the placed partition that both grades' early sign-off read is that of the fast grade.
+
+.. list-table:: Steps of ``bash .ci/run`` at commit ``e5d874c``, in a new clone with an empty ``build/`` and ``HOME``
+   :header-rows: 1
+
+   * - Step
+     - Command
+     - Wall time
+   * - restricted kit
+     - ``make kit``
+     - 3 s
+   * - partition, standard grade
+     - ``signoff run signoff/band_correlator.toml --only lock,design,bench,mutants,coverage``
+     - 2 min 14 s
+   * - partition, fast grade
+     - the same with ``band_correlator_160``
+     - 2 min 4 s
+   * - top, standard grade
+     - the same with ``vendome_corr``
+     - 5 min 24 s
+   * - top, fast grade
+     - the same with ``vendome_corr_160``
+     - 6 min 17 s
+   * - record counter's unit bench
+     - ``make check-record-numbers``
+     - 1 s
+   * - partition flow through global placement and scan stitching, and its equivalence
+     - ``make ci-place-band equiv-band-placed``
+     - 18 s
+   * - equivalence of the synthesized partition
+     - ``make equiv-band``
+     - 7 s
+   * - early sign-off of the placed partition, standard grade
+     - ``make early-band``
+     - 23 s
+   * - the same, fast grade
+     - ``make early-band EARLY_GRADE=fast``
+     - 22 s
+   * - top synthesis and early sign-off, standard grade
+     - ``make early-top``
+     - 29 s
+   * - early sign-off of the top, fast grade
+     - ``make early-top EARLY_GRADE=fast``
+     - 21 s
+   * - floorplan and scan check
+     - ``make check-floorplan-band``
+     - 6 s
+   * - removed cells
+     - ``make check-removed``
+     - 3 s
+   * - all 14 steps, passed
+     -
+     - 18 min 12 s
+
+The four sign-off steps take 16 of the 18 minutes, and the top's two mutant checks, which run beside its bench and coverage checks, take 11.6 of them. Their figures equal those of the runs named in sections Partition testbench and Top-level testbench. The top's ten runs took 33.3 and 35.8 seconds of simulation together in this run. A clone placed away from the project's working area has no lock list beside it, so its lock check has nothing to compare and reports itself not applicable. The lock check passed in the runs at commits ``06022aa`` and ``e0ae073``.
