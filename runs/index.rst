@@ -406,3 +406,43 @@ One row for each run that decided something, in order. Slack is setup at the slo
      - 0
      - 547,610 um2
      - Sign-off of the ECO'd top, ECO note, Release record, Power record
+   * - revision 2, run A: RTL of 1.3 laid out at 6.25 ns (fast grade's figures)
+     - ``df8086f``
+     - routed; sign-off timing at 6.25 ns
+     - partition +0.625 ns, top +0.130 ns
+     - 0
+     - +0.076 ns
+     - 0 (107)
+     - not read
+     - not read
+     - Fast grade record, run A
+   * - revision 2, run B: reset trees
+     - ``e879aca``
+     - routed; sign-off timing at 6.25 ns
+     - partition +0.272 ns, top +0.192 ns
+     - 0
+     - +0.081 ns
+     - 0 (85)
+     - not read
+     - not read
+     - Fast grade record, run B
+   * - revision 2, run D: memory input stages, registered decode, trimmed chains
+     - ``dc5e80f``
+     - routed; sign-off timing at 6.25 ns
+     - partition +0.272 ns, top +0.276 ns
+     - 0
+     - +0.047 ns
+     - 0 (177)
+     - not read
+     - 565,245 um2 top
+     - Fast grade record, run D
+   * - revision 2, ``make signoff RECORD=1`` of all four configurations (working build)
+     - ``6976923``
+     - sign-off, every check (tops open on rtl)
+     - fast grade: partition +0.272 ns, top +0.276 ns
+     - 0
+     - +0.074 ns, +0.047 ns
+     - 0 (177)
+     - 0
+     - 437,778 um2 partition, 565,245 um2 top
+     - Sign-off of revision 2, Release record, Power record
