@@ -132,7 +132,7 @@ package estimator_model_pkg;
 
     function void reset();
       numbers.reset();
-      settings[0] = 32'h0400_0eba;
+      settings[0] = 32'h0400_0eb8;
       settings[1] = 32'h0400_0400;
       settings[2] = 32'h0400_0400;
       settings[3] = 32'h1f06_0d09;

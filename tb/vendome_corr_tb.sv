@@ -1177,7 +1177,7 @@ module vendome_corr_tb;
   task automatic test_params();
     localparam int EPOCH = 4 * BLOCK + 300;
     bit [15:0] unused [8] = '{16'h0008, 16'h000f, 16'h0010, 16'h0fff, 16'h1814, 16'h2006, 16'h2280, 16'h3000};
-    bit [31:0] resets [4] = '{32'h0400_0eba, 32'h0400_0400, 32'h0400_0400, 32'h1f06_0d09};
+    bit [31:0] resets [4] = '{32'h0400_0eb8, 32'h0400_0400, 32'h0400_0400, 32'h1f06_0d09};
     bit [31:0] value;
     bit [23:0] written;
     int seen;
