@@ -129,7 +129,7 @@ Samples are counted in blocks of 2,048. The first block after the end of a sampl
 Register port
 -------------
 
-The register port is a four-phase handshake in the ``clk_reg`` domain. The requester drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, and holds all four until ``reg_ack`` rises. Read data is valid on ``reg_rdata`` while ``reg_ack`` is high. The requester then lowers ``reg_req``, and the block lowers ``reg_ack``. A new request may be raised once ``reg_ack`` is low. The latency from ``reg_req`` to ``reg_ack`` is not fixed. The register side takes two ``clk_reg`` cycles to capture the request and pass it to the core, and three to return the acknowledge. In between, the core takes the number of core cycles in the table, counted from the first ``clk_core`` edge that samples the request to the edge that raises the acknowledge for the register side. An access that sends a message also waits for the band's update link, and a PARAM access waits until the estimator is idle. A read of ID, STATUS, DROPPED, BLOCKCYC or a setting therefore takes 6 ``clk_reg`` cycles with ``clk_core`` at 160 MHz, and 6 or 7 at 137.5 MHz, depending on the phase of the clocks.
+The register port is a four-phase handshake in the ``clk_reg`` domain. The requester drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, and holds all four until ``reg_ack`` rises. Read data is valid on ``reg_rdata`` while ``reg_ack`` is high. The requester then lowers ``reg_req``, and the block lowers ``reg_ack``. A new request may be raised once ``reg_ack`` is low. The latency from ``reg_req`` to ``reg_ack`` is not fixed. The register side takes two ``clk_reg`` cycles to capture the request and pass it to the core, and three to return the acknowledge. In between, the core takes the number of core cycles in the table, counted as the ``clk_core`` edges from the first that samples the request to the one that raises the acknowledge for the register side, both included. An access that sends a message also waits for the band's update link, and a PARAM access waits until the estimator is idle. A read of ID, STATUS, DROPPED, BLOCKCYC or a setting therefore takes 6 ``clk_reg`` cycles with ``clk_core`` at 160 MHz, and 6 or 7 at 137.5 MHz, depending on the phase of the clocks.
 
 .. list-table::
    :header-rows: 1

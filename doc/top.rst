@@ -203,15 +203,7 @@ Register-port crossing
 
 ``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` are captured in ``clk_reg`` flops. A request is launched when ``reg_req`` is high, the core is out of reset, and the acknowledge of the previous access has returned low. The launch copies the address and data into hold flops, which have no reset so that a register reset cannot change them under a core access, and raises a request level. The core synchronizes the level, copies the held address and data into its own flops, and makes the access. When the access is done and the request is still high, the core raises an acknowledge level, which the register side synchronizes into ``reg_ack`` together with the read data. The register side lowers the request when ``reg_req`` falls, and the core lowers the acknowledge when the request falls.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Access
-     - ``reg_req`` to ``reg_ack``
-   * - ID, STATUS, DROPPED, BLOCKCYC, settings, CONTROL read
-     - 6 ``clk_reg`` cycles at 160 MHz, 6 or 7 at 137.5 MHz
-   * - CONFIG and CONTROL writes, PARAM
-     - longer by the wait for the update link or the estimator
+The latency from ``reg_req`` to ``reg_ack`` that results is given in the Interface manual, section Register port.
 
 Resets
 ------
