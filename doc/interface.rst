@@ -129,7 +129,7 @@ Samples are counted in blocks of 2,048. The first block after the end of a sampl
 Register port
 -------------
 
-The register port is a four-phase handshake in the ``clk_reg`` domain. The requester drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, and holds all four until ``reg_ack`` rises. Read data is valid on ``reg_rdata`` while ``reg_ack`` is high. The requester then lowers ``reg_req``, and the block lowers ``reg_ack``. A new request may be raised once ``reg_ack`` is low. The latency from ``reg_req`` to ``reg_ack`` is not fixed. The register side takes two ``clk_reg`` cycles to capture the request and pass it to the core, and three to return the acknowledge. In between, the core takes the number of core cycles in the table, counted as the ``clk_core`` edges from the first that samples the request to the one that raises the acknowledge for the register side, both included. An access that sends a message also waits for the band's update link, and a PARAM access waits until the estimator is idle. A read of ID, STATUS, DROPPED, BLOCKCYC or a setting therefore takes 6 ``clk_reg`` cycles with ``clk_core`` at 160 MHz, and 6 or 7 at 137.5 MHz, depending on the phase of the clocks.
+The register port is a four-phase handshake in the ``clk_reg`` domain. The requester drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, and holds all four until ``reg_ack`` rises. Read data is valid on ``reg_rdata`` while ``reg_ack`` is high. The requester then lowers ``reg_req``, and the block lowers ``reg_ack``. A new request may be raised once ``reg_ack`` is low. The latency from ``reg_req`` to ``reg_ack`` is not fixed. The register side takes two ``clk_reg`` cycles to capture the request and pass it to the core, and three to return the acknowledge. In between, the core takes the number of core cycles in the table, counted as the ``clk_core`` edges from the first that samples the request to the one that raises the acknowledge for the register side, both included. An access that sends a message also waits for the band's update link, and a PARAM access of a fitted channel waits until the estimator is idle. A read of ID, STATUS, DROPPED, BLOCKCYC or a setting therefore takes 6 ``clk_reg`` cycles with ``clk_core`` at 160 MHz, and 6 or 7 at 137.5 MHz, depending on the phase of the clocks.
 
 .. list-table::
    :header-rows: 1
@@ -137,13 +137,13 @@ The register port is a four-phase handshake in the ``clk_reg`` domain. The reque
    * - Access
      - Core cycles
      - Release 1.3
-   * - ID, STATUS, DROPPED, BLOCKCYC, settings and CONTROL reads, writes that send no message, unused addresses
+   * - ID, STATUS, DROPPED, BLOCKCYC, settings and CONTROL reads, writes that send no message, unused addresses, PARAM accesses of a channel not fitted since the core reset
      - 6
      - 5
-   * - PARAM read
+   * - PARAM read of a fitted channel
      - 11
      - 9
-   * - PARAM write
+   * - PARAM write of a fitted channel
      - 12
      - 10
 
@@ -195,7 +195,7 @@ A channel number of 20 to 31 in CONFIG or CONTROL, a parameter number of 6 or 7,
 
 Writing 1 to a CONTROL enable bit while the channel is disabled sends an enable message, and writing 0 while it is enabled sends a disable message. Any other write to CONTROL changes nothing. A write to CONFIG or CONTROL is acknowledged once its message has been accepted by the partition's update link.
 
-Parameters are, in order, the direct path's amplitude a0, delay tau0 and phase phi0, and the echo's a1, tau1 and phi1. Their formats are given in the estimator manual. Register accesses to PARAM wait while the estimator is fitting any channel, so a write takes effect before the next fit and a read returns the result of the last fit. Until a channel's first fit after the core reset, its PARAM addresses read 0 and ignore writes. A channel's first fit after an enable starts from the starting parameters, so a write made before it is lost.
+Parameters are, in order, the direct path's amplitude a0, delay tau0 and phase phi0, and the echo's a1, tau1 and phi1. Their formats are given in the estimator manual. Register accesses to PARAM wait while the estimator is fitting any channel, so a write takes effect before the next fit and a read returns the result of the last fit. Until a channel's first fit after the core reset, its PARAM addresses read 0 and ignore writes, and an access to them does not wait for the estimator. A channel's first fit after an enable starts from the starting parameters, so a write made before it is lost.
 
 Channel configuration
 ---------------------
