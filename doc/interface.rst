@@ -275,9 +275,9 @@ Each reset is asserted asynchronously and released synchronously in its own doma
    * - Reset alone
      - Outcome
    * - ``rst_adc_n``
-     - Sample capture stops. Each partition sees its sample stream stop, abandons a pass in progress without storing it, discards every channel's epoch in progress (no dump is sent for an epoch that spans the gap), sends a gap notice that sets STATUS bits [3:0], and waits. After the reset ends, the first block is written and not processed, and processing resumes with the second. Dumps resume at each channel's next full epoch. NCO phases do not advance over the gap. Record numbering continues.
+     - Sample capture stops. Each partition sees its sample stream stop, abandons a pass in progress without storing it, discards every channel's epoch in progress (no dump is sent for an epoch that spans the gap), sends a gap notice that sets STATUS bits [3:0] if a block has been written since the previous sample reset, and waits. After the reset ends, the first block is written and not processed, and processing resumes with the second. Dumps resume at each channel's next full epoch. NCO phases do not advance over the gap. Record numbering continues.
    * - ``rst_core_n``
-     - Every channel is disabled with generation 0 and its configuration marked unwritten, the estimator stops, pending fits, updates and records are dropped, and ``meas_valid`` is low. Record numbering restarts (section Measurement stream). A register access in progress is dropped. A request that is still held high once both the core and register resets have ended is taken as a new request and acknowledged.
+     - Every channel is disabled with generation 0 and its configuration marked unwritten, the estimator stops, pending fits, updates and records are dropped, and ``meas_valid`` is low. STATUS, DROPPED and BLOCKCYC are cleared and the settings take their reset values. Record numbering restarts (section Measurement stream). A register access in progress is dropped. A request that is still held high once both the core and register resets have ended is taken as a new request and acknowledged.
    * - ``rst_reg_n``
      - The register port's flops are cleared and ``reg_ack`` is low. An access that the core had already begun is completed in the core but is not acknowledged. The core is otherwise unaffected, and record numbering continues.
 

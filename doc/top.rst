@@ -212,7 +212,7 @@ Each reset is released once at the top by its own synchronizer, bypassed in scan
 
 The register-port handshake flops of each side are cleared asynchronously by their own reset, and synchronously by the other domain's reset through a two-flop synchronizer. A core reset also reaches ``reg_ack`` through a reset synchronizer on ``clk_reg`` whose output gates the acknowledge flop, so ``reg_ack`` falls as soon as the core reset is asserted and stays low until the handshake has been cleared. A core access whose request fell, or whose register side was reset, runs to its end but is not acknowledged, and a new request is taken only after it. A request still held after both resets have ended is launched again as a new one.
 
-A core reset clears every channel flag, the configuration flags' valid bits, the pending and fitted flags, the receivers, transmitters, estimator and measurement buffer with its record counter. The core read data register has no reset, so an acknowledge that crosses just before a core reset carries the data of the access that it acknowledges. The register file's decoded selects have no reset either, because every access loads them in its start cycle before they are used.
+A core reset clears every channel flag, the configuration flags' valid bits, the pending and fitted flags, STATUS, DROPPED and BLOCKCYC, the receivers, transmitters, estimator and measurement buffer with its record counter, and it loads the settings with their reset words. The core read data register has no reset, so an acknowledge that crosses just before a core reset carries the data of the access that it acknowledges. The register file's decoded selects have no reset either, because every access loads them in its start cycle before they are used.
 
 Clock and reset trees
 ---------------------
