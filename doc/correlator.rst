@@ -78,7 +78,7 @@ Sums and epochs
 
 For each tap, the I sum adds ``wI(n)`` times the replica of ``j_k(n)``, and the Q sum adds ``wQ(n)`` times the same replica. Sums are 20-bit two's complement and cannot overflow within an epoch of up to 58,000 samples (2^19 / 9). A code period must be at least one block (2,048 samples) long, so that a channel has at most one epoch in a block.
 
-After each sample, ``P`` advances by R and ``Phi`` advances by K modulo ``L * 2^32``. An epoch begins at the first sample n at which the prompt's chip index ``j_c(n)`` is smaller than at sample n - 1, that is where the prompt's code phase wraps. That sample is the first of the new epoch. At the first sample of every block, the chip at sample n - 1 is taken from the phase ``Phi(n) - K`` with the block's own K, so an epoch can begin there. At the first sample after an enable, such a dump is partial and has zero sums. Because K can change between blocks, a prompt wrap that lies within ``(c * d - 1) * |K' - K|`` of a block boundary in code phase, where K and K' are the rates of the two blocks, begins an epoch in both blocks or in neither. When an epoch begins, the sums of the epoch that ended are dumped, and the sums restart from zero with sample n.
+After each sample, ``P`` advances by R and ``Phi`` advances by K modulo ``L * 2^32``. An epoch begins at the first sample n at which the prompt's code phase ``(Phi(n) + c * d * K) mod (L * 2^32)`` is smaller than at sample n - 1, that is where it wraps. With L = 1 the chip index stays 0, and the epochs still follow the wraps of the phase. That sample is the first of the new epoch. At the first sample of every block, the phase at sample n - 1 is taken as ``Phi(n) - K`` with the block's own K, so an epoch can begin there. At the first sample after an enable, such a dump is partial and has zero sums. Because K can change between blocks, a prompt wrap that lies within ``(c * d - 1) * |K' - K|`` of a block boundary in code phase, where K and K' are the rates of the two blocks, begins an epoch in both blocks or in neither. When an epoch begins, the sums of the epoch that ended are dumped, and the sums restart from zero with sample n.
 
 A dump reports, for the first sample n of the new epoch:
 
