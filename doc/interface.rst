@@ -347,7 +347,7 @@ Both links are valid/ready, and every port is registered on both sides with no l
 Tap link
 --------
 
-A partition sends a dump for each channel at each of its epochs, as a header, a phase beat and ``ceil(2 TAPS / 3)`` sum beats, back to back in one message (10 beats at ``TAPS`` = 11). A sample gap and the end of each block's last pass are reported by single notice beats. Every block that the core processes has a block notice, also when no channel is enabled, and a block abandoned at a sample gap has none. Messages never interleave. A block's dumps leave in the order of its passes, except that two dumps that wait together leave as the table of meeting requests says, and its block notice follows them.
+A partition sends a dump for each channel at each of its epochs, as a header, a phase beat and ``ceil(2 TAPS / 3)`` sum beats (10 beats at ``TAPS`` = 11) in one message, which pauses only while the partition sees ``tap_ready`` low. A sample gap and the end of each block's last pass are reported by single notice beats. Every block that the core processes has a block notice, also when no channel is enabled, and a block abandoned at a sample gap has none. Messages never interleave. A block's dumps leave in the order of its passes, except that two dumps that wait together leave as the table of meeting requests says, and its block notice follows them.
 
 A partition normally ends each block well before the next one is ready. When ``tap_ready`` is held low, no pass starts while two dumps wait, and a block can still be in hand when the next block-ready event arrives. The new block is then held and started in the cycle in which the block in hand ends. It takes the next block number, its passes follow the block notice of the block in hand, and its own block notice counts the core cycles from that start instead of from its block-ready event. The samples of the block in hand are written over from shortly after the next block-ready event while ``clk_adc`` runs, so this outcome is defined only when every pass of the block in hand has started by that event.
 

@@ -209,7 +209,7 @@ An entry leaves the buffer when it has been applied. Configuration writes and lo
 Tap link transmitter
 --------------------
 
-A dump is captured from the datapath into one of two slots (header fields, both phases and all sums), and is held there until its pass ends. The block number is kept once for both slots, because they always hold dumps of the same block. No pass of the next block is launched before the block notice, which waits for both slots to empty. A held dump of an abandoned pass is discarded. ``tap_ready`` is registered at the port, and a beat is presented in every cycle in which that register is high, so ``tap_valid`` is high for exactly one cycle a beat. A dump is sent as ``2 + ceil(2 TAPS / 3)`` beats without a break. When both slots wait, the dump of the earlier epoch is sent first, by sample index and by age at equal indices. A disable drops its channel's dumps that have not started.
+A dump is captured from the datapath into one of two slots (header fields, both phases and all sums), and is held there until its pass ends. The block number is kept once for both slots, because they always hold dumps of the same block. No pass of the next block is launched before the block notice, which waits for both slots to empty. A held dump of an abandoned pass is discarded. ``tap_ready`` is registered at the port, and a beat is presented in every cycle in which that register is high, so ``tap_valid`` is high for exactly one cycle a beat. A dump is sent as ``2 + ceil(2 TAPS / 3)`` beats. When both slots wait, the dump of the earlier epoch is sent first, by sample index and by age at equal indices. A disable drops its channel's dumps that have not started.
 
 A gap or block notice waits until both slots are empty and is then sent as one beat. When both wait, the older goes first. No pass is launched and no block ends while a notice waits, so a block's notice follows all of its dumps and precedes those of the next block.
 
