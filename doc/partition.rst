@@ -89,7 +89,7 @@ A pass of the lowest remaining channel is launched when these all hold:
 * no notice is waiting;
 * no disable of the channel is applied in the same cycle.
 
-``pass_start`` follows one cycle after the launch, with the start state on the ``start_*`` inputs for that cycle only. The words are presented from the cycle after ``pass_start``, and ``pass_last`` marks word 255. The block ends in the cycle in which its last pass delivers ``state_valid``, or at once when no channel remains. Its block notice then carries the cycle count, which is the number of cycles from the block-ready event to that cycle, saturating at 65,535. A block-ready event that arrives before the block in hand has ended is held, and the block is started at the end of the block in hand with its cycle count starting there. That cannot happen within the cycle budget.
+``pass_start`` follows one cycle after the launch, with the start state on the ``start_*`` inputs for that cycle only. The words are presented from the cycle after ``pass_start``, and ``pass_last`` marks word 255. The block ends in the cycle in which its last pass delivers ``state_valid``, or at once when no channel remains. Its block notice then carries the cycle count, which is the number of cycles from the block-ready event to that cycle, saturating at 65,535. A block with no channel enabled ends in the cycle after its block-ready event, with a count of 1, unless a notice is still waiting then. A block-ready event that arrives before the block in hand has ended is held, and the block is started at the end of the block in hand with its cycle count starting there. That cannot happen within the cycle budget.
 
 A pass is abandoned, and ``pass_abort`` is raised in the next cycle, when a gap arrives or a disable of its channel is applied while it runs. The datapath's ``dump_valid`` and ``state_valid`` are ignored from the cycle of that decision on, the reader's buffer and reads in flight are flushed, and the pass's held dump is discarded.
 
