@@ -99,7 +99,7 @@ The settings are four read/write registers at word addresses 0x0004 to 0x0007. B
    * - 0x0004
      - [3:0]
      - ``step_amplitude``
-     - 10
+     - 8
      - amplitude step shift ``n_a``
    * - 0x0004
      - [7:4]
@@ -147,7 +147,13 @@ The settings are four read/write registers at word addresses 0x0004 to 0x0007. B
      - 31
      - code loop shift on the delay error
 
-The reset words are therefore 0x0400_0EBA, 0x0400_0400, 0x0400_0400 and 0x1F06_0D09. A fit uses the settings as they were in the cycle of its ``fit_start``. A loop shift of 31 turns its term off. The tap spacing is ``d`` times the code rate in chips a sample, so every channel of a band should use the same ``d``. The reset steps suit a prompt sum of about 5,000. Each doubling of the prompt amplitude needs the phase and delay steps lowered by one to stay stable.
+The reset words are therefore 0x0400_0EB8, 0x0400_0400, 0x0400_0400 and 0x1F06_0D09. A fit uses the settings as they were in the cycle of its ``fit_start``. A loop shift of 31 turns its term off. The tap spacing is ``d`` times the code rate in chips a sample, so every channel of a band should use the same ``d``.
+
+The amplitude step is stable at every tap spacing for ``step_amplitude`` up to 9 at ``TAPS`` = 7 and up to 8 at ``TAPS`` = 11, so the reset value of 8 suits both. An amplitude update changes the model at tap ``k`` by ``T_pk / 4096`` times the change of ``a'_p``, so one update scales the residual along the two paths by ``1 - g``, with
+
+    ``g = (sum T_0k^2 + sum T_1k^2) 2^(n_a - 12) / 4096^2``, at most ``2 TAPS 2^(n_a - 12)``
+
+and the amplitudes converge while ``g`` stays below 2. ``g`` is largest when every tap lies close to both paths, that is at a narrow spacing. With a larger step the update overshoots there, the lower limit of 0 clips both amplitudes, and the fit can end with a0 = a1 = 0. The reset phase and delay steps suit a prompt sum of about 5,000. Each doubling of the prompt amplitude needs the phase and delay steps lowered by one to stay stable.
 
 Merge
 -----
@@ -340,10 +346,10 @@ A fit starts with a one-cycle ``fit_start`` while ``fit_busy`` is low, and ``fit
    * - load
      - parameter reads of words ``3n``, ``3n + 1`` and ``3n + 2`` (not at a first fit), then a history read of word ``12 ch + 11``, held until granted
    * - iterate
-     - history reads of words ``12 ch`` to ``12 ch + TAPS - 1`` in that order, once for every iteration, each held until granted
+     - history reads of words ``12 ch`` to ``12 ch + TAPS - 1`` in that order in the first iteration, each held until granted, and none in the later iterations
    * - finish
      - parameter writes of the three words, and a history write of the state word, held until granted
 
-Read data of both memories arrive three cycles after the request is granted, because every input of a top memory comes from an input stage (two cycles in release 1.3). The state word is requested two cycles after the load begins, also at a first fit, and when it is granted at once it arrives with the last parameter word. The first iteration begins in the cycle after its read data arrive. The taps are read again for every iteration, and a tap read is requested while fewer than two taps are held or on their way, counting every stage of the read. A tap then arrives in the cycle before it is needed, with no cycle to spare, so a tap read that waits for the history port stops the fit for as many cycles as it waits. An iteration takes ``4 TAPS + 14`` cycles, 42 at ``TAPS`` = 7 (58 at ``TAPS`` = 11), and taps enter every four cycles. When the tap that the iteration needs next has not arrived, the whole fit stops until it does. The cycle counts in this section leave the stopped cycles out. A path's phase, amplitude and delay are updated in that order, one and then two cycles apart. From the update of a parameter register to the last residual that uses it takes at most 8 cycles: the phase table and triangle (1 cycle), the first multiply (2), the register that holds its product for the second multiply (1), the second multiply (2), the path sum and residual (1), and one cycle for the Q half, which follows the I half through both multiplies. The loop filters start with the last delay update and take five cycles, because each term is shifted in one cycle and added in the next. With every request granted at once, ``correction_valid`` and ``record_valid`` rise ``32 TAPS + 126`` cycles after the cycle of ``fit_start``, 350 at ``TAPS`` = 7 (478 at ``TAPS`` = 11), and with ``correction_ready`` and ``record_ready`` high the next fit can start ``32 TAPS + 127`` cycles after the last, 351 at ``TAPS`` = 7 (479 at ``TAPS`` = 11). Each is one cycle more than in release 1.3, from the longer load. Eighty fits thus take 28,080 cycles (38,320 at ``TAPS`` = 11) plus the wait for the first merge. In the top, the update transmitter takes a correction with its second beat, a cycle after the correction is offered at the earliest, and the fit queue raises ``fit_start`` from a register, a cycle after the first cycle in which ``fit_busy`` is low, so fits start at least ``32 TAPS + 129`` cycles apart, 353 at ``TAPS`` = 7, and eighty take at least 28,240 cycles. A receiver's merge keeps the merge engine busy for ``4 TAPS + 8`` cycles, 36 at ``TAPS`` = 7, and its accesses to the band's history port, ``3 TAPS + 9`` of them or ``2 TAPS + 9`` at a first dump, fall within as many consecutive cycles. A merge can therefore stop a fit for at most ``4 TAPS + 8`` cycles, 36 at ``TAPS`` = 7, so the 80 merges of one block add at most 2,880 cycles, and the total, about 31,000 cycles besides the wait for the first merge, stays within the 50,000 cycles that the specification allows. The workload's ``fit_cycles``, which is counted from outside the fits and so over-estimates the time that they take, is 29,861 at ``TAPS`` = 7 with ``clk_core`` at 137.5 MHz and 29,826 at 160 MHz (29,720 and 29,693 in release 1.3). The estimator's clock is gated off while ``fit_busy`` is low and no ``fit_start`` is present.
+Read data of both memories arrive three cycles after the request is granted, because every input of a top memory comes from an input stage (two cycles in release 1.3). The state word is requested two cycles after the load begins, also at a first fit, and when it is granted at once it arrives with the last parameter word. The first iteration begins in the cycle after its read data arrive. The estimator keeps the 32 bits of each tap that the fit uses (``y'I_k`` and ``y'Q_k``) in a ring of ``TAPS`` registers as they arrive in the first iteration, and the later iterations take the taps from the ring through the same three stages, in the same order. A tap is requested while fewer than two taps are held or on their way, counting every stage of the read. A tap then arrives in the cycle before it is needed, with no cycle to spare, so a read of the first iteration that waits for the history port stops the fit for as many cycles as it waits. An iteration takes ``4 TAPS + 14`` cycles, 42 at ``TAPS`` = 7 (58 at ``TAPS`` = 11), and taps enter every four cycles. When the tap that the iteration needs next has not arrived, the whole fit stops until it does. The cycle counts in this section leave the stopped cycles out. A path's phase, amplitude and delay are updated in that order, one and then two cycles apart. From the update of a parameter register to the last residual that uses it takes at most 8 cycles: the phase table and triangle (1 cycle), the first multiply (2), the register that holds its product for the second multiply (1), the second multiply (2), the path sum and residual (1), and one cycle for the Q half, which follows the I half through both multiplies. The loop filters start with the last delay update and take five cycles, because each term is shifted in one cycle and added in the next. With every request granted at once, ``correction_valid`` and ``record_valid`` rise ``32 TAPS + 126`` cycles after the cycle of ``fit_start``, 350 at ``TAPS`` = 7 (478 at ``TAPS`` = 11), and with ``correction_ready`` and ``record_ready`` high the next fit can start ``32 TAPS + 127`` cycles after the last, 351 at ``TAPS`` = 7 (479 at ``TAPS`` = 11). Each is one cycle more than in release 1.3, from the longer load. Eighty fits thus take 28,080 cycles (38,320 at ``TAPS`` = 11) plus the wait for the first merge. In the top, the update transmitter takes a correction with its second beat, a cycle after the correction is offered at the earliest, and the fit queue raises ``fit_start`` from a register, a cycle after the first cycle in which ``fit_busy`` is low, so fits start at least ``32 TAPS + 129`` cycles apart, 353 at ``TAPS`` = 7, and eighty take at least 28,240 cycles. A receiver's merge keeps the merge engine busy for ``4 TAPS + 8`` cycles, 36 at ``TAPS`` = 7, and its accesses to the band's history port, ``3 TAPS + 9`` of them or ``2 TAPS + 9`` at a first dump, fall within as many consecutive cycles. Only the load, the first iteration and the state write use the history port, and a merge can stop a fit for at most ``4 TAPS + 8`` cycles, 36 at ``TAPS`` = 7, so the 80 merges of one block add at most 2,880 cycles, and the total, about 31,000 cycles besides the wait for the first merge, stays within the 50,000 cycles that the specification allows. The workload's ``fit_cycles``, which is counted from outside the fits and so over-estimates the time that they take, is 29,552 at ``TAPS`` = 7 with ``clk_core`` at 137.5 MHz and 29,496 at 160 MHz (29,861 and 29,826 while every iteration read the history memory, 29,720 and 29,693 in release 1.3). The estimator's clock is gated off while ``fit_busy`` is low and no ``fit_start`` is present.
 
-A merge of a channel between two of the estimator's reads of the same channel would give a fit a mixture of old and new averages. The receivers therefore do not start a merge of the channel that the estimator is fitting, from its ``fit_start`` until ``fit_busy`` falls.
+A merge of a channel between two of the estimator's reads of the same channel would give a fit a mixture of old and new averages. The estimator therefore raises ``fit_loading`` from its ``fit_start`` until the last tap read of the first iteration is granted, ``4 TAPS + 4`` cycles when every read is granted at once (32 at ``TAPS`` = 7, 48 at ``TAPS`` = 11), and the receivers do not start a merge of the channel being fitted while it is high. A merge later in the fit changes only the history memory, and the fit goes on with the taps that it keeps, so it sees the averages before the merge and the next fit of the channel those after it. The merge writes the state word only at a channel's first full dump, which arrives a code period after the enable, when no fit of the channel's old generation is running.

@@ -405,7 +405,7 @@ Where requests meet
    * - two dumps ready together
      - Sent in the order of their epochs, the earlier first, by block number and then by sample index. A dump that finds the link free does not wait, so dumps that never wait together leave in the order of their passes.
    * - tap receiver and estimator on a history memory
-     - The receiver goes first and the estimator waits. A merge of the channel that the estimator is fitting waits until that fit ends, with ``tap_ready`` low, so a fit sees the averages before or after a merge, never a mixture.
+     - The receiver goes first and the estimator waits. A merge of the channel that the estimator is fitting waits, with ``tap_ready`` low, only while the fit reads that channel's taps in its first iteration. The fit keeps those taps for its later iterations, so a fit sees the averages before or after a merge, never a mixture.
    * - register access and estimator on PARAM
      - The register access waits until the fit in progress ends.
    * - register write and loop correction on one link

@@ -53,7 +53,7 @@ Link receiver
 
 A receiver takes every valid beat of its tap link. Notices are handled as they arrive: a gap notice sets its band's STATUS bit, and a block notice offers its cycle count to BLOCKCYC, which keeps the largest. Every beat is written into the spare words of the band's history memory in the cycle after it is captured, and only the channel, generation and partial bits of the header are kept in flops. A notice lands in the word of beat 0 that the next dump will overwrite. Beats 3 and later go to words 243 onwards. Beats 0 to 2 go to words 240 to 242 or 250 to 252, and the choice changes with every kept dump. The partition sees ``tap_ready`` up to three cycles late, so the first three beats of the next dump can arrive while a dump waits for its merge, and they must not overwrite it.
 
-A dump is merged only when it is a full dump of an enabled channel with the channel's current generation. Partial dumps, stale dumps and dumps of channels 20 to 31 are dropped without lowering ``tap_ready``. A kept dump lowers ``tap_ready``. After three more cycles, in which the last beats that the partition may still send are written, the receiver asks the merge engine for a merge. It does not ask while the estimator is fitting the same channel. ``tap_ready`` rises again in the cycle after the merge ends. An enable or disable of the channel from the cycle in which its dump was kept makes the merge stale. A stale merge still runs, but it does not queue the channel for a fit.
+A dump is merged only when it is a full dump of an enabled channel with the channel's current generation. Partial dumps, stale dumps and dumps of channels 20 to 31 are dropped without lowering ``tap_ready``. A kept dump lowers ``tap_ready``. After three more cycles, in which the last beats that the partition may still send are written, the receiver asks the merge engine for a merge. It does not ask while the estimator reads the same channel's taps for a fit (``fit_loading``, the load and the first iteration, Estimator manual, section Sequence and timing). ``tap_ready`` rises again in the cycle after the merge ends. An enable or disable of the channel from the cycle in which its dump was kept makes the merge stale. A stale merge still runs, but it does not queue the channel for a fit.
 
 Merge engine
 ------------
@@ -85,7 +85,7 @@ One engine, with one sign alignment and one merge datapath, serves the four rece
      - write of tap word ``k``
      - merged average and side data slice ``k``
 
-A tap whose I and Q sums lie in two beats takes the I sum from the beat read for the tap before. A merge lasts ``4 TAPS + 8`` cycles, 36 at ``TAPS`` = 7 (52 at ``TAPS`` = 11), and ``tap_ready`` is low for ``4 TAPS + 12`` cycles, 40 (56), from the last beat of the dump when the engine is free. Eighty merges take about 3,000 cycles (4,300), within one block of 6,875. A band sends at most one dump a channel pass (about 280 cycles), and four merges take about 150 (210), so the partition's two dumps of buffering are enough. Staged beats and merges go ahead of the estimator on a history memory. An estimator request that meets one waits, and its read data arrive three cycles after the grant.
+A tap whose I and Q sums lie in two beats takes the I sum from the beat read for the tap before. A merge lasts ``4 TAPS + 8`` cycles, 36 at ``TAPS`` = 7 (52 at ``TAPS`` = 11), and ``tap_ready`` is low for ``4 TAPS + 12`` cycles, 40 (56), from the last beat of the dump when the engine is free. Eighty merges take about 3,000 cycles (4,300), within one block of 6,875. A band sends at most one dump a channel pass (about 280 cycles). Before its own merge a receiver waits at most for the first iteration of a fit of the same channel, ``4 TAPS + 4`` cycles when its reads are granted at once, 32 (48), and for the merges of the other three bands, 108 (156), so ``tap_ready`` is low for at most about 180 cycles (260) for a dump, whatever the estimator's load. That is less than a pass, so the partition's two dumps of buffering are enough. Staged beats and merges go ahead of the estimator on a history memory. An estimator request that meets one waits, and its read data arrive three cycles after the grant.
 
 The first full dump after an enable or disable of a channel is merged as a first dump, so no history word is read before it has been written. A per-channel flag in the receiver marks this, and is set again by every enable or disable event.
 

@@ -1,7 +1,7 @@
 package estimator_pkg;
 
   // settings registers 0x0004 to 0x0007
-  localparam logic [31:0] SETTINGS_RESET [4] = '{32'h0400_0EBA, 32'h0400_0400, 32'h0400_0400, 32'h1F06_0D09};
+  localparam logic [31:0] SETTINGS_RESET [4] = '{32'h0400_0EB8, 32'h0400_0400, 32'h0400_0400, 32'h1F06_0D09};
   localparam logic [31:0] SETTINGS_MASK [4] = '{32'h0FFF_0FFF, 32'h0FFF_0FFF, 32'h0FFF_0FFF, 32'h1F1F_1F1F};
 
   // merge weight of a new dump, 2^-AVERAGE_SHIFT

@@ -9,6 +9,7 @@ module multipath_estimator #(
   input  logic [6:0]   fit_channel,
   input  logic         fit_first,
   output logic         fit_busy,
+  output logic         fit_loading,
 
   output logic         hist_request,
   output logic [1:0]   hist_band,
@@ -135,6 +136,10 @@ module multipath_estimator #(
   logic [4:0] code_integral;
 
   logic state_requested;
+  logic tap_request;
+  logic local_read;
+  logic read_taken;
+  logic [2:0] read_local;
   logic [3:0] read_tap;
   logic [3:0] read_pass;
   logic tap_space;
@@ -205,6 +210,9 @@ module multipath_estimator #(
   logic read_slot;
   logic tap_pop;
   logic [31:0] tap_head;
+  logic [31:0] arriving_tap;
+  logic [31:0] held_tap [TAPS];
+  logic clk_held;
   logic stall;
 
   product_t issue;
@@ -311,7 +319,7 @@ module multipath_estimator #(
     group_enable[PHASES] = advance && (load_phase[0] || (update_enable && update_kind == PHASE));
     group_enable[PHASES + 1] = advance && (load_phase[1] || (update_enable && update_kind == PHASE));
     for (int k = 0; k < 6; k++) begin
-      group_enable[SIDE + k] = tap_arrives && read_index[2] == 4'(k);
+      group_enable[SIDE + k] = tap_arrives && !read_local[2] && read_index[2] == 4'(k);
     end
   end
 
@@ -327,7 +335,7 @@ module multipath_estimator #(
       hist_request = 1'b1;
       hist_address = history_base + 8'(STATE_WORD);
     end
-    if (((state == LOAD && state_requested) || state == ITERATE) && read_pass != 4'(ITERATIONS) && tap_space) begin
+    if (tap_request && !local_read) begin
       hist_request = 1'b1;
     end
     if ((state == FILTER || state == HANDOFF) && !state_written) begin
@@ -358,6 +366,14 @@ module multipath_estimator #(
       default: param_write_data = {16'd0, phase[1], delay[1]};
     endcase
   end
+
+  // The first pass reads the taps from the history memory and keeps them. Later passes take the
+  // kept taps, so a merge of the channel can go ahead once the first pass has been read.
+  assign tap_request = ((state == LOAD && state_requested) || state == ITERATE) && read_pass != 4'(ITERATIONS)
+                     && tap_space;
+  assign local_read = read_pass != 4'd0;
+  assign read_taken = (hist_request && hist_grant && !hist_write) || (tap_request && local_read);
+  assign fit_loading = fit_start || (fit_busy && read_pass == 4'd0);
 
   always_comb begin
     read_arrives = read_valid[2];
@@ -484,6 +500,7 @@ module multipath_estimator #(
       read_tap <= '0;
       read_pass <= '0;
       read_valid <= '0;
+      read_local <= '0;
       read_index[0] <= '0;
       read_index[1] <= '0;
       read_index[2] <= '0;
@@ -492,19 +509,22 @@ module multipath_estimator #(
         state_requested <= 1'b0;
         read_tap <= '0;
         read_pass <= '0;
-      end else if (hist_request && hist_grant && !hist_write) begin
+      end else if (read_taken) begin
         state_requested <= 1'b1;
         if (state_requested) begin
           read_tap <= read_tap == 4'(TAPS - 1) ? 4'd0 : read_tap + 4'd1;
           read_pass <= read_tap == 4'(TAPS - 1) ? read_pass + 4'd1 : read_pass;
         end
       end
-      read_valid[0] <= hist_request && hist_grant && !hist_write;
+      read_valid[0] <= read_taken;
       read_index[0] <= state_requested ? read_tap : 4'(TAPS);
+      read_local[0] <= local_read;
       read_valid[1] <= read_valid[0];
       read_index[1] <= read_index[0];
+      read_local[1] <= read_local[0];
       read_valid[2] <= read_valid[1];
       read_index[2] <= read_index[1];
+      read_local[2] <= read_local[1];
     end
   end
 
@@ -524,7 +544,7 @@ module multipath_estimator #(
     end
   end
 
-  // side data, taken again at every pass over the taps, and loop-filter state
+  // side data from the first pass over the taps, and loop-filter state
   always_ff @(posedge group_clock[SIDE] or negedge rst_n) begin
     if (!rst_n) begin
       block <= '0;
@@ -585,6 +605,23 @@ module multipath_estimator #(
     end
   end
 
+  // kept taps, a ring in tap order
+  assign arriving_tap = read_local[2] ? held_tap[TAPS - 1] : {hist_read_data[47:32], hist_read_data[23:8]};
+
+  clock_gate u_held_gate (
+    .clk(clk),
+    .enable(tap_arrives),
+    .scan_en(scan_en),
+    .gated_clk(clk_held)
+  );
+
+  always_ff @(posedge clk_held) begin
+    held_tap[0] <= arriving_tap;
+    for (int k = 1; k < TAPS; k++) begin
+      held_tap[k] <= held_tap[k - 1];
+    end
+  end
+
   // two taps are held, the one being fitted and the next
   for (genvar j = 0; j < 2; j++) begin : g_entry
     logic [31:0] tap;
@@ -600,7 +637,7 @@ module multipath_estimator #(
       if (!rst_n) begin
         tap <= '0;
       end else begin
-        tap <= {hist_read_data[47:32], hist_read_data[23:8]};
+        tap <= arriving_tap;
       end
     end
   end
@@ -1129,7 +1166,10 @@ module multipath_estimator #(
   assert property (@(posedge clk) disable iff (!rst_n) tap_arrives |-> tap_count != 2'd2);
 
   assert property (@(posedge clk) disable iff (!rst_n)
-                   read_arrives |-> $past(hist_request && hist_grant && !hist_write, 3));
+                   read_arrives && !read_local[2] |-> $past(hist_request && hist_grant && !hist_write, 3));
+
+  // the fit reads the history memory only while merges of its channel are held
+  assert property (@(posedge clk) disable iff (!rst_n) hist_request && !hist_write |-> fit_loading);
 
   assert property (@(posedge clk) disable iff (!rst_n)
                    param_valid[2] && !first |-> $past(param_request && !param_write, 3));

@@ -125,6 +125,7 @@ module vendome_corr (
   logic [1:0]  fit_band;
   logic [4:0]  fit_local;
   logic        fit_busy;
+  logic        fit_loading;
   logic        hist_request;
   logic [1:0]  hist_band;
   logic [7:0]  hist_address;
@@ -286,8 +287,9 @@ module vendome_corr (
 
     assign merge_done_channel[band] = merge_channel[band];
 
-    // a channel's merge waits while that channel is fitted, so a fit never sees half a merge
-    assign merge_hold[band] = (fit_start || fit_busy) && fit_band == 2'(band) && fit_local == merge_channel[band];
+    // a channel's merge waits while its fit reads the taps from the history memory, so a fit
+    // never sees half a merge
+    assign merge_hold[band] = fit_loading && fit_band == 2'(band) && fit_local == merge_channel[band];
 
     update_transmitter u_transmitter (
       .clk(clk_core),
@@ -528,6 +530,7 @@ module vendome_corr (
     .fit_channel(fit_channel),
     .fit_first(fit_first),
     .fit_busy(fit_busy),
+    .fit_loading(fit_loading),
     .hist_request(hist_request),
     .hist_band(hist_band),
     .hist_address(hist_address),
@@ -653,6 +656,14 @@ module vendome_corr (
 
   assert property (@(posedge clk_core) disable iff (!rst_core_sync)
                    params_reading == $past(params_enable && !params_write, 2));
+
+  // A first merge clears the state word, which a fit of the same channel would write back. Its
+  // dump comes a code period after the enable, long after any fit of the old generation ended.
+  for (genvar band = 0; band < BANDS; band++) begin : g_first_check
+    assert property (@(posedge clk_core) disable iff (!rst_core_sync)
+                     merge_grant[band] && merge_done_first[band]
+                     |-> !(fit_busy && fit_band == 2'(band) && fit_local == merge_channel[band]));
+  end
 `endif
 
 endmodule

@@ -528,9 +528,9 @@ module multipath_estimator_tb;
     for (int j = 0; j <= 64; j++) begin
       quarter[j] = int'($floor(4095.0 * $sin(PI * j / 128.0) + 0.5));
     end
-    setting_words = '{32'h0400_0EBA, 32'h0400_0400, 32'h0600_0400, 32'h1406_0D09};
+    setting_words = '{32'h0400_0EB8, 32'h0400_0400, 32'h0600_0400, 32'h1406_0D09};
     settings = {setting_words[3], setting_words[2], setting_words[1], setting_words[0]};
-    if (estimator_pkg::SETTINGS_RESET[0] != 32'h0400_0EBA || estimator_pkg::SETTINGS_RESET[1] != 32'h0400_0400
+    if (estimator_pkg::SETTINGS_RESET[0] != 32'h0400_0EB8 || estimator_pkg::SETTINGS_RESET[1] != 32'h0400_0400
         || estimator_pkg::SETTINGS_RESET[2] != 32'h0400_0400 || estimator_pkg::SETTINGS_RESET[3] != 32'h1F06_0D09) begin
       $display("error: settings reset values differ from the manual");
       errors++;

@@ -8,6 +8,7 @@ module multipath_estimator #(
   input  logic [6:0]   fit_channel,
   input  logic         fit_first,
   output logic         fit_busy,
+  output logic         fit_loading,
   output logic         hist_request,
   output logic [1:0]   hist_band,
   output logic [7:0]   hist_address,
@@ -66,6 +67,7 @@ module multipath_estimator #(
   logic [9:0]  count;
 
   assign fit_busy = state != IDLE;
+  assign fit_loading = fit_start || fit_busy;
   assign hist_request = state == READ && word < 4'(TAPS);
   assign hist_band = band;
   assign hist_address = 8'(12 * local_channel) + 8'(word);
