@@ -12,9 +12,10 @@ set sample_channel 60.0
 set memory_channel 70.0
 set top_keepout 10.0
 set north_band 160.0
-# With the memories' input stages of revision 2 (about 370 flops) the top's
-# cells need 46.3% of the region that the outline allows.
-set top_utilization 0.47
+# With the memories' input stages (about 370 flops) and the estimator's kept
+# taps (224 flops) the top's cells need 47.7% of the region that the outline
+# allows.
+set top_utilization 0.48
 
 # Outlines as handed to integration in release 1.1. The floorplans keep
 # them, and stop if the cells no longer fit at the start utilization.
