@@ -469,3 +469,39 @@ check-record-numbers:
 	  || { tail -20 $(RECORD_NUMBERS)/broken.log; echo 'record numbers: passed with the upper byte stuck'; exit 1; }
 	@grep -o 'unit test: fail.*' $(RECORD_NUMBERS)/broken.log
 	@echo 'record numbers: pass, and fail with the upper byte stuck'
+
+# top-level runs through the ports, on the RTL of the design description with the memories' models
+# RTL_DIR can name another copy of the same files.
+RTL_DIR ?= rtl
+TOP_CHECKS := $(CHECKS)/top
+TOP_CHECK_SOURCES = $(patsubst rtl/%,$(RTL_DIR)/%,$(CHECK_TOP_RTL)) tests/models/sg13g2_slgcp_1.v $(CHECK_MEMORIES) \
+  tb/correlator_model.sv tb/channel_tracker.sv tests/top/vendome_corr_checks_tb.sv
+
+TOP_CHECK_LINES := ^estimator load: \|^narrow spacing: \|^settings after reset
+
+# $(1) log name, $(2) run, $(3) more plusargs
+define TOP_CHECK_RUN
+	@mkdir -p $(TOP_CHECKS)
+	@$(call SIM_RUN,vendome_corr_checks_tb,$(TOP_CHECK_SOURCES),+test=$(2) $(3),$(TOP_CHECKS)/$(1).log) \
+	  && grep -q '^$(2): pass$$' $(TOP_CHECKS)/$(1).log \
+	  || { grep -m 20 '^ERROR' $(TOP_CHECKS)/$(1).log; grep '$(TOP_CHECK_LINES)\|^$(2): FAIL' $(TOP_CHECKS)/$(1).log \
+	  || tail -20 $(TOP_CHECKS)/$(1).log; echo '$(1): FAIL'; exit 1; }
+	@grep '$(TOP_CHECK_LINES)' $(TOP_CHECKS)/$(1).log
+	@echo '$(1): pass'
+endef
+
+.PHONY: check-estimator-load check-estimator-load-80 check-estimator-load-20 check-narrow-spacing
+
+# every block notice and BLOCKCYC read within 5,600 cycles while the estimator falls behind, with all
+# 80 channels and with band 0's 20 alone, and every dump equal to the partition model's
+check-estimator-load: check-estimator-load-80 check-estimator-load-20
+
+check-estimator-load-80:
+	$(call TOP_CHECK_RUN,estimator_load_80,estimator_load,+bands=4)
+
+check-estimator-load-20:
+	$(call TOP_CHECK_RUN,estimator_load_20,estimator_load,+bands=1)
+
+# a strong path fitted at a tap spacing of 409 with the other settings at their reset values
+check-narrow-spacing:
+	$(call TOP_CHECK_RUN,narrow_spacing,narrow_spacing,)

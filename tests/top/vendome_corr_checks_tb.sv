@@ -1,0 +1,662 @@
+`timescale 1ns / 1ps
+
+module vendome_corr_checks_tb;
+
+  import correlator_model_pkg::*;
+  import channel_tracker_pkg::*;
+
+  localparam real ADC_PERIOD = 24.414;
+  localparam real REG_PERIOD = 20.0;
+  localparam int PROMPT = (TAPS - 1) / 2;
+  localparam int DUMP_BEATS = 2 + (2 * TAPS + 2) / 3;
+  localparam int BLOCK_LIMIT = 5600;
+  localparam bit [13:0] FIRST_MASK = 14'h2C01;
+  localparam bit [13:0] SECOND_MASK = 14'h2109;
+
+  localparam bit [15:0] REG_ID = 16'h0000;
+  localparam bit [15:0] REG_DROPPED = 16'h0002;
+  localparam bit [15:0] REG_BLOCKCYC = 16'h0003;
+  localparam bit [15:0] REG_STEPS = 16'h0004;
+  localparam bit [15:0] REG_SPACING01 = 16'h0005;
+  localparam bit [15:0] REG_SPACING23 = 16'h0006;
+  localparam bit [15:0] REG_LOOPS = 16'h0007;
+  localparam bit [15:0] REG_CONFIG = 16'h1000;
+  localparam bit [15:0] REG_CONTROL = 16'h1800;
+
+  logic clk_core = 1'b0;
+  logic clk_adc = 1'b0;
+  logic clk_reg = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_adc_n = 1'b0;
+  logic rst_reg_n = 1'b0;
+  logic [3:0] adc_sample [4] = '{4'd0, 4'd0, 4'd0, 4'd0};
+  logic meas_valid;
+  logic [63:0] meas_data;
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [15:0] reg_addr = 16'd0;
+  logic [31:0] reg_wdata = 32'd0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic [vendome_pkg::SCAN_CHAINS-1:0] scan_out;
+
+  vendome_corr dut (
+    .clk_core(clk_core),
+    .clk_adc(clk_adc),
+    .clk_reg(clk_reg),
+    .rst_core_n(rst_core_n),
+    .rst_adc_n(rst_adc_n),
+    .rst_reg_n(rst_reg_n),
+    .adc_sample0(adc_sample[0]),
+    .adc_sample1(adc_sample[1]),
+    .adc_sample2(adc_sample[2]),
+    .adc_sample3(adc_sample[3]),
+    .meas_valid(meas_valid),
+    .meas_data(meas_data),
+    .meas_ready(1'b1),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_en(1'b0),
+    .scan_mode(1'b0),
+    .scan_in('0),
+    .scan_out(scan_out)
+  );
+
+  // clocks
+  real core_period = 7.272;
+  string test_name;
+  longint core_cycle = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    if (!$value$plusargs("test=%s", test_name)) test_name = "estimator_load";
+    fork
+      forever #(core_period / 2.0) clk_core = ~clk_core;
+      begin
+        #(ADC_PERIOD / 3.0);
+        forever #(ADC_PERIOD / 2.0) clk_adc = ~clk_adc;
+      end
+      begin
+        #(REG_PERIOD / 7.0);
+        forever #(REG_PERIOD / 2.0) clk_reg = ~clk_reg;
+      end
+    join_none
+  end
+
+  always @(posedge clk_core) core_cycle++;
+
+  // verdict
+  int errors = 0;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 30) $display("ERROR at %0.3f us: %s", $realtime / 1000.0, text);
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("%s: pass", test_name);
+      $finish;
+    end
+    $display("%s: FAIL, %0d errors", test_name, errors);
+    $fatal(1, "%s failed", test_name);
+  endtask
+
+  // signal sources, one a channel, each placed in the samples from the sample it was made at
+  signal_emitter sources [80];
+  longint source_origin [80];
+  longint source_code [80];
+  bit [31:0] source_carrier [80];
+  int cosine [256];
+
+  initial begin
+    foreach (cosine[i]) cosine[i] = int'($floor(64.0 * $cos(2.0 * 3.14159265358979 * i / 256.0) + 0.5));
+  end
+
+  function automatic int noise();
+    int total = 0;
+    for (int i = 0; i < 4; i++) total += int'($urandom_range(255)) - 128;
+    return total * 48;
+  endfunction
+
+  function automatic bit [3:0] quantize(int in_phase, int quadrature);
+    localparam int THRESHOLD = 7000;
+    return {in_phase < 0, (in_phase < 0 ? -in_phase : in_phase) >= THRESHOLD,
+            quadrature < 0, (quadrature < 0 ? -quadrature : quadrature) >= THRESHOLD};
+  endfunction
+
+  // samples driven on falling edges, and those that the partitions take
+  longint driven = 0;
+  longint port_index = -1;
+  int edges_high = 0;
+  longint capture_offset = -1;
+  bit [3:0] captured [4][$];
+
+  always @(negedge clk_adc) begin
+    int sum_i;
+    int sum_q;
+    for (int band = 0; band < 4; band++) begin
+      sum_i = noise();
+      sum_q = noise();
+      for (int number = 20 * band; number < 20 * band + 20; number++) begin
+        if (sources[number] != null) sources[number].add(sum_i, sum_q, cosine);
+      end
+      adc_sample[band] = quantize(sum_i, sum_q);
+    end
+    port_index = driven;
+    driven++;
+  end
+
+  // the first sample is the one taken at the fifth rising edge at which rst_adc_n is high
+  always @(posedge clk_adc) begin
+    if (rst_adc_n === 1'b1) begin
+      edges_high++;
+      if (edges_high >= 5) begin
+        if (capture_offset < 0) capture_offset = port_index;
+        for (int band = 0; band < 4; band++) captured[band].push_back(adc_sample[band]);
+        if (captured[0].size() % BLOCK_SAMPLES == 0) block_complete(captured[0].size() / BLOCK_SAMPLES - 1);
+      end
+    end
+  end
+
+  function automatic longint adc_block();
+    return captured[0].size() / BLOCK_SAMPLES;
+  endfunction
+
+  function automatic int block_position();
+    return captured[0].size() % BLOCK_SAMPLES;
+  endfunction
+
+  // partition models, fed the samples of each block that the core processes; the model's loop keeps one
+  // code table, so each channel has a model of its own
+  fast_correlator models [80];
+  bit check_dumps = 1'b0;
+  int blocks_processed = 0;
+
+  initial begin
+    foreach (models[number]) models[number] = new(TAPS);
+  end
+
+  // the first block after the sample reset is written but not processed
+  function automatic void block_complete(longint block);
+    bit [3:0] samples [BLOCK_SAMPLES];
+    if (block == 0) return;
+    blocks_processed++;
+    if (!check_dumps) return;
+    for (int band = 0; band < 4; band++) begin
+      for (int n = 0; n < BLOCK_SAMPLES; n++) samples[n] = captured[band][block * BLOCK_SAMPLES + n];
+      for (int number = 20 * band; number < 20 * band + 20; number++) begin
+        models[number].run_passes(CHANNELS - 1);
+        models[number].start_block(samples);
+      end
+    end
+  endfunction
+
+  // tap links, watched at the partitions' pins
+  logic link_valid [4];
+  logic [63:0] link_data [4];
+  assign link_valid[0] = dut.u_band0.tap_valid;
+  assign link_valid[1] = dut.u_band1.tap_valid;
+  assign link_valid[2] = dut.u_band2.tap_valid;
+  assign link_valid[3] = dut.u_band3.tap_valid;
+  assign link_data[0] = dut.u_band0.tap_data;
+  assign link_data[1] = dut.u_band1.tap_data;
+  assign link_data[2] = dut.u_band2.tap_data;
+  assign link_data[3] = dut.u_band3.tap_data;
+
+  bit started = 1'b0;
+  logic [63:0] message [4][$];
+  int notices [4] = '{0, 0, 0, 0};
+  int most_cycles = 0;
+  int blocks_over = 0;
+  int dumps = 0;
+  int full_dumps = 0;
+  int dumps_compared = 0;
+  int dumps_wrong = 0;
+  bit enabled [80];
+  bit sent [string];
+  longint prompt_average [string];
+  longint average_i [80];
+  longint average_q [80];
+  bit averaged [80];
+
+  always @(negedge clk_core) begin
+    if (started) begin
+      for (int band = 0; band < 4; band++) begin
+        if (link_valid[band] === 1'b1) begin
+          message[band].push_back(link_data[band]);
+          if (message[band][0][63:62] != 2'b00 || message[band].size() == DUMP_BEATS) begin
+            take_message(band);
+            message[band].delete();
+          end
+        end else if (link_valid[band] !== 1'b0) begin
+          fail($sformatf("band %0d: tap_valid is unknown", band));
+        end
+      end
+    end
+  end
+
+  function automatic void take_message(int band);
+    logic [63:0] header;
+    header = message[band][0];
+    case (header[63:62])
+      2'b00: take_dump(band);
+      2'b10: take_notice(band, int'(header[31:16]), int'(header[15:0]));
+      default: fail($sformatf("band %0d: tap message %016h where no gap was made", band, header));
+    endcase
+  endfunction
+
+  function automatic string dump_key(int number, int block, int sample_index, logic [63:0] phases);
+    return $sformatf("%0d %0d %0d %016h", number, block, sample_index, phases);
+  endfunction
+
+  function automatic longint limit6(longint value);
+    return value > 31 ? 31 : value < -32 ? -32 : value;
+  endfunction
+
+  function automatic void take_dump(int band);
+    logic [63:0] header;
+    logic [63:0] sums;
+    int channel;
+    int number;
+    int found;
+    longint prompt_i;
+    longint prompt_q;
+    string key;
+    header = message[band][0];
+    channel = int'(header[4:0]);
+    number = 20 * band + channel;
+    dumps++;
+
+    if (check_dumps && channel >= CHANNELS) begin
+      fail($sformatf("band %0d: dump of channel %0d", band, channel));
+    end else if (check_dumps) begin
+      models[number].run_passes(CHANNELS - 1);
+      found = -1;
+      foreach (models[number].expected[i]) begin
+        if (models[number].expected[i].kind == DUMP) begin
+          found = i;
+          break;
+        end
+      end
+      if (found < 0) begin
+        fail($sformatf("band %0d: dump of channel %0d at block %0d sample %0d, which the model does not send", band,
+                       channel, header[31:16], header[42:32]));
+      end else begin
+        dumps_compared++;
+        for (int beat = 0; beat < message[band].size(); beat++) begin
+          if (message[band][beat] !== models[number].expected[found].beats[beat]) begin
+            dumps_wrong++;
+            fail($sformatf("band %0d: %s, beat %0d is %016h, expected %016h", band,
+                           models[number].expected[found].describe(), beat, message[band][beat],
+                           models[number].expected[found].beats[beat]));
+            break;
+          end
+        end
+        models[number].expected.delete(found);
+      end
+    end
+
+    // the receiver keeps full dumps of enabled channels alone
+    if (header[6] || channel >= CHANNELS || !enabled[number]) return;
+    full_dumps++;
+    key = dump_key(number, int'(header[31:16]), int'(header[42:32]), message[band][1]);
+    sent[key] = 1'b1;
+
+    // the averaged prompt, merged as the Estimator manual defines it
+    sums = message[band][2 + 2 * PROMPT / 3];
+    prompt_i = 16 * longint'(signed'(sums[20 * ((2 * PROMPT) % 3) +: 20]));
+    sums = message[band][2 + (2 * PROMPT + 1) / 3];
+    prompt_q = 16 * longint'(signed'(sums[20 * ((2 * PROMPT + 1) % 3) +: 20]));
+    if (!averaged[number]) begin
+      average_i[number] = prompt_i;
+      average_q[number] = prompt_q;
+      averaged[number] = 1'b1;
+    end else begin
+      if (limit6(prompt_i / 16 >>> 7) * limit6(average_i[number] >>> 11)
+          + limit6(prompt_q / 16 >>> 7) * limit6(average_q[number] >>> 11) < 0) begin
+        prompt_i = -prompt_i;
+        prompt_q = -prompt_q;
+      end
+      average_i[number] += (prompt_i - average_i[number]) >>> 2;
+      average_q[number] += (prompt_q - average_q[number]) >>> 2;
+    end
+    prompt_average[key] = longint'($sqrt(real'(average_i[number]) ** 2 + real'(average_q[number]) ** 2));
+  endfunction
+
+  function automatic void take_notice(int band, int block, int cycles);
+    if (block != notices[band]) fail($sformatf("band %0d: block notice of block %0d, expected block %0d", band, block,
+                                               notices[band]));
+    notices[band] = block + 1;
+    if (cycles > most_cycles) most_cycles = cycles;
+    if (cycles > BLOCK_LIMIT) begin
+      blocks_over++;
+      fail($sformatf("band %0d: block %0d took %0d cycles, above %0d", band, block, cycles, BLOCK_LIMIT));
+    end
+    if (!check_dumps) return;
+
+    // every dump of the block must have arrived before its notice
+    for (int number = 20 * band; number < 20 * band + 20; number++) begin
+      models[number].run_passes(CHANNELS - 1);
+      for (int i = models[number].expected.size() - 1; i >= 0; i--) begin
+        if (models[number].expected[i].kind == DUMP && models[number].expected[i].block <= block) begin
+          fail($sformatf("band %0d: %s never arrived", band, models[number].expected[i].describe()));
+          models[number].expected.delete(i);
+        end
+      end
+    end
+  endfunction
+
+  // measurement stream, with meas_ready held high
+  logic [63:0] record [5];
+  int beat_count = 0;
+  int records = 0;
+  int channel_records [80];
+  longint record_sum [80][$];
+  longint record_prompt [80][$];
+  longint record_delay [80][$];
+
+  always @(negedge clk_core) begin
+    if (started && meas_valid === 1'b1) begin
+      record[beat_count] = meas_data;
+      beat_count++;
+      if (beat_count == 5) begin
+        take_record();
+        beat_count = 0;
+      end
+    end else if (beat_count != 0) begin
+      fail("record beats are not back to back");
+      beat_count = 0;
+    end
+  end
+
+  function automatic void take_record();
+    int number;
+    string key;
+    number = int'(record[0][59:53]);
+    records++;
+    if (record[0][63:60] != 4'b1010) begin
+      fail($sformatf("record starts with %016h", record[0]));
+      return;
+    end
+    if (number >= 80 || !enabled[number] || record[0][52] !== 1'b1) begin
+      fail($sformatf("record of channel %0d generation %0d, which is not enabled", number, record[0][52]));
+      return;
+    end
+
+    // a fit sees one merged dump, so the record's side data are those of one kept dump
+    key = dump_key(number, int'(record[0][51:36]), int'(record[0][35:25]), record[1]);
+    if (!sent.exists(key)) begin
+      fail($sformatf("record of channel %0d at block %0d sample %0d carries side data of no dump that was kept",
+                     number, record[0][51:36], record[0][35:25]));
+      return;
+    end
+    channel_records[number]++;
+    record_sum[number].push_back(longint'(record[2][23:0]) + longint'(record[3][47:24]));
+    record_prompt[number].push_back(prompt_average[key]);
+    record_delay[number].push_back(longint'(signed'(record[2][47:24])));
+  endfunction
+
+  // register port
+  task automatic reg_access(bit write, bit [15:0] address, bit [31:0] data, output bit [31:0] read_data);
+    int waited = 0;
+    @(negedge clk_reg);
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    while (reg_ack !== 1'b1 && waited < 5000) begin
+      @(negedge clk_reg);
+      waited++;
+    end
+    if (reg_ack !== 1'b1) begin
+      fail($sformatf("no acknowledge for address 0x%04h", address));
+      finish_run();
+    end
+    read_data = reg_rdata;
+    reg_req = 1'b0;
+    while (reg_ack !== 1'b0) @(negedge clk_reg);
+  endtask
+
+  task automatic reg_write_word(bit [15:0] address, bit [31:0] data);
+    bit [31:0] unused;
+    reg_access(1'b1, address, data, unused);
+  endtask
+
+  task automatic reg_read_word(bit [15:0] address, output bit [31:0] data);
+    reg_access(1'b0, address, 32'd0, data);
+  endtask
+
+  task automatic start_up();
+    repeat (10) @(posedge clk_reg);
+    @(negedge clk_reg);
+    rst_reg_n = 1'b1;
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    started = 1'b1;
+    repeat (4) @(negedge clk_adc);
+    rst_adc_n = 1'b1;
+    reg_expect_id();
+    while (capture_offset < 0) @(posedge clk_adc);
+  endtask
+
+  task automatic reg_expect_id();
+    bit [31:0] value;
+    reg_read_word(REG_ID, value);
+    if (value != 32'h5643_0002) fail($sformatf("ID reads 0x%08h", value));
+  endtask
+
+  function automatic bit [31:0] rate_for(int length, int period_samples);
+    return 32'((longint'(length) << 32) / period_samples);
+  endfunction
+
+  function automatic int spacing_for(int spacing_samples, bit [31:0] code_rate);
+    return int'((longint'(spacing_samples) * longint'(code_rate) + (longint'(1) << 19)) >>> 20);
+  endfunction
+
+  // A source is made once the first sample of its channel's first block is known, so that its prompt
+  // wraps at first_wrap of that block and its carrier starts at the replica's.
+  function automatic void make_source(int number, int length, bit [31:0] code_rate, bit [31:0] carrier_rate,
+                                      int amplitude, longint block, int first_wrap);
+    signal_emitter source;
+    longint steps;
+    longint code;
+    source = new(length, FIRST_MASK, 14'(number * 97 + 5), SECOND_MASK, 14'(number * 61 + 11));
+    steps = capture_offset + block * BLOCK_SAMPLES - driven;
+    code = source.wrap - longint'(code_rate) * first_wrap - (longint'(code_rate) * steps) % source.wrap;
+    while (code < 0) code += source.wrap;
+    source.code = code % source.wrap;
+    source.code_rate = code_rate;
+    source.carrier_rate = carrier_rate;
+    source.carrier = 32'(number) * 32'h0913_5731 - 32'(steps) * carrier_rate;
+    source.amplitude = amplitude;
+    source_origin[number] = driven;
+    source_code[number] = source.code;
+    source_carrier[number] = source.carrier;
+    sources[number] = source;
+  endfunction
+
+  // configuration words with the prompt on the signal at the first sample of a block
+  function automatic void derive_words(int number, int spacing_samples, longint block, output bit [31:0] words [8]);
+    signal_emitter source;
+    longint steps;
+    longint tap0;
+    bit [13:0] state1;
+    bit [13:0] state2;
+    source = sources[number];
+    steps = capture_offset + block * BLOCK_SAMPLES - source_origin[number];
+    tap0 = (source_code[number] + (longint'(source.code_rate) * steps) % source.wrap
+            - (longint'(PROMPT * spacing_samples) * longint'(source.code_rate)) % source.wrap) % source.wrap;
+    if (tap0 < 0) tap0 += source.wrap;
+    source.states_at(int'(tap0 >>> 32), state1, state2);
+    words[0] = source_carrier[number] + 32'(steps) * source.carrier_rate;
+    words[1] = tap0[31:0];
+    words[2] = source.carrier_rate;
+    words[3] = source.code_rate;
+    words[4] = {2'b00, 14'(source.chips.size()), 2'b00, 14'(tap0 >>> 32)};
+    words[5] = {2'b00, state2, 2'b00, state1};
+    words[6] = {2'b00, source.seed1, 2'b00, source.mask1};
+    words[7] = {2'(spacing_samples - 1), source.seed2, 2'b00, source.mask2};
+  endfunction
+
+  // Every channel is configured, then all are enabled inside one block, at least 200 samples from its start
+  // and 148 from its end, so their first block is the one given.
+  task automatic start_channels(int numbers [$], int spacing_of [4], longint block);
+    bit [31:0] words [8];
+    int band;
+    int channel;
+    foreach (numbers[i]) begin
+      band = numbers[i] / 20;
+      channel = numbers[i] % 20;
+      derive_words(numbers[i], spacing_of[band], block, words);
+      for (int w = 0; w < 8; w++) begin
+        reg_write_word(REG_CONFIG | 16'(band << 8) | 16'(channel << 3) | 16'(w), words[w]);
+        models[numbers[i]].update({3'd1, 5'(channel), 1'b0, 3'(w), 20'd0, words[w]});
+      end
+    end
+    if (adc_block() > block || (adc_block() == block && block_position() > 200)) begin
+      fail($sformatf("bench: the configuration ended in block %0d at sample %0d, past block %0d", adc_block(),
+                     block_position(), block));
+      finish_run();
+    end
+    while (adc_block() < block || block_position() < 200) @(posedge clk_adc);
+    foreach (numbers[i]) begin
+      band = numbers[i] / 20;
+      channel = numbers[i] % 20;
+      reg_write_word(REG_CONTROL | 16'(band << 5) | 16'(channel), 32'd1);
+      models[numbers[i]].update({3'd2, 5'(channel), 56'd0});
+      enabled[numbers[i]] = 1'b1;
+    end
+    if (adc_block() != block || block_position() > BLOCK_SAMPLES - 148) begin
+      fail($sformatf("bench: the enables ended in block %0d at sample %0d", adc_block(), block_position()));
+      finish_run();
+    end
+  endtask
+
+  // Every channel of the loaded bands runs a code of about one block, its period one sample longer than
+  // that of the channel before, so the epochs move through the block in pass order. The estimator then
+  // falls behind and its queue meets the dumps of a band channel by channel.
+  task automatic test_estimator_load();
+    localparam int LENGTH = 511;
+    localparam int BLOCKS = 18;
+    int bands;
+    int numbers [$];
+    int spacing_of [4];
+    int spacing [4];
+    longint block;
+    longint blocks_before;
+    bit [31:0] value;
+    int most_read;
+    int deadline;
+    if (!$value$plusargs("bands=%d", bands)) bands = 4;
+    check_dumps = 1'b1;
+    start_up();
+    reg_write_word(REG_LOOPS, 32'h1F1F_1F1F);
+    for (int band = 0; band < 4; band++) begin
+      spacing_of[band] = band + 1;
+      spacing[band] = spacing_for(band + 1, rate_for(LENGTH, 2110));
+    end
+    reg_write_word(REG_SPACING01, 32'(spacing[1]) << 16 | 32'(spacing[0]));
+    reg_write_word(REG_SPACING23, 32'(spacing[3]) << 16 | 32'(spacing[2]));
+
+    // the enable block leaves time for 640 configuration writes
+    block = adc_block() + 5;
+    for (int number = 0; number < 20 * bands; number++) begin
+      make_source(number, LENGTH, rate_for(LENGTH, 2100 + number % 20), 32'(number * 32'h0001_3579) - 32'h0028_0000,
+                  10, block, 300 + (number * 23) % 1600);
+      numbers.push_back(number);
+    end
+    start_channels(numbers, spacing_of, block);
+
+    // BLOCKCYC read and cleared once a block, 300 samples after each block-ready event
+    blocks_before = blocks_processed;
+    most_read = 0;
+    while (blocks_processed < blocks_before + BLOCKS) begin
+      while (block_position() != 300) @(posedge clk_adc);
+      reg_read_word(REG_BLOCKCYC, value);
+      reg_write_word(REG_BLOCKCYC, 32'd0);
+      $display("BLOCKCYC %0d, read in block %0d", value, blocks_processed - 1);
+      if (value > most_read) most_read = int'(value);
+      if (value > BLOCK_LIMIT) fail($sformatf("BLOCKCYC reads %0d, above %0d", value, BLOCK_LIMIT));
+    end
+
+    // the last block's notices
+    deadline = 0;
+    while (deadline < 20000 && (notices[0] < blocks_processed - 1 || notices[1] < blocks_processed - 1
+                                || notices[2] < blocks_processed - 1 || notices[3] < blocks_processed - 1)) begin
+      @(posedge clk_core);
+      deadline++;
+    end
+    foreach (notices[band]) begin
+      if (notices[band] < blocks_processed - 1) fail($sformatf("band %0d sent %0d block notices for %0d blocks", band,
+                                                               notices[band], blocks_processed - 1));
+    end
+    reg_read_word(REG_DROPPED, value);
+    if (value != 0) fail($sformatf("DROPPED reads %0d with meas_ready held high", value));
+
+    $display("estimator load: %0d channels, %0d blocks, most cycles %0d in block notices and %0d in BLOCKCYC, %0d blocks over %0d",
+             20 * bands, notices[0], most_cycles, most_read, blocks_over, BLOCK_LIMIT);
+    $display("estimator load: %0d dumps, %0d of them compared and %0d wrong, %0d full dumps kept, %0d records",
+             dumps, dumps_compared, dumps_wrong, full_dumps, records);
+    if (dumps_compared < 15 * bands * BLOCKS) fail($sformatf("only %0d dumps were compared with the model", dumps_compared));
+    if (records >= full_dumps) fail($sformatf("%0d records for %0d kept dumps: the estimator kept up", records, full_dumps));
+  endtask
+
+  // one strong path at a tap spacing of 0.1 chip, with every setting but that spacing as the reset left it
+  task automatic test_narrow_spacing();
+    localparam int NUMBER = 5;
+    localparam int RECORDS = 3;
+    localparam bit [31:0] CODE_RATE = 32'h0664_CCCD;
+    bit [31:0] settings [4];
+    int numbers [$];
+    int spacing_of [4] = '{4, 4, 4, 4};
+    int spacing;
+    longint block;
+    check_dumps = 1'b0;
+    start_up();
+    for (int i = 0; i < 4; i++) reg_read_word(REG_STEPS + 16'(i), settings[i]);
+    $display("settings after reset: 0x%08h 0x%08h 0x%08h 0x%08h", settings[0], settings[1], settings[2], settings[3]);
+    spacing = spacing_for(4, CODE_RATE);
+    reg_write_word(REG_SPACING01, settings[1] & 32'hFFFF_F000 | 32'(spacing));
+    block = adc_block() + 2;
+    make_source(NUMBER, 1023, CODE_RATE, 32'h0012_0000, 4, block, 600);
+    numbers.push_back(NUMBER);
+    start_channels(numbers, spacing_of, block);
+    while (channel_records[NUMBER] < RECORDS) @(posedge clk_adc);
+
+    // Both paths lie on the one peak, so together they must carry about the prompt's amplitude. A fit whose
+    // steps overshoot is clipped at zero and models none of it, and more than twice the prompt is a fit
+    // that ran away.
+    for (int i = 0; i < RECORDS; i++) begin
+      $display("narrow spacing: spacing %0d, record %0d: a0 + a1 %0d, prompt average %0d, tau0 %0d", spacing, i,
+               record_sum[NUMBER][i], record_prompt[NUMBER][i], record_delay[NUMBER][i]);
+      if (2 * record_sum[NUMBER][i] < record_prompt[NUMBER][i] || record_sum[NUMBER][i] > 2 * record_prompt[NUMBER][i]) begin
+        fail($sformatf("record %0d: a0 + a1 is %0d for a prompt average of %0d", i, record_sum[NUMBER][i],
+                       record_prompt[NUMBER][i]));
+      end
+    end
+  endtask
+
+  initial begin
+    real limit_us;
+    limit_us = test_name == "narrow_spacing" ? 5000.0 : 2500.0;
+    fork
+      begin
+        #(limit_us * 1000.0);
+        fail($sformatf("time-out after %0.0f us", limit_us));
+        finish_run();
+      end
+    join_none
+    case (test_name)
+      "estimator_load": test_estimator_load();
+      "narrow_spacing": test_narrow_spacing();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
