@@ -349,6 +349,12 @@ A few targets of the specification are measured by the project's own checks, bec
    * - ``shift-clock-skew``
      - every shift path keeps positive slack with each clock pin moved by the skew that the Integration notes allow in shift
      - ``shift-clock-skew-case``, ``clk_core`` 1.0 ns later than the other pins
+   * - ``check-estimator-load``
+     - every block notice and every BLOCKCYC read stays within 5,600 cycles, and every dump equals the partition model's, while the estimator falls behind
+     - the RTL at commit ``8421505``, whose link receiver holds ``tap_ready`` low while the estimator fits the same channel
+   * - ``check-narrow-spacing``
+     - a fit of one strong path at a tap spacing of 409, with the other settings at their reset values, gives a0 + a1 between half and twice the prompt average
+     - the RTL at commit ``8421505``, whose amplitude step resets to 10
 
 ECO 1
 ~~~~~
@@ -399,6 +405,51 @@ Load marks
 ~~~~~~~~~~
 
 ``tests/formal/load_marks.sv`` holds one ``channel_state`` and raises ``stray_word`` when a read marked as a load's returns while the operation is not a load and no capture clears it. Yosys, with its slang front end, builds the proof model. The channel flags (``enabled``, ``generation``, ``first_pass`` and ``written``) are cut to free inputs, so that every channel may be enabled or in its first pass in any cycle and no register behind a clock gate stays in the model. The 47 registers left all reset to zero, and the reset is a free input. ABC's property-directed reachability then proves that ``stray_word`` never rises. The bad input is a copy of ``channel_state`` in which a capture leaves the marks in flight, and the proof must find a trace that raises ``stray_word`` (at frame 5). ``make check-load-marks`` runs the bad input first and then the RTL, in under a second.
+
+Estimator load
+~~~~~~~~~~~~~~
+
+``tests/top/vendome_corr_checks_tb.sv`` drives ``vendome_corr`` through its ports, on the RTL that ``designs/vendome_corr.json`` lists with the memories' behavioral models, and with ``clk_core`` at 7.272 ns, the grade at which the throughput goal binds. It imports the partition model and the signal sources of the top-level testbench. In the ``estimator_load`` run the loop filters are off (0x1F1F_1F1F at 0x0007) and ``meas_ready`` is held high. Every channel of the loaded bands runs a 511-chip code whose period is 2,100 samples plus its channel number in the band, with ``d`` equal to the band's number plus one, and all are enabled inside one block. Each channel's epoch thus falls one sample later in the block than that of the channel before, so a band's dumps move through the block in pass order and the estimator falls behind. Several merges of a channel may then be followed by one fit, and records are not compared with a model of one fit a dump.
+
+The run reads BLOCKCYC 300 samples into every block and writes it to clear it, and it watches the tap link of each partition at the partition's pins. It fails on a block notice or a BLOCKCYC read above 5,600 cycles, on a dump that differs from the partition model fed with the block's own samples, and on a dump or block notice that never arrives. A pass that starts after the next block-ready event reads samples that have already been written over, so its dump differs from the model's. The run also fails on a record whose block number, sample index and phases are those of no kept dump, which a fit that read a mixture of two merges would give, and on as many records as kept dumps, which would mean the estimator kept up. ``make check-estimator-load`` runs it with all 80 channels (``+bands=4``) and with band 0's 20 channels alone (``+bands=1``) for 18 blocks after the enable, in 6 to 7 and about 5 seconds with the compilation. ``RTL_DIR`` can name another copy of the RTL files.
+
+.. list-table:: ``make check-estimator-load`` on the RTL at commit ``8421505`` and with ``RTL_DIR`` naming the RTL of commit ``3bf5345``
+   :header-rows: 1
+
+   * - Run
+     - ``8421505``
+     - ``3bf5345``
+   * - 80 channels
+     - FAIL: blocks 13 to 15 over 5,600 cycles, the longest 7,059 (``band 1: block 14 took 7059 cycles, above 5600``), all 1,338 dumps as the model's
+     - pass: longest block 5,301 cycles, all 1,338 dumps as the model's, 301 records of 1,258 kept dumps
+   * - band 0 alone
+     - FAIL: 7 blocks over 5,600 cycles, the longest 7,755, 36 of 340 dumps wrong from the block after one of 7,235 cycles (``band 0: dump of channel 17 at block 16 sample 1520, beat 2 is 0001130001f00097, expected 00013d00037000d5``)
+     - pass: longest block 5,301 cycles, all 344 dumps as the model's, 302 records of 324 kept dumps
+
+At 6.25 ns band 0's 20 channels alone do not take the estimator past its rate, and that run passed on the RTL at commit ``8421505`` with 5,301 cycles, while the run of 80 channels failed there at 6,978.
+
+Narrow tap spacing
+~~~~~~~~~~~~~~~~~~
+
+The ``narrow_spacing`` run of the same testbench reads the four settings words after the core reset and writes only band 0's tap spacing, as 409 (``d`` = 4 at a code rate of 0x0664_CCCD, a 1,023-chip code at 1.023 Mchip/s, 0.0999 chip). Every other setting, the loop filters included, stays as the reset left it. One channel of band 0 tracks a clean single path with prompt sums of about 5,400. The testbench keeps the averaged prompt as the Estimator manual's merge forms it, from the dumps at the partition's pins, and requires a0 + a1 of each of the first three records to lie between half and twice the prompt average of the dump that the record carries. Both paths lie on the one correlation peak, so together they must carry about the prompt's amplitude. A fit whose amplitude steps overshoot is clipped at zero and leaves both amplitudes there. ``make check-narrow-spacing`` takes about 7 seconds of simulation for 3.2 ms of signal.
+
+.. list-table:: ``make check-narrow-spacing``, a0 + a1 and the prompt average of each record
+   :header-rows: 1
+
+   * - Record
+     - RTL at commit ``8421505`` (0x0400_0EBA at 0x0004), FAIL
+     - RTL of commit ``3bf5345`` (0x0400_0EB8), pass
+   * - 0
+     - 0 and 90,270
+     - 98,592 and 90,270
+   * - 1
+     - 0 and 84,189
+     - 89,472 and 83,622
+   * - 2
+     - 0 and 86,175
+     - 90,864 and 85,981
+
+The RTL of commit ``3bf5345`` was taken from ``git archive`` into a folder under ``build/`` and named by ``RTL_DIR``.
 
 Antenna, strict deck
 ~~~~~~~~~~~~~~~~~~~~

@@ -84,7 +84,7 @@ Main targets:
 | `make equiv-band equiv-band-placed equiv-top` | equivalence proofs of the partition and the top |
 | `make check-floorplan-band check-floorplan-top check-removed` | floorplan, scan and removed-cell checks |
 | `make check-flat-timing shift-clock-skew GRADE=standard` or `fast` | flat timing and the shift clock-pin skew at one grade |
-| `make check-reset-rtl check-reset-netlist check-reset-final check-scan-band check-scan-top check-scan-band-final check-scan-top-final check-hold-buffers check-handoff-sdc check-views check-antenna-strict check-load-marks check-record-numbers` | the project's own checks (`LEVEL=vendome_corr` for the top's hold buffers) |
+| `make check-reset-rtl check-reset-netlist check-reset-final check-scan-band check-scan-top check-scan-band-final check-scan-top-final check-hold-buffers check-handoff-sdc check-views check-antenna-strict check-load-marks check-record-numbers check-estimator-load check-narrow-spacing` | the project's own checks (`LEVEL=vendome_corr` for the top's hold buffers) |
 | `make handoff` | GDS, LEF, functional and shift Liberty on sign-off's extraction, netlist, sign-off's SPEF and plain SDC of each mode, corner and grade of each level in `build/handoff/LEVEL`, with a manifest of sources and checksums, and the kit restriction in `build/handoff/kit`; it needs sign-off's records of the same layout (Integration notes, Constraints) |
 
 ## Documents
