@@ -411,7 +411,7 @@ Estimator load
 
 ``tests/top/vendome_corr_checks_tb.sv`` drives ``vendome_corr`` through its ports, on the RTL that ``designs/vendome_corr.json`` lists with the memories' behavioral models, and with ``clk_core`` at 7.272 ns, the grade at which the throughput goal binds. It imports the partition model and the signal sources of the top-level testbench. In the ``estimator_load`` run the loop filters are off (0x1F1F_1F1F at 0x0007) and ``meas_ready`` is held high. Every channel of the loaded bands runs a 511-chip code whose period is 2,100 samples plus its channel number in the band, with ``d`` equal to the band's number plus one, and all are enabled inside one block. Each channel's epoch thus falls one sample later in the block than that of the channel before, so a band's dumps move through the block in pass order and the estimator falls behind. Several merges of a channel may then be followed by one fit, and records are not compared with a model of one fit a dump.
 
-The run reads BLOCKCYC 300 samples into every block and writes it to clear it, and it watches the tap link of each partition at the partition's pins. It fails on a block notice or a BLOCKCYC read above 5,600 cycles, on a dump that differs from the partition model fed with the block's own samples, and on a dump or block notice that never arrives. A pass that starts after the next block-ready event reads samples that have already been written over, so its dump differs from the model's. The run also fails on a record whose block number, sample index and phases are those of no kept dump, which a fit that read a mixture of two merges would give, and on as many records as kept dumps, which would mean the estimator kept up. ``make check-estimator-load`` runs it with all 80 channels (``+bands=4``) and with band 0's 20 channels alone (``+bands=1``) for 18 blocks after the enable, in 6 to 7 and about 5 seconds with the compilation. ``RTL_DIR`` can name another copy of the RTL files.
+The run reads BLOCKCYC 300 samples into every block and writes it to clear it, and it watches the tap link of each partition at the partition's pins. It fails on a block notice or a BLOCKCYC read above 5,600 cycles, on a dump that differs from the partition model fed with the block's own samples, and on a dump or block notice that never arrives. A pass that starts after the next block-ready event reads samples that have already been written over, so its dump differs from the model's. The run also fails on a record whose block number, sample index and phases are those of no kept dump, which a fit that read a mixture of two merges would give, and on as many records as kept dumps, which would mean the estimator kept up. ``make check-estimator-load`` runs it with all 80 channels (``+bands=4``) at both grades (``+period_ns=6.25`` for the fast one) and with band 0's 20 channels alone (``+bands=1``) for 18 blocks after the enable, in 6 to 7 and about 5 seconds each with the compilation. ``RTL_DIR`` can name another copy of the RTL files.
 
 .. list-table:: ``make check-estimator-load`` on the RTL at commit ``8421505`` and with ``RTL_DIR`` naming the RTL of commit ``3bf5345``
    :header-rows: 1
@@ -422,11 +422,14 @@ The run reads BLOCKCYC 300 samples into every block and writes it to clear it, a
    * - 80 channels
      - FAIL: blocks 13 to 15 over 5,600 cycles, the longest 7,059 (``band 1: block 14 took 7059 cycles, above 5600``), all 1,338 dumps as the model's
      - pass: longest block 5,301 cycles, all 1,338 dumps as the model's, 301 records of 1,258 kept dumps
+   * - 80 channels at 6.25 ns
+     - FAIL: 3 blocks over 5,600 cycles, the longest 6,978, all 1,338 dumps as the model's
+     - pass: longest block 5,301 cycles, all 1,338 dumps as the model's, 350 records of 1,258 kept dumps
    * - band 0 alone
      - FAIL: 7 blocks over 5,600 cycles, the longest 7,755, 36 of 340 dumps wrong from the block after one of 7,235 cycles (``band 0: dump of channel 17 at block 16 sample 1520, beat 2 is 0001130001f00097, expected 00013d00037000d5``)
      - pass: longest block 5,301 cycles, all 344 dumps as the model's, 302 records of 324 kept dumps
 
-At 6.25 ns band 0's 20 channels alone do not take the estimator past its rate, and that run passed on the RTL at commit ``8421505`` with 5,301 cycles, while the run of 80 channels failed there at 6,978.
+At 6.25 ns band 0's 20 channels alone do not take the estimator past its rate, and that run passed on the RTL at commit ``8421505`` with 5,301 cycles, so it runs at 7.272 ns only.
 
 Narrow tap spacing
 ~~~~~~~~~~~~~~~~~~

@@ -55,6 +55,8 @@ else
     "strict antenna deck:check-antenna-strict"
     "load marks of the channel state:check-load-marks"
     "record numbers, unit bench:check-record-numbers"
+    "estimator load, both grades:check-estimator-load"
+    "narrow tap spacing:check-narrow-spacing"
     "power breakdown, each grade:power-breakdown"
   )
   for entry in "${checks[@]}"; do

@@ -490,14 +490,18 @@ define TOP_CHECK_RUN
 	@echo '$(1): pass'
 endef
 
-.PHONY: check-estimator-load check-estimator-load-80 check-estimator-load-20 check-narrow-spacing
+.PHONY: check-estimator-load check-estimator-load-80 check-estimator-load-80-fast check-estimator-load-20 \
+  check-narrow-spacing
 
 # every block notice and BLOCKCYC read within 5,600 cycles while the estimator falls behind, with all
-# 80 channels and with band 0's 20 alone, and every dump equal to the partition model's
-check-estimator-load: check-estimator-load-80 check-estimator-load-20
+# 80 channels at both grades and with band 0's 20 alone, and every dump equal to the partition model's
+check-estimator-load: check-estimator-load-80 check-estimator-load-80-fast check-estimator-load-20
 
 check-estimator-load-80:
 	$(call TOP_CHECK_RUN,estimator_load_80,estimator_load,+bands=4)
+
+check-estimator-load-80-fast:
+	$(call TOP_CHECK_RUN,estimator_load_80_fast,estimator_load,+bands=4 +period_ns=6.25)
 
 check-estimator-load-20:
 	$(call TOP_CHECK_RUN,estimator_load_20,estimator_load,+bands=1)
