@@ -129,7 +129,7 @@ Samples are counted in blocks of 2,048. The first block after the end of a sampl
 Register port
 -------------
 
-The register port is a four-phase handshake in the ``clk_reg`` domain. The requester drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, and holds all four until ``reg_ack`` rises. Read data is valid on ``reg_rdata`` while ``reg_ack`` is high. The requester then lowers ``reg_req``, and the block lowers ``reg_ack``. A new request may be raised once ``reg_ack`` is low. The latency from ``reg_req`` to ``reg_ack`` is not fixed. The register side takes two ``clk_reg`` cycles to capture the request and pass it to the core, and three to return the acknowledge. In between, the core takes the number of core cycles in the table, counted as the ``clk_core`` edges from the first that samples the request to the one that raises the acknowledge for the register side, both included. An access that sends a message also waits for the band's update link, and a PARAM access of a fitted channel waits until the estimator is idle. A read of ID, STATUS, DROPPED, BLOCKCYC or a setting therefore takes 6 ``clk_reg`` cycles with ``clk_core`` at 160 MHz, and 6 or 7 at 137.5 MHz, depending on the phase of the clocks.
+The register port is a four-phase handshake in the ``clk_reg`` domain. The requester drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, and holds all four until ``reg_ack`` rises. Read data is valid on ``reg_rdata`` while ``reg_ack`` is high. The requester then lowers ``reg_req``, and the block lowers ``reg_ack``. A new request may be raised once ``reg_ack`` is low. The latency from ``reg_req`` to ``reg_ack`` is not fixed. It is counted in rising ``clk_reg`` edges, from the first at which ``reg_req`` is high to the one at which ``reg_ack`` rises, both included, which is the number of falling edges that a requester driving and sampling on falling edges waits after the one on which it raises ``reg_req``. The register side takes two ``clk_reg`` cycles to capture the request and pass it to the core, and three to return the acknowledge. In between, the core takes the number of core cycles in the table, counted as the ``clk_core`` edges from the first that samples the request to the one that raises the acknowledge for the register side, both included. An access that sends a message also waits for the band's update link, and a PARAM access of a fitted channel waits until the estimator is idle. A read of ID, STATUS, DROPPED, BLOCKCYC or a setting therefore takes 6 ``clk_reg`` cycles with ``clk_core`` at 160 MHz, and 6 or 7 at 137.5 MHz, depending on the phase of the clocks. A request raised soon after ``reg_ack`` falls takes longer, because the register side holds it until it has seen the acknowledge of the previous access low, three ``clk_core`` edges and then two ``clk_reg`` edges after ``reg_ack`` falls. A request counts as raised in the n-th cycle after an event when the n-th rising ``clk_reg`` edge after the event is the first to sample it. Raised in the first cycle in which ``reg_ack`` is low (on the falling edge at which a requester on falling edges first sees it low), a request takes one cycle more at 160 MHz and one or two more at 137.5 MHz. Raised in the second, it takes up to one more at 137.5 MHz and no more at 160 MHz, and raised later it takes the cycles given above. After a reset the register side passes a request to the core no earlier than the fifth rising ``clk_reg`` edge at which ``rst_reg_n`` is high, and no earlier than the third rising ``clk_reg`` edge after the second rising ``clk_core`` edge at which ``rst_core_n`` is high, because each reset passes two synchronizers in a row. A request raised in the first cycle after ``rst_reg_n`` ends therefore takes three cycles more, in the second two more and in the third one more. One raised in the first cycle after ``rst_core_n`` ends takes one or two more and in the second up to one more, depending on when the reset ends against the two clocks. A request raised later after either reset takes the cycles given above.
 
 .. list-table::
    :header-rows: 1
