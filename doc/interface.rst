@@ -1,7 +1,7 @@
 Interface
 =========
 
-Vendome-CORR is seen from outside through four sample inputs, a register port, a measurement stream, three clocks with their resets, and the scan ports. Inside, the four partitions and the top level talk over one tap link and one update link per partition. This manual gives everything that can be observed at these ports, so that the block can be verified from it. It describes revision 2. Release 1.3 differs only in that a register access takes fewer core cycles (section Register port), and release 1.2 also in that beat 0 of a measurement record carries no sequence number (bits [15:0] are zero) and ID reads 0x5643_0001.
+Vendome-CORR is seen from outside through four sample inputs, a register port, a measurement stream, three clocks with their resets, and the scan ports. Inside, the four partitions and the top level talk over one tap link and one update link per partition. This manual gives everything that can be observed at these ports, so that the block can be verified from it. It describes revision 2. Release 1.3 differs only in that a register access takes fewer core cycles (section Register port) and ``step_amplitude`` resets to 10 (0x0004 reads 0x0400_0EBA after a reset), and release 1.2 also in that beat 0 of a measurement record carries no sequence number (bits [15:0] are zero) and ID reads 0x5643_0001.
 
 Top-level ports
 ---------------
@@ -258,7 +258,7 @@ Measurement stream
    * - 4
      - [23:0] tau1; [47:24] phi1; [63:48] zero
 
-The epoch of a record is the first sample of the code period that follows the one whose taps were fitted. Its block number and sample index and its NCO phases are those that the partition reported in the dump. The parameters are those after the eighth iteration of the fit.
+The epoch of a record is the first sample of the code period that follows the one whose taps were fitted. Its block number and sample index and its NCO phases are those that the partition reported in the dump. The parameters are those after the eighth iteration of the fit. Every merged dump is normally followed by a fit and its record. When the estimator falls behind, several merges of a channel can precede one fit, whose record carries the latest of those dumps, and the earlier dumps of the channel get no record and take no sequence number.
 
 A record is written into a measurement buffer of two records. A record keeps its place until its last beat is presented on ``meas_data``. A record that finds the buffer full is dropped, DROPPED is counted up and STATUS bit 4 is set. With ``meas_ready`` held low, the first two records are kept and the third is dropped.
 

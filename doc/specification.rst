@@ -253,7 +253,7 @@ A channel holds three rows of cells along the pin edge, for the 64 read flops (a
 
 The memory input stage adds 74 flops a memory (enable, write, 8 address and 64 data bits), and the channel's rows have room for about 44 of them. The enable, write and address flops and part of the data flops are placed in the channel, and the other data flops stand beyond its ends, up to about 400 um from their pins. At 6.25 ns a flop beside its pin arrives about 2.8 ns ahead of the memory's setup time, and the wire to the farthest data flops leaves about 2.5 ns of that.
 
-The region is sized like a partition, with the wire strips counted as kept out, from its utilization of the area left after its memories, their halos and the wire strips, and widened to the next strap pitch. At 45% and with the top's 366,003 um2 of cells in the floorplan netlist of release 1.1, the floorplan run gave a region 1,382.08 um wide, at 44.4%. Near 50%, placement crowded the north part and the corners where the links enter, and global routing overflowed there. The memories' input stages of revision 2 no longer fit that width at 45% (1,403 um needed against 1,382 um, run C of the Fast grade record), so the top's floorplan is set to 47% utilization inside the outline of release 1.3. Its global route then leaves 177 edges over the router's reserve, all with free tracks and most of them in the memory channels that hold the input stages (run D), and detailed routing starts with up to 300 such edges.
+The region is sized like a partition, with the wire strips counted as kept out, from its utilization of the area left after its memories, their halos and the wire strips, and widened to the next strap pitch. At 45% and with the top's 366,003 um2 of cells in the floorplan netlist of release 1.1, the floorplan run gave a region 1,382.08 um wide, at 44.4%. Near 50%, placement crowded the north part and the corners where the links enter, and global routing overflowed there. The memories' input stages of revision 2 no longer fit that width at 45% (1,403 um needed against 1,382 um, run C of the Fast grade record), so the top's floorplan is set to 47% utilization inside the outline of release 1.3. Its global route then leaves 177 edges over the router's reserve, all with free tracks and most of them in the memory channels that hold the input stages (run D), and detailed routing starts with up to 300 such edges. The estimator's ring of kept taps (224 flops) brings the cells to 47.7% of the region, so the check asks for 48%, still below the 50% of the plan at which the north part crowded. That layout's global route has no overflow and 46 edges in the router's reserve, all with free tracks.
 
 A band north of the partitions carries the links of the two partitions on each side to the top region, about 300 wires on Metal3 and Metal5. It is 160 um high. At 100 um, the height that the wire count gives at the usual derating, every trial global route overflowed along the band, and at 160 um the last one has no overflow there. The taller band also brings the die near the strip of the specification. The outline is 4 x 1,132.32 + 2 x 19.68 + 2 x 10 + 1,382.08 = 5,970.72 um wide. The core is 922.32 + 160 um high, rounded up to 1,084.86 um of whole rows, and one row on each side makes a die height of 1,092.42 um, or 5.47:1. The channels between partitions 0 and 1 and between 2 and 3 are plain and at most 20 um wide, and the partitions are kept 10 um from the top region. No signal passes over a partition.
 
@@ -411,7 +411,7 @@ Every target holds at both grades, at the slow corner (1.08 V, 125 C) with OCV, 
      - at most 48%
      - floorplan check
    * - top region in the fixed outline
-     - cells fit at 47% utilization
+     - cells fit at 48% utilization
      - top floorplan run
    * - plain channels between partitions
      - at most 20 um

@@ -85,14 +85,14 @@ One engine, with one sign alignment and one merge datapath, serves the four rece
      - write of tap word ``k``
      - merged average and side data slice ``k``
 
-A tap whose I and Q sums lie in two beats takes the I sum from the beat read for the tap before. A merge lasts ``4 TAPS + 8`` cycles, 36 at ``TAPS`` = 7 (52 at ``TAPS`` = 11), and ``tap_ready`` is low for ``4 TAPS + 12`` cycles, 40 (56), from the last beat of the dump when the engine is free. Eighty merges take about 3,000 cycles (4,300), within one block of 6,875. A band sends at most one dump a channel pass (about 280 cycles). Before its own merge a receiver waits at most for the first iteration of a fit of the same channel, ``4 TAPS + 4`` cycles when its reads are granted at once, 32 (48), and for the merges of the other three bands, 108 (156), so ``tap_ready`` is low for at most about 180 cycles (260) for a dump, whatever the estimator's load. That is less than a pass, so the partition's two dumps of buffering are enough. Staged beats and merges go ahead of the estimator on a history memory. An estimator request that meets one waits, and its read data arrive three cycles after the grant.
+A tap whose I and Q sums lie in two beats takes the I sum from the beat read for the tap before. A merge lasts ``4 TAPS + 8`` cycles, 36 at ``TAPS`` = 7 (52 at ``TAPS`` = 11), and ``tap_ready`` is low for ``4 TAPS + 12`` cycles, 40 (56), from the last beat of the dump when the engine is free. Eighty merges take about 3,000 cycles (4,300), within one block of 6,875. A band sends at most one dump a channel pass (about 280 cycles). Before its own merge a receiver can wait for the load and first iteration of a fit of the same channel, ``4 TAPS + 4`` cycles when its reads are granted at once, 32 (48), and for merges of the other bands. The engine does not hold a band's turn while that band is held, so in the worst case the other three bands are served twice around the hold, and ``tap_ready`` is low for up to seven merges and the hold, about 285 cycles (413), for one dump. A dump waits in its slot of the partition only until the pass after next needs that slot, about two passes, and with every band waiting the engine serves each band once in four merges, 144 cycles (208), less than a pass. The partition's two dumps of buffering are therefore enough at any load of the estimator. Staged beats and merges go ahead of the estimator on a history memory. An estimator request that meets one waits, and its read data arrive three cycles after the grant.
 
 The first full dump after an enable or disable of a channel is merged as a first dump, so no history word is read before it has been written. A per-channel flag in the receiver marks this, and is set again by every enable or disable event.
 
 Fit queue
 ---------
 
-A finished merge that is not stale sets the channel's pending flag. An enable or disable sets the channel's first-fit flag and clears its pending flag, and wins over a merge that finishes in the same cycle. A pointer runs over the channel numbers 0 to 79 in order, one a cycle, and stops at a pending channel until the estimator can take it. A fit starts when ``fit_busy`` is low, no fit was started in the cycle before, no register access to PARAM is waiting, and no merge of that channel is in progress. Starting the fit clears the channel's flags and passes the first-fit flag as ``fit_first``. The first merge after an enable is always a first merge, so ``fit_first`` is high exactly at the first fit after it.
+A finished merge that is not stale sets the channel's pending flag. An enable or disable sets the channel's first-fit flag and clears its pending flag, and wins over a merge that finishes in the same cycle. A pointer runs over the channel numbers 0 to 79 in order, one a cycle, and stops at a pending channel until the estimator can take it. A fit starts when ``fit_busy`` is low, no fit was started in the cycle before, no register access to PARAM is waiting, and no merge of that channel is waiting or in progress, that is from the cycle after its dump is kept until the merge ends. Starting the fit clears the channel's flags and passes the first-fit flag as ``fit_first``. The first merge after an enable is always a first merge, so ``fit_first`` is high exactly at the first fit after it.
 
 The queue keeps the channel, band and channel in band of the fit that it started last, and marks the fit stale when the channel is enabled or disabled from the cycle in which the fit starts. The estimator reports only the fit that was started last, because the next fit waits for ``fit_busy`` to fall.
 
