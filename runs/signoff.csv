@@ -28,32 +28,32 @@ band_correlator_160,synth_cells,20420
 band_correlator_160,timed_endpoints,21284
 band_correlator_160,wire_length_um,1.35303e+06
 vendome_corr,bench_block_cycles,5301
-vendome_corr,bench_fit_cycles,29861
-vendome_corr,cell_area_um2,565245
+vendome_corr,bench_fit_cycles,29552
+vendome_corr,cell_area_um2,584698
 vendome_corr,core_area_um2,6.4774e+06
 vendome_corr,die_area_um2,6.52253e+06
-vendome_corr,excepted_endpoints,5496
+vendome_corr,excepted_endpoints,5502
 vendome_corr,exceptions,17
-vendome_corr,hold_slack_ns,0.047393
+vendome_corr,hold_slack_ns,0.051703
 vendome_corr,max_delays_ns,9.172
 vendome_corr,period_ns,7.272
-vendome_corr,power_mw,74.1317
-vendome_corr,setup_slack_ns,1.08045
-vendome_corr,synth_cells,21151
-vendome_corr,timed_endpoints,24668
-vendome_corr,wire_length_um,3.13783e+06
+vendome_corr,power_mw,74.1235
+vendome_corr,setup_slack_ns,1.09984
+vendome_corr,synth_cells,21453
+vendome_corr,timed_endpoints,25584
+vendome_corr,wire_length_um,3.11624e+06
 vendome_corr_160,bench_block_cycles,5301
-vendome_corr_160,bench_fit_cycles,29826
-vendome_corr_160,cell_area_um2,565245
+vendome_corr_160,bench_fit_cycles,29496
+vendome_corr_160,cell_area_um2,584698
 vendome_corr_160,core_area_um2,6.4774e+06
 vendome_corr_160,die_area_um2,6.52253e+06
-vendome_corr_160,excepted_endpoints,5496
+vendome_corr_160,excepted_endpoints,5502
 vendome_corr_160,exceptions,17
-vendome_corr_160,hold_slack_ns,0.047393
+vendome_corr_160,hold_slack_ns,0.051703
 vendome_corr_160,max_delays_ns,8.15
 vendome_corr_160,period_ns,6.25
-vendome_corr_160,power_mw,77.4198
-vendome_corr_160,setup_slack_ns,0.275946
-vendome_corr_160,synth_cells,21151
-vendome_corr_160,timed_endpoints,24668
-vendome_corr_160,wire_length_um,3.13783e+06
+vendome_corr_160,power_mw,77.447
+vendome_corr_160,setup_slack_ns,0.165993
+vendome_corr_160,synth_cells,21453
+vendome_corr_160,timed_endpoints,25584
+vendome_corr_160,wire_length_um,3.11624e+06
