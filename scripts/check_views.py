@@ -45,6 +45,9 @@ def derived_constraints(text):
             lines.append(line)
         elif command == "source" and line.strip().endswith("/opt/signoff/sdc.tcl"):
             continue
+        elif re.fullmatch(r"set \w+ (\$::env\(CORE_PERIOD\)|\[(expr|format) .*\])", line.strip()):
+            # the grade's core period and the budgets derived from it
+            lines.append(line)
         elif re.fullmatch(r"set \w+ \[at_mean_arrival (\w+)\]", line.strip()):
             # the budgets count from the clock pin itself, without a reference register
             lines.append(re.sub(r"\[at_mean_arrival (\w+)\]", r"[list -clock \1]", line))
