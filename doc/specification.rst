@@ -243,7 +243,7 @@ Floorplan
 
 The die is a strip of about 5.5:1 between the RF front end (south) and the navigation processor (north). From west to east it holds partitions 0 and 1, the top region, and partitions 2 and 3. The samples enter each partition on the south edge in band order. The measurement stream, the register port and the clocks enter at the centre of the north edge.
 
-Cell area is taken as about 19 um2 a cell, because a sixth of the cells are scan flops of about 64 um2. A partition then holds about 17,000 x 19 = 323,000 um2 of cells and 2 x 96,270 + 93,180 = 285,720 um2 of memories (702.83 x 136.97 um and 784.48 x 118.78 um). Starting utilization is the cell area of the floorplan netlist over the core area left after the macros and their 10 um halos (about 33,000 um2), and it is 48%. The core is therefore 323,000 / 0.48 + 285,720 + 33,000 = about 992,000 um2, or about 1,110 x 895 um. Sized from the cells of its netlist (342,094 um2 at ``TAPS`` = 7) with the same height over width, the partition became 1,132.32 x 922.32 um at 47.7%. That outline, and the top region's width of 1,382.08 um, were handed to integration in release 1.1 and are now fixed. The floorplan runs keep them and stop if the cells no longer fit at the starting utilization, so a smaller netlist leaves the outline as it is. Revision 2 keeps the outlines, pins and pin order of release 1.3 at both levels, with a partition's starting utilization of at most 48% and plain channels of at most 20 um between partitions.
+Cell area is taken as about 19 um2 a cell, because a sixth of the cells are scan flops of about 64 um2. A partition then holds about 17,000 x 19 = 323,000 um2 of cells and 2 x 96,270 + 93,180 = 285,720 um2 of memories (702.83 x 136.97 um and 784.48 x 118.78 um). Starting utilization is the cell area of the floorplan netlist over the core area left after the macros and their 10 um halos (about 33,000 um2), and it is 48%. The core is therefore 323,000 / 0.48 + 285,720 + 33,000 = about 992,000 um2, or about 1,110 x 895 um. Sized from the cells of its netlist (342,094 um2 at ``TAPS`` = 7) with the same height over width, the partition became 1,132.32 x 922.32 um at 47.7%. That outline, and the top region's width of 1,382.08 um, were handed to integration in release 1.1 and are now fixed. The floorplan runs keep them and stop if the cells no longer fit at the starting utilization, so a smaller netlist leaves the outline as it is. Revision 2 keeps the outlines of release 1.3 and every pin on its edge of 1.3 at both levels, but its pin placer set the positions along each edge anew, so they differ from 1.3's (Release record, section Release 1.4). It keeps, too, a partition's starting utilization of at most 48% and plain channels of at most 20 um between partitions.
 
 From the south, a partition in orientation N holds the ping memory in orientation FS with its pins up, a 60 um channel for the sample write and read logic, the pong memory in N with its pins down, the datapath (about 400 um), and the state memory in N against the north edge with its pins down. The memories are flush with the west edge, so the east quarter is free of them along both edges. The sample capture logic and sample pins take the south-east corner, and the link and clock pins the north-east corner, nearest the top region.
 

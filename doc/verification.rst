@@ -265,7 +265,7 @@ Not covered: settings written during a fit, a record dropped while loop correcti
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Of the mutants that the sign-off check draws over the whole top level, partitions included, the runs catch 29 of 30 over all modules and 19 of 20 in control logic at both grades, with the two extra benches, in the top's mutant checks at commit ``e0ae073`` (``--out build/ci/vendome_corr-m`` and ``--out build/ci/vendome_corr_160-m``, commands as above). Both grades draw the same mutants and give each the same verdict. The design's own ten runs alone catch 29 of 30 and 18 of 20, which is what binds at a release. The check proves three further mutants equivalent. The two that survive change nothing that the ports show.
+Of the mutants that the sign-off check draws over the whole top level, partitions included, the runs catch 29 of 30 over all modules and 19 of 20 in control logic at both grades, with the two extra benches, in the top's mutant checks at commit ``e0ae073`` (``--out build/ci/vendome_corr-m`` and ``--out build/ci/vendome_corr_160-m``, commands as above). Both grades draw the same mutants and give each the same verdict. The design's own ten runs alone catch 29 of 30 and 18 of 20, which is what binds at a release. The check proves three further mutants equivalent. The two that survive change nothing that the ports show. The estimator change gave new draws: in the release run of 1.4 at commit ``e7a86c0`` the runs catch 30 of 30 and 19 of 20 at both grades (the design's own 30 and 18), with one mutant over all modules and two in control logic proved equivalent, and the one survivor is ``state_requested`` without its reset (table below).
 
 .. list-table::
    :header-rows: 1
@@ -289,6 +289,10 @@ Of the mutants that the sign-off check draws over the whole top level, partition
    * - commit ``e0ae073``, 6.25 ns, ``--out build/ci/vendome_corr_160-m``
      - ten with ``code_lengths`` and ``number_resets``
      - 29 of 30, one proved equivalent (29 of 30 by the design's own)
+     - 19 of 20, two proved equivalent (18 of 20 by the design's own)
+   * - release run of 1.4 at commit ``e7a86c0``, both grades (``make signoff``)
+     - ten with ``code_lengths`` and ``number_resets``
+     - 30 of 30, one proved equivalent (30 of 30 by the design's own)
      - 19 of 20, two proved equivalent (18 of 20 by the design's own)
 
 The mutant of band 1's ``tap_receiver`` with ``dump_generation`` stuck at 1 survived the checks up to commit ``348619e``, because no run enabled a channel of band 1 twice without a core reset between. ``record_numbers`` does so with channel 33, and band 1 then drops the dumps of generation 0, so the channel's records stop. It is caught at both grades by the design's own runs.
@@ -498,7 +502,7 @@ The target reads both routed levels from the back end. ``FLAT_TOP_NETLIST`` and 
 Results
 ~~~~~~~
 
-These figures come from the release run of 1.3, ``make signoff`` and ``make handoff`` at commit ``bee9444`` in a new clone with an empty ``build/`` (Release record): the reset checks on the RTL and on the synthesized and final netlists, the scan shift on the placed and final netlists, and the hold-buffer share, flat timing and strict antenna deck on the routed levels. The top's column is the ECO'd top's, on the patched RTL and its netlists, but for the placed netlist, which is that of 1.2.
+These figures come from the release run of 1.4, ``make signoff`` and ``make handoff`` at commit ``e7a86c0`` in a new clone with an empty ``build/`` (Release record, section Release 1.4), the hand-off after ``2812158``, which changes only the view check's reading of the constraints. The checks are those of release 1.3 with the estimator load and narrow spacing runs added (section Project checks).
 
 .. list-table::
    :header-rows: 1
@@ -517,28 +521,37 @@ These figures come from the release run of 1.3, ``make signoff`` and ``make hand
      - pass
    * - scan shift, placed netlist
      - 8 chains of 88 to 481 flops, pass
-     - 41 chains of 2 to 563 flops (32 of them through the partitions), pass
+     - 41 chains of 2 to 660 flops (32 of them through the partitions), pass
    * - scan shift, final netlist
-     - 8 chains of 88 to 481 flops through 109 buffers and inverters, pass
-     - 41 chains of 2 to 610 flops (17,923 in all, 48 more than 1.2) through 2,013 buffers and inverters, pass
+     - 8 chains of 88 to 481 flops through 618 buffers and inverters, pass
+     - 41 chains of 2 to 660 flops (18,558 in all) through 3,847 buffers and inverters, pass
+   * - floorplan and scan check
+     - pass
+     - FAIL: the seven ``clk_core`` chains of the top hold 659 and 660 flops against 650
    * - hold-buffer share of the routed DEF
-     - 1.07% (477 cells, 4,556.0 of 426,247.9 um2)
-     - 5.82% (3,442 cells, 31,688.5 of 544,887.9 um2)
+     - 1.97% (941 cells, 8,629.3 of 437,441.0 um2)
+     - 5.70% (3,512 cells, 33,116.4 of 581,464.4 um2)
    * - strict antenna deck, worst cumulative ratio
-     - 159.5, no net at 200
-     - 173.4 (1.2: 195.9), no net over 180
+     - 169.0, no net over 180
+     - FAIL: 196.9 at a gate inside ``u_history0``, two nets over 180, none at 200
    * - hand-off constraints, largest gap to sign-off's slack
-     - 0.0 ps
-     - 0.0 ps
+     - 0.0 ps at both grades
+     - 0.0 ps at both grades
    * - timing views, largest difference to flat timing (tolerance)
-     - 1.5 ps (5 ps)
-     - 8.6 ps (15 ps)
+     - 1.4 ps (5 ps)
+     - 9.1 ps (15 ps)
+   * - handed-off LEF against release 1.3's pins and obstructions
+     - FAIL: 120 of 160 pins elsewhere along their edges
+     - FAIL: 189 of 257 pins elsewhere along their edges
    * - shift clock-pin skew at the allowed figures, worst slack
      -
-     - slow corner +0.041 ns (``clk_core`` 37.0 ns earlier than ``clk_adc``), fast corner +0.047 ns (``clk_core`` 0.28 ns later than ``clk_adc``), pass (Integration notes, section Clocks)
+     - FAIL at both grades: fast corner -0.112 ns (``clk_adc`` 0.28 ns earlier) and -0.022 ns (``clk_core`` 0.19 ns later), on partition 1's block toggle into its synchronizer, slow corner +0.178 ns (Integration notes, section Clocks)
    * - flat timing, worst of both modes
-     - setup +0.508 ns (func, slow), hold +0.072 ns (fast), port register skew 0.282 ns against 0.291 ns, reset release at least +3.822 ns recovery and +0.406 ns removal
+     - standard grade setup +1.181 ns (func, slow), fast grade +0.190 ns, hold +0.052 ns (fast), port register skew 0.143 ns against 0.250 ns, shift reset 1.485 ns to the pins against 1.9 ns and 3.844 ns inside against 4.0 ns
      -
+   * - estimator load and narrow spacing
+     -
+     - pass: longest block 5,301 cycles with 80 channels at both grades and band 0 alone, a0 + a1 about 1.07 times the prompt average at spacing 409
 
 Flat timing covers both levels together, so its figures stand in one row. Each check's bad input failed as it should in the same run: both broken chains with 9 wrong bits, the copies with a cut reset with ``tap_valid`` and ``meas_valid`` unknown while the reset was asserted, the antenna case at 245 and the constraints without their early derate. These checks run without cell timing, so they show the order and length of the chains and the reset of every handshake output, and not the margins that the clock tree and hold buffers give.
 
