@@ -446,3 +446,33 @@ One row for each run that decided something, in order. Slack is setup at the slo
      - 0
      - 437,778 um2 partition, 565,245 um2 top
      - Sign-off of revision 2, Release record, Power record
+   * - top with the estimator's kept taps, first floorplan
+     - ``3bf5345``
+     - floorplan, stopped (region 1,394 um wide needed at 47%, outline 1,382 um)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not read
+     - Estimator load record, section Layout
+   * - top with the estimator's kept taps, check at 48% (working build)
+     - ``8848843``
+     - routed; sign-off slack and electrical groups of ``vendome_corr_160``
+     - fast grade: top +0.166 ns
+     - 0
+     - +0.052 ns
+     - 0 (46)
+     - not read
+     - 584,698 um2 top
+     - Estimator load record, section Layout
+   * - release 1.4, ``make signoff RECORD=1`` of all four configurations (new clone)
+     - ``e7a86c0``
+     - sign-off, every check (tops open on rtl)
+     - fast grade: partition +0.272 ns, top +0.166 ns
+     - 0
+     - +0.074 ns, +0.052 ns
+     - 0 (46)
+     - 0
+     - 437,778 um2 partition, 584,698 um2 top
+     - Release record, Release 1.4
