@@ -350,6 +350,6 @@ A fit starts with a one-cycle ``fit_start`` while ``fit_busy`` is low, and ``fit
    * - finish
      - parameter writes of the three words, and a history write of the state word, held until granted
 
-Read data of both memories arrive three cycles after the request is granted, because every input of a top memory comes from an input stage (two cycles in release 1.3). The state word is requested two cycles after the load begins, also at a first fit, and when it is granted at once it arrives with the last parameter word. The first iteration begins in the cycle after its read data arrive. The estimator keeps the 32 bits of each tap that the fit uses (``y'I_k`` and ``y'Q_k``) in a ring of ``TAPS`` registers as they arrive in the first iteration, and the later iterations take the taps from the ring through the same three stages, in the same order. A tap is requested while fewer than two taps are held or on their way, counting every stage of the read. A tap then arrives in the cycle before it is needed, with no cycle to spare, so a read of the first iteration that waits for the history port stops the fit for as many cycles as it waits. An iteration takes ``4 TAPS + 14`` cycles, 42 at ``TAPS`` = 7 (58 at ``TAPS`` = 11), and taps enter every four cycles. When the tap that the iteration needs next has not arrived, the whole fit stops until it does. The cycle counts in this section leave the stopped cycles out. A path's phase, amplitude and delay are updated in that order, one and then two cycles apart. From the update of a parameter register to the last residual that uses it takes at most 8 cycles: the phase table and triangle (1 cycle), the first multiply (2), the register that holds its product for the second multiply (1), the second multiply (2), the path sum and residual (1), and one cycle for the Q half, which follows the I half through both multiplies. The loop filters start with the last delay update and take five cycles, because each term is shifted in one cycle and added in the next. With every request granted at once, ``correction_valid`` and ``record_valid`` rise ``32 TAPS + 126`` cycles after the cycle of ``fit_start``, 350 at ``TAPS`` = 7 (478 at ``TAPS`` = 11), and with ``correction_ready`` and ``record_ready`` high the next fit can start ``32 TAPS + 127`` cycles after the last, 351 at ``TAPS`` = 7 (479 at ``TAPS`` = 11). Each is one cycle more than in release 1.3, from the longer load. Eighty fits thus take 28,080 cycles (38,320 at ``TAPS`` = 11) plus the wait for the first merge. In the top, the update transmitter takes a correction with its second beat, a cycle after the correction is offered at the earliest, and the fit queue raises ``fit_start`` from a register, a cycle after the first cycle in which ``fit_busy`` is low, so fits start at least ``32 TAPS + 129`` cycles apart, 353 at ``TAPS`` = 7, and eighty take at least 28,240 cycles. A receiver's merge keeps the merge engine busy for ``4 TAPS + 8`` cycles, 36 at ``TAPS`` = 7, and its accesses to the band's history port, ``3 TAPS + 9`` of them or ``2 TAPS + 9`` at a first dump, fall within as many consecutive cycles. Only the load, the first iteration and the state write use the history port. A merge can stop a fit for at most ``4 TAPS + 8`` cycles, 36 at ``TAPS`` = 7, and the staged beats of its dump, which are written in the cycle after each arrives, for ``2 + ceil(2 TAPS / 3)`` more, 7 at ``TAPS`` = 7. The 80 dumps of one block therefore add at most 3,440 cycles, and the total, about 31,700 cycles besides the wait for the first merge, stays within the 50,000 cycles that the specification allows. The workload's ``fit_cycles``, which is counted from outside the fits and so over-estimates the time that they take, is 29,552 at ``TAPS`` = 7 with ``clk_core`` at 137.5 MHz and 29,496 at 160 MHz (29,861 and 29,826 while every iteration read the history memory, 29,720 and 29,693 in release 1.3). The estimator's clock is gated off while ``fit_busy`` is low and no ``fit_start`` is present.
+Read data of both memories arrive three cycles after the request is granted, because every input of a top memory comes from an input stage (two cycles in release 1.3). The state word is requested two cycles after the load begins, also at a first fit, and when it is granted at once it arrives with the last parameter word. The first iteration begins in the cycle after its read data arrive. The estimator keeps the 32 bits of each tap that the fit uses (``y'I_k`` and ``y'Q_k``) in a ring of ``TAPS`` registers as they arrive in the first iteration, and the later iterations take the taps from the ring through the same three stages, in the same order. The taps waiting to be fitted, at most two, are the two that entered the ring last, and the fit reads the older of them, so no other register holds a tap. A tap is requested while fewer than two taps are held or on their way, counting every stage of the read. A tap then arrives in the cycle before it is needed, with no cycle to spare, so a read of the first iteration that waits for the history port stops the fit for as many cycles as it waits. An iteration takes ``4 TAPS + 14`` cycles, 42 at ``TAPS`` = 7 (58 at ``TAPS`` = 11), and taps enter every four cycles. When the tap that the iteration needs next has not arrived, the whole fit stops until it does. The cycle counts in this section leave the stopped cycles out. A path's phase, amplitude and delay are updated in that order, one and then two cycles apart. From the update of a parameter register to the last residual that uses it takes at most 8 cycles: the phase table and triangle (1 cycle), the first multiply (2), the register that holds its product for the second multiply (1), the second multiply (2), the path sum and residual (1), and one cycle for the Q half, which follows the I half through both multiplies. The loop filters start with the last delay update and take five cycles, because each term is shifted in one cycle and added in the next. With every request granted at once, ``correction_valid`` and ``record_valid`` rise ``32 TAPS + 126`` cycles after the cycle of ``fit_start``, 350 at ``TAPS`` = 7 (478 at ``TAPS`` = 11), and with ``correction_ready`` and ``record_ready`` high the next fit can start ``32 TAPS + 127`` cycles after the last, 351 at ``TAPS`` = 7 (479 at ``TAPS`` = 11). Each is one cycle more than in release 1.3, from the longer load. Eighty fits thus take 28,080 cycles (38,320 at ``TAPS`` = 11) plus the wait for the first merge. In the top, the update transmitter takes a correction with its second beat, a cycle after the correction is offered at the earliest, and the fit queue raises ``fit_start`` from a register, a cycle after the first cycle in which ``fit_busy`` is low, so fits start at least ``32 TAPS + 129`` cycles apart, 353 at ``TAPS`` = 7, and eighty take at least 28,240 cycles. A receiver's merge keeps the merge engine busy for ``4 TAPS + 8`` cycles, 36 at ``TAPS`` = 7, and its accesses to the band's history port, ``3 TAPS + 9`` of them or ``2 TAPS + 9`` at a first dump, fall within as many consecutive cycles. Only the load, the first iteration and the state write use the history port. A merge can stop a fit for at most ``4 TAPS + 8`` cycles, 36 at ``TAPS`` = 7, and the staged beats of its dump, which are written in the cycle after each arrives, for ``2 + ceil(2 TAPS / 3)`` more, 7 at ``TAPS`` = 7. The 80 dumps of one block therefore add at most 3,440 cycles, and the total, about 31,700 cycles besides the wait for the first merge, stays within the 50,000 cycles that the specification allows. The workload's ``fit_cycles``, which is counted from outside the fits and so over-estimates the time that they take, is 29,552 at ``TAPS`` = 7 with ``clk_core`` at 137.5 MHz and 29,496 at 160 MHz (29,720 and 29,693 in release 1.3). The estimator's clock is gated off while ``fit_busy`` is low and no ``fit_start`` is present.
 
 A merge of a channel between two of the estimator's reads of the same channel would give a fit a mixture of old and new averages. The estimator therefore raises ``fit_loading`` from its ``fit_start`` until the last tap read of the first iteration is granted, ``4 TAPS + 4`` cycles when every read is granted at once (32 at ``TAPS`` = 7, 48 at ``TAPS`` = 11), and the receivers do not start a merge of the channel being fitted while it is high. A merge later in the fit changes only the history memory, and the fit goes on with the taps that it keeps, so it sees the averages before the merge and the next fit of the channel those after it. The merge writes the state word only at a channel's first full dump, which arrives a code period after the enable, when no fit of the channel's old generation is running.

@@ -206,8 +206,6 @@ module multipath_estimator #(
   logic signed [15:0] tap_delay;
 
   logic [1:0] tap_count;
-  logic write_slot;
-  logic read_slot;
   logic tap_pop;
   logic [31:0] tap_head;
   logic [31:0] arriving_tap;
@@ -249,7 +247,6 @@ module multipath_estimator #(
 
   logic clk_fit;
   logic clk_step;
-  logic clk_entry [2];
   logic advance;
   logic [GROUPS - 1:0] group_enable;
   logic group_clock [GROUPS];
@@ -622,28 +619,10 @@ module multipath_estimator #(
     end
   end
 
-  // two taps are held, the one being fitted and the next
-  for (genvar j = 0; j < 2; j++) begin : g_entry
-    logic [31:0] tap;
-
-    clock_gate u_entry_gate (
-      .clk(clk),
-      .enable(tap_arrives && write_slot == 1'(j)),
-      .scan_en(scan_en),
-      .gated_clk(clk_entry[j])
-    );
-
-    always_ff @(posedge clk_entry[j] or negedge rst_n) begin
-      if (!rst_n) begin
-        tap <= '0;
-      end else begin
-        tap <= arriving_tap;
-      end
-    end
-  end
-
+  // The taps waiting to be fitted, at most two, are the last ones to have entered the ring: the
+  // tap being fitted is the older of two, or the only one.
   always_comb begin
-    tap_head = read_slot ? g_entry[1].tap : g_entry[0].tap;
+    tap_head = tap_count[1] ? held_tap[1] : tap_count[0] ? held_tap[0] : 32'd0;
     stall = state == ITERATE && issue == MODEL_I && tap_count == 2'd0;
     tap_pop = product_kind[1] == MODEL_Q && !stall;
   end
@@ -651,16 +630,8 @@ module multipath_estimator #(
   always_ff @(posedge clk_fit or negedge rst_n) begin
     if (!rst_n) begin
       tap_count <= '0;
-      write_slot <= 1'b0;
-      read_slot <= 1'b0;
     end else begin
       tap_count <= tap_count + 2'(tap_arrives) - 2'(tap_pop);
-      if (tap_arrives) begin
-        write_slot <= !write_slot;
-      end
-      if (tap_pop) begin
-        read_slot <= !read_slot;
-      end
     end
   end
 
@@ -1162,7 +1133,7 @@ module multipath_estimator #(
   end
 
 `ifndef SYNTHESIS
-  // two tap entries, and every load of read data three cycles after its request
+  // two taps waiting, and every load of read data three cycles after its request
   assert property (@(posedge clk) disable iff (!rst_n) tap_arrives |-> tap_count != 2'd2);
 
   assert property (@(posedge clk) disable iff (!rst_n)
