@@ -55,6 +55,11 @@ proc read_modes {} {
       foreach {from to hold} $::shift_crossing_hold($::env(DESIGN)) {
         puts $channel "set_clock_uncertainty -hold $hold -from \[get_clocks $from\] -to \[get_clocks $to\]"
       }
+      if {[info exists ::shift_crossing_setup($::env(DESIGN))]} {
+        foreach {from to setup} $::shift_crossing_setup($::env(DESIGN)) {
+          puts $channel "set_clock_uncertainty -setup $setup -from \[get_clocks $from\] -to \[get_clocks $to\]"
+        }
+      }
       close $channel
       read_sdc -mode shift $crossings
     }

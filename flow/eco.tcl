@@ -36,6 +36,13 @@ if {$setup_slack >= $margin && $hold_slack >= $margin} {
 } else {
   repair_routed_timing -setup_margin $margin -hold_margin $margin -fill_share 0.012 -extract_args $extraction
   finish_route
+  # The repair's own route mends antennas only at the limit, and one net from
+  # a hold buffer into a top memory's data input came out at 196.9 on the
+  # stricter deck (Specification, Targets: 180). So every net that the
+  # repair routed anew is mended from 20% below the limit, as after the
+  # first detailed route, and routed once more.
+  repair_antennas sg13g2_antennanp -ratio_margin 20
+  detailed_route -output_drc $::env(OUTPUT_DIR)/eco_violations.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
   detailed_route -check_only -output_drc $::env(OUTPUT_DIR)/eco_violations.rpt
   check_antennas
   write_db $::env(OUTPUT_DB)

@@ -56,10 +56,10 @@ $(LAYOUT_BAND)/floorplan.odb: $(LAYOUT_BAND)/floorplan.hash
 	$(call LAYOUT_RUN,$(LAYOUT_BAND),floorplan,flow/band_floorplan.tcl,band_correlator,$(LAYOUT_BAND_NETLIST),$(LAYOUT_BAND_SDC),,)
 
 $(LAYOUT_BAND)/pins.hash: FORCE $(LAYOUT_BAND)/floorplan.odb
-	$(call LAYOUT_HASH,flow/band_pins.tcl $(LAYOUT_BAND)/floorplan.odb)
+	$(call LAYOUT_HASH,flow/pins.tcl tests/lef_shapes/band_correlator.shapes $(LAYOUT_BAND)/floorplan.odb)
 
 $(LAYOUT_BAND)/pins.odb: $(LAYOUT_BAND)/pins.hash $(LAYOUT_BAND)/floorplan.odb
-	$(call LAYOUT_RUN,$(LAYOUT_BAND),pins,flow/band_pins.tcl,band_correlator,,,$(LAYOUT_BAND)/floorplan.odb,)
+	$(call LAYOUT_RUN,$(LAYOUT_BAND),pins,flow/pins.tcl,band_correlator,,,$(LAYOUT_BAND)/floorplan.odb,)
 
 $(LAYOUT_BAND)/scan.hash: FORCE $(LAYOUT_BAND)/pins.odb
 	$(call LAYOUT_HASH,flow/scan_swap.tcl $(LAYOUT_BAND)/pins.odb)
@@ -109,10 +109,10 @@ $(LAYOUT_TOP)/floorplan.odb: $(LAYOUT_TOP)/floorplan.hash
 	$(call LAYOUT_RUN,$(LAYOUT_TOP),floorplan,flow/top_floorplan.tcl,vendome_corr,$(LAYOUT_TOP_NETLIST),$(LAYOUT_TOP_SDC),,$(LAYOUT_BAND_ABSTRACT),$(LAYOUT_BAND_TIMING))
 
 $(LAYOUT_TOP)/pins.hash: FORCE $(LAYOUT_TOP)/floorplan.odb
-	$(call LAYOUT_HASH,flow/top_pins.tcl $(LAYOUT_TOP)/floorplan.odb)
+	$(call LAYOUT_HASH,flow/pins.tcl tests/lef_shapes/vendome_corr.shapes $(LAYOUT_TOP)/floorplan.odb)
 
 $(LAYOUT_TOP)/pins.odb: $(LAYOUT_TOP)/pins.hash $(LAYOUT_TOP)/floorplan.odb
-	$(call LAYOUT_RUN,$(LAYOUT_TOP),pins,flow/top_pins.tcl,vendome_corr,,,$(LAYOUT_TOP)/floorplan.odb,$(LAYOUT_BAND_ABSTRACT),$(LAYOUT_BAND_TIMING))
+	$(call LAYOUT_RUN,$(LAYOUT_TOP),pins,flow/pins.tcl,vendome_corr,,,$(LAYOUT_TOP)/floorplan.odb,$(LAYOUT_BAND_ABSTRACT),$(LAYOUT_BAND_TIMING))
 
 $(LAYOUT_TOP)/scan.hash: FORCE $(LAYOUT_TOP)/pins.odb
 	$(call LAYOUT_HASH,flow/scan_swap.tcl $(LAYOUT_TOP)/pins.odb)

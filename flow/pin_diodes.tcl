@@ -69,6 +69,10 @@ dict for {name net} $protected {
 }
 global_route -end_incremental
 detailed_route -output_drc $::env(OUTPUT_DIR)/pin_diodes_violations.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5
+# the nets routed again are mended from 20% below the limit, as after the
+# first detailed route
+repair_antennas sg13g2_antennanp -ratio_margin 20
+detailed_route -output_drc $::env(OUTPUT_DIR)/pin_diodes_violations.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5
 write_db $::env(OUTPUT_DB)
 
 # checks

@@ -92,6 +92,23 @@ set shift_crossing_hold(vendome_corr) {
   clk_core clk_reg 0.26
 }
 
+# The partition's flags from clk_adc into the clk_core synchronizers hold
+# both figures of the clk_core and clk_adc pair in the same table: clk_core
+# up to 0.28 ns later (hold at the fast corner) and up to 37.0 ns earlier
+# (setup at the slow corner, 3.0 ns of the 40 ns shift period left). The top's
+# trees bring the two clocks to the four partitions up to 0.05 ns apart. So
+# the flow times that crossing in shift with 0.28 + 0.05 ns more hold
+# uncertainty and 37.0 + 0.05 ns more setup uncertainty than the shift
+# constraints give, and its repairs put hold buffers on the flags' paths
+# until both hold. Each entry: launching clock, capturing clock, uncertainty
+# in ns.
+set shift_crossing_hold(band_correlator) {
+  clk_adc clk_core 0.38
+}
+set shift_crossing_setup(band_correlator) {
+  clk_adc clk_core 38.25
+}
+
 # The partition's crossings from clk_adc into clk_core: the flags that
 # u_capture launches and both stages of their synchronizers in u_crossing.
 # Two clocks share no clock path, so the derating counts the whole insertion
