@@ -137,7 +137,7 @@ The register port is a four-phase handshake in the ``clk_reg`` domain. The reque
    * - Access
      - Core cycles
      - Release 1.3
-   * - ID, STATUS, DROPPED, BLOCKCYC, settings and CONTROL reads, writes that send no message, unused addresses, PARAM accesses of a channel not fitted since the core reset
+   * - ID, STATUS, DROPPED, BLOCKCYC, settings and CONTROL reads, writes that send no message, unused addresses, PARAM accesses of a channel whose first fit since the core reset has not started
      - 6
      - 5
    * - PARAM read of a fitted channel
@@ -195,7 +195,7 @@ A channel number of 20 to 31 in CONFIG or CONTROL, a parameter number of 6 or 7,
 
 Writing 1 to a CONTROL enable bit while the channel is disabled sends an enable message, and writing 0 while it is enabled sends a disable message. Any other write to CONTROL changes nothing. A write to CONFIG or CONTROL is acknowledged once its message has been accepted by the partition's update link.
 
-Parameters are, in order, the direct path's amplitude a0, delay tau0 and phase phi0, and the echo's a1, tau1 and phi1. Their formats are given in the estimator manual. Register accesses to PARAM wait while the estimator is fitting any channel, so a write takes effect before the next fit and a read returns the result of the last fit. Until a channel's first fit after the core reset, its PARAM addresses read 0 and ignore writes, and an access to them does not wait for the estimator. A channel's first fit after an enable starts from the starting parameters, so a write made before it is lost.
+Parameters are, in order, the direct path's amplitude a0, delay tau0 and phase phi0, and the echo's a1, tau1 and phi1. Their formats are given in the estimator manual. Register accesses to PARAM wait while the estimator is fitting any channel, so a write takes effect before the next fit and a read returns the result of the last fit. Until a channel's first fit after the core reset, its PARAM addresses read 0 and ignore writes, and an access to them does not wait for the estimator. A channel counts as fitted from the start of its first fit, so an access from then on waits for that fit and reads its result. A channel's first fit after an enable starts from the starting parameters, so a write made before it is lost.
 
 Channel configuration
 ---------------------

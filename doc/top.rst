@@ -113,7 +113,7 @@ Registers
 
 An access begins with a one-cycle start from the register port and ends with a one-cycle done. The address is decoded in the cycle of the start into registered selects, and the access proceeds from them in the next cycle, so simple registers take two core cycles from start to done (one in release 1.3). CONFIG and CONTROL writes wait for their message to be accepted by the band's transmitter, and the channel's enable and generation flags change in that cycle. PARAM accesses wait until the estimator has been idle for two cycles and hold the fit queue meanwhile, then read the parameter word and, for a write, write it back with one 24-bit half replaced. A configuration flag word or parameter word is used three cycles after its read is granted, one more than in release 1.3 because of the memory's input stage.
 
-The configuration flags, eight a channel, are kept in words 240 to 249 of the parameter memory, eight channels a word. A word is read only after it has been written since the core reset, which ten flops record. A CONFIG write to a disabled channel sets its flag, a disable clears the channel's eight flags, and an enable reads them and is refused unless all eight are set. A PARAM address of a channel that has not been fitted since the core reset reads 0 and ignores writes, because its words have not been written. Such an access runs as one to a simple register does, without waiting for the estimator or holding the fit queue.
+The configuration flags, eight a channel, are kept in words 240 to 249 of the parameter memory, eight channels a word. A word is read only after it has been written since the core reset, which ten flops record. A CONFIG write to a disabled channel sets its flag, a disable clears the channel's eight flags, and an enable reads them and is refused unless all eight are set. A PARAM address of a channel whose first fit since the core reset has not started reads 0 and ignores writes, because its words have not been written. Such an access runs as one to a simple register does, without waiting for the estimator or holding the fit queue.
 
 Clock gating
 ------------
