@@ -192,13 +192,16 @@ Registers that hold their value in most cycles are clocked through gates of thei
    * - ``u_register_port.u_access_gate``
      - ``access_write``, ``access_address``, ``access_write_data``
      - the cycle in which an access starts
+   * - ``u_register_port.u_read_gate``
+     - ``read_data_core``
+     - the cycle in which an access is done
 
 The settings gate also opens while the core reset is asserted. Its registers have a reset value that is not zero, and a two-state simulator that starts with the reset already low sees no reset edge, so they take the value only through a clock edge.
 
 Register-port crossing
 ----------------------
 
-``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` are captured in ``clk_reg`` flops. A request is launched when ``reg_req`` is high, the core is out of reset, and the acknowledge of the previous access has returned low. The launch copies the address and data into hold flops, which have no reset so that a register reset cannot change them under a core access, and raises a request level. The core synchronizes the level, copies the held address and data into its own flops, and makes the access. When the access is done and the request is still high, the core raises an acknowledge level, which the register side synchronizes into ``reg_ack``, taking the read data with it. The register side lowers the request when ``reg_req`` falls, and the core lowers the acknowledge when the request falls.
+``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` are captured in ``clk_reg`` flops. A request is launched when ``reg_req`` is high, the core is out of reset, and the acknowledge of the previous access has returned low. The launch copies the address and data into hold flops, which have no reset so that a register reset cannot change them under a core access, and raises a request level. The core synchronizes the level, copies the held address and data into its own flops, and makes the access. When the access is done and the request is still high, the core raises an acknowledge level, which the register side synchronizes into ``reg_ack`` together with the read data. The register side lowers the request when ``reg_req`` falls, and the core lowers the acknowledge when the request falls.
 
 The latency from ``reg_req`` to ``reg_ack`` that results is given in the Interface manual, section Register port.
 
@@ -209,7 +212,7 @@ Each reset is released once at the top by its own synchronizer, bypassed in scan
 
 The register-port handshake flops of each side are cleared asynchronously by their own reset, and synchronously by the other domain's reset through a two-flop synchronizer. A core reset also reaches ``reg_ack`` through a reset synchronizer on ``clk_reg`` whose output gates the acknowledge flop, so ``reg_ack`` falls as soon as the core reset is asserted and stays low until the handshake has been cleared. A core access whose request fell, or whose register side was reset, runs to its end but is not acknowledged, and a new request is taken only after it. A request still held after both resets have ended is launched again as a new one.
 
-A core reset clears every channel flag, the configuration flags' valid bits, the pending and fitted flags, STATUS, DROPPED and BLOCKCYC, the receivers, transmitters, estimator and measurement buffer with its record counter, and it loads the settings with their reset words. The register side takes the read data straight from the register file's read word, which holds from the end of the access until the next access starts, and that cannot happen before the register side has taken the acknowledge and lowered its request. A core reset clears the read word, but it masks ``reg_ack`` at once, so ``reg_ack`` is never high over a cleared word. The register file's decoded selects have no reset, because every access loads them in its start cycle before they are used.
+A core reset clears every channel flag, the configuration flags' valid bits, the pending and fitted flags, STATUS, DROPPED and BLOCKCYC, the receivers, transmitters, estimator and measurement buffer with its record counter, and it loads the settings with their reset words. The core read data register has no reset, so an acknowledge that crosses just before a core reset carries the data of the access that it acknowledges. The register file's decoded selects have no reset either, because every access loads them in its start cycle before they are used.
 
 Clock and reset trees
 ---------------------

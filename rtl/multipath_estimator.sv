@@ -451,13 +451,15 @@ module multipath_estimator #(
     end
   end
 
+  // the band and the memory bases follow from the channel
+  assign band = band_of(channel);
+  assign history_base = 8'(HISTORY_WORDS) * 8'(channel - 7'd20 * 7'(band));
+  assign param_base = 8'(PARAM_WORDS) * 8'(channel);
+
   // settings of the fit, taken in the cycle of fit_start
   always_ff @(posedge group_clock[SETTINGS] or negedge rst_n) begin
     if (!rst_n) begin
       channel <= '0;
-      band <= '0;
-      history_base <= '0;
-      param_base <= '0;
       first <= 1'b0;
       step_amplitude <= '0;
       step_delay <= '0;
@@ -470,9 +472,6 @@ module multipath_estimator #(
       code_integral <= '0;
     end else begin
       channel <= fit_channel;
-      band <= band_of(fit_channel);
-      history_base <= 8'(HISTORY_WORDS) * 8'(fit_channel - 7'd20 * 7'(band_of(fit_channel)));
-      param_base <= 8'(PARAM_WORDS) * 8'(fit_channel);
       first <= fit_first;
       step_amplitude <= settings[3:0];
       step_delay <= settings[7:4];

@@ -40,9 +40,11 @@ module register_port (
   logic        busy;
   logic        abandoned;
   logic        acknowledge_level;
+  logic [31:0] read_data_core;
   logic        withdrawn;
   logic        hold_clk;
   logic        access_clk;
+  logic        read_clk;
 
   // register side: port capture
   always_ff @(posedge clk_reg or negedge rst_reg_n) begin
@@ -84,9 +86,6 @@ module register_port (
   );
 
   // register side: handshake
-  // The register file holds its read word from the end of an access until the next one starts,
-  // which cannot happen before this side has taken the acknowledge and dropped its request, so
-  // the word is taken straight from it.
   assign launch = request_pin && !request_level && !acknowledge_seen;
 
   // held without reset, so that a register reset cannot move them under a core access
@@ -115,7 +114,7 @@ module register_port (
       request_level <= 1'b1;
     end else if (request_level && !acknowledge_held && acknowledge_seen) begin
       acknowledge_held <= 1'b1;
-      reg_rdata <= access_read_data;
+      reg_rdata <= read_data_core;
     end else if (acknowledge_held && !request_pin) begin
       acknowledge_held <= 1'b0;
       request_level <= 1'b0;
@@ -155,6 +154,17 @@ module register_port (
     access_write_data <= write_data_hold;
   end
 
+  clock_gate u_read_gate (
+    .clk(clk_core),
+    .enable(busy && access_done),
+    .scan_en(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data_core <= access_read_data;
+  end
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       busy <= 1'b0;
@@ -182,10 +192,5 @@ module register_port (
       end
     end
   end
-
-`ifndef SYNTHESIS
-  // the read word stays as it was at the end of the access while the acknowledge is up
-  assert property (@(posedge clk_core) disable iff (!rst_core_n) acknowledge_level |-> $stable(access_read_data));
-`endif
 
 endmodule

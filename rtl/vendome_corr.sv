@@ -77,9 +77,6 @@ module vendome_corr (
   logic [63:0] history_read [BANDS];
   logic [3:0]  history_reading;
   logic [3:0]  history_capture_clk;
-  logic [1:0]  hist_band_staged;
-  logic [1:0]  hist_band_delayed;
-  logic [1:0]  hist_band_read;
 
   logic        access_start;
   logic        access_write;
@@ -433,20 +430,9 @@ module vendome_corr (
   // estimator side of the history ports
   assign hist_grant = hist_request && !receiver_request[hist_band];
 
-  // the band follows the read through the input stage, the macro and the capture
-  always_ff @(posedge clk_core or negedge rst_core_sync) begin
-    if (!rst_core_sync) begin
-      hist_band_staged <= 2'd0;
-      hist_band_delayed <= 2'd0;
-      hist_band_read <= 2'd0;
-    end else begin
-      hist_band_staged <= hist_band;
-      hist_band_delayed <= hist_band_staged;
-      hist_band_read <= hist_band_delayed;
-    end
-  end
-
-  assign hist_read_data = history_read[hist_band_read];
+  // The estimator's band holds for the whole fit, and its reads end long before the next fit
+  // starts, so the band selects the read data of its own memory three cycles after the grant.
+  assign hist_read_data = history_read[hist_band];
 
   // parameter memory, the estimator first
   assign params_enable = param_request || register_param_request;
@@ -656,6 +642,10 @@ module vendome_corr (
 
   assert property (@(posedge clk_core) disable iff (!rst_core_sync)
                    params_reading == $past(params_enable && !params_write, 2));
+
+  // the estimator's band at its read data is the band that its read was granted in
+  assert property (@(posedge clk_core) disable iff (!rst_core_sync)
+                   $past(hist_request && hist_grant && !hist_write, 3) |-> hist_band == $past(hist_band, 3));
 
   // A first merge clears the state word, which a fit of the same channel would write back. Its
   // dump comes a code period after the enable, long after any fit of the old generation ended.

@@ -74,8 +74,8 @@ reason = "the request and acknowledge levels of the register handshake, and each
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_register_port.address_hold", "u_register_port.write_hold", "u_register_port.write_data_hold", "u_registers.access_read_data"]
-reason = "the access words are held from before the request level turns until the acknowledge returns, and the register file's read word from the end of the access until the acknowledge falls; each is loaded only on the synchronized request or acknowledge"
+from = ["u_register_port.address_hold", "u_register_port.write_hold", "u_register_port.write_data_hold", "u_register_port.read_data_core"]
+reason = "the access words are held from before the request level turns until the acknowledge returns, and are loaded only on the synchronized request or acknowledge"
 
 [[crossing]]
 scheme = "static"
