@@ -477,7 +477,7 @@ TOP_CHECKS := $(CHECKS)/top
 TOP_CHECK_SOURCES = $(patsubst rtl/%,$(RTL_DIR)/%,$(CHECK_TOP_RTL)) tests/models/sg13g2_slgcp_1.v $(CHECK_MEMORIES) \
   tb/correlator_model.sv tb/channel_tracker.sv tests/top/vendome_corr_checks_tb.sv
 
-TOP_CHECK_LINES := ^estimator load: \|^narrow spacing: \|^settings after reset
+TOP_CHECK_LINES := ^estimator load: \|^narrow spacing: \|^settings after reset\|^register reads:
 
 # $(1) log name, $(2) run, $(3) more plusargs
 define TOP_CHECK_RUN
@@ -491,7 +491,7 @@ define TOP_CHECK_RUN
 endef
 
 .PHONY: check-estimator-load check-estimator-load-80 check-estimator-load-80-fast check-estimator-load-20 \
-  check-narrow-spacing
+  check-narrow-spacing check-register-reads
 
 # every block notice and BLOCKCYC read within 5,600 cycles while the estimator falls behind, with all
 # 80 channels at both grades and with band 0's 20 alone, and every dump equal to the partition model's
@@ -509,3 +509,8 @@ check-estimator-load-20:
 # a strong path fitted at a tap spacing of 409 with the other settings at their reset values
 check-narrow-spacing:
 	$(call TOP_CHECK_RUN,narrow_spacing,narrow_spacing,)
+
+# reads of ID, the settings and unused addresses after reset, after writes and back to back, and around
+# register and core resets swept from before the launch to after the acknowledge
+check-register-reads:
+	$(call TOP_CHECK_RUN,register_reads,register_reads,)

@@ -14,6 +14,7 @@ module vendome_corr_checks_tb;
   localparam bit [13:0] SECOND_MASK = 14'h2109;
 
   localparam bit [15:0] REG_ID = 16'h0000;
+  localparam bit [15:0] REG_STATUS = 16'h0001;
   localparam bit [15:0] REG_DROPPED = 16'h0002;
   localparam bit [15:0] REG_BLOCKCYC = 16'h0003;
   localparam bit [15:0] REG_STEPS = 16'h0004;
@@ -22,6 +23,7 @@ module vendome_corr_checks_tb;
   localparam bit [15:0] REG_LOOPS = 16'h0007;
   localparam bit [15:0] REG_CONFIG = 16'h1000;
   localparam bit [15:0] REG_CONTROL = 16'h1800;
+  localparam bit [15:0] REG_PARAM = 16'h2000;
 
   logic clk_core = 1'b0;
   logic clk_adc = 1'b0;
@@ -641,9 +643,207 @@ module vendome_corr_checks_tb;
     end
   endtask
 
+  // register reads around resets, checked against the Interface manual's register map
+  localparam bit [31:0] ID_WORD = 32'h5643_0002;
+  localparam bit [31:0] SETTINGS_RESET [4] = '{32'h0400_0EB8, 32'h0400_0400, 32'h0400_0400, 32'h1F06_0D09};
+  localparam bit [31:0] SETTINGS_BITS [4] = '{32'h0FFF_0FFF, 32'h0FFF_0FFF, 32'h0FFF_0FFF, 32'h1F1F_1F1F};
+
+  bit watch_port = 1'b0;
+  bit request_open = 1'b0;
+  bit ack_awaited = 1'b0;
+  bit read_open = 1'b0;
+  bit [15:0] read_address;
+  bit [31:0] read_expected;
+  bit [31:0] settings_now [4];
+  int reads_checked = 0;
+  int register_resets = 0;
+  int core_resets = 0;
+  int resets_waiting = 0;
+
+  // The sample reset is held, so no block is written and STATUS, DROPPED and BLOCKCYC stay at 0.
+  function automatic bit [31:0] register_value(bit [15:0] address);
+    if (address == REG_ID) return ID_WORD;
+    if (address >= REG_STEPS && address <= REG_LOOPS) return settings_now[address - REG_STEPS];
+    return 32'd0;
+  endfunction
+
+  always @(negedge clk_reg) begin
+    if (watch_port) begin
+      if (reg_ack !== 1'b0 && (rst_reg_n !== 1'b1 || rst_core_n !== 1'b1)) begin
+        fail($sformatf("reg_ack is %b during a reset", reg_ack));
+      end else if (reg_ack !== 1'b0 && reg_ack !== 1'b1) begin
+        fail("reg_ack is unknown");
+      end else if (reg_ack === 1'b1 && !request_open) begin
+        fail("reg_ack is high with no request");
+      end else if (reg_ack === 1'b1 && read_open && reg_rdata !== read_expected) begin
+        fail($sformatf("read of 0x%04h gives 0x%08h, expected 0x%08h", read_address, reg_rdata, read_expected));
+      end
+    end
+  end
+
+  // requests are raised and dropped on falling edges of clk_reg
+  task automatic raise_request(bit write, bit [15:0] address, bit [31:0] data);
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    request_open = 1'b1;
+    ack_awaited = 1'b1;
+    read_open = !write;
+    read_address = address;
+    read_expected = register_value(address);
+  endtask
+
+  // returns on the falling edge at which reg_ack is first seen low again
+  task automatic complete_request();
+    int waited = 0;
+    while (ack_awaited && reg_ack !== 1'b1) begin
+      if (waited == 2000) begin
+        fail($sformatf("no acknowledge for address 0x%04h", reg_addr));
+        finish_run();
+      end
+      @(negedge clk_reg);
+      waited++;
+    end
+    if (ack_awaited) begin
+      ack_awaited = 1'b0;
+      reg_req = 1'b0;
+      if (read_open) reads_checked++;
+      if (reg_write && reg_addr >= REG_STEPS && reg_addr <= REG_LOOPS) begin
+        settings_now[reg_addr - REG_STEPS] = reg_wdata & SETTINGS_BITS[reg_addr - REG_STEPS];
+      end
+    end
+    while (reg_ack !== 1'b0) @(negedge clk_reg);
+    request_open = 1'b0;
+    read_open = 1'b0;
+  endtask
+
+  task automatic checked_read(bit [15:0] address);
+    @(negedge clk_reg);
+    raise_request(1'b0, address, 32'd0);
+    complete_request();
+  endtask
+
+  task automatic checked_write(bit [15:0] address, bit [31:0] data);
+    @(negedge clk_reg);
+    raise_request(1'b1, address, data);
+    complete_request();
+  endtask
+
+  // each read raised in the first cycle in which the previous acknowledge is low, or gap cycles later
+  task automatic read_sequence(bit [15:0] addresses [$], int gap);
+    @(negedge clk_reg);
+    foreach (addresses[i]) begin
+      raise_request(1'b0, addresses[i], 32'd0);
+      complete_request();
+      repeat (gap) @(negedge clk_reg);
+    end
+  endtask
+
+  // A reset pulse starts delay ns after a read of first is raised. The requester either holds the request
+  // through it, or drops it as the reset starts and reads second after the reset.
+  task automatic read_across_reset(bit core, real delay, real length, bit hold, bit [15:0] first, bit [15:0] second);
+    @(negedge clk_reg);
+    raise_request(1'b0, first, 32'd0);
+    fork
+      complete_request();
+      begin
+        #(delay);
+        if (ack_awaited) resets_waiting++;
+        if (core) begin
+          rst_core_n = 1'b0;
+          core_resets++;
+          settings_now = SETTINGS_RESET;
+          if (ack_awaited) read_expected = register_value(first);
+        end else begin
+          rst_reg_n = 1'b0;
+          register_resets++;
+        end
+        if (!hold && ack_awaited) begin
+          reg_req = 1'b0;
+          ack_awaited = 1'b0;
+          read_open = 1'b0;
+        end
+        #(length < 1.0 ? length / 2.0 : 0.5);
+        if (reg_ack !== 1'b0) fail($sformatf("reg_ack is %b just after the %s reset starts", reg_ack,
+                                             core ? "core" : "register"));
+        #(length < 1.0 ? length / 2.0 : length - 0.5);
+        rst_core_n = 1'b1;
+        rst_reg_n = 1'b1;
+      end
+    join
+    repeat (2) @(negedge clk_reg);
+    if (!hold) checked_read(second);
+  endtask
+
+  task automatic test_register_reads();
+    localparam int STEPS = 46;
+    bit [15:0] simple [$] = '{REG_ID, REG_STATUS, REG_DROPPED, REG_BLOCKCYC, REG_STEPS, REG_SPACING01,
+                              REG_SPACING23, REG_LOOPS, 16'h0008, 16'h000F, REG_CONFIG, REG_CONTROL, REG_PARAM};
+    bit [15:0] mixed [$] = '{REG_SPACING01, REG_ID, REG_LOOPS, REG_STEPS, 16'h0009, REG_SPACING23, REG_SPACING01,
+                             REG_STATUS, REG_LOOPS, REG_SPACING23, REG_ID, REG_STEPS};
+    bit [15:0] first;
+    bit [15:0] second;
+    real core_reset_ns;
+    real delay;
+    // A core reset that ends within a clk_reg period can fall between two samples of the register side,
+    // so the default pulse is longer than two periods and a shorter one is left to +core_reset_ns.
+    if (!$value$plusargs("core_reset_ns=%f", core_reset_ns)) core_reset_ns = 45.3;
+    settings_now = SETTINGS_RESET;
+
+    // both resets released, the sample reset held
+    repeat (10) @(posedge clk_reg);
+    @(negedge clk_reg);
+    rst_reg_n = 1'b1;
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    started = 1'b1;
+    watch_port = 1'b1;
+
+    // reset values
+    foreach (simple[i]) checked_read(simple[i]);
+
+    // settings written with every bit set or patterned, and read back
+    checked_write(REG_STEPS, 32'hFFFF_FFFF);
+    checked_write(REG_SPACING01, 32'h1234_5678);
+    checked_write(REG_SPACING23, 32'hFEDC_BA98);
+    checked_write(REG_LOOPS, 32'hA5A5_A5A5);
+    for (int i = 0; i < 4; i++) checked_read(REG_STEPS + 16'(i));
+
+    // back to back
+    for (int gap = 0; gap < 3; gap++) read_sequence(mixed, gap);
+
+    // register resets from before the launch to after the acknowledge
+    for (int step = 0; step < STEPS; step++) begin
+      delay = 0.37 + 5.3 * step;
+      first = REG_STEPS + 16'(step % 4);
+      second = step % 3 == 0 ? REG_ID : REG_STEPS + 16'((step + 1) % 4);
+      checked_write(first, 32'(step) * 32'h0101_0203 ^ 32'h0123_4567);
+      if (second != REG_ID) checked_write(second, 32'(step) * 32'h0302_0101 ^ 32'h0765_4321);
+      read_across_reset(1'b0, delay, 50.3, 1'b1, first, second);
+      read_across_reset(1'b0, delay, 50.3, 1'b0, first, second);
+    end
+
+    // core resets, which also return the settings to their reset words
+    for (int step = 0; step < STEPS; step++) begin
+      delay = 0.37 + 5.3 * step;
+      first = step % 5 == 4 ? REG_ID : REG_STEPS + 16'(step % 5);
+      second = REG_STEPS + 16'((step + 2) % 4);
+      for (int i = 0; i < 4; i++) checked_write(REG_STEPS + 16'(i), 32'(step + i) * 32'h0301_0503 ^ 32'h0246_8ACE);
+      read_across_reset(1'b1, delay, core_reset_ns, 1'b1, first, second);
+      for (int i = 0; i < 4; i++) checked_write(REG_STEPS + 16'(i), 32'(step + i) * 32'h0105_0307 ^ 32'h0ACE_1357);
+      read_across_reset(1'b1, delay, core_reset_ns, 1'b0, first, second);
+    end
+    foreach (simple[i]) checked_read(simple[i]);
+
+    $display("register reads: %0d reads checked, %0d register resets and %0d core resets of %0.1f ns",
+             reads_checked, register_resets, core_resets, core_reset_ns);
+    $display("register reads: %0d of the resets started while a read waited for reg_ack", resets_waiting);
+  endtask
+
   initial begin
     real limit_us;
-    limit_us = test_name == "narrow_spacing" ? 5000.0 : 2500.0;
+    limit_us = test_name == "narrow_spacing" ? 5000.0 : test_name == "register_reads" ? 500.0 : 2500.0;
     fork
       begin
         #(limit_us * 1000.0);
@@ -654,6 +854,7 @@ module vendome_corr_checks_tb;
     case (test_name)
       "estimator_load": test_estimator_load();
       "narrow_spacing": test_narrow_spacing();
+      "register_reads": test_register_reads();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
