@@ -243,7 +243,7 @@ Floorplan
 
 The die is a strip of about 5.5:1 between the RF front end (south) and the navigation processor (north). From west to east it holds partitions 0 and 1, the top region, and partitions 2 and 3. The samples enter each partition on the south edge in band order. The measurement stream, the register port and the clocks enter at the centre of the north edge.
 
-Cell area is taken as about 19 um2 a cell, because a sixth of the cells are scan flops of about 64 um2. A partition then holds about 17,000 x 19 = 323,000 um2 of cells and 2 x 96,270 + 93,180 = 285,720 um2 of memories (702.83 x 136.97 um and 784.48 x 118.78 um). Starting utilization is the cell area of the floorplan netlist over the core area left after the macros and their 10 um halos (about 33,000 um2), and it is 48%. The core is therefore 323,000 / 0.48 + 285,720 + 33,000 = about 992,000 um2, or about 1,110 x 895 um. Sized from the cells of its netlist (342,094 um2 at ``TAPS`` = 7) with the same height over width, the partition became 1,132.32 x 922.32 um at 47.7%. That outline, and the top region's width of 1,382.08 um, were handed to integration in release 1.1 and are now fixed. The floorplan runs keep them and stop if the cells no longer fit at the starting utilization, so a smaller netlist leaves the outline as it is. Revision 2 keeps the outlines of release 1.3 and every pin on its edge of 1.3 at both levels, but its pin placer set the positions along each edge anew, so they differ from 1.3's (Release record, section Release 1.4). It keeps, too, a partition's starting utilization of at most 48% and plain channels of at most 20 um between partitions.
+Cell area is taken as about 19 um2 a cell, because a sixth of the cells are scan flops of about 64 um2. A partition then holds about 17,000 x 19 = 323,000 um2 of cells and 2 x 96,270 + 93,180 = 285,720 um2 of memories (702.83 x 136.97 um and 784.48 x 118.78 um). Starting utilization is the cell area of the floorplan netlist over the core area left after the macros and their 10 um halos (about 33,000 um2), and it is 48%. The core is therefore 323,000 / 0.48 + 285,720 + 33,000 = about 992,000 um2, or about 1,110 x 895 um. Sized from the cells of its netlist (342,094 um2 at ``TAPS`` = 7) with the same height over width, the partition became 1,132.32 x 922.32 um at 47.7%. That outline, and the top region's width of 1,382.08 um, were handed to integration in release 1.1 and are now fixed. The floorplan runs keep them and stop if the cells no longer fit at the starting utilization, so a smaller netlist leaves the outline as it is. The outline, pins and pin order of both levels are those of release 1.3, so the chip's floorplan takes either grade. The layout places every signal pin from the shapes in 1.3's handed-off LEFs, and the hand-off's LEF check compares every pin and obstruction with them. It keeps, too, a partition's starting utilization of at most 48% and plain channels of at most 20 um between partitions.
 
 From the south, a partition in orientation N holds the ping memory in orientation FS with its pins up, a 60 um channel for the sample write and read logic, the pong memory in N with its pins down, the datapath (about 400 um), and the state memory in N against the north edge with its pins down. The memories are flush with the west edge, so the east quarter is free of them along both edges. The sample capture logic and sample pins take the south-east corner, and the link and clock pins the north-east corner, nearest the top region.
 
@@ -288,7 +288,7 @@ The registers on the two sides of a partition's link pin may be at most 0.250 ns
 
 The memories' clock pins are taken off the register trees and driven from the clock port by chains of their own, so that each memory is clocked ahead of the flops that drive and capture it. At the top the register tree waits for the partitions' insertion delay, so each memory chain gets buffers at its start until it leads the flops by about 1 ns at the clock tree stage. At 6.25 ns the top's memory reads close only on this lead, and the paths from the memory input stage give it up from their setup. The Top level manual gives the figures.
 
-Within a partition the two flags that the sample capture sends into ``clk_core`` (``block_toggle`` and ``running``) and both stages of their synchronizers are clocked from two short buffer chains from the partition's clock pins, one a clock and alike in length, not from the trees. A crossing register that placement left far from the others of its clock is moved back beside them before its chain is built. In scan shift the two clocks are one, and those crossings are then timed over a few buffers with no hold buffer between the flag and its synchronizer.
+Within a partition the two flags that the sample capture sends into ``clk_core`` (``block_toggle`` and ``running``) and both stages of their synchronizers are clocked from two short buffer chains from the partition's clock pins, one a clock and alike in length, not from the trees. A crossing register that placement left far from the others of its clock is moved back beside them before its chain is built. The two flags are the scan flop with the shortest clock-to-output. In scan shift the two clocks are one, and those crossings are then timed over a few buffers with no hold buffer between the flag and its synchronizer.
 
 Clock gates are the one approved gate, ``sg13g2_slgcp_1``, behind a wrapper, with ``SCE`` driven by ``scan_en``. Gating covers the datapath while a partition waits for a block, the estimator while it is idle, and the sample packing register. Within a partition, every register group that loads seldom is clocked only in the cycles in which it loads. This includes the channel state and flags, the read and write data of the memories, the tap link's data and the datapath's settings that are taken once a pass. At the top it also covers every register group that holds its value in most cycles: the link words and dump headers of the receivers, the update beats, the merge output, the fit queue's flags, the measurement output register and record counter, the register file's settings, channel flags and access words, and the register port's access words on both clocks.
 

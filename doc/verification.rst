@@ -339,7 +339,7 @@ A few targets of the specification are measured by the project's own checks, bec
      - setup and hold slack are positive over the whole hierarchy at both corners in both modes, and the registers on the two sides of a partition pin are at most 0.291 ns apart
      - a copy of the top netlist with the core clock of ``u_band0`` five buffers late
    * - ``check-antenna-strict``
-     - no net of either level's final GDS has a cumulative antenna ratio over 220 by the stricter copy of the kit's deck, and no other antenna rule is broken
+     - no net of either level's final GDS has a cumulative antenna ratio over 180 by the stricter copy of the kit's deck, and no other antenna rule is broken
      - ``tests/cases/antenna_over.lyrdb``, one net at 245
    * - ``check-abstract-metal-case``, in ``make handoff``
      - every metal shape of a level's GDS lies under a pin or blockage of its LEF, every pin on drawn metal, and every supply strap is a pin over its whole length
@@ -359,6 +359,9 @@ A few targets of the specification are measured by the project's own checks, bec
    * - ``check-narrow-spacing``
      - a fit of one strong path at a tap spacing of 409, with the other settings at their reset values, gives a0 + a1 between half and twice the prompt average
      - the RTL at commit ``8421505``, whose amplitude step resets to 10
+   * - ``check-register-reads``
+     - every ``reg_rdata`` seen while ``reg_ack`` is high equals the register's value by the Interface manual, across back-to-back reads and register and core resets swept over a whole access, and ``reg_ack`` stays low in every reset
+     - copies of the RTL with ``reg_rdata`` loaded from a constant, and with ``reg_ack`` not masked by the core reset
 
 ECO 1
 ~~~~~

@@ -297,6 +297,51 @@ foreach head $chain_heads {
   }
 }
 
+# The launching flags of a crossing that shift times against the clock-pin
+# skew take the scan flop with the shortest clock-to-output, since the
+# crossing's setup at the slow corner leaves them almost no delay to spend.
+if {[info exists ::shift_crossing_skew($::env(DESIGN))]} {
+  set launch_master [[ord::get_db] findMaster $::crossing_launch_master]
+  set launching [lmap {from to hold setup hold_lag setup_lag} $::shift_crossing_skew($::env(DESIGN)) {set from}]
+  set swapped {}
+  foreach item $crossing_pins {
+    lassign $item iterm clock
+    if {$clock ni $launching} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    lassign [$inst getLocation] inst_x inst_y
+    set orient [$inst getOrient]
+    set nets {}
+    foreach pin [$inst getITerms] {
+      if {[$pin getNet] ne "NULL"} {
+        dict set nets [[$pin getMTerm] getName] [$pin getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block $launch_master $name]
+    $inst setOrient $orient
+    $inst setLocation $inst_x $inst_y
+    $inst setPlacementStatus PLACED
+    dict for {pin net} $nets {
+      if {[$inst findITerm $pin] eq "NULL"} {
+        error "$::crossing_launch_master has no pin $pin for $name"
+      }
+      [$inst findITerm $pin] connect $net
+    }
+    lappend swapped [list [$inst findITerm CLK] $clock]
+  }
+  set kept {}
+  foreach item $crossing_pins {
+    if {[lindex $item 1] ni $launching} {
+      lappend kept $item
+    }
+  }
+  set crossing_pins [concat $kept $swapped]
+  puts "crossing launch flops: [llength $swapped] now $::crossing_launch_master"
+}
+
 # crossing clock chains
 # Each clock's crossing registers lie within 100 um of their centre and get
 # one chain from the clock port to it, as a memory chain.

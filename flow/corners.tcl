@@ -55,11 +55,6 @@ proc read_modes {} {
       foreach {from to hold} $::shift_crossing_hold($::env(DESIGN)) {
         puts $channel "set_clock_uncertainty -hold $hold -from \[get_clocks $from\] -to \[get_clocks $to\]"
       }
-      if {[info exists ::shift_crossing_setup($::env(DESIGN))]} {
-        foreach {from to setup} $::shift_crossing_setup($::env(DESIGN)) {
-          puts $channel "set_clock_uncertainty -setup $setup -from \[get_clocks $from\] -to \[get_clocks $to\]"
-        }
-      }
       close $channel
       read_sdc -mode shift $crossings
     }
@@ -74,6 +69,25 @@ proc read_modes {} {
   # slew on a long wire turned +0.54 ns of setup in the flow into -0.14 ns
   # there. Sign-off's own slew limits stay the kit's.
   set_max_transition $::data_max_transition [current_design]
+  if {[info exists ::shift_crossing_skew($::env(DESIGN))] && [info exists ::env(SHIFT_SDC)]} {
+    read_crossing_skew
+  }
+}
+
+# Each crossing of the level is timed in shift with the allowed skew and
+# margin on top of the shift constraints' uncertainty, less the least lag of
+# the launching clock at the pins for hold and plus the greatest for setup.
+proc read_crossing_skew {} {
+  set crossings $::env(OUTPUT_DIR)/shift_crossing_skew.sdc
+  set channel [open $crossings w]
+  foreach {from to hold setup hold_lag setup_lag} $::shift_crossing_skew($::env(DESIGN)) {
+    set hold_uncertainty [format %.3f [expr {max(0.0, $::shift_hold_uncertainty + $hold + $::shift_crossing_margin - $hold_lag)}]]
+    set setup_uncertainty [format %.3f [expr {$::shift_setup_uncertainty + $setup + $::shift_crossing_margin + $setup_lag}]]
+    puts $channel "set_clock_uncertainty -hold $hold_uncertainty -from \[get_clocks $from\] -to \[get_clocks $to\]"
+    puts $channel "set_clock_uncertainty -setup $setup_uncertainty -from \[get_clocks $from\] -to \[get_clocks $to\]"
+  }
+  close $channel
+  read_sdc -mode shift $crossings
 }
 
 # Sign-off extracts with the kit's rules and then takes the slow corner with

@@ -92,22 +92,26 @@ set shift_crossing_hold(vendome_corr) {
   clk_core clk_reg 0.26
 }
 
-# The partition's flags from clk_adc into the clk_core synchronizers hold
-# both figures of the clk_core and clk_adc pair in the same table: clk_core
-# up to 0.28 ns later (hold at the fast corner) and up to 37.0 ns earlier
-# (setup at the slow corner, 3.0 ns of the 40 ns shift period left). The top's
-# trees bring the two clocks to the four partitions up to 0.05 ns apart. So
-# the flow times that crossing in shift with 0.28 + 0.05 ns more hold
-# uncertainty and 37.0 + 0.05 ns more setup uncertainty than the shift
-# constraints give, and its repairs put hold buffers on the flags' paths
-# until both hold. Each entry: launching clock, capturing clock, uncertainty
-# in ns.
-set shift_crossing_hold(band_correlator) {
-  clk_adc clk_core 0.38
+# The partition's flags from clk_adc into its clk_core synchronizers keep
+# both figures of that pair in the table of shift clock-pin skew: clk_core up
+# to 0.28 ns later (hold at the fast corner) and up to 37.0 ns earlier (setup
+# at the slow corner). The top lines up both clocks' port registers, and the
+# partition's clk_core tree is the deeper, so the top's trees bring clk_adc
+# to the partitions' pins after clk_core: at least 0.21 ns later at the fast
+# corner and at most 1.10 ns later at the slow corner, the shift constraints'
+# derating of the top's share of both trees included (sign-off's extraction
+# of the top laid out with these partitions). The flow times the crossing in
+# shift with the allowances, that lag and 0.03 ns of margin on top of the
+# shift constraints' 0.05 ns of hold and 1.2 ns of setup uncertainty. Each
+# entry: launching clock, capturing clock, hold and setup allowance, least
+# and greatest lag, in ns.
+set shift_crossing_skew(band_correlator) {
+  clk_adc clk_core 0.28 37.0 0.21 1.10
 }
-set shift_crossing_setup(band_correlator) {
-  clk_adc clk_core 38.25
-}
+set shift_crossing_margin 0.03
+set crossing_launch_master sg13g2_sdfrbp_1
+set shift_hold_uncertainty 0.05
+set shift_setup_uncertainty 1.2
 
 # The partition's crossings from clk_adc into clk_core: the flags that
 # u_capture launches and both stages of their synchronizers in u_crossing.

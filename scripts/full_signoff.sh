@@ -57,6 +57,7 @@ else
     "record numbers, unit bench:check-record-numbers"
     "estimator load, both grades:check-estimator-load"
     "narrow tap spacing:check-narrow-spacing"
+    "register reads:check-register-reads"
     "power breakdown, each grade:power-breakdown"
   )
   for entry in "${checks[@]}"; do
