@@ -325,3 +325,33 @@ The change that keeps the first iteration's taps in the estimator and lets a mer
      - The fit's budget left out the staged beats of each dump, which are written to the history memory ahead of the estimator, 7 cycles a dump.
      - The Estimator manual counts them: at most 3,440 cycles a block, about 31,700 in all against 50,000.
      - sign-off bench figure ``bench_fit_cycles``
+
+Review of the scan flop reduction
+---------------------------------
+
+The RTL changes that bring the top's ``clk_core`` chains within 650 flops were read against the Interface, Top level and Estimator manuals and the RTL around them after they had been written and simulated, by reading and by a directed testbench of the register port written from the Interface manual (``make check-register-reads``). The reading covered a register reset during a core access followed by a new request, a core reset while the acknowledge crosses or is held, back-to-back reads, PARAM accesses that wait for the estimator, and every cycle in which the estimator's fitted tap could differ from the old two-entry buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - SF-1
+     - serious
+     - With the register port's core read data register removed, the register side took the register file's read word, which a core reset clears. A ``rst_core_n`` pulse shorter than one ``clk_reg`` period, landing while the acknowledge crosses, left the register side's handshake standing, and ``reg_ack`` then rose over 0 where the old RTL gave the read data.
+     - The register port keeps its read data register. The flops are saved elsewhere: the estimator's band and memory bases follow from its channel register, and its read data are selected by its band rather than by a copy delayed through three registers.
+     - ``make check-register-reads``, with ``+core_reset_ns=2.3`` for the short pulse; the top's assertion that the band at the read data is the band granted
+   * - SF-2
+     - moderate
+     - The same short core reset pulse, in the old RTL and the new alike, lets a request that was dropped during the reset complete and give its acknowledge to the next request, so a read can return another address's word.
+     - None in this release. The Interface manual gives no least width of ``rst_core_n``. The case stands open in the README.
+     - ``make check-register-reads`` with ``+core_reset_ns=2.3`` fails on it at both RTLs
+   * - SF-3
+     - minor
+     - The estimator's fitted tap is taken from the ring of kept taps. When no tap waits, it reads 0 where the two-entry buffer gave a stale entry, so ``residual_tap`` takes other values in those cycles.
+     - None needed: ``residual_i`` and ``residual_q`` load only in the cycles after a model product has passed the stall check, which needs a waiting tap, and the tap is not popped before the Q product's second stage.
+     - top bench at both grades, bit for bit; ``make check-estimator-load``
