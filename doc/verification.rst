@@ -565,7 +565,7 @@ Continuous integration
 
 ``bash .ci/run`` runs the steps below in order, each even when an earlier one failed, and ends with a count of passed and failed steps. It needs nothing in ``HOME`` and starts from an empty ``build/``. Each sign-off step writes to its own folder, ``build/ci/NAME-CHECKS``. The flow closes at the fast grade (``CORE_PERIOD`` of 6.25 ns), so the placed partition that both grades' early sign-off read is that of the fast grade.
 
-.. list-table:: Steps of ``bash .ci/run`` at commit ``e5d874c``, in a new clone with an empty ``build/`` and ``HOME``
+.. list-table:: Steps of ``bash .ci/run`` at commit ``c852f41``, in a new clone with an empty ``build/`` and ``HOME``
    :header-rows: 1
 
    * - Step
@@ -576,45 +576,48 @@ Continuous integration
      - 3 s
    * - partition, standard grade
      - ``signoff run signoff/band_correlator.toml --only lock,design,bench,mutants,coverage``
-     - 2 min 14 s
+     - 1 min 57 s
    * - partition, fast grade
      - the same with ``band_correlator_160``
-     - 2 min 4 s
+     - 1 min 50 s
    * - top, standard grade
      - the same with ``vendome_corr``
-     - 5 min 24 s
+     - 6 min 13 s
    * - top, fast grade
      - the same with ``vendome_corr_160``
-     - 6 min 17 s
+     - 6 min 10 s
    * - record counter's unit bench
      - ``make check-record-numbers``
      - 1 s
+   * - estimator load, narrow tap spacing and register reads
+     - ``make check-estimator-load check-narrow-spacing check-register-reads``
+     - 34 s
    * - partition flow through global placement and scan stitching, and its equivalence
      - ``make ci-place-band equiv-band-placed``
-     - 18 s
+     - 17 s
    * - equivalence of the synthesized partition
      - ``make equiv-band``
-     - 7 s
+     - 8 s
    * - early sign-off of the placed partition, standard grade
      - ``make early-band``
-     - 23 s
+     - 21 s
    * - the same, fast grade
      - ``make early-band EARLY_GRADE=fast``
-     - 22 s
+     - 21 s
    * - top synthesis and early sign-off, standard grade
      - ``make early-top``
-     - 29 s
+     - 25 s
    * - early sign-off of the top, fast grade
      - ``make early-top EARLY_GRADE=fast``
-     - 21 s
+     - 19 s
    * - floorplan and scan check
      - ``make check-floorplan-band``
-     - 6 s
+     - 4 s
    * - removed cells
      - ``make check-removed``
      - 3 s
-   * - all 14 steps, passed
+   * - all 15 steps, passed
      -
-     - 18 min 12 s
+     - 18 min 47 s
 
-The four sign-off steps take 16 of the 18 minutes, and the top's two mutant checks, which run beside its bench and coverage checks, take 11.6 of them. Their figures equal those of the runs named in sections Partition testbench and Top-level testbench. The top's ten runs took 33.3 and 35.8 seconds of simulation together in this run. A clone placed away from the project's working area has no lock list beside it, so its lock check has nothing to compare and reports itself not applicable. The lock check passed in the runs at commits ``06022aa`` and ``e0ae073``.
+The four sign-off steps take 16 of the 19 minutes, and the top's two mutant checks, which run beside its bench and coverage checks, take most of them. Their figures equal those of the runs named in sections Partition testbench and Top-level testbench. The lock check compared the clone with the locked list and passed in all four configurations.
