@@ -505,7 +505,7 @@ The target reads both routed levels from the back end. ``FLAT_TOP_NETLIST`` and 
 Results
 ~~~~~~~
 
-These figures come from the release run of 1.4, ``make signoff`` and ``make handoff`` at commit ``e7a86c0`` in a new clone with an empty ``build/`` (Release record, section Release 1.4), the hand-off after ``2812158``, which changes only the view check's reading of the constraints. The checks are those of release 1.3 with the estimator load and narrow spacing runs added (section Project checks).
+These figures come from the release run of 1.5, ``make signoff`` and ``make handoff`` at commit ``c852f41`` in a new clone with an empty ``build/`` (Release record, section Release 1.5). The checks are those of release 1.4 with the register reads added (section Project checks).
 
 .. list-table::
    :header-rows: 1
@@ -524,37 +524,37 @@ These figures come from the release run of 1.4, ``make signoff`` and ``make hand
      - pass
    * - scan shift, placed netlist
      - 8 chains of 88 to 481 flops, pass
-     - 41 chains of 2 to 660 flops (32 of them through the partitions), pass
+     - 41 chains of 2 to 647 flops (32 of them through the partitions), pass
    * - scan shift, final netlist
-     - 8 chains of 88 to 481 flops through 618 buffers and inverters, pass
-     - 41 chains of 2 to 660 flops (18,558 in all) through 3,847 buffers and inverters, pass
+     - 8 chains of 88 to 481 flops through 679 buffers and inverters, pass
+     - 41 chains of 2 to 647 flops (18,468 in all) through 3,814 buffers and inverters, pass
    * - floorplan and scan check
      - pass
-     - FAIL: the seven ``clk_core`` chains of the top hold 659 and 660 flops against 650
+     - pass, the seven ``clk_core`` chains at 647 flops
    * - hold-buffer share of the routed DEF
-     - 1.97% (941 cells, 8,629.3 of 437,441.0 um2)
-     - 5.70% (3,512 cells, 33,116.4 of 581,464.4 um2)
+     - 2.08% (997 cells, 9,235.3 of 443,314.2 um2)
+     - 4.99% (3,074 cells, 28,687.5 of 574,344.7 um2)
    * - strict antenna deck, worst cumulative ratio
-     - 169.0, no net over 180
-     - FAIL: 196.9 at a gate inside ``u_history0``, two nets over 180, none at 200
+     - 159.6, no net over 180
+     - 159.6, no net over 180
    * - hand-off constraints, largest gap to sign-off's slack
      - 0.0 ps at both grades
      - 0.0 ps at both grades
    * - timing views, largest difference to flat timing (tolerance)
-     - 1.4 ps (5 ps)
-     - 9.1 ps (15 ps)
+     - 2.8 ps (5 ps)
+     - 9.0 ps (15 ps)
    * - handed-off LEF against release 1.3's pins and obstructions
-     - FAIL: 120 of 160 pins elsewhere along their edges
-     - FAIL: 189 of 257 pins elsewhere along their edges
+     - equal in 160 pins and the obstructions
+     - equal in 257 pins and the obstructions
    * - shift clock-pin skew at the allowed figures, worst slack
      -
-     - FAIL at both grades: fast corner -0.112 ns (``clk_adc`` 0.28 ns earlier) and -0.022 ns (``clk_core`` 0.19 ns later), on partition 1's block toggle into its synchronizer, slow corner +0.178 ns (Integration notes, section Clocks)
+     - pass at both grades: fast corner +0.020 ns (``clk_adc`` 0.28 ns earlier, on partition 0's running flag into its synchronizer), slow corner +0.164 ns (``clk_adc`` 37.0 ns later, on partition 1's block toggle) (Integration notes, section Clocks)
    * - flat timing, worst of both modes
-     - standard grade setup +1.181 ns (func, slow), fast grade +0.190 ns, hold +0.052 ns (fast), port register skew 0.143 ns against 0.250 ns, shift reset 1.485 ns to the pins against 1.9 ns and 3.844 ns inside against 4.0 ns
+     - standard grade setup +1.128 ns (func, slow), fast grade +0.137 ns, hold +0.057 ns (fast), port register skew 0.191 ns against 0.250 ns, shift reset 1.414 ns to the pins against 1.9 ns and 3.476 ns inside against 4.0 ns
      -
-   * - estimator load and narrow spacing
+   * - estimator load, narrow spacing and register reads
      -
-     - pass: longest block 5,301 cycles with 80 channels at both grades and band 0 alone, a0 + a1 about 1.07 times the prompt average at spacing 409
+     - pass: longest block 5,301 cycles with 80 channels at both grades and band 0 alone, a0 + a1 1.06 to 1.09 times the prompt average at spacing 409, 285 register reads across 184 resets
 
 Flat timing covers both levels together, so its figures stand in one row. Each check's bad input failed as it should in the same run: both broken chains with 9 wrong bits, the copies with a cut reset with ``tap_valid`` and ``meas_valid`` unknown while the reset was asserted, the antenna case at 245 and the constraints without their early derate. These checks run without cell timing, so they show the order and length of the chains and the reset of every handshake output, and not the margins that the clock tree and hold buffers give.
 

@@ -476,3 +476,13 @@ One row for each run that decided something, in order. Slack is setup at the slo
      - 0
      - 437,778 um2 partition, 584,698 um2 top
      - Release record, Release 1.4
+   * - release 1.5, ``make signoff RECORD=1`` of all four configurations (new clone)
+     - ``c852f41``
+     - sign-off, every check (tops open on rtl)
+     - fast grade: partition +0.561 ns, top +0.155 ns
+     - 0
+     - +0.063 ns, +0.052 ns
+     - 0 (1 and 201)
+     - 0
+     - 443,652 um2 partition, 578,073 um2 top
+     - Release record, Release 1.5
