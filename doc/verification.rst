@@ -294,6 +294,10 @@ Of the mutants that the sign-off check draws over the whole top level, partition
      - ten with ``code_lengths`` and ``number_resets``
      - 30 of 30, one proved equivalent (30 of 30 by the design's own)
      - 19 of 20, two proved equivalent (18 of 20 by the design's own)
+   * - release run of 1.5 at commit ``c852f41``, both grades (``make signoff``)
+     - ten with ``code_lengths`` and ``number_resets``
+     - 30 of 30 (30 of 30 by the design's own)
+     - 19 of 20 (18 of 20 by the design's own), the survivor ``u_estimator.state_requested`` never reset
 
 The mutant of band 1's ``tap_receiver`` with ``dump_generation`` stuck at 1 survived the checks up to commit ``348619e``, because no run enabled a channel of band 1 twice without a core reset between. ``record_numbers`` does so with channel 33, and band 1 then drops the dumps of generation 0, so the channel's records stop. It is caught at both grades by the design's own runs.
 
