@@ -4,7 +4,7 @@ Vendome-CORR is the multipath-mitigating correlator bank of a geodetic reference
 
 ![Routed top level of revision 2: partitions 0 and 1, the top region with its memory column, partitions 2 and 3](runs/vendome_corr_routed.png)
 
-**Status: release 1.5 is revision 2 with the estimator change of 1.4 and the four targets that 1.4's layout missed brought back, and its release run was made from commit `c852f41` in a new clone with an empty `build/` and `HOME`. Sign-off gives SIGNOFF PASS for the partition at both grades and SIGNOFF OPEN for the top at both grades on its rtl check alone, which stands under a `tool:` row. All 23 of the project's own checks pass, among them the four that release 1.4 failed (the top's scan chains, the stricter antenna deck, the shift clock-pin skew at both grades, and the hand-off's LEF check against release 1.3's pins) (section Release 1.5).** Revision 2 has one RTL and one layout a level, closed at 160 MHz and signed off at the standard grade of 137.5 MHz (`signoff/band_correlator.toml`, `signoff/vendome_corr.toml`) and at the fast grade of 160 MHz (`signoff/band_correlator_160.toml`, `signoff/vendome_corr_160.toml`). It holds ECO 1 of release 1.3 (record sequence numbers, ID `0x5643_0002`) in its RTL, an input stage in front of every top memory, a registered address decode in the register file, and, since `3bf5345`, an estimator that keeps the taps of a fit's first iteration, so that the tap link is never held for a whole fit, with the amplitude step resetting to 8 (Estimator load record in `runs/`). Both levels keep release 1.3's outlines, pins and pin order.
+**Status: release 1.5 is revision 2 with the estimator change of 1.4 and the four targets that 1.4's layout missed brought back, and its release run was made from commit `c852f41` in a new clone with an empty `build/` and `HOME`. Sign-off gives SIGNOFF PASS for the partition at both grades and SIGNOFF OPEN for the top at both grades on its rtl check alone, which stands under a `tool:` row. All 23 of the project's own checks pass (section Release 1.5), among them the four that release 1.4 failed: the top's scan chains, the stricter antenna deck, the shift clock-pin skew at both grades, and the hand-off's LEF check against release 1.3's pins.** Revision 2 has one RTL and one layout a level, closed at 160 MHz and signed off at the standard grade of 137.5 MHz (`signoff/band_correlator.toml`, `signoff/vendome_corr.toml`) and at the fast grade of 160 MHz (`signoff/band_correlator_160.toml`, `signoff/vendome_corr_160.toml`). It holds ECO 1 of release 1.3 (record sequence numbers, ID `0x5643_0002`) in its RTL, an input stage in front of every top memory, a registered address decode in the register file, and, since `3bf5345`, an estimator that keeps the taps of a fit's first iteration, so that the tap link is never held for a whole fit, with the amplitude step resetting to 8 (Estimator load record in `runs/`). Both levels keep release 1.3's outlines, pins and pin order.
 
 Release 1.3 is rebuilt from its own commit: `git checkout bee9444`, then its README's steps. Its ECO stage stays in `eco/` (the cone finder, the stage's make include and script, and the RTL and testbench patches), outside the build and CI; it runs at `bee9444`, whose Makefile includes it. The configuration `vendome_corr_eco1` is not part of revision 2.
 
