@@ -468,7 +468,7 @@ The RTL of commit ``3bf5345`` was taken from ``git archive`` into a folder under
 Antenna, strict deck
 ~~~~~~~~~~~~~~~~~~~~
 
-The kit's antenna deck lets a diode protect its net on every layer once any metal joins them, so a net that reaches its diode only through a higher metal passes on the lower layers. ``check-antenna-strict`` writes a copy of the deck at run time in which a diode of more than 0.16 um2 counts only on the layers that already reach it, and lowers the deck's listing threshold to a ratio of 100, so that every net from 100 upwards is listed with its ratios. ``scripts/antenna_summary.py`` gives the worst cumulative ratio on each layer and counts the nets at the limit of 200 and over 220, the ratio that may stand. It fails on a net over 220 and on any item of another antenna rule.
+The kit's antenna deck lets a diode protect its net on every layer once any metal joins them, so a net that reaches its diode only through a higher metal passes on the lower layers. ``check-antenna-strict`` writes a copy of the deck at run time in which a diode of more than 0.16 um2 counts only on the layers that already reach it, and lowers the deck's listing threshold to a ratio of 100, so that every net from 100 upwards is listed with its ratios. ``scripts/antenna_summary.py`` gives the worst cumulative ratio on each layer and counts the nets at the limit of 200 and over 180, the bar that the check holds both levels to. It fails on a net over 180 and on any item of another antenna rule.
 
 Abstract metal
 ~~~~~~~~~~~~~~
