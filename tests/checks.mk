@@ -510,7 +510,9 @@ check-estimator-load-20:
 check-narrow-spacing:
 	$(call TOP_CHECK_RUN,narrow_spacing,narrow_spacing,)
 
-# reads of ID, the settings and unused addresses after reset, after writes and back to back, and around
-# register and core resets swept from before the launch to after the acknowledge
+# reads of ID, the settings and unused addresses after reset, after writes and back to back, around
+# register and core resets swept from before the launch to after the acknowledge, and around pulses of
+# 4.5 to 19.5 ns that drop a read, with every acknowledge timed, at both grades
 check-register-reads:
 	$(call TOP_CHECK_RUN,register_reads,register_reads,)
+	$(call TOP_CHECK_RUN,register_reads_fast,register_reads,+period_ns=6.25)

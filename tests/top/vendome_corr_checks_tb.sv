@@ -659,6 +659,12 @@ module vendome_corr_checks_tb;
   int register_resets = 0;
   int core_resets = 0;
   int resets_waiting = 0;
+  string trial_note = "";
+  bit read_wrong = 1'b0;
+  bit rise_timed = 1'b0;
+  int wrong_reads = 0;
+  int stray_acknowledges = 0;
+  int early_acknowledges = 0;
 
   // The sample reset is held, so no block is written and STATUS, DROPPED and BLOCKCYC stay at 0.
   function automatic bit [31:0] register_value(bit [15:0] address);
@@ -670,16 +676,119 @@ module vendome_corr_checks_tb;
   always @(negedge clk_reg) begin
     if (watch_port) begin
       if (reg_ack !== 1'b0 && (rst_reg_n !== 1'b1 || rst_core_n !== 1'b1)) begin
-        fail($sformatf("reg_ack is %b during a reset", reg_ack));
+        fail($sformatf("reg_ack is %b during a reset%s", reg_ack, trial_note));
       end else if (reg_ack !== 1'b0 && reg_ack !== 1'b1) begin
-        fail("reg_ack is unknown");
+        fail({"reg_ack is unknown", trial_note});
       end else if (reg_ack === 1'b1 && !request_open) begin
-        fail("reg_ack is high with no request");
+        fail({"reg_ack is high with no request", trial_note});
       end else if (reg_ack === 1'b1 && read_open && reg_rdata !== read_expected) begin
-        fail($sformatf("read of 0x%04h gives 0x%08h, expected 0x%08h", read_address, reg_rdata, read_expected));
+        if (!read_wrong) wrong_reads++;
+        read_wrong = 1'b1;
+        fail($sformatf("read of 0x%04h gives 0x%08h, expected 0x%08h%s", read_address, reg_rdata, read_expected,
+                       trial_note));
       end
     end
   end
+
+  // acknowledge latency, in rising clk_reg edges from the first that samples reg_req high to the one at
+  // which reg_ack rises, both included
+  localparam int CORE_CYCLES = 6;
+  localparam longint NEVER = longint'(1) << 40;
+
+  longint reg_edges = 0;
+  real reg_rise_time = 0.0;
+  real core_rise_time = 0.0;
+  longint request_edge = 0;
+  longint core_pass_edge = NEVER;
+  longint register_pass_edge = NEVER;
+  longint core_release_edge = 0;
+  longint register_release_edge = 0;
+  int core_high_edges = 0;
+  int register_high_edges = 0;
+  int acknowledges_timed = 0;
+  int latency_kind = -1;
+  longint latency_event_edge = 0;
+  int latency_least [3][5];
+  int latency_most [3][5];
+  int latency_count [3][5];
+
+  always @(posedge clk_reg) begin
+    reg_edges++;
+    reg_rise_time = $realtime;
+    if (reg_req === 1'b1 && request_edge == 0) request_edge = reg_edges;
+    if (rst_reg_n === 1'b1) begin
+      register_high_edges++;
+      if (register_high_edges == 5) register_pass_edge = reg_edges;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    core_rise_time = $realtime;
+    if (rst_core_n === 1'b1) begin
+      core_high_edges++;
+      if (core_high_edges == 2) core_pass_edge = reg_edges + 3;
+    end
+  end
+
+  // A pulse can lie between two clock edges, so the counts restart on the reset's own edge.
+  always @(negedge rst_reg_n) begin
+    register_high_edges = 0;
+    register_pass_edge = NEVER;
+  end
+
+  always @(negedge rst_core_n) begin
+    core_high_edges = 0;
+    core_pass_edge = NEVER;
+  end
+
+  always @(posedge rst_reg_n) register_release_edge = reg_edges;
+  always @(posedge rst_core_n) core_release_edge = reg_edges;
+
+  // judged 0.1 ns after the rise, past any glitch between two flops of one edge
+  always @(posedge reg_ack) begin
+    #0.1;
+    if (watch_port && reg_ack === 1'b1) time_acknowledge();
+  end
+
+  // The register side passes a request to the core no earlier than one edge after it first samples it, the
+  // fifth edge at which rst_reg_n is high and the third edge after the second rising clk_core edge at which
+  // rst_core_n is high. The core's cycles and the three edges of the return follow.
+  function automatic void time_acknowledge();
+    longint pass_edge;
+    longint earliest;
+    int latency;
+    int cycle;
+    if (!ack_awaited || reg_req !== 1'b1) begin
+      stray_acknowledges++;
+      fail($sformatf("reg_ack rises at rising clk_reg edge %0d with no request open%s", reg_edges, trial_note));
+      return;
+    end
+    pass_edge = request_edge + 1;
+    if (core_pass_edge > pass_edge) pass_edge = core_pass_edge;
+    if (register_pass_edge > pass_edge) pass_edge = register_pass_edge;
+    earliest = pass_edge + longint'($floor((CORE_CYCLES - 1) * core_period / REG_PERIOD)) + 3;
+    latency = int'(reg_edges - request_edge + 1);
+    acknowledges_timed++;
+    rise_timed = 1'b1;
+    if (pass_edge >= NEVER || reg_edges < earliest) early_acknowledges++;
+    if (pass_edge >= NEVER) begin
+      fail($sformatf("0x%04h acknowledged after %0d cycles, before the register side can take a request%s", reg_addr,
+                     latency, trial_note));
+    end else if (reg_edges < earliest) begin
+      fail($sformatf("0x%04h acknowledged after %0d cycles, the earliest is %0d%s", reg_addr, latency,
+                     earliest - request_edge + 1, trial_note));
+    end
+    if (latency_kind < 0) return;
+    cycle = int'(request_edge - latency_event_edge);
+    if (cycle < 1 || cycle > 4) return;
+    if (latency_count[latency_kind][cycle] == 0 || latency < latency_least[latency_kind][cycle]) begin
+      latency_least[latency_kind][cycle] = latency;
+    end
+    if (latency_count[latency_kind][cycle] == 0 || latency > latency_most[latency_kind][cycle]) begin
+      latency_most[latency_kind][cycle] = latency;
+    end
+    latency_count[latency_kind][cycle]++;
+  endfunction
 
   // requests are raised and dropped on falling edges of clk_reg
   task automatic raise_request(bit write, bit [15:0] address, bit [31:0] data);
@@ -687,6 +796,9 @@ module vendome_corr_checks_tb;
     reg_addr = address;
     reg_wdata = data;
     reg_req = 1'b1;
+    request_edge = 0;
+    rise_timed = 1'b0;
+    read_wrong = 1'b0;
     request_open = 1'b1;
     ack_awaited = 1'b1;
     read_open = !write;
@@ -706,6 +818,7 @@ module vendome_corr_checks_tb;
       waited++;
     end
     if (ack_awaited) begin
+      if (!rise_timed) fail($sformatf("0x%04h taken by a reg_ack that did not rise for it%s", reg_addr, trial_note));
       ack_awaited = 1'b0;
       reg_req = 1'b0;
       if (read_open) reads_checked++;
@@ -776,6 +889,236 @@ module vendome_corr_checks_tb;
     if (!hold) checked_read(second);
   endtask
 
+  // short reset pulses
+  localparam real EDGE_MARGIN = 0.2;
+  localparam bit [15:0] DROPPED_ADDRESS [6] = '{REG_ID, REG_STEPS, REG_LOOPS, REG_SPACING23, REG_SPACING01, REG_ID};
+  localparam bit [15:0] NEXT_ADDRESS [6] = '{REG_STEPS, REG_ID, REG_SPACING01, REG_LOOPS, REG_STATUS, REG_SPACING23};
+  localparam bit NEXT_WRITE [6] = '{1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b1};
+  localparam string RESET_END [3] = '{"rst_core_n ends", "rst_reg_n ends", "the later of the two ends"};
+
+  int short_trials [3] = '{0, 0, 0};
+  real release_phase_least = REG_PERIOD;
+  real release_phase_most = 0.0;
+  real core_offset_least = REG_PERIOD;
+  real core_offset_most = 0.0;
+
+  // A pulse holds the falling clk_reg edge of its first cycle and ends before the next rising edge, or with
+  // across set, in the first half of the cycle after it. Its release lies in this window after the
+  // first cycle's rising edge.
+  function automatic real earliest_release(real width, bit across);
+    if (across) return REG_PERIOD + EDGE_MARGIN;
+    return (width > 10.0 ? width : 10.0) + EDGE_MARGIN;
+  endfunction
+
+  function automatic real latest_release(real width, bit across);
+    if (across) return 10.0 + width - EDGE_MARGIN;
+    return (width < 10.0 ? 10.0 + width : REG_PERIOD) - EDGE_MARGIN;
+  endfunction
+
+  function automatic real edge_distance(real moment, real edge_time, real period);
+    real phase;
+    phase = moment - edge_time;
+    phase -= period * $floor(phase / period);
+    return phase < period - phase ? phase : period - phase;
+  endfunction
+
+  // A reset edge within 50 ps of a clock edge is moved 100 ps later, so that the bench and the
+  // synchronizers take the same order of the two.
+  function automatic real clear_of_edges(real moment);
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      if (edge_distance(moment, core_rise_time, core_period) < 0.05
+          || edge_distance(moment, reg_rise_time, REG_PERIOD) < 0.05) moment += 0.1;
+    end
+    return moment;
+  endfunction
+
+  // With offset below zero the release is placed at phase of the window, otherwise offset after the
+  // first rising clk_core edge that puts it in the window.
+  function automatic void place_pulse(real first_rise, real width, bit across, real phase, real offset,
+                                      output real rise_time, output real release_time);
+    real low;
+    real high;
+    real edge_time;
+    low = earliest_release(width, across);
+    high = latest_release(width, across);
+    rise_time = first_rise;
+    if (offset < 0.0) begin
+      release_time = clear_of_edges(rise_time + low + (high - low) * phase);
+      return;
+    end
+    forever begin
+      edge_time = core_rise_time + core_period * $ceil((rise_time + low - offset - core_rise_time) / core_period);
+      if (edge_time + offset < rise_time + high) begin
+        release_time = edge_time + offset;
+        return;
+      end
+      rise_time += REG_PERIOD;
+    end
+  endfunction
+
+  task automatic core_pulse(real start, real stop);
+    #(start - $realtime);
+    rst_core_n = 1'b0;
+    settings_now = SETTINGS_RESET;
+    core_resets++;
+    #(stop - start);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic register_pulse(real start, real stop);
+    #(start - $realtime);
+    rst_reg_n = 1'b0;
+    register_resets++;
+    #(stop - start);
+    rst_reg_n = 1'b1;
+  endtask
+
+  task automatic await_acknowledge_low();
+    int waited = 0;
+    while (reg_ack !== 1'b0) begin
+      if (waited == 100) begin
+        fail({"reg_ack stays high after the reset", trial_note});
+        finish_run();
+      end
+      @(negedge clk_reg);
+      waited++;
+    end
+  endtask
+
+  // A read is raised age cycles before the falling edge inside the pulse and dropped on that edge. Once
+  // reg_ack is seen low after the pulse, delay cycles pass before a request to another address.
+  task automatic short_reset_trial(int kind, real width, bit across, real phase, real offset, int age, int delay,
+                                  int pair);
+    bit [15:0] dropped;
+    bit [15:0] next;
+    bit write;
+    bit [31:0] data;
+    real rise_time;
+    real release_time;
+    real core_start;
+    real core_stop;
+    real register_start;
+    real register_stop;
+    real last_release;
+    real core_offset;
+    real release_phase;
+    string pulse_note;
+    dropped = DROPPED_ADDRESS[pair];
+    next = NEXT_ADDRESS[pair];
+    write = NEXT_WRITE[pair];
+    data = 32'(short_trials[kind] + 1) * 32'h0105_0709 ^ 32'h0A5C_3E61;
+    if (!write && next >= REG_STEPS && next <= REG_LOOPS) checked_write(next, ~data);
+
+    // pulse placement
+    @(negedge clk_reg);
+    place_pulse(reg_rise_time + REG_PERIOD * age, width, across, phase, offset, rise_time, release_time);
+    core_start = clear_of_edges(release_time - width);
+    core_stop = release_time;
+    register_start = core_start;
+    register_stop = core_stop;
+    if (kind == 2 && pair % 2 == 0) begin
+      register_start = core_start + width / 2.0;
+      register_stop = release_time + 1.7;
+      if (!across && register_stop > rise_time + REG_PERIOD - EDGE_MARGIN) begin
+        register_stop = rise_time + REG_PERIOD - EDGE_MARGIN;
+      end
+    end else if (kind == 2) begin
+      register_start = core_start - 1.3;
+      if (!across && register_start < rise_time + EDGE_MARGIN) register_start = rise_time + EDGE_MARGIN;
+      register_stop = release_time - width / 3.0;
+    end
+    register_start = clear_of_edges(register_start);
+    register_stop = clear_of_edges(register_stop);
+    last_release = kind == 1 || (kind == 2 && register_stop > core_stop) ? register_stop : core_stop;
+    core_offset = last_release - core_rise_time;
+    core_offset -= core_period * $floor(core_offset / core_period);
+    release_phase = last_release - rise_time;
+    release_phase -= REG_PERIOD * $floor(release_phase / REG_PERIOD);
+    if (release_phase < release_phase_least) release_phase_least = release_phase;
+    if (release_phase > release_phase_most) release_phase_most = release_phase;
+    if (core_offset < core_offset_least) core_offset_least = core_offset;
+    if (core_offset > core_offset_most) core_offset_most = core_offset;
+    pulse_note = $sformatf(" (rising clk_reg edge at %0.3f ns", rise_time);
+    if (kind != 1) begin
+      pulse_note = {pulse_note, $sformatf(", rst_core_n low from %0.3f to %0.3f ns after it", core_start - rise_time,
+                                          core_stop - rise_time)};
+    end
+    if (kind != 0) begin
+      pulse_note = {pulse_note, $sformatf(", rst_reg_n low from %0.3f to %0.3f ns after it", register_start - rise_time,
+                                          register_stop - rise_time)};
+    end
+    pulse_note = {pulse_note, $sformatf(", released %0.3f ns after a rising clk_core edge", core_offset),
+                  $sformatf(", read of 0x%04h dropped %0d cycle%s after it was raised", dropped, age,
+                            age == 1 ? "" : "s")};
+    trial_note = {pulse_note, ")"};
+
+    // dropped read and pulse
+    while ($realtime < rise_time + 10.0 - REG_PERIOD * age - 1.0) @(negedge clk_reg);
+    raise_request(1'b0, dropped, 32'd0);
+    fork
+      if (kind != 1) core_pulse(core_start, core_stop);
+      if (kind != 0) register_pulse(register_start, register_stop);
+      begin
+        repeat (age) @(negedge clk_reg);
+        if (rst_core_n !== 1'b0 && rst_reg_n !== 1'b0) begin
+          fail({"bench: the read was dropped outside the reset", trial_note});
+        end
+        reg_req = 1'b0;
+        ack_awaited = 1'b0;
+        read_open = 1'b0;
+        request_open = 1'b0;
+      end
+    join
+    short_trials[kind]++;
+
+    // next request, raised with reg_ack low
+    @(negedge clk_reg);
+    await_acknowledge_low();
+    repeat (delay) @(negedge clk_reg);
+    await_acknowledge_low();
+    latency_kind = kind;
+    latency_event_edge = kind == 1 || (kind == 2 && register_release_edge > core_release_edge) ? register_release_edge
+                                                                                              : core_release_edge;
+    trial_note = {pulse_note, $sformatf(", %s of 0x%04h raised in cycle %0d after the release)",
+                                        write ? "write" : "read", next, reg_edges - latency_event_edge + 1)};
+    raise_request(write, next, data);
+    complete_request();
+    latency_kind = -1;
+    if (write) checked_read(next);
+    trial_note = "";
+  endtask
+
+  // Pulses across a rising clk_reg edge are released in the first half of a cycle, so a request can be
+  // raised in the first cycle after them.
+  task automatic short_reset_sweep(int kind);
+    real widths [10] = '{4.5, 6.0, 8.3, 10.5, 12.0, 14.0, 16.0, 12.0, 16.0, 19.5};
+    real offsets [3];
+    int trial = 0;
+    offsets = '{0.1, 0.35 * core_period, 0.7 * core_period};
+    foreach (widths[w]) begin
+      for (int placement = 0; placement < 7; placement++) begin
+        for (int delay = 0; delay < 5; delay++) begin
+          short_reset_trial(kind, widths[w], w >= 7, (placement + 0.5) / 4.0,
+                            placement < 4 ? -1.0 : offsets[placement - 4], 1 + trial % 4, delay, (trial / 4) % 6);
+          trial++;
+        end
+      end
+    end
+  endtask
+
+  function automatic string latency_figures(int kind);
+    string text = "";
+    for (int cycle = 1; cycle <= 4; cycle++) begin
+      if (latency_count[kind][cycle] == 0) begin
+        text = {text, $sformatf(", cycle %0d: none", cycle)};
+      end else begin
+        text = {text, $sformatf(", cycle %0d: %0d to %0d (%0d)", cycle, latency_least[kind][cycle],
+                                latency_most[kind][cycle], latency_count[kind][cycle])};
+      end
+    end
+    return text.substr(2, text.len() - 1);
+  endfunction
+
   task automatic test_register_reads();
     localparam int STEPS = 46;
     bit [15:0] simple [$] = '{REG_ID, REG_STATUS, REG_DROPPED, REG_BLOCKCYC, REG_STEPS, REG_SPACING01,
@@ -839,11 +1182,27 @@ module vendome_corr_checks_tb;
     $display("register reads: %0d reads checked, %0d register resets and %0d core resets of %0.1f ns",
              reads_checked, register_resets, core_resets, core_reset_ns);
     $display("register reads: %0d of the resets started while a read waited for reg_ack", resets_waiting);
+
+    // short pulses that drop a read
+    for (int kind = 0; kind < 3; kind++) short_reset_sweep(kind);
+    foreach (simple[i]) checked_read(simple[i]);
+    $display("%s", $sformatf({"register reads: %0d core, %0d register and %0d overlapping pulses of 4.5 to 19.5 ns,",
+                              " released %0.3f to %0.3f ns after a rising clk_reg edge and %0.3f to %0.3f ns after a",
+                              " rising clk_core edge"}, short_trials[0], short_trials[1], short_trials[2],
+                             release_phase_least, release_phase_most, core_offset_least, core_offset_most));
+    $display("register reads: %0d reads checked in all, %0d acknowledges timed, clk_core period %0.3f ns",
+             reads_checked, acknowledges_timed, core_period);
+    $display("register reads: %0d acknowledges too early, %0d with no request open and %0d reads with a wrong word",
+             early_acknowledges, stray_acknowledges, wrong_reads);
+    for (int kind = 0; kind < 3; kind++) begin
+      $display("register reads: latency after %s, by the cycle the request is raised in, %s", RESET_END[kind],
+               latency_figures(kind));
+    end
   endtask
 
   initial begin
     real limit_us;
-    limit_us = test_name == "narrow_spacing" ? 5000.0 : test_name == "register_reads" ? 500.0 : 2500.0;
+    limit_us = test_name == "narrow_spacing" ? 5000.0 : test_name == "register_reads" ? 2000.0 : 2500.0;
     fork
       begin
         #(limit_us * 1000.0);
