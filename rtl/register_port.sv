@@ -39,6 +39,7 @@ module register_port (
   logic        register_running;
   logic        busy;
   logic        abandoned;
+  logic        armed;
   logic        acknowledge_level;
   logic [31:0] read_data_core;
   logic        withdrawn;
@@ -62,20 +63,21 @@ module register_port (
   end
 
   // core state seen from the register side
-  sync_2ff u_core_running (
-    .clk(clk_reg),
-    .rst_n(rst_reg_n),
-    .d(rst_core_n),
-    .q(core_running)
-  );
-
-  // reg_ack is masked by a reset synchronizer of its own, so that it falls as soon as a core
-  // reset starts. the handshake flops are cleared a few cycles later, and synchronously.
+  // a core reset first clears a reset synchronizer of its own, which masks reg_ack at once and
+  // stays low for two clk_reg edges after the reset however short it was, so the handshake
+  // flops see every core reset and are cleared synchronously
   reset_sync u_core_alive (
     .clk(clk_reg),
     .rst_in_n(rst_core_n),
     .scan_mode(scan_mode),
     .rst_out_n(core_alive)
+  );
+
+  sync_2ff u_core_running (
+    .clk(clk_reg),
+    .rst_n(rst_reg_n),
+    .d(core_alive),
+    .q(core_running)
   );
 
   sync_2ff u_acknowledge_sync (
@@ -121,7 +123,8 @@ module register_port (
     end
   end
 
-  assign reg_ack = acknowledge_held & core_alive;
+  // core_running keeps reg_ack masked from the end of the core reset until the clear is made
+  assign reg_ack = acknowledge_held & core_alive & core_running;
 
   // core side: crossings
   sync_2ff u_request_sync (
@@ -131,19 +134,31 @@ module register_port (
     .q(request_seen)
   );
 
+  // the register side is down while it is reset or clears the handshake after a core reset.
+  // this synchronizer has no reset, so after a core reset it still holds real samples.
   sync_2ff u_register_running (
     .clk(clk_core),
-    .rst_n(rst_core_n),
-    .d(rst_reg_n),
+    .rst_n(1'b1),
+    .d(core_running),
     .q(register_running)
   );
 
   // core side: access
   assign withdrawn = !request_seen || !register_running;
 
+  // after its own reset the core takes a request only once it has seen the register side down,
+  // so it performs only what the register side launched after its clear
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      armed <= 1'b0;
+    end else if (!register_running) begin
+      armed <= 1'b1;
+    end
+  end
+
   clock_gate u_access_gate (
     .clk(clk_core),
-    .enable(!busy && !acknowledge_level && request_seen && register_running),
+    .enable(armed && !busy && !acknowledge_level && request_seen && register_running),
     .scan_en(scan_en),
     .gated_clk(access_clk)
   );
@@ -185,7 +200,7 @@ module register_port (
         if (withdrawn) begin
           acknowledge_level <= 1'b0;
         end
-      end else if (request_seen && register_running) begin
+      end else if (armed && request_seen && register_running) begin
         busy <= 1'b1;
         abandoned <= 1'b0;
         access_start <= 1'b1;

@@ -69,8 +69,8 @@ reason = "a core reset masks reg_ack at once, through a reset synchronizer in th
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_register_port.request_level", "u_register_port.acknowledge_level", "u_reset_core.stage2", "u_reset_reg.stage2"]
-reason = "the request and acknowledge levels of the register handshake, and each domain's reset state seen from the other, cross alone through two flops and are read only as synchronous levels"
+from = ["u_register_port.request_level", "u_register_port.acknowledge_level", "u_register_port.core_running"]
+reason = "the request and acknowledge levels of the register handshake, and the register side's running state seen from the core, cross alone through two flops and are read only as synchronous levels"
 
 [[crossing]]
 scheme = "qualified"
