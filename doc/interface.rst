@@ -129,7 +129,7 @@ Samples are counted in blocks of 2,048. The first block after the end of a sampl
 Register port
 -------------
 
-The register port is a four-phase handshake in the ``clk_reg`` domain. The requester drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, and holds all four until ``reg_ack`` rises. Read data is valid on ``reg_rdata`` while ``reg_ack`` is high. The requester then lowers ``reg_req``, and the block lowers ``reg_ack``. A new request may be raised once ``reg_ack`` is low. The latency from ``reg_req`` to ``reg_ack`` is not fixed. It is counted in rising ``clk_reg`` edges, from the first at which ``reg_req`` is high to the one at which ``reg_ack`` rises, both included, which is the number of falling edges that a requester driving and sampling on falling edges waits after the one on which it raises ``reg_req``. The register side takes two ``clk_reg`` cycles to capture the request and pass it to the core, and three to return the acknowledge. In between, the core takes the number of core cycles in the table, counted as the ``clk_core`` edges from the first that samples the request to the one that raises the acknowledge for the register side, both included. An access that sends a message also waits for the band's update link, and a PARAM access of a fitted channel waits until the estimator is idle. A read of ID, STATUS, DROPPED, BLOCKCYC or a setting therefore takes 6 ``clk_reg`` cycles with ``clk_core`` at 160 MHz, and 6 or 7 at 137.5 MHz, depending on the phase of the clocks. A request raised soon after ``reg_ack`` falls takes longer, because the register side holds it until it has seen the acknowledge of the previous access low, three ``clk_core`` edges and then two ``clk_reg`` edges after ``reg_ack`` falls. A request counts as raised in the n-th cycle after an event when the n-th rising ``clk_reg`` edge after the event is the first to sample it. Raised in the first cycle in which ``reg_ack`` is low (on the falling edge at which a requester on falling edges first sees it low), a request takes one cycle more at 160 MHz and one or two more at 137.5 MHz. Raised in the second, it takes up to one more at 137.5 MHz and no more at 160 MHz, and raised later it takes the cycles given above. After a reset the register side passes a request to the core no earlier than the fifth rising ``clk_reg`` edge at which ``rst_reg_n`` is high, and no earlier than the third rising ``clk_reg`` edge after the second rising ``clk_core`` edge at which ``rst_core_n`` is high, because each reset passes two synchronizers in a row. A request raised in the first cycle after ``rst_reg_n`` ends therefore takes three cycles more, in the second two more and in the third one more. One raised in the first cycle after ``rst_core_n`` ends takes one or two more and in the second up to one more, depending on when the reset ends against the two clocks. A request raised later after either reset takes the cycles given above.
+The register port is a four-phase handshake in the ``clk_reg`` domain. The requester drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, and holds all four until ``reg_ack`` rises. Read data is valid on ``reg_rdata`` while ``reg_ack`` is high. The requester then lowers ``reg_req``, and the block lowers ``reg_ack``. A new request may be raised once ``reg_ack`` is low. The latency from ``reg_req`` to ``reg_ack`` is not fixed. It is counted in rising ``clk_reg`` edges, from the first at which ``reg_req`` is high to the one at which ``reg_ack`` rises, both included, which is the number of falling edges that a requester driving and sampling on falling edges waits after the one on which it raises ``reg_req``. The register side takes two ``clk_reg`` cycles to capture the request and pass it to the core, and three to return the acknowledge. In between, the core takes the number of core cycles in the table, counted as the ``clk_core`` edges from the first that samples the request to the one that raises the acknowledge for the register side, both included. An access that sends a message also waits for the band's update link, and a PARAM access of a fitted channel waits until the estimator is idle. A read of ID, STATUS, DROPPED, BLOCKCYC or a setting therefore takes 6 ``clk_reg`` cycles with ``clk_core`` at 160 MHz, and 6 or 7 at 137.5 MHz, depending on the phase of the clocks. A request raised soon after ``reg_ack`` falls takes longer, because the register side holds it until it has seen the acknowledge of the previous access low, three ``clk_core`` edges and then two ``clk_reg`` edges after ``reg_ack`` falls. A request counts as raised in the n-th cycle after an event when the n-th rising ``clk_reg`` edge after the event is the first to sample it. Raised in the first cycle in which ``reg_ack`` is low (on the falling edge at which a requester on falling edges first sees it low), a request takes one cycle more at 160 MHz and one or two more at 137.5 MHz. Raised in the second, it takes up to one more at 137.5 MHz and no more at 160 MHz, and raised later it takes the cycles given above. After a reset the register side passes a request to the core no earlier than the fifth rising ``clk_reg`` edge at which ``rst_reg_n`` is high, and no earlier than the fifth rising ``clk_reg`` edge after the second rising ``clk_core`` edge at which ``rst_core_n`` is high, because the register reset passes two synchronizers in a row and the core reset three. A request raised in the first cycle after ``rst_reg_n`` ends therefore takes three cycles more, in the second two more and in the third one more. One raised in the first cycle after ``rst_core_n`` ends takes three or four more, in the second two or three more, in the third one or two more and in the fourth up to one more, depending on when the reset ends against the two clocks. A request raised later after either reset takes the cycles given above.
 
 .. list-table::
    :header-rows: 1
@@ -277,7 +277,7 @@ Each reset is asserted asynchronously and released synchronously in its own doma
    * - ``rst_adc_n``
      - Sample capture stops. Each partition sees its sample stream stop, abandons a pass in progress without storing it, discards every channel's epoch in progress (no dump is sent for an epoch that spans the gap), sends a gap notice that sets STATUS bits [3:0] if a block has been written since the previous sample reset, and waits. After the reset ends, the first block is written and not processed, and processing resumes with the second. Dumps resume at each channel's next full epoch. NCO phases do not advance over the gap. Record numbering continues.
    * - ``rst_core_n``
-     - Every channel is disabled with generation 0 and its configuration marked unwritten, the estimator stops, pending fits, updates and records are dropped, and ``meas_valid`` is low. STATUS, DROPPED and BLOCKCYC are cleared and the settings take their reset values. Record numbering restarts (section Measurement stream). A register access in progress is dropped. A request that is still held high once both the core and register resets have ended is taken as a new request and acknowledged.
+     - Every channel is disabled with generation 0 and its configuration marked unwritten, the estimator stops, pending fits, updates and records are dropped, and ``meas_valid`` is low. STATUS, DROPPED and BLOCKCYC are cleared and the settings take their reset values. Record numbering restarts (section Measurement stream). A register access in progress is dropped, and a request that is lowered during the reset is not performed after it. A request that is still held high once both the core and register resets have ended is taken as a new request and acknowledged.
    * - ``rst_reg_n``
      - The register port's flops are cleared and ``reg_ack`` is low. An access that the core had already begun is completed in the core but is not acknowledged. The core is otherwise unaffected, and record numbering continues.
 

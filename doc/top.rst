@@ -210,7 +210,9 @@ Resets
 
 Each reset is released once at the top by its own synchronizer, bypassed in scan mode. The synchronized core and sample resets drive all four partitions, so the bands leave a reset on the same edge.
 
-The register-port handshake flops of each side are cleared asynchronously by their own reset, and synchronously by the other domain's reset through a two-flop synchronizer. A core reset also reaches ``reg_ack`` through a reset synchronizer on ``clk_reg`` whose output gates the acknowledge flop, so ``reg_ack`` falls as soon as the core reset is asserted and stays low until the handshake has been cleared. A core access whose request fell, or whose register side was reset, runs to its end but is not acknowledged, and a new request is taken only after it. A request still held after both resets have ended is launched again as a new one.
+The register-port handshake flops of each side are cleared asynchronously by their own reset, and synchronously by the other domain's reset. A core reset reaches the register side through a reset synchronizer on ``clk_reg``, whose output stays low until the second ``clk_reg`` edge after the reset however short the reset is, and then through a two-flop synchronizer, so the register side clears its handshake after every core reset. Both gate the acknowledge flop, so ``reg_ack`` falls as soon as the core reset is asserted and stays low until the handshake has been cleared. The core sees the register side as down while that side is reset or clearing, through a two-flop synchronizer without reset, which therefore still holds real samples when a core reset ends. After its own reset the core takes a request only once it has seen the register side down, so it performs only requests launched after the clear, and no acknowledge of an earlier one can reach the register side. A core access whose request fell, or whose register side was reset, runs to its end but is not acknowledged, and a new request is taken only after it. A request still held after both resets have ended is launched again as a new one.
+
+An acknowledge that the core raised just before it saw a register reset is low again before the register side samples the acknowledge after that reset. The synchronized register reset lasts at least one ``clk_reg`` period and the first edge that samples the acknowledge after it comes at least 40 ns after its start, while the core lowers the acknowledge no more than four core cycles after the start (29.1 ns at 137.5 MHz).
 
 A core reset clears every channel flag, the configuration flags' valid bits, the pending and fitted flags, STATUS, DROPPED and BLOCKCYC, the receivers, transmitters, estimator and measurement buffer with its record counter, and it loads the settings with their reset words. The core read data register has no reset, so an acknowledge that crosses just before a core reset carries the data of the access that it acknowledges. The register file's decoded selects have no reset either, because every access loads them in its start cycle before they are used.
 
