@@ -69,7 +69,7 @@ reason = "a core reset masks reg_ack at once, through a reset synchronizer in th
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_register_port.request_level", "u_register_port.acknowledge_level", "u_register_port.core_running"]
+from = ["u_register_port.request_level", "u_register_port.acknowledge_level", "u_register_port.u_core_running.q"]
 reason = "the request and acknowledge levels of the register handshake, and the register side's running state seen from the core, cross alone through two flops and are read only as synchronous levels"
 
 [[crossing]]
