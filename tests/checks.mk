@@ -512,7 +512,9 @@ check-narrow-spacing:
 
 # reads of ID, the settings and unused addresses after reset, after writes and back to back, around
 # register and core resets swept from before the launch to after the acknowledge, and around pulses of
-# 4.5 to 19.5 ns that drop a read, with every acknowledge timed, at both grades
+# 4.5 to 19.5 ns that drop a read, with every acknowledge timed against the earliest and, in the first four
+# cycles after a single reset, the most cycles, and settings writes dropped in core resets of one or two
+# clk_core cycles and longer, which must read back as their reset words, at both grades
 check-register-reads:
 	$(call TOP_CHECK_RUN,register_reads,register_reads,)
 	$(call TOP_CHECK_RUN,register_reads_fast,register_reads,+period_ns=6.25)

@@ -654,6 +654,7 @@ module vendome_corr_checks_tb;
   bit read_open = 1'b0;
   bit [15:0] read_address;
   bit [31:0] read_expected;
+  bit [31:0] read_seen;
   bit [31:0] settings_now [4];
   int reads_checked = 0;
   int register_resets = 0;
@@ -674,6 +675,7 @@ module vendome_corr_checks_tb;
   endfunction
 
   always @(negedge clk_reg) begin
+    if (reg_ack === 1'b1 && read_open) read_seen = reg_rdata;
     if (watch_port) begin
       if (reg_ack !== 1'b0 && (rst_reg_n !== 1'b1 || rst_core_n !== 1'b1)) begin
         fail($sformatf("reg_ack is %b during a reset%s", reg_ack, trial_note));
@@ -694,6 +696,7 @@ module vendome_corr_checks_tb;
   // which reg_ack rises, both included
   localparam int CORE_CYCLES = 6;
   localparam longint NEVER = longint'(1) << 40;
+  localparam string RESET_END [3] = '{"rst_core_n ends", "rst_reg_n ends", "the later of the two ends"};
 
   longint reg_edges = 0;
   real reg_rise_time = 0.0;
@@ -711,6 +714,10 @@ module vendome_corr_checks_tb;
   int latency_least [3][5];
   int latency_most [3][5];
   int latency_count [3][5];
+  longint ack_fall_edge = 0;
+  int acknowledges_bounded = 0;
+  int late_acknowledges = 0;
+  int unbounded_after_ack = 0;
 
   always @(posedge clk_reg) begin
     reg_edges++;
@@ -726,7 +733,7 @@ module vendome_corr_checks_tb;
     core_rise_time = $realtime;
     if (rst_core_n === 1'b1) begin
       core_high_edges++;
-      if (core_high_edges == 2) core_pass_edge = reg_edges + 3;
+      if (core_high_edges == 2) core_pass_edge = reg_edges + 5;
     end
   end
 
@@ -743,6 +750,20 @@ module vendome_corr_checks_tb;
 
   always @(posedge rst_reg_n) register_release_edge = reg_edges;
   always @(posedge rst_core_n) core_release_edge = reg_edges;
+  always @(negedge reg_ack) ack_fall_edge = reg_edges;
+
+  // most cycles of an ID, STATUS, DROPPED, BLOCKCYC or settings read, at the two grades only
+  function automatic int plain_read_most();
+    if (core_period > 6.24 && core_period < 6.26) return 6;
+    if (core_period > 7.26 && core_period < 7.28) return 7;
+    return 0;
+  endfunction
+
+  // cycles added after a reset ends
+  function automatic int reset_cycles_most(int kind, int cycle);
+    if (kind == 0) return 5 - cycle;
+    return cycle < 4 ? 4 - cycle : 0;
+  endfunction
 
   // judged 0.1 ns after the rise, past any glitch between two flops of one edge
   always @(posedge reg_ack) begin
@@ -751,13 +772,14 @@ module vendome_corr_checks_tb;
   end
 
   // The register side passes a request to the core no earlier than one edge after it first samples it, the
-  // fifth edge at which rst_reg_n is high and the third edge after the second rising clk_core edge at which
+  // fifth edge at which rst_reg_n is high and the fifth edge after the second rising clk_core edge at which
   // rst_core_n is high. The core's cycles and the three edges of the return follow.
   function automatic void time_acknowledge();
     longint pass_edge;
     longint earliest;
     int latency;
     int cycle;
+    int most;
     if (!ack_awaited || reg_req !== 1'b1) begin
       stray_acknowledges++;
       fail($sformatf("reg_ack rises at rising clk_reg edge %0d with no request open%s", reg_edges, trial_note));
@@ -788,6 +810,22 @@ module vendome_corr_checks_tb;
       latency_most[latency_kind][cycle] = latency;
     end
     latency_count[latency_kind][cycle]++;
+
+    // upper bound after a single reset
+    // A read raised in the first two cycles after reg_ack falls takes cycles of its own, and how they add to
+    // those of a reset is not stated, so it is left unbounded. So is a read after overlapping resets.
+    if (latency_kind == 2 || reg_write || reg_addr > REG_LOOPS || plain_read_most() == 0) return;
+    if (request_edge - ack_fall_edge <= 2) begin
+      unbounded_after_ack++;
+      return;
+    end
+    most = plain_read_most() + reset_cycles_most(latency_kind, cycle);
+    acknowledges_bounded++;
+    if (latency > most) begin
+      late_acknowledges++;
+      fail($sformatf("0x%04h acknowledged after %0d cycles, raised in cycle %0d after %s, the most is %0d%s", reg_addr,
+                     latency, cycle, RESET_END[latency_kind], most, trial_note));
+    end
   endfunction
 
   // requests are raised and dropped on falling edges of clk_reg
@@ -894,7 +932,6 @@ module vendome_corr_checks_tb;
   localparam bit [15:0] DROPPED_ADDRESS [6] = '{REG_ID, REG_STEPS, REG_LOOPS, REG_SPACING23, REG_SPACING01, REG_ID};
   localparam bit [15:0] NEXT_ADDRESS [6] = '{REG_STEPS, REG_ID, REG_SPACING01, REG_LOOPS, REG_STATUS, REG_SPACING23};
   localparam bit NEXT_WRITE [6] = '{1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b1};
-  localparam string RESET_END [3] = '{"rst_core_n ends", "rst_reg_n ends", "the later of the two ends"};
 
   int short_trials [3] = '{0, 0, 0};
   real release_phase_least = REG_PERIOD;
@@ -1106,6 +1143,122 @@ module vendome_corr_checks_tb;
     end
   endtask
 
+  // settings writes dropped during a core reset
+  int dropped_writes [2] = '{0, 0};
+  int writes_after_reset = 0;
+  int settings_kept = 0;
+
+  // The write is raised on the falling edge at raise_time and dropped age falling edges later, while
+  // rst_core_n is low. The setting is then read back, and must hold its reset word.
+  task automatic drop_write_in_core_reset(bit [15:0] setting, bit [31:0] earlier, bit [31:0] data, real raise_time,
+                                          int age, real start, real stop, string note);
+    real drop_time;
+    trial_note = {note, ")"};
+    fork
+      core_pulse(start, stop);
+      begin
+        while ($realtime < raise_time - 1.0) @(negedge clk_reg);
+        raise_request(1'b1, setting, data);
+        repeat (age) @(negedge clk_reg);
+        if (rst_core_n !== 1'b0) fail({"bench: the write was dropped outside the core reset", trial_note});
+        drop_time = $realtime;
+        reg_req = 1'b0;
+        ack_awaited = 1'b0;
+        request_open = 1'b0;
+      end
+    join
+
+    @(negedge clk_reg);
+    await_acknowledge_low();
+    trial_note = $sformatf({"%s, write of 0x%08h to 0x%04h raised %0d cycle%s before the falling clk_reg edge at",
+                            " %0.3f ns and dropped on it)"}, note, data, setting, age, age == 1 ? "" : "s", drop_time);
+    raise_request(1'b0, setting, 32'd0);
+    complete_request();
+    if (read_seen == data) writes_after_reset++;
+    if (read_seen == earlier) settings_kept++;
+    trial_note = "";
+  endtask
+
+  function automatic void dropped_write_words(int number, bit [15:0] setting, output bit [31:0] earlier,
+                                              output bit [31:0] data);
+    bit [31:0] bits;
+    bit [31:0] reset_word;
+    bits = SETTINGS_BITS[setting - REG_STEPS];
+    reset_word = SETTINGS_RESET[setting - REG_STEPS];
+    earlier = (32'(number + 1) * 32'h0107_0305 ^ 32'h0555_0AAA) & bits;
+    if (earlier == reset_word) earlier ^= 32'h0000_0001;
+    data = ~earlier & bits;
+    if (data == reset_word) data ^= 32'h0000_0002;
+  endfunction
+
+  // one or two clk_core cycles between two rising clk_reg edges, holding the falling edge
+  task automatic dropped_write_trial(real width, real phase, real offset, int age, bit [15:0] setting);
+    bit [31:0] earlier;
+    bit [31:0] data;
+    real rise_time;
+    real release_time;
+    real core_start;
+    real core_offset;
+    dropped_write_words(dropped_writes[0], setting, earlier, data);
+    checked_write(setting, earlier);
+
+    @(negedge clk_reg);
+    place_pulse(reg_rise_time + REG_PERIOD * age, width, 1'b0, phase, offset, rise_time, release_time);
+    core_start = clear_of_edges(release_time - width);
+    core_offset = release_time - core_rise_time;
+    core_offset -= core_period * $floor(core_offset / core_period);
+    drop_write_in_core_reset(setting, earlier, data, rise_time + 10.0 - REG_PERIOD * age, age, core_start,
+                             release_time,
+                             $sformatf({" (rising clk_reg edge at %0.3f ns, rst_core_n low from %0.3f to %0.3f ns",
+                                        " after it, released %0.3f ns after a rising clk_core edge"}, rise_time,
+                                       core_start - rise_time, release_time - rise_time, core_offset));
+    dropped_writes[0]++;
+  endtask
+
+  // The long reset either starts just before the falling edge of the drop or ends just after it.
+  task automatic long_dropped_write_trial(real length, bit last, int age, bit [15:0] setting);
+    bit [31:0] earlier;
+    bit [31:0] data;
+    real drop_time;
+    real start;
+    real stop;
+    dropped_write_words(dropped_writes[0] + dropped_writes[1], setting, earlier, data);
+    checked_write(setting, earlier);
+
+    @(negedge clk_reg);
+    drop_time = $realtime + REG_PERIOD * (age + 1 + $ceil(length / REG_PERIOD));
+    start = clear_of_edges(last ? drop_time + 4.3 - length : drop_time - 13.7);
+    stop = clear_of_edges(start + length);
+    drop_write_in_core_reset(setting, earlier, data, drop_time - REG_PERIOD * age, age, start, stop,
+                             $sformatf(" (rst_core_n low from %0.3f to %0.3f ns", start, stop));
+    dropped_writes[1]++;
+  endtask
+
+  task automatic dropped_write_sweep(real long_reset_ns);
+    real offsets [3];
+    real lengths [2];
+    int trial = 0;
+    offsets = '{0.1, 0.35 * core_period, 0.7 * core_period};
+    lengths = '{long_reset_ns, 250.0};
+    for (int step = 0; step < 5; step++) begin
+      for (int placement = 0; placement < 7; placement++) begin
+        for (int age = 1; age <= 4; age++) begin
+          dropped_write_trial(core_period * (1.0 + step / 4.0), (placement + 0.5) / 4.0,
+                              placement < 4 ? -1.0 : offsets[placement - 4], age, REG_STEPS + 16'(trial % 4));
+          trial++;
+        end
+      end
+    end
+    foreach (lengths[i]) begin
+      for (int last = 0; last < 2; last++) begin
+        for (int age = 1; age <= 4; age++) begin
+          long_dropped_write_trial(lengths[i], last, age, REG_STEPS + 16'(trial % 4));
+          trial++;
+        end
+      end
+    end
+  endtask
+
   function automatic string latency_figures(int kind);
     string text = "";
     for (int cycle = 1; cycle <= 4; cycle++) begin
@@ -1198,6 +1351,17 @@ module vendome_corr_checks_tb;
       $display("register reads: latency after %s, by the cycle the request is raised in, %s", RESET_END[kind],
                latency_figures(kind));
     end
+    $display("%s", $sformatf({"register reads: %0d reads after a single reset within the most cycles, %0d later,",
+                              " %0d soon after reg_ack fell left unbounded"}, acknowledges_bounded - late_acknowledges,
+                             late_acknowledges, unbounded_after_ack));
+
+    // settings writes dropped in core resets
+    dropped_write_sweep(core_reset_ns);
+    foreach (simple[i]) checked_read(simple[i]);
+    $display("%s", $sformatf({"register reads: %0d settings writes dropped in core pulses of %0.3f to %0.3f ns and",
+                              " %0d in core resets of %0.1f and 250.0 ns, %0d read back with the dropped word and",
+                              " %0d with the word from before the reset"}, dropped_writes[0], core_period,
+                             2.0 * core_period, dropped_writes[1], core_reset_ns, writes_after_reset, settings_kept));
   endtask
 
   initial begin
