@@ -348,10 +348,50 @@ The RTL changes that bring the top's ``clk_core`` chains within 650 flops were r
    * - SF-2
      - moderate
      - The same short core reset pulse, in the old RTL and the new alike, lets a request that was dropped during the reset complete and give its acknowledge to the next request, so a read can return another address's word.
-     - None in this release. The Interface manual gives no least width of ``rst_core_n``. The case stands open in the README.
-     - ``make check-register-reads`` with ``+core_reset_ns=2.3`` fails on it at both RTLs
+     - Mended in release 1.6 (section Review of the register port mend).
+     - ``make check-register-reads``, whose short core pulses fail on the RTL of release 1.5
    * - SF-3
      - minor
      - The estimator's fitted tap is taken from the ring of kept taps. When no tap waits, it reads 0 where the two-entry buffer gave a stale entry, so ``residual_tap`` takes other values in those cycles.
      - None needed: ``residual_i`` and ``residual_q`` load only in the cycles after a model product has passed the stall check, which needs a waiting tap, and the tap is not popped before the Q product's second stage.
      - top bench at both grades, bit for bit; ``make check-estimator-load``
+
+Review of the register port mend
+--------------------------------
+
+The mend of SF-2 was planned in three parts and reviewed by reading the plan against the Interface and Top level manuals and the register port's RTL before the RTL was changed. The reading worked edge by edge through core and register resets of every width and phase, both orders of overlap, a reset while the acknowledge is high, and each way a metastable synchronizer sample can resolve. Part 3 of the plan, a request tag returned with one acknowledge level for each tag, was written and simulated before the findings came in and was then dropped (RP-2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - RP-1
+     - serious
+     - With the core reset seen through ``core_alive`` and a second two-flop synchronizer, ``core_alive`` rises two ``clk_reg`` edges before ``core_running`` falls back. A request completed on an acknowledge seen just before a short core reset then showed ``reg_ack`` for one cycle, with the data read before the reset, and the requester lowered a request that should have been taken again.
+     - ``reg_ack`` is masked by ``core_alive`` and ``core_running`` together, so it stays low until the clear.
+     - ``make check-register-reads``: without the mask the 160 MHz run fails with ``reg_ack`` rising while no request is open
+   * - RP-2
+     - moderate
+     - The core was to take a request only after seeing the request level low after its reset. A request launched after the core had seen it low but before the register side cleared was then performed, cleared and launched again, so performed twice after the reset. A non-idempotent write (STATUS, DROPPED) could lose what arrived in between, and the tag was needed only to keep its first acknowledge from completing the second launch.
+     - The core arms on seeing the register side down, through a synchronizer of ``core_running`` without reset in place of the synchronizer of ``rst_reg_n``. The register side is down from at most three ``clk_reg`` edges after the core reset starts until four or five after it ends, so the core performs only requests launched after the clear. The tag is not needed and was dropped (one core flop in place of three core and four register flops).
+     - by reasoning. ``make check-register-reads`` checks that a write dropped during a short core reset does not land after it, but no run raises a request inside the window of the failing case.
+   * - RP-3
+     - minor
+     - The plan's bound on an acknowledge left in flight by a register reset took three core cycles. The core's synchronizer of the register side can go metastable on its first sample, so the acknowledge can fall as late as four core cycles after the reset starts (29.1 ns at 137.5 MHz, 25.0 ns at 160 MHz).
+     - None needed: the first sample after the reset comes at least 40 ns after its start. The Top level manual states the bound.
+     - ``make check-register-reads`` register and overlapping pulses, 350 of each at each grade
+   * - RP-4
+     - note
+     - ``u_core_running`` samples the scan-mode multiplexer inside the reset synchronizer, which is combinational logic before a synchronizer, static in function mode.
+     - None: the crossings check searches function mode with ``scan_mode`` held low.
+     - sign-off crossings check
+   * - RP-5
+     - note
+     - The register reset's assertion changes the hold clock gate's enable asynchronously, so near a rising ``clk_reg`` edge the hold words can be disturbed under a core access that is just starting. This stands in every release and the mend neither adds to it nor removes it.
+     - None in this release.
+     - not covered
