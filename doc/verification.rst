@@ -364,8 +364,8 @@ A few targets of the specification are measured by the project's own checks, bec
      - a fit of one strong path at a tap spacing of 409, with the other settings at their reset values, gives a0 + a1 between half and twice the prompt average
      - the RTL at commit ``8421505``, whose amplitude step resets to 10
    * - ``check-register-reads``
-     - every ``reg_rdata`` seen while ``reg_ack`` is high equals the register's value by the Interface manual, across back-to-back reads and register and core resets swept over a whole access, and ``reg_ack`` stays low in every reset
-     - copies of the RTL with ``reg_rdata`` loaded from a constant, and with ``reg_ack`` not masked by the core reset
+     - at both grades, every ``reg_rdata`` seen while ``reg_ack`` is high equals the register's value by the Interface manual, across back-to-back reads, register and core resets swept over a whole access, and 350 core, 350 register and 350 overlapping pulses of 4.5 to 19.5 ns that drop a read, each followed by a request to another address. ``reg_ack`` stays low in every reset and rises only for the open request, every acknowledge comes no earlier than the Interface manual's cycles allow, a read raised in the first four cycles after one reset takes no more than the manual states, and a settings write dropped in a core reset does not land after it
+     - copies of the RTL with ``reg_rdata`` loaded from a constant, with ``reg_ack`` not masked by the core reset, the RTL of release 1.5 (77 and 85 errors on the short core pulses), and copies without the core's arming (dropped writes land), with one more synchronizer stage on the acknowledge or on ``core_running`` (late), and with a one-flop core reset synchronizer on ``clk_reg`` (early)
 
 ECO 1
 ~~~~~
