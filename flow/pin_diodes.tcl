@@ -11,6 +11,30 @@ set_routing_layers -signal $signal_layers
 # routed repair buffers again. Every net into a partition input gets a diode
 # beside its driver here, unless it has one. Clock pins are left to the tree.
 set block [ord::get_db_block]
+
+# The reset tree stage builds each partition reset pin's chain of
+# sg13g2_buf_8, and the repairs after it size some down where the back end's
+# partition views read slack. Timed flat, the chain to u_band2 then reached
+# its pin 7 ps past the 1.9 ns bound of shift. Every chain buffer goes back
+# to full strength here, and only those cells and their nets move.
+set resized {}
+foreach inst [$block getInsts] {
+  if {[string match reset_u_band*_rst_*_n_* [$inst getName]] && [[$inst getMaster] getName] ne "sg13g2_buf_8"} {
+    replace_cell [get_cells [$inst getName]] sg13g2_buf_8
+    dict set resized [$inst getName] $inst
+  }
+}
+set rerouted {}
+dict for {name inst} $resized {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set rerouted [$net getName] $net
+    }
+  }
+}
+puts "reset chains: [dict size $resized] buffers back to sg13g2_buf_8, [dict size $rerouted] nets routed again"
+
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set protected {}
 set count 0
@@ -50,9 +74,11 @@ foreach inst [$block getInsts] {
 puts "pin diodes: $count nets into partition inputs protected"
 global_connect
 
-# Only the new diodes move; their nets are routed again.
+# Only the new diodes and the resized buffers move; their nets are routed
+# again.
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match pin_diode_* [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match pin_diode_* [$inst getName]] \
+      && ![dict exists $resized [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -62,7 +88,7 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-dict for {name net} $protected {
+dict for {name net} [dict merge $protected $rerouted] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
