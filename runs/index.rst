@@ -486,3 +486,33 @@ One row for each run that decided something, in order. Slack is setup at the slo
      - 0
      - 443,652 um2 partition, 578,073 um2 top
      - Release record, Release 1.5
+   * - top with the register port's request tag (working build, not released)
+     - working tree after ``08af4c0``, not committed
+     - global route, stopped by the flow's limit of 300 edges into the reserve; routed without violations with the limit raised on a working copy
+     - fast grade: top +0.442 ns at global route
+     - 0
+     - -0.055 ns at global route
+     - 0 (408)
+     - 0
+     - not read
+     - Release record, Release 1.6
+   * - release 1.6, ``make signoff RECORD=1`` of all four configurations (new clone)
+     - ``2072a61``
+     - sign-off, every check (tops open on rtl); flat timing FAIL, the shift reset at partition 2's pin 1.907 ns against 1.9 ns
+     - fast grade: partition +0.561 ns, top +0.171 ns
+     - 0
+     - +0.063 ns, +0.072 ns
+     - 0 (1 and 54)
+     - 0
+     - 443,652 um2 partition, 568,450 um2 top
+     - Release record, Release 1.6
+   * - release 1.6, the top's reset chains at full strength, both tops signed off again (same clone)
+     - ``152ad62``
+     - sign-off of both tops, every check (open on rtl); flat timing pass, 1.823 ns
+     - fast grade: top +0.170 ns
+     - 0
+     - +0.072 ns
+     - 0 (54)
+     - 0
+     - 568,535 um2 top
+     - Release record, Release 1.6
