@@ -359,7 +359,7 @@ The RTL changes that bring the top's ``clk_core`` chains within 650 flops were r
 Review of the register port mend
 --------------------------------
 
-The mend of SF-2 was planned in three parts and reviewed by reading the plan against the Interface and Top level manuals and the register port's RTL before the RTL was changed. The reading worked edge by edge through core and register resets of every width and phase, both orders of overlap, a reset while the acknowledge is high, and each way a metastable synchronizer sample can resolve. Part 3 of the plan, a request tag returned with one acknowledge level for each tag, was written and simulated before the findings came in and was then dropped (RP-2).
+The mend of SF-2 was planned in three parts and reviewed by reading the plan against the Interface and Top level manuals and the register port's RTL. The review ran while the first RTL of the plan was written, and its findings came before any RTL was committed. The reading worked edge by edge through core and register resets of every width and phase, both orders of overlap, a reset while the acknowledge is high, and each way a metastable synchronizer sample can resolve. Part 3 of the plan, a request tag returned with one acknowledge level for each tag, was written and simulated before the findings came in and was then dropped (RP-2).
 
 .. list-table::
    :header-rows: 1

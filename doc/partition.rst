@@ -314,7 +314,7 @@ The register tree of each clock is built to a skew of 0.125 ns, with at most eig
 
 The clock pins of the three memories are taken off the tree and driven from the partition's clock pins by buffer chains of their own, so that each memory is clocked ahead of the flops that drive and capture it. This covers most of the memories' input hold, and the reads gain the same time. The partition's tree is shallow, so its chains run straight from the pin with no buffers added at their start, unlike the top's. One buffer at each clock pin drives the tree and the chains together, so the top sees a single load on the pin.
 
-The flags ``block_toggle`` and ``running`` of ``u_capture`` and both stages of the synchronizers in ``u_crossing`` are taken off the trees as well and clocked from two short chains, one on ``clk_adc`` and one on ``clk_core``, alike in length. Placement can pull a synchronizer's last stage towards its loads. A crossing register more than 100 um from the centre of its clock's crossing registers is therefore moved back to that centre before the chain is built, and the legalizer then finds it a site. The two flags are ``sg13g2_sdfrbp_1``, the scan flop with the shortest clock-to-output, since the crossing's setup at the slow corner has almost no delay to spare in shift. The back end times the crossing in shift with the two allowances of the shift clock-pin skew table (Integration notes, section Clocks) and 0.03 ns of margin on top of the shift constraints' uncertainty, counting the lag with which the top's trees bring ``clk_adc`` to the pins after ``clk_core``. That lag comes from the top lining up both clocks' port registers, because the partition's ``clk_core`` tree is deeper than its ``clk_adc`` tree, and it includes the derating of the top's share of both trees. The flow takes at least 0.21 ns at the fast corner and at most 1.10 ns at the slow corner, as sign-off's extraction of a top laid out with an earlier layout of the partition gave them. On the layout handed off the lag is 0.19 to 0.23 ns at the fast corner and 0.87 to 0.95 ns at the slow corner, so the flow's hold margin on the crossing is 0.02 ns smaller than it takes.
+The flags ``block_toggle`` and ``running`` of ``u_capture`` and both stages of the synchronizers in ``u_crossing`` are taken off the trees as well and clocked from two short chains, one on ``clk_adc`` and one on ``clk_core``, alike in length. Placement can pull a synchronizer's last stage towards its loads. A crossing register more than 100 um from the centre of its clock's crossing registers is therefore moved back to that centre before the chain is built, and the legalizer then finds it a site. The two flags are ``sg13g2_sdfrbp_1``, the scan flop with the shortest clock-to-output, since the crossing's setup at the slow corner has almost no delay to spare in shift. The back end times the crossing in shift with the two allowances of the shift clock-pin skew table (Integration notes, section Clocks) and 0.03 ns of margin on top of the shift constraints' uncertainty, counting the lag with which the top's trees bring ``clk_adc`` to the pins after ``clk_core``. That lag comes from the top lining up both clocks' port registers, because the partition's ``clk_core`` tree is deeper than its ``clk_adc`` tree, and it includes the derating of the top's share of both trees. The flow takes at least 0.21 ns at the fast corner and at most 1.10 ns at the slow corner, as sign-off's extraction of a top laid out with an earlier layout of the partition gave them. On the layout handed off the lag is 0.26 to 0.27 ns at the fast corner and 1.08 to 1.11 ns at the slow corner, so the setup margin on the crossing is 0.001 ns, where the flow keeps 0.03 ns.
 
 The reset roots are the outputs of ``u_core_reset`` and ``u_adc_reset``, whose bypass multiplexers pass the reset pin straight through in shift mode. Each root loses the slew buffers that placement put on its net and drives its registers through a tree. The registers are split into groups of at most eight by halving the set along its longer side, each group gets a buffer at its centre, and the buffers are grouped in the same way up to the root. In shift mode every register must see the reset within 4.0 ns of the partition's reset pins, recovery included, at both grades (Specification, section Resets). The partition's sign-off times this bound with a port driver on the pins, and the top drives each pin from a buffer beside it. In run D of the Fast grade record the bound holds with 0.272 ns to spare, which is the partition's worst item at 6.25 ns. In the functional mode the reset pins reach only the two synchronizers.
 

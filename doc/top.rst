@@ -225,7 +225,7 @@ Each clock pin of a partition is driven by a buffer chain of its own from the cl
 
 The clock pins of the five memories are taken off the tree and driven from the clock port by chains of their own, so that each memory is clocked ahead of the flops that drive and capture it. The top's tree waits for the partitions' insertion delay, and a chain straight from the port would lead the flops by more than the memory input stage's setup can spare. Each chain therefore gets buffers at its start until it leads the flops by about 1 ns at the clock tree stage, and in run D the five chains took 10 to 16 of them. The reads close on this lead. In run D at the slow corner the memories' clock pins are reached at about 2.27 ns (``u_history3`` ``A_CLK`` at 2.272 ns) and the flops that capture their read data at about 3.04 ns, and the read access takes 5.46 ns. The worst read, from ``u_history3`` to ``g_band[3].read_word[23]``, closes with +0.276 ns at 6.25 ns, and it is the top's worst path in sign-off at that grade.
 
-The reset roots are the outputs of ``u_reset_core``, ``u_reset_adc`` and ``u_reset_reg``, whose bypass multiplexers pass the port straight through in shift mode. After the clock tree and ahead of timing repair, each root loses the slew buffers that placement put on its net. It then drives the top's registers through a tree, in groups of at most eight by halving the set along its longer side, with a buffer at each group's centre and the buffers grouped in the same way up to the root. The address and data flops of the memory input stages take no reset. Each partition reset pin gets a chain of its own from the root, with a buffer about every 400 um back along an L to the root, and the buffer that drives the pin stands beside it. The partition's sign-off times its 4.0 ns from a port driver, and that buffer takes the driver's place.
+The reset roots are the outputs of ``u_reset_core``, ``u_reset_adc`` and ``u_reset_reg``, whose bypass multiplexers pass the port straight through in shift mode. After the clock tree and ahead of timing repair, each root loses the slew buffers that placement put on its net. It then drives the top's registers through a tree, in groups of at most eight by halving the set along its longer side, with a buffer at each group's centre and the buffers grouped in the same way up to the root. The address and data flops of the memory input stages take no reset. Each partition reset pin gets a chain of its own from the root, with a ``sg13g2_buf_8`` about every 400 um back along an L to the root, and the buffer that drives the pin stands beside it. The repairs that follow may size chain buffers down, since the back end reads the partitions through their views, so the last routing stage puts every chain buffer back to ``sg13g2_buf_8`` and routes only their nets again. The partition's sign-off times its 4.0 ns from a port driver, and that buffer takes the driver's place.
 
 In shift mode the top brings each reset to the partitions' pins within 1.9 ns (Specification, section Resets). Sign-off reads the partitions through their functional views, so the bound ends on the view's own reset check, and the flat timing check times the whole path from the top's ports to the partitions' registers. In the functional mode the release into a partition is timed as recovery from the top's synchronizer.
 

@@ -265,7 +265,7 @@ Not covered: settings written during a fit, a record dropped while loop correcti
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Of the mutants that the sign-off check draws over the whole top level, partitions included, the runs catch 29 of 30 over all modules and 19 of 20 in control logic at both grades, with the two extra benches, in the top's mutant checks at commit ``e0ae073`` (``--out build/ci/vendome_corr-m`` and ``--out build/ci/vendome_corr_160-m``, commands as above). Both grades draw the same mutants and give each the same verdict. The design's own ten runs alone catch 29 of 30 and 18 of 20, which is what binds at a release. The check proves three further mutants equivalent. The two that survive change nothing that the ports show. The estimator change gave new draws: in the release run of 1.4 at commit ``e7a86c0`` the runs catch 30 of 30 and 19 of 20 at both grades (the design's own 30 and 18), with one mutant over all modules and two in control logic proved equivalent, and the one survivor is ``state_requested`` without its reset (table below).
+Of the mutants that the sign-off check draws over the whole top level, partitions included, the runs catch 29 of 30 over all modules and 19 of 20 in control logic at both grades, with the two extra benches, in the top's mutant checks at commit ``e0ae073`` (``--out build/ci/vendome_corr-m`` and ``--out build/ci/vendome_corr_160-m``, commands as above). Both grades draw the same mutants and give each the same verdict. The design's own ten runs alone catch 29 of 30 and 18 of 20, which is what binds at a release. The check proves three further mutants equivalent. The two that survive change nothing that the ports show. The estimator change gave new draws: in the release run of 1.4 at commit ``e7a86c0`` the runs catch 30 of 30 and 19 of 20 at both grades (the design's own 30 and 18), with one mutant over all modules and two in control logic proved equivalent, and the one survivor is ``state_requested`` without its reset (table below). The register port mend of release 1.6 brought a new draw, ``armed`` stuck at 1, which does change what the ports show after a short core reset. It survives the design's testbench and is caught by the project's register reads check (table below).
 
 .. list-table::
    :header-rows: 1
@@ -298,6 +298,10 @@ Of the mutants that the sign-off check draws over the whole top level, partition
      - ten with ``code_lengths`` and ``number_resets``
      - 30 of 30 (30 of 30 by the design's own)
      - 19 of 20 (18 of 20 by the design's own), the survivor ``u_estimator.state_requested`` never reset
+   * - release run of 1.6 at commit ``2072a61``, both grades (``make signoff``)
+     - ten with ``code_lengths`` and ``number_resets``
+     - 29 of 30 (29 of 30 by the design's own), the survivor ``u_register_port.armed`` stuck at 1
+     - 19 of 20 (18 of 20 by the design's own), the survivor ``u_estimator.state_requested`` never reset
 
 The mutant of band 1's ``tap_receiver`` with ``dump_generation`` stuck at 1 survived the checks up to commit ``348619e``, because no run enabled a channel of band 1 twice without a core reset between. ``record_numbers`` does so with channel 33, and band 1 then drops the dumps of generation 0, so the channel's records stop. It is caught at both grades by the design's own runs.
 
@@ -315,6 +319,9 @@ The mutant of band 3's ``channel_state`` in which the reset term of the enable o
    * - ``multipath_estimator``, ``state_requested``
      - Not cleared by the core reset.
      - It is cleared at the first edge of the next fit's clock, while the estimator is still idle and before it is read.
+   * - ``register_port``, ``armed``
+     - Stuck at 1, so the core takes a request as soon as it sees one after its own reset.
+     - No run of the testbench drops a request during a core reset short enough to end before the register side clears. ``make check-register-reads`` catches it (a copy of the RTL without the arming lets 139 of 140 and 140 of 140 dropped settings writes land after the reset), but sign-off's mutant check runs only the design's testbench and its extra benches, and the register reads testbench reaches inside the design and does not end on the verdict line that the check reads, so it is not listed among them.
 
 Project checks
 --------------
@@ -509,7 +516,7 @@ The target reads both routed levels from the back end. ``FLAT_TOP_NETLIST`` and 
 Results
 ~~~~~~~
 
-These figures come from the release run of 1.5, ``make signoff`` and ``make handoff`` at commit ``c852f41`` in a new clone with an empty ``build/`` (Release record, section Release 1.5). The checks are those of release 1.4 with the register reads added (section Project checks).
+These figures come from the release run of 1.6, ``make signoff`` at commit ``2072a61`` in a new clone with an empty ``build/``, and the checks of the top's layout and ``make handoff`` at commit ``152ad62`` in the same clone (Release record, section Release 1.6). The partition's layout is the same at both commits.
 
 .. list-table::
    :header-rows: 1
@@ -528,37 +535,37 @@ These figures come from the release run of 1.5, ``make signoff`` and ``make hand
      - pass
    * - scan shift, placed netlist
      - 8 chains of 88 to 481 flops, pass
-     - 41 chains of 2 to 647 flops (32 of them through the partitions), pass
+     - 41 chains of 2 to 648 flops (32 of them through the partitions), pass
    * - scan shift, final netlist
      - 8 chains of 88 to 481 flops through 679 buffers and inverters, pass
-     - 41 chains of 2 to 647 flops (18,468 in all) through 3,814 buffers and inverters, pass
+     - 41 chains of 2 to 648 flops (18,469 in all) through 3,684 buffers and inverters, pass
    * - floorplan and scan check
      - pass
-     - pass, the seven ``clk_core`` chains at 647 flops
+     - pass, the seven ``clk_core`` chains at 647 and 648 flops
    * - hold-buffer share of the routed DEF
      - 2.08% (997 cells, 9,235.3 of 443,314.2 um2)
-     - 4.99% (3,074 cells, 28,687.5 of 574,344.7 um2)
+     - 4.49% (2,751 cells, 25,381.6 of 565,269.1 um2)
    * - strict antenna deck, worst cumulative ratio
      - 159.6, no net over 180
-     - 159.6, no net over 180
+     - 162.1, no net over 180
    * - hand-off constraints, largest gap to sign-off's slack
      - 0.0 ps at both grades
      - 0.0 ps at both grades
    * - timing views, largest difference to flat timing (tolerance)
      - 2.8 ps (5 ps)
-     - 9.0 ps (15 ps)
+     - 10.1 ps (15 ps)
    * - handed-off LEF against release 1.3's pins and obstructions
      - equal in 160 pins and the obstructions
      - equal in 257 pins and the obstructions
    * - shift clock-pin skew at the allowed figures, worst slack
      -
-     - pass at both grades: fast corner +0.020 ns (``clk_adc`` 0.28 ns earlier, on partition 0's running flag into its synchronizer), slow corner +0.164 ns (``clk_adc`` 37.0 ns later, on partition 1's block toggle) (Integration notes, section Clocks)
+     - pass at both grades: slow corner +0.001 ns (``clk_adc`` 37.0 ns later, on a partition's flag into its synchronizer), fast corner +0.082 ns (``clk_adc`` 0.28 ns earlier, on partition 3's running flag) (Integration notes, section Clocks)
    * - flat timing, worst of both modes
-     - standard grade setup +1.128 ns (func, slow), fast grade +0.137 ns, hold +0.057 ns (fast), port register skew 0.191 ns against 0.250 ns, shift reset 1.414 ns to the pins against 1.9 ns and 3.476 ns inside against 4.0 ns
+     - standard grade setup +1.134 ns (func, slow), fast grade +0.143 ns, hold +0.034 ns (shift, fast), port register skew 0.171 ns against 0.250 ns, shift reset 1.823 ns to the pins against 1.9 ns and 3.417 ns inside against 4.0 ns (1.907 ns to the pins at ``2072a61``, FAIL)
      -
    * - estimator load, narrow spacing and register reads
      -
-     - pass: longest block 5,301 cycles with 80 channels at both grades and band 0 alone, a0 + a1 1.06 to 1.09 times the prompt average at spacing 409, 285 register reads across 184 resets
+     - pass: longest block 5,301 cycles with 80 channels at both grades and band 0 alone, a0 + a1 1.06 to 1.09 times the prompt average at spacing 409, 1,351 and 1,357 register reads and 2,510 and 2,515 timed acknowledges across 1,050 short reset pulses and 184 longer resets a grade, none early, stray or wrong
 
 Flat timing covers both levels together, so its figures stand in one row. Each check's bad input failed as it should in the same run: both broken chains with 9 wrong bits, the copies with a cut reset with ``tap_valid`` and ``meas_valid`` unknown while the reset was asserted, the antenna case at 245 and the constraints without their early derate. These checks run without cell timing, so they show the order and length of the chains and the reset of every handshake output, and not the margins that the clock tree and hold buffers give.
 
@@ -569,7 +576,7 @@ Continuous integration
 
 ``bash .ci/run`` runs the steps below in order, each even when an earlier one failed, and ends with a count of passed and failed steps. It needs nothing in ``HOME`` and starts from an empty ``build/``. Each sign-off step writes to its own folder, ``build/ci/NAME-CHECKS``. The flow closes at the fast grade (``CORE_PERIOD`` of 6.25 ns), so the placed partition that both grades' early sign-off read is that of the fast grade.
 
-.. list-table:: Steps of ``bash .ci/run`` at commit ``c852f41``, in a new clone with an empty ``build/`` and ``HOME``
+.. list-table:: Steps of ``bash .ci/run`` at commit ``2072a61``, in a new clone with an empty ``build/`` and ``HOME``
    :header-rows: 1
 
    * - Step
@@ -577,51 +584,51 @@ Continuous integration
      - Wall time
    * - restricted kit
      - ``make kit``
-     - 3 s
+     - 4 s
    * - partition, standard grade
      - ``signoff run signoff/band_correlator.toml --only lock,design,bench,mutants,coverage``
-     - 1 min 57 s
+     - 1 min 47 s
    * - partition, fast grade
      - the same with ``band_correlator_160``
-     - 1 min 50 s
+     - 1 min 34 s
    * - top, standard grade
      - the same with ``vendome_corr``
-     - 6 min 13 s
+     - 6 min 14 s
    * - top, fast grade
      - the same with ``vendome_corr_160``
-     - 6 min 10 s
+     - 5 min 40 s
    * - record counter's unit bench
      - ``make check-record-numbers``
      - 1 s
    * - estimator load, narrow tap spacing and register reads
      - ``make check-estimator-load check-narrow-spacing check-register-reads``
-     - 34 s
+     - 27 s
    * - partition flow through global placement and scan stitching, and its equivalence
      - ``make ci-place-band equiv-band-placed``
-     - 17 s
+     - 11 s
    * - equivalence of the synthesized partition
      - ``make equiv-band``
-     - 8 s
+     - 6 s
    * - early sign-off of the placed partition, standard grade
      - ``make early-band``
-     - 21 s
+     - 16 s
    * - the same, fast grade
      - ``make early-band EARLY_GRADE=fast``
-     - 21 s
+     - 15 s
    * - top synthesis and early sign-off, standard grade
      - ``make early-top``
-     - 25 s
+     - 19 s
    * - early sign-off of the top, fast grade
      - ``make early-top EARLY_GRADE=fast``
-     - 19 s
+     - 14 s
    * - floorplan and scan check
      - ``make check-floorplan-band``
-     - 4 s
+     - 3 s
    * - removed cells
      - ``make check-removed``
-     - 3 s
+     - 2 s
    * - all 15 steps, passed
      -
-     - 18 min 47 s
+     - 17 min 13 s
 
-The four sign-off steps take 16 of the 19 minutes, and the top's two mutant checks, which run beside its bench and coverage checks, take most of them. Their figures equal those of the runs named in sections Partition testbench and Top-level testbench. The lock check compared the clone with the locked list and passed in all four configurations.
+The four sign-off steps take 15 of the 17 minutes, and the top's two mutant checks, which run beside its bench and coverage checks, take most of them. Their figures equal those of the runs named in sections Partition testbench and Top-level testbench. The lock check compared the clone with the locked list and passed in all four configurations.
