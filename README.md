@@ -18,7 +18,7 @@ The top's rtl check reads 84 estimator registers as differing from the RTL becau
 | 1.3 | `bee9444` and the record commits after it | ECO of the routed top of 1.2: a record sequence number in beat 0 of every measurement record and ID revision 2, with diodes at the three gates that the strict antenna deck read over 180; tests that catch two survivors of 1.2 and a proof that a third changes nothing; the ECO'd top handed off | CI 10 of 10; make signoff: partition PASS, top of 1.2 OPEN on rtl, ECO'd top OPEN on rtl, 25 of 25 project checks passed; make handoff with its checks passed; release bars: partition PASS (30 passed), ECO'd top FAIL on rtl alone (32 passed) |
 | 1.4 | `e7a86c0` and the record commits after it (hand-off at `2812158`, whose one change is the view check's reading of the constraints) | speed grade of 160 MHz beside 137.5 MHz on one layout a level; ECO 1 in the RTL; memory input stages and registered address decode at the top; reset trees; clock chains trimmed against the link registers; one constraint file a level and mode for both grades; the estimator keeps its first iteration's taps, so a merge waits only for a fit's load and first iteration; the amplitude step resets to 8 | CI 15 of 15 (16 min 32 s, a second new clone, beside the sign-off); make signoff: partition PASS at both grades, tops OPEN on rtl at both grades, 18 of 22 project checks passed, the shift clock-pin skew at both grades, the top's floorplan and scan check and the strict antenna deck failing; make -k -j4 handoff: views, constraints and abstract metal pass, both LEFs differ from 1.3's in pin positions; release bars: partition PASS at both grades (30 passed), top FAIL on rtl alone at both grades (31 passed); CI 15 of 15 again at `2a186df` (14 min 53 s) |
 | 1.5 | `c852f41` and the record commits after it | the top's scan chains within 650 flops (the estimator's tap buffer taken from its ring of kept taps, its band and memory bases from its channel, its read data selected by its band); every signal pin placed from release 1.3's shapes at both levels; antennas mended from 20% below the limit after the routed repair and the pin diodes; the partition's flags into their synchronizers timed in shift with the skew table and the top's lag, on the flop with the shortest clock-to-output | CI 15 of 15; make signoff: partition PASS, top OPEN on rtl, 23 project checks passed; make handoff passed, LEFs equal to 1.3's; release bars: partition PASS, top FAIL on rtl alone |
-| 1.6 | `2072a61` and `152ad62`, and the record commits after them | the register port sees every core reset, and after its own reset the core takes only a request launched after the register side's clear; the top's last routing stage restores the partitions' reset chains to `sg13g2_buf_8` | CI 15 of 15 at both commits; make signoff at `2072a61`: partition PASS, top OPEN on rtl, 22 of 23 project checks passed (flat timing failed by 7 ps); at `152ad62` in the same clone: top OPEN on rtl at both grades, the top's checks passed; make handoff passed, LEFs equal to 1.3's; release bars: partition PASS, top FAIL on rtl alone |
+| 1.6 | `2072a61` and `152ad62`, and the record commits after them | the register port sees every core reset, and after its own reset the core takes only a request launched after the register side's clear; the top's last routing stage restores the partitions' reset chains to `sg13g2_buf_8` | CI 15 of 15 at both commits; make signoff at `2072a61`: partition PASS, top OPEN on rtl, 21 of 23 project checks passed (flat timing failed by 7 ps at both grades); at `152ad62` in the same clone: top OPEN on rtl at both grades, the top's checks passed; make handoff passed, LEFs equal to 1.3's; release bars: partition PASS, top FAIL on rtl alone |
 
 ## Targets and results
 
